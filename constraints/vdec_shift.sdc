@@ -1,0 +1,39 @@
+# clocks
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan_mode puts scan_clk on all three trees and holds the synchronized resets off, while scan_en stays free
+set_case_analysis 1 [get_ports scan_mode]
+
+# port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.025 [all_outputs]
+
+# tester ports, against the mean register arrival
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
+
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$tester -max 16.0 $scan_inputs
+set_input_delay {*}$tester -min 1.0 $scan_inputs
+set_output_delay {*}$tester -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
+
+set functional_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$tester -max 16.0 $functional_inputs
+set_input_delay {*}$tester -min 1.0 $functional_inputs
+set functional_outputs [get_ports {s_axis_tready vid_data[*] vid_valid vid_frame vid_line vid_error}]
+set_output_delay {*}$tester -max 16.0 $functional_outputs
+set_output_delay {*}$tester -min 0.0 $functional_outputs
+
+# resets
+# the raw resets stay asynchronous in shift and still reach the synchronizers and fifo clears, so keep the same bound
+set_max_delay 9.7 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n vid_rst_n}]

@@ -1,0 +1,42 @@
+# clocks
+# the top's clock mux puts scan_clk on the core_clk port in shift
+create_clock -name scan_clk -period 40.0 [get_ports core_clk]
+
+set_clock_uncertainty -setup 1.2 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# scan_mode holds the reset synchronizer off and opens the clock gates, while scan_en stays free
+set_case_analysis 1 [get_ports scan_mode]
+
+# port drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.025 [all_outputs]
+
+# scan segments, against the mean register arrival
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
+
+# each segment ends in a lockup latch that opens on the falling edge, so scan_in arrives at 60% and scan_out is due at 60%
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$tester -max 24.0 $scan_inputs
+set_input_delay {*}$tester -min 1.0 $scan_inputs
+set_output_delay {*}$tester -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
+
+# registered ports, half the period on each side
+set from_top [get_ports {cfg_* slc_valid slc_data[*] slc_first slc_last slc_pic slc_x[*] slc_y[*] slc_qindex[*] slc_ylen[*] slc_len[*] slc_abort pix_ready}]
+set_input_delay {*}$tester -max 20.0 $from_top
+set_input_delay {*}$tester -min 0.0 $from_top
+set to_top [get_ports {slc_ready pix_valid pix_data[*]}]
+set_output_delay {*}$tester -max 20.0 $to_top
+set_output_delay {*}$tester -min 0.0 $to_top
+
+# reset
+# core_rst_n stays asynchronous in shift and still reaches the reset synchronizer, so keep the same bound
+set_max_delay 9.7 -ignore_clock_latency -from [get_ports core_rst_n]

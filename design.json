@@ -1,0 +1,125 @@
+{
+  "top": "vdec",
+  "files": [
+    "rtl/sram_sp_1024x64.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/reset_sync.sv",
+    "rtl/lockup_latch.sv",
+    "rtl/slice_input.sv",
+    "rtl/coef_store.sv",
+    "rtl/coef_parser.sv",
+    "rtl/dequant.sv",
+    "rtl/lift_vertical.sv",
+    "rtl/lift_horizontal.sv",
+    "rtl/synth_ctrl.sv",
+    "rtl/pixel_pack.sv",
+    "rtl/vdec_stripe.sv",
+    "rtl/sram_dp_1024x32.sv",
+    "rtl/clock_mux.sv",
+    "rtl/async_fifo.sv",
+    "rtl/clock_reset.sv",
+    "rtl/ingress.sv",
+    "rtl/header_parser.sv",
+    "rtl/config_regs.sv",
+    "rtl/slice_dealer.sv",
+    "rtl/ofifo_ctrl.sv",
+    "rtl/composer.sv",
+    "rtl/video_out.sv",
+    "rtl/vdec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 9.708,
+      "target_ns": 9.708
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "vid_clk",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "vid_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vdec_tb",
+    "files": [
+      "tb/vdec_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=paced",
+      "+test=wavelets",
+      "+test=chroma",
+      "+test=config_change",
+      "+test=reset_core",
+      "+test=reset_rx",
+      "+test=reset_vid",
+      "+test=vid_slow",
+      "+test=corrupt",
+      "+test=truncated"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/vdec_model.py",
+  "macros": [
+    {
+      "name": "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+      "model": "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"
+    },
+    {
+      "name": "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+      "model": "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"
+    },
+    {
+      "name": "vdec_stripe"
+    }
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/vdec.tcl",
+    "sdc": [
+      "constraints/vdec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,72 @@
+include = "signoff/vdec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/vdec/synth.v"
+def = "build/vdec/final.def"
+gds = "build/vdec/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdec_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdec_shift.sdc"]
+
+# the tester drives and samples the functional ports on scan_clk in shift, like the scan ports
+[[timing.port]]
+name = ["s_axis_*", "vid_*"]
+modes = ["shift"]
+input_ns = [1.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[macro]]
+name = "vdec_stripe"
+lef = "build/vdec_stripe/vdec_stripe.lef"
+gds = "build/vdec_stripe/final.gds"
+lib = { slow = "build/vdec_stripe/vdec_stripe_slow.lib", typical = "build/vdec_stripe/vdec_stripe_typ.lib", fast = "build/vdec_stripe/vdec_stripe_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "vid_rst_n"]
+modes = ["func"]
+reason = "each raw reset is released through a reset_sync in its own domain and clears both sides of its fifo asynchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n", "vid_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds every synchronized reset inactive and the tester holds the reset pins high during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*wr_gray*", "*rd_gray*"]
+reason = "fifo pointers cross in Gray code through sync_bit, so one bit changes at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*core_running*", "*flush*", "*error_toggle*"]
+reason = "single level or toggle bits through sync_bit: the core running bit, the fifo flush requests and the vid_error toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_fifo*mem*"]
+reason = "fifo words are read only behind a synchronized write pointer, so they are stable when sampled"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "every segment that hands over to another tree ends in a lockup latch that opens on the falling edge"

@@ -1,0 +1,64 @@
+include = "signoff/vdec_stripe.limits.toml"
+design = "designs/vdec_stripe.json"
+
+[files]
+synth = "build/vdec_stripe/synth.v"
+def = "build/vdec_stripe/final.def"
+gds = "build/vdec_stripe/final.gds"
+
+[timing]
+max_delay_ns = 9.7
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vdec_stripe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vdec_stripe_shift.sdc"]
+
+# scan segments end in a lockup latch that opens on the falling edge, so they are half-period paths
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [2.5, 60]
+output_pct = [0, 40]
+
+# every other signal port is registered on both sides of the boundary
+[[timing.port]]
+name = ["cfg_*", "slc_*", "pix_*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the top's synchronized core reset is retimed by the partition's own reset_sync before its reset tree"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds the retimed reset inactive and the top holds core_rst_n high during shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "each scan segment ends in a lockup latch that opens on the falling edge of the clock"
