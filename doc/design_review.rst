@@ -1,0 +1,197 @@
+Design review
+=============
+
+The implementation plan was reviewed before design work began. The reviewers had no part
+in the plan and were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets across boundaries and corners, and
+reported only faults that they could show with a failing case. The plan was then fixed.
+Each fault is listed below with its severity, the fix or the reason for none, and the
+test or run that covers it. Runs marked "next phase" belong to flow stages that do not
+exist yet.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With 8-line slice rows, output line 8r+3 of Deslauriers-Dubuc 9/7 at depth 3 needs
+       the coarsest band of slice row r+3. Rows r to r+3 decoded are 8,704 words a
+       partition against 3,072 in the coefficient SRAMs (4,096 with the history SRAM), and
+       the 1920 x 48 workload deadlocked at output line 1.
+     - serious
+     - The rows ahead stay compressed (680 words a row at 2:1) and are parsed in stages.
+       The store's memory map sets the supported envelope. 9/7 at depth 3 at 2:1 is a
+       listed miss, which the block flags and drops.
+     - ``model/store_map.py``, ``model/history_map.py``, the occupancy assertion, bench
+       runs ``workload`` and ``wavelets``
+   * - R2
+     - The partitions are loaded one after another but synthesize in lockstep.
+       ``u_stripe0`` must take all of row r+2 before ``u_stripe3`` gets its part of it,
+       which needs 3,604 to 4,828 words against 3,072, so the dealer stalls the stream for
+       good. Parsing at arrival would need 2.42 codes a cycle in one partition.
+     - serious
+     - Slices are stored compressed on arrival and all four partitions parse in parallel
+       as the synthesis needs them, 0.71 codes a cycle each. Two parsers leave 64% of
+       margin.
+     - bench run ``workload`` at the full ingress rate (``FIGURE line_cycles``,
+       ``s_axis_tready`` never low for longer than one slice row)
+   * - R3
+     - The 32-pixel overlap is 16 chroma samples in 4:2:2, and 9/7 at depth 3 reaches
+       further. Chroma samples 1, 2, 3, 5, 235, 237, 238 and 239 at each inner stripe edge
+       read outside the window, 48 wrong samples a line.
+     - serious
+     - Every supported configuration has a horizontal reach within the 32-pixel overlap
+       (16 chroma samples). 9/7 at depth 3 (reach 29 chroma samples by the plan's count) is
+       outside the memory envelope, so no extra chroma slice is dealt.
+     - ``model/windows.py``, bench run ``chroma`` (bit-exact across x = 480, 960 and
+       1440)
+   * - R4
+     - A stream paced over the frame delivers a slice row every 12,716 cycles while the
+       active output takes one every 12,207. With the 28-line look-ahead a raster-locked
+       output would lag by about 74 line times, about nine slice rows of buffer.
+     - serious
+     - Output follows decoding. The composer sends each line as one burst once all four
+       stripes hold it, and the SDI formatter's buffer rebuilds the raster.
+     - bench run ``paced`` (every line one unbroken burst)
+   * - R5
+     - The synthesis load left out levels 2 and 3, which add 272 and 68 samples to the
+       1,088 of a line.
+     - minor
+     - The lifting datapath sustains 1.31 samples a cycle.
+     - bench run ``workload`` (``bench_line_cycles``)
+   * - R6
+     - One static configuration per partition, but two pictures are in flight at each
+       picture boundary. Picture N's last rows would be lifted with N+1's wavelet and
+       depth, or N+1's first rows dequantized with N's matrix.
+     - serious
+     - A load-side configuration set sampled at a picture's first slice, and a
+       synthesis-side set moved by a picture-start marker that travels through the store.
+     - bench run ``config_change`` (wavelet, depth, matrix and width change on every
+       picture at the full ingress rate, bit-exact)
+   * - R7
+     - A reset of one domain alone corrupts the crossing FIFOs. An ``rx_rst_n`` with the
+       ingress FIFO empty at pointer 9 (Gray 01101) clears three bits at once and the core
+       side can see 23 to 31 words. A ``core_rst_n`` alone leaves ``s_axis_tready`` high
+       for 2 to 3 ``rx_clk`` cycles while the logic behind it is in reset.
+     - serious
+     - ``s_axis_tready`` is low during either reset and rises only after the core side
+       runs again. The FIFO reset itself was changed again under C2.
+     - bench runs ``reset_core``, ``reset_rx`` and ``reset_vid`` (each reset alone at
+       random phases with the FIFO empty, part full and full, and a transfer in the first
+       cycle after release)
+   * - R8
+     - A lockup latch at the partition's ``scan_out`` changes it at 20.5 ns against the
+       18.8 ns that a 50% budget allows (-1.6 to -1.9 ns on eight outputs of each
+       partition, about -1.0 ns in ``func``). At the top, ``u_stripe3``'s latch drives
+       3 to 4 mm back to the ``scan_out`` pins and arrives at 22.4 to 23.0 ns against
+       22.8 ns.
+     - serious
+     - The partition's scan ports are half-period paths (output delay 40%, input delay
+       60% of the period). Every chain ends in a top flop at its ``scan_out`` pin. In
+       ``func`` the scan ports are false paths, because ``scan_en`` = 0 closes every path
+       through them.
+     - partition timing in both modes, flat timing script on the ``shift`` scan paths
+       (next phase)
+   * - R9
+     - Clocking the SRAMs 0.4 ns early leaves 0.1 ns of the 0.5 ns partition skew for all
+       flops, and the 5% derate takes back about 0.25 ns of the gain, to save about 1% of
+       area.
+     - serious
+     - SRAM clock pins are balanced with the flops, and two delay cells on each driven
+       net (about 0.8 ns at the slow corner) are budgeted, 2.4% of a partition's area and
+       2.5% of the top's.
+     - flat timing script with the SRAM clock pins (next phase), hold table script (next
+       phase)
+   * - R10
+     - A south band of 150 x 1,000 um at 52% holds about 78,000 um2, while three or four
+       parsers with slice buffers need 1.1 to 1.7 times that.
+     - serious
+     - The compressed store removes the slice buffers, and the core height left by the
+       SRAM stack is shared between the two bands by the synthesized area of their units.
+     - per-unit area against the bands, placed density map
+   * - R11
+     - With 0.3 ns of ``vid_clk`` insertion at the fast corner the video outputs launch at
+       0.46 ns against 1.05 ns required, -0.59 ns on 43 outputs.
+     - minor
+     - Delay on each video output or a minimum ``vid_clk`` insertion.
+     - hold table script, port class at the fast corner (next phase)
+   * - R12
+     - In ``shift`` the ``rx_clk`` and ``vid_clk`` trees run 2 to 3 ns ahead of
+       ``core_clk``, and about 45 endpoints between them would need 2.6 to 3.4 ns of hold
+       delay each.
+     - minor
+     - Delay on the ``scan_clk`` branches into the ``rx_clk`` and ``vid_clk`` muxes, so
+       that the three trees arrive within 0.5 ns in ``shift``.
+     - flat timing script in ``shift``, hold table script (both next phase)
+
+The reviewers found the following sound: the ingress bandwidth, the composer's rate, the
+output FIFO depth, ingress and ``s_axis_tready`` setup, both outlines, the pin counts and
+channel contents, the clock insertion split, the IR drop and current density on the
+planning estimate, and the hold-buffer area. They did not check corrupted or truncated
+slices, SRAM bank conflicts, the width of the ``slc_`` bus, or the SRAMs' fast view,
+which is characterized at -55 C rather than -40 C.
+
+Second review
+-------------
+
+A second review of the plan, after the fixes above, found five more cases. Each held for
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Deslauriers-Dubuc 9/7 at depth 3 at 2:1 needs about 5,100 words a partition at
+       output line 8r+3 against the 4,096 of its four SRAMs, yet it is a required mode and
+       the configuration of the throughput workload.
+     - serious
+     - None yet. The required SRAM set (three coefficient SRAMs and one history SRAM a
+       partition, 20 in all) is kept, so the mode is flagged and dropped. It stays a
+       listed miss, and the workload's ``line_cycles`` figure is missing while it does.
+     - open (``model/store_map.py``, bench run ``workload``)
+   * - C2
+     - A raw reset of one domain clears flops in another domain's running logic
+       asynchronously. The async FIFO pointers and the full and empty flags change inside
+       the setup window of the composer or the header parser.
+     - serious
+     - Each FIFO side takes the other side's reset through a synchronizer, closes its
+       handshake, clears its pointers synchronously and reopens after both sides have seen
+       each other.
+     - open (bench runs ``reset_core``, ``reset_rx`` and ``reset_vid``)
+   * - C3
+     - A picture cut short by an ``rx_clk`` reset cannot be dropped from the partitions,
+       so the store fills and the block hangs.
+     - serious
+     - ``slc_abort`` from the dealer to every partition clears the store and the
+       synthesis state, and the composer discards the rest of that picture.
+     - open (bench run ``reset_rx``)
+   * - C4
+     - The composer uses the next picture's size for the last lines of the current one.
+     - serious
+     - The picture flag travels in bit 31 of each FIFO word, and the composer takes each
+       picture's size from a queue when it reads that flag.
+     - open (bench run ``config_change``)
+   * - C5
+     - Scan inputs are timed from the mean register arrival, while the tester is timed
+       from the ``scan_clk`` pin. A 1.0 ns minimum input delay then arrives about 4 ns
+       early at the first scan flop.
+     - serious
+     - Settled in the constraints. The tester changes ``scan_in`` and ``scan_en`` on the
+       falling edge, with input delays to match. The locked limit times the scan ports
+       from the mean arrival and cannot be changed by the project, so it is listed as a
+       limit that misstates the timing reference.
+     - open (``shift`` timing of the scan ports, next phase)
