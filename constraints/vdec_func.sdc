@@ -40,21 +40,21 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # resets
-# the raw resets are asynchronous and reach only reset synchronizers and the fifo clears, so bound them to one core period
+# the raw resets are asynchronous and reach only the reset synchronizers, so bound them to one core period
 set_max_delay 9.7 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n vid_rst_n}]
 
 # rx_clk and core_clk crossings
-# the ingress fifo passes Gray pointers and the core running bit through sync_bit, so bound the skew among bits to one core period and drop hold
+# the ingress fifo words follow its Gray write pointer and link state, which cross through sync_bit, so bound the skew among bits to one core period and drop hold
 set_max_delay 9.7 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
-# the read pointer and the core running bit return to rx_clk through sync_bit, bounded and without hold as above
+# its read pointer and link state return to rx_clk through sync_bit, bounded and without hold as above
 set_max_delay 9.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # core_clk and vid_clk crossings
-# the video fifo pointers, its flush request and the vid_error toggle reach vid_clk through sync_bit, so bound them and drop hold
+# the video fifo write pointer, its link state and the fifo words reach vid_clk through sync_bit or behind it, so bound them and drop hold
 set_max_delay 9.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks vid_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vid_clk]
-# the read pointer and the flush request return to core_clk through sync_bit, bounded and without hold as above
+# its read pointer and link state return to core_clk through sync_bit, bounded and without hold as above
 set_max_delay 9.7 -ignore_clock_latency -from [get_clocks vid_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks vid_clk] -to [get_clocks core_clk]

@@ -47,18 +47,18 @@ reason = "scan_mode holds every synchronized reset inactive and the tester holds
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*wr_gray*", "*rd_gray*"]
+from = ["*wr_ptr_gray*", "*rd_ptr_gray*"]
 reason = "fifo pointers cross in Gray code through sync_bit, so one bit changes at a time"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*core_running*", "*flush*", "*error_toggle*"]
-reason = "single level or toggle bits through sync_bit: the core running bit, the fifo flush requests and the vid_error toggle"
+from = ["*wr_link*", "*rd_link*"]
+reason = "the fifo link states step through a Gray cycle and cross through sync_bit, which carries each reset to the other side"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_fifo*mem*"]
-reason = "fifo words are read only behind a synchronized write pointer, so they are stable when sampled"
+from = ["*memory*"]
+reason = "a fifo word is read only after the synchronized write pointer has passed it, so it is stable when sampled"
 
 [[inserted]]
 hold = { scan_en = 0 }
