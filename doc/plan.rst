@@ -100,14 +100,14 @@ Ports and budgets
 The ports are listed in *Sevillana-VDEC interface*. Their budgets are the specification's
 and are held by the locked limits.
 
-=================  ============  =====  ========================  =============================================================
-Interface          Ports         Edge   Clock                     Budget
-=================  ============  =====  ========================  =============================================================
-ingress            ``s_axis_*``  south  ``rx_clk``                inputs 0.8 to 10.4 ns, ``s_axis_tready`` 10.4 ns
-video              ``vid_*``     north  ``vid_clk``               output delay 6.1 ns, hold 1.0 ns
-scan               ``scan_*``    south  ``scan_clk``              ``shift`` only, inputs 1.0 to 16.0 ns, outputs 0.0 to 16.0 ns
-clocks and resets  see below     none   resets bounded by 9.7 ns
-=================  ============  =====  ========================  =============================================================
+=================  ======================  ============  ============  =============================================================
+Interface          Ports                   Edge          Clock         Budget
+=================  ======================  ============  ============  =============================================================
+ingress            ``s_axis_*``            south         ``rx_clk``    inputs 0.8 to 10.4 ns, ``s_axis_tready`` 10.4 ns
+video              ``vid_*``               north         ``vid_clk``   output delay 6.1 ns, hold 1.0 ns
+scan               ``scan_*``              south         ``scan_clk``  ``shift`` only, inputs 1.0 to 16.0 ns, outputs 0.0 to 16.0 ns
+clocks and resets  ``*_clk``, ``*_rst_n``  south, north  none          resets bounded by 9.7 ns
+=================  ======================  ============  ============  =============================================================
 
 ``core_clk``, ``core_rst_n``, ``rx_clk`` and ``rx_rst_n`` enter on the south edge and
 ``vid_clk`` and ``vid_rst_n`` on the north edge. Every port is driven by
@@ -150,8 +150,8 @@ Ports
 
 All partition ports other than the clock, the reset and the scan ports are registered on
 both sides of the boundary, so a signal crosses in one cycle with no logic in the path.
-Each side has 50% of the period, and the flat timing at the top holds the two halves
-together.
+Each side has 50% of the period, and the project's flat timing script checks the whole
+path at the top.
 
 ============================  =============  =====================  ==========================================================
 Prefix                        Edge           Direction              Content
@@ -193,13 +193,9 @@ Unit                 Function
 ``pixel_pack``       three 10-bit samples a word onto ``pix_``
 ===================  ===========================================================================================================================
 
-The parser's bit-pointer update closes in one cycle, because each code starts where the
-previous one ends. Two parsers are planned. The RTL takes ``PARSERS`` from 1 to 4, and the
-first synthesis fixes the count within that range. The lifting units handle LeGall 5/3
-and Deslauriers-Dubuc 9/7 at depths 1 to 3. From the read of a coefficient SRAM to the
-write into the output FIFO a sample takes at most 32 core cycles without back-pressure,
-because the composer drains all four stripes in lockstep. An assertion in the RTL checks
-that bound.
+Two parsers are planned. The RTL takes ``PARSERS`` from 1 to 4, and the first synthesis
+fixes the count within that range. The lifting units handle LeGall 5/3 and
+Deslauriers-Dubuc 9/7 at depths 1 to 3.
 
 Configuration sets
 ------------------
@@ -226,7 +222,7 @@ decoded                       four 16-bit coefficients a word      2,176
 compressed at 2:1             10 bits a sample, halved             680
 ============================  ===================================  ============
 
-Four decoded rows (8,704 words) cannot be held, so the rows ahead stay compressed. Each
+Rows r to r+3 decoded (8,704 words) cannot be held, so the rows ahead stay compressed. Each
 slice part is parsed in stages, its coarse levels when the coarse synthesis reaches its
 row and its finest level when the finest synthesis does, and only the rows in synthesis
 are held decoded. The partitions are loaded one after another and synthesize in lockstep,
@@ -240,8 +236,7 @@ occupancy of the store and of the history SRAM that the reference model computes
 wavelet and depth at 2:1 over at least 16 slice rows of a 1080-line picture. LeGall 5/3
 at depths 1 to 3 and Deslauriers-Dubuc 9/7 at depth 1 are expected to fit. Deslauriers-Dubuc
 9/7 at depth 3 does not fit, since the reference model puts its need at about 5,100 words
-at output line 8r+3. An
-assertion in the RTL checks the occupancy.
+at output line 8r+3. An assertion in the RTL checks the occupancy.
 
 A picture whose wavelet and depth lie outside the envelope is read from the stream and
 dropped, and ``vid_error`` pulses once for it. It is never decoded wrongly. The final table
@@ -252,12 +247,12 @@ chroma samples. The reach below is the largest distance from an output sample to
 edge of a coefficient that it depends on, for the horizontal and the vertical synthesis
 alike.
 
-=================  =======  =======  =======
-Wavelet            Depth 1  Depth 2  Depth 3
-=================  =======  =======  =======
-LeGall 5/3         3        7        15
-Deslauriers-Dubuc  5        13       29
-=================  =======  =======  =======
+=====================  =======  =======  =======
+Wavelet                Depth 1  Depth 2  Depth 3
+=====================  =======  =======  =======
+LeGall 5/3             3        7        15
+Deslauriers-Dubuc 9/7  5        13       29
+=====================  =======  =======  =======
 
 Every pair except Deslauriers-Dubuc 9/7 at depth 3 stays within 16 samples, so luma
 and chroma are exact at every stripe edge. At 9/7 depth 3 chroma samples 1, 2, 3, 5, 235,
@@ -265,6 +260,23 @@ and chroma are exact at every stripe edge. At 9/7 depth 3 chroma samples 1, 2, 3
 samples a line), but that pair is outside the memory envelope. The dealer therefore sends
 no slice beyond the 32-pixel window. The reference model's window check computes this
 table for every pair.
+
+Pipeline
+========
+
+Every unit is pipelined for 103 MHz at the slow corner, which allows about 20 levels of
+simple gates a cycle. A 16-bit adder followed by a mux fits in one cycle, and a 32 x 32
+multiply does not. Two loops cannot be pipelined and are fixed by the architecture:
+
+* The parser's bit-pointer update closes in one cycle, because each code starts where the
+  previous one ends.
+* From the read of a coefficient SRAM to the write into the output FIFO a sample takes at
+  most 32 core cycles without back-pressure, because the composer drains all four stripes
+  in lockstep. An assertion in the RTL checks that bound.
+
+SRAM read data is registered in a flop at the macro with no logic in front of it (see
+`Read path`_). Every partition port except the clock, the reset and the scan ports is
+registered on both sides of the boundary.
 
 Throughput
 ==========
@@ -347,7 +359,7 @@ At the slow corner the macros ask for up to 1.05 ns of hold on ``A_DIN`` and 0.9
 0.32 ns, so each input needs 1.05 + 0.05 - 0.32 = 0.78 ns of added delay, or 0.82 ns after
 the 5% early derate. Two delay cells (``sg13g2_dlygate4sd3_1`` and
 ``sg13g2_dlygate4sd1_1``) give about 0.84 ns with a light load. The same pair gives about
-0.39 ns at the fast corner, against 0.33 ns needed there. The margin is small at the slow
+0.39 ns at the fast corner, against the 0.33 ns that the SRAM's fast view asks for. The margin is small at the slow
 corner, so hold repair sets the final count.
 
 The SRAM clock pins are balanced with the flops. Clocking them early would spend most of
@@ -364,8 +376,8 @@ A single-port macro has 76 driven nets (64 data, 10 address, enable and write) a
 two-port macro 54 (32 data, two 10-bit addresses, write and read). A pair of delay cells
 is 30.8 um2. The standard-cell areas are the planned cell counts at 22 um2 a cell. These
 figures are estimates. The fast views of the SRAMs are characterized at -55 C, not
--40 C, which makes the fast-corner hold at their pins slightly pessimistic, and figures
-that rest on them are marked as such.
+-40 C, which makes the fast-corner hold at their pins, and the fast-corner figure above,
+slightly pessimistic.
 
 Crossings
 =========
@@ -472,8 +484,9 @@ the video pins sit in the gap between ``u_ofifo1`` and ``u_ofifo2``.
 
 The height is 2.04 + 0.15 + 0.50 = 2.69 mm, so the 2:1 outline is about 5.4 x 2.7 mm. It
 leaves about 0.6 mm on each side of the row, which carries only the power grid and the
-scan wiring to ``u_stripe0`` and from ``u_stripe3``. The top's own 303,600 um2 of standard
-cells (12,000 x 22 um2 x 1.15) fit in the two strips. Signals route on Metal1 to
+scan wiring to ``u_stripe0`` and from ``u_stripe3``. The two strips have about 2.4 mm2 outside the SRAMs
+and their halos, well above the top's own 303,600 um2 of standard cells
+(12,000 x 22 um2 x 1.15). Signals route on Metal1 to
 TopMetal1.
 
 Clock trees
@@ -508,8 +521,8 @@ without TopMetal2, which belongs to the chip.
 The static drop limit of 3% (36 mV) is split 1.5% (18 mV) to the top and 1.5% to the
 partition, because the drops add. On a planning estimate of 30 to 40 mW a partition, a
 partition draws 25 to 33 mA. The LEF allows 15 mA per um of TopMetal1, 2 mA per um of
-Metal2 to Metal5, 1 mA per um of Metal1, and 0.4 mA per cut of Via1 to Via4, so a single
-2.2 um TopMetal1 strap can carry 33 mA. The limits are expected to bind first at the via
+Metal2 to Metal5, 1 mA per um of Metal1, and 0.4 mA per cut of Via1 to Via4, so one 2.2 um
+TopMetal1 strap could carry a whole partition's current. The limits are expected to bind first at the via
 arrays that feed the SRAM supply pins. A project script holds every segment of
 ``ir/NET.current.csv`` to the LEF's DC current density.
 
@@ -535,6 +548,8 @@ the flop and port driver about 0.8 ns, leaving about 1.6 ns. The video outputs m
 the fast corner, against 1.05 ns required, so about 0.6 ns is added by delay cells or by
 a minimum ``vid_clk`` insertion.
 
-Hold buffers and delay cells stay under 10% of standard-cell area at each level. A
-project script counts them and reports, per level and corner, the hold-buffer area and
+With about 2,200 um2 on the 34 ingress inputs and 1,400 um2 on the 44 video outputs
+(two ``sg13g2_dlygate4sd3_1`` each), the top's estimate is about 10,300 um2, 3.9% of its
+264,000 um2, and the partition's is 2.4% before scan-shift repair. Hold buffers and
+delay cells must stay under 10% of standard-cell area at each level. A project script counts them and reports, per level and corner, the hold-buffer area and
 the worst hold slack of each class.
