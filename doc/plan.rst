@@ -286,9 +286,9 @@ cycles, and the locked goal ``bench_line_cycles`` holds the workload to at most 
 8-line slice row then lasts 12,207 cycles.
 
 Slices arrive in raster order, so the partitions receive their slices one after another.
-Parsing at arrival would have to follow the whole stream in whichever partition is
-receiving: 1920 x 1080 x 2 x 60 = 248.8 million codes a second, or 2.42 codes a cycle, and
-the lockstep synthesis would deadlock on the store. The stream is therefore stored
+Parsing at arrival would have to keep up with the whole stream in whichever partition is
+receiving, which is 1920 x 1080 x 2 x 60 = 248.8 million codes a second or 2.42 codes a
+cycle, and the lockstep synthesis would deadlock on the store. The stream is therefore stored
 compressed on arrival, and all four partitions parse in parallel as their synthesis needs
 the data.
 
