@@ -1,0 +1,161 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth place abstract images clean-build FORCE
+
+BUILD := build
+FLOW_DIR := flow
+PYTHON := python3
+
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KIT_REF := $(KIT)/libs.ref
+TRACKS_INFO := $(KIT)/libs.tech/librelane/sg13g2_stdcell/tracks.info
+RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SC_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+STD_LIB_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+STD_LIB_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+STD_LIB_typ := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# the srams' fast view is characterized at -55 C
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_fast := fast_1p32V_m55C
+SRAM_CORNER_typ := typ_1p20V_25C
+sram_lef = $(KIT_REF)/sg13g2_sram/lef/$(1).lef
+sram_lib = $(KIT_REF)/sg13g2_sram/lib/$(1)_$(SRAM_CORNER_$(2)).lib
+
+SRAM_SP := RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM_DP := RM_IHPSG13_2P_1024x32_c2_bm_bist
+
+# synthesis maps to plain flops, which the scan stage swaps for their twins
+DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+# rtl of each level, as its design file lists it
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+vdec_stripe_RTL := $(call design_files,designs/vdec_stripe.json)
+vdec_RTL := $(call design_files,design.json)
+SDC_HELPER_DIR := /opt/signoff
+
+PARSERS ?= 2
+
+# partition
+STRIPE := $(BUILD)/vdec_stripe
+vdec_stripe_MACRO_LEFS := $(call sram_lef,$(SRAM_SP))
+vdec_stripe_MACRO_LIBS_slow := $(call sram_lib,$(SRAM_SP),slow)
+vdec_stripe_MACRO_LIBS_fast := $(call sram_lib,$(SRAM_SP),fast)
+vdec_stripe_MACRO_LIBS_typ := $(call sram_lib,$(SRAM_SP),typ)
+vdec_stripe_PARAMETERS := PARSERS=$(PARSERS)
+vdec_stripe_BLACKBOXES :=
+vdec_stripe_LEVEL := stripe
+vdec_stripe_SDC ?= constraints/vdec_stripe_func.sdc
+
+# top, with the partition as a macro
+TOP := $(BUILD)/vdec
+ABSTRACT := $(STRIPE)/abstract
+vdec_MACRO_LEFS := $(call sram_lef,$(SRAM_DP)) $(ABSTRACT)/vdec_stripe.lef
+vdec_MACRO_LIBS_slow := $(call sram_lib,$(SRAM_DP),slow) $(ABSTRACT)/vdec_stripe_slow.lib
+vdec_MACRO_LIBS_fast := $(call sram_lib,$(SRAM_DP),fast) $(ABSTRACT)/vdec_stripe_fast.lib
+vdec_MACRO_LIBS_typ := $(call sram_lib,$(SRAM_DP),typ) $(ABSTRACT)/vdec_stripe_typ.lib
+vdec_PARAMETERS :=
+vdec_BLACKBOXES := vdec_stripe
+vdec_LEVEL := top
+vdec_SDC ?= constraints/vdec_func.sdc
+
+all: place abstract
+
+synth: $(STRIPE)/1_synth.v
+place: $(STRIPE)/5_place.odb
+abstract: $(ABSTRACT)/vdec_stripe.lef $(ABSTRACT)/vdec_stripe_slow.lib \
+  $(ABSTRACT)/vdec_stripe_fast.lib $(ABSTRACT)/vdec_stripe_typ.lib
+top-synth: $(TOP)/1_synth.v
+top-place: $(TOP)/5_place.odb
+images: doc/images/vdec_stripe_placed.png doc/images/vdec_placed.png
+
+# environment of every step of one design
+stage_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
+  FLOW_DIR=$(FLOW_DIR) SETTINGS=$(FLOW_DIR)/$(1).tcl SDC_FILE=$($(1)_SDC) THREADS=$(THREADS) \
+  TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+  LIB_SLOW=$(STD_LIB_slow) MACRO_LIBS_SLOW="$($(1)_MACRO_LIBS_slow)" \
+  LIBS_SLOW="$(STD_LIB_slow) $($(1)_MACRO_LIBS_slow)" \
+  LIBS_FAST="$(STD_LIB_fast) $($(1)_MACRO_LIBS_fast)" \
+  LIBS_TYP="$(STD_LIB_typ) $($(1)_MACRO_LIBS_typ)" \
+  TRACKS_INFO=$(TRACKS_INFO) RC_FILE=$(RC_FILE) DONT_USE="$(DONT_USE)"
+
+LAYOUT_SCRIPTS := $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/tracks.tcl
+
+define design_rules
+$(BUILD)/$(1)/stamps/synth.sha: $($(1)_SDC) FORCE
+	$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $($(1)_RTL) $($(1)_SDC) tools/synth.tcl \
+	  $($(1)_MACRO_LIBS_slow) --value "$($(1)_PARAMETERS)" --value "$(DONT_USE)"
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth.sha
+	mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	env $(call stage_env,$(1)) PARAMETERS="$($(1)_PARAMETERS)" BLACKBOXES="$($(1)_BLACKBOXES)" \
+	  RTL_FILES="$($(1)_RTL)" SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(SYNTH) > $(BUILD)/$(1)/logs/1_synth.log 2>&1
+	$(PYTHON) $(FLOW_DIR)/unit_cells.py $$@ --top $(1) --lib $(STD_LIB_slow) \
+	  > $(BUILD)/$(1)/reports/unit_cells.txt
+
+$(BUILD)/$(1)/stamps/floorplan.sha: $(BUILD)/$(1)/1_synth.v FORCE
+	$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(FLOW_DIR)/$(1).tcl $(LAYOUT_SCRIPTS) \
+	  $(FLOW_DIR)/floorplan_$($(1)_LEVEL).tcl $($(1)_MACRO_LEFS)
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha
+	env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/floorplan_$($(1)_LEVEL).tcl \
+	  > $(BUILD)/$(1)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/2_floorplan.log; false)
+
+$(BUILD)/$(1)/stamps/scan.sha: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(FLOW_DIR)/scan.tcl
+
+$(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
+	env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/scan.tcl \
+	  > $(BUILD)/$(1)/logs/3_scan.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/3_scan.log; false)
+
+$(BUILD)/$(1)/stamps/pdn.sha: $(BUILD)/$(1)/3_scan.odb FORCE
+	$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/pdn_$($(1)_LEVEL).tcl
+
+$(BUILD)/$(1)/4_pdn.odb: $(BUILD)/$(1)/stamps/pdn.sha
+	env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/pdn_$($(1)_LEVEL).tcl \
+	  > $(BUILD)/$(1)/logs/4_pdn.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/4_pdn.log; false)
+
+$(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/4_pdn.odb FORCE
+	$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $($(1)_SDC) $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/place.tcl \
+	  $(FLOW_DIR)/read_constraints.tcl
+
+$(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/stamps/place.sha
+	env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/place.tcl \
+	  > $(BUILD)/$(1)/logs/5_place.log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/5_place.log; false)
+endef
+
+$(eval $(call design_rules,vdec_stripe))
+$(eval $(call design_rules,vdec))
+
+# the top reads the partition as a macro
+$(TOP)/stamps/floorplan.sha: $(ABSTRACT)/vdec_stripe.lef
+
+# partition abstract and its timing views, one corner a session
+$(STRIPE)/stamps/abstract.sha: $(STRIPE)/5_place.odb FORCE
+	$(PYTHON) $(FLOW_DIR)/stamp.py $@ $< $(vdec_stripe_SDC) $(FLOW_DIR)/abstract.tcl \
+	  $(FLOW_DIR)/timing_view.tcl $(FLOW_DIR)/view_sdc.py
+
+$(ABSTRACT)/vdec_stripe.lef: $(STRIPE)/stamps/abstract.sha
+	mkdir -p $(@D)
+	$(PYTHON) $(FLOW_DIR)/view_sdc.py $(vdec_stripe_SDC) > $(ABSTRACT)/view.sdc
+	env $(call stage_env,vdec_stripe) $(PNR) $(FLOW_DIR)/abstract.tcl \
+	  > $(STRIPE)/logs/6_abstract.log 2>&1 || (tail -20 $(STRIPE)/logs/6_abstract.log; false)
+
+$(ABSTRACT)/vdec_stripe_%.lib: $(ABSTRACT)/vdec_stripe.lef
+	env $(call stage_env,vdec_stripe) CORNER=$* VIEW_SDC=$(ABSTRACT)/view.sdc \
+	  $(PNR) $(FLOW_DIR)/timing_view.tcl > $(STRIPE)/logs/6_view_$*.log 2>&1 \
+	  || (tail -20 $(STRIPE)/logs/6_view_$*.log; false)
+
+# pictures of the placed levels
+doc/images/%_placed.png: $(BUILD)/%/5_place.odb $(FLOW_DIR)/image.tcl
+	env $(call stage_env,$*) IMAGE_FILE=$@ $(IMAGE) $(FLOW_DIR)/image.tcl \
+	  > $(BUILD)/$*/logs/image.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image.log; false)
+
+clean-build:
+	rm -rf $(STRIPE) $(TOP)
+
+FORCE:

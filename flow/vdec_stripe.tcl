@@ -1,0 +1,49 @@
+# floorplan
+set die_width 1020.48
+set die_height 2041.2
+set core_margin_x 10.08
+set core_margin_y 11.34
+
+set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set sram_halo 8.0
+set sram_channel 100.0
+
+# south to north; MX turns the pins up, R0 leaves them down
+set sram_stack {
+  u_coef0 MX
+  u_coef1 R0
+  u_coef2 MX
+  u_hist  R0
+}
+
+set south_units {u_slice_input* u_parser* u_coef_parser* u_dequant*}
+set north_units {u_lift_horizontal* u_pixel_pack*}
+set east_units {u_lift_vertical*}
+set east_column_width 200.0
+
+# least share of the free height that either band gets
+set band_floor 0.3
+
+set pin_groups {
+  bottom {cfg_* slc_* scan_mode scan_en}
+  top    {pix_*}
+  left   {scan_in*}
+  right  {scan_out*}
+}
+set centre_pins {core_clk core_rst_n}
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+set signal_layers Metal1-Metal5
+set sram_blocked_layers {Metal1 Metal2 Metal3 Metal4}
+
+# power grid
+set rail_width 0.44
+set sram_strap_width 3.0
+set sram_strap_pitch 20.0
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+
+# placement
+set place_density 0.6
