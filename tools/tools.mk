@@ -1,0 +1,15 @@
+# tool invocations for the flow; the rest of the Makefile names no tool
+
+THREADS ?= 4
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
+PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
+
+# synthesis: the script reads its settings from the environment
+SYNTH = gatesyn tools/synth.tcl
+
+# layout: OpenROAD Tcl scripts, one session each
+PNR = laypnr -exit -no_init -threads $(THREADS)
+
+# the router does not draw, so pictures come from OpenROAD on the DEF
+IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
