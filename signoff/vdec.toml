@@ -23,9 +23,9 @@ output_ns = [0.0, 16.0]
 
 [[macro]]
 name = "vdec_stripe"
-lef = "build/vdec_stripe/vdec_stripe.lef"
+lef = "build/vdec_stripe/abstract/vdec_stripe.lef"
 gds = "build/vdec_stripe/final.gds"
-lib = { slow = "build/vdec_stripe/vdec_stripe_slow.lib", typical = "build/vdec_stripe/vdec_stripe_typ.lib", fast = "build/vdec_stripe/vdec_stripe_fast.lib" }
+lib = { slow = "build/vdec_stripe/abstract/vdec_stripe_slow.lib", typical = "build/vdec_stripe/abstract/vdec_stripe_typ.lib", fast = "build/vdec_stripe/abstract/vdec_stripe_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

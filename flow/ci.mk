@@ -1,0 +1,37 @@
+.PHONY: ci check-targets check-targets-bad
+
+CI_DIR := build/ci
+CI_STRIPE_PLACED ?= build/vdec_stripe/5_place.def
+CI_TOP_SYNTH ?= build/vdec/1_synth.v
+
+# one line in the results for each step, and every step runs even after a failure
+ci_step = if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo "PASS $(1)" | tee -a $(CI_DIR)/results; \
+  else echo "FAIL $(1)" | tee -a $(CI_DIR)/results; tail -n 30 $(CI_DIR)/$(1).log; fi
+
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(call ci_step,lock,signoff lock)
+	@$(call ci_step,bench-stripe,signoff run signoff/vdec_stripe.toml --only lock$(comma)design$(comma)bench)
+	@$(call ci_step,bench-top,signoff run signoff/vdec.toml --only lock$(comma)design$(comma)bench)
+	@$(call ci_step,place-stripe,$(MAKE) place-stripe)
+	@$(call ci_step,eqcheck-stripe,$(MAKE) eqcheck-stripe)
+	@$(call ci_step,early-stripe,signoff run signoff/vdec_stripe.toml --early $(CI_STRIPE_PLACED))
+	@$(call ci_step,synth-top,$(MAKE) top-synth)
+	@$(call ci_step,early-top,signoff run signoff/vdec.toml --early $(CI_TOP_SYNTH))
+	@$(call ci_step,targets,$(MAKE) check-targets)
+	@$(call ci_step,targets-bad,$(MAKE) check-targets-bad)
+	@! grep -q '^FAIL' $(CI_DIR)/results
+
+comma := ,
+
+check-targets:
+	python3 flow/check_targets.py --level stripe --def $(CI_STRIPE_PLACED) --settings flow/vdec_stripe.tcl
+
+# the bad case must fail, and for the two faults planted in it
+check-targets-bad:
+	mkdir -p $(CI_DIR)
+	python3 flow/check_targets.py --level stripe --def tests/cases/targets_bad/placed.def \
+	  --settings flow/vdec_stripe.tcl > $(CI_DIR)/targets_bad.txt; test $$? -eq 1
+	grep -q '^FAIL  stack/layout  u_coef1 is MX, not R0' $(CI_DIR)/targets_bad.txt
+	grep -q '^FAIL  pins/sides .*pix_data\[0\] on south' $(CI_DIR)/targets_bad.txt
