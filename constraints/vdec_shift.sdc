@@ -21,15 +21,17 @@ set_load 0.025 [all_outputs]
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
 
+# the tester changes every input on the falling edge, because the tree's insertion would let a change
+# after the rising edge at the pin reach the first flops ahead of their own clock edge
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$tester -max 16.0 $scan_inputs
-set_input_delay {*}$tester -min 1.0 $scan_inputs
+set_input_delay {*}$tester -clock_fall -max 16.0 $scan_inputs
+set_input_delay {*}$tester -clock_fall -min 1.0 $scan_inputs
 set_output_delay {*}$tester -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
 
 set functional_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$tester -max 16.0 $functional_inputs
-set_input_delay {*}$tester -min 1.0 $functional_inputs
+set_input_delay {*}$tester -clock_fall -max 16.0 $functional_inputs
+set_input_delay {*}$tester -clock_fall -min 1.0 $functional_inputs
 set functional_outputs [get_ports {s_axis_tready vid_data[*] vid_valid vid_frame vid_line vid_error}]
 set_output_delay {*}$tester -max 16.0 $functional_outputs
 set_output_delay {*}$tester -min 0.0 $functional_outputs
