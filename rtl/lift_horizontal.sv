@@ -1,0 +1,237 @@
+module lift_horizontal (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        abort,
+  input  logic        frame_go,
+  input  logic        frame_first,
+  input  logic        frame_flush,
+  input  logic [63:0] hist_q,
+  output logic        quad_valid,
+  output logic [15:0] quad_cb,
+  output logic [15:0] quad_y0,
+  output logic [15:0] quad_cr,
+  output logic [15:0] quad_y1
+);
+
+  localparam int Y = 0;
+  localparam int CB = 1;
+  localparam int CR = 2;
+
+  function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  function automatic logic signed [15:0] halve(input logic signed [15:0] value);
+    logic signed [16:0] rounded;
+    rounded = 17'(value) + 17'sd1;
+    return rounded[16:1];
+  endfunction
+
+  // frame timing from the first read request
+  logic [11:1] frame;
+  logic        read_first;
+  logic        read_flush;
+  logic        feed_first;
+  logic        feed_flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame <= '0;
+    end else if (abort) begin
+      frame <= '0;
+    end else begin
+      frame <= {frame[10:1], frame_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_go) begin
+      read_first <= frame_first;
+      read_flush <= frame_flush;
+    end
+    if (frame[5]) begin
+      feed_first <= read_first;
+      feed_flush <= read_flush;
+    end
+  end
+
+  // words of the frame: Y pixels 0-3, Cb 0-3, Y pixels 4-7, Cr 0-3
+  logic [63:0] luma_low;
+  logic [63:0] luma_high;
+  logic [63:0] blue;
+  logic [63:0] red;
+
+  always_ff @(posedge clk) begin
+    if (frame[3]) begin
+      luma_low <= hist_q;
+    end
+    if (frame[4]) begin
+      blue <= hist_q;
+    end
+    if (frame[6]) begin
+      luma_high <= hist_q;
+    end
+    if (frame[7]) begin
+      red <= hist_q;
+    end
+  end
+
+  // feeds: luma at frame offsets 2 to 5, chroma at 2 and 4
+  logic        luma_feed;
+  logic        chroma_feed;
+  logic        feed_start;
+  logic        feed_end;
+  logic        feed_bubble;
+  logic [31:0] luma_pair;
+  logic [31:0] blue_pair;
+  logic [31:0] red_pair;
+
+  always_comb begin
+    luma_feed = 1'b0;
+    chroma_feed = 1'b0;
+    feed_start = 1'b0;
+    feed_end = 1'b0;
+    feed_bubble = 1'b0;
+    luma_pair = luma_low[31:0];
+    blue_pair = blue[31:0];
+    red_pair = red[31:0];
+    if (frame[8]) begin
+      luma_feed = 1'b1;
+      chroma_feed = 1'b1;
+      feed_start = feed_first;
+      feed_end = feed_flush;
+    end
+    if (frame[9]) begin
+      luma_feed = 1'b1;
+      feed_bubble = feed_flush;
+      luma_pair = luma_low[63:32];
+    end
+    if (frame[10] && !feed_flush) begin
+      luma_feed = 1'b1;
+      chroma_feed = 1'b1;
+      luma_pair = luma_high[31:0];
+      blue_pair = blue[63:32];
+      red_pair = red[63:32];
+    end
+    if (frame[11] && !feed_flush) begin
+      luma_feed = 1'b1;
+      luma_pair = luma_high[63:32];
+    end
+  end
+
+  // three lanes: predict the even sample, then update the odd one
+  logic               feed [3];
+  logic [31:0]        pair [3];
+  logic signed [15:0] odd_last [3];
+  logic signed [15:0] even_last [3];
+  logic signed [15:0] even_lift [3];
+  logic signed [15:0] stage_low [3];
+  logic signed [15:0] stage_odd [3];
+  logic signed [15:0] stage_even [3];
+  logic signed [15:0] odd_lift [3];
+  logic signed [15:0] out_low [3];
+  logic signed [15:0] out_high [3];
+  logic               stage_feed [3];
+
+  assign feed[Y] = luma_feed;
+  assign feed[CB] = chroma_feed;
+  assign feed[CR] = chroma_feed;
+  assign pair[Y] = luma_pair;
+  assign pair[CB] = blue_pair;
+  assign pair[CR] = red_pair;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      logic signed [15:0] even_in;
+      logic signed [15:0] odd_in;
+      logic signed [15:0] odd_left;
+      even_in = pair[c][15:0];
+      odd_in = pair[c][31:16];
+      odd_left = feed_start ? odd_in : odd_last[c];
+      even_lift[c] = saturate(18'(even_in) - ((18'(odd_left) + 18'(odd_in) + 18'sd2) >>> 2));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      if (feed[c] && !feed_bubble) begin
+        stage_low[c] <= even_last[c];
+        stage_odd[c] <= odd_last[c];
+        stage_even[c] <= feed_end ? even_last[c] : even_lift[c];
+        if (!feed_end) begin
+          odd_last[c] <= pair[c][31:16];
+          even_last[c] <= even_lift[c];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 3; c++) begin
+        stage_feed[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        stage_feed[c] <= feed[c] & ~abort;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      odd_lift[c] = saturate(18'(stage_odd[c]) + ((18'(stage_low[c]) + 18'(stage_even[c]) + 18'sd1) >>> 1));
+    end
+  end
+
+  // luma runs one pair behind its lane so that each quad meets its chroma sample
+  logic signed [15:0] luma_emit_low;
+  logic signed [15:0] luma_emit_high;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      if (stage_feed[c]) begin
+        out_low[c] <= halve(stage_low[c]);
+        out_high[c] <= halve(odd_lift[c]);
+      end
+    end
+    if (stage_feed[Y]) begin
+      luma_emit_low <= out_low[Y];
+      luma_emit_high <= out_high[Y];
+    end
+  end
+
+  // quads leave two cycles after their luma feed
+  logic [1:0] emit;
+  logic [1:0] emit_valid;
+  logic [1:0] emit_second;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      emit <= '0;
+      emit_valid <= '0;
+      emit_second <= '0;
+    end else if (abort) begin
+      emit <= '0;
+      emit_valid <= '0;
+      emit_second <= '0;
+    end else begin
+      emit <= {emit[0], luma_feed};
+      emit_valid <= {emit_valid[0], (frame[8] | frame[9]) ? !feed_first : !feed_flush};
+      emit_second <= {emit_second[0], frame[9] | frame[11]};
+    end
+  end
+
+  assign quad_valid = emit[1] & emit_valid[1];
+  assign quad_y0 = luma_emit_low;
+  assign quad_y1 = luma_emit_high;
+  assign quad_cb = emit_second[1] ? out_high[CB] : out_low[CB];
+  assign quad_cr = emit_second[1] ? out_high[CR] : out_low[CR];
+
+endmodule

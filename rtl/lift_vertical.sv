@@ -1,0 +1,152 @@
+module lift_vertical (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [47:0] band_data,
+  input  logic        beat_load,
+  input  logic        group_go,
+  input  logic [1:0]  pass_mode,
+  input  logic        dc_half,
+  input  logic        dc_load,
+  input  logic [1:0]  dc_lane,
+  input  logic [63:0] hist_q,
+  input  logic        wdata_load,
+  input  logic [1:0]  wdata_sel,
+  output logic [63:0] hist_wdata
+);
+
+  localparam logic [1:0] MODE_FIRST = 2'd1;
+  localparam logic [1:0] MODE_FLUSH = 2'd2;
+
+  localparam logic [1:0] SEL_ODD = 2'd0;
+  localparam logic [1:0] SEL_EVEN = 2'd1;
+
+  function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
+    if (value > 18'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -18'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  // beats of the next group, oldest first
+  logic [47:0] beat_next [2];
+  logic [47:0] beat_cur [2];
+
+  always_ff @(posedge clk) begin
+    if (beat_load) begin
+      beat_next[1] <= band_data;
+      beat_next[0] <= beat_next[1];
+    end
+    if (group_go) begin
+      beat_cur[0] <= beat_next[0];
+      beat_cur[1] <= beat_next[1];
+    end
+  end
+
+  // group timing from the first read request
+  logic [6:1] go;
+  logic [1:0] mode;
+  logic       half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      go <= '0;
+    end else begin
+      go <= {go[5:1], group_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_go) begin
+      mode <= pass_mode;
+      half <= dc_half;
+    end
+  end
+
+  // history words of the group
+  logic signed [15:0] odd_old [4];
+  logic signed [15:0] even_old [4];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (go[3]) begin
+        odd_old[i] <= hist_q[16*i +: 16];
+      end
+      if (go[4]) begin
+        even_old[i] <= hist_q[16*i +: 16];
+      end
+    end
+  end
+
+  // new even samples and raw odd samples of the four columns
+  logic signed [15:0] even_in [4];
+  logic signed [15:0] odd_in [4];
+  logic signed [15:0] odd_left [4];
+  logic signed [15:0] even_lift [4];
+  logic signed [15:0] even_new [4];
+  logic signed [15:0] odd_new [4];
+  logic signed [15:0] odd_lift [4];
+  logic signed [15:0] odd_out [4];
+
+  always_comb begin
+    even_in[0] = half ? hist_q[47:32] : hist_q[15:0];
+    even_in[1] = beat_cur[0][15:0];
+    even_in[2] = half ? hist_q[63:48] : hist_q[31:16];
+    even_in[3] = beat_cur[1][15:0];
+    odd_in[0] = beat_cur[0][31:16];
+    odd_in[1] = beat_cur[0][47:32];
+    odd_in[2] = beat_cur[1][31:16];
+    odd_in[3] = beat_cur[1][47:32];
+    for (int i = 0; i < 4; i++) begin
+      odd_left[i] = (mode == MODE_FIRST) ? odd_in[i] : odd_old[i];
+      even_lift[i] = saturate(18'(even_in[i]) - ((18'(odd_left[i]) + 18'(odd_in[i]) + 18'sd2) >>> 2));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go[5]) begin
+      for (int i = 0; i < 4; i++) begin
+        even_new[i] <= (mode == MODE_FLUSH) ? even_old[i] : even_lift[i];
+        odd_new[i] <= odd_in[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      odd_lift[i] = saturate(18'(odd_old[i]) + ((18'(even_old[i]) + 18'(even_new[i]) + 18'sd1) >>> 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go[6]) begin
+      for (int i = 0; i < 4; i++) begin
+        odd_out[i] <= odd_lift[i];
+      end
+    end
+  end
+
+  // write data, one history word at a time
+  logic [15:0] dc_word [3];
+
+  always_ff @(posedge clk) begin
+    if (dc_load && dc_lane != 2'd3) begin
+      dc_word[dc_lane] <= band_data[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dc_load && dc_lane == 2'd3) begin
+      hist_wdata <= {band_data[15:0], dc_word[2], dc_word[1], dc_word[0]};
+    end else if (wdata_load) begin
+      case (wdata_sel)
+        SEL_ODD: hist_wdata <= {odd_new[3], odd_new[2], odd_new[1], odd_new[0]};
+        SEL_EVEN: hist_wdata <= {even_new[3], even_new[2], even_new[1], even_new[0]};
+        default: hist_wdata <= {odd_out[3], odd_out[2], odd_out[1], odd_out[0]};
+      endcase
+    end
+  end
+
+endmodule
