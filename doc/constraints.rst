@@ -1,0 +1,155 @@
+Sevillana-VDEC timing constraints
+=================================
+
+Each level has one SDC file per mode. The files name only ports and clocks, so they read
+the same on the synthesized netlist, the placed database and the flat layout that
+sign-off times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``func``
+     - ``shift``
+   * - ``vdec``
+     - ``constraints/vdec_func.sdc``
+     - ``constraints/vdec_shift.sdc``
+   * - ``vdec_stripe``
+     - ``constraints/vdec_stripe_func.sdc``
+     - ``constraints/vdec_stripe_shift.sdc``
+
+Every file sets the same on-chip variation, 0.95 early and 1.05 late on cell and net
+delays, drives every input (clocks included) from ``sg13g2_buf_4`` and loads every output
+with 25 fF. The partition files source the sign-off helper ``/opt/signoff/sdc.tcl``, so
+synthesis must be given that folder to read them.
+
+Modes
+-----
+
+=========  =============  ===========  =========================================================
+Mode       ``scan_mode``  ``scan_en``  Clocks
+=========  =============  ===========  =========================================================
+``func``   0              0            ``core_clk``, ``rx_clk``, ``vid_clk``
+``shift``  1              free         ``scan_clk`` on every tree, through the ``clock_mux`` at each root
+=========  =============  ===========  =========================================================
+
+``scan_en`` is free in ``shift``, so the shift path and the functional path into every
+scan flop are both timed against ``scan_clk``. The reset pins carry no case analysis in
+either mode.
+
+Clocks
+------
+
+Setup uncertainty is 3% of each period and hold uncertainty is 0.05 ns.
+
+=============  ===============  ==========  ======  ===========  ==========
+Clock          Source port      Period      Mode    Setup unc.   Hold unc.
+=============  ===============  ==========  ======  ===========  ==========
+``core_clk``   ``core_clk``     9.708 ns    func    0.292 ns     0.05 ns
+``rx_clk``     ``rx_clk``       16.0 ns     func    0.48 ns      0.05 ns
+``vid_clk``    ``vid_clk``      13.468 ns   func    0.405 ns     0.05 ns
+``scan_clk``   ``scan_clk``     40.0 ns     shift   1.2 ns       0.05 ns
+=============  ===============  ==========  ======  ===========  ==========
+
+``vid_clk`` is constrained at 74.25 MHz, the faster of its two rates. In the partition
+files the clock on port ``core_clk`` is named ``scan_clk`` in ``shift``, because the
+top's clock mux puts ``scan_clk`` on that port.
+
+Top-level port budgets
+----------------------
+
+The ingress and video budgets count from the clock pin (plain ``-clock``), because the
+stream receiver and the SDI formatter are timed to the clock at the block boundary. The
+``shift`` budgets count from the mean register arrival through ``at_mean_arrival``.
+
+============================================  ======  ============  ========  ========  ========================
+Ports                                         Mode    Clock         Min (ns)  Max (ns)  Reference
+============================================  ======  ============  ========  ========  ========================
+``s_axis_tdata``, ``_tvalid``, ``_tlast``     func    ``rx_clk``    0.8       10.4      clock pin
+``s_axis_tready`` (output)                    func    ``rx_clk``    0.0       10.4      clock pin
+``vid_*`` (outputs)                           func    ``vid_clk``   -1.0      6.1       clock pin
+``scan_in``, ``scan_en``, ``s_axis_*``        shift   ``scan_clk``  1.0       16.0      mean arrival, falling edge
+``scan_out``, ``s_axis_tready``, ``vid_*``    shift   ``scan_clk``  0.0       16.0      mean arrival
+============================================  ======  ============  ========  ========  ========================
+
+A minimum output delay of -1.0 ns on ``vid_*`` is the formatter's 1.0 ns hold.
+
+In ``shift`` the tester changes every input on the falling edge of ``scan_clk``, and the
+input delays are given with ``-clock_fall``. Counted from the rising edge, a change 1.0 ns
+after the edge at the pin would reach the first flops about 4 ns before the clock does,
+because the insertion is about 5 ns. From the falling edge the earliest change is at
+21 ns, and the latest (36 ns) leaves the first flop 40 - 36 - 1.2 = 2.8 ns. This budget
+binds the ``scan_en`` tree, which must reach every scan flop in that time.
+
+Partition port budgets
+----------------------
+
+Every ``cfg_``, ``slc_`` and ``pix_`` port is registered on both sides of the boundary,
+so each side gets half the period. The budgets count from the mean register arrival and
+stand in ``signoff/vdec_stripe.toml`` as percentages of the period.
+
+===============================  ======  ====================  ====================
+Ports                            Mode    Input min / max       Output min / max
+===============================  ======  ====================  ====================
+``cfg_*``, ``slc_*``, ``pix_*``  func    0.0 / 4.854 ns (50%)  0.0 / 4.854 ns (50%)
+``cfg_*``, ``slc_*``, ``pix_*``  shift   0.0 / 20.0 ns (50%)   0.0 / 20.0 ns (50%)
+``scan_in``, ``scan_en``         shift   1.0 / 24.0 ns (60%)
+``scan_out``                     shift                         0.0 / 16.0 ns (40%)
+===============================  ======  ====================  ====================
+
+Each scan segment ends in a lockup latch that opens on the falling edge, so the scan
+ports are half-period paths. The latch changes ``scan_out`` at about 20.5 ns, and the
+output delay of 40% requires it by 40 - 16 - 1.2 = 22.8 ns. The next partition's
+``scan_in`` then arrives by 24 ns, which leaves 14.8 ns inside it.
+
+The top delivers ``scan_en`` after its own tree, at up to 36 ns plus that tree, which is
+later than the 24 ns that the partition budget assumes. The partition budget is kept at
+60% so that its own tree is built to a reachable target, and the whole ``scan_en`` path
+is judged by flat timing at the top.
+
+Exceptions
+----------
+
+Every exception has its reason in a comment right above it. No multicycle path and no
+false path inside one clock is used, so none needs a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Files
+     - Reason
+   * - case ``scan_mode`` = 0 and ``scan_en`` = 0
+     - ``*_func.sdc``
+     - the clock muxes, clock gates and scan flops take their functional inputs
+   * - case ``scan_mode`` = 1
+     - ``*_shift.sdc``
+     - ``scan_clk`` on every tree, synchronized resets held inactive
+   * - false paths from ``scan_in`` and to ``scan_out``
+     - ``*_func.sdc``
+     - ``scan_en`` = 0 closes every path through the scan ports
+   * - ``set_max_delay`` from the reset pins
+     - all
+     - asynchronous inputs that reach only reset synchronizers
+   * - ``set_max_delay`` with ``set_false_path -hold`` between clocks
+     - ``vdec_func.sdc``
+     - fifo pointers and link states cross through ``sync_bit``, and the fifo words follow them
+
+Every ``set_max_delay`` is 9.7 ns with ``-ignore_clock_latency``, one ``core_clk``
+period. It bounds the skew among the bits of a Gray pointer or link state, and the time
+from a reset pin to its synchronizers. The crossings are ``rx_clk`` to ``core_clk`` and
+back, and ``core_clk`` to ``vid_clk`` and back. Clock groups and plain false paths are not
+used for them, because either would remove the bound.
+
+In ``shift`` there is one clock, so no crossing exception is needed. The paths between
+the three trees are timed, and the delayed ``scan_clk`` branches into the ``rx_clk`` and
+``vid_clk`` muxes keep their hold within reach.
+
+Checks
+------
+
+Continuous integration runs the early sign-off check on both levels, which holds the
+clocks, uncertainty, derates, drivers, loads and port budgets to the limits and checks
+that every exception has a reason and matches a path. The scan false paths in ``func``
+match a path only once the chains are stitched, so on a netlist from before scan insertion
+they are reported as matching nothing.
