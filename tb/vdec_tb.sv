@@ -302,10 +302,13 @@ module vdec_tb;
     return -1;
   endfunction
 
-  // first sequence header that starts at or after a word
+  // first sequence header that starts at or after a word, else the next data unit
   function automatic int next_sequence_header(int index);
     for (int u = 0; u < unit_count; u++)
       if (unit_start[u] >= index && unit_code[u] == 0)
+        return unit_start[u];
+    for (int u = 0; u < unit_count; u++)
+      if (unit_start[u] >= index && unit_code[u] >= 0)
         return unit_start[u];
     return stream_words;
   endfunction
@@ -620,14 +623,18 @@ module vdec_tb;
     int length;
     int w;
     int restart;
-    realtime started;
+    string state;
 
     unit = picture_unit[target];
     length = unit_end[unit] - unit_start[unit];
-    trigger = unit_start[unit] + (length >= DEALT_MARGIN + 32 ? random_range(DEALT_MARGIN, length - 16) : length / 2);
+    if (length < DEALT_MARGIN + 32)
+      trigger = unit_start[unit] + length / 2;
+    else if (fill == FILL_FULL)
+      trigger = unit_end[unit] - random_range(16, 256 < length - DEALT_MARGIN ? 256 : length - DEALT_MARGIN);
+    else
+      trigger = unit_start[unit] + random_range(DEALT_MARGIN, length - 16);
 
     if (fill == FILL_FULL) begin
-      started = $realtime;
       wait (stall_cycles >= 64 || word_index >= trigger);
     end else begin
       pace_mode = fill == FILL_EMPTY ? PACE_TRICKLE : PACE_FULL;
@@ -638,9 +645,11 @@ module vdec_tb;
 
     w = word_index;
     restart = next_sequence_header(w);
+    state = stall_cycles >= 64 ? "full" : fill_name(fill == FILL_FULL ? FILL_PARTIAL : fill);
+    if (!vid_running)
+      state = {state, " and vid_clk stopped"};
     $display("reset %0d: %s with the ingress %s, at word %0d (unit %0d), restart at word %0d",
-             event_number, reset_name(which), stall_cycles >= 64 ? "full" : fill_name(fill == FILL_FULL ? FILL_PARTIAL : fill),
-             w, unit_of_word(w), restart);
+             event_number, reset_name(which), state, w, unit_of_word(w), restart);
     classify_stream_reset(which, w, restart);
     restart_picture = stream_pictures;
     for (int q = 0; q < stream_pictures; q++)
@@ -665,28 +674,28 @@ module vdec_tb;
 
   endtask
 
-  // the picture being sent and the next one may be lost to a video reset
+  // the picture being sent, or the next one if none is, may be lost to a video reset
   task automatic video_reset_event(int fill, int from_picture, int event_number, output int restart_picture);
     int limit;
-    int first_lost;
+    int lost_picture;
 
     if (fill == FILL_FULL) begin
-      limit = unit_start[picture_unit[stream_pictures > 4 ? stream_pictures - 4 : stream_pictures - 1]];
+      limit = unit_start[picture_unit[stream_pictures > 2 ? 2 : stream_pictures - 1]];
       wait (stall_cycles >= 64 || word_index >= limit);
     end else if (fill == FILL_EMPTY) begin
       wait (picture_done[from_picture] && current_picture < 0);
       #(random_range(0, 1000 * int'(vid_period)) * 1.0ps);
     end else begin
-      wait (current_picture > from_picture && current_offset >= picture_words[current_picture] / 3);
+      limit = random_range(picture_words[from_picture + 1] / 4, picture_words[from_picture + 1] / 2);
+      wait (current_picture > from_picture && current_offset >= limit);
       #(random_range(0, 1000 * int'(vid_period)) * 1.0ps);
     end
 
-    first_lost = current_picture >= 0 ? current_picture : next_picture;
+    lost_picture = current_picture >= 0 ? current_picture : next_picture;
     $display("reset %0d: vid_rst_n with the video side %s, in picture %0d", event_number,
-             fill == FILL_FULL && stall_cycles < 64 ? "stopped" : fill_name(fill), first_lost);
-    for (int q = first_lost; q < first_lost + 2 && q < picture_count; q++)
-      if (!picture_done[q])
-        picture_status[q] = MAY;
+             fill == FILL_FULL ? "stopped" : fill_name(fill), lost_picture);
+    if (lost_picture < picture_count && !picture_done[lost_picture])
+      picture_status[lost_picture] = MAY;
     apply_reset(RESET_VID, 1'b1);
     close_picture();
     previous_valid = 1'b0;
@@ -697,7 +706,7 @@ module vdec_tb;
     end
     #(random_range(150, 600) * 1.0ns + random_range(0, 1000 * int'(vid_period)) * 1.0ps);
     apply_reset(RESET_VID, 1'b0);
-    restart_picture = first_lost + 2;
+    restart_picture = lost_picture + 1;
   endtask
 
   task automatic wait_done(int picture);
@@ -705,72 +714,54 @@ module vdec_tb;
 
     started = $realtime;
     while (picture >= 0 && picture < picture_count && !picture_done[picture] && $realtime - started < 2.0ms)
-      #(1us);
+      #(vid_period * 1.0ns);
     if (picture >= 0 && picture < picture_count && !picture_done[picture])
       fail($sformatf("picture %0d not output in full after a reset", picture));
   endtask
 
+  // full first, with vid_clk stopped from the start so that picture 0 backs up behind picture 1
   task automatic run_stream_resets(int which);
-    int restart;
+    int restart = 0;
+    int target;
     int fills [3];
-    int count;
 
     if (stream_pictures != picture_count) begin
       fail($sformatf("%0d picture units in the stream against %0d expected pictures", stream_pictures, picture_count));
       return;
     end
-    if (stream_pictures >= 7) begin
-      fills = '{FILL_FULL, FILL_EMPTY, FILL_PARTIAL};
-      count = 3;
-    end else if (stream_pictures >= 5) begin
-      fills = '{FILL_EMPTY, FILL_PARTIAL, FILL_PARTIAL};
-      count = 2;
-    end else if (stream_pictures >= 3) begin
-      fills = '{FILL_PARTIAL, FILL_PARTIAL, FILL_PARTIAL};
-      count = 1;
-    end else begin
+    if (stream_pictures < 3) begin
       fail("the reset case needs at least three pictures");
       return;
     end
 
-    restart = 0;
-    for (int e = 0; e < count; e++) begin
-      int target;
-
+    fills = '{FILL_FULL, FILL_EMPTY, FILL_PARTIAL};
+    target = 1;
+    for (int e = 0; e < 3 && target < stream_pictures; e++) begin
       if (fills[e] == FILL_FULL) begin
         #(200ns);
         vid_running = 1'b0;
-        target = stream_pictures - 6;
       end else begin
-        target = e == 0 ? 1 : restart + 1;
-        if (e > 0) begin
-          wait (word_index >= gate_index && !s_axis_tvalid);
-          if (which == RESET_CORE)
-            wait_done(restart);
-        end
+        wait (word_index >= gate_index && !s_axis_tvalid);
+        if (which == RESET_CORE)
+          wait_done(restart);
       end
-      if (target >= stream_pictures - 1) begin
-        fail($sformatf("no picture left for reset %0d", e));
-        return;
-      end
-      stream_reset_event(which, fills[e], target, e, e + 1 < count, restart);
+      stream_reset_event(which, fills[e], target, e, e < 2, restart);
+      target = restart + 1;
     end
     gate_index = STREAM_DEPTH;
   endtask
 
   task automatic run_video_resets();
-    int restart;
+    int restart = 0;
     int fills [3];
-    int count;
 
-    fills = '{FILL_FULL, FILL_EMPTY, FILL_PARTIAL};
-    count = picture_count >= 9 ? 3 : picture_count >= 6 ? 2 : 1;
     if (picture_count < 3) begin
       fail("the reset case needs at least three pictures");
       return;
     end
+    fills = '{FILL_FULL, FILL_EMPTY, FILL_PARTIAL};
     restart = 0;
-    for (int e = 0; e < count; e++) begin
+    for (int e = 0; e < 3 && restart + 1 < picture_count; e++) begin
       if (fills[e] == FILL_FULL) begin
         #(200ns);
         vid_running = 1'b0;
