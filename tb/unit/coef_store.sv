@@ -1,0 +1,182 @@
+// bench stand-in for the front end: serves band rows from a file in request order
+module coef_store #(
+  parameter int PARSERS = 2
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         abort,
+  input  logic         test_enable,
+  input  logic [1:0]   cfg_stripe,
+  input  logic [10:0]  cfg_width,
+  input  logic [10:0]  cfg_height,
+  input  logic         cfg_wavelet,
+  input  logic [1:0]   cfg_depth,
+  input  logic [69:0]  cfg_qmatrix,
+  input  logic         slc_valid,
+  output logic         slc_ready,
+  input  logic [31:0]  slc_data,
+  input  logic         slc_first,
+  input  logic         slc_last,
+  input  logic         slc_pic,
+  input  logic [5:0]   slc_x,
+  input  logic [7:0]   slc_y,
+  input  logic [6:0]   slc_qindex,
+  input  logic [15:0]  slc_ylen,
+  input  logic [15:0]  slc_len,
+  output logic [2:0]   sram_enable,
+  output logic [2:0]   sram_write,
+  output logic [29:0]  sram_addr,
+  output logic [191:0] sram_wdata,
+  input  logic [191:0] sram_rdata,
+  output logic         synth_pic_valid,
+  output logic [10:0]  synth_width,
+  output logic [10:0]  synth_height,
+  output logic         synth_wavelet,
+  output logic [1:0]   synth_depth,
+  input  logic         synth_pic_done,
+  input  logic         band_req_valid,
+  output logic         band_req_ready,
+  input  logic [1:0]   band_req_comp,
+  input  logic [1:0]   band_req_level,
+  input  logic [7:0]   band_req_row,
+  output logic         band_valid,
+  input  logic         band_ready,
+  output logic [47:0]  band_data,
+  output logic         band_last
+);
+
+  localparam int MAX_ROWS = 64;
+  localparam int MAX_COLUMNS = 272;
+  localparam int MAX_PICTURES = 2;
+
+  logic [47:0] bands [MAX_PICTURES * 3 * 2 * MAX_ROWS * MAX_COLUMNS];
+  int pictures;
+  int widths [MAX_PICTURES];
+  int heights [MAX_PICTURES];
+  int picture;
+  int gap_percent;
+
+  assign slc_ready = 1'b1;
+  assign sram_enable = '0;
+  assign sram_write = '0;
+  assign sram_addr = '0;
+  assign sram_wdata = '0;
+  assign synth_wavelet = 1'b1;
+  assign synth_depth = 2'd1;
+
+  // request queue and the burst being sent
+  int queue_comp [$];
+  int queue_level [$];
+  int queue_row [$];
+  int last_row [3][2];
+  int column;
+  int burst_length;
+  int base;
+  bit sending;
+
+  function automatic int window_slices(int width);
+    int slices_x;
+    int first;
+    int last;
+    slices_x = width / 32;
+    first = (cfg_stripe == 0) ? 0 : 15 * cfg_stripe - 1;
+    last = (15 * cfg_stripe + 15 < slices_x - 1) ? 15 * cfg_stripe + 15 : slices_x - 1;
+    return last - first + 1;
+  endfunction
+
+  assign band_req_ready = queue_comp.size() < 8;
+
+  initial begin
+    int file;
+    string path;
+    int stripe;
+    int words;
+    if (!$value$plusargs("case=%s", path)) begin
+      $fatal(1, "no +case=DIR");
+    end
+    if (!$value$plusargs("gap=%d", gap_percent)) begin
+      gap_percent = 0;
+    end
+    file = $fopen({path, "/case.txt"}, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s/case.txt", path);
+    end
+    void'($fscanf(file, "%d %d %d", stripe, pictures, words));
+    for (int p = 0; p < pictures; p++) begin
+      void'($fscanf(file, "%d %d", widths[p], heights[p]));
+    end
+    $fclose(file);
+    $readmemh({path, "/bands.hex"}, bands);
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synth_pic_valid <= 1'b0;
+      picture <= 0;
+      sending <= 1'b0;
+      band_valid <= 1'b0;
+      band_last <= 1'b0;
+    end else if (abort) begin
+      synth_pic_valid <= 1'b0;
+      sending <= 1'b0;
+      band_valid <= 1'b0;
+      queue_comp.delete();
+      queue_level.delete();
+      queue_row.delete();
+    end else begin
+      if (!synth_pic_valid && picture < pictures) begin
+        synth_pic_valid <= 1'b1;
+        synth_width <= 11'(widths[picture]);
+        synth_height <= 11'(heights[picture]);
+        for (int c = 0; c < 3; c++) begin
+          last_row[c][0] = -1;
+          last_row[c][1] = -1;
+        end
+      end
+      if (synth_pic_done) begin
+        if (!synth_pic_valid) begin
+          $error("synth_pic_done without a picture");
+        end
+        synth_pic_valid <= 1'b0;
+        picture <= picture + 1;
+      end
+
+      if (band_req_valid && band_req_ready) begin
+        if (int'(band_req_row) <= last_row[band_req_comp][band_req_level]) begin
+          $error("band row %0d of component %0d level %0d requested out of order",
+                 band_req_row, band_req_comp, band_req_level);
+        end
+        last_row[band_req_comp][band_req_level] = int'(band_req_row);
+        queue_comp.push_back(int'(band_req_comp));
+        queue_level.push_back(int'(band_req_level));
+        queue_row.push_back(int'(band_req_row));
+      end
+
+      if (band_valid && band_ready) begin
+        band_valid <= 1'b0;
+      end
+      if (!sending) begin
+        if (queue_comp.size() > 0) begin
+          int comp;
+          int level;
+          int row;
+          comp = queue_comp.pop_front();
+          level = queue_level.pop_front();
+          row = queue_row.pop_front();
+          base = (((picture * 3 + comp) * 2 + level) * MAX_ROWS + row) * MAX_COLUMNS;
+          burst_length = window_slices(widths[picture]) * ((comp == 0) ? 16 : 8);
+          column = 0;
+          sending <= 1'b1;
+        end
+      end else if (band_valid && band_ready && band_last) begin
+        sending <= 1'b0;
+      end else if ((!band_valid || band_ready) && column < burst_length && $urandom_range(99) >= gap_percent) begin
+        band_valid <= 1'b1;
+        band_data <= bands[base + column];
+        band_last <= column == burst_length - 1;
+        column = column + 1;
+      end
+    end
+  end
+
+endmodule
