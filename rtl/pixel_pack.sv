@@ -17,7 +17,7 @@ module pixel_pack (
   output logic [4:0]  level
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 20;
 
   function automatic logic [9:0] offset_clip(input logic signed [15:0] value);
     logic signed [16:0] shifted;
@@ -136,8 +136,17 @@ module pixel_pack (
 
   // word queue, two writes and one read a cycle
   logic [31:0] queue [DEPTH];
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
+  logic [4:0]  write_pointer;
+  logic [4:0]  write_next;
+  logic [4:0]  read_pointer;
+
+  function automatic logic [4:0] advance(input logic [4:0] pointer, input logic [1:0] count);
+    logic [5:0] sum;
+    sum = 6'(pointer) + 6'(count);
+    return (sum >= 6'(DEPTH)) ? 5'(sum - 6'(DEPTH)) : 5'(sum);
+  endfunction
+
+  assign write_next = advance(write_pointer, 2'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,8 +158,8 @@ module pixel_pack (
       read_pointer <= '0;
       level <= '0;
     end else begin
-      write_pointer <= write_pointer + {3'd0, write_one} + {3'd0, write_two};
-      read_pointer <= read_pointer + {3'd0, word_take};
+      write_pointer <= advance(write_pointer, {write_two, write_one & ~write_two});
+      read_pointer <= advance(read_pointer, {1'b0, word_take});
       level <= level + {4'd0, write_one} + {4'd0, write_two} - {4'd0, word_take};
     end
   end
@@ -160,7 +169,7 @@ module pixel_pack (
       queue[write_pointer] <= word_first;
     end
     if (write_two) begin
-      queue[write_pointer + 4'd1] <= word_second;
+      queue[write_next] <= word_second;
     end
   end
 
@@ -191,7 +200,7 @@ module pixel_pack (
       stamp[write_pointer] <= now - 6'd1;
     end
     if (write_two) begin
-      stamp[write_pointer + 4'd1] <= now - 6'd1;
+      stamp[write_next] <= now - 6'd1;
     end
   end
 

@@ -164,6 +164,7 @@ module synth_ctrl (
   logic [2:0] out_slot;
   logic       out_reading;
   logic [4:0] reserved;
+  logic [4:0] frame_quads;
   logic [6:0] credit_need;
   logic [6:0] credit_room;
   logic       out_go;
@@ -171,9 +172,11 @@ module synth_ctrl (
   logic       out_read;
   logic [9:0] horizontal_tail;
 
-  assign credit_need = 7'({reserved, 2'b00}) + 7'd24;
-  assign credit_room = 7'd48 - 7'({pack_level, 1'b0}) - 7'(pack_level);
-  assign out_go = out_active && out_slot == 3'd0 && (out_frame == frames || credit_need <= credit_room);
+  // quads of the frame, its words and the two samples left over in the packer must fit the queue
+  assign frame_quads = (out_frame == 7'd0 || out_frame == frames) ? 5'd2 : 5'd4;
+  assign credit_need = 7'({reserved + frame_quads, 2'b00}) + 7'd6;
+  assign credit_room = 7'd60 - 7'({pack_level, 1'b0}) - 7'(pack_level);
+  assign out_go = out_active && out_slot == 3'd0 && credit_need <= credit_room;
 
   always_comb begin
     logic [9:0] luma_base;
@@ -361,7 +364,7 @@ module synth_ctrl (
       synth_pic_done <= last_row_in;
 
       // credits for the words that issued frames will make
-      reserved <= reserved + ((out_go && out_frame != frames) ? 5'd4 : 5'd0) - {4'd0, quad_valid};
+      reserved <= reserved + (out_go ? frame_quads : 5'd0) - {4'd0, quad_valid};
 
       if (frame_go) begin
         horizontal_tail <= 10'd20;
