@@ -1,0 +1,68 @@
+module ingress (
+  input  logic        rx_clock,
+  input  logic        rx_reset_n,
+  input  logic        core_clock,
+  input  logic        core_reset_n,
+  input  logic        core_rst_n,
+
+  input  logic [31:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tlast,
+  output logic        s_axis_tready,
+
+  output logic        word_valid,
+  output logic [31:0] word_data,
+  output logic        word_last,
+  input  logic        word_ready,
+  output logic        stream_open
+);
+
+  logic [31:0] in_data;
+  logic        in_last;
+  logic        in_accept;
+  logic        ready;
+  logic        fifo_ready;
+
+  // input registers
+  always_ff @(posedge rx_clock) begin
+    in_data <= s_axis_tdata;
+    in_last <= s_axis_tlast;
+  end
+
+  always_ff @(posedge rx_clock or negedge rx_reset_n) begin
+    if (!rx_reset_n) begin
+      in_accept <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      in_accept <= s_axis_tvalid && ready;
+      ready <= fifo_ready;
+    end
+  end
+
+  // The raw core reset closes the port at once, because the write side only
+  // learns of it through a synchronizer. A word taken in those cycles is
+  // flushed with the FIFO, and the sender keeps it, since it saw no ready.
+  assign s_axis_tready = ready && core_rst_n;
+
+  // three words can be on their way when ready falls
+  async_fifo #(
+    .WIDTH        (33),
+    .ADDR_BITS    (4),
+    .WRITE_MARGIN (3)
+  ) u_fifo (
+    .wr_clk   (rx_clock),
+    .wr_rst_n (rx_reset_n),
+    .wr_valid (in_accept),
+    .wr_data  ({in_last, in_data}),
+    .wr_ready (fifo_ready),
+    .wr_open  (),
+    .rd_clk   (core_clock),
+    .rd_rst_n (core_reset_n),
+    .rd_ready (word_ready),
+    .rd_valid (word_valid),
+    .rd_data  ({word_last, word_data}),
+    .rd_count (),
+    .rd_open  (stream_open)
+  );
+
+endmodule
