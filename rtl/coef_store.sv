@@ -44,19 +44,953 @@ module coef_store #(
   output logic         band_last
 );
 
-  assign slc_ready = 1'b0;
-  assign sram_enable = '0;
-  assign sram_write = '0;
-  assign sram_addr = '0;
-  assign sram_wdata = '0;
-  assign synth_pic_valid = 1'b0;
-  assign synth_width = '0;
-  assign synth_height = '0;
-  assign synth_wavelet = 1'b0;
-  assign synth_depth = '0;
-  assign band_req_ready = 1'b0;
-  assign band_valid = 1'b0;
-  assign band_data = '0;
-  assign band_last = 1'b0;
+  // compressed ring below, decoded band rows above
+  localparam int RING_WORDS = 2324;
+  localparam int DECODED_BASE = 2324;
+  localparam int ROWS = 8;
+  localparam int PORTS = 2 * PARSERS + 2;
+  localparam int READ_LATENCY = 3;
+
+  // decoded region of each scale, finest first; the level 0 band uses the region one scale coarser
+  function automatic logic [11:0] region_base(input logic [2:0] region);
+    case (region)
+      3'd1: return 12'(DECODED_BASE);
+      3'd2: return 12'(DECODED_BASE + 408);
+      3'd3: return 12'(DECODED_BASE + 612);
+      default: return 12'(DECODED_BASE + 714);
+    endcase
+  endfunction
+
+  // load-side and synthesis-side configuration sets
+  logic        load_valid;
+  logic        load_tag;
+  logic [10:0] load_width;
+  logic [10:0] load_height;
+  logic        load_wavelet;
+  logic [1:0]  load_depth;
+  logic [69:0] load_qmatrix;
+
+  logic        synth_valid;
+  logic        synth_tag;
+  logic [69:0] synth_qmatrix;
+  logic        flushing;
+
+  logic        pic_start;
+
+  // row descriptors
+  logic [11:0] row_start_addr [ROWS];
+  logic [11:0] row_end_addr [ROWS];
+  logic [7:0]  row_y [ROWS];
+  logic [4:0]  row_slices [ROWS];
+  logic [1:0]  row_depth [ROWS];
+  logic        row_tag [ROWS];
+  logic        row_complete [ROWS];
+  logic [1:0]  row_indexed [ROWS];
+
+  logic [2:0]  row_head;
+  logic [2:0]  row_tail;
+  logic [2:0]  row_fill;
+  logic [3:0]  row_count;
+  logic [11:0] ring_tail;
+  logic [15:0] freed;
+
+  logic        input_row_push;
+  logic [11:0] input_row_start;
+  logic [7:0]  input_row_y;
+  logic [4:0]  input_row_slices;
+  logic [1:0]  input_row_depth;
+  logic        input_row_pic;
+  logic        input_row_complete;
+  logic [11:0] input_row_end;
+  logic [11:0] ring_used;
+  logic [15:0] allocated;
+
+  function automatic logic row_live(input logic [2:0] slot, input logic [2:0] head, input logic [3:0] count);
+    logic [2:0] distance;
+    distance = slot - head;
+    return {1'b0, distance} < count;
+  endfunction
+
+  // slice input
+  logic        write_valid;
+  logic [11:0] write_addr;
+  logic [63:0] write_data;
+
+  slice_input #(
+    .RING_WORDS (RING_WORDS)
+  ) u_input (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .abort         (abort),
+    .cfg_stripe    (cfg_stripe),
+    .cfg_width     (cfg_width),
+    .cfg_depth     (cfg_depth),
+    .slc_valid     (slc_valid),
+    .slc_ready     (slc_ready),
+    .slc_data      (slc_data),
+    .slc_first     (slc_first),
+    .slc_last      (slc_last),
+    .slc_pic       (slc_pic),
+    .slc_x         (slc_x),
+    .slc_y         (slc_y),
+    .slc_qindex    (slc_qindex),
+    .slc_ylen      (slc_ylen),
+    .slc_len       (slc_len),
+    .ring_tail     (ring_tail),
+    .row_space     (row_count < 4'(ROWS)),
+    .load_set_free (!load_valid),
+    .write_valid   (write_valid),
+    .write_addr    (write_addr),
+    .write_data    (write_data),
+    .pic_start     (pic_start),
+    .row_push      (input_row_push),
+    .row_start     (input_row_start),
+    .row_y         (input_row_y),
+    .row_slices    (input_row_slices),
+    .row_depth     (input_row_depth),
+    .row_pic       (input_row_pic),
+    .row_complete  (input_row_complete),
+    .row_end       (input_row_end),
+    .ring_used     (ring_used),
+    .allocated     (allocated)
+  );
+
+  // synthesis-side geometry
+  logic [5:0] window_first;
+  logic [5:0] window_last;
+  logic [4:0] window_slices;
+  logic [5:0] synth_columns_end;
+
+  assign window_first = (cfg_stripe == 2'd0) ? 6'd0 : 6'(15 * cfg_stripe - 1);
+  assign synth_columns_end = 6'(synth_width[10:5] - 6'd1);
+  assign window_last = (6'(15 * cfg_stripe + 15) < synth_columns_end) ? 6'(15 * cfg_stripe + 15) : synth_columns_end;
+  assign window_slices = 5'(window_last - window_first + 6'd1);
+
+  logic [1:0]  level_scale [4];
+  logic [2:0]  level_region [4];
+  logic [6:0]  level_row_words [4];
+  logic [9:0]  level_rows [4];
+  logic        level_active [4];
+  logic [11:0] level_base [4][2];
+  logic [20:0] level_qmatrix [4];
+
+  always_comb begin
+    for (int level = 0; level < 4; level++) begin
+      level_active[level] = synth_valid && (2'(level) <= synth_depth);
+      level_scale[level] = (level == 0) ? synth_depth : 2'(synth_depth - 2'(level) + 2'd1);
+      level_region[level] = (level == 0) ? 3'(synth_depth) + 3'd1 : 3'(level_scale[level]);
+      level_row_words[level] = 7'(({2'd0, window_slices} << 2) >> (level_scale[level] - 2'd1));
+      level_rows[level] = 10'(synth_height >> level_scale[level]);
+      if (level == 0) begin
+        level_base[level][0] = region_base(level_region[level]);
+        level_base[level][1] = region_base(level_region[level]) + {5'd0, level_row_words[level]};
+        level_qmatrix[level] = {14'd0, synth_qmatrix[6:0]};
+      end else begin
+        level_base[level][0] = region_base(level_region[level]);
+        level_base[level][1] = region_base(level_region[level]) + 12'(3 * level_row_words[level]);
+        level_qmatrix[level] = synth_qmatrix[7 * (3 * (level - 1) + 1) +: 21];
+      end
+    end
+  end
+
+  // band row buffers, one row of every component per level
+  typedef enum logic [1:0] {
+    EMPTY,
+    BUSY,
+    READY
+  } buffer_t;
+
+  buffer_t     buffer_state [4];
+  logic [9:0]  buffer_row [4];
+  logic [9:0]  next_row [4];
+  logic [2:0]  served [4];
+  logic [11:0] level_record [4];
+  logic [4:0]  level_slices [4];
+  logic [1:0]  decode_pending [4];
+  logic [1:0]  decode_done [4];
+
+  // index walkers, one per slice part
+  logic [2:0]  index_row [2];
+  logic [4:0]  index_slice [2];
+  logic [11:0] index_record [2];
+  logic        index_running [2];
+  logic        index_ready [2];
+
+  // decodes of one part run one at a time, because levels share cursor words
+  logic        part_decoding [2];
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      index_ready[part] = !index_running[part]
+                       && row_live(index_row[part], row_head, row_count)
+                       && row_complete[index_row[part]]
+                       && !row_indexed[index_row[part]][part];
+    end
+  end
+
+  // launch search: one level a cycle
+  logic [1:0] launch_level;
+  logic [7:0] launch_y;
+  logic       launch_found;
+  logic [2:0] launch_slot;
+
+  always_comb begin
+    launch_y = 8'(next_row[launch_level] >> (2'd3 - level_scale[launch_level]));
+    launch_found = 1'b0;
+    launch_slot = '0;
+    for (int slot = 0; slot < ROWS; slot++) begin
+      if (row_live(3'(slot), row_head, row_count) && row_tag[slot] == synth_tag && row_y[slot] == launch_y
+          && row_complete[slot] && row_indexed[slot] == 2'b11) begin
+        launch_found = 1'b1;
+        launch_slot = 3'(slot);
+      end
+    end
+  end
+
+  logic launch;
+
+  assign launch = level_active[launch_level] && buffer_state[launch_level] == EMPTY && !flushing
+               && next_row[launch_level] < level_rows[launch_level] && launch_found;
+
+  // band request
+  logic       request_active;
+  logic [1:0] request_comp;
+  logic [1:0] request_level;
+  logic [7:0] request_row;
+  logic       stream_active;
+  logic       stream_done;
+  logic       request_stale;
+
+  assign band_req_ready = !request_active;
+  assign request_stale = request_active && !stream_active && buffer_state[request_level] == READY
+                      && buffer_row[request_level][7:0] != request_row;
+
+  // parsers
+  logic                 parser_job_ready [PARSERS];
+  logic                 parser_job_valid [PARSERS];
+  logic                 parser_job_done [PARSERS];
+  logic [11:0]          parser_job_next [PARSERS];
+  logic                 parser_active [PARSERS];
+  logic                 parser_index [PARSERS];
+  logic                 parser_part [PARSERS];
+  logic [1:0]           parser_level [PARSERS];
+  logic                 lane_busy [PARSERS];
+
+  logic        job_index;
+  logic        job_part;
+  logic [1:0]  job_level;
+  logic        job_found;
+  logic [11:0] job_record;
+  logic [4:0]  job_slices;
+  logic [20:0] job_qmatrix;
+  logic [11:0] job_buffer;
+  logic [6:0]  job_row_words;
+  logic        job_parser_found;
+  int          job_parser;
+
+  always_comb begin
+    job_found = 1'b0;
+    job_index = 1'b0;
+    job_part = 1'b0;
+    job_level = '0;
+    for (int part = 1; part >= 0; part--) begin
+      if (index_ready[part]) begin
+        job_found = 1'b1;
+        job_index = 1'b1;
+        job_part = 1'(part);
+      end
+    end
+    for (int level = 3; level >= 0; level--) begin
+      for (int part = 1; part >= 0; part--) begin
+        if (decode_pending[level][part] && !part_decoding[part]) begin
+          job_found = 1'b1;
+          job_index = 1'b0;
+          job_part = 1'(part);
+          job_level = 2'(level);
+        end
+      end
+    end
+
+    if (job_index) begin
+      job_record = (index_slice[job_part] == 5'd0) ? row_start_addr[index_row[job_part]] : index_record[job_part];
+      job_slices = 5'd1;
+    end else begin
+      job_record = level_record[job_level];
+      job_slices = level_slices[job_level];
+    end
+    job_qmatrix = level_qmatrix[job_level];
+    job_buffer = level_base[job_level][job_part];
+    job_row_words = level_row_words[job_level];
+
+    job_parser_found = 1'b0;
+    job_parser = 0;
+    for (int index = PARSERS - 1; index >= 0; index--) begin
+      if (parser_job_ready[index] && !parser_job_done[index]) begin
+        job_parser_found = 1'b1;
+        job_parser = index;
+      end
+    end
+  end
+
+  logic dispatch;
+
+  assign dispatch = job_found && job_parser_found && !abort;
+
+  always_comb begin
+    for (int index = 0; index < PARSERS; index++) begin
+      parser_job_valid[index] = dispatch && job_parser == index;
+    end
+  end
+
+  // one clock gate for every parser
+  logic parser_clk;
+  logic parser_enable;
+
+  always_comb begin
+    parser_enable = abort | dispatch;
+    for (int index = 0; index < PARSERS; index++) begin
+      parser_enable = parser_enable | parser_active[index] | lane_busy[index];
+    end
+  end
+
+  clock_gate u_parser_gate (
+    .clk         (clk),
+    .enable      (parser_enable),
+    .test_enable (test_enable),
+    .gated_clk   (parser_clk)
+  );
+
+  // store ports: 0 slice input, 1..P decoded writes, P+1 band reader, then the parsers
+  logic        port_valid [PORTS];
+  logic        port_write [PORTS];
+  logic [11:0] port_addr [PORTS];
+  logic [63:0] port_wdata [PORTS];
+  logic        port_grant [PORTS];
+  logic        port_rvalid [PORTS];
+  logic [63:0] port_rdata [PORTS];
+
+  localparam int READER_PORT = PARSERS + 1;
+
+  assign port_valid[0] = write_valid;
+  assign port_write[0] = 1'b1;
+  assign port_addr[0] = write_addr;
+  assign port_wdata[0] = write_data;
+
+  // decoded words gathered from each lane
+  logic [15:0] lane_value [PARSERS];
+  logic [13:0] lane_tag [PARSERS];
+  logic        lane_valid [PARSERS];
+  logic        lane_hold [PARSERS];
+
+  for (genvar index = 0; index < PARSERS; index++) begin : g_parser
+    logic        code_valid;
+    logic [15:0] code_magnitude;
+    logic        code_big;
+    logic        code_negative;
+    logic [6:0]  code_quant;
+    logic [13:0] code_tag;
+    logic        dequant_busy;
+
+    coef_parser #(
+      .RING_WORDS (RING_WORDS)
+    ) u_parser (
+      .clk            (parser_clk),
+      .rst_n          (rst_n),
+      .abort          (abort),
+      .job_valid      (parser_job_valid[index]),
+      .job_ready      (parser_job_ready[index]),
+      .job_index      (job_index),
+      .job_part       (job_part),
+      .job_record     (job_record),
+      .job_slices     (job_slices),
+      .job_level      (job_level),
+      .job_qmatrix    (job_qmatrix),
+      .job_buffer     (job_buffer),
+      .job_row_words  (job_row_words),
+      .job_done       (parser_job_done[index]),
+      .job_next       (parser_job_next[index]),
+      .mem_valid      (port_valid[READER_PORT + 1 + index]),
+      .mem_write      (port_write[READER_PORT + 1 + index]),
+      .mem_addr       (port_addr[READER_PORT + 1 + index]),
+      .mem_wdata      (port_wdata[READER_PORT + 1 + index]),
+      .mem_ready      (port_grant[READER_PORT + 1 + index]),
+      .mem_rvalid     (port_rvalid[READER_PORT + 1 + index]),
+      .mem_rdata      (port_rdata[READER_PORT + 1 + index]),
+      .code_valid     (code_valid),
+      .code_magnitude (code_magnitude),
+      .code_big       (code_big),
+      .code_negative  (code_negative),
+      .code_quant     (code_quant),
+      .code_tag       (code_tag),
+      .code_hold      (lane_hold[index])
+    );
+
+    dequant #(
+      .TAG_BITS (14)
+    ) u_dequant (
+      .clk          (parser_clk),
+      .rst_n        (rst_n),
+      .clear        (abort),
+      .in_valid     (code_valid),
+      .in_magnitude (code_magnitude),
+      .in_big       (code_big),
+      .in_negative  (code_negative),
+      .in_quant     (code_quant),
+      .in_tag       (code_tag),
+      .out_valid    (lane_valid[index]),
+      .out_value    (lane_value[index]),
+      .out_tag      (lane_tag[index]),
+      .busy         (dequant_busy)
+    );
+
+    assign parser_active[index] = !parser_job_ready[index] || parser_job_done[index] || code_valid;
+
+    // four values of a segment share one word, lane 0 in the low bits
+    logic [47:0] gather;
+    logic [11:0] fifo_addr [4];
+    logic [63:0] fifo_data [4];
+    logic [2:0]  fifo_count;
+    logic [1:0]  fifo_read;
+    logic [1:0]  fifo_write;
+
+    always_ff @(posedge clk) begin
+      if (lane_valid[index]) begin
+        case (lane_tag[index][1:0])
+          2'd0: gather[15:0] <= lane_value[index];
+          2'd1: gather[31:16] <= lane_value[index];
+          2'd2: gather[47:32] <= lane_value[index];
+          default: begin
+            fifo_addr[fifo_write] <= lane_tag[index][13:2];
+            fifo_data[fifo_write] <= {lane_value[index], gather};
+          end
+        endcase
+      end
+    end
+
+    logic fifo_push;
+    logic fifo_pop;
+
+    assign fifo_push = lane_valid[index] && lane_tag[index][1:0] == 2'd3;
+    assign fifo_pop = port_grant[1 + index];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_count <= '0;
+        fifo_read <= '0;
+        fifo_write <= '0;
+      end else if (abort) begin
+        fifo_count <= '0;
+        fifo_read <= '0;
+        fifo_write <= '0;
+      end else begin
+        fifo_count <= fifo_count + (fifo_push ? 3'd1 : 3'd0) - (fifo_pop ? 3'd1 : 3'd0);
+        if (fifo_push) begin
+          fifo_write <= fifo_write + 2'd1;
+        end
+        if (fifo_pop) begin
+          fifo_read <= fifo_read + 2'd1;
+        end
+      end
+    end
+
+    assign port_valid[1 + index] = fifo_count != 3'd0;
+    assign port_write[1 + index] = 1'b1;
+    assign port_addr[1 + index] = fifo_addr[fifo_read];
+    assign port_wdata[1 + index] = fifo_data[fifo_read];
+
+    // two words can still be on their way through the dequantizer
+    assign lane_hold[index] = fifo_count >= 3'd2;
+    assign lane_busy[index] = dequant_busy || fifo_count != 3'd0;
+  end
+
+  // arbitration: fixed priority per SRAM, one access each a cycle
+  logic [1:0] port_sram [PORTS];
+  logic       sram_taken [4];
+
+  always_comb begin
+    for (int sram = 0; sram < 4; sram++) begin
+      sram_taken[sram] = 1'b0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      port_sram[port] = port_addr[port][11:10];
+      port_grant[port] = 1'b0;
+      if (port_valid[port] && !abort && port_sram[port] != 2'd3 && !sram_taken[port_sram[port]]) begin
+        port_grant[port] = 1'b1;
+        sram_taken[port_sram[port]] = 1'b1;
+      end
+    end
+  end
+
+  // registered SRAM inputs, and the read tags that follow them
+  logic        read_tag_valid [READ_LATENCY][3];
+  logic [3:0]  read_tag_port [READ_LATENCY][3];
+  logic [191:0] rdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_enable <= '0;
+      sram_write <= '0;
+      for (int stage = 0; stage < READ_LATENCY; stage++) begin
+        for (int sram = 0; sram < 3; sram++) begin
+          read_tag_valid[stage][sram] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int sram = 0; sram < 3; sram++) begin
+        sram_enable[sram] <= 1'b0;
+        sram_write[sram] <= 1'b0;
+        read_tag_valid[0][sram] <= 1'b0;
+        for (int port = 0; port < PORTS; port++) begin
+          if (port_grant[port] && port_sram[port] == 2'(sram)) begin
+            sram_enable[sram] <= 1'b1;
+            sram_write[sram] <= port_write[port];
+            read_tag_valid[0][sram] <= !port_write[port];
+          end
+        end
+        for (int stage = 1; stage < READ_LATENCY; stage++) begin
+          read_tag_valid[stage][sram] <= read_tag_valid[stage - 1][sram] && !abort;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int sram = 0; sram < 3; sram++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (port_grant[port] && port_sram[port] == 2'(sram)) begin
+          sram_addr[10 * sram +: 10] <= port_addr[port][9:0];
+          sram_wdata[64 * sram +: 64] <= port_wdata[port];
+          read_tag_port[0][sram] <= 4'(port);
+        end
+      end
+      for (int stage = 1; stage < READ_LATENCY; stage++) begin
+        read_tag_port[stage][sram] <= read_tag_port[stage - 1][sram];
+      end
+    end
+  end
+
+  // read data goes straight into flops at the macro outputs
+  always_ff @(posedge clk) begin
+    rdata <= sram_rdata;
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      port_rvalid[port] = 1'b0;
+      port_rdata[port] = rdata[63:0];
+      for (int sram = 0; sram < 3; sram++) begin
+        if (read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == 4'(port)) begin
+          port_rvalid[port] = 1'b1;
+          port_rdata[port] = rdata[64 * sram +: 64];
+        end
+      end
+    end
+  end
+
+  // band reader: words of a group arrive in order into a small queue
+  logic [9:0]  stream_group;
+  logic [6:0]  stream_groups;
+  logic [1:0]  stream_word;
+  logic [1:0]  group_words;
+  logic [2:0]  reader_flight;
+  logic [63:0] word_queue [4];
+  logic [2:0]  word_count;
+  logic [1:0]  word_read;
+  logic [1:0]  word_write;
+  logic [63:0] group [3];
+  logic        group_valid;
+  logic [1:0]  beat;
+  logic [1:0]  beats;
+  logic [6:0]  emit_group;
+  logic [11:0] reader_addr;
+  logic        reader_request;
+  logic        reader_part;
+
+  assign reader_part = request_comp != 2'd0;
+  assign group_words = (request_level == 2'd0) ? 2'd1 : 2'd3;
+  assign beats = reader_part ? 2'd1 : 2'd3;
+  assign stream_groups = level_row_words[request_level];
+
+  always_comb begin
+    reader_addr = level_base[request_level][reader_part] + 12'(stream_group);
+    if (stream_word == 2'd1) begin
+      reader_addr = reader_addr + {5'd0, stream_groups};
+    end else if (stream_word == 2'd2) begin
+      reader_addr = reader_addr + {4'd0, stream_groups, 1'b0};
+    end
+  end
+
+  assign reader_request = stream_active && stream_group < 10'(stream_groups) && 3'(word_count) + reader_flight < 3'd4;
+  assign port_valid[READER_PORT] = reader_request;
+  assign port_write[READER_PORT] = 1'b0;
+  assign port_addr[READER_PORT] = reader_addr;
+  assign port_wdata[READER_PORT] = '0;
+
+  logic group_take;
+  logic beat_taken;
+  logic [1:0] lane;
+
+  assign beat_taken = band_valid && band_ready;
+  assign group_take = stream_active && word_count >= 3'(group_words) && (!group_valid || (beat_taken && beat == beats));
+  assign lane = reader_part ? {beat[0], request_comp == 2'd2} : beat;
+
+  assign band_valid = group_valid;
+  assign band_last = beat == beats && emit_group == stream_groups - 7'd1;
+
+  always_comb begin
+    if (request_level == 2'd0) begin
+      band_data = {32'd0, group[0][16 * lane +: 16]};
+    end else begin
+      band_data = {group[2][16 * lane +: 16], group[1][16 * lane +: 16], group[0][16 * lane +: 16]};
+    end
+  end
+
+  assign stream_done = beat_taken && band_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_active <= 1'b0;
+      group_valid <= 1'b0;
+      word_count <= '0;
+      reader_flight <= '0;
+    end else if (abort) begin
+      stream_active <= 1'b0;
+      group_valid <= 1'b0;
+      word_count <= '0;
+      reader_flight <= '0;
+    end else begin
+      logic [2:0] count;
+      count = word_count;
+
+      if (request_active && !stream_active && !request_stale && buffer_state[request_level] == READY
+          && buffer_row[request_level][7:0] == request_row) begin
+        stream_active <= 1'b1;
+      end
+      if (stream_done) begin
+        stream_active <= 1'b0;
+      end
+
+      if (port_rvalid[READER_PORT]) begin
+        count = count + 3'd1;
+      end
+      if (group_take) begin
+        count = count - 3'(group_words);
+      end
+      word_count <= count;
+      reader_flight <= reader_flight + (port_grant[READER_PORT] ? 3'd1 : 3'd0) - (port_rvalid[READER_PORT] ? 3'd1 : 3'd0);
+
+      if (group_take) begin
+        group_valid <= 1'b1;
+      end else if (beat_taken && beat == beats) begin
+        group_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stream_active) begin
+      stream_group <= '0;
+      stream_word <= '0;
+      emit_group <= '0;
+      word_read <= '0;
+      word_write <= '0;
+      beat <= '0;
+    end else begin
+      if (port_grant[READER_PORT]) begin
+        if (stream_word + 2'd1 == group_words) begin
+          stream_word <= '0;
+          stream_group <= stream_group + 10'd1;
+        end else begin
+          stream_word <= stream_word + 2'd1;
+        end
+      end
+      if (port_rvalid[READER_PORT]) begin
+        word_queue[word_write] <= port_rdata[READER_PORT];
+        word_write <= word_write + 2'd1;
+      end
+      if (beat_taken) begin
+        beat <= beat + 2'd1;
+        if (beat == beats) begin
+          beat <= '0;
+          emit_group <= emit_group + 7'd1;
+        end
+      end
+      if (group_take) begin
+        group[0] <= word_queue[word_read];
+        group[1] <= word_queue[word_read + 2'd1];
+        group[2] <= word_queue[word_read + 2'd2];
+        word_read <= word_read + 2'(group_words);
+      end
+    end
+  end
+
+  // control: sets, rows, levels, index walkers
+  logic decoding;
+
+  always_comb begin
+    decoding = 1'b0;
+    for (int level = 0; level < 4; level++) begin
+      decoding = decoding | (buffer_state[level] == BUSY);
+    end
+  end
+
+  logic lanes_idle;
+
+  always_comb begin
+    lanes_idle = 1'b1;
+    for (int index = 0; index < PARSERS; index++) begin
+      lanes_idle = lanes_idle & !lane_busy[index];
+    end
+  end
+
+  // a row is released once every level has decoded past it
+  logic head_release;
+  logic head_done;
+  logic head_indexing;
+
+  always_comb begin
+    head_done = synth_valid && row_tag[row_head] == synth_tag;
+    for (int level = 0; level < 4; level++) begin
+      if (level_active[level]) begin
+        logic [9:0]  done_rows;
+        logic [11:0] needed;
+        done_rows = (buffer_state[level] == BUSY) ? next_row[level] - 10'd1 : next_row[level];
+        needed = 12'(({4'd0, row_y[row_head]} + 12'd1) << (2'd3 - level_scale[level]));
+        if ({2'd0, done_rows} < needed) begin
+          head_done = 1'b0;
+        end
+      end
+    end
+    head_indexing = (index_running[0] && index_row[0] == row_head) || (index_running[1] && index_row[1] == row_head);
+    head_release = row_count != 4'd0 && row_complete[row_head] && !head_indexing
+                && (head_done || (flushing && row_tag[row_head] == synth_tag));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+      load_tag <= 1'b0;
+      synth_valid <= 1'b0;
+      synth_tag <= 1'b0;
+      flushing <= 1'b0;
+      row_head <= '0;
+      row_tail <= '0;
+      row_fill <= '0;
+      row_count <= '0;
+      ring_tail <= '0;
+      freed <= '0;
+      launch_level <= '0;
+      request_active <= 1'b0;
+      for (int level = 0; level < 4; level++) begin
+        buffer_state[level] <= EMPTY;
+        next_row[level] <= '0;
+        decode_pending[level] <= '0;
+        decode_done[level] <= '0;
+        served[level] <= '0;
+      end
+      for (int part = 0; part < 2; part++) begin
+        index_row[part] <= '0;
+        index_slice[part] <= '0;
+        index_running[part] <= 1'b0;
+        part_decoding[part] <= 1'b0;
+      end
+      for (int slot = 0; slot < ROWS; slot++) begin
+        row_complete[slot] <= 1'b0;
+        row_indexed[slot] <= '0;
+      end
+    end else if (abort) begin
+      load_valid <= 1'b0;
+      synth_valid <= 1'b0;
+      flushing <= 1'b0;
+      row_head <= '0;
+      row_tail <= '0;
+      row_fill <= '0;
+      row_count <= '0;
+      ring_tail <= '0;
+      freed <= '0;
+      request_active <= 1'b0;
+      for (int level = 0; level < 4; level++) begin
+        buffer_state[level] <= EMPTY;
+        next_row[level] <= '0;
+        decode_pending[level] <= '0;
+        decode_done[level] <= '0;
+        served[level] <= '0;
+      end
+      for (int part = 0; part < 2; part++) begin
+        index_row[part] <= '0;
+        index_slice[part] <= '0;
+        index_running[part] <= 1'b0;
+        part_decoding[part] <= 1'b0;
+      end
+      for (int slot = 0; slot < ROWS; slot++) begin
+        row_complete[slot] <= 1'b0;
+        row_indexed[slot] <= '0;
+      end
+    end else begin
+      logic [3:0] count;
+      count = row_count;
+
+      // configuration sets
+      if (pic_start) begin
+        load_valid <= 1'b1;
+      end
+      if (!synth_valid && !flushing && load_valid && !pic_start) begin
+        synth_valid <= 1'b1;
+        synth_tag <= load_tag;
+        load_valid <= 1'b0;
+        for (int level = 0; level < 4; level++) begin
+          next_row[level] <= '0;
+          served[level] <= '0;
+        end
+      end
+      if (input_row_push && input_row_pic) begin
+        load_tag <= !load_tag;
+      end
+      if (synth_pic_done && synth_valid) begin
+        synth_valid <= 1'b0;
+        flushing <= 1'b1;
+        for (int level = 0; level < 4; level++) begin
+          if (buffer_state[level] == READY) begin
+            buffer_state[level] <= EMPTY;
+          end
+        end
+      end
+      if (flushing && !head_release && !decoding) begin
+        flushing <= 1'b0;
+      end
+
+      // descriptors
+      if (input_row_push) begin
+        row_start_addr[row_tail] <= input_row_start;
+        row_y[row_tail] <= input_row_y;
+        row_slices[row_tail] <= input_row_slices;
+        row_depth[row_tail] <= input_row_depth;
+        row_tag[row_tail] <= input_row_pic ? !load_tag : load_tag;
+        row_complete[row_tail] <= 1'b0;
+        row_indexed[row_tail] <= '0;
+        row_tail <= row_tail + 3'd1;
+        count = count + 4'd1;
+      end
+      if (input_row_complete) begin
+        row_complete[row_fill] <= 1'b1;
+        row_end_addr[row_fill] <= input_row_end;
+        row_fill <= row_fill + 3'd1;
+      end
+      if (head_release) begin
+        ring_tail <= row_end_addr[row_head];
+        freed <= freed + {4'd0, (row_end_addr[row_head] >= ring_tail)
+                                ? row_end_addr[row_head] - ring_tail
+                                : row_end_addr[row_head] + 12'(RING_WORDS) - ring_tail};
+        row_complete[row_head] <= 1'b0;
+        row_head <= row_head + 3'd1;
+        count = count - 4'd1;
+      end
+      row_count <= count;
+
+      // launches
+      launch_level <= launch_level + 2'd1;
+      if (launch && !(synth_pic_done && synth_valid)) begin
+        buffer_state[launch_level] <= BUSY;
+        buffer_row[launch_level] <= next_row[launch_level];
+        next_row[launch_level] <= next_row[launch_level] + 10'd1;
+        level_record[launch_level] <= row_start_addr[launch_slot];
+        level_slices[launch_level] <= row_slices[launch_slot];
+        decode_pending[launch_level] <= 2'b11;
+        decode_done[launch_level] <= 2'b00;
+      end
+
+      // dispatch and completion
+      if (dispatch) begin
+        if (job_index) begin
+          index_running[job_part] <= 1'b1;
+        end else begin
+          decode_pending[job_level][job_part] <= 1'b0;
+          part_decoding[job_part] <= 1'b1;
+        end
+      end
+      for (int index = 0; index < PARSERS; index++) begin
+        if (parser_job_done[index]) begin
+          if (parser_index[index]) begin
+            index_running[parser_part[index]] <= 1'b0;
+            index_record[parser_part[index]] <= parser_job_next[index];
+            if (index_slice[parser_part[index]] + 5'd1 == row_slices[index_row[parser_part[index]]]) begin
+              index_slice[parser_part[index]] <= '0;
+              row_indexed[index_row[parser_part[index]]][parser_part[index]] <= 1'b1;
+              index_row[parser_part[index]] <= index_row[parser_part[index]] + 3'd1;
+            end else begin
+              index_slice[parser_part[index]] <= index_slice[parser_part[index]] + 5'd1;
+            end
+          end else begin
+            decode_done[parser_level[index]][parser_part[index]] <= 1'b1;
+            part_decoding[parser_part[index]] <= 1'b0;
+          end
+        end
+      end
+      for (int level = 0; level < 4; level++) begin
+        if (buffer_state[level] == BUSY && decode_done[level] == 2'b11 && lanes_idle && decode_pending[level] == 2'b00) begin
+          buffer_state[level] <= (flushing || !synth_valid) ? EMPTY : READY;
+          served[level] <= '0;
+        end
+      end
+
+      // requests
+      if (band_req_valid && !request_active) begin
+        request_active <= 1'b1;
+      end
+      if (request_stale) begin
+        buffer_state[request_level] <= EMPTY;
+      end
+      if (stream_done) begin
+        request_active <= 1'b0;
+        served[request_level][request_comp] <= 1'b1;
+        if ((served[request_level] | (3'd1 << request_comp)) == 3'b111) begin
+          buffer_state[request_level] <= EMPTY;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (band_req_valid && !request_active) begin
+      request_comp <= band_req_comp;
+      request_level <= band_req_level;
+      request_row <= band_req_row;
+    end
+    if (pic_start) begin
+      load_width <= cfg_width;
+      load_height <= cfg_height;
+      load_wavelet <= cfg_wavelet;
+      load_depth <= cfg_depth;
+      load_qmatrix <= cfg_qmatrix;
+    end
+    if (!synth_valid && !flushing && load_valid && !pic_start) begin
+      synth_width <= load_width;
+      synth_height <= load_height;
+      synth_wavelet <= load_wavelet;
+      synth_depth <= load_depth;
+      synth_qmatrix <= load_qmatrix;
+    end
+    for (int index = 0; index < PARSERS; index++) begin
+      if (parser_job_valid[index]) begin
+        parser_index[index] <= job_index;
+        parser_part[index] <= job_part;
+        parser_level[index] <= job_level;
+      end
+    end
+  end
+
+  assign synth_pic_valid = synth_valid;
+
+  // the ring never holds more than it has room for
+  logic [15:0] ring_occupied;
+
+  assign ring_occupied = allocated - freed;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !abort) begin
+      assert (ring_occupied <= 16'(RING_WORDS))
+        else $error("compressed store overflow: %0d words", ring_occupied);
+    end
+  end
 
 endmodule

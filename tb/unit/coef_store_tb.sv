@@ -1,0 +1,237 @@
+`timescale 1ns / 1ps
+
+module coef_store_tb;
+
+  `include "sizes.svh"
+
+  parameter int PARSERS = 2;
+  parameter int SEED = 1;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #4.854 clk = !clk;
+
+  logic [95:0]  beat_memory [BEATS];
+  logic [11:0]  request_memory [REQUESTS];
+  logic [51:0]  expected_memory [EXPECTED];
+  logic [119:0] picture_memory [PICTURES];
+
+  initial begin
+    $readmemh("beats.hex", beat_memory);
+    $readmemh("requests.hex", request_memory);
+    $readmemh("expected.hex", expected_memory);
+    $readmemh("pictures.hex", picture_memory);
+  end
+
+  // dut and its three coefficient SRAMs
+  logic         abort = 1'b0;
+  logic [10:0]  cfg_width;
+  logic [10:0]  cfg_height;
+  logic         cfg_wavelet;
+  logic [1:0]   cfg_depth;
+  logic [69:0]  cfg_qmatrix;
+  logic         slc_valid;
+  logic         slc_ready;
+  logic [95:0]  slc_beat;
+  logic [2:0]   sram_enable;
+  logic [2:0]   sram_write;
+  logic [29:0]  sram_addr;
+  logic [191:0] sram_wdata;
+  logic [191:0] sram_rdata;
+  logic         synth_pic_valid;
+  logic [10:0]  synth_width;
+  logic [10:0]  synth_height;
+  logic         synth_wavelet;
+  logic [1:0]   synth_depth;
+  logic         synth_pic_done;
+  logic         band_req_valid;
+  logic         band_req_ready;
+  logic [11:0]  band_request;
+  logic         band_valid;
+  logic         band_ready;
+  logic [47:0]  band_data;
+  logic         band_last;
+
+  coef_store #(
+    .PARSERS (PARSERS)
+  ) dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .abort           (abort),
+    .test_enable     (1'b0),
+    .cfg_stripe      (STRIPE),
+    .cfg_width       (cfg_width),
+    .cfg_height      (cfg_height),
+    .cfg_wavelet     (cfg_wavelet),
+    .cfg_depth       (cfg_depth),
+    .cfg_qmatrix     (cfg_qmatrix),
+    .slc_valid       (slc_valid),
+    .slc_ready       (slc_ready),
+    .slc_data        (slc_beat[31:0]),
+    .slc_first       (slc_beat[88]),
+    .slc_last        (slc_beat[87]),
+    .slc_pic         (slc_beat[86]),
+    .slc_x           (slc_beat[85:80]),
+    .slc_y           (slc_beat[79:72]),
+    .slc_qindex      (slc_beat[71:65]),
+    .slc_ylen        (slc_beat[63:48]),
+    .slc_len         (slc_beat[47:32]),
+    .sram_enable     (sram_enable),
+    .sram_write      (sram_write),
+    .sram_addr       (sram_addr),
+    .sram_wdata      (sram_wdata),
+    .sram_rdata      (sram_rdata),
+    .synth_pic_valid (synth_pic_valid),
+    .synth_width     (synth_width),
+    .synth_height    (synth_height),
+    .synth_wavelet   (synth_wavelet),
+    .synth_depth     (synth_depth),
+    .synth_pic_done  (synth_pic_done),
+    .band_req_valid  (band_req_valid),
+    .band_req_ready  (band_req_ready),
+    .band_req_comp   (band_request[11:10]),
+    .band_req_level  (band_request[9:8]),
+    .band_req_row    (band_request[7:0]),
+    .band_valid      (band_valid),
+    .band_ready      (band_ready),
+    .band_data       (band_data),
+    .band_last       (band_last)
+  );
+
+  for (genvar index = 0; index < 3; index++) begin : g_sram
+    sram_sp_1024x64 u_sram (
+      .clk    (clk),
+      .enable (sram_enable[index]),
+      .write  (sram_write[index]),
+      .addr   (sram_addr[10 * index +: 10]),
+      .wdata  (sram_wdata[64 * index +: 64]),
+      .rdata  (sram_rdata[64 * index +: 64])
+    );
+  end
+
+  // slice feed with random gaps; cfg_ follows the picture of the beat on offer
+  int beat_index = 0;
+  int feed_picture = 0;
+  int random_state = SEED;
+
+  function automatic int next_random();
+    random_state = random_state * 1103515245 + 12345;
+    return (random_state >>> 8) & 32'hffff;
+  endfunction
+
+  assign slc_beat = beat_memory[(beat_index < BEATS) ? beat_index : BEATS - 1];
+
+  always_comb begin
+    logic [119:0] entry;
+    entry = picture_memory[feed_picture];
+    cfg_width = entry[119:108];
+    cfg_height = entry[107:96];
+    cfg_wavelet = entry[92];
+    cfg_depth = entry[89:88];
+    cfg_qmatrix = entry[85:16];
+  end
+
+  logic feed_gap = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      feed_gap <= (next_random() % 8) == 0;
+      if (slc_valid && slc_ready) begin
+        beat_index <= beat_index + 1;
+        if (beat_index + 1 < BEATS && beat_memory[beat_index + 1][86] && beat_memory[beat_index + 1][88]) begin
+          feed_picture <= feed_picture + 1;
+        end
+      end
+    end
+  end
+
+  assign slc_valid = rst_n && beat_index < BEATS && !feed_gap;
+
+  // back end: requests in order, every beat checked
+  int request_index = 0;
+  int expect_index = 0;
+  int picture_requests = 0;
+  int synth_picture = 0;
+  int errors = 0;
+  int words = 0;
+  int cycles = 0;
+  logic request_open = 1'b0;
+  logic waiting_picture = 1'b1;
+  logic ready_gap = 1'b1;
+
+  assign band_request = request_memory[(request_index < REQUESTS) ? request_index : 0];
+  assign band_req_valid = rst_n && !waiting_picture && !request_open && request_index < REQUESTS;
+  assign band_ready = !ready_gap;
+
+  always_ff @(posedge clk) begin
+    synth_pic_done <= 1'b0;
+    ready_gap <= (next_random() % 5) == 0;
+    cycles <= cycles + 1;
+
+    if (waiting_picture && synth_pic_valid && !synth_pic_done && synth_picture < PICTURES) begin
+      logic [119:0] entry;
+      entry = picture_memory[synth_picture];
+      waiting_picture <= 1'b0;
+      picture_requests <= 0;
+      if (synth_width != entry[119:108] || synth_height != entry[107:96] || synth_wavelet != entry[92]
+          || synth_depth != entry[89:88]) begin
+        $error("picture %0d: synthesis set %0d x %0d wavelet %0d depth %0d", synth_picture,
+               synth_width, synth_height, synth_wavelet, synth_depth);
+        errors <= errors + 1;
+      end
+    end
+
+    if (band_req_valid && band_req_ready) begin
+      request_open <= 1'b1;
+    end
+
+    if (band_valid && band_ready) begin
+      words <= words + 1;
+      if ({band_last, band_data} !== expected_memory[expect_index][48:0]) begin
+        if (errors < 20) begin
+          $error("request %0d (comp %0d level %0d row %0d) word %0d: got %0d %012x, expected %013x",
+                 request_index, band_request[11:10], band_request[9:8], band_request[7:0], expect_index,
+                 band_last, band_data, expected_memory[expect_index]);
+        end
+        errors <= errors + 1;
+      end
+      expect_index <= expect_index + 1;
+      if (band_last) begin
+        request_open <= 1'b0;
+        request_index <= request_index + 1;
+        picture_requests <= picture_requests + 1;
+        if (picture_requests + 1 == int'(picture_memory[synth_picture][15:0])) begin
+          synth_pic_done <= 1'b1;
+          waiting_picture <= 1'b1;
+          synth_picture <= synth_picture + 1;
+        end
+      end
+    end
+  end
+
+  initial begin
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    fork
+      wait (request_index == REQUESTS);
+      begin
+        repeat (400000) @(posedge clk);
+        $error("timed out: %0d of %0d requests, %0d of %0d beats", request_index, REQUESTS, beat_index, BEATS);
+        errors = errors + 1;
+      end
+    join_any
+    repeat (4) @(posedge clk);
+    if (expect_index != EXPECTED) begin
+      $error("%0d band words checked, %0d expected", expect_index, EXPECTED);
+      errors = errors + 1;
+    end
+    $display("band words %0d, requests %0d, cycles %0d", words, request_index, cycles);
+    $display("%0d passed, %0d failed", (errors == 0) ? 1 : 0, (errors == 0) ? 0 : 1);
+    if (errors != 0) begin
+      $error("coef_store: %0d mismatches", errors);
+    end
+    $finish;
+  end
+
+endmodule
