@@ -74,7 +74,7 @@ synchronizer in its own domain. ``scan_mode`` holds every synchronized reset ina
 partitions receive the synchronized core reset on their ``core_rst_n`` port and retime it
 before their own reset tree. What each reset alone does to the other domains is specified
 in *Sevillana-VDEC interface*, section "Resets". The crossing FIFOs that implement it are
-described under `Crossings`_.
+described under `crossings <plan-crossings_>`_.
 
 Modes
 -----
@@ -114,7 +114,7 @@ clocks and resets  ``*_clk``, ``*_rst_n``  south, north  none          resets bo
 ``sg13g2_buf_4`` and loaded by 25 fF. The ingress and video budgets count from the
 block's clock pin, because the stream receiver and the SDI formatter are timed to the
 clock at the block boundary. The clock tree's insertion is therefore part of every port
-path. The scan budgets count from the mean register arrival (see `Scan`_).
+path. The scan budgets count from the mean register arrival (see `scan <plan-scan_>`_).
 
 Units
 -----
@@ -169,13 +169,11 @@ The south edge carries 192 pins (97 ``cfg_``, 91 ``slc_`` and four clock, reset 
 control pins) on about 1,000 um, 5.2 um a pin. ``cfg_stripe`` is tied at the top for each
 instance.
 
-The scan ports are budgeted as half-period paths, because each segment ends in a lockup
-latch that opens on the falling edge of ``scan_clk``. ``scan_out`` has an output delay of
-40% of the period (16.0 ns) and ``scan_in`` an input delay of 60% (24.0 ns). The latch
-changes ``scan_out`` at about 20.5 ns, inside the 22.8 ns that the output delay and the
-setup uncertainty leave. In ``func`` every path through a scan port ends at a scan input
-that ``scan_en`` = 0 closes, and the constraints give that as the reason for their false
-paths.
+The scan ports are budgeted as half-period paths (``scan_out`` 40% and ``scan_in`` 60% of
+the ``scan_clk`` period), because each segment ends in a lockup latch that opens on the
+falling edge. The derivation is given with the partition port budgets of the
+constraints. In ``func`` every path through a scan port ends at a scan input that
+``scan_en`` = 0 closes, which is the reason for their false paths.
 
 Units
 -----
@@ -275,8 +273,8 @@ multiply does not. Two loops cannot be pipelined and are fixed by the architectu
   in lockstep. An assertion in the RTL checks that bound.
 
 SRAM read data is registered in a flop at the macro with no logic in front of it (see
-`Read path`_). Every partition port except the clock, the reset and the scan ports is
-registered on both sides of the boundary.
+`read path <plan-read-path_>`_). Every partition port except the clock, the reset and the
+scan ports is registered on both sides of the boundary.
 
 Throughput
 ==========
@@ -339,6 +337,8 @@ Every SRAM is used through ``sram_sp_1024x64`` or ``sram_dp_1024x32``. BIST inpu
 tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1, and writes are whole words with the
 bit mask tied high.
 
+.. _plan-read-path:
+
 Read path
 ---------
 
@@ -379,6 +379,8 @@ figures are estimates. The fast views of the SRAMs are characterized at -55 C, n
 -40 C, which makes the fast-corner hold at their pins, and the fast-corner figure above,
 slightly pessimistic.
 
+.. _plan-crossings:
+
 Crossings
 =========
 
@@ -402,6 +404,8 @@ reopened.
 Every crossing is bounded by ``set_max_delay`` of 9.7 ns in ``func``, with no hold check.
 No scan chain ends on the first stage of a synchronizer.
 
+.. _plan-scan:
+
 Scan
 ====
 
@@ -417,24 +421,18 @@ branches into the ``rx_clk`` and ``vid_clk`` muxes therefore carry delay, so tha
 three trees arrive within 0.5 ns of each other and those paths need no hold buffers.
 
 The top's scan budgets are locked against the mean register arrival, while the tester is
-timed from the ``scan_clk`` pin. With about 5 ns of insertion, a 1.0 ns minimum input
-delay counted from the mean arrival lets ``scan_in`` change about 4 ns before the first
-scan flop sees its clock. The tester therefore changes ``scan_in`` and ``scan_en`` on
-the falling edge of ``scan_clk``, and the constraints set the input delays to match. The
-locked limit still counts the scan budgets from the mean arrival, which misstates the
-reference, and it stays listed as such.
+timed from the ``scan_clk`` pin. With about 5 ns of insertion, a change 1.0 ns after the
+pin edge would reach the first scan flop about 4 ns before its clock. The tester
+therefore changes ``scan_in`` and ``scan_en`` on the falling edge of ``scan_clk``, and
+the constraints give the input delays from that edge. The locked limit still counts the
+scan budgets from the mean arrival, which misstates the reference, and it stays listed
+as such.
 
 Clock gates (``clock_gate``, test enable on ``scan_en``) sit in front of the parsers,
 each lifting stage, the composer and the configuration registers. A shift simulation
 through every chain is the project's own script.
 
-Constraints
-===========
-
-Each level has one SDC file per mode (``func`` and ``shift``), arranged by clock and
-interface. Every timing exception carries its reason in a comment. Crossings and
-asynchronous inputs keep a ``set_max_delay`` bound. The port budgets are those of the
-tables above.
+.. include:: constraints.rst
 
 Floorplan
 =========
