@@ -33,6 +33,8 @@ module async_fifo #(
   logic [1:0] rd_link;
   logic [1:0] wr_peer;
   logic [1:0] rd_peer;
+  logic       wr_peer_before;
+  logic       rd_peer_before;
 
   logic [ADDR_BITS:0] wr_ptr;
   logic [ADDR_BITS:0] wr_ptr_gray;
@@ -61,27 +63,31 @@ module async_fifo #(
   endfunction
 
   // link handshake
-  function automatic logic [1:0] link_next(input logic [1:0] own, input logic [1:0] peer);
+  // A reset takes the link from open to down in one step, which the peer can
+  // catch half way as cleared, so cleared opens only on two equal samples.
+  function automatic logic [1:0] link_next(input logic [1:0] own, input logic [1:0] peer,
+                                           input logic peer_before, input logic pointer_clear);
     logic [1:0] next;
     next = own;
     case (own)
-      LINK_DOWN:    if (peer != LINK_OPEN) next = LINK_CLEARED;
-      LINK_CLEARED: if (peer[0]) next = LINK_OPEN;
+      LINK_DOWN:    if (peer != LINK_OPEN && pointer_clear) next = LINK_CLEARED;
+      LINK_CLEARED: if (peer[0] && peer_before) next = LINK_OPEN;
       LINK_OPEN:    if (!peer[0]) next = LINK_CLOSING;
       default:      next = LINK_DOWN;
     endcase
     return next;
   endfunction
 
+  // after its own reset a side must assume the peer is still open
   for (genvar i = 0; i < 2; i++) begin : g_link_sync
-    sync_bit u_rd_link_at_wr (
+    sync_bit #(.RESET_VALUE(1'b1)) u_rd_link_at_wr (
       .clk   (wr_clk),
       .rst_n (wr_rst_n),
       .d     (rd_link[i]),
       .q     (wr_peer[i])
     );
 
-    sync_bit u_wr_link_at_rd (
+    sync_bit #(.RESET_VALUE(1'b1)) u_wr_link_at_rd (
       .clk   (rd_clk),
       .rst_n (rd_rst_n),
       .d     (wr_link[i]),
@@ -118,17 +124,22 @@ module async_fifo #(
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_link <= LINK_DOWN;
+      wr_peer_before <= 1'b0;
+    end else begin
+      wr_link <= link_next(wr_link, wr_peer, wr_peer_before, wr_ptr_gray == '0);
+      wr_peer_before <= wr_peer[0];
+    end
+  end
+
+  // The pointer has no reset. It holds while the peer may still be reading it
+  // and clears only once the peer has closed, a cycle before the link moves on.
+  always_ff @(posedge wr_clk) begin
+    if (wr_link == LINK_DOWN && wr_peer != LINK_OPEN) begin
       wr_ptr <= '0;
       wr_ptr_gray <= '0;
-    end else begin
-      wr_link <= link_next(wr_link, wr_peer);
-      if (!wr_open) begin
-        wr_ptr <= '0;
-        wr_ptr_gray <= '0;
-      end else if (write) begin
-        wr_ptr <= wr_ptr_next;
-        wr_ptr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
-      end
+    end else if (write) begin
+      wr_ptr <= wr_ptr_next;
+      wr_ptr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
     end
   end
 
@@ -150,17 +161,20 @@ module async_fifo #(
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_link <= LINK_DOWN;
+      rd_peer_before <= 1'b0;
+    end else begin
+      rd_link <= link_next(rd_link, rd_peer, rd_peer_before, rd_ptr_gray == '0);
+      rd_peer_before <= rd_peer[0];
+    end
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_link == LINK_DOWN && rd_peer != LINK_OPEN) begin
       rd_ptr <= '0;
       rd_ptr_gray <= '0;
-    end else begin
-      rd_link <= link_next(rd_link, rd_peer);
-      if (!rd_open) begin
-        rd_ptr <= '0;
-        rd_ptr_gray <= '0;
-      end else if (read) begin
-        rd_ptr <= rd_ptr_next;
-        rd_ptr_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
-      end
+    end else if (read) begin
+      rd_ptr <= rd_ptr_next;
+      rd_ptr_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
     end
   end
 
