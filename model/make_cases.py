@@ -1,0 +1,280 @@
+#!/usr/bin/env python3
+"""Writes the test cases in tests/cases, or checks the committed ones."""
+
+import argparse
+import filecmp
+import os
+import sys
+import tempfile
+import textwrap
+
+import encoder
+import vc2
+from encoder import PictureSettings, StreamWriter, test_picture
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+LEGALL = vc2.LEGALL_5_3
+DD97 = vc2.DESLAURIERS_DUBUC_9_7
+
+
+def best_supported_depth(wavelet):
+    depths = [depth for (w, depth) in vc2.SUPPORTED_TRANSFORMS if w == wavelet]
+    return max(depths) if depths else 1
+
+
+def sequence_of(pictures, header_each=False):
+    """pictures: list of (settings, seed, chroma detail, truncate fraction)."""
+    writer = StreamWriter()
+    last = None
+    for number, (settings, seed, chroma, truncate) in enumerate(pictures):
+        if header_each or last is None or (settings.width, settings.height, settings.base_format) != last:
+            writer.sequence_header(settings)
+            last = (settings.width, settings.height, settings.base_format)
+        planes = test_picture(settings.width, settings.height, seed, chroma)
+        writer.picture(planes, settings, number, truncate)
+    writer.end_of_sequence()
+    return writer.words()
+
+
+def case_workload():
+    settings = PictureSettings(1920, 128, DD97, 3)
+    return sequence_of([(settings, 1, True, None)]), {"first_line_row4": 32}
+
+
+def case_paced():
+    settings = PictureSettings(1920, 64, LEGALL, 3)
+    return sequence_of([(settings, 2, True, None), (settings, 3, False, None)]), {}
+
+
+def case_wavelets():
+    pictures = []
+    for seed, (wavelet, depth) in enumerate([(LEGALL, 1), (LEGALL, 2), (LEGALL, 3),
+                                             (DD97, 1), (DD97, 2), (DD97, 3)]):
+        pictures.append((PictureSettings(1920, 32, wavelet, depth), 10 + seed, False, None))
+    return sequence_of(pictures), {}
+
+
+def case_chroma():
+    pictures = [
+        (PictureSettings(1920, 32, DD97, best_supported_depth(DD97)), 20, True, None),
+        (PictureSettings(1920, 32, LEGALL, 3), 21, True, None),
+    ]
+    return sequence_of(pictures), {}
+
+
+def case_config_change():
+    pictures = [
+        (PictureSettings(1920, 32, LEGALL, 3), 30, True, None),
+        (PictureSettings(960, 16, DD97, 1, quant_matrix=[2, 1, 1, 3],
+                         base_format=encoder.BASE_FORMAT_CUSTOM), 31, True, None),
+        (PictureSettings(1440, 24, LEGALL, 2, slice_bytes_numerator=1100, slice_bytes_denominator=4,
+                         quant_matrix=[3, 1, 1, 0, 6, 6, 4]), 32, True, None),
+        (PictureSettings(480, 32, DD97, 1), 33, False, None),
+    ]
+    return sequence_of(pictures, header_each=True), {}
+
+
+def case_resets():
+    settings = PictureSettings(1920, 16, LEGALL, 1)
+    pictures = [(settings, 40 + index, index % 2 == 0, None) for index in range(6)]
+    return sequence_of(pictures, header_each=True), {}
+
+
+def case_corrupt():
+    settings = PictureSettings(1920, 16, LEGALL, 2, corrupt_slices=[(5, 0), (15, 1), (37, 0), (59, 1)])
+    return sequence_of([(settings, 50, True, None)]), {}
+
+
+def case_truncated():
+    settings = PictureSettings(1920, 16, LEGALL, 1)
+    return sequence_of([(settings, 60, True, 0.5), (settings, 61, False, None)]), {}
+
+
+def case_workload_legall():
+    settings = PictureSettings(1920, 128, LEGALL, 3)
+    return sequence_of([(settings, 4, True, None)]), {"first_line_row4": 32}
+
+
+CASE_LIST = [
+    ("workload", case_workload, "1920 x 128, 9/7 depth 3, one picture"),
+    ("workload_legall", case_workload_legall, "1920 x 128, LeGall depth 3, one picture"),
+    ("paced", case_paced, "1920 x 64, LeGall depth 3, two pictures"),
+    ("wavelets", case_wavelets, "1920 x 32, LeGall then 9/7, depths 1 to 3"),
+    ("chroma", case_chroma, "1920 x 32, 9/7 depth %d then LeGall depth 3" % best_supported_depth(DD97)),
+    ("config_change", case_config_change, "1920 x 32, 960 x 16, 1440 x 24, 480 x 32"),
+    ("resets", case_resets, "1920 x 16, LeGall depth 1, six pictures"),
+    ("corrupt", case_corrupt, "1920 x 16, LeGall depth 2, four bad slices"),
+    ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
+]
+
+README_NOTES = """
+Every slice is 32 x 8 pixels and 320 bytes (2:1) unless stated. Pictures are
+synthetic: gradients, bars, a patch of hashed noise in every stripe, and in some
+pictures chroma stripes across x = 480, 960 and 1440. Each stream starts with a
+sequence header and ends with an end of sequence unit.
+
+``workload`` is the throughput picture of the plan. ``workload_legall`` is the same
+size with LeGall 5/3 depth 3, so that a decoded picture of that size exists while
+9/7 depth 3 is outside the envelope.
+
+``wavelets`` holds LeGall 5/3 at depths 1, 2 and 3 and 9/7 at depths 1, 2 and 3,
+one picture each, in one sequence.
+
+``config_change`` has a sequence header before every picture. The pictures are
+LeGall 5/3 depth 3 with the default matrix, 9/7 depth 1 with the custom matrix
+2, 1, 1, 3 and a sequence header built on base video format 0, LeGall 5/3 depth 2
+with the custom matrix 3, 1, 1, 0, 6, 6, 4 and slices of 1100/4 bytes, and 9/7
+depth 1 with the default matrix.
+
+``resets`` has a sequence header before each of its six pictures, so that decoding
+can restart after a reset between any two pictures.
+
+``corrupt`` sets ``slice_y_length`` to 4095 in slices (5, 0), (15, 1), (37, 0) and
+(59, 1), one in each stripe, where (sx, sy) is the slice column and row.
+
+``truncated`` ends the first picture's data unit with ``s_axis_tlast`` after about
+half of its slice bytes, then sends a complete picture.
+"""
+
+
+def write_case(folder, name, build):
+    stream, extra = build()
+    result = vc2.decode_stream(stream)
+
+    with open(os.path.join(folder, name + ".stream.hex"), "w") as handle:
+        handle.writelines("%09x\n" % ((tlast << 32) | tdata) for tdata, tlast in stream)
+    with open(os.path.join(folder, name + ".video.hex"), "w") as handle:
+        handle.writelines("%011x\n" % word for word in result.words)
+
+    first = result.pictures[0].config.sequence
+    frames = sum(1 for picture in result.pictures if picture.supported)
+    meta = [
+        ("stream_words", len(stream)),
+        ("video_words", len(result.words)),
+        ("errors", result.errors),
+        ("pictures", len(result.pictures)),
+        ("width", first.width),
+        ("height", first.height),
+        ("lines", result.lines),
+        ("frames", frames),
+    ]
+    meta.extend(sorted(extra.items()))
+    with open(os.path.join(folder, name + ".meta"), "w") as handle:
+        handle.writelines("%s %d\n" % item for item in meta)
+    return dict(meta)
+
+
+CASE_SUFFIXES = (".stream.hex", ".video.hex", ".meta")
+
+README_HEAD = """\
+.. Generated by model/make_cases.py. Do not edit; run python3 model/make_cases.py.
+
+Test cases
+==========
+
+The case files below and this README are generated by ``model/make_cases.py`` from the
+encoder and the reference decoder in ``model/``. ``python3 model/make_cases.py --check``
+regenerates them into a temporary folder and fails if any committed one differs.
+
+Each case has three files:
+
+=================  ==============================================================
+File               Content
+=================  ==============================================================
+NAME.stream.hex    one AXI word per line, 9 hex digits: bit 32 ``s_axis_tlast``,
+                   bits 31:0 ``s_axis_tdata``
+NAME.video.hex     one expected output word per line, 11 hex digits: bit 41
+                   ``vid_frame``, bit 40 ``vid_line``, bits 39:0 ``vid_data``
+NAME.meta          lines of ``key value``, see below
+=================  ==============================================================
+
+The keys of NAME.meta are ``stream_words``, ``video_words``, ``errors`` (expected
+``vid_error`` pulses), ``pictures`` (picture data units in the stream), ``width`` and
+``height`` (of the first picture), ``lines`` (output lines in all), ``frames`` (pictures
+output) and, for the workload, ``first_line_row4`` (the output line where slice row 4
+begins).
+
+"""
+
+
+def write_readme(folder, summary):
+    rows = []
+    for name, _, description in CASE_LIST:
+        meta = summary[name]
+        rows.append((name, description, "%d" % meta["stream_words"], "%d" % meta["video_words"],
+                     "%d" % meta["frames"], "%d" % meta["errors"]))
+    header = ("Case", "Content", "Words in", "Words out", "Frames", "Errors")
+    widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip()
+
+    text = README_HEAD + rule + "\n" + line(header) + "\n" + rule + "\n"
+    text += "".join(line(row) + "\n" for row in rows) + rule + "\n"
+    text += README_NOTES
+    envelope = ", ".join("(%d, %d)" % pair for pair in sorted(vc2.SUPPORTED_TRANSFORMS))
+    text += "\n" + textwrap.fill(
+        "A picture outside the supported envelope is expected as no video words and one "
+        "error, so the expected output follows the (wavelet, depth) set that the model "
+        "held when the files were generated: %s." % envelope, 86) + "\n"
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write(text)
+
+
+def generate(folder, names=None):
+    summary = {}
+    for name, build, _ in CASE_LIST:
+        if names and name not in names:
+            continue
+        summary[name] = write_case(folder, name, build)
+        print("%-14s %s" % (name, " ".join("%s %d" % item for item in summary[name].items())))
+    if not names:
+        write_readme(folder, summary)
+    return summary
+
+
+def is_case_file(entry):
+    path = os.path.join(CASES, entry)
+    return os.path.isfile(path) and (entry == "README.rst" or entry.endswith(CASE_SUFFIXES))
+
+
+def check():
+    with tempfile.TemporaryDirectory() as folder:
+        generate(folder)
+        expected = sorted(os.listdir(folder))
+        committed = sorted(entry for entry in os.listdir(CASES) if is_case_file(entry))
+        failures = []
+        for entry in sorted(set(expected) | set(committed)):
+            if entry not in committed:
+                failures.append("missing %s" % entry)
+            elif entry not in expected:
+                failures.append("not generated %s" % entry)
+            elif not filecmp.cmp(os.path.join(folder, entry), os.path.join(CASES, entry), shallow=False):
+                failures.append("differs %s" % entry)
+        for failure in failures:
+            print("FAIL", failure)
+        if failures:
+            return 1
+        print("PASS %d files match" % len(expected))
+        return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a temporary folder and compare with tests/cases")
+    parser.add_argument("--out", default=CASES, help="output folder")
+    parser.add_argument("cases", nargs="*", help="only these cases (no README)")
+    args = parser.parse_args()
+    if args.check:
+        return check()
+    os.makedirs(args.out, exist_ok=True)
+    generate(args.out, args.cases)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
