@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth place abstract images clean-build FORCE
+.PHONY: all synth place place-stripe abstract top-synth top-place images parsers clean-build FORCE
 
 BUILD := build
 FLOW_DIR := flow
@@ -38,7 +38,8 @@ vdec_stripe_RTL := $(call design_files,designs/vdec_stripe.json)
 vdec_RTL := $(call design_files,design.json)
 SDC_HELPER_DIR := /opt/signoff
 
-PARSERS ?= 2
+# empty keeps the rtl's own default, which the other levels and sign-off see
+PARSERS ?=
 
 # partition
 STRIPE := $(BUILD)/vdec_stripe
@@ -46,7 +47,7 @@ vdec_stripe_MACRO_LEFS := $(call sram_lef,$(SRAM_SP))
 vdec_stripe_MACRO_LIBS_slow := $(call sram_lib,$(SRAM_SP),slow)
 vdec_stripe_MACRO_LIBS_fast := $(call sram_lib,$(SRAM_SP),fast)
 vdec_stripe_MACRO_LIBS_typ := $(call sram_lib,$(SRAM_SP),typ)
-vdec_stripe_PARAMETERS := PARSERS=$(PARSERS)
+vdec_stripe_PARAMETERS := $(if $(PARSERS),PARSERS=$(PARSERS))
 vdec_stripe_BLACKBOXES :=
 vdec_stripe_LEVEL := stripe
 vdec_stripe_SDC ?= constraints/vdec_stripe_func.sdc
@@ -67,6 +68,7 @@ all: place abstract
 
 synth: $(STRIPE)/1_synth.v
 place: $(STRIPE)/5_place.odb
+place-stripe: place
 abstract: $(ABSTRACT)/vdec_stripe.lef $(ABSTRACT)/vdec_stripe_slow.lib \
   $(ABSTRACT)/vdec_stripe_fast.lib $(ABSTRACT)/vdec_stripe_typ.lib
 top-synth: $(TOP)/1_synth.v
@@ -159,3 +161,10 @@ clean-build:
 	rm -rf $(STRIPE) $(TOP)
 
 FORCE:
+
+# one synthesis of the partition for each parser count
+PARSER_COUNTS := 1 2 3 4
+parsers: $(foreach n,$(PARSER_COUNTS),$(BUILD)/parsers/$(n)/vdec_stripe/1_synth.v)
+
+$(BUILD)/parsers/%/vdec_stripe/1_synth.v: FORCE
+	$(MAKE) --no-print-directory BUILD=$(BUILD)/parsers/$* PARSERS=$* $@

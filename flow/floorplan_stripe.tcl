@@ -4,21 +4,12 @@ source $::env(SETTINGS)
 read_verilog $::env(RESULTS_DIR)/1_synth.v
 link_design $::env(DESIGN)
 
-set core_x0 $core_margin_x
-set core_y0 $core_margin_y
-set core_x1 [expr {$die_width - $core_margin_x}]
-set core_y1 [expr {$die_height - $core_margin_y}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-source $::env(FLOW_DIR)/tracks.tcl
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site [[lindex [$block getRows] 0] getSite]
+set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# standard-cell area of the units in each band
+# standard-cell area of the instances that match any of the patterns
 proc unit_area {block patterns} {
   set area 0.0
   set dbu [$block getDbUnitsPerMicron]
@@ -36,9 +27,7 @@ proc unit_area {block patterns} {
   }
   return $area
 }
-set south_area [unit_area $block $south_units]
-set north_area [unit_area $block $north_units]
-set east_area [unit_area $block $east_units]
+set cell_area [unit_area $block *]
 
 # sram stack
 set sram [[ord::get_db] findMaster $sram_master]
@@ -46,6 +35,36 @@ set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set pair_gap [expr {2 * $sram_halo}]
 set stack_height [expr {4 * $sram_height + 2 * $sram_channel + $pair_gap}]
+set sram_blocked [expr {4 * ($sram_width + $sram_halo) * ($sram_height + 2 * $sram_halo)}]
+
+# outline: the smallest die of the given aspect at which the grown cell
+# area meets the target utilization of the core less the srams and halos
+set needed [expr {$cell_area * $growth / $target_utilization + $sram_blocked}]
+set die_width [expr {$width_step * (2 * ceil(($least_width / $width_step - 1) / 2.0) + 1)}]
+while {1} {
+  set die_height [expr {$row_height * ceil($aspect_ratio * $die_width / $row_height)}]
+  set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)}]
+  if {$core_area >= $needed} {
+    break
+  }
+  set die_width [expr {$die_width + 2 * $width_step}]
+}
+puts [format "outline %.2f x %.2f um for %.0f um2 of cells" $die_width $die_height $cell_area]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] \
+    [expr {$die_height - $core_margin_y}]]
+source $::env(FLOW_DIR)/tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set south_area [unit_area $block $south_units]
+set north_area [unit_area $block $north_units]
 
 # the height left by the stack goes to the two bands by their synthesized area
 set free_height [expr {$core_y1 - $core_y0 - $stack_height}]
@@ -72,7 +91,6 @@ foreach {name orientation} $sram_stack {
   }
 }
 set stack_y1 [expr {$y - $pair_gap}]
-set sram_x1 [expr {$core_x0 + $sram_width}]
 
 # halos and routing blockages over the srams
 foreach box $sram_boxes {
@@ -88,13 +106,12 @@ foreach box $sram_boxes {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# bands; members must stay inside, other cells may share the space
+# bands are fences: their members stay inside and all other cells outside,
+# so the store, the schedule and the vertical lifting share the channels and
+# the east column beside the stack
 set south_band [list $core_x0 $core_y0 $core_x1 [expr {$stack_y0 - $sram_halo}]]
 set north_band [list $core_x0 [expr {$stack_y1 + $sram_halo}] $core_x1 $core_y1]
-set east_column [list [expr {$core_x1 - $east_column_width}] [expr {$stack_y0 - $sram_halo}] \
-  $core_x1 [expr {$stack_y1 + $sram_halo}]]
-foreach {band_name box patterns} [list south $south_band $south_units north $north_band $north_units \
-    east $east_column $east_units] {
+foreach {band_name box patterns} [list south $south_band $south_units north $north_band $north_units] {
   set region [odb::dbRegion_create $block $band_name]
   $region setRegionType INCLUSIVE
   lassign [lmap value $box {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
@@ -113,8 +130,7 @@ foreach {band_name box patterns} [list south $south_band $south_units north $nor
   puts [format "band %-6s %8.1f x %7.1f um, %6d cells" $band_name \
     [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}] $members]
 }
-puts [format "unit area south %.0f north %.0f east %.0f um2, south share %.3f" \
-  $south_area $north_area $east_area $south_share]
+puts [format "unit area south %.0f north %.0f um2, south share %.3f" $south_area $north_area $south_share]
 
 # pins by interface
 set die_centre [expr {$die_width / 2.0}]
@@ -150,7 +166,6 @@ foreach box $sram_boxes {
   lassign $box x0 y0 x1 y1
   set blocked [expr {$blocked + ($x1 + $sram_halo - max($x0 - $sram_halo, $core_x0)) * ($y1 - $y0 + 2 * $sram_halo)}]
 }
-set cell_area [unit_area $block *]
 puts [format "utilization %.1f%% (cells %.0f um2, free core %.0f um2)" \
   [expr {100.0 * $cell_area / ($core_area - $blocked)}] $cell_area [expr {$core_area - $blocked}]]
 

@@ -88,6 +88,11 @@ def main():
         if master in modules:
             cells, area, macros = count(master, modules, areas, cache)
             rows.append((name, master, cells, area, macros))
+            for sub_master, sub_name in modules[master]:
+                if sub_master in modules:
+                    cells, area, macros = count(sub_master, modules, areas, cache)
+                    if cells > 0:
+                        rows.append((f"{name}/{sub_name}", sub_master, cells, area, macros))
         elif master in areas:
             own_cells += 1
             own_area += areas[master]
@@ -96,13 +101,14 @@ def main():
     rows.sort()
     rows.append(("(top)", args.top, own_cells, own_area, 0))
 
-    print(f"{'instance':<24} {'module':<32} {'cells':>8} {'area_um2':>11} {'macros':>6}")
+    print(f"{'instance':<32} {'module':<32} {'cells':>8} {'area_um2':>11} {'macros':>6}")
     for name, master, cells, area, macros in rows:
-        print(f"{name:<24} {master:<32} {cells:>8} {area:>11.0f} {macros:>6}")
-    total_cells = sum(row[2] for row in rows)
-    total_area = sum(row[3] for row in rows)
-    total_macros = sum(row[4] for row in rows)
-    print(f"{'total':<24} {'':<32} {total_cells:>8} {total_area:>11.0f} {total_macros:>6}")
+        print(f"{name:<32} {master:<32} {cells:>8} {area:>11.0f} {macros:>6}")
+    units = [row for row in rows if "/" not in row[0]]
+    total_cells = sum(row[2] for row in units)
+    total_area = sum(row[3] for row in units)
+    total_macros = sum(row[4] for row in units)
+    print(f"{'total':<32} {'':<32} {total_cells:>8} {total_area:>11.0f} {total_macros:>6}")
 
 
 if __name__ == "__main__":

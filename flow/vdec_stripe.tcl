@@ -1,8 +1,14 @@
 # floorplan
-set die_width 1020.48
-set die_height 2041.2
+set target_utilization 0.52
+set aspect_ratio 2.0
+set growth 1.15
 set core_margin_x 10.08
 set core_margin_y 11.34
+
+# the width is an odd multiple of half the top strap pitch, so that the
+# top's straps land on every partition's straps across a channel of that size
+set width_step 37.8
+set least_width 1020.0
 
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set sram_halo 8.0
@@ -16,10 +22,8 @@ set sram_stack {
   u_hist  R0
 }
 
-set south_units {u_slice_input* u_parser* u_coef_parser* u_dequant*}
-set north_units {u_lift_horizontal* u_pixel_pack*}
-set east_units {u_lift_vertical*}
-set east_column_width 200.0
+set south_units {u_store/u_input/* u_store/g_parser*}
+set north_units {u_lift_h/* u_pack/*}
 
 # least share of the free height that either band gets
 set band_floor 0.3

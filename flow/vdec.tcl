@@ -1,0 +1,39 @@
+# floorplan
+set aspect_ratio 2.0
+set core_margin_x 10.08
+set core_margin_y 11.34
+set least_width 5400.0
+
+set partition_master vdec_stripe
+set partitions {u_stripe0 u_stripe1 u_stripe2 u_stripe3}
+set partition_channel 37.8
+set partition_halo 6.0
+
+set south_strip 150.0
+set north_strip 500.0
+
+set fifo_master RM_IHPSG13_2P_1024x32_c2_bm_bist
+set fifos {u_ofifo0 u_ofifo1 u_ofifo2 u_ofifo3}
+set fifo_halo 8.0
+
+set south_units {u_ingress/* u_header_parser/* u_config_regs/* u_slice_dealer/* u_clock_reset/*}
+set north_units {u_composer/* u_video_out/*}
+
+set south_centre_pins {s_axis_* scan_* core_clk core_rst_n rx_clk rx_rst_n}
+set north_centre_pins {vid_*}
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+set signal_layers Metal1-TopMetal1
+
+# power grid
+set rail_width 0.44
+set sram_strap_width 3.0
+set sram_strap_pitch 20.0
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set metal5_strap_width 2.2
+set metal5_strap_pitch 83.16
+
+# placement
+set place_density 0.6
