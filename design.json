@@ -93,7 +93,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/vdec_model.py",
+  "model": "model/vc2.py",
   "macros": [
     {
       "name": "RM_IHPSG13_1P_1024x64_c2_bm_bist",

@@ -3,9 +3,23 @@
 CI_DIR := build/ci
 CI_STRIPE_PLACED ?= build/vdec_stripe/5_place.def
 CI_TOP_SYNTH ?= build/vdec/1_synth.v
+comma := ,
+
+# the chains are stitched after global placement, so the placed DEF has none yet
+CI_TARGETS_OPTIONS ?= --unstitched
+
+CHECK_TARGETS = python3 flow/check_targets.py --level stripe --def $(CI_STRIPE_PLACED) \
+  --settings flow/vdec_stripe.tcl $(CI_TARGETS_OPTIONS)
+
+# the bad case must fail, and for the two faults planted in it
+CHECK_TARGETS_BAD = mkdir -p $(CI_DIR) \
+  && { python3 flow/check_targets.py --level stripe --def tests/cases/targets_bad/placed.def \
+         --settings flow/vdec_stripe.tcl > $(CI_DIR)/targets_bad.txt; test $$? -eq 1; } \
+  && grep -q '^FAIL  stack/layout  u_coef1 is MX$(comma) not R0' $(CI_DIR)/targets_bad.txt \
+  && grep -q '^FAIL  pins/sides .*pix_data\[0\] on south' $(CI_DIR)/targets_bad.txt
 
 # one line in the results for each step, and every step runs even after a failure
-ci_step = if $(2) > $(CI_DIR)/$(1).log 2>&1; then echo "PASS $(1)" | tee -a $(CI_DIR)/results; \
+ci_step = if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then echo "PASS $(1)" | tee -a $(CI_DIR)/results; \
   else echo "FAIL $(1)" | tee -a $(CI_DIR)/results; tail -n 30 $(CI_DIR)/$(1).log; fi
 
 ci:
@@ -17,21 +31,15 @@ ci:
 	@$(call ci_step,place-stripe,$(MAKE) place-stripe)
 	@$(call ci_step,eqcheck-stripe,$(MAKE) eqcheck-stripe)
 	@$(call ci_step,early-stripe,signoff run signoff/vdec_stripe.toml --early $(CI_STRIPE_PLACED))
+	@$(call ci_step,abstract-stripe,$(MAKE) abstract)
 	@$(call ci_step,synth-top,$(MAKE) top-synth)
 	@$(call ci_step,early-top,signoff run signoff/vdec.toml --early $(CI_TOP_SYNTH))
-	@$(call ci_step,targets,$(MAKE) check-targets)
-	@$(call ci_step,targets-bad,$(MAKE) check-targets-bad)
+	@$(call ci_step,targets,$(CHECK_TARGETS))
+	@$(call ci_step,targets-bad,$(CHECK_TARGETS_BAD))
 	@! grep -q '^FAIL' $(CI_DIR)/results
 
-comma := ,
-
 check-targets:
-	python3 flow/check_targets.py --level stripe --def $(CI_STRIPE_PLACED) --settings flow/vdec_stripe.tcl
+	$(CHECK_TARGETS)
 
-# the bad case must fail, and for the two faults planted in it
 check-targets-bad:
-	mkdir -p $(CI_DIR)
-	python3 flow/check_targets.py --level stripe --def tests/cases/targets_bad/placed.def \
-	  --settings flow/vdec_stripe.tcl > $(CI_DIR)/targets_bad.txt; test $$? -eq 1
-	grep -q '^FAIL  stack/layout  u_coef1 is MX, not R0' $(CI_DIR)/targets_bad.txt
-	grep -q '^FAIL  pins/sides .*pix_data\[0\] on south' $(CI_DIR)/targets_bad.txt
+	$(CHECK_TARGETS_BAD)

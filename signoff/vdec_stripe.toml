@@ -40,6 +40,10 @@ load_ff = 25
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# the top's output fifos stand in the bench around the partition
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
