@@ -139,8 +139,8 @@ def wildcard(pattern, name):
         re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
 
 
-def overlap(one, other):
-    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+def overlap(one, other, slack=0.001):
+    return one[0] < other[2] - slack and other[0] < one[2] - slack and one[1] < other[3] - slack and other[1] < one[3] - slack
 
 
 class Report:
