@@ -37,7 +37,6 @@ module header_parser (
   localparam logic [7:0] CODE_SEQUENCE = 8'h00;
   localparam logic [7:0] CODE_END = 8'h10;
   localparam logic [7:0] CODE_LD_PICTURE = 8'hc8;
-  localparam logic [7:0] CODE_HQ_PICTURE = 8'he8;
 
   // field numbers, shared with config_regs
   localparam logic [4:0] FIELD_BASE_FORMAT = 5'd0;
@@ -152,6 +151,7 @@ module header_parser (
   logic        unit_ended;
   logic        padded;
   logic [2:0]  byte_phase;
+  logic [2:0]  align_bits;
   logic [5:0]  take;
   logic        discard_all;
   logic        pad_request;
@@ -284,6 +284,8 @@ module header_parser (
       byte_phase <= (state == SEARCH) ? 3'd0 : byte_phase + take[2:0];
     end
   end
+
+  assign align_bits = 3'd0 - byte_phase;
 
   // exp-Golomb value
   assign value = golomb[24] ? 24'hffffff : golomb[23:0] - 24'd1;
@@ -423,8 +425,8 @@ module header_parser (
         end
       end
       ALIGN: begin
-        if (count >= 7'(3'd0 - byte_phase)) begin
-          take = 6'(3'd0 - byte_phase);
+        if (count >= {4'd0, align_bits}) begin
+          take = {3'd0, align_bits};
           state_next = DECIDE;
         end else if (unit_ended) begin
           take = 6'(count);
@@ -482,7 +484,9 @@ module header_parser (
   end
 
   // control registers
-  assign error_now = (state == PREVIOUS_OFFSET && count >= 7'd32 && parse_code == CODE_HQ_PICTURE && sequence_valid)
+  // every picture unit that is not decoded counts as dropped
+  assign error_now = (state == PREVIOUS_OFFSET && count >= 7'd32 && parse_code[7] && parse_code[3]
+                      && !(parse_code == CODE_LD_PICTURE && sequence_valid))
                   || (state == DECIDE && decision_valid && !decision_supported)
                   || (abandon && parse_code == CODE_LD_PICTURE)
                   || (slice_done && state_next == UNIT_DONE && padded);
