@@ -78,7 +78,7 @@ module coef_parser #(
   logic [6:0]  quant;
 
   // word queue: slot 0 and 1 form the decode window
-  logic [63:0] queue [4];
+  logic [63:0] queue [3];
   logic [2:0]  queue_count;
   logic [5:0]  head_index;
   logic [5:0]  fetch_index;
@@ -194,7 +194,7 @@ module coef_parser #(
   logic fetch_request;
   logic fetch_grant;
 
-  assign fetch_request = (state == RUN) && run_active && (3'(queue_count) + 3'(in_flight) < 3'd4);
+  assign fetch_request = (state == RUN) && run_active && (3'(queue_count) + 3'(in_flight) < 3'd3);
 
   always_comb begin
     mem_valid = 1'b0;
@@ -491,7 +491,6 @@ module coef_parser #(
         head_index <= head_index + 6'd1;
         queue[0] <= queue[1];
         queue[1] <= queue[2];
-        queue[2] <= queue[3];
       end
       if (accept) begin
         slot = 2'(queue_count - (advance ? 3'd1 : 3'd0));
@@ -503,7 +502,8 @@ module coef_parser #(
 
   // value of the code in the next stage, off the pointer loop
   logic        stage_valid;
-  logic [63:0] stage_window;
+  logic [15:0] stage_bits;
+  logic        stage_sign;
   logic [4:0]  stage_pairs;
   logic        stage_big;
   logic [6:0]  stage_quant;
@@ -522,31 +522,31 @@ module coef_parser #(
     end
   end
 
+  logic [15:0] data_bits;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      data_bits[15 - bit_index] = window[62 - 2 * bit_index];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    stage_window <= window;
+    stage_bits <= data_bits;
+    stage_sign <= window[6'd62 - {pairs, 1'b0}];
     stage_pairs <= pairs;
     stage_big <= long_code || pairs >= 5'd16;
     stage_quant <= quant;
     stage_tag <= {write_addr + {9'd0, code_count[4:2]}, code_count[1:0]};
   end
 
-  logic [15:0] data_bits;
   logic [16:0] value_plus_one;
-  logic        sign_bit;
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      data_bits[15 - bit_index] = stage_window[62 - 2 * bit_index];
-    end
-  end
-
-  assign value_plus_one = {1'b1, data_bits} >> (5'd16 - stage_pairs);
-  assign sign_bit = stage_window[6'd62 - {stage_pairs, 1'b0}];
+  assign value_plus_one = {1'b1, stage_bits} >> (5'd16 - stage_pairs);
 
   always_ff @(posedge clk) begin
     code_magnitude <= stage_big ? 16'hffff : value_plus_one[15:0] - 16'd1;
     code_big <= stage_big;
-    code_negative <= (stage_big || stage_pairs != 5'd0) && sign_bit;
+    code_negative <= (stage_big || stage_pairs != 5'd0) && stage_sign;
     code_quant <= stage_quant;
     code_tag <= stage_tag;
   end

@@ -140,6 +140,7 @@ module coef_store #(
     .row_space     (row_count < 4'(ROWS)),
     .load_set_free (!load_valid),
     .write_valid   (write_valid),
+    .write_ready   (port_grant[PARSERS]),
     .write_addr    (write_addr),
     .write_data    (write_data),
     .pic_start     (pic_start),
@@ -164,7 +165,11 @@ module coef_store #(
   assign window_first = (cfg_stripe == 2'd0) ? 6'd0 : 6'(15 * cfg_stripe - 1);
   assign synth_columns_end = 6'(synth_width[10:5] - 6'd1);
   assign window_last = (6'(15 * cfg_stripe + 15) < synth_columns_end) ? 6'(15 * cfg_stripe + 15) : synth_columns_end;
-  assign window_slices = 5'(window_last - window_first + 6'd1);
+
+  // the window only changes with the picture, so keep it off the request paths
+  always_ff @(posedge clk) begin
+    window_slices <= 5'(window_last - window_first + 6'd1);
+  end
 
   logic [1:0]  level_scale [4];
   logic [2:0]  level_region [4];
@@ -360,7 +365,7 @@ module coef_store #(
     .gated_clk   (parser_clk)
   );
 
-  // store ports: 0 slice input, 1..P decoded writes, P+1 band reader, then the parsers
+  // store ports in priority order: decoded writes, slice input, band reader, parsers
   logic        port_valid [PORTS];
   logic        port_write [PORTS];
   logic [11:0] port_addr [PORTS];
@@ -369,12 +374,13 @@ module coef_store #(
   logic        port_rvalid [PORTS];
   logic [63:0] port_rdata [PORTS];
 
+  localparam int INPUT_PORT = PARSERS;
   localparam int READER_PORT = PARSERS + 1;
 
-  assign port_valid[0] = write_valid;
-  assign port_write[0] = 1'b1;
-  assign port_addr[0] = write_addr;
-  assign port_wdata[0] = write_data;
+  assign port_valid[INPUT_PORT] = write_valid;
+  assign port_write[INPUT_PORT] = 1'b1;
+  assign port_addr[INPUT_PORT] = write_addr;
+  assign port_wdata[INPUT_PORT] = write_data;
 
   // decoded words gathered from each lane
   logic [15:0] lane_value [PARSERS];
@@ -447,11 +453,9 @@ module coef_store #(
 
     // four values of a segment share one word, lane 0 in the low bits
     logic [47:0] gather;
-    logic [11:0] fifo_addr [4];
-    logic [63:0] fifo_data [4];
-    logic [2:0]  fifo_count;
-    logic [1:0]  fifo_read;
-    logic [1:0]  fifo_write;
+    logic        pending;
+    logic [11:0] pending_addr;
+    logic [63:0] pending_data;
 
     always_ff @(posedge clk) begin
       if (lane_valid[index]) begin
@@ -460,47 +464,41 @@ module coef_store #(
           2'd1: gather[31:16] <= lane_value[index];
           2'd2: gather[47:32] <= lane_value[index];
           default: begin
-            fifo_addr[fifo_write] <= lane_tag[index][13:2];
-            fifo_data[fifo_write] <= {lane_value[index], gather};
+            pending_addr <= lane_tag[index][13:2];
+            pending_data <= {lane_value[index], gather};
           end
         endcase
       end
     end
 
-    logic fifo_push;
-    logic fifo_pop;
-
-    assign fifo_push = lane_valid[index] && lane_tag[index][1:0] == 2'd3;
-    assign fifo_pop = port_grant[1 + index];
-
+    // a word completes at most every fourth cycle and waits at most one cycle a lower lane
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        fifo_count <= '0;
-        fifo_read <= '0;
-        fifo_write <= '0;
+        pending <= 1'b0;
       end else if (abort) begin
-        fifo_count <= '0;
-        fifo_read <= '0;
-        fifo_write <= '0;
-      end else begin
-        fifo_count <= fifo_count + (fifo_push ? 3'd1 : 3'd0) - (fifo_pop ? 3'd1 : 3'd0);
-        if (fifo_push) begin
-          fifo_write <= fifo_write + 2'd1;
-        end
-        if (fifo_pop) begin
-          fifo_read <= fifo_read + 2'd1;
-        end
+        pending <= 1'b0;
+      end else if (lane_valid[index] && lane_tag[index][1:0] == 2'd3) begin
+        pending <= 1'b1;
+      end else if (port_grant[index]) begin
+        pending <= 1'b0;
       end
     end
 
-    assign port_valid[1 + index] = fifo_count != 3'd0;
-    assign port_write[1 + index] = 1'b1;
-    assign port_addr[1 + index] = fifo_addr[fifo_read];
-    assign port_wdata[1 + index] = fifo_data[fifo_read];
+    assign port_valid[index] = pending;
+    assign port_write[index] = 1'b1;
+    assign port_addr[index] = pending_addr;
+    assign port_wdata[index] = pending_data;
 
-    // two words can still be on their way through the dequantizer
-    assign lane_hold[index] = fifo_count >= 3'd2;
-    assign lane_busy[index] = dequant_busy || fifo_count != 3'd0;
+    assign lane_hold[index] = 1'b0;
+    assign lane_busy[index] = dequant_busy || pending;
+
+    always_ff @(posedge clk) begin
+      if (rst_n && !abort && lane_valid[index] && lane_tag[index][1:0] == 2'd3) begin
+        assert (!pending || port_grant[index])
+          else $error("decoded word of lane %0d overwritten while waiting", index);
+      end
+    end
+
   end
 
   // arbitration: fixed priority per SRAM, one access each a cycle
@@ -587,21 +585,17 @@ module coef_store #(
     end
   end
 
-  // band reader: words of a group arrive in order into a small queue
+  // band reader: one group of words (HL, LH, HH) at a time
   logic [9:0]  stream_group;
   logic [6:0]  stream_groups;
   logic [1:0]  stream_word;
   logic [1:0]  group_words;
-  logic [2:0]  reader_flight;
-  logic [63:0] word_queue [4];
-  logic [2:0]  word_count;
-  logic [1:0]  word_read;
-  logic [1:0]  word_write;
+  logic [1:0]  words_issued;
+  logic [1:0]  words_back;
   logic [63:0] group [3];
   logic        group_valid;
   logic [1:0]  beat;
   logic [1:0]  beats;
-  logic [6:0]  emit_group;
   logic [11:0] reader_addr;
   logic        reader_request;
   logic        reader_part;
@@ -613,29 +607,27 @@ module coef_store #(
 
   always_comb begin
     reader_addr = level_base[request_level][reader_part] + 12'(stream_group);
-    if (stream_word == 2'd1) begin
+    if (words_issued == 2'd1) begin
       reader_addr = reader_addr + {5'd0, stream_groups};
-    end else if (stream_word == 2'd2) begin
+    end else if (words_issued == 2'd2) begin
       reader_addr = reader_addr + {4'd0, stream_groups, 1'b0};
     end
   end
 
-  assign reader_request = stream_active && stream_group < 10'(stream_groups) && 3'(word_count) + reader_flight < 3'd4;
+  assign reader_request = stream_active && !group_valid && words_issued != group_words;
   assign port_valid[READER_PORT] = reader_request;
   assign port_write[READER_PORT] = 1'b0;
   assign port_addr[READER_PORT] = reader_addr;
   assign port_wdata[READER_PORT] = '0;
 
-  logic group_take;
-  logic beat_taken;
+  logic       beat_taken;
   logic [1:0] lane;
 
   assign beat_taken = band_valid && band_ready;
-  assign group_take = stream_active && word_count >= 3'(group_words) && (!group_valid || (beat_taken && beat == beats));
   assign lane = reader_part ? {beat[0], request_comp == 2'd2} : beat;
 
   assign band_valid = group_valid;
-  assign band_last = beat == beats && emit_group == stream_groups - 7'd1;
+  assign band_last = beat == beats && stream_group == 10'(stream_groups) - 10'd1;
 
   always_comb begin
     if (request_level == 2'd0) begin
@@ -651,17 +643,10 @@ module coef_store #(
     if (!rst_n) begin
       stream_active <= 1'b0;
       group_valid <= 1'b0;
-      word_count <= '0;
-      reader_flight <= '0;
     end else if (abort) begin
       stream_active <= 1'b0;
       group_valid <= 1'b0;
-      word_count <= '0;
-      reader_flight <= '0;
     end else begin
-      logic [2:0] count;
-      count = word_count;
-
       if (request_active && !stream_active && !request_stale && buffer_state[request_level] == READY
           && buffer_row[request_level][7:0] == request_row) begin
         stream_active <= 1'b1;
@@ -669,17 +654,7 @@ module coef_store #(
       if (stream_done) begin
         stream_active <= 1'b0;
       end
-
-      if (port_rvalid[READER_PORT]) begin
-        count = count + 3'd1;
-      end
-      if (group_take) begin
-        count = count - 3'(group_words);
-      end
-      word_count <= count;
-      reader_flight <= reader_flight + (port_grant[READER_PORT] ? 3'd1 : 3'd0) - (port_rvalid[READER_PORT] ? 3'd1 : 3'd0);
-
-      if (group_take) begin
+      if (port_rvalid[READER_PORT] && words_back + 2'd1 == group_words) begin
         group_valid <= 1'b1;
       end else if (beat_taken && beat == beats) begin
         group_valid <= 1'b0;
@@ -690,36 +665,24 @@ module coef_store #(
   always_ff @(posedge clk) begin
     if (!stream_active) begin
       stream_group <= '0;
-      stream_word <= '0;
-      emit_group <= '0;
-      word_read <= '0;
-      word_write <= '0;
+      words_issued <= '0;
+      words_back <= '0;
       beat <= '0;
     end else begin
       if (port_grant[READER_PORT]) begin
-        if (stream_word + 2'd1 == group_words) begin
-          stream_word <= '0;
-          stream_group <= stream_group + 10'd1;
-        end else begin
-          stream_word <= stream_word + 2'd1;
-        end
+        words_issued <= words_issued + 2'd1;
       end
       if (port_rvalid[READER_PORT]) begin
-        word_queue[word_write] <= port_rdata[READER_PORT];
-        word_write <= word_write + 2'd1;
+        group[words_back] <= port_rdata[READER_PORT];
+        words_back <= (words_back + 2'd1 == group_words) ? 2'd0 : words_back + 2'd1;
       end
       if (beat_taken) begin
         beat <= beat + 2'd1;
         if (beat == beats) begin
           beat <= '0;
-          emit_group <= emit_group + 7'd1;
+          words_issued <= '0;
+          stream_group <= stream_group + 10'd1;
         end
-      end
-      if (group_take) begin
-        group[0] <= word_queue[word_read];
-        group[1] <= word_queue[word_read + 2'd1];
-        group[2] <= word_queue[word_read + 2'd2];
-        word_read <= word_read + 2'(group_words);
       end
     end
   end

@@ -22,6 +22,7 @@ module slice_input #(
   input  logic        row_space,
   input  logic        load_set_free,
   output logic        write_valid,
+  input  logic        write_ready,
   output logic [11:0] write_addr,
   output logic [63:0] write_data,
   output logic        pic_start,
@@ -64,7 +65,7 @@ module slice_input #(
   assign window_end = 6'(15 * cfg_stripe + 15);
   assign picture_end = 6'(cfg_width[10:5] - 6'd1);
 
-  // write queue, drained one word a cycle at the highest priority of the store
+  // write queue; the decoded writes of the lanes go first on the store
   logic [11:0] queue_addr [4];
   logic [63:0] queue_data [4];
   logic [2:0]  queue_count;
@@ -187,7 +188,7 @@ module slice_input #(
       slot = queue_write;
       next_head = head;
 
-      if (write_valid) begin
+      if (write_valid && write_ready) begin
         count = count - 3'd1;
         queue_read <= queue_read + 2'd1;
       end
