@@ -50,28 +50,32 @@ Runs
 The sign-off configuration lists one plusargs entry per run. ``+case=NAME`` overrides the
 case of a run and ``+seed=N`` changes the phases and reset times.
 
-=============  =============  ===============================================================
-Run            Case           Checks
-=============  =============  ===============================================================
-workload       workload       stream at the full ingress rate, every word compared, prints
-                              ``FIGURE line_cycles N``, the mean ``core_clk`` cycles per
-                              line from the start of output line 32 (slice row 4) to the
-                              start of the last line. With no expected video (a transform
-                              outside the envelope) it checks the single error pulse and
-                              prints no figure. Its activity gives power.
-paced          paced          stream paced at five words in eight cycles, every line one
-                              unbroken burst, every word compared
-wavelets       wavelets       full rate, bit-exact
-chroma         chroma         full rate, bit-exact
-config_change  config_change  full rate, bit-exact, line lengths follow each picture's width
-reset_core     resets         three ``core_rst_n`` events, see below
-reset_rx       resets         three ``rx_rst_n`` events
-reset_vid      resets         three ``vid_rst_n`` events
-vid_slow       chroma         ``vid_clk`` at 74.176 MHz, bit-exact
-corrupt        corrupt        oversized ``slice_y_length``, bit-exact, no error pulse
-truncated      truncated      the cut picture output in full with one error pulse, the next
-                              picture bit-exact
-=============  =============  ===============================================================
+===============  ===============  ================================================================
+Run              Case             Checks
+===============  ===============  ================================================================
+workload         workload         stream at the full ingress rate, every word compared; prints
+                                  ``FIGURE line_cycles N``, the mean ``core_clk`` cycles per line
+                                  from the start of output line 32 (slice row 4) to the start of
+                                  the last line. With no expected video (a transform outside the
+                                  envelope) it checks the single error pulse and prints no figure.
+                                  Its activity gives power.
+workload_legall  workload_legall  the workload picture at LeGall 5/3 depth 3, run and measured as
+                                  workload, so that the figure exists while 9/7 at depth 3 is
+                                  outside the envelope
+paced            paced            stream paced at five words in eight cycles, every line one
+                                  unbroken burst, every word compared
+wavelets         wavelets         full rate, bit-exact, one error pulse for each picture outside
+                                  the envelope
+chroma           chroma           full rate, bit-exact
+config_change    config_change    full rate, bit-exact, line lengths follow each picture's width
+reset_core       resets           three ``core_rst_n`` events, see below
+reset_rx         resets           three ``rx_rst_n`` events
+reset_vid        resets           three ``vid_rst_n`` events
+vid_slow         corrupt          ``vid_clk`` at 74.176 MHz, bit-exact
+corrupt          corrupt          oversized ``slice_y_length``, bit-exact, no error pulse
+truncated        truncated        the cut picture output in full with one error pulse, the next
+                                  picture bit-exact
+===============  ===============  ================================================================
 
 Reset runs
 ----------

@@ -98,6 +98,7 @@ module vdec_tb;
   int meta_pictures = -1;
   int meta_lines = -1;
   int meta_first_line_row4 = 32;
+  bit measure_lines = 1'b0;
   logic [35:0] stream_mem [STREAM_DEPTH];
   logic [43:0] video_mem [VIDEO_DEPTH];
   int stream_words = 0;
@@ -183,7 +184,10 @@ module vdec_tb;
           "errors": meta_errors = value;
           "pictures": meta_pictures = value;
           "lines": meta_lines = value;
-          "first_line_row4": meta_first_line_row4 = value;
+          "first_line_row4": begin
+            meta_first_line_row4 = value;
+            measure_lines = 1'b1;
+          end
           default: ;
         endcase
       end
@@ -828,7 +832,7 @@ module vdec_tb;
   function automatic void finish_run();
     $display("%0d stream words accepted, %0d video words, %0d of %0d pictures complete, %0d vid_error pulses, longest ingress stall %0d cycles",
              accepted_words, video_received, count_done(), picture_count, error_pulses, longest_stall);
-    if (test_name == "workload" && video_words > 0) begin
+    if (measure_lines && video_words > 0) begin
       if (figure_lines > 0)
         $display("FIGURE line_cycles %0d", int'((figure_end - figure_start) / (core_period * 1.0ns) / figure_lines));
       else
@@ -862,7 +866,7 @@ module vdec_tb;
       vid_period = 13.481;
     case (test_name)
       "reset_core", "reset_rx", "reset_vid": case_name = "resets";
-      "vid_slow": case_name = "chroma";
+      "vid_slow": case_name = "corrupt";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -879,6 +883,8 @@ module vdec_tb;
     load_case();
     scan_stream();
     scan_video();
+    $display("%0d stream words in %0d data units with %0d pictures, %0d video words in %0d pictures, %0d errors expected",
+             stream_words, unit_count, stream_pictures, video_words, picture_count, meta_errors);
     errors_min = meta_errors;
     errors_max = meta_errors;
     if (test_name == "paced")
