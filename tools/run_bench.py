@@ -29,6 +29,11 @@ for macro in design.get("macros", []):
     model = macro.get("model")
     if model:
         sources += ["-v", os.path.expandvars(model)]
+
+# the sram views wrap a shared behavioural core
+sram = f"{kit}/sg13g2_sram/verilog"
+sources += ["-v", f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+            "-v", f"{sram}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 sources += design["files"] + bench["files"]
 for folder in design.get("inc", []) + bench.get("inc", []):
     sources.append(f"+incdir+{folder}")
