@@ -111,8 +111,9 @@ Reset            Expected outcome
                  frame word, and every later picture is output in full; no error pulse
 ===============  ====================================================================
 
-A picture counts as being dealt when at least 128 of its words were accepted before
-the reset, since the ingress FIFO and the parser hold fewer words than that. Where the
+A picture counts as being dealt when at least 64 of its words were accepted before the
+reset, because the ingress FIFO (16 words, see *Sevillana-VDEC implementation plan*,
+section Units), its input registers and the picture header hold fewer words than that. Where the
 reset falls closer to the start of a picture, the picture before it may also be lost and
 the error pulse is counted as zero or one.
 
@@ -154,7 +155,7 @@ The specification leaves these points open. The bench tests the reading given he
    composer starts after the video FIFO reopens. The bench therefore allows the picture
    being sent at the assertion to be lost or, when no picture is being sent, the next one.
 #. Whether a picture is being dealt cannot be seen at the ports. The bench uses the
-   128-word rule above.
+   64-word rule above.
 #. After a core or ingress reset the bench resumes the stream at the next sequence header
    and does not send the rest of the interrupted data unit.
 #. Two pictures dropped back to back could pulse ``vid_error`` in two consecutive cycles.

@@ -24,8 +24,9 @@ module vdec_tb;
   localparam int RESET_RX = 1;
   localparam int RESET_VID = 2;
 
-  // a picture counts as being dealt once this many of its words were accepted
-  localparam int DEALT_MARGIN = 128;
+  // a picture counts as being dealt once this many of its words were accepted, because the
+  // ingress fifo (16 words), its input registers and the picture header hold fewer
+  localparam int DEALT_MARGIN = 64;
 
   logic core_clk = 1'b0;
   logic rx_clk = 1'b0;
