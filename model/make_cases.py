@@ -236,23 +236,23 @@ def generate(folder, names=None):
     return summary
 
 
-def is_case_file(entry):
-    path = os.path.join(CASES, entry)
+def is_case_file(folder, entry):
+    path = os.path.join(folder, entry)
     return os.path.isfile(path) and (entry == "README.rst" or entry.endswith(CASE_SUFFIXES))
 
 
-def check():
+def check(cases):
     with tempfile.TemporaryDirectory() as folder:
         generate(folder)
         expected = sorted(os.listdir(folder))
-        committed = sorted(entry for entry in os.listdir(CASES) if is_case_file(entry))
+        committed = sorted(entry for entry in os.listdir(cases) if is_case_file(cases, entry))
         failures = []
         for entry in sorted(set(expected) | set(committed)):
             if entry not in committed:
                 failures.append("missing %s" % entry)
             elif entry not in expected:
                 failures.append("not generated %s" % entry)
-            elif not filecmp.cmp(os.path.join(folder, entry), os.path.join(CASES, entry), shallow=False):
+            elif not filecmp.cmp(os.path.join(folder, entry), os.path.join(cases, entry), shallow=False):
                 failures.append("differs %s" % entry)
         for failure in failures:
             print("FAIL", failure)
@@ -265,12 +265,12 @@ def check():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true",
-                        help="regenerate into a temporary folder and compare with tests/cases")
-    parser.add_argument("--out", default=CASES, help="output folder")
+                        help="regenerate into a temporary folder and compare with the output folder")
+    parser.add_argument("--out", default=CASES, help="output folder (default tests/cases)")
     parser.add_argument("cases", nargs="*", help="only these cases (no README)")
     args = parser.parse_args()
     if args.check:
-        return check()
+        return check(args.out)
     os.makedirs(args.out, exist_ok=True)
     generate(args.out, args.cases)
     return 0

@@ -8,6 +8,7 @@ and decoding*.
 """
 
 import argparse
+import functools
 import sys
 from dataclasses import dataclass, field
 
@@ -285,6 +286,7 @@ def slice_bytes(picture, sx, sy):
     return ((number + 1) * numerator) // denominator - (number * numerator) // denominator
 
 
+@functools.lru_cache(maxsize=None)
 def quant_factor(index):
     base = 1 << (index // 4)
     step = index % 4
@@ -388,6 +390,7 @@ class SliceRecord:
     luma_bits: int
     chroma_bits: int
     codes: int
+    chroma_codes: int
 
 
 def picture_geometry(sequence, picture):
@@ -436,7 +439,7 @@ def read_slices(data, start_bit, sequence, picture):
             chroma_values = read_codes(chroma_part, 2 * chroma_count)
             records.append(SliceRecord(sx, sy, nbytes, qindex, y_length,
                                        len(luma_part), len(chroma_part),
-                                       luma_count + 2 * chroma_count))
+                                       luma_count + 2 * chroma_count, 2 * chroma_count))
 
             cursor = 0
             for band_index, band in enumerate(luma_geometry.bands()):
@@ -608,10 +611,11 @@ def split_data_units(stream):
     return units
 
 
-def decode_stream(stream, keep_coefficients=False):
+def decode_stream(stream, keep_coefficients=False, accept=None):
     """Decode (tdata, tlast) words into the block's video words and errors."""
     result = DecodeResult()
     sequence = None
+    accept = accept or supported
 
     for parse_code, data, declared_length in split_data_units(stream):
         if parse_code == SEQUENCE_HEADER:
@@ -630,7 +634,7 @@ def decode_stream(stream, keep_coefficients=False):
         picture.number = reader.bits(32)
         read_transform_parameters(reader, sequence, picture)
         config = Config(sequence, picture)
-        if not supported(config):
+        if not accept(config):
             result.errors += 1
             result.pictures.append(DecodedPicture(picture.number, config, False, False))
             continue
@@ -672,21 +676,27 @@ def partition_columns(stripe, slices_x, margin=1):
 
 
 def load_figures(decoded):
-    """Codes and 64-bit payload words that each partition loads per slice row."""
+    """Codes and 64-bit payload words that each partition loads per slice row.
+
+    Returns rows of (stripe, slices, codes, words, extra codes, extra words), where
+    the extra figures are the chroma parts of the slice beyond the overlap on each
+    inner edge.
+    """
     picture = decoded.config.picture
+    records = {(r.sx, r.sy): r for r in decoded.records}
     rows = []
     for sy in range(picture.slices_y):
-        row = []
         for stripe in range(4):
             if 15 * stripe >= picture.slices_x:
-                row.append((0, 0, 0))
                 continue
             first, last = partition_columns(stripe, picture.slices_x)
-            records = [r for r in decoded.records if r.sy == sy and first <= r.sx <= last]
-            codes = sum(r.codes for r in records)
-            payload = sum(8 * r.nbytes - 7 - intlog2(8 * r.nbytes - 7) for r in records)
-            row.append((len(records), codes, -(-payload // 64)))
-        rows.append(row)
+            inside = [records[(sx, sy)] for sx in range(first, last + 1)]
+            codes = sum(r.codes for r in inside)
+            payload = sum(8 * r.nbytes - 7 - intlog2(8 * r.nbytes - 7) for r in inside)
+            extra = [records[(sx, sy)] for sx in (first - 1, last + 1) if 0 <= sx < picture.slices_x]
+            extra_codes = sum(r.chroma_codes for r in extra)
+            extra_bits = sum(r.chroma_bits for r in extra)
+            rows.append((sy, stripe, len(inside), codes, -(-payload // 64), extra_codes, -(-extra_bits // 64)))
     return rows
 
 
@@ -723,10 +733,11 @@ def main():
                 reader = BitReader(data, 8 * PARSE_INFO_BYTES + 32)
                 read_transform_parameters(reader, sequence, picture)
                 _, decoded.records, _ = read_slices(data, reader.position, sequence, picture)
-            print("picture %d: slices, codes and 64-bit payload words per slice row" % decoded.number)
-            print("row  " + "  ".join("u_stripe%d slices codes words" % s for s in range(4)))
-            for sy, row in enumerate(load_figures(decoded)):
-                print("%3d  " % sy + "  ".join("%16d %5d %5d" % entry for entry in row))
+            print("picture %d: load of each partition per slice row (64-bit words)" % decoded.number)
+            print("%4s %7s %7s %7s %7s %13s %13s" % ("row", "stripe", "slices", "codes", "words",
+                                                     "extra codes", "extra words"))
+            for entry in load_figures(decoded):
+                print("%4d %7d %7d %7d %7d %13d %13d" % entry)
 
     if args.video:
         expected = read_video_hex(args.video)
