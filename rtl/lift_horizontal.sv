@@ -125,19 +125,17 @@ module lift_horizontal (
     end
   end
 
-  // three lanes: predict the even sample, then update the odd one
+  // the odd sum of the even step is formed as the pair is fed
+  logic               feed_q [3];
+  logic signed [15:0] even_q [3];
+  logic signed [15:0] odd_q [3];
+  logic signed [17:0] sum_q [3];
+  logic signed [15:0] odd_fed [3];
+  logic               start_q;
+  logic               end_q;
+  logic               bubble_q;
   logic               feed [3];
   logic [31:0]        pair [3];
-  logic signed [15:0] odd_last [3];
-  logic signed [15:0] even_last [3];
-  logic signed [15:0] even_lift [3];
-  logic signed [15:0] stage_low [3];
-  logic signed [15:0] stage_odd [3];
-  logic signed [15:0] stage_even [3];
-  logic signed [15:0] odd_lift [3];
-  logic signed [15:0] out_low [3];
-  logic signed [15:0] out_high [3];
-  logic               stage_feed [3];
 
   assign feed[Y] = luma_feed;
   assign feed[CB] = chroma_feed;
@@ -146,27 +144,58 @@ module lift_horizontal (
   assign pair[CB] = blue_pair;
   assign pair[CR] = red_pair;
 
-  always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      logic signed [15:0] even_in;
-      logic signed [15:0] odd_in;
-      logic signed [15:0] odd_left;
-      even_in = pair[c][15:0];
-      odd_in = pair[c][31:16];
-      odd_left = feed_start ? odd_in : odd_last[c];
-      even_lift[c] = saturate(18'(even_in) - ((18'(odd_left) + 18'(odd_in) + 18'sd2) >>> 2));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 3; c++) begin
+        feed_q[c] <= 1'b0;
+      end
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        feed_q[c] <= feed[c] & ~abort;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
+    start_q <= feed_start;
+    end_q <= feed_end;
+    bubble_q <= feed_bubble;
     for (int c = 0; c < 3; c++) begin
-      if (feed[c] && !feed_bubble) begin
+      logic signed [15:0] odd_in;
+      odd_in = pair[c][31:16];
+      if (feed[c] && !feed_bubble && !feed_end) begin
+        even_q[c] <= pair[c][15:0];
+        odd_q[c] <= odd_in;
+        sum_q[c] <= 18'(feed_start ? odd_in : odd_fed[c]) + 18'(odd_in) + 18'sd2;
+        odd_fed[c] <= odd_in;
+      end
+    end
+  end
+
+  // lanes: lifted even sample and the odd partial, then the finished odd sample, then halve both
+  logic signed [15:0] odd_last [3];
+  logic signed [15:0] even_last [3];
+  logic signed [15:0] stage_low [3];
+  logic signed [15:0] stage_even [3];
+  logic signed [17:0] stage_partial [3];
+  logic signed [15:0] lifted_low [3];
+  logic signed [15:0] lifted_high [3];
+  logic signed [15:0] out_low [3];
+  logic signed [15:0] out_high [3];
+  logic               stage_feed [3];
+  logic               lifted_feed [3];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      if (feed_q[c] && !bubble_q) begin
+        logic signed [15:0] even_lift;
+        even_lift = end_q ? even_last[c] : saturate(18'(even_q[c]) - (sum_q[c] >>> 2));
         stage_low[c] <= even_last[c];
-        stage_odd[c] <= odd_last[c];
-        stage_even[c] <= feed_end ? even_last[c] : even_lift[c];
-        if (!feed_end) begin
-          odd_last[c] <= pair[c][31:16];
-          even_last[c] <= even_lift[c];
+        stage_even[c] <= even_lift;
+        stage_partial[c] <= 18'(odd_last[c]) + 18'(odd_last[c]) + 18'(even_last[c]) + 18'sd1;
+        if (!end_q) begin
+          odd_last[c] <= odd_q[c];
+          even_last[c] <= even_lift;
         end
       end
     end
@@ -176,17 +205,22 @@ module lift_horizontal (
     if (!rst_n) begin
       for (int c = 0; c < 3; c++) begin
         stage_feed[c] <= 1'b0;
+        lifted_feed[c] <= 1'b0;
       end
     end else begin
       for (int c = 0; c < 3; c++) begin
-        stage_feed[c] <= feed[c] & ~abort;
+        stage_feed[c] <= feed_q[c] & ~abort;
+        lifted_feed[c] <= stage_feed[c] & ~abort;
       end
     end
   end
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      odd_lift[c] = saturate(18'(stage_odd[c]) + ((18'(stage_low[c]) + 18'(stage_even[c]) + 18'sd1) >>> 1));
+      if (stage_feed[c]) begin
+        lifted_low[c] <= stage_low[c];
+        lifted_high[c] <= saturate((stage_partial[c] + 18'(stage_even[c])) >>> 1);
+      end
     end
   end
 
@@ -196,21 +230,21 @@ module lift_horizontal (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      if (stage_feed[c]) begin
-        out_low[c] <= halve(stage_low[c]);
-        out_high[c] <= halve(odd_lift[c]);
+      if (lifted_feed[c]) begin
+        out_low[c] <= halve(lifted_low[c]);
+        out_high[c] <= halve(lifted_high[c]);
       end
     end
-    if (stage_feed[Y]) begin
+    if (lifted_feed[Y]) begin
       luma_emit_low <= out_low[Y];
       luma_emit_high <= out_high[Y];
     end
   end
 
-  // quads leave two cycles after their luma feed
-  logic [1:0] emit;
-  logic [1:0] emit_valid;
-  logic [1:0] emit_second;
+  // quads leave four cycles after their luma feed
+  logic [3:0] emit;
+  logic [3:0] emit_valid;
+  logic [3:0] emit_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,16 +256,16 @@ module lift_horizontal (
       emit_valid <= '0;
       emit_second <= '0;
     end else begin
-      emit <= {emit[0], luma_feed};
-      emit_valid <= {emit_valid[0], (frame[8] | frame[9]) ? !feed_first : !feed_flush};
-      emit_second <= {emit_second[0], frame[9] | frame[11]};
+      emit <= {emit[2:0], luma_feed};
+      emit_valid <= {emit_valid[2:0], (frame[8] | frame[9]) ? !feed_first : !feed_flush};
+      emit_second <= {emit_second[2:0], frame[9] | frame[11]};
     end
   end
 
-  assign quad_valid = emit[1] & emit_valid[1];
+  assign quad_valid = emit[3] & emit_valid[3];
   assign quad_y0 = luma_emit_low;
   assign quad_y1 = luma_emit_high;
-  assign quad_cb = emit_second[1] ? out_high[CB] : out_low[CB];
-  assign quad_cr = emit_second[1] ? out_high[CR] : out_low[CR];
+  assign quad_cb = emit_second[3] ? out_high[CB] : out_low[CB];
+  assign quad_cr = emit_second[3] ? out_high[CR] : out_low[CR];
 
 endmodule

@@ -80,50 +80,36 @@ module lift_vertical (
     end
   end
 
-  // new even samples and raw odd samples of the four columns
-  logic signed [15:0] even_in [4];
+  // one adder a cycle: odd sum, then lifted even and the odd partial, then the finished odd
   logic signed [15:0] odd_in [4];
-  logic signed [15:0] odd_left [4];
-  logic signed [15:0] even_lift [4];
+  logic signed [17:0] odd_sum [4];
+  logic signed [15:0] even_in [4];
   logic signed [15:0] even_new [4];
-  logic signed [15:0] odd_new [4];
-  logic signed [15:0] odd_lift [4];
+  logic signed [17:0] odd_partial [4];
   logic signed [15:0] odd_out [4];
 
   always_comb begin
-    even_in[0] = half ? hist_q[47:32] : hist_q[15:0];
-    even_in[1] = beat_cur[0][15:0];
-    even_in[2] = half ? hist_q[63:48] : hist_q[31:16];
-    even_in[3] = beat_cur[1][15:0];
     odd_in[0] = beat_cur[0][31:16];
     odd_in[1] = beat_cur[0][47:32];
     odd_in[2] = beat_cur[1][31:16];
     odd_in[3] = beat_cur[1][47:32];
-    for (int i = 0; i < 4; i++) begin
-      odd_left[i] = (mode == MODE_FIRST) ? odd_in[i] : odd_old[i];
-      even_lift[i] = saturate(18'(even_in[i]) - ((18'(odd_left[i]) + 18'(odd_in[i]) + 18'sd2) >>> 2));
-    end
+    even_in[0] = half ? hist_q[47:32] : hist_q[15:0];
+    even_in[1] = beat_cur[0][15:0];
+    even_in[2] = half ? hist_q[63:48] : hist_q[31:16];
+    even_in[3] = beat_cur[1][15:0];
   end
 
   always_ff @(posedge clk) begin
-    if (go[5]) begin
-      for (int i = 0; i < 4; i++) begin
-        even_new[i] <= (mode == MODE_FLUSH) ? even_old[i] : even_lift[i];
-        odd_new[i] <= odd_in[i];
+    for (int i = 0; i < 4; i++) begin
+      if (go[4]) begin
+        odd_sum[i] <= 18'((mode == MODE_FIRST) ? odd_in[i] : odd_old[i]) + 18'(odd_in[i]) + 18'sd2;
       end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      odd_lift[i] = saturate(18'(odd_old[i]) + ((18'(even_old[i]) + 18'(even_new[i]) + 18'sd1) >>> 1));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (go[6]) begin
-      for (int i = 0; i < 4; i++) begin
-        odd_out[i] <= odd_lift[i];
+      if (go[5]) begin
+        even_new[i] <= (mode == MODE_FLUSH) ? even_old[i] : saturate(18'(even_in[i]) - (odd_sum[i] >>> 2));
+        odd_partial[i] <= 18'(odd_old[i]) + 18'(odd_old[i]) + 18'(even_old[i]) + 18'sd1;
+      end
+      if (go[6]) begin
+        odd_out[i] <= saturate((odd_partial[i] + 18'(even_new[i])) >>> 1);
       end
     end
   end
@@ -142,7 +128,7 @@ module lift_vertical (
       hist_wdata <= {band_data[15:0], dc_word[2], dc_word[1], dc_word[0]};
     end else if (wdata_load) begin
       case (wdata_sel)
-        SEL_ODD: hist_wdata <= {odd_new[3], odd_new[2], odd_new[1], odd_new[0]};
+        SEL_ODD: hist_wdata <= {odd_in[3], odd_in[2], odd_in[1], odd_in[0]};
         SEL_EVEN: hist_wdata <= {even_new[3], even_new[2], even_new[1], even_new[0]};
         default: hist_wdata <= {odd_out[3], odd_out[2], odd_out[1], odd_out[0]};
       endcase

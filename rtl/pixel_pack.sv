@@ -176,7 +176,7 @@ module pixel_pack (
   assign word_valid = level != 5'd0;
   assign word_data = queue[read_pointer];
 
-  // a word leaves at most 21 cycles after its last quad, so at most 30 after the history read
+  // the last history read of a quad is at most 11 cycles before the quad, so 18 more keep the 30-cycle bound
   logic [5:0] now;
   logic [5:0] stamp [DEPTH];
   logic [5:0] ready_run;
@@ -205,7 +205,7 @@ module pixel_pack (
   end
 
   latency_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    (word_take && ready_run >= 6'd32) |-> (6'(now - stamp[read_pointer]) <= 6'd20));
+    (word_take && ready_run >= 6'd32) |-> (6'(now - stamp[read_pointer]) <= 6'd17));
 
   depth_bound: assert property (@(posedge clk) disable iff (!rst_n)
     level + {4'd0, write_one} + {4'd0, write_two} <= 5'(DEPTH));

@@ -211,13 +211,15 @@ module synth_ctrl (
 
   assign dc_write = dc_pending && !out_read;
 
-  // band passes: reads of odd, even and DC words, then the writes of the group before
+  // band passes: reads of odd, even and DC words, the new odd word, then the even and finished odd words of the group before
   logic       pass_active;
   logic [1:0] pass_comp;
   logic [2:0] pass_slot;
   logic [7:0] pass_group;
   logic [8:0] pass_beat;
   logic [1:0] next_beats;
+  logic [8:0] beat_limit;
+  logic [7:0] group_limit;
   logic       group_started;
   logic       write_due;
   logic [7:0] read_group;
@@ -234,9 +236,8 @@ module synth_ctrl (
   assign pass_first = step == 10'd0;
   assign pass_mode = pass_flush ? MODE_FLUSH : (pass_first ? MODE_FIRST : MODE_NORMAL);
   assign group_ready = pass_flush || next_beats == 2'd2;
-  assign group_go = pass_active && pass_slot == 3'd0 && pass_group != groups[pass_comp] && group_ready;
-  assign pass_take = pass_active && !pass_flush && band_valid && pass_beat != beats[pass_comp]
-                     && (next_beats != 2'd2 || group_go);
+  assign group_go = pass_active && pass_slot == 3'd0 && pass_group != group_limit && group_ready;
+  assign pass_take = pass_active && !pass_flush && band_valid && pass_beat != beat_limit && next_beats != 2'd2;
   assign beat_load = pass_take;
   assign dc_half = pass_group[0];
 
@@ -260,8 +261,8 @@ module synth_ctrl (
           pass_address = DC_BASE[pass_comp] + 10'(read_group[7:1]);
         end
         3'd3: begin
-          pass_write = write_due && !pass_flush;
-          pass_address = ODD_BASE[pass_comp] + 10'(write_group);
+          pass_write = group_started && !pass_flush;
+          pass_address = ODD_BASE[pass_comp] + 10'(read_group);
           wdata_load = pass_write;
           wdata_sel = SEL_ODD;
         end
@@ -284,6 +285,12 @@ module synth_ctrl (
   end
 
   assign band_ready = dc_take || pass_take;
+
+  // limits of the component in pass, one cycle late, which is safe because a pass starts at zero
+  always_ff @(posedge clk) begin
+    beat_limit <= beats[pass_comp];
+    group_limit <= groups[pass_comp];
+  end
 
   // history port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -503,7 +510,7 @@ module synth_ctrl (
           write_due <= group_started;
           write_group <= read_group;
           group_started <= 1'b0;
-          if (!group_started && pass_group == groups[pass_comp]) begin
+          if (!group_started && pass_group == group_limit) begin
             pass_group <= '0;
             pass_beat <= '0;
             next_beats <= '0;

@@ -101,7 +101,8 @@ module vdec_stripe #(
   logic [31:0] word_data;
   logic        word_take;
 
-  assign word_take = word_valid & pix_ready_q;
+  // nothing of a dropped picture leaves once the abort is registered
+  assign word_take = word_valid & pix_ready_q & ~abort_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
