@@ -103,7 +103,7 @@ module coef_store #(
     end
     void'($fscanf(file, "%d %d %d", stripe, pictures, words));
     for (int p = 0; p < pictures; p++) begin
-      void'($fscanf(file, "%d %d", widths[p], heights[p]));
+      void'($fscanf(file, "%d %d %d", widths[p], heights[p], words));
     end
     $fclose(file);
     $readmemh({path, "/bands.hex"}, bands);
@@ -117,6 +117,10 @@ module coef_store #(
       band_valid <= 1'b0;
       band_last <= 1'b0;
     end else if (abort) begin
+      // the picture in synthesis is dropped and the next one follows
+      if (synth_pic_valid) begin
+        picture <= picture + 1;
+      end
       synth_pic_valid <= 1'b0;
       sending <= 1'b0;
       band_valid <= 1'b0;

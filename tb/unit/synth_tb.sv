@@ -44,6 +44,8 @@ module synth_tb;
   );
 
   logic [31:0] expected [$];
+  int picture_words [$];
+  longint abort_cycle;
   int stall_percent;
   int received;
   int failures;
@@ -69,7 +71,17 @@ module synth_tb;
     end
     void'($fscanf(file, "%d %d %d", value, pictures, words));
     stripe = 2'(value);
+    for (int p = 0; p < pictures; p++) begin
+      int width;
+      int height;
+      int count;
+      void'($fscanf(file, "%d %d %d", width, height, count));
+      picture_words.push_back(count);
+    end
     $fclose(file);
+    if (!$value$plusargs("abort=%d", abort_cycle)) begin
+      abort_cycle = -1;
+    end
     file = $fopen({path, "/expected.hex"}, "r");
     while ($fscanf(file, "%h", value) == 1) begin
       expected.push_back(32'(value));
@@ -87,8 +99,20 @@ module synth_tb;
     pix_ready <= rst_n && $urandom_range(99) >= stall_percent;
   end
 
+  // an abort drops the rest of the first picture, and the second follows in full
+  bit switched = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    abort <= cycle == abort_cycle;
+    if (abort_cycle >= 0 && !switched && cycle >= abort_cycle + 3) begin
+      switched = 1;
+      if (received > picture_words[0]) begin
+        $error("abort came after the first picture");
+        failures++;
+      end
+      received = picture_words[0];
+    end
     if (pix_valid) begin
       if (received >= expected.size()) begin
         $error("word %0d %08h beyond the expected %0d", received, pix_data, expected.size());

@@ -77,6 +77,7 @@ def main():
     memory = np.zeros((MAX_PICTURES, 3, 2, MAX_ROWS, MAX_COLUMNS), dtype=np.int64)
     expected = []
     sizes = []
+    counts = []
     for number, size in enumerate(args.size):
         width, height = (int(value) for value in size.split("x"))
         assert width % 96 == 0 and height % 8 == 0 and height // 2 <= MAX_ROWS
@@ -91,9 +92,10 @@ def main():
             memory[number, component, 0, :height // 2, :columns] = ll
             packed = (hl & 0xFFFF) | (lh & 0xFFFF) << 16 | (hh & 0xFFFF) << 32
             memory[number, component, 1, :height // 2, :columns] = packed
-        if 480 * args.stripe < width:
-            expected += stripe_words(planes, args.stripe, width, height)
+        words = stripe_words(planes, args.stripe, width, height) if 480 * args.stripe < width else []
+        expected += words
         sizes.append((width, height))
+        counts.append(len(words))
 
     with open(os.path.join(args.out, "bands.hex"), "w") as handle:
         for value in memory.reshape(-1):
@@ -103,8 +105,8 @@ def main():
             handle.write(f"{word:08x}\n")
     with open(os.path.join(args.out, "case.txt"), "w") as handle:
         handle.write(f"{args.stripe} {len(sizes)} {len(expected)}\n")
-        for width, height in sizes:
-            handle.write(f"{width} {height}\n")
+        for (width, height), count in zip(sizes, counts):
+            handle.write(f"{width} {height} {count}\n")
 
 
 if __name__ == "__main__":
