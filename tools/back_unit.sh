@@ -39,6 +39,8 @@ right_1920|--stripe 3 --size 1920x32 --seed 7|+gap=10 +stall=10
 narrow_last_stripe|--stripe 1 --size 576x16 --size 672x16 --seed 9|+gap=50 +stall=10
 stripe_outside|--stripe 1 --size 384x16 --size 672x16 --seed 11|+gap=10
 smallest|--stripe 0 --size 96x16 --seed 13|+stall=60
+abort_early|--stripe 1 --size 1920x32 --size 1920x16 --seed 21|+abort=3000 +stall=20 +gap=10
+abort_late|--stripe 2 --size 1920x32 --size 960x16 --seed 23|+abort=20000 +gap=20
 "
 
 passed=0
