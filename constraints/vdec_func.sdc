@@ -34,7 +34,12 @@ set video [get_ports {vid_data[*] vid_valid vid_frame vid_line vid_error}]
 set_output_delay -clock vid_clk -max 6.1 $video
 set_output_delay -clock vid_clk -min -1.0 $video
 
-# scan ports
+# scan ports, with the shift mode's budgets in ns
+set_input_delay -clock core_clk -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 1.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
+
 # scan_en = 0 closes every path through the scan ports, so nothing functional starts or ends at them
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]

@@ -29,7 +29,12 @@ set to_top [get_ports {slc_ready pix_valid pix_data[*]}]
 set_output_delay {*}$core -max 4.854 $to_top
 set_output_delay {*}$core -min 0.0 $to_top
 
-# scan ports
+# scan ports, with the shift mode's shares of the period
+set_input_delay {*}$core -max 5.825 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.243 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 3.883 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
 # scan_en = 0 closes every path through the scan ports, so nothing functional starts or ends at them
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]

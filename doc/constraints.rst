@@ -74,6 +74,10 @@ Ports                                         Mode    Clock         Min (ns)  Ma
 
 A minimum output delay of -1.0 ns on ``vid_*`` is the formatter's 1.0 ns hold.
 
+In ``func`` the scan ports keep the ``shift`` budgets, counted against ``core_clk``, and
+false paths then cut them. The delays are needed because a false path from a port with no
+input delay, or to one with no output delay, matches no path.
+
 In ``shift`` the tester changes every input on the falling edge of ``scan_clk``, and the
 input delays are given with ``-clock_fall``. Counted from the rising edge, a change 1.0 ns
 after the edge at the pin would reach the first flops about 4 ns before the clock does,
@@ -95,6 +99,8 @@ Ports                            Mode    Input min / max       Output min / max
 ``cfg_*``, ``slc_*``, ``pix_*``  shift   0.0 / 20.0 ns (50%)   0.0 / 20.0 ns (50%)
 ``scan_in``, ``scan_en``         shift   1.0 / 24.0 ns (60%)
 ``scan_out``                     shift                         0.0 / 16.0 ns (40%)
+``scan_in``                      func    0.243 / 5.825 ns      cut by a false path
+``scan_out``                     func                          0.0 / 3.883 ns, cut
 ===============================  ======  ====================  ====================
 
 Each scan segment ends in a lockup latch that opens on the falling edge, so the scan

@@ -21,6 +21,13 @@ modes = ["shift"]
 input_ns = [1.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# func cuts the scan ports by false paths, and gives them the shift budgets only to have a clock
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [1.0, 16.0]
+output_ns = [0.0, 16.0]
+
 [[macro]]
 name = "vdec_stripe"
 lef = "build/vdec_stripe/abstract/vdec_stripe.lef"

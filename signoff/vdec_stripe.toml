@@ -17,10 +17,11 @@ sdc = ["constraints/vdec_stripe_func.sdc"]
 name = "shift"
 sdc = ["constraints/vdec_stripe_shift.sdc"]
 
-# scan segments end in a lockup latch that opens on the falling edge, so they are half-period paths
+# scan segments end in a lockup latch that opens on the falling edge, so they are half-period paths,
+# and func keeps the same shares under its false paths
 [[timing.port]]
 name = ["scan_*"]
-modes = ["shift"]
+modes = ["func", "shift"]
 input_pct = [2.5, 60]
 output_pct = [0, 40]
 
