@@ -1,13 +1,13 @@
 Sevillana-VDEC stream syntax and decoding
 =========================================
 
-Sevillana-VDEC decodes the low-delay profile of SMPTE ST 2042-1:2017 (VC-2). This
-document gives the part of the syntax that the block reads, the checks it makes against
-the supported envelope, and the arithmetic of every decoding step, including the block's
-own saturation rules, which the standard does not have. Clause numbers refer to
-SMPTE ST 2042-1:2017. The transport, the video format and the outcome of damaged streams
-are given in *Sevillana-VDEC interface*. The reference model (``model/vc2.py``) implements
-this document bit for bit.
+Sevillana-VDEC decodes low-delay pictures of SMPTE ST 2042-1:2017 (VC-2) within a fixed
+envelope. It parses sequence headers and low-delay pictures, skips the other data units,
+and drops every picture it cannot decode. Decoding follows the standard, except that
+coefficients and lifting values are held in 16 bits and saturate. Clause numbers below
+refer to SMPTE ST 2042-1:2017. The transport, the video format and the outcome of damaged
+streams are given in *Sevillana-VDEC interface*, and the reference model ``model/vc2.py``
+follows this document bit for bit.
 
 Bit order and codes
 -------------------
@@ -323,6 +323,40 @@ is output as ``min(max(s + 512, 0), 1023)`` (15.5). Luma is ``width x height`` a
 chroma plane is ``width/2 x height``. Pixel pair ``k`` of a line takes luma samples
 ``2k`` and ``2k + 1`` and chroma sample ``k`` of that line.
 
+Decoding by stripes
+-------------------
+
+Each partition synthesizes its stripe from the slices within one slice of it (columns
+``15s - 1`` to ``15s + 15`` of stripe ``s``, limited to the picture), as if the edges of
+that window were picture edges. A sample within the reach of a window edge depends on
+coefficients beyond the edge, so the window gives the full-picture result only where the
+overlap is at least the reach. The overlap is 32 luma samples and 16 chroma samples. The
+reach below is exact, counted in samples of the component from the window edge inward.
+
+=====================  =====  =====  ===============  =================
+Wavelet                Depth  Reach  Luma within 32   Chroma within 16
+=====================  =====  =====  ===============  =================
+Deslauriers-Dubuc 9/7  1      4      yes              yes
+Deslauriers-Dubuc 9/7  2      10     yes              yes
+Deslauriers-Dubuc 9/7  3      22     yes              no
+LeGall 5/3             1      2      yes              yes
+LeGall 5/3             2      4      yes              yes
+LeGall 5/3             3      8      yes              yes
+=====================  =====  =====  ===============  =================
+
+With one more slice on each inner edge for chroma, the chroma overlap is 32 samples and
+every pair fits.
+
+The DC prediction does not stay inside a window, because each LL value depends on every
+LL value to its left in the same row and above it. A window that does not start at the
+left picture edge decodes its stripe exactly only if it also gets the predicted LL value
+of the column just left of it, one for each LL row of each component. At depth 3 that is
+one value for each of Y, Cb and Cr per slice row, and at depth 1 four of each.
+
+``python3 model/windows.py`` decodes every stripe from its window with random
+coefficients, alone and with that column given, and fails while a supported pair does
+not decode from its window alone.
+
 Damaged streams
 ---------------
 
@@ -340,3 +374,21 @@ unsupported configuration          no           nothing       1
 no sequence header yet             no           nothing       1
 high-quality picture or fragment   no           nothing       1
 =================================  ===========  ============  ======
+
+Reference model
+---------------
+
+=============================================  ==========================================
+Command                                        Result
+=============================================  ==========================================
+``python3 model/vc2.py S.stream.hex``          decodes a stream, compares the output with
+                                               ``--video V.video.hex`` and prints the
+                                               codes and payload words that each
+                                               partition loads per slice row with
+                                               ``--load``
+``python3 model/make_cases.py``                writes the cases in ``tests/cases``, or
+                                               with ``--check`` regenerates them and
+                                               fails on any difference
+``python3 model/windows.py``                   the stripe window check above
+``python3 -m unittest discover -s model``      the model's own tests
+=============================================  ==========================================

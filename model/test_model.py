@@ -87,6 +87,13 @@ class Arithmetic(unittest.TestCase):
         band = np.array([[4, 2, -1], [1, 0, 3]], dtype=np.int64)
         self.assertEqual(vc2.dc_prediction(band).tolist(), [[4, 6, 5], [5, 5, 8]])
 
+    def test_dc_prediction_of_a_window(self):
+        band = (encoder.hash_noise(6, 20, 9) - 512) // 4
+        full = vc2.dc_prediction(band)
+        window = vc2.dc_prediction(band[:, 7:15], left=full[:, 6])
+        self.assertTrue(np.array_equal(window, full[:, 7:15]))
+        self.assertFalse(np.array_equal(vc2.dc_prediction(band[:, 7:15]), full[:, 7:15]))
+
     def test_lifting_matches_position_form(self):
         for wavelet in STAGES:
             for length in (2, 4, 6, 8, 14, 32):

@@ -465,19 +465,32 @@ def read_slices(data, start_bit, sequence, picture):
     return coefficients, records, 8 * byte_position
 
 
-def dc_prediction(band):
-    """Add the intra DC prediction to the LL band, in raster order."""
+def dc_prediction(band, left=None):
+    """Add the intra DC prediction to the LL band, in raster order.
+
+    left, if given, holds the predicted LL values of the column just left of
+    the band, for a band that is a window of a wider picture.
+    """
     values = band.tolist()
     height = len(values)
     width = len(values[0]) if height else 0
+    edge = None if left is None else [int(value) for value in left]
     for y in range(height):
         row = values[y]
         above = values[y - 1] if y else None
         for x in range(width):
-            if x and y:
-                prediction = (row[x - 1] + above[x - 1] + above[x] + 1) // 3
-            elif x:
-                prediction = row[x - 1]
+            if x:
+                west = row[x - 1]
+                north_west = above[x - 1] if y else None
+            elif edge is not None:
+                west = edge[y]
+                north_west = edge[y - 1] if y else None
+            else:
+                west = north_west = None
+            if west is not None and y:
+                prediction = (west + north_west + above[x] + 1) // 3
+            elif west is not None:
+                prediction = west
             elif y:
                 prediction = above[x]
             else:

@@ -72,9 +72,9 @@ def random_coefficients(geometry, seed):
     return bands
 
 
-def synthesize(bands, wavelet, depth, width, height, predicted=None):
+def synthesize(bands, wavelet, depth, width, height, left=None):
     bands = dict(bands)
-    bands[(0, 0)] = predicted if predicted is not None else vc2.dc_prediction(bands[(0, 0)])
+    bands[(0, 0)] = vc2.dc_prediction(bands[(0, 0)], left)
     samples = vc2.inverse_transform(bands, wavelet, depth)[:height, :width]
     return np.clip(samples + 512, 0, 1023)
 
@@ -96,23 +96,22 @@ def compare(wavelet, depth, seed):
         geometry = vc2.Geometry(WIDTH // scale, HEIGHT, depth, SLICES_X, SLICES_Y)
         bands = random_coefficients(geometry, seed + 1000 * index)
         predicted = vc2.dc_prediction(bands[(0, 0)])
-        full = synthesize(bands, wavelet, depth, WIDTH // scale, HEIGHT, predicted)
+        full = synthesize(bands, wavelet, depth, WIDTH // scale, HEIGHT)
         components.append((scale, geometry, bands, predicted, full))
 
-    modes = {"alone": [0, 0], "dc_given": [0, 0], "extra_chroma": [0, 0]}
+    modes = {"alone": [0, 0], "left_given": [0, 0], "extra_chroma": [0, 0]}
     for stripe in range(4):
         for mode in modes:
             for index, (scale, geometry, bands, predicted, full) in enumerate(components):
                 margin = 2 if mode == "extra_chroma" and index else 1
                 first, last = vc2.partition_columns(stripe, SLICES_X, margin)
                 window = window_bands(bands, geometry, first, last)
-                given = None
-                if mode != "alone":
-                    _, _, x1, _ = geometry.region(0, first, 0)
-                    _, _, _, x2 = geometry.region(0, last, 0)
-                    given = predicted[:, x1:x2]
+                left = None
+                _, _, x1, _ = geometry.region(0, first, 0)
+                if mode != "alone" and x1 > 0:
+                    left = predicted[:, x1 - 1]
                 width = (last - first + 1) * vc2.SLICE_WIDTH // scale
-                decoded = synthesize(window, wavelet, depth, width, HEIGHT, given)
+                decoded = synthesize(window, wavelet, depth, width, HEIGHT, left)
 
                 start = vc2.STRIPE_PIXELS * stripe // scale
                 stop = min(start + vc2.STRIPE_PIXELS // scale, WIDTH // scale)
@@ -133,10 +132,11 @@ def main():
     print("The reach is counted in samples of a component from a window edge inward. The")
     print("overlap is 32 luma pixels and 16 chroma samples, or 32 chroma samples with the")
     print("extra chroma slice. alone: the window is a picture of its own, DC prediction")
-    print("included. dc given: the LL band after DC prediction comes from the full picture.")
+    print("included. left given: the window also gets the predicted LL values of the column")
+    print("just left of it, one a row of the LL band of each component.")
     print()
     print("%-7s %5s  %9s  %13s  %13s  %13s" % (
-        "wavelet", "depth", "reach", "alone", "dc given", "dc given and"))
+        "wavelet", "depth", "reach", "alone", "left given", "left given and"))
     print("%-7s %5s  %9s  %13s  %13s  %13s" % (
         "", "", "(samples)", "", "", "extra chroma"))
 
@@ -145,7 +145,7 @@ def main():
         reach = horizontal_reach(wavelet, depth)
         modes = compare(wavelet, depth, args.seed)
         cells = []
-        for mode in ("alone", "dc_given", "extra_chroma"):
+        for mode in ("alone", "left_given", "extra_chroma"):
             luma, chroma = modes[mode]
             cells.append("match" if luma + chroma == 0 else "%d/%d" % (luma, chroma))
         supported = (wavelet, depth) in vc2.SUPPORTED_TRANSFORMS
