@@ -110,6 +110,12 @@ Port                Dir    Width  Function
 ``slc_ylen``        in     16     luma part length in bits
 ``slc_len``         in     16     payload length in bits (luma and chroma parts)
 ``slc_abort``       in     1      one-cycle request to discard every stored slice and picture
+``dc_in_valid``     in     1      LL edge value from the partition to the west
+``dc_in_data``      in     16     predicted LL value of the column left of the window
+``dc_in_ready``     out    1      partition can take an edge value
+``dc_out_valid``    out    1      LL edge value for the partition to the east
+``dc_out_data``     out    16     predicted LL value of the column left of the east neighbour's window
+``dc_out_ready``    in     1      east neighbour can take an edge value
 ``pix_valid``       out    1      ``pix_data`` holds three samples
 ``pix_data``        out    32     samples and flags, see below
 ``pix_ready``       in     1      output FIFO can take words
@@ -148,6 +154,20 @@ or to the picture width, whichever is less, so it holds 320 words or fewer. A pa
 whose stripe lies wholly beyond the picture width sends nothing for that picture. The
 partition sends words while ``pix_ready`` is high. The FIFO lowers ``pix_ready`` while it
 has fewer than eight free entries, which covers the words already in flight.
+
+The LL band of each component is coded as a prediction residual, and the prediction runs
+along whole rows of the band, across slice and stripe edges (see *DC prediction* in the
+stream syntax). Each partition adds the prediction to the LL rows of its own window as
+it serves them to the synthesis. The first column of the window of ``u_stripe1`` to
+``u_stripe3`` needs the predicted value of the column to its left, which lies in the
+window of the partition to the west. That partition sends it on ``dc_out_*`` once for
+every LL row of every component it serves, in the order of service, which is the same in
+every partition. The ports of neighbouring partitions are joined with no logic between
+them, because the partitions stand side by side and each registers its own ports.
+``u_stripe0`` has ``dc_in_valid`` tied low and uses the picture edge. A partition whose
+east neighbour has no pixels in the picture (480 times the neighbour's index not below
+the width) sends nothing on ``dc_out_*``. The receiver holds up to 16 values and lowers
+``dc_in_ready`` while fewer than four places are free.
 
 ``slc_abort`` clears every stored slice, the synthesis state and both configuration sets.
 ``slc_ready`` is low for at most 16 cycles afterwards, and no word of the discarded picture
