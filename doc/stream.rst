@@ -351,11 +351,14 @@ The DC prediction does not stay inside a window, because each LL value depends o
 LL value to its left in the same row and above it. A window that does not start at the
 left picture edge decodes its stripe exactly only if it also gets the predicted LL value
 of the column just left of it, one for each LL row of each component. At depth 3 that is
-one value for each of Y, Cb and Cr per slice row, and at depth 1 four of each.
+one value for each of Y, Cb and Cr per slice row, and at depth 1 four of each. The
+partitions pass these values on ``dc_in`` and ``dc_out`` (see *Partition ports* in the
+interface).
 
 ``python3 model/windows.py`` decodes every stripe from its window with random
-coefficients, alone and with that column given, and fails while a supported pair does
-not decode from its window alone.
+coefficients, alone and with the left LL column given. It fails if a supported pair does
+not decode exactly with the left LL column. The window alone mismatches on stripes 1 to 3
+at every wavelet and depth.
 
 Damaged streams
 ---------------

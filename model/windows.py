@@ -149,16 +149,17 @@ def main():
             luma, chroma = modes[mode]
             cells.append("match" if luma + chroma == 0 else "%d/%d" % (luma, chroma))
         supported = (wavelet, depth) in vc2.SUPPORTED_TRANSFORMS
-        if supported and cells[0] != "match":
+        if supported and cells[1] != "match":
             failed = True
         print("%-7s %5d  %9d  %13s  %13s  %13s%s" % (
             NAMES[wavelet], depth, reach, cells[0], cells[1], cells[2],
             "" if supported else "  (outside envelope)"))
 
+    # the partitions pass the left LL column on dc_in and dc_out, so that is the block's mode
     if failed:
-        print("FAIL a supported wavelet and depth does not decode from its window alone")
+        print("FAIL a supported wavelet and depth does not decode from its window with the left LL column")
         return 1
-    print("PASS every supported wavelet and depth decodes from its window alone")
+    print("PASS every supported wavelet and depth decodes from its window with the left LL column")
     return 0
 
 
