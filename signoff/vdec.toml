@@ -6,6 +6,10 @@ synth = "build/vdec/synth.v"
 def = "build/vdec/final.def"
 gds = "build/vdec/final.gds"
 
+# the flow builds on the kit's own technology LEF, whose TopMetal1 via rule the layout uses
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vdec_func.sdc"]

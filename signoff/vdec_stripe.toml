@@ -9,6 +9,10 @@ gds = "build/vdec_stripe/final.gds"
 [timing]
 max_delay_ns = 9.7
 
+# the flow builds on the kit's own technology LEF, whose TopMetal1 via rule the layout uses
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vdec_stripe_func.sdc"]
