@@ -55,18 +55,17 @@ A data unit ends at ``s_axis_tlast`` or after ``next_parse_offset`` bytes, which
 comes first. The end of sequence unit is 13 bytes long, and a ``next_parse_offset``
 below 13 on any other unit is also taken as 13.
 
-===============  ====================  ===========================================================
-``parse_code``   Data unit             Treatment
-===============  ====================  ===========================================================
-0x00             sequence header       parsed, its values apply to every following picture
-0x10             end of sequence       skipped
-0x20 to 0x27     auxiliary data        skipped
-0x30             padding               skipped
-0xC8             low-delay picture     decoded if supported, otherwise dropped with one error
-0xE8             high-quality picture  dropped with one error
-0xCC, 0xEC       picture fragment      dropped with one error per data unit
-other            unknown               skipped
-===============  ====================  ===========================================================
+===============================  ====================  =========================================
+``parse_code``                   Data unit             Treatment
+===============================  ====================  =========================================
+0x00                             sequence header       parsed, applies to every following picture
+0xC8                             low-delay picture     decoded if supported, otherwise dropped
+                                                       with one error
+any other with bits 7 and 3 set  other pictures and    dropped with one error per data unit
+(0xE8, 0xCC, 0xEC among them)    fragments
+any other                        end of sequence,      skipped
+                                 auxiliary, padding
+===============================  ====================  =========================================
 
 A picture that arrives before any sequence header since the last reset is dropped with
 one error.
@@ -163,8 +162,8 @@ Field                               Use in the block
 ``asym_transform_flag``             only if ``major_version`` is 3 or more; flag, then
                                     ``dwt_depth_ho``, which must be 0
 ``slices_x``, ``slices_y``          must be width/32 and height/8
-``slice_bytes_numerator``,          at least 1 and at most 320 times the denominator
-``slice_bytes_denominator``         (numerator at least the denominator)
+``slice_bytes_numerator``,          denominator at least 1, numerator from the
+``slice_bytes_denominator``         denominator to 320 times the denominator
 ``custom_quant_matrix``             flag
 matrix entries                      if the flag is set: the LL entry, then HL, LH and HH
                                     for levels 1 to ``dwt_depth``; an entry above 127 is
@@ -174,10 +173,9 @@ matrix entries                      if the flag is set: the LL entry, then HL, L
 Supported envelope
 ------------------
 
-A picture is decoded only if every check in the two tables above passes, and the picture
-size meets *Supported streams* in the interface (width a multiple of 96 from 96 to 1920,
-height a multiple of 8 from 16 to 1080). The pairs of wavelet and depth that the partition
-memory map holds are provisionally:
+A picture is decoded only if every check in the two tables above passes and its size is
+within *Supported streams* in the interface. The pairs of wavelet and depth that the
+partition memory map holds are provisionally:
 
 ===================  =========
 Wavelet              Depths
@@ -261,7 +259,7 @@ Level  Orientation  Deslauriers-Dubuc 9/7  LeGall 5/3
 3      HL, LH, HH   5, 5, 2                5, 5, 3
 =====  ===========  =====================  =====================
 
-The values do not depend on the depth: a picture of depth ``D`` uses levels 0 to ``D``.
+The values do not depend on the depth, and a picture of depth ``D`` uses levels 0 to ``D``.
 On ``cfg_qmatrix`` entry 0 is LL, and entry ``3(L - 1) + 1 + O`` is orientation ``O``
 (0 HL, 1 LH, 2 HH) of level ``L``.
 
@@ -344,8 +342,8 @@ LeGall 5/3             2      4      yes              yes
 LeGall 5/3             3      8      yes              yes
 =====================  =====  =====  ===============  =================
 
-With one more slice on each inner edge for chroma, the chroma overlap is 32 samples and
-every pair fits.
+One more slice on each inner edge would give chroma an overlap of 32 samples, enough for
+every pair. The dealer does not send it, because 9/7 at depth 3 is outside the envelope.
 
 The DC prediction does not stay inside a window, because each LL value depends on every
 LL value to its left in the same row and above it. A window that does not start at the
