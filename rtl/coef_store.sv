@@ -79,10 +79,8 @@ module coef_store #(
 
   // row descriptors
   logic [11:0] row_start_addr [ROWS];
-  logic [11:0] row_end_addr [ROWS];
   logic [7:0]  row_y [ROWS];
   logic [4:0]  row_slices [ROWS];
-  logic [1:0]  row_depth [ROWS];
   logic        row_tag [ROWS];
   logic        row_complete [ROWS];
   logic [1:0]  row_indexed [ROWS];
@@ -93,23 +91,28 @@ module coef_store #(
   logic [3:0]  row_count;
   logic [11:0] ring_tail;
   logic [15:0] freed;
-
-  logic        input_row_push;
-  logic [11:0] input_row_start;
-  logic [7:0]  input_row_y;
-  logic [4:0]  input_row_slices;
-  logic [1:0]  input_row_depth;
-  logic        input_row_pic;
-  logic        input_row_complete;
-  logic [11:0] input_row_end;
-  logic [11:0] ring_used;
-  logic [15:0] allocated;
+  logic [11:0] last_end;
+  logic [11:0] head_end;
 
   function automatic logic row_live(input logic [2:0] slot, input logic [2:0] head, input logic [3:0] count);
     logic [2:0] distance;
     distance = slot - head;
     return {1'b0, distance} < count;
   endfunction
+
+  // rows lie back to back, so a row ends where the next one starts
+  assign head_end = row_live(row_head + 3'd1, row_head, row_count) ? row_start_addr[row_head + 3'd1] : last_end;
+
+  logic        input_row_push;
+  logic [11:0] input_row_start;
+  logic [7:0]  input_row_y;
+  logic [4:0]  input_row_slices;
+  logic        input_row_pic;
+  logic        input_row_complete;
+  logic [11:0] input_row_end;
+  logic [11:0] ring_used;
+  logic [15:0] allocated;
+
 
   // slice input
   logic        write_valid;
@@ -148,7 +151,6 @@ module coef_store #(
     .row_start     (input_row_start),
     .row_y         (input_row_y),
     .row_slices    (input_row_slices),
-    .row_depth     (input_row_depth),
     .row_pic       (input_row_pic),
     .row_complete  (input_row_complete),
     .row_end       (input_row_end),
@@ -209,8 +211,7 @@ module coef_store #(
   logic [9:0]  buffer_row [4];
   logic [9:0]  next_row [4];
   logic [2:0]  served [4];
-  logic [11:0] level_record [4];
-  logic [4:0]  level_slices [4];
+  logic [2:0]  level_slot [4];
   logic [1:0]  decode_pending [4];
   logic [1:0]  decode_done [4];
 
@@ -320,8 +321,8 @@ module coef_store #(
       job_record = (index_slice[job_part] == 5'd0) ? row_start_addr[index_row[job_part]] : index_record[job_part];
       job_slices = 5'd1;
     end else begin
-      job_record = level_record[job_level];
-      job_slices = level_slices[job_level];
+      job_record = row_start_addr[level_slot[job_level]];
+      job_slices = row_slices[level_slot[job_level]];
     end
     job_qmatrix = level_qmatrix[job_level];
     job_buffer = level_base[job_level][job_part];
@@ -471,7 +472,6 @@ module coef_store #(
       end
     end
 
-    // a word completes at most every fourth cycle and waits at most one cycle a lower lane
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending <= 1'b0;
@@ -492,16 +492,13 @@ module coef_store #(
     assign lane_hold[index] = 1'b0;
     assign lane_busy[index] = dequant_busy || pending;
 
-    always_ff @(posedge clk) begin
-      if (rst_n && !abort && lane_valid[index] && lane_tag[index][1:0] == 2'd3) begin
-        assert (!pending || port_grant[index])
-          else $error("decoded word of lane %0d overwritten while waiting", index);
-      end
-    end
-
+    // a word completes at most every fourth cycle, and a lane waits at most one cycle for each lane above it
+    assert property (@(posedge clk) disable iff (!rst_n || abort)
+                     lane_valid[index] && lane_tag[index][1:0] == 2'd3 |-> !pending || port_grant[index])
+      else $error("decoded word of lane %0d overwritten while waiting", index);
   end
 
-  // arbitration: fixed priority per SRAM, one access each a cycle
+  // arbitration: fixed priority per SRAM, one access each a cycle; the decoded band rows lie in u_coef2 alone
   logic [1:0] port_sram [PORTS];
   logic       sram_taken [4];
 
@@ -510,7 +507,7 @@ module coef_store #(
       sram_taken[sram] = 1'b0;
     end
     for (int port = 0; port < PORTS; port++) begin
-      port_sram[port] = port_addr[port][11:10];
+      port_sram[port] = (port < PARSERS || port == READER_PORT) ? 2'd2 : port_addr[port][11:10];
       port_grant[port] = 1'b0;
       if (port_valid[port] && !abort && port_sram[port] != 2'd3 && !sram_taken[port_sram[port]]) begin
         port_grant[port] = 1'b1;
@@ -711,17 +708,16 @@ module coef_store #(
   logic head_done;
   logic head_indexing;
 
+  logic [9:0]  done_rows [4];
+  logic [11:0] rows_needed [4];
+
   always_comb begin
     head_done = synth_valid && row_tag[row_head] == synth_tag;
     for (int level = 0; level < 4; level++) begin
-      if (level_active[level]) begin
-        logic [9:0]  done_rows;
-        logic [11:0] needed;
-        done_rows = (buffer_state[level] == BUSY) ? next_row[level] - 10'd1 : next_row[level];
-        needed = 12'(({4'd0, row_y[row_head]} + 12'd1) << (2'd3 - level_scale[level]));
-        if ({2'd0, done_rows} < needed) begin
-          head_done = 1'b0;
-        end
+      done_rows[level] = (buffer_state[level] == BUSY) ? next_row[level] - 10'd1 : next_row[level];
+      rows_needed[level] = 12'(({4'd0, row_y[row_head]} + 12'd1) << (2'd3 - level_scale[level]));
+      if (level_active[level] && {2'd0, done_rows[level]} < rows_needed[level]) begin
+        head_done = 1'b0;
       end
     end
     head_indexing = (index_running[0] && index_row[0] == row_head) || (index_running[1] && index_row[1] == row_head);
@@ -827,7 +823,6 @@ module coef_store #(
         row_start_addr[row_tail] <= input_row_start;
         row_y[row_tail] <= input_row_y;
         row_slices[row_tail] <= input_row_slices;
-        row_depth[row_tail] <= input_row_depth;
         row_tag[row_tail] <= input_row_pic ? !load_tag : load_tag;
         row_complete[row_tail] <= 1'b0;
         row_indexed[row_tail] <= '0;
@@ -836,14 +831,12 @@ module coef_store #(
       end
       if (input_row_complete) begin
         row_complete[row_fill] <= 1'b1;
-        row_end_addr[row_fill] <= input_row_end;
+        last_end <= input_row_end;
         row_fill <= row_fill + 3'd1;
       end
       if (head_release) begin
-        ring_tail <= row_end_addr[row_head];
-        freed <= freed + {4'd0, (row_end_addr[row_head] >= ring_tail)
-                                ? row_end_addr[row_head] - ring_tail
-                                : row_end_addr[row_head] + 12'(RING_WORDS) - ring_tail};
+        ring_tail <= head_end;
+        freed <= freed + {4'd0, (head_end >= ring_tail) ? head_end - ring_tail : head_end + 12'(RING_WORDS) - ring_tail};
         row_complete[row_head] <= 1'b0;
         row_head <= row_head + 3'd1;
         count = count - 4'd1;
@@ -856,8 +849,7 @@ module coef_store #(
         buffer_state[launch_level] <= BUSY;
         buffer_row[launch_level] <= next_row[launch_level];
         next_row[launch_level] <= next_row[launch_level] + 10'd1;
-        level_record[launch_level] <= row_start_addr[launch_slot];
-        level_slices[launch_level] <= row_slices[launch_slot];
+        level_slot[launch_level] <= launch_slot;
         decode_pending[launch_level] <= 2'b11;
         decode_done[launch_level] <= 2'b00;
       end
@@ -949,11 +941,7 @@ module coef_store #(
 
   assign ring_occupied = allocated - freed;
 
-  always_ff @(posedge clk) begin
-    if (rst_n && !abort) begin
-      assert (ring_occupied <= 16'(RING_WORDS))
-        else $error("compressed store overflow: %0d words", ring_occupied);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n || abort) ring_occupied <= 16'(RING_WORDS))
+    else $error("compressed store overflow: %0d words", ring_occupied);
 
 endmodule

@@ -16,7 +16,7 @@ module dequant #(
   output logic                busy
 );
 
-  // from index 60 on, the factor alone exceeds 2^17 and every nonzero value saturates
+  // from index 60 on the factor alone exceeds 2^17, and from 2^15 on every magnitude, so both saturate
   localparam int TABLE_SIZE = 60;
 
   function automatic logic [16:0] quant_factor(input int index);
@@ -81,7 +81,7 @@ module dequant #(
 
   always_ff @(posedge clk) begin
     s1_magnitude <= in_magnitude;
-    s1_saturate <= in_big | huge;
+    s1_saturate <= in_big | huge | in_magnitude[15];
     s1_negative <= in_negative;
     s1_zero <= (in_magnitude == 16'd0) & ~in_big;
     s1_factor <= factor;
@@ -92,7 +92,7 @@ module dequant #(
   // stage 2: two 8 x 17 partial products
   logic                s2_valid;
   logic [24:0]         s2_low;
-  logic [24:0]         s2_high;
+  logic [23:0]         s2_high;
   logic [16:0]         s2_offset;
   logic                s2_saturate;
   logic                s2_negative;
@@ -109,7 +109,7 @@ module dequant #(
 
   always_ff @(posedge clk) begin
     s2_low <= s1_magnitude[7:0] * s1_factor;
-    s2_high <= s1_magnitude[15:8] * s1_factor;
+    s2_high <= s1_magnitude[14:8] * s1_factor;
     s2_offset <= s1_offset;
     s2_saturate <= s1_saturate;
     s2_negative <= s1_negative;
@@ -128,7 +128,7 @@ module dequant #(
   logic [31:0] scaled;
   logic [15:0] limit;
 
-  assign sum = {9'd0, s2_low} + {1'b0, s2_high, 8'd0} + {17'd0, s2_offset} + 34'd2;
+  assign sum = {9'd0, s2_low} + {2'd0, s2_high, 8'd0} + {17'd0, s2_offset} + 34'd2;
   assign scaled = sum[33:2];
   assign limit = s2_negative ? 16'd32768 : 16'd32767;
 

@@ -30,7 +30,6 @@ module slice_input #(
   output logic [11:0] row_start,
   output logic [7:0]  row_y,
   output logic [4:0]  row_slices,
-  output logic [1:0]  row_depth,
   output logic        row_pic,
   output logic        row_complete,
   output logic [11:0] row_end,
@@ -38,7 +37,7 @@ module slice_input #(
   output logic [15:0] allocated
 );
 
-  // a slice takes at most 5 record words and 40 payload words, plus slack for the queue
+  // a slice takes at most 5 record words and 40 payload words
   localparam int RESERVE = 48;
   localparam int MAX_PAYLOAD = 40;
 
@@ -65,17 +64,6 @@ module slice_input #(
   assign window_end = 6'(15 * cfg_stripe + 15);
   assign picture_end = 6'(cfg_width[10:5] - 6'd1);
 
-  // write queue; the decoded writes of the lanes go first on the store
-  logic [11:0] queue_addr [4];
-  logic [63:0] queue_data [4];
-  logic [2:0]  queue_count;
-  logic [1:0]  queue_read;
-  logic [1:0]  queue_write;
-
-  assign write_valid = queue_count != 3'd0;
-  assign write_addr = queue_addr[queue_read];
-  assign write_data = queue_data[queue_read];
-
   // slice being written
   logic        in_slice;
   logic        half;
@@ -99,8 +87,14 @@ module slice_input #(
 
   assign room = 13'(ring_used) + 13'(RESERVE) <= 13'(RING_WORDS);
 
+  // a payload word that lost the store to a lane, and the header that follows the last word
+  logic        held;
+  logic [11:0] held_addr;
+  logic [63:0] held_data;
+  logic        header_pending;
+
   always_comb begin
-    slc_ready = !abort && queue_count <= 3'd2;
+    slc_ready = !abort && !held && !header_pending;
     if (!in_slice) begin
       slc_ready = slc_ready && room && row_space && (load_set_free || !slc_pic);
     end
@@ -113,8 +107,8 @@ module slice_input #(
   // words of this beat
   logic        push_payload;
   logic [63:0] payload_word;
-  logic        push_header;
   logic [63:0] header_word;
+  logic [1:0]  depth_of_slice;
   logic [11:0] beat_record;
   logic [11:0] beat_payload;
   logic [6:0]  beat_words;
@@ -151,15 +145,29 @@ module slice_input #(
     low = (half && !slc_first) ? slc_data : 32'hffff_ffff;
     payload_word = {high, low};
     push_payload = beat && ((half && !slc_first) || slc_last) && beat_words < 7'(MAX_PAYLOAD);
-    push_header = beat && slc_last;
-    header_word = {16'd0, beat_depth, 7'(beat_words + (push_payload ? 7'd1 : 7'd0)), beat_qindex, 4'd0, beat_ylen, 4'd0, beat_len};
+  end
+
+  assign header_word = {16'd0, depth_of_slice, words, qindex, 4'd0, ylen, 4'd0, len};
+
+  // store port
+  always_comb begin
+    write_valid = held || push_payload || header_pending;
+    if (held) begin
+      write_addr = held_addr;
+      write_data = held_data;
+    end else if (push_payload) begin
+      write_addr = ring_add(beat_payload, beat_words);
+      write_data = payload_word;
+    end else begin
+      write_addr = record;
+      write_data = header_word;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
-      queue_read <= '0;
-      queue_write <= '0;
+      held <= 1'b0;
+      header_pending <= 1'b0;
       in_slice <= 1'b0;
       half <= 1'b0;
       head <= '0;
@@ -169,9 +177,8 @@ module slice_input #(
       pic_start <= 1'b0;
       allocated <= '0;
     end else if (abort) begin
-      queue_count <= '0;
-      queue_read <= '0;
-      queue_write <= '0;
+      held <= 1'b0;
+      header_pending <= 1'b0;
       in_slice <= 1'b0;
       half <= 1'b0;
       head <= '0;
@@ -181,41 +188,28 @@ module slice_input #(
       pic_start <= 1'b0;
       allocated <= '0;
     end else begin
-      logic [2:0]  count;
-      logic [1:0]  slot;
       logic [11:0] next_head;
-      count = queue_count;
-      slot = queue_write;
       next_head = head;
-
-      if (write_valid && write_ready) begin
-        count = count - 3'd1;
-        queue_read <= queue_read + 2'd1;
-      end
 
       if (beat && slc_first) begin
         next_head = ring_add(head, 7'd5);
       end
-
       if (push_payload) begin
-        queue_addr[slot] <= ring_add(beat_payload, beat_words);
-        queue_data[slot] <= payload_word;
-        slot = slot + 2'd1;
-        count = count + 3'd1;
         next_head = ring_add(next_head, 7'd1);
       end
-
-      if (push_header) begin
-        queue_addr[slot] <= beat_record;
-        queue_data[slot] <= header_word;
-        slot = slot + 2'd1;
-        count = count + 3'd1;
-      end
-
-      queue_write <= slot;
-      queue_count <= count;
       head <= next_head;
       allocated <= allocated + ((beat && slc_first) ? 16'd5 : 16'd0) + (push_payload ? 16'd1 : 16'd0);
+
+      if (held) begin
+        held <= !write_ready;
+      end else if (push_payload) begin
+        held <= !write_ready;
+      end
+      if (beat && slc_last) begin
+        header_pending <= 1'b1;
+      end else if (header_pending && !held && write_ready) begin
+        header_pending <= 1'b0;
+      end
 
       if (beat) begin
         in_slice <= !slc_last;
@@ -231,10 +225,17 @@ module slice_input #(
       end
 
       row_complete <= 1'b0;
-      if (row_pending && count == 3'd0) begin
+      if (row_pending && !held && !header_pending && !(beat && slc_last)) begin
         row_pending <= 1'b0;
         row_complete <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!held && push_payload) begin
+      held_addr <= ring_add(beat_payload, beat_words);
+      held_data <= payload_word;
     end
   end
 
@@ -250,7 +251,9 @@ module slice_input #(
       row_y <= slc_y;
       row_pic <= slc_pic;
       row_slices <= slc_pic ? slices_now : slices;
-      row_depth <= beat_depth;
+    end
+    if (beat && slc_first) begin
+      depth_of_slice <= beat_depth;
     end
     if (beat && slc_first && slc_pic) begin
       last_column <= window_end_now;

@@ -124,6 +124,7 @@ def main():
     rng = random.Random(args.seed)
     os.makedirs(args.folder, exist_ok=True)
     pictures = [
+        build_picture(rng, 1920, 64, 3, 1, 320, args.stripe),
         build_picture(rng, 576, 160, 3, 1, 320, args.stripe),
         build_picture(rng, 576, 32, 1, 0, 200, args.stripe),
         build_picture(rng, 576, 48, 2, 1, 260, args.stripe),
