@@ -11,7 +11,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# scan_mode holds the reset synchronizer off and opens the clock gates, while scan_en stays free
+# scan_mode holds the reset synchronizer inactive, while scan_en stays free so that shift and capture are both timed
 set_case_analysis 1 [get_ports scan_mode]
 
 # port drivers and loads
