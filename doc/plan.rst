@@ -153,21 +153,34 @@ both sides of the boundary, so a signal crosses in one cycle with no logic in th
 Each side has 50% of the period, and the project's flat timing script checks the whole
 path at the top.
 
-============================  =============  =====================  ==========================================================
-Prefix                        Edge           Direction              Content
-============================  =============  =====================  ==========================================================
-``core_clk``, ``core_rst_n``  south, centre  in                     clock, synchronized reset
-``cfg_``                      south          in                     stripe index and configuration of the picture being loaded
-``slc_``                      south          in, ``slc_ready`` out  slice payload beats with their header fields, abort
-``pix_``                      north          out, ``pix_ready`` in  three samples a word with line and picture flags
-``scan_mode``, ``scan_en``    south          in                     scan control
-``scan_in[7:0]``              west           in                     segment inputs
-``scan_out[7:0]``             east           out                    segment outputs
-============================  =============  =====================  ==========================================================
+============================  =============  ========================  ==========================================================
+Prefix                        Edge           Direction                 Content
+============================  =============  ========================  ==========================================================
+``core_clk``, ``core_rst_n``  south, centre  in                        clock, synchronized reset
+``cfg_``                      south          in                        stripe index and configuration of the picture being loaded
+``slc_``                      south          in, ``slc_ready`` out     slice payload beats with their header fields, abort
+``pix_``                      north          out, ``pix_ready`` in     three samples a word with line and picture flags
+``scan_mode``, ``scan_en``    south          in                        scan control
+``dc_in_``                    west           in, ``dc_in_ready`` out   LL edge values from the partition to the west
+``dc_out_``                   east           out, ``dc_out_ready`` in  LL edge values for the partition to the east
+``scan_in[7:0]``              west           in                        segment inputs
+``scan_out[7:0]``             east           out                       segment outputs
+============================  =============  ========================  ==========================================================
 
 The south edge carries 192 pins (97 ``cfg_``, 91 ``slc_`` and four clock, reset and scan
 control pins) on about 1,000 um, 5.2 um a pin. ``cfg_stripe`` is tied at the top for each
 instance.
+
+The LL band of each component is coded as a prediction residual whose prediction runs
+along whole rows, across stripe edges. Each partition therefore passes the predicted LL
+value of the column left of its east neighbour's window on ``dc_out_``, and the
+neighbour's ``dc_in_`` takes it. These ports of neighbouring partitions are joined across
+the 36 um channel with no logic between them, and ``dc_in_valid`` of ``u_stripe0`` is
+tied low. The values pass from west to east once for each LL row of each component, so
+``u_stripe3`` can serve an LL row only after the three partitions west of it have served
+theirs. The lag that this adds between the stripes must stay within the 3.2 stripe lines
+that each output FIFO holds. The west and east edges carry 26 pins each (8 scan and 18
+``dc_``), and the channels between partitions carry only these wires and the grid.
 
 The scan ports are budgeted as half-period paths (``scan_out`` 40% and ``scan_in`` 60% of
 the ``scan_clk`` period), because each segment ends in a lockup latch that opens on the
@@ -231,33 +244,26 @@ This fits only narrowly. One decoded row with three compressed rows ahead alread
 2,176 + 3 x 680 = 4,216 words against the 4,096 of all four SRAMs, before any lifting
 state. The partition's memory map therefore sets the supported envelope, from the peak
 occupancy of the store and of the history SRAM that the reference model computes for each
-wavelet and depth at 2:1 over at least 16 slice rows of a 1080-line picture. LeGall 5/3
-at depths 1 to 3 and Deslauriers-Dubuc 9/7 at depth 1 are expected to fit. Deslauriers-Dubuc
-9/7 at depth 3 does not fit, since the reference model puts its need at about 5,100 words
-at output line 8r+3. An assertion in the RTL checks the occupancy.
+wavelet and depth at 2:1 over at least 16 slice rows of a 1080-line picture. The history
+SRAM bounds the envelope as well as the store. At planning, LeGall 5/3 at depths 1 to 3
+and Deslauriers-Dubuc 9/7 at depth 1 were expected to fit. Deslauriers-Dubuc 9/7 at
+depth 3 does not fit, because its store alone peaks above the 3,072 words of the three
+coefficient SRAMs. An assertion in the RTL checks the occupancy.
 
 A picture whose wavelet and depth lie outside the envelope is read from the stream and
-dropped, and ``vid_error`` pulses once for it. It is never decoded wrongly. The final table
-of supported pairs is given with the memory map in the partition documents.
+dropped, and ``vid_error`` pulses once for it. It is never decoded wrongly. The supported
+pairs, with the store and history maps that prove them, are given in the partition
+documents that follow, and can be fewer than the pairs expected at planning.
 
 The horizontal window must also cover the synthesis. In 4:2:2 the 32-pixel overlap is 16
-chroma samples. The reach below is the largest distance from an output sample to the far
-edge of a coefficient that it depends on, for the horizontal and the vertical synthesis
-alike.
+chroma samples. Every pair except Deslauriers-Dubuc 9/7 at depth 3 reaches no further
+than 16 samples, so luma and chroma are exact at every stripe edge. 9/7 at depth 3
+reaches 22 chroma samples, but that pair is outside the memory envelope, so the dealer
+sends no slice beyond the 32-pixel window. The reach of every pair is given in
+*Sevillana-VDEC stream syntax and decoding*, section "Decoding by stripes", and the
+reference model's window check verifies it.
 
-=====================  =======  =======  =======
-Wavelet                Depth 1  Depth 2  Depth 3
-=====================  =======  =======  =======
-LeGall 5/3             3        7        15
-Deslauriers-Dubuc 9/7  5        13       29
-=====================  =======  =======  =======
-
-Every pair except Deslauriers-Dubuc 9/7 at depth 3 stays within 16 samples, so luma
-and chroma are exact at every stripe edge. At 9/7 depth 3 chroma samples 1, 2, 3, 5, 235,
-237, 238 and 239 of a stripe would be wrong on each side that is an inner edge (48
-samples a line), but that pair is outside the memory envelope. The dealer therefore sends
-no slice beyond the 32-pixel window. The reference model's window check computes this
-table for every pair.
+.. include:: plan_synthesis.rst
 
 Pipeline
 ========
