@@ -1,13 +1,13 @@
 Design review
 =============
 
-The implementation plan was reviewed before design work began. The reviewers had no part
-in the plan and were given only the requirements and the plan. They worked concrete
-cases through it step by step, recomputed its budgets across boundaries and corners, and
-reported only faults that they could show with a failing case. The plan was then fixed.
-Each fault is listed below with its severity, the fix or the reason for none, and the
-test or run that covers it. Runs marked "next phase" belong to flow stages that do not
-exist yet.
+*Sevillana-VDEC implementation plan* was reviewed before design work began. The reviewers
+had no part in the plan and were given only the requirements and the plan. They worked
+concrete cases through it step by step, recomputed its budgets across boundaries and
+corners, and reported only faults that they could show with a failing case. The plan was
+then fixed. Each fault is listed below with its severity, the fix or the reason for none,
+and the test or run that covers it. Runs marked "next phase" belong to flow stages that do
+not exist yet.
 
 Plan review
 -----------
@@ -49,7 +49,7 @@ Plan review
        read outside the window, 48 wrong samples a line.
      - serious
      - Every supported configuration has a horizontal reach within the 32-pixel overlap
-       (16 chroma samples). 9/7 at depth 3 (reach 29 chroma samples by the plan's count) is
+       (16 chroma samples). 9/7 at depth 3 (reach 22 chroma samples) is
        outside the memory envelope, so no extra chroma slice is dealt.
      - ``model/windows.py``, bench run ``chroma`` (bit-exact across x = 480, 960 and
        1440)
@@ -195,3 +195,34 @@ the plan.
        from the mean arrival and cannot be changed by the project, so it is listed as a
        limit that misstates the timing reference.
      - open (``shift`` timing of the scan ports, next phase)
+
+Changes after review
+--------------------
+
+The reference model found two more faults after the reviews. The first changes the
+architecture and has not yet had the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The DC prediction of the LL band runs along whole rows across stripe edges, so a
+       window decoded alone mismatches on stripes 1 to 3 at every wavelet and depth.
+     - serious
+     - Each partition passes the predicted LL value of the column left of its east
+       neighbour's window on ``dc_out_``, joined directly to the neighbour's ``dc_in_``.
+     - ``model/windows.py`` (passes with the left LL column), bench runs on stripes 1 to
+       3 open
+   * - M2
+     - Under the present synthesis schedule the history SRAM holds only LeGall 5/3 at
+       depth 1. Every other pair needs 4,624 to 10,744 coefficients against its 4,096.
+     - serious
+     - None yet. Pictures of the other pairs are flagged and dropped, and the pairs stay
+       listed misses.
+     - open (``model/history_map.py``, bench run ``wavelets``)
