@@ -120,6 +120,7 @@ class PictureSettings:
     quant_matrix: list = None
     base_format: int = BASE_FORMAT_1080P60
     corrupt_slices: list = field(default_factory=list)
+    extreme_slices: dict = field(default_factory=dict)
 
 
 def slice_bits(values_luma, values_chroma, qindex, length_bits, nbytes, corrupt):
@@ -162,11 +163,13 @@ class SliceCoder:
         # reconstructed LL values, which the DC prediction of later slices reads
         self.reconstructed_dc = [np.zeros_like(b[(0, 0)]) for b in self.bands]
 
-    def _dc_residuals(self, component, region, qi, commit):
+    def _dc_residuals(self, component, region, qi, commit, forced=None):
         y1, y2, x1, x2 = region
         source = self.bands[component][(0, 0)]
         recon = self.reconstructed_dc[component] if commit else self.reconstructed_dc[component].copy()
         quantized = np.zeros((y2 - y1, x2 - x1), dtype=np.int64)
+        factor = vc2.quant_factor(qi)
+        offset = vc2.quant_offset(qi)
         for y in range(y1, y2):
             for x in range(x1, x2):
                 if x and y:
@@ -177,39 +180,51 @@ class SliceCoder:
                     prediction = int(recon[y - 1, x])
                 else:
                     prediction = 0
-                value = int(forward_quant([int(source[y, x]) - prediction], qi)[0])
+                if forced is None:
+                    residual = int(source[y, x]) - prediction
+                    magnitude = (4 * abs(residual)) // factor
+                else:
+                    residual = int(forced[y - y1, x - x1])
+                    magnitude = abs(residual)
+                value = -magnitude if residual < 0 else magnitude
+                dequantized = 0
+                if magnitude:
+                    scaled = (magnitude * factor + offset + 2) // 4
+                    dequantized = max(-scaled, vc2.COEF_MIN) if residual < 0 else min(scaled, vc2.COEF_MAX)
                 quantized[y - y1, x - x1] = value
-                restored = int(vc2.inverse_quant([value], qi)[0]) + prediction
-                recon[y, x] = min(max(restored, vc2.COEF_MIN), vc2.COEF_MAX)
+                recon[y, x] = min(max(prediction + dequantized, vc2.COEF_MIN), vc2.COEF_MAX)
         return quantized
 
-    def _values(self, sx, sy, qindex, commit):
+    def _values(self, sx, sy, qindex, commit, forced=False):
         matrix = self.picture.quant_matrix
         luma_geometry, chroma_geometry = self.geometries
         luma = []
         for band_index, band in enumerate(luma_geometry.bands()):
             region = luma_geometry.region(band[0], sx, sy)
             qi = max(qindex - matrix[band_index], 0)
-            if band == (0, 0):
-                block = self._dc_residuals(0, region, qi, commit)
-            else:
-                y1, y2, x1, x2 = region
-                block = forward_quant(self.bands[0][band][y1:y2, x1:x2], qi)
+            block = self._block(0, band, region, qi, commit, forced)
             luma.extend(block.reshape(-1).tolist())
         chroma = []
         for band_index, band in enumerate(chroma_geometry.bands()):
             region = chroma_geometry.region(band[0], sx, sy)
             qi = max(qindex - matrix[band_index], 0)
-            blocks = []
-            for component in (1, 2):
-                if band == (0, 0):
-                    blocks.append(self._dc_residuals(component, region, qi, commit))
-                else:
-                    y1, y2, x1, x2 = region
-                    blocks.append(forward_quant(self.bands[component][band][y1:y2, x1:x2], qi))
+            blocks = [self._block(component, band, region, qi, commit, forced) for component in (1, 2)]
             pairs = np.stack([blocks[0].reshape(-1), blocks[1].reshape(-1)], axis=1)
             chroma.extend(pairs.reshape(-1).tolist())
         return luma, chroma
+
+    def _block(self, component, band, region, qi, commit, forced):
+        y1, y2, x1, x2 = region
+        pattern = None
+        if forced:
+            # small coded values of mixed sign, so that a high qindex drives every stage to its limits
+            seed = 7 * component + 3 * band[0] + band[1]
+            pattern = hash_noise(y2 - y1, x2 - x1, seed + 101 * x1 + 1009 * y1) % 5 - 2
+        if band == (0, 0):
+            return self._dc_residuals(component, region, qi, commit, pattern)
+        if forced:
+            return pattern
+        return forward_quant(self.bands[component][band][y1:y2, x1:x2], qi)
 
     def _fits(self, sx, sy, qindex, budget):
         luma, chroma = self._values(sx, sy, qindex, commit=False)
@@ -225,16 +240,20 @@ class SliceCoder:
                 length_bits = vc2.intlog2(8 * nbytes - 7)
                 budget = 8 * nbytes - 7 - length_bits
 
-                low, high = 0, 127
-                while low < high:
-                    middle = (low + high) // 2
-                    if self._fits(sx, sy, middle, budget):
-                        high = middle
-                    else:
-                        low = middle + 1
-                qindex = low
+                forced = (sx, sy) in self.settings.extreme_slices
+                if forced:
+                    qindex = self.settings.extreme_slices[(sx, sy)]
+                else:
+                    low, high = 0, 127
+                    while low < high:
+                        middle = (low + high) // 2
+                        if self._fits(sx, sy, middle, budget):
+                            high = middle
+                        else:
+                            low = middle + 1
+                    qindex = low
 
-                luma, chroma = self._values(sx, sy, qindex, commit=True)
+                luma, chroma = self._values(sx, sy, qindex, commit=True, forced=forced)
                 if int(code_lengths(luma).sum() + code_lengths(chroma).sum()) > budget:
                     raise ValueError("slice (%d, %d) does not fit at qindex 127" % (sx, sy))
                 slices.append(slice_bits(luma, chroma, qindex, length_bits, nbytes,

@@ -92,6 +92,15 @@ def case_truncated():
     return sequence_of([(settings, 60, True, 0.5), (settings, 61, False, None)]), {}
 
 
+def case_saturation():
+    extreme = {(3, 0): 127, (20, 1): 60, (31, 0): 52, (46, 1): 127, (47, 1): 64}
+    pictures = [
+        (PictureSettings(1920, 16, LEGALL, 3, extreme_slices=extreme), 70, True, None),
+        (PictureSettings(1920, 16, DD97, 1, extreme_slices=extreme), 71, False, None),
+    ]
+    return sequence_of(pictures), {}
+
+
 def case_workload_legall():
     settings = PictureSettings(1920, 128, LEGALL, 3)
     return sequence_of([(settings, 4, True, None)]), {"first_line_row4": 32}
@@ -107,6 +116,7 @@ CASE_LIST = [
     ("resets", case_resets, "1920 x 16, LeGall depth 1, six pictures"),
     ("corrupt", case_corrupt, "1920 x 16, LeGall depth 2, four bad slices"),
     ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
+    ("saturation", case_saturation, "1920 x 16, LeGall depth 3 then 9/7 depth 1"),
 ]
 
 README_NOTES = """
@@ -133,6 +143,10 @@ can restart after a reset between any two pictures.
 
 ``corrupt`` sets ``slice_y_length`` to 4095 in slices (5, 0), (15, 1), (37, 0) and
 (59, 1), one in each stripe, where (sx, sy) is the slice column and row.
+
+``saturation`` codes slices (3, 0) and (46, 1) at qindex 127, (20, 1) at 60, (31, 0)
+at 52 and (47, 1) at 64, with small coded values of mixed sign in every band, so that
+dequantization, DC prediction and lifting all reach the 16-bit limits.
 
 ``truncated`` ends the first picture's data unit with ``s_axis_tlast`` after about
 half of its slice bytes, then sends a complete picture.
