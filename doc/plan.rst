@@ -448,6 +448,12 @@ area less the SRAMs and their halos. The outlines below are estimates from 22 um
 and 15% growth through the clock tree and repair. They are fixed from the first placed
 netlist at RTL freeze.
 
+The first syntheses came out larger than planned, about 38,900 cells for the partition
+(604,000 um2 of standard cells, 1.5 times the planned area) and about 19,500 for the top.
+With the same growth and utilization the partition would need about 1.13 x 2.26 mm and
+the top about 5.8 x 2.9 mm, so the outlines are expected to grow at RTL freeze unless the
+RTL shrinks.
+
 Partition outline
 -----------------
 
