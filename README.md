@@ -12,6 +12,8 @@ integration notes.
 
 The block is not signed off.
 
+![The partition vdec_stripe after placement, with its four SRAMs on the west side](doc/images/vdec_stripe_placed.png)
+
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
@@ -43,9 +45,12 @@ their behaviour, the stream syntax and the reference model are written.
 
 Open:
 
-- Deslauriers-Dubuc 9/7 at depth 3 at 2:1 does not fit the four SRAMs of a partition. Such
-  pictures are flagged and dropped, and the throughput workload, which uses that
-  configuration, gives no figure while this is so.
+- Under the present synthesis schedule the history SRAM holds only LeGall 5/3 at depth 1.
+  Pictures with any other wavelet and depth are flagged and dropped.
+- Deslauriers-Dubuc 9/7 at depth 3 at 2:1 does not fit the four SRAMs of a partition. The
+  throughput workload uses that configuration, so it gives no figure while this is so.
+- The first syntheses are larger than planned (about 38,900 cells for the partition and
+  19,500 for the top), so the outlines will grow at RTL freeze.
 - Every figure in the table above.
 - The scan budgets of the top are locked against the mean register arrival, while the
   tester is timed from the clock pin.
@@ -67,5 +72,5 @@ and says which tool runs each step.
 
 ## Build
 
-`make` builds both levels from a clean checkout into `build/`. `make signoff` rebuilds
-every level and runs sign-off.
+`make` builds the partition from a clean checkout into `build/`, through placement and its
+abstract views. The top and sign-off targets are not complete yet.
