@@ -137,7 +137,8 @@ output FIFO depth, ingress and ``s_axis_tready`` setup, both outlines, the pin c
 channel contents, the clock insertion split, the IR drop and current density on the
 planning estimate, and the hold-buffer area. They did not check corrupted or truncated
 slices, SRAM bank conflicts, the width of the ``slc_`` bus, or the SRAMs' fast view,
-which is characterized at -55 C rather than -40 C.
+which is characterized at -55 C rather than -40 C. The bench runs ``corrupt`` and
+``truncated`` were added for the first two.
 
 Second review
 -------------
