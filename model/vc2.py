@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-exact reference decoder of Sevillana-VDEC.
-
-Decodes the word stream that the block sees on s_axis (tdata with tlast) into
-the words it sends on vid_data, and counts the vid_error pulses. The
-arithmetic is the block's own, as written in *Sevillana-VDEC stream syntax
-and decoding*.
-"""
+"""Reference decoder of Sevillana-VDEC, from s_axis words to vid_data words."""
 
 import argparse
 import functools

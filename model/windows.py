@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Checks whether each partition can decode its stripe from its own window of slices.
-
-A partition gets the slices whose column lies within one slice of its stripe and
-synthesizes them as a picture of their own. For every wavelet and depth this
-compares that decode with the full-picture decode over the stripe's 480 pixels.
-"""
+"""Checks whether each partition can decode its stripe from its own window of slices."""
 
 import argparse
 import sys
