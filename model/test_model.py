@@ -115,6 +115,40 @@ class Arithmetic(unittest.TestCase):
                 self.assertTrue(np.array_equal(vc2.inverse_transform(bands, wavelet, depth), samples))
 
 
+def basis_gain(wavelet, odd):
+    """RMS gain of one synthesis basis function, with the filter shift of a level."""
+    half = 32
+    array = np.zeros(2 * half)
+    array[2 * (half // 2) + odd] = 1.0
+    even = array[0::2]
+    odd_values = array[1::2]
+    index = np.arange(half)
+    near = np.clip(index - 1, 0, half - 1)
+    even -= (odd_values[near] + odd_values[index]) / 4
+    right = np.clip(index + 1, 0, half - 1)
+    if wavelet == vc2.LEGALL_5_3:
+        odd_values += (even[index] + even[right]) / 2
+    else:
+        far = np.clip(index + 2, 0, half - 1)
+        odd_values += (9 * (even[index] + even[right]) - even[near] - even[far]) / 16
+    return np.sqrt((array ** 2).sum() / 2)
+
+
+class QuantMatrix(unittest.TestCase):
+    def test_defaults_normalise_noise_power(self):
+        for wavelet in STAGES:
+            low = basis_gain(wavelet, 0) ** 2
+            high = basis_gain(wavelet, 1) ** 2
+            for depth in (1, 2, 3, 4):
+                weights = [low ** depth]
+                for level in range(1, depth + 1):
+                    scale = low ** (depth - level)
+                    weights.extend([scale * np.sqrt(low * high)] * 2 + [scale * high])
+                offsets = [4 * np.log2(weight) for weight in weights]
+                derived = [int(round(offset - min(offsets))) for offset in offsets]
+                self.assertEqual(derived, vc2.default_quant_matrix(wavelet, depth), (wavelet, depth))
+
+
 class RoundTrip(unittest.TestCase):
     def encode(self, settings, planes):
         writer = StreamWriter()
