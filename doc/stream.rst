@@ -116,9 +116,13 @@ Index    Luma excursion   Color difference excursion  Depth
 2        219              224                         8
 3        876              896                         10
 4        3504             3584                        12
+5        1023             1023                        10
+6        4095             4095                        12
+7        56064            57344                       16
+8        65535            65535                       16
 =======  ===============  ==========================  =====
 
-Any other preset index makes the sequence unsupported. The defaults that the block uses
+A preset index above 8 makes the sequence unsupported. The defaults that the block uses
 from each base video format (Annex B) are:
 
 =============  ============  =================  =============

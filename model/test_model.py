@@ -209,6 +209,35 @@ class Envelope(unittest.TestCase):
                                                        depth=depth, quant_matrix=matrix)))
 
 
+class SequenceHeader(unittest.TestCase):
+    def header(self, bits):
+        writer = encoder.BitWriter()
+        for kind, value in bits:
+            writer.uint(value) if kind == "u" else writer.boolean(value)
+        return vc2.read_sequence_header(vc2.BitReader(writer.data()))
+
+    def test_signal_range_presets_set_the_depth(self):
+        for index, depth in [(3, 10), (5, 10), (1, 8), (4, 12), (8, 16), (9, 0)]:
+            sequence = self.header([("u", 1), ("u", 0), ("u", 0), ("u", 0), ("u", 13),
+                                    ("b", 0), ("b", 0), ("b", 0), ("b", 0), ("b", 0), ("b", 0),
+                                    ("b", 1), ("u", index), ("b", 0), ("u", 0)])
+            self.assertEqual((sequence.luma_depth, sequence.chroma_depth), (depth, depth), index)
+            self.assertEqual((sequence.width, sequence.height, sequence.color_diff_format), (1920, 1080, 1))
+
+    def test_custom_fields_are_skipped(self):
+        sequence = self.header([("u", 3), ("u", 0), ("u", 0), ("u", 0), ("u", 0),
+                                ("b", 1), ("u", 480), ("u", 64), ("b", 1), ("u", 1),
+                                ("b", 1), ("u", 0), ("b", 1), ("u", 0), ("u", 50), ("u", 1),
+                                ("b", 1), ("u", 0), ("u", 1), ("u", 1),
+                                ("b", 1), ("u", 480), ("u", 64), ("u", 0), ("u", 0),
+                                ("b", 1), ("u", 0), ("u", 64), ("u", 876), ("u", 512), ("u", 896),
+                                ("b", 1), ("u", 0), ("b", 1), ("u", 1), ("b", 0), ("b", 1), ("u", 2),
+                                ("u", 1)])
+        self.assertEqual((sequence.major_version, sequence.width, sequence.height), (3, 480, 64))
+        self.assertEqual((sequence.color_diff_format, sequence.luma_depth, sequence.chroma_depth), (1, 10, 10))
+        self.assertEqual(sequence.picture_coding_mode, 1)
+
+
 class Stream(unittest.TestCase):
     def test_truncated_picture_counts_one_error(self):
         settings = PictureSettings(192, 16, vc2.LEGALL_5_3, 1)

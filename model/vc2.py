@@ -66,6 +66,10 @@ SIGNAL_RANGES = {
     2: (219, 224),
     3: (876, 896),
     4: (3504, 3584),
+    5: (1023, 1023),
+    6: (4095, 4095),
+    7: (56064, 57344),
+    8: (65535, 65535),
 }
 
 # default quantization matrices, level 0 LL then (HL, LH, HH) per level
