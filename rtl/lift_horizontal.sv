@@ -5,7 +5,18 @@ module lift_horizontal (
   input  logic        frame_go,
   input  logic        frame_first,
   input  logic        frame_flush,
+  input  logic        frame_reads,
+  input  logic        stream_load_low,
+  input  logic        stream_load_high,
+  input  logic        stream_load_blue,
+  input  logic        stream_load_red,
+  input  logic [63:0] stream_word,
+  input  logic        lane_feed,
+  input  logic        lane_first,
+  input  logic        lane_flush,
+  input  logic        lane_fresh,
   input  logic [63:0] hist_q,
+  output logic [31:0] lane_pair,
   output logic        quad_valid,
   output logic [15:0] quad_cb,
   output logic [15:0] quad_y0,
@@ -37,6 +48,7 @@ module lift_horizontal (
   logic [11:1] frame;
   logic        read_first;
   logic        read_flush;
+  logic        read_words;
   logic        feed_first;
   logic        feed_flush;
 
@@ -54,6 +66,7 @@ module lift_horizontal (
     if (frame_go) begin
       read_first <= frame_first;
       read_flush <= frame_flush;
+      read_words <= frame_reads;
     end
     if (frame[5]) begin
       feed_first <= read_first;
@@ -67,17 +80,22 @@ module lift_horizontal (
   logic [63:0] blue;
   logic [63:0] red;
 
+  // a streamed line takes its luma words from the vertical stage
   always_ff @(posedge clk) begin
-    if (frame[3]) begin
+    if (frame[3] && read_words) begin
       luma_low <= hist_q;
+    end else if (stream_load_low) begin
+      luma_low <= stream_word;
     end
-    if (frame[4]) begin
+    if ((frame[4] && read_words) || stream_load_blue) begin
       blue <= hist_q;
     end
-    if (frame[6]) begin
+    if (frame[6] && read_words) begin
       luma_high <= hist_q;
+    end else if (stream_load_high) begin
+      luma_high <= stream_word;
     end
-    if (frame[7]) begin
+    if ((frame[7] && read_words) || stream_load_red) begin
       red <= hist_q;
     end
   end
@@ -267,5 +285,73 @@ module lift_horizontal (
   assign quad_y1 = luma_emit_high;
   assign quad_cb = emit_second[3] ? out_high[CB] : out_low[CB];
   assign quad_cr = emit_second[3] ? out_high[CR] : out_low[CR];
+
+  // lane of the coarse low band for the finest vertical pass, one pair a feed
+  logic [63:0]        lane_word;
+  logic [31:0]        lane_in;
+  logic               lane_q;
+  logic               lane_end_q;
+  logic signed [15:0] lane_even_q;
+  logic signed [15:0] lane_odd_q;
+  logic signed [17:0] lane_sum_q;
+  logic signed [15:0] lane_odd_fed;
+  logic signed [15:0] lane_odd_last;
+  logic signed [15:0] lane_even_last;
+  logic signed [15:0] lane_low;
+  logic signed [15:0] lane_even;
+  logic signed [17:0] lane_partial;
+  logic               lane_stage;
+  logic signed [15:0] lane_lifted_low;
+  logic signed [15:0] lane_lifted_high;
+  logic               lane_lifted;
+
+  assign lane_in = lane_fresh ? hist_q[31:0] : lane_word[63:32];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_q <= 1'b0;
+      lane_stage <= 1'b0;
+      lane_lifted <= 1'b0;
+    end else begin
+      lane_q <= lane_feed & ~abort;
+      lane_stage <= lane_q & ~abort;
+      lane_lifted <= lane_stage & ~abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_feed && lane_fresh) begin
+      lane_word <= hist_q;
+    end
+    if (lane_feed) begin
+      lane_end_q <= lane_flush;
+    end
+    if (lane_feed && !lane_flush) begin
+      logic signed [15:0] odd_in;
+      odd_in = lane_in[31:16];
+      lane_even_q <= lane_in[15:0];
+      lane_odd_q <= odd_in;
+      lane_sum_q <= 18'(lane_first ? odd_in : lane_odd_fed) + 18'(odd_in) + 18'sd2;
+      lane_odd_fed <= odd_in;
+    end
+    if (lane_q) begin
+      logic signed [15:0] even_lift;
+      even_lift = lane_end_q ? lane_even_last : saturate(18'(lane_even_q) - (lane_sum_q >>> 2));
+      lane_low <= lane_even_last;
+      lane_even <= even_lift;
+      lane_partial <= 18'(lane_odd_last) + 18'(lane_odd_last) + 18'(lane_even_last) + 18'sd1;
+      if (!lane_end_q) begin
+        lane_odd_last <= lane_odd_q;
+        lane_even_last <= even_lift;
+      end
+    end
+    if (lane_stage) begin
+      lane_lifted_low <= lane_low;
+      lane_lifted_high <= saturate((lane_partial + 18'(lane_even)) >>> 1);
+    end
+    if (lane_lifted) begin
+      lane_pair <= {halve(lane_lifted_high), halve(lane_lifted_low)};
+    end
+  end
 
 endmodule

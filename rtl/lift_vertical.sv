@@ -6,12 +6,16 @@ module lift_vertical (
   input  logic        group_go,
   input  logic [1:0]  pass_mode,
   input  logic        dc_half,
+  input  logic        dc_fresh,
+  input  logic        low_from_lane,
+  input  logic [31:0] lane_pair,
   input  logic        dc_load,
   input  logic [1:0]  dc_lane,
   input  logic [63:0] hist_q,
   input  logic        wdata_load,
   input  logic [1:0]  wdata_sel,
-  output logic [63:0] hist_wdata
+  output logic [63:0] hist_wdata,
+  output logic [63:0] stream_word
 );
 
   localparam logic [1:0] MODE_FIRST = 2'd1;
@@ -49,6 +53,8 @@ module lift_vertical (
   logic [6:1] go;
   logic [1:0] mode;
   logic       half;
+  logic       fresh;
+  logic       lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,6 +68,8 @@ module lift_vertical (
     if (group_go) begin
       mode <= pass_mode;
       half <= dc_half;
+      fresh <= dc_fresh;
+      lane <= low_from_lane;
     end
   end
 
@@ -88,14 +96,26 @@ module lift_vertical (
   logic signed [17:0] odd_partial [4];
   logic signed [15:0] odd_out [4];
 
+  // the DC word serves two groups, so the second takes it from a copy
+  logic [63:0] dc_held;
+  logic [63:0] dc_word_now;
+
+  assign dc_word_now = fresh ? hist_q : dc_held;
+
+  always_ff @(posedge clk) begin
+    if (go[5] && fresh) begin
+      dc_held <= hist_q;
+    end
+  end
+
   always_comb begin
     odd_in[0] = beat_cur[0][31:16];
     odd_in[1] = beat_cur[0][47:32];
     odd_in[2] = beat_cur[1][31:16];
     odd_in[3] = beat_cur[1][47:32];
-    even_in[0] = half ? hist_q[47:32] : hist_q[15:0];
+    even_in[0] = lane ? lane_pair[15:0] : (half ? dc_word_now[47:32] : dc_word_now[15:0]);
     even_in[1] = beat_cur[0][15:0];
-    even_in[2] = half ? hist_q[63:48] : hist_q[31:16];
+    even_in[2] = lane ? lane_pair[31:16] : (half ? dc_word_now[63:48] : dc_word_now[31:16]);
     even_in[3] = beat_cur[1][15:0];
   end
 
@@ -113,6 +133,8 @@ module lift_vertical (
       end
     end
   end
+
+  assign stream_word = {odd_out[3], odd_out[2], odd_out[1], odd_out[0]};
 
   // write data, one history word at a time
   logic [15:0] dc_word [3];

@@ -25,6 +25,8 @@ module synth_ctrl (
   output logic        group_go,
   output logic [1:0]  pass_mode,
   output logic        dc_half,
+  output logic        dc_fresh,
+  output logic        low_from_lane,
   output logic        beat_load,
   output logic        dc_load,
   output logic [1:0]  dc_lane,
@@ -33,6 +35,15 @@ module synth_ctrl (
   output logic        frame_go,
   output logic        frame_first,
   output logic        frame_flush,
+  output logic        frame_reads,
+  output logic        stream_load_low,
+  output logic        stream_load_high,
+  output logic        stream_load_blue,
+  output logic        stream_load_red,
+  output logic        lane_feed,
+  output logic        lane_first,
+  output logic        lane_flush,
+  output logic        lane_fresh,
   output logic        picture_start,
   input  logic        quad_valid,
   input  logic [4:0]  pack_level,
@@ -49,36 +60,52 @@ module synth_ctrl (
   localparam logic [1:0] SEL_EVEN = 2'd1;
   localparam logic [1:0] SEL_OUT = 2'd2;
 
-  localparam logic [1:0] LEVEL_DC = 2'd0;
-  localparam logic [1:0] LEVEL_FINE = 2'd1;
+  localparam logic [1:0] Y = 2'd0;
 
-  // history map: raw odd row, lifted even row, finished odd row per component, then DC rows
-  localparam logic [9:0] ODD_BASE [3] = '{10'd0, 10'd408, 10'd612};
-  localparam logic [9:0] EVEN_BASE [3] = '{10'd136, 10'd476, 10'd680};
-  localparam logic [9:0] OUT_BASE [3] = '{10'd272, 10'd544, 10'd748};
-  localparam logic [9:0] DC_BASE [3] = '{10'd816, 10'd884, 10'd918};
+  // history map in words: finest rows, coarse rows, then the coarse odd row that holds the DC row in its upper half
+  localparam logic [9:0] FINE_ODD [3] = '{10'd0, 10'd272, 10'd476};
+  localparam logic [9:0] FINE_EVEN [3] = '{10'd136, 10'd340, 10'd544};
+  localparam logic [9:0] FINE_OUT [3] = '{10'd0, 10'd408, 10'd612};
+  localparam logic [9:0] COARSE_ODD [3] = '{10'd680, 10'd816, 10'd884};
+  localparam logic [9:0] COARSE_EVEN [3] = '{10'd748, 10'd850, 10'd918};
+  localparam logic [9:0] SHARED = 10'd952;
+  localparam logic [9:0] SHARED_DC = 10'd986;
+
+  // component order within a step: luma last, because its finest pass feeds the output directly
+  function automatic logic [1:0] component_at(input logic [3:0] position);
+    if (position < 4'd3) begin
+      return 2'd1;
+    end else if (position < 4'd6) begin
+      return 2'd2;
+    end else begin
+      return 2'd0;
+    end
+  endfunction
 
   typedef enum logic [2:0] {
     IDLE,
     SETUP,
-    FRONT,
-    PASSES,
+    NEXT,
+    DC,
+    PASS,
+    OUT,
     FINISH
   } state_t;
 
   state_t state;
 
-  // picture geometry, latched at the start of a picture
+  // picture geometry
   logic [10:0] width;
   logic [10:0] height;
+  logic        deep;
   logic [4:0]  slices;
   logic [9:0]  rows;
-  logic [9:0]  step;
+  logic [9:0]  coarse_rows;
 
-  logic [5:0] slices_x;
-  logic [5:0] stripe_first;
-  logic [6:0] stripe_end;
-  logic [6:0] window_last;
+  logic [5:0]  slices_x;
+  logic [5:0]  stripe_first;
+  logic [6:0]  stripe_end;
+  logic [6:0]  window_last;
   logic [10:0] stripe_left;
   logic [10:0] stripe_pixels;
 
@@ -91,29 +118,55 @@ module synth_ctrl (
     stripe_pixels = (stripe_left > 11'd480) ? 11'd480 : stripe_left;
   end
 
-  // group and word counts of one component row
-  logic [7:0] groups [3];
-  logic [6:0] frames;
-  logic [8:0] beats [3];
-
-  always_comb begin
-    groups[0] = {slices, 3'b000};
-    groups[1] = {1'b0, slices, 2'b00};
-    groups[2] = {1'b0, slices, 2'b00};
-    beats[0] = {slices, 4'b0000};
-    beats[1] = {1'b0, slices, 3'b000};
-    beats[2] = {1'b0, slices, 3'b000};
-    frames = {slices, 2'b00};
-  end
-
   assign row_quads = {slices, 4'b0000};
 
-  // band requests, up to one step ahead of the passes
-  logic [9:0] request_step;
-  logic [2:0] request_item;
-  logic       request_more;
+  // tasks of a step: per component a DC row, a coarse pass and a finest pass, then the even line out
+  function automatic logic coarse_due(input logic [9:0] step);
+    return step == 10'd0 || step[0];
+  endfunction
 
-  assign request_more = state inside {FRONT, PASSES} && request_step < rows && request_step <= step + 10'd1;
+  function automatic logic [9:0] coarse_step(input logic [9:0] step);
+    return (step + 10'd1) >> 1;
+  endfunction
+
+  function automatic logic task_runs(input logic [9:0] step, input logic [3:0] position);
+    logic [1:0] part;
+    part = 2'(position % 4'd3);
+    if (position == 4'd9) begin
+      return step < rows;
+    end else if (part == 2'd0) begin
+      return deep ? (coarse_due(step) && coarse_step(step) < coarse_rows) : step < rows;
+    end else if (part == 2'd1) begin
+      return deep && coarse_due(step);
+    end else begin
+      return 1'b1;
+    end
+  endfunction
+
+  function automatic logic task_has_band(input logic [9:0] step, input logic [3:0] position);
+    logic [1:0] part;
+    part = 2'(position % 4'd3);
+    if (position == 4'd9) begin
+      return 1'b0;
+    end else if (part == 2'd1) begin
+      return coarse_step(step) < coarse_rows;
+    end else if (part == 2'd2) begin
+      return step < rows;
+    end else begin
+      return 1'b1;
+    end
+  endfunction
+
+  // band requests walk the same tasks, at most four bursts ahead
+  logic [9:0] request_step;
+  logic [3:0] request_position;
+  logic       request_done;
+  logic [2:0] bursts_ahead;
+  logic       burst_end;
+  logic       request_take;
+
+  assign burst_end = band_valid && band_ready && band_last;
+  assign request_take = band_req_valid && band_req_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,259 +175,384 @@ module synth_ctrl (
       band_req_level <= '0;
       band_req_row <= '0;
       request_step <= '0;
-      request_item <= '0;
-    end else if (abort || state == IDLE) begin
+      request_position <= '0;
+      request_done <= 1'b0;
+      bursts_ahead <= '0;
+    end else if (abort || state inside {IDLE, SETUP, FINISH}) begin
       band_req_valid <= 1'b0;
       request_step <= '0;
-      request_item <= '0;
-    end else if (!band_req_valid || band_req_ready) begin
-      band_req_valid <= request_more;
-      if (request_more) begin
-        band_req_comp <= (request_item < 3'd3) ? request_item[1:0] : 2'(request_item - 3'd3);
-        band_req_level <= (request_item < 3'd3) ? LEVEL_DC : LEVEL_FINE;
-        band_req_row <= request_step[7:0];
-        if (request_item == 3'd5) begin
-          request_item <= '0;
-          request_step <= request_step + 10'd1;
+      request_position <= '0;
+      request_done <= 1'b0;
+      bursts_ahead <= '0;
+    end else begin
+      bursts_ahead <= bursts_ahead + {2'd0, request_take} - {2'd0, burst_end};
+      if (request_take) begin
+        band_req_valid <= 1'b0;
+      end
+      if (!band_req_valid && !request_done && bursts_ahead < 3'd3) begin
+        if (request_step > rows) begin
+          request_done <= 1'b1;
         end else begin
-          request_item <= request_item + 3'd1;
+          if (task_runs(request_step, request_position) && task_has_band(request_step, request_position)) begin
+            logic [1:0] part;
+            logic [9:0] coarse;
+            part = 2'(request_position % 4'd3);
+            band_req_valid <= 1'b1;
+            band_req_comp <= component_at(request_position);
+            band_req_level <= (part == 2'd0) ? 2'd0 : ((part == 2'd1) ? 2'd1 : {deep, ~deep});
+            coarse = coarse_step(request_step);
+            band_req_row <= (part == 2'd2 || !deep) ? request_step[7:0] : coarse[7:0];
+          end
+          if (request_position == 4'd9) begin
+            request_position <= '0;
+            request_step <= request_step + 10'd1;
+          end else begin
+            request_position <= request_position + 4'd1;
+          end
         end
       end
     end
   end
 
-  // DC rows: one history word per four beats, written in a free slot
+  // the task in hand
+  logic [9:0] step;
+  logic [3:0] position;
+  logic [1:0] comp;
+  logic       fine;
+  logic [9:0] pass_row;
+  logic [9:0] pass_rows;
+
+  assign comp = component_at(position);
+  assign fine = 2'(position % 4'd3) == 2'd2;
+  assign pass_row = fine ? step : coarse_step(step);
+  assign pass_rows = fine ? rows : coarse_rows;
+
+  // widths of the task: finest band rows are 16n luma beats, coarse and deep DC rows 8n
+  logic [8:0] beat_count;
+  logic [7:0] group_count;
+
+  always_comb begin
+    logic narrow;
+    narrow = deep && !fine;
+    beat_count = narrow ? {1'b0, slices, 3'b000} : {slices, 4'b0000};
+    if (comp != Y) begin
+      beat_count = beat_count >> 1;
+    end
+    group_count = beat_count[8:1];
+  end
+
+  // DC rows: one history word per four beats
   logic       dc_active;
-  logic [1:0] dc_comp;
   logic [8:0] dc_beat;
   logic       dc_pending;
   logic [9:0] dc_address;
   logic       dc_take;
-  logic       dc_write;
 
+  assign dc_active = state == DC;
   assign dc_take = dc_active && band_valid && !(dc_beat[1:0] == 2'd3 && dc_pending);
   assign dc_load = dc_take;
   assign dc_lane = dc_beat[1:0];
 
-  // output rows: frames of eight window pixels, reads at offsets 0, 1, 3 and 4
+  // passes: a rotation of six history slots per group of two beats
+  logic       pass_active;
+  logic [2:0] slot;
+  logic [7:0] group;
+  logic [8:0] beat;
+  logic [1:0] next_beats;
+  logic       started;
+  logic       write_due;
+  logic       write_odd;
+  logic [7:0] read_group;
+  logic [7:0] write_group;
+  logic       priming;
+  logic       prime_second;
+  logic       flush_frame_done;
+  logic       pass_flush;
+  logic       pass_first;
+  logic       streaming;
+  logic       from_lane;
+  logic       pass_take;
+  logic       group_ready;
+  logic       credit_group;
+
+  assign pass_active = state == PASS;
+  assign pass_flush = pass_row == pass_rows;
+  assign pass_first = pass_row == 10'd0;
+  assign streaming = fine && comp == Y && !pass_first;
+  assign from_lane = fine && deep && !pass_flush;
+  assign pass_mode = pass_flush ? MODE_FLUSH : (pass_first ? MODE_FIRST : MODE_NORMAL);
+
+  // output credit: quads reserved by frames in flight must fit the packer queue
+  logic [4:0] reserved;
+  logic [4:0] frame_quads;
+  logic       credit_ok;
+  logic [6:0] credit_need;
+  logic [6:0] credit_room;
+
+  assign credit_room = 7'd60 - 7'({pack_level, 1'b0}) - 7'(pack_level);
+  assign credit_need = 7'({reserved + frame_quads, 2'b00}) + 7'd6;
+  assign credit_ok = credit_need <= credit_room;
+
+  assign group_ready = pass_flush || next_beats == 2'd2;
+  assign credit_group = !streaming || group[0] || credit_ok;
+  assign group_go = pass_active && slot == 3'd0 && !priming && group != group_count && group_ready && credit_group;
+  assign pass_take = pass_active && !pass_flush && band_valid && beat != beat_count && next_beats != 2'd2;
+  assign beat_load = pass_take;
+  assign dc_half = group[0];
+  assign dc_fresh = !group[0];
+  assign low_from_lane = from_lane;
+
+  // even line out: frames of eight window pixels, reads at offsets 0, 1, 3 and 4
   logic       out_active;
-  logic       out_odd;
-  logic       out_even;
   logic [6:0] out_frame;
   logic [2:0] out_slot;
   logic       out_reading;
-  logic [4:0] reserved;
-  logic [4:0] frame_quads;
-  logic [6:0] credit_need;
-  logic [6:0] credit_room;
   logic       out_go;
-  logic [9:0] out_address;
-  logic       out_read;
+  logic [6:0] frames;
   logic [9:0] horizontal_tail;
 
-  // quads of the frame, its words and the two samples left over in the packer must fit the queue
-  assign frame_quads = (out_frame == 7'd0 || out_frame == frames) ? 5'd2 : 5'd4;
-  assign credit_need = 7'({reserved + frame_quads, 2'b00}) + 7'd6;
-  assign credit_room = 7'd60 - 7'({pack_level, 1'b0}) - 7'(pack_level);
-  assign out_go = out_active && out_slot == 3'd0 && credit_need <= credit_room;
+  assign frames = {slices, 2'b00};
+  assign out_active = state == OUT;
+  assign out_go = out_active && out_slot == 3'd0 && credit_ok;
+
+  logic stream_flush_go;
+  logic stream_frame_go;
+
+  assign stream_frame_go = group_go && streaming && group[0];
+  assign stream_flush_go = pass_active && streaming && slot == 3'd0 && !priming && group == group_count
+                           && !started && !flush_frame_done && credit_ok;
 
   always_comb begin
-    logic [9:0] luma_base;
-    logic [9:0] blue_base;
-    logic [9:0] red_base;
-    luma_base = out_odd ? OUT_BASE[0] : EVEN_BASE[0];
-    blue_base = out_odd ? OUT_BASE[1] : EVEN_BASE[1];
-    red_base = out_odd ? OUT_BASE[2] : EVEN_BASE[2];
-    out_read = 1'b0;
-    out_address = luma_base + {2'b00, out_frame, 1'b0};
-    if (out_go) begin
-      out_read = out_frame != frames;
-    end else if (out_reading) begin
-      case (out_slot)
-        3'd1: begin
-          out_read = 1'b1;
-          out_address = blue_base + {3'b000, out_frame};
-        end
-        3'd3: begin
-          out_read = 1'b1;
-          out_address = luma_base + {2'b00, out_frame, 1'b1};
-        end
-        3'd4: begin
-          out_read = 1'b1;
-          out_address = red_base + {3'b000, out_frame};
-        end
-        default: begin
-        end
-      endcase
+    if (out_active) begin
+      frame_quads = (out_frame == 7'd0 || out_frame == frames) ? 5'd2 : 5'd4;
+    end else if (group == group_count) begin
+      frame_quads = 5'd2;
+    end else begin
+      frame_quads = (group == 8'd0) ? 5'd2 : 5'd4;
     end
   end
 
-  assign dc_write = dc_pending && !out_read;
+  assign frame_go = out_go || stream_frame_go || stream_flush_go;
 
-  // band passes: reads of odd, even and DC words, the new odd word, then the even and finished odd words of the group before
-  logic       pass_active;
-  logic [1:0] pass_comp;
-  logic [2:0] pass_slot;
-  logic [7:0] pass_group;
-  logic [8:0] pass_beat;
-  logic [1:0] next_beats;
-  logic [8:0] beat_limit;
-  logic [7:0] group_limit;
-  logic       group_started;
-  logic       write_due;
-  logic [7:0] read_group;
-  logic [7:0] write_group;
-  logic       pass_take;
-  logic       pass_flush;
-  logic       pass_first;
-  logic       group_ready;
-  logic       pass_read;
-  logic       pass_write;
-  logic [9:0] pass_address;
-
-  assign pass_flush = step == rows;
-  assign pass_first = step == 10'd0;
-  assign pass_mode = pass_flush ? MODE_FLUSH : (pass_first ? MODE_FIRST : MODE_NORMAL);
-  assign group_ready = pass_flush || next_beats == 2'd2;
-  assign group_go = pass_active && pass_slot == 3'd0 && pass_group != group_limit && group_ready;
-  assign pass_take = pass_active && !pass_flush && band_valid && pass_beat != beat_limit && next_beats != 2'd2;
-  assign beat_load = pass_take;
-  assign dc_half = pass_group[0];
+  logic [4:0] reserve_step;
 
   always_comb begin
-    pass_read = 1'b0;
-    pass_write = 1'b0;
-    pass_address = ODD_BASE[pass_comp] + 10'(pass_group);
+    reserve_step = reserved - {4'd0, quad_valid};
+    if (out_go || stream_flush_go || (group_go && streaming && !group[0])) begin
+      reserve_step = reserve_step + frame_quads;
+    end
+  end
+  assign frame_first = out_active ? out_frame == 7'd0 : group == 8'd1;
+  assign frame_flush = out_active ? out_frame == frames : stream_flush_go;
+  assign frame_reads = out_active;
+
+  // history port requests
+  logic       port_read;
+  logic       port_write;
+  logic [9:0] port_address;
+  logic [9:0] lane_base;
+
+  assign lane_base = step[0] ? SHARED : COARSE_EVEN[comp];
+
+  always_comb begin
+    logic [9:0] odd_base;
+    logic [9:0] even_base;
+    logic [9:0] out_base;
+    logic [9:0] dc_base;
+    odd_base = fine ? FINE_ODD[comp] : COARSE_ODD[comp];
+    even_base = fine ? FINE_EVEN[comp] : COARSE_EVEN[comp];
+    out_base = fine ? FINE_OUT[comp] : SHARED;
+    dc_base = deep ? SHARED_DC : SHARED;
+    port_read = 1'b0;
+    port_write = 1'b0;
+    port_address = odd_base + 10'(group);
     wdata_load = 1'b0;
     wdata_sel = SEL_ODD;
-    if (group_go) begin
-      pass_read = 1'b1;
-    end
+
     if (pass_active) begin
-      case (pass_slot)
+      case (slot)
+        3'd0: begin
+          port_read = group_go;
+        end
         3'd1: begin
-          pass_read = group_started;
-          pass_address = EVEN_BASE[pass_comp] + 10'(read_group);
+          port_read = started;
+          port_address = even_base + 10'(read_group);
         end
         3'd2: begin
-          pass_read = group_started && !pass_flush;
-          pass_address = DC_BASE[pass_comp] + 10'(read_group[7:1]);
+          if (priming) begin
+            port_read = 1'b1;
+            port_address = lane_base;
+          end else if (started && !read_group[0] && from_lane) begin
+            port_read = 10'(read_group) + 10'd2 < 10'(group_count);
+            port_address = lane_base + 10'(read_group[7:1]) + 10'd1;
+          end else if (started && !read_group[0] && !pass_flush) begin
+            port_read = 1'b1;
+            port_address = dc_base + 10'(read_group[7:1]);
+          end else if (started && read_group[0] && streaming) begin
+            port_read = 1'b1;
+            port_address = FINE_OUT[2] + 10'(read_group[7:1]);
+          end
         end
         3'd3: begin
-          pass_write = group_started && !pass_flush;
-          pass_address = ODD_BASE[pass_comp] + 10'(read_group);
-          wdata_load = pass_write;
+          port_write = started && !pass_flush;
+          port_address = odd_base + 10'(read_group);
+          wdata_load = port_write;
           wdata_sel = SEL_ODD;
         end
         3'd4: begin
-          pass_write = write_due && !pass_flush;
-          pass_address = EVEN_BASE[pass_comp] + 10'(write_group);
-          wdata_load = pass_write;
+          port_write = write_due && !pass_flush;
+          port_address = even_base + 10'(write_group);
+          wdata_load = port_write;
           wdata_sel = SEL_EVEN;
         end
-        3'd5: begin
-          pass_write = write_due && !pass_first;
-          pass_address = OUT_BASE[pass_comp] + 10'(write_group);
-          wdata_load = pass_write;
-          wdata_sel = SEL_OUT;
-        end
         default: begin
+          if (streaming) begin
+            port_read = started && !read_group[0];
+            port_address = FINE_OUT[1] + 10'(read_group[7:1]);
+          end else begin
+            port_write = write_due && !pass_first;
+            port_address = out_base + 10'(write_group);
+            wdata_load = port_write;
+            wdata_sel = SEL_OUT;
+          end
         end
       endcase
+    end else if (out_active) begin
+      if (out_go && out_frame != frames) begin
+        port_read = 1'b1;
+        port_address = FINE_EVEN[0] + {2'b00, out_frame, 1'b0};
+      end else if (out_reading) begin
+        case (out_slot)
+          3'd1: begin
+            port_read = 1'b1;
+            port_address = FINE_EVEN[1] + {3'b000, out_frame};
+          end
+          3'd3: begin
+            port_read = 1'b1;
+            port_address = FINE_EVEN[0] + {2'b00, out_frame, 1'b1};
+          end
+          3'd4: begin
+            port_read = 1'b1;
+            port_address = FINE_EVEN[2] + {3'b000, out_frame};
+          end
+          default: begin
+          end
+        endcase
+      end
+    end else if (dc_pending) begin
+      port_write = 1'b1;
+      port_address = dc_address;
     end
   end
 
-  assign band_ready = dc_take || pass_take;
-
-  // limits of the component in pass, one cycle late, which is safe because a pass starts at zero
-  always_ff @(posedge clk) begin
-    beat_limit <= beats[pass_comp];
-    group_limit <= groups[pass_comp];
-  end
-
-  // history port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hist_enable <= 1'b0;
       hist_write <= 1'b0;
       hist_addr <= '0;
     end else begin
-      hist_enable <= pass_read | pass_write | out_read | dc_write;
-      hist_write <= pass_write | dc_write;
-      if (pass_read || pass_write) begin
-        hist_addr <= pass_address;
-      end else if (out_read) begin
-        hist_addr <= out_address;
-      end else if (dc_write) begin
-        hist_addr <= dc_address;
+      hist_enable <= port_read | port_write;
+      hist_write <= port_write;
+      if (port_read || port_write) begin
+        hist_addr <= port_address;
       end
     end
   end
 
+  // lane of the coarse low band, one pair ahead of the groups that read it
+  always_comb begin
+    lane_feed = 1'b0;
+    lane_first = 1'b0;
+    lane_flush = 1'b0;
+    lane_fresh = 1'b0;
+    if (pass_active && from_lane) begin
+      if (priming && slot == 3'd5) begin
+        lane_feed = 1'b1;
+        lane_first = 1'b1;
+        lane_fresh = 1'b1;
+      end else if (prime_second) begin
+        lane_feed = 1'b1;
+      end else if (slot == 3'd5 && started && 10'(read_group) + 10'd2 <= 10'(group_count)) begin
+        lane_feed = 1'b1;
+        lane_flush = 10'(read_group) + 10'd2 == 10'(group_count);
+        lane_fresh = !read_group[0];
+      end
+    end
+  end
+
+  // words of the streamed odd line: luma from the vertical stage, chroma from the history
+  assign stream_load_low = pass_active && streaming && slot == 3'd1 && write_due && !write_odd;
+  assign stream_load_high = pass_active && streaming && slot == 3'd1 && write_due && write_odd;
+  assign stream_load_blue = pass_active && streaming && slot == 3'd2 && write_due && !write_odd;
+  assign stream_load_red = pass_active && streaming && slot == 3'd5 && started && read_group[0];
+
+  band_ready_comb: assert property (@(posedge clk) disable iff (!rst_n) !(dc_take && pass_take));
+  assign band_ready = dc_take || pass_take;
+
   // sequence of a picture
-  logic front_done;
   logic last_row_in;
 
-  assign front_done = !out_active && !dc_active && !dc_pending;
-  assign last_row_in = pass_take && pass_comp == 2'd2 && pass_beat == beats[2] - 9'd1 && step == rows - 10'd1;
+  assign last_row_in = pass_take && fine && comp == Y && beat == beat_count - 9'd1 && step == rows - 10'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= '0;
+      position <= '0;
       width <= '0;
       height <= '0;
+      deep <= 1'b0;
       slices <= '0;
       rows <= '0;
+      coarse_rows <= '0;
       crop_first <= '0;
       crop_count <= '0;
       picture_start <= 1'b0;
       synth_pic_done <= 1'b0;
-      out_active <= 1'b0;
-      out_odd <= 1'b0;
-      out_even <= 1'b0;
+      dc_beat <= '0;
+      dc_pending <= 1'b0;
+      dc_address <= '0;
+      slot <= '0;
+      group <= '0;
+      beat <= '0;
+      next_beats <= '0;
+      started <= 1'b0;
+      write_due <= 1'b0;
+      write_odd <= 1'b0;
+      read_group <= '0;
+      write_group <= '0;
+      priming <= 1'b0;
+      prime_second <= 1'b0;
+      flush_frame_done <= 1'b0;
       out_frame <= '0;
       out_slot <= '0;
       out_reading <= 1'b0;
       reserved <= '0;
-      dc_active <= 1'b0;
-      dc_comp <= '0;
-      dc_beat <= '0;
-      dc_pending <= 1'b0;
-      dc_address <= '0;
-      pass_active <= 1'b0;
-      pass_comp <= '0;
-      pass_slot <= '0;
-      pass_group <= '0;
-      pass_beat <= '0;
-      next_beats <= '0;
-      group_started <= 1'b0;
-      write_due <= 1'b0;
-      read_group <= '0;
-      write_group <= '0;
       horizontal_tail <= '0;
     end else if (abort) begin
       state <= IDLE;
       picture_start <= 1'b0;
       synth_pic_done <= 1'b0;
-      out_active <= 1'b0;
+      dc_pending <= 1'b0;
+      next_beats <= '0;
+      started <= 1'b0;
+      write_due <= 1'b0;
+      priming <= 1'b0;
+      prime_second <= 1'b0;
       out_slot <= '0;
       out_reading <= 1'b0;
       reserved <= '0;
-      dc_active <= 1'b0;
-      dc_pending <= 1'b0;
-      pass_active <= 1'b0;
-      next_beats <= '0;
       horizontal_tail <= '0;
     end else begin
       picture_start <= 1'b0;
       synth_pic_done <= last_row_in;
+      prime_second <= 1'b0;
 
-      // credits for the words that issued frames will make
-      reserved <= reserved + (out_go ? frame_quads : 5'd0) - {4'd0, quad_valid};
+      // a streamed frame reserves its quads with its even group
+      reserved <= reserve_step;
 
       if (frame_go) begin
-        horizontal_tail <= 10'd20;
+        horizontal_tail <= 10'd24;
       end else if (horizontal_tail != 10'd0) begin
         horizontal_tail <= horizontal_tail - 10'd1;
       end
@@ -384,6 +562,7 @@ module synth_ctrl (
           if (synth_pic_valid) begin
             width <= synth_width;
             height <= synth_height;
+            deep <= synth_depth == 2'd2;
             state <= SETUP;
           end
         end
@@ -391,51 +570,116 @@ module synth_ctrl (
         SETUP: begin
           slices <= 5'(window_last - 7'(stripe_first) + 7'd1);
           rows <= height[10:1];
+          coarse_rows <= {1'b0, height[10:2]};
           crop_first <= (stripe == 2'd0) ? 5'd0 : 5'd16;
           crop_count <= stripe_pixels[8:1];
           step <= '0;
+          position <= '0;
           if (7'(15 * stripe) < 7'(slices_x)) begin
             picture_start <= 1'b1;
-            state <= FRONT;
-            dc_active <= 1'b1;
-            dc_comp <= '0;
-            dc_beat <= '0;
+            state <= NEXT;
           end else begin
             synth_pic_done <= 1'b1;
             state <= FINISH;
           end
         end
 
-        FRONT: begin
-          if (front_done && !out_go) begin
-            if (step == rows + 10'd1) begin
-              state <= FINISH;
+        // skip the tasks that a step does not have, one a cycle
+        NEXT: begin
+          if (step > rows) begin
+            state <= FINISH;
+          end else if (task_runs(step, position)) begin
+            if (position == 4'd9) begin
+              state <= OUT;
+              out_frame <= '0;
+              out_slot <= '0;
+            end else if (2'(position % 4'd3) == 2'd0) begin
+              state <= DC;
+              dc_beat <= '0;
             end else begin
-              state <= PASSES;
-              pass_active <= 1'b1;
-              pass_comp <= '0;
-              pass_slot <= '0;
-              pass_group <= '0;
-              pass_beat <= '0;
+              state <= PASS;
+              slot <= '0;
+              group <= '0;
+              beat <= '0;
               next_beats <= '0;
-              group_started <= 1'b0;
+              started <= 1'b0;
               write_due <= 1'b0;
+              flush_frame_done <= 1'b0;
+              priming <= fine && deep && pass_row != (fine ? rows : coarse_rows);
+            end
+          end else begin
+            if (position == 4'd9) begin
+              position <= '0;
+              step <= step + 10'd1;
+            end else begin
+              position <= position + 4'd1;
             end
           end
         end
 
-        PASSES: begin
-          if (!pass_active) begin
-            step <= step + 10'd1;
-            state <= FRONT;
-            out_active <= 1'b1;
-            out_odd <= step != 10'd0;
-            out_even <= step != rows;
-            out_frame <= '0;
-            out_slot <= '0;
-            dc_active <= step + 10'd1 < rows;
-            dc_comp <= '0;
-            dc_beat <= '0;
+        DC: begin
+          if (dc_take) begin
+            if (dc_beat[1:0] == 2'd3) begin
+              dc_pending <= 1'b1;
+              dc_address <= (deep ? SHARED_DC : SHARED) + 10'(dc_beat[8:2]);
+            end
+            dc_beat <= dc_beat + 9'd1;
+          end
+          if (dc_pending) begin
+            dc_pending <= 1'b0;
+          end
+          if (dc_beat == beat_count && !dc_pending) begin
+            position <= position + 4'd1;
+            state <= NEXT;
+          end
+        end
+
+        PASS: begin
+          if (pass_take) begin
+            beat <= beat + 9'd1;
+          end
+          next_beats <= (group_go ? 2'd0 : next_beats) + {1'b0, pass_take};
+          slot <= (slot == 3'd5) ? 3'd0 : slot + 3'd1;
+          if (priming && slot == 3'd5) begin
+            priming <= 1'b0;
+            prime_second <= 1'b1;
+          end
+          if (group_go) begin
+            started <= 1'b1;
+            read_group <= group;
+            group <= group + 8'd1;
+          end
+          if (stream_flush_go) begin
+            flush_frame_done <= 1'b1;
+          end
+          if (slot == 3'd5) begin
+            write_due <= started;
+            write_odd <= read_group[0];
+            write_group <= read_group;
+            started <= 1'b0;
+            if (!started && !priming && group == group_count && (!streaming || flush_frame_done)) begin
+              position <= position + 4'd1;
+              state <= NEXT;
+            end
+          end
+        end
+
+        OUT: begin
+          if (out_go || out_slot != 3'd0) begin
+            out_slot <= (out_slot == 3'd5) ? 3'd0 : out_slot + 3'd1;
+          end
+          if (out_go) begin
+            out_reading <= out_frame != frames;
+          end
+          if (out_slot == 3'd5) begin
+            out_reading <= 1'b0;
+            if (out_frame == frames) begin
+              position <= '0;
+              step <= step + 10'd1;
+              state <= NEXT;
+            end else begin
+              out_frame <= out_frame + 7'd1;
+            end
           end
         end
 
@@ -449,95 +693,18 @@ module synth_ctrl (
           state <= IDLE;
         end
       endcase
-
-      // DC rows of the coming step
-      if (dc_take) begin
-        if (dc_beat[1:0] == 2'd3) begin
-          dc_pending <= 1'b1;
-          dc_address <= DC_BASE[dc_comp] + 10'(dc_beat[8:2]);
-        end
-        if (dc_beat == beats[dc_comp] - 9'd1) begin
-          dc_beat <= '0;
-          if (dc_comp == 2'd2) begin
-            dc_active <= 1'b0;
-          end else begin
-            dc_comp <= dc_comp + 2'd1;
-          end
-        end else begin
-          dc_beat <= dc_beat + 9'd1;
-        end
-      end
-      if (dc_write) begin
-        dc_pending <= 1'b0;
-      end
-
-      // output rows of the step before
-      if (out_active) begin
-        if (out_go || out_slot != 3'd0) begin
-          out_slot <= (out_slot == 3'd5) ? 3'd0 : out_slot + 3'd1;
-        end
-        if (out_go) begin
-          out_reading <= out_frame != frames;
-        end
-        if (out_slot == 3'd5) begin
-          out_reading <= 1'b0;
-          if (out_frame == frames) begin
-            out_frame <= '0;
-            if (out_odd && out_even) begin
-              out_odd <= 1'b0;
-            end else begin
-              out_active <= 1'b0;
-            end
-          end else begin
-            out_frame <= out_frame + 7'd1;
-          end
-        end
-      end
-
-      // band passes
-      if (pass_active) begin
-        if (pass_take) begin
-          pass_beat <= pass_beat + 9'd1;
-        end
-        next_beats <= (group_go ? 2'd0 : next_beats) + {1'b0, pass_take};
-        pass_slot <= (pass_slot == 3'd5) ? 3'd0 : pass_slot + 3'd1;
-        if (group_go) begin
-          group_started <= 1'b1;
-          read_group <= pass_group;
-          pass_group <= pass_group + 8'd1;
-        end
-        if (pass_slot == 3'd5) begin
-          write_due <= group_started;
-          write_group <= read_group;
-          group_started <= 1'b0;
-          if (!group_started && pass_group == group_limit) begin
-            pass_group <= '0;
-            pass_beat <= '0;
-            next_beats <= '0;
-            if (pass_comp == 2'd2) begin
-              pass_active <= 1'b0;
-            end else begin
-              pass_comp <= pass_comp + 2'd1;
-            end
-          end
-        end
-      end
     end
   end
 
-  assign frame_go = out_go;
-  assign frame_first = out_frame == 7'd0;
-  assign frame_flush = out_frame == frames;
+  assign vertical_active = abort || !(state inside {IDLE, FINISH});
+  assign horizontal_active = abort || !(state inside {IDLE}) || horizontal_tail != 10'd0;
 
-  assign vertical_active = abort || dc_active || dc_pending || pass_active;
-  assign horizontal_active = abort || out_active || horizontal_tail != 10'd0;
-
-  // the memory map holds LeGall 5/3 at depth 1 only, and the top drops anything else
+  // the memory map holds LeGall 5/3 at depths 1 and 2, and the top drops anything else
   supported_transform: assert property (@(posedge clk) disable iff (!rst_n)
-    (state == IDLE && synth_pic_valid) |-> (synth_wavelet == 1'b1 && synth_depth == 2'd1));
+    (state == IDLE && synth_pic_valid) |-> (synth_wavelet == 1'b1 && synth_depth inside {2'd1, 2'd2}));
 
   burst_length: assert property (@(posedge clk) disable iff (!rst_n)
-    band_ready && band_valid |-> band_last == (dc_take ? dc_beat == beats[dc_comp] - 9'd1
-                                                        : pass_beat == beats[pass_comp] - 9'd1));
+    band_ready && band_valid |-> band_last == (dc_take ? dc_beat == beat_count - 9'd1
+                                                        : beat == beat_count - 9'd1));
 
 endmodule
