@@ -48,8 +48,10 @@ module coef_store #(
   localparam int MAX_ROWS = 64;
   localparam int MAX_COLUMNS = 272;
   localparam int MAX_PICTURES = 2;
+  localparam int MAX_LEVELS = 3;
 
-  logic [47:0] bands [MAX_PICTURES * 3 * 2 * MAX_ROWS * MAX_COLUMNS];
+  logic [47:0] bands [MAX_PICTURES * 3 * MAX_LEVELS * MAX_ROWS * MAX_COLUMNS];
+  int depths [MAX_PICTURES];
   int pictures;
   int widths [MAX_PICTURES];
   int heights [MAX_PICTURES];
@@ -62,13 +64,12 @@ module coef_store #(
   assign sram_addr = '0;
   assign sram_wdata = '0;
   assign synth_wavelet = 1'b1;
-  assign synth_depth = 2'd1;
 
   // request queue and the burst being sent
   int queue_comp [$];
   int queue_level [$];
   int queue_row [$];
-  int last_row [3][2];
+  int last_row [3][MAX_LEVELS];
   int column;
   int burst_length;
   int base;
@@ -103,7 +104,7 @@ module coef_store #(
     end
     void'($fscanf(file, "%d %d %d", stripe, pictures, words));
     for (int p = 0; p < pictures; p++) begin
-      void'($fscanf(file, "%d %d %d", widths[p], heights[p], words));
+      void'($fscanf(file, "%d %d %d %d", widths[p], heights[p], words, depths[p]));
     end
     $fclose(file);
     $readmemh({path, "/bands.hex"}, bands);
@@ -132,9 +133,11 @@ module coef_store #(
         synth_pic_valid <= 1'b1;
         synth_width <= 11'(widths[picture]);
         synth_height <= 11'(heights[picture]);
+        synth_depth <= 2'(depths[picture]);
         for (int c = 0; c < 3; c++) begin
-          last_row[c][0] = -1;
-          last_row[c][1] = -1;
+          for (int l = 0; l < MAX_LEVELS; l++) begin
+            last_row[c][l] = -1;
+          end
         end
       end
       if (synth_pic_done) begin
@@ -167,8 +170,9 @@ module coef_store #(
           comp = queue_comp.pop_front();
           level = queue_level.pop_front();
           row = queue_row.pop_front();
-          base = (((picture * 3 + comp) * 2 + level) * MAX_ROWS + row) * MAX_COLUMNS;
-          burst_length = window_slices(widths[picture]) * ((comp == 0) ? 16 : 8);
+          base = (((picture * 3 + comp) * MAX_LEVELS + level) * MAX_ROWS + row) * MAX_COLUMNS;
+          burst_length = (window_slices(widths[picture]) * ((comp == 0) ? 32 : 16))
+                         >> ((level == 0) ? depths[picture] : depths[picture] - level + 1);
           column = 0;
           sending <= 1'b1;
         end

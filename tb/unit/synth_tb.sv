@@ -59,6 +59,7 @@ module synth_tb;
     int value;
     int pictures;
     int words;
+    int depth;
     if (!$value$plusargs("case=%s", path)) begin
       $fatal(1, "no +case=DIR");
     end
@@ -75,7 +76,7 @@ module synth_tb;
       int width;
       int height;
       int count;
-      void'($fscanf(file, "%d %d %d", width, height, count));
+      void'($fscanf(file, "%d %d %d %d", width, height, count, depth));
       picture_words.push_back(count);
     end
     $fclose(file);

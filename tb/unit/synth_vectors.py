@@ -14,6 +14,7 @@ import vc2  # noqa: E402
 MAX_ROWS = 64
 MAX_COLUMNS = 272
 MAX_PICTURES = 2
+MAX_LEVELS = 3
 
 
 def window(stripe, width):
@@ -30,19 +31,26 @@ def random_band(generator, shape, spread):
     return values.astype(np.int64)
 
 
-def picture_bands(generator, width, height, spread):
+def picture_bands(generator, width, height, depth, spread):
+    """DC band, then HL, LH and HH of each level from the coarsest, per component."""
     planes = []
     for plane_width in (width, width // 2, width // 2):
-        shape = (height // 2, plane_width // 2)
-        planes.append([random_band(generator, shape, spread) for _ in range(4)])
+        bands = [random_band(generator, (height >> depth, plane_width >> depth), spread)]
+        for level in range(1, depth + 1):
+            shape = (height >> (depth - level + 1), plane_width >> (depth - level + 1))
+            bands += [random_band(generator, shape, spread) for _ in range(3)]
+        planes.append(bands)
     return planes
 
 
-def stripe_words(planes, stripe, width, height):
+def stripe_words(planes, stripe, width, height, depth):
     """Synthesize the whole picture and pack the stripe as pix_ words."""
     samples = []
-    for ll, hl, lh, hh in planes:
-        picture = vc2.synthesize_level(ll, hl, lh, hh, vc2.LEGALL_5_3)
+    for bands in planes:
+        picture = bands[0]
+        for level in range(1, depth + 1):
+            hl, lh, hh = bands[3 * level - 2:3 * level + 1]
+            picture = vc2.synthesize_level(picture, hl, lh, hh, vc2.LEGALL_5_3)
         samples.append(np.clip(picture + 512, 0, 1023))
     luma, blue, red = samples
     left = 480 * stripe
@@ -67,34 +75,40 @@ def main():
     parser.add_argument("out", help="folder for bands.hex, expected.hex and case.txt")
     parser.add_argument("--stripe", type=int, default=1)
     parser.add_argument("--size", action="append", required=True,
-                        help="WIDTHxHEIGHT of a picture, once per picture")
+                        help="WIDTHxHEIGHT or WIDTHxHEIGHT:DEPTH of a picture, once per picture")
     parser.add_argument("--spread", type=int, default=400)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--depth", type=int, default=1, choices=(1, 2))
     args = parser.parse_args()
 
     generator = np.random.default_rng(args.seed)
     os.makedirs(args.out, exist_ok=True)
-    memory = np.zeros((MAX_PICTURES, 3, 2, MAX_ROWS, MAX_COLUMNS), dtype=np.int64)
+    memory = np.zeros((MAX_PICTURES, 3, MAX_LEVELS, MAX_ROWS, MAX_COLUMNS), dtype=np.int64)
     expected = []
     sizes = []
     counts = []
     for number, size in enumerate(args.size):
+        size, _, depth_text = size.partition(":")
+        depth = int(depth_text) if depth_text else args.depth
         width, height = (int(value) for value in size.split("x"))
         assert width % 96 == 0 and height % 8 == 0 and height // 2 <= MAX_ROWS
-        planes = picture_bands(generator, width, height, args.spread)
+        planes = picture_bands(generator, width, height, depth, args.spread)
         first, last = window(args.stripe, width)
         for component, bands in enumerate(planes if first <= last else []):
-            scale = 2 if component == 0 else 4
-            start = 32 * first // scale
-            end = 32 * (last + 1) // scale
-            ll, hl, lh, hh = (band[:, start:end] for band in bands)
-            columns = end - start
-            memory[number, component, 0, :height // 2, :columns] = ll
-            packed = (hl & 0xFFFF) | (lh & 0xFFFF) << 16 | (hh & 0xFFFF) << 32
-            memory[number, component, 1, :height // 2, :columns] = packed
-        words = stripe_words(planes, args.stripe, width, height) if 480 * args.stripe < width else []
+            divide = 1 if component == 0 else 2
+            for level in range(depth + 1):
+                shift = depth if level == 0 else depth - level + 1
+                start = (32 * first // divide) >> shift
+                end = (32 * (last + 1) // divide) >> shift
+                if level == 0:
+                    memory[number, component, 0, :bands[0].shape[0], :end - start] = bands[0][:, start:end]
+                    continue
+                hl, lh, hh = (band[:, start:end] for band in bands[3 * level - 2:3 * level + 1])
+                packed = (hl & 0xFFFF) | (lh & 0xFFFF) << 16 | (hh & 0xFFFF) << 32
+                memory[number, component, level, :hl.shape[0], :end - start] = packed
+        words = stripe_words(planes, args.stripe, width, height, depth) if 480 * args.stripe < width else []
         expected += words
-        sizes.append((width, height))
+        sizes.append((width, height, depth))
         counts.append(len(words))
 
     with open(os.path.join(args.out, "bands.hex"), "w") as handle:
@@ -105,8 +119,8 @@ def main():
             handle.write(f"{word:08x}\n")
     with open(os.path.join(args.out, "case.txt"), "w") as handle:
         handle.write(f"{args.stripe} {len(sizes)} {len(expected)}\n")
-        for (width, height), count in zip(sizes, counts):
-            handle.write(f"{width} {height} {count}\n")
+        for (width, height, depth), count in zip(sizes, counts):
+            handle.write(f"{width} {height} {count} {depth}\n")
 
 
 if __name__ == "__main__":
