@@ -9,10 +9,11 @@ three samples a word. The arithmetic is that of *Sevillana-VDEC stream syntax an
 decoding*, section "Wavelet synthesis", and the port contract is that of *Sevillana-VDEC
 interface*, section "Partition ports".
 
-The back end decodes LeGall 5/3 at depth 1. Every other pair of wavelet and depth needs
-more history than ``u_hist`` holds under this schedule (see `History map`_), and the top
-drops such pictures before they reach a partition. An assertion in ``synth_ctrl`` checks
-the configuration of every picture that starts.
+The back end decodes LeGall 5/3 at depths 1 and 2. Every other pair of wavelet and depth
+needs more history than ``u_hist`` holds (see `History map`_), and the top drops such
+pictures before they reach a partition. An assertion in ``synth_ctrl`` checks the
+configuration of every picture that starts. Wavelet and depth may change from one
+picture to the next.
 
 Partition top
 -------------
@@ -23,9 +24,9 @@ boundary, ``slc_ready`` and ``pix_ready`` included. ``core_rst_n`` is retimed by
 flow stitches the chains. ``slc_abort`` reaches the store and the back end one cycle after
 the port, and from that cycle no word leaves on ``pix_``.
 
-==================  ==========================  ==========================================
+==================  ==========================  ============================================
 Instance            Module                      Content
-==================  ==========================  ==========================================
+==================  ==========================  ============================================
 ``u_store``         ``coef_store``              front end, parameter ``PARSERS`` passed down
 ``u_coef0..2``      ``sram_sp_1024x64``         coefficient store, driven by ``u_store``
 ``u_hist``          ``sram_sp_1024x64``         lifting history, driven by ``u_synth_ctrl``
@@ -33,12 +34,12 @@ Instance            Module                      Content
 ``u_lift_v``        ``lift_vertical``           vertical lifting, behind ``u_gate_v``
 ``u_lift_h``        ``lift_horizontal``         horizontal lifting and shift, behind ``u_gate_h``
 ``u_pack``          ``pixel_pack``              offset, clip, crop, packing, word queue
-==================  ==========================  ==========================================
+==================  ==========================  ============================================
 
-Both clock gates take ``scan_en`` as test enable. ``u_gate_v`` is open while DC rows are
-loaded or a band pass runs, and ``u_gate_h`` while rows are read out and for 20 cycles
-after the last read frame. The read data of ``u_hist`` goes straight into a 64-bit flop
-in ``vdec_stripe``, which both lifting units read.
+Both clock gates take ``scan_en`` as test enable and are open while a picture is in
+synthesis, ``u_gate_h`` also for 24 cycles after its last frame. The read data of
+``u_hist`` goes straight into a 64-bit flop in ``vdec_stripe``, which both lifting units
+read.
 
 Window and stripe
 -----------------
@@ -48,155 +49,164 @@ Stripe ``s`` synthesizes the window of slice columns ``max(0, 15s - 1)`` to
 It sends pixels ``480s`` to ``min(480s + 480, width) - 1``. A stripe with ``15s`` not
 below ``slices_x`` requests nothing, pulses ``synth_pic_done`` at once and sends nothing.
 
-=============  ======================  =========================  ======================
+=============  ======================  =========================  ==========================
 Stripe         Window luma width       First pixel in the window  Pixel pairs sent a line
-=============  ======================  =========================  ======================
+=============  ======================  =========================  ==========================
 0              ``32n``, ``n`` <= 16    0                          ``min(240, width/2)``
 1 to 3         ``32n``, ``n`` <= 17    32                         ``min(240, width/2 - 240s)``
-=============  ======================  =========================  ======================
+=============  ======================  =========================  ==========================
 
 Schedule
 --------
 
-At depth 1 the DC band is the low band of the only level. Its rows and the rows of the
-level-1 bands are ``h = height/2`` high. Step ``k`` of the vertical synthesis takes band row
-``k`` of each component, lifts every column and leaves three rows in the history: the raw
-odd row ``O`` (LH and HH of row ``k``), the lifted even row ``E`` (``E(k)`` of every column)
-and the finished odd row ``P`` (``O(k - 1)`` after step 2). Output line ``2k - 1`` is ``P``
-and output line ``2k`` is ``E`` after the horizontal synthesis. Step ``h`` is a flush with
-no band row, which finishes ``O(h - 1)`` against the clamped ``E(h)``.
+The finest level has ``h = height/2`` band rows. Step ``k`` of its vertical synthesis
+takes band row ``k`` of a component and the low-band row ``k``, lifts every column and
+keeps two rows per component: the raw odd row ``O`` (LH and HH of row ``k``) and the lifted
+even row ``E``. The finished odd row ``P`` (``O(k - 1)`` after step 2) is output line
+``2k - 1``, and ``E`` becomes output line ``2k``, both after the horizontal synthesis. Step
+``h`` is a flush with no band row, which finishes ``O(h - 1)`` against the clamped
+``E(h)``. At depth 1 the low band is the DC row. At depth 2 it is output row ``k`` of the
+coarse level, which runs the same steps on its own rows (``height/4`` of them) once every
+two finest steps, at finest steps 0 and every odd ``k``.
 
-Each step has a front phase and a pass phase.
+A step runs its tasks one after another, and the band requests follow the same order up
+to three bursts ahead:
 
-===========  ===============================================  ========================================
-Step         Front phase                                      Pass phase, Y then Cb then Cr
-===========  ===============================================  ========================================
-0            DC rows 0                                        first pass (``O(-1)`` reads ``O(0)``), no ``P``
-1            line 0 out, DC rows 1                            normal pass
-2 to h-1     lines ``2k-3``, ``2k-2`` out, DC rows ``k``      normal pass
-h            lines ``2h-3``, ``2h-2`` out                     flush pass, ``P`` only
-h+1          line ``2h-1`` out                                none
-===========  ===============================================  ========================================
+#. Cb: DC row, coarse pass (depth 2, when due), finest pass with ``P`` written to ``u_hist``,
+#. Cr: the same,
+#. Y: the same, except that the finest pass sends ``P`` to the output as line ``2k - 1``,
+   together with the Cb and Cr ``P`` rows read from ``u_hist``,
+#. line ``2k`` out of the ``E`` rows of all three components.
 
-The front phase reads the finished rows out while the DC rows of the coming step arrive,
-and the pass phase starts when both are done. Band requests run one step ahead of the
-passes, in the order DC Y, DC Cb, DC Cr, level 1 Y, level 1 Cb, level 1 Cr, so the bursts
-arrive in the order in which they are consumed. ``synth_pic_done`` is pulsed with the last
-beat of the level-1 Cr row ``h - 1``. The next picture starts when the last line has left
+Luma runs last because its finest pass is the only one that can feed the output while
+it lifts, and it needs the finished chroma rows of the same step. Step 0 has no line
+``2k - 1`` and step ``h`` has no line ``2k``. ``synth_pic_done`` is pulsed with the last
+beat of the finest Y row ``h - 1``. The next picture starts when the last line has left
 the lifting units.
 
 History map
 -----------
 
 Band rows arrive as one burst per component, so the three components of an output line
-are never lifted at the same time. Every finished odd row is therefore parked in
-``u_hist`` until the front phase reads all three components of it together. The map
-holds the maximum window of 17 slices.
+are never lifted at the same time. Each finished chroma odd row therefore waits in
+``u_hist`` for the luma pass, and each coarse odd row waits for the finest pass of its
+component. The coarse odd rows of the three components share one buffer, because each is
+read by the pass right after it, and the DC row of the coarse level is loaded into the
+upper half of that buffer. The map is fixed for the largest window of 17 slices.
 
-===========  ==============  ===================================
-Words        Region          Content
-===========  ==============  ===================================
-0-135        ``O`` of Y      raw odd row, four columns a word
-136-271      ``E`` of Y      lifted even row
-272-407      ``P`` of Y      finished odd row
-408-611      Cb              ``O``, ``E``, ``P``, 68 words each
-612-815      Cr              ``O``, ``E``, ``P``, 68 words each
-816-883      DC of Y         one DC row, four values a word
-884-951      DC of Cb, Cr    34 words each
-952-1023     free
-===========  ==============  ===================================
+===========  =====================================  ======================================
+Words        Depth 2                                Depth 1
+===========  =====================================  ======================================
+0-271        finest Y ``O`` and ``E``               the same
+272-475      finest Cb ``O``, ``E`` and ``P``       the same
+476-679      finest Cr ``O``, ``E`` and ``P``       the same
+680-815      coarse Y ``O`` and ``E``               free
+816-951      coarse Cb and Cr ``O`` and ``E``       free
+952-985      coarse odd row buffer, lower half      DC row, lower half
+986-1019     DC row, within the coarse odd row      DC row, upper half
+1020-1023    free                                   free
+===========  =====================================  ======================================
 
-``python3 model/history_map.py`` walks the schedule over a 1080-line picture for every
-wavelet and depth and prints the peak of the live rows against the 4,096 coefficients of
-``u_hist``. A deeper transform keeps the lifting state of every level, parks one odd row
-per level and component, and 9/7 keeps five state rows a level instead of two.
+``python3 model/history_map.py`` computes the regions of this schedule for every wavelet
+and depth and prints the peak against the 4,096 coefficients of ``u_hist``, and ``--map``
+prints the word ranges. It exits with an error when no pair fits.
 
-=====================  =====  =====  ======  ===  ======  ============
-Wavelet                Depth  State  Parked  DC   Peak    Result
-=====================  =====  =====  ======  ===  ======  ============
-LeGall 5/3             1      2176   1088    544  3808    fits
-LeGall 5/3             2      3264   1088    272  4624    does not fit
-LeGall 5/3             3      3808   1088    136  5032    does not fit
-Deslauriers-Dubuc 9/7  1      5440   1088    544  7072    does not fit
-Deslauriers-Dubuc 9/7  2      8160   1088    272  9520    does not fit
-Deslauriers-Dubuc 9/7  3      9520   1088    136  10744   does not fit
-=====================  =====  =====  ======  ===  ======  ============
+=====================  =====  =====  ======  =======  ======  ============
+Wavelet                Depth  State  Parked  Buffers  Peak    Result
+=====================  =====  =====  ======  =======  ======  ============
+LeGall 5/3             1      2176   544     272      2992    fits
+LeGall 5/3             2      3264   544     272      4080    fits
+LeGall 5/3             3      3808   544     408      4760    does not fit
+Deslauriers-Dubuc 9/7  1      5440   544     272      6256    does not fit
+Deslauriers-Dubuc 9/7  2      8160   544     272      8976    does not fit
+Deslauriers-Dubuc 9/7  3      9520   544     408      10472   does not fit
+=====================  =====  =====  ======  =======  ======  ============
 
-The lifting state alone of 5/3 at depth 3 (3,808) fits only if no row is ever parked, which
-needs the band rows of all components and levels interleaved beat by beat. The single
-band stream of the store cannot do that. Streaming the luma pass of the finest level
-straight into the output, with only the chroma odd rows parked, and loading each DC row
-in place inside its level-1 odd row would bring 5/3 at depth 2 to 4,080. That schedule is
-not built.
+9/7 keeps five state rows a level (two raw odd rows and three lifted even rows), which
+alone exceed ``u_hist`` at depth 1. Its odd row can only be finished two steps after its
+band row, so a band row read once must be held for two steps. The lifting state of 5/3 at
+depth 3 (3,808) leaves no room for a parked row, which would need the band rows of all
+components and levels interleaved beat by beat on the single band stream of the store.
 
 Pipeline
 --------
 
-A band pass takes two beats (four columns) per group and runs a fixed rotation of six
-history slots, so a pass lasts three cycles a beat. Read data is in the capture flop
-three cycles after its slot.
+A pass takes two beats (four columns) per group and runs a fixed rotation of six history
+slots, so a pass lasts three cycles a beat. Read data is in the capture flop three cycles
+after its slot. The low-band word serves two groups and is read for even groups only.
 
-====  =====================================  =========================================
-Slot  Access                                 Use
-====  =====================================  =========================================
-0     read ``O`` of group ``g``              ``O(k - 1)`` for the even step
-1     read ``E`` of group ``g``              ``E(k - 1)`` for the odd step
-2     read the DC word of group ``g``        even input of columns ``4g`` and ``4g + 2``
-3     write ``O`` of group ``g``             LH and HH of the two beats
-4     write ``E`` of group ``g - 1``         lifted even row
-5     write ``P`` of group ``g - 1``         finished odd row, not in the first pass
-====  =====================================  =========================================
+====  ============================================  ============================================
+Slot  Access                                        Note
+====  ============================================  ============================================
+0     read ``O`` of group ``g``                     ``O(k - 1)`` for the even step
+1     read ``E`` of group ``g``                     ``E(k - 1)`` for the odd step
+2     read the DC word, or the coarse-row word      even ``g``, the Cr ``P`` word on odd ``g`` when
+                                                    streaming
+3     write ``O`` of group ``g``                    LH and HH of the two beats
+4     write ``E`` of group ``g - 1``
+5     write ``P`` of group ``g - 1``                the Cb ``P`` word on even ``g`` when streaming
+====  ============================================  ============================================
 
-``lift_vertical`` forms ``O(k - 1) + O(k) + 2`` in the cycle after the ``E`` read, the
-lifted even value and the partial ``2 O(k - 1) + E(k - 1) + 1`` in the next, and the
-finished odd value ``(partial + E(k)) >> 1`` in the last, so each stage holds one adder
-and a saturation.
+``lift_vertical`` forms ``O(k - 1) + O(k) + 2`` in the cycle after the ``E`` read, the lifted
+even value and the partial ``2 O(k - 1) + E(k - 1) + 1`` in the next, and the finished odd
+value ``(partial + E(k)) >> 1`` in the last, so each stage holds one adder and a
+saturation. The split is exact, because ``o + ((s + 1) >> 1)`` equals ``(2o + s + 1) >> 1``.
 
-The front phase reads eight window pixels per frame of six cycles: luma at offsets 0 and
-3, Cb at 1 and Cr at 4. Offsets 2 and 5 are free for the DC writes, one per four beats.
-``lift_horizontal`` holds the four words, feeds luma pairs at offsets 2 to 5 and chroma
-pairs at 2 and 4 of the next six cycles, and runs each lane in four registered stages with
-the same split of the adders. Luma leaves one pair later than its lane, so every quad
-(Cb, Y, Cr, Y of one pixel pair) meets its chroma sample. A row takes ``4n`` read frames
-and one flush frame.
+At depth 2 the coarse row is lifted horizontally and shifted by a fourth lane in
+``lift_horizontal`` on its way into the finest pass. The lane is fed one pair per group,
+two pairs ahead, so its pair for group ``g`` is ready when the even step of ``g`` needs
+it. A pass on the coarse row starts with one rotation that primes the lane.
+
+The even line is read in frames of eight window pixels and six cycles: luma at offsets 0
+and 3, Cb at 1 and Cr at 4. The streamed odd line fills the same four held words from
+two luma groups (their finished odd words) and the two chroma reads. Each frame feeds
+luma pairs at offsets 2 to 5 and chroma pairs at 2 and 4 of the six cycles that follow
+its last word. Luma leaves one pair later than its lane, so every quad (Cb, Y, Cr, Y of
+one pixel pair) meets its chroma sample. A line takes ``4n`` frames and one flush frame.
 
 ``pixel_pack`` crops to the stripe, adds 512, clips to 0 to 1023 and packs three quads
-into four words. Its queue holds 20 words. A read frame is issued only if four times the
-quads already reserved and those of the new frame, plus six samples, fit in three times
-the free words, so the queue never overflows while ``pix_ready`` is low.
+into four words. Its queue holds 20 words. A frame is started, or for the streamed line
+its even luma group, only if four times the quads already reserved and those of the new
+frame, plus six samples, fit in three times the free words. The queue so never overflows
+while ``pix_ready`` is low, and a streamed pass waits at its even groups.
 
 Latency bound
 -------------
 
 Coefficients reach ``pix_`` through ``u_hist``, because both lines ``2k - 1`` and ``2k``
-depend on band row ``k``, and line ``2k`` leaves a whole line after line ``2k - 1``. The
-bound of 32 cycles is therefore held from the history read: from the cycle in which
+depend on band row ``k`` of all three components, which arrive in three bursts. The bound
+of 32 cycles is therefore held from the history read. From the cycle in which
 ``synth_ctrl`` issues the ``u_hist`` read of the last word that a ``pix_`` word depends on,
 to the cycle in which that word is on ``pix_data``, at most 30 cycles pass while
 ``pix_ready`` stays high. The boundary register at the top and the FIFO write take the
-other two. The last read of a frame is at offset 4, and its last quad leaves the lanes 11
-cycles later. The assertion ``latency_bound`` in ``pixel_pack`` holds the time from a quad
-to the pop of its word to 17 cycles whenever ``pix_ready`` has been high for the 32 cycles
-before the pop, which bounds the total at 29. In the unit runs that time is 2 cycles.
+other two. A quad leaves the lanes at most 11 cycles after the last read of its frame.
+The assertion ``latency_bound`` in ``pixel_pack`` holds the time from a quad to the pop of
+its word to 17 cycles whenever ``pix_ready`` has been high for the 32 cycles before the
+pop, which bounds the total at 29. In the unit runs that time is 2 cycles. On the
+streamed line the luma of a quad comes from the vertical stage instead, 7 cycles after the
+``E`` read of its group.
 
 Throughput
 ----------
 
-An inner stripe of a 1920-pixel picture has a 544-pixel window, 272 luma and 136 chroma
-band columns. One step makes two lines.
+An inner stripe of a 1920-pixel picture has a 544-pixel window with 272 luma and 136
+chroma columns in each finest band row. One step makes two lines.
 
-========================================  ======  ===============================
-Part of a step                            Cycles  Note
-========================================  ======  ===============================
-front phase, two rows of 69 frames        828     the DC rows arrive meanwhile
-passes, 544 beats at three cycles a beat  1,632   Y, Cb and Cr one after another
-========================================  ======  ===============================
+===============================================  =======  =======
+Task                                             Depth 1  Depth 2
+===============================================  =======  =======
+Cb and Cr: DC rows, coarse passes (half)         272      272
+Cb and Cr finest passes, 68 groups of six        816      828
+Y: DC row, coarse pass (half)                    272      272
+Y finest pass with line ``2k - 1``               816      822
+line ``2k``, 69 frames of six                    414      414
+total for two lines                              2,590    2,608
+===============================================  =======  =======
 
-That is about 1,230 cycles a line before the gaps between bursts. The unit runs measure
-1,311 cycles per line for an inner 1920-pixel stripe with the band stream and ``pix_ready``
-always ready, against the 1,525 of *Sevillana-VDEC implementation plan*, section
-"Throughput". The luma line of 1,088 window samples so takes 1.2 cycles a sample, short
-of one sample a cycle.
+The unit runs measure 1,317 cycles per line at depth 1 and 1,302 at depth 2 for an inner
+1920-pixel stripe with the band stream and ``pix_ready`` always ready, against the 1,525
+of *Sevillana-VDEC implementation plan*, section "Throughput". A window line of 1,088
+samples so takes 1.2 cycles a sample, short of one sample a cycle.
 
 Verification
 ------------
@@ -206,46 +216,57 @@ Verification
 bands, 1% of them at the 16-bit limits, synthesizes the whole picture with the reference
 model and packs the stripe. The bench compares every ``pix_`` word, checks the request
 order per component and level and the burst lengths, and inserts random gaps in the band
-stream and random low cycles on ``pix_ready``.
+stream and random low cycles on ``pix_ready``. An abort case drops the rest of the first
+picture and expects the second whole.
 
-====================  ====================  ===============  ===============  ======  ===========
-Case                  Pictures              Stripe           Gaps, stalls     Result  Line cycles
-====================  ====================  ===============  ===============  ======  ===========
-inner_1920            1920 x 16             1                none             pass    1,311
-inner_stalls          1920 x 32             2                30%, 40%         pass    1,453
-left_two_pictures     576 x 24, 1920 x 16   0                20%, 20%         pass    1,306
-right_1920            1920 x 32             3                10%, 10%         pass    1,214
-narrow_last_stripe    576 x 16, 672 x 16    1                50%, 10%         pass    544
-stripe_outside        384 x 16, 672 x 16    1                10%, none        pass    554
-smallest              96 x 16               0                none, 60%        pass    325
-abort_early           1920 x 32, 1920 x 16  1                10%, 20%         pass    1,289
-abort_late            1920 x 32, 960 x 16   2                20%, none        pass    1,326
-====================  ====================  ===============  ===============  ======  ===========
+==================  =============================  ======  ============  ======  ===========
+Case                Pictures, depth                Stripe  Gaps, stalls  Result  Line cycles
+==================  =============================  ======  ============  ======  ===========
+inner_1920          1920 x 16, 1                   1       none          pass    1,317
+inner_stalls        1920 x 32, 1                   2       30%, 40%      pass    1,523
+left_two_pictures   576 x 24, 1920 x 16, 1         0       20%, 20%      pass    1,368
+right_1920          1920 x 32, 1                   3       10%, 10%      pass    1,278
+narrow_last_stripe  576 x 16, 672 x 16, 1          1       50%, 10%      pass    593
+stripe_outside      384 x 16, 672 x 16, 1          1       10%, none     pass    617
+smallest            96 x 16, 1                     0       none, 60%     pass    300
+abort_early         1920 x 32, 1920 x 16, 1        1       10%, 20%      pass    1,326
+abort_late          1920 x 32, 960 x 16, 1         2       20%, none     pass    1,391
+depth2_inner        1920 x 16, 2                   1       none          pass    1,302
+depth2_stalls       1920 x 32, 2                   2       30%, 40%      pass    1,435
+depth2_then_1       576 x 24 at 2, 1920 x 16 at 1  0       20%, 20%      pass    1,339
+depth1_then_2       1920 x 32 at 1, 960 x 24 at 2  3       10%, none     pass    1,273
+depth2_narrow       672 x 16, 576 x 32, 2          1       none, 50%     pass    450
+depth2_smallest     96 x 16, 2                     0       40%, 40%      pass    279
+depth2_abort        1920 x 32 at 2, 1920 x 16 at 1 1       none, 10%     pass    1,392
+==================  =============================  ======  ============  ======  ===========
 
-The unit runs do not cover the real store, the DC prediction, pictures taller than 128
-lines, a change of width between pictures in the same partition at full rate, or scan.
+The unit runs do not cover the real store, the DC prediction, pictures taller than 64
+lines, a row number above 255, or scan.
 
 Synthesis
 ---------
 
 A trial synthesis of ``vdec_stripe`` with the store as a black box, at the slow corner and
-9.708 ns, meets the clock with 0.13 ns to spare by the synthesis estimate.
+9.708 ns, meets the clock with 0.01 ns to spare by the synthesis estimate, which spends
+the slack on area.
 
 ===================  =======  =========
 Unit                 Cells    Registers
 ===================  =======  =========
-``lift_horizontal``  4,704    956
-``lift_vertical``    4,142    705
-``pixel_pack``       3,874    729
-``synth_ctrl``       1,371    214
-partition top        1,070    286
-total                15,300   2,892
+``lift_horizontal``  6,197    1,203
+``lift_vertical``    4,529    771
+``pixel_pack``       3,863    729
+``synth_ctrl``       1,571    212
+partition top        1,332    288
+total                17,627   3,203
 ===================  =======  =========
 
-The partition top holds the boundary registers and the capture flop of ``u_hist``. The
+The partition top holds the boundary registers, the capture flop of ``u_hist`` and the
+reset synchronizer. The
 queue of ``pixel_pack`` (640 flops) and the four held words of ``lift_horizontal`` (256
 flops) are the largest single items. Registers without a load, such as the timestamps of
-the latency assertion, are removed by synthesis.
+the latency assertion, are removed by synthesis. The back end alone is near the planned
+18,000 cells of the whole partition.
 
 Front-end contract
 ------------------
