@@ -576,7 +576,6 @@ class DecodedPicture:
     truncated: bool
     planes: list = None
     records: list = None
-    coefficients: list = None
 
 
 @dataclass
@@ -622,13 +621,13 @@ def split_data_units(stream):
     return units
 
 
-def decode_stream(stream, keep_coefficients=False, accept=None):
+def decode_stream(stream, accept=None):
     """Decode (tdata, tlast) words into the block's video words and errors."""
     result = DecodeResult()
     sequence = None
     accept = accept or supported
 
-    for parse_code, data, declared_length in split_data_units(stream):
+    for parse_code, data, _ in split_data_units(stream):
         if parse_code == SEQUENCE_HEADER:
             sequence = read_sequence_header(BitReader(data, 8 * PARSE_INFO_BYTES))
             continue
@@ -653,8 +652,7 @@ def decode_stream(stream, keep_coefficients=False, accept=None):
         coefficients, records, end_bit = read_slices(data, reader.position, sequence, picture)
         truncated = len(data) * 8 < end_bit
         planes = reconstruct(coefficients, sequence, picture)
-        decoded = DecodedPicture(picture.number, config, True, truncated, planes, records,
-                                 coefficients if keep_coefficients else None)
+        decoded = DecodedPicture(picture.number, config, True, truncated, planes, records)
         result.pictures.append(decoded)
         result.words.extend(video_words(planes))
         result.lines += sequence.height
