@@ -28,8 +28,7 @@ module coef_parser #(
   output logic        code_big,
   output logic        code_negative,
   output logic [6:0]  code_quant,
-  output logic [13:0] code_tag,
-  input  logic        code_hold
+  output logic [13:0] code_tag
 );
 
   typedef enum logic [3:0] {
@@ -59,7 +58,7 @@ module coef_parser #(
   logic [6:0]  row_words;
   logic [11:0] slice_offset;
 
-  // record header
+  // record header and the part's band cursors
   logic [11:0] part_start;
   logic [11:0] part_end;
   logic [6:0]  qindex;
@@ -70,6 +69,13 @@ module coef_parser #(
   logic [1:0]  orient;
   logic [3:0]  band;
 
+  // cursor words: slots 0 to 4 in the low word, 5 to 9 in the high word
+  logic need_low;
+  logic need_high;
+
+  assign need_low = index_mode || level != 2'd3;
+  assign need_high = index_mode || level[1];
+
   // segment
   logic        run_active;
   logic [8:0]  codes_left;
@@ -77,14 +83,11 @@ module coef_parser #(
   logic [11:0] write_addr;
   logic [6:0]  quant;
 
-  // word queue: slot 0 and 1 form the decode window
+  // word queue: slots 0 and 1 form the decode window
   logic [63:0] queue [3];
-  logic [2:0]  queue_count;
+  logic [1:0]  queue_count;
   logic [5:0]  head_index;
   logic [5:0]  fetch_index;
-  logic [5:0]  return_index;
-  logic [1:0]  in_flight;
-  logic [1:0]  discard;
   logic [5:0]  offset;
   logic        long_code;
 
@@ -110,36 +113,52 @@ module coef_parser #(
     band_codes = 9'd64 >> (2 * (band_scale - 2'd1));
   end
 
-  // payload word address in the ring
-  logic [12:0] fetch_sum;
-  logic [11:0] fetch_addr;
+  function automatic logic [11:0] ring_add(input logic [11:0] base, input logic [6:0] step);
+    logic [12:0] sum;
+    sum = {1'b0, base} + {6'd0, step};
+    if (sum >= 13'(RING_WORDS)) begin
+      sum = sum - 13'(RING_WORDS);
+    end
+    return sum[11:0];
+  endfunction
 
-  assign fetch_sum = {1'b0, record} + 13'd5 + {7'd0, fetch_index};
-  assign fetch_addr = (fetch_sum >= 13'(RING_WORDS)) ? 12'(fetch_sum - 13'(RING_WORDS)) : fetch_sum[11:0];
-
-  logic [12:0] next_sum;
-  logic [11:0] next_record;
-
-  assign next_sum = {1'b0, record} + 13'd5 + {6'd0, payload_words};
-  assign next_record = (next_sum >= 13'(RING_WORDS)) ? 12'(next_sum - 13'(RING_WORDS)) : next_sum[11:0];
-
-  logic [11:0] cursor_addr;
-
-  assign cursor_addr = (record + 12'd1 + {10'd0, part, 1'b0} >= 12'(RING_WORDS))
-                     ? record + 12'd1 + {10'd0, part, 1'b0} - 12'(RING_WORDS)
-                     : record + 12'd1 + {10'd0, part, 1'b0};
-
+  logic [11:0] cursor_low_addr;
   logic [11:0] cursor_high_addr;
 
-  assign cursor_high_addr = (cursor_addr + 12'd1 >= 12'(RING_WORDS)) ? cursor_addr + 12'd1 - 12'(RING_WORDS) : cursor_addr + 12'd1;
+  assign cursor_low_addr = ring_add(record, {5'd0, part, 1'b1});
+  assign cursor_high_addr = ring_add(record, {5'd0, part, 1'b0} + 7'd2);
+
+  // the band being set up jumps to its cursor, except inside the index pass
+  logic        jump;
+  logic [11:0] jump_position;
+  logic [3:0]  slot;
+
+  assign slot = (level == 2'd0) ? 4'd0 : 4'(3 * level - 2) + 4'(orient);
+  assign jump = (state == SEGMENT) && !(index_mode && band != 4'd0);
+  assign jump_position = index_mode ? part_start : cursor[slot];
+
+  // reads in flight, oldest first, with what each return is for and its payload word
+  localparam logic [1:0] DROP = 2'd0;
+  localparam logic [1:0] LIVE = 2'd1;
+  localparam logic [1:0] AHEAD = 2'd2;
+  localparam logic [1:0] RECORD_WORD = 2'd3;
+
+  logic [1:0] tag_kind [6];
+  logic [5:0] tag_word [6];
+  logic [2:0] tag_count;
+
+  // first two words of the next band of the slice, read while the current band runs
+  logic [63:0] ahead [2];
+  logic [1:0]  ahead_count;
+  logic [1:0]  ahead_issued;
 
   // bounded read: bits at or past the part end read as ones
   logic [63:0] masked_word;
 
   always_comb begin
-    if (return_index < part_end[11:6]) begin
+    if (tag_word[0] < part_end[11:6]) begin
       masked_word = mem_rdata;
-    end else if (return_index == part_end[11:6]) begin
+    end else if (tag_word[0] == part_end[11:6]) begin
       masked_word = mem_rdata | ({64{1'b1}} >> part_end[5:0]);
     end else begin
       masked_word = {64{1'b1}};
@@ -159,8 +178,8 @@ module coef_parser #(
 
   assign pair = {queue[0], queue[1]} << offset;
   assign window = pair[127:64];
-  assign window_ready = queue_count >= 3'd2;
-  assign decode = (state == RUN) && run_active && window_ready && !code_hold;
+  assign window_ready = queue_count >= 2'd2;
+  assign decode = (state == RUN) && run_active && window_ready;
 
   always_comb begin
     found = 1'b0;
@@ -186,38 +205,70 @@ module coef_parser #(
   assign offset_sum = {1'b0, offset} + length;
   assign advance = decode && offset_sum[6];
 
-  logic [11:0] position;
+  logic segment_done;
+  logic [11:0] end_position;
 
-  assign position = {head_index, offset};
+  assign segment_done = decode && found && codes_left == 9'd1;
+  assign end_position = {head_index, offset} + {5'd0, length};
 
-  // fetch requests; the sequencer owns the port outside RUN
-  logic fetch_request;
-  logic fetch_grant;
+  logic record_return;
+  logic accept;
+  logic ahead_return;
 
-  assign fetch_request = (state == RUN) && run_active && (3'(queue_count) + 3'(in_flight) < 3'd3);
+  assign record_return = mem_rvalid && tag_kind[0] == RECORD_WORD;
+  assign accept = mem_rvalid && tag_kind[0] == LIVE;
+  assign ahead_return = mem_rvalid && tag_kind[0] == AHEAD;
+
+  logic [2:0] live;
+
+  always_comb begin
+    live = '0;
+    for (int index = 0; index < 6; index++) begin
+      if (3'(index) < tag_count && tag_kind[index] == LIVE) begin
+        live = live + 3'd1;
+      end
+    end
+  end
+
+  // the queue holds three words, counting those on their way
+  logic [5:0]  fetch_word;
+  logic        fetch_request;
+  logic        fetch_grant;
+  logic        ahead_request;
+  logic        ahead_grant;
+  logic [5:0]  ahead_word;
+  logic        more_bands;
+
+  assign more_bands = !index_mode && level != 2'd0 && orient != 2'd2;
+  assign ahead_word = cursor[slot + 4'd1][11:6] + 6'(ahead_issued);
+  assign fetch_word = jump ? jump_position[11:6] : fetch_index;
+  assign fetch_request = tag_count < 3'd6
+                      && ((jump && ahead_issued == 2'd0) || (state == RUN && run_active && 3'(queue_count) + live < 3'd3));
+  assign ahead_request = tag_count < 3'd6 && !fetch_request && state == RUN && run_active && more_bands
+                      && ahead_issued != 2'd2;
 
   always_comb begin
     mem_valid = 1'b0;
     mem_write = 1'b0;
-    mem_addr = fetch_addr;
+    mem_addr = ring_add(ring_add(record, 7'd5), {1'b0, fetch_request ? fetch_word : ahead_word});
     mem_wdata = '0;
     case (state)
       HEADER: begin
-        mem_valid = 1'b1;
+        mem_valid = tag_count < 3'd6;
         mem_addr = record;
       end
       CURSOR_LOW: begin
-        mem_valid = 1'b1;
-        mem_addr = cursor_addr;
+        mem_valid = tag_count < 3'd6;
+        mem_addr = cursor_low_addr;
       end
       CURSOR_HIGH: begin
-        mem_valid = 1'b1;
+        mem_valid = tag_count < 3'd6;
         mem_addr = cursor_high_addr;
       end
       WRITE_LOW: begin
-        mem_valid = in_flight == 2'd0;
+        mem_valid = 1'b1;
         mem_write = 1'b1;
-        mem_addr = cursor_addr;
+        mem_addr = cursor_low_addr;
         mem_wdata = {4'd0, cursor[4], cursor[3], cursor[2], cursor[1], cursor[0]};
       end
       WRITE_HIGH: begin
@@ -227,18 +278,17 @@ module coef_parser #(
         mem_wdata = {4'd0, cursor[9], cursor[8], cursor[7], cursor[6], cursor[5]};
       end
       default: begin
-        mem_valid = fetch_request;
+        mem_valid = fetch_request || ahead_request;
       end
     endcase
   end
 
   assign fetch_grant = fetch_request && mem_ready;
+  assign ahead_grant = ahead_request && mem_ready;
 
-  logic payload_return;
-  logic accept;
+  logic record_grant;
 
-  assign payload_return = mem_rvalid && (state == RUN || state == SEGMENT || state == WRITE_LOW);
-  assign accept = payload_return && discard == 2'd0 && (state == RUN || state == SEGMENT);
+  assign record_grant = mem_valid && mem_ready && (state == HEADER || state == CURSOR_LOW || state == CURSOR_HIGH);
   assign job_ready = state == IDLE;
 
   // sequencer
@@ -250,9 +300,9 @@ module coef_parser #(
     quant_next = (qindex > entry) ? qindex - entry : 7'd0;
   end
 
-  logic segment_done;
+  logic last_segment;
 
-  assign segment_done = decode && found && codes_left == 9'd1;
+  assign last_segment = index_mode ? band + 4'd1 == last_band : (level == 2'd0 || orient == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,44 +322,42 @@ module coef_parser #(
           end
         end
         HEADER: begin
-          if (mem_ready) begin
-            state <= index_mode ? RECORD_WAIT : CURSOR_LOW;
+          if (record_grant) begin
+            state <= index_mode ? RECORD_WAIT : need_low ? CURSOR_LOW : CURSOR_HIGH;
           end
         end
         CURSOR_LOW: begin
-          if (mem_ready) begin
-            state <= CURSOR_HIGH;
+          if (record_grant) begin
+            state <= need_high ? CURSOR_HIGH : RECORD_WAIT;
           end
         end
         CURSOR_HIGH: begin
-          if (mem_ready) begin
+          if (record_grant) begin
             state <= RECORD_WAIT;
           end
         end
-          RECORD_WAIT: begin
-          if (returns_left == 2'd0 || (mem_rvalid && returns_left == 2'd1)) begin
+        RECORD_WAIT: begin
+          if (returns_left == 2'd0 || (record_return && returns_left == 2'd1)) begin
             state <= SEGMENT;
           end
         end
         SEGMENT: begin
-          if (in_flight == 2'd0 || (index_mode && band != 4'd0)) begin
-            state <= RUN;
-            run_active <= 1'b1;
-          end
+          state <= RUN;
+          run_active <= 1'b1;
         end
         RUN: begin
           if (segment_done) begin
             run_active <= 1'b0;
-            if (index_mode) begin
-              state <= (band + 4'd1 == last_band) ? WRITE_LOW : SEGMENT;
+            if (!last_segment) begin
+              state <= SEGMENT;
             end else begin
-              state <= (level == 2'd0 || orient == 2'd2) ? WRITE_LOW : SEGMENT;
+              state <= need_low ? WRITE_LOW : WRITE_HIGH;
             end
           end
         end
         WRITE_LOW: begin
-          if (mem_valid && mem_ready) begin
-            state <= WRITE_HIGH;
+          if (mem_ready) begin
+            state <= need_high ? WRITE_HIGH : NEXT;
           end
         end
         WRITE_HIGH: begin
@@ -328,6 +376,10 @@ module coef_parser #(
     end
   end
 
+  logic [1:0] returns_total;
+
+  assign returns_total = index_mode ? 2'd1 : 2'd1 + 2'(need_low) + 2'(need_high);
+
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
@@ -340,24 +392,24 @@ module coef_parser #(
         buffer <= job_buffer;
         row_words <= job_row_words;
         slice_offset <= '0;
-        returns_left <= job_index ? 2'd1 : 2'd3;
+        returns_left <= job_index ? 2'd1 : 2'd1 + 2'(job_level != 2'd3) + 2'(job_level[1]);
       end
       HEADER, CURSOR_LOW, CURSOR_HIGH, RECORD_WAIT: begin
-        if (mem_rvalid) begin
+        if (record_return) begin
           returns_left <= returns_left - 2'd1;
-          if (returns_left == (index_mode ? 2'd1 : 2'd3)) begin
+          if (returns_left == returns_total) begin
             part_start <= part ? mem_rdata[27:16] : 12'd0;
             part_end <= part ? mem_rdata[11:0] : mem_rdata[27:16];
             qindex <= mem_rdata[38:32];
             payload_words <= mem_rdata[45:39];
             depth <= mem_rdata[47:46];
-          end else if (returns_left == 2'd2) begin
-            for (int slot = 0; slot < 5; slot++) begin
-              cursor[slot] <= mem_rdata[12 * slot +: 12];
+          end else if (need_low && returns_left == returns_total - 2'd1) begin
+            for (int index = 0; index < 5; index++) begin
+              cursor[index] <= mem_rdata[12 * index +: 12];
             end
           end else begin
-            for (int slot = 0; slot < 5; slot++) begin
-              cursor[slot + 5] <= mem_rdata[12 * slot +: 12];
+            for (int index = 0; index < 5; index++) begin
+              cursor[index + 5] <= mem_rdata[12 * index +: 12];
             end
           end
         end
@@ -371,7 +423,7 @@ module coef_parser #(
           if (band == 4'd0) begin
             cursor[0] <= part_start;
           end else begin
-            cursor[band] <= position;
+            cursor[band] <= {head_index, offset};
           end
         end else begin
           codes_left <= {4'd0, row_codes};
@@ -388,20 +440,20 @@ module coef_parser #(
         if (segment_done) begin
           if (index_mode) begin
             band <= band + 4'd1;
-            if (band + 4'd1 == last_band) begin
-              cursor[last_band] <= {head_index, offset} + {5'd0, length};
+            if (last_segment) begin
+              cursor[last_band] <= end_position;
             end
           end else begin
             orient <= orient + 2'd1;
-            cursor[(level == 2'd0) ? 4'd0 : 4'(3 * level - 2) + 4'(orient)] <= {head_index, offset} + {5'd0, length};
+            cursor[slot] <= end_position;
           end
         end
       end
       NEXT: begin
-        record <= next_record;
+        record <= ring_add(record, 7'd5 + payload_words);
         slices_left <= slices_left - 5'd1;
         slice_offset <= slice_offset + {9'd0, slice_words};
-        returns_left <= index_mode ? 2'd1 : 2'd3;
+        returns_left <= returns_total;
       end
       default: begin
       end
@@ -410,80 +462,102 @@ module coef_parser #(
 
   assign job_next = record;
 
-  // the band being set up starts where the queue was left, except after a jump
-  logic        jump;
-  logic [11:0] jump_position;
-
-  assign jump = (state == SEGMENT) && (in_flight == 2'd0) && !(index_mode && band != 4'd0);
-  assign jump_position = index_mode ? part_start : cursor[(level == 2'd0) ? 4'd0 : 4'(3 * level - 2) + 4'(orient)];
-
-  // word queue and decode pointer
+  // read tags, word queue and decode pointer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tag_count <= '0;
       queue_count <= '0;
-      in_flight <= '0;
-      discard <= '0;
+      ahead_count <= '0;
+      ahead_issued <= '0;
       long_code <= 1'b0;
     end else if (abort) begin
+      tag_count <= '0;
       queue_count <= '0;
-      in_flight <= '0;
-      discard <= '0;
+      ahead_count <= '0;
+      ahead_issued <= '0;
       long_code <= 1'b0;
     end else begin
-      logic [2:0] count;
-      logic [1:0] flight;
+      logic [2:0] tags;
+      logic [1:0] count;
+      tags = tag_count;
       count = queue_count;
-      flight = in_flight;
 
-      if (fetch_grant) begin
-        flight = flight + 2'd1;
+      if (mem_rvalid) begin
+        for (int index = 0; index < 5; index++) begin
+          tag_kind[index] <= tag_kind[index + 1];
+          tag_word[index] <= tag_word[index + 1];
+        end
+        tags = tags - 3'd1;
       end
 
-      if (payload_return) begin
-        flight = flight - 2'd1;
-        if (discard != 2'd0) begin
-          discard <= discard - 2'd1;
+      if (record_grant || fetch_grant || ahead_grant) begin
+        tag_kind[tags] <= record_grant ? RECORD_WORD : fetch_grant ? LIVE : AHEAD;
+        tag_word[tags] <= fetch_grant ? fetch_word : ahead_word;
+        tags = tags + 3'd1;
+      end
+      tag_count <= tags;
+
+      // words still on their way when a band ends are dropped, unless the index pass runs on
+      if (segment_done && (!index_mode || last_segment)) begin
+        for (int index = 0; index < 6; index++) begin
+          if (tag_kind[index] == LIVE) begin
+            tag_kind[index - (mem_rvalid ? 1 : 0)] <= DROP;
+          end
+        end
+        if (fetch_grant) begin
+          tag_kind[tags - 3'd1] <= DROP;
         end
       end
 
       if (decode) begin
         long_code <= !found;
       end
-
       if (advance) begin
-        count = count - 3'd1;
+        count = count - 2'd1;
       end
-
       if (accept) begin
-        count = count + 3'd1;
+        count = count + 2'd1;
       end
 
+      if (ahead_grant) begin
+        ahead_issued <= ahead_issued + 2'd1;
+      end
+      if (ahead_return) begin
+        ahead_count <= ahead_count + 2'd1;
+      end
+
+      // the next band starts on the words read ahead, which the reads still out then join
       if (jump) begin
-        count = '0;
+        count = ahead_count + (ahead_return ? 2'd1 : 2'd0);
         long_code <= 1'b0;
-      end
-
-      if (state == RUN && segment_done && !index_mode) begin
-        discard <= flight;
+        ahead_count <= '0;
+        ahead_issued <= '0;
+        for (int index = 0; index < 6; index++) begin
+          if (tag_kind[index] == AHEAD) begin
+            tag_kind[index - (mem_rvalid ? 1 : 0)] <= LIVE;
+          end
+        end
       end
 
       queue_count <= count;
-      in_flight <= flight;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [1:0] slot;
-
+    if (fetch_grant) begin
+      fetch_index <= fetch_word + 6'd1;
+    end else if (jump) begin
+      fetch_index <= jump_position[11:6] + 6'(ahead_issued);
+    end
+    if (ahead_return) begin
+      ahead[ahead_count[0]] <= masked_word;
+    end
     if (jump) begin
       head_index <= jump_position[11:6];
-      fetch_index <= jump_position[11:6];
-      return_index <= jump_position[11:6];
       offset <= jump_position[5:0];
+      queue[0] <= (ahead_count == 2'd0) ? masked_word : ahead[0];
+      queue[1] <= (ahead_count == 2'd1) ? masked_word : ahead[1];
     end else begin
-      if (fetch_grant) begin
-        fetch_index <= fetch_index + 6'd1;
-      end
       if (decode) begin
         offset <= offset_sum[5:0];
       end
@@ -493,9 +567,7 @@ module coef_parser #(
         queue[1] <= queue[2];
       end
       if (accept) begin
-        slot = 2'(queue_count - (advance ? 3'd1 : 3'd0));
-        queue[slot] <= masked_word;
-        return_index <= return_index + 6'd1;
+        queue[2'(queue_count - (advance ? 2'd1 : 2'd0))] <= masked_word;
       end
     end
   end
@@ -525,8 +597,8 @@ module coef_parser #(
   logic [15:0] data_bits;
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      data_bits[15 - bit_index] = window[62 - 2 * bit_index];
+    for (int index = 0; index < 16; index++) begin
+      data_bits[15 - index] = window[62 - 2 * index];
     end
   end
 

@@ -387,7 +387,6 @@ module coef_store #(
   logic [15:0] lane_value [PARSERS];
   logic [13:0] lane_tag [PARSERS];
   logic        lane_valid [PARSERS];
-  logic        lane_hold [PARSERS];
 
   for (genvar index = 0; index < PARSERS; index++) begin : g_parser
     logic        code_valid;
@@ -428,8 +427,7 @@ module coef_store #(
       .code_big       (code_big),
       .code_negative  (code_negative),
       .code_quant     (code_quant),
-      .code_tag       (code_tag),
-      .code_hold      (lane_hold[index])
+      .code_tag       (code_tag)
     );
 
     dequant #(
@@ -489,7 +487,6 @@ module coef_store #(
     assign port_addr[index] = pending_addr;
     assign port_wdata[index] = pending_data;
 
-    assign lane_hold[index] = 1'b0;
     assign lane_busy[index] = dequant_busy || pending;
 
     // a word completes at most every fourth cycle, and a lane waits at most one cycle for each lane above it

@@ -148,6 +148,21 @@ module coef_store_tb;
 
   assign slc_valid = rst_n && beat_index < BEATS && !feed_gap;
 
+  // parser load, for the throughput figures
+  always @(posedge dut.parser_clk) begin
+    for (int index = 0; index < PARSERS; index++) begin
+      if (parser_decodes[index]) begin
+        code_count = code_count + 1;
+      end
+    end
+  end
+
+  logic parser_decodes [PARSERS];
+
+  for (genvar index = 0; index < PARSERS; index++) begin : g_load
+    assign parser_decodes[index] = dut.g_parser[index].u_parser.decode && dut.g_parser[index].u_parser.found;
+  end
+
   // back end: requests in order, every beat checked
   int request_index = 0;
   int expect_index = 0;
@@ -156,6 +171,8 @@ module coef_store_tb;
   int errors = 0;
   int words = 0;
   int cycles = 0;
+  int busy_cycles = 0;
+  int code_count = 0;
   logic request_open = 1'b0;
   logic waiting_picture = 1'b1;
   logic ready_gap = 1'b1;
@@ -168,6 +185,9 @@ module coef_store_tb;
     synth_pic_done <= 1'b0;
     ready_gap <= (next_random() % 5) == 0;
     cycles <= cycles + 1;
+    for (int index = 0; index < PARSERS; index++) begin
+      busy_cycles += !dut.parser_job_ready[index];
+    end
 
     if (waiting_picture && synth_pic_valid && !synth_pic_done && synth_picture < PICTURES) begin
       logic [119:0] entry;
@@ -226,7 +246,8 @@ module coef_store_tb;
       $error("%0d band words checked, %0d expected", expect_index, EXPECTED);
       errors = errors + 1;
     end
-    $display("band words %0d, requests %0d, cycles %0d", words, request_index, cycles);
+    $display("band words %0d, requests %0d, cycles %0d, parser busy cycles %0d, codes %0d",
+             words, request_index, cycles, busy_cycles, code_count);
     $display("%0d passed, %0d failed", (errors == 0) ? 1 : 0, (errors == 0) ? 0 : 1);
     if (errors != 0) begin
       $error("coef_store: %0d mismatches", errors);
