@@ -85,9 +85,9 @@ def read_settings(path):
 
 
 # lef sizes
-def read_sizes():
+def read_sizes(extra):
     sizes, site = {}, None
-    for path in LEFS:
+    for path in LEFS + [Path(name) for name in extra]:
         text = path.read_text()
         for name, body in re.findall(r"(?ms)^MACRO\s+(\S+)(.*?)^END\s+\1", text):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
@@ -342,10 +342,11 @@ def main():
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="a further LEF, such as a partition's abstract")
     parser.add_argument("--unstitched", action="store_true", help="accept a layout whose chains are not stitched yet")
     options = parser.parse_args()
     try:
-        sizes, site = read_sizes()
+        sizes, site = read_sizes(options.lef)
         settings = read_settings(options.settings)
         layout = read_def(options.layout)
         misses = check(options.level, layout, settings, sizes, site, options.unstitched)
