@@ -67,6 +67,11 @@ from = ["*wr_link*", "*rd_link*"]
 reason = "the fifo link states step through a Gray cycle and cross through sync_bit, which carries each reset to the other side"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["*error_toggle*"]
+reason = "each vid_error event flips a toggle that sync_bit carries to vid_clk, and flips are spaced so that every one is seen"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*memory*"]
 reason = "a fifo word is read only after the synchronized write pointer has passed it, so it is stable when sampled"
