@@ -219,26 +219,26 @@ order per component and level and the burst lengths, and inserts random gaps in 
 stream and random low cycles on ``pix_ready``. An abort case drops the rest of the first
 picture and expects the second whole.
 
-==================  =============================  ======  ============  ======  ===========
-Case                Pictures, depth                Stripe  Gaps, stalls  Result  Line cycles
-==================  =============================  ======  ============  ======  ===========
-inner_1920          1920 x 16, 1                   1       none          pass    1,317
-inner_stalls        1920 x 32, 1                   2       30%, 40%      pass    1,523
-left_two_pictures   576 x 24, 1920 x 16, 1         0       20%, 20%      pass    1,368
-right_1920          1920 x 32, 1                   3       10%, 10%      pass    1,278
-narrow_last_stripe  576 x 16, 672 x 16, 1          1       50%, 10%      pass    593
-stripe_outside      384 x 16, 672 x 16, 1          1       10%, none     pass    617
-smallest            96 x 16, 1                     0       none, 60%     pass    300
-abort_early         1920 x 32, 1920 x 16, 1        1       10%, 20%      pass    1,326
-abort_late          1920 x 32, 960 x 16, 1         2       20%, none     pass    1,391
-depth2_inner        1920 x 16, 2                   1       none          pass    1,302
-depth2_stalls       1920 x 32, 2                   2       30%, 40%      pass    1,435
-depth2_then_1       576 x 24 at 2, 1920 x 16 at 1  0       20%, 20%      pass    1,339
-depth1_then_2       1920 x 32 at 1, 960 x 24 at 2  3       10%, none     pass    1,273
-depth2_narrow       672 x 16, 576 x 32, 2          1       none, 50%     pass    450
-depth2_smallest     96 x 16, 2                     0       40%, 40%      pass    279
-depth2_abort        1920 x 32 at 2, 1920 x 16 at 1 1       none, 10%     pass    1,392
-==================  =============================  ======  ============  ======  ===========
+==================  ==============================  ======  ============  ======  ===========
+Case                Pictures, depth                 Stripe  Gaps, stalls  Result  Line cycles
+==================  ==============================  ======  ============  ======  ===========
+inner_1920          1920 x 16, 1                    1       none          pass    1,317
+inner_stalls        1920 x 32, 1                    2       30%, 40%      pass    1,523
+left_two_pictures   576 x 24, 1920 x 16, 1          0       20%, 20%      pass    1,368
+right_1920          1920 x 32, 1                    3       10%, 10%      pass    1,278
+narrow_last_stripe  576 x 16, 672 x 16, 1           1       50%, 10%      pass    593
+stripe_outside      384 x 16, 672 x 16, 1           1       10%, none     pass    574
+smallest            96 x 16, 1                      0       none, 60%     pass    300
+abort_early         1920 x 32, 1920 x 16, 1         1       10%, 20%      pass    1,326
+abort_late          1920 x 32, 960 x 16, 1          2       20%, none     pass    1,391
+depth2_inner        1920 x 16, 2                    1       none          pass    1,302
+depth2_stalls       1920 x 32, 2                    2       30%, 40%      pass    1,435
+depth2_then_1       576 x 24 at 2, 1920 x 16 at 1   0       20%, 20%      pass    1,339
+depth1_then_2       1920 x 32 at 1, 960 x 24 at 2   3       10%, none     pass    1,273
+depth2_narrow       672 x 16, 576 x 32, 2           1       none, 50%     pass    450
+depth2_smallest     96 x 16, 2                      0       40%, 40%      pass    279
+depth2_abort        1920 x 32 at 2, 1920 x 16 at 1  1       none, 10%     pass    1,392
+==================  ==============================  ======  ============  ======  ===========
 
 The unit runs do not cover the real store, the DC prediction, pictures taller than 64
 lines, a row number above 255, or scan.
