@@ -45,7 +45,7 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
 # resets
-# the raw resets are asynchronous and reach only the reset synchronizers, so bound them to one core period
+# the raw resets are asynchronous and released through a reset_sync in each domain, so bound them to one core period
 set_max_delay 9.7 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n vid_rst_n}]
 
 # rx_clk and core_clk crossings
@@ -57,7 +57,7 @@ set_max_delay 9.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # core_clk and vid_clk crossings
-# the video fifo write pointer, its link state and the fifo words reach vid_clk through sync_bit or behind it, so bound them and drop hold
+# the video fifo write pointer, its link state, its words and the vid_error toggle reach vid_clk through sync_bit or behind it, so bound them and drop hold
 set_max_delay 9.7 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks vid_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vid_clk]
 # its read pointer and link state return to core_clk through sync_bit, bounded and without hold as above

@@ -37,5 +37,5 @@ set_output_delay {*}$tester -max 16.0 $functional_outputs
 set_output_delay {*}$tester -min 0.0 $functional_outputs
 
 # resets
-# the raw resets stay asynchronous in shift and still reach the reset synchronizers, so keep the same bound
+# the raw resets stay asynchronous in shift, so keep the same bound
 set_max_delay 9.7 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n vid_rst_n}]

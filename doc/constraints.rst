@@ -136,16 +136,22 @@ false path inside one clock is used, so none needs a proof.
      - ``scan_en`` = 0 closes every path through the scan ports
    * - ``set_max_delay`` from the reset pins
      - all
-     - asynchronous inputs that reach only reset synchronizers
+     - asynchronous inputs, released through a ``reset_sync`` in each domain
    * - ``set_max_delay`` with ``set_false_path -hold`` between clocks
      - ``vdec_func.sdc``
-     - fifo pointers and link states cross through ``sync_bit``, and the fifo words follow them
+     - fifo pointers, link states and the ``vid_error`` toggle cross through ``sync_bit``, and the fifo words follow the pointers
 
 Every ``set_max_delay`` is 9.7 ns with ``-ignore_clock_latency``, one ``core_clk``
 period. It bounds the skew among the bits of a Gray pointer or link state, and the time
 from a reset pin to its synchronizers. The crossings are ``rx_clk`` to ``core_clk`` and
 back, and ``core_clk`` to ``vid_clk`` and back. Clock groups and plain false paths are not
 used for them, because either would remove the bound.
+
+The ingress gates ``s_axis_tready`` with the raw ``core_rst_n``, so a path runs from that
+reset pin to an output whose 10.4 ns output delay the timer adds to the path. No bound of
+9.7 ns can be met there (-0.88 ns on the first top netlist). The gating must move behind a
+``reset_sync`` clocked by ``rx_clk``, whose clear pin the bound then covers while the clear
+arc itself is not timed.
 
 In ``shift`` there is one clock, so no crossing exception is needed. The paths between
 the three trees are timed, and the delayed ``scan_clk`` branches into the ``rx_clk`` and
