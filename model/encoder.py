@@ -121,6 +121,8 @@ class PictureSettings:
     base_format: int = BASE_FORMAT_1080P60
     corrupt_slices: list = field(default_factory=list)
     extreme_slices: dict = field(default_factory=dict)
+    major_version: int = MAJOR_VERSION
+    wavelet_ho: int = None
 
 
 def slice_bits(values_luma, values_chroma, qindex, length_bits, nbytes, corrupt):
@@ -140,7 +142,7 @@ class SliceCoder:
 
     def __init__(self, planes, settings):
         self.settings = settings
-        sequence = vc2.Sequence(settings.width, settings.height, 1, 0, 10, 10, MAJOR_VERSION)
+        sequence = vc2.Sequence(settings.width, settings.height, 1, 0, 10, 10, settings.major_version)
         picture = vc2.Picture(
             wavelet=settings.wavelet, depth=settings.depth,
             wavelet_ho=settings.wavelet, depth_ho=0,
@@ -268,7 +270,7 @@ def parse_info(parse_code, next_offset, previous_offset):
 
 def sequence_header_payload(settings):
     writer = BitWriter()
-    writer.uint(MAJOR_VERSION)
+    writer.uint(settings.major_version)
     writer.uint(0)
     writer.uint(PROFILE_LOW_DELAY)
     writer.uint(0)
@@ -321,6 +323,12 @@ def picture_payload(planes, settings, number):
     writer.nbits(number, 32)
     writer.uint(settings.wavelet)
     writer.uint(settings.depth)
+    if settings.major_version >= 3:
+        asymmetric = settings.wavelet_ho is not None
+        writer.boolean(asymmetric)
+        if asymmetric:
+            writer.uint(settings.wavelet_ho)
+        writer.boolean(False)
     writer.uint(picture.slices_x)
     writer.uint(picture.slices_y)
     writer.uint(settings.slice_bytes_numerator)
@@ -344,7 +352,7 @@ class StreamWriter:
         next_offset = 0 if parse_code == vc2.END_OF_SEQUENCE else length
         data = parse_info(parse_code, next_offset, self.previous) + payload
         self.previous = length
-        self.units.append((data, truncate_at))
+        self.units.append((data, truncate_at, True))
 
     def sequence_header(self, settings):
         self._unit(vc2.SEQUENCE_HEADER, sequence_header_payload(settings))
@@ -359,20 +367,26 @@ class StreamWriter:
             truncate_at = (header + int(slice_data * truncate_fraction)) // 4 * 4
         self._unit(vc2.LD_PICTURE, payload, truncate_at)
 
+    def raw_unit(self, parse_code, payload):
+        self._unit(parse_code, payload)
+
+    def garbage(self, words):
+        self.units.append((b"".join(word.to_bytes(4, "big") for word in words), None, False))
+
     def end_of_sequence(self):
         self._unit(vc2.END_OF_SEQUENCE, b"")
 
     def words(self):
         """(tdata, tlast) pairs; a truncated unit ends on the word holding its cut."""
         stream = []
-        for data, truncate_at in self.units:
+        for data, truncate_at, marked in self.units:
             if truncate_at is not None:
                 data = data[:truncate_at]
             data = data + b"\x00" * (-len(data) % 4)
             count = len(data) // 4
             for index in range(count):
                 tdata = int.from_bytes(data[4 * index:4 * index + 4], "big")
-                stream.append((tdata, 1 if index == count - 1 else 0))
+                stream.append((tdata, 1 if marked and index == count - 1 else 0))
         return stream
 
 

@@ -101,6 +101,23 @@ def case_saturation():
     return sequence_of(pictures), {}
 
 
+def case_units():
+    settings = PictureSettings(1920, 16, LEGALL, 2, major_version=3)
+    writer = StreamWriter()
+    writer.garbage([0x42424300, 0x00000000, 0x12345678])
+    writer.sequence_header(settings)
+    writer.raw_unit(0x30, bytes(range(37)))
+    writer.picture(test_picture(1920, 16, 80, True), settings, 0)
+    writer.raw_unit(0x20, b"\x42\x42\x43\x44" * 5)
+    writer.garbage([0xFFFFFFFF, 0x42424344 ^ 1])
+    writer.raw_unit(0xE8, bytes(64))
+    writer.picture(test_picture(1920, 16, 81, False), PictureSettings(
+        1920, 16, LEGALL, 2, major_version=3, wavelet_ho=DD97), 1)
+    writer.picture(test_picture(1920, 16, 82, False), settings, 2)
+    writer.end_of_sequence()
+    return writer.words(), {}
+
+
 def case_workload_legall():
     settings = PictureSettings(1920, 128, LEGALL, 3)
     return sequence_of([(settings, 4, True, None)]), {"first_line_row4": 32}
@@ -117,6 +134,7 @@ CASE_LIST = [
     ("corrupt", case_corrupt, "1920 x 16, LeGall depth 2, four bad slices"),
     ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
     ("saturation", case_saturation, "1920 x 16, LeGall depth 3 then 9/7 depth 1"),
+    ("units", case_units, "1920 x 16, LeGall depth 2, other data units"),
 ]
 
 README_NOTES = """
@@ -147,6 +165,12 @@ can restart after a reset between any two pictures.
 ``saturation`` codes slices (3, 0) and (46, 1) at qindex 127, (20, 1) at 60, (31, 0)
 at 52 and (47, 1) at 64, with small coded values of mixed sign in every band, so that
 dequantization, DC prediction and lifting all reach the 16-bit limits.
+
+``units`` uses major version 3, so every picture carries the extended transform
+parameters. The stream starts with three words that are not a parse info prefix, and has
+a padding unit, an auxiliary data unit whose payload repeats the prefix, two more stray
+words, a high-quality picture unit (0xE8), a picture whose horizontal wavelet differs
+from its vertical one, and two good pictures. The stray words carry no ``s_axis_tlast``.
 
 ``truncated`` ends the first picture's data unit with ``s_axis_tlast`` after about
 half of its slice bytes, then sends a complete picture.
