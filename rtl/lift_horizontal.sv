@@ -44,6 +44,19 @@ module lift_horizontal (
     return rounded[16:1];
   endfunction
 
+  // halving a saturated (s >> 1) equals (s + 2) >> 2 clamped to half the range
+  function automatic logic signed [15:0] quarter(input logic signed [17:0] sum);
+    logic signed [17:0] shifted;
+    shifted = (sum + 18'sd2) >>> 2;
+    if (shifted > 18'sd16384) begin
+      return 16'sd16384;
+    end else if (shifted < -18'sd16384) begin
+      return -16'sd16384;
+    end else begin
+      return shifted[15:0];
+    end
+  endfunction
+
   // frame timing from the first read request
   logic [11:1] frame;
   logic        read_first;
@@ -196,12 +209,9 @@ module lift_horizontal (
   logic signed [15:0] stage_low [3];
   logic signed [15:0] stage_even [3];
   logic signed [17:0] stage_partial [3];
-  logic signed [15:0] lifted_low [3];
-  logic signed [15:0] lifted_high [3];
   logic signed [15:0] out_low [3];
   logic signed [15:0] out_high [3];
   logic               stage_feed [3];
-  logic               lifted_feed [3];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
@@ -223,21 +233,10 @@ module lift_horizontal (
     if (!rst_n) begin
       for (int c = 0; c < 3; c++) begin
         stage_feed[c] <= 1'b0;
-        lifted_feed[c] <= 1'b0;
       end
     end else begin
       for (int c = 0; c < 3; c++) begin
         stage_feed[c] <= feed_q[c] & ~abort;
-        lifted_feed[c] <= stage_feed[c] & ~abort;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      if (stage_feed[c]) begin
-        lifted_low[c] <= stage_low[c];
-        lifted_high[c] <= saturate((stage_partial[c] + 18'(stage_even[c])) >>> 1);
       end
     end
   end
@@ -248,21 +247,21 @@ module lift_horizontal (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      if (lifted_feed[c]) begin
-        out_low[c] <= halve(lifted_low[c]);
-        out_high[c] <= halve(lifted_high[c]);
+      if (stage_feed[c]) begin
+        out_low[c] <= halve(stage_low[c]);
+        out_high[c] <= quarter(stage_partial[c] + 18'(stage_even[c]));
       end
     end
-    if (lifted_feed[Y]) begin
+    if (stage_feed[Y]) begin
       luma_emit_low <= out_low[Y];
       luma_emit_high <= out_high[Y];
     end
   end
 
-  // quads leave four cycles after their luma feed
-  logic [3:0] emit;
-  logic [3:0] emit_valid;
-  logic [3:0] emit_second;
+  // quads leave three cycles after their luma feed
+  logic [2:0] emit;
+  logic [2:0] emit_valid;
+  logic [2:0] emit_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,17 +273,17 @@ module lift_horizontal (
       emit_valid <= '0;
       emit_second <= '0;
     end else begin
-      emit <= {emit[2:0], luma_feed};
-      emit_valid <= {emit_valid[2:0], (frame[8] | frame[9]) ? !feed_first : !feed_flush};
-      emit_second <= {emit_second[2:0], frame[9] | frame[11]};
+      emit <= {emit[1:0], luma_feed};
+      emit_valid <= {emit_valid[1:0], (frame[8] | frame[9]) ? !feed_first : !feed_flush};
+      emit_second <= {emit_second[1:0], frame[9] | frame[11]};
     end
   end
 
-  assign quad_valid = emit[3] & emit_valid[3];
+  assign quad_valid = emit[2] & emit_valid[2];
   assign quad_y0 = luma_emit_low;
   assign quad_y1 = luma_emit_high;
-  assign quad_cb = emit_second[3] ? out_high[CB] : out_low[CB];
-  assign quad_cr = emit_second[3] ? out_high[CR] : out_low[CR];
+  assign quad_cb = emit_second[2] ? out_high[CB] : out_low[CB];
+  assign quad_cr = emit_second[2] ? out_high[CR] : out_low[CR];
 
   // lane of the coarse low band for the finest vertical pass, one pair a feed
   logic [63:0]        lane_word;
@@ -301,9 +300,6 @@ module lift_horizontal (
   logic signed [15:0] lane_even;
   logic signed [17:0] lane_partial;
   logic               lane_stage;
-  logic signed [15:0] lane_lifted_low;
-  logic signed [15:0] lane_lifted_high;
-  logic               lane_lifted;
 
   assign lane_in = lane_fresh ? hist_q[31:0] : lane_word[63:32];
 
@@ -311,11 +307,9 @@ module lift_horizontal (
     if (!rst_n) begin
       lane_q <= 1'b0;
       lane_stage <= 1'b0;
-      lane_lifted <= 1'b0;
     end else begin
       lane_q <= lane_feed & ~abort;
       lane_stage <= lane_q & ~abort;
-      lane_lifted <= lane_stage & ~abort;
     end
   end
 
@@ -346,11 +340,7 @@ module lift_horizontal (
       end
     end
     if (lane_stage) begin
-      lane_lifted_low <= lane_low;
-      lane_lifted_high <= saturate((lane_partial + 18'(lane_even)) >>> 1);
-    end
-    if (lane_lifted) begin
-      lane_pair <= {halve(lane_lifted_high), halve(lane_lifted_low)};
+      lane_pair <= {quarter(lane_partial + 18'(lane_even)), halve(lane_low)};
     end
   end
 

@@ -17,7 +17,7 @@ module pixel_pack (
   output logic [4:0]  level
 );
 
-  localparam int DEPTH = 20;
+  localparam int DEPTH = 16;
 
   function automatic logic [9:0] offset_clip(input logic signed [15:0] value);
     logic signed [16:0] shifted;

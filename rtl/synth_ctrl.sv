@@ -289,7 +289,7 @@ module synth_ctrl (
   logic [6:0] credit_need;
   logic [6:0] credit_room;
 
-  assign credit_room = 7'd60 - 7'({pack_level, 1'b0}) - 7'(pack_level);
+  assign credit_room = 7'd48 - 7'({pack_level, 1'b0}) - 7'(pack_level);
   assign credit_need = 7'({reserved + frame_quads, 2'b00}) + 7'd6;
   assign credit_ok = credit_need <= credit_room;
 
