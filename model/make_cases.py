@@ -140,8 +140,8 @@ CASE_LIST = [
 README_NOTES = """
 Every slice is 32 x 8 pixels and 320 bytes (2:1) unless stated. Pictures are
 synthetic: gradients, bars, a patch of hashed noise in every stripe, and in some
-pictures chroma stripes across x = 480, 960 and 1440. Each stream starts with a
-sequence header and ends with an end of sequence unit.
+pictures chroma stripes across x = 480, 960 and 1440. Every stream but ``units``
+starts with a sequence header, and every stream ends with an end of sequence unit.
 
 ``workload`` is the throughput picture of the plan. ``workload_legall`` is the same
 size with LeGall 5/3 depth 3, so that a decoded picture of that size exists while
@@ -162,6 +162,9 @@ can restart after a reset between any two pictures.
 ``corrupt`` sets ``slice_y_length`` to 4095 in slices (5, 0), (15, 1), (37, 0) and
 (59, 1), one in each stripe, where (sx, sy) is the slice column and row.
 
+``truncated`` ends the first picture's data unit with ``s_axis_tlast`` after about
+half of its slice bytes, then sends a complete picture.
+
 ``saturation`` codes slices (3, 0) and (46, 1) at qindex 127, (20, 1) at 60, (31, 0)
 at 52 and (47, 1) at 64, with small coded values of mixed sign in every band, so that
 dequantization, DC prediction and lifting all reach the 16-bit limits.
@@ -172,8 +175,6 @@ a padding unit, an auxiliary data unit whose payload repeats the prefix, two mor
 words, a high-quality picture unit (0xE8), a picture whose horizontal wavelet differs
 from its vertical one, and two good pictures. The stray words carry no ``s_axis_tlast``.
 
-``truncated`` ends the first picture's data unit with ``s_axis_tlast`` after about
-half of its slice bytes, then sends a complete picture.
 """
 
 
