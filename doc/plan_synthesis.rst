@@ -179,12 +179,12 @@ of 32 cycles is therefore held from the history read. From the cycle in which
 ``synth_ctrl`` issues the ``u_hist`` read of the last word that a ``pix_`` word depends on,
 to the cycle in which that word is on ``pix_data``, at most 30 cycles pass while
 ``pix_ready`` stays high. The boundary register at the top and the FIFO write take the
-other two. A quad leaves the lanes at most 11 cycles after the last read of its frame.
-The assertion ``latency_bound`` in ``pixel_pack`` holds the time from a quad to the pop of
-its word to 17 cycles whenever ``pix_ready`` has been high for the 32 cycles before the
-pop, which bounds the total at 29. In the unit runs that time is 2 cycles. On the
-streamed line the luma of a quad comes from the vertical stage instead, 7 cycles after the
-``E`` read of its group.
+other two. A quad of the even line leaves the lanes at most 10 cycles after the last
+read of its frame, and a quad of the streamed line at most 12 cycles after the Cr read of
+its second luma group, which is the last read it depends on. The assertion
+``latency_bound`` in ``pixel_pack`` holds the time from a quad to the pop of its word to 17
+cycles whenever ``pix_ready`` has been high for the 32 cycles before the pop, which bounds
+the total at 30. In the unit runs that time is 2 cycles.
 
 Throughput
 ----------

@@ -203,7 +203,7 @@ module lift_horizontal (
     end
   end
 
-  // lanes: lifted even sample and the odd partial, then the finished odd sample, then halve both
+  // lanes: lifted even sample and the odd partial, then both samples halved
   logic signed [15:0] odd_last [3];
   logic signed [15:0] even_last [3];
   logic signed [15:0] stage_low [3];

@@ -176,7 +176,7 @@ module pixel_pack (
   assign word_valid = level != 5'd0;
   assign word_data = queue[read_pointer];
 
-  // the last history read of a quad is at most 11 cycles before the quad, so 18 more keep the 30-cycle bound
+  // the last history read of a quad is at most 12 cycles before it, so a pop within 17 keeps pix_data within 30
   logic [5:0] now;
   logic [5:0] stamp [DEPTH];
   logic [5:0] ready_run;

@@ -157,7 +157,7 @@ module synth_ctrl (
     end
   endfunction
 
-  // band requests walk the same tasks, at most four bursts ahead
+  // band requests walk the same tasks, at most three bursts ahead
   logic [9:0] request_step;
   logic [3:0] request_position;
   logic       request_done;
