@@ -13,30 +13,30 @@ Top-level ports
 
 All inputs are sampled and all outputs launched on the rising edge of the clock named.
 
-==================  =====  =====  ==========  ==========================================
-Port                Dir    Width  Clock       Function
-==================  =====  =====  ==========  ==========================================
-``core_clk``        in     1                  decoder clock, 103 MHz
-``core_rst_n``      in     1      async       core reset, active low
-``rx_clk``          in     1                  stream receiver clock, 62.5 MHz
-``rx_rst_n``        in     1      async       ingress reset, active low
-``vid_clk``         in     1                  video clock, 74.25 or 74.176 MHz
-``vid_rst_n``       in     1      async       video reset, active low
-``s_axis_tdata``    in     32     ``rx_clk``  four stream bytes, first byte in bits 31:24
-``s_axis_tvalid``   in     1      ``rx_clk``  word valid
-``s_axis_tlast``    in     1      ``rx_clk``  last word of a data unit
-``s_axis_tready``   out    1      ``rx_clk``  word accepted when high with ``s_axis_tvalid``
-``vid_data``        out    40     ``vid_clk`` two pixels, see `Video output`_
-``vid_valid``       out    1      ``vid_clk`` ``vid_data`` holds two pixels
-``vid_frame``       out    1      ``vid_clk`` first word of a picture
-``vid_line``        out    1      ``vid_clk`` first word of a line
-``vid_error``       out    1      ``vid_clk`` one-cycle pulse for each picture dropped or damaged
-``scan_clk``        in     1                  scan shift clock, 25 MHz
-``scan_mode``       in     1      static      1 selects ``scan_clk`` for every register
-``scan_en``         in     1      ``scan_clk`` 1 shifts the scan chains
-``scan_in``         in     8      ``scan_clk`` chain inputs
-``scan_out``        out    8      ``scan_clk`` chain outputs
-==================  =====  =====  ==========  ==========================================
+==================  =====  =====  ============  ==========================================
+Port                Dir    Width  Clock         Function
+==================  =====  =====  ============  ==========================================
+``core_clk``        in     1                    decoder clock, 103 MHz
+``core_rst_n``      in     1      async         core reset, active low
+``rx_clk``          in     1                    stream receiver clock, 62.5 MHz
+``rx_rst_n``        in     1      async         ingress reset, active low
+``vid_clk``         in     1                    video clock, 74.25 or 74.176 MHz
+``vid_rst_n``       in     1      async         video reset, active low
+``s_axis_tdata``    in     32     ``rx_clk``    four stream bytes, first byte in bits 31:24
+``s_axis_tvalid``   in     1      ``rx_clk``    word valid
+``s_axis_tlast``    in     1      ``rx_clk``    last word of a data unit
+``s_axis_tready``   out    1      ``rx_clk``    word accepted when high with ``s_axis_tvalid``
+``vid_data``        out    40     ``vid_clk``   two pixels, see `Video output`_
+``vid_valid``       out    1      ``vid_clk``   ``vid_data`` holds two pixels
+``vid_frame``       out    1      ``vid_clk``   first word of a picture
+``vid_line``        out    1      ``vid_clk``   first word of a line
+``vid_error``       out    1      ``vid_clk``   one-cycle pulse for each picture dropped or damaged
+``scan_clk``        in     1                    scan shift clock, 25 MHz
+``scan_mode``       in     1      static        1 selects ``scan_clk`` for every register
+``scan_en``         in     1      ``scan_clk``  1 shifts the scan chains
+``scan_in``         in     8      ``scan_clk``  chain inputs
+``scan_out``        out    8      ``scan_clk``  chain outputs
+==================  =====  =====  ============  ==========================================
 
 In functional operation ``scan_mode`` and ``scan_en`` are held low. Before synthesis inserts
 the chains, ``scan_out`` is driven low.
