@@ -134,6 +134,7 @@ $(eval $(call design_rules,vdec_stripe))
 $(eval $(call design_rules,vdec))
 
 # the top reads the partition as a macro
+$(TOP)/stamps/synth.sha: $(ABSTRACT)/vdec_stripe_slow.lib
 $(TOP)/stamps/floorplan.sha: $(ABSTRACT)/vdec_stripe.lef
 
 # partition abstract and its timing views, one corner a session

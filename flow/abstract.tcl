@@ -10,8 +10,12 @@ write_abstract_lef -bloat_occupied_layers $lef_file
 set handle [open $lef_file]
 set text [read $handle]
 close $handle
-set cut [regsub {\n\s*LAYER TopMetal1 ;\n(\s*RECT[^\n]*\n)+} $text "\n" text]
-if {$cut != 1} {
+set obs [string first "\n  OBS\n" $text]
+set head [string range $text 0 $obs-1]
+set tail [string range $text $obs end]
+set cut [regsub {\n\s*LAYER TopMetal1 ;\n(\s*RECT[^\n]*\n)+} $tail "\n" tail]
+set text $head$tail
+if {$obs < 0 || $cut != 1} {
   puts "error: no TopMetal1 obstruction found in $lef_file"
   exit 1
 }

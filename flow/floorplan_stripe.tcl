@@ -66,15 +66,19 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 set south_area [unit_area $block $south_units]
 set north_area [unit_area $block $north_units]
 
-# the height left by the stack goes to the two bands by their synthesized area
-set free_height [expr {$core_y1 - $core_y0 - $stack_height}]
-if {$south_area + $north_area > 0} {
-  set south_share [expr {$south_area / ($south_area + $north_area)}]
-} else {
-  set south_share 0.5
+# each band is as tall as its units need at the band utilization, and the
+# rows left over are shared out evenly beside the stack
+set core_width [expr {$core_x1 - $core_x0}]
+set free_height [expr {$core_y1 - $core_y0 - $stack_height - 2 * $sram_halo}]
+set south_height [expr {$row_height * ceil($south_area * $growth / $band_utilization / $core_width / $row_height)}]
+set north_height [expr {$row_height * ceil($north_area * $growth / $band_utilization / $core_width / $row_height)}]
+set spare_height [expr {$free_height - $south_height - $north_height}]
+if {$spare_height < 0} {
+  puts [format "error: the bands need %.1f um beside the stack, and %.1f um are left" \
+    [expr {$south_height + $north_height}] $free_height]
+  exit 1
 }
-set south_share [expr {min(max($south_share, $band_floor), 1.0 - $band_floor)}]
-set stack_y0 [expr {$core_y0 + round($south_share * $free_height / $row_height) * $row_height}]
+set stack_y0 [expr {$core_y0 + $south_height + $sram_halo + $row_height * round($spare_height / 2.0 / $row_height)}]
 
 set y $stack_y0
 set sram_boxes {}
@@ -109,8 +113,8 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # bands are fences: their members stay inside and all other cells outside,
 # so the store, the schedule and the vertical lifting share the channels and
 # the east column beside the stack
-set south_band [list $core_x0 $core_y0 $core_x1 [expr {$stack_y0 - $sram_halo}]]
-set north_band [list $core_x0 [expr {$stack_y1 + $sram_halo}] $core_x1 $core_y1]
+set south_band [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $south_height}]]
+set north_band [list $core_x0 [expr {$core_y1 - $north_height}] $core_x1 $core_y1]
 foreach {band_name box patterns} [list south $south_band $south_units north $north_band $north_units] {
   set region [odb::dbRegion_create $block $band_name]
   $region setRegionType INCLUSIVE
@@ -130,7 +134,7 @@ foreach {band_name box patterns} [list south $south_band $south_units north $nor
   puts [format "band %-6s %8.1f x %7.1f um, %6d cells" $band_name \
     [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}] $members]
 }
-puts [format "unit area south %.0f north %.0f um2, south share %.3f" $south_area $north_area $south_share]
+puts [format "unit area south %.0f north %.0f um2, spare height %.1f um" $south_area $north_area $spare_height]
 
 # pins by interface
 set die_centre [expr {$die_width / 2.0}]

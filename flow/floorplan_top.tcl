@@ -57,10 +57,15 @@ foreach name $partitions {
 }
 set row_x1 [expr {$x - $partition_channel}]
 
-# the row, its channels and the sides beside it carry no cells
-lassign [to_dbu [list $core_x0 [expr {$row_y0 - $partition_halo}] $core_x1 [expr {$row_y1 + $partition_halo}]]] \
-  bx0 by0 bx1 by1
-odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1
+# the row, its channels and the sides beside it carry no cells, so their rows go
+set closed_y0 [expr {round(($row_y0 - $partition_halo) * $dbu)}]
+set closed_y1 [expr {round(($row_y1 + $partition_halo) * $dbu)}]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  if {$y + [[$row getSite] getHeight] > $closed_y0 && $y < $closed_y1} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # output fifos flush with the north edge, each centred over its partition,
 # pins down towards the channel above the partition
@@ -86,30 +91,27 @@ foreach box $fifo_boxes {
 }
 cut_rows -halo_width_x $fifo_halo -halo_width_y $fifo_halo
 
-# the video side sits between the two middle fifos
+# the video side is fenced between the two middle fifos; the rest finds its
+# strip by its wires, the ingress and dealer south and the fifo control north
 set gap_x0 [expr {[lindex $fifo_boxes 1 2] + $fifo_halo}]
 set gap_x1 [expr {[lindex $fifo_boxes 2 0] - $fifo_halo}]
-set south_strip_box [list $core_x0 $core_y0 $core_x1 [expr {$row_y0 - $partition_halo}]]
 set video_box [list $gap_x0 [expr {$row_y1 + $partition_halo}] $gap_x1 $core_y1]
-foreach {band_name box patterns} [list south $south_strip_box $south_units video $video_box $north_units] {
-  set region [odb::dbRegion_create $block $band_name]
-  $region setRegionType INCLUSIVE
-  lassign [to_dbu $box] bx0 by0 bx1 by1
-  odb::dbBox_create $region $bx0 $by0 $bx1 $by1
-  set group [odb::dbGroup_create $region $band_name]
-  set members 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
-        break
-      }
+set region [odb::dbRegion_create $block video]
+$region setRegionType INCLUSIVE
+lassign [to_dbu $video_box] bx0 by0 bx1 by1
+odb::dbBox_create $region $bx0 $by0 $bx1 $by1
+set group [odb::dbGroup_create $region video]
+set members 0
+foreach inst [$block getInsts] {
+  foreach pattern $video_units {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+      break
     }
   }
-  puts [format "band %-6s %8.1f x %7.1f um, %6d cells" $band_name \
-    [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}] $members]
 }
+puts "video band: $members cells"
 
 # pins at the middle of the south edge and in the video gap on the north edge
 foreach {edge patterns from to} [list bottom $south_centre_pins [expr {$centre - 300}] [expr {$centre + 300}] \

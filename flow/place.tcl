@@ -105,7 +105,27 @@ report_worst_slack -max -digits 3 > $reports/5_place_slack.txt
 report_tns -digits 3 >> $reports/5_place_slack.txt
 report_worst_slack -min -digits 3 >> $reports/5_place_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_drv.txt
-report_design_area > $reports/5_place_area.txt
+# utilization over the rows, which leave out the macros and their halos
+set cell_count 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    incr cell_count
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set site [$row getSite]
+  set row_area [expr {$row_area + [$row getSiteCount] * [$site getWidth] * [$site getHeight]}]
+}
+set area_file [open $reports/5_place_area.txt w]
+puts $area_file [format "cells %d" $cell_count]
+puts $area_file [format "cell_area_um2 %.0f" [expr {$cell_area / $dbu / $dbu}]]
+puts $area_file [format "row_area_um2 %.0f" [expr {$row_area / $dbu / $dbu}]]
+puts $area_file [format "utilization_pct %.1f" [expr {100.0 * $cell_area / $row_area}]]
+close $area_file
 
 write_db $::env(RESULTS_DIR)/5_place.odb
 write_def $::env(RESULTS_DIR)/5_place.def

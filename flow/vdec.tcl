@@ -16,8 +16,7 @@ set fifo_master RM_IHPSG13_2P_1024x32_c2_bm_bist
 set fifos {u_ofifo0 u_ofifo1 u_ofifo2 u_ofifo3}
 set fifo_halo 8.0
 
-set south_units {u_ingress/* u_header_parser/* u_config_regs/* u_slice_dealer/* u_clock_reset/*}
-set north_units {u_composer/* u_video_out/*}
+set video_units {u_composer/* u_video_out/*}
 
 set south_centre_pins {s_axis_* scan_* core_clk core_rst_n rx_clk rx_rst_n}
 set north_centre_pins {vid_*}

@@ -22,11 +22,11 @@ set sram_stack {
   u_hist  R0
 }
 
+# the bands are packed tighter than the whole, because the stack leaves
+# little height for them and the east column takes the rest
+set band_utilization 0.65
 set south_units {u_store/u_input/* u_store/g_parser*}
 set north_units {u_lift_h/* u_pack/*}
-
-# least share of the free height that either band gets
-set band_floor 0.3
 
 set pin_groups {
   bottom {cfg_* slc_* scan_mode scan_en}
