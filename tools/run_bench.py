@@ -53,8 +53,9 @@ failed = 0
 for entry in runs:
     name = entry.lstrip("+").replace(" +", ",")
     log = os.path.join(args.out, "".join(c if c.isalnum() else "_" for c in name) + ".log")
+    # the sram models carry timing checks that zero-delay rtl trips on every edge
     command = ["poppy", "sim", "-f", os.path.join(args.out, "files.f"), "--top", bench["top"],
-               "--seed", str(args.seed)] + entry.split() + args.extra + [f"+period_ns={period}"]
+               "-nospecify", "--seed", str(args.seed)] + entry.split() + args.extra + [f"+period_ns={period}"]
     start = time.time()
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
