@@ -75,15 +75,23 @@ module lift_horizontal (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_go) begin
-      read_first <= frame_first;
-      read_flush <= frame_flush;
-      read_words <= frame_reads;
-    end
-    if (frame[5]) begin
-      feed_first <= read_first;
-      feed_flush <= read_flush;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_first <= 1'b0;
+      read_flush <= 1'b0;
+      read_words <= 1'b0;
+      feed_first <= 1'b0;
+      feed_flush <= 1'b0;
+    end else begin
+      if (frame_go) begin
+        read_first <= frame_first;
+        read_flush <= frame_flush;
+        read_words <= frame_reads;
+      end
+      if (frame[5]) begin
+        feed_first <= read_first;
+        feed_flush <= read_flush;
+      end
     end
   end
 
