@@ -89,44 +89,49 @@ LAYOUT_SCRIPTS := $(FLOW_DIR)/libraries.tcl $(FLOW_DIR)/tracks.tcl
 
 define design_rules
 $(BUILD)/$(1)/stamps/synth.sha: $($(1)_SDC) FORCE
-	$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $($(1)_RTL) $($(1)_SDC) tools/synth.tcl \
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $($(1)_RTL) $($(1)_SDC) tools/synth.tcl \
 	  $($(1)_MACRO_LIBS_slow) --value "$($(1)_PARAMETERS)" --value "$(DONT_USE)"
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth.sha
-	mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
-	env $(call stage_env,$(1)) PARAMETERS="$($(1)_PARAMETERS)" BLACKBOXES="$($(1)_BLACKBOXES)" \
+	@echo "$(1): synthesis"
+	@mkdir -p $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@env $(call stage_env,$(1)) PARAMETERS="$($(1)_PARAMETERS)" BLACKBOXES="$($(1)_BLACKBOXES)" \
 	  RTL_FILES="$($(1)_RTL)" SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(SYNTH) > $(BUILD)/$(1)/logs/1_synth.log 2>&1
-	$(PYTHON) $(FLOW_DIR)/unit_cells.py $$@ --top $(1) --lib $(STD_LIB_slow) \
+	@$(PYTHON) $(FLOW_DIR)/unit_cells.py $$@ --top $(1) --lib $(STD_LIB_slow) \
 	  > $(BUILD)/$(1)/reports/unit_cells.txt
 
 $(BUILD)/$(1)/stamps/floorplan.sha: $(BUILD)/$(1)/1_synth.v FORCE
-	$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(FLOW_DIR)/$(1).tcl $(LAYOUT_SCRIPTS) \
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(FLOW_DIR)/$(1).tcl $(LAYOUT_SCRIPTS) \
 	  $(FLOW_DIR)/floorplan_$($(1)_LEVEL).tcl $($(1)_MACRO_LEFS)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha
-	env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/floorplan_$($(1)_LEVEL).tcl \
+	@echo "$(1): floorplan"
+	@env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/floorplan_$($(1)_LEVEL).tcl \
 	  > $(BUILD)/$(1)/logs/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/2_floorplan.log; false)
 
 $(BUILD)/$(1)/stamps/scan.sha: $(BUILD)/$(1)/2_floorplan.odb FORCE
-	$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(FLOW_DIR)/scan.tcl
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(FLOW_DIR)/scan.tcl
 
 $(BUILD)/$(1)/3_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
-	env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/scan.tcl \
+	@echo "$(1): scan swap"
+	@env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/scan.tcl \
 	  > $(BUILD)/$(1)/logs/3_scan.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/3_scan.log; false)
 
 $(BUILD)/$(1)/stamps/pdn.sha: $(BUILD)/$(1)/3_scan.odb FORCE
-	$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/pdn_$($(1)_LEVEL).tcl
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/pdn_$($(1)_LEVEL).tcl
 
 $(BUILD)/$(1)/4_pdn.odb: $(BUILD)/$(1)/stamps/pdn.sha
-	env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/pdn_$($(1)_LEVEL).tcl \
+	@echo "$(1): power grid"
+	@env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/pdn_$($(1)_LEVEL).tcl \
 	  > $(BUILD)/$(1)/logs/4_pdn.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/4_pdn.log; false)
 
 $(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/4_pdn.odb FORCE
-	$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $($(1)_SDC) $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/place.tcl \
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $($(1)_SDC) $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/place.tcl \
 	  $(FLOW_DIR)/read_constraints.tcl
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/stamps/place.sha
-	env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/place.tcl \
+	@echo "$(1): placement"
+	@env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/place.tcl \
 	  > $(BUILD)/$(1)/logs/5_place.log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/5_place.log; false)
 endef
 
@@ -139,23 +144,26 @@ $(TOP)/stamps/floorplan.sha: $(ABSTRACT)/vdec_stripe.lef
 
 # partition abstract and its timing views, one corner a session
 $(STRIPE)/stamps/abstract.sha: $(STRIPE)/5_place.odb FORCE
-	$(PYTHON) $(FLOW_DIR)/stamp.py $@ $< $(vdec_stripe_SDC) $(FLOW_DIR)/abstract.tcl \
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $@ $< $(vdec_stripe_SDC) $(FLOW_DIR)/abstract.tcl \
 	  $(FLOW_DIR)/timing_view.tcl $(FLOW_DIR)/view_sdc.py
 
 $(ABSTRACT)/vdec_stripe.lef: $(STRIPE)/stamps/abstract.sha
-	mkdir -p $(@D)
-	$(PYTHON) $(FLOW_DIR)/view_sdc.py $(vdec_stripe_SDC) > $(ABSTRACT)/view.sdc
-	env $(call stage_env,vdec_stripe) $(PNR) $(FLOW_DIR)/abstract.tcl \
+	@echo "vdec_stripe: abstract"
+	@mkdir -p $(@D)
+	@$(PYTHON) $(FLOW_DIR)/view_sdc.py $(vdec_stripe_SDC) > $(ABSTRACT)/view.sdc
+	@env $(call stage_env,vdec_stripe) $(PNR) $(FLOW_DIR)/abstract.tcl \
 	  > $(STRIPE)/logs/6_abstract.log 2>&1 || (tail -20 $(STRIPE)/logs/6_abstract.log; false)
 
 $(ABSTRACT)/vdec_stripe_%.lib: $(ABSTRACT)/vdec_stripe.lef
-	env $(call stage_env,vdec_stripe) CORNER=$* VIEW_SDC=$(ABSTRACT)/view.sdc \
+	@echo "vdec_stripe: $* timing view"
+	@env $(call stage_env,vdec_stripe) CORNER=$* VIEW_SDC=$(ABSTRACT)/view.sdc \
 	  $(PNR) $(FLOW_DIR)/timing_view.tcl > $(STRIPE)/logs/6_view_$*.log 2>&1 \
 	  || (tail -20 $(STRIPE)/logs/6_view_$*.log; false)
 
 # pictures of the placed levels
 doc/images/%_placed.png: $(BUILD)/%/5_place.odb $(FLOW_DIR)/image.tcl
-	env $(call stage_env,$*) IMAGE_FILE=$@ $(IMAGE) $(FLOW_DIR)/image.tcl \
+	@echo "$*: picture"
+	@env $(call stage_env,$*) IMAGE_FILE=$@ $(IMAGE) $(FLOW_DIR)/image.tcl \
 	  > $(BUILD)/$*/logs/image.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image.log; false)
 
 clean-build:
@@ -169,3 +177,10 @@ parsers: $(foreach n,$(PARSER_COUNTS),$(BUILD)/parsers/$(n)/vdec_stripe/1_synth.
 
 $(BUILD)/parsers/%/vdec_stripe/1_synth.v: FORCE
 	$(MAKE) --no-print-directory BUILD=$(BUILD)/parsers/$* PARSERS=$* $@
+
+# trial global route of a placed level; not part of the flow's checks
+congestion-%: $(BUILD)/%/5_place.odb
+	@echo "$*: trial global route"
+	@env $(call stage_env,$*) $(PNR) $(FLOW_DIR)/congestion.tcl > $(BUILD)/$*/logs/5_congestion.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/logs/5_congestion.log; false)
+	@grep -E 'GRT-9012|GRT-0115' $(BUILD)/$*/logs/5_congestion.log || echo "$*: routed without overflow"
