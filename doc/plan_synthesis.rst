@@ -165,7 +165,7 @@ its last word. Luma leaves one pair later than its lane, so every quad (Cb, Y, C
 one pixel pair) meets its chroma sample. A line takes ``4n`` frames and one flush frame.
 
 ``pixel_pack`` crops to the stripe, adds 512, clips to 0 to 1023 and packs three quads
-into four words. Its queue holds 20 words. A frame is started, or for the streamed line
+into four words. Its queue holds 16 words. A frame is started, or for the streamed line
 its even luma group, only if four times the quads already reserved and those of the new
 frame, plus six samples, fit in three times the free words. The queue so never overflows
 while ``pix_ready`` is low, and a streamed pass waits at its even groups.
@@ -203,10 +203,13 @@ line ``2k``, 69 frames of six                    414      414
 total for two lines                              2,590    2,608
 ===============================================  =======  =======
 
-The unit runs measure 1,317 cycles per line at depth 1 and 1,302 at depth 2 for an inner
+The unit runs measure 1,351 cycles per line at depth 1 and 1,335 at depth 2 for an inner
 1920-pixel stripe with the band stream and ``pix_ready`` always ready, against the 1,525
-of *Sevillana-VDEC implementation plan*, section "Throughput". A window line of 1,088
-samples so takes 1.2 cycles a sample, short of one sample a cycle.
+of *Sevillana-VDEC implementation plan*, section "Throughput". The excess over the table
+is mostly frames held back by the queue credit. A window line of 1,088 samples so takes
+1.24 cycles a sample, short of one sample a cycle. At depth 1 the three DC rows could
+arrive while line ``2k`` goes out, which would save 544 cycles a step, but the depth-2 map
+has no room for them.
 
 Verification
 ------------
@@ -222,22 +225,22 @@ picture and expects the second whole.
 ==================  ==============================  ======  ============  ======  ===========
 Case                Pictures, depth                 Stripe  Gaps, stalls  Result  Line cycles
 ==================  ==============================  ======  ============  ======  ===========
-inner_1920          1920 x 16, 1                    1       none          pass    1,317
-inner_stalls        1920 x 32, 1                    2       30%, 40%      pass    1,523
-left_two_pictures   576 x 24, 1920 x 16, 1          0       20%, 20%      pass    1,368
-right_1920          1920 x 32, 1                    3       10%, 10%      pass    1,278
-narrow_last_stripe  576 x 16, 672 x 16, 1           1       50%, 10%      pass    593
-stripe_outside      384 x 16, 672 x 16, 1           1       10%, none     pass    574
-smallest            96 x 16, 1                      0       none, 60%     pass    300
-abort_early         1920 x 32, 1920 x 16, 1         1       10%, 20%      pass    1,326
-abort_late          1920 x 32, 960 x 16, 1          2       20%, none     pass    1,391
-depth2_inner        1920 x 16, 2                    1       none          pass    1,302
-depth2_stalls       1920 x 32, 2                    2       30%, 40%      pass    1,435
-depth2_then_1       576 x 24 at 2, 1920 x 16 at 1   0       20%, 20%      pass    1,339
-depth1_then_2       1920 x 32 at 1, 960 x 24 at 2   3       10%, none     pass    1,273
-depth2_narrow       672 x 16, 576 x 32, 2           1       none, 50%     pass    450
-depth2_smallest     96 x 16, 2                      0       40%, 40%      pass    279
-depth2_abort        1920 x 32 at 2, 1920 x 16 at 1  1       none, 10%     pass    1,392
+inner_1920          1920 x 16, 1                    1       none          pass    1,351
+inner_stalls        1920 x 32, 1                    2       30%, 40%      pass    1,568
+left_two_pictures   576 x 24, 1920 x 16, 1          0       20%, 20%      pass    1,399
+right_1920          1920 x 32, 1                    3       10%, 10%      pass    1,308
+narrow_last_stripe  576 x 16, 672 x 16, 1           1       50%, 10%      pass    602
+stripe_outside      384 x 16, 672 x 16, 1           1       10%, none     pass    587
+smallest            96 x 16, 1                      0       none, 60%     pass    311
+abort_early         1920 x 32, 1920 x 16, 1         1       10%, 20%      pass    1,355
+abort_late          1920 x 32, 960 x 16, 1          2       20%, none     pass    1,422
+depth2_inner        1920 x 16, 2                    1       none          pass    1,335
+depth2_stalls       1920 x 32, 2                    2       30%, 40%      pass    1,476
+depth2_then_1       576 x 24 at 2, 1920 x 16 at 1   0       20%, 20%      pass    1,371
+depth1_then_2       1920 x 32 at 1, 960 x 24 at 2   3       10%, none     pass    1,304
+depth2_narrow       672 x 16, 576 x 32, 2           1       none, 50%     pass    465
+depth2_smallest     96 x 16, 2                      0       40%, 40%      pass    287
+depth2_abort        1920 x 32 at 2, 1920 x 16 at 1  1       none, 10%     pass    1,415
 ==================  ==============================  ======  ============  ======  ===========
 
 The unit runs do not cover the real store, the DC prediction, pictures taller than 64
@@ -247,24 +250,25 @@ Synthesis
 ---------
 
 A trial synthesis of ``vdec_stripe`` with the store as a black box, at the slow corner and
-9.708 ns, meets the clock with 0.01 ns to spare by the synthesis estimate, which spends
-the slack on area.
+9.708 ns, meets the clock with 0.08 ns to spare by the synthesis estimate, which spends
+the slack on area. The netlist passes five of the unit cases in the simulator with the
+kit's cell models (``tools/back_gate.sh``).
 
 ===================  =======  =========
 Unit                 Cells    Registers
 ===================  =======  =========
-``lift_horizontal``  6,197    1,203
-``lift_vertical``    4,529    771
-``pixel_pack``       3,863    729
-``synth_ctrl``       1,571    212
-partition top        1,332    288
-total                17,627   3,203
+``lift_horizontal``  5,759    1,068
+``lift_vertical``    4,613    770
+``pixel_pack``       3,164    600
+``synth_ctrl``       1,599    211
+top and wrappers     1,312    288
+total                16,447   2,937
 ===================  =======  =========
 
-The partition top holds the boundary registers, the capture flop of ``u_hist`` and the
-reset synchronizer. The
-queue of ``pixel_pack`` (640 flops) and the four held words of ``lift_horizontal`` (256
-flops) are the largest single items. Registers without a load, such as the timestamps of
+The top and wrappers row holds the boundary registers, the capture flop of ``u_hist``,
+the reset synchronizer, the clock gates and the tie cells of ``u_hist``. The queue of
+``pixel_pack`` (512 flops) and the four held words of ``lift_horizontal`` (256 flops) are
+the largest single items. Registers without a load, such as the timestamps of
 the latency assertion, are removed by synthesis. The back end alone is near the planned
 18,000 cells of the whole partition.
 
