@@ -57,6 +57,7 @@ module coef_parser #(
   logic [11:0] buffer;
   logic [6:0]  row_words;
   logic [11:0] slice_offset;
+  logic [11:0] payload_base;
 
   // record header and the part's band cursors
   logic [11:0] part_start;
@@ -88,7 +89,7 @@ module coef_parser #(
   logic [1:0]  queue_count;
   logic [5:0]  head_index;
   logic [5:0]  fetch_index;
-  logic [5:0]  offset;
+  logic [6:0]  offset;
   logic        long_code;
 
   // geometry of the job's level and of each band
@@ -166,7 +167,7 @@ module coef_parser #(
   end
 
   // code boundary: first one at an even position of the window
-  logic [127:0] pair;
+  logic [191:0] pair;
   logic [63:0]  window;
   logic         window_ready;
   logic         decode;
@@ -175,21 +176,47 @@ module coef_parser #(
   logic [6:0]   length;
   logic [6:0]   offset_sum;
   logic         advance;
+  logic [11:0]  position;
 
-  assign pair = {queue[0], queue[1]} << offset;
-  assign window = pair[127:64];
-  assign window_ready = queue_count >= 2'd2;
+  // the pointer may run into the second word, and the queue moves on in the next cycle, off the loop
+  assign pair = {queue[0], queue[1], queue[2]} << offset;
+  assign window = pair[191:128];
+  assign window_ready = offset[6] ? queue_count == 2'd3 : queue_count >= 2'd2;
   assign decode = (state == RUN) && run_active && window_ready;
 
+  // first one among the even bits, as a tree of pairs so that its depth grows with the log
+  logic [31:0] terminal;
+  logic [15:0] found_2;
+  logic [15:0] first_2;
+  logic [7:0]  found_4;
+  logic [1:0]  first_4 [8];
+  logic [3:0]  found_8;
+  logic [2:0]  first_8 [4];
+  logic [1:0]  found_16;
+  logic [3:0]  first_16 [2];
+
   always_comb begin
-    found = 1'b0;
-    pairs = 5'd0;
-    for (int n = 31; n >= 0; n--) begin
-      if (window[63 - 2 * n]) begin
-        found = 1'b1;
-        pairs = 5'(n);
-      end
+    for (int n = 0; n < 32; n++) begin
+      terminal[n] = window[63 - 2 * n];
     end
+    for (int n = 0; n < 16; n++) begin
+      found_2[n] = terminal[2 * n] | terminal[2 * n + 1];
+      first_2[n] = !terminal[2 * n];
+    end
+    for (int n = 0; n < 8; n++) begin
+      found_4[n] = found_2[2 * n] | found_2[2 * n + 1];
+      first_4[n] = found_2[2 * n] ? {1'b0, first_2[2 * n]} : {1'b1, first_2[2 * n + 1]};
+    end
+    for (int n = 0; n < 4; n++) begin
+      found_8[n] = found_4[2 * n] | found_4[2 * n + 1];
+      first_8[n] = found_4[2 * n] ? {1'b0, first_4[2 * n]} : {1'b1, first_4[2 * n + 1]};
+    end
+    for (int n = 0; n < 2; n++) begin
+      found_16[n] = found_8[2 * n] | found_8[2 * n + 1];
+      first_16[n] = found_8[2 * n] ? {1'b0, first_8[2 * n]} : {1'b1, first_8[2 * n + 1]};
+    end
+    found = found_16[0] | found_16[1];
+    pairs = found_16[0] ? {1'b0, first_16[0]} : {1'b1, first_16[1]};
   end
 
   always_comb begin
@@ -202,14 +229,29 @@ module coef_parser #(
     end
   end
 
-  assign offset_sum = {1'b0, offset} + length;
-  assign advance = decode && offset_sum[6];
+  assign offset_sum = {1'b0, offset[5:0]} + length;
+  assign advance = offset[6];
+  assign position = {head_index + {5'd0, offset[6]}, offset[5:0]};
 
   logic segment_done;
-  logic [11:0] end_position;
 
   assign segment_done = decode && found && codes_left == 9'd1;
-  assign end_position = {head_index, offset} + {5'd0, length};
+
+  // the pointer holds a band's end one cycle after its last code, which keeps the adder off the loop
+  logic       end_pending;
+  logic [3:0] end_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_pending <= 1'b0;
+    end else begin
+      end_pending <= segment_done && !abort && (!index_mode || last_segment);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_slot <= index_mode ? last_band : slot;
+  end
 
   logic record_return;
   logic accept;
@@ -219,16 +261,8 @@ module coef_parser #(
   assign accept = mem_rvalid && tag_kind[0] == LIVE;
   assign ahead_return = mem_rvalid && tag_kind[0] == AHEAD;
 
+  // words on their way to the queue
   logic [2:0] live;
-
-  always_comb begin
-    live = '0;
-    for (int index = 0; index < 6; index++) begin
-      if (3'(index) < tag_count && tag_kind[index] == LIVE) begin
-        live = live + 3'd1;
-      end
-    end
-  end
 
   // the queue holds three words, counting those on their way
   logic [5:0]  fetch_word;
@@ -247,10 +281,18 @@ module coef_parser #(
   assign ahead_request = tag_count < 3'd6 && !fetch_request && state == RUN && run_active && more_bands
                       && ahead_issued != 2'd2;
 
+  logic [11:0] current [10];
+
+  always_comb begin
+    for (int index = 0; index < 10; index++) begin
+      current[index] = (end_pending && end_slot == 4'(index)) ? position : cursor[index];
+    end
+  end
+
   always_comb begin
     mem_valid = 1'b0;
     mem_write = 1'b0;
-    mem_addr = ring_add(ring_add(record, 7'd5), {1'b0, fetch_request ? fetch_word : ahead_word});
+    mem_addr = ring_add(payload_base, {1'b0, fetch_request ? fetch_word : ahead_word});
     mem_wdata = '0;
     case (state)
       HEADER: begin
@@ -269,13 +311,13 @@ module coef_parser #(
         mem_valid = 1'b1;
         mem_write = 1'b1;
         mem_addr = cursor_low_addr;
-        mem_wdata = {4'd0, cursor[4], cursor[3], cursor[2], cursor[1], cursor[0]};
+        mem_wdata = {4'd0, current[4], current[3], current[2], current[1], current[0]};
       end
       WRITE_HIGH: begin
         mem_valid = 1'b1;
         mem_write = 1'b1;
         mem_addr = cursor_high_addr;
-        mem_wdata = {4'd0, cursor[9], cursor[8], cursor[7], cursor[6], cursor[5]};
+        mem_wdata = {4'd0, current[9], current[8], current[7], current[6], current[5]};
       end
       default: begin
         mem_valid = fetch_request || ahead_request;
@@ -395,6 +437,7 @@ module coef_parser #(
         returns_left <= job_index ? 2'd1 : 2'd1 + 2'(job_level != 2'd3) + 2'(job_level[1]);
       end
       HEADER, CURSOR_LOW, CURSOR_HIGH, RECORD_WAIT: begin
+        payload_base <= ring_add(record, 7'd5);
         if (record_return) begin
           returns_left <= returns_left - 2'd1;
           if (returns_left == returns_total) begin
@@ -423,7 +466,7 @@ module coef_parser #(
           if (band == 4'd0) begin
             cursor[0] <= part_start;
           end else begin
-            cursor[band] <= {head_index, offset};
+            cursor[band] <= position;
           end
         end else begin
           codes_left <= {4'd0, row_codes};
@@ -440,12 +483,8 @@ module coef_parser #(
         if (segment_done) begin
           if (index_mode) begin
             band <= band + 4'd1;
-            if (last_segment) begin
-              cursor[last_band] <= end_position;
-            end
           end else begin
             orient <= orient + 2'd1;
-            cursor[slot] <= end_position;
           end
         end
       end
@@ -458,20 +497,35 @@ module coef_parser #(
       default: begin
       end
     endcase
+    if (end_pending) begin
+      cursor[end_slot] <= position;
+    end
   end
 
   assign job_next = record;
+
+  logic [63:0] hold_in [3];
+  logic [63:0] shift_in [3];
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      hold_in[index] = (accept && queue_count == 2'(index)) ? masked_word : queue[index];
+      shift_in[index] = (accept && queue_count == 2'(index + 1)) ? masked_word : (index < 2) ? queue[index + 1] : queue[2];
+    end
+  end
 
   // read tags, word queue and decode pointer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_count <= '0;
+      live <= '0;
       queue_count <= '0;
       ahead_count <= '0;
       ahead_issued <= '0;
       long_code <= 1'b0;
     end else if (abort) begin
       tag_count <= '0;
+      live <= '0;
       queue_count <= '0;
       ahead_count <= '0;
       ahead_issued <= '0;
@@ -540,6 +594,14 @@ module coef_parser #(
       end
 
       queue_count <= count;
+
+      if (jump) begin
+        live <= {1'b0, ahead_issued - ahead_count - (ahead_return ? 2'd1 : 2'd0)} + (fetch_grant ? 3'd1 : 3'd0);
+      end else if (segment_done && (!index_mode || last_segment)) begin
+        live <= '0;
+      end else begin
+        live <= live + (fetch_grant ? 3'd1 : 3'd0) - (accept ? 3'd1 : 3'd0);
+      end
     end
   end
 
@@ -554,21 +616,21 @@ module coef_parser #(
     end
     if (jump) begin
       head_index <= jump_position[11:6];
-      offset <= jump_position[5:0];
+      offset <= {1'b0, jump_position[5:0]};
       queue[0] <= (ahead_count == 2'd0) ? masked_word : ahead[0];
       queue[1] <= (ahead_count == 2'd1) ? masked_word : ahead[1];
     end else begin
       if (decode) begin
-        offset <= offset_sum[5:0];
+        offset <= offset_sum;
+      end else if (advance) begin
+        offset <= {1'b0, offset[5:0]};
       end
       if (advance) begin
         head_index <= head_index + 6'd1;
-        queue[0] <= queue[1];
-        queue[1] <= queue[2];
       end
-      if (accept) begin
-        queue[2'(queue_count - (advance ? 2'd1 : 2'd0))] <= masked_word;
-      end
+      queue[0] <= advance ? shift_in[0] : hold_in[0];
+      queue[1] <= advance ? shift_in[1] : hold_in[1];
+      queue[2] <= advance ? shift_in[2] : hold_in[2];
     end
   end
 

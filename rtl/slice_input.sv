@@ -70,7 +70,6 @@ module slice_input #(
   logic [31:0] upper;
   logic [11:0] head;
   logic [11:0] record;
-  logic [11:0] payload;
   logic [6:0]  words;
   logic [6:0]  qindex;
   logic [11:0] ylen;
@@ -83,18 +82,21 @@ module slice_input #(
   assign used_diff = {1'b0, head} - {1'b0, ring_tail};
   assign ring_used = used_diff[12] ? 12'(used_diff + 13'(RING_WORDS)) : used_diff[11:0];
 
+  // room is a cycle old, so it allows for the six words that one beat can take
   logic room;
 
-  assign room = 13'(ring_used) + 13'(RESERVE) <= 13'(RING_WORDS);
+  always_ff @(posedge clk) begin
+    room <= 13'(ring_used) + 13'(RESERVE + 6) <= 13'(RING_WORDS);
+  end
 
-  // a payload word that lost the store to a lane, and the header that follows the last word
-  logic        held;
-  logic [11:0] held_addr;
-  logic [63:0] held_data;
+  // words wait in two registers for the store, and the header follows the last word
+  logic        held [2];
+  logic [11:0] held_addr [2];
+  logic [63:0] held_data [2];
   logic        header_pending;
 
   always_comb begin
-    slc_ready = !abort && !held && !header_pending;
+    slc_ready = !abort && !header_pending && !held[1];
     if (!in_slice) begin
       slc_ready = slc_ready && room && row_space && (load_set_free || !slc_pic);
     end
@@ -106,11 +108,11 @@ module slice_input #(
 
   // words of this beat
   logic        push_payload;
+  logic        word_ends;
   logic [63:0] payload_word;
   logic [63:0] header_word;
   logic [1:0]  depth_of_slice;
   logic [11:0] beat_record;
-  logic [11:0] beat_payload;
   logic [6:0]  beat_words;
   logic [6:0]  beat_qindex;
   logic [11:0] beat_ylen;
@@ -119,7 +121,6 @@ module slice_input #(
 
   always_comb begin
     beat_record = record;
-    beat_payload = payload;
     beat_words = words;
     beat_qindex = qindex;
     beat_ylen = ylen;
@@ -127,7 +128,6 @@ module slice_input #(
     beat_depth = depth;
     if (slc_first) begin
       beat_record = head;
-      beat_payload = ring_add(head, 7'd5);
       beat_words = '0;
       beat_qindex = slc_qindex;
       beat_ylen = (slc_ylen > 16'd4095) ? 12'd4095 : slc_ylen[11:0];
@@ -144,20 +144,25 @@ module slice_input #(
     high = (half && !slc_first) ? upper : slc_data;
     low = (half && !slc_first) ? slc_data : 32'hffff_ffff;
     payload_word = {high, low};
-    push_payload = beat && ((half && !slc_first) || slc_last) && beat_words < 7'(MAX_PAYLOAD);
+    word_ends = ((half && !slc_first) || slc_last) && beat_words < 7'(MAX_PAYLOAD);
+    push_payload = beat && word_ends;
   end
+
+  // the next payload word goes to head, which a slice's first beat moves past the record words
+  logic [11:0] word_addr;
+  logic [11:0] beat_head;
+
+  assign word_addr = slc_first ? ring_add(head, 7'd5) : head;
+  assign beat_head = ring_add(head, (slc_first ? 7'd5 : 7'd0) + (word_ends ? 7'd1 : 7'd0));
 
   assign header_word = {16'd0, depth_of_slice, words, qindex, 4'd0, ylen, 4'd0, len};
 
   // store port
   always_comb begin
-    write_valid = held || push_payload || header_pending;
-    if (held) begin
-      write_addr = held_addr;
-      write_data = held_data;
-    end else if (push_payload) begin
-      write_addr = ring_add(beat_payload, beat_words);
-      write_data = payload_word;
+    write_valid = held[0] || header_pending;
+    if (held[0]) begin
+      write_addr = held_addr[0];
+      write_data = held_data[0];
     end else begin
       write_addr = record;
       write_data = header_word;
@@ -166,7 +171,8 @@ module slice_input #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= 1'b0;
+      held[0] <= 1'b0;
+      held[1] <= 1'b0;
       header_pending <= 1'b0;
       in_slice <= 1'b0;
       half <= 1'b0;
@@ -177,7 +183,8 @@ module slice_input #(
       pic_start <= 1'b0;
       allocated <= '0;
     end else if (abort) begin
-      held <= 1'b0;
+      held[0] <= 1'b0;
+      held[1] <= 1'b0;
       header_pending <= 1'b0;
       in_slice <= 1'b0;
       half <= 1'b0;
@@ -188,26 +195,21 @@ module slice_input #(
       pic_start <= 1'b0;
       allocated <= '0;
     end else begin
-      logic [11:0] next_head;
-      next_head = head;
-
-      if (beat && slc_first) begin
-        next_head = ring_add(head, 7'd5);
+      if (beat) begin
+        head <= beat_head;
       end
-      if (push_payload) begin
-        next_head = ring_add(next_head, 7'd1);
-      end
-      head <= next_head;
       allocated <= allocated + ((beat && slc_first) ? 16'd5 : 16'd0) + (push_payload ? 16'd1 : 16'd0);
 
-      if (held) begin
-        held <= !write_ready;
+      if (write_ready && held[0]) begin
+        held[0] <= held[1] || push_payload;
+        held[1] <= held[1] && push_payload;
       end else if (push_payload) begin
-        held <= !write_ready;
+        held[0] <= 1'b1;
+        held[1] <= held[0];
       end
       if (beat && slc_last) begin
         header_pending <= 1'b1;
-      end else if (header_pending && !held && write_ready) begin
+      end else if (header_pending && !held[0] && write_ready) begin
         header_pending <= 1'b0;
       end
 
@@ -221,11 +223,11 @@ module slice_input #(
 
       if (beat && slc_last && row_last) begin
         row_pending <= 1'b1;
-        row_end <= next_head;
+        row_end <= beat_head;
       end
 
       row_complete <= 1'b0;
-      if (row_pending && !held && !header_pending && !(beat && slc_last)) begin
+      if (row_pending && !held[0] && !header_pending && !(beat && slc_last)) begin
         row_pending <= 1'b0;
         row_complete <= 1'b1;
       end
@@ -233,16 +235,25 @@ module slice_input #(
   end
 
   always_ff @(posedge clk) begin
-    if (!held && push_payload) begin
-      held_addr <= ring_add(beat_payload, beat_words);
-      held_data <= payload_word;
+    begin
+      logic pop;
+      logic slot;
+      pop = write_ready && held[0];
+      slot = pop ? held[1] : held[0];
+      if (pop) begin
+        held_addr[0] <= held_addr[1];
+        held_data[0] <= held_data[1];
+      end
+      if (push_payload) begin
+        held_addr[slot] <= word_addr;
+        held_data[slot] <= payload_word;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat && slc_first) begin
       record <= beat_record;
-      payload <= beat_payload;
       qindex <= beat_qindex;
       ylen <= beat_ylen;
       len <= beat_len;
