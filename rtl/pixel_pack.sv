@@ -136,17 +136,11 @@ module pixel_pack (
 
   // word queue, two writes and one read a cycle
   logic [31:0] queue [DEPTH];
-  logic [4:0]  write_pointer;
-  logic [4:0]  write_next;
-  logic [4:0]  read_pointer;
+  logic [3:0]  write_pointer;
+  logic [3:0]  write_next;
+  logic [3:0]  read_pointer;
 
-  function automatic logic [4:0] advance(input logic [4:0] pointer, input logic [1:0] count);
-    logic [5:0] sum;
-    sum = 6'(pointer) + 6'(count);
-    return (sum >= 6'(DEPTH)) ? 5'(sum - 6'(DEPTH)) : 5'(sum);
-  endfunction
-
-  assign write_next = advance(write_pointer, 2'd1);
+  assign write_next = write_pointer + 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,8 +152,8 @@ module pixel_pack (
       read_pointer <= '0;
       level <= '0;
     end else begin
-      write_pointer <= advance(write_pointer, {write_two, write_one & ~write_two});
-      read_pointer <= advance(read_pointer, {1'b0, word_take});
+      write_pointer <= write_pointer + {3'd0, write_one} + {3'd0, write_two};
+      read_pointer <= read_pointer + {3'd0, word_take};
       level <= level + {4'd0, write_one} + {4'd0, write_two} - {4'd0, word_take};
     end
   end

@@ -70,25 +70,31 @@ module synth_ctrl (
   localparam logic [9:0] COARSE_EVEN [3] = '{10'd748, 10'd850, 10'd918};
   localparam logic [9:0] SHARED = 10'd952;
   localparam logic [9:0] SHARED_DC = 10'd986;
+  localparam logic [9:0] DC_ROW [3] = '{10'd680, 10'd748, 10'd782};
 
-  // component order within a step: luma last, because its finest pass feeds the output directly
+  // a step starts with the even line of the step before, then one chain per component, luma last
+  // because its finest pass feeds the output directly
   function automatic logic [1:0] component_at(input logic [3:0] position);
-    if (position < 4'd3) begin
+    if (position < 4'd4) begin
       return 2'd1;
-    end else if (position < 4'd6) begin
+    end else if (position < 4'd7) begin
       return 2'd2;
     end else begin
       return 2'd0;
     end
   endfunction
 
+  function automatic logic [1:0] part_at(input logic [3:0] position);
+    return 2'((position + 4'd2) % 4'd3);
+  endfunction
+
   typedef enum logic [2:0] {
     IDLE,
     SETUP,
     NEXT,
+    FRONT,
     DC,
     PASS,
-    OUT,
     FINISH
   } state_t;
 
@@ -120,7 +126,8 @@ module synth_ctrl (
 
   assign row_quads = {slices, 4'b0000};
 
-  // tasks of a step: per component a DC row, a coarse pass and a finest pass, then the even line out
+  // tasks of a step: the front (even line out, DC rows at depth 1), then per component a DC row,
+  // a coarse pass and a finest pass
   function automatic logic coarse_due(input logic [9:0] step);
     return step == 10'd0 || step[0];
   endfunction
@@ -131,11 +138,11 @@ module synth_ctrl (
 
   function automatic logic task_runs(input logic [9:0] step, input logic [3:0] position);
     logic [1:0] part;
-    part = 2'(position % 4'd3);
-    if (position == 4'd9) begin
-      return step < rows;
+    part = part_at(position);
+    if (position == 4'd0) begin
+      return step != 10'd0 || !deep;
     end else if (part == 2'd0) begin
-      return deep ? (coarse_due(step) && coarse_step(step) < coarse_rows) : step < rows;
+      return deep && coarse_due(step) && coarse_step(step) < coarse_rows;
     end else if (part == 2'd1) begin
       return deep && coarse_due(step);
     end else begin
@@ -143,17 +150,16 @@ module synth_ctrl (
     end
   endfunction
 
-  function automatic logic task_has_band(input logic [9:0] step, input logic [3:0] position);
+  // requests: 0 to 2 are the DC rows of depth 1, then the chains as positions 1 to 9
+  function automatic logic request_runs(input logic [9:0] step, input logic [3:0] position);
     logic [1:0] part;
-    part = 2'(position % 4'd3);
-    if (position == 4'd9) begin
-      return 1'b0;
-    end else if (part == 2'd1) begin
-      return coarse_step(step) < coarse_rows;
+    part = part_at(position - 4'd2);
+    if (position < 4'd3) begin
+      return !deep && step < rows;
     end else if (part == 2'd2) begin
       return step < rows;
     end else begin
-      return 1'b1;
+      return deep && coarse_due(step) && coarse_step(step) < coarse_rows;
     end
   endfunction
 
@@ -193,17 +199,18 @@ module synth_ctrl (
         if (request_step > rows) begin
           request_done <= 1'b1;
         end else begin
-          if (task_runs(request_step, request_position) && task_has_band(request_step, request_position)) begin
+          if (request_runs(request_step, request_position)) begin
             logic [1:0] part;
             logic [9:0] coarse;
-            part = 2'(request_position % 4'd3);
+            part = (request_position < 4'd3) ? 2'd0 : part_at(request_position - 4'd2);
             band_req_valid <= 1'b1;
-            band_req_comp <= component_at(request_position);
+            band_req_comp <= (request_position < 4'd3) ? ((request_position == 4'd2) ? 2'd0 : 2'(request_position + 4'd1))
+                                                       : component_at(request_position - 4'd2);
             band_req_level <= (part == 2'd0) ? 2'd0 : ((part == 2'd1) ? 2'd1 : {deep, ~deep});
             coarse = coarse_step(request_step);
             band_req_row <= (part == 2'd2 || !deep) ? request_step[7:0] : coarse[7:0];
           end
-          if (request_position == 4'd9) begin
+          if (request_position == 4'd11) begin
             request_position <= '0;
             request_step <= request_step + 10'd1;
           end else begin
@@ -223,7 +230,7 @@ module synth_ctrl (
   logic [9:0] pass_rows;
 
   assign comp = component_at(position);
-  assign fine = 2'(position % 4'd3) == 2'd2;
+  assign fine = part_at(position) == 2'd2;
   assign pass_row = fine ? step : coarse_step(step);
   assign pass_rows = fine ? rows : coarse_rows;
 
@@ -241,14 +248,21 @@ module synth_ctrl (
     group_count = beat_count[8:1];
   end
 
-  // DC rows: one history word per four beats
+  // DC rows: one history word per four beats, at depth 1 all three while the even line goes out
   logic       dc_active;
+  logic       front_dc;
+  logic [1:0] front_comp;
+  logic [1:0] dc_comp;
+  logic [8:0] dc_count;
   logic [8:0] dc_beat;
   logic       dc_pending;
   logic [9:0] dc_address;
   logic       dc_take;
+  logic       dc_write;
 
-  assign dc_active = state == DC;
+  assign dc_comp = (state == FRONT) ? front_comp : comp;
+  assign dc_count = (deep ? {1'b0, slices, 3'b000} : {slices, 4'b0000}) >> (dc_comp != Y);
+  assign dc_active = state == DC || (state == FRONT && front_dc);
   assign dc_take = dc_active && band_valid && !(dc_beat[1:0] == 2'd3 && dc_pending);
   assign dc_load = dc_take;
   assign dc_lane = dc_beat[1:0];
@@ -304,6 +318,7 @@ module synth_ctrl (
 
   // even line out: frames of eight window pixels, reads at offsets 0, 1, 3 and 4
   logic       out_active;
+  logic       out_running;
   logic [6:0] out_frame;
   logic [2:0] out_slot;
   logic       out_reading;
@@ -312,7 +327,7 @@ module synth_ctrl (
   logic [9:0] horizontal_tail;
 
   assign frames = {slices, 2'b00};
-  assign out_active = state == OUT;
+  assign out_active = state == FRONT && out_running;
   assign out_go = out_active && out_slot == 3'd0 && credit_ok;
 
   logic stream_flush_go;
@@ -362,7 +377,7 @@ module synth_ctrl (
     odd_base = fine ? FINE_ODD[comp] : COARSE_ODD[comp];
     even_base = fine ? FINE_EVEN[comp] : COARSE_EVEN[comp];
     out_base = fine ? FINE_OUT[comp] : SHARED;
-    dc_base = deep ? SHARED_DC : SHARED;
+    dc_base = deep ? SHARED_DC : DC_ROW[comp];
     port_read = 1'b0;
     port_write = 1'b0;
     port_address = odd_base + 10'(group);
@@ -417,7 +432,7 @@ module synth_ctrl (
           end
         end
       endcase
-    end else if (out_active) begin
+    end else begin
       if (out_go && out_frame != frames) begin
         port_read = 1'b1;
         port_address = FINE_EVEN[0] + {2'b00, out_frame, 1'b0};
@@ -439,11 +454,14 @@ module synth_ctrl (
           end
         endcase
       end
-    end else if (dc_pending) begin
-      port_write = 1'b1;
-      port_address = dc_address;
+      if (!port_read && dc_pending) begin
+        port_write = 1'b1;
+        port_address = dc_address;
+      end
     end
   end
+
+  assign dc_write = !pass_active && !port_read && dc_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -527,6 +545,9 @@ module synth_ctrl (
       out_frame <= '0;
       out_slot <= '0;
       out_reading <= 1'b0;
+      out_running <= 1'b0;
+      front_dc <= 1'b0;
+      front_comp <= '0;
       reserved <= '0;
       horizontal_tail <= '0;
     end else if (abort) begin
@@ -541,6 +562,8 @@ module synth_ctrl (
       prime_second <= 1'b0;
       out_slot <= '0;
       out_reading <= 1'b0;
+      out_running <= 1'b0;
+      front_dc <= 1'b0;
       reserved <= '0;
       horizontal_tail <= '0;
     end else begin
@@ -555,6 +578,42 @@ module synth_ctrl (
         horizontal_tail <= 10'd24;
       end else if (horizontal_tail != 10'd0) begin
         horizontal_tail <= horizontal_tail - 10'd1;
+      end
+
+      // DC rows: a word is written in the first cycle that the port is free
+      if (dc_take) begin
+        if (dc_beat[1:0] == 2'd3) begin
+          dc_pending <= 1'b1;
+          dc_address <= (deep ? SHARED_DC : DC_ROW[dc_comp]) + 10'(dc_beat[8:2]);
+        end
+        if (state == FRONT && dc_beat == dc_count - 9'd1) begin
+          dc_beat <= '0;
+          front_comp <= (front_comp == 2'd2) ? 2'd0 : front_comp + 2'd1;
+          front_dc <= front_comp != 2'd0;
+        end else begin
+          dc_beat <= dc_beat + 9'd1;
+        end
+      end
+      if (dc_write) begin
+        dc_pending <= 1'b0;
+      end
+
+      // even line of the step before
+      if (out_active) begin
+        if (out_go || out_slot != 3'd0) begin
+          out_slot <= (out_slot == 3'd5) ? 3'd0 : out_slot + 3'd1;
+        end
+        if (out_go) begin
+          out_reading <= out_frame != frames;
+        end
+        if (out_slot == 3'd5) begin
+          out_reading <= 1'b0;
+          if (out_frame == frames) begin
+            out_running <= 1'b0;
+          end else begin
+            out_frame <= out_frame + 7'd1;
+          end
+        end
       end
 
       case (state)
@@ -588,12 +647,19 @@ module synth_ctrl (
         NEXT: begin
           if (step > rows) begin
             state <= FINISH;
+          end else if (position == 4'd10) begin
+            position <= '0;
+            step <= step + 10'd1;
           end else if (task_runs(step, position)) begin
-            if (position == 4'd9) begin
-              state <= OUT;
+            if (position == 4'd0) begin
+              state <= FRONT;
+              out_running <= step != 10'd0;
               out_frame <= '0;
               out_slot <= '0;
-            end else if (2'(position % 4'd3) == 2'd0) begin
+              front_dc <= !deep && step < rows;
+              front_comp <= 2'd1;
+              dc_beat <= '0;
+            end else if (part_at(position) == 2'd0) begin
               state <= DC;
               dc_beat <= '0;
             end else begin
@@ -608,27 +674,19 @@ module synth_ctrl (
               priming <= fine && deep && pass_row != (fine ? rows : coarse_rows);
             end
           end else begin
-            if (position == 4'd9) begin
-              position <= '0;
-              step <= step + 10'd1;
-            end else begin
-              position <= position + 4'd1;
-            end
+            position <= position + 4'd1;
           end
         end
 
         DC: begin
-          if (dc_take) begin
-            if (dc_beat[1:0] == 2'd3) begin
-              dc_pending <= 1'b1;
-              dc_address <= (deep ? SHARED_DC : SHARED) + 10'(dc_beat[8:2]);
-            end
-            dc_beat <= dc_beat + 9'd1;
+          if (dc_beat == dc_count && !dc_pending) begin
+            position <= position + 4'd1;
+            state <= NEXT;
           end
-          if (dc_pending) begin
-            dc_pending <= 1'b0;
-          end
-          if (dc_beat == beat_count && !dc_pending) begin
+        end
+
+        FRONT: begin
+          if (!out_running && !front_dc && !dc_pending) begin
             position <= position + 4'd1;
             state <= NEXT;
           end
@@ -664,25 +722,6 @@ module synth_ctrl (
           end
         end
 
-        OUT: begin
-          if (out_go || out_slot != 3'd0) begin
-            out_slot <= (out_slot == 3'd5) ? 3'd0 : out_slot + 3'd1;
-          end
-          if (out_go) begin
-            out_reading <= out_frame != frames;
-          end
-          if (out_slot == 3'd5) begin
-            out_reading <= 1'b0;
-            if (out_frame == frames) begin
-              position <= '0;
-              step <= step + 10'd1;
-              state <= NEXT;
-            end else begin
-              out_frame <= out_frame + 7'd1;
-            end
-          end
-        end
-
         FINISH: begin
           if (horizontal_tail == 10'd0) begin
             state <= IDLE;
@@ -704,7 +743,7 @@ module synth_ctrl (
     (state == IDLE && synth_pic_valid) |-> (synth_wavelet == 1'b1 && synth_depth inside {2'd1, 2'd2}));
 
   burst_length: assert property (@(posedge clk) disable iff (!rst_n)
-    band_ready && band_valid |-> band_last == (dc_take ? dc_beat == beat_count - 9'd1
+    band_ready && band_valid |-> band_last == (dc_take ? dc_beat == dc_count - 9'd1
                                                         : beat == beat_count - 9'd1));
 
 endmodule
