@@ -6,8 +6,10 @@ chroma components are lifted first and luma last, and the luma finest pass
 feeds its odd line straight to the output, so only the chroma odd rows of the
 finest level are parked. Each coarse level parks one odd row at a time in a
 buffer shared by the components, and the DC row of a coarse level is loaded
-into the upper half of that buffer. Every region is reused by every step, so
-the peak is the sum of the regions.
+into the upper half of that buffer. At depth 1 the three DC rows of a step are
+held at once, because they arrive while the even line of the step before goes
+out. Every region is reused by every step, so the peak is the sum of the
+regions.
 """
 
 import argparse
@@ -41,7 +43,8 @@ def regions(wavelet, depth, slices):
     for level in range(1, depth):
         table.append((f"level {level} odd row buffer", level_width(0, level, depth, slices)))
     if depth == 1:
-        table.append(("DC row", level_width(0, 0, depth, slices)))
+        for component, name in enumerate(COMPONENTS):
+            table.append((f"{name} DC row", level_width(component, 0, depth, slices)))
     return table
 
 
@@ -59,7 +62,7 @@ def main():
             table = regions(wavelet, depth, args.slices)
             state = sum(size for name, size in table if name.endswith("state"))
             parked = sum(size for name, size in table if name.endswith("odd row"))
-            buffers = sum(size for name, size in table if name.endswith("buffer") or name == "DC row")
+            buffers = sum(size for name, size in table if name.endswith("buffer") or name.endswith("DC row"))
             peak = state + parked + buffers
             fits = peak <= CAPACITY
             if fits:
