@@ -72,15 +72,17 @@ two finest steps, at finest steps 0 and every odd ``k``.
 A step runs its tasks one after another, and the band requests follow the same order up
 to three bursts ahead:
 
-#. Cb: DC row, coarse pass (depth 2, when due), finest pass with ``P`` written to ``u_hist``,
+#. front: line ``2k - 2`` out of the ``E`` rows of all three components, and at depth 1
+   meanwhile the DC rows of Cb, Cr and Y for step ``k``,
+#. Cb: DC row and coarse pass (depth 2, when due), then the finest pass with ``P`` written
+   to ``u_hist``,
 #. Cr: the same,
 #. Y: the same, except that the finest pass sends ``P`` to the output as line ``2k - 1``,
-   together with the Cb and Cr ``P`` rows read from ``u_hist``,
-#. line ``2k`` out of the ``E`` rows of all three components.
+   together with the Cb and Cr ``P`` rows read from ``u_hist``.
 
 Luma runs last because its finest pass is the only one that can feed the output while
-it lifts, and it needs the finished chroma rows of the same step. Step 0 has no line
-``2k - 1`` and step ``h`` has no line ``2k``. ``synth_pic_done`` is pulsed with the last
+it lifts, and it needs the finished chroma rows of the same step. Step 0 has no front at
+depth 2 and no line ``2k - 1``, and step ``h`` has no DC rows. ``synth_pic_done`` is pulsed with the last
 beat of the finest Y row ``h - 1``. The next picture starts when the last line has left
 the lifting units.
 
@@ -92,7 +94,9 @@ are never lifted at the same time. Each finished chroma odd row therefore waits 
 ``u_hist`` for the luma pass, and each coarse odd row waits for the finest pass of its
 component. The coarse odd rows of the three components share one buffer, because each is
 read by the pass right after it, and the DC row of the coarse level is loaded into the
-upper half of that buffer. The map is fixed for the largest window of 17 slices.
+upper half of that buffer. At depth 1 the DC rows of all three components are held at
+once, because they arrive during the front. The map is fixed for the largest window of
+17 slices.
 
 ===========  =====================================  ======================================
 Words        Depth 2                                Depth 1
@@ -100,10 +104,10 @@ Words        Depth 2                                Depth 1
 0-271        finest Y ``O`` and ``E``               the same
 272-475      finest Cb ``O``, ``E`` and ``P``       the same
 476-679      finest Cr ``O``, ``E`` and ``P``       the same
-680-815      coarse Y ``O`` and ``E``               free
+680-815      coarse Y ``O`` and ``E``               DC rows of Y (680), Cb (748), Cr (782)
 816-951      coarse Cb and Cr ``O`` and ``E``       free
-952-985      coarse odd row buffer, lower half      DC row, lower half
-986-1019     DC row, within the coarse odd row      DC row, upper half
+952-985      coarse odd row buffer, lower half      free
+986-1019     DC row, within the coarse odd row      free
 1020-1023    free                                   free
 ===========  =====================================  ======================================
 
@@ -114,10 +118,10 @@ prints the word ranges. It exits with an error when no pair fits.
 =====================  =====  =====  ======  =======  ======  ============
 Wavelet                Depth  State  Parked  Buffers  Peak    Result
 =====================  =====  =====  ======  =======  ======  ============
-LeGall 5/3             1      2176   544     272      2992    fits
+LeGall 5/3             1      2176   544     544      3264    fits
 LeGall 5/3             2      3264   544     272      4080    fits
 LeGall 5/3             3      3808   544     408      4760    does not fit
-Deslauriers-Dubuc 9/7  1      5440   544     272      6256    does not fit
+Deslauriers-Dubuc 9/7  1      5440   544     544      6528    does not fit
 Deslauriers-Dubuc 9/7  2      8160   544     272      8976    does not fit
 Deslauriers-Dubuc 9/7  3      9520   544     408      10472   does not fit
 =====================  =====  =====  ======  =======  ======  ============
@@ -192,24 +196,23 @@ Throughput
 An inner stripe of a 1920-pixel picture has a 544-pixel window with 272 luma and 136
 chroma columns in each finest band row. One step makes two lines.
 
-===============================================  =======  =======
-Task                                             Depth 1  Depth 2
-===============================================  =======  =======
-Cb and Cr: DC rows, coarse passes (half)         272      272
-Cb and Cr finest passes, 68 groups of six        816      828
-Y: DC row, coarse pass (half)                    272      272
-Y finest pass with line ``2k - 1``               816      822
-line ``2k``, 69 frames of six                    414      414
-total for two lines                              2,590    2,608
-===============================================  =======  =======
+=======================================================  =======  =======
+Task                                                     Depth 1  Depth 2
+=======================================================  =======  =======
+front: the longer of line ``2k - 2`` and the DC rows     544      414
+Cb and Cr: DC rows, coarse passes (half)                 none     272
+Cb and Cr finest passes, 68 groups of six                816      828
+Y: DC row, coarse pass (half)                            none     272
+Y finest pass with line ``2k - 1``                       816      822
+total for two lines                                      2,176    2,608
+=======================================================  =======  =======
 
-The unit runs measure 1,351 cycles per line at depth 1 and 1,335 at depth 2 for an inner
-1920-pixel stripe with the band stream and ``pix_ready`` always ready, against the 1,525
-of *Sevillana-VDEC implementation plan*, section "Throughput". The excess over the table
-is mostly frames held back by the queue credit. A window line of 1,088 samples so takes
-1.24 cycles a sample, short of one sample a cycle. At depth 1 the three DC rows could
-arrive while line ``2k`` goes out, which would save 544 cycles a step, but the depth-2 map
-has no room for them.
+Line ``2k - 2`` takes 69 frames of six cycles (414), and the DC rows of depth 1 are 544
+beats. The unit runs measure 1,132 cycles per line at depth 1 and 1,336 at depth 2 for an
+inner 1920-pixel stripe with the band stream and ``pix_ready`` always ready, against the
+1,525 of *Sevillana-VDEC implementation plan*, section "Throughput". A window line of
+1,088 samples so takes 1.04 cycles a sample at depth 1 and 1.23 at depth 2, where the
+coarse level and its DC row cannot overlap the output for lack of history.
 
 Verification
 ------------
@@ -225,22 +228,22 @@ picture and expects the second whole.
 ==================  ==============================  ======  ============  ======  ===========
 Case                Pictures, depth                 Stripe  Gaps, stalls  Result  Line cycles
 ==================  ==============================  ======  ============  ======  ===========
-inner_1920          1920 x 16, 1                    1       none          pass    1,351
-inner_stalls        1920 x 32, 1                    2       30%, 40%      pass    1,568
-left_two_pictures   576 x 24, 1920 x 16, 1          0       20%, 20%      pass    1,399
-right_1920          1920 x 32, 1                    3       10%, 10%      pass    1,308
-narrow_last_stripe  576 x 16, 672 x 16, 1           1       50%, 10%      pass    602
-stripe_outside      384 x 16, 672 x 16, 1           1       10%, none     pass    587
-smallest            96 x 16, 1                      0       none, 60%     pass    311
-abort_early         1920 x 32, 1920 x 16, 1         1       10%, 20%      pass    1,355
-abort_late          1920 x 32, 960 x 16, 1          2       20%, none     pass    1,422
-depth2_inner        1920 x 16, 2                    1       none          pass    1,335
-depth2_stalls       1920 x 32, 2                    2       30%, 40%      pass    1,476
-depth2_then_1       576 x 24 at 2, 1920 x 16 at 1   0       20%, 20%      pass    1,371
-depth1_then_2       1920 x 32 at 1, 960 x 24 at 2   3       10%, none     pass    1,304
-depth2_narrow       672 x 16, 576 x 32, 2           1       none, 50%     pass    465
-depth2_smallest     96 x 16, 2                      0       40%, 40%      pass    287
-depth2_abort        1920 x 32 at 2, 1920 x 16 at 1  1       none, 10%     pass    1,415
+inner_1920          1920 x 16, 1                    1       none          pass    1,132
+inner_stalls        1920 x 32, 1                    2       30%, 40%      pass    1,269
+left_two_pictures   576 x 24, 1920 x 16, 1          0       20%, 20%      pass    1,180
+right_1920          1920 x 32, 1                    3       10%, 10%      pass    1,086
+narrow_last_stripe  576 x 16, 672 x 16, 1           1       50%, 10%      pass    530
+stripe_outside      384 x 16, 672 x 16, 1           1       10%, none     pass    495
+smallest            96 x 16, 1                      0       none, 60%     pass    269
+abort_early         1920 x 32, 1920 x 16, 1         1       10%, 20%      pass    1,140
+abort_late          1920 x 32, 960 x 16, 1          2       20%, none     pass    1,182
+depth2_inner        1920 x 16, 2                    1       none          pass    1,336
+depth2_stalls       1920 x 32, 2                    2       30%, 40%      pass    1,475
+depth2_then_1       576 x 24 at 2, 1920 x 16 at 1   0       20%, 20%      pass    1,279
+depth1_then_2       1920 x 32 at 1, 960 x 24 at 2   3       10%, none     pass    1,085
+depth2_narrow       672 x 16, 576 x 32, 2           1       none, 50%     pass    467
+depth2_smallest     96 x 16, 2                      0       40%, 40%      pass    288
+depth2_abort        1920 x 32 at 2, 1920 x 16 at 1  1       none, 10%     pass    1,226
 ==================  ==============================  ======  ============  ======  ===========
 
 The unit runs do not cover the real store, the DC prediction, pictures taller than 64
@@ -250,19 +253,19 @@ Synthesis
 ---------
 
 A trial synthesis of ``vdec_stripe`` with the store as a black box, at the slow corner and
-9.708 ns, meets the clock with 0.08 ns to spare by the synthesis estimate, which spends
+9.708 ns, meets the clock with 0.07 ns to spare by the synthesis estimate, which spends
 the slack on area. The netlist passes five of the unit cases in the simulator with the
 kit's cell models (``tools/back_gate.sh``).
 
 ===================  =======  =========
 Unit                 Cells    Registers
 ===================  =======  =========
-``lift_horizontal``  5,759    1,068
-``lift_vertical``    4,613    770
-``pixel_pack``       3,164    600
-``synth_ctrl``       1,599    211
-top and wrappers     1,312    288
-total                16,447   2,937
+``lift_horizontal``  5,829    1,068
+``lift_vertical``    4,538    771
+``pixel_pack``       3,153    599
+``synth_ctrl``       1,666    216
+top and wrappers     1,365    288
+total                16,551   2,942
 ===================  =======  =========
 
 The top and wrappers row holds the boundary registers, the capture flop of ``u_hist``,
