@@ -37,6 +37,64 @@ module slice_input #(
   output logic [15:0] allocated
 );
 
+
+  // Beats are taken whenever they come, because the partition's boundary registers keep up to
+  // four beats on their way after slc_ready falls. slc_ready therefore asks for five free entries.
+  localparam int BEATS = 6;
+
+  logic [79:0] beat_entry [BEATS];
+  logic [2:0]  beat_count;
+  logic [2:0]  beat_read;
+  logic [2:0]  beat_write;
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic        in_first;
+  logic        in_last;
+  logic        in_pic;
+  logic [5:0]  in_x;
+  logic [7:0]  in_y;
+  logic [6:0]  in_qindex;
+  logic [11:0] in_ylen;
+  logic [11:0] in_len;
+
+  assign slc_ready = !abort && beat_count <= 3'(BEATS - 5);
+  assign in_valid = beat_count != 3'd0;
+  assign {in_data, in_first, in_last, in_pic, in_x, in_y, in_qindex, in_ylen, in_len} = beat_entry[beat_read];
+
+  function automatic logic [2:0] beat_next(input logic [2:0] index);
+    return (index == 3'(BEATS - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (slc_valid) begin
+      beat_entry[beat_write] <= {slc_data, slc_first, slc_last, slc_pic, slc_x, slc_y, slc_qindex,
+                                 (slc_ylen > 16'd4095) ? 12'd4095 : slc_ylen[11:0],
+                                 (slc_len > 16'd4095) ? 12'd4095 : slc_len[11:0]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+      beat_read <= '0;
+      beat_write <= '0;
+    end else if (abort) begin
+      beat_count <= '0;
+      beat_read <= '0;
+      beat_write <= '0;
+    end else begin
+      if (slc_valid) begin
+        beat_write <= beat_next(beat_write);
+      end
+      if (beat) begin
+        beat_read <= beat_next(beat_read);
+      end
+      beat_count <= beat_count + (slc_valid ? 3'd1 : 3'd0) - (beat ? 3'd1 : 3'd0);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || abort) slc_valid |-> beat_count < 3'(BEATS) || beat)
+    else $error("slice beat arrived with the input queue full");
   // a slice takes at most 5 record words and 40 payload words
   localparam int RESERVE = 48;
   localparam int MAX_PAYLOAD = 40;
@@ -95,16 +153,18 @@ module slice_input #(
   logic [63:0] held_data [2];
   logic        header_pending;
 
+  logic take;
+
   always_comb begin
-    slc_ready = !abort && !header_pending && !held[1];
+    take = !header_pending && !held[1];
     if (!in_slice) begin
-      slc_ready = slc_ready && room && row_space && (load_set_free || !slc_pic);
+      take = take && room && row_space && (load_set_free || !in_pic);
     end
   end
 
   logic beat;
 
-  assign beat = slc_valid && slc_ready;
+  assign beat = in_valid && take;
 
   // words of this beat
   logic        push_payload;
@@ -126,13 +186,13 @@ module slice_input #(
     beat_ylen = ylen;
     beat_len = len;
     beat_depth = depth;
-    if (slc_first) begin
+    if (in_first) begin
       beat_record = head;
       beat_words = '0;
-      beat_qindex = slc_qindex;
-      beat_ylen = (slc_ylen > 16'd4095) ? 12'd4095 : slc_ylen[11:0];
-      beat_len = (slc_len > 16'd4095) ? 12'd4095 : slc_len[11:0];
-      if (slc_pic) begin
+      beat_qindex = in_qindex;
+      beat_ylen = in_ylen;
+      beat_len = in_len;
+      if (in_pic) begin
         beat_depth = cfg_depth;
       end
     end
@@ -141,10 +201,10 @@ module slice_input #(
   always_comb begin
     logic [31:0] high;
     logic [31:0] low;
-    high = (half && !slc_first) ? upper : slc_data;
-    low = (half && !slc_first) ? slc_data : 32'hffff_ffff;
+    high = (half && !in_first) ? upper : in_data;
+    low = (half && !in_first) ? in_data : 32'hffff_ffff;
     payload_word = {high, low};
-    word_ends = ((half && !slc_first) || slc_last) && beat_words < 7'(MAX_PAYLOAD);
+    word_ends = ((half && !in_first) || in_last) && beat_words < 7'(MAX_PAYLOAD);
     push_payload = beat && word_ends;
   end
 
@@ -152,8 +212,8 @@ module slice_input #(
   logic [11:0] word_addr;
   logic [11:0] beat_head;
 
-  assign word_addr = slc_first ? ring_add(head, 7'd5) : head;
-  assign beat_head = ring_add(head, (slc_first ? 7'd5 : 7'd0) + (word_ends ? 7'd1 : 7'd0));
+  assign word_addr = in_first ? ring_add(head, 7'd5) : head;
+  assign beat_head = ring_add(head, (in_first ? 7'd5 : 7'd0) + (word_ends ? 7'd1 : 7'd0));
 
   assign header_word = {16'd0, depth_of_slice, words, qindex, 4'd0, ylen, 4'd0, len};
 
@@ -198,7 +258,7 @@ module slice_input #(
       if (beat) begin
         head <= beat_head;
       end
-      allocated <= allocated + ((beat && slc_first) ? 16'd5 : 16'd0) + (push_payload ? 16'd1 : 16'd0);
+      allocated <= allocated + ((beat && in_first) ? 16'd5 : 16'd0) + (push_payload ? 16'd1 : 16'd0);
 
       if (write_ready && held[0]) begin
         held[0] <= held[1] || push_payload;
@@ -207,27 +267,27 @@ module slice_input #(
         held[0] <= 1'b1;
         held[1] <= held[0];
       end
-      if (beat && slc_last) begin
+      if (beat && in_last) begin
         header_pending <= 1'b1;
       end else if (header_pending && !held[0] && write_ready) begin
         header_pending <= 1'b0;
       end
 
       if (beat) begin
-        in_slice <= !slc_last;
-        half <= slc_first ? !slc_last : !half;
+        in_slice <= !in_last;
+        half <= in_first ? !in_last : !half;
       end
 
-      row_push <= beat && slc_first && (slc_x == first_column || slc_pic);
-      pic_start <= beat && slc_first && slc_pic;
+      row_push <= beat && in_first && (in_x == first_column || in_pic);
+      pic_start <= beat && in_first && in_pic;
 
-      if (beat && slc_last && row_last) begin
+      if (beat && in_last && row_last) begin
         row_pending <= 1'b1;
         row_end <= beat_head;
       end
 
       row_complete <= 1'b0;
-      if (row_pending && !held[0] && !header_pending && !(beat && slc_last)) begin
+      if (row_pending && !held[0] && !header_pending && !(beat && in_last)) begin
         row_pending <= 1'b0;
         row_complete <= 1'b1;
       end
@@ -252,32 +312,32 @@ module slice_input #(
   end
 
   always_ff @(posedge clk) begin
-    if (beat && slc_first) begin
+    if (beat && in_first) begin
       record <= beat_record;
       qindex <= beat_qindex;
       ylen <= beat_ylen;
       len <= beat_len;
-      row_last <= slc_x == ((slc_pic ? window_end_now : last_column));
+      row_last <= in_x == ((in_pic ? window_end_now : last_column));
       row_start <= head;
-      row_y <= slc_y;
-      row_pic <= slc_pic;
-      row_slices <= slc_pic ? slices_now : slices;
+      row_y <= in_y;
+      row_pic <= in_pic;
+      row_slices <= in_pic ? slices_now : slices;
     end
-    if (beat && slc_first) begin
+    if (beat && in_first) begin
       depth_of_slice <= beat_depth;
     end
-    if (beat && slc_first && slc_pic) begin
+    if (beat && in_first && in_pic) begin
       last_column <= window_end_now;
       slices <= slices_now;
       depth <= cfg_depth;
     end
     if (beat) begin
-      if (!half || slc_first) begin
-        upper <= slc_data;
+      if (!half || in_first) begin
+        upper <= in_data;
       end
       if (push_payload) begin
         words <= beat_words + 7'd1;
-      end else if (slc_first) begin
+      end else if (in_first) begin
         words <= '0;
       end
     end

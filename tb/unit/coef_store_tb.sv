@@ -110,7 +110,8 @@ module coef_store_tb;
     );
   end
 
-  // slice feed with random gaps; cfg_ follows the picture of the beat on offer
+  // Slice feed with random gaps. As at the partition boundary, the feed sees slc_ready two cycles
+  // late and its beats reach the store two cycles after they leave, and every beat that arrives counts.
   int beat_index = 0;
   int feed_picture = 0;
   int random_state = SEED;
@@ -120,33 +121,49 @@ module coef_store_tb;
     return (random_state >>> 8) & 32'hffff;
   endfunction
 
-  assign slc_beat = beat_memory[(beat_index < BEATS) ? beat_index : BEATS - 1];
+  logic       feed_gap = 1'b1;
+  logic [1:0] ready_delay = '0;
+  logic [1:0] stage_valid = '0;
+  logic [95:0] stage_beat [2];
+  int         stage_picture [2];
+  int         store_picture = 0;
+  logic       launch;
+
+  assign launch = rst_n && beat_index < BEATS && !feed_gap && ready_delay[1];
+
+  always_ff @(posedge clk) begin
+    ready_delay <= {ready_delay[0], slc_ready};
+    if (rst_n) begin
+      feed_gap <= (next_random() % 8) == 0;
+    end
+    stage_valid <= {stage_valid[0], launch};
+    stage_beat[0] <= beat_memory[(beat_index < BEATS) ? beat_index : BEATS - 1];
+    stage_beat[1] <= stage_beat[0];
+    stage_picture[0] <= feed_picture;
+    stage_picture[1] <= stage_picture[0];
+    if (launch) begin
+      beat_index <= beat_index + 1;
+      if (beat_index + 1 < BEATS && beat_memory[beat_index + 1][86] && beat_memory[beat_index + 1][88]) begin
+        feed_picture <= feed_picture + 1;
+      end
+    end
+    if (stage_valid[1]) begin
+      store_picture <= stage_picture[1];
+    end
+  end
+
+  assign slc_valid = stage_valid[1];
+  assign slc_beat = stage_beat[1];
 
   always_comb begin
     logic [119:0] entry;
-    entry = picture_memory[feed_picture];
+    entry = picture_memory[stage_valid[1] ? stage_picture[1] : store_picture];
     cfg_width = entry[119:108];
     cfg_height = entry[107:96];
     cfg_wavelet = entry[92];
     cfg_depth = entry[89:88];
     cfg_qmatrix = entry[85:16];
   end
-
-  logic feed_gap = 1'b1;
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      feed_gap <= (next_random() % 8) == 0;
-      if (slc_valid && slc_ready) begin
-        beat_index <= beat_index + 1;
-        if (beat_index + 1 < BEATS && beat_memory[beat_index + 1][86] && beat_memory[beat_index + 1][88]) begin
-          feed_picture <= feed_picture + 1;
-        end
-      end
-    end
-  end
-
-  assign slc_valid = rst_n && beat_index < BEATS && !feed_gap;
 
   // parser load, for the throughput figures
   always @(posedge dut.parser_clk) begin
