@@ -45,7 +45,7 @@ module coef_store #(
   output logic         band_last
 );
 
-  localparam int MAX_ROWS = 64;
+  localparam int MAX_ROWS = 544;
   localparam int MAX_COLUMNS = 272;
   localparam int MAX_PICTURES = 2;
   localparam int MAX_LEVELS = 3;
@@ -148,15 +148,20 @@ module coef_store #(
         picture <= picture + 1;
       end
 
+      // the request carries the low eight bits of the row, which must move forward
       if (band_req_valid && band_req_ready) begin
-        if (int'(band_req_row) <= last_row[band_req_comp][band_req_level]) begin
+        int last;
+        int step;
+        last = last_row[band_req_comp][band_req_level];
+        step = (int'(band_req_row) - last) & 255;
+        if (step == 0) begin
           $error("band row %0d of component %0d level %0d requested out of order",
                  band_req_row, band_req_comp, band_req_level);
         end
-        last_row[band_req_comp][band_req_level] = int'(band_req_row);
+        last_row[band_req_comp][band_req_level] = last + step;
         queue_comp.push_back(int'(band_req_comp));
         queue_level.push_back(int'(band_req_level));
-        queue_row.push_back(int'(band_req_row));
+        queue_row.push_back(last + step);
       end
 
       if (band_valid && band_ready) begin

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 import vc2  # noqa: E402
 
-MAX_ROWS = 64
+MAX_ROWS = 544
 MAX_COLUMNS = 272
 MAX_PICTURES = 2
 MAX_LEVELS = 3
@@ -83,7 +83,7 @@ def main():
 
     generator = np.random.default_rng(args.seed)
     os.makedirs(args.out, exist_ok=True)
-    memory = np.zeros((MAX_PICTURES, 3, MAX_LEVELS, MAX_ROWS, MAX_COLUMNS), dtype=np.int64)
+    rows_out = []
     expected = []
     sizes = []
     counts = []
@@ -101,19 +101,22 @@ def main():
                 start = (32 * first // divide) >> shift
                 end = (32 * (last + 1) // divide) >> shift
                 if level == 0:
-                    memory[number, component, 0, :bands[0].shape[0], :end - start] = bands[0][:, start:end]
-                    continue
-                hl, lh, hh = (band[:, start:end] for band in bands[3 * level - 2:3 * level + 1])
-                packed = (hl & 0xFFFF) | (lh & 0xFFFF) << 16 | (hh & 0xFFFF) << 32
-                memory[number, component, level, :hl.shape[0], :end - start] = packed
+                    packed = bands[0][:, start:end] & 0xFFFF
+                else:
+                    hl, lh, hh = (band[:, start:end] for band in bands[3 * level - 2:3 * level + 1])
+                    packed = (hl & 0xFFFF) | (lh & 0xFFFF) << 16 | (hh & 0xFFFF) << 32
+                for row, values in enumerate(packed):
+                    base = (((number * 3 + component) * MAX_LEVELS + level) * MAX_ROWS + row) * MAX_COLUMNS
+                    rows_out.append((base, values))
         words = stripe_words(planes, args.stripe, width, height, depth) if 480 * args.stripe < width else []
         expected += words
         sizes.append((width, height, depth))
         counts.append(len(words))
 
     with open(os.path.join(args.out, "bands.hex"), "w") as handle:
-        for value in memory.reshape(-1):
-            handle.write(f"{int(value) & 0xFFFFFFFFFFFF:012x}\n")
+        for base, values in rows_out:
+            handle.write(f"@{base:x}\n")
+            handle.write("".join(f"{int(value):012x}\n" for value in values))
     with open(os.path.join(args.out, "expected.hex"), "w") as handle:
         for word in expected:
             handle.write(f"{word:08x}\n")
