@@ -48,6 +48,7 @@ depth1_then_2|--stripe 3 --size 1920x32:1 --size 960x24:2 --seed 34|+gap=10
 depth2_narrow|--stripe 1 --size 672x16:2 --size 576x32:2 --seed 35|+stall=50
 depth2_smallest|--stripe 0 --size 96x16:2 --seed 36|+gap=40 +stall=40
 depth2_abort|--stripe 1 --size 1920x32:2 --size 1920x16:1 --seed 37|+abort=9000 +stall=10
+tall_1080|--stripe 0 --size 96x1080:1 --size 192x1080:2 --seed 41|+gap=10 +stall=10
 "
 
 passed=0
