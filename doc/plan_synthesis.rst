@@ -225,29 +225,31 @@ order per component and level and the burst lengths, and inserts random gaps in 
 stream and random low cycles on ``pix_ready``. An abort case drops the rest of the first
 picture and expects the second whole.
 
-==================  ==============================  ======  ============  ======  ===========
-Case                Pictures, depth                 Stripe  Gaps, stalls  Result  Line cycles
-==================  ==============================  ======  ============  ======  ===========
-inner_1920          1920 x 16, 1                    1       none          pass    1,132
-inner_stalls        1920 x 32, 1                    2       30%, 40%      pass    1,269
-left_two_pictures   576 x 24, 1920 x 16, 1          0       20%, 20%      pass    1,180
-right_1920          1920 x 32, 1                    3       10%, 10%      pass    1,086
-narrow_last_stripe  576 x 16, 672 x 16, 1           1       50%, 10%      pass    530
-stripe_outside      384 x 16, 672 x 16, 1           1       10%, none     pass    495
-smallest            96 x 16, 1                      0       none, 60%     pass    269
-abort_early         1920 x 32, 1920 x 16, 1         1       10%, 20%      pass    1,140
-abort_late          1920 x 32, 960 x 16, 1          2       20%, none     pass    1,182
-depth2_inner        1920 x 16, 2                    1       none          pass    1,336
-depth2_stalls       1920 x 32, 2                    2       30%, 40%      pass    1,475
-depth2_then_1       576 x 24 at 2, 1920 x 16 at 1   0       20%, 20%      pass    1,279
-depth1_then_2       1920 x 32 at 1, 960 x 24 at 2   3       10%, none     pass    1,085
-depth2_narrow       672 x 16, 576 x 32, 2           1       none, 50%     pass    467
-depth2_smallest     96 x 16, 2                      0       40%, 40%      pass    288
-depth2_abort        1920 x 32 at 2, 1920 x 16 at 1  1       none, 10%     pass    1,226
-==================  ==============================  ======  ============  ======  ===========
+==================  ===============================  ======  ============  ======  ===========
+Case                Pictures, depth                  Stripe  Gaps, stalls  Result  Line cycles
+==================  ===============================  ======  ============  ======  ===========
+inner_1920          1920 x 16, 1                     1       none          pass    1,132
+inner_stalls        1920 x 32, 1                     2       30%, 40%      pass    1,269
+left_two_pictures   576 x 24, 1920 x 16, 1           0       20%, 20%      pass    1,180
+right_1920          1920 x 32, 1                     3       10%, 10%      pass    1,086
+narrow_last_stripe  576 x 16, 672 x 16, 1            1       50%, 10%      pass    530
+stripe_outside      384 x 16, 672 x 16, 1            1       10%, none     pass    495
+smallest            96 x 16, 1                       0       none, 60%     pass    269
+abort_early         1920 x 32, 1920 x 16, 1          1       10%, 20%      pass    1,140
+abort_late          1920 x 32, 960 x 16, 1           2       20%, none     pass    1,182
+depth2_inner        1920 x 16, 2                     1       none          pass    1,336
+depth2_stalls       1920 x 32, 2                     2       30%, 40%      pass    1,475
+depth2_then_1       576 x 24 at 2, 1920 x 16 at 1    0       20%, 20%      pass    1,279
+depth1_then_2       1920 x 32 at 1, 960 x 24 at 2    3       10%, none     pass    1,085
+depth2_narrow       672 x 16, 576 x 32, 2            1       none, 50%     pass    467
+depth2_smallest     96 x 16, 2                       0       40%, 40%      pass    288
+depth2_abort        1920 x 32 at 2, 1920 x 16 at 1   1       none, 10%     pass    1,226
+tall_1080           96 x 1080 at 1, 192 x 1080 at 2  0       10%, 10%      pass    366
+==================  ===============================  ======  ============  ======  ===========
 
-The unit runs do not cover the real store, the DC prediction, pictures taller than 64
-lines, a row number above 255, or scan.
+The tall case takes band rows past 255, whose requests carry only the low eight bits.
+The unit runs do not cover the real store, the DC prediction, a 1080-line picture of full
+width, or scan.
 
 Synthesis
 ---------
