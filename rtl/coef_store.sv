@@ -579,13 +579,14 @@ module coef_store #(
     end
   end
 
-  // band reader: one group of words (HL, LH, HH) at a time
-  logic [9:0]  stream_group;
+  // band reader: one group of words (HL, LH, HH) is emitted while the next one is read
+  logic [9:0]  fetch_group;
+  logic [9:0]  emit_group;
   logic [6:0]  stream_groups;
-  logic [1:0]  stream_word;
   logic [1:0]  group_words;
   logic [1:0]  words_issued;
   logic [1:0]  words_back;
+  logic [63:0] stage [3];
   logic [63:0] group [3];
   logic        group_valid;
   logic [1:0]  beat;
@@ -600,7 +601,7 @@ module coef_store #(
   assign stream_groups = level_row_words[request_level];
 
   always_comb begin
-    reader_addr = level_base[request_level][reader_part] + 12'(stream_group);
+    reader_addr = level_base[request_level][reader_part] + 12'(fetch_group);
     if (words_issued == 2'd1) begin
       reader_addr = reader_addr + {5'd0, stream_groups};
     end else if (words_issued == 2'd2) begin
@@ -608,20 +609,24 @@ module coef_store #(
     end
   end
 
-  assign reader_request = stream_active && !group_valid && words_issued != group_words;
+  assign reader_request = stream_active && fetch_group < 10'(stream_groups) && words_issued != group_words;
   assign port_valid[READER_PORT] = reader_request;
   assign port_write[READER_PORT] = 1'b0;
   assign port_addr[READER_PORT] = reader_addr;
   assign port_wdata[READER_PORT] = '0;
 
   logic       beat_taken;
+  logic       group_end;
+  logic       stage_move;
   logic [1:0] lane;
 
   assign beat_taken = band_valid && band_ready;
+  assign group_end = beat_taken && beat == beats;
+  assign stage_move = stream_active && words_back == group_words && (!group_valid || group_end);
   assign lane = reader_part ? {beat[0], request_comp == 2'd2} : beat;
 
   assign band_valid = group_valid;
-  assign band_last = beat == beats && stream_group == 10'(stream_groups) - 10'd1;
+  assign band_last = beat == beats && emit_group == 10'(stream_groups) - 10'd1;
 
   always_comb begin
     if (request_level == 2'd0) begin
@@ -648,9 +653,9 @@ module coef_store #(
       if (stream_done) begin
         stream_active <= 1'b0;
       end
-      if (port_rvalid[READER_PORT] && words_back + 2'd1 == group_words) begin
+      if (stage_move) begin
         group_valid <= 1'b1;
-      end else if (beat_taken && beat == beats) begin
+      end else if (group_end) begin
         group_valid <= 1'b0;
       end
     end
@@ -658,7 +663,8 @@ module coef_store #(
 
   always_ff @(posedge clk) begin
     if (!stream_active) begin
-      stream_group <= '0;
+      fetch_group <= '0;
+      emit_group <= '0;
       words_issued <= '0;
       words_back <= '0;
       beat <= '0;
@@ -667,15 +673,20 @@ module coef_store #(
         words_issued <= words_issued + 2'd1;
       end
       if (port_rvalid[READER_PORT]) begin
-        group[words_back] <= port_rdata[READER_PORT];
-        words_back <= (words_back + 2'd1 == group_words) ? 2'd0 : words_back + 2'd1;
+        stage[words_back] <= port_rdata[READER_PORT];
+        words_back <= words_back + 2'd1;
+      end
+      if (stage_move) begin
+        group <= stage;
+        words_issued <= '0;
+        words_back <= '0;
+        fetch_group <= fetch_group + 10'd1;
       end
       if (beat_taken) begin
         beat <= beat + 2'd1;
         if (beat == beats) begin
           beat <= '0;
-          words_issued <= '0;
-          stream_group <= stream_group + 10'd1;
+          emit_group <= emit_group + 10'd1;
         end
       end
     end

@@ -119,6 +119,7 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--stripe", type=int, default=1)
+    parser.add_argument("--wide-only", action="store_true", help="only the 1920-wide picture, for the parser load")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -129,6 +130,8 @@ def main():
         build_picture(rng, 576, 32, 1, 0, 200, args.stripe),
         build_picture(rng, 576, 48, 2, 1, 260, args.stripe),
     ]
+    if args.wide_only:
+        pictures = pictures[:1]
 
     beats = []
     requests = []
