@@ -10,7 +10,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 mkdir -p "$out"
-python3 "$root/tb/unit/front_vectors.py" "$out/vectors" --seed "$seed"
+python3 "$root/tb/unit/front_vectors.py" "$out/vectors" --seed "$seed" ${VECTORS:-}
 
 cat > "$out/files.f" <<LIST
 $root/rtl/clock_gate.sv
