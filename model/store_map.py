@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Peak occupancy of a partition's coefficient store under the front end's schedule.
-
-Slices of a 1920 x 1080 picture at 2:1 arrive in raster order, and each goes
-to the one or two partitions whose window holds it. A partition keeps every
-slice compressed in a ring of records until each level has decoded the last
-band row of that slice row. The four partitions synthesize in lockstep, and a
-line starts when every partition holds the slice rows that it needs. Prints
-one row per wavelet and depth.
+"""Peak occupancy of a partition's coefficient store at 2:1, for each wavelet and depth.
 """
 
 import argparse
