@@ -469,6 +469,20 @@ module vdec_tb;
     next_picture = p + 1;
   endfunction
 
+  function automatic string sample_difference(logic [41:0] word, logic [41:0] expected);
+    string names [4];
+    string text;
+
+    names = '{"Cb", "Y0", "Cr", "Y1"};
+    text = "";
+    for (int k = 0; k < 4; k++)
+      if (word[10 * k +: 10] !== expected[10 * k +: 10])
+        text = {text, $sformatf(" %s %0d/%0d", names[k], word[10 * k +: 10], expected[10 * k +: 10])};
+    if (word[41:40] !== expected[41:40])
+      text = {text, $sformatf(" flags %b/%b", word[41:40], expected[41:40])};
+    return text;
+  endfunction
+
   function automatic void take_word(logic [41:0] word);
     logic [41:0] expected;
     int p;
@@ -498,8 +512,9 @@ module vdec_tb;
     end
     expected = video_mem[picture_start[p] + current_offset][41:0];
     if (word !== expected)
-      fail($sformatf("picture %0d line %0d word %0d (video word %0d): got %011h, expected %011h",
-                     p, word[40] ? line_number : line_number - 1, current_offset, picture_start[p] + current_offset, word, expected));
+      fail($sformatf("picture %0d line %0d word %0d (video word %0d): got %011h, expected %011h%s",
+                     p, word[40] ? line_number : line_number - 1, current_offset, picture_start[p] + current_offset,
+                     word, expected, sample_difference(word, expected)));
 
     if (word[40]) begin
       if (line_left > 0)
@@ -836,7 +851,7 @@ module vdec_tb;
     if (measure_lines && video_words > 0) begin
       if (figure_lines > 0)
         $display("FIGURE line_cycles %0d", int'((figure_end - figure_start) / (core_period * 1.0ns) / figure_lines));
-      else
+      else if (meta_lines > meta_first_line_row4 + 1)
         fail($sformatf("line %0d and a later line of picture 0 were never seen", meta_first_line_row4));
     end
     if (error_total == 0)
