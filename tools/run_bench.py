@@ -12,6 +12,7 @@ parser.add_argument("--design", default="design.json")
 parser.add_argument("--out", default="build/tb/poppy")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--timeout", type=int, default=1200)
+parser.add_argument("--threads", type=int, default=4)
 parser.add_argument("--extra", action="append", default=[], help="another plusarg or option for every run")
 args = parser.parse_args()
 
@@ -55,7 +56,8 @@ for entry in runs:
     log = os.path.join(args.out, "".join(c if c.isalnum() else "_" for c in name) + ".log")
     # the sram models carry timing checks that zero-delay rtl trips on every edge
     command = ["poppy", "sim", "-f", os.path.join(args.out, "files.f"), "--top", bench["top"],
-               "-nospecify", "--seed", str(args.seed)] + entry.split() + args.extra + [f"+period_ns={period}"]
+               "-nospecify", "--threads", str(args.threads), "--build-threads", str(args.threads),
+               "--seed", str(args.seed)] + entry.split() + args.extra + [f"+period_ns={period}"]
     start = time.time()
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
