@@ -268,17 +268,20 @@ both wavelets, random matrices and slice sizes, magnitudes up to 2^40 and some s
 whose luma length fills the slice) and takes the expected coefficients from the reference
 model's slice parser. The bench feeds the beats through two cycles of delay each way, as
 at the partition boundary, requests every band row of every level and component, and
-compares each band word.
+compares each band word. It aborts the stream once in the first picture, while rows are
+being decoded and sent, and then sends the whole stream again.
 
 ===============================================  ========================================
 Check                                            Result
 ===============================================  ========================================
-band words compared, ``PARSERS`` 1 to 4          46,720 each, all equal
+band words compared, ``PARSERS`` 1 to 4          46,720 each after the abort, all equal
+``slc_ready`` after the abort                    high again in the next cycle
+abort check, band reader left running            fails on the first word
 ring fills and back-pressure holds the stream    yes, 1920-wide picture
 ring overflow assertion, reserve cut to 4        fires at 2,325 words
 lane overwrite assertion, grant ignored          fires
 input queue assertion, ready three cycles late   fires
 ===============================================  ========================================
 
-The bench does not cover ``abort``, a picture whose stripe is empty, slice rows missing
-from the stream, or the read-ahead of a row whose slice row arrives late.
+The bench does not cover a picture whose stripe is empty, slice rows missing from the
+stream, a back end that skips rows, or ``synth_pic_done`` before every row was asked for.

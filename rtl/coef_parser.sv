@@ -234,8 +234,10 @@ module coef_parser #(
   assign position = {head_index + {5'd0, offset[6]}, offset[5:0]};
 
   logic segment_done;
+  logic last_segment;
 
   assign segment_done = decode && found && codes_left == 9'd1;
+  assign last_segment = index_mode ? band + 4'd1 == last_band : (level == 2'd0 || orient == 2'd2);
 
   // the pointer holds a band's end one cycle after its last code, which keeps the adder off the loop
   logic       end_pending;
@@ -274,7 +276,7 @@ module coef_parser #(
   logic        more_bands;
 
   assign more_bands = !index_mode && level != 2'd0 && orient != 2'd2;
-  assign ahead_word = cursor[slot + 4'd1][11:6] + 6'(ahead_issued);
+  assign ahead_word = cursor[(slot == 4'd9) ? 4'd9 : slot + 4'd1][11:6] + 6'(ahead_issued);
   assign fetch_word = jump ? jump_position[11:6] : fetch_index;
   assign fetch_request = tag_count < 3'd6
                       && ((jump && ahead_issued == 2'd0) || (state == RUN && run_active && 3'(queue_count) + live < 3'd3));
@@ -338,13 +340,10 @@ module coef_parser #(
 
   always_comb begin
     logic [6:0] entry;
-    entry = qmatrix[7 * orient +: 7];
+    entry = (orient == 2'd3) ? 7'd0 : qmatrix[7 * orient +: 7];
     quant_next = (qindex > entry) ? qindex - entry : 7'd0;
   end
 
-  logic last_segment;
-
-  assign last_segment = index_mode ? band + 4'd1 == last_band : (level == 2'd0 || orient == 2'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -553,10 +552,13 @@ module coef_parser #(
 
       // words still on their way when a band ends are dropped, unless the index pass runs on
       if (segment_done && (!index_mode || last_segment)) begin
-        for (int index = 0; index < 6; index++) begin
-          if (tag_kind[index] == LIVE) begin
-            tag_kind[index - (mem_rvalid ? 1 : 0)] <= DROP;
+        for (int index = 0; index < 5; index++) begin
+          if (tag_kind[mem_rvalid ? index + 1 : index] == LIVE) begin
+            tag_kind[index] <= DROP;
           end
+        end
+        if (!mem_rvalid && tag_kind[5] == LIVE) begin
+          tag_kind[5] <= DROP;
         end
         if (fetch_grant) begin
           tag_kind[tags - 3'd1] <= DROP;
@@ -586,10 +588,13 @@ module coef_parser #(
         long_code <= 1'b0;
         ahead_count <= '0;
         ahead_issued <= '0;
-        for (int index = 0; index < 6; index++) begin
-          if (tag_kind[index] == AHEAD) begin
-            tag_kind[index - (mem_rvalid ? 1 : 0)] <= LIVE;
+        for (int index = 0; index < 5; index++) begin
+          if (tag_kind[mem_rvalid ? index + 1 : index] == AHEAD) begin
+            tag_kind[index] <= LIVE;
           end
+        end
+        if (!mem_rvalid && tag_kind[5] == AHEAD) begin
+          tag_kind[5] <= LIVE;
         end
       end
 

@@ -115,6 +115,7 @@ module coef_store #(
 
 
   // slice input
+  logic        input_grant;
   logic        write_valid;
   logic [11:0] write_addr;
   logic [63:0] write_data;
@@ -143,7 +144,7 @@ module coef_store #(
     .row_space     (row_count < 4'(ROWS)),
     .load_set_free (!load_valid),
     .write_valid   (write_valid),
-    .write_ready   (port_grant[PARSERS]),
+    .write_ready   (input_grant),
     .write_addr    (write_addr),
     .write_data    (write_data),
     .pic_start     (pic_start),
@@ -378,6 +379,7 @@ module coef_store #(
   localparam int INPUT_PORT = PARSERS;
   localparam int READER_PORT = PARSERS + 1;
 
+  assign input_grant = port_grant[INPUT_PORT];
   assign port_valid[INPUT_PORT] = write_valid;
   assign port_write[INPUT_PORT] = 1'b1;
   assign port_addr[INPUT_PORT] = write_addr;

@@ -47,6 +47,7 @@ module slice_input #(
   logic [2:0]  beat_read;
   logic [2:0]  beat_write;
   logic        in_valid;
+  logic        beat;
   logic [31:0] in_data;
   logic        in_first;
   logic        in_last;
@@ -59,7 +60,7 @@ module slice_input #(
 
   assign slc_ready = !abort && beat_count <= 3'(BEATS - 5);
   assign in_valid = beat_count != 3'd0;
-  assign {in_data, in_first, in_last, in_pic, in_x, in_y, in_qindex, in_ylen, in_len} = beat_entry[beat_read];
+  assign {in_data, in_first, in_last, in_pic, in_x, in_y, in_qindex, in_ylen, in_len} = beat_entry[(beat_read < 3'(BEATS)) ? beat_read : 3'd0];
 
   function automatic logic [2:0] beat_next(input logic [2:0] index);
     return (index == 3'(BEATS - 1)) ? 3'd0 : index + 3'd1;
@@ -122,6 +123,12 @@ module slice_input #(
   assign window_end = 6'(15 * cfg_stripe + 15);
   assign picture_end = 6'(cfg_width[10:5] - 6'd1);
 
+  logic [5:0] window_end_now;
+  logic [4:0] slices_now;
+
+  assign window_end_now = (window_end < picture_end) ? window_end : picture_end;
+  assign slices_now = 5'(window_end_now - first_column + 6'd1);
+
   // slice being written
   logic        in_slice;
   logic        half;
@@ -161,8 +168,6 @@ module slice_input #(
       take = take && room && row_space && (load_set_free || !in_pic);
     end
   end
-
-  logic beat;
 
   assign beat = in_valid && take;
 
@@ -343,10 +348,5 @@ module slice_input #(
     end
   end
 
-  logic [5:0] window_end_now;
-  logic [4:0] slices_now;
-
-  assign window_end_now = (window_end < picture_end) ? window_end : picture_end;
-  assign slices_now = 5'(window_end_now - first_column + 6'd1);
 
 endmodule

@@ -6,6 +6,8 @@ module coef_store_tb;
 
   parameter int PARSERS = 2;
   parameter int SEED = 1;
+  // beat at which the stream is aborted once and then sent again from the start, 0 for none
+  parameter int ABORT_BEAT = 6000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -114,6 +116,7 @@ module coef_store_tb;
   // late and its beats reach the store two cycles after they leave, and every beat that arrives counts.
   int beat_index = 0;
   int feed_picture = 0;
+  int abort_errors = 0;
   int random_state = SEED;
 
   function automatic int next_random();
@@ -129,9 +132,27 @@ module coef_store_tb;
   int         store_picture = 0;
   logic       launch;
 
-  assign launch = rst_n && beat_index < BEATS && !feed_gap && ready_delay[1];
+  assign launch = rst_n && beat_index < BEATS && !feed_gap && ready_delay[1] && !abort;
+
+  logic aborted = 1'b0;
+  int   abort_wait = 0;
 
   always_ff @(posedge clk) begin
+    abort <= 1'b0;
+    if (rst_n && !aborted && ABORT_BEAT != 0 && beat_index == ABORT_BEAT) begin
+      abort <= 1'b1;
+      aborted <= 1'b1;
+    end
+
+    // the store must take beats again within 16 cycles of the abort
+    if (abort || abort_wait != 0) begin
+      abort_wait <= slc_ready ? 0 : abort_wait + 1;
+      if (abort_wait == 16) begin
+        $error("slc_ready still low 16 cycles after the abort");
+        abort_errors <= abort_errors + 1;
+      end
+    end
+
     ready_delay <= {ready_delay[0], slc_ready};
     if (rst_n) begin
       feed_gap <= (next_random() % 8) == 0;
@@ -146,6 +167,11 @@ module coef_store_tb;
       if (beat_index + 1 < BEATS && beat_memory[beat_index + 1][86] && beat_memory[beat_index + 1][88]) begin
         feed_picture <= feed_picture + 1;
       end
+    end
+    if (abort) begin
+      beat_index <= 0;
+      feed_picture <= 0;
+      stage_valid <= '0;
     end
     if (stage_valid[1]) begin
       store_picture <= stage_picture[1];
@@ -245,6 +271,17 @@ module coef_store_tb;
         end
       end
     end
+
+    // the back end drops everything with the abort and starts on the stream sent again
+    if (abort) begin
+      request_open <= 1'b0;
+      request_index <= 0;
+      expect_index <= 0;
+      picture_requests <= 0;
+      synth_picture <= 0;
+      waiting_picture <= 1'b1;
+      synth_pic_done <= 1'b0;
+    end
   end
 
   initial begin
@@ -263,8 +300,13 @@ module coef_store_tb;
       $error("%0d band words checked, %0d expected", expect_index, EXPECTED);
       errors = errors + 1;
     end
-    $display("band words %0d, requests %0d, cycles %0d, parser busy cycles %0d, codes %0d",
-             words, request_index, cycles, busy_cycles, code_count);
+    $display("band words %0d, requests %0d, cycles %0d, parser busy cycles %0d, codes %0d, aborted %0d",
+             words, request_index, cycles, busy_cycles, code_count, aborted);
+    errors = errors + abort_errors;
+    if (ABORT_BEAT != 0 && !aborted) begin
+      $error("the abort was never sent");
+      errors = errors + 1;
+    end
     $display("%0d passed, %0d failed", (errors == 0) ? 1 : 0, (errors == 0) ? 0 : 1);
     if (errors != 0) begin
       $error("coef_store: %0d mismatches", errors);
