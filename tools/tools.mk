@@ -2,9 +2,6 @@
 
 THREADS ?= 4
 
-SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -n 1)
-PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
-
 # synthesis: the script reads its settings from the environment
 SYNTH = gatesyn tools/synth.tcl
 
@@ -13,3 +10,6 @@ PNR = laypnr -exit -no_init -threads $(THREADS)
 
 # the router does not draw, so pictures come from OpenROAD on the DEF
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
+
+# the router's messages that tell of a congested trial route
+CONGESTION_MESSAGES := GRT-0115|GRT-9012
