@@ -161,10 +161,18 @@ $(ABSTRACT)/vdec_stripe_%.lib: $(ABSTRACT)/vdec_stripe.lef
 	  || (tail -20 $(STRIPE)/logs/6_view_$*.log; false)
 
 # pictures of the placed levels
+# the partition is tall and dense, the top wide and sparse
+vdec_stripe_IMAGE_WIDTH := 320
+vdec_IMAGE_WIDTH := 800
+
+# the viewer warns and exits 0 when it cannot write, so the file is checked
 doc/images/%_placed.png: $(BUILD)/%/5_place.odb $(FLOW_DIR)/image.tcl
 	@echo "$*: picture"
-	@env $(call stage_env,$*) IMAGE_FILE=$@ $(IMAGE) $(FLOW_DIR)/image.tcl \
+	@mkdir -p $(@D)
+	@rm -f $@
+	@env $(call stage_env,$*) IMAGE_FILE=$@ IMAGE_WIDTH=$($*_IMAGE_WIDTH) $(IMAGE) $(FLOW_DIR)/image.tcl \
 	  > $(BUILD)/$*/logs/image.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image.log; false)
+	@test -s $@ || (echo "$*: no picture written, see $(BUILD)/$*/logs/image.log"; false)
 
 clean-build:
 	rm -rf $(STRIPE) $(TOP)
@@ -183,4 +191,4 @@ congestion-%: $(BUILD)/%/5_place.odb
 	@echo "$*: trial global route"
 	@env $(call stage_env,$*) $(PNR) $(FLOW_DIR)/congestion.tcl > $(BUILD)/$*/logs/5_congestion.log 2>&1 \
 	  || (tail -20 $(BUILD)/$*/logs/5_congestion.log; false)
-	@grep -E 'GRT-9012|GRT-0115' $(BUILD)/$*/logs/5_congestion.log || echo "$*: routed without overflow"
+	@grep -E '$(CONGESTION_MESSAGES)' $(BUILD)/$*/logs/5_congestion.log || echo "$*: routed without overflow"

@@ -5,4 +5,4 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/5_place.def
 
-save_image -width 400 $::env(IMAGE_FILE)
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)

@@ -1,0 +1,17 @@
+run,commit,level,stage,cells,area_um2,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,note
+P1,529ebc7 + working-tree RTL,vdec_stripe,synthesis,34014,538987,,0.02,,,,,"PARSERS=1; slack is the synthesis estimate; runs/parsers.rst"
+P2,529ebc7 + working-tree RTL,vdec_stripe,synthesis,43135,671437,,0.08,,,,,"PARSERS=2"
+P3,529ebc7 + working-tree RTL,vdec_stripe,synthesis,52973,811076,,0.10,,,,,"PARSERS=3"
+P4,529ebc7 + working-tree RTL,vdec_stripe,synthesis,62255,943786,,0.14,,,,,"PARSERS=4"
+S1,bd4f9b7 + edits,vdec_stripe,floorplan,43520,675334,74.9,,,,,,"fixed 1020.48 x 2041.2 um outline; global placement stopped at 165.5% in the south band; runs/partition_outline.rst"
+S2,989e8d8 + edits,vdec_stripe,floorplan,,684800,44.0,,,,,,"outline 1171.8 x 2343.6 um from area; east column fence; global placement stopped at 196.9% outside the bands"
+S3,989e8d8 + edits,vdec_stripe,placed,,,70.8,0.388,0.000,-0.645,,,"bands split by area share, no east fence; utilization is the detailed placer's, SRAMs counted"
+S4,989e8d8 + edits,vdec_stripe,placed,,,70.2,0.355,0.000,-0.653,,,"bands sized at 65%; utilization as in S3"
+S5,5a2bc92,vdec_stripe,placed,47173,777242,50.2,0.805,0.000,-0.645,16665,not routed,"clean clone; overflow from the trial global route; runs/congestion.rst"
+S6,4aae75b + working-tree synth_ctrl.sv,vdec_stripe,placed,50118,833815,53.8,0.490,0.000,-0.623,31800,not routed,"two parsers; routability-driven placement gave the same figures"
+S7,4aae75b + working-tree synth_ctrl.sv,vdec_stripe,placed,41115,705041,45.5,1.119,0.000,-0.627,8920,not routed,"PARSERS=1"
+S8,4aae75b + working-tree synth_ctrl.sv,vdec_stripe,placed,,,,-3.608,-80.441,-0.639,55386,not routed,"PARSERS=1 with the spare rows given to the SRAM channels; undone"
+T2,989e8d8 + edits,vdec,placed,23934,440077,7.8,-23.408,-4578.713,-0.621,,not routed,"partition row closed by one blockage; cells pushed to both strips; runs/top_placement.rst"
+T3,7095fa1 + edits,vdec,floorplan,,,,,,,,,"every cell fenced into a strip; global placement found no rows for the port buffers"
+T4,7095fa1,vdec,placed,,,,-0.898,-0.898,-0.634,,not routed,"rows of the partition row removed, video side fenced; the failing path is core_rst_n to s_axis_tready"
+T5,5a2bc92,vdec,placed,23365,430659,16.1,-0.904,-0.904,-0.644,0,not routed,"clean clone; core_clk +0.134 ns; trial global route without overflow"
