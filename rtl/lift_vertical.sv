@@ -11,11 +11,19 @@ module lift_vertical (
   input  logic [31:0] lane_pair,
   input  logic        dc_load,
   input  logic [1:0]  dc_lane,
+  input  logic        dc_top_row,
+  input  logic        dc_first_column,
+  input  logic        dc_picture_edge,
+  input  logic [15:0] dc_edge_left,
+  input  logic [15:0] dc_edge_above_left,
+  input  logic        above_capture,
+  input  logic        above_advance,
   input  logic [63:0] hist_q,
   input  logic        wdata_load,
   input  logic [1:0]  wdata_sel,
   output logic [63:0] hist_wdata,
-  output logic [63:0] stream_word
+  output logic [63:0] stream_word,
+  output logic [15:0] dc_value
 );
 
   localparam logic [1:0] MODE_FIRST = 2'd1;
@@ -136,18 +144,85 @@ module lift_vertical (
 
   assign stream_word = {odd_out[3], odd_out[2], odd_out[1], odd_out[0]};
 
-  // write data, one history word at a time
-  logic [15:0] dc_word [3];
+  // DC prediction: the sum and its third in the cycle a residual arrives, the sum with the residual
+  // in the next, so a row takes two cycles a value because each value is the left neighbour of the next
+  function automatic logic signed [15:0] third(input logic signed [17:0] sum);
+    logic [17:0] magnitude;
+    logic [34:0] product;
+    magnitude = sum[17] ? 18'(-sum + 18'sd2) : 18'(sum);
+    product = 35'(magnitude) * 35'd43691;
+    return sum[17] ? -16'(product[34:17]) : 16'(product[34:17]);
+  endfunction
+
+  logic [63:0]        above;
+  logic [63:0]        above_next;
+  logic signed [15:0] left;
+  logic signed [15:0] above_left;
+  logic signed [15:0] prediction;
+  logic signed [15:0] residual;
+  logic [1:0]         lane_b;
+  logic               dc_b;
 
   always_ff @(posedge clk) begin
-    if (dc_load && dc_lane != 2'd3) begin
-      dc_word[dc_lane] <= band_data[15:0];
+    if (above_capture) begin
+      above_next <= hist_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dc_load && dc_lane == 2'd3) begin
-      hist_wdata <= {band_data[15:0], dc_word[2], dc_word[1], dc_word[0]};
+    if (dc_load) begin
+      logic [63:0]        word;
+      logic signed [15:0] above_value;
+      logic signed [15:0] left_value;
+      logic signed [15:0] corner;
+      word = above_advance ? above_next : above;
+      above_value = word[16*dc_lane +: 16];
+      left_value = dc_first_column ? dc_edge_left : left;
+      corner = dc_first_column ? dc_edge_above_left : above_left;
+      if (above_advance) begin
+        above <= above_next;
+      end
+      if (dc_first_column && dc_picture_edge) begin
+        prediction <= dc_top_row ? 16'sd0 : above_value;
+      end else if (dc_top_row) begin
+        prediction <= left_value;
+      end else begin
+        prediction <= third(18'(left_value) + 18'(corner) + 18'(above_value) + 18'sd1);
+      end
+      above_left <= above_value;
+      residual <= band_data[15:0];
+      lane_b <= dc_lane;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_b <= 1'b0;
+    end else begin
+      dc_b <= dc_load;
+    end
+  end
+
+  logic signed [15:0] dc_lifted;
+
+  assign dc_lifted = saturate(18'(residual) + 18'(prediction));
+  assign dc_value = left;
+
+  // write data, one history word at a time
+  logic [15:0] dc_word [3];
+
+  always_ff @(posedge clk) begin
+    if (dc_b) begin
+      left <= dc_lifted;
+    end
+    if (dc_b && lane_b != 2'd3) begin
+      dc_word[lane_b] <= dc_lifted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dc_b && lane_b == 2'd3) begin
+      hist_wdata <= {dc_lifted, dc_word[2], dc_word[1], dc_word[0]};
     end else if (wdata_load) begin
       case (wdata_sel)
         SEL_ODD: hist_wdata <= {odd_in[3], odd_in[2], odd_in[1], odd_in[0]};

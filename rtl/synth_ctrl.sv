@@ -30,6 +30,18 @@ module synth_ctrl (
   output logic        beat_load,
   output logic        dc_load,
   output logic [1:0]  dc_lane,
+  output logic        dc_top_row,
+  output logic        dc_first_column,
+  output logic        dc_picture_edge,
+  output logic [15:0] dc_edge_left,
+  output logic [15:0] dc_edge_above_left,
+  output logic        above_capture,
+  output logic        above_advance,
+  input  logic        dc_in_valid,
+  input  logic [15:0] dc_in_data,
+  output logic        dc_in_ready,
+  input  logic        dc_out_ready,
+  output logic        dc_out_send,
   output logic        wdata_load,
   output logic [1:0]  wdata_sel,
   output logic        frame_go,
@@ -248,7 +260,8 @@ module synth_ctrl (
     group_count = beat_count[8:1];
   end
 
-  // DC rows: one history word per four beats, at depth 1 all three while the even line goes out
+  // DC rows: the prediction takes a value every other cycle, reading the row above one word ahead
+  // and writing each finished word back in its place, at depth 1 while the even line goes out
   logic       dc_active;
   logic       front_dc;
   logic [1:0] front_comp;
@@ -259,13 +272,61 @@ module synth_ctrl (
   logic [9:0] dc_address;
   logic       dc_take;
   logic       dc_write;
+  logic       dc_busy;
+  logic       busy_lane3;
+  logic       above_read;
+  logic       above_pending;
+  logic [9:0] above_address;
+  logic [2:0] above_pipe;
+  logic       above_ready;
+  logic [6:0] above_word;
+  logic       edge_column;
+  logic       edge_used;
+  logic [1:0] edge_pipe;
+  logic [8:0] edge_index;
 
   assign dc_comp = (state == FRONT) ? front_comp : comp;
   assign dc_count = (deep ? {1'b0, slices, 3'b000} : {slices, 4'b0000}) >> (dc_comp != Y);
   assign dc_active = state == DC || (state == FRONT && front_dc);
-  assign dc_take = dc_active && band_valid && !(dc_beat[1:0] == 2'd3 && dc_pending);
+  assign dc_top_row = deep ? coarse_step(step) == 10'd0 : step == 10'd0;
+  assign dc_first_column = dc_beat == 9'd0;
+  assign dc_picture_edge = stripe == 2'd0;
+  assign edge_index = ((stripe == 2'd0) ? 9'd224 : 9'd240) >> (dc_comp != Y);
+  assign edge_column = dc_beat == edge_index - 9'd1;
+  assign edge_used = stripe != 2'd3 && 12'(480 * (32'(stripe) + 1)) < {1'b0, width};
+
+  // edge values from the west, up to 16, with four places kept for the values in flight
+  logic [15:0] edge_queue [16];
+  logic [3:0]  edge_head;
+  logic [3:0]  edge_tail;
+  logic [4:0]  edge_count;
+  logic [15:0] edge_above [3];
+  logic        edge_pop;
+
+  assign dc_edge_left = edge_queue[edge_head];
+  assign dc_edge_above_left = edge_above[dc_comp];
+  assign dc_in_ready = edge_count <= 5'd12;
+
+  assign dc_take = dc_active && band_valid && !dc_busy
+                   && !(dc_beat[1:0] == 2'd3 && dc_pending)
+                   && (dc_beat[1:0] != 2'd0 || dc_top_row || above_ready)
+                   && (!dc_first_column || dc_picture_edge || edge_count != 5'd0)
+                   && (!edge_column || !edge_used || dc_out_ready);
   assign dc_load = dc_take;
   assign dc_lane = dc_beat[1:0];
+  assign above_advance = dc_take && dc_beat[1:0] == 2'd0;
+  assign above_capture = above_pipe[2];
+  assign edge_pop = dc_take && dc_first_column && !dc_picture_edge;
+
+  always_ff @(posedge clk) begin
+    if (dc_in_valid) begin
+      edge_queue[edge_tail] <= dc_in_data;
+    end
+    if (edge_pop) begin
+      edge_above[dc_comp] <= dc_edge_left;
+    end
+  end
+  assign dc_out_send = edge_pipe[1];
 
   // passes: a rotation of six history slots per group of two beats
   logic       pass_active;
@@ -362,6 +423,7 @@ module synth_ctrl (
   assign frame_reads = out_active;
 
   // history port requests
+  logic       out_read_now;
   logic       port_read;
   logic       port_write;
   logic [9:0] port_address;
@@ -457,11 +519,16 @@ module synth_ctrl (
       if (!port_read && dc_pending) begin
         port_write = 1'b1;
         port_address = dc_address;
+      end else if (!port_read && above_pending) begin
+        port_read = 1'b1;
+        port_address = above_address;
       end
     end
   end
 
-  assign dc_write = !pass_active && !port_read && dc_pending;
+  assign out_read_now = (out_go && out_frame != frames) || (out_reading && out_slot inside {3'd1, 3'd3, 3'd4});
+  assign dc_write = !pass_active && !out_read_now && dc_pending;
+  assign above_read = !pass_active && !out_read_now && !dc_pending && above_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -550,6 +617,16 @@ module synth_ctrl (
       front_comp <= '0;
       reserved <= '0;
       horizontal_tail <= '0;
+      dc_busy <= 1'b0;
+      busy_lane3 <= 1'b0;
+      above_pending <= 1'b0;
+      above_address <= '0;
+      above_pipe <= '0;
+      above_ready <= 1'b0;
+      edge_pipe <= '0;
+      edge_head <= '0;
+      edge_tail <= '0;
+      edge_count <= '0;
     end else if (abort) begin
       state <= IDLE;
       picture_start <= 1'b0;
@@ -566,6 +643,15 @@ module synth_ctrl (
       front_dc <= 1'b0;
       reserved <= '0;
       horizontal_tail <= '0;
+      dc_busy <= 1'b0;
+      busy_lane3 <= 1'b0;
+      above_pending <= 1'b0;
+      above_pipe <= '0;
+      above_ready <= 1'b0;
+      edge_pipe <= '0;
+      edge_head <= '0;
+      edge_tail <= '0;
+      edge_count <= '0;
     end else begin
       picture_start <= 1'b0;
       synth_pic_done <= last_row_in;
@@ -580,16 +666,41 @@ module synth_ctrl (
         horizontal_tail <= horizontal_tail - 10'd1;
       end
 
-      // DC rows: a word is written in the first cycle that the port is free
+      // DC rows: each value takes two cycles, a finished word is written in the first free slot
+      dc_busy <= dc_take;
+      busy_lane3 <= dc_take && dc_beat[1:0] == 2'd3;
+      edge_pipe <= {edge_pipe[0], dc_take && edge_column && edge_used};
+      above_pipe <= {above_pipe[1:0], above_read};
+      if (above_read) begin
+        above_pending <= 1'b0;
+      end
+      if (above_pipe[2]) begin
+        above_ready <= 1'b1;
+      end
+      if (busy_lane3) begin
+        dc_pending <= 1'b1;
+      end
       if (dc_take) begin
         if (dc_beat[1:0] == 2'd3) begin
-          dc_pending <= 1'b1;
           dc_address <= (deep ? SHARED_DC : DC_ROW[dc_comp]) + 10'(dc_beat[8:2]);
         end
+        if (above_advance) begin
+          above_ready <= 1'b0;
+          if (!dc_top_row && dc_beat + 9'd4 < dc_count) begin
+            above_pending <= 1'b1;
+            above_address <= DC_ROW[dc_comp] + 10'(dc_beat[8:2]) + 10'd1;
+          end
+        end
         if (state == FRONT && dc_beat == dc_count - 9'd1) begin
+          logic [1:0] next_comp;
+          next_comp = (front_comp == 2'd2) ? 2'd0 : front_comp + 2'd1;
           dc_beat <= '0;
-          front_comp <= (front_comp == 2'd2) ? 2'd0 : front_comp + 2'd1;
+          front_comp <= next_comp;
           front_dc <= front_comp != 2'd0;
+          if (front_comp != 2'd0 && !dc_top_row) begin
+            above_pending <= 1'b1;
+            above_address <= DC_ROW[next_comp];
+          end
         end else begin
           dc_beat <= dc_beat + 9'd1;
         end
@@ -597,6 +708,15 @@ module synth_ctrl (
       if (dc_write) begin
         dc_pending <= 1'b0;
       end
+
+      // edge values: the west partition's values queue up, one is taken per DC row
+      if (dc_in_valid) begin
+        edge_tail <= edge_tail + 4'd1;
+      end
+      if (edge_pop) begin
+        edge_head <= edge_head + 4'd1;
+      end
+      edge_count <= edge_count + {4'd0, dc_in_valid} - {4'd0, edge_pop};
 
       // even line of the step before
       if (out_active) begin
@@ -659,6 +779,9 @@ module synth_ctrl (
               front_dc <= !deep && step < rows;
               front_comp <= 2'd1;
               dc_beat <= '0;
+              above_pending <= !deep && step < rows && step != 10'd0;
+              above_address <= DC_ROW[1];
+              above_ready <= 1'b0;
             end else if (part_at(position) == 2'd0) begin
               state <= DC;
               dc_beat <= '0;
@@ -679,14 +802,15 @@ module synth_ctrl (
         end
 
         DC: begin
-          if (dc_beat == dc_count && !dc_pending) begin
+          if (dc_beat == dc_count && !dc_pending && !dc_busy && !busy_lane3) begin
             position <= position + 4'd1;
             state <= NEXT;
           end
         end
 
         FRONT: begin
-          if (!out_running && !front_dc && !dc_pending) begin
+          if (!out_running && !front_dc && !dc_pending && !dc_busy && !busy_lane3 && !above_pending
+              && above_pipe == 3'd0 && edge_pipe == 2'd0) begin
             position <= position + 4'd1;
             state <= NEXT;
           end

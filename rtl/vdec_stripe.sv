@@ -21,6 +21,12 @@ module vdec_stripe #(
   input  logic [15:0] slc_ylen,
   input  logic [15:0] slc_len,
   input  logic        slc_abort,
+  input  logic        dc_in_valid,
+  input  logic [15:0] dc_in_data,
+  output logic        dc_in_ready,
+  output logic        dc_out_valid,
+  output logic [15:0] dc_out_data,
+  input  logic        dc_out_ready,
   output logic        pix_valid,
   output logic [31:0] pix_data,
   input  logic        pix_ready,
@@ -64,16 +70,23 @@ module vdec_stripe #(
   logic [15:0] slc_len_q;
   logic        abort_q;
   logic        pix_ready_q;
+  logic        dc_in_valid_q;
+  logic [15:0] dc_in_data_q;
+  logic        dc_out_ready_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slc_valid_q <= 1'b0;
       abort_q <= 1'b0;
       pix_ready_q <= 1'b0;
+      dc_in_valid_q <= 1'b0;
+      dc_out_ready_q <= 1'b0;
     end else begin
       slc_valid_q <= slc_valid;
       abort_q <= slc_abort;
       pix_ready_q <= pix_ready;
+      dc_in_valid_q <= dc_in_valid;
+      dc_out_ready_q <= dc_out_ready;
     end
   end
 
@@ -93,10 +106,14 @@ module vdec_stripe #(
     slc_qindex_q <= slc_qindex;
     slc_ylen_q <= slc_ylen;
     slc_len_q <= slc_len;
+    dc_in_data_q <= dc_in_data;
   end
 
   // boundary outputs
   logic        store_slc_ready;
+  logic        edge_ready;
+  logic        edge_send;
+  logic [15:0] dc_value;
   logic        word_valid;
   logic [31:0] word_data;
   logic        word_take;
@@ -108,14 +125,19 @@ module vdec_stripe #(
     if (!rst_n) begin
       slc_ready <= 1'b0;
       pix_valid <= 1'b0;
+      dc_in_ready <= 1'b0;
+      dc_out_valid <= 1'b0;
     end else begin
       slc_ready <= store_slc_ready;
       pix_valid <= word_take;
+      dc_in_ready <= edge_ready;
+      dc_out_valid <= edge_send;
     end
   end
 
   always_ff @(posedge clk) begin
     pix_data <= word_data;
+    dc_out_data <= dc_value;
   end
 
   // front end and coefficient memories
@@ -259,6 +281,13 @@ module vdec_stripe #(
   logic        beat_load;
   logic        dc_load;
   logic [1:0]  dc_lane;
+  logic        dc_top_row;
+  logic        dc_first_column;
+  logic        dc_picture_edge;
+  logic [15:0] dc_edge_left;
+  logic [15:0] dc_edge_above_left;
+  logic        above_capture;
+  logic        above_advance;
   logic        wdata_load;
   logic [1:0]  wdata_sel;
   logic        frame_go;
@@ -307,6 +336,18 @@ module vdec_stripe #(
     .beat_load         (beat_load),
     .dc_load           (dc_load),
     .dc_lane           (dc_lane),
+    .dc_top_row        (dc_top_row),
+    .dc_first_column   (dc_first_column),
+    .dc_picture_edge   (dc_picture_edge),
+    .dc_edge_left      (dc_edge_left),
+    .dc_edge_above_left (dc_edge_above_left),
+    .above_capture     (above_capture),
+    .above_advance     (above_advance),
+    .dc_in_valid       (dc_in_valid_q),
+    .dc_in_data        (dc_in_data_q),
+    .dc_in_ready       (edge_ready),
+    .dc_out_ready      (dc_out_ready_q),
+    .dc_out_send       (edge_send),
     .wdata_load        (wdata_load),
     .wdata_sel         (wdata_sel),
     .frame_go          (frame_go),
@@ -360,11 +401,19 @@ module vdec_stripe #(
     .lane_pair  (lane_pair),
     .dc_load    (dc_load),
     .dc_lane    (dc_lane),
+    .dc_top_row (dc_top_row),
+    .dc_first_column (dc_first_column),
+    .dc_picture_edge (dc_picture_edge),
+    .dc_edge_left (dc_edge_left),
+    .dc_edge_above_left (dc_edge_above_left),
+    .above_capture (above_capture),
+    .above_advance (above_advance),
     .hist_q     (hist_q),
     .wdata_load (wdata_load),
     .wdata_sel  (wdata_sel),
     .hist_wdata (hist_wdata),
-    .stream_word (stream_word)
+    .stream_word (stream_word),
+    .dc_value   (dc_value)
   );
 
   lift_horizontal u_lift_h (

@@ -92,6 +92,8 @@ module coef_store #(
     string path;
     int stripe;
     int words;
+    int edge_in;
+    int edge_out;
     if (!$value$plusargs("case=%s", path)) begin
       $fatal(1, "no +case=DIR");
     end
@@ -104,7 +106,7 @@ module coef_store #(
     end
     void'($fscanf(file, "%d %d %d", stripe, pictures, words));
     for (int p = 0; p < pictures; p++) begin
-      void'($fscanf(file, "%d %d %d %d", widths[p], heights[p], words, depths[p]));
+      void'($fscanf(file, "%d %d %d %d %d %d", widths[p], heights[p], words, depths[p], edge_in, edge_out));
     end
     $fclose(file);
     $readmemh({path, "/bands.hex"}, bands);

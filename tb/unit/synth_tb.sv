@@ -10,6 +10,11 @@ module synth_tb;
   logic        pix_ready = 1'b0;
   logic        abort = 1'b0;
   logic [7:0]  scan_out;
+  logic        dc_in_valid = 1'b0;
+  logic [15:0] dc_in_data = '0;
+  logic        dc_in_ready;
+  logic        dc_out_valid;
+  logic [15:0] dc_out_data;
 
   always #4.854 clk = ~clk;
 
@@ -34,6 +39,12 @@ module synth_tb;
     .slc_ylen    (16'd0),
     .slc_len     (16'd0),
     .slc_abort   (abort),
+    .dc_in_valid (dc_in_valid),
+    .dc_in_data  (dc_in_data),
+    .dc_in_ready (dc_in_ready),
+    .dc_out_valid (dc_out_valid),
+    .dc_out_data (dc_out_data),
+    .dc_out_ready (1'b1),
     .pix_valid   (pix_valid),
     .pix_data    (pix_data),
     .pix_ready   (pix_ready),
@@ -45,6 +56,12 @@ module synth_tb;
 
   logic [31:0] expected [$];
   int picture_words [$];
+  logic [15:0] edge_in [$];
+  logic [15:0] edge_out [$];
+  int edge_in_first [$];
+  int edge_out_first [$];
+  int edge_sent;
+  int edge_seen;
   longint abort_cycle;
   int stall_percent;
   int received;
@@ -60,6 +77,8 @@ module synth_tb;
     int pictures;
     int words;
     int depth;
+    int in_total;
+    int out_total;
     if (!$value$plusargs("case=%s", path)) begin
       $fatal(1, "no +case=DIR");
     end
@@ -76,8 +95,24 @@ module synth_tb;
       int width;
       int height;
       int count;
-      void'($fscanf(file, "%d %d %d %d", width, height, count, depth));
+      int count_in;
+      int count_out;
+      void'($fscanf(file, "%d %d %d %d %d %d", width, height, count, depth, count_in, count_out));
       picture_words.push_back(count);
+      edge_in_first.push_back(in_total);
+      edge_out_first.push_back(out_total);
+      in_total += count_in;
+      out_total += count_out;
+    end
+    $fclose(file);
+    file = $fopen({path, "/edge_in.hex"}, "r");
+    while ($fscanf(file, "%h", value) == 1) begin
+      edge_in.push_back(16'(value));
+    end
+    $fclose(file);
+    file = $fopen({path, "/edge_out.hex"}, "r");
+    while ($fscanf(file, "%h", value) == 1) begin
+      edge_out.push_back(16'(value));
     end
     $fclose(file);
     if (!$value$plusargs("abort=%d", abort_cycle)) begin
@@ -93,6 +128,35 @@ module synth_tb;
     end
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
+  end
+
+  // the west neighbour: edge values while dc_in_ready is high, none of the dropped picture after an abort
+  always @(posedge clk) begin
+    dc_in_valid <= 1'b0;
+    if (abort_cycle >= 0 && cycle == abort_cycle && edge_in_first.size() > 1) begin
+      edge_sent = edge_in_first[1];
+    end else if (rst_n && dc_in_ready && edge_sent < edge_in.size() && $urandom_range(99) >= stall_percent) begin
+      dc_in_valid <= 1'b1;
+      dc_in_data <= edge_in[edge_sent];
+      edge_sent++;
+    end
+  end
+
+  // the east neighbour: every edge value in order
+  always @(posedge clk) begin
+    if (abort_cycle >= 0 && cycle == abort_cycle + 3 && edge_out_first.size() > 1) begin
+      edge_seen = edge_out_first[1];
+    end
+    if (dc_out_valid) begin
+      if (edge_seen >= edge_out.size() || dc_out_data !== edge_out[edge_seen]) begin
+        if (failures < 20) begin
+          $error("edge value %0d: got %04h, expected %04h", edge_seen, dc_out_data,
+                 (edge_seen < edge_out.size()) ? edge_out[edge_seen] : 16'hxxxx);
+        end
+        failures++;
+      end
+      edge_seen++;
+    end
   end
 
   // output FIFO at the top: lowers pix_ready at random
@@ -136,6 +200,8 @@ module synth_tb;
     cycle = 0;
     received = 0;
     failures = 0;
+    edge_sent = 0;
+    edge_seen = 0;
     if (!$value$plusargs("limit=%d", limit)) begin
       limit = 2000000;
     end
@@ -146,6 +212,10 @@ module synth_tb;
     repeat (200) @(posedge clk);
     if (received != expected.size()) begin
       $error("received %0d of %0d words", received, expected.size());
+      failures++;
+    end
+    if (edge_seen != edge_out.size()) begin
+      $error("saw %0d of %0d edge values", edge_seen, edge_out.size());
       failures++;
     end
     if (line_start.size() > 4) begin
