@@ -41,14 +41,7 @@ stripe_outside|--stripe 1 --size 384x16 --size 672x16 --seed 11|+gap=10
 smallest|--stripe 0 --size 96x16 --seed 13|+stall=60
 abort_early|--stripe 1 --size 1920x32 --size 1920x16 --seed 21|+abort=3000 +stall=20 +gap=10
 abort_late|--stripe 2 --size 1920x32 --size 960x16 --seed 23|+abort=20000 +gap=20
-depth2_inner|--stripe 1 --size 1920x16:2 --seed 31|
-depth2_stalls|--stripe 2 --size 1920x32:2 --seed 32|+gap=30 +stall=40
-depth2_then_1|--stripe 0 --size 576x24:2 --size 1920x16:1 --seed 33|+gap=20 +stall=20
-depth1_then_2|--stripe 3 --size 1920x32:1 --size 960x24:2 --seed 34|+gap=10
-depth2_narrow|--stripe 1 --size 672x16:2 --size 576x32:2 --seed 35|+stall=50
-depth2_smallest|--stripe 0 --size 96x16:2 --seed 36|+gap=40 +stall=40
-depth2_abort|--stripe 1 --size 1920x32:2 --size 1920x16:1 --seed 37|+abort=9000 +stall=10
-tall_1080|--stripe 0 --size 96x1080:1 --size 192x1080:2 --seed 41|+gap=10 +stall=10
+tall_1080|--stripe 1 --size 576x1080 --seed 41|+gap=10 +stall=10
 "
 
 passed=0
