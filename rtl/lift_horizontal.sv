@@ -11,12 +11,7 @@ module lift_horizontal (
   input  logic        stream_load_blue,
   input  logic        stream_load_red,
   input  logic [63:0] stream_word,
-  input  logic        lane_feed,
-  input  logic        lane_first,
-  input  logic        lane_flush,
-  input  logic        lane_fresh,
   input  logic [63:0] hist_q,
-  output logic [31:0] lane_pair,
   output logic        quad_valid,
   output logic [15:0] quad_cb,
   output logic [15:0] quad_y0,
@@ -292,64 +287,5 @@ module lift_horizontal (
   assign quad_y1 = luma_emit_high;
   assign quad_cb = emit_second[2] ? out_high[CB] : out_low[CB];
   assign quad_cr = emit_second[2] ? out_high[CR] : out_low[CR];
-
-  // lane of the coarse low band for the finest vertical pass, one pair a feed
-  logic [63:0]        lane_word;
-  logic [31:0]        lane_in;
-  logic               lane_q;
-  logic               lane_end_q;
-  logic signed [15:0] lane_even_q;
-  logic signed [15:0] lane_odd_q;
-  logic signed [17:0] lane_sum_q;
-  logic signed [15:0] lane_odd_fed;
-  logic signed [15:0] lane_odd_last;
-  logic signed [15:0] lane_even_last;
-  logic signed [15:0] lane_low;
-  logic signed [15:0] lane_even;
-  logic signed [17:0] lane_partial;
-  logic               lane_stage;
-
-  assign lane_in = lane_fresh ? hist_q[31:0] : lane_word[63:32];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_q <= 1'b0;
-      lane_stage <= 1'b0;
-    end else begin
-      lane_q <= lane_feed & ~abort;
-      lane_stage <= lane_q & ~abort;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (lane_feed && lane_fresh) begin
-      lane_word <= hist_q;
-    end
-    if (lane_feed) begin
-      lane_end_q <= lane_flush;
-    end
-    if (lane_feed && !lane_flush) begin
-      logic signed [15:0] odd_in;
-      odd_in = lane_in[31:16];
-      lane_even_q <= lane_in[15:0];
-      lane_odd_q <= odd_in;
-      lane_sum_q <= 18'(lane_first ? odd_in : lane_odd_fed) + 18'(odd_in) + 18'sd2;
-      lane_odd_fed <= odd_in;
-    end
-    if (lane_q) begin
-      logic signed [15:0] even_lift;
-      even_lift = lane_end_q ? lane_even_last : saturate(18'(lane_even_q) - (lane_sum_q >>> 2));
-      lane_low <= lane_even_last;
-      lane_even <= even_lift;
-      lane_partial <= 18'(lane_odd_last) + 18'(lane_odd_last) + 18'(lane_even_last) + 18'sd1;
-      if (!lane_end_q) begin
-        lane_odd_last <= lane_odd_q;
-        lane_even_last <= even_lift;
-      end
-    end
-    if (lane_stage) begin
-      lane_pair <= {quarter(lane_partial + 18'(lane_even)), halve(lane_low)};
-    end
-  end
 
 endmodule

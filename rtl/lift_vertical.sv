@@ -7,8 +7,6 @@ module lift_vertical (
   input  logic [1:0]  pass_mode,
   input  logic        dc_half,
   input  logic        dc_fresh,
-  input  logic        low_from_lane,
-  input  logic [31:0] lane_pair,
   input  logic        dc_load,
   input  logic [1:0]  dc_lane,
   input  logic        dc_top_row,
@@ -62,7 +60,6 @@ module lift_vertical (
   logic [1:0] mode;
   logic       half;
   logic       fresh;
-  logic       lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,7 +74,6 @@ module lift_vertical (
       mode <= pass_mode;
       half <= dc_half;
       fresh <= dc_fresh;
-      lane <= low_from_lane;
     end
   end
 
@@ -121,9 +117,9 @@ module lift_vertical (
     odd_in[1] = beat_cur[0][47:32];
     odd_in[2] = beat_cur[1][31:16];
     odd_in[3] = beat_cur[1][47:32];
-    even_in[0] = lane ? lane_pair[15:0] : (half ? dc_word_now[47:32] : dc_word_now[15:0]);
+    even_in[0] = half ? dc_word_now[47:32] : dc_word_now[15:0];
     even_in[1] = beat_cur[0][15:0];
-    even_in[2] = lane ? lane_pair[31:16] : (half ? dc_word_now[63:48] : dc_word_now[31:16]);
+    even_in[2] = half ? dc_word_now[63:48] : dc_word_now[31:16];
     even_in[3] = beat_cur[1][15:0];
   end
 

@@ -26,7 +26,6 @@ module synth_ctrl (
   output logic [1:0]  pass_mode,
   output logic        dc_half,
   output logic        dc_fresh,
-  output logic        low_from_lane,
   output logic        beat_load,
   output logic        dc_load,
   output logic [1:0]  dc_lane,
@@ -52,10 +51,6 @@ module synth_ctrl (
   output logic        stream_load_high,
   output logic        stream_load_blue,
   output logic        stream_load_red,
-  output logic        lane_feed,
-  output logic        lane_first,
-  output logic        lane_flush,
-  output logic        lane_fresh,
   output logic        picture_start,
   input  logic        quad_valid,
   input  logic [4:0]  pack_level,
@@ -74,30 +69,20 @@ module synth_ctrl (
 
   localparam logic [1:0] Y = 2'd0;
 
-  // history map in words: finest rows, coarse rows, then the coarse odd row that holds the DC row in its upper half
-  localparam logic [9:0] FINE_ODD [3] = '{10'd0, 10'd272, 10'd476};
-  localparam logic [9:0] FINE_EVEN [3] = '{10'd136, 10'd340, 10'd544};
-  localparam logic [9:0] FINE_OUT [3] = '{10'd0, 10'd408, 10'd612};
-  localparam logic [9:0] COARSE_ODD [3] = '{10'd680, 10'd816, 10'd884};
-  localparam logic [9:0] COARSE_EVEN [3] = '{10'd748, 10'd850, 10'd918};
-  localparam logic [9:0] SHARED = 10'd952;
-  localparam logic [9:0] SHARED_DC = 10'd986;
+  // history map in words: raw odd, lifted even and finished odd rows per component, then the DC rows
+  localparam logic [9:0] ODD_ROW [3] = '{10'd0, 10'd272, 10'd476};
+  localparam logic [9:0] EVEN_ROW [3] = '{10'd136, 10'd340, 10'd544};
+  localparam logic [9:0] OUT_ROW [3] = '{10'd0, 10'd408, 10'd612};
   localparam logic [9:0] DC_ROW [3] = '{10'd680, 10'd748, 10'd782};
 
-  // a step starts with the even line of the step before, then one chain per component, luma last
-  // because its finest pass feeds the output directly
-  function automatic logic [1:0] component_at(input logic [3:0] position);
-    if (position < 4'd4) begin
-      return 2'd1;
-    end else if (position < 4'd7) begin
-      return 2'd2;
-    end else begin
-      return 2'd0;
-    end
-  endfunction
-
-  function automatic logic [1:0] part_at(input logic [3:0] position);
-    return 2'((position + 4'd2) % 4'd3);
+  // a step starts with the even line of the step before, then one pass per component, luma last
+  // because its pass feeds the output directly
+  function automatic logic [1:0] component_at(input logic [2:0] position);
+    case (position)
+      3'd0: return 2'd1;
+      3'd1: return 2'd2;
+      default: return 2'd0;
+    endcase
   endfunction
 
   typedef enum logic [2:0] {
@@ -105,7 +90,6 @@ module synth_ctrl (
     SETUP,
     NEXT,
     FRONT,
-    DC,
     PASS,
     FINISH
   } state_t;
@@ -115,10 +99,8 @@ module synth_ctrl (
   // picture geometry
   logic [10:0] width;
   logic [10:0] height;
-  logic        deep;
   logic [4:0]  slices;
   logic [9:0]  rows;
-  logic [9:0]  coarse_rows;
 
   logic [5:0]  slices_x;
   logic [5:0]  stripe_first;
@@ -138,46 +120,9 @@ module synth_ctrl (
 
   assign row_quads = {slices, 4'b0000};
 
-  // tasks of a step: the front (even line out, DC rows at depth 1), then per component a DC row,
-  // a coarse pass and a finest pass
-  function automatic logic coarse_due(input logic [9:0] step);
-    return step == 10'd0 || step[0];
-  endfunction
-
-  function automatic logic [9:0] coarse_step(input logic [9:0] step);
-    return (step + 10'd1) >> 1;
-  endfunction
-
-  function automatic logic task_runs(input logic [9:0] step, input logic [3:0] position);
-    logic [1:0] part;
-    part = part_at(position);
-    if (position == 4'd0) begin
-      return step != 10'd0 || !deep;
-    end else if (part == 2'd0) begin
-      return deep && coarse_due(step) && coarse_step(step) < coarse_rows;
-    end else if (part == 2'd1) begin
-      return deep && coarse_due(step);
-    end else begin
-      return 1'b1;
-    end
-  endfunction
-
-  // requests: 0 to 2 are the DC rows of depth 1, then the chains as positions 1 to 9
-  function automatic logic request_runs(input logic [9:0] step, input logic [3:0] position);
-    logic [1:0] part;
-    part = part_at(position - 4'd2);
-    if (position < 4'd3) begin
-      return !deep && step < rows;
-    end else if (part == 2'd2) begin
-      return step < rows;
-    end else begin
-      return deep && coarse_due(step) && coarse_step(step) < coarse_rows;
-    end
-  endfunction
-
   // band requests walk the same tasks, at most three bursts ahead
   logic [9:0] request_step;
-  logic [3:0] request_position;
+  logic [2:0] request_position;
   logic       request_done;
   logic [2:0] bursts_ahead;
   logic       burst_end;
@@ -208,25 +153,18 @@ module synth_ctrl (
         band_req_valid <= 1'b0;
       end
       if (!band_req_valid && !request_done && bursts_ahead < 3'd3) begin
-        if (request_step > rows) begin
+        if (request_step == rows) begin
           request_done <= 1'b1;
         end else begin
-          if (request_runs(request_step, request_position)) begin
-            logic [1:0] part;
-            logic [9:0] coarse;
-            part = (request_position < 4'd3) ? 2'd0 : part_at(request_position - 4'd2);
-            band_req_valid <= 1'b1;
-            band_req_comp <= (request_position < 4'd3) ? ((request_position == 4'd2) ? 2'd0 : 2'(request_position + 4'd1))
-                                                       : component_at(request_position - 4'd2);
-            band_req_level <= (part == 2'd0) ? 2'd0 : ((part == 2'd1) ? 2'd1 : {deep, ~deep});
-            coarse = coarse_step(request_step);
-            band_req_row <= (part == 2'd2 || !deep) ? request_step[7:0] : coarse[7:0];
-          end
-          if (request_position == 4'd11) begin
+          band_req_valid <= 1'b1;
+          band_req_comp <= component_at(request_position < 3'd3 ? request_position : request_position - 3'd3);
+          band_req_level <= (request_position < 3'd3) ? 2'd0 : 2'd1;
+          band_req_row <= request_step[7:0];
+          if (request_position == 3'd5) begin
             request_position <= '0;
             request_step <= request_step + 10'd1;
           end else begin
-            request_position <= request_position + 4'd1;
+            request_position <= request_position + 3'd1;
           end
         end
       end
@@ -235,33 +173,17 @@ module synth_ctrl (
 
   // the task in hand
   logic [9:0] step;
-  logic [3:0] position;
+  logic [2:0] position;
   logic [1:0] comp;
-  logic       fine;
-  logic [9:0] pass_row;
-  logic [9:0] pass_rows;
-
-  assign comp = component_at(position);
-  assign fine = part_at(position) == 2'd2;
-  assign pass_row = fine ? step : coarse_step(step);
-  assign pass_rows = fine ? rows : coarse_rows;
-
-  // widths of the task: finest band rows are 16n luma beats, coarse and deep DC rows 8n
   logic [8:0] beat_count;
   logic [7:0] group_count;
 
-  always_comb begin
-    logic narrow;
-    narrow = deep && !fine;
-    beat_count = narrow ? {1'b0, slices, 3'b000} : {slices, 4'b0000};
-    if (comp != Y) begin
-      beat_count = beat_count >> 1;
-    end
-    group_count = beat_count[8:1];
-  end
+  assign comp = component_at(position - 3'd1);
+  assign beat_count = {slices, 4'b0000} >> (comp != Y);
+  assign group_count = beat_count[8:1];
 
   // DC rows: the prediction takes a value every other cycle, reading the row above one word ahead
-  // and writing each finished word back in its place, at depth 1 while the even line goes out
+  // and writing each finished word back in its place, while the even line goes out
   logic       dc_active;
   logic       front_dc;
   logic [1:0] front_comp;
@@ -279,16 +201,15 @@ module synth_ctrl (
   logic [9:0] above_address;
   logic [2:0] above_pipe;
   logic       above_ready;
-  logic [6:0] above_word;
   logic       edge_column;
   logic       edge_used;
   logic [1:0] edge_pipe;
   logic [8:0] edge_index;
 
-  assign dc_comp = (state == FRONT) ? front_comp : comp;
-  assign dc_count = (deep ? {1'b0, slices, 3'b000} : {slices, 4'b0000}) >> (dc_comp != Y);
-  assign dc_active = state == DC || (state == FRONT && front_dc);
-  assign dc_top_row = deep ? coarse_step(step) == 10'd0 : step == 10'd0;
+  assign dc_comp = front_comp;
+  assign dc_count = {slices, 4'b0000} >> (dc_comp != Y);
+  assign dc_active = state == FRONT && front_dc;
+  assign dc_top_row = step == 10'd0;
   assign dc_first_column = dc_beat == 9'd0;
   assign dc_picture_edge = stripe == 2'd0;
   assign edge_index = ((stripe == 2'd0) ? 9'd224 : 9'd240) >> (dc_comp != Y);
@@ -339,22 +260,18 @@ module synth_ctrl (
   logic       write_odd;
   logic [7:0] read_group;
   logic [7:0] write_group;
-  logic       priming;
-  logic       prime_second;
   logic       flush_frame_done;
   logic       pass_flush;
   logic       pass_first;
   logic       streaming;
-  logic       from_lane;
   logic       pass_take;
   logic       group_ready;
   logic       credit_group;
 
   assign pass_active = state == PASS;
-  assign pass_flush = pass_row == pass_rows;
-  assign pass_first = pass_row == 10'd0;
-  assign streaming = fine && comp == Y && !pass_first;
-  assign from_lane = fine && deep && !pass_flush;
+  assign pass_flush = step == rows;
+  assign pass_first = step == 10'd0;
+  assign streaming = comp == Y && !pass_first;
   assign pass_mode = pass_flush ? MODE_FLUSH : (pass_first ? MODE_FIRST : MODE_NORMAL);
 
   // output credit: quads reserved by frames in flight must fit the packer queue
@@ -370,12 +287,11 @@ module synth_ctrl (
 
   assign group_ready = pass_flush || next_beats == 2'd2;
   assign credit_group = !streaming || group[0] || credit_ok;
-  assign group_go = pass_active && slot == 3'd0 && !priming && group != group_count && group_ready && credit_group;
+  assign group_go = pass_active && slot == 3'd0 && group != group_count && group_ready && credit_group;
   assign pass_take = pass_active && !pass_flush && band_valid && beat != beat_count && next_beats != 2'd2;
   assign beat_load = pass_take;
   assign dc_half = group[0];
   assign dc_fresh = !group[0];
-  assign low_from_lane = from_lane;
 
   // even line out: frames of eight window pixels, reads at offsets 0, 1, 3 and 4
   logic       out_active;
@@ -395,7 +311,7 @@ module synth_ctrl (
   logic stream_frame_go;
 
   assign stream_frame_go = group_go && streaming && group[0];
-  assign stream_flush_go = pass_active && streaming && slot == 3'd0 && !priming && group == group_count
+  assign stream_flush_go = pass_active && streaming && slot == 3'd0 && group == group_count
                            && !started && !flush_frame_done && credit_ok;
 
   always_comb begin
@@ -427,22 +343,11 @@ module synth_ctrl (
   logic       port_read;
   logic       port_write;
   logic [9:0] port_address;
-  logic [9:0] lane_base;
-
-  assign lane_base = step[0] ? SHARED : COARSE_EVEN[comp];
 
   always_comb begin
-    logic [9:0] odd_base;
-    logic [9:0] even_base;
-    logic [9:0] out_base;
-    logic [9:0] dc_base;
-    odd_base = fine ? FINE_ODD[comp] : COARSE_ODD[comp];
-    even_base = fine ? FINE_EVEN[comp] : COARSE_EVEN[comp];
-    out_base = fine ? FINE_OUT[comp] : SHARED;
-    dc_base = deep ? SHARED_DC : DC_ROW[comp];
     port_read = 1'b0;
     port_write = 1'b0;
-    port_address = odd_base + 10'(group);
+    port_address = ODD_ROW[comp] + 10'(group);
     wdata_load = 1'b0;
     wdata_sel = SEL_ODD;
 
@@ -453,42 +358,36 @@ module synth_ctrl (
         end
         3'd1: begin
           port_read = started;
-          port_address = even_base + 10'(read_group);
+          port_address = EVEN_ROW[comp] + 10'(read_group);
         end
         3'd2: begin
-          if (priming) begin
+          if (started && !read_group[0] && !pass_flush) begin
             port_read = 1'b1;
-            port_address = lane_base;
-          end else if (started && !read_group[0] && from_lane) begin
-            port_read = 10'(read_group) + 10'd2 < 10'(group_count);
-            port_address = lane_base + 10'(read_group[7:1]) + 10'd1;
-          end else if (started && !read_group[0] && !pass_flush) begin
-            port_read = 1'b1;
-            port_address = dc_base + 10'(read_group[7:1]);
+            port_address = DC_ROW[comp] + 10'(read_group[7:1]);
           end else if (started && read_group[0] && streaming) begin
             port_read = 1'b1;
-            port_address = FINE_OUT[2] + 10'(read_group[7:1]);
+            port_address = OUT_ROW[2] + 10'(read_group[7:1]);
           end
         end
         3'd3: begin
           port_write = started && !pass_flush;
-          port_address = odd_base + 10'(read_group);
+          port_address = ODD_ROW[comp] + 10'(read_group);
           wdata_load = port_write;
           wdata_sel = SEL_ODD;
         end
         3'd4: begin
           port_write = write_due && !pass_flush;
-          port_address = even_base + 10'(write_group);
+          port_address = EVEN_ROW[comp] + 10'(write_group);
           wdata_load = port_write;
           wdata_sel = SEL_EVEN;
         end
         default: begin
           if (streaming) begin
             port_read = started && !read_group[0];
-            port_address = FINE_OUT[1] + 10'(read_group[7:1]);
+            port_address = OUT_ROW[1] + 10'(read_group[7:1]);
           end else begin
             port_write = write_due && !pass_first;
-            port_address = out_base + 10'(write_group);
+            port_address = OUT_ROW[comp] + 10'(write_group);
             wdata_load = port_write;
             wdata_sel = SEL_OUT;
           end
@@ -497,20 +396,20 @@ module synth_ctrl (
     end else begin
       if (out_go && out_frame != frames) begin
         port_read = 1'b1;
-        port_address = FINE_EVEN[0] + {2'b00, out_frame, 1'b0};
+        port_address = EVEN_ROW[0] + {2'b00, out_frame, 1'b0};
       end else if (out_reading) begin
         case (out_slot)
           3'd1: begin
             port_read = 1'b1;
-            port_address = FINE_EVEN[1] + {3'b000, out_frame};
+            port_address = EVEN_ROW[1] + {3'b000, out_frame};
           end
           3'd3: begin
             port_read = 1'b1;
-            port_address = FINE_EVEN[0] + {2'b00, out_frame, 1'b1};
+            port_address = EVEN_ROW[0] + {2'b00, out_frame, 1'b1};
           end
           3'd4: begin
             port_read = 1'b1;
-            port_address = FINE_EVEN[2] + {3'b000, out_frame};
+            port_address = EVEN_ROW[2] + {3'b000, out_frame};
           end
           default: begin
           end
@@ -544,27 +443,6 @@ module synth_ctrl (
     end
   end
 
-  // lane of the coarse low band, one pair ahead of the groups that read it
-  always_comb begin
-    lane_feed = 1'b0;
-    lane_first = 1'b0;
-    lane_flush = 1'b0;
-    lane_fresh = 1'b0;
-    if (pass_active && from_lane) begin
-      if (priming && slot == 3'd5) begin
-        lane_feed = 1'b1;
-        lane_first = 1'b1;
-        lane_fresh = 1'b1;
-      end else if (prime_second) begin
-        lane_feed = 1'b1;
-      end else if (slot == 3'd5 && started && 10'(read_group) + 10'd2 <= 10'(group_count)) begin
-        lane_feed = 1'b1;
-        lane_flush = 10'(read_group) + 10'd2 == 10'(group_count);
-        lane_fresh = !read_group[0];
-      end
-    end
-  end
-
   // words of the streamed odd line: luma from the vertical stage, chroma from the history
   assign stream_load_low = pass_active && streaming && slot == 3'd1 && write_due && !write_odd;
   assign stream_load_high = pass_active && streaming && slot == 3'd1 && write_due && write_odd;
@@ -577,7 +455,7 @@ module synth_ctrl (
   // sequence of a picture
   logic last_row_in;
 
-  assign last_row_in = pass_take && fine && comp == Y && beat == beat_count - 9'd1 && step == rows - 10'd1;
+  assign last_row_in = pass_take && comp == Y && beat == beat_count - 9'd1 && step == rows - 10'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -586,10 +464,8 @@ module synth_ctrl (
       position <= '0;
       width <= '0;
       height <= '0;
-      deep <= 1'b0;
       slices <= '0;
       rows <= '0;
-      coarse_rows <= '0;
       crop_first <= '0;
       crop_count <= '0;
       picture_start <= 1'b0;
@@ -606,8 +482,6 @@ module synth_ctrl (
       write_odd <= 1'b0;
       read_group <= '0;
       write_group <= '0;
-      priming <= 1'b0;
-      prime_second <= 1'b0;
       flush_frame_done <= 1'b0;
       out_frame <= '0;
       out_slot <= '0;
@@ -635,8 +509,6 @@ module synth_ctrl (
       next_beats <= '0;
       started <= 1'b0;
       write_due <= 1'b0;
-      priming <= 1'b0;
-      prime_second <= 1'b0;
       out_slot <= '0;
       out_reading <= 1'b0;
       out_running <= 1'b0;
@@ -655,7 +527,6 @@ module synth_ctrl (
     end else begin
       picture_start <= 1'b0;
       synth_pic_done <= last_row_in;
-      prime_second <= 1'b0;
 
       // a streamed frame reserves its quads with its even group
       reserved <= reserve_step;
@@ -682,7 +553,7 @@ module synth_ctrl (
       end
       if (dc_take) begin
         if (dc_beat[1:0] == 2'd3) begin
-          dc_address <= (deep ? SHARED_DC : DC_ROW[dc_comp]) + 10'(dc_beat[8:2]);
+          dc_address <= DC_ROW[dc_comp] + 10'(dc_beat[8:2]);
         end
         if (above_advance) begin
           above_ready <= 1'b0;
@@ -741,7 +612,6 @@ module synth_ctrl (
           if (synth_pic_valid) begin
             width <= synth_width;
             height <= synth_height;
-            deep <= synth_depth == 2'd2;
             state <= SETUP;
           end
         end
@@ -749,7 +619,6 @@ module synth_ctrl (
         SETUP: begin
           slices <= 5'(window_last - 7'(stripe_first) + 7'd1);
           rows <= height[10:1];
-          coarse_rows <= {1'b0, height[10:2]};
           crop_first <= (stripe == 2'd0) ? 5'd0 : 5'd16;
           crop_count <= stripe_pixels[8:1];
           step <= '0;
@@ -763,55 +632,40 @@ module synth_ctrl (
           end
         end
 
-        // skip the tasks that a step does not have, one a cycle
+        // a step: the front, then the passes of Cb, Cr and Y
         NEXT: begin
           if (step > rows) begin
             state <= FINISH;
-          end else if (position == 4'd10) begin
+          end else if (position == 3'd4) begin
             position <= '0;
             step <= step + 10'd1;
-          end else if (task_runs(step, position)) begin
-            if (position == 4'd0) begin
-              state <= FRONT;
-              out_running <= step != 10'd0;
-              out_frame <= '0;
-              out_slot <= '0;
-              front_dc <= !deep && step < rows;
-              front_comp <= 2'd1;
-              dc_beat <= '0;
-              above_pending <= !deep && step < rows && step != 10'd0;
-              above_address <= DC_ROW[1];
-              above_ready <= 1'b0;
-            end else if (part_at(position) == 2'd0) begin
-              state <= DC;
-              dc_beat <= '0;
-            end else begin
-              state <= PASS;
-              slot <= '0;
-              group <= '0;
-              beat <= '0;
-              next_beats <= '0;
-              started <= 1'b0;
-              write_due <= 1'b0;
-              flush_frame_done <= 1'b0;
-              priming <= fine && deep && pass_row != (fine ? rows : coarse_rows);
-            end
+          end else if (position == 3'd0) begin
+            state <= FRONT;
+            out_running <= step != 10'd0;
+            out_frame <= '0;
+            out_slot <= '0;
+            front_dc <= step < rows;
+            front_comp <= 2'd1;
+            dc_beat <= '0;
+            above_pending <= step < rows && step != 10'd0;
+            above_address <= DC_ROW[1];
+            above_ready <= 1'b0;
           end else begin
-            position <= position + 4'd1;
-          end
-        end
-
-        DC: begin
-          if (dc_beat == dc_count && !dc_pending && !dc_busy && !busy_lane3) begin
-            position <= position + 4'd1;
-            state <= NEXT;
+            state <= PASS;
+            slot <= '0;
+            group <= '0;
+            beat <= '0;
+            next_beats <= '0;
+            started <= 1'b0;
+            write_due <= 1'b0;
+            flush_frame_done <= 1'b0;
           end
         end
 
         FRONT: begin
           if (!out_running && !front_dc && !dc_pending && !dc_busy && !busy_lane3 && !above_pending
               && above_pipe == 3'd0 && edge_pipe == 2'd0) begin
-            position <= position + 4'd1;
+            position <= position + 3'd1;
             state <= NEXT;
           end
         end
@@ -822,10 +676,6 @@ module synth_ctrl (
           end
           next_beats <= (group_go ? 2'd0 : next_beats) + {1'b0, pass_take};
           slot <= (slot == 3'd5) ? 3'd0 : slot + 3'd1;
-          if (priming && slot == 3'd5) begin
-            priming <= 1'b0;
-            prime_second <= 1'b1;
-          end
           if (group_go) begin
             started <= 1'b1;
             read_group <= group;
@@ -839,8 +689,8 @@ module synth_ctrl (
             write_odd <= read_group[0];
             write_group <= read_group;
             started <= 1'b0;
-            if (!started && !priming && group == group_count && (!streaming || flush_frame_done)) begin
-              position <= position + 4'd1;
+            if (!started && group == group_count && (!streaming || flush_frame_done)) begin
+              position <= position + 3'd1;
               state <= NEXT;
             end
           end
@@ -862,9 +712,9 @@ module synth_ctrl (
   assign vertical_active = abort || !(state inside {IDLE, FINISH});
   assign horizontal_active = abort || !(state inside {IDLE}) || horizontal_tail != 10'd0;
 
-  // the memory map holds LeGall 5/3 at depths 1 and 2, and the top drops anything else
+  // the history holds LeGall 5/3 at depth 1 only, and the top drops anything else
   supported_transform: assert property (@(posedge clk) disable iff (!rst_n)
-    (state == IDLE && synth_pic_valid) |-> (synth_wavelet == 1'b1 && synth_depth inside {2'd1, 2'd2}));
+    (state == IDLE && synth_pic_valid) |-> (synth_wavelet == 1'b1 && synth_depth == 2'd1));
 
   burst_length: assert property (@(posedge clk) disable iff (!rst_n)
     band_ready && band_valid |-> band_last == (dc_take ? dc_beat == dc_count - 9'd1

@@ -266,18 +266,12 @@ module vdec_stripe #(
   logic [1:0]  pass_mode;
   logic        dc_half;
   logic        dc_fresh;
-  logic        low_from_lane;
-  logic [31:0] lane_pair;
   logic [63:0] stream_word;
   logic        frame_reads;
   logic        stream_load_low;
   logic        stream_load_high;
   logic        stream_load_blue;
   logic        stream_load_red;
-  logic        lane_feed;
-  logic        lane_first;
-  logic        lane_flush;
-  logic        lane_fresh;
   logic        beat_load;
   logic        dc_load;
   logic [1:0]  dc_lane;
@@ -332,7 +326,6 @@ module vdec_stripe #(
     .pass_mode         (pass_mode),
     .dc_half           (dc_half),
     .dc_fresh          (dc_fresh),
-    .low_from_lane     (low_from_lane),
     .beat_load         (beat_load),
     .dc_load           (dc_load),
     .dc_lane           (dc_lane),
@@ -358,10 +351,6 @@ module vdec_stripe #(
     .stream_load_high  (stream_load_high),
     .stream_load_blue  (stream_load_blue),
     .stream_load_red   (stream_load_red),
-    .lane_feed         (lane_feed),
-    .lane_first        (lane_first),
-    .lane_flush        (lane_flush),
-    .lane_fresh        (lane_fresh),
     .picture_start     (picture_start),
     .quad_valid        (quad_valid),
     .pack_level        (pack_level),
@@ -397,8 +386,6 @@ module vdec_stripe #(
     .pass_mode  (pass_mode),
     .dc_half    (dc_half),
     .dc_fresh   (dc_fresh),
-    .low_from_lane (low_from_lane),
-    .lane_pair  (lane_pair),
     .dc_load    (dc_load),
     .dc_lane    (dc_lane),
     .dc_top_row (dc_top_row),
@@ -429,12 +416,8 @@ module vdec_stripe #(
     .stream_load_blue (stream_load_blue),
     .stream_load_red (stream_load_red),
     .stream_word (stream_word),
-    .lane_feed   (lane_feed),
-    .lane_first  (lane_first),
-    .lane_flush  (lane_flush),
-    .lane_fresh  (lane_fresh),
     .hist_q      (hist_q),
-    .lane_pair   (lane_pair),
+
     .quad_valid  (quad_valid),
     .quad_cb     (quad_cb),
     .quad_y0     (quad_y0),
