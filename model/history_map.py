@@ -4,12 +4,11 @@
 Band rows come from the store one component burst at a time. In each step the
 chroma components are lifted first and luma last, and the luma finest pass
 feeds its odd line straight to the output, so only the chroma odd rows of the
-finest level are parked. Each coarse level parks one odd row at a time in a
-buffer shared by the components, and the DC row of a coarse level is loaded
-into the upper half of that buffer. At depth 1 the three DC rows of a step are
-held at once, because they arrive while the even line of the step before goes
-out. Every region is reused by every step, so the peak is the sum of the
-regions.
+finest level are parked. A coarse level would park one odd row at a time in a
+buffer shared by the components. The LL band arrives as prediction residuals,
+and each predicted LL row stays until the row below it has been predicted, so
+one LL row per component is held for the whole picture. Every region is reused
+by every step, so the peak is the sum of the regions.
 """
 
 import argparse
@@ -40,11 +39,10 @@ def regions(wavelet, depth, slices):
             table.append((f"level {level} {name} state", STATE_ROWS[wavelet] * width))
             if level == depth and component != 0:
                 table.append((f"level {level} {name} odd row", width))
+    for component, name in enumerate(COMPONENTS):
+        table.append((f"{name} DC row", level_width(component, 0, depth, slices)))
     for level in range(1, depth):
         table.append((f"level {level} odd row buffer", level_width(0, level, depth, slices)))
-    if depth == 1:
-        for component, name in enumerate(COMPONENTS):
-            table.append((f"{name} DC row", level_width(component, 0, depth, slices)))
     return table
 
 
