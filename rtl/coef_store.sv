@@ -51,7 +51,7 @@ module coef_store #(
   localparam int PORTS = 2 * PARSERS + 2;
   localparam int READ_LATENCY = 3;
 
-  // decoded region of each scale, finest first; the level 0 band uses the region one scale coarser
+  // decoded region of each scale, finest first, where level 0 takes the region one scale coarser
   function automatic logic [11:0] region_base(input logic [2:0] region);
     case (region)
       3'd1: return 12'(DECODED_BASE);
@@ -110,7 +110,6 @@ module coef_store #(
   logic        input_row_pic;
   logic        input_row_complete;
   logic [11:0] input_row_end;
-  logic [11:0] ring_used;
   logic [15:0] allocated;
 
 
@@ -155,7 +154,6 @@ module coef_store #(
     .row_pic       (input_row_pic),
     .row_complete  (input_row_complete),
     .row_end       (input_row_end),
-    .ring_used     (ring_used),
     .allocated     (allocated)
   );
 
@@ -497,7 +495,7 @@ module coef_store #(
       else $error("decoded word of lane %0d overwritten while waiting", index);
   end
 
-  // arbitration: fixed priority per SRAM, one access each a cycle; the decoded band rows lie in u_coef2 alone
+  // fixed priority per SRAM, and the decoded band rows lie in u_coef2 alone
   logic [1:0] port_sram [PORTS];
   logic       sram_taken [4];
 

@@ -33,13 +33,12 @@ module slice_input #(
   output logic        row_pic,
   output logic        row_complete,
   output logic [11:0] row_end,
-  output logic [11:0] ring_used,
   output logic [15:0] allocated
 );
 
 
-  // Beats are taken whenever they come, because the partition's boundary registers keep up to
-  // four beats on their way after slc_ready falls. slc_ready therefore asks for five free entries.
+  // beats are taken whenever they come, because the partition's boundary registers keep up to
+  // four beats on their way after slc_ready falls, so slc_ready asks for five free entries
   localparam int BEATS = 6;
 
   logic [79:0] beat_entry [BEATS];
@@ -143,6 +142,7 @@ module slice_input #(
   logic        row_pending;
 
   logic [12:0] used_diff;
+  logic [11:0] ring_used;
 
   assign used_diff = {1'b0, head} - {1'b0, ring_tail};
   assign ring_used = used_diff[12] ? 12'(used_diff + 13'(RING_WORDS)) : used_diff[11:0];
