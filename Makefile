@@ -192,3 +192,6 @@ congestion-%: $(BUILD)/%/5_place.odb
 	@env $(call stage_env,$*) $(PNR) $(FLOW_DIR)/congestion.tcl > $(BUILD)/$*/logs/5_congestion.log 2>&1 \
 	  || (tail -20 $(BUILD)/$*/logs/5_congestion.log; false)
 	@grep -E '$(CONGESTION_MESSAGES)' $(BUILD)/$*/logs/5_congestion.log || echo "$*: routed without overflow"
+
+# continuous integration, after the flow so that all stays the default goal
+include flow/ci.mk

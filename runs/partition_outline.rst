@@ -64,3 +64,17 @@ The detailed placer's figure for S3 and S4 counts the SRAMs; the last column cou
 standard cells over the rows only, as ``5_place_area.txt`` now reports. The run on commit
 5a2bc92 is the clean reference in ``runs.csv``. Hold was not repaired in any of them, as
 the clock tree is not built yet.
+
+Unit areas against the bands
+----------------------------
+
+Finding R10 of *Sevillana-VDEC design review* asks for the synthesized area of each unit
+against its band. On commit 5a2bc92 (``runs/excerpts/5a2bc92_unit_cells.txt``) the south
+band's members take 236,739 um2 of cell outlines: ``u_store/u_input`` 927 cells, two parsers
+of about 5,430 cells each and two dequantizers of about 1,770. The north band's take
+148,229 um2: ``u_lift_h`` 5,786 cells and ``u_pack`` 3,203. The store's own logic (about
+10,000 cells beside its units), ``u_lift_v`` (4,726) and ``u_synth_ctrl`` (1,602) are outside
+the bands. With the band heights of the table above, each band holds its members at 56%
+before growth, which is 65% once grown by 1.15. The placed density map was read only as the
+picture in ``doc/images/vdec_stripe_placed.png`` and as the trial route's congestion
+(``runs/congestion.rst``).
