@@ -58,5 +58,14 @@ largest legalization move    2,737 um      1,136 um      1,154 um
 The one failing path in T4 and later is ``core_rst_n`` to ``s_axis_tready``, a
 combinational path that the reset's ``set_max_delay 9.7`` and the 10.4 ns output delay
 together make impossible (required time -0.7 ns for 0.2 ns of logic). It is a fault of the
-constraints or of the RTL, not of the placement. The largest legalization move of about
-1,150 um was not traced to its cell.
+constraints or of the RTL, not of the placement.
+
+The largest legalization moves, about 1,000 to 1,150 um, are buffers that the
+timing-driven global placement adds on nets between the two strips. It puts them at their
+best place over the partition row, and legalization then moves them straight down to the
+south strip or up to the north one (``rebuffer5722`` from y = 1,276 um to 151 um, and
+``u_config_regs/rebuffer4617`` from 1,393 um to 2,517 um, on the reference run). Such a net
+crosses the 2.3 mm row in one piece, through a channel or over a partition on TopMetal1,
+with no repeater. A few repeater rows in the channel between ``u_stripe1`` and
+``u_stripe2``, which the ``core_clk`` tree also climbs, would bound it. The channels are
+kept plain for now.
