@@ -49,8 +49,8 @@ cases="
 inner_stalls|--stripe 2 --size 1920x32 --seed 4|+gap=30 +stall=40
 left_two_pictures|--stripe 0 --size 576x24 --size 1920x16 --seed 5|+gap=20 +stall=20
 stripe_outside|--stripe 1 --size 384x16 --size 672x16 --seed 11|+gap=10
-depth1_then_2|--stripe 3 --size 1920x32:1 --size 960x24:2 --seed 34|+gap=10
-depth2_abort|--stripe 1 --size 1920x32:2 --size 1920x16:1 --seed 37|+abort=9000 +stall=10
+right_1920|--stripe 3 --size 1920x32 --seed 7|+gap=10 +stall=10
+abort_early|--stripe 1 --size 1920x32 --size 1920x16 --seed 21|+abort=3000 +stall=20 +gap=10
 "
 
 passed=0
