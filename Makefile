@@ -174,6 +174,10 @@ doc/images/%_placed.png: $(BUILD)/%/5_place.odb $(FLOW_DIR)/image.tcl
 	  > $(BUILD)/$*/logs/image.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image.log; false)
 	@test -s $@ || (echo "$*: no picture written, see $(BUILD)/$*/logs/image.log"; false)
 
+# one row of runs/runs.csv from the reports of a placed level
+row-%: $(BUILD)/%/5_place.odb
+	@$(PYTHON) $(FLOW_DIR)/run_row.py $(BUILD)/$* --run $(RUN) --commit $$(git rev-parse --short HEAD)
+
 clean-build:
 	rm -rf $(STRIPE) $(TOP)
 

@@ -146,6 +146,7 @@ foreach pin_name $centre_pins {
   set offset [expr {$offset + $pin_step}]
 }
 set side_range "[expr {$core_y0 + 10}]-[expr {$stack_y0 - $sram_halo - 10}]"
+set placed_ports $centre_pins
 foreach {edge patterns} $pin_groups {
   set ports {}
   foreach pattern $patterns {
@@ -153,11 +154,21 @@ foreach {edge patterns} $pin_groups {
       lappend ports [get_full_name $port]
     }
   }
+  lappend placed_ports {*}$ports
   switch $edge {
     left - right { set region "$edge:$side_range" }
     default { set region "$edge:*" }
   }
   set_io_pin_constraint -pin_names $ports -region $region
+}
+
+# a port of no interface would land on any edge
+set stray_ports [lmap port [get_ports *] {
+  expr {[get_full_name $port] in $placed_ports ? [continue] : [get_full_name $port]}
+}]
+if {[llength $stray_ports] > 0} {
+  puts "error: ports without an edge: $stray_ports"
+  exit 1
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 

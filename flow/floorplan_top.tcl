@@ -114,6 +114,7 @@ foreach inst [$block getInsts] {
 puts "video band: $members cells"
 
 # pins at the middle of the south edge and in the video gap on the north edge
+set placed_ports {}
 foreach {edge patterns from to} [list bottom $south_centre_pins [expr {$centre - 300}] [expr {$centre + 300}] \
     top $north_centre_pins $gap_x0 $gap_x1] {
   set ports {}
@@ -122,7 +123,17 @@ foreach {edge patterns from to} [list bottom $south_centre_pins [expr {$centre -
       lappend ports [get_full_name $port]
     }
   }
+  lappend placed_ports {*}$ports
   set_io_pin_constraint -pin_names $ports -region "$edge:$from-$to"
+}
+
+# a port of no interface would land on any edge
+set stray_ports [lmap port [get_ports *] {
+  expr {[get_full_name $port] in $placed_ports ? [continue] : [get_full_name $port]}
+}]
+if {[llength $stray_ports] > 0} {
+  puts "error: ports without an edge: $stray_ports"
+  exit 1
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 

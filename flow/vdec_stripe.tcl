@@ -31,8 +31,8 @@ set north_units {u_lift_h/* u_pack/*}
 set pin_groups {
   bottom {cfg_* slc_* scan_mode scan_en}
   top    {pix_*}
-  left   {scan_in*}
-  right  {scan_out*}
+  left   {scan_in* dc_in_*}
+  right  {scan_out* dc_out_*}
 }
 set centre_pins {core_clk core_rst_n}
 set pin_layer_vertical Metal2

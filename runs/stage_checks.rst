@@ -30,6 +30,18 @@ The messages were::
 
     error: supply pin u_hist/u_macro/VDDARRAY! is not connected
 
+The floorplan stops on a port that no interface group names, so that a new port cannot
+land on any edge unseen. When the partition gained its ``dc_in_*`` and ``dc_out_*`` ports
+(LL edge values to and from the neighbours, commit c29fd97), the settings put them on the
+west and east edges beside the scan ports. With ``dc_in_*`` taken out of the settings
+again, the floorplan stopped::
+
+    error: ports without an edge: dc_in_ready dc_in_valid {dc_in_data[15]} ...
+
+The same RTL also stops the placement stage today, because the functional constraints do
+not yet give the new ports a delay (36 unconstrained endpoints, ``dc_out_*`` and the
+``dc_in_*`` capture flops). That is the check doing its work.
+
 Not tried: a macro outside the core or off the manufacturing grid, an unplaced macro, and
 a combinational loop or an unclocked register, which the same checks cover. The scan stage
 also stops if a plain flop is left, which no run has shown.
