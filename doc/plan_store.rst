@@ -111,27 +111,28 @@ idle parser, after every waiting decode job.
 Band rows
 ~~~~~~~~~
 
-Each level has a buffer for one band row of all three components, in the state empty,
-busy or ready. A level starts decoding its next row whenever its buffer is empty and the
-slice row that holds that band row is complete and indexed. This serves both the
-request that is waiting and the read-ahead of the next row. The decode is one job per
-part, each walking the records of the slice row. For each slice it reads the header and
+Each level has a buffer for one band row of all three components, in a luma part and a
+chroma part, each empty, busy or ready. A part starts decoding its next row whenever it
+is empty and the slice row that holds that band row is complete and indexed for that
+part. This serves both the request that is waiting and the read-ahead of the next row.
+The decode is one job per part, walking the records of the slice row. For each slice it reads the header and
 the cursor words that the level uses, decodes ``w`` codes of the row from each
 orientation's cursor, writes the four-code words into the buffer and writes the cursors
 back. While one orientation is decoded, the parser reads the first two words of the next
-one.
+one. A part turns ready 15 cycles after its job ends, by when the job's last words have
+left the dequantizer and been written.
 
 A request for row ``r`` of level ``L`` is answered when buffer ``L`` is ready with row
 ``r``. The words are read from ``u_coef2``, one group of one word (level 0) or three words
 (HL, LH, HH) at a time, while the next group is read. A group gives four luma or two
-chroma beats. The buffer empties when all three components of its row have been sent,
-or when a later row of its level is requested.
+chroma beats. The luma part empties when Y has been sent and the chroma part when Cb and
+Cr have both been sent, or either when a later row of its level is requested.
 
 Release
 ~~~~~~~
 
-A slice row is released when every level has finished decoding its last band row of
-that slice row. The ring's tail then moves to the start of the next row.
+A slice row is released when both parts of every level have finished decoding their last
+band row of that slice row. The ring's tail then moves to the start of the next row.
 
 Pictures
 ~~~~~~~~
@@ -185,19 +186,18 @@ rows of a 1920-wide picture (stripe 1, depth 3).
 =======  =========================  ===============  ==============================
 Parsers  Parser cycles a slice row  Load of 12,208   Bench cycles for 8 slice rows
 =======  =========================  ===============  ==============================
-1        20,297                     166%             172,815
-2        20,790                     85%              110,697
-3        20,821                     57%              108,936
+1        20,317                     166%             166,953
+2        20,533                     84%              99,231
+3        20,612                     56%              95,046
 =======  =========================  ===============  ==============================
 
-One parser cannot sustain 1080p60, and two are 85% busy. In the same run a band row of
-the finest level takes 1,278 cycles to decode, 495 cycles to send its luma and 484 for each
-chroma component, with ``band_ready`` low one cycle in five. The bench asks for every row
-as soon as the one before it has been sent, so the next row of a level is always decoded
-while the bench waits, and the finest level alone takes 4 x 2,741 = 10,964 cycles a slice
-row. The synthesis needs one finest row every two lines, 3,052 cycles at 1080p60, so the
-front end keeps up only if the back end asks for the next finest row no earlier than
-about 1,300 cycles after the last one was sent, which leaves time for its decode.
+One parser cannot sustain 1080p60, and two are 84% busy. In the same run with two
+parsers a band row of the finest level takes about 1,260 cycles to decode, each part on
+its own parser, 522 cycles to send its luma and 512 for each chroma component, with
+``band_ready`` low one cycle in five. The bench asks for every row as soon as the one
+before it has been sent, which is harder than the synthesis does, and takes 12,404
+cycles a slice row with two parsers. The synthesis needs one finest row every two lines,
+3,052 cycles at 1080p60.
 
 Occupancy and envelope
 ----------------------

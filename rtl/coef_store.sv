@@ -206,13 +206,15 @@ module coef_store #(
     READY
   } buffer_t;
 
-  buffer_t     buffer_state [4];
-  logic [9:0]  buffer_row [4];
-  logic [9:0]  next_row [4];
-  logic [2:0]  served [4];
-  logic [2:0]  level_slot [4];
+  // each part of a buffer is refilled as soon as its own components have been sent
+  buffer_t     buffer_state [4][2];
+  logic [9:0]  buffer_row [4][2];
+  logic [9:0]  next_row [4][2];
+  logic [1:0]  served [4];
+  logic [2:0]  buffer_slot [4][2];
   logic [1:0]  decode_pending [4];
   logic [1:0]  decode_done [4];
+  logic [3:0]  settle [4][2];
 
   // index walkers, one per slice part
   logic [2:0]  index_row [2];
@@ -233,19 +235,20 @@ module coef_store #(
     end
   end
 
-  // launch search: one level a cycle
+  // launch search: one level and part a cycle
   logic [1:0] launch_level;
+  logic       launch_part;
   logic [7:0] launch_y;
   logic       launch_found;
   logic [2:0] launch_slot;
 
   always_comb begin
-    launch_y = 8'(next_row[launch_level] >> (2'd3 - level_scale[launch_level]));
+    launch_y = 8'(next_row[launch_level][launch_part] >> (2'd3 - level_scale[launch_level]));
     launch_found = 1'b0;
     launch_slot = '0;
     for (int slot = 0; slot < ROWS; slot++) begin
       if (row_live(3'(slot), row_head, row_count) && row_tag[slot] == synth_tag && row_y[slot] == launch_y
-          && row_complete[slot] && row_indexed[slot] == 2'b11) begin
+          && row_complete[slot] && row_indexed[slot][launch_part]) begin
         launch_found = 1'b1;
         launch_slot = 3'(slot);
       end
@@ -254,8 +257,8 @@ module coef_store #(
 
   logic launch;
 
-  assign launch = level_active[launch_level] && buffer_state[launch_level] == EMPTY && !flushing
-               && next_row[launch_level] < level_rows[launch_level] && launch_found;
+  assign launch = level_active[launch_level] && buffer_state[launch_level][launch_part] == EMPTY && !flushing
+               && next_row[launch_level][launch_part] < level_rows[launch_level] && launch_found;
 
   // band request
   logic       request_active;
@@ -266,9 +269,12 @@ module coef_store #(
   logic       stream_done;
   logic       request_stale;
 
+  logic request_part;
+
   assign band_req_ready = !request_active;
-  assign request_stale = request_active && !stream_active && buffer_state[request_level] == READY
-                      && buffer_row[request_level][7:0] != request_row;
+  assign request_part = request_comp != 2'd0;
+  assign request_stale = request_active && !stream_active && buffer_state[request_level][request_part] == READY
+                      && buffer_row[request_level][request_part][7:0] != request_row;
 
   // parsers
   logic                 parser_job_ready [PARSERS];
@@ -320,8 +326,8 @@ module coef_store #(
       job_record = (index_slice[job_part] == 5'd0) ? row_start_addr[index_row[job_part]] : index_record[job_part];
       job_slices = 5'd1;
     end else begin
-      job_record = row_start_addr[level_slot[job_level]];
-      job_slices = row_slices[level_slot[job_level]];
+      job_record = row_start_addr[buffer_slot[job_level][job_part]];
+      job_slices = row_slices[buffer_slot[job_level][job_part]];
     end
     job_qmatrix = level_qmatrix[job_level];
     job_buffer = level_base[job_level][job_part];
@@ -646,8 +652,8 @@ module coef_store #(
       stream_active <= 1'b0;
       group_valid <= 1'b0;
     end else begin
-      if (request_active && !stream_active && !request_stale && buffer_state[request_level] == READY
-          && buffer_row[request_level][7:0] == request_row) begin
+      if (request_active && !stream_active && !request_stale && buffer_state[request_level][request_part] == READY
+          && buffer_row[request_level][request_part][7:0] == request_row) begin
         stream_active <= 1'b1;
       end
       if (stream_done) begin
@@ -698,16 +704,7 @@ module coef_store #(
   always_comb begin
     decoding = 1'b0;
     for (int level = 0; level < 4; level++) begin
-      decoding = decoding | (buffer_state[level] == BUSY);
-    end
-  end
-
-  logic lanes_idle;
-
-  always_comb begin
-    lanes_idle = 1'b1;
-    for (int index = 0; index < PARSERS; index++) begin
-      lanes_idle = lanes_idle & !lane_busy[index];
+      decoding = decoding | (buffer_state[level][0] == BUSY) | (buffer_state[level][1] == BUSY);
     end
   end
 
@@ -716,16 +713,18 @@ module coef_store #(
   logic head_done;
   logic head_indexing;
 
-  logic [9:0]  done_rows [4];
+  logic [9:0]  done_rows [4][2];
   logic [11:0] rows_needed [4];
 
   always_comb begin
     head_done = synth_valid && row_tag[row_head] == synth_tag;
     for (int level = 0; level < 4; level++) begin
-      done_rows[level] = (buffer_state[level] == BUSY) ? next_row[level] - 10'd1 : next_row[level];
       rows_needed[level] = 12'(({4'd0, row_y[row_head]} + 12'd1) << (2'd3 - level_scale[level]));
-      if (level_active[level] && {2'd0, done_rows[level]} < rows_needed[level]) begin
-        head_done = 1'b0;
+      for (int part = 0; part < 2; part++) begin
+        done_rows[level][part] = (buffer_state[level][part] == BUSY) ? next_row[level][part] - 10'd1 : next_row[level][part];
+        if (level_active[level] && {2'd0, done_rows[level][part]} < rows_needed[level]) begin
+          head_done = 1'b0;
+        end
       end
     end
     head_indexing = (index_running[0] && index_row[0] == row_head) || (index_running[1] && index_row[1] == row_head);
@@ -747,10 +746,14 @@ module coef_store #(
       ring_tail <= '0;
       freed <= '0;
       launch_level <= '0;
+      launch_part <= 1'b0;
       request_active <= 1'b0;
       for (int level = 0; level < 4; level++) begin
-        buffer_state[level] <= EMPTY;
-        next_row[level] <= '0;
+        for (int part = 0; part < 2; part++) begin
+          buffer_state[level][part] <= EMPTY;
+          next_row[level][part] <= '0;
+          settle[level][part] <= '0;
+        end
         decode_pending[level] <= '0;
         decode_done[level] <= '0;
         served[level] <= '0;
@@ -777,8 +780,11 @@ module coef_store #(
       freed <= '0;
       request_active <= 1'b0;
       for (int level = 0; level < 4; level++) begin
-        buffer_state[level] <= EMPTY;
-        next_row[level] <= '0;
+        for (int part = 0; part < 2; part++) begin
+          buffer_state[level][part] <= EMPTY;
+          next_row[level][part] <= '0;
+          settle[level][part] <= '0;
+        end
         decode_pending[level] <= '0;
         decode_done[level] <= '0;
         served[level] <= '0;
@@ -806,7 +812,8 @@ module coef_store #(
         synth_tag <= load_tag;
         load_valid <= 1'b0;
         for (int level = 0; level < 4; level++) begin
-          next_row[level] <= '0;
+          next_row[level][0] <= '0;
+          next_row[level][1] <= '0;
           served[level] <= '0;
         end
       end
@@ -817,8 +824,10 @@ module coef_store #(
         synth_valid <= 1'b0;
         flushing <= 1'b1;
         for (int level = 0; level < 4; level++) begin
-          if (buffer_state[level] == READY) begin
-            buffer_state[level] <= EMPTY;
+          for (int part = 0; part < 2; part++) begin
+            if (buffer_state[level][part] == READY) begin
+              buffer_state[level][part] <= EMPTY;
+            end
           end
         end
       end
@@ -852,14 +861,14 @@ module coef_store #(
       row_count <= count;
 
       // launches
-      launch_level <= launch_level + 2'd1;
+      {launch_level, launch_part} <= {launch_level, launch_part} + 3'd1;
       if (launch && !(synth_pic_done && synth_valid)) begin
-        buffer_state[launch_level] <= BUSY;
-        buffer_row[launch_level] <= next_row[launch_level];
-        next_row[launch_level] <= next_row[launch_level] + 10'd1;
-        level_slot[launch_level] <= launch_slot;
-        decode_pending[launch_level] <= 2'b11;
-        decode_done[launch_level] <= 2'b00;
+        buffer_state[launch_level][launch_part] <= BUSY;
+        buffer_row[launch_level][launch_part] <= next_row[launch_level][launch_part];
+        next_row[launch_level][launch_part] <= next_row[launch_level][launch_part] + 10'd1;
+        buffer_slot[launch_level][launch_part] <= launch_slot;
+        decode_pending[launch_level][launch_part] <= 1'b1;
+        decode_done[launch_level][launch_part] <= 1'b0;
       end
 
       // dispatch and completion
@@ -885,14 +894,23 @@ module coef_store #(
             end
           end else begin
             decode_done[parser_level[index]][parser_part[index]] <= 1'b1;
+            settle[parser_level[index]][parser_part[index]] <= 4'd15;
             part_decoding[parser_part[index]] <= 1'b0;
           end
         end
       end
+      // the last words of a job leave the dequantizer and the lane within 15 cycles of its end
       for (int level = 0; level < 4; level++) begin
-        if (buffer_state[level] == BUSY && decode_done[level] == 2'b11 && lanes_idle && decode_pending[level] == 2'b00) begin
-          buffer_state[level] <= (flushing || !synth_valid) ? EMPTY : READY;
-          served[level] <= '0;
+        for (int part = 0; part < 2; part++) begin
+          if (settle[level][part] != 4'd0) begin
+            settle[level][part] <= settle[level][part] - 4'd1;
+          end
+          if (buffer_state[level][part] == BUSY && decode_done[level][part] && settle[level][part] == 4'd0) begin
+            buffer_state[level][part] <= (flushing || !synth_valid) ? EMPTY : READY;
+            if (part == 1) begin
+              served[level] <= '0;
+            end
+          end
         end
       end
 
@@ -901,13 +919,17 @@ module coef_store #(
         request_active <= 1'b1;
       end
       if (request_stale) begin
-        buffer_state[request_level] <= EMPTY;
+        buffer_state[request_level][request_part] <= EMPTY;
       end
       if (stream_done) begin
         request_active <= 1'b0;
-        served[request_level][request_comp] <= 1'b1;
-        if ((served[request_level] | (3'd1 << request_comp)) == 3'b111) begin
-          buffer_state[request_level] <= EMPTY;
+        if (!request_part) begin
+          buffer_state[request_level][0] <= EMPTY;
+        end else begin
+          served[request_level][request_comp[1]] <= 1'b1;
+          if ((served[request_level] | (2'd1 << request_comp[1])) == 2'b11) begin
+            buffer_state[request_level][1] <= EMPTY;
+          end
         end
       end
     end
