@@ -1,6 +1,6 @@
-==================================
+##################################
 Sevillana-VDEC implementation plan
-==================================
+##################################
 
 Sevillana-VDEC decodes one SMPTE VC-2 low-delay stream of 1080p60 4:2:2 10-bit video,
 compressed 2:1 or more, for the confidence display of a studio monitoring chip. It is built
@@ -21,6 +21,7 @@ The ports, the stream transport and every outcome seen at the ports are specifie
 *Sevillana-VDEC stream syntax and decoding*. Figures marked as estimates in this plan rest
 on cell counts or on an SRAM view and are replaced by measured ones once a run gives them.
 
+================
 Levels and names
 ================
 
@@ -39,11 +40,12 @@ includes the specification's limits (``signoff/vdec.limits.toml`` and
 instantiated by name, not in a generate loop, so hierarchical names in constraints and
 reports stay plain.
 
+========================
 Clocks, resets and modes
 ========================
 
 Clocks
-------
+======
 
 ============  ================  ==================  =========================  ==================================================
 Clock         Source            Period              Uncertainty, setup / hold  Domain
@@ -59,7 +61,7 @@ runs at 74.25 MHz or 74.176 MHz, and the constraints use the faster rate. The se
 uncertainty is 3% of each period.
 
 Resets
-------
+======
 
 ==============  ============  ====================================================
 Reset           Domain        Synchronized by
@@ -77,7 +79,7 @@ in *Sevillana-VDEC interface*, section "Resets". The crossing FIFOs that impleme
 described under `crossings <plan-crossings_>`_.
 
 Modes
------
+=====
 
 =========  =============  ===========  ===========================================
 Mode       ``scan_mode``  ``scan_en``  Clocks
@@ -91,11 +93,12 @@ free, so both the shift path and the functional path into every scan flop are ti
 against ``scan_clk``. In the partition's own constraints the clock on port ``core_clk`` is
 named ``scan_clk`` in ``shift``.
 
+=========
 Top level
 =========
 
 Ports and budgets
------------------
+=================
 
 The ports are listed in *Sevillana-VDEC interface*. Their budgets are the specification's
 and are held by the locked limits.
@@ -117,7 +120,7 @@ clock at the block boundary. The clock tree's insertion is therefore part of eve
 path. The scan budgets count from the mean register arrival (see `scan <plan-scan_>`_).
 
 Units
------
+=====
 
 =================  ===================================================================================================================================
 Unit               Function
@@ -142,11 +145,12 @@ bit 31, and the composer takes each picture's size from a queue, filled in pictu
 when it reads that flag. A picture that ends early because of an ``rx_clk`` reset is
 cleared from the partitions by ``slc_abort``, and the composer discards the rest of it.
 
+=========
 Partition
 =========
 
 Ports
------
+=====
 
 All partition ports other than the clock, the reset and the scan ports are registered on
 both sides of the boundary, so a signal crosses in one cycle with no logic in the path.
@@ -175,7 +179,7 @@ The LL band of each component is coded as a prediction residual whose prediction
 along whole rows, across stripe edges. Each partition therefore passes the predicted LL
 value of the column left of its east neighbour's window on ``dc_out_``, and the
 neighbour's ``dc_in_`` takes it. These ports of neighbouring partitions are joined across
-the 36 um channel with no logic between them, and ``dc_in_valid`` of ``u_stripe0`` is
+the channel with no logic between them, and ``dc_in_valid`` of ``u_stripe0`` is
 tied low. The values pass from west to east once for each LL row of each component, so
 ``u_stripe3`` can serve an LL row only after the three partitions west of it have served
 theirs. The lag that this adds between the stripes must stay within the 3.2 stripe lines
@@ -189,7 +193,7 @@ constraints. In ``func`` every path through a scan port ends at a scan input tha
 ``scan_en`` = 0 closes, which is the reason for their false paths.
 
 Units
------
+=====
 
 ===================  ===========================================================================================================================
 Unit                 Function
@@ -209,7 +213,7 @@ fixes the count within that range. The lifting units handle LeGall 5/3 and
 Deslauriers-Dubuc 9/7 at depths 1 to 3.
 
 Configuration sets
-------------------
+==================
 
 Two pictures are in flight in a partition at every picture boundary, because the
 synthesis of picture N's last rows runs while picture N+1's slices are stored. The
@@ -219,7 +223,7 @@ synthesis-side set when the synthesis reaches the picture. A configuration packe
 changes a picture that is already being loaded.
 
 Memory map and supported configurations
----------------------------------------
+=======================================
 
 The store is sized by the vertical look-ahead of the synthesis, not by one slice row. With
 8-line slice rows, output line 8r+3 of Deslauriers-Dubuc 9/7 at depth 3 needs the coarsest
@@ -263,8 +267,11 @@ sends no slice beyond the 32-pixel window. The reach of every pair is given in
 *Sevillana-VDEC stream syntax and decoding*, section "Decoding by stripes", and the
 reference model's window check verifies it.
 
+.. include:: plan_store.rst
+
 .. include:: plan_synthesis.rst
 
+========
 Pipeline
 ========
 
@@ -282,6 +289,7 @@ SRAM read data is registered in a flop at the macro with no logic in front of it
 `read path <plan-read-path_>`_). Every partition port except the clock, the reset and the
 scan ports is registered on both sides of the boundary.
 
+==========
 Throughput
 ==========
 
@@ -302,7 +310,7 @@ Load                          Derivation                                   Resul
 ingress bandwidth             32 bits at 62.5 MHz, against 1.244 Gbit/s    2.0 Gbit/s
 store write, inner partition  5,440 bytes a row at the ingress rate        about 2,240 cycles of 12,207
 parsing, inner partition      8,704 codes in 12,207 cycles                 0.71 codes a cycle
-parser occupancy              two parsers                                  36%
+parser occupancy at planning  two parsers                                  36%
 lifting at depth 3            1,088 + 272 + 68 samples a line, over 1,088  1.31 samples a cycle
 partition output              1,088 samples in 1,525.9 cycles              71% (68% over the frame)
 composer                      103 M words x 3 samples / 4 samples          77.25 M words/s
@@ -311,8 +319,12 @@ composer per 1920-pixel line  3,840 samples / 3                            1,280
 output FIFO depth             1,024 words / 320 words a stripe line        3.2 stripe lines
 ============================  ===========================================  ============================
 
-One parser would be 71% busy, and two leave 64% of margin for stalls on the store. The
-composer reads one word a cycle, and 1,332 is the number of core cycles that the 960
+At planning one parser would be 71% busy and two would leave 64% of margin. The store as
+built parses every slice part twice, once on arrival to index its bands, which raises
+the load. *Sevillana-VDEC coefficient store*, section "Throughput", gives the measured
+figures.
+
+The composer reads one word a cycle, and 1,332 is the number of core cycles that the 960
 words of a line take at 74.25 MHz, so a line that is wholly in the FIFOs never runs the
 video FIFO empty.
 
@@ -328,6 +340,7 @@ every line leaves as one unbroken burst. While Deslauriers-Dubuc 9/7 at depth 3 
 outside the memory envelope, the workload's picture is dropped, the figure is missing and
 the goal stays open.
 
+========
 Memories
 ========
 
@@ -346,7 +359,7 @@ bit mask tied high.
 .. _plan-read-path:
 
 Read path
----------
+=========
 
 Read data appears one cycle after the request and late in that cycle. At the slow corner
 the single-port macro's clock to ``A_DOUT`` is 7.27 to 7.50 ns for clock slews up to
@@ -358,7 +371,7 @@ about 1.2 to 1.5 ns. Every ``A_DOUT`` and ``B_DOUT`` bit therefore goes straight
 flop placed at its pin, with no logic in front of it.
 
 Hold at the SRAM pins
----------------------
+=====================
 
 At the slow corner the macros ask for up to 1.05 ns of hold on ``A_DIN`` and 0.97 ns on
 ``A_ADDR`` (clock slew 0.19 ns, data slew 0.06 ns). A flop's clock to output is about
@@ -387,6 +400,7 @@ slightly pessimistic.
 
 .. _plan-crossings:
 
+=========
 Crossings
 =========
 
@@ -412,6 +426,7 @@ No scan chain ends on the first stage of a synchronizer.
 
 .. _plan-scan:
 
+====
 Scan
 ====
 
@@ -438,8 +453,16 @@ Clock gates (``clock_gate``, test enable on ``scan_en``) sit in front of the par
 each lifting stage, the composer and the configuration registers. A shift simulation
 through every chain is the project's own script.
 
+===========
+Constraints
+===========
+
+Each level has one SDC file for each mode, arranged by clock and interface, and every
+timing exception carries its reason. The constraints of both levels are given below.
+
 .. include:: constraints.rst
 
+=========
 Floorplan
 =========
 
@@ -448,14 +471,12 @@ area less the SRAMs and their halos. The outlines below are estimates from 22 um
 and 15% growth through the clock tree and repair. They are fixed from the first placed
 netlist at RTL freeze.
 
-The first syntheses came out larger than planned, about 38,900 cells for the partition
-(604,000 um2 of standard cells, 1.5 times the planned area) and about 19,500 for the top.
-With the same growth and utilization the partition would need about 1.13 x 2.26 mm and
-the top about 5.8 x 2.9 mm, so the outlines are expected to grow at RTL freeze unless the
-RTL shrinks.
+The first syntheses came out well above the planned cell counts, about 2.4 times for the
+partition, so the outlines as built are larger. They are derived in the same way from
+the synthesized area in *Sevillana-VDEC physical plan*, section "Outline".
 
 Partition outline
------------------
+=================
 
 ======================================  =====================================
 Quantity                                Value
@@ -481,10 +502,10 @@ side, beside the 784.5 um SRAMs, holds ``lift_vertical``. The SRAM interface flo
 Signals route on Metal1 to Metal5, and over the SRAMs on Metal5 only.
 
 Top outline
------------
+===========
 
-The four partitions stand in a row in the middle with plain channels of 36 um, 4.19 mm
-wide in all. A south strip of about 150 um holds ``ingress``, ``header_parser``,
+The four partitions stand in a row in the middle with plain channels of about 38 um
+(half of the 75.6 um TopMetal1 strap pitch, under the 40 um limit), 4.19 mm wide in all. A south strip of about 150 um holds ``ingress``, ``header_parser``,
 ``config_regs`` and ``slice_dealer``, with the ingress, scan, ``core_clk``, ``rx_clk`` and
 reset pins at its centre and the ``slc_`` registers of each partition under that
 partition's south edge. A north strip of about 500 um holds the four two-port SRAMs
@@ -499,6 +520,7 @@ and their halos, well above the top's own 303,600 um2 of standard cells
 (12,000 x 22 um2 x 1.15). Signals route on Metal1 to
 TopMetal1.
 
+===========
 Clock trees
 ===========
 
@@ -518,13 +540,14 @@ top's sinks must meet within 0.2 ns of each other to keep 0.7 ns over the block.
 flop, latch and SRAM clock pins. The project's own script measures insertion and skew
 flat across the hierarchy, because sign-off counts one level's registers only.
 
+==========
 Power grid
 ==========
 
 One supply serves the block, ``VDD`` and ``VSS`` at 1.2 V, with the SRAMs' ``VDD!`` and
-``VDDARRAY!`` on ``VDD``. The partition's grid uses Metal1 rails, Metal5 straps over the
-rows and over the SRAMs' Metal4 supply pins, and TopMetal1 straps, which are its supply
-pins. The top uses Metal5 and TopMetal1 in its own area and draws its TopMetal1 straps
+``VDDARRAY!`` on ``VDD``. The partition's grid uses Metal1 rails, Metal5 straps across the
+SRAMs' Metal4 supply pins, and TopMetal1 straps, which are its supply pins and feed the
+rails. The top uses Metal5 and TopMetal1 in its own area and draws its TopMetal1 straps
 over each partition exactly on the partition's own straps, so the partitions are joined
 without TopMetal2, which belongs to the chip.
 
@@ -536,6 +559,9 @@ TopMetal1 strap could carry a whole partition's current. The limits are expected
 arrays that feed the SRAM supply pins. A project script holds every segment of
 ``ir/NET.current.csv`` to the LEF's DC current density.
 
+.. include:: plan_physical.rst
+
+====
 Hold
 ====
 
