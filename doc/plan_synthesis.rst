@@ -75,7 +75,10 @@ neighbour's window, and goes out on ``dc_out_`` as soon as it is predicted, if t
 neighbour has pixels in the picture. Both run once per LL row and component, in the order
 Cb, Cr, Y of each row. The edge values from the west wait in a queue of 16, and
 ``dc_in_ready`` falls while fewer than four places are free. A value that must go east
-while ``dc_out_ready`` is low holds the DC row.
+while ``dc_out_ready`` is low holds the DC row. An abort empties the queue and drops the
+values that arrive in the two cycles after it, which the west partition sent before its
+own abort register was set, and no value goes east from the cycle of the registered
+abort.
 
 Schedule
 --------

@@ -223,6 +223,8 @@ module synth_ctrl (
   logic [4:0]  edge_count;
   logic [15:0] edge_above [3];
   logic        edge_pop;
+  logic        edge_push;
+  logic [1:0]  abort_hold;
 
   assign dc_edge_left = edge_queue[edge_head];
   assign dc_edge_above_left = edge_above[dc_comp];
@@ -239,8 +241,11 @@ module synth_ctrl (
   assign above_capture = above_pipe[2];
   assign edge_pop = dc_take && dc_first_column && !dc_picture_edge;
 
+  // a value that the west sent as the abort reached it arrives two cycles later and is dropped
+  assign edge_push = dc_in_valid && abort_hold == 2'b00;
+
   always_ff @(posedge clk) begin
-    if (dc_in_valid) begin
+    if (edge_push) begin
       edge_queue[edge_tail] <= dc_in_data;
     end
     if (edge_pop) begin
@@ -501,6 +506,7 @@ module synth_ctrl (
       edge_head <= '0;
       edge_tail <= '0;
       edge_count <= '0;
+      abort_hold <= '0;
     end else if (abort) begin
       state <= IDLE;
       picture_start <= 1'b0;
@@ -524,6 +530,7 @@ module synth_ctrl (
       edge_head <= '0;
       edge_tail <= '0;
       edge_count <= '0;
+      abort_hold <= 2'b11;
     end else begin
       picture_start <= 1'b0;
       synth_pic_done <= last_row_in;
@@ -581,13 +588,14 @@ module synth_ctrl (
       end
 
       // edge values: the west partition's values queue up, one is taken per DC row
-      if (dc_in_valid) begin
+      if (edge_push) begin
         edge_tail <= edge_tail + 4'd1;
       end
       if (edge_pop) begin
         edge_head <= edge_head + 4'd1;
       end
-      edge_count <= edge_count + {4'd0, dc_in_valid} - {4'd0, edge_pop};
+      edge_count <= edge_count + {4'd0, edge_push} - {4'd0, edge_pop};
+      abort_hold <= {abort_hold[0], 1'b0};
 
       // even line of the step before
       if (out_active) begin

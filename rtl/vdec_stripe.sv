@@ -131,7 +131,7 @@ module vdec_stripe #(
       slc_ready <= store_slc_ready;
       pix_valid <= word_take;
       dc_in_ready <= edge_ready;
-      dc_out_valid <= edge_send;
+      dc_out_valid <= edge_send & ~abort_q;
     end
   end
 
