@@ -222,7 +222,8 @@ architecture and has not yet had the same review.
        3 open
    * - M2
      - Under the present synthesis schedule the history SRAM holds only LeGall 5/3 at
-       depth 1. Every other pair needs 4,624 to 10,744 coefficients against its 4,096.
+       depth 1. Every other pair needs more than its 4,096 coefficients, up to about 10,600
+       for 9/7 at depth 3.
      - serious
      - None yet. Pictures of the other pairs are flagged and dropped, and the pairs stay
        listed misses.

@@ -3,7 +3,8 @@ Sevillana-VDEC integration notes
 
 Sevillana-VDEC is delivered as one hard macro, ``vdec``, that contains four placed
 instances of the hardened partition ``vdec_stripe`` and four two-port SRAMs. It takes one
-1.2 V supply and four clocks, and every signal port is on its north or south edge. The
+1.2 V supply and four clocks, and every signal port is on its north or south edge. As
+placed so far the macro is about 6.0 x 3.0 mm. The outline is fixed at RTL freeze. The
 ports and their behaviour are specified in *Sevillana-VDEC interface* and the design in
 *Sevillana-VDEC implementation plan*.
 

@@ -43,7 +43,8 @@ Runs are listed in `runs/runs.csv`. No layout is routed yet.
 ## Closed and open
 
 The plan has been reviewed, and the fixes of the twelve findings are in it. The ports and
-their behaviour, the stream syntax and the reference model are written.
+their behaviour, the stream syntax and the reference model are written, and both levels
+are synthesized and placed.
 
 Open:
 
