@@ -199,12 +199,12 @@ Units
 Unit                 Function
 ===================  ===========================================================================================================================
 ``slice_input``      writes compressed slices into the store as they arrive, with the start address of each slice part
-``coef_store``       compressed slices, decoded coefficients and their addressing over ``u_coef0`` to ``u_coef2``
+``coef_store``       memory map over ``u_coef0`` to ``u_coef2``, parse schedule, configuration sets, band rows to the synthesis
 ``coef_parser``      ``PARSERS`` copies, one signed interleaved exp-Golomb code a cycle, stops after a level and resumes at a saved bit position
 ``dequant``          one lane per parser, slice quantization index and matrix entry of the subband
-``lift_vertical``    vertical synthesis with its history in ``u_hist``
+``lift_vertical``    DC prediction and vertical synthesis, with its history in ``u_hist``
 ``lift_horizontal``  horizontal synthesis of each line
-``synth_ctrl``       schedule of parsing and synthesis, configuration sets
+``synth_ctrl``       line-based synthesis schedule, history SRAM, LL edge ports
 ``pixel_pack``       three 10-bit samples a word onto ``pix_``
 ===================  ===========================================================================================================================
 
@@ -239,8 +239,8 @@ compressed at 2:1             10 bits a sample, halved             680
 
 Rows r to r+3 decoded (8,704 words) cannot be held, so the rows ahead stay compressed. Each
 slice part is parsed in stages, its coarse levels when the coarse synthesis reaches its
-row and its finest level when the finest synthesis does, and only the rows in synthesis
-are held decoded. The partitions are loaded one after another and synthesize in lockstep,
+row and its finest level when the finest synthesis does, and only what the synthesis is
+working on is held decoded. The partitions are loaded one after another and synthesize in lockstep,
 so the store, not the output FIFOs, absorbs the skew between the first and the last
 partition's arrival.
 
@@ -347,7 +347,7 @@ Memories
 ========================  ====================================  ===================================================================================================================
 Instance                  Macro                                 Content
 ========================  ====================================  ===================================================================================================================
-``u_stripeN/u_coef0..2``  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  compressed rows ahead, decoded rows in synthesis
+``u_stripeN/u_coef0..2``  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  compressed slices of the window, decoded band rows in synthesis
 ``u_stripeN/u_hist``      ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  vertical lifting history, intermediate low-pass lines
 ``u_ofifo0..3``           ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  output FIFO of one stripe, written on port A from ``pix_`` and read on port B by the composer, both on ``core_clk``
 ========================  ====================================  ===================================================================================================================
