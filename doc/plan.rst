@@ -237,12 +237,12 @@ decoded                       four 16-bit coefficients a word      2,176
 compressed at 2:1             10 bits a sample, halved             680
 ============================  ===================================  ============
 
-Rows r to r+3 decoded (8,704 words) cannot be held, so the rows ahead stay compressed. Each
-slice part is parsed in stages, its coarse levels when the coarse synthesis reaches its
-row and its finest level when the finest synthesis does, and only what the synthesis is
-working on is held decoded. The partitions are loaded one after another and synthesize in lockstep,
-so the store, not the output FIFOs, absorbs the skew between the first and the last
-partition's arrival.
+Rows r to r+3 decoded (8,704 words) cannot be held, so the rows ahead stay compressed.
+Each slice part is parsed in stages, its coarse levels when the coarse synthesis reaches
+its row and its finest level when the finest synthesis does, and only what the synthesis
+is working on is held decoded. The partitions are loaded one after another and synthesize
+in lockstep, so the store, not the output FIFOs, absorbs the skew between the first and
+the last partition's arrival.
 
 This fits only narrowly. One decoded row with three compressed rows ahead already takes
 2,176 + 3 x 680 = 4,216 words against the 4,096 of all four SRAMs, before any lifting
