@@ -10,9 +10,9 @@ end. The back end sees band rows only, never the compressed data.
 
 A slice row of an inner stripe is 680 words compressed at 2:1 and 2,176 words decoded, so
 only one band row of each level is held decoded. The price is a second pass over the
-compressed data. Each slice part is parsed once on arrival to record where each of its
-bands starts, and each band row is then parsed from cursors that move on by one row
-every time that row is decoded.
+compressed data. Each slice part is parsed once after its slice row has arrived, to
+record where each of its bands starts, and each band row is then parsed from cursors
+that move on by one row every time that row is decoded.
 
 Memory map
 ----------
@@ -115,10 +115,10 @@ Each level has a buffer for one band row of all three components, in a luma part
 chroma part, each empty, busy or ready. A part starts decoding its next row whenever it
 is empty and the slice row that holds that band row is complete and indexed for that
 part. This serves both the request that is waiting and the read-ahead of the next row.
-The decode is one job per part, walking the records of the slice row. For each slice it reads the header and
-the cursor words that the level uses, decodes ``w`` codes of the row from each
-orientation's cursor, writes the four-code words into the buffer and writes the cursors
-back. While one orientation is decoded, the parser reads the first two words of the next
+The decode is one job per part, walking the records of the slice row. For each slice it
+reads the header and the cursor words that the level uses, decodes ``w`` codes of the row
+from each orientation's cursor, writes the four-code words into the buffer and writes
+the cursors back. While one orientation is decoded, the parser reads the first two words of the next
 one. A part turns ready 15 cycles after its job ends, by when the job's last words have
 left the dequantizer and been written.
 
@@ -194,10 +194,10 @@ Parsers  Parser cycles a slice row  Load of 12,208   Bench cycles for 8 slice ro
 One parser cannot sustain 1080p60, and two are 84% busy. In the same run with two
 parsers a band row of the finest level takes about 1,260 cycles to decode, each part on
 its own parser, 522 cycles to send its luma and 512 for each chroma component, with
-``band_ready`` low one cycle in five. The bench asks for every row as soon as the one
-before it has been sent, which is harder than the synthesis does, and takes 12,404
-cycles a slice row with two parsers. The synthesis needs one finest row every two lines,
-3,052 cycles at 1080p60.
+``band_ready`` low one cycle in five. The bench asks for each row as soon as the one
+before it has been sent, more often than the synthesis will, and takes 12,404 cycles a
+slice row with two parsers. The synthesis needs one finest row every two lines, 3,052
+cycles at 1080p60.
 
 Occupancy and envelope
 ----------------------
@@ -266,8 +266,8 @@ Verification
 ``tools/front_unit.sh`` runs ``tb/unit/coef_store_tb.sv`` in the simulator with the kit's
 SRAM and cell models. ``tb/unit/front_vectors.py`` encodes four pictures (1920 x 64 at
 depth 3, 576 x 160 at depth 3, 576 x 32 at depth 1 and 576 x 48 at depth 2, stripe 1,
-both wavelets, random matrices and slice sizes, magnitudes up to 2^40 and some slices
-whose luma length fills the slice) and takes the expected coefficients from the reference
+both wavelets, random matrices, slices of 320, 200 and 260 bytes, magnitudes up to 2^40
+and some slices whose luma length fills the slice) and takes the expected coefficients from the reference
 model's slice parser. The bench feeds the beats through two cycles of delay each way, as
 at the partition boundary, requests every band row of every level and component, and
 compares each band word. It aborts the stream once in the first picture, while rows are
