@@ -64,8 +64,9 @@ rows arrive, row by row and from left to right, and saturates each value to 16 b
 predicted row replaces the row above it in ``u_hist`` word by word, after the word above
 has been read, so the prediction needs no history of its own. Each value is the left
 neighbour of the next, so a value takes two cycles: the sum of the three neighbours and
-its third (a multiply by 43,691 and a shift by 17, exact for every sum of three 16-bit
-values) in the first, the residual added and saturated in the second.
+its third in the first, the residual added and saturated in the second. The third is
+formed as ``((n + 196608) * 174763 >> 19) - 65536``, which is exact for every sum ``n`` of
+three 16-bit values and needs no negation.
 
 The first column of stripes 1 to 3 predicts from the LL value of the column left of the
 window, which the west partition sends on ``dc_in_``, and from the one it sent for the row

@@ -140,16 +140,17 @@ module lift_vertical (
 
   assign stream_word = {odd_out[3], odd_out[2], odd_out[1], odd_out[0]};
 
-  // DC prediction: the sum and its third in the cycle a residual arrives, the sum with the residual
-  // in the next, so a row takes two cycles a value because each value is the left neighbour of the next
+  // a bias of 3 * 65536 makes the sum positive, so one multiply and shift give the floor
   function automatic logic signed [15:0] third(input logic signed [17:0] sum);
-    logic [17:0] magnitude;
-    logic [34:0] product;
-    magnitude = sum[17] ? 18'(-sum + 18'sd2) : 18'(sum);
-    product = 35'(magnitude) * 35'd43691;
-    return sum[17] ? -16'(product[34:17]) : 16'(product[34:17]);
+    logic [18:0] biased;
+    logic [36:0] product;
+    biased = 19'(sum) + 19'd196608;
+    product = 37'(biased) * 37'd174763;
+    return product[34:19];
   endfunction
 
+  // DC prediction: the sum and its third in the cycle a residual arrives, the sum with the residual
+  // in the next, so a row takes two cycles a value because each value is the left neighbour of the next
   logic [63:0]        above;
   logic [63:0]        above_next;
   logic signed [15:0] left;
