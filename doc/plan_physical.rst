@@ -246,7 +246,8 @@ height. That strap joins the partition's pin to the grid's straps in both strips
 script stops if any partition strap does not land on a strap of the top's pitch. The
 partition abstract has no TopMetal1 obstruction for this reason, since that layer holds
 only the partition's straps, which are pins. Metal5 straps in the strips are left out, as
-in the partition.
+in the partition: with them the grid generator left the rails beside the FIFOs unjoined in
+the same way.
 
 Clock plan
 ==========

@@ -31,8 +31,6 @@ set sram_strap_width 3.0
 set sram_strap_pitch 20.0
 set top_strap_width 2.2
 set top_strap_pitch 75.6
-set metal5_strap_width 2.2
-set metal5_strap_pitch 83.16
 
 # placement
 set place_density 0.6

@@ -45,6 +45,13 @@ the parsers, and without them that logic was pushed into the east column next to
 corner, with paths from ``u_store/u_input/held[0]`` to ``u_store/sram_wdata[*]`` at
 -3.6 ns. The change was undone, and the spare rows stay beside the stack.
 
+On commit 84ceb09 the partition had grown to 746,796 um2 of synthesized cells and its
+outline to 1247.4 x 2494.8 um, which leaves 293 um of spare rows beside the stack. The
+band corner was then clear, and all of the remaining overflow (10,246 tracks on 2,970 edges,
+run S9) was at the mouth of the ``u_coef0`` and ``u_coef1`` channel (x 500 to 800 um,
+y 900 to 1,000 um). That run used stand-in delays for the new ``dc_`` ports, which the
+committed constraints do not cover yet.
+
 Open
 ----
 

@@ -15,3 +15,5 @@ T2,989e8d8 + edits,vdec,placed,23934,440077,7.8,-23.408,-4578.713,-0.621,,not ro
 T3,7095fa1 + edits,vdec,floorplan,,,,,,,,,"every cell fenced into a strip; global placement found no rows for the port buffers"
 T4,7095fa1,vdec,placed,,,,-0.898,-0.898,-0.634,,not routed,"rows of the partition row removed, video side fenced; the failing path is core_rst_n to s_axis_tready"
 T5,5a2bc92,vdec,placed,23365,430659,16.1,-0.904,-0.904,-0.644,0,not routed,"clean clone; core_clk +0.134 ns; trial global route without overflow"
+S9,84ceb09,vdec_stripe,placed,53283,894049,46.8,0.473,0.000,-0.635,10246,not routed,"outline 1247.4 x 2494.8 um; functional constraints plus stand-in delays for the new dc_ ports; overflow only at the u_coef0-u_coef1 channel mouth"
+T6,84ceb09,vdec,placed,,,,,,,,,"placement stopped: 72 unconstrained endpoints at the partitions' dc_in_ and dc_out_ready pins, which the top RTL leaves unconnected"
