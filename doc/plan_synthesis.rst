@@ -263,19 +263,19 @@ Synthesis
 ---------
 
 A trial synthesis of ``vdec_stripe`` with the store as a black box, at the slow corner and
-9.708 ns, meets the clock with 0.20 ns to spare by the synthesis estimate, which spends
+9.708 ns, meets the clock with 0.12 ns to spare by the synthesis estimate, which spends
 the slack on area. The netlist passes five of the unit cases in the simulator with the
 kit's cell models (``tools/back_gate.sh``).
 
 ===================  =======  =========
 Unit                 Cells    Registers
 ===================  =======  =========
-``lift_vertical``    6,820    965
-``lift_horizontal``  4,569    855
-``pixel_pack``       3,144    599
-``synth_ctrl``       2,579    523
-top and wrappers     1,692    323
-total                18,804   3,265
+``lift_vertical``    6,621    965
+``lift_horizontal``  4,554    855
+``pixel_pack``       3,149    599
+``synth_ctrl``       2,608    527
+top and wrappers     1,619    322
+total                18,551   3,268
 ===================  =======  =========
 
 The top and wrappers row holds the boundary registers, the capture flop of ``u_hist``,
