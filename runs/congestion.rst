@@ -50,7 +50,9 @@ outline to 1247.4 x 2494.8 um, which leaves 293 um of spare rows beside the stac
 band corner was then clear, and all of the remaining overflow (10,246 tracks on 2,970 edges,
 run S9) was at the mouth of the ``u_coef0`` and ``u_coef1`` channel (x 500 to 800 um,
 y 900 to 1,000 um). That run used stand-in delays for the new ``dc_`` ports, which the
-committed constraints do not cover yet.
+committed constraints do not cover yet. With lighter layer adjustments (0.3 on Metal2, 0.2
+on Metal3, 0.1 above) the same placement still lacked 3,456 tracks on 894 edges, all at
+that mouth, so the crowding there is real and not an artefact of the reserved tracks.
 
 Open
 ----
