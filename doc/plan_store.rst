@@ -277,6 +277,7 @@ being decoded and sent, and then sends the whole stream again.
 Check                                            Result
 ===============================================  ========================================
 band words compared, ``PARSERS`` 1 to 4          46,720 each after the abort, all equal
+stripes 0, 2 and 3 with two parsers              all band words equal
 ``slc_ready`` after the abort                    high again in the next cycle
 abort check, band reader left running            fails on the first word
 ring fills and back-pressure holds the stream    yes, 1920-wide picture

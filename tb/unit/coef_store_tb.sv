@@ -290,7 +290,7 @@ module coef_store_tb;
     fork
       wait (request_index == REQUESTS);
       begin
-        repeat (400000) @(posedge clk);
+        repeat (100000 + 40 * BEATS) @(posedge clk);
         $error("timed out: %0d of %0d requests, %0d of %0d beats", request_index, REQUESTS, beat_index, BEATS);
         errors = errors + 1;
       end

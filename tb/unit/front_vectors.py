@@ -132,6 +132,8 @@ def main():
     ]
     if args.wide_only:
         pictures = pictures[:1]
+    # a partition whose window lies beyond the picture gets nothing of it
+    pictures = [picture for picture in pictures if picture["first"] <= picture["last"]]
 
     beats = []
     requests = []
