@@ -1,5 +1,3 @@
-# trial constraints of the front end alone, for its cell count and parser timing
-
 # clocks
 create_clock -name core_clk -period 9.708 [get_ports clk]
 

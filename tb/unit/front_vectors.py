@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Write slice beats, band requests and expected band words for tb/unit/coef_store_tb.sv.
-
-The expected coefficients come from the reference model's slice parser and
-dequantizer. Files are written into the folder given on the command line.
-"""
+"""Slice beats, band requests and expected band words for tb/unit/coef_store_tb.sv."""
 
 import argparse
 import os
