@@ -1,5 +1,4 @@
 #!/bin/sh
-# trial synthesis (gatesyn) of coef_store for each parser count
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -1,4 +1,3 @@
-# trial synthesis of coef_store alone: cell count per unit and the parser's pointer loop
 set parsers [lindex $argv 0]
 set out [lindex $argv 1]
 set sdc [expr {[llength $argv] > 2 ? [lindex $argv 2] : "constraints/coef_store.sdc"}]
@@ -6,6 +5,8 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 set_thread_count 4
+
+# slow corner
 
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef

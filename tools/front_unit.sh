@@ -1,5 +1,4 @@
 #!/bin/sh
-# unit bench of the partition front end on the simulator (Poppy)
 set -e
 
 if ! command -v poppy >/dev/null; then
