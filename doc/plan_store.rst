@@ -31,6 +31,12 @@ third band row         2936 to 3037  ``u_coef2`` 888 to 989       102    level `
 level 0 at depth 3     3038 to 3071  ``u_coef2`` 990 to 1023      34     level 0 at depth 3
 =====================  ============  ===========================  =====  ===============================================
 
+``coef_store`` registers the SRAM inputs and takes each read word straight into a flop,
+so a read returns three cycles after it is granted. The partition top connects the
+``sram_`` ports straight to the wrappers, because another register stage on either side
+would break that count. Each SRAM takes one access a cycle, with fixed priority: decoded
+writes, then slice writes, the band reader and the parsers.
+
 The band row regions are sized for a window of 17 slices. A band row of a level whose
 bands are ``w`` codes wide per slice and part takes ``3 x 2 x 17 x w / 4`` words, one word
 for four codes, for the three orientations of both parts. ``w`` is 16, 8 and 4 from the
