@@ -102,7 +102,9 @@ Instance      Orientation  South edge            Pins
 
 The stack is 4 x 336.46 + 2 x 100 + 16 = 1,561.8 um tall. Each SRAM has a placement
 blockage over it and its halo, and routing blockages on Metal1 to Metal4, so signals cross
-it on Metal5 only. The east column beside the stack is 1161.6 - 802.6 = 359 um wide.
+it on Metal5 only. The east mouth of each channel, from 60 um inside the channel to 60 um
+beyond the halo, has a soft placement blockage, because every wire between those SRAMs
+and the logic beside them turns there (``runs/congestion.rst``). The east column beside the stack is 1161.6 - 802.6 = 359 um wide.
 
 Bands
 -----

@@ -110,6 +110,16 @@ foreach box $sram_boxes {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# the east mouths of the two channels carry every wire between those srams
+# and the logic beside them, so soft blockages keep global placement off them
+foreach {lower upper} $sram_boxes {
+  set mouth [list [expr {[lindex $lower 2] - $mouth_depth}] [lindex $lower 3] \
+    [expr {[lindex $lower 2] + $sram_halo + $mouth_depth}] [lindex $upper 1]]
+  lassign [lmap value $mouth {expr {round($value * $dbu)}}] mx0 my0 mx1 my1
+  set blockage [odb::dbBlockage_create $block $mx0 $my0 $mx1 $my1]
+  $blockage setSoft
+}
+
 # bands are fences: their members stay inside and all other cells outside,
 # so the store, the schedule and the vertical lifting share the channels and
 # the east column beside the stack

@@ -13,6 +13,7 @@ set least_width 1020.0
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set sram_halo 8.0
 set sram_channel 100.0
+set mouth_depth 60.0
 
 # south to north; MX turns the pins up, R0 leaves them down
 set sram_stack {

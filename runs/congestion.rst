@@ -54,11 +54,33 @@ committed constraints do not cover yet. With lighter layer adjustments (0.3 on M
 on Metal3, 0.1 above) the same placement still lacked 3,456 tracks on 894 edges, all at
 that mouth, so the crowding there is real and not an artefact of the reserved tracks.
 
+Channel mouths
+--------------
+
+Global placement had filled the channel mouths with the store's logic, so the SRAM wires
+turning north and south there found no room. Soft placement blockages now cover each
+mouth, 60 um into the channel and 60 um beyond the SRAMs' halo, over the channel's height.
+The global placer keeps off them, while legalization and repair may still put cells there.
+The capture flops stay in the rest of the channel, next to the SRAM pins.
+
+==============================  ==============  ==============
+Figure (commit 84ceb09)         S9              S10, blockages
+==============================  ==============  ==============
+tracks over adjusted capacity   10,246          7,866
+gcell edges over                2,970           3,374
+over the free tracks            yes             no
+worst setup slack               +0.473 ns       +0.338 ns
+==============================  ==============  ==============
+
+The trial route of S10 ends without congestion: its edges exceed only the share of tracks
+that the layer adjustments hold back. The 0.135 ns lost is on a path from
+``u_synth_ctrl/edge_head[0]`` to ``u_lift_v/prediction[15]``, which S9 met with 0.551 ns.
+
 Open
 ----
 
-The partition is not routable as placed with two parsers. The next steps are one parser,
-which is also the count that ``runs/parsers.rst`` chooses, and then a look at the channel
-mouth: the SRAM interface flops belong in the channels, where the plan puts them, and a
-fence or a soft blockage at the mouth may be needed. The trial route has not been checked
-against a detailed route.
+With two parsers the partition routes globally only since the mouth blockages and the
+larger outline of commit 84ceb09. One parser, which is also the count that
+``runs/parsers.rst`` chooses, would leave more room. The trial route has not been checked
+against a detailed route, and the blockages have not been tried on the smaller outlines of
+the earlier runs.
