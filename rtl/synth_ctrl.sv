@@ -225,15 +225,18 @@ module synth_ctrl (
   logic        edge_pop;
   logic        edge_push;
   logic [1:0]  abort_hold;
+  logic [15:0] edge_front;
+  logic        edge_front_ready;
 
-  assign dc_edge_left = edge_queue[edge_head];
+  // the queue's head is read a cycle early so that the prediction starts from a flop
+  assign dc_edge_left = edge_front;
   assign dc_edge_above_left = edge_above[dc_comp];
   assign dc_in_ready = edge_count <= 5'd12;
 
   assign dc_take = dc_active && band_valid && !dc_busy
                    && !(dc_beat[1:0] == 2'd3 && dc_pending)
                    && (dc_beat[1:0] != 2'd0 || dc_top_row || above_ready)
-                   && (!dc_first_column || dc_picture_edge || edge_count != 5'd0)
+                   && (!dc_first_column || dc_picture_edge || edge_front_ready)
                    && (!edge_column || !edge_used || dc_out_ready);
   assign dc_load = dc_take;
   assign dc_lane = dc_beat[1:0];
@@ -248,6 +251,7 @@ module synth_ctrl (
     if (edge_push) begin
       edge_queue[edge_tail] <= dc_in_data;
     end
+    edge_front <= edge_queue[edge_head];
     if (edge_pop) begin
       edge_above[dc_comp] <= dc_edge_left;
     end
@@ -507,6 +511,7 @@ module synth_ctrl (
       edge_tail <= '0;
       edge_count <= '0;
       abort_hold <= '0;
+      edge_front_ready <= 1'b0;
     end else if (abort) begin
       state <= IDLE;
       picture_start <= 1'b0;
@@ -531,6 +536,7 @@ module synth_ctrl (
       edge_tail <= '0;
       edge_count <= '0;
       abort_hold <= 2'b11;
+      edge_front_ready <= 1'b0;
     end else begin
       picture_start <= 1'b0;
       synth_pic_done <= last_row_in;
@@ -596,6 +602,7 @@ module synth_ctrl (
       end
       edge_count <= edge_count + {4'd0, edge_push} - {4'd0, edge_pop};
       abort_hold <= {abort_hold[0], 1'b0};
+      edge_front_ready <= edge_count != 5'd0 && !edge_pop;
 
       // even line of the step before
       if (out_active) begin
