@@ -125,7 +125,6 @@ module composer (
       end else if (!picture_active && size_valid && settle == 2'd0 && !size_pop) begin
         picture_active <= 1'b1;
         pop_pending <= 1'b1;
-        dropping <= !pixel_open;
         lines_left <= size_height;
         first_line <= 1'b1;
         settle <= 2'd2;
@@ -137,6 +136,8 @@ module composer (
         else if (size_width > 5'd5) stripe_last <= 2'd1;
         else stripe_last <= 2'd0;
       end else if (line_start) begin
+        // a closed video FIFO at the first line drops the whole picture
+        if (first_line) dropping <= !pixel_open;
         issuing <= 1'b1;
         stripe <= 2'd0;
         words_left <= stripe_line_words[0];
@@ -207,6 +208,7 @@ module composer (
     if (!rst_n) begin
       pixel_valid <= 1'b0;
       gear_count <= 2'd0;
+      gear_left <= 30'd0;
       line_pending <= 1'b0;
       frame_pending <= 1'b0;
     end else begin
@@ -215,10 +217,12 @@ module composer (
         if (gear_total >= 3'd4) begin
           pixel_valid <= !dropping;
           gear_count <= 2'(gear_total - 3'd4);
+          gear_left <= {10'd0, combined[59:40]};
           line_pending <= 1'b0;
           frame_pending <= 1'b0;
         end else begin
           gear_count <= 2'(gear_total);
+          gear_left <= combined[29:0];
           line_pending <= tag_line_2 || line_pending;
           frame_pending <= tag_frame_2 || frame_pending;
         end
@@ -229,10 +233,7 @@ module composer (
   always_ff @(posedge gated_clk) begin
     if (tag_valid_2) begin
       if (gear_total >= 3'd4) begin
-        gear_left <= {10'd0, combined[59:40]};
         pixel_word <= {frame_pending || tag_frame_2, line_pending || tag_line_2, combined[39:0]};
-      end else begin
-        gear_left <= combined[29:0];
       end
     end
   end
