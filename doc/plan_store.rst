@@ -157,17 +157,17 @@ cycle. ``slc_ready`` is low in that cycle only.
 Band interface
 --------------
 
-======================  ===================================================================
+======================  ===================================================================================
 Rule                    Detail
-======================  ===================================================================
+======================  ===================================================================================
 order                   requests are answered in order, each row as one burst ending with ``band_last``
 rows                    rows of a level come in increasing order, and a row that is skipped is still decoded
-release                 a request for row ``r + 1`` of a level frees row ``r`` for all three components
+release                 a request for row ``r + 1`` frees row ``r`` of its part (luma, or Cb and Cr together)
 row number              ``band_req_row`` is compared with the low eight bits of the row kept in the store
 ``band_data``, level 0  LL residual before DC prediction in bits 15:0, other bits zero
 ``band_data``, others   HL in bits 15:0, LH in 31:16, HH in 47:32
 columns                 the window's band columns from left to right, half as many for chroma
-======================  ===================================================================
+======================  ===================================================================================
 
 ``band_req_row`` has eight bits while the finest band of a 1080-line picture has 540 rows,
 so the store keeps the full row count itself and the port gives the low bits.
