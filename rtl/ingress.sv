@@ -22,6 +22,7 @@ module ingress (
   logic        in_accept;
   logic        ready;
   logic        fifo_ready;
+  logic        port_clear_n;
 
   // input registers
   always_ff @(posedge rx_clock) begin
@@ -39,10 +40,19 @@ module ingress (
     end
   end
 
-  // The raw core reset closes the port at once, because the write side only
-  // learns of it through a synchronizer. A word taken in those cycles is
-  // flushed with the FIFO, and the sender keeps it, since it saw no ready.
-  assign s_axis_tready = ready && core_rst_n;
+  // The port copy of ready is also cleared by the raw core reset, because the
+  // write side learns of that reset only through a synchronizer. It drives the
+  // port alone. A word taken internally in those cycles is flushed with the
+  // FIFO, and the sender keeps it, since it saw no ready.
+  assign port_clear_n = rx_reset_n && core_rst_n;
+
+  always_ff @(posedge rx_clock or negedge port_clear_n) begin
+    if (!port_clear_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= fifo_ready;
+    end
+  end
 
   // three words can be on their way when ready falls
   async_fifo #(
