@@ -799,22 +799,9 @@ module vdec_tb;
     return 1'b1;
   endfunction
 
-  task automatic wait_for_end(realtime limit);
-    while (1) begin
+  task automatic wait_for_end();
+    while (word_index < stream_words || s_axis_tvalid || !all_due_done() || error_pulses < errors_min)
       #(1us);
-      if (word_index >= stream_words && !s_axis_tvalid && all_due_done() && error_pulses >= errors_min)
-        break;
-      if ($realtime - last_progress > 300us) begin
-        fail($sformatf("no progress for 300 us: %0d of %0d words accepted, %0d video words, %0d error pulses",
-                       accepted_words, stream_words, video_received, error_pulses));
-        break;
-      end
-      if ($realtime > limit) begin
-        fail($sformatf("run limit of %0.0f ns reached: %0d of %0d words accepted, %0d video words, %0d error pulses",
-                       limit, accepted_words, stream_words, video_received, error_pulses));
-        break;
-      end
-    end
     #(20us);
   endtask
 
@@ -861,12 +848,19 @@ module vdec_tb;
     $finish;
   endfunction
 
-  // hard stop for a run that hangs in a wait
+  // hard stop for a run that hangs, wherever the main sequence waits
   initial begin : watchdog
     wait (setup_done);
-    #(run_limit + 100us);
-    fail($sformatf("watchdog: %0d of %0d words accepted, %0d video words, %0d error pulses",
-                   accepted_words, stream_words, video_received, error_pulses));
+    while ($realtime < run_limit) begin
+      #(10us);
+      if (checking && $realtime - last_progress > 300us) begin
+        fail($sformatf("no progress for 300 us: %0d of %0d words accepted, %0d video words, %0d error pulses",
+                       accepted_words, stream_words, video_received, error_pulses));
+        finish_run();
+      end
+    end
+    fail($sformatf("watchdog at %0.0f ns: %0d of %0d words accepted, %0d video words, %0d error pulses",
+                   run_limit, accepted_words, stream_words, video_received, error_pulses));
     finish_run();
   end
 
@@ -905,7 +899,7 @@ module vdec_tb;
     errors_max = meta_errors;
     if (test_name == "paced")
       pace_mode = PACE_RATE;
-    run_limit = 500us + stream_words * rx_period * 3.0ns + video_words * vid_period * 3.0ns;
+    run_limit = 500us + stream_words * rx_period * 2.0ns + video_words * vid_period * 2.0ns;
     setup_done = 1'b1;
 
     // power-on reset
@@ -956,7 +950,7 @@ module vdec_tb;
       default: ;
     endcase
 
-    wait_for_end(run_limit);
+    wait_for_end();
     final_checks(disturbed);
     finish_run();
   end
