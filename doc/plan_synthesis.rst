@@ -270,13 +270,15 @@ kit's cell models (``tools/back_gate.sh``).
 ===================  =======  =========
 Unit                 Cells    Registers
 ===================  =======  =========
-``lift_vertical``    6,621    965
-``lift_horizontal``  4,554    855
-``pixel_pack``       3,149    599
-``synth_ctrl``       2,608    527
-top and wrappers     1,619    322
-total                18,551   3,268
+``lift_vertical``    6,462    965
+``lift_horizontal``  4,585    855
+``pixel_pack``       3,136    599
+``synth_ctrl``       2,859    552
+top and wrappers     1,373    322
+total                18,415   3,293
 ===================  =======  =========
+
+With the store included, the whole partition comes to 48,383 cells in the same trial.
 
 The top and wrappers row holds the boundary registers, the capture flop of ``u_hist``,
 the reset synchronizer, the clock gates and the tie cells of ``u_hist``. The largest single
