@@ -89,14 +89,23 @@ def main():
     errors = 0
     finished = False
     with open(args.dump) as handle:
-        for line in handle:
-            line = line.strip()
-            if line.startswith("B ") or line.startswith("C "):
-                got[int(line.split()[1])].append(line)
-            elif line == "E":
-                errors += 1
-            elif line.startswith("END"):
-                finished = line == "END 0"
+        lines = [line.strip() for line in handle]
+    # after a close only what follows the resume is compared, against the rest of the stream
+    resume = [index for index, line in enumerate(lines) if line.startswith("RESUME")]
+    if resume:
+        aborts = sum(1 for line in lines[:resume[0]] if line == "A")
+        if aborts != 1:
+            print("FAIL %d aborts before the resume, expected 1" % aborts)
+            return 1
+        expected, masks, expected_errors = expected_lines(stream[int(lines[resume[0]].split()[1]):])
+        lines = lines[resume[0] + 1:]
+    for line in lines:
+        if line.startswith("B ") or line.startswith("C "):
+            got[int(line.split()[1])].append(line)
+        elif line == "E":
+            errors += 1
+        elif line.startswith("END"):
+            finished = line == "END 0"
     for (index, stripe), mask in masks.items():
         if index < len(got[stripe]) and got[stripe][index].startswith("C "):
             fields = got[stripe][index].split()

@@ -4,6 +4,8 @@ module front_top_tb;
   parameter int SEED = 1;
   parameter int WORD_RATE = 90;
   parameter int READY_RATE = 80;
+  // when nonzero, the stream closes at this word as an ingress reset would
+  parameter int CLOSE_AT = 0;
 
   localparam int MAX_WORDS = 200000;
 
@@ -14,7 +16,7 @@ module front_top_tb;
   logic [31:0] word_data;
   logic        word_last;
   logic        word_ready;
-  logic        stream_open;
+  logic        stream_open = 1'b1;
 
   logic        field_write;
   logic [4:0]  field_id;
@@ -82,13 +84,56 @@ module front_top_tb;
 
   slice_dealer u_slice_dealer (.clk, .rst_n, .discard, .picture_width(cfg_width[0]), .*);
 
-  assign stream_open = 1'b1;
-  assign discard = 1'b0;
+  // word source with random gaps; after a close it resumes at the next sequence header
+  int closed_cycles = 0;
+  logic closed_once = 1'b0;
+  logic holding = 1'b0;
+  int discard_delay = 0;
 
-  // word source with random gaps
   always_ff @(posedge clk) begin
-    if (word_valid && word_ready) word_index <= word_index + 1;
-    word_valid <= rst_n && (word_index < word_count) && ($urandom_range(1, 100) <= WORD_RATE);
+    if (CLOSE_AT != 0 && !closed_once && word_index >= CLOSE_AT) begin
+      closed_once <= 1'b1;
+      stream_open <= 1'b0;
+      closed_cycles <= 20;
+      word_valid <= 1'b0;
+    end else if (!stream_open) begin
+      if (closed_cycles == 1) begin
+        int next;
+        next = word_index;
+        while (next + 1 < word_count && !(words[next] == 33'h042424344 && words[next + 1][31:24] == 8'h00)) next++;
+        word_index <= next;
+        stream_open <= 1'b1;
+        $fdisplay(dump, "RESUME %0d", next);
+      end
+      closed_cycles <= closed_cycles - 1;
+    end else begin
+      if (word_valid && word_ready) word_index <= word_index + 1;
+      word_valid <= rst_n && (word_index < word_count) && ($urandom_range(1, 100) <= WORD_RATE);
+    end
+  end
+
+  // composer stand-in: drops an aborted picture some time after the abort
+  always_ff @(posedge clk) begin
+    discard <= 1'b0;
+    if (abort_request) holding <= 1'b1;
+    if (abort_current || (size_valid && size_aborted && !size_pop)) discard_delay <= 200;
+    if (discard_delay == 1) begin
+      discard <= 1'b1;
+      holding <= 1'b0;
+    end
+    if (discard_delay != 0) discard_delay <= discard_delay - 1;
+    if (holding && slc_valid != 4'd0) begin
+      $error("beat dealt while an aborted picture is held");
+      errors++;
+    end
+    if (discard && slc_abort != 4'd0) begin
+      $error("slc_abort before the discard");
+      errors++;
+    end
+    if ((slc_abort != 4'd0) != $past(discard) && rst_n) begin
+      $error("slc_abort %b one cycle after discard %b", slc_abort, $past(discard));
+      errors++;
+    end
   end
   assign word_data = words[word_index][31:0];
   assign word_last = words[word_index][32];
@@ -119,7 +164,7 @@ module front_top_tb;
 
   // the composer takes picture sizes some time after they are queued
   always_ff @(posedge clk) begin
-    size_pop <= size_valid && !size_pop && ($urandom_range(1, 100) <= 5);
+    size_pop <= size_valid && !size_pop && (size_aborted ? discard_delay == 1 : $urandom_range(1, 100) <= 5);
   end
 
   initial begin
@@ -136,6 +181,7 @@ module front_top_tb;
     while (word_count < MAX_WORDS && !$isunknown(words[word_count])) word_count++;
     if (word_count == 0) $fatal(1, "empty stream %s", stream_file);
     dump = $fopen(dump_file, "w");
+    stream_open = 1'b1;
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
 
