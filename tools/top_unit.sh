@@ -47,6 +47,21 @@ for name in $cases; do
   tail -n 1 "$log"
 done
 
+# an ingress reset in the middle of a picture: abort, hold, discard, then the rest of the stream
+for at in 15000 30500; do
+  stream=$root/tests/cases/resets.stream.hex
+  log=$out/front_close_$at.log
+  rm -f "$out/close_$at.dump"
+  poppy sim "$root/rtl/header_parser.sv" "$root/rtl/config_regs.sv" "$root/rtl/slice_dealer.sv" \
+    "$root/rtl/clock_gate.sv" "$root/tb/unit/front_top_tb.sv" \
+    -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
+    --top front_top_tb --seed "$seed" -G SEED="$seed" -G CLOSE_AT="$at" \
+    +stream="$stream" +dump="$out/close_$at.dump" > "$log" 2>&1
+  python3 "$root/tb/unit/front_top_check.py" "$stream" "$out/close_$at.dump" >> "$log" 2>&1
+  result $? "$log"
+  tail -n 1 "$log"
+done
+
 # output side: ofifo_ctrl, composer and video_out against generated stripe lines
 log=$out/back_top.log
 poppy sim "$root/rtl/async_fifo.sv" "$root/rtl/sync_bit.sv" "$root/rtl/reset_sync.sv" \
