@@ -278,7 +278,8 @@ top and wrappers     1,373    322
 total                18,415   3,293
 ===================  =======  =========
 
-With the store included, the whole partition comes to 48,383 cells in the same trial.
+A trial synthesis of the whole partition with the store, one change of ``synth_ctrl``
+earlier (the edge queue's head was not yet registered), came to 48,383 cells.
 
 The top and wrappers row holds the boundary registers, the capture flop of ``u_hist``,
 the reset synchronizer, the clock gates and the tie cells of ``u_hist``. The largest single
