@@ -18,3 +18,4 @@ T5,5a2bc92,vdec,placed,23365,430659,16.1,-0.904,-0.904,-0.644,0,not routed,"clea
 S9,84ceb09,vdec_stripe,placed,53283,894049,46.8,0.473,0.000,-0.635,10246,not routed,"outline 1247.4 x 2494.8 um; functional constraints plus stand-in delays for the new dc_ ports; overflow only at the u_coef0-u_coef1 channel mouth"
 T6,84ceb09,vdec,placed,,,,,,,,,"placement stopped: 72 unconstrained endpoints at the partitions' dc_in_ and dc_out_ready pins, which the top RTL leaves unconnected"
 S10,84ceb09 + mouth blockages,vdec_stripe,placed,53499,895965,46.9,0.338,0.000,-0.608,7866,not routed,"soft blockages over the channel mouths; 7866 tracks over the adjusted capacity but none over the free tracks, so the trial route ends without congestion"
+S11,7271629,vdec_stripe,placed,54034,905090,47.4,0.022,0.000,-0.633,8450,not routed,"HEAD flow with mouth blockages on newer RTL; stand-in dc_ delays; worst path is the parser bit-pointer loop"
