@@ -79,8 +79,9 @@ that the layer adjustments hold back. The 0.135 ns lost is on a path from
 Open
 ----
 
-With two parsers the partition routes globally only since the mouth blockages and the
-larger outline of commit 84ceb09. One parser, which is also the count that
+The RTL of commit 7271629 (run S11, same flow) brought the congestion back: 8,450 tracks
+on 2,993 edges, again mostly at the ``u_coef0`` and ``u_coef1`` mouth, and this time over
+the free tracks. With two parsers the partition is at the edge of routability. One parser, which is also the count that
 ``runs/parsers.rst`` chooses, would leave more room. The trial route has not been checked
 against a detailed route, and the blockages have not been tried on the smaller outlines of
 the earlier runs.
