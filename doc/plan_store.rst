@@ -287,7 +287,7 @@ stripes 0, 2 and 3 with two parsers              all band words equal
 ``slc_ready`` after the abort                    high again in the next cycle
 abort check, band reader left running            fails on the first word
 ring fills and back-pressure holds the stream    yes, 1920-wide picture
-ring overflow assertion, reserve cut to 4        fires at 2,325 words
+ring overflow assertion, reserve cut to 4        fires
 lane overwrite assertion, grant ignored          fires
 input queue assertion, ready three cycles late   fires
 ===============================================  ========================================

@@ -90,7 +90,6 @@ module coef_store #(
   logic [2:0]  row_fill;
   logic [3:0]  row_count;
   logic [11:0] ring_tail;
-  logic [15:0] freed;
   logic [11:0] last_end;
   logic [11:0] head_end;
 
@@ -110,7 +109,6 @@ module coef_store #(
   logic        input_row_pic;
   logic        input_row_complete;
   logic [11:0] input_row_end;
-  logic [15:0] allocated;
 
 
   // slice input
@@ -153,8 +151,7 @@ module coef_store #(
     .row_slices    (input_row_slices),
     .row_pic       (input_row_pic),
     .row_complete  (input_row_complete),
-    .row_end       (input_row_end),
-    .allocated     (allocated)
+    .row_end       (input_row_end)
   );
 
   // synthesis-side geometry
@@ -208,7 +205,6 @@ module coef_store #(
 
   // each part of a buffer is refilled as soon as its own components have been sent
   buffer_t     buffer_state [4][2];
-  logic [9:0]  buffer_row [4][2];
   logic [9:0]  next_row [4][2];
   logic [1:0]  served [4];
   logic [2:0]  buffer_slot [4][2];
@@ -269,12 +265,16 @@ module coef_store #(
   logic       stream_done;
   logic       request_stale;
 
-  logic request_part;
+  logic       request_part;
+  logic [9:0] buffered_row;
+
+  // a part that is busy or ready holds the row before its next one
+  assign buffered_row = next_row[request_level][request_part] - 10'd1;
 
   assign band_req_ready = !request_active;
   assign request_part = request_comp != 2'd0;
   assign request_stale = request_active && !stream_active && buffer_state[request_level][request_part] == READY
-                      && buffer_row[request_level][request_part][7:0] != request_row;
+                      && buffered_row[7:0] != request_row;
 
   // parsers
   logic                 parser_job_ready [PARSERS];
@@ -653,7 +653,7 @@ module coef_store #(
       group_valid <= 1'b0;
     end else begin
       if (request_active && !stream_active && !request_stale && buffer_state[request_level][request_part] == READY
-          && buffer_row[request_level][request_part][7:0] == request_row) begin
+          && buffered_row[7:0] == request_row) begin
         stream_active <= 1'b1;
       end
       if (stream_done) begin
@@ -744,7 +744,6 @@ module coef_store #(
       row_fill <= '0;
       row_count <= '0;
       ring_tail <= '0;
-      freed <= '0;
       launch_level <= '0;
       launch_part <= 1'b0;
       request_active <= 1'b0;
@@ -777,7 +776,6 @@ module coef_store #(
       row_fill <= '0;
       row_count <= '0;
       ring_tail <= '0;
-      freed <= '0;
       request_active <= 1'b0;
       for (int level = 0; level < 4; level++) begin
         for (int part = 0; part < 2; part++) begin
@@ -853,7 +851,6 @@ module coef_store #(
       end
       if (head_release) begin
         ring_tail <= head_end;
-        freed <= freed + {4'd0, (head_end >= ring_tail) ? head_end - ring_tail : head_end + 12'(RING_WORDS) - ring_tail};
         row_complete[row_head] <= 1'b0;
         row_head <= row_head + 3'd1;
         count = count - 4'd1;
@@ -864,7 +861,6 @@ module coef_store #(
       {launch_level, launch_part} <= {launch_level, launch_part} + 3'd1;
       if (launch && !(synth_pic_done && synth_valid)) begin
         buffer_state[launch_level][launch_part] <= BUSY;
-        buffer_row[launch_level][launch_part] <= next_row[launch_level][launch_part];
         next_row[launch_level][launch_part] <= next_row[launch_level][launch_part] + 10'd1;
         buffer_slot[launch_level][launch_part] <= launch_slot;
         decode_pending[launch_level][launch_part] <= 1'b1;
@@ -965,13 +961,5 @@ module coef_store #(
   end
 
   assign synth_pic_valid = synth_valid;
-
-  // the ring never holds more than it has room for
-  logic [15:0] ring_occupied;
-
-  assign ring_occupied = allocated - freed;
-
-  assert property (@(posedge clk) disable iff (!rst_n || abort) ring_occupied <= 16'(RING_WORDS))
-    else $error("compressed store overflow: %0d words", ring_occupied);
 
 endmodule

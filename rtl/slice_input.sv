@@ -32,8 +32,7 @@ module slice_input #(
   output logic [4:0]  row_slices,
   output logic        row_pic,
   output logic        row_complete,
-  output logic [11:0] row_end,
-  output logic [15:0] allocated
+  output logic [11:0] row_end
 );
 
 
@@ -154,16 +153,16 @@ module slice_input #(
     room <= 13'(ring_used) + 13'(RESERVE + 6) <= 13'(RING_WORDS);
   end
 
-  // words wait in two registers for the store, and the header follows the last word
-  logic        held [2];
-  logic [11:0] held_addr [2];
-  logic [63:0] held_data [2];
+  // a word waits in a register for the store, and the header follows the last word
+  logic        held;
+  logic [11:0] held_addr;
+  logic [63:0] held_data;
   logic        header_pending;
 
   logic take;
 
   always_comb begin
-    take = !header_pending && !held[1];
+    take = !header_pending && (!held || write_ready);
     if (!in_slice) begin
       take = take && room && row_space && (load_set_free || !in_pic);
     end
@@ -224,10 +223,10 @@ module slice_input #(
 
   // store port
   always_comb begin
-    write_valid = held[0] || header_pending;
-    if (held[0]) begin
-      write_addr = held_addr[0];
-      write_data = held_data[0];
+    write_valid = held || header_pending;
+    if (held) begin
+      write_addr = held_addr;
+      write_data = held_data;
     end else begin
       write_addr = record;
       write_data = header_word;
@@ -236,8 +235,7 @@ module slice_input #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held[0] <= 1'b0;
-      held[1] <= 1'b0;
+      held <= 1'b0;
       header_pending <= 1'b0;
       in_slice <= 1'b0;
       half <= 1'b0;
@@ -246,10 +244,8 @@ module slice_input #(
       row_complete <= 1'b0;
       row_push <= 1'b0;
       pic_start <= 1'b0;
-      allocated <= '0;
     end else if (abort) begin
-      held[0] <= 1'b0;
-      held[1] <= 1'b0;
+      held <= 1'b0;
       header_pending <= 1'b0;
       in_slice <= 1'b0;
       half <= 1'b0;
@@ -258,23 +254,19 @@ module slice_input #(
       row_complete <= 1'b0;
       row_push <= 1'b0;
       pic_start <= 1'b0;
-      allocated <= '0;
     end else begin
       if (beat) begin
         head <= beat_head;
       end
-      allocated <= allocated + ((beat && in_first) ? 16'd5 : 16'd0) + (push_payload ? 16'd1 : 16'd0);
 
-      if (write_ready && held[0]) begin
-        held[0] <= held[1] || push_payload;
-        held[1] <= held[1] && push_payload;
-      end else if (push_payload) begin
-        held[0] <= 1'b1;
-        held[1] <= held[0];
+      if (push_payload) begin
+        held <= 1'b1;
+      end else if (write_ready) begin
+        held <= 1'b0;
       end
       if (beat && in_last) begin
         header_pending <= 1'b1;
-      end else if (header_pending && !held[0] && write_ready) begin
+      end else if (header_pending && !held && write_ready) begin
         header_pending <= 1'b0;
       end
 
@@ -292,7 +284,7 @@ module slice_input #(
       end
 
       row_complete <= 1'b0;
-      if (row_pending && !held[0] && !header_pending && !(beat && in_last)) begin
+      if (row_pending && !held && !header_pending && !(beat && in_last)) begin
         row_pending <= 1'b0;
         row_complete <= 1'b1;
       end
@@ -300,21 +292,16 @@ module slice_input #(
   end
 
   always_ff @(posedge clk) begin
-    begin
-      logic pop;
-      logic slot;
-      pop = write_ready && held[0];
-      slot = pop ? held[1] : held[0];
-      if (pop) begin
-        held_addr[0] <= held_addr[1];
-        held_data[0] <= held_data[1];
-      end
-      if (push_payload) begin
-        held_addr[slot] <= word_addr;
-        held_data[slot] <= payload_word;
-      end
+    if (push_payload) begin
+      held_addr <= word_addr;
+      held_data <= payload_word;
     end
   end
+
+  // the ring never holds more than it has room for
+  assert property (@(posedge clk) disable iff (!rst_n || abort)
+                   beat |-> 13'(ring_used) + (in_first ? 13'd5 : 13'd0) + (word_ends ? 13'd1 : 13'd0) < 13'(RING_WORDS))
+    else $error("compressed store overflow");
 
   always_ff @(posedge clk) begin
     if (beat && in_first) begin
