@@ -202,29 +202,29 @@ by a core reset arrives after the FIFO has closed and makes no pulse.
 Resets as built
 ===============
 
-=============  ==========================================================================
-Reset          Outcome
-=============  ==========================================================================
-``core_rst_n`` Every core register and the partitions are reset. The port copy of
-               ``s_axis_tready`` is low from the assertion. The ingress FIFO reopens, and
-               ready rises, only after both sides have seen each other. The video FIFO
-               closes, so ``vid_valid`` drops. The parser waits for a sequence header.
-``rx_rst_n``   The ingress FIFO closes and its words are dropped. The parser abandons the
-               unit. If a picture was being dealt, the parser requests an abort and an
-               error event is sent. The dealer empties its queue and holds back further
-               beats. The configuration queue marks the aborted picture, or the composer's
-               own picture when its entry is already gone. The composer outputs every
-               earlier picture in full. At the aborted picture it finishes the line being
-               sent, then pulses ``discard``, which sends ``slc_abort`` to all four
-               partitions, releases the dealer and empties the output FIFOs. Each
-               ``ofifo_ctrl`` then drops incoming words for 16 cycles and after that until
-               a word with the picture flag arrives.
-``vid_rst_n``  The read side of the video FIFO and the output registers are reset. The
-               write side closes, and the composer keeps reading and dropping the picture
-               it is sending. A picture whose first line starts while the video FIFO is
-               closed is dropped whole. Output restarts with the first picture whose first
-               line starts after the FIFO has reopened.
-=============  ==========================================================================
+==============  ==========================================================================
+Reset           Outcome
+==============  ==========================================================================
+``core_rst_n``  Every core register and the partitions are reset. The port copy of
+                ``s_axis_tready`` is low from the assertion. The ingress FIFO reopens, and
+                ready rises, only after both sides have seen each other. The video FIFO
+                closes, so ``vid_valid`` drops. The parser waits for a sequence header.
+``rx_rst_n``    The ingress FIFO closes and its words are dropped. The parser abandons the
+                unit. If a picture was being dealt, the parser requests an abort and an
+                error event is sent. The dealer empties its queue and holds back further
+                beats. The configuration queue marks the aborted picture, or the composer's
+                own picture when its entry is already gone. The composer outputs every
+                earlier picture in full. At the aborted picture it finishes the line being
+                sent, then pulses ``discard``, which sends ``slc_abort`` to all four
+                partitions, releases the dealer and empties the output FIFOs. Each
+                ``ofifo_ctrl`` then drops incoming words for 16 cycles and after that until
+                a word with the picture flag arrives.
+``vid_rst_n``   The read side of the video FIFO and the output registers are reset. The
+                write side closes, and the composer keeps reading and dropping the picture
+                it is sending. A picture whose first line starts while the video FIFO is
+                closed is dropped whole. Output restarts with the first picture whose first
+                line starts after the FIFO has reopened.
+==============  ==========================================================================
 
 Pipeline
 ========
