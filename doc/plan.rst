@@ -145,6 +145,12 @@ bit 31, and the composer takes each picture's size from a queue, filled in pictu
 when it reads that flag. A picture that ends early because of an ``rx_clk`` reset is
 cleared from the partitions by ``slc_abort``, and the composer discards the rest of it.
 
+Top level as designed
+=====================
+
+.. include:: plan_top.rst
+   :start-line: 3
+
 =========
 Partition
 =========
@@ -413,7 +419,9 @@ each raw reset      its own domain           ``reset_sync``
 synchronized reset  other side of each FIFO  ``sync_bit``, handshake described below
 ==================  =======================  ==================================================
 
-A raw reset never clears a flop of another domain. Each side of a crossing FIFO takes the
+A raw reset clears no flop that feeds logic of another domain. The one exception is the
+port copy of ``s_axis_tready``, which ``core_rst_n`` also clears so that the port closes
+at once, and which drives nothing but the port. Each side of a crossing FIFO takes the
 other side's reset through a ``sync_bit``, closes its own handshake (full to a writer,
 empty to a reader), clears its pointers synchronously and reopens only after both sides
 are out of reset and each has seen the other. No pointer, full flag or empty flag changes
