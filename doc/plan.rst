@@ -410,14 +410,15 @@ slightly pessimistic.
 Crossings
 =========
 
-==================  =======================  ==================================================
-From                To                       Scheme
-==================  =======================  ==================================================
-``rx_clk``          ``core_clk``             ``async_fifo``, Gray pointers through ``sync_bit``
-``core_clk``        ``vid_clk``              ``async_fifo``, Gray pointers through ``sync_bit``
-each raw reset      its own domain           ``reset_sync``
-synchronized reset  other side of each FIFO  ``sync_bit``, handshake described below
-==================  =======================  ==================================================
+====================  =======================  ==================================================
+From                  To                       Scheme
+====================  =======================  ==================================================
+``rx_clk``            ``core_clk``             ``async_fifo``, Gray pointers through ``sync_bit``
+``core_clk``          ``vid_clk``              ``async_fifo``, Gray pointers through ``sync_bit``
+each raw reset        its own domain           ``reset_sync``
+synchronized reset    other side of each FIFO  ``sync_bit``, handshake described below
+``vid_error`` events  ``vid_clk``              toggle through ``sync_bit``
+====================  =======================  ==================================================
 
 A raw reset clears no flop that feeds logic of another domain. The one exception is the
 port copy of ``s_axis_tready``, which ``core_rst_n`` also clears so that the port closes

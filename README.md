@@ -21,6 +21,7 @@ Runs are listed in `runs/runs.csv`. No layout is routed yet.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | throughput, 1920-pixel line (`bench_line_cycles`) | at most 1,525 core cycles | not measured yet | |
+| output under a stream paced at 1080p60 | every line one unbroken burst | not measured yet | |
 | setup, both modes, slow corner with OCV | met at 103 MHz | `func` at placement with ideal clocks: partition +0.805 ns, top -0.904 ns (`core_rst_n` to `s_axis_tready`); `shift` not measured yet | S5, T5 at 5a2bc92 |
 | hold, both modes, slow, typical and fast corners | met | not repaired yet: -0.645 ns partition, -0.644 ns top at placement, slow corner | S5, T5 at 5a2bc92 |
 | hold buffers and delay cells, each partition and the top | at most 10% of standard-cell area | not measured yet | |
