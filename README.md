@@ -4,7 +4,8 @@ Sevillana-VDEC is the SMPTE VC-2 low-delay video decoder of a studio monitoring 
 decodes one 1080p60 4:2:2 10-bit contribution feed, compressed 2:1 or more, for the
 monitor's confidence display, in IHP SG13G2 at 103 MHz. The top level `vdec` parses the
 stream and deals its slices to four identical hardened partitions `vdec_stripe`, each of
-which reconstructs a 480-pixel stripe. The block is about 84,000 cells and 20 SRAMs.
+which reconstructs a 480-pixel stripe. The block holds 20 SRAMs and was planned at about
+84,000 cells.
 
 The design is specified in `doc/` (reStructuredText): the implementation plan with its
 floorplan and clocking, the interface, the stream syntax, the design review and the
@@ -54,7 +55,7 @@ Open:
 - Deslauriers-Dubuc 9/7 at depth 3 at 2:1 does not fit the four SRAMs of a partition. The
   throughput workload uses that configuration, so it gives no figure while this is so.
 - The block is about 2.5 times the planned cell count, and the outlines have grown to match.
-- Every figure in the table above.
+- Every target in the table above that is not measured yet or not met.
 - The scan budgets of the top are locked against the mean register arrival, while the
   tester is timed from the clock pin.
 
@@ -76,4 +77,5 @@ and says which tool runs each step.
 ## Build
 
 `make` builds the partition from a clean checkout into `build/`, through placement and its
-abstract views. The top and sign-off targets are not complete yet.
+abstract views, and `make top-place` places the top. Routing, the hand-off views and
+`make signoff` are not written yet.
