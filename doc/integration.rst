@@ -96,16 +96,16 @@ rising edge. In functional operation ``scan_mode`` and ``scan_en`` must be tied 
 Port budgets
 ------------
 
-=====================================================  ============  ================================  =====================
+=====================================================  ============  ================================  ===================================
 Ports                                                  Clock         Budget                            Reference
-=====================================================  ============  ================================  =====================
+=====================================================  ============  ================================  ===================================
 ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``  ``rx_clk``    valid from 0.8 ns to 10.4 ns      clock pin
 ``s_axis_tready``                                      ``rx_clk``    output delay 10.4 ns              clock pin
 ``vid_*``                                              ``vid_clk``   output delay 6.1 ns, hold 1.0 ns  clock pin
-``scan_in``, ``scan_en``                               ``scan_clk``  input delay 1.0 to 16.0 ns        mean register arrival
+``scan_in``, ``scan_en``                               ``scan_clk``  input delay 1.0 to 16.0 ns        mean register arrival, falling edge
 ``scan_out``                                           ``scan_clk``  output delay 0.0 to 16.0 ns       mean register arrival
 resets                                                 none          bounded by 9.7 ns                 none
-=====================================================  ============  ================================  =====================
+=====================================================  ============  ================================  ===================================
 
 The budgets assume that every input is driven by an ``sg13g2_buf_4`` and every output
 loaded by 25 fF. A weaker driver or a heavier load at the chip level must be buffered.
