@@ -249,22 +249,22 @@ Size and timing
 =======  =======  =========  ============  ==================================
 Parsers  Cells    Registers  Area (um2)    Synthesis estimate at 9.708 ns
 =======  =======  =========  ============  ==================================
-1        20,547   3,551      325,366       met, 0.04 ns spare
-2        29,421   4,657      450,628       met, 0.002 ns spare
-3        38,443   5,763      577,261       met, 0.07 ns spare
-4        47,774   6,869      709,414       missed by 1.36 ns
+1        19,951   3,410      314,852       met, 0.02 ns spare
+2        29,011   4,516      440,972       met, 0.05 ns spare
+3        37,719   5,622      564,776       met, 0.005 ns spare
+4        46,957   6,728      696,209       missed by 1.23 ns
 =======  =======  =========  ============  ==================================
 
 Each parser with its lane adds about 9,000 cells, and the input queue of six beats takes
-about 1,500 of the 3,548 cells of ``slice_input``. With four parsers the arbitration runs
+about 1,500 of the 3,206 cells of ``slice_input``. With four parsers the arbitration runs
 from one parser's address through all four, and that path misses the clock.
 
 The parser's pointer loop runs from the offset register through the window shifter, the
 even-bit search and the length adder back to the offset. Built against a 7.5 ns clock it
 arrives at 7.34 ns through 32 cells, where 9.17 ns is required at 9.708 ns. At 9.708 ns
 synthesis trades the spare time for area, so its estimate meets the clock with almost no
-slack, and the plain timing report, which takes wires from the area, shows -0.31 ns (two
-parsers) to -0.71 ns (four) on paths from the offset register.
+slack, and the plain timing report, which takes wires from the area, shows -0.18 ns (two
+parsers) to -1.07 ns (four) on paths from the offset register.
 
 Verification
 ------------
