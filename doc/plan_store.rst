@@ -192,16 +192,16 @@ rows of a 1920-wide picture (stripe 1, depth 3).
 =======  =========================  ===============  ==============================
 Parsers  Parser cycles a slice row  Load of 12,208   Bench cycles for 8 slice rows
 =======  =========================  ===============  ==============================
-1        20,317                     166%             166,953
-2        20,533                     84%              99,231
-3        20,612                     56%              95,046
+1        20,317                     166%             165,966
+2        20,534                     84%              99,265
+3        20,621                     56%              95,046
 =======  =========================  ===============  ==============================
 
 One parser cannot sustain 1080p60, and two are 84% busy. In the same run with two
 parsers a band row of the finest level takes about 1,260 cycles to decode, each part on
 its own parser, 522 cycles to send its luma and 512 for each chroma component, with
 ``band_ready`` low one cycle in five. The bench asks for each row as soon as the one
-before it has been sent, more often than the synthesis will, and takes 12,404 cycles a
+before it has been sent, more often than the synthesis will, and takes 12,408 cycles a
 slice row with two parsers. The synthesis needs one finest row every two lines, 3,052
 cycles at 1080p60.
 
