@@ -266,9 +266,10 @@ Testbench              Checks
                        Two runs close the stream mid-picture and check the abort sequence
                        and the rest of the stream.
 ``back_top_tb``        Four ``ofifo_ctrl`` with their macros, the composer and ``video_out``
-                       with eight pictures of five widths, a ``vid_clk`` reset mid-picture and
-                       three error events. Every output word, burst and flag is checked.
+                       with eight pictures of five widths, a ``vid_clk`` reset mid-picture,
+                       an abort of the picture being sent and three error events. Every
+                       output word, burst and flag is checked.
 =====================  =========================================================================
 
-The composer's discard path (``size_aborted`` and ``abort_current``) and a core reset in
+The composer's discard of a marked queue entry (``size_aborted``) and a core reset in
 mid-traffic are not covered at unit level. They rely on the top-level testbench.

@@ -40,6 +40,9 @@ module back_top_tb;
   logic        vid_line;
   logic        vid_error;
   logic        error_event = 1'b0;
+  logic        abort_current = 1'b0;
+  // picture 6 is aborted while it is being sent
+  localparam int ABORTED = 6;
 
   int errors = 0;
   int seed;
@@ -77,7 +80,7 @@ module back_top_tb;
 
   composer u_composer (
     .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
-    .size_valid, .size_width, .size_height, .size_aborted (1'b0), .abort_current (1'b0), .size_pop,
+    .size_valid, .size_width, .size_height, .size_aborted (1'b0), .abort_current, .size_pop,
     .stripe_read, .stripe_word, .stripe_line_words, .stripe_line_present, .discard,
     .pixel_valid, .pixel_word, .pixel_ready, .pixel_open
   );
@@ -110,17 +113,34 @@ module back_top_tb;
   // partitions: each sends its stripe lines while its registered pix_ready is high
   for (genvar s = 0; s < 4; s++) begin : g_source
     logic ready_seen;
+    logic [1:0] abort_seen;
     int picture = 0;
     int line = 0;
     int word = 0;
+    // the dealer holds the slices of later pictures until the aborted one is discarded,
+    // and a partition needs a slice row before its first word, far more than 200 cycles
+    logic released = 1'b0;
+    int release_delay = 0;
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         ready_seen <= 1'b0;
+        abort_seen <= 2'd0;
         pix_valid[s] <= 1'b0;
       end else begin
         ready_seen <= pix_ready[s];
+        abort_seen <= {abort_seen[0], discard};
         pix_valid[s] <= 1'b0;
-        if (picture < queued && stripe_pixels(picture_units[picture], s) == 0) begin
+        // slc_abort reaches the partition two cycles after the discard
+        if (abort_seen[1]) release_delay <= 200;
+        if (release_delay == 1) released <= 1'b1;
+        if (release_delay != 0) release_delay <= release_delay - 1;
+        if (abort_seen[1] && picture == ABORTED) begin
+          picture <= picture + 1;
+          line <= 0;
+          word <= 0;
+        end else if (picture == ABORTED + 1 && !released) begin
+          pix_valid[s] <= 1'b0;
+        end else if (picture < queued && stripe_pixels(picture_units[picture], s) == 0) begin
           picture <= picture + 1;
         end else if (picture < queued && ready_seen && $urandom_range(1, 100) <= 85) begin
           pix_valid[s] <= 1'b1;
@@ -237,7 +257,14 @@ module back_top_tb;
     #($urandom_range(150, 600) * 1ns);
     vid_raw_n = 1'b1;
     resynchronize = 1'b1;
-    for (int p = 6; p < PICTURES; p++) begin
+    @(posedge core_clk);
+    queued <= queued + 1;
+    wait (out_picture == ABORTED && out_line == 3);
+    @(posedge core_clk) abort_current <= 1'b1;
+    @(posedge core_clk) abort_current <= 1'b0;
+    resynchronize = 1'b1;
+    repeat ($urandom_range(200, 2000)) @(posedge core_clk);
+    for (int p = ABORTED + 1; p < PICTURES; p++) begin
       @(posedge core_clk);
       queued <= queued + 1;
       repeat ($urandom_range(200, 2000)) @(posedge core_clk);
