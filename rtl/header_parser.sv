@@ -206,10 +206,12 @@ module header_parser (
   logic [3:0]  length_left;
   logic [15:0] length_field;
   logic [15:0] payload_bits;
+  logic [15:0] setup_bits;
   logic [15:0] remaining;
   logic [5:0]  beat_bits;
   logic        beat_now;
   logic        slice_done;
+  logic        last_slice;
 
   // prefetch of two words keeps one word a cycle with a registered ready
   assign word_ready = stream_open && (prefetch_count != 2'd2);
@@ -361,10 +363,11 @@ module header_parser (
   // one header bit a cycle
   assign field_done = (state == FIELDS) && (count != 7'd0) && (!read_uint || golomb_data == 1'b0 && bits[63]);
 
-  // slice payload beat
-  assign beat_bits = (remaining >= 16'd32) ? 6'd32 : 6'(remaining);
+  // slice payload beat, its width kept in a register off the refill path
+  assign last_slice = (slice_x == slices_x_last) && (slice_y == slices_y_last);
   assign beat_now = (state == SLICE_PAYLOAD) && beat_ready && (count >= 7'(beat_bits));
   assign slice_done = beat_now && (remaining == 16'(beat_bits));
+
 
   always_comb begin
     state_next = state;
@@ -464,7 +467,7 @@ module header_parser (
         if (beat_now) begin
           take = beat_bits;
           if (slice_done) begin
-            if (slice_x == slices_x_last && slice_y == slices_y_last) state_next = UNIT_DONE;
+            if (last_slice) state_next = UNIT_DONE;
             else state_next = SLICE_BYTES;
           end
         end else if (count < 7'(beat_bits) && unit_ended) begin
@@ -489,7 +492,7 @@ module header_parser (
                       && !(parse_code == CODE_LD_PICTURE && sequence_valid))
                   || (state == DECIDE && decision_valid && !decision_supported)
                   || (abandon && parse_code == CODE_LD_PICTURE)
-                  || (slice_done && state_next == UNIT_DONE && padded);
+                  || (slice_done && last_slice && padded);
   assign write_now = field_done && (write_id != FIELD_NONE);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -592,6 +595,7 @@ module header_parser (
 
   // slice bytes by restoring division, one quotient bit a cycle
   assign trial = {9'd0, dividend} - divisor;
+  assign setup_bits = {3'd0, slice_bytes, 3'd0} - 16'd7 - 16'(length_bits);
 
   function automatic logic [3:0] length_of(input logic [9:0] bytes);
     logic [3:0] length;
@@ -652,13 +656,15 @@ module header_parser (
     end
 
     if (state == SLICE_SETUP) begin
-      payload_bits <= {3'd0, slice_bytes, 3'd0} - 16'd7 - 16'(length_bits);
-      remaining <= {3'd0, slice_bytes, 3'd0} - 16'd7 - 16'(length_bits);
+      payload_bits <= setup_bits;
+      remaining <= setup_bits;
+      beat_bits <= (setup_bits >= 16'd32) ? 6'd32 : 6'(setup_bits);
       first_beat <= 1'b1;
     end
 
     if (beat_now) begin
       remaining <= remaining - 16'(beat_bits);
+      beat_bits <= (remaining - 16'(beat_bits) >= 16'd32) ? 6'd32 : 6'(remaining - 16'(beat_bits));
       first_beat <= 1'b0;
       beat_data <= bits[63:32] | (32'hffffffff >> beat_bits);
       beat_first <= first_beat;
