@@ -22,12 +22,12 @@ set_load 0.025 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-set from_top [get_ports {cfg_* slc_valid slc_data[*] slc_first slc_last slc_pic slc_x[*] slc_y[*] slc_qindex[*] slc_ylen[*] slc_len[*] slc_abort pix_ready}]
-set_input_delay {*}$core -max 4.854 $from_top
-set_input_delay {*}$core -min 0.0 $from_top
-set to_top [get_ports {slc_ready pix_valid pix_data[*]}]
-set_output_delay {*}$core -max 4.854 $to_top
-set_output_delay {*}$core -min 0.0 $to_top
+set registered_inputs [get_ports {cfg_* slc_valid slc_data[*] slc_first slc_last slc_pic slc_x[*] slc_y[*] slc_qindex[*] slc_ylen[*] slc_len[*] slc_abort dc_in_valid dc_in_data[*] dc_out_ready pix_ready}]
+set_input_delay {*}$core -max 4.854 $registered_inputs
+set_input_delay {*}$core -min 0.0 $registered_inputs
+set registered_outputs [get_ports {slc_ready dc_in_ready dc_out_valid dc_out_data[*] pix_valid pix_data[*]}]
+set_output_delay {*}$core -max 4.854 $registered_outputs
+set_output_delay {*}$core -min 0.0 $registered_outputs
 
 # scan ports, with the shift mode's shares of the period
 set_input_delay {*}$core -max 5.825 [get_ports {scan_in[*]}]

@@ -30,12 +30,12 @@ set_output_delay {*}$tester -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
 
 # registered ports, half the period on each side
-set from_top [get_ports {cfg_* slc_valid slc_data[*] slc_first slc_last slc_pic slc_x[*] slc_y[*] slc_qindex[*] slc_ylen[*] slc_len[*] slc_abort pix_ready}]
-set_input_delay {*}$tester -max 20.0 $from_top
-set_input_delay {*}$tester -min 0.0 $from_top
-set to_top [get_ports {slc_ready pix_valid pix_data[*]}]
-set_output_delay {*}$tester -max 20.0 $to_top
-set_output_delay {*}$tester -min 0.0 $to_top
+set registered_inputs [get_ports {cfg_* slc_valid slc_data[*] slc_first slc_last slc_pic slc_x[*] slc_y[*] slc_qindex[*] slc_ylen[*] slc_len[*] slc_abort dc_in_valid dc_in_data[*] dc_out_ready pix_ready}]
+set_input_delay {*}$tester -max 20.0 $registered_inputs
+set_input_delay {*}$tester -min 0.0 $registered_inputs
+set registered_outputs [get_ports {slc_ready dc_in_ready dc_out_valid dc_out_data[*] pix_valid pix_data[*]}]
+set_output_delay {*}$tester -max 20.0 $registered_outputs
+set_output_delay {*}$tester -min 0.0 $registered_outputs
 
 # reset
 # core_rst_n stays asynchronous in shift and still reaches the reset synchronizer, so keep the same bound

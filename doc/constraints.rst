@@ -88,15 +88,18 @@ binds the ``scan_en`` tree, which must reach every scan flop in that time.
 Partition port budgets
 ----------------------
 
-Every ``cfg_``, ``slc_`` and ``pix_`` port is registered on both sides of the boundary,
-so each side gets half the period. The budgets count from the mean register arrival and
+Every ``cfg_``, ``slc_``, ``dc_`` and ``pix_`` port is registered on both sides of the boundary,
+so each side gets half the period. The ``dc_`` ports join neighbouring partitions directly,
+so there the two halves are the two partitions' own. The budgets count from the mean register arrival and
 stand in ``signoff/vdec_stripe.toml`` as percentages of the period.
 
 ===============================  ======  ====================  ====================
 Ports                            Mode    Input min / max       Output min / max
 ===============================  ======  ====================  ====================
-``cfg_*``, ``slc_*``, ``pix_*``  func    0.0 / 4.854 ns (50%)  0.0 / 4.854 ns (50%)
-``cfg_*``, ``slc_*``, ``pix_*``  shift   0.0 / 20.0 ns (50%)   0.0 / 20.0 ns (50%)
+``cfg_*``, ``slc_*``, ``dc_*``,  func    0.0 / 4.854 ns (50%)  0.0 / 4.854 ns (50%)
+``pix_*``
+``cfg_*``, ``slc_*``, ``dc_*``,  shift   0.0 / 20.0 ns (50%)   0.0 / 20.0 ns (50%)
+``pix_*``
 ``scan_in``, ``scan_en``         shift   1.0 / 24.0 ns (60%)
 ``scan_out``                     shift                         0.0 / 16.0 ns (40%)
 ``scan_in``                      func    0.243 / 5.825 ns      cut by a false path

@@ -21,7 +21,7 @@ TARGETS = {
     "stripe": {
         "sides": [("cfg_*", "south"), ("slc_*", "south"), ("scan_mode", "south"), ("scan_en", "south"),
                   ("core_clk", "south"), ("core_rst_n", "south"), ("pix_*", "north"),
-                  ("scan_in*", "west"), ("scan_out*", "east")],
+                  ("scan_in*", "west"), ("dc_in_*", "west"), ("scan_out*", "east"), ("dc_out_*", "east")],
         "stack": [("u_coef0", "MX"), ("u_coef1", "R0"), ("u_coef2", "MX"), ("u_hist", "R0")],
         "top_layer": "Metal5",
         "aspect": 2.0,

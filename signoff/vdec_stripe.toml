@@ -31,7 +31,7 @@ output_pct = [0, 40]
 
 # every other signal port is registered on both sides of the boundary
 [[timing.port]]
-name = ["cfg_*", "slc_*", "pix_*"]
+name = ["cfg_*", "slc_*", "dc_*", "pix_*"]
 modes = ["func", "shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
