@@ -146,7 +146,7 @@ module header_parser (
   logic             pop;
 
   // bit buffer, left aligned, zero below count
-  logic [63:0] bits;
+  logic [95:0] bits;
   logic [6:0]  count;
   logic        unit_ended;
   logic        padded;
@@ -155,11 +155,10 @@ module header_parser (
   logic [5:0]  take;
   logic        discard_all;
   logic        pad_request;
-  logic [6:0]  count_after;
+  logic [6:0]  need;
   logic        room;
   logic        insert_word;
   logic        insert_ones;
-  logic        restart;
   logic [95:0] wide;
   logic [31:0] new_word;
 
@@ -246,36 +245,38 @@ module header_parser (
   end
 
   // buffer refill
-  assign count_after = discard_all ? 7'd0 : count - 7'(take);
-  assign room = (count_after <= 7'd32);
-  assign restart = (state == SEARCH) && (count_after == 7'd0) && !(count >= 7'd32 && bits[63:32] == PREFIX);
-  assign insert_word = room && (prefetch_count != 2'd0) && (!unit_ended || restart) && !pad_request;
+  // A word goes in whenever 64 bits or fewer are held, decided from registers
+  // alone, so the refill never waits for this cycle's take. 96 bits then keep
+  // at least 32 ahead of the payload.
+  assign room = (count <= 7'd64);
+  assign insert_word = (prefetch_count != 2'd0) && !unit_ended && (discard_all || (room && !pad_request));
   assign insert_ones = room && pad_request;
-  assign wide = ({bits, 32'd0} | ((insert_word || insert_ones) ? ({new_word, 64'd0} >> count) : 96'd0)) << take;
+  assign wide = (bits | ((insert_word || insert_ones) ? ({new_word, 64'd0} >> count) : 96'd0)) << take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bits <= 64'd0;
+      bits <= 96'd0;
       count <= 7'd0;
       unit_ended <= 1'b0;
       padded <= 1'b0;
       byte_phase <= 3'd0;
     end else if (!stream_open) begin
-      bits <= 64'd0;
+      bits <= 96'd0;
       count <= 7'd0;
       unit_ended <= 1'b0;
       padded <= 1'b0;
       byte_phase <= 3'd0;
     end else begin
       if (discard_all) begin
-        bits <= insert_word ? {new_word, 32'd0} : 64'd0;
+        bits <= insert_word ? {new_word, 64'd0} : 96'd0;
+        count <= insert_word ? 7'd32 : 7'd0;
       end else begin
-        bits <= wide[95:32];
+        bits <= wide;
+        count <= count - 7'(take) + ((insert_word || insert_ones) ? 7'd32 : 7'd0);
       end
-      count <= count_after + ((insert_word || insert_ones) ? 7'd32 : 7'd0);
       if (insert_word) begin
         unit_ended <= prefetch_last[0];
-      end else if (restart || (state_next == SEARCH && state != SEARCH)) begin
+      end else if ((state == SEARCH && count == 7'd0) || (state_next == SEARCH && state != SEARCH)) begin
         unit_ended <= 1'b0;
       end
       if (state == SEARCH) begin
@@ -307,29 +308,29 @@ module header_parser (
     write_id = FIELD_NONE;
     case (step)
       STEP_BASE: write_id = FIELD_BASE_FORMAT;
-      STEP_SIZE_FLAG: if (!bits[63]) step_next = STEP_CHROMA_FLAG;
+      STEP_SIZE_FLAG: if (!bits[95]) step_next = STEP_CHROMA_FLAG;
       STEP_WIDTH: write_id = FIELD_WIDTH;
       STEP_HEIGHT: write_id = FIELD_HEIGHT;
-      STEP_CHROMA_FLAG: if (!bits[63]) step_next = STEP_SCAN_FLAG;
+      STEP_CHROMA_FLAG: if (!bits[95]) step_next = STEP_SCAN_FLAG;
       STEP_CHROMA: write_id = FIELD_CHROMA_FORMAT;
-      STEP_SCAN_FLAG: if (!bits[63]) step_next = STEP_RATE_FLAG;
-      STEP_RATE_FLAG: if (!bits[63]) step_next = STEP_ASPECT_FLAG;
+      STEP_SCAN_FLAG: if (!bits[95]) step_next = STEP_RATE_FLAG;
+      STEP_RATE_FLAG: if (!bits[95]) step_next = STEP_ASPECT_FLAG;
       STEP_RATE_INDEX: if (value != 24'd0) step_next = STEP_ASPECT_FLAG;
-      STEP_ASPECT_FLAG: if (!bits[63]) step_next = STEP_CLEAN_FLAG;
+      STEP_ASPECT_FLAG: if (!bits[95]) step_next = STEP_CLEAN_FLAG;
       STEP_ASPECT_INDEX: if (value != 24'd0) step_next = STEP_CLEAN_FLAG;
-      STEP_CLEAN_FLAG: if (!bits[63]) step_next = STEP_RANGE_FLAG;
-      STEP_RANGE_FLAG: if (!bits[63]) step_next = STEP_COLOR_FLAG;
+      STEP_CLEAN_FLAG: if (!bits[95]) step_next = STEP_RANGE_FLAG;
+      STEP_RANGE_FLAG: if (!bits[95]) step_next = STEP_COLOR_FLAG;
       STEP_RANGE_INDEX: begin
         write_id = FIELD_SIGNAL_RANGE;
         if (value != 24'd0) step_next = STEP_COLOR_FLAG;
       end
       STEP_LUMA_EXCURSION: write_id = FIELD_LUMA_EXCURSION;
       STEP_CHROMA_EXCURSION: write_id = FIELD_CHROMA_EXCURSION;
-      STEP_COLOR_FLAG: if (!bits[63]) step_next = STEP_CODING_MODE;
+      STEP_COLOR_FLAG: if (!bits[95]) step_next = STEP_CODING_MODE;
       STEP_COLOR_INDEX: if (value != 24'd0) step_next = STEP_CODING_MODE;
-      STEP_PRIMARIES_FLAG: if (!bits[63]) step_next = STEP_MATRIX_FLAG;
-      STEP_MATRIX_FLAG: if (!bits[63]) step_next = STEP_TRANSFER_FLAG;
-      STEP_TRANSFER_FLAG: if (!bits[63]) step_next = STEP_CODING_MODE;
+      STEP_PRIMARIES_FLAG: if (!bits[95]) step_next = STEP_MATRIX_FLAG;
+      STEP_MATRIX_FLAG: if (!bits[95]) step_next = STEP_TRANSFER_FLAG;
+      STEP_TRANSFER_FLAG: if (!bits[95]) step_next = STEP_CODING_MODE;
       STEP_CODING_MODE: begin
         write_id = FIELD_CODING_MODE;
         step_next = STEP_SEQUENCE_DONE;
@@ -339,9 +340,9 @@ module header_parser (
         write_id = FIELD_DEPTH;
         if (!extended) step_next = STEP_SLICES_X;
       end
-      STEP_ASYM_INDEX_FLAG: if (!bits[63]) step_next = STEP_ASYM_FLAG;
+      STEP_ASYM_INDEX_FLAG: if (!bits[95]) step_next = STEP_ASYM_FLAG;
       STEP_WAVELET_HO: write_id = FIELD_WAVELET_HO;
-      STEP_ASYM_FLAG: if (!bits[63]) step_next = STEP_SLICES_X;
+      STEP_ASYM_FLAG: if (!bits[95]) step_next = STEP_SLICES_X;
       STEP_DEPTH_HO: write_id = FIELD_DEPTH_HO;
       STEP_SLICES_X: write_id = FIELD_SLICES_X;
       STEP_SLICES_Y: write_id = FIELD_SLICES_Y;
@@ -350,7 +351,7 @@ module header_parser (
       STEP_CUSTOM_FLAG: begin
         write_id = FIELD_CUSTOM_MATRIX;
         // a matrix this block cannot use is not read, the picture is refused anyway
-        if (!bits[63] || asymmetric || depth_large) step_next = STEP_PICTURE_DONE;
+        if (!bits[95] || asymmetric || depth_large) step_next = STEP_PICTURE_DONE;
       end
       STEP_MATRIX_ENTRY: begin
         write_id = FIELD_MATRIX_ENTRY;
@@ -361,7 +362,7 @@ module header_parser (
   end
 
   // one header bit a cycle
-  assign field_done = (state == FIELDS) && (count != 7'd0) && (!read_uint || golomb_data == 1'b0 && bits[63]);
+  assign field_done = (state == FIELDS) && (count != 7'd0) && (!read_uint || golomb_data == 1'b0 && bits[95]);
 
   // slice payload beat, its width kept in a register off the refill path
   assign last_slice = (slice_x == slices_x_last) && (slice_y == slices_y_last);
@@ -369,17 +370,28 @@ module header_parser (
   assign slice_done = beat_now && (remaining == 16'(beat_bits));
 
 
+  // a cut unit is filled with ones once a slice needs more bits than are left
+  always_comb begin
+    case (state)
+      SLICE_QINDEX: need = 7'd7;
+      SLICE_LENGTH: need = (length_left != 4'd0) ? 7'd1 : 7'd0;
+      SLICE_PAYLOAD: need = 7'(beat_bits);
+      default: need = 7'd0;
+    endcase
+  end
+
+  assign pad_request = unit_ended && (count < need);
+  assign discard_all = (state == UNIT_DONE) || (state == SKIP);
+
   always_comb begin
     state_next = state;
     take = 6'd0;
-    discard_all = 1'b0;
-    pad_request = 1'b0;
     abandon = 1'b0;
     case (state)
       SEARCH: begin
         if (count >= 7'd32) begin
           take = 6'd32;
-          if (bits[63:32] == PREFIX) state_next = CODE;
+          if (bits[95:64] == PREFIX) state_next = CODE;
         end
       end
       CODE: begin
@@ -449,8 +461,6 @@ module header_parser (
         if (count >= 7'd7) begin
           take = 6'd7;
           state_next = SLICE_LENGTH;
-        end else if (unit_ended) begin
-          pad_request = 1'b1;
         end
       end
       SLICE_LENGTH: begin
@@ -458,8 +468,6 @@ module header_parser (
           state_next = SLICE_SETUP;
         end else if (count != 7'd0) begin
           take = 6'd1;
-        end else if (unit_ended) begin
-          pad_request = 1'b1;
         end
       end
       SLICE_SETUP: state_next = SLICE_PAYLOAD;
@@ -470,18 +478,10 @@ module header_parser (
             if (last_slice) state_next = UNIT_DONE;
             else state_next = SLICE_BYTES;
           end
-        end else if (count < 7'(beat_bits) && unit_ended) begin
-          pad_request = 1'b1;
         end
       end
-      UNIT_DONE: begin
-        discard_all = 1'b1;
-        state_next = unit_ended ? SEARCH : SKIP;
-      end
-      SKIP: begin
-        discard_all = 1'b1;
-        if (unit_ended) state_next = SEARCH;
-      end
+      UNIT_DONE: state_next = unit_ended ? SEARCH : SKIP;
+      SKIP: if (unit_ended) state_next = SEARCH;
       default: state_next = SEARCH;
     endcase
   end
@@ -546,7 +546,7 @@ module header_parser (
       end else if (state == FIELDS && count != 7'd0 && read_uint) begin
         golomb_data <= !golomb_data;
         if (golomb_data && !golomb[24]) begin
-          golomb <= {golomb[23:0], bits[63]};
+          golomb <= {golomb[23:0], bits[95]};
         end
       end
 
@@ -556,7 +556,7 @@ module header_parser (
       else decide_sent <= 1'b0;
 
       if (state == START && start_ready) dealing <= 1'b1;
-      else if (state_next == UNIT_DONE) dealing <= 1'b0;
+      else if (slice_done && last_slice) dealing <= 1'b0;
     end
   end
 
@@ -564,13 +564,13 @@ module header_parser (
   always_ff @(posedge clk) begin
     if (write_now) begin
       field_id <= write_id;
-      field_value <= read_uint ? value : {23'd0, bits[63]};
+      field_value <= read_uint ? value : {23'd0, bits[95]};
     end else if (state == DECIDE && !decide_sent) begin
       field_id <= FIELD_DECIDE;
     end
 
     if (state == CODE && count >= 7'd8) begin
-      parse_code <= bits[63:56];
+      parse_code <= bits[95:88];
     end
 
     if (field_done) begin
@@ -642,7 +642,7 @@ module header_parser (
     end
 
     if (state == SLICE_QINDEX && count >= 7'd7) begin
-      beat_qindex <= bits[63:57];
+      beat_qindex <= bits[95:89];
       remainder <= dividend[23:0];
       slice_bytes <= quotient;
       length_bits <= length_of(quotient);
@@ -651,7 +651,7 @@ module header_parser (
     end
 
     if (state == SLICE_LENGTH && length_left != 4'd0 && count != 7'd0) begin
-      length_field <= {length_field[14:0], bits[63]};
+      length_field <= {length_field[14:0], bits[95]};
       length_left <= length_left - 4'd1;
     end
 
@@ -666,7 +666,7 @@ module header_parser (
       remaining <= remaining - 16'(beat_bits);
       beat_bits <= (remaining - 16'(beat_bits) >= 16'd32) ? 6'd32 : 6'(remaining - 16'(beat_bits));
       first_beat <= 1'b0;
-      beat_data <= bits[63:32] | (32'hffffffff >> beat_bits);
+      beat_data <= bits[95:64] | (32'hffffffff >> beat_bits);
       beat_first <= first_beat;
       beat_last <= slice_done;
       beat_picture <= first_slice;
