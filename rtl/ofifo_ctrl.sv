@@ -116,7 +116,8 @@ module ofifo_ctrl (
     end
   end
 
-  assign present = written - read_pointer - 11'(read_request);
+  // the composer waits two cycles after a line before it looks again, so this may lag a read
+  assign present = written - read_pointer;
 
   always_ff @(posedge clk) begin
     if (read_request) begin
