@@ -88,9 +88,11 @@ The write side's ready is high while the FIFO holds at most 16 minus the margin 
 Header parser
 =============
 
-The parser reads the ingress FIFO through a two-word prefetch and a 64-bit left-aligned
-bit buffer. Each cycle it takes 0 to 32 bits from the top of the buffer and inserts the
-next word behind the remaining bits. Headers are read one bit a cycle. An exp-Golomb
+The parser reads the ingress FIFO through a two-word prefetch and a 96-bit left-aligned
+bit buffer. Each cycle it takes 0 to 32 bits from the top of the buffer. A word is
+inserted behind the held bits whenever 64 bits or fewer are held. That decision uses
+registers only, so the refill shifter runs in parallel with the decoding of the take,
+and the buffer still holds 32 bits ahead of every payload beat. Headers are read one bit a cycle. An exp-Golomb
 field ends on its first set follow bit and saturates at 2\ :sup:`24` - 1, which is
 outside every supported value. Each decoded field is written to ``config_regs`` over a
 field bus (number and value).
@@ -230,8 +232,8 @@ Pipeline
 ========
 
 Every stage holds at most about a 16-bit addition and a multiplexer. The deepest paths of
-the trial synthesis run from the parser's bit count through the refill shifter to the bit
-buffer (8.8 ns of 9.7 ns before layout).
+the trial synthesis run from the parser's state through the take shifter to the bit
+buffer.
 
 ==========================================  =========================================
 Path                                        Latency in ``core_clk`` cycles
