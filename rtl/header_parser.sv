@@ -196,7 +196,8 @@ module header_parser (
   logic [23:0] remainder;
   logic [24:0] dividend;
   logic [33:0] divisor;
-  logic [33:0] trial;
+  logic [25:0] trial;
+  logic        trial_fails;
   logic [9:0]  quotient;
   logic [3:0]  divide_step;
   logic        dividing;
@@ -276,7 +277,7 @@ module header_parser (
       end
       if (insert_word) begin
         unit_ended <= prefetch_last[0];
-      end else if ((state == SEARCH && count == 7'd0) || (state_next == SEARCH && state != SEARCH)) begin
+      end else if ((state == SEARCH && count == 7'd0) || (discard_all && unit_ended)) begin
         unit_ended <= 1'b0;
       end
       if (state == SEARCH) begin
@@ -594,7 +595,9 @@ module header_parser (
   end
 
   // slice bytes by restoring division, one quotient bit a cycle
-  assign trial = {9'd0, dividend} - divisor;
+  // a divisor bit above the dividend makes the step fail without the long subtraction
+  assign trial = {1'b0, dividend} - {1'b0, divisor[24:0]};
+  assign trial_fails = trial[25] || (divisor[33:25] != 9'd0);
   assign setup_bits = {3'd0, slice_bytes, 3'd0} - 16'd7 - 16'(length_bits);
 
   function automatic logic [3:0] length_of(input logic [9:0] bytes);
@@ -632,10 +635,10 @@ module header_parser (
         quotient <= 10'd0;
         divide_step <= 4'd9;
       end else begin
-        if (!trial[33]) begin
+        if (!trial_fails) begin
           dividend <= trial[24:0];
-          quotient[divide_step] <= 1'b1;
         end
+        quotient <= {quotient[8:0], !trial_fails};
         divisor <= divisor >> 1;
         divide_step <= divide_step - 4'd1;
       end
