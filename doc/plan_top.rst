@@ -14,22 +14,25 @@ Unit                 Clock                       Function                       
 ===================  ==========================  ==========================================================  =====
 ``clock_reset``      all                         a ``clock_mux`` and a ``reset_sync`` for each functional        9
                                                  clock
-``ingress``          ``rx_clk``, ``core_clk``    input registers, ``s_axis_tready``, 16 x 33 ``async_fifo``  2,063
-``header_parser``    ``core_clk``                parse info, sequence and picture headers, slice headers,    4,943
+``ingress``          ``rx_clk``, ``core_clk``    input registers, ``s_axis_tready``, 16 x 33 ``async_fifo``  2,067
+``header_parser``    ``core_clk``                parse info, sequence and picture headers, slice headers,    5,167
                                                  slice byte counts, payload realignment
-``config_regs``      ``core_clk``, gated         loaded and applied configuration, envelope decision,        2,682
+``config_regs``      ``core_clk``, gated         loaded and applied configuration, envelope decision,        2,694
                                                  picture size queue
-``slice_dealer``     ``core_clk``                beat queue, stripe windows, one ``slc_`` register set for   2,874
+``slice_dealer``     ``core_clk``                beat queue, stripe windows, one ``slc_`` register set for   2,879
                                                  each partition
-``ofifo_ctrl``       ``core_clk``                four copies: ``pix_`` input registers, FIFO pointers, line  2,160
+``ofifo_ctrl``       ``core_clk``                four copies: ``pix_`` input registers, FIFO pointers, line  2,172
                                                  presence
-``composer``         ``core_clk``, gated         line scheduling, three-sample to two-pixel conversion       1,014
-``video_out``        ``core_clk``, ``vid_clk``   16 x 42 ``async_fifo``, line bursts, ``vid_error``          3,351
+``composer``         ``core_clk``, gated         line scheduling, three-sample to two-pixel conversion       1,026
+``video_out``        ``core_clk``, ``vid_clk``   16 x 42 ``async_fifo``, line bursts, ``vid_error``          3,296
 ===================  ==========================  ==========================================================  =====
 
-The trial gives 19,482 cells for the top, 4,203 of them registers, counting the four FIFO
-macros and the tie cells of their wrappers, against the 12,000 of the implementation plan. Most of the excess is the parser's bit buffer, the dealer's four
-register sets and the two flop FIFOs. No layout has been made of it yet.
+The trial gives 19,708 cells for the top, 4,242 of them registers, counting the four FIFO
+macros and the tie cells of their wrappers, against the 12,000 of the implementation plan.
+Most of the excess is the parser's bit buffer, the dealer's four register sets and the two
+flop FIFOs. The trial meets 9.708 ns by its own estimate of the
+layout with 0.05 ns to spare, on the parser's slice byte division. No layout has been made
+of the top yet.
 
 Clocks and resets
 =================
