@@ -89,7 +89,6 @@ module config_regs (
   logic        slices_ok;
   logic        bytes_low_ok;
   logic [32:0] bytes_limit;
-  logic        bytes_ok;
 
   // size queue
   logic [QUEUE_DEPTH-1:0][4:0]  queue_width;
