@@ -131,8 +131,7 @@ module header_parser (
     SLICE_LENGTH,
     SLICE_SETUP,
     SLICE_PAYLOAD,
-    UNIT_DONE,
-    SKIP
+    UNIT_DONE
   } state_t;
 
   state_t      state;
@@ -153,7 +152,11 @@ module header_parser (
   logic [2:0]  byte_phase;
   logic [2:0]  align_bits;
   logic [5:0]  take;
-  logic        discard_all;
+  logic [23:0] unit_words;
+  logic [23:0] words_in;
+  logic [23:0] words_over;
+  logic        unit_reached;
+  logic [6:0]  unit_rest;
   logic        pad_request;
   logic [6:0]  need;
   logic        room;
@@ -250,7 +253,7 @@ module header_parser (
   // alone, so the refill never waits for this cycle's take. 96 bits then keep
   // at least 32 ahead of the payload.
   assign room = (count <= 7'd64);
-  assign insert_word = (prefetch_count != 2'd0) && !unit_ended && (discard_all || (room && !pad_request));
+  assign insert_word = (prefetch_count != 2'd0) && !unit_ended && room && !pad_request;
   assign insert_ones = room && pad_request;
   assign wide = (bits | ((insert_word || insert_ones) ? ({new_word, 64'd0} >> count) : 96'd0)) << take;
 
@@ -268,16 +271,11 @@ module header_parser (
       padded <= 1'b0;
       byte_phase <= 3'd0;
     end else begin
-      if (discard_all) begin
-        bits <= insert_word ? {new_word, 64'd0} : 96'd0;
-        count <= insert_word ? 7'd32 : 7'd0;
-      end else begin
-        bits <= wide;
-        count <= count - 7'(take) + ((insert_word || insert_ones) ? 7'd32 : 7'd0);
-      end
+      bits <= wide;
+      count <= count - 7'(take) + ((insert_word || insert_ones) ? 7'd32 : 7'd0);
       if (insert_word) begin
         unit_ended <= prefetch_last[0];
-      end else if ((state == SEARCH && count == 7'd0) || (discard_all && unit_ended)) begin
+      end else if (state == SEARCH && count == 7'd0) begin
         unit_ended <= 1'b0;
       end
       if (state == SEARCH) begin
@@ -382,7 +380,11 @@ module header_parser (
   end
 
   assign pad_request = unit_ended && (count < need);
-  assign discard_all = (state == UNIT_DONE) || (state == SKIP);
+  // The unit also ends after next_parse_offset bytes. Words are counted as they
+  // enter the buffer, and the words already past the unit end stay for the next.
+  assign words_over = words_in - unit_words;
+  assign unit_reached = (words_in >= unit_words);
+  assign unit_rest = count - {words_over[1:0], 5'd0};
 
   always_comb begin
     state_next = state;
@@ -481,8 +483,16 @@ module header_parser (
           end
         end
       end
-      UNIT_DONE: state_next = unit_ended ? SEARCH : SKIP;
-      SKIP: if (unit_ended) state_next = SEARCH;
+      UNIT_DONE: begin
+        if (unit_reached) begin
+          if (unit_rest == 7'd0) state_next = SEARCH;
+          else take = (unit_rest >= 7'd32) ? 6'd32 : 6'(unit_rest);
+        end else if (count != 7'd0) begin
+          take = (count >= 7'd32) ? 6'd32 : 6'(count);
+        end else if (unit_ended) begin
+          state_next = SEARCH;
+        end
+      end
       default: state_next = SEARCH;
     endcase
   end
@@ -558,6 +568,24 @@ module header_parser (
 
       if (state == START && start_ready) dealing <= 1'b1;
       else if (slice_done && last_slice) dealing <= 1'b0;
+    end
+  end
+
+  // unit length in words, counted from the prefix word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_in <= 24'd0;
+      unit_words <= 24'hffffff;
+    end else if (state == SEARCH) begin
+      words_in <= 24'(count[6:5]) + 24'(insert_word);
+      unit_words <= 24'hffffff;
+    end else begin
+      if (insert_word && words_in != 24'hffffff) words_in <= words_in + 24'd1;
+      if (state == NEXT_OFFSET && count >= 7'd32) begin
+        if (parse_code == CODE_END || bits[95:64] < 32'd13) unit_words <= 24'd4;
+        else if (bits[95:90] != 6'd0) unit_words <= 24'hffffff;
+        else unit_words <= bits[89:66] + 24'(bits[65:64] != 2'd0);
+      end
     end
   end
 
