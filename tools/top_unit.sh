@@ -47,6 +47,22 @@ for name in $cases; do
   tail -n 1 "$log"
 done
 
+# units that end by next_parse_offset, with s_axis_tlast only on the final word
+for name in config_change wavelets; do
+  stream=$out/${name}_no_tlast.stream.hex
+  log=$out/front_${name}_no_tlast.log
+  rm -f "$out/${name}_no_tlast.dump"
+  python3 "$root/tb/unit/no_tlast.py" "$root/tests/cases/$name.stream.hex" "$stream"
+  poppy sim "$root/rtl/header_parser.sv" "$root/rtl/config_regs.sv" "$root/rtl/slice_dealer.sv" \
+    "$root/rtl/clock_gate.sv" "$root/tb/unit/front_top_tb.sv" \
+    -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" \
+    --top front_top_tb --seed "$seed" -G SEED="$seed" \
+    +stream="$stream" +dump="$out/${name}_no_tlast.dump" > "$log" 2>&1
+  python3 "$root/tb/unit/front_top_check.py" "$stream" "$out/${name}_no_tlast.dump" >> "$log" 2>&1
+  result $? "$log"
+  tail -n 1 "$log"
+done
+
 # an ingress reset in the middle of a picture: abort, hold, discard, then the rest of the stream
 for at in 15000 30500; do
   stream=$root/tests/cases/resets.stream.hex
