@@ -314,19 +314,19 @@ module header_parser (
       STEP_CHROMA: write_id = FIELD_CHROMA_FORMAT;
       STEP_SCAN_FLAG: if (!bits[95]) step_next = STEP_RATE_FLAG;
       STEP_RATE_FLAG: if (!bits[95]) step_next = STEP_ASPECT_FLAG;
-      STEP_RATE_INDEX: if (value != 24'd0) step_next = STEP_ASPECT_FLAG;
+      STEP_RATE_INDEX: if (golomb != 25'd1) step_next = STEP_ASPECT_FLAG;
       STEP_ASPECT_FLAG: if (!bits[95]) step_next = STEP_CLEAN_FLAG;
-      STEP_ASPECT_INDEX: if (value != 24'd0) step_next = STEP_CLEAN_FLAG;
+      STEP_ASPECT_INDEX: if (golomb != 25'd1) step_next = STEP_CLEAN_FLAG;
       STEP_CLEAN_FLAG: if (!bits[95]) step_next = STEP_RANGE_FLAG;
       STEP_RANGE_FLAG: if (!bits[95]) step_next = STEP_COLOR_FLAG;
       STEP_RANGE_INDEX: begin
         write_id = FIELD_SIGNAL_RANGE;
-        if (value != 24'd0) step_next = STEP_COLOR_FLAG;
+        if (golomb != 25'd1) step_next = STEP_COLOR_FLAG;
       end
       STEP_LUMA_EXCURSION: write_id = FIELD_LUMA_EXCURSION;
       STEP_CHROMA_EXCURSION: write_id = FIELD_CHROMA_EXCURSION;
       STEP_COLOR_FLAG: if (!bits[95]) step_next = STEP_CODING_MODE;
-      STEP_COLOR_INDEX: if (value != 24'd0) step_next = STEP_CODING_MODE;
+      STEP_COLOR_INDEX: if (golomb != 25'd1) step_next = STEP_CODING_MODE;
       STEP_PRIMARIES_FLAG: if (!bits[95]) step_next = STEP_MATRIX_FLAG;
       STEP_MATRIX_FLAG: if (!bits[95]) step_next = STEP_TRANSFER_FLAG;
       STEP_TRANSFER_FLAG: if (!bits[95]) step_next = STEP_CODING_MODE;
