@@ -116,8 +116,11 @@ other codes with bits 7 and 3 set   dropped with an error event
 any other code                      skipped
 ==================================  ================================================================
 
-The unit ends at the word with ``s_axis_tlast``. Bits left after the syntax is complete are
-dropped up to that word. When the unit ends first inside the slices, the buffer is filled
+The unit ends at the word with ``s_axis_tlast`` or after ``next_parse_offset`` bytes
+(13 for an end of sequence or an offset below 13), whichever comes first. The parser
+counts the words that enter the buffer from the prefix word on, so words already taken in
+past the end of a unit stay for the next one. Bits left after the syntax is complete are
+dropped up to the end of the unit, rounded up to a whole word. When the unit ends first inside the slices, the buffer is filled
 with ones, every remaining slice is still dealt and an error event follows the last slice.
 A unit that ends inside a picture header drops the picture with an error event.
 
@@ -265,7 +268,8 @@ Testbench              Checks
 ``ingress_tb``         24 resets of either domain. No handshake while either raw reset is low,
                        no word lost except those taken before the release, a word taken within
                        256 cycles of every release.
-``front_top_tb``       The parser, configuration registers and dealer on every stream case.
+``front_top_tb``       The parser, configuration registers and dealer on every stream case,
+                       and on two cases with ``s_axis_tlast`` left only on the final word.
                        Every ``slc_`` beat and ``cfg_`` set of each partition and every error
                        event is compared with the reference model by ``front_top_check.py``.
                        Two runs close the stream mid-picture and check the abort sequence
