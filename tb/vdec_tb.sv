@@ -146,9 +146,19 @@ module vdec_tb;
   end
 
   // reporting
+  int mismatch_total = 0;
+
   function automatic void fail(string message);
     error_total++;
-    if (error_total <= REPORT_LIMIT)
+    if (error_total - mismatch_total <= 5 * REPORT_LIMIT)
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // word mismatches come in runs, so only the first few are printed
+  function automatic void mismatch(string message);
+    error_total++;
+    mismatch_total++;
+    if (mismatch_total <= REPORT_LIMIT)
       $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
   endfunction
 
@@ -415,6 +425,7 @@ module vdec_tb;
   bit previous_valid = 1'b0;
   bit cut_allowed = 1'b0;
   bit lost = 1'b0;
+  int candidates [$];
   int error_pulses = 0;
   int video_received = 0;
   realtime figure_start = 0.0;
@@ -437,36 +448,57 @@ module vdec_tb;
   endfunction
 
   function automatic void close_picture();
-    if (current_picture >= 0 && current_offset < picture_words[current_picture] && picture_status[current_picture] == MUST)
-      fail($sformatf("picture %0d ended after %0d of %0d words", current_picture, current_offset, picture_words[current_picture]));
+    if (current_picture >= 0) begin
+      if (current_offset < picture_words[current_picture] && picture_status[current_picture] == MUST)
+        fail($sformatf("picture %0d ended after %0d of %0d words", current_picture, current_offset, picture_words[current_picture]));
+      next_picture = current_picture + 1;
+    end
     current_picture = -1;
     line_left = 0;
   endfunction
 
-  // a picture may be skipped only where a reset allows it
+  // a picture may be skipped only where a reset allows it; pictures that begin alike stay
+  // candidates until a word tells them apart
   function automatic void match_picture(logic [41:0] word);
     int p;
 
+    candidates.delete();
     p = next_picture;
     while (p < picture_count) begin
       if (picture_status[p] != NEVER && video_mem[picture_start[p]][41:0] == word)
-        break;
+        candidates.push_back(p);
       if (picture_status[p] == MUST)
         break;
       p++;
     end
+    if (candidates.size() == 0 && p < picture_count)
+      candidates.push_back(p);
     lost = 1'b0;
-    if (p >= picture_count) begin
+    if (candidates.size() == 0) begin
       fail($sformatf("picture start %011h matches no picture still due", word));
       lost = 1'b1;
       current_picture = -1;
       return;
     end
-    current_picture = p;
+    current_picture = candidates[0];
     current_offset = 0;
     line_number = 0;
     line_left = 0;
-    next_picture = p + 1;
+  endfunction
+
+  function automatic void narrow_candidates(logic [41:0] word);
+    int kept [$];
+
+    if (candidates.size() < 2)
+      return;
+    foreach (candidates[i])
+      if (current_offset < picture_words[candidates[i]]
+          && video_mem[picture_start[candidates[i]] + current_offset][41:0] == word)
+        kept.push_back(candidates[i]);
+    if (kept.size() == 0)
+      kept.push_back(current_picture);
+    candidates = kept;
+    current_picture = candidates[0];
   endfunction
 
   function automatic string sample_difference(logic [41:0] word, logic [41:0] expected);
@@ -503,6 +535,7 @@ module vdec_tb;
       return;
     end
 
+    narrow_candidates(word);
     p = current_picture;
     if (current_offset >= picture_words[p]) begin
       fail($sformatf("word %011h after the end of picture %0d", word, p));
@@ -512,7 +545,7 @@ module vdec_tb;
     end
     expected = video_mem[picture_start[p] + current_offset][41:0];
     if (word !== expected)
-      fail($sformatf("picture %0d line %0d word %0d (video word %0d): got %011h, expected %011h%s",
+      mismatch($sformatf("picture %0d line %0d word %0d (video word %0d): got %011h, expected %011h%s",
                      p, word[40] ? line_number : line_number - 1, current_offset, picture_start[p] + current_offset,
                      word, expected, sample_difference(word, expected)));
 
@@ -530,12 +563,12 @@ module vdec_tb;
     end else if (line_left > 0)
       line_left--;
     else
-      fail($sformatf("picture %0d word %0d lies outside a line", p, current_offset));
+      mismatch($sformatf("picture %0d word %0d lies outside a line", p, current_offset));
 
     current_offset++;
     if (current_offset == picture_words[p]) begin
       picture_done[p] = 1'b1;
-      current_picture = -1;
+      close_picture();
     end
   endfunction
 
