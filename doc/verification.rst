@@ -82,7 +82,7 @@ Reset runs
 
 Each reset run applies up to three events of one reset. The first is made with
 ``vid_clk`` stopped from the start, so that the video FIFO, the output FIFOs and the
-partitions back up behind picture 0. The second is made while the stream trickles (the
+partitions back up behind picture 0. The second is made after 32 words of trickle (the
 ingress FIFO empty) and the third at the full rate (the ingress FIFO partly full). Each
 ``core_rst_n`` and ``rx_rst_n`` event is asserted at a random word inside a picture data
 unit and a random phase, lasts 150 to 600 ns and ends at a random phase. The driver then

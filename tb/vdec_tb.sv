@@ -690,8 +690,12 @@ module vdec_tb;
     if (fill == FILL_FULL) begin
       wait (stall_cycles >= 64 || word_index >= trigger);
     end else begin
-      pace_mode = fill == FILL_EMPTY ? PACE_TRICKLE : PACE_FULL;
+      pace_mode = PACE_FULL;
       gate_index = STREAM_DEPTH;
+      if (fill == FILL_EMPTY) begin
+        wait (word_index >= trigger - 32);
+        pace_mode = PACE_TRICKLE;
+      end
       wait (word_index >= trigger);
     end
     #(random_range(0, 1000 * int'(rx_period)) * 1.0ps);
