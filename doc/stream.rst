@@ -178,16 +178,10 @@ Supported envelope
 ------------------
 
 A picture is decoded only if every check in the two tables above passes and its size is
-within *Supported streams* in the interface. The pairs of wavelet and depth that the
-partition memory map holds are provisionally:
-
-===================  =========
-Wavelet              Depths
-===================  =========
-LeGall 5/3 (1)       1, 2, 3
-Deslauriers-Dubuc    1
-9/7 (0)
-===================  =========
+within *Supported streams* in the interface. The only pair of wavelet and depth that is
+decoded is LeGall 5/3 (1) at depth 1. The set follows from the partition memory map,
+because every other pair needs more vertical lifting history than the history SRAM holds
+(*Sevillana-VDEC implementation plan*, section "History map").
 
 The model keeps this set in ``SUPPORTED_TRANSFORMS`` and the whole rule in
 ``supported(config)``. Any other picture is dropped with one error.

@@ -185,9 +185,9 @@ class RoundTrip(unittest.TestCase):
 class Envelope(unittest.TestCase):
     def config(self, **changes):
         sequence = vc2.Sequence(1920, 1080, 1, 0, 10, 10, 1)
-        picture = vc2.Picture(wavelet=1, depth=3, wavelet_ho=1, slices_x=60, slices_y=135,
+        picture = vc2.Picture(wavelet=1, depth=1, wavelet_ho=1, slices_x=60, slices_y=135,
                               slice_bytes_numerator=320, slice_bytes_denominator=1,
-                              quant_matrix=vc2.default_quant_matrix(1, 3))
+                              quant_matrix=vc2.default_quant_matrix(1, 1))
         for key, value in changes.items():
             setattr(sequence if hasattr(sequence, key) else picture, key, value)
         return vc2.Config(sequence, picture)
@@ -203,7 +203,7 @@ class Envelope(unittest.TestCase):
         self.assertTrue(vc2.supported(self.config(slice_bytes_numerator=639, slice_bytes_denominator=2)))
         self.assertFalse(vc2.supported(self.config(slices_y=67)))
         self.assertFalse(vc2.supported(self.config(depth_ho=1)))
-        for (wavelet, depth) in [(0, 2), (0, 3), (1, 4), (2, 1)]:
+        for (wavelet, depth) in [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (1, 4), (2, 1)]:
             matrix = vc2.default_quant_matrix(wavelet, depth) or [0] * (3 * depth + 1)
             self.assertFalse(vc2.supported(self.config(wavelet=wavelet, wavelet_ho=wavelet,
                                                        depth=depth, quant_matrix=matrix)))
@@ -252,16 +252,17 @@ class Stream(unittest.TestCase):
         self.assertEqual([p.truncated for p in result.pictures], [True, False])
 
     def test_garbage_words_are_skipped(self):
-        settings = PictureSettings(96, 16, vc2.LEGALL_5_3, 2)
+        settings = PictureSettings(96, 16, vc2.LEGALL_5_3, 1)
         writer = StreamWriter()
         writer.sequence_header(settings)
         writer.picture(encoder.test_picture(96, 16, 2), settings, 0)
         clean = vc2.decode_stream(writer.words())
+        self.assertEqual(len(clean.words), 16 * 48)
         noisy = [(0x12345678, 0), (0, 1)] + writer.words()
         self.assertEqual(vc2.decode_stream(noisy).words, clean.words)
 
     def test_picture_without_sequence_header_is_dropped(self):
-        settings = PictureSettings(96, 16, vc2.LEGALL_5_3, 2)
+        settings = PictureSettings(96, 16, vc2.LEGALL_5_3, 1)
         writer = StreamWriter()
         writer.picture(encoder.test_picture(96, 16, 2), settings, 0)
         result = vc2.decode_stream(writer.words())

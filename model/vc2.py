@@ -25,12 +25,9 @@ MAX_SLICE_BYTES = 320
 COEF_MIN = -32768
 COEF_MAX = 32767
 
-# (wavelet, depth) pairs that the partition memory map holds
+# every other pair needs more lifting history than u_hist holds
 SUPPORTED_TRANSFORMS = {
     (LEGALL_5_3, 1),
-    (LEGALL_5_3, 2),
-    (LEGALL_5_3, 3),
-    (DESLAURIERS_DUBUC_9_7, 1),
 }
 
 # base video formats: width, height, color difference format, signal range index
