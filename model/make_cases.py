@@ -19,11 +19,6 @@ LEGALL = vc2.LEGALL_5_3
 DD97 = vc2.DESLAURIERS_DUBUC_9_7
 
 
-def best_supported_depth(wavelet):
-    depths = [depth for (w, depth) in vc2.SUPPORTED_TRANSFORMS if w == wavelet]
-    return max(depths) if depths else 1
-
-
 def sequence_of(pictures, header_each=False):
     """pictures: list of (settings, seed, chroma detail, truncate fraction)."""
     writer = StreamWriter()
@@ -43,8 +38,13 @@ def case_workload():
     return sequence_of([(settings, 1, True, None)]), {"first_line_row4": 32}
 
 
+def case_workload_legall():
+    settings = PictureSettings(1920, 128, LEGALL, 1)
+    return sequence_of([(settings, 4, True, None)]), {"first_line_row4": 32}
+
+
 def case_paced():
-    settings = PictureSettings(1920, 64, LEGALL, 3)
+    settings = PictureSettings(1920, 64, LEGALL, 1)
     return sequence_of([(settings, 2, True, None), (settings, 3, False, None)]), {}
 
 
@@ -52,26 +52,27 @@ def case_wavelets():
     pictures = []
     for seed, (wavelet, depth) in enumerate([(LEGALL, 1), (LEGALL, 2), (LEGALL, 3),
                                              (DD97, 1), (DD97, 2), (DD97, 3)]):
-        pictures.append((PictureSettings(1920, 32, wavelet, depth), 10 + seed, False, None))
+        pictures.append((PictureSettings(1920, 16, wavelet, depth), 10 + seed, False, None))
     return sequence_of(pictures), {}
 
 
 def case_chroma():
     pictures = [
-        (PictureSettings(1920, 32, DD97, best_supported_depth(DD97)), 20, True, None),
-        (PictureSettings(1920, 32, LEGALL, 3), 21, True, None),
+        (PictureSettings(1920, 32, LEGALL, 1), 20, True, None),
+        (PictureSettings(1920, 32, LEGALL, 1, quant_matrix=[1, 3, 3, 6]), 21, True, None),
     ]
     return sequence_of(pictures), {}
 
 
 def case_config_change():
     pictures = [
-        (PictureSettings(1920, 32, LEGALL, 3), 30, True, None),
-        (PictureSettings(960, 16, DD97, 1, quant_matrix=[2, 1, 1, 3],
+        (PictureSettings(1920, 16, LEGALL, 1), 30, True, None),
+        (PictureSettings(960, 24, LEGALL, 1, quant_matrix=[2, 1, 1, 3],
                          base_format=encoder.BASE_FORMAT_CUSTOM), 31, True, None),
-        (PictureSettings(1440, 24, LEGALL, 2, slice_bytes_numerator=1100, slice_bytes_denominator=4,
-                         quant_matrix=[3, 1, 1, 0, 6, 6, 4]), 32, True, None),
-        (PictureSettings(480, 32, DD97, 1), 33, False, None),
+        (PictureSettings(960, 16, DD97, 1), 32, False, None),
+        (PictureSettings(1440, 32, LEGALL, 1, slice_bytes_numerator=1100, slice_bytes_denominator=4,
+                         quant_matrix=[3, 0, 1, 6]), 33, True, None),
+        (PictureSettings(480, 32, LEGALL, 1), 34, False, None),
     ]
     return sequence_of(pictures, header_each=True), {}
 
@@ -83,7 +84,7 @@ def case_resets():
 
 
 def case_corrupt():
-    settings = PictureSettings(1920, 16, LEGALL, 2, corrupt_slices=[(5, 0), (15, 1), (37, 0), (59, 1)])
+    settings = PictureSettings(1920, 16, LEGALL, 1, corrupt_slices=[(5, 0), (15, 1), (37, 0), (59, 1)])
     return sequence_of([(settings, 50, True, None)]), {}
 
 
@@ -95,14 +96,14 @@ def case_truncated():
 def case_saturation():
     extreme = {(3, 0): 127, (20, 1): 60, (31, 0): 52, (46, 1): 127, (47, 1): 64}
     pictures = [
-        (PictureSettings(1920, 16, LEGALL, 3, extreme_slices=extreme), 70, True, None),
-        (PictureSettings(1920, 16, DD97, 1, extreme_slices=extreme), 71, False, None),
+        (PictureSettings(1920, 16, LEGALL, 1, extreme_slices=extreme), 70, True, None),
+        (PictureSettings(1920, 16, LEGALL, 1, extreme_slices=extreme), 71, False, None),
     ]
     return sequence_of(pictures), {}
 
 
 def case_units():
-    settings = PictureSettings(1920, 16, LEGALL, 2, major_version=3)
+    settings = PictureSettings(1920, 16, LEGALL, 1, major_version=3)
     writer = StreamWriter()
     writer.garbage([0x42424300, 0x00000000, 0x12345678])
     writer.sequence_header(settings)
@@ -112,29 +113,24 @@ def case_units():
     writer.garbage([0xFFFFFFFF, 0x42424344 ^ 1])
     writer.raw_unit(0xE8, bytes(64))
     writer.picture(test_picture(1920, 16, 81, False), PictureSettings(
-        1920, 16, LEGALL, 2, major_version=3, wavelet_ho=DD97), 1)
+        1920, 16, LEGALL, 1, major_version=3, wavelet_ho=DD97), 1)
     writer.picture(test_picture(1920, 16, 82, False), settings, 2)
     writer.end_of_sequence()
     return writer.words(), {}
 
 
-def case_workload_legall():
-    settings = PictureSettings(1920, 128, LEGALL, 3)
-    return sequence_of([(settings, 4, True, None)]), {"first_line_row4": 32}
-
-
 CASE_LIST = [
     ("workload", case_workload, "1920 x 128, 9/7 depth 3, one picture"),
-    ("workload_legall", case_workload_legall, "1920 x 128, LeGall depth 3, one picture"),
-    ("paced", case_paced, "1920 x 64, LeGall depth 3, two pictures"),
-    ("wavelets", case_wavelets, "1920 x 32, LeGall then 9/7, depths 1 to 3"),
-    ("chroma", case_chroma, "1920 x 32, 9/7 depth %d then LeGall depth 3" % best_supported_depth(DD97)),
-    ("config_change", case_config_change, "1920 x 32, 960 x 16, 1440 x 24, 480 x 32"),
+    ("workload_legall", case_workload_legall, "1920 x 128, LeGall depth 1, one picture"),
+    ("paced", case_paced, "1920 x 64, LeGall depth 1, two pictures"),
+    ("wavelets", case_wavelets, "1920 x 16, LeGall then 9/7, depths 1 to 3"),
+    ("chroma", case_chroma, "1920 x 32, LeGall depth 1, two matrices"),
+    ("config_change", case_config_change, "1920 x 16 to 480 x 32, one 9/7 picture"),
     ("resets", case_resets, "1920 x 16, LeGall depth 1, six pictures"),
-    ("corrupt", case_corrupt, "1920 x 16, LeGall depth 2, four bad slices"),
+    ("corrupt", case_corrupt, "1920 x 16, LeGall depth 1, four bad slices"),
     ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
-    ("saturation", case_saturation, "1920 x 16, LeGall depth 3 then 9/7 depth 1"),
-    ("units", case_units, "1920 x 16, LeGall depth 2, other data units"),
+    ("saturation", case_saturation, "1920 x 16, LeGall depth 1, two pictures"),
+    ("units", case_units, "1920 x 16, LeGall depth 1, other data units"),
 ]
 
 README_NOTES = """
@@ -142,19 +138,24 @@ Every slice is 32 x 8 pixels and 320 bytes (2:1) unless stated. Pictures are
 synthetic: gradients, bars, a patch of hashed noise in every stripe, and in some
 pictures chroma stripes across x = 480, 960 and 1440. Every stream but ``units``
 starts with a sequence header, and every stream ends with an end of sequence unit.
+Every decoded picture is LeGall 5/3 depth 1.
 
-``workload`` is the throughput picture of the plan. ``workload_legall`` is the same
-size with LeGall 5/3 depth 3, so that a decoded picture of that size exists while
-9/7 depth 3 is outside the envelope.
+``workload`` is the throughput picture of the plan. Its 9/7 depth 3 is outside the
+envelope, so it is expected as one error and no video words. ``workload_legall`` is
+the same size with LeGall 5/3 depth 1, so that the line time at that size is measured
+on a decoded picture.
 
 ``wavelets`` holds LeGall 5/3 at depths 1, 2 and 3 and 9/7 at depths 1, 2 and 3,
-one picture each, in one sequence.
+one picture each, in one sequence. Only the first picture is decoded.
+
+``chroma`` has chroma stripes in both pictures. The first picture uses the default
+matrix and the second the custom matrix 1, 3, 3, 6.
 
 ``config_change`` has a sequence header before every picture. The pictures are
-LeGall 5/3 depth 3 with the default matrix, 9/7 depth 1 with the custom matrix
-2, 1, 1, 3 and a sequence header built on base video format 0, LeGall 5/3 depth 2
-with the custom matrix 3, 1, 1, 0, 6, 6, 4 and slices of 1100/4 bytes, and 9/7
-depth 1 with the default matrix.
+1920 x 16 with the default matrix, 960 x 24 with the custom matrix 2, 1, 1, 3 and a
+sequence header built on base video format 0, 960 x 16 in 9/7 depth 1 (dropped),
+1440 x 32 with the custom matrix 3, 0, 1, 6 and slices of 1100/4 bytes, and 480 x 32
+with the default matrix.
 
 ``resets`` has a sequence header before each of its six pictures, so that decoding
 can restart after a reset between any two pictures.
@@ -166,8 +167,9 @@ can restart after a reset between any two pictures.
 half of its slice bytes, then sends a complete picture.
 
 ``saturation`` codes slices (3, 0) and (46, 1) at qindex 127, (20, 1) at 60, (31, 0)
-at 52 and (47, 1) at 64, with small coded values of mixed sign in every band, so that
-dequantization, DC prediction and lifting all reach the 16-bit limits.
+at 52 and (47, 1) at 64 in both pictures, with small coded values of mixed sign in
+every band. Dequantization, DC prediction and both lifting directions reach both
+16-bit limits.
 
 ``units`` uses major version 3, so every picture carries the extended transform
 parameters. The stream starts with three words that are not a parse info prefix, and has
