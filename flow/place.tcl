@@ -129,3 +129,4 @@ close $area_file
 
 write_db $::env(RESULTS_DIR)/5_place.odb
 write_def $::env(RESULTS_DIR)/5_place.def
+write_verilog $::env(RESULTS_DIR)/5_place.v
