@@ -44,7 +44,8 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
-synthesize -effort medium
+# the inner stages guide the equivalence check and leave the netlist as it was
+synthesize -effort medium -stages $results/1_stages
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
