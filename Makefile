@@ -197,5 +197,8 @@ congestion-%: $(BUILD)/%/5_place.odb
 	  || (tail -20 $(BUILD)/$*/logs/5_congestion.log; false)
 	@grep -E '$(CONGESTION_MESSAGES)' $(BUILD)/$*/logs/5_congestion.log || echo "$*: routed without overflow"
 
+# equivalence of the placed partition with its rtl
+include tools/equivalence.mk
+
 # continuous integration, after the flow so that all stays the default goal
 include flow/ci.mk
