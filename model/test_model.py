@@ -9,6 +9,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import encoder  # noqa: E402
+import history_map  # noqa: E402
 import vc2  # noqa: E402
 from encoder import PictureSettings, StreamWriter  # noqa: E402
 
@@ -207,6 +208,16 @@ class Envelope(unittest.TestCase):
             matrix = vc2.default_quant_matrix(wavelet, depth) or [0] * (3 * depth + 1)
             self.assertFalse(vc2.supported(self.config(wavelet=wavelet, wavelet_ho=wavelet,
                                                        depth=depth, quant_matrix=matrix)))
+
+
+    def test_set_is_what_the_history_holds(self):
+        fitting = set()
+        for wavelet in (vc2.LEGALL_5_3, vc2.DESLAURIERS_DUBUC_9_7):
+            for depth in (1, 2, 3, 4):
+                peak = sum(size for _, size in history_map.regions(wavelet, depth, 17))
+                if peak <= history_map.CAPACITY:
+                    fitting.add((wavelet, depth))
+        self.assertEqual(vc2.SUPPORTED_TRANSFORMS, fitting)
 
 
 class SequenceHeader(unittest.TestCase):
