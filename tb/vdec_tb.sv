@@ -870,8 +870,8 @@ module vdec_tb;
   endfunction
 
   function automatic void finish_run();
-    $display("%0d stream words accepted, %0d video words, %0d of %0d pictures complete, %0d vid_error pulses, longest ingress stall %0d cycles",
-             accepted_words, video_received, count_done(), picture_count, error_pulses, longest_stall);
+    $display("%0d stream words accepted, %0d video words, %0d of %0d pictures complete, %0d vid_error pulses, longest ingress stall %0d cycles, end at %0.1f us",
+             accepted_words, video_received, count_done(), picture_count, error_pulses, longest_stall, $realtime / 1000.0);
     if (measure_lines && video_words > 0) begin
       if (figure_lines > 0)
         $display("FIGURE line_cycles %0d", int'((figure_end - figure_start) / (core_period * 1.0ns) / figure_lines));
