@@ -50,7 +50,7 @@ JOB
 cd "$work"
 status=0
 eqcheck --config job.yaml > out/eqcheck.txt 2>&1 || status=$?
-grep -h 'Verdict' out/eqcheck.txt || echo "no verdict, see $work/out/eqcheck.txt"
+grep -h -E 'diagnosis: suspect|Verdict' out/eqcheck.txt || echo "no verdict, see $work/out/eqcheck.txt"
 if [ "$status" -ne 0 ]; then
   exit "$status"
 fi
