@@ -47,8 +47,9 @@ simulation time passes a limit derived from the case size.
 Runs
 ----
 
-The sign-off configuration lists one plusargs entry per run. ``+case=NAME`` overrides the
-case of a run and ``+seed=N`` changes the phases and reset times.
+Each run is one plusargs entry of ``design.json``. A run uses the case of its own name
+unless the table gives another, ``+case=NAME`` overrides the case and ``+seed=N`` changes
+the phases and reset times.
 
 ===============  ===============  ================================================================
 Run              Case             Checks
@@ -162,6 +163,34 @@ The specification leaves these points open. The bench tests the reading given he
    The bench counts cycles, not rising edges.
 #. ``scan_out`` is not checked. It is low in RTL, but in a netlist with stitched chains
    it carries the last flop of each chain even with ``scan_en`` low.
+
+Results
+-------
+
+The last run of the sign-off bench check on the RTL gave these results (Verilator, seed
+1). Wall times vary by about a third with the load on the machine.
+
+===============  ======  ==============  =========  ==============================================
+Run              Result  Simulated time  Wall time  Note
+===============  ======  ==============  =========  ==============================================
+workload         pass    1,252 us        4.4 s      one error pulse and no video, so no figure
+paced            pass    2,222 us        10.1 s     two pictures, every line unbroken
+wavelets         fail    344 us                     the partition's transform assertion fires
+chroma           pass    1,168 us        6.7 s
+config_change    fail    712 us                     the partition's transform assertion fires
+reset_core       pass    1,183 us        5.0 s      2 of 6 pictures complete, no error pulse
+reset_rx         pass    1,256 us        5.6 s      3 of 6 pictures complete, 3 error pulses
+reset_vid        pass    1,797 us        8.4 s      4 of 6 pictures complete
+vid_slow         pass    420 us          2.2 s
+corrupt          pass    420 us          2.8 s
+truncated        pass    698 us          4.1 s      one error pulse
+===============  ======  ==============  =========  ==============================================
+
+The reset runs also passed with seeds 2 to 5. The runs took 42 s together, and about 50 s
+are expected once wavelets and config_change run to the end, which is above the 40 s
+budget of the bench. The cases set this time, because the design simulates at 210 to
+470 us of simulated time per second. ``workload_legall`` is not yet in the list of runs,
+so ``bench_line_cycles`` has no value.
 
 Limitations
 -----------
