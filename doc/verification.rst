@@ -54,13 +54,13 @@ the phases and reset times.
 ===============  ===============  ================================================================
 Run              Case             Checks
 ===============  ===============  ================================================================
-workload         workload         stream at the full ingress rate, every word compared; prints
+workload         workload         stream at the full ingress rate, every word compared, prints
                                   ``FIGURE line_cycles N``, the mean ``core_clk`` cycles per line
                                   from the start of output line 32 (slice row 4) to the start of
                                   the last line. With no expected video (a transform outside the
                                   envelope) it checks the single error pulse and prints no figure.
                                   Its activity gives power.
-workload_legall  workload_legall  the workload picture at LeGall 5/3 depth 3, run and measured as
+workload_legall  workload_legall  the workload picture at LeGall 5/3 depth 1, run and measured as
                                   workload, so that the figure exists while 9/7 at depth 3 is
                                   outside the envelope
 paced            paced            stream paced at five words in eight cycles, every line one
@@ -94,29 +94,28 @@ quarter to half way through a picture.
 
 The checks follow the section *Resets* of the interface:
 
-===============  ====================================================================
-Reset            Expected outcome
-===============  ====================================================================
-``core_rst_n``   no handshake while it is asserted; the word offered after release is
-                 accepted once, within 256 cycles; every picture not yet output in
-                 full may be cut or lost, and only a line in progress may be cut;
-                 the picture after the next sequence header is output in full; no
-                 error pulse
-``rx_rst_n``     no handshake while it is asserted; the word offered after release is
-                 accepted once; pictures wholly accepted before the picture in
-                 progress are output in full; the picture in progress may be lost or
-                 cut at a line end; one error pulse; the picture after the next
-                 sequence header is output in full
-``vid_rst_n``    ``vid_valid`` low while it is asserted; the picture being sent (or, if
-                 none is, the next one) may be cut or lost; output restarts with a
-                 frame word, and every later picture is output in full; no error pulse
-===============  ====================================================================
+===============  ==================================  ==================================================  ======
+Reset            Ports                               Pictures                                            Errors
+===============  ==================================  ==================================================  ======
+``core_rst_n``   No handshake while it is asserted.  Every picture not yet output in full may be cut or  none
+                 The word offered after release is   lost, and only the line in progress may be cut.
+                 accepted once, within 256 cycles.   The picture after the next sequence header is
+                                                     output in full.
+``rx_rst_n``     As for ``core_rst_n``.              Pictures accepted before the one in progress are    one
+                                                     output in full. The one in progress may be lost or
+                                                     may end at a line end. The picture after the next
+                                                     sequence header is output in full.
+``vid_rst_n``    ``vid_valid`` is low while it is    The picture being sent, or the next one if none     none
+                 asserted.                           is, may be cut or lost. Output restarts with a
+                                                     frame word, and every later picture is output in
+                                                     full.
+===============  ==================================  ==================================================  ======
 
 A picture counts as being dealt when at least 64 of its words were accepted before the
 reset, because the ingress FIFO (16 words, see *Sevillana-VDEC implementation plan*,
-section Units), its input registers and the picture header hold fewer words than that. Where the
-reset falls closer to the start of a picture, the picture before it may also be lost and
-the error pulse is counted as zero or one.
+section Units), its input registers and the picture header hold fewer words than that.
+Where the reset falls closer to the start of a picture, the picture before it may also be
+lost and the error pulse is counted as zero or one.
 
 Test cases
 ----------
