@@ -96,7 +96,6 @@ module vdec_tb;
   int meta_stream_words = -1;
   int meta_video_words = -1;
   int meta_errors = -1;
-  int meta_pictures = -1;
   int meta_lines = -1;
   int meta_first_line_row4 = 32;
   bit measure_lines = 1'b0;
@@ -193,7 +192,6 @@ module vdec_tb;
           "stream_words": meta_stream_words = value;
           "video_words": meta_video_words = value;
           "errors": meta_errors = value;
-          "pictures": meta_pictures = value;
           "lines": meta_lines = value;
           "first_line_row4": begin
             meta_first_line_row4 = value;
@@ -308,13 +306,6 @@ module vdec_tb;
       if (index >= unit_start[u] && index < unit_end[u])
         return u;
     return unit_count;
-  endfunction
-
-  function automatic int stream_picture_of_unit(int unit);
-    for (int p = 0; p < stream_pictures; p++)
-      if (picture_unit[p] == unit)
-        return p;
-    return -1;
   endfunction
 
   // first sequence header that starts at or after a word, else the next data unit
@@ -728,7 +719,6 @@ module vdec_tb;
     pace_mode = PACE_FULL;
     #(300.0ns);
     cut_allowed = 1'b0;
-
   endtask
 
   // the picture being sent, or the next one if none is, may be lost to a video reset
