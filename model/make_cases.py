@@ -52,7 +52,10 @@ def case_wavelets():
     pictures = []
     for seed, (wavelet, depth) in enumerate([(LEGALL, 1), (LEGALL, 2), (LEGALL, 3),
                                              (DD97, 1), (DD97, 2), (DD97, 3)]):
-        pictures.append((PictureSettings(1920, 16, wavelet, depth), 10 + seed, False, None))
+        # dropped pictures at 4:1, which halves their share of the bench time
+        rate = 320 if (wavelet, depth) in vc2.SUPPORTED_TRANSFORMS else 160
+        settings = PictureSettings(1920, 16, wavelet, depth, slice_bytes_numerator=rate)
+        pictures.append((settings, 10 + seed, False, None))
     return sequence_of(pictures), {}
 
 
@@ -67,12 +70,12 @@ def case_chroma():
 def case_config_change():
     pictures = [
         (PictureSettings(1920, 16, LEGALL, 1), 30, True, None),
-        (PictureSettings(960, 24, LEGALL, 1, quant_matrix=[2, 1, 1, 3],
+        (PictureSettings(960, 32, LEGALL, 1, quant_matrix=[2, 1, 1, 3],
                          base_format=encoder.BASE_FORMAT_CUSTOM), 31, True, None),
-        (PictureSettings(960, 16, DD97, 1), 32, False, None),
-        (PictureSettings(1440, 32, LEGALL, 1, slice_bytes_numerator=1100, slice_bytes_denominator=4,
+        (PictureSettings(480, 16, DD97, 1), 32, False, None),
+        (PictureSettings(1440, 16, LEGALL, 1, slice_bytes_numerator=1100, slice_bytes_denominator=4,
                          quant_matrix=[3, 0, 1, 6]), 33, True, None),
-        (PictureSettings(480, 32, LEGALL, 1), 34, False, None),
+        (PictureSettings(480, 24, LEGALL, 1), 34, False, None),
     ]
     return sequence_of(pictures, header_each=True), {}
 
@@ -125,7 +128,7 @@ CASE_LIST = [
     ("paced", case_paced, "1920 x 64, LeGall depth 1, two pictures"),
     ("wavelets", case_wavelets, "1920 x 16, LeGall then 9/7, depths 1 to 3"),
     ("chroma", case_chroma, "1920 x 32, LeGall depth 1, two matrices"),
-    ("config_change", case_config_change, "1920 x 16 to 480 x 32, one 9/7 picture"),
+    ("config_change", case_config_change, "1920 x 16 to 480 x 24, one 9/7 picture"),
     ("resets", case_resets, "1920 x 16, LeGall depth 1, six pictures"),
     ("corrupt", case_corrupt, "1920 x 16, LeGall depth 1, four bad slices"),
     ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
@@ -146,15 +149,16 @@ the same size with LeGall 5/3 depth 1, so that the line time at that size is mea
 on a decoded picture.
 
 ``wavelets`` holds LeGall 5/3 at depths 1, 2 and 3 and 9/7 at depths 1, 2 and 3,
-one picture each, in one sequence. Only the first picture is decoded.
+one picture each, in one sequence. Only the first picture is decoded. The five
+dropped pictures have slices of 160 bytes (4:1).
 
 ``chroma`` has chroma stripes in both pictures. The first picture uses the default
 matrix and the second the custom matrix 1, 3, 3, 6.
 
 ``config_change`` has a sequence header before every picture. The pictures are
-1920 x 16 with the default matrix, 960 x 24 with the custom matrix 2, 1, 1, 3 and a
-sequence header built on base video format 0, 960 x 16 in 9/7 depth 1 (dropped),
-1440 x 32 with the custom matrix 3, 0, 1, 6 and slices of 1100/4 bytes, and 480 x 32
+1920 x 16 with the default matrix, 960 x 32 with the custom matrix 2, 1, 1, 3 and a
+sequence header built on base video format 0, 480 x 16 in 9/7 depth 1 (dropped),
+1440 x 16 with the custom matrix 3, 0, 1, 6 and slices of 1100/4 bytes, and 480 x 24
 with the default matrix.
 
 ``resets`` has a sequence header before each of its six pictures, so that decoding
