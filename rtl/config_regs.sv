@@ -47,8 +47,8 @@ module config_regs (
   localparam logic [4:0] FIELD_MATRIX_ENTRY = 5'd17;
   localparam logic [4:0] FIELD_DECIDE = 5'd18;
 
-  // supported transforms, one bit per depth 0 to 3, LeGall 5/3 above Deslauriers-Dubuc 9/7
-  localparam logic [7:0] SUPPORTED_TRANSFORMS = {4'b1110, 4'b0010};
+  // supported transforms from the partition history map, one bit per depth 0 to 3, LeGall 5/3 above Deslauriers-Dubuc 9/7
+  localparam logic [7:0] SUPPORTED_TRANSFORMS = {4'b0010, 4'b0000};
 
   localparam logic [69:0] DEFAULT_MATRIX_97 = {7'd2, 7'd5, 7'd5, 7'd1, 7'd4, 7'd4, 7'd0, 7'd3, 7'd3, 7'd5};
   localparam logic [69:0] DEFAULT_MATRIX_53 = {7'd3, 7'd5, 7'd5, 7'd2, 7'd4, 7'd4, 7'd0, 7'd2, 7'd2, 7'd4};
