@@ -46,7 +46,7 @@ report_json: out/report.json
 log_file: out/eqcheck.log
 JOB
 
-# only exit 0 is a proof: 2 is no answer and can hide a real fault
+# only exit 0 is a proof, because a real fault can also end as no answer (exit 2)
 cd "$work"
 status=0
 eqcheck --config job.yaml > out/eqcheck.txt 2>&1 || status=$?
