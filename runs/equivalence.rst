@@ -60,6 +60,9 @@ one gate changed           fails            no answer at the 300 s wall budget, 
                                             as the one suspect
 =========================  ===============  ===============================================
 
+The script also stops with a non-zero exit when an input is missing. Without the
+synthesis stages it exits 1, and without the synthesis tool on the path it exits 127.
+
 The changed gate did not end as a found difference, so a faulty netlist costs CI the full
 five minutes of the budget before the step fails.
 
