@@ -251,8 +251,12 @@ module coef_parser #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    end_slot <= index_mode ? last_band : slot;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_slot <= '0;
+    end else begin
+      end_slot <= index_mode ? last_band : slot;
+    end
   end
 
   logic record_return;
@@ -421,83 +425,111 @@ module coef_parser #(
 
   assign returns_total = index_mode ? 2'd1 : 2'd1 + 2'(need_low) + 2'(need_high);
 
-  always_ff @(posedge clk) begin
-    case (state)
-      IDLE: begin
-        index_mode <= job_index;
-        part <= job_part;
-        record <= job_record;
-        slices_left <= job_slices;
-        level <= job_level;
-        qmatrix <= job_qmatrix;
-        buffer <= job_buffer;
-        row_words <= job_row_words;
-        slice_offset <= '0;
-        returns_left <= job_index ? 2'd1 : 2'd1 + 2'(job_level != 2'd3) + 2'(job_level[1]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_mode <= 1'b0;
+      part <= 1'b0;
+      record <= '0;
+      slices_left <= '0;
+      level <= '0;
+      qmatrix <= '0;
+      buffer <= '0;
+      row_words <= '0;
+      slice_offset <= '0;
+      returns_left <= '0;
+      payload_base <= '0;
+      part_start <= '0;
+      part_end <= '0;
+      qindex <= '0;
+      payload_words <= '0;
+      depth <= '0;
+      for (int index = 0; index < 10; index++) begin
+        cursor[index] <= '0;
       end
-      HEADER, CURSOR_LOW, CURSOR_HIGH, RECORD_WAIT: begin
-        payload_base <= ring_add(record, 7'd5);
-        if (record_return) begin
-          returns_left <= returns_left - 2'd1;
-          if (returns_left == returns_total) begin
-            part_start <= part ? mem_rdata[27:16] : 12'd0;
-            part_end <= part ? mem_rdata[11:0] : mem_rdata[27:16];
-            qindex <= mem_rdata[38:32];
-            payload_words <= mem_rdata[45:39];
-            depth <= mem_rdata[47:46];
-          end else if (need_low && returns_left == returns_total - 2'd1) begin
-            for (int index = 0; index < 5; index++) begin
-              cursor[index] <= mem_rdata[12 * index +: 12];
-            end
-          end else begin
-            for (int index = 0; index < 5; index++) begin
-              cursor[index + 5] <= mem_rdata[12 * index +: 12];
+      orient <= '0;
+      band <= '0;
+      codes_left <= '0;
+      quant <= '0;
+      write_addr <= '0;
+      code_count <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          index_mode <= job_index;
+          part <= job_part;
+          record <= job_record;
+          slices_left <= job_slices;
+          level <= job_level;
+          qmatrix <= job_qmatrix;
+          buffer <= job_buffer;
+          row_words <= job_row_words;
+          slice_offset <= '0;
+          returns_left <= job_index ? 2'd1 : 2'd1 + 2'(job_level != 2'd3) + 2'(job_level[1]);
+        end
+        HEADER, CURSOR_LOW, CURSOR_HIGH, RECORD_WAIT: begin
+          payload_base <= ring_add(record, 7'd5);
+          if (record_return) begin
+            returns_left <= returns_left - 2'd1;
+            if (returns_left == returns_total) begin
+              part_start <= part ? mem_rdata[27:16] : 12'd0;
+              part_end <= part ? mem_rdata[11:0] : mem_rdata[27:16];
+              qindex <= mem_rdata[38:32];
+              payload_words <= mem_rdata[45:39];
+              depth <= mem_rdata[47:46];
+            end else if (need_low && returns_left == returns_total - 2'd1) begin
+              for (int index = 0; index < 5; index++) begin
+                cursor[index] <= mem_rdata[12 * index +: 12];
+              end
+            end else begin
+              for (int index = 0; index < 5; index++) begin
+                cursor[index + 5] <= mem_rdata[12 * index +: 12];
+              end
             end
           end
+          orient <= 2'd0;
+          band <= 4'd0;
         end
-        orient <= 2'd0;
-        band <= 4'd0;
-      end
-      SEGMENT: begin
-        if (index_mode) begin
-          codes_left <= band_codes;
-          quant <= 7'd0;
-          if (band == 4'd0) begin
-            cursor[0] <= part_start;
-          end else begin
-            cursor[band] <= position;
-          end
-        end else begin
-          codes_left <= {4'd0, row_codes};
-          quant <= quant_next;
-          write_addr <= buffer + slice_offset + ((orient == 2'd0) ? 12'd0 : (orient == 2'd1) ? {5'd0, row_words} : {4'd0, row_words, 1'b0});
-        end
-        code_count <= '0;
-      end
-      RUN: begin
-        if (decode && found) begin
-          codes_left <= codes_left - 9'd1;
-          code_count <= code_count + 5'd1;
-        end
-        if (segment_done) begin
+        SEGMENT: begin
           if (index_mode) begin
-            band <= band + 4'd1;
+            codes_left <= band_codes;
+            quant <= 7'd0;
+            if (band == 4'd0) begin
+              cursor[0] <= part_start;
+            end else begin
+              cursor[band] <= position;
+            end
           end else begin
-            orient <= orient + 2'd1;
+            codes_left <= {4'd0, row_codes};
+            quant <= quant_next;
+            write_addr <= buffer + slice_offset + ((orient == 2'd0) ? 12'd0 : (orient == 2'd1) ? {5'd0, row_words} : {4'd0, row_words, 1'b0});
+          end
+          code_count <= '0;
+        end
+        RUN: begin
+          if (decode && found) begin
+            codes_left <= codes_left - 9'd1;
+            code_count <= code_count + 5'd1;
+          end
+          if (segment_done) begin
+            if (index_mode) begin
+              band <= band + 4'd1;
+            end else begin
+              orient <= orient + 2'd1;
+            end
           end
         end
+        NEXT: begin
+          record <= ring_add(record, 7'd5 + payload_words);
+          slices_left <= slices_left - 5'd1;
+          slice_offset <= slice_offset + {9'd0, slice_words};
+          returns_left <= returns_total;
+        end
+        default: begin
+        end
+      endcase
+      if (end_pending) begin
+        cursor[end_slot] <= position;
       end
-      NEXT: begin
-        record <= ring_add(record, 7'd5 + payload_words);
-        slices_left <= slices_left - 5'd1;
-        slice_offset <= slice_offset + {9'd0, slice_words};
-        returns_left <= returns_total;
-      end
-      default: begin
-      end
-    endcase
-    if (end_pending) begin
-      cursor[end_slot] <= position;
     end
   end
 
@@ -522,6 +554,10 @@ module coef_parser #(
       ahead_count <= '0;
       ahead_issued <= '0;
       long_code <= 1'b0;
+      for (int index = 0; index < 6; index++) begin
+        tag_kind[index] <= DROP;
+        tag_word[index] <= '0;
+      end
     end else if (abort) begin
       tag_count <= '0;
       live <= '0;
@@ -610,32 +646,43 @@ module coef_parser #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_grant) begin
-      fetch_index <= fetch_word + 6'd1;
-    end else if (jump) begin
-      fetch_index <= jump_position[11:6] + 6'(ahead_issued);
-    end
-    if (ahead_return) begin
-      ahead[ahead_count[0]] <= masked_word;
-    end
-    if (jump) begin
-      head_index <= jump_position[11:6];
-      offset <= {1'b0, jump_position[5:0]};
-      queue[0] <= (ahead_count == 2'd0) ? masked_word : ahead[0];
-      queue[1] <= (ahead_count == 2'd1) ? masked_word : ahead[1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_index <= '0;
+      head_index <= '0;
+      offset <= '0;
+      for (int index = 0; index < 3; index++) begin
+        queue[index] <= '0;
+      end
+      ahead[0] <= '0;
+      ahead[1] <= '0;
     end else begin
-      if (decode) begin
-        offset <= offset_sum;
-      end else if (advance) begin
-        offset <= {1'b0, offset[5:0]};
+      if (fetch_grant) begin
+        fetch_index <= fetch_word + 6'd1;
+      end else if (jump) begin
+        fetch_index <= jump_position[11:6] + 6'(ahead_issued);
       end
-      if (advance) begin
-        head_index <= head_index + 6'd1;
+      if (ahead_return) begin
+        ahead[ahead_count[0]] <= masked_word;
       end
-      queue[0] <= advance ? shift_in[0] : hold_in[0];
-      queue[1] <= advance ? shift_in[1] : hold_in[1];
-      queue[2] <= advance ? shift_in[2] : hold_in[2];
+      if (jump) begin
+        head_index <= jump_position[11:6];
+        offset <= {1'b0, jump_position[5:0]};
+        queue[0] <= (ahead_count == 2'd0) ? masked_word : ahead[0];
+        queue[1] <= (ahead_count == 2'd1) ? masked_word : ahead[1];
+      end else begin
+        if (decode) begin
+          offset <= offset_sum;
+        end else if (advance) begin
+          offset <= {1'b0, offset[5:0]};
+        end
+        if (advance) begin
+          head_index <= head_index + 6'd1;
+        end
+        queue[0] <= advance ? shift_in[0] : hold_in[0];
+        queue[1] <= advance ? shift_in[1] : hold_in[1];
+        queue[2] <= advance ? shift_in[2] : hold_in[2];
+      end
     end
   end
 
@@ -669,25 +716,42 @@ module coef_parser #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_bits <= data_bits;
-    stage_sign <= window[6'd62 - {pairs, 1'b0}];
-    stage_pairs <= pairs;
-    stage_big <= long_code || pairs >= 5'd16;
-    stage_quant <= quant;
-    stage_tag <= {write_addr + {9'd0, code_count[4:2]}, code_count[1:0]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_bits <= '0;
+      stage_sign <= 1'b0;
+      stage_pairs <= '0;
+      stage_big <= 1'b0;
+      stage_quant <= '0;
+      stage_tag <= '0;
+    end else begin
+      stage_bits <= data_bits;
+      stage_sign <= window[6'd62 - {pairs, 1'b0}];
+      stage_pairs <= pairs;
+      stage_big <= long_code || pairs >= 5'd16;
+      stage_quant <= quant;
+      stage_tag <= {write_addr + {9'd0, code_count[4:2]}, code_count[1:0]};
+    end
   end
 
   logic [16:0] value_plus_one;
 
   assign value_plus_one = {1'b1, stage_bits} >> (5'd16 - stage_pairs);
 
-  always_ff @(posedge clk) begin
-    code_magnitude <= stage_big ? 16'hffff : value_plus_one[15:0] - 16'd1;
-    code_big <= stage_big;
-    code_negative <= (stage_big || stage_pairs != 5'd0) && stage_sign;
-    code_quant <= stage_quant;
-    code_tag <= stage_tag;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_magnitude <= '0;
+      code_big <= 1'b0;
+      code_negative <= 1'b0;
+      code_quant <= '0;
+      code_tag <= '0;
+    end else begin
+      code_magnitude <= stage_big ? 16'hffff : value_plus_one[15:0] - 16'd1;
+      code_big <= stage_big;
+      code_negative <= (stage_big || stage_pairs != 5'd0) && stage_sign;
+      code_quant <= stage_quant;
+      code_tag <= stage_tag;
+    end
   end
 
 endmodule

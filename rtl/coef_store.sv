@@ -165,8 +165,12 @@ module coef_store #(
   assign window_last = (6'(15 * cfg_stripe + 15) < synth_columns_end) ? 6'(15 * cfg_stripe + 15) : synth_columns_end;
 
   // the window only changes with the picture, so keep it off the request paths
-  always_ff @(posedge clk) begin
-    window_slices <= 5'(window_last - window_first + 6'd1);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_slices <= '0;
+    end else begin
+      window_slices <= 5'(window_last - window_first + 6'd1);
+    end
   end
 
   logic [1:0]  level_scale [4];
@@ -462,17 +466,23 @@ module coef_store #(
     logic [11:0] pending_addr;
     logic [63:0] pending_data;
 
-    always_ff @(posedge clk) begin
-      if (lane_valid[index]) begin
-        case (lane_tag[index][1:0])
-          2'd0: gather[15:0] <= lane_value[index];
-          2'd1: gather[31:16] <= lane_value[index];
-          2'd2: gather[47:32] <= lane_value[index];
-          default: begin
-            pending_addr <= lane_tag[index][13:2];
-            pending_data <= {lane_value[index], gather};
-          end
-        endcase
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gather <= '0;
+        pending_addr <= '0;
+        pending_data <= '0;
+      end else begin
+        if (lane_valid[index]) begin
+          case (lane_tag[index][1:0])
+            2'd0: gather[15:0] <= lane_value[index];
+            2'd1: gather[31:16] <= lane_value[index];
+            2'd2: gather[47:32] <= lane_value[index];
+            default: begin
+              pending_addr <= lane_tag[index][13:2];
+              pending_data <= {lane_value[index], gather};
+            end
+          endcase
+        end
       end
     end
 
@@ -552,17 +562,27 @@ module coef_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int sram = 0; sram < 3; sram++) begin
-      for (int port = 0; port < PORTS; port++) begin
-        if (port_grant[port] && port_sram[port] == 2'(sram)) begin
-          sram_addr[10 * sram +: 10] <= port_addr[port][9:0];
-          sram_wdata[64 * sram +: 64] <= port_wdata[port];
-          read_tag_port[0][sram] <= 4'(port);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_addr <= '0;
+      sram_wdata <= '0;
+      for (int stage = 0; stage < READ_LATENCY; stage++) begin
+        for (int sram = 0; sram < 3; sram++) begin
+          read_tag_port[stage][sram] <= '0;
         end
       end
-      for (int stage = 1; stage < READ_LATENCY; stage++) begin
-        read_tag_port[stage][sram] <= read_tag_port[stage - 1][sram];
+    end else begin
+      for (int sram = 0; sram < 3; sram++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (port_grant[port] && port_sram[port] == 2'(sram)) begin
+            sram_addr[10 * sram +: 10] <= port_addr[port][9:0];
+            sram_wdata[64 * sram +: 64] <= port_wdata[port];
+            read_tag_port[0][sram] <= 4'(port);
+          end
+        end
+        for (int stage = 1; stage < READ_LATENCY; stage++) begin
+          read_tag_port[stage][sram] <= read_tag_port[stage - 1][sram];
+        end
       end
     end
   end
@@ -667,32 +687,44 @@ module coef_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stream_active) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       fetch_group <= '0;
       emit_group <= '0;
       words_issued <= '0;
       words_back <= '0;
       beat <= '0;
+      for (int index = 0; index < 3; index++) begin
+        stage[index] <= '0;
+        group[index] <= '0;
+      end
     end else begin
-      if (port_grant[READER_PORT]) begin
-        words_issued <= words_issued + 2'd1;
-      end
-      if (port_rvalid[READER_PORT]) begin
-        stage[words_back] <= port_rdata[READER_PORT];
-        words_back <= words_back + 2'd1;
-      end
-      if (stage_move) begin
-        group <= stage;
+      if (!stream_active) begin
+        fetch_group <= '0;
+        emit_group <= '0;
         words_issued <= '0;
         words_back <= '0;
-        fetch_group <= fetch_group + 10'd1;
-      end
-      if (beat_taken) begin
-        beat <= beat + 2'd1;
-        if (beat == beats) begin
-          beat <= '0;
-          emit_group <= emit_group + 10'd1;
+        beat <= '0;
+      end else begin
+        if (port_grant[READER_PORT]) begin
+          words_issued <= words_issued + 2'd1;
+        end
+        if (port_rvalid[READER_PORT]) begin
+          stage[words_back] <= port_rdata[READER_PORT];
+          words_back <= words_back + 2'd1;
+        end
+        if (stage_move) begin
+          group <= stage;
+          words_issued <= '0;
+          words_back <= '0;
+          fetch_group <= fetch_group + 10'd1;
+        end
+        if (beat_taken) begin
+          beat <= beat + 2'd1;
+          if (beat == beats) begin
+            beat <= '0;
+            emit_group <= emit_group + 10'd1;
+          end
         end
       end
     end
@@ -766,7 +798,18 @@ module coef_store #(
       for (int slot = 0; slot < ROWS; slot++) begin
         row_complete[slot] <= 1'b0;
         row_indexed[slot] <= '0;
+        row_start_addr[slot] <= '0;
+        row_y[slot] <= '0;
+        row_slices[slot] <= '0;
+        row_tag[slot] <= 1'b0;
       end
+      for (int level = 0; level < 4; level++) begin
+        buffer_slot[level][0] <= '0;
+        buffer_slot[level][1] <= '0;
+      end
+      index_record[0] <= '0;
+      index_record[1] <= '0;
+      last_end <= '0;
     end else if (abort) begin
       load_valid <= 1'b0;
       synth_valid <= 1'b0;
@@ -931,31 +974,52 @@ module coef_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (band_req_valid && !request_active) begin
-      request_comp <= band_req_comp;
-      request_level <= band_req_level;
-      request_row <= band_req_row;
-    end
-    if (pic_start) begin
-      load_width <= cfg_width;
-      load_height <= cfg_height;
-      load_wavelet <= cfg_wavelet;
-      load_depth <= cfg_depth;
-      load_qmatrix <= cfg_qmatrix;
-    end
-    if (!synth_valid && !flushing && load_valid && !pic_start) begin
-      synth_width <= load_width;
-      synth_height <= load_height;
-      synth_wavelet <= load_wavelet;
-      synth_depth <= load_depth;
-      synth_qmatrix <= load_qmatrix;
-    end
-    for (int index = 0; index < PARSERS; index++) begin
-      if (parser_job_valid[index]) begin
-        parser_index[index] <= job_index;
-        parser_part[index] <= job_part;
-        parser_level[index] <= job_level;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_comp <= '0;
+      request_level <= '0;
+      request_row <= '0;
+      load_width <= '0;
+      load_height <= '0;
+      load_wavelet <= 1'b0;
+      load_depth <= '0;
+      load_qmatrix <= '0;
+      synth_width <= '0;
+      synth_height <= '0;
+      synth_wavelet <= 1'b0;
+      synth_depth <= '0;
+      synth_qmatrix <= '0;
+      for (int index = 0; index < PARSERS; index++) begin
+        parser_index[index] <= 1'b0;
+        parser_part[index] <= 1'b0;
+        parser_level[index] <= '0;
+      end
+    end else begin
+      if (band_req_valid && !request_active) begin
+        request_comp <= band_req_comp;
+        request_level <= band_req_level;
+        request_row <= band_req_row;
+      end
+      if (pic_start) begin
+        load_width <= cfg_width;
+        load_height <= cfg_height;
+        load_wavelet <= cfg_wavelet;
+        load_depth <= cfg_depth;
+        load_qmatrix <= cfg_qmatrix;
+      end
+      if (!synth_valid && !flushing && load_valid && !pic_start) begin
+        synth_width <= load_width;
+        synth_height <= load_height;
+        synth_wavelet <= load_wavelet;
+        synth_depth <= load_depth;
+        synth_qmatrix <= load_qmatrix;
+      end
+      for (int index = 0; index < PARSERS; index++) begin
+        if (parser_job_valid[index]) begin
+          parser_index[index] <= job_index;
+          parser_part[index] <= job_part;
+          parser_level[index] <= job_level;
+        end
       end
     end
   end

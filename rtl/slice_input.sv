@@ -64,11 +64,17 @@ module slice_input #(
     return (index == 3'(BEATS - 1)) ? 3'd0 : index + 3'd1;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (slc_valid) begin
-      beat_entry[beat_write] <= {slc_data, slc_first, slc_last, slc_pic, slc_x, slc_y, slc_qindex,
-                                 (slc_ylen > 16'd4095) ? 12'd4095 : slc_ylen[11:0],
-                                 (slc_len > 16'd4095) ? 12'd4095 : slc_len[11:0]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < BEATS; index++) begin
+        beat_entry[index] <= '0;
+      end
+    end else begin
+      if (slc_valid) begin
+        beat_entry[beat_write] <= {slc_data, slc_first, slc_last, slc_pic, slc_x, slc_y, slc_qindex,
+                                   (slc_ylen > 16'd4095) ? 12'd4095 : slc_ylen[11:0],
+                                   (slc_len > 16'd4095) ? 12'd4095 : slc_len[11:0]};
+      end
     end
   end
 
@@ -149,8 +155,12 @@ module slice_input #(
   // room is a cycle old, so it allows for the six words that one beat can take
   logic room;
 
-  always_ff @(posedge clk) begin
-    room <= 13'(ring_used) + 13'(RESERVE + 6) <= 13'(RING_WORDS);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= 13'(ring_used) + 13'(RESERVE + 6) <= 13'(RING_WORDS);
+    end
   end
 
   // a word waits in a register for the store, and the header follows the last word
@@ -244,6 +254,7 @@ module slice_input #(
       row_complete <= 1'b0;
       row_push <= 1'b0;
       pic_start <= 1'b0;
+      row_end <= '0;
     end else if (abort) begin
       held <= 1'b0;
       header_pending <= 1'b0;
@@ -291,10 +302,15 @@ module slice_input #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_payload) begin
-      held_addr <= word_addr;
-      held_data <= payload_word;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_addr <= '0;
+      held_data <= '0;
+    end else begin
+      if (push_payload) begin
+        held_addr <= word_addr;
+        held_data <= payload_word;
+      end
     end
   end
 
@@ -303,37 +319,54 @@ module slice_input #(
                    beat |-> 13'(ring_used) + (in_first ? 13'd5 : 13'd0) + (word_ends ? 13'd1 : 13'd0) < 13'(RING_WORDS))
     else $error("compressed store overflow");
 
-  always_ff @(posedge clk) begin
-    if (beat && in_first) begin
-      record <= beat_record;
-      qindex <= beat_qindex;
-      ylen <= beat_ylen;
-      len <= beat_len;
-      row_last <= in_x == ((in_pic ? window_end_now : last_column));
-      row_start <= head;
-      row_y <= in_y;
-      row_pic <= in_pic;
-      row_slices <= in_pic ? slices_now : slices;
-    end
-    if (beat && in_first) begin
-      depth_of_slice <= beat_depth;
-    end
-    if (beat && in_first && in_pic) begin
-      last_column <= window_end_now;
-      slices <= slices_now;
-      depth <= cfg_depth;
-    end
-    if (beat) begin
-      if (!half || in_first) begin
-        upper <= in_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record <= '0;
+      qindex <= '0;
+      ylen <= '0;
+      len <= '0;
+      row_last <= 1'b0;
+      row_start <= '0;
+      row_y <= '0;
+      row_pic <= 1'b0;
+      row_slices <= '0;
+      depth_of_slice <= '0;
+      last_column <= '0;
+      slices <= '0;
+      depth <= '0;
+      upper <= '0;
+      words <= '0;
+    end else begin
+      if (beat && in_first) begin
+        record <= beat_record;
+        qindex <= beat_qindex;
+        ylen <= beat_ylen;
+        len <= beat_len;
+        row_last <= in_x == ((in_pic ? window_end_now : last_column));
+        row_start <= head;
+        row_y <= in_y;
+        row_pic <= in_pic;
+        row_slices <= in_pic ? slices_now : slices;
       end
-      if (push_payload) begin
-        words <= beat_words + 7'd1;
-      end else if (in_first) begin
-        words <= '0;
+      if (beat && in_first) begin
+        depth_of_slice <= beat_depth;
+      end
+      if (beat && in_first && in_pic) begin
+        last_column <= window_end_now;
+        slices <= slices_now;
+        depth <= cfg_depth;
+      end
+      if (beat) begin
+        if (!half || in_first) begin
+          upper <= in_data;
+        end
+        if (push_payload) begin
+          words <= beat_words + 7'd1;
+        end else if (in_first) begin
+          words <= '0;
+        end
       end
     end
   end
-
 
 endmodule
