@@ -40,7 +40,7 @@ cycle against these rules:
 Assertions check the output relations (``vid_frame`` only with ``vid_line``, ``vid_line``
 only with ``vid_valid``), that no control output is unknown after reset, and that the
 driver keeps an offered word stable until it is accepted. A run ends when the whole
-stream is accepted and every picture that must appear has appeared, followed by 20 us
+stream is accepted and every picture that must appear has appeared, followed by 10 us
 in which nothing more may appear. A run fails when no word moves for 300 us and when the
 simulation time passes a limit derived from the case size.
 

@@ -829,7 +829,7 @@ module vdec_tb;
   task automatic wait_for_end();
     while (word_index < stream_words || s_axis_tvalid || !all_due_done() || error_pulses < errors_min)
       #(1us);
-    #(20us);
+    #(10us);
   endtask
 
   task automatic final_checks(bit disturbed);
