@@ -55,9 +55,14 @@ module coef_store_tb;
   logic [47:0]  band_data;
   logic         band_last;
 
+  // a synthesized netlist has its parser count built in
+`ifdef NETLIST
+  coef_store dut (
+`else
   coef_store #(
     .PARSERS (PARSERS)
   ) dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .abort           (abort),
@@ -191,6 +196,7 @@ module coef_store_tb;
     cfg_qmatrix = entry[85:16];
   end
 
+`ifndef NETLIST
   // parser load, for the throughput figures
   always @(posedge dut.parser_clk) begin
     for (int index = 0; index < PARSERS; index++) begin
@@ -205,6 +211,7 @@ module coef_store_tb;
   for (genvar index = 0; index < PARSERS; index++) begin : g_load
     assign parser_decodes[index] = dut.g_parser[index].u_parser.decode && dut.g_parser[index].u_parser.found;
   end
+`endif
 
   // back end: requests in order, every beat checked
   int request_index = 0;
@@ -228,9 +235,11 @@ module coef_store_tb;
     synth_pic_done <= 1'b0;
     ready_gap <= (next_random() % 5) == 0;
     cycles <= cycles + 1;
+`ifndef NETLIST
     for (int index = 0; index < PARSERS; index++) begin
       busy_cycles += !dut.parser_job_ready[index];
     end
+`endif
 
     if (waiting_picture && synth_pic_valid && !synth_pic_done && synth_picture < PICTURES) begin
       logic [119:0] entry;
