@@ -17,7 +17,17 @@ log=$out/coef_store_p$parsers.log
 mkdir -p "$out"
 python3 "$root/tb/unit/front_vectors.py" "$out/vectors" --seed "$seed" ${VECTORS:-}
 
-cat > "$out/files.f" <<LIST
+# NETLIST names a synthesized coef_store to run in place of the RTL
+if [ -n "${NETLIST:-}" ]; then
+  log=$out/coef_store_netlist.log
+  cat > "$out/files.f" <<LIST
++define+NETLIST
+$NETLIST
+$root/rtl/sram_sp_1024x64.sv
+$root/tb/unit/coef_store_tb.sv
+LIST
+else
+  cat > "$out/files.f" <<LIST
 $root/rtl/clock_gate.sv
 $root/rtl/sram_sp_1024x64.sv
 $root/rtl/dequant.sv
@@ -26,6 +36,7 @@ $root/rtl/slice_input.sv
 $root/rtl/coef_store.sv
 $root/tb/unit/coef_store_tb.sv
 LIST
+fi
 
 # the exit code is the simulator's, which fails on any $error or failed assertion
 cd "$out/vectors"
