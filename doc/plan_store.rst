@@ -277,13 +277,17 @@ and some slices whose luma length fills the slice) and takes the expected coeffi
 model's slice parser. The bench feeds the beats through two cycles of delay each way, as
 at the partition boundary, requests every band row of every level and component, and
 compares each band word. It aborts the stream once in the first picture, while rows are
-being decoded and sent, and then sends the whole stream again.
+being decoded and sent, and then sends the whole stream again. With ``NETLIST`` set, the
+script runs a synthesized ``coef_store`` with the kit's cell models in place of the RTL.
+Every control register takes the reset, because a netlist run from unknown flops
+otherwise turned the control unknown after about 5,800 cycles.
 
 ===============================================  ========================================
 Check                                            Result
 ===============================================  ========================================
 band words compared, ``PARSERS`` 1 to 4          46,720 each after the abort, all equal
 stripes 0, 2 and 3 with two parsers              all band words equal
+synthesized netlist, two parsers, four-state     all band words equal, abort included
 ``slc_ready`` after the abort                    high again in the next cycle
 abort check, band reader left running            fails on the first word
 ring fills and back-pressure holds the stream    yes, 1920-wide picture
