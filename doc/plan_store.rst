@@ -249,22 +249,22 @@ Size and timing
 =======  =======  =========  ============  ==================================
 Parsers  Cells    Registers  Area (um2)    Synthesis estimate at 9.708 ns
 =======  =======  =========  ============  ==================================
-1        19,951   3,410      314,852       met, 0.02 ns spare
-2        29,011   4,516      440,972       met, 0.05 ns spare
-3        37,719   5,622      564,776       met, 0.005 ns spare
-4        46,957   6,728      696,209       missed by 1.23 ns
+1        19,378   3,410      309,431       met, 0.04 ns spare
+2        27,823   4,516      431,684       met, 0.16 ns spare
+3        36,240   5,622      553,738       met, 0.02 ns spare
+4        45,714   6,728      685,706       missed by 1.09 ns
 =======  =======  =========  ============  ==================================
 
-Each parser with its lane adds about 9,000 cells, and the input queue of six beats takes
-about 1,500 of the 3,206 cells of ``slice_input``. With four parsers the arbitration runs
+Each parser with its lane adds about 8,500 cells, and the input queue of six beats takes
+about 1,500 of the 3,146 cells of ``slice_input``. With four parsers the arbitration runs
 from one parser's address through all four, and that path misses the clock.
 
 The parser's pointer loop runs from the offset register through the window shifter, the
 even-bit search and the length adder back to the offset. Built against a 7.5 ns clock it
-arrives at 7.34 ns through 32 cells, where 9.17 ns is required at 9.708 ns. At 9.708 ns
-synthesis trades the spare time for area, so its estimate meets the clock with almost no
-slack, and the plain timing report, which takes wires from the area, shows -0.18 ns (two
-parsers) to -1.07 ns (four) on paths from the offset register.
+arrives at 7.57 ns through 29 cells, and the value stage behind it at 7.63 ns, where
+9.17 ns is required at 9.708 ns. At 9.708 ns synthesis trades the spare time for area, so
+its estimate meets the clock with almost no slack, and the plain timing report, which
+takes wires from the area, shows -0.53 ns to -0.85 ns on paths from the offset register.
 
 Verification
 ------------
