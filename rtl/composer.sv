@@ -111,11 +111,7 @@ module composer (
       if (picture_active && (abort_current || (pop_pending && size_valid && size_aborted))) aborted <= 1'b1;
 
       // an aborted picture is dropped once the line being sent is out
-      if (!picture_active && size_valid && size_aborted && settle == 2'd0 && !size_pop) begin
-        discard <= 1'b1;
-        size_pop <= 1'b1;
-        settle <= 2'd3;
-      end else if (picture_active && aborted && !issuing && settle == 2'd0) begin
+      if (picture_active && aborted && !issuing && settle == 2'd0) begin
         discard <= 1'b1;
         size_pop <= pop_pending;
         picture_active <= 1'b0;
