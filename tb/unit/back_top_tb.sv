@@ -30,6 +30,7 @@ module back_top_tb;
   logic [4:0]  size_width;
   logic [10:0] size_height;
   logic        size_pop;
+  logic        size_aborted;
   logic        pixel_valid;
   logic [41:0] pixel_word;
   logic        pixel_ready;
@@ -41,8 +42,11 @@ module back_top_tb;
   logic        vid_error;
   logic        error_event = 1'b0;
   logic        abort_current = 1'b0;
-  // picture 6 is aborted while it is being sent
+  // picture 6 is aborted while it is being sent, picture 2 before it is started
   localparam int ABORTED = 6;
+  localparam int MARKED = 2;
+  // lines of the marked picture that the partitions send before its discard
+  localparam int MARKED_LINES = 2;
 
   int errors = 0;
   int seed;
@@ -80,7 +84,7 @@ module back_top_tb;
 
   composer u_composer (
     .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
-    .size_valid, .size_width, .size_height, .size_aborted (1'b0), .abort_current, .size_pop,
+    .size_valid, .size_width, .size_height, .size_aborted, .abort_current, .size_pop,
     .stripe_read, .stripe_word, .stripe_line_words, .stripe_line_present, .discard,
     .pixel_valid, .pixel_word, .pixel_ready, .pixel_open
   );
@@ -108,6 +112,7 @@ module back_top_tb;
   assign size_valid = (queued > popped);
   assign size_width = 5'(picture_units[popped % PICTURES]);
   assign size_height = 11'(picture_lines[popped % PICTURES]);
+  assign size_aborted = (popped == MARKED);
   always_ff @(posedge core_clk) if (size_pop) popped <= popped + 1;
 
   // partitions: each sends its stripe lines while its registered pix_ready is high
@@ -119,8 +124,12 @@ module back_top_tb;
     int word = 0;
     // the dealer holds the slices of later pictures until the aborted one is discarded,
     // and a partition needs a slice row before its first word, far more than 200 cycles
-    logic released = 1'b0;
+    int discards = 0;
     int release_delay = 0;
+    int released = 0;
+    logic holding;
+    assign holding = (picture == MARKED && line == MARKED_LINES) || (picture == MARKED + 1 && released < 1)
+                     || (picture == ABORTED + 1 && released < 2);
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         ready_seen <= 1'b0;
@@ -130,15 +139,18 @@ module back_top_tb;
         ready_seen <= pix_ready[s];
         abort_seen <= {abort_seen[0], discard};
         pix_valid[s] <= 1'b0;
-        // slc_abort reaches the partition two cycles after the discard
-        if (abort_seen[1]) release_delay <= 200;
-        if (release_delay == 1) released <= 1'b1;
+        if (abort_seen[1]) begin
+          discards <= discards + 1;
+          release_delay <= 200;
+        end
+        if (release_delay == 1) released <= discards;
         if (release_delay != 0) release_delay <= release_delay - 1;
-        if (abort_seen[1] && picture == ABORTED) begin
+        // slc_abort reaches the partition two cycles after the discard
+        if (abort_seen[1] && (picture == ABORTED || picture == MARKED)) begin
           picture <= picture + 1;
           line <= 0;
           word <= 0;
-        end else if (picture == ABORTED + 1 && !released) begin
+        end else if (holding) begin
           pix_valid[s] <= 1'b0;
         end else if (picture < queued && stripe_pixels(picture_units[picture], s) == 0) begin
           picture <= picture + 1;
@@ -223,6 +235,15 @@ module back_top_tb;
     in_burst = vid_valid;
   end
 
+  always_ff @(posedge core_clk) if (discard) resynchronize = 1'b1;
+
+  initial begin
+    #5ms;
+    $error("time limit at picture %0d line %0d", out_picture, out_line);
+    $display("UNIT FAIL back_top_tb");
+    $finish;
+  end
+
   int error_pulses = 0;
   always_ff @(posedge vid_clk) if (vid_error) error_pulses++;
 
@@ -249,7 +270,7 @@ module back_top_tb;
     // a video reset in the middle of picture 5, and error pulses to cross
     @(posedge core_clk);
     queued <= queued + 1;
-    wait (pictures_seen == 6 && out_line == 10);
+    wait (out_picture == 5 && out_line == 10);
     #($urandom_range(0, 13000) * 1ps);
     vid_raw_n = 1'b0;
     repeat (3) @(posedge core_clk) error_event <= 1'b1;
