@@ -276,9 +276,10 @@ Testbench              Checks
                        and the rest of the stream.
 ``back_top_tb``        Four ``ofifo_ctrl`` with their macros, the composer and ``video_out``
                        with eight pictures of five widths, a ``vid_clk`` reset mid-picture,
-                       an abort of the picture being sent and three error events. Every
-                       output word, burst and flag is checked.
+                       an aborted picture marked in the queue before it starts, an abort of
+                       the picture being sent and three error events. Every output word,
+                       burst and flag is checked.
 =====================  =========================================================================
 
-The composer's discard of a marked queue entry (``size_aborted``) and a core reset in
-mid-traffic are not covered at unit level. They rely on the top-level testbench.
+A core reset in mid-traffic is covered at unit level for the ingress only. For the
+parser, the dealer and the output side it relies on the top-level testbench.
