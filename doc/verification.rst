@@ -173,23 +173,23 @@ times vary by about a third with the load on the machine.
 ===============  ======  ==============  =========  =========  =======================================
 Run              Result  Simulated time  Verilator  Simulator  Note
 ===============  ======  ==============  =========  =========  =======================================
-workload         pass    1,252 us        3.1 s      9.4 s      one error pulse and no video
-paced            pass    2,222 us        8.7 s      37.6 s     two pictures, every line unbroken
-wavelets         pass    572 us          2.2 s      9.0 s      five error pulses
-chroma           pass    1,168 us        4.9 s      21.5 s
-config_change    pass    1,437 us        4.8 s      22.5 s     one error pulse
-reset_core       pass    1,183 us        4.1 s      21.2 s     2 of 6 pictures complete
-reset_rx         pass    1,256 us        5.1 s      23.4 s     3 of 6 pictures complete, 3 error pulses
-reset_vid        pass    1,797 us        7.7 s      30.6 s     4 of 6 pictures complete
-vid_slow         pass    420 us          1.5 s      8.2 s
-corrupt          pass    420 us          1.5 s      9.7 s
-truncated        pass    698 us          2.6 s      15.0 s     one error pulse
+workload         pass    1,242 us        3.3 s      9.4 s      one error pulse and no video
+paced            pass    2,212 us        10.0 s     37.6 s     two pictures, every line unbroken
+wavelets         pass    562 us          2.1 s      9.0 s      five error pulses
+chroma           pass    1,158 us        5.1 s      21.5 s
+config_change    pass    1,427 us        5.4 s      22.5 s     one error pulse
+reset_core       pass    1,173 us        5.0 s      21.2 s     2 of 6 pictures complete
+reset_rx         pass    1,256 us        5.2 s      23.4 s     3 of 6 pictures complete, 3 error pulses
+reset_vid        pass    1,787 us        8.2 s      30.6 s     4 of 6 pictures complete
+vid_slow         pass    410 us          1.9 s      8.2 s
+corrupt          pass    410 us          1.8 s      9.7 s
+truncated        pass    688 us          3.1 s      15.0 s     one error pulse
 ===============  ======  ==============  =========  =========  =======================================
 
 The reset runs also passed with seeds 2, 3 and 7, and every other run with seed 2. The
-eleven runs took 44 s together in Verilator, which is above the 40 s budget of the bench.
-The cases set this time, because the design simulates 210 to 470 us a second. The paced
-case alone takes a fifth of it.
+eleven runs took 44 and 46 s together in Verilator in two checks, which is above the 40 s
+budget of the bench. The cases set this time, because the design simulates 210 to 470 us
+a second. The paced case alone takes a fifth of it.
 
 ``workload_legall`` is not in the list of runs. Run by hand, it passed in 7.6 s and printed
 ``FIGURE line_cycles 1558``, which is above the limit of 1,525.
