@@ -144,11 +144,12 @@ module config_regs (
   endfunction
 
   // sample depth of a preset signal range
-  function automatic logic [4:0] range_bits(input logic [2:0] index);
+  function automatic logic [4:0] range_bits(input logic [3:0] index);
     case (index)
-      3'd1, 3'd2: return 5'd8;
-      3'd3: return 5'd10;
-      3'd4: return 5'd12;
+      4'd1, 4'd2: return 5'd8;
+      4'd3, 4'd5: return 5'd10;
+      4'd4, 4'd6: return 5'd12;
+      4'd7, 4'd8: return 5'd16;
       default: return 5'd0;
     endcase
   endfunction
@@ -179,15 +180,15 @@ module config_regs (
         FIELD_BASE_FORMAT: begin
           base_known <= (field_value < 24'd23);
           {width, height, chroma_format} <= base_format(5'(field_value))[30:3];
-          luma_bits <= range_bits(base_format(5'(field_value))[2:0]);
-          chroma_bits <= range_bits(base_format(5'(field_value))[2:0]);
+          luma_bits <= range_bits({1'b0, base_format(5'(field_value))[2:0]});
+          chroma_bits <= range_bits({1'b0, base_format(5'(field_value))[2:0]});
         end
         FIELD_WIDTH: width <= saturate_13(field_value);
         FIELD_HEIGHT: height <= saturate_13(field_value);
         FIELD_CHROMA_FORMAT: chroma_format <= (field_value > 24'd2) ? 2'd3 : field_value[1:0];
         FIELD_SIGNAL_RANGE: begin
-          luma_bits <= range_bits((field_value > 24'd4) ? 3'd0 : field_value[2:0]);
-          chroma_bits <= range_bits((field_value > 24'd4) ? 3'd0 : field_value[2:0]);
+          luma_bits <= range_bits((field_value > 24'd8) ? 4'd0 : field_value[3:0]);
+          chroma_bits <= range_bits((field_value > 24'd8) ? 4'd0 : field_value[3:0]);
         end
         FIELD_LUMA_EXCURSION: luma_bits <= bit_length(field_value);
         FIELD_CHROMA_EXCURSION: chroma_bits <= bit_length(field_value);
