@@ -4,7 +4,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/top/unit
 seed=${SEED:-1}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-cases=${CASES:-"corrupt truncated chroma config_change wavelets resets paced workload workload_legall"}
+cases=${CASES:-"corrupt truncated chroma config_change wavelets resets paced workload workload_legall saturation units"}
 passed=0
 failed=0
 mkdir -p "$out"
