@@ -141,8 +141,8 @@ Configuration registers
 
 A sequence header first loads the defaults of its base video format (frame size, color
 difference format and the sample depth of its preset signal range), which the later
-fields of the header overwrite. A custom signal range sets each depth to the bit length
-of its excursion. The picture header loads the wavelet, depth, asymmetric transform
+fields of the header overwrite. A preset signal range (1 to 8) sets both sample depths
+from its table, and a custom one sets each depth to the bit length of its excursion. The picture header loads the wavelet, depth, asymmetric transform
 fields, slice counts and slice byte ratio. The custom matrix flag first loads the default
 matrix of the wavelet, and each custom entry then replaces one entry, limited to 127.
 
@@ -156,9 +156,8 @@ supported when all of these hold:
 * ``slices_x`` = width / 32 and ``slices_y`` = height / 8,
 * denominator at least 1, numerator at least the denominator and at most 320 times it.
 
-``SUPPORTED_TRANSFORMS`` holds one bit per (wavelet, depth) pair and now allows LeGall 5/3
-at depths 1 to 3 and Deslauriers-Dubuc 9/7 at depth 1, the set that the partition memory
-map proves.
+``SUPPORTED_TRANSFORMS`` holds one bit per (wavelet, depth) pair. It allows LeGall 5/3 at
+depth 1 only, the one pair whose lifting history the partition holds.
 
 A supported picture starts when the size queue has room and the dealer is empty. The start
 copies the loaded set into four applied sets, one next to each partition, which drive
