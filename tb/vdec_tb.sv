@@ -696,8 +696,8 @@ module vdec_tb;
     state = stall_cycles >= 64 ? "full" : fill_name(fill == FILL_FULL ? FILL_PARTIAL : fill);
     if (!vid_running)
       state = {state, " and vid_clk stopped"};
-    $display("reset %0d: %s with the ingress %s, at word %0d (unit %0d), restart at word %0d",
-             event_number, reset_name(which), state, w, unit_of_word(w), restart);
+    $display("reset %0d at %0.1f us: %s with the ingress %s, at word %0d (unit %0d), restart at word %0d",
+             event_number, $realtime / 1000.0, reset_name(which), state, w, unit_of_word(w), restart);
     classify_stream_reset(which, w, restart);
     restart_picture = stream_pictures;
     for (int q = 0; q < stream_pictures; q++)
@@ -739,8 +739,8 @@ module vdec_tb;
     end
 
     lost_picture = current_picture >= 0 ? current_picture : next_picture;
-    $display("reset %0d: vid_rst_n with the video side %s, in picture %0d", event_number,
-             fill == FILL_FULL ? "stopped" : fill_name(fill), lost_picture);
+    $display("reset %0d at %0.1f us: vid_rst_n with the video side %s, in picture %0d", event_number,
+             $realtime / 1000.0, fill == FILL_FULL ? "stopped" : fill_name(fill), lost_picture);
     if (lost_picture < picture_count && !picture_done[lost_picture])
       picture_status[lost_picture] = MAY;
     apply_reset(RESET_VID, 1'b1);
