@@ -14,24 +14,24 @@ Unit                 Clock                       Function                       
 ===================  ==========================  ==========================================================  =====
 ``clock_reset``      all                         a ``clock_mux`` and a ``reset_sync`` for each functional        9
                                                  clock
-``ingress``          ``rx_clk``, ``core_clk``    input registers, ``s_axis_tready``, 16 x 33 ``async_fifo``  2,071
+``ingress``          ``rx_clk``, ``core_clk``    input registers, ``s_axis_tready``, 16 x 33 ``async_fifo``  2,076
 ``header_parser``    ``core_clk``                parse info, sequence and picture headers, slice headers,    5,452
                                                  slice byte counts, payload realignment
-``config_regs``      ``core_clk``, gated         loaded and applied configuration, envelope decision,        2,689
+``config_regs``      ``core_clk``, gated         loaded and applied configuration, envelope decision,        2,716
                                                  picture size queue
-``slice_dealer``     ``core_clk``                beat queue, stripe windows, one ``slc_`` register set for   2,871
+``slice_dealer``     ``core_clk``                beat queue, stripe windows, one ``slc_`` register set for   2,876
                                                  each partition
-``ofifo_ctrl``       ``core_clk``                four copies: ``pix_`` input registers, FIFO pointers, line  2,170
+``ofifo_ctrl``       ``core_clk``                four copies: ``pix_`` input registers, FIFO pointers, line  2,177
                                                  presence
-``composer``         ``core_clk``, gated         line scheduling, three-sample to two-pixel conversion       1,019
-``video_out``        ``core_clk``, ``vid_clk``   16 x 42 ``async_fifo``, line bursts, ``vid_error``          3,308
+``composer``         ``core_clk``, gated         line scheduling, three-sample to two-pixel conversion       1,003
+``video_out``        ``core_clk``, ``vid_clk``   16 x 42 ``async_fifo``, line bursts, ``vid_error``          3,320
 ===================  ==========================  ==========================================================  =====
 
-The trial gives 19,959 cells for the top, 4,290 of them registers, counting the four FIFO
+The trial gives 20,001 cells for the top, 4,287 of them registers, counting the four FIFO
 macros and the tie cells of their wrappers, against the 12,000 of the implementation plan.
 Most of the excess is the parser's bit buffer, the dealer's four register sets and the two
 flop FIFOs. The trial meets 9.708 ns by its own estimate of the
-layout with 0.07 ns to spare, on the parser's slice byte division. No layout has been made
+layout with 0.10 ns to spare, on the parser's slice byte division. No layout has been made
 of the top yet.
 
 Clocks and resets
