@@ -118,6 +118,10 @@ module composer (
         pop_pending <= 1'b0;
         aborted <= 1'b0;
         settle <= 2'd3;
+      end else if (!picture_active && abort_current) begin
+        // an abort that finds no picture still releases the dealer
+        discard <= 1'b1;
+        settle <= 2'd3;
       end else if (!picture_active && size_valid && settle == 2'd0 && !size_pop) begin
         picture_active <= 1'b1;
         pop_pending <= 1'b1;
