@@ -13,3 +13,7 @@ IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 
 # the router's messages that tell of a congested trial route
 CONGESTION_MESSAGES := GRT-0115|GRT-9012
+
+# the router's own options, sourced by the layout stages after placement
+HOOKS_DIR := tools/hooks
+STAGE_HOOKS = $(wildcard $(HOOKS_DIR)/*.tcl)
