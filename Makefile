@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth place place-stripe abstract top-synth top-place images parsers clean-build FORCE
+.PHONY: all synth place place-stripe stitch abstract top-synth top-place images parsers clean-build FORCE
 
 BUILD := build
 FLOW_DIR := flow
@@ -159,6 +159,24 @@ $(ABSTRACT)/vdec_stripe_%.lib: $(ABSTRACT)/vdec_stripe.lef
 	@env $(call stage_env,vdec_stripe) CORNER=$* VIEW_SDC=$(ABSTRACT)/view.sdc \
 	  $(PNR) $(FLOW_DIR)/timing_view.tcl > $(STRIPE)/logs/6_view_$*.log 2>&1 \
 	  || (tail -20 $(STRIPE)/logs/6_view_$*.log; false)
+
+# partition after placement: stitch, tree, global and detailed route, finish
+ROUTE_SETTINGS := $(FLOW_DIR)/vdec_stripe_route.tcl
+
+define stripe_stage
+$(STRIPE)/stamps/$(1).sha: $(STRIPE)/$(2).odb FORCE
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(vdec_stripe_SDC) $(FLOW_DIR)/vdec_stripe.tcl $(ROUTE_SETTINGS) \
+	  $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/read_constraints.tcl $(LAYOUT_SCRIPTS) $(STAGE_HOOKS)
+
+$(STRIPE)/$(3).odb: $(STRIPE)/stamps/$(1).sha
+	@echo "vdec_stripe: $(4)"
+	@env $(call stage_env,vdec_stripe) ROUTE_SETTINGS=$(ROUTE_SETTINGS) HOOKS_DIR=$(HOOKS_DIR) \
+	  $(PNR) $(FLOW_DIR)/$(1).tcl > $(STRIPE)/logs/$(3).log 2>&1 || (tail -30 $(STRIPE)/logs/$(3).log; false)
+endef
+
+$(eval $(call stripe_stage,stitch,5_place,6_stitch,scan stitching))
+
+stitch: $(STRIPE)/6_stitch.odb
 
 # pictures of the placed levels
 # the partition is tall and dense, the top wide and sparse

@@ -297,7 +297,7 @@ def trace_chains(layout):
             continue
         chain, net, seen = [], start[0], set()
         while True:
-            if ("PIN", f"scan_out[{index}]") in nets[net]:
+            if port_net(components, nets, by_pin, net, f"scan_out[{index}]"):
                 chains[index] = chain
                 break
             steps = scan_steps(components, nets, by_pin, net)
@@ -310,12 +310,28 @@ def trace_chains(layout):
                 chain.append(name)
             outputs = [out for out in ("Q", "Q_N") if by_pin.get((name, out))]
             onward = [by_pin[(name, out)][0] for out in outputs if scan_steps(components, nets, by_pin, by_pin[(name, out)][0])
-                      or ("PIN", f"scan_out[{index}]") in nets[by_pin[(name, out)][0]]]
+                      or port_net(components, nets, by_pin, by_pin[(name, out)][0], f"scan_out[{index}]")]
             if not onward:
                 chains[index] = None
                 break
             net = onward[0]
     return chains
+
+
+def port_net(components, nets, by_pin, net, port):
+    """Whether a net reaches the port, directly or through the port's buffers."""
+    waiting, seen = [net], set()
+    while waiting:
+        current = waiting.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for name, pin in nets[current]:
+            if (name, pin) == ("PIN", port):
+                return True
+            if pin == "A" and re.match(r"sg13g2_buf", components.get(name, {}).get("master", "")):
+                waiting += by_pin.get((name, "X"), [])
+    return False
 
 
 def scan_steps(components, nets, by_pin, net):

@@ -1,12 +1,11 @@
 .PHONY: ci check-targets check-targets-bad
 
 CI_DIR := build/ci
-CI_STRIPE_PLACED ?= build/vdec_stripe/5_place.def
+CI_STRIPE_PLACED ?= build/vdec_stripe/6_stitch.def
 CI_TOP_SYNTH ?= build/vdec/1_synth.v
 comma := ,
 
-# the chains are stitched after global placement, so the placed DEF has none yet
-CI_TARGETS_OPTIONS ?= --unstitched
+CI_TARGETS_OPTIONS ?=
 
 CHECK_TARGETS = python3 flow/check_targets.py --level stripe --def $(CI_STRIPE_PLACED) \
   --settings flow/vdec_stripe.tcl $(CI_TARGETS_OPTIONS)
@@ -28,7 +27,7 @@ ci:
 	@$(call ci_step,lock,signoff lock)
 	@$(call ci_step,bench-stripe,signoff run signoff/vdec_stripe.toml --only lock$(comma)design$(comma)bench)
 	@$(call ci_step,bench-top,signoff run signoff/vdec.toml --only lock$(comma)design$(comma)bench)
-	@$(call ci_step,place-stripe,$(MAKE) place-stripe)
+	@$(call ci_step,place-stripe,$(MAKE) place-stripe stitch)
 	@$(call ci_step,eqcheck-stripe,$(MAKE) eqcheck-stripe)
 	@$(call ci_step,early-stripe,signoff run signoff/vdec_stripe.toml --early $(CI_STRIPE_PLACED))
 	@$(call ci_step,abstract-stripe,$(MAKE) abstract)
