@@ -214,8 +214,9 @@ Unit                 Function
 ``pixel_pack``       three 10-bit samples a word onto ``pix_``
 ===================  ===========================================================================================================================
 
-Two parsers are planned. The RTL takes ``PARSERS`` from 1 to 4, and the first synthesis
-fixes the count within that range. The lifting units handle LeGall 5/3 and
+Two parsers are used. The RTL takes ``PARSERS`` from 1 to 4. One parser would come
+nearest the 18,000-cell estimate, but the store parses each code twice (an index pass and
+a decoding pass), so one parser needs 166% of the slice row time and two need 84%. The lifting units handle LeGall 5/3 and
 Deslauriers-Dubuc 9/7 at depths 1 to 3.
 
 Configuration sets

@@ -20,12 +20,14 @@ Cells exclude the four SRAMs. Each added parser costs 9,100 to 9,800 cells and 1
 cells of each step are the store's own logic, which grows with the parser count
 (``u_store`` is 20,639 cells with one parser and 29,838 with two).
 
-No count comes near the 18,000 cells of the estimate. One parser is nearest, and it meets
-the throughput that the implementation plan derives (0.71 codes a cycle against one code a
-cycle, 71% busy). ``PARSERS = 1`` is therefore the choice. The Makefile passes no
-parameter by default, so the value must be set as the default in ``rtl/vdec_stripe.sv``,
-which the top and sign-off elaborate. The runs of the flow in this folder used the RTL
-default of 2.
+No count comes near the 18,000 cells of the estimate, and one parser is nearest. One
+parser is not enough, however. The staged scheme of the store parses every code twice
+(an index pass that records each band's start, then the decoding pass), so a 1920-wide
+slice row holds 15,232 parser steps against a budget of 12,208 cycles. The store's own
+bench measured one parser at 166% of that budget (20,746 cycles a slice row) and two at
+84% (12,408 cycles). ``PARSERS = 2`` is therefore kept as the RTL default, and the
+partition is larger than planned by the second parser (about 9,100 cells) and by the
+store's own logic.
 
 The store's own logic (about 14,000 cells beside its units with two parsers) is the largest
 single share of the partition and the first place to look for area.
