@@ -14,24 +14,24 @@ Unit                 Clock                       Function                       
 ===================  ==========================  ==========================================================  =====
 ``clock_reset``      all                         a ``clock_mux`` and a ``reset_sync`` for each functional        9
                                                  clock
-``ingress``          ``rx_clk``, ``core_clk``    input registers, ``s_axis_tready``, 16 x 33 ``async_fifo``  2,076
-``header_parser``    ``core_clk``                parse info, sequence and picture headers, slice headers,    5,452
+``ingress``          ``rx_clk``, ``core_clk``    input registers, ``s_axis_tready``, 16 x 33 ``async_fifo``  2,068
+``header_parser``    ``core_clk``                parse info, sequence and picture headers, slice headers,    5,462
                                                  slice byte counts, payload realignment
-``config_regs``      ``core_clk``, gated         loaded and applied configuration, envelope decision,        2,716
+``config_regs``      ``core_clk``, gated         loaded and applied configuration, envelope decision,        2,707
                                                  picture size queue
-``slice_dealer``     ``core_clk``                beat queue, stripe windows, one ``slc_`` register set for   2,876
+``slice_dealer``     ``core_clk``                beat queue, stripe windows, one ``slc_`` register set for   2,879
                                                  each partition
-``ofifo_ctrl``       ``core_clk``                four copies: ``pix_`` input registers, FIFO pointers, line  2,177
+``ofifo_ctrl``       ``core_clk``                four copies: ``pix_`` input registers, FIFO pointers, line  2,170
                                                  presence
-``composer``         ``core_clk``, gated         line scheduling, three-sample to two-pixel conversion       1,003
+``composer``         ``core_clk``, gated         line scheduling, three-sample to two-pixel conversion       1,007
 ``video_out``        ``core_clk``, ``vid_clk``   16 x 42 ``async_fifo``, line bursts, ``vid_error``          3,320
 ===================  ==========================  ==========================================================  =====
 
-The trial gives 20,001 cells for the top, 4,287 of them registers, counting the four FIFO
+The trial gives 20,010 cells for the top, 4,290 of them registers, counting the four FIFO
 macros and the tie cells of their wrappers, against the 12,000 of the implementation plan.
 Most of the excess is the parser's bit buffer, the dealer's four register sets and the two
 flop FIFOs. The trial meets 9.708 ns by its own estimate of the
-layout with 0.10 ns to spare, on the parser's slice byte division. No layout has been made
+layout with 0.10 ns to spare, on the parser's buffer control. No layout has been made
 of the top yet.
 
 Clocks and resets
