@@ -9,6 +9,27 @@ mkdir -p "$work/in" "$work/out"
 test -s "$NETLIST" || { echo "no netlist $NETLIST"; exit 1; }
 test -d "$STAGES" || { echo "no synthesis stages in $STAGES"; exit 1; }
 cp "$(realpath "$NETLIST")" "$work/in/net.v"
+
+# ports taken off the comparison become inner wires of the netlist copy
+python3 - "$work/in/net.v" $REMOVE_PORTS <<'PY'
+import re
+import sys
+
+path, ports = sys.argv[1], sys.argv[2:]
+text = open(path).read()
+head, body = text.split(");", 1)
+module, names = head.split("(", 1)
+names = [name.strip() for name in names.split(",")]
+for port in ports:
+    if port not in names:
+        sys.exit(f"no port {port} in {path}")
+    names.remove(port)
+    body, count = re.subn(rf"^(\s*)output(\s*\[[^\]]*\])?\s+{re.escape(port)};",
+                          rf"\1wire\2 {port};", body, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"no output declaration of {port} in {path}")
+open(path, "w").write(module + "(" + ",\n    ".join(names) + ");" + body)
+PY
 cp -r "$(realpath "$STAGES")" "$work/in/stages"
 
 # reference
@@ -20,6 +41,9 @@ for lib in $LIBS; do
 done
 for parameter in $PARAMETERS; do
   ref_options+=(-G "$parameter")
+done
+for port in $REMOVE_PORTS; do
+  ref_options+=(--remove-port "$port")
 done
 gatesyn ref "${ref_options[@]}" --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES
 
