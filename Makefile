@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth place place-stripe stitch abstract top-synth top-place images parsers clean-build FORCE
+.PHONY: all synth place place-stripe stitch cts abstract top-synth top-place images parsers clean-build FORCE
 
 BUILD := build
 FLOW_DIR := flow
@@ -11,6 +11,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2
 KIT_REF := $(KIT)/libs.ref
 TRACKS_INFO := $(KIT)/libs.tech/librelane/sg13g2_stdcell/tracks.info
 RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 SC_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -166,17 +167,19 @@ ROUTE_SETTINGS := $(FLOW_DIR)/vdec_stripe_route.tcl
 define stripe_stage
 $(STRIPE)/stamps/$(1).sha: $(STRIPE)/$(2).odb FORCE
 	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(vdec_stripe_SDC) $(FLOW_DIR)/vdec_stripe.tcl $(ROUTE_SETTINGS) \
-	  $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/read_constraints.tcl $(LAYOUT_SCRIPTS) $(STAGE_HOOKS)
+	  $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_constraints.tcl $(LAYOUT_SCRIPTS) $(STAGE_HOOKS)
 
 $(STRIPE)/$(3).odb: $(STRIPE)/stamps/$(1).sha
 	@echo "vdec_stripe: $(4)"
-	@env $(call stage_env,vdec_stripe) ROUTE_SETTINGS=$(ROUTE_SETTINGS) HOOKS_DIR=$(HOOKS_DIR) \
+	@env $(call stage_env,vdec_stripe) ROUTE_SETTINGS=$(ROUTE_SETTINGS) HOOKS_DIR=$(HOOKS_DIR) RCX_RULES=$(RCX_RULES) \
 	  $(PNR) $(FLOW_DIR)/$(1).tcl > $(STRIPE)/logs/$(3).log 2>&1 || (tail -30 $(STRIPE)/logs/$(3).log; false)
 endef
 
 $(eval $(call stripe_stage,stitch,5_place,6_stitch,scan stitching))
+$(eval $(call stripe_stage,cts,6_stitch,7_cts,clock tree))
 
 stitch: $(STRIPE)/6_stitch.odb
+cts: $(STRIPE)/7_cts.odb
 
 # pictures of the placed levels
 # the partition is tall and dense, the top wide and sparse

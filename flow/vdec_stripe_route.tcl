@@ -8,3 +8,18 @@ set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set sync_first_stages {u_reset_sync/meta*}
 
+# clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaf_size 8
+set clock_leaf_diameter 60
+set sram_clock_pins {u_coef0/u_macro/A_CLK u_coef1/u_macro/A_CLK u_coef2/u_macro/A_CLK u_hist/u_macro/A_CLK}
+set sram_clock_buffer sg13g2_buf_2
+set sram_clock_early 0.05
+set sram_clock_steps 4
+
+# repair after the tree
+set setup_margin 0.1
+set hold_margin 0.05
+set sram_hold_uncertainty 0.15
+
