@@ -605,15 +605,19 @@ module coef_store #(
     end
   end
 
-  // band reader: one group of words (HL, LH, HH) is emitted while the next one is read
+  // band reader: two group buffers (HL, LH, HH), one emitted while the other is read
   logic [9:0]  fetch_group;
   logic [9:0]  emit_group;
   logic [6:0]  stream_groups;
   logic [1:0]  group_words;
   logic [1:0]  words_issued;
   logic [1:0]  words_back;
-  logic [63:0] stage [3];
-  logic [63:0] group [3];
+  logic [63:0] group [2][3];
+  logic [1:0]  group_claimed;
+  logic [1:0]  group_full;
+  logic        fill_select;
+  logic        return_select;
+  logic        emit_select;
   logic        group_valid;
   logic [1:0]  beat;
   logic [1:0]  beats;
@@ -635,7 +639,9 @@ module coef_store #(
     end
   end
 
-  assign reader_request = stream_active && fetch_group < 10'(stream_groups) && words_issued != group_words;
+  // a group is read into a buffer only once that buffer has been emitted
+  assign reader_request = stream_active && fetch_group < 10'(stream_groups)
+                       && (words_issued != 2'd0 || !group_claimed[fill_select]);
   assign port_valid[READER_PORT] = reader_request;
   assign port_write[READER_PORT] = 1'b0;
   assign port_addr[READER_PORT] = reader_addr;
@@ -643,22 +649,26 @@ module coef_store #(
 
   logic       beat_taken;
   logic       group_end;
-  logic       stage_move;
+  logic       issue_end;
+  logic       return_end;
   logic [1:0] lane;
 
   assign beat_taken = band_valid && band_ready;
   assign group_end = beat_taken && beat == beats;
-  assign stage_move = stream_active && words_back == group_words && (!group_valid || group_end);
+  assign issue_end = port_grant[READER_PORT] && words_issued == group_words - 2'd1;
+  assign return_end = port_rvalid[READER_PORT] && words_back == group_words - 2'd1;
   assign lane = reader_part ? {beat[0], request_comp == 2'd2} : beat;
 
+  // the head buffer's state is kept in a flop of its own, because band_valid feeds the synthesis handshake
   assign band_valid = group_valid;
   assign band_last = beat == beats && emit_group == 10'(stream_groups) - 10'd1;
 
   always_comb begin
     if (request_level == 2'd0) begin
-      band_data = {32'd0, group[0][16 * lane +: 16]};
+      band_data = {32'd0, group[emit_select][0][16 * lane +: 16]};
     end else begin
-      band_data = {group[2][16 * lane +: 16], group[1][16 * lane +: 16], group[0][16 * lane +: 16]};
+      band_data = {group[emit_select][2][16 * lane +: 16], group[emit_select][1][16 * lane +: 16],
+                   group[emit_select][0][16 * lane +: 16]};
     end
   end
 
@@ -667,10 +677,8 @@ module coef_store #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_active <= 1'b0;
-      group_valid <= 1'b0;
     end else if (abort) begin
       stream_active <= 1'b0;
-      group_valid <= 1'b0;
     end else begin
       if (request_active && !stream_active && !request_stale && buffer_state[request_level][request_part] == READY
           && buffered_row[7:0] == request_row) begin
@@ -678,11 +686,6 @@ module coef_store #(
       end
       if (stream_done) begin
         stream_active <= 1'b0;
-      end
-      if (stage_move) begin
-        group_valid <= 1'b1;
-      end else if (group_end) begin
-        group_valid <= 1'b0;
       end
     end
   end
@@ -694,38 +697,67 @@ module coef_store #(
       words_issued <= '0;
       words_back <= '0;
       beat <= '0;
-      for (int index = 0; index < 3; index++) begin
-        stage[index] <= '0;
-        group[index] <= '0;
+      group_claimed <= '0;
+      group_full <= '0;
+      group_valid <= 1'b0;
+      fill_select <= 1'b0;
+      return_select <= 1'b0;
+      emit_select <= 1'b0;
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int index = 0; index < 3; index++) begin
+          group[buffer][index] <= '0;
+        end
       end
     end else begin
-      if (!stream_active) begin
+      if (abort || !stream_active) begin
         fetch_group <= '0;
         emit_group <= '0;
         words_issued <= '0;
         words_back <= '0;
         beat <= '0;
+        group_claimed <= '0;
+        group_full <= '0;
+        group_valid <= 1'b0;
+        fill_select <= 1'b0;
+        return_select <= 1'b0;
+        emit_select <= 1'b0;
       end else begin
+        logic [1:0] full_next;
+        logic       emit_next;
+
+        full_next = group_full;
+        emit_next = emit_select;
         if (port_grant[READER_PORT]) begin
+          group_claimed[fill_select] <= 1'b1;
           words_issued <= words_issued + 2'd1;
         end
+        if (issue_end) begin
+          words_issued <= '0;
+          fetch_group <= fetch_group + 10'd1;
+          fill_select <= !fill_select;
+        end
         if (port_rvalid[READER_PORT]) begin
-          stage[words_back] <= port_rdata[READER_PORT];
+          group[return_select][words_back] <= port_rdata[READER_PORT];
           words_back <= words_back + 2'd1;
         end
-        if (stage_move) begin
-          group <= stage;
-          words_issued <= '0;
+        if (return_end) begin
           words_back <= '0;
-          fetch_group <= fetch_group + 10'd1;
+          full_next[return_select] = 1'b1;
+          return_select <= !return_select;
         end
         if (beat_taken) begin
           beat <= beat + 2'd1;
-          if (beat == beats) begin
-            beat <= '0;
-            emit_group <= emit_group + 10'd1;
-          end
         end
+        if (group_end) begin
+          beat <= '0;
+          emit_group <= emit_group + 10'd1;
+          group_claimed[emit_select] <= 1'b0;
+          full_next[emit_select] = 1'b0;
+          emit_next = !emit_select;
+        end
+        group_full <= full_next;
+        emit_select <= emit_next;
+        group_valid <= full_next[emit_next];
       end
     end
   end
