@@ -129,9 +129,10 @@ one. A part turns ready 15 cycles after its job ends, by when the job's last wor
 left the dequantizer and been written.
 
 A request for row ``r`` of level ``L`` is answered when buffer ``L`` is ready with row
-``r``. The words are read from ``u_coef2``, one group of one word (level 0) or three words
-(HL, LH, HH) at a time, while the next group is read. A group gives four luma or two
-chroma beats. The luma part empties when Y has been sent and the chroma part when Cb and
+``r``. The words are read from ``u_coef2`` in groups of one word (level 0) or three words
+(HL, LH, HH). A group gives four luma or two chroma beats. The reader holds two groups and
+reads the next group into one of them as soon as that one has been sent, while the other
+is being sent. The luma part empties when Y has been sent and the chroma part when Cb and
 Cr have both been sent, or either when a later row of its level is requested.
 
 Release
@@ -192,18 +193,28 @@ rows of a 1920-wide picture (stripe 1, depth 3).
 =======  =========================  ===============  ==============================
 Parsers  Parser cycles a slice row  Load of 12,208   Bench cycles for 8 slice rows
 =======  =========================  ===============  ==============================
-1        20,317                     166%             165,966
-2        20,534                     84%              99,265
-3        20,621                     56%              95,046
+1        20,264                     166%             165,174
+2        20,589                     84%              91,010
+3        20,811                     57%              81,222
 =======  =========================  ===============  ==============================
 
 One parser cannot sustain 1080p60, and two are 84% busy. In the same run with two
 parsers a band row of the finest level takes about 1,260 cycles to decode, each part on
-its own parser, 522 cycles to send its luma and 512 for each chroma component, with
+its own parser, 406 cycles to send its luma and 316 for each chroma component, with
 ``band_ready`` low one cycle in five. The bench asks for each row as soon as the one
-before it has been sent, more often than the synthesis will, and takes 12,408 cycles a
+before it has been sent, more often than the synthesis will, and takes 11,376 cycles a
 slice row with two parsers. The synthesis needs one finest row every two lines, 3,052
 cycles at 1080p60.
+
+The send rate matters as much as the decode, because the synthesis takes a beat every
+three cycles in a pass and every two in a DC row (*Sevillana-VDEC partition synthesis*,
+section "Throughput"). A group takes seven cycles from its first read to its first beat
+(three reads, three cycles of read latency and the capture). A reader with a single group
+buffer therefore sent a chroma beat only every 3.5 cycles and a chroma DC beat every 2.5,
+which held the synthesis back by about 160 cycles for every output line of the top-level
+workload (run record *Line throughput*). With two group buffers a chroma row of the
+finest level is sent at about 2.3 cycles a beat, with ``band_ready`` low one cycle in
+five.
 
 Occupancy and envelope
 ----------------------

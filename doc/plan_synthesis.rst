@@ -227,6 +227,10 @@ stream and ``pix_ready`` always ready, against the 1,525 of *Sevillana-VDEC impl
 plan*, section "Throughput". A window line of 1,088 samples so takes 1.28 cycles a
 sample, short of one sample a cycle.
 
+The stand-in store sends a beat whenever it is asked. The real store must send a beat
+every three cycles in a pass and every two in a DC row, or every step grows
+(*Sevillana-VDEC coefficient store*, section "Throughput").
+
 Verification
 ------------
 
