@@ -412,6 +412,7 @@ module vdec_tb;
   int current_offset = 0;
   int line_left = 0;
   int line_number = 0;
+  int line_start = 0;
   int next_picture = 0;
   bit previous_valid = 1'b0;
   bit cut_allowed = 1'b0;
@@ -489,6 +490,11 @@ module vdec_tb;
     if (kept.size() == 0)
       kept.push_back(current_picture);
     candidates = kept;
+
+    // the pictures matched so far but may differ in width, so the line in progress takes its
+    // length from the picture that is kept
+    if (candidates[0] != current_picture && !word[40] && current_offset > line_start)
+      line_left = line_length(candidates[0], line_start) - (current_offset - line_start);
     current_picture = candidates[0];
   endfunction
 
@@ -544,6 +550,7 @@ module vdec_tb;
       if (line_left > 0)
         fail($sformatf("picture %0d line %0d starts before the previous line ended", p, line_number));
       line_left = line_length(p, current_offset) - 1;
+      line_start = current_offset;
       if (p == 0 && line_number == meta_first_line_row4)
         figure_start = $realtime;
       if (p == 0 && line_number > meta_first_line_row4) begin
@@ -756,12 +763,13 @@ module vdec_tb;
     restart_picture = lost_picture + 1;
   endtask
 
+  // polls on vid_clk edges, because a poll of its own phase added as many time steps as a clock
   task automatic wait_done(int picture);
     realtime started;
 
     started = $realtime;
     while (picture >= 0 && picture < picture_count && !picture_done[picture] && $realtime - started < 2.0ms)
-      #(vid_period * 1.0ns);
+      @(posedge vid_clk);
     if (picture >= 0 && picture < picture_count && !picture_done[picture])
       fail($sformatf("picture %0d not output in full after a reset", picture));
   endtask
