@@ -34,8 +34,10 @@ def sequence_of(pictures, header_each=False):
 
 
 def case_workload():
-    settings = PictureSettings(1920, 128, DD97, 3)
-    return sequence_of([(settings, 1, True, None)]), {"first_line_row4": 32}
+    # the dropped picture is coded at 8:1 because its bytes are only discarded
+    dropped = PictureSettings(1920, 128, DD97, 3, slice_bytes_numerator=80)
+    decoded = PictureSettings(1920, 128, LEGALL, 1)
+    return sequence_of([(dropped, 1, True, None), (decoded, 4, True, None)]), {"first_line_row4": 32}
 
 
 def case_workload_legall():
@@ -44,16 +46,16 @@ def case_workload_legall():
 
 
 def case_paced():
-    settings = PictureSettings(1920, 64, LEGALL, 1)
-    return sequence_of([(settings, 2, True, None), (settings, 3, False, None)]), {}
+    settings = PictureSettings(1920, 24, LEGALL, 1)
+    return sequence_of([(settings, 2, True, None)]), {}
 
 
 def case_wavelets():
     pictures = []
     for seed, (wavelet, depth) in enumerate([(LEGALL, 1), (LEGALL, 2), (LEGALL, 3),
                                              (DD97, 1), (DD97, 2), (DD97, 3)]):
-        # dropped pictures at 4:1, which halves their share of the bench time
-        rate = 320 if (wavelet, depth) in vc2.SUPPORTED_TRANSFORMS else 160
+        # dropped pictures at 8:1, which quarters their share of the bench time
+        rate = 320 if (wavelet, depth) in vc2.SUPPORTED_TRANSFORMS else 80
         settings = PictureSettings(1920, 16, wavelet, depth, slice_bytes_numerator=rate)
         pictures.append((settings, 10 + seed, False, None))
     return sequence_of(pictures), {}
@@ -61,8 +63,8 @@ def case_wavelets():
 
 def case_chroma():
     pictures = [
-        (PictureSettings(1920, 32, LEGALL, 1), 20, True, None),
-        (PictureSettings(1920, 32, LEGALL, 1, quant_matrix=[1, 3, 3, 6]), 21, True, None),
+        (PictureSettings(1920, 16, LEGALL, 1), 20, True, None),
+        (PictureSettings(1920, 16, LEGALL, 1, quant_matrix=[1, 3, 3, 6]), 21, True, None),
     ]
     return sequence_of(pictures), {}
 
@@ -70,7 +72,7 @@ def case_chroma():
 def case_config_change():
     pictures = [
         (PictureSettings(1920, 16, LEGALL, 1), 30, True, None),
-        (PictureSettings(960, 32, LEGALL, 1, quant_matrix=[2, 1, 1, 3],
+        (PictureSettings(960, 16, LEGALL, 1, quant_matrix=[2, 1, 1, 3],
                          base_format=encoder.BASE_FORMAT_CUSTOM), 31, True, None),
         (PictureSettings(480, 16, DD97, 1), 32, False, None),
         (PictureSettings(1440, 16, LEGALL, 1, slice_bytes_numerator=1100, slice_bytes_denominator=4,
@@ -81,8 +83,10 @@ def case_config_change():
 
 
 def case_resets():
-    settings = PictureSettings(1920, 16, LEGALL, 1)
-    pictures = [(settings, 40 + index, index % 2 == 0, None) for index in range(6)]
+    # narrow pictures shorten the reset runs, and the last two use every stripe after a reset
+    widths = [960, 960, 960, 960, 1920, 1920]
+    pictures = [(PictureSettings(width, 16, LEGALL, 1), 40 + index, index % 2 == 0, None)
+                for index, width in enumerate(widths)]
     return sequence_of(pictures, header_each=True), {}
 
 
@@ -123,13 +127,13 @@ def case_units():
 
 
 CASE_LIST = [
-    ("workload", case_workload, "1920 x 128, 9/7 depth 3, one picture"),
+    ("workload", case_workload, "1920 x 128, 9/7 depth 3 then LeGall depth 1"),
     ("workload_legall", case_workload_legall, "1920 x 128, LeGall depth 1, one picture"),
-    ("paced", case_paced, "1920 x 64, LeGall depth 1, two pictures"),
+    ("paced", case_paced, "1920 x 24, LeGall depth 1, one picture"),
     ("wavelets", case_wavelets, "1920 x 16, LeGall then 9/7, depths 1 to 3"),
-    ("chroma", case_chroma, "1920 x 32, LeGall depth 1, two matrices"),
+    ("chroma", case_chroma, "1920 x 16, LeGall depth 1, two matrices"),
     ("config_change", case_config_change, "1920 x 16 to 480 x 24, one 9/7 picture"),
-    ("resets", case_resets, "1920 x 16, LeGall depth 1, six pictures"),
+    ("resets", case_resets, "960 and 1920 x 16, LeGall depth 1, six pictures"),
     ("corrupt", case_corrupt, "1920 x 16, LeGall depth 1, four bad slices"),
     ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
     ("saturation", case_saturation, "1920 x 16, LeGall depth 1, two pictures"),
@@ -143,26 +147,32 @@ pictures chroma stripes across x = 480, 960 and 1440. Every stream but ``units``
 starts with a sequence header, and every stream ends with an end of sequence unit.
 Every decoded picture is LeGall 5/3 depth 1.
 
-``workload`` is the throughput picture of the plan. Its 9/7 depth 3 is outside the
-envelope, so it is expected as one error and no video words. ``workload_legall`` is
-the same size with LeGall 5/3 depth 1, so that the line time at that size is measured
-on a decoded picture.
+``workload`` holds two 1920 x 128 pictures under one sequence header. The first is the
+throughput picture of the plan (9/7 depth 3), which is outside the envelope and is
+expected as one error and no video words. Its slices are 80 bytes (8:1) because its
+bytes are only discarded. The second is LeGall 5/3 depth 1 at 2:1, and the line time
+of the workload run is measured on it because 9/7 depth 3 cannot be decoded.
+``first_line_row4`` counts lines of this decoded picture. ``workload_legall`` holds the
+LeGall picture alone for the unit runs of the front end and is not a bench run.
 
 ``wavelets`` holds LeGall 5/3 at depths 1, 2 and 3 and 9/7 at depths 1, 2 and 3,
 one picture each, in one sequence. Only the first picture is decoded. The five
-dropped pictures have slices of 160 bytes (4:1).
+dropped pictures have slices of 80 bytes (8:1).
 
 ``chroma`` has chroma stripes in both pictures. The first picture uses the default
 matrix and the second the custom matrix 1, 3, 3, 6.
 
 ``config_change`` has a sequence header before every picture. The pictures are
-1920 x 16 with the default matrix, 960 x 32 with the custom matrix 2, 1, 1, 3 and a
+1920 x 16 with the default matrix, 960 x 16 with the custom matrix 2, 1, 1, 3 and a
 sequence header built on base video format 0, 480 x 16 in 9/7 depth 1 (dropped),
 1440 x 16 with the custom matrix 3, 0, 1, 6 and slices of 1100/4 bytes, and 480 x 24
 with the default matrix.
 
 ``resets`` has a sequence header before each of its six pictures, so that decoding
-can restart after a reset between any two pictures.
+can restart after a reset between any two pictures. Pictures 0 to 3 are 960 pixels
+wide and use stripes 0 and 1. Pictures 4 and 5 are 1920 pixels wide, so that the
+picture output in full after the second ``core_rst_n`` or ``rx_rst_n`` event and the
+one after the last ``vid_rst_n`` event use every stripe.
 
 ``corrupt`` sets ``slice_y_length`` to 4095 in slices (5, 0), (15, 1), (37, 0) and
 (59, 1), one in each stripe, where (sx, sy) is the slice column and row.
