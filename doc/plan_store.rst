@@ -260,10 +260,10 @@ Size and timing
 =======  =======  =========  ============  ==================================
 Parsers  Cells    Registers  Area (um2)    Synthesis estimate at 9.708 ns
 =======  =======  =========  ============  ==================================
-1        19,378   3,410      309,431       met, 0.04 ns spare
-2        27,823   4,516      431,684       met, 0.16 ns spare
-3        36,240   5,622      553,738       met, 0.02 ns spare
-4        45,714   6,728      685,706       missed by 1.09 ns
+1        19,495   3,417      310,727       met, 0.05 ns spare
+2        28,025   4,523      433,860       met, 0.10 ns spare
+3        36,547   5,629      555,898       met, 0.14 ns spare
+4        45,591   6,735      685,951       missed by 1.19 ns
 =======  =======  =========  ============  ==================================
 
 Each parser with its lane adds about 8,500 cells, and the input queue of six beats takes

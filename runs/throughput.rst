@@ -63,14 +63,17 @@ partition synthesis, standard-cell area (um2)           735,835         739,170
 partition synthesis, estimated slack                    +0.19 ns        +0.32 ns
 ``coef_store`` alone, cells / registers                 27,823 / 4,516  28,025 / 4,523
 ``coef_store`` alone, area (um2)                        431,684         433,860
+``coef_store`` alone, estimated slack                   +0.16 ns        +0.10 ns
 ======================================================  ==============  ==============
 
 The area grows by 0.5% in the store and 0.45% in the partition. The store has seven more
 registers, because the two buffers take the place of the stage and output registers and
 only their control is new. The partition's worst path by the estimate runs from
 ``u_synth_ctrl`` into the DC prediction of ``u_lift_v`` before and after, and that of the
-store alone runs through a parser. In the store alone the band reader's worst path has 1.38 ns
-to spare, and ``band_valid`` still leaves a flop.
+store alone runs through a parser. Both estimates trade spare time for area, so a change
+of 0.1 ns either way says little. In the store alone the band
+reader's worst path has 1.38 ns to spare by ideal clocks, and ``band_valid`` still leaves
+a flop.
 
 After the fix the lines alternate between about 1,336 and 1,467 cycles. The odd line is
 streamed during the Y pass and the even line is sent in the next front, so the composer
