@@ -54,15 +54,10 @@ the phases and reset times.
 ===============  ===============  ================================================================
 Run              Case             Checks
 ===============  ===============  ================================================================
-workload         workload         stream at the full ingress rate, every word compared, prints
-                                  ``FIGURE line_cycles N``, the mean ``core_clk`` cycles per line
-                                  from the start of output line 32 (slice row 4) to the start of
-                                  the last line. With no expected video (a transform outside the
-                                  envelope) it checks the single error pulse and prints no figure.
-                                  Its activity gives power.
-workload_legall  workload_legall  the workload picture at LeGall 5/3 depth 1, run and measured as
-                                  workload, so that the figure exists while 9/7 at depth 3 is
-                                  outside the envelope
+workload         workload         stream at the full ingress rate, the 9/7 depth 3 picture dropped
+                                  with one error pulse, the LeGall picture after it compared word
+                                  for word, prints ``FIGURE line_cycles N``. Its activity gives
+                                  power.
 paced            paced            stream paced at five words in eight cycles, every line one
                                   unbroken burst, every word compared
 wavelets         wavelets         full rate, bit-exact, one error pulse for each picture outside
@@ -77,6 +72,19 @@ corrupt          corrupt          oversized ``slice_y_length``, bit-exact, no er
 truncated        truncated        the cut picture output in full with one error pulse, the next
                                   picture bit-exact
 ===============  ===============  ================================================================
+
+Throughput figure
+-----------------
+
+The workload picture of the plan (1920 x 128, 9/7 depth 3, 2:1) is outside the supported
+envelope. The workload case therefore sends it first, coded at 8:1 because it is only
+discarded, and follows it with a LeGall 5/3 depth 1 picture of the same size at 2:1 under
+the same sequence header. The run checks the single error pulse of the dropped picture and
+measures the figure on the decoded one. ``FIGURE line_cycles N`` is the mean number of
+``core_clk`` cycles per output line of the decoded picture, from the start of its line 32
+(the first line of slice row 4) to the start of its last line. The first four slice rows
+are left out because their timing includes the start of the picture. The run fails if
+those lines are never seen.
 
 Reset runs
 ----------
@@ -166,37 +174,50 @@ The specification leaves these points open. The bench tests the reading given he
 Results
 -------
 
-The sign-off bench check on the RTL passed every run. The table gives its Verilator wall
-times, and the simulator's for the same runs with the kit's cell and SRAM models. Wall
-times vary by about a third with the load on the machine.
+The sign-off bench check on the RTL passed every run. The table gives the simulated time
+and the Verilator wall time of each run in two checks with four runs at a time, the first
+with the earlier cases and the second with the cases of this revision. Wall times vary by
+about a third with the load on the machine.
 
-===============  ======  ==============  =========  =========  =======================================
-Run              Result  Simulated time  Verilator  Simulator  Note
-===============  ======  ==============  =========  =========  =======================================
-workload         pass    1,242 us        3.3 s      9.4 s      one error pulse and no video
-paced            pass    2,212 us        10.0 s     37.6 s     two pictures, every line unbroken
-wavelets         pass    562 us          2.1 s      9.0 s      five error pulses
-chroma           pass    1,158 us        5.1 s      21.5 s
-config_change    pass    1,427 us        5.4 s      22.5 s     one error pulse
-reset_core       pass    1,173 us        5.0 s      21.2 s     2 of 6 pictures complete
-reset_rx         pass    1,256 us        5.2 s      23.4 s     3 of 6 pictures complete, 3 error pulses
-reset_vid        pass    1,787 us        8.2 s      30.6 s     4 of 6 pictures complete
-vid_slow         pass    410 us          1.9 s      8.2 s
-corrupt          pass    410 us          1.8 s      9.7 s
-truncated        pass    688 us          3.1 s      15.0 s     one error pulse
-===============  ======  ==============  =========  =========  =======================================
+===============  ======  =========  =========  =========  =========  ==========================================
+Run              Result  Earlier    Earlier    Current    Current    Note
+                         simulated  Verilator  simulated  Verilator
+===============  ======  =========  =========  =========  =========  ==========================================
+workload         pass    1,242 us   2.3 s      2,229 us   7.2 s      one error pulse, ``FIGURE line_cycles 1400``
+paced            pass    2,212 us   6.5 s      568 us     1.6 s      one picture, every line unbroken
+wavelets         pass    562 us     1.2 s      390 us     1.2 s      five error pulses
+chroma           pass    1,158 us   6.0 s      627 us     1.9 s
+config_change    pass    1,427 us   4.7 s      1,112 us   4.1 s      one error pulse
+reset_core       pass    1,173 us   4.0 s      900 us     3.5 s      2 of 6 pictures complete
+reset_rx         pass    1,256 us   4.8 s      1,026 us   2.6 s      3 of 6 pictures complete, 3 error pulses
+reset_vid        pass    1,787 us   9.3 s      1,511 us   4.8 s      4 of 6 pictures complete
+vid_slow         pass    410 us     1.3 s      400 us     1.2 s
+corrupt          pass    410 us     1.6 s      400 us     1.7 s
+truncated        pass    688 us     2.4 s      643 us     2.5 s      one error pulse
+===============  ======  =========  =========  =========  =========  ==========================================
 
-The reset runs also passed with seeds 2, 3 and 7, and every other run with seed 2. The
-eleven runs took 44 and 46 s together in Verilator in two checks, which is above the 40 s
-budget of the bench. The cases set this time, because the design simulates 210 to 470 us
-a second. The paced case alone takes a fifth of it.
+The eleven runs took 43.8 s together with the earlier cases and 32.2 s with the current
+ones. Four more checks of the current cases, made while the machine was more heavily
+loaded, gave 33.5, 36.8, 37.1 and 38.7 s. The reset runs also passed with seeds 2 and 3,
+and the workload, paced, chroma, config_change and truncated runs with seed 2. Every reset
+event of these runs met the situation it was meant for (ingress full with ``vid_clk``
+stopped, ingress empty, ingress partly full).
 
-``workload_legall`` is not in the list of runs. Run by hand, it passed in 7.6 s and printed
-``FIGURE line_cycles 1558``, which is above the limit of 1,525.
+A case's time follows its number of lines more than its width. A 16-line picture costs
+about 220 us whether it is 960 or 1920 pixels wide, because the partitions decode their
+stripes side by side and a line takes about 1,400 ``core_clk`` cycles. The decoded
+workload picture alone takes 1.75 ms of the 9.8 ms that all runs simulate. Narrow
+pictures still help where the partitions must back up, and they simulate faster in
+Verilator because less of the design is active.
+
+The simulator runs with the kit's cell and SRAM models were not repeated with the current
+cases.
 
 Limitations
 -----------
 
 The resets case holds six pictures, so the third ``core_rst_n`` and ``rx_rst_n`` event
-falls in the last picture and no picture follows it. The ``s_axis_tready`` low time is
+falls in the last picture and no picture follows it. Its first four pictures use stripes
+0 and 1 only, so the back-up behind a stopped ``vid_clk`` and the first two reset events
+leave the output FIFOs of stripes 2 and 3 empty. The ``s_axis_tready`` low time is
 reported (longest stall) but not limited.
