@@ -1,8 +1,8 @@
 Equivalence of the partition netlist
 ====================================
 
-The stitched netlist of ``vdec_stripe`` was proved equal to its RTL at commit fd5b187.
-The netlist is the one that the scan stitching stage writes from its database
+The stitched netlist of ``vdec_stripe`` was proved equal to its RTL at commits fd5b187 and
+971e47b. The netlist is the one that the scan stitching stage writes from its database
 (``build/vdec_stripe/6_stitch.v``), which is the last netlist of the CI flow. It holds the
 scan flops of the scan stage, the buffers of placement repair, the eight chains and their
 lockup latches. The RTL is read with the files of the partition's design file and
@@ -26,29 +26,30 @@ The proof holds under these conditions:
 Results
 -------
 
-The run at fd5b187 was made in a clean export of the commit with a plain ``build``
-folder, from synthesis onwards, with four threads. Earlier runs on the placed netlist
-(``5_place.v``, before the flow stitched the chains) passed at 12eb39d and 16b7deb with
-the same conditions and ``scan_out`` compared as a constant.
+The runs at fd5b187 and 971e47b were made in a clean export of the commit with a plain
+``build`` folder, from synthesis onwards, with four threads. Earlier runs on the placed
+netlist (``5_place.v``, before the flow stitched the chains) passed at 12eb39d and 16b7deb
+with the same conditions and ``scan_out`` compared as a constant. The last row gives the
+whole target, with the flow stages that it had to rerun.
 
-===========================================  ==================  ==================
-Item                                         placed, 12eb39d     stitched, fd5b187
-===========================================  ==================  ==================
-cells after placement                        53,300              52,366
-registers, RTL and netlist (bits)            7,872 and 7,815     7,872 and 7,823
-outputs compared                             60                  52
-SRAM pins compared                           1,144               1,144
-register inputs compared                     39,069              39,093
-result                                       equivalent          equivalent
-check alone, wall and CPU                    29 s, 62 s          33 s, 68 s
-peak memory                                  1.1 GB              1.1 GB
-target from synthesis on                     67 s                81 s
-===========================================  ==================  ==================
+=================================  ===============  =================  =================
+Item                               placed, 12eb39d  stitched, fd5b187  stitched, 971e47b
+=================================  ===============  =================  =================
+cells after placement              53,300           52,366             52,834
+registers, RTL and netlist (bits)  7,872 and 7,815  7,872 and 7,823    7,879 and 7,830
+outputs compared                   60               52                 52
+SRAM pins compared                 1,144            1,144              1,144
+register inputs compared           39,069           39,093             39,128
+result                             equivalent       equivalent         equivalent
+check alone, wall and CPU          29 s, 62 s       33 s, 68 s         31 s, 65 s
+peak memory                        1.1 GB           1.1 GB             1.1 GB
+whole target                       67 s             81 s               91 s
+=================================  ===============  =================  =================
 
 The 57 register bits of the RTL without a partner are bits that nothing reads, such as
 the top two bits of each parser's ``pending_addr`` (12 bits written, 10 used as the SRAM
 address). The proof shows that no output depends on them. The eight further registers
-of the stitched netlist are the lockup latches, which only the chains read.
+of the stitched netlists are the lockup latches, which only the chains read.
 
 Bad input
 ---------
