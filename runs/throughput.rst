@@ -92,14 +92,17 @@ workload is the LeGall picture, also passed every run:
    PASS  bench        17 of 17 items passed, 35 s
    figures: bench_line_cycles=1400
 
-The store unit bench passed with one to four parsers and for stripes 0, 2 and 3, the abort
-included.
+The LeGall case gave 1,400 with seeds 1, 2 and 3. The store unit bench passed with one to
+four parsers and for stripes 0, 2 and 3, and on the synthesized store with two parsers in
+four states, the abort included in every run. With the buffer check taken out of the read
+request, so that a group can overwrite the buffer being sent, it failed on the first
+request.
 
 Not checked
 -----------
 
-No layout was made with the change, so the timing rests on the synthesis estimate. The
-equivalence check and a netlist run of the store unit bench were not repeated. The
+No layout was made with the change, so the timing rests on the synthesis estimate, and
+the equivalence check was not repeated. The
 parsers are now busy for about 90% of a step in the inner stripes (index pass and band
 row decodes), against about 80% before, because the step is shorter. From step 5 on,
 every band row was ready when it was requested. At step 4 ``u_stripe2`` and ``u_stripe3``
