@@ -101,10 +101,9 @@ request.
 Not checked
 -----------
 
-No layout was made with the change, so the timing rests on the synthesis estimate, and
-the equivalence check was not repeated. The
-parsers are now busy for about 90% of a step in the inner stripes (index pass and band
-row decodes), against about 80% before, because the step is shorter. From step 5 on,
-every band row was ready when it was requested. At step 4 ``u_stripe2`` and ``u_stripe3``
-waited up to 1,971 cycles for slice row 1, which was still arriving, well before the
-measured lines.
+No layout was made with the change, so the timing rests on the synthesis estimate, and the
+equivalence check was not repeated. The parsers are now busy for about 90% of a step in
+the inner stripes (index pass and band row decodes), against about 80% before, because the
+step is shorter. From step 5 on, every band row was ready when it was requested. At step 4
+``u_stripe2`` and ``u_stripe3`` waited up to 1,971 cycles for slice row 1, which was still
+arriving, well before the measured lines.
