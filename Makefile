@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth place place-stripe stitch cts abstract top-synth top-place images parsers clean-build FORCE
+.PHONY: all synth place place-stripe stitch cts grt route finish gds abstract top-synth top-place images parsers clean-build FORCE
 
 BUILD := build
 FLOW_DIR := flow
@@ -74,7 +74,7 @@ abstract: $(ABSTRACT)/vdec_stripe.lef $(ABSTRACT)/vdec_stripe_slow.lib \
   $(ABSTRACT)/vdec_stripe_fast.lib $(ABSTRACT)/vdec_stripe_typ.lib
 top-synth: $(TOP)/1_synth.v
 top-place: $(TOP)/5_place.odb
-images: doc/images/vdec_stripe_placed.png doc/images/vdec_placed.png
+images: doc/images/vdec_stripe_placed.png doc/images/vdec_placed.png doc/images/vdec_stripe_routed.png
 
 # environment of every step of one design
 stage_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
@@ -177,9 +177,33 @@ endef
 
 $(eval $(call stripe_stage,stitch,5_place,6_stitch,scan stitching))
 $(eval $(call stripe_stage,cts,6_stitch,7_cts,clock tree))
+$(eval $(call stripe_stage,grt,7_cts,8_grt,global route))
+$(eval $(call stripe_stage,route,8_grt,9_route,detailed route))
+$(eval $(call stripe_stage,finish,9_route,final,fill and final netlist))
 
 stitch: $(STRIPE)/6_stitch.odb
 cts: $(STRIPE)/7_cts.odb
+grt: $(STRIPE)/8_grt.odb
+route: $(STRIPE)/9_route.odb
+finish: $(STRIPE)/final.odb
+gds: $(STRIPE)/final.gds $(STRIPE)/synth.v
+
+# sign-off reads the synthesized netlist under its own name
+$(STRIPE)/synth.v: $(STRIPE)/1_synth.v
+	cp $< $@
+
+# the kit's cell and sram layouts merged into the routed DEF
+KLAYOUT := klayout -zz
+STREAM_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+STD_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+vdec_stripe_GDS := $(KIT_REF)/sg13g2_sram/gds/$(SRAM_SP).gds
+
+$(STRIPE)/final.gds: $(STRIPE)/final.odb $(FLOW_DIR)/gds.py
+	@echo "vdec_stripe: stream"
+	@$(KLAYOUT) -r $(FLOW_DIR)/gds.py -rd design_def=$(STRIPE)/final.def -rd out_gds=$@ \
+	  -rd layer_map=$(STREAM_MAP) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(vdec_stripe_MACRO_LEFS)" \
+	  -rd gds_files="$(STD_GDS) $(vdec_stripe_GDS)" \
+	  > $(STRIPE)/logs/11_gds.log 2>&1 || (tail -20 $(STRIPE)/logs/11_gds.log; false)
 
 # pictures of the placed levels
 # the partition is tall and dense, the top wide and sparse
@@ -194,6 +218,15 @@ doc/images/%_placed.png: $(BUILD)/%/5_place.odb $(FLOW_DIR)/image.tcl
 	@env $(call stage_env,$*) IMAGE_FILE=$@ IMAGE_WIDTH=$($*_IMAGE_WIDTH) $(IMAGE) $(FLOW_DIR)/image.tcl \
 	  > $(BUILD)/$*/logs/image.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image.log; false)
 	@test -s $@ || (echo "$*: no picture written, see $(BUILD)/$*/logs/image.log"; false)
+
+doc/images/vdec_stripe_routed.png: $(STRIPE)/final.odb $(FLOW_DIR)/image.tcl
+	@echo "vdec_stripe: routed picture"
+	@mkdir -p $(@D)
+	@rm -f $@
+	@env $(call stage_env,vdec_stripe) IMAGE_FILE=$@ IMAGE_WIDTH=$(vdec_stripe_IMAGE_WIDTH) \
+	  IMAGE_DEF=$(STRIPE)/final.def $(IMAGE) $(FLOW_DIR)/image.tcl \
+	  > $(STRIPE)/logs/image_routed.log 2>&1 || (tail -20 $(STRIPE)/logs/image_routed.log; false)
+	@test -s $@ || (echo "vdec_stripe: no picture written, see $(STRIPE)/logs/image_routed.log"; false)
 
 # one row of runs/runs.csv from the reports of a placed level
 row-%: $(BUILD)/%/5_place.odb

@@ -3,6 +3,10 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/5_place.def
+if {[info exists ::env(IMAGE_DEF)]} {
+  read_def $::env(IMAGE_DEF)
+} else {
+  read_def $::env(RESULTS_DIR)/5_place.def
+}
 
 save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_FILE)

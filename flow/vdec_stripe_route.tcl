@@ -23,3 +23,18 @@ set setup_margin 0.1
 set hold_margin 0.05
 set sram_hold_uncertainty 0.15
 
+# global route
+set route_adjustments {Metal2 0.1 Metal3 0.05 Metal4-Metal5 0.0}
+set route_congestion_iterations 150
+set route_setup_margin 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# detailed route
+set route_bottom_layer Metal1
+set route_top_layer Metal5
+set route_iterations 64
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
