@@ -80,16 +80,14 @@ streamed during the Y pass and the even line is sent in the next front, so the c
 waits for every other line. The step is now set by the DC rows (544 values at two cycles
 each) and the three passes.
 
-The top-level bench passed all eleven runs in the simulator and in the sign-off bench
-check (Verilator), on the RTL, bench and cases of commit 5df53e0. There the workload case
-still holds the dropped Deslauriers-Dubuc picture, so the figure comes from the LeGall
-case run on its own (1,400). The sign-off check on the reworked cases of that time, whose
-workload is the LeGall picture, also passed every run:
+On commit 6368b0c, whose workload case follows the dropped Deslauriers-Dubuc picture with
+the LeGall picture, the top-level bench passed all eleven runs in the simulator and in
+the sign-off bench check (Verilator), and the workload run printed 1,400 in both:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  bench        17 of 17 items passed, 35 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        17 of 17 items passed, 39 s
    figures: bench_line_cycles=1400
 
 The LeGall case gave 1,400 with seeds 1, 2 and 3. The store unit bench passed with one to
