@@ -1,6 +1,9 @@
 .PHONY: ci check-targets check-targets-bad
 
 CI_DIR := build/ci
+
+# the bench passes, so every landing also draws mutants at both levels
+CI_JOBS ?= 12
 CI_STRIPE_PLACED ?= build/vdec_stripe/6_stitch.def
 CI_TOP_SYNTH ?= build/vdec/1_synth.v
 comma := ,
@@ -25,8 +28,8 @@ ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
 	@$(call ci_step,lock,signoff lock)
-	@$(call ci_step,bench-stripe,signoff run signoff/vdec_stripe.toml --only lock$(comma)design$(comma)bench)
-	@$(call ci_step,bench-top,signoff run signoff/vdec.toml --only lock$(comma)design$(comma)bench)
+	@$(call ci_step,bench-stripe,signoff run signoff/vdec_stripe.toml -j $(CI_JOBS) --only lock$(comma)design$(comma)bench$(comma)mutants)
+	@$(call ci_step,bench-top,signoff run signoff/vdec.toml -j $(CI_JOBS) --only lock$(comma)design$(comma)bench$(comma)mutants)
 	@$(call ci_step,place-stripe,$(MAKE) place-stripe stitch)
 	@$(call ci_step,eqcheck-stripe,$(MAKE) eqcheck-stripe)
 	@$(call ci_step,early-stripe,signoff run signoff/vdec_stripe.toml --early $(CI_STRIPE_PLACED))
