@@ -51,6 +51,7 @@ vdec_stripe_MACRO_LIBS_typ := $(call sram_lib,$(SRAM_SP),typ)
 vdec_stripe_PARAMETERS := $(if $(PARSERS),PARSERS=$(PARSERS))
 vdec_stripe_BLACKBOXES :=
 vdec_stripe_LEVEL := stripe
+vdec_stripe_PLACE := place.tcl
 vdec_stripe_SDC ?= constraints/vdec_stripe_func.sdc
 
 # top, with the partition as a macro
@@ -63,6 +64,7 @@ vdec_MACRO_LIBS_typ := $(call sram_lib,$(SRAM_DP),typ) $(ABSTRACT)/vdec_stripe_t
 vdec_PARAMETERS :=
 vdec_BLACKBOXES := vdec_stripe
 vdec_LEVEL := top
+vdec_PLACE := place_top.tcl
 vdec_SDC ?= constraints/vdec_func.sdc
 
 all: place abstract
@@ -127,12 +129,12 @@ $(BUILD)/$(1)/4_pdn.odb: $(BUILD)/$(1)/stamps/pdn.sha
 	  > $(BUILD)/$(1)/logs/4_pdn.log 2>&1 || (tail -20 $(BUILD)/$(1)/logs/4_pdn.log; false)
 
 $(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/4_pdn.odb FORCE
-	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $($(1)_SDC) $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/place.tcl \
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $($(1)_SDC) $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/$($(1)_PLACE) \
 	  $(FLOW_DIR)/read_constraints.tcl
 
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/stamps/place.sha
 	@echo "$(1): placement"
-	@env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/place.tcl \
+	@env $(call stage_env,$(1)) $(PNR) $(FLOW_DIR)/$($(1)_PLACE) \
 	  > $(BUILD)/$(1)/logs/5_place.log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/5_place.log; false)
 endef
 

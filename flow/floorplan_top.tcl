@@ -91,27 +91,85 @@ foreach box $fifo_boxes {
 }
 cut_rows -halo_width_x $fifo_halo -halo_width_y $fifo_halo
 
-# the video side is fenced between the two middle fifos; the rest finds its
-# strip by its wires, the ingress and dealer south and the fifo control north
-set gap_x0 [expr {[lindex $fifo_boxes 1 2] + $fifo_halo}]
-set gap_x1 [expr {[lindex $fifo_boxes 2 0] - $fifo_halo}]
-set video_box [list $gap_x0 [expr {$row_y1 + $partition_halo}] $gap_x1 $core_y1]
-set region [odb::dbRegion_create $block video]
-$region setRegionType INCLUSIVE
-lassign [to_dbu $video_box] bx0 by0 bx1 by1
-odb::dbBox_create $region $bx0 $by0 $bx1 $by1
-set group [odb::dbGroup_create $region video]
-set members 0
-foreach inst [$block getInsts] {
-  foreach pattern $video_units {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
-      break
+# each net between neighbouring partitions gets one fixed buffer in the top
+# full row below its channel, and no other. an edge port is too weak for its
+# neighbour's input, and a buffer that repair puts in a channel, which has no
+# rows, is legalized far away
+set partition_y0 [expr {round($row_y0 * $dbu)}]
+set buffer_width [[$db findMaster $channel_buffer] getWidth]
+set channel_buffers 0
+foreach west_name [lrange $partitions 0 end-1] east_name [lrange $partitions 1 end] {
+  set west [$block findInst $west_name]
+  set east [$block findInst $east_name]
+  set nets {}
+  foreach iterm [$east getITerms] {
+    if {[$iterm getNet] ne "NULL" && [string match $channel_ports [[$iterm getMTerm] getName]]} {
+      lappend nets [$iterm getNet]
     }
   }
+  set channel_centre [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]
+  set x0 [expr {$channel_centre - [llength $nets] * $buffer_width / 2}]
+  set x1 [expr {$x0 + [llength $nets] * $buffer_width}]
+  set buffer_row ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $partition_y0 && [$box xMin] <= $x0 && [$box xMax] >= $x1 &&
+        ($buffer_row eq "" || [$box yMin] > [[$buffer_row getBBox] yMin])} {
+      set buffer_row $row
+    }
+  }
+  set row_box [$buffer_row getBBox]
+  set x [expr {$x0 - ($x0 - [$row_box xMin]) % [[$buffer_row getSite] getWidth]}]
+  foreach net $nets {
+    set buffer [insert_buffer -buffer_cell $channel_buffer -net [$net getName] \
+      -buffer_name channel_buffer -net_name channel_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setOrient [$buffer_row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    set x [expr {$x + $buffer_width}]
+    incr channel_buffers
+  }
 }
-puts "video band: $members cells"
+puts "buffers between partitions: $channel_buffers"
+
+proc fence {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign [to_dbu $box] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "fence $name: $members cells"
+}
+
+# the video side is fenced between the two middle fifos
+set gap_x0 [expr {[lindex $fifo_boxes 1 2] + $fifo_halo}]
+set gap_x1 [expr {[lindex $fifo_boxes 2 0] - $fifo_halo}]
+fence video [list $gap_x0 [expr {$row_y1 + $partition_halo}] $gap_x1 $core_y1] $video_units
+
+# the front end is fenced into the south strip. unfenced, the global placer
+# leaves some of the parser over the partition row, and legalization splits it
+# between the strips. the rows above the fence are left free for the port
+# buffers and the repair buffers, which belong to no unit
+set lane_y0 [expr {$row_y0 - $partition_halo - $row_height * $south_lane_rows}]
+fence front [list $core_x0 $core_y0 $core_x1 $lane_y0] $front_units
 
 # pins at the middle of the south edge and in the video gap on the north edge
 set placed_ports {}

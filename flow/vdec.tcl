@@ -8,6 +8,8 @@ set partition_master vdec_stripe
 set partitions {u_stripe0 u_stripe1 u_stripe2 u_stripe3}
 set partition_channel 37.8
 set partition_halo 6.0
+set channel_ports dc_in_*
+set channel_buffer sg13g2_buf_4
 
 set south_strip 150.0
 set north_strip 500.0
@@ -16,7 +18,10 @@ set fifo_master RM_IHPSG13_2P_1024x32_c2_bm_bist
 set fifos {u_ofifo0 u_ofifo1 u_ofifo2 u_ofifo3}
 set fifo_halo 8.0
 
-set video_units {u_composer/* u_video_out/*}
+set video_units {u_composer/* u_video_out/* u_clock_reset/u_vid_*}
+set front_units {u_ingress/* u_header_parser/* u_config_regs/* u_slice_dealer/* u_clock_reset/u_core_*
+  u_clock_reset/u_rx_*}
+set south_lane_rows 8
 
 set south_centre_pins {s_axis_* scan_* core_clk core_rst_n rx_clk rx_rst_n}
 set north_centre_pins {vid_*}
