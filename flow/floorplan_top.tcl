@@ -147,16 +147,24 @@ proc fence {name box patterns} {
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   set members 0
+  set unmatched $patterns
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
         incr members
+        set unmatched [lsearch -all -inline -exact -not $unmatched $pattern]
         break
       }
     }
   }
   puts "fence $name: $members cells"
+
+  # a unit renamed in the rtl would otherwise float free
+  if {[llength $unmatched] > 0} {
+    puts "error: fence $name: no cell matches $unmatched"
+    exit 1
+  }
 }
 
 # the video side is fenced between the two middle fifos
