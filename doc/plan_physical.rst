@@ -8,8 +8,8 @@ The physical design has two levels. Each of the four partitions ``u_stripe0`` to
 above them. This document gives the floorplan, power grid and clock plan of both levels as
 the flow builds them, and derives their sizes. The plan they follow is in
 *Sevillana-VDEC implementation plan*, sections "Floorplan", "Clock trees" and "Power grid".
-The figures below come from the clean run of commit 5a2bc92 (``runs/runs.csv``, runs S5
-and T5), with the RTL default of two parsers.
+The partition's figures below come from the clean run of commit 5a2bc92 (``runs/runs.csv``,
+run S5), with the RTL default of two parsers, and the top's from run T10 of commit 9385e5a.
 
 .. image:: images/vdec_stripe_placed.png
    :width: 160
@@ -31,7 +31,7 @@ floorplan               ``flow/floorplan_stripe.tcl``,                  ``2_floo
                         ``flow/floorplan_top.tcl``
 scan swap               ``flow/scan.tcl``                               ``3_scan.odb``, ``.def``
 power grid              ``flow/pdn_stripe.tcl``, ``flow/pdn_top.tcl``   ``4_pdn.odb``, ``.def``
-placement               ``flow/place.tcl``                              ``5_place.odb``, ``.def``
+placement               ``flow/place.tcl``, ``flow/place_top.tcl``      ``5_place.odb``, ``.def``
 partition abstract      ``flow/abstract.tcl``,                          ``abstract/vdec_stripe.lef``,
                         ``flow/timing_view.tcl``                        ``vdec_stripe_{slow,fast,typ}.lib``
 ======================  ==============================================  =================================
@@ -198,35 +198,62 @@ least the 5.4 mm of the implementation plan.
 =============================  ====================================
 Quantity                       Value
 =============================  ====================================
+partition                      1,247.4 x 2,494.8 um
 south strip                    151.2 um (40 rows)
-partition row                  2,343.6 um
+partition row                  2,494.8 um
 north strip                    499.0 um
-core margins                   11.34 um at each edge
-die height                     3,016.4 um
-die width (2:1)                6,033.1 um
-partition row width            4 x 1,171.8 + 3 x 37.8 = 4,800.6 um
+core margins                   10.08 um (x), 11.34 um (y)
+die height                     3,167.64 um
+die width (2:1)                6,335.52 um
+partition row width            4 x 1,247.4 + 3 x 37.8 = 5,103.0 um
 =============================  ====================================
 
 Partition row
 -------------
 
 The partitions stand unturned in a row at the centre, 37.8 um apart, from x = 616.32 um
-at a pitch of 1,209.6 um (16 strap pitches). The rows of the whole band that the
+at a pitch of 1,285.2 um (17 strap pitches). The rows of the whole band that the
 partitions span are removed, from edge to edge of the core, so no cell is placed beside or
-between the partitions. The sides, 606 um each, carry only the power grid and the scan
+between the partitions. The sides, about 606 um each, carry only the power grid and the scan
 wiring.
+
+The partitions pass the ``dc_`` chain from the east edge of one to the west edge of the
+next, straight across the channel. A partition's ``dc_out_`` port is too weak to drive its
+neighbour's ``dc_in_`` pin alone, and a buffer that repair puts in a channel has no row to
+land on. The floorplan therefore inserts one ``sg13g2_buf_4`` on each of these 54 nets,
+fixed in the top full row of the south strip (y = 147.42 um) below its channel, and marks
+the buffers and their nets so that no later step changes them.
 
 Output FIFOs and strips
 -----------------------
 
 Each FIFO (685.49 x 385.37 um) is centred over its partition, flush with the north edge
 of the core and unturned, so its pins face down into the 113.6 um between it and the
-partition, where ``ofifo_ctrl`` and the capture flops sit. ``u_composer`` and
-``u_video_out`` are fenced into the gap between ``u_ofifo1`` and ``u_ofifo2`` (x 2,762.8
-to 3,270.9 um). The other top cells are not fenced. A cell left free in a closed band
-would be pushed to either strip at random, which the removed rows prevent, and the
-ingress, the header parser, the configuration registers and the dealer go to the south
-strip by their wires.
+partition, where ``ofifo_ctrl`` and the capture flops sit.
+
+The strips hold two fences. Their members must stay inside, and no other cell may enter.
+
+=====  =========================================================  ==============================
+Fence  Members                                                    Box
+=====  =========================================================  ==============================
+front  ``u_ingress``, ``u_header_parser``, ``u_config_regs``,     full core width,
+       ``u_slice_dealer``, the ``core_clk`` and ``rx_clk`` reset  y 11.34 to 126.3 um
+       synchronizers and clock muxes
+video  ``u_composer``, ``u_video_out``, the ``vid_clk`` reset     x 2,876.05 to 3,459.52 um,
+       synchronizer and clock mux                                 y 2,663.34 um to the core edge
+=====  =========================================================  ==============================
+
+The front fence stops 8 rows below the top of the south strip. Those rows take the port
+buffers and the buffers that repair adds outside any unit. Without the front fence, the
+global placer leaves part of the header parser over the partition row, and legalization
+splits it between the strips (``runs/top_placement.rst``). The ``ofifo_ctrl`` units are not
+fenced and stay beside their FIFOs by their wires. The front members fill 36% of their
+fence, and the video members 31% of theirs.
+
+The top's placement script differs from the partition's in one step. After the first
+legalization it repairs slew and load once more and legalizes again, because the buffers
+that the first repair put on nets between the strips were moved from over the partition
+row to the strips' edges.
 
 Pins
 ----
@@ -263,7 +290,7 @@ partition the tree has three roots below the port: the free clock (2,926 pins on
 SRAM clock pins included), ``u_gate_h`` in front of the horizontal lifting (1,069 pins) and
 the parsers' gate ``u_store/u_parser_gate`` (1,917 pins). Liberty's fanout limit of 8 binds
 the leaves of all three. At the top, the tree runs along the south strip to the four
-partition pins, 1,209.6 um apart, and up through one of the 37.8 um channels to the north
+partition pins, 1,285.2 um apart, and up through one of the 37.8 um channels to the north
 strip.
 
 Results at placement
@@ -274,17 +301,18 @@ Slow corner, 5% derates, 0.292 ns setup uncertainty, functional constraints, ide
 =====================================  ==================  ==================
 Figure                                 ``vdec_stripe``     ``vdec``
 =====================================  ==================  ==================
-standard cells, placed                 47,173              23,365
-standard-cell area                     777,242 um2         430,659 um2
-utilization over the rows              50.2%               16.1%
-worst setup slack                      +0.805 ns           -0.904 ns
-worst setup slack, ``core_clk``        +0.805 ns           +0.134 ns
-worst hold slack (not repaired)        -0.645 ns           -0.644 ns
-trial global route, tracks lacking     16,665              0
+standard cells, placed                 47,173              24,633
+standard-cell area                     777,242 um2         448,834 um2
+utilization over the rows              50.2%               15.7%
+worst setup slack                      +0.805 ns           +1.180 ns
+worst setup slack, ``core_clk``        +0.805 ns           +1.180 ns
+worst hold slack (not repaired)        -0.645 ns           -0.632 ns
+trial global route, tracks lacking     16,665              10
 =====================================  ==================  ==================
 
-The top's worst path is ``core_rst_n`` to ``s_axis_tready``, which the reset's 9.7 ns
-``set_max_delay`` and the port's 10.4 ns output delay make impossible for any placement.
+The top's worst path is the read of ``u_ofifo3`` into ``u_ofifo_ctrl3``. The top has no
+slew or capacitance violation, and its 10 tracks of congestion are over the adjusted
+capacity only, with free tracks left.
 The partition's congestion, and what one parser does to it, is in ``runs/congestion.rst``.
 Not yet checked at this stage: the clock trees, hold, routing, antennas, IR drop and every
 sign-off figure.

@@ -19,3 +19,7 @@ S9,84ceb09,vdec_stripe,placed,53283,894049,46.8,0.473,0.000,-0.635,10246,not rou
 T6,84ceb09,vdec,placed,,,,,,,,,"placement stopped: 72 unconstrained endpoints at the partitions' dc_in_ and dc_out_ready pins, which the top RTL leaves unconnected"
 S10,84ceb09 + mouth blockages,vdec_stripe,placed,53499,895965,46.9,0.338,0.000,-0.608,7866,not routed,"soft blockages over the channel mouths; 7866 tracks over the adjusted capacity but none over the free tracks, so the trial route ends without congestion"
 S11,7271629,vdec_stripe,placed,54034,905090,47.4,0.022,0.000,-0.633,8450,not routed,"HEAD flow with mouth blockages on newer RTL; stand-in dc_ delays; worst path is the parser bit-pointer loop"
+T7,f41f8a8,vdec,placed,26880,471241,16.5,-21.103,-313.064,-0.647,,not routed,"top RTL of 6818873; parser cells left over u_stripe3 by the global placer and split between the strips; 91 slew and 32 capacitance violations; runs/top_placement.rst"
+T8,f41f8a8 + edits,vdec,placed,24632,449501,15.7,0.013,0.000,-0.627,,not routed,"front end fenced into the south strip; 22 slew violations at the partitions' dc_in_ pins, whose repair buffers were legalized into the strips"
+T9,f41f8a8 + edits,vdec,placed,24538,447674,15.7,1.180,0.000,-0.632,,not routed,"plus one fixed buffer for each net between partitions and the reset synchronizers fenced; 2 slew violations on nets between the strips"
+T10,9385e5a,vdec,placed,24633,448834,15.7,1.180,0.000,-0.632,10,not routed,"plus a second repair after legalization; no slew or capacitance violation; overflow is over the adjusted capacity only, with free tracks left"

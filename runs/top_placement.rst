@@ -69,3 +69,84 @@ crosses the 2.3 mm row in one piece, through a channel or over a partition on To
 with no repeater. A few repeater rows in the channel between ``u_stripe1`` and
 ``u_stripe2``, which the ``core_clk`` tree also climbs, would bound it. The channels are
 kept plain for now.
+
+Front end split across the partition row
+----------------------------------------
+
+With the top RTL of commit 6818873 the placed top missed ``core_clk`` by 21.1 ns (T7). The
+failing paths are the parser's slice byte division loop, from ``remainder`` to
+``dividend``, and nearly every gate on them drives about 0.45 pF::
+
+    Cap     Slew    Delay     Time   Description
+                    0.319    0.319 ^ u_header_parser/remainder[7]$_DFFE_PP_/Q
+    0.450   4.098   2.779    3.544 v u_header_parser/_09085_/Y (sg13g2_nand2_1)
+    0.451   6.652   4.566    8.110 ^ u_header_parser/_09086_/Y (sg13g2_o21ai_1)
+    0.444   5.162   7.733   15.843 v u_header_parser/_09089_/Y (sg13g2_xnor2_1)
+    0.460   6.990   8.787   24.630 ^ u_header_parser/_09094_/Y (sg13g2_o21ai_1)
+    ...
+                                   -21.103   slack (VIOLATED)
+
+The global placer stopped at its overflow target with 443 of the parser's cells still over
+``u_stripe2`` and ``u_stripe3``, where there are no rows, and legalization moved each of
+them to the nearer strip. The loop ended up in both strips (``_09085_`` and ``_09086_`` at
+y = 2,669 um, ``_09089_`` and ``_09095_`` at y = 144 um), joined by wires of 2.5 mm that
+repair could not buffer, since any buffer on them also lands over the row. The
+configuration registers were split in the same way (1,519 cells north, 1,435 south).
+Repair left 91 slew and 32 capacitance violations.
+
+Three changes fix it, each found by the run that it follows:
+
+* The front end (``u_ingress``, ``u_header_parser``, ``u_config_regs``, ``u_slice_dealer``
+  and the ``core_clk`` and ``rx_clk`` reset synchronizers and clock muxes) is fenced into
+  the south strip up to 8 rows below its top, and the ``vid_clk`` ones join the video
+  fence. The free rows above the fence take the port buffers and the repair buffers, which
+  belong to no unit. This alone met timing (T8), but repair then buffered the 54 nets
+  between neighbouring partitions, and legalization moved those buffers up to 1.5 mm into
+  the strips (slew 3.57 ns against 1.86 ns at ``u_stripe2/dc_in_data[10]``).
+* Each net between neighbouring partitions gets one ``sg13g2_buf_4`` in the floorplan,
+  fixed in the top full row of the south strip below its channel (y = 147.42 um), and
+  repair leaves the net and the buffer alone. A buffer is needed because a partition's
+  ``dc_out_data`` port drives its neighbour's ``dc_in_data`` pin (0.279 pF) at 2.89 ns of
+  slew when the two are joined straight across the channel. In the first run with these
+  buffers, the two flops of the ``core_clk`` reset synchronizer were placed in different
+  strips (3.48 ns of slew at ``held``), which is why the synchronizers are fenced (T9).
+* The top's placement script (``flow/place_top.tcl``) repairs again after legalization and
+  legalizes once more. In T9 two nets from the south strip to the north one still failed
+  (2.77 and 2.52 ns), because repair had sized their drivers for buffers over the row that
+  legalization then moved to the strips' edges. The second repair resized 54 cells and
+  added 95 buffers, which legalization placed without moving any cell.
+
+===================================  ============  ============  ============  ============
+Figure                               T7            T8            T9            T10
+===================================  ============  ============  ============  ============
+worst setup slack                    -21.103 ns    +0.013 ns     +1.180 ns     +1.180 ns
+total negative slack                 -313.064 ns   0             0             0
+slew violations after repair         91            22            2             0
+capacitance violations after repair  32            0             0             0
+standard cells                       26,880        24,632        24,538        24,633
+utilization over the rows            16.5%         15.7%         15.7%         15.7%
+largest legalization move            1,304.7 um    1,497.1 um    1,427.6 um    1,427.6 um
+worst hold slack (not repaired)      -0.647 ns     -0.627 ns     -0.632 ns     -0.632 ns
+===================================  ============  ============  ============  ============
+
+T10 is ``make top-place`` on commit 9385e5a, with the partition abstract of the same
+afternoon and an unchanged outline (6,335.52 x 3,167.64 um). Its worst path reads
+``u_ofifo3`` (7.789 ns from clock to ``B_DOUT[0]``) into ``u_ofifo_ctrl3/read_word[0]``
+through one repair buffer. The trial global route (``make congestion-vdec``) ends without
+overflow: 9 gcell edges in the south strip are 10 tracks over the adjusted capacity in
+all, and each has free tracks left.
+
+The largest legalization move is still 1,427.6 um. Repair puts its buffers for nets
+between the strips (the core reset tree, the configuration registers to the composer)
+over the partition row, and legalization moves them to the strips' edges. Such a net
+crosses the row in one piece, and after the second repair it meets its limits in the
+placement estimate, but its routed parasitics are not yet checked. Repeater rows in the
+channels were tried and dropped. A channel lies under one TopMetal1 strap only (of
+``VDD``), which left the ``VSS`` rails of those rows unconnected, and a Metal4 pair up
+each channel stopped the grid generator, which reported channels that it could not repair.
+
+The buffers between partitions work around the partition's weak ``dc_out_`` ports and
+heavy ``dc_in_`` pins, which are better mended inside the partition. The floorplan stops
+if a fence pattern matches no cell, and was seen to stop on a pattern (``u_front_end/*``)
+that matches nothing. Clock trees, hold repair, routing and extraction of the top are not
+done.
