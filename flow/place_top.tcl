@@ -75,9 +75,9 @@ report_tns -digits 3 >> $reports/5_global_slack.txt
 
 detailed_placement
 
-# nets between the strips cross the partition row, which has no rows, so the
-# buffers that repair put along them were legalized to the strips' edges and
-# their drivers now see the full crossing; a second repair sizes for that
+# repair once more, because legalization moved the buffers on nets between the
+# strips from over the partition row to the strips' edges, and their drivers
+# now see the whole crossing
 estimate_parasitics -placement
 repair_design
 detailed_placement
