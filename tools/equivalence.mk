@@ -1,11 +1,11 @@
-.PHONY: eqcheck-stripe
+.PHONY: equiv-stripe
 
 # the stitched partition against its rtl, with scan_en held low; scan_out is
 # tied low in the rtl and driven by the chains in the netlist, so it is left out
 EQ_NETLIST ?= $(STRIPE)/6_stitch.v
 EQ_BUDGET_S ?= 300
 
-eqcheck-stripe: $(STRIPE)/6_stitch.odb
+equiv-stripe: $(STRIPE)/6_stitch.odb
 	@echo "vdec_stripe: equivalence"
 	@env DESIGN=vdec_stripe NETLIST=$(EQ_NETLIST) STAGES=$(STRIPE)/1_stages WORK_DIR=$(STRIPE)/eq \
 	  RTL_FILES="$(vdec_stripe_RTL)" PARAMETERS="$(vdec_stripe_PARAMETERS)" \
