@@ -15,7 +15,7 @@ CHECK_TARGETS = python3 flow/check_targets.py --level stripe --def $(CI_STRIPE_P
 
 # the bad case must fail, and for the two faults planted in it
 CHECK_TARGETS_BAD = mkdir -p $(CI_DIR) \
-  && { python3 flow/check_targets.py --level stripe --def tests/cases/targets_bad/placed.def \
+  && { python3 flow/check_targets.py --level stripe --def tests/cases/targets_bad/placed_def.txt \
          --settings flow/vdec_stripe.tcl > $(CI_DIR)/targets_bad.txt; test $$? -eq 1; } \
   && grep -q '^FAIL  stack/layout  u_coef1 is MX$(comma) not R0' $(CI_DIR)/targets_bad.txt \
   && grep -q '^FAIL  pins/sides .*pix_data\[0\] on south' $(CI_DIR)/targets_bad.txt
@@ -31,7 +31,7 @@ ci:
 	@$(call ci_step,bench-stripe,signoff run signoff/vdec_stripe.toml -j $(CI_JOBS) --only lock$(comma)design$(comma)bench$(comma)mutants)
 	@$(call ci_step,bench-top,signoff run signoff/vdec.toml -j $(CI_JOBS) --only lock$(comma)design$(comma)bench$(comma)mutants)
 	@$(call ci_step,place-stripe,$(MAKE) place-stripe stitch)
-	@$(call ci_step,eqcheck-stripe,$(MAKE) eqcheck-stripe)
+	@$(call ci_step,equiv-stripe,$(MAKE) equiv-stripe)
 	@$(call ci_step,early-stripe,signoff run signoff/vdec_stripe.toml --early $(CI_STRIPE_PLACED))
 	@$(call ci_step,abstract-stripe,$(MAKE) abstract)
 	@$(call ci_step,synth-top,$(MAKE) top-synth)
