@@ -20,6 +20,10 @@ proc cell_area {block} {
   return $area
 }
 
+# port buffers, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
 # tree
 set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_leaf_size -sink_clustering_max_diameter $clock_leaf_diameter]
@@ -73,7 +77,7 @@ report_worst_slack -max -digits 3 > $reports/7_cts_before_repair.txt
 report_worst_slack -min -digits 3 >> $reports/7_cts_before_repair.txt
 
 # setup
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 

@@ -44,7 +44,7 @@ report_worst_slack -min -digits 3 >> $reports/8_grt_before_repair.txt
 
 # repair on the routes, hold with the shift paths and sram margin as after the tree
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]
 set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins $sram_clock_pins]

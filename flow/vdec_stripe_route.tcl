@@ -8,6 +8,9 @@ set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set sync_first_stages {u_reset_sync/meta*}
 
+# port buffers
+set port_buffer sg13g2_buf_2
+
 # clock tree
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
@@ -19,6 +22,10 @@ set sram_clock_early 0.05
 set sram_clock_steps 4
 
 # repair after the tree
+# extraction reads the sram data wires up to 1.7 times the estimate, so
+# slew and load are repaired with wide margins
+set slew_margin 30
+set cap_margin 45
 set setup_margin 0.1
 set hold_margin 0.05
 set sram_hold_uncertainty 0.15
