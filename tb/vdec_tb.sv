@@ -28,6 +28,9 @@ module vdec_tb;
   // ingress fifo (16 words), its input registers and the picture header hold fewer
   localparam int DEALT_MARGIN = 64;
 
+  // one 1920-pixel line every 103 MHz / (60 x 1125) core cycles
+  localparam int LINE_CYCLES_LIMIT = 1525;
+
   logic core_clk = 1'b0;
   logic rx_clk = 1'b0;
   logic vid_clk = 1'b0;
@@ -868,12 +871,17 @@ module vdec_tb;
   endfunction
 
   function automatic void finish_run();
+    int line_cycles;
+
     $display("%0d stream words accepted, %0d video words, %0d of %0d pictures complete, %0d vid_error pulses, longest ingress stall %0d cycles, end at %0.1f us",
              accepted_words, video_received, count_done(), picture_count, error_pulses, longest_stall, $realtime / 1000.0);
     if (measure_lines && video_words > 0) begin
-      if (figure_lines > 0)
-        $display("FIGURE line_cycles %0d", int'((figure_end - figure_start) / (core_period * 1.0ns) / figure_lines));
-      else if (meta_lines > meta_first_line_row4 + 1)
+      if (figure_lines > 0) begin
+        line_cycles = int'((figure_end - figure_start) / (core_period * 1.0ns) / figure_lines);
+        $display("FIGURE line_cycles %0d", line_cycles);
+        if (line_cycles > LINE_CYCLES_LIMIT)
+          fail($sformatf("%0d core cycles a line, more than %0d", line_cycles, LINE_CYCLES_LIMIT));
+      end else if (meta_lines > meta_first_line_row4 + 1)
         fail($sformatf("line %0d and a later line of picture 0 were never seen", meta_first_line_row4));
     end
     if (error_total == 0)
