@@ -83,8 +83,9 @@ def case_config_change():
 
 
 def case_resets():
-    # narrow pictures shorten the reset runs, and the last two use every stripe after a reset
-    widths = [960, 960, 960, 960, 1920, 1920]
+    # narrow pictures shorten the reset runs, pictures 1 and 3 reach stripe 3 when the first
+    # events abort them, and the last two use every stripe after a reset
+    widths = [960, 1536, 960, 1536, 1920, 1920]
     pictures = [(PictureSettings(width, 16, LEGALL, 1), 40 + index, index % 2 == 0, None)
                 for index, width in enumerate(widths)]
     return sequence_of(pictures, header_each=True), {}
@@ -107,6 +108,37 @@ def case_saturation():
         (PictureSettings(1920, 16, LEGALL, 1, extreme_slices=extreme), 71, False, None),
     ]
     return sequence_of(pictures), {}
+
+
+def padding_without_tlast(writer):
+    """A padding unit that only next_parse_offset ends, 71 bytes long, whose payload holds
+    three complete parse info headers of high-quality pictures on word boundaries."""
+    fake = encoder.parse_info(0xE8, 16, 0) + bytes(3)
+    payload = bytes(3) + fake * 3 + b"\xff" * 7
+    data = encoder.parse_info(0x30, vc2.PARSE_INFO_BYTES + len(payload), 0) + payload
+    data += bytes(-len(data) % 4)
+    writer.garbage([int.from_bytes(data[index:index + 4], "big") for index in range(0, len(data), 4)])
+
+
+def case_shapes():
+    writer = StreamWriter()
+    pictures = [
+        PictureSettings(96, 136, LEGALL, 1, slice_bytes_numerator=160),
+        PictureSettings(1536, 16, LEGALL, 1, slice_bytes_numerator=2000, slice_bytes_denominator=7,
+                        quant_matrix=[5, 1, 3, 0]),
+        PictureSettings(96, 16, LEGALL, 1, slice_bytes_numerator=80, major_version=3, wavelet_ho=DD97),
+        PictureSettings(96, 16, LEGALL, 1, slice_bytes_numerator=80, major_version=3, wavelet_ho=LEGALL),
+        PictureSettings(288, 16, LEGALL, 1, slice_bytes_numerator=80, quant_matrix=[6, 2, 0, 1]),
+    ]
+    for number, settings in enumerate(pictures):
+        # the last picture's sequence header follows a unit that only its offset ends
+        if number == 4:
+            padding_without_tlast(writer)
+        if number != 3:
+            writer.sequence_header(settings)
+        writer.picture(test_picture(settings.width, settings.height, 90 + number, True), settings, number)
+    writer.end_of_sequence()
+    return writer.words(), {}
 
 
 def case_units():
@@ -136,6 +168,7 @@ CASE_LIST = [
     ("resets", case_resets, "960 and 1920 x 16, LeGall depth 1, six pictures"),
     ("corrupt", case_corrupt, "1920 x 16, LeGall depth 1, four bad slices"),
     ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
+    ("shapes", case_shapes, "96 to 1536 wide, 16 and 136 lines, LeGall depth 1"),
     ("saturation", case_saturation, "1920 x 16, LeGall depth 1, two pictures"),
     ("units", case_units, "1920 x 16, LeGall depth 1, other data units"),
 ]
@@ -169,16 +202,30 @@ sequence header built on base video format 0, 480 x 16 in 9/7 depth 1 (dropped),
 with the default matrix.
 
 ``resets`` has a sequence header before each of its six pictures, so that decoding
-can restart after a reset between any two pictures. Pictures 0 to 3 are 960 pixels
-wide and use stripes 0 and 1. Pictures 4 and 5 are 1920 pixels wide, so that the
-picture output in full after the second ``core_rst_n`` or ``rx_rst_n`` event and the
-one after the last ``vid_rst_n`` event use every stripe.
+can restart after a reset between any two pictures. Pictures 0 and 2 are 960 pixels
+wide and use stripes 0 and 1. Pictures 1 and 3 are 1536 pixels wide, so that stripe 3
+holds a picture when the first ``core_rst_n`` or ``rx_rst_n`` events cut it. Pictures 4
+and 5 are 1920 pixels wide, so that the picture output in full after the second
+``core_rst_n`` or ``rx_rst_n`` event and the one after the last ``vid_rst_n`` event use
+every stripe.
 
 ``corrupt`` sets ``slice_y_length`` to 4095 in slices (5, 0), (15, 1), (37, 0) and
 (59, 1), one in each stripe, where (sx, sy) is the slice column and row.
 
 ``truncated`` ends the first picture's data unit with ``s_axis_tlast`` after about
 half of its slice bytes, then sends a complete picture.
+
+``shapes`` has a sequence header before every picture but the fourth. The pictures are
+96 x 136 with slices of 160 bytes, so that the LL band has more than 64 rows, then
+1536 x 16 with slices of 2000/7 bytes and the custom matrix 5, 1, 3, 0, so that stripe 3
+holds 96 pixels and no data unit is a whole number of words. Two 96 x 16 pictures
+follow under major version 3, the first with a horizontal wavelet of 9/7 (dropped) and
+the second with the asymmetric flag set and a horizontal wavelet equal to its own
+(decoded). The last picture is 288 x 16 with slices of 80 bytes and the custom matrix
+6, 2, 0, 1, so that every line of stripe 0 is shorter than 256 words. Its sequence
+header follows a padding unit of 71 bytes without ``s_axis_tlast``, which only its
+``next_parse_offset`` ends and whose payload holds three complete parse info headers of
+high-quality pictures on word boundaries.
 
 ``saturation`` codes slices (3, 0) and (46, 1) at qindex 127, (20, 1) at 60, (31, 0)
 at 52 and (47, 1) at 64 in both pictures, with small coded values of mixed sign in
