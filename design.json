@@ -89,7 +89,8 @@
       "+test=reset_vid",
       "+test=vid_slow",
       "+test=corrupt",
-      "+test=truncated"
+      "+test=truncated",
+      "+test=shapes"
     ]
   },
   "spec": "doc/plan.rst",

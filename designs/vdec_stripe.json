@@ -63,7 +63,8 @@
       "+test=reset_vid",
       "+test=vid_slow",
       "+test=corrupt",
-      "+test=truncated"
+      "+test=truncated",
+      "+test=shapes"
     ],
     "instance": "dut.u_stripe0"
   },
