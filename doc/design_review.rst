@@ -160,10 +160,12 @@ the plan.
        output line 8r+3 against the 4,096 of its four SRAMs, yet it is a required mode and
        the configuration of the throughput workload.
      - serious
-     - None yet. The required SRAM set (three coefficient SRAMs and one history SRAM a
+     - None. The required SRAM set (three coefficient SRAMs and one history SRAM a
        partition, 20 in all) is kept, so the mode is flagged and dropped. It stays a
-       listed miss, and the workload's ``line_cycles`` figure is missing while it does.
-     - open (``model/store_map.py``, bench run ``workload``)
+       listed miss. The workload run measures ``line_cycles`` on a LeGall 5/3 depth-1
+       picture of the same size instead (1,400 cycles).
+     - ``model/store_map.py`` (3,943 words against 3,072 in the store alone), bench run
+       ``workload`` (drop and error pulse checked)
    * - C2
      - A raw reset of one domain clears flops in another domain's running logic
        asynchronously. The async FIFO pointers and the full and empty flags change inside
@@ -172,20 +174,21 @@ the plan.
      - Each FIFO side takes the other side's reset through a synchronizer, closes its
        handshake, clears its pointers synchronously and reopens after both sides have seen
        each other.
-     - open (bench runs ``reset_core``, ``reset_rx`` and ``reset_vid``)
+     - bench runs ``reset_core``, ``reset_rx`` and ``reset_vid`` (pass), FIFO unit bench
+       (60 one-sided resets at each clock ratio)
    * - C3
      - A picture cut short by an ``rx_clk`` reset cannot be dropped from the partitions,
        so the store fills and the block hangs.
      - serious
      - ``slc_abort`` from the dealer to every partition clears the store and the
        synthesis state, and the composer discards the rest of that picture.
-     - open (bench run ``reset_rx``)
+     - bench run ``reset_rx`` (pass)
    * - C4
      - The composer uses the next picture's size for the last lines of the current one.
      - serious
      - The picture flag travels in bit 31 of each FIFO word, and the composer takes each
        picture's size from a queue when it reads that flag.
-     - open (bench run ``config_change``)
+     - bench runs ``config_change`` and ``shapes`` (pass)
    * - C5
      - Scan inputs are timed from the mean register arrival, while the tester is timed
        from the ``scan_clk`` pin. A 1.0 ns minimum input delay then arrives about 4 ns
