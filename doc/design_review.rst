@@ -221,8 +221,8 @@ architecture and has not yet had the same review.
      - serious
      - Each partition passes the predicted LL value of the column left of its east
        neighbour's window on ``dc_out_``, joined directly to the neighbour's ``dc_in_``.
-     - ``model/windows.py`` (passes with the left LL column), bench runs on stripes 1 to
-       3 open
+     - ``model/windows.py`` (passes with the left LL column), every bench run on
+       1920-wide pictures (stripes 1 to 3 bit-exact, pass)
    * - M2
      - Under the present synthesis schedule the history SRAM holds only LeGall 5/3 at
        depth 1. Every other pair needs more than its 4,096 coefficients, up to about 10,600
@@ -230,4 +230,5 @@ architecture and has not yet had the same review.
      - serious
      - None yet. Pictures of the other pairs are flagged and dropped, and the pairs stay
        listed misses.
-     - open (``model/history_map.py``, bench run ``wavelets``)
+     - ``model/history_map.py`` (prints the peaks), bench run ``wavelets`` (five pairs
+       dropped with one error each, pass)
