@@ -11,7 +11,7 @@ KIT := $(PDK_ROOT)/ihp-sg13g2
 KIT_REF := $(KIT)/libs.ref
 TRACKS_INFO := $(KIT)/libs.tech/librelane/sg13g2_stdcell/tracks.info
 RC_FILE := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+RCX_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 SC_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef

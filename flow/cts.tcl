@@ -20,8 +20,10 @@ proc cell_area {block} {
   return $area
 }
 
-# port buffers, so that no port meets logic directly
+# port buffers, so that no port meets logic directly; scan_en is under case
+# analysis, which the port buffering leaves out
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port -net_name scan_en_port
 detailed_placement
 
 # tree

@@ -23,9 +23,9 @@ set sram_clock_steps 4
 
 # repair after the tree
 # extraction reads the sram data wires up to 1.7 times the estimate, so
-# slew and load are repaired with wide margins
-set slew_margin 30
-set cap_margin 45
+# slew and load are repaired with margins and again after routing
+set slew_margin 20
+set cap_margin 30
 set setup_margin 0.1
 set hold_margin 0.05
 set sram_hold_uncertainty 0.15
@@ -33,7 +33,7 @@ set sram_hold_uncertainty 0.15
 # global route
 set route_adjustments {Metal2 0.1 Metal3 0.05 Metal4-Metal5 0.0}
 set route_congestion_iterations 150
-set route_setup_margin 0.05
+set route_setup_margin 0.3
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 30
