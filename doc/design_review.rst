@@ -232,3 +232,89 @@ architecture and has not yet had the same review.
        listed misses.
      - ``model/history_map.py`` (prints the peaks), bench run ``wavelets`` (five pairs
        dropped with one error each, pass)
+
+Review of the changes after review
+----------------------------------
+
+M1 and M2 were reviewed by a reviewer who had no part in them and who worked concrete
+cases through the plan and recomputed the budgets that they touch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R-M1-1
+     - An inner stripe of a 1920-pixel picture predicts its 544 DC values at two cycles
+       each, so the front of a step takes about 1,100 cycles where line ``2k - 2`` alone
+       takes 414, and two lines take about 2,730 cycles. The partition then makes 1,088
+       samples in 1,392 cycles (0.78 samples a cycle) against the one sample a cycle of
+       the requirements. The 1,400 cycles of the workload leave 8% of the 1,525-cycle
+       line time, where one sample a cycle would leave 29%.
+     - serious
+     - Interleave the chroma DC rows with the Y row value by value, in the same order in
+       every partition, so that the two-cycle loop takes a value every cycle. The front
+       then takes about 544 cycles and two lines about 2,180.
+     - open
+   * - R-M1-2
+     - The ``dc_`` ports are budgeted at 50% on both sides and have no register at the
+       top, so the segment between the partitions has no budget of its own. With both
+       partitions at their budgets the flat path keeps 9.416 - 2 x 4.562 = 0.292 ns for
+       the ``sg13g2_buf_4`` at y = 147.42 um and the wire down the channel and back. At
+       the slow corner that buffer alone takes 0.38 ns with a 0.33 ns input slew and
+       0.094 pF of load, so the flat setup check fails while each level meets its own
+       budget. The partition's pin table gives no position for the ``dc_`` pins.
+     - minor
+     - Budget the ``dc_`` ports at 60% on each side (5.825 ns), which leaves 2.23 ns for
+       the buffer and the wire, and place the ``dc_`` pins low on the side edges beside
+       the scan groups to keep the detour to the buffer row short.
+     - open
+   * - R-M1-3
+     - The interface says of ``s_axis_tready``, ``slc_ready`` and ``pix_ready`` that they
+       are low in reset, but says nothing of ``dc_in_ready``, and none of the partition's
+       unit cases offers an edge value during a reset or in the first cycle after it. A
+       partition tested or integrated alone has no specified outcome for that value.
+     - minor
+     - State that ``dc_in_ready`` is low while the partition is in reset, and add the
+       case to the partition's unit bench.
+     - open
+   * - R-M2-1
+     - A 1080p60 feed in LeGall 5/3 at depth 2 or in Deslauriers-Dubuc 9/7 at depth 1,
+       both within the wavelets and depths of the requirements, gives no picture and a
+       ``vid_error`` pulse for each of its 60 pictures a second. The store and history
+       peaks of these pairs add up to 3,591 and 3,910 words, within the 4,096 words of a
+       partition's four SRAMs, although their history alone (1,088 and 1,632 words)
+       exceeds the 1,024 of ``u_hist``.
+     - serious
+     - Let the history use the free words of the coefficient SRAMs, after a check of
+       their port load, or serve predicted LL rows from the store, which brings LeGall
+       5/3 at depth 2 to 4,080 coefficients in ``u_hist``. LeGall 5/3 at depth 3 (4,267
+       words) and Deslauriers-Dubuc 9/7 at depths 2 and 3 (5,355 and 6,595 words) exceed
+       the four SRAMs under this schedule and stay listed misses, which the hand-off must
+       state.
+     - open
+   * - R-M2-2
+     - The plan states that the lifting units handle both wavelets at depths 1 to 3,
+       while the back end decodes LeGall 5/3 at depth 1 only, and the store keeps its
+       depth 2 and 3 regions, cursor slots and index pass. A mutant in that logic, such as
+       a wrong base of the level 0 region at depth 3, changes no output of any top-level
+       run, because every such picture is dropped before it is dealt. These cells serve
+       no supported picture and their mutants survive.
+     - minor
+     - Remove the logic of the dropped pairs and correct the plan, or bring the pairs
+       back under R-M2-1, which makes it reachable again.
+     - open
+
+The following were checked and found sound: the order in which the partitions serve LL
+rows and the lag that it adds (about 1,400 cycles from ``u_stripe0`` to ``u_stripe3``,
+within the 3.2 stripe lines of the output FIFOs), deadlock between the ``dc_`` chain, the
+lockstep composer and the shared slices, the 16-entry receive queue (at most six values
+wait), the edge value rate (three values a step), picture boundaries and changes of
+width, ``slc_abort``, the core reset, pictures narrower than four stripes, the edge
+columns of each window, and the envelope decision at the top against the partitions.
+These cases rest on the plan, the interface and the stream syntax, and the RTL, the bench
+and the flow were not read.
