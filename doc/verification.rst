@@ -56,8 +56,8 @@ Run              Case             Checks
 ===============  ===============  ================================================================
 workload         workload         stream at the full ingress rate, the 9/7 depth 3 picture dropped
                                   with one error pulse, the LeGall picture after it compared word
-                                  for word, prints ``FIGURE line_cycles N``. Its activity gives
-                                  power.
+                                  for word, prints ``FIGURE line_cycles N`` and fails above 1,525.
+                                  Its activity gives power.
 paced            paced            stream paced at five words in eight cycles, every line one
                                   unbroken burst, every word compared
 wavelets         wavelets         full rate, bit-exact, one error pulse for each picture outside
@@ -71,6 +71,9 @@ vid_slow         corrupt          ``vid_clk`` at 74.176 MHz, bit-exact
 corrupt          corrupt          oversized ``slice_y_length``, bit-exact, no error pulse
 truncated        truncated        the cut picture output in full with one error pulse, the next
                                   picture bit-exact
+shapes           shapes           pictures 96 to 1536 pixels wide and up to 136 lines, bit-exact,
+                                  one error pulse for the asymmetric picture, a unit ended by its
+                                  offset alone
 ===============  ===============  ================================================================
 
 Throughput figure
@@ -84,7 +87,8 @@ measures the figure on the decoded one. ``FIGURE line_cycles N`` is the mean num
 ``core_clk`` cycles per output line of the decoded picture, from the start of its line 32
 (the first line of slice row 4) to the start of its last line. The first four slice rows
 are left out because their timing includes the start of the picture. The run fails if
-those lines are never seen.
+those lines are never seen, and also if the figure is above 1,525, the line time of
+1080p60 at 103 MHz (*Sevillana-VDEC implementation plan*, section Throughput).
 
 Reset runs
 ----------
@@ -176,48 +180,124 @@ Results
 
 The sign-off bench check on the RTL passed every run. The table gives the simulated time
 and the Verilator wall time of each run in two checks with four runs at a time, the first
-with the earlier cases and the second with the cases of this revision. Wall times vary by
-about a third with the load on the machine.
+with the eleven runs of the previous cases and the second with the twelve runs of this
+revision. Wall times vary by about a third with the load on the machine.
 
-===============  ======  =========  =========  =========  =========  ==========================================
-Run              Result  Earlier    Earlier    Current    Current    Note
+===============  ======  =========  =========  =========  =========  ==============================================
+Run              Result  Before     Before     Now        Now        Note
                          simulated  Verilator  simulated  Verilator
-===============  ======  =========  =========  =========  =========  ==========================================
-workload         pass    1,242 us   2.3 s      2,229 us   7.2 s      one error pulse, ``FIGURE line_cycles 1400``
-paced            pass    2,212 us   6.5 s      568 us     1.6 s      one picture, every line unbroken
-wavelets         pass    562 us     1.2 s      390 us     1.2 s      five error pulses
-chroma           pass    1,158 us   6.0 s      627 us     1.9 s
-config_change    pass    1,427 us   4.7 s      1,112 us   4.1 s      one error pulse
-reset_core       pass    1,173 us   4.0 s      900 us     3.5 s      2 of 6 pictures complete
-reset_rx         pass    1,256 us   4.8 s      1,026 us   2.6 s      3 of 6 pictures complete, 3 error pulses
-reset_vid        pass    1,787 us   9.3 s      1,511 us   4.8 s      4 of 6 pictures complete
-vid_slow         pass    410 us     1.3 s      400 us     1.2 s
-corrupt          pass    410 us     1.6 s      400 us     1.7 s
-truncated        pass    688 us     2.4 s      643 us     2.5 s      one error pulse
-===============  ======  =========  =========  =========  =========  ==========================================
+===============  ======  =========  =========  =========  =========  ==============================================
+workload         pass    2,229 us   7.2 s      2,229 us   8.3 s      one error pulse, ``FIGURE line_cycles 1400``
+paced            pass    568 us     1.6 s      568 us     2.2 s      one picture, every line unbroken
+wavelets         pass    390 us     1.2 s      390 us     1.1 s      five error pulses
+chroma           pass    627 us     1.9 s      627 us     2.0 s
+config_change    pass    1,112 us   4.1 s      1,112 us   3.1 s      one error pulse
+reset_core       pass    900 us     3.5 s      967 us     2.8 s      2 of 6 pictures complete
+reset_rx         pass    1,026 us   2.6 s      1,036 us   3.1 s      3 of 6 pictures complete, 3 error pulses
+reset_vid        pass    1,511 us   4.8 s      1,530 us   5.3 s      4 of 6 pictures complete
+vid_slow         pass    400 us     1.2 s      400 us     1.2 s
+corrupt          pass    400 us     1.7 s      400 us     1.2 s
+truncated        pass    643 us     2.5 s      643 us     2.4 s      one error pulse
+shapes                                         800 us     2.4 s      4 of 4 pictures complete, one error pulse
+===============  ======  =========  =========  =========  =========  ==============================================
 
-The eleven runs took 43.8 s together with the earlier cases and 32.2 s with the current
-ones. Four more checks of the current cases, made while the machine was more heavily
-loaded, gave 33.5, 36.8, 37.1 and 38.7 s. The reset runs also passed with seeds 2 and 3,
-and the workload, paced, chroma, config_change and truncated runs with seed 2. Every reset
-event of these runs met the situation it was meant for (ingress full with ``vid_clk``
-stopped, ingress empty, ingress partly full).
+The eleven runs took 32.2 s before, and four more checks made while the machine was more
+heavily loaded gave 33.5, 36.8, 37.1 and 38.7 s. The twelve runs of this revision took
+35.0 s while two mutant checks of six threads each shared the machine. The reset runs
+also passed with seeds 2 and 3, and the workload, paced, chroma, config_change and
+truncated runs with seed 2, all with the cases before this revision. Every reset event of
+these runs met the situation it was meant for (ingress full with ``vid_clk`` stopped,
+ingress empty, ingress partly full).
 
 A case's time follows its number of lines more than its width. A 16-line picture costs
 about 220 us whether it is 960 or 1920 pixels wide, because the partitions decode their
-stripes side by side and a line takes about 1,400 ``core_clk`` cycles. The decoded
-workload picture alone takes 1.75 ms of the 9.8 ms that all runs simulate. Narrow
-pictures still help where the partitions must back up, and they simulate faster in
-Verilator because less of the design is active.
+stripes side by side and a line takes about 1,400 ``core_clk`` cycles. A picture 96
+pixels wide takes about 270 cycles a line. The decoded workload picture alone takes
+1.75 ms of the 10.7 ms that all runs simulate. Narrow pictures still help where the
+partitions must back up, and they simulate faster in Verilator because less of the design
+is active.
 
 The simulator runs with the kit's cell and SRAM models were not repeated with the current
 cases.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic, once for the top level
+and once for the partition, where only ``u_stripe0`` is mutated. The bar is 26 of 30 and 14
+of 20. The table gives the caught mutants before this revision (the cases of the previous
+revision, eleven runs) and after it.
+
+===========  =======  ==========  ==========  =======
+Level        Draw     Before      After       Bar
+===========  =======  ==========  ==========  =======
+vdec         all      19 of 30    22 of 30    26
+vdec         control  16 of 20    17 of 20    14
+vdec_stripe  all      24 of 30    25 of 30    26
+vdec_stripe  control  15 of 20    17 of 20    14
+===========  =======  ==========  ==========  =======
+
+The runs added in this revision catch these mutants:
+
+* The ``shapes`` run ends on a picture 288 pixels wide, so a composer that waits for a
+  320-word line of stripe 0 hangs. Its 96 x 136 picture has LL band rows above 63, and its
+  padding unit is ended only by ``next_parse_offset``, so a unit that ends early exposes
+  the high-quality picture headers in its payload and one that ends late swallows the next
+  sequence header. Its picture with a 9/7 horizontal wavelet must be dropped with one
+  error.
+* Pictures 1 and 3 of the resets case reach stripe 3, so the first ``rx_rst_n`` event
+  aborts a picture that stripe 3 holds.
+* The line time bound of the workload run fails on two store mutants of the partition
+  that still decode correctly but slow the workload to 1,554 and 1,724 cycles a line.
+
+Some survivors change nothing that a user can see, and no test is written for them:
+
+=========================================  ==================================================
+Survivor                                   Reason
+=========================================  ==================================================
+``cfg_qmatrix`` bit 30 stuck at 1 (vdec)   entry 4 is the HL band of level 2, which the only
+                                           supported depth (1) never uses
+Test enable of a parser clock gate         high in functional mode, it holds the gate open,
+inverted (vdec)                            which costs power only
+Read enable during a write of a            the read data of that cycle is never used
+coefficient SRAM (vdec)
+Functional clock of the core clock mux     the core domain meets ``rx_clk`` and ``vid_clk``
+inverted (vdec)                            only through synchronized FIFOs, so only its phase
+                                           changes
+Busy of the dequantizer of parser 1 in     busy only opens the parser clock gate, and stuck
+``u_stripe0`` stuck at 1 (vdec)            at 1 it holds the gate open, which costs power only
+``group_valid`` of the band reader never   it is also cleared in every cycle without an
+reset (vdec)                               active band stream, which is the state after reset
+Bit 0 of the row end of stripe 3 stuck     the ring frees one word late when the last stored
+at 0 (vdec)                                row ends on an odd word, and only until the next
+                                           row is released
+``odd_last`` written on the end beat       the end beat repeats the last pair, so the register
+(vdec_stripe)                              is written with the value it holds
+Abort clear of ``crop_count``              the setup of every picture loads the counter
+(vdec_stripe, control)                     before it is used
+Constant of the header states in the       every path to a band also passes another state of
+logic of ``orient`` (vdec_stripe)          the same branch, which clears ``orient``
+``payload_base`` loaded in every state     it follows the record address, which changes only
+(vdec_stripe, control)                     in the step before the header states that load it
+=========================================  ==================================================
+
+Four survivors of the partition change behaviour that no run reaches: the return of
+``buffer_state`` to empty after a stale band request, the tags of words read ahead when
+the second parser jumps to the next band (two mutants), and bit 3 of ``done_rows``, which
+can only delay the release of a slice row. At the top level four survivors are in the same
+class. The clear of ``bursts_ahead`` in stripe 3 gives the same output and line time in
+every run. The three others are control mutants: the flush of ready band buffers in stripe
+3 at the end of a picture, the busy of the dequantizer of parser 1 in ``u_stripe0``
+inverted, which can close the parser clock gate while the dequantizer still holds codes,
+and ``dwt_depth_ho``, because the encoder of the model codes no asymmetric depth. The
+shortfall of both checks stands in ``signoff/pending``.
 
 Limitations
 -----------
 
 The resets case holds six pictures, so the third ``core_rst_n`` and ``rx_rst_n`` event
-falls in the last picture and no picture follows it. Its first four pictures use stripes
-0 and 1 only, so the back-up behind a stopped ``vid_clk`` and the first two reset events
-leave the output FIFOs of stripes 2 and 3 empty. The ``s_axis_tready`` low time is
+falls in the last picture and no picture follows it. Pictures 0 and 2 use stripes 0 and
+1 only, and pictures 1 and 3 reach 96 pixels into stripe 3, so the back-up behind a
+stopped ``vid_clk`` and the first two reset events leave the output FIFO of stripe 3
+nearly empty. The ``s_axis_tready`` low time is
 reported (longest stall) but not limited.
