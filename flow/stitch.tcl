@@ -141,6 +141,8 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   [$buffer findITerm A] connect $in_net
   set previous [odb::dbNet_create $block scan_in_buffered_$index]
   [$buffer findITerm X] connect $previous
+  # kept from the repairs, which would remove it since the path is false
+  $buffer setDoNotTouch 1
 
   foreach inst $order {
     set scan_data [$inst findITerm SCD]
