@@ -23,3 +23,8 @@ T7,f41f8a8,vdec,placed,26880,471241,16.5,-21.103,-313.064,-0.647,,not routed,"to
 T8,f41f8a8 + edits,vdec,placed,24632,449501,15.7,0.013,0.000,-0.627,,not routed,"front end fenced into the south strip; 22 slew violations at the partitions' dc_in_ pins, whose repair buffers were legalized into the strips"
 T9,f41f8a8 + edits,vdec,placed,24538,447674,15.7,1.180,0.000,-0.632,,not routed,"plus one fixed buffer for each net between partitions and the reset synchronizers fenced; 2 slew violations on nets between the strips"
 T10,9385e5a,vdec,placed,24633,448834,15.7,1.180,0.000,-0.632,10,not routed,"plus a second repair after legalization; no slew or capacitance violation; overflow is over the adjusted capacity only, with free tracks left"
+R1,0e293ac + working-tree coef_store.sv,vdec_stripe,global route,,,,0.266,0.000,-0.017,12737,not routed,"layer adjustments of the trial route (0.65 on Metal2, 0.5 on Metal3, 0.15 above); congested; runs/routing.rst"
+R2,0e293ac + working-tree coef_store.sv,vdec_stripe,detailed route,,,,0.974,0.000,0.000,0,2425,"adjustments 0.1, 0.05 and 0; router stopped on shorts at the SRAM pin rows under the floorplan's routing blockages"
+R3,bee42ae + working-tree coef_store.sv,vdec_stripe,routed,,,,,,,0,0,"SRAM routing blockages dropped; sign-off slack met, electrical 53 slew and 37 load pins over, 75 ports unbuffered"
+R4,6b07522 + working-tree coef_store.sv,vdec_stripe,routed,57833,,,-0.614,,,0,0,"ports buffered, repair margins 30% slew and 45% load; sign-off setup and electrical failed, lvs, power, ir, gatesim and routing passed; drc stopped unfinished"
+R5,02f2764 + working-tree coef_store.sv,vdec_stripe,routed,55888,,,0.553,0.000,0.062,0,0,"repair after routing, two rounds; slack met at sign-off, 6 load pins over, 6 scan inputs unbuffered; built in a scratch folder"
