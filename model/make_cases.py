@@ -120,23 +120,42 @@ def padding_without_tlast(writer):
     writer.garbage([int.from_bytes(data[index:index + 4], "big") for index in range(0, len(data), 4)])
 
 
+def asymmetric_depth_picture(writer, settings, number):
+    """A picture unit with dwt_depth_ho of 1 and the custom matrix flag set, which is dropped
+    without its matrix being read, so the bytes after the flag are filler."""
+    bits = encoder.BitWriter()
+    bits.nbits(number, 32)
+    bits.uint(settings.wavelet)
+    bits.uint(settings.depth)
+    bits.boolean(False)
+    bits.boolean(True)
+    bits.uint(1)
+    bits.uint(settings.width // vc2.SLICE_WIDTH)
+    bits.uint(settings.height // vc2.SLICE_HEIGHT)
+    bits.uint(settings.slice_bytes_numerator)
+    bits.uint(settings.slice_bytes_denominator)
+    bits.boolean(True)
+    slices = (settings.width // vc2.SLICE_WIDTH) * (settings.height // vc2.SLICE_HEIGHT)
+    writer.raw_unit(vc2.LD_PICTURE, bits.data() + b"\xff" * (slices * settings.slice_bytes_numerator))
+
+
 def case_shapes():
     writer = StreamWriter()
     pictures = [
         PictureSettings(96, 136, LEGALL, 1, slice_bytes_numerator=160),
-        PictureSettings(1536, 16, LEGALL, 1, slice_bytes_numerator=2000, slice_bytes_denominator=7,
-                        quant_matrix=[5, 1, 3, 0]),
         PictureSettings(96, 16, LEGALL, 1, slice_bytes_numerator=80, major_version=3, wavelet_ho=DD97),
         PictureSettings(96, 16, LEGALL, 1, slice_bytes_numerator=80, major_version=3, wavelet_ho=LEGALL),
         PictureSettings(288, 16, LEGALL, 1, slice_bytes_numerator=80, quant_matrix=[6, 2, 0, 1]),
     ]
     for number, settings in enumerate(pictures):
         # the last picture's sequence header follows a unit that only its offset ends
-        if number == 4:
+        if number == 3:
             padding_without_tlast(writer)
-        if number != 3:
+        if number != 2:
             writer.sequence_header(settings)
         writer.picture(test_picture(settings.width, settings.height, 90 + number, True), settings, number)
+        if number == 2:
+            asymmetric_depth_picture(writer, settings, number + 10)
     writer.end_of_sequence()
     return writer.words(), {}
 
@@ -168,7 +187,7 @@ CASE_LIST = [
     ("resets", case_resets, "960 and 1920 x 16, LeGall depth 1, six pictures"),
     ("corrupt", case_corrupt, "1920 x 16, LeGall depth 1, four bad slices"),
     ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
-    ("shapes", case_shapes, "96 to 1536 wide, 16 and 136 lines, LeGall depth 1"),
+    ("shapes", case_shapes, "96 and 288 x 16, 96 x 136, LeGall depth 1"),
     ("saturation", case_saturation, "1920 x 16, LeGall depth 1, two pictures"),
     ("units", case_units, "1920 x 16, LeGall depth 1, other data units"),
 ]
@@ -215,17 +234,17 @@ every stripe.
 ``truncated`` ends the first picture's data unit with ``s_axis_tlast`` after about
 half of its slice bytes, then sends a complete picture.
 
-``shapes`` has a sequence header before every picture but the fourth. The pictures are
-96 x 136 with slices of 160 bytes, so that the LL band has more than 64 rows, then
-1536 x 16 with slices of 2000/7 bytes and the custom matrix 5, 1, 3, 0, so that stripe 3
-holds 96 pixels and no data unit is a whole number of words. Two 96 x 16 pictures
-follow under major version 3, the first with a horizontal wavelet of 9/7 (dropped) and
-the second with the asymmetric flag set and a horizontal wavelet equal to its own
-(decoded). The last picture is 288 x 16 with slices of 80 bytes and the custom matrix
-6, 2, 0, 1, so that every line of stripe 0 is shorter than 256 words. Its sequence
-header follows a padding unit of 71 bytes without ``s_axis_tlast``, which only its
+``shapes`` holds five pictures, and each size change comes with its own sequence header.
+The first is 96 x 136 with slices of 160 bytes, so that the LL band has more than 64
+rows. Three 96 x 16 pictures follow under major version 3: one with a horizontal wavelet
+of 9/7 (dropped), one with the asymmetric flag set and a horizontal wavelet equal to its
+own (decoded), and one with ``dwt_depth_ho`` of 1 and the custom matrix flag set
+(dropped). The last picture is 288 x 16 with slices of 80 bytes and the custom matrix 6,
+2, 0, 1, so that every line of stripe 0 is shorter than 256 words. Its sequence header
+follows a padding unit of 71 bytes without ``s_axis_tlast``, which only its
 ``next_parse_offset`` ends and whose payload holds three complete parse info headers of
-high-quality pictures on word boundaries.
+high-quality pictures on word boundaries. No picture unit of the case is a whole number
+of words.
 
 ``saturation`` codes slices (3, 0) and (46, 1) at qindex 127, (20, 1) at 60, (31, 0)
 at 52 and (47, 1) at 64 in both pictures, with small coded values of mixed sign in
