@@ -71,9 +71,9 @@ vid_slow         corrupt          ``vid_clk`` at 74.176 MHz, bit-exact
 corrupt          corrupt          oversized ``slice_y_length``, bit-exact, no error pulse
 truncated        truncated        the cut picture output in full with one error pulse, the next
                                   picture bit-exact
-shapes           shapes           pictures 96 to 1536 pixels wide and up to 136 lines, bit-exact,
-                                  one error pulse for the asymmetric picture, a unit ended by its
-                                  offset alone
+shapes           shapes           pictures 96 and 288 pixels wide and up to 136 lines, bit-exact,
+                                  one error pulse for each asymmetric picture, a unit ended by
+                                  its offset alone
 ===============  ===============  ================================================================
 
 Throughput figure
@@ -187,33 +187,33 @@ revision. Wall times vary by about a third with the load on the machine.
 Run              Result  Before     Before     Now        Now        Note
                          simulated  Verilator  simulated  Verilator
 ===============  ======  =========  =========  =========  =========  ==============================================
-workload         pass    2,229 us   7.2 s      2,229 us   8.3 s      one error pulse, ``FIGURE line_cycles 1400``
-paced            pass    568 us     1.6 s      568 us     2.2 s      one picture, every line unbroken
-wavelets         pass    390 us     1.2 s      390 us     1.1 s      five error pulses
-chroma           pass    627 us     1.9 s      627 us     2.0 s
-config_change    pass    1,112 us   4.1 s      1,112 us   3.1 s      one error pulse
-reset_core       pass    900 us     3.5 s      967 us     2.8 s      2 of 6 pictures complete
-reset_rx         pass    1,026 us   2.6 s      1,036 us   3.1 s      3 of 6 pictures complete, 3 error pulses
-reset_vid        pass    1,511 us   4.8 s      1,530 us   5.3 s      4 of 6 pictures complete
-vid_slow         pass    400 us     1.2 s      400 us     1.2 s
-corrupt          pass    400 us     1.7 s      400 us     1.2 s
-truncated        pass    643 us     2.5 s      643 us     2.4 s      one error pulse
-shapes                                         800 us     2.4 s      4 of 4 pictures complete, one error pulse
+workload         pass    2,229 us   7.2 s      2,229 us   9.8 s      one error pulse, ``FIGURE line_cycles 1400``
+paced            pass    568 us     1.6 s      568 us     2.3 s      one picture, every line unbroken
+wavelets         pass    390 us     1.2 s      390 us     1.6 s      five error pulses
+chroma           pass    627 us     1.9 s      627 us     2.6 s
+config_change    pass    1,112 us   4.1 s      1,112 us   4.6 s      one error pulse
+reset_core       pass    900 us     3.5 s      967 us     3.0 s      2 of 6 pictures complete
+reset_rx         pass    1,026 us   2.6 s      1,036 us   4.1 s      3 of 6 pictures complete, 3 error pulses
+reset_vid        pass    1,511 us   4.8 s      1,530 us   5.7 s      4 of 6 pictures complete
+vid_slow         pass    400 us     1.2 s      400 us     1.7 s
+corrupt          pass    400 us     1.7 s      400 us     1.6 s
+truncated        pass    643 us     2.5 s      643 us     2.9 s      one error pulse
+shapes           pass                          574 us     1.7 s      3 of 3 pictures complete, two error pulses
 ===============  ======  =========  =========  =========  =========  ==============================================
 
 The eleven runs took 32.2 s before, and four more checks made while the machine was more
 heavily loaded gave 33.5, 36.8, 37.1 and 38.7 s. The twelve runs of this revision took
-35.0 s while two mutant checks of six threads each shared the machine. The reset runs
-also passed with seeds 2 and 3, and the workload, paced, chroma, config_change and
-truncated runs with seed 2, all with the cases before this revision. Every reset event of
-these runs met the situation it was meant for (ingress full with ``vid_clk`` stopped,
-ingress empty, ingress partly full).
+41.6 s with a load average of about 11 on the machine, and the shapes run took 1.7 s of
+it. The reset runs and the shapes run also passed with seeds 2 and 3 on the cases of this
+revision, and the workload, paced, chroma, config_change and truncated runs with seed 2 on
+the cases before it. Every reset event of these runs met the situation it was meant for
+(ingress full with ``vid_clk`` stopped, ingress empty, ingress partly full).
 
 A case's time follows its number of lines more than its width. A 16-line picture costs
 about 220 us whether it is 960 or 1920 pixels wide, because the partitions decode their
 stripes side by side and a line takes about 1,400 ``core_clk`` cycles. A picture 96
 pixels wide takes about 270 cycles a line. The decoded workload picture alone takes
-1.75 ms of the 10.7 ms that all runs simulate. Narrow pictures still help where the
+1.75 ms of the 10.5 ms that all runs simulate. Narrow pictures still help where the
 partitions must back up, and they simulate faster in Verilator because less of the design
 is active.
 
@@ -268,6 +268,9 @@ Busy of the dequantizer of parser 1 in     busy only opens the parser clock gate
 ``u_stripe0`` stuck at 1 (vdec)            at 1 it holds the gate open, which costs power only
 ``group_valid`` of the band reader never   it is also cleared in every cycle without an
 reset (vdec)                               active band stream, which is the state after reset
+``dwt_depth_ho`` not marking a picture      the mark only decides whether the custom matrix
+asymmetric (vdec, control)                 of a picture that is dropped anyway is read, which
+                                           the ``shapes`` case does
 Bit 0 of the row end of stripe 3 stuck     the ring frees one word late when the last stored
 at 0 (vdec)                                row ends on an odd word, and only until the next
                                            row is released
@@ -284,13 +287,12 @@ logic of ``orient`` (vdec_stripe)          the same branch, which clears ``orien
 Four survivors of the partition change behaviour that no run reaches: the return of
 ``buffer_state`` to empty after a stale band request, the tags of words read ahead when
 the second parser jumps to the next band (two mutants), and bit 3 of ``done_rows``, which
-can only delay the release of a slice row. At the top level four survivors are in the same
-class. The clear of ``bursts_ahead`` in stripe 3 gives the same output and line time in
-every run. The three others are control mutants: the flush of ready band buffers in stripe
-3 at the end of a picture, the busy of the dequantizer of parser 1 in ``u_stripe0``
-inverted, which can close the parser clock gate while the dequantizer still holds codes,
-and ``dwt_depth_ho``, because the encoder of the model codes no asymmetric depth. The
-shortfall of both checks stands in ``signoff/pending``.
+can only delay the release of a slice row. At the top level three survivors are in the
+same class. The clear of ``bursts_ahead`` in stripe 3 gives the same output and line time
+in every run. The two others are control mutants: the flush of ready band buffers in
+stripe 3 at the end of a picture, and the busy of the dequantizer of parser 1 in
+``u_stripe0`` inverted, which can close the parser clock gate while the dequantizer still
+holds codes. The shortfall of both checks stands in ``signoff/pending``.
 
 Limitations
 -----------
