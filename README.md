@@ -1,81 +1,100 @@
 # Sevillana-VDEC
 
-Sevillana-VDEC is the SMPTE VC-2 low-delay video decoder of a studio monitoring chip. It
-decodes one 1080p60 4:2:2 10-bit contribution feed, compressed 2:1 or more, for the
-monitor's confidence display, in IHP SG13G2 at 103 MHz. The top level `vdec` parses the
-stream and deals its slices to four identical hardened partitions `vdec_stripe`, each of
-which reconstructs a 480-pixel stripe. The block holds 20 SRAMs and was planned at about
-84,000 cells.
+Sevillana-VDEC is the SMPTE VC-2 low-delay video decoder of a studio monitoring chip, in
+IHP SG13G2 at 103 MHz. It takes a VC-2 stream on a 32-bit AXI4-Stream input, decodes
+4:2:2 10-bit pictures of up to 1920 x 1080 and sends them out two pixels per `vid_clk`
+cycle. The top level `vdec` parses the stream and deals its slices to four identical
+hardened partitions `vdec_stripe` (`u_stripe0` to `u_stripe3`), each of which stores the
+compressed slices of a 480-pixel stripe with 32 pixels of overlap on each side, decodes
+them and runs the inverse wavelet transform line by line. The top joins the four stripes
+through four two-port SRAM FIFOs. The block holds 20 SRAMs.
 
-The design is specified in `doc/` (reStructuredText): the implementation plan with its
-floorplan and clocking, the interface, the stream syntax, the design review and the
+**The block is not signed off.** It decodes LeGall 5/3 at transform depth 1 only, and
+drops every other wavelet and depth with a `vid_error` pulse (see "Open" below). The
+partition is routed to GDS and has had one whole sign-off run; the top is placed and not
+routed.
+
+![The partition vdec_stripe routed, with its four SRAMs on the west side](doc/images/vdec_stripe_routed.png)
+
+The specification is in `doc/` (reStructuredText): *Sevillana-VDEC implementation plan*
+(`doc/plan.rst`, with the floorplan, clocking and the derived budgets), the interface,
+the stream syntax, the constraints, the verification, the design review and the
 integration notes.
-
-The block is not signed off.
-
-![The partition vdec_stripe after placement, with its four SRAMs on the west side](doc/images/vdec_stripe_placed.png)
 
 ## Targets and results
 
-Runs are listed in `runs/runs.csv`. No layout is routed yet.
+Figures come from the runs named in `runs/runs.csv` and the records beside it; the commit
+of each is given. "Placement" figures use ideal clocks at the slow corner with 5% OCV.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| throughput, 1920-pixel line (`bench_line_cycles`) | at most 1,525 core cycles | not measured yet | |
-| output under a stream paced at 1080p60 | every line one unbroken burst | not measured yet | |
-| setup, both modes, slow corner with OCV | met at 103 MHz | `func` at placement with ideal clocks: partition +0.805 ns, top -0.904 ns (`core_rst_n` to `s_axis_tready`); `shift` not measured yet | S5, T5 at 5a2bc92 |
-| hold, both modes, slow, typical and fast corners | met | not repaired yet: -0.645 ns partition, -0.644 ns top at placement, slow corner | S5, T5 at 5a2bc92 |
-| hold buffers and delay cells, each partition and the top | at most 10% of standard-cell area | not measured yet | |
-| `core_clk` insertion | 5.1 ns port to sink, 2.7 ns within a partition | not measured yet | |
-| `core_clk` skew | 0.7 ns over the block, 0.5 ns within a partition | not measured yet | |
-| `rx_clk` and `vid_clk` insertion and skew | 2.7 ns, 0.5 ns | not measured yet | |
-| static IR drop, each rail | 3% (1.5% top, 1.5% partition) | not measured yet | |
-| grid currents | within the LEF's DC limits | not measured yet | |
-| partition outline | 1:2 at 52% utilization | 1,171.8 x 2,343.6 um, 50.2% over the rows at placement | S5 at 5a2bc92 |
-| top outline | 2:1 | 6,033.1 x 3,016.4 um | T5 at 5a2bc92 |
-| channels between partitions | under 40 um | 37.8 um | T5 at 5a2bc92 |
-| ingress port | inputs 0.8 to 10.4 ns, `s_axis_tready` 10.4 ns | not measured yet | |
-| video port | output delay 6.1 ns, hold 1.0 ns | not measured yet | |
-| coefficient read to output FIFO write | at most 32 core cycles without contention | not measured yet | |
-| parser bit-pointer update | closed in one cycle | not measured yet | |
-| hold table per level and corner, by path class | delivered | not built yet | |
-| cells and SRAMs as placed | about 84,000 cells, 20 SRAMs | 47,173 a partition and 23,365 at the top (about 212,000 in all), 20 SRAMs | S5, T5 at 5a2bc92 |
-| sign-off, every level | SIGNOFF PASS, hold met at all three corners | not run yet | |
+| stream decoded | 1080p60 4:2:2 10-bit, LeGall 5/3 or 9/7, depth up to 3, at least 2:1 | LeGall 5/3 at depth 1 only; the five other pairs are dropped with `vid_error` | `model/history_map.py`, `model/store_map.py` |
+| line time on the workload (`bench_line_cycles`) | at most 1,525 core cycles | 1,400, on a 1920 x 128 LeGall 5/3 depth-1 picture at 2:1 (the 9/7 depth-3 picture of the workload is dropped) | bench run `workload`, 5df53e0 |
+| output under a stream paced at 1080p60 | every line one unbroken burst | met | bench run `paced`, c6668f6 |
+| bench | self-checking, bit-exact against the reference model | 12 of 12 runs pass, about 34 s in all | sign-off `bench`, c6668f6 |
+| coverage | 90% of lines and branches | 97.7% of lines, 94.1% of branches | sign-off `coverage`, 3a0a116 |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 22 of 30 (control passes), partition 25 of 30 (control passes) | sign-off `mutants`, 54a839f |
+| partition equivalence, netlist to RTL | proved | equivalent, stitched netlist | `make equiv-stripe`, 54a839f |
+| setup, partition | met in both modes at slow with OCV | +0.317 ns after routing (repair's own figure on extracted wires); see the sign-off record | R6, c31d0c9 |
+| setup, top | met in both modes at slow with OCV | +1.180 ns at placement, `func` | T10, 9385e5a |
+| placed timing within 5% of the period | no worse than -0.49 ns | partition +0.02 to +0.5 ns, top +1.18 ns | S11, T10 |
+| hold, all corners | met | partition: repaired with both corners, see the sign-off record; top: not repaired (-0.632 ns at placement) | R6; T10 |
+| hold buffers and delay cells | at most 10% of standard-cell area | partition 0.87% (hold 0.40%, delay 0.47%); top not measured | R-runs, `runs/routing.rst` |
+| `core_clk` insertion and skew in a partition | 2.7 ns, 0.5 ns | 1.97 to 2.18 ns, 0.21 ns skew, tree builder's figures at the slow corner | `runs/routing.rst` |
+| `core_clk` over the block, `rx_clk`, `vid_clk` | 5.1 ns port to sink, 0.7 ns skew; 2.7 ns, 0.5 ns | not measured (top has no tree) | |
+| static IR drop | 1.5% a level, 3% in all | partition within its limit at sign-off; top not measured | `runs/signoff_stripe.rst` |
+| grid currents within the LEF's DC limits | met | not checked | |
+| partition outline | 1:2 at 52% | 1,247.4 x 2,494.8 um | S11 |
+| top outline, channels | 2:1, channels under 40 um | 6,335.52 x 3,167.64 um, channels 37.8 um | T10 |
+| cells and SRAMs | about 84,000 cells, 20 SRAMs | about 56,000 a partition routed and 24,600 at the top placed (about 249,000 in all), 20 SRAMs | R6, T10 |
+| hold table per level, corner and path class | delivered | not built | |
+| sign-off | SIGNOFF PASS at every level | partition: one whole run, items open in `signoff/pending`; top: not run | `runs/signoff_stripe.rst` |
 
 ## Closed and open
 
-The plan has been reviewed, and the fixes of the twelve findings are in it. The ports and
-their behaviour, the stream syntax and the reference model are written, and both levels
-are synthesized and placed.
+Closed: the specification, the interface and stream documents, the reference model and
+encoder with the generated test cases, the RTL of both levels at full size, the
+self-checking bench (written from the specification) and its twelve runs, coverage, the
+constraints of both levels in both modes, the partition's flow through scan, clock tree,
+routing and GDS, the top's flow through placement, and CI.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- Under the present synthesis schedule the history SRAM holds only LeGall 5/3 at depth 1.
-  Pictures with any other wavelet and depth are flagged and dropped.
-- Deslauriers-Dubuc 9/7 at depth 3 at 2:1 does not fit the four SRAMs of a partition. The
-  throughput workload uses that configuration, so it gives no figure while this is so.
-- The block is about 2.5 times the planned cell count, and the outlines have grown to match.
-- Every target in the table above that is not measured yet or not met.
-- The scan budgets of the top are locked against the mean register arrival, while the
-  tester is timed from the clock pin.
+- Only LeGall 5/3 at depth 1 fits the partition's history SRAM under the synthesis
+  schedule as built (3,264 of 4,096 coefficients; 4,352 to 10,744 for the other pairs).
+  Deslauriers-Dubuc 9/7 at depth 3 at 2:1 also overflows the coefficient store (3,943 of
+  3,072 words). The required SRAM set is kept, so these modes are flagged and dropped.
+  The review of this change found that LeGall 5/3 at depth 2 and 9/7 at depth 1 would fit
+  the four SRAMs together, which is the next work on the envelope.
+- The partition reconstructs 0.78 samples a cycle, not one, because its DC prediction takes
+  two cycles a value. The line time still meets its limit with 8% in hand.
+- The block is about three times the planned cell count (two parsers and the store's own
+  logic in each partition), and the outlines have grown to match.
+- Mutants: the top level catches 22 of 30 and the partition 25 of 30, against 26.
+- The top is not routed: no clock trees, hold repair, flat timing, hold table, IR drop or
+  current-density check at the top yet.
+- Every item of the partition's sign-off run that does not pass.
 
-The table in *Design review* lists every case found in review and the test or run that
-covers it.
+The tables in *Design review* (`doc/design_review.rst`) list every case found in review and
+the test or run that covers it.
 
 ## Test
 
-`make ci` runs the checks of continuous integration, and `.ci/run` calls it.
+`make ci` runs the checks of continuous integration: the lock of the specification's
+limits, the bench and mutants at both levels, the partition's flow through scan stitching,
+its equivalence with the RTL, the early sign-off of both levels, and the floorplan and scan
+target check with its deliberate bad case. `.ci/run` installs what it needs and calls it.
 
 ## Tools
 
-The project needs the IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`, Python 3.11 with
-NumPy, OpenROAD (for the layout pictures), KLayout and the sign-off command `signoff`. It
-also needs a synthesis tool, a place-and-route tool that takes OpenROAD's commands, a
-simulator and an equivalence checker. `tools/README.rst` names them, gives their versions
-and says which tool runs each step.
+The project needs the IHP SG13G2 kit under `$PDK_ROOT/ihp-sg13g2`, Python 3.11 with NumPy,
+OpenROAD (layout pictures), KLayout (GDS merge) and the sign-off command `signoff`, which
+judges every level. It also needs a synthesis tool, a place-and-route tool that takes
+OpenROAD's commands, a simulator and an equivalence checker: `tools/README.rst` names
+them, gives their versions and says which tool runs each step.
 
 ## Build
 
-`make` builds the partition from a clean checkout into `build/`, through placement and its
-abstract views, and `make top-place` places the top. Routing, the hand-off views and
-`make signoff` are not written yet.
+`make` synthesizes and places the partition and writes its abstract; `make gds` takes it
+on through scan stitching, clock tree, routing and GDS; `make top-place` places the top.
+`make signoff` and the top's routing are not written yet.
