@@ -104,7 +104,35 @@ c31d0c9.
 Sign-off
 --------
 
-See ``runs/signoff_stripe.rst``.
+The whole run on R6 (``signoff run signoff/vdec_stripe.toml -j 8 --record``) passed
+every layout and timing check that had finished when this record was written. Each of
+these printed only the pending row that is now removed::
+
+    FAIL  electrical   19 of 20 items passed, 324 s
+            fail pending/*: nothing fails under the pending row vdec_stripe:electrical: remove the row
+    FAIL  slack        39 of 40 items passed, 335 s
+
+=========================================  ============================================
+Check                                      Result on R6
+=========================================  ============================================
+slack                                      met, worst setup +0.055 ns (func, slow),
+                                           worst hold +0.082 ns (fast)
+electrical, clocks, sdc, constrained,      met
+exceptions, corners, parasitics
+placement, macros, grid, routing,          met
+antenna, lvs, power, ir
+size, equiv, gatesim, crossings            met
+structure                                  fails: ``cfg_wavelet`` is read by no cell
+rtl                                        cannot run: the reader was killed, and its
+                                           fallback stops on ``rtl/slice_input.sv`` line 64
+drc                                        not finished, see below
+=========================================  ============================================
+
+Of the kit's DRC decks, the extra-rule deck ``extra1`` ended with no marker after 653 s.
+The main deck and the other extra-rule decks were still running 25 minutes into the check,
+and an earlier run on R4 was stopped unfinished after 25 minutes of DRC, so no DRC verdict
+stands yet for the partition. The setup slack of 0.055 ns at the slow corner leaves little
+for a later change.
 
 Open
 ----
