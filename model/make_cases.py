@@ -184,7 +184,7 @@ CASE_LIST = [
     ("wavelets", case_wavelets, "1920 x 16, LeGall then 9/7, depths 1 to 3"),
     ("chroma", case_chroma, "1920 x 16, LeGall depth 1, two matrices"),
     ("config_change", case_config_change, "1920 x 16 to 480 x 24, one 9/7 picture"),
-    ("resets", case_resets, "960 and 1920 x 16, LeGall depth 1, six pictures"),
+    ("resets", case_resets, "960 to 1920 x 16, LeGall depth 1, six pictures"),
     ("corrupt", case_corrupt, "1920 x 16, LeGall depth 1, four bad slices"),
     ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
     ("shapes", case_shapes, "96 and 288 x 16, 96 x 136, LeGall depth 1"),
