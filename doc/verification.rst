@@ -187,27 +187,28 @@ revision. Wall times vary by about a third with the load on the machine.
 Run              Result  Before     Before     Now        Now        Note
                          simulated  Verilator  simulated  Verilator
 ===============  ======  =========  =========  =========  =========  ==============================================
-workload         pass    2,229 us   7.2 s      2,229 us   9.8 s      one error pulse, ``FIGURE line_cycles 1400``
-paced            pass    568 us     1.6 s      568 us     2.3 s      one picture, every line unbroken
-wavelets         pass    390 us     1.2 s      390 us     1.6 s      five error pulses
-chroma           pass    627 us     1.9 s      627 us     2.6 s
-config_change    pass    1,112 us   4.1 s      1,112 us   4.6 s      one error pulse
-reset_core       pass    900 us     3.5 s      967 us     3.0 s      2 of 6 pictures complete
-reset_rx         pass    1,026 us   2.6 s      1,036 us   4.1 s      3 of 6 pictures complete, 3 error pulses
-reset_vid        pass    1,511 us   4.8 s      1,530 us   5.7 s      4 of 6 pictures complete
-vid_slow         pass    400 us     1.2 s      400 us     1.7 s
-corrupt          pass    400 us     1.7 s      400 us     1.6 s
-truncated        pass    643 us     2.5 s      643 us     2.9 s      one error pulse
-shapes           pass                          574 us     1.7 s      3 of 3 pictures complete, two error pulses
+workload         pass    2,229 us   7.2 s      2,229 us   7.0 s      one error pulse, ``FIGURE line_cycles 1400``
+paced            pass    568 us     1.6 s      568 us     2.6 s      one picture, every line unbroken
+wavelets         pass    390 us     1.2 s      390 us     1.4 s      five error pulses
+chroma           pass    627 us     1.9 s      627 us     1.7 s
+config_change    pass    1,112 us   4.1 s      1,112 us   3.6 s      one error pulse
+reset_core       pass    900 us     3.5 s      967 us     2.2 s      2 of 6 pictures complete
+reset_rx         pass    1,026 us   2.6 s      1,036 us   4.7 s      3 of 6 pictures complete, 3 error pulses
+reset_vid        pass    1,511 us   4.8 s      1,530 us   6.0 s      4 of 6 pictures complete
+vid_slow         pass    400 us     1.2 s      400 us     1.4 s
+corrupt          pass    400 us     1.7 s      400 us     1.8 s
+truncated        pass    643 us     2.5 s      643 us     1.8 s      one error pulse
+shapes           pass                          574 us     1.4 s      3 of 3 pictures complete, two error pulses
 ===============  ======  =========  =========  =========  =========  ==============================================
 
 The eleven runs took 32.2 s before, and four more checks made while the machine was more
 heavily loaded gave 33.5, 36.8, 37.1 and 38.7 s. The twelve runs of this revision took
-41.6 s with a load average of about 11 on the machine, and the shapes run took 1.7 s of
-it. The reset runs and the shapes run also passed with seeds 2 and 3 on the cases of this
-revision, and the workload, paced, chroma, config_change and truncated runs with seed 2 on
-the cases before it. Every reset event of these runs met the situation it was meant for
-(ingress full with ``vid_clk`` stopped, ingress empty, ingress partly full).
+35.6 s in the check of the table, with a load average of about 10 on the machine, and 41.6
+s in an earlier check at a load average of about 11. The shapes run took 1.4 and 1.7 s of
+them. The reset runs and the shapes run also passed with seeds 2 and 3 on the cases of
+this revision, and the workload, paced, chroma, config_change and truncated runs with seed
+2 on the cases before it. Every reset event of these runs met the situation it was meant
+for (ingress full with ``vid_clk`` stopped, ingress empty, ingress partly full).
 
 A case's time follows its number of lines more than its width. A 16-line picture costs
 about 220 us whether it is 960 or 1920 pixels wide, because the partitions decode their
