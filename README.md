@@ -35,20 +35,20 @@ of each is given. "Placement" figures use ideal clocks at the slow corner with 5
 | coverage | 90% of lines and branches | 97.7% of lines, 94.1% of branches | sign-off `coverage`, 3a0a116 |
 | mutants | 26 of 30, and 14 of 20 in control logic | top 22 of 30 (control passes), partition 25 of 30 (control passes) | sign-off `mutants`, 54a839f |
 | partition equivalence, netlist to RTL | proved | equivalent, stitched netlist | `make equiv-stripe`, 54a839f |
-| setup, partition | met in both modes at slow with OCV | +0.317 ns after routing (repair's own figure on extracted wires); see the sign-off record | R6, c31d0c9 |
+| setup, partition | met in both modes at slow with OCV | met in both modes, worst +0.055 ns (`func`, slow) | sign-off on R6, c31d0c9 |
 | setup, top | met in both modes at slow with OCV | +1.180 ns at placement, `func` | T10, 9385e5a |
 | placed timing within 5% of the period | no worse than -0.49 ns | partition +0.02 to +0.5 ns, top +1.18 ns | S11, T10 |
-| hold, all corners | met | partition: repaired with both corners, see the sign-off record; top: not repaired (-0.632 ns at placement) | R6; T10 |
-| hold buffers and delay cells | at most 10% of standard-cell area | partition 0.87% (hold 0.40%, delay 0.47%); top not measured | R-runs, `runs/routing.rst` |
+| hold, all corners | met | partition met at slow, typical and fast, worst +0.082 ns (fast); top not repaired (-0.632 ns at placement) | sign-off on R6, c31d0c9; T10 |
+| hold buffers and delay cells | at most 10% of standard-cell area | partition 0.40% in hold cells and 0.47% in delay cells after the tree stage, by the flow's count; top not measured | `runs/routing.rst` |
 | `core_clk` insertion and skew in a partition | 2.7 ns, 0.5 ns | 1.97 to 2.18 ns, 0.21 ns skew, tree builder's figures at the slow corner | `runs/routing.rst` |
 | `core_clk` over the block, `rx_clk`, `vid_clk` | 5.1 ns port to sink, 0.7 ns skew; 2.7 ns, 0.5 ns | not measured (top has no tree) | |
-| static IR drop | 1.5% a level, 3% in all | partition within its limit at sign-off; top not measured | `runs/signoff_stripe.rst` |
+| static IR drop | 1.5% a level, 3% in all | partition 0.61% on VDD and 0.37% on VSS; top not measured | sign-off on R6, c31d0c9 |
 | grid currents within the LEF's DC limits | met | not checked | |
 | partition outline | 1:2 at 52% | 1,247.4 x 2,494.8 um | S11 |
 | top outline, channels | 2:1, channels under 40 um | 6,335.52 x 3,167.64 um, channels 37.8 um | T10 |
 | cells and SRAMs | about 84,000 cells, 20 SRAMs | about 56,000 a partition routed and 24,600 at the top placed (about 249,000 in all), 20 SRAMs | R6, T10 |
 | hold table per level, corner and path class | delivered | not built | |
-| sign-off | SIGNOFF PASS at every level | partition: one whole run, items open in `signoff/pending`; top: not run | `runs/signoff_stripe.rst` |
+| sign-off | SIGNOFF PASS at every level | partition: one whole run; every timing, layout, LVS, power, IR and gate-level check met, `structure` fails on an unread input, `rtl` could not run, DRC unfinished; top: not run | `runs/routing.rst`, R6 at c31d0c9 |
 
 ## Closed and open
 
