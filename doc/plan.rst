@@ -216,8 +216,11 @@ Unit                 Function
 
 Two parsers are used. The RTL takes ``PARSERS`` from 1 to 4. One parser would come
 nearest the 18,000-cell estimate, but the store parses each code twice (an index pass and
-a decoding pass), so one parser needs 166% of the slice row time and two need 84%. The lifting units handle LeGall 5/3 and
-Deslauriers-Dubuc 9/7 at depths 1 to 3.
+a decoding pass), so one parser needs 166% of the slice row time and two need 84%.
+
+The store indexes and decodes both wavelets at depths 1 to 3, but the synthesis as built
+holds only LeGall 5/3 at depth 1 in the history SRAM, so that is the one pair the block
+decodes. The store's logic for the deeper levels is reached by no supported picture.
 
 Configuration sets
 ==================
@@ -264,7 +267,8 @@ coefficient SRAMs. An assertion in the RTL checks the occupancy.
 A picture whose wavelet and depth lie outside the envelope is read from the stream and
 dropped, and ``vid_error`` pulses once for it. It is never decoded wrongly. The supported
 pairs, with the store and history maps that prove them, are given in the partition
-documents that follow, and can be fewer than the pairs expected at planning.
+documents that follow. As built, only LeGall 5/3 at depth 1 is supported, fewer than the
+pairs expected at planning.
 
 The horizontal window must also cover the synthesis. In 4:2:2 the 32-pixel overlap is 16
 chroma samples. Every pair except Deslauriers-Dubuc 9/7 at depth 3 reaches no further
