@@ -105,8 +105,8 @@ Sign-off
 --------
 
 The whole run on R6 (``signoff run signoff/vdec_stripe.toml -j 8 --record``) passed
-every layout and timing check that had finished when this record was written. Each of
-these printed only the pending row that is now removed::
+every timing check and every layout check except DRC. Each passing check printed only the
+pending row that is now removed::
 
     FAIL  electrical   19 of 20 items passed, 324 s
             fail pending/*: nothing fails under the pending row vdec_stripe:electrical: remove the row
@@ -125,14 +125,26 @@ size, equiv, gatesim, crossings            met
 structure                                  fails: ``cfg_wavelet`` is read by no cell
 rtl                                        cannot run: the reader was killed, and its
                                            fallback stops on ``rtl/slice_input.sv`` line 64
-drc                                        not finished, see below
+drc                                        fails: 3 markers of M1.e below ``u_hist``,
+                                           five decks unfinished
 =========================================  ============================================
 
-Of the kit's DRC decks, the extra-rule deck ``extra1`` ended with no marker after 653 s.
-The main deck and the other extra-rule decks were still running 25 minutes into the check,
-and an earlier run on R4 was stopped unfinished after 25 minutes of DRC, so no DRC verdict
-stands yet for the partition. The setup slack of 0.055 ns at the slow corner leaves little
-for a later change.
+DRC was still running when this record was written, after 30 minutes. The main deck
+(``back``) ended with three markers, and the extra-rule decks ``extra1``, ``extra2`` and
+``extra4`` with none::
+
+    'M1.e' ['edge-pair: (629.68,1800.2;734.96,1800.2)/(735.086,1800.38;629.554,1800.38)']
+    'M1.e' ['edge-pair: (711.7,1800.2;734.96,1800.2)/(735.086,1800.38;711.7,1800.38)']
+    'M1.e' ['edge-pair: (745.36,1800.2;793.236,1800.2)/(793.11,1800.38;745.234,1800.38)']
+
+The router laid two long Metal1 wires at y 1800.12 um, 0.18 um below the bottom edge of
+``u_hist``, which is the spacing that the technology LEF asks for lines of this width. The
+kit's rule M1.e asks 0.22 um for any line wider than 0.15 um over a parallel run of 1 um,
+so the router cannot see it. Keeping Metal1 off a narrow strip along each SRAM edge (a
+routing blockage of about 0.3 um outside the outline) is the likely cure. It was not
+tried. The decks ``extra0``, ``extra3``, ``extra5``, ``front`` and ``wells`` had not
+finished, so their results are unknown. The setup slack of 0.055 ns at the slow corner
+leaves little for later changes.
 
 Open
 ----
