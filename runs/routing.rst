@@ -126,12 +126,12 @@ structure                                  fails: ``cfg_wavelet`` is read by no 
 rtl                                        cannot run: the reader was killed, and its
                                            fallback stops on ``rtl/slice_input.sv`` line 64
 drc                                        fails: 3 markers of M1.e below ``u_hist``,
-                                           five decks unfinished
+                                           four decks unfinished
 =========================================  ============================================
 
 DRC was still running when this record was written, after 30 minutes. The main deck
-(``back``) ended with three markers, and the extra-rule decks ``extra1``, ``extra2`` and
-``extra4`` with none::
+(``back``) ended with three markers, and the decks ``extra1``, ``extra2``, ``extra4`` and
+``wells`` with none::
 
     'M1.e' ['edge-pair: (629.68,1800.2;734.96,1800.2)/(735.086,1800.38;629.554,1800.38)']
     'M1.e' ['edge-pair: (711.7,1800.2;734.96,1800.2)/(735.086,1800.38;711.7,1800.38)']
@@ -142,8 +142,8 @@ The router laid two long Metal1 wires at y 1800.12 um, 0.18 um below the bottom 
 kit's rule M1.e asks 0.22 um for any line wider than 0.15 um over a parallel run of 1 um,
 so the router cannot see it. Keeping Metal1 off a narrow strip along each SRAM edge (a
 routing blockage of about 0.3 um outside the outline) is the likely cure. It was not
-tried. The decks ``extra0``, ``extra3``, ``extra5``, ``front`` and ``wells`` had not
-finished, so their results are unknown. The setup slack of 0.055 ns at the slow corner
+tried. The decks ``extra0``, ``extra3``, ``extra5`` and ``front`` had not finished, so
+their results are unknown. The setup slack of 0.055 ns at the slow corner
 leaves little for later changes.
 
 Open

@@ -28,4 +28,4 @@ R2,0e293ac + working-tree coef_store.sv,vdec_stripe,detailed route,,,,0.974,0.00
 R3,bee42ae + working-tree coef_store.sv,vdec_stripe,routed,,,,,,,0,0,"SRAM routing blockages dropped; sign-off slack met, electrical 53 slew and 37 load pins over, 75 ports unbuffered"
 R4,6b07522 + working-tree coef_store.sv,vdec_stripe,routed,57833,,,-0.614,,,0,0,"ports buffered, repair margins 30% slew and 45% load; sign-off setup and electrical failed, lvs, power, ir, gatesim and routing passed; drc stopped unfinished"
 R5,02f2764 + working-tree coef_store.sv,vdec_stripe,routed,55888,,,0.553,0.000,0.062,0,0,"repair after routing, two rounds; slack met at sign-off, 6 load pins over, 6 scan inputs unbuffered; built in a scratch folder"
-R6,c31d0c9,vdec_stripe,routed,56018,,,0.055,0.000,0.082,0,3,"scan input buffers kept, three rounds of repair after routing; whole sign-off: slack, electrical, layout, lvs, power, ir and gatesim met; drc 3 markers of M1.e in the main deck, five decks unfinished at the time of recording; runs/routing.rst"
+R6,c31d0c9,vdec_stripe,routed,56018,,,0.055,0.000,0.082,0,3,"scan input buffers kept, three rounds of repair after routing; whole sign-off: slack, electrical, layout, lvs, power, ir and gatesim met; drc 3 markers of M1.e in the main deck, four decks unfinished at the time of recording; runs/routing.rst"
