@@ -48,7 +48,7 @@ of each is given. "Placement" figures use ideal clocks at the slow corner with 5
 | top outline, channels | 2:1, channels under 40 um | 6,335.52 x 3,167.64 um, channels 37.8 um | T10 |
 | cells and SRAMs | about 84,000 cells, 20 SRAMs | about 56,000 a partition routed and 24,600 at the top placed (about 249,000 in all), 20 SRAMs | R6, T10 |
 | hold table per level, corner and path class | delivered | not built | |
-| sign-off | SIGNOFF PASS at every level | partition: one whole run; every timing, layout, LVS, power, IR and gate-level check met, `structure` fails on an unread input, `rtl` could not run, DRC unfinished; top: not run | `runs/routing.rst`, R6 at c31d0c9 |
+| sign-off | SIGNOFF PASS at every level | partition: one whole run; every timing, layout, LVS, power, IR and gate-level check met; `structure` failed on the unread `cfg_wavelet` (now allowed with its reason, not rerun), `rtl` could not run, DRC shows 3 markers of M1.e under `u_hist` with four decks unfinished; top: not run | `runs/routing.rst`, R6 at c31d0c9 |
 
 ## Closed and open
 
