@@ -30,10 +30,10 @@ of each is given. "Placement" figures use ideal clocks at the slow corner with 5
 |---|---|---|---|
 | stream decoded | 1080p60 4:2:2 10-bit, LeGall 5/3 or 9/7, depth up to 3, at least 2:1 | LeGall 5/3 at depth 1 only; the five other pairs are dropped with `vid_error` | `model/history_map.py`, `model/store_map.py` |
 | line time on the workload (`bench_line_cycles`) | at most 1,525 core cycles | 1,400, on a 1920 x 128 LeGall 5/3 depth-1 picture at 2:1 (the 9/7 depth-3 picture of the workload is dropped) | bench run `workload`, 5df53e0 |
-| output under a stream paced at 1080p60 | every line one unbroken burst | met | bench run `paced`, c6668f6 |
-| bench | self-checking, bit-exact against the reference model | 12 of 12 runs pass, about 34 s in all | sign-off `bench`, c6668f6 |
+| output under a stream paced at 1080p60 | every line one unbroken burst | met | bench run `paced`, 1fc2510 |
+| bench | self-checking, bit-exact against the reference model | 12 of 12 runs pass, 35.6 s in all | sign-off `bench`, 1fc2510 |
 | coverage | 90% of lines and branches | 97.7% of lines, 94.1% of branches | sign-off `coverage`, 3a0a116 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 22 of 30 (control passes), partition 25 of 30 (control passes) | sign-off `mutants`, 54a839f |
+| mutants | 26 of 30, and 14 of 20 in control logic | top 22 of 30 (control passes), partition 25 of 30 (control passes) | sign-off `mutants` in CI, 1fc2510 |
 | partition equivalence, netlist to RTL | proved | equivalent, stitched netlist | `make equiv-stripe`, 54a839f |
 | setup, partition | met in both modes at slow with OCV | met in both modes, worst +0.055 ns (`func`, slow) | sign-off on R6, c31d0c9 |
 | setup, top | met in both modes at slow with OCV | +1.180 ns at placement, `func` | T10, 9385e5a |
@@ -84,6 +84,8 @@ the test or run that covers it.
 limits, the bench and mutants at both levels, the partition's flow through scan stitching,
 its equivalence with the RTL, the early sign-off of both levels, and the floorplan and scan
 target check with its deliberate bad case. `.ci/run` installs what it needs and calls it.
+A dry run from a clean clone with an empty HOME at 1fc2510 passed all eleven steps in
+24 minutes.
 
 ## Tools
 
