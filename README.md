@@ -28,7 +28,7 @@ of each is given. "Placement" figures use ideal clocks at the slow corner with 5
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| stream decoded | 1080p60 4:2:2 10-bit, LeGall 5/3 or 9/7, depth up to 3, at least 2:1 | LeGall 5/3 at depth 1 only; the five other pairs are dropped with `vid_error` | `model/history_map.py`, `model/store_map.py` |
+| stream decoded | 1080p60 4:2:2 10-bit, LeGall 5/3 or 9/7, depth up to 3, at least 2:1 | LeGall 5/3 at depth 1 only; the five other pairs are dropped with `vid_error` | `model/history_map.py`, `model/store_map.py`, bench run `wavelets`, 1fc2510 |
 | line time on the workload (`bench_line_cycles`) | at most 1,525 core cycles | 1,400, on a 1920 x 128 LeGall 5/3 depth-1 picture at 2:1 (the 9/7 depth-3 picture of the workload is dropped) | bench run `workload`, 5df53e0 |
 | output under a stream paced at 1080p60 | every line one unbroken burst | met | bench run `paced`, 1fc2510 |
 | bench | self-checking, bit-exact against the reference model | 12 of 12 runs pass, 35.6 s in all | sign-off `bench`, 1fc2510 |
@@ -39,8 +39,8 @@ of each is given. "Placement" figures use ideal clocks at the slow corner with 5
 | setup, top | met in both modes at slow with OCV | +1.180 ns at placement, `func` | T10, 9385e5a |
 | placed timing within 5% of the period | no worse than -0.49 ns | partition +0.02 to +0.5 ns, top +1.18 ns | S11, T10 |
 | hold, all corners | met | partition met at slow, typical and fast, worst +0.082 ns (fast); top not repaired (-0.632 ns at placement) | sign-off on R6, c31d0c9; T10 |
-| hold buffers and delay cells | at most 10% of standard-cell area | partition 0.40% in hold cells and 0.47% in delay cells after the tree stage, by the flow's count; top not measured | `runs/routing.rst` |
-| `core_clk` insertion and skew in a partition | 2.7 ns, 0.5 ns | 1.97 to 2.18 ns, 0.21 ns skew, tree builder's figures at the slow corner | `runs/routing.rst` |
+| hold buffers and delay cells | at most 10% of standard-cell area | partition 0.44% in hold cells and 0.48% in delay cells, by the flow's count; top not measured | R6, c31d0c9, `runs/routing.rst` |
+| `core_clk` insertion and skew in a partition | 2.7 ns, 0.5 ns | 1.84 to 2.01 ns, 166 ps skew by the tree builder (396 ps by the timer with derates), slow corner; clock checks met at sign-off | R6, c31d0c9, `runs/routing.rst` |
 | `core_clk` over the block, `rx_clk`, `vid_clk` | 5.1 ns port to sink, 0.7 ns skew; 2.7 ns, 0.5 ns | not measured (top has no tree) | |
 | static IR drop | 1.5% a level, 3% in all | partition 0.61% on VDD and 0.37% on VSS; top not measured | sign-off on R6, c31d0c9 |
 | grid currents within the LEF's DC limits | met | not checked | |
