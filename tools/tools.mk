@@ -17,3 +17,6 @@ CONGESTION_MESSAGES := GRT-0115|GRT-9012
 # the router's own options, sourced by the layout stages after placement
 HOOKS_DIR := tools/hooks
 STAGE_HOOKS = $(wildcard $(HOOKS_DIR)/*.tcl)
+
+# tool invocations of the project's own checks
+include $(sort $(wildcard tools/checks_*.mk))
