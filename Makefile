@@ -256,5 +256,9 @@ congestion-%: $(BUILD)/%/5_place.odb
 # equivalence of the placed partition with its rtl
 include tools/equivalence.mk
 
+# sign-off output of each level, and the project's own checks that read it
+SIGNOFF_DIR := $(BUILD)/so
+include $(sort $(wildcard flow/checks_*.mk))
+
 # continuous integration, after the flow so that all stays the default goal
 include flow/ci.mk
