@@ -247,9 +247,9 @@ def main():
         if crossed:
             print(f"  netlist trace: passes {', '.join(crossed)}")
 
-    latches = sum(len(c.latches) for c in chains.values())
-    print(f"{args.top}: {count} chains, {cycles} shift cycles, {latches} lockup latches on the traced paths, "
-          f"simulation {seconds:.1f} s")
+    latches = [low for c in chains.values() for _, low in c.latches]
+    print(f"{args.top}: {count} chains, {cycles} shift cycles, {len(latches)} lockup latches on the traced paths "
+          f"({sum(latches)} open while the clock is low), simulation {seconds:.1f} s")
     print("PASS" if failed == 0 else f"FAIL ({failed} of {count} chains)")
     return 0 if failed == 0 else 1
 

@@ -255,6 +255,8 @@ class Design:
                 raise ValueError(f"no definition of {instance.cell} ({instance.name})")
             connections = {}
             for pin, bits in instance.pins.items():
+                if not bits:
+                    continue
                 names = pin_bits(definition, pin, len(bits))
                 if len(names) != len(bits):
                     raise ValueError(f"{instance.name}.{pin}: {len(bits)} bits for a {len(names)}-bit pin")

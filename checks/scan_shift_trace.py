@@ -87,6 +87,7 @@ def trace_chain(design, index, partitions):
                 chain.error = f"{instance.name}: {inner.error}"
                 return chain
             chain.segments.append((instance.name, segment, inner.length))
+            chain.latches.extend((f"{instance.name}/{name}", low) for name, low in reversed(inner.latches))
             chain.length += inner.length
             chain.inversions += inner.inversions
             net = inputs.get(f"scan_in[{segment}]")
