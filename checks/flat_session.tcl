@@ -74,17 +74,26 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set driver [string map {\\ {}} $line]
-  set object [get_ports -quiet $driver]
-  if {![llength $object]} {
-    set object [get_pins -quiet $driver]
+  set object {}
+  foreach name [list $line $driver] {
+    if {![llength $object]} {
+      set object [concat [get_ports -quiet $name] [get_pins -quiet $name]]
+    }
   }
   if {![llength $object]} {
     puts $stream "driver\t$kind\t$driver\t?\t?"
     continue
   }
-  set loads [llength [get_fanout -from $object -pin_levels 1]]
-  set net [get_full_name [get_nets -of_objects $object]]
-  puts $stream "driver\t$kind\t$driver\t$net\t[expr {$loads - 1}]"
+
+  # loads by the net, because a walk of the timing graph stops at resets and constants
+  set net [get_nets -of_objects [lindex $object 0]]
+  set loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] eq "input"} {
+      incr loads
+    }
+  }
+  puts $stream "driver\t$kind\t$driver\t[get_full_name $net]\t$loads"
 }
 close $stream
 
