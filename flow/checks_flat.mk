@@ -32,10 +32,14 @@ flat_run = @rm -rf $(4) && mkdir -p $(4) \
   && env $(call flat_env,$(1),$(2),$(3),$(4),$(5),$(6)) $(FLAT_STA) checks/flat_session.tcl > $(4)/session.log 2>&1 \
   || (tail -20 $(4)/session.log; false)
 
+# a session is redone when the content or the choice of an input changes
 define flat_session
-$(FLAT_DIR)/$(1)/$(2)/$(3)/done: $($(1)_FLAT_NETLISTS) $(call flat_spef,$(1),$(3)) \
-  $(if $($(1)_FLAT_BLOCKS),$(call flat_spef,vdec_stripe,$(3))) constraints/$(1)_$(2).sdc \
-  checks/flat_session.tcl
+$(FLAT_DIR)/stamps/$(1)_$(2)_$(3).sha: FORCE
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $($(1)_FLAT_NETLISTS) $(call flat_spef,$(1),$(3)) \
+	  $(if $($(1)_FLAT_BLOCKS),$(call flat_spef,vdec_stripe,$(3))) constraints/$(1)_$(2).sdc \
+	  $(call flat_libs,$(3)) checks/flat_session.tcl
+
+$(FLAT_DIR)/$(1)/$(2)/$(3)/done: $(FLAT_DIR)/stamps/$(1)_$(2)_$(3).sha
 	@echo "$(1): flat timing, $(2) at $(3)"
 	$$(call flat_run,$(1),$(2),$(3),$$(@D),$($(1)_FLAT_NETLISTS),$(call flat_spef,$(1),$(3)))
 endef
