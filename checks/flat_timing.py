@@ -7,6 +7,7 @@ import sys
 
 SIDES = {"max": "setup", "min": "hold"}
 WORST_COUNT = 10
+LISTED_NETS = 50
 SUMMARY_LINE = re.compile(r"^(\S+) \(\S+\)\s+(\S+) \(\S+\)\s+(-?\d+\.\d+)$")
 
 verdicts = []
@@ -65,9 +66,14 @@ def session(folder):
                 unloaded.append(driver)
                 continue
             missing += 1
-            judge(False, f"parasitics/{label}", f"net {net} (driver {driver}, {loads} loads) is {kind}")
-    for driver in unloaded:
+            if missing <= LISTED_NETS:
+                judge(False, f"parasitics/{label}", f"net {net} (driver {driver}, {loads} loads) is {kind}")
+    for driver in unloaded[:LISTED_NETS]:
         print(f"note  parasitics/{label}  {driver} drives no load and has no parasitics")
+    if missing > LISTED_NETS:
+        judge(False, f"parasitics/{label}", f"{missing} loaded nets lack parasitics in all, {LISTED_NETS} listed")
+    if len(unloaded) > LISTED_NETS:
+        print(f"note  parasitics/{label}  {len(unloaded)} unloaded drivers in all, {LISTED_NETS} listed")
     if not missing:
         judge(True, f"parasitics/{label}", f"every loaded net annotated, {len(unloaded)} unloaded drivers")
 
