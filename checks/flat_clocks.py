@@ -69,6 +69,13 @@ class Session:
         return {pin: time - source for pin, time in self.sinks[clock].items()}
 
 
+def census(session, pins):
+    counts = defaultdict(int)
+    for pin in pins:
+        counts[session.kinds[pin]] += 1
+    return ", ".join(f"{counts[kind]} {kind}" for kind in ("flop", "latch", "sram") if counts[kind])
+
+
 def spread(times):
     latest = max(times, key=times.get)
     earliest = min(times, key=times.get)
@@ -83,7 +90,7 @@ def tree(session, clock, label, insertion_limit, skew_limit):
         return
     latest = max(times, key=times.get)
     judge(session.corner, times[latest], insertion_limit, f"{label}/insertion",
-          f"{times[latest]:.3f} ns at {latest}, {len(times)} sinks")
+          f"{times[latest]:.3f} ns at {latest}, sinks {census(session, times)}")
     skew, text = spread(times)
     judge(session.corner, skew, skew_limit, f"{label}/skew", f"{skew:.3f} ns, {text}")
 
@@ -124,13 +131,13 @@ def core_tree(session, clock):
     if session.blocks:
         latest = max(times, key=times.get)
         judge(session.corner, times[latest], CORE_TO_SINK, f"{label}/insertion",
-              f"{times[latest]:.3f} ns at {latest}, {len(times)} sinks")
+              f"{times[latest]:.3f} ns at {latest}, sinks {census(session, times)}")
         skew, text = spread(times)
         judge(session.corner, skew, CORE_SKEW, f"{label}/skew", f"{skew:.3f} ns, {text}")
     else:
         latest = max(times, key=times.get)
         judge(session.corner, times[latest], BLOCK_PIN_TO_SINK, f"{label}/insertion",
-              f"{times[latest]:.3f} ns port to {latest}, {len(times)} sinks")
+              f"{times[latest]:.3f} ns port to {latest}, sinks {census(session, times)}")
         skew, text = spread(times)
         judge(session.corner, skew, BLOCK_SKEW, f"{label}/skew", f"{skew:.3f} ns, {text}")
 
@@ -212,7 +219,7 @@ def main():
                 latest = max(times, key=times.get)
                 skew, text = spread(times)
                 print(f"info  clocks/{session.mode}/{session.corner}/{clock}  insertion {times[latest]:.3f} ns, "
-                      f"skew {skew:.3f} ns, {len(times)} sinks, {text}")
+                      f"skew {skew:.3f} ns, sinks {census(session, times)}, {text}")
             if session.blocks:
                 shift_trees(session, func_sessions.get((session.design, session.corner)))
         srams(session)
