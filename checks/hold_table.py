@@ -37,6 +37,8 @@ def read_paths(path):
                 ended = True
     if not ended or "mode" not in header:
         raise Unreadable(f"{path} is cut short")
+    if not paths:
+        raise Unreadable(f"{path} holds no hold paths, so the constraints did not take")
     return header, paths, registers
 
 
@@ -99,6 +101,7 @@ def main():
     parser.add_argument("--lockup", action="append", default=[], help="lockup latch master pattern")
     parser.add_argument("--partition", action="append", default=[], help="partition master")
     parser.add_argument("--first-stage", action="append", default=[], help="first stage of a reset synchronizer")
+    parser.add_argument("--ports", action="append", default=[], help="port pattern reported on its own as well")
     parser.add_argument("--table", help="table for the hand-off, in reStructuredText")
     options = parser.parse_args()
 
@@ -112,7 +115,7 @@ def main():
     rows = []
     for corner in options.corners:
         worst = {}
-        counts = dict.fromkeys(CLASSES, 0)
+        counts = {}
         domains = {}
         for mode in MODES:
             session = Path(options.paths) / f"{corner}_{mode}.tsv"
@@ -127,31 +130,36 @@ def main():
             if mode == "func":
                 domains = registers
             for path in paths:
-                for group in classes_of(path, mode, domains, options):
-                    counts[group] += path["kind"] == "path"
+                groups = classes_of(path, mode, domains, options)
+                for pattern in options.ports:
+                    if "port" in groups and any(fnmatch(name, pattern) for name in (path["start"], path["end"])):
+                        groups.append(pattern)
+                for group in groups:
+                    counts[group] = counts.get(group, 0) + (path["kind"] == "path")
                     if group not in worst or path["slack"] < worst[group]["slack"]:
                         worst[group] = dict(path, mode=mode)
 
-        for group in CLASSES:
+        for group in CLASSES + options.ports:
             if group not in worst:
-                print(f"INFO  {design} {corner:4s} {TITLES[group]:15s} none")
+                print(f"INFO  {design} {corner:4s} {TITLES.get(group, 'port ' + group):15s} none")
                 continue
             path = worst[group]
             good = path["slack"] >= 0
             misses += not good
-            print(f"{'PASS' if good else 'FAIL'}  {design} {corner:4s} {TITLES[group]:15s} {path['slack']:+.3f} ns "
-                  f"({path['mode']}, {counts[group]} paths in both modes, worst {path['start']} -> {path['end']})")
+            print(f"{'PASS' if good else 'FAIL'}  {design} {corner:4s} {TITLES.get(group, 'port ' + group):15s} {path['slack']:+.3f} ns "
+                  f"({path['mode']}, {counts[group]} path{'s' if counts[group] != 1 else ''} in both modes, "
+                  f"worst {path['start']} -> {path['end']})")
         rows.append((corner, worst))
     print(f"INFO  {design} hold cells {held:.0f} um2, {held_pct:.2f}% of cell area "
           f"({area['hold']:.0f} um2 hold buffers, {area['delay']:.0f} um2 delay cells)")
 
     if options.table:
-        titles = [TITLES[group] for group in CLASSES]
+        titles = [TITLES[group] for group in CLASSES] + [f"port {pattern}" for pattern in options.ports]
         head = ["Corner", "Hold cells (um2)"] + titles
         body = []
         for corner, worst in rows:
             cells = [corner, f"{held:.0f} ({held_pct:.2f}%)"]
-            for group in CLASSES:
+            for group in CLASSES + options.ports:
                 cells.append(f"{worst[group]['slack']:+.3f} ({worst[group]['mode']})" if group in worst else "none")
             body.append(cells)
         widths = [max(len(line[index]) for line in [head] + body) for index in range(len(head))]

@@ -22,6 +22,7 @@ AREA_FIRST_STAGES_vdec_stripe := u_reset_sync/meta*
 AREA_FIRST_STAGES_vdec := u_clock_reset/u_*_reset/meta*
 AREA_LOCKUP := sg13g2_dllrq*
 AREA_PARTITIONS_vdec := vdec_stripe
+AREA_PORTS_vdec := vid_*
 
 # the partition is planned at 52%, and the top has no target of its own
 AREA_UTILIZATION_vdec_stripe := --target 52
@@ -56,6 +57,7 @@ hold-table-$(1): $(AREA_DIR)/$(1)/timed_cells.tsv checks/hold_table.py \
 	  $(foreach pattern,$(AREA_SRAMS_$(1)),--sram '$(pattern)') --lockup '$(AREA_LOCKUP)' \
 	  $(foreach pattern,$(AREA_FIRST_STAGES_$(1)),--first-stage '$(pattern)') \
 	  $(foreach master,$(AREA_PARTITIONS_$(1)),--partition $(master)) \
+	  $(foreach pattern,$(AREA_PORTS_$(1)),--ports '$(pattern)') \
 	  --table $(AREA_DIR)/$(1)/hold_table.rst,$(AREA_DIR)/$(1)/hold_table.txt)
 
 current-density-$(1): $(call area_layout,$(1)) checks/current_density.py \
