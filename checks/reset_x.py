@@ -17,7 +17,7 @@ RUN_CYCLES = 200
 def arguments():
     parser = argparse.ArgumentParser(description="reset a design from an unknown state and look for unknown control outputs")
     parser.add_argument("--design", help="design file whose list of RTL files is simulated")
-    parser.add_argument("--netlist", help="gate netlist simulated instead of the RTL")
+    parser.add_argument("--netlist", nargs="+", help="gate netlists simulated instead of the RTL")
     parser.add_argument("--top", required=True)
     parser.add_argument("--replace", action="append", default=[], help="ORIGINAL=COPY in the file list")
     parser.add_argument("--clock", action="append", required=True, help="PORT=PERIOD_NS")
@@ -35,7 +35,7 @@ def arguments():
 
 def sources(args):
     if args.netlist:
-        return [args.netlist]
+        return args.netlist
     with open(args.design) as handle:
         files = json.load(handle)["files"]
     replaced = dict(item.split("=", 1) for item in args.replace)

@@ -1,4 +1,5 @@
-.PHONY: scan-shift-stripe scan-shift-top scan-shift-bad reset-x-stripe reset-x-stripe-netlist reset-x-top reset-x-bad
+.PHONY: scan-shift-stripe scan-shift-top scan-shift-bad reset-x-stripe reset-x-stripe-netlist reset-x-top \
+  reset-x-top-netlist reset-x-bad
 
 SIM_OUT := $(BUILD)/checks/sim
 
@@ -60,6 +61,10 @@ reset-x-stripe:
 reset-x-stripe-netlist:
 	@mkdir -p $(SIM_OUT)
 	@$(call sim_report,$(RESET_X) $(RESET_STRIPE) --netlist $(STRIPE)/final.v --out $(SIM_OUT)/reset_stripe_netlist,reset_stripe_netlist)
+
+reset-x-top-netlist:
+	@mkdir -p $(SIM_OUT)
+	@$(call sim_report,$(RESET_X) $(RESET_TOP) --netlist $(TOP)/final.v $(STRIPE)/final.v --out $(SIM_OUT)/reset_top_netlist,reset_top_netlist)
 
 reset-x-top:
 	@mkdir -p $(SIM_OUT)
