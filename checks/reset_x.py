@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import os
 import shlex
@@ -179,6 +180,10 @@ def main():
         print(f"cannot run: simulator ended with {status}, see {args.out}/simulation.log")
         print("FAIL")
         return 1
+
+    for path in ([args.design] if args.design else []) + files:
+        with open(path, "rb") as handle:
+            print(f"input {path}  sha256 {hashlib.sha256(handle.read()).hexdigest()[:12]}")
 
     failed = 0
     for clock, period in clocks.items():

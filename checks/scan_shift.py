@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import random
 import shlex
@@ -220,6 +221,10 @@ def main():
         print(f"cannot run: {seen.shape[1]} of {cycles} samples written, see {args.out}/simulation.log")
         print("FAIL")
         return 1
+
+    for path in [args.netlist, args.report] + partition_netlists + ([args.partition_report] if args.partition else []):
+        with open(path, "rb") as handle:
+            print(f"input {path}  sha256 {hashlib.sha256(handle.read()).hexdigest()[:12]}")
 
     failed = 0
     for k in range(count):
