@@ -1,0 +1,192 @@
+Hold cells, hold table, utilization and current density
+=======================================================
+
+Four project checks cover the targets that the sign-off command does not measure: the
+area of hold cells, the hold table for the hand-off, utilization with the top's channels,
+and the DC current density of the power grid. Each runs per level from ``make`` and
+prints one line an item and a verdict. The scripts are in ``checks/`` and the targets
+in ``flow/checks_area.mk``.
+
+=======================  ==========================================  ================================
+Target                   Input                                       Limit
+=======================  ==========================================  ================================
+``hold-area``            ``build/LEVEL/final.odb``                   hold buffers and delay cells at
+                                                                     most 10% of cell area
+``hold-table``           sign-off layout and SPEF of each corner,    hold slack of every class at
+                         both modes                                  least 0
+``utilization``          ``build/LEVEL/final.odb``, halos from the   partition 42 to 55% (planned
+                         floorplan settings                          52%), channels under 40 um
+``current-density``      sign-off layout and ``ir/NET.current.csv``  every segment within the
+                                                                     technology LEF's DC limit
+=======================  ==========================================  ================================
+
+The sign-off input is taken from ``$(SIGNOFF_DIR)/LEVEL`` (``layout/final.def``,
+``parasitics/CORNER.spef``, ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``), so that
+the timing and the currents are read on the layout they were extracted from. A level
+whose database or sign-off output is missing fails its check.
+
+Cell classes
+------------
+
+Every instance of the routed database is classed once, in this order:
+
+=================  ===============================================================
+Class              Rule
+=================  ===============================================================
+macro              LEF class ``BLOCK`` (SRAMs and, at the top, the partitions)
+fill               LEF class ``CORE SPACER``
+delay cell         master ``sg13g2_dlygate*``, whatever added it
+hold buffer        instance name ending in ``holdN`` (the name that hold repair
+                   gives the cells it adds, under the hierarchy of the pin they
+                   serve) with a ``sg13g2_buf_*`` master
+standard cell      any other cell of a ``CORE`` class
+unclassed          anything else, for example a ``holdN`` cell of another master;
+                   it fails the check
+=================  ===============================================================
+
+Cell area is the area of all standard cells, hold buffers and delay cells. No cell was
+unclassed at either level.
+
+Path classes
+------------
+
+The hold table times each level with one corner loaded per timer session, for each mode,
+with that corner's SPEF read before and after the constraints. Every endpoint gives its
+worst hold path, and each ordered pair of clocks gives its worst path as well. A path
+belongs to every class whose rule it meets, and to "other" if it meets none:
+
+=================  ===============================================================
+Class              Rule
+=================  ===============================================================
+domain crossing    the functional clocks of start and end differ (in ``shift``
+                   each register's clock is taken from the ``func`` session of the
+                   same corner), or the endpoint is a reset synchronizer's first
+                   stage (``u_reset_sync/meta*``, at the top
+                   ``u_clock_reset/u_*_reset/meta*``) at a pin other than ``SCD``
+                   and ``SCE``
+SRAM pin           the endpoint is a pin of an SRAM
+scan shift         the endpoint is an ``SCD`` pin, the ``D`` pin of a lockup latch,
+                   a partition's ``scan_in`` pin or a ``scan_out`` port, in either
+                   mode
+port               the path starts at an input port or ends at an output port
+=================  ===============================================================
+
+A class with no path in either mode is reported as "none". At the top the video outputs
+(``vid_*``) are also reported on their own.
+
+Partition
+---------
+
+Checks of commit 20b11c1. The hold area and utilization were read from the routed
+database that the flow wrote at 21:47 UTC, which has no run number or commit recorded
+yet. The hold table and current density were read from the
+sign-off output of run R6 (commit c31d0c9), whose layout has 8,212 um2 of hold cells.
+
+======================================  ====================================================
+Quantity                                Value
+======================================  ====================================================
+cell area without fill                  945,384 um2 (56,949 cells)
+hold buffers                            2,584 um2 (356 cells), 0.27%
+delay cells                             5,627 um2 (357 cells), 0.60%, of which 3,801 um2
+                                        were added by hold repair
+hold buffers and delay cells            8,210 um2, 0.87% (limit 10%)
+core less SRAMs and 8 um halos          1,915,725 um2
+utilization                             49.3% (planned 52%)
+======================================  ====================================================
+
+Hold table of R6, worst slack in ns with the mode that gave it:
+
+======  ================  ===============  =============  ==============  =============  ==============
+Corner  Hold cells (um2)  domain crossing  SRAM pin       scan shift      port           other
+======  ================  ===============  =============  ==============  =============  ==============
+slow    8212 (0.88%)      none             +0.545 (func)  +0.302 (func)   +0.313 (func)  +0.389 (func)
+typ     8212 (0.88%)      none             +0.303 (func)  +0.151 (shift)  +0.170 (func)  +0.228 (shift)
+fast    8212 (0.88%)      none             +0.159 (func)  +0.062 (func)   +0.078 (func)  +0.124 (func)
+======  ================  ===============  =============  ==============  =============  ==============
+
+The partition has one clock in each mode, so no path starts in one clock and ends in
+another. The first stage of ``u_reset_sync`` has its ``D`` pin tied high and its reset
+driven from ``core_rst_n``, which has a maximum delay but no input delay, so no hold path
+ends there except the scan chain through its ``SCD`` pin, which is counted as scan
+shift. The worst path at the fast corner is a scan path into ``SCD``::
+
+    PASS  vdec_stripe fast scan shift      +0.062 ns (func, 15654 paths in both modes,
+          worst u_store/u_input/last_column[0]$_DFFE_PP0P_/Q -> u_store/g_parser[1].u_dequant/out_tag[3]$_DFF_P_/SCD)
+    PASS  vdec_stripe fast SRAM pin        +0.159 ns (func, 616 paths in both modes,
+          worst u_store/sram_wdata[129]$_DFFE_PP0P_/Q -> u_coef2/u_macro/A_DIN[1])
+
+Current density of R6, VDD and VSS together:
+
+==========  ========  ==============================  ===============
+Layer       Segments  Worst (current of limit)        Over the limit
+==========  ========  ==============================  ===============
+Metal1      551,754   63.4% (0.165 of 0.260 mA)       0
+Via1        6,881     14.3% (0.285 of 2.0 mA)         0
+Via2        6,881     14.3%                           0
+Via3        6,881     14.3%                           0
+Metal4      8,992     1.0% (0.055 of 5.62 mA)         0
+Via4        16,001    14.3%                           0
+Metal5      9,944     0.8% (0.050 of 6.0 mA)          0
+TopVia1     8,309     10.2% (0.285 of 2.8 mA)         0
+TopMetal1   9,809     0.0%                            0
+==========  ========  ==============================  ===============
+
+The worst Metal1 segment joins a rail to the 0.26 um supply stub of the buffer
+``load_slew15325``. The 0.285 mA that crosses every via level is the stack at
+x = 817.48 um, y = 423.36 um. The TopMetal1 straps are the partition's supply pins, which the grid
+solver holds at the supply, so it gives them no current. They are checked at the top.
+
+Current limits
+--------------
+
+The technology LEF gives one ``DCCURRENTDENSITY AVERAGE`` value per layer, with no width
+table and no temperature. Routing layers are read in mA per um of width: Metal1 1.0,
+Metal2 to Metal5 2.0, TopMetal1 15 and TopMetal2 16. Cut layers are read per cut: Via1 to
+Via4 0.4 mA, TopVia1 1.4 mA and TopVia2 10 mA. Read as mA per um2 of cut area, which LEF
+also allows, Via1 to Via4 would be about 28 times tighter, and the worst stack of the
+partition (0.285 mA through five cuts) would be about four times over. This reading must
+be confirmed against the kit's layout rules.
+
+Each row of the current file is matched to the layout that sign-off solved. A segment on
+one layer takes the width of the widest supply shape that holds both its nodes (a wire of
+the special nets or a supply pin of a placed cell or macro): the height of the shape for a
+horizontal segment, its width for a vertical one and the smaller of the two for a slanted
+one. A segment between two layers is a via, found by the metal box that holds one of its
+nodes, or else as the nearest via of that net and layer pair within 3 um (94 TopVia1 rows
+of the partition). A row that matches no shape or no limit fails its layer.
+
+Bad cases
+---------
+
+``make area-bad`` runs each check on a planted fault and passes only when the check fails
+for that fault alone:
+
+=========================  =========================================  ==========================
+Target                     Case in ``tests/area_bad/``                Fails with
+=========================  =========================================  ==========================
+``hold-area-bad``          ``hold_heavy.def``: two hold buffers and   hold and delay cells
+                           four delay cells beside eight flops        15.71% of cell area
+``hold-table-bad``         ``hold_paths/``: an SRAM data path at      SRAM pin -0.120 ns, domain
+                           -0.120 ns, no crossing                     crossing "none"
+``utilization-bad``        ``wide_channel.tsv``: ``u_stripe2`` and    one channel of 45.12 um
+                           ``u_stripe3`` 7.3 um east of the plan
+``current-density-bad``    ``grid.def``, ``VDD.current.csv``: 0.6 mA  Metal1 at 136%, GatPoly
+                           on a Metal1 rail, a GatPoly segment        with no limit
+=========================  =========================================  ==========================
+
+Open points
+-----------
+
+* The top was not checked here: its routed database and sign-off output did not exist
+  when these runs were made.
+* The hold table's slacks are about 20 ps below the sign-off figures at the fast corner
+  (+0.062 against +0.082 ns on the same path), because sign-off times with the flow
+  platform's copy of the cell Liberty and the table with the kit's own views, as the flow
+  does.
+* The slow and fast SPEF of R6 hold the same parasitics, so the corners differ only in
+  their libraries.
+* The hold area of the partition comes from a newer database than its hold table. That
+  database reports a worst hold slack of -0.727 ns in the flow, so its own sign-off will
+  change the table.
+* The via reading per cut, the widest-shape rule and the nearest-via matches are the
+  script's own choices and were not compared with another current-density tool.
