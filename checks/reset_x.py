@@ -181,9 +181,12 @@ def main():
         print("FAIL")
         return 1
 
-    for path in ([args.design] if args.design else []) + files:
+    digest = hashlib.sha256()
+    for path in files:
         with open(path, "rb") as handle:
-            print(f"input {path}  sha256 {hashlib.sha256(handle.read()).hexdigest()[:12]}")
+            digest.update(handle.read())
+    print(f"input {' '.join(files) if args.netlist else args.design + f' ({len(files)} files)'}"
+          f"  sha256 {digest.hexdigest()[:12]}")
 
     failed = 0
     for clock, period in clocks.items():
