@@ -5,7 +5,22 @@ read_def $::env(LAYOUT_DEF)
 # budgets ask for clock arrivals and the timer then keeps its reduced loads
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-source $::env(FLOW_DIR)/read_constraints.tcl
+
+# a constraint that matches nothing only warns, so any warning of the read stops the
+# session, except the timer's notes on the partition views' tied pins, which the
+# arrival query of the port budgets brings out during the read
+sta::redirect_string_begin
+read_sdc $::env(SDC_FILE)
+set messages [sta::redirect_string_end]
+set faults [lsearch -all -inline -regexp [split $messages "\n"] {WARNING|ERROR}]
+if {$::env(TIMER_NOTES) ne ""} {
+  set faults [lsearch -all -inline -not -regexp $faults $::env(TIMER_NOTES)]
+}
+if {[llength $faults] > 0} {
+  puts [join $faults "\n"]
+  puts "error: [llength $faults] faults in $::env(SDC_FILE)"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 

@@ -77,7 +77,7 @@ $(AREA_DIR)/$(1)/paths/$(2)_$(3).tsv: $(call area_layout,$(1)) \
 	@mkdir -p $$(@D)
 	@echo "$(1): hold paths at $(2) in $(3)"
 	@env $$(call stage_env,$(1)) CORNER=$(2) MODE=$(3) SDC_FILE=constraints/$(1)_$(3).sdc LAYOUT_DEF=$$< \
-	  SPEF_FILE=$(SIGNOFF_DIR)/$(1)/parasitics/$(AREA_CORNER_$(2)).spef PATHS_FILE=$$@ \
+	  SPEF_FILE=$(SIGNOFF_DIR)/$(1)/parasitics/$(AREA_CORNER_$(2)).spef PATHS_FILE=$$@ TIMER_NOTES="$(AREA_TIMER_NOTES)" \
 	  $$(PNR) checks/hold_table.tcl > $$(@D)/$(2)_$(3).log 2>&1 || (tail -20 $$(@D)/$(2)_$(3).log; false)
 endef
 
