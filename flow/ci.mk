@@ -1,4 +1,4 @@
-.PHONY: ci check-targets check-targets-bad
+.PHONY: ci check-targets check-targets-bad coverage coverage-bad
 
 CI_DIR := build/ci
 
@@ -20,6 +20,27 @@ CHECK_TARGETS_BAD = mkdir -p $(CI_DIR) \
   && grep -q '^FAIL  stack/layout  u_coef1 is MX$(comma) not R0' $(CI_DIR)/targets_bad.txt \
   && grep -q '^FAIL  pins/sides .*pix_data\[0\] on south' $(CI_DIR)/targets_bad.txt
 
+# bench coverage at both levels against the sign-off bar of 90% of lines and of branches;
+# COVERAGE_RUNS keeps only the runs it lists (plusargs entries), which the bad case cuts to one
+COVERAGE_RUNS ?=
+COVERAGE_BAD_RUNS ?= +test=vid_slow
+COVERAGE_DIR := $(CI_DIR)/coverage
+
+coverage_config = $(if $(COVERAGE_RUNS),$(COVERAGE_DIR)/runs/$(1).toml,signoff/$(1).toml)
+coverage_runs = $(if $(COVERAGE_RUNS),python3 tb/bench_subset.py signoff/$(1).toml --runs "$(COVERAGE_RUNS)" \
+  --out $(COVERAGE_DIR)/runs &&)
+
+COVERAGE = mkdir -p $(COVERAGE_DIR) \
+  && $(call coverage_runs,vdec) $(call coverage_runs,vdec_stripe) \
+  signoff run $(call coverage_config,vdec) -j $(CI_JOBS) --only coverage --out $(COVERAGE_DIR)/vdec \
+  && signoff run $(call coverage_config,vdec_stripe) -j $(CI_JOBS) --only coverage --out $(COVERAGE_DIR)/vdec_stripe
+
+# the one-run bench must fail, and on the coverage bar
+COVERAGE_BAD = mkdir -p $(CI_DIR) \
+  && { $(MAKE) --no-print-directory coverage COVERAGE_RUNS="$(COVERAGE_BAD_RUNS)" CI_DIR=$(CI_DIR)/coverage_bad \
+         > $(CI_DIR)/coverage_bad.txt 2>&1; test $$? -ne 0; } \
+  && grep -Eq '^ *fail (lines|branches): [0-9.]+ % \(at least 90\)' $(CI_DIR)/coverage_bad.txt
+
 # one line in the results for each step, and every step runs even after a failure
 ci_step = if ( $(2) ) > $(CI_DIR)/$(1).log 2>&1; then echo "PASS $(1)" | tee -a $(CI_DIR)/results; \
   else echo "FAIL $(1)" | tee -a $(CI_DIR)/results; tail -n 30 $(CI_DIR)/$(1).log; fi
@@ -30,6 +51,8 @@ ci:
 	@$(call ci_step,lock,signoff lock)
 	@$(call ci_step,bench-stripe,signoff run signoff/vdec_stripe.toml -j $(CI_JOBS) --only lock$(comma)design$(comma)bench$(comma)mutants)
 	@$(call ci_step,bench-top,signoff run signoff/vdec.toml -j $(CI_JOBS) --only lock$(comma)design$(comma)bench$(comma)mutants)
+	@$(call ci_step,coverage,$(COVERAGE))
+	@$(call ci_step,coverage-bad,$(COVERAGE_BAD))
 	@$(call ci_step,place-stripe,$(MAKE) place-stripe stitch)
 	@$(call ci_step,equiv-stripe,$(MAKE) equiv-stripe)
 	@$(call ci_step,early-stripe,signoff run signoff/vdec_stripe.toml --early $(CI_STRIPE_PLACED))
@@ -45,3 +68,9 @@ check-targets:
 
 check-targets-bad:
 	$(CHECK_TARGETS_BAD)
+
+coverage:
+	$(COVERAGE)
+
+coverage-bad:
+	$(COVERAGE_BAD)
