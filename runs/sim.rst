@@ -1,0 +1,135 @@
+Scan shift and reset simulation
+===============================
+
+The routed netlists were shifted through their scan chains, and the RTL and the routed
+partition were reset from an unknown state, in a four-state simulation with the kit's cell
+and SRAM models. The models run with their specify blocks off, so the netlists simulate
+without delays. The checks are ``checks/scan_shift.py`` and ``checks/reset_x.py``, the
+make targets are in ``flow/checks_sim.mk``, and the simulator is named in ``tools/``.
+The figures below come from commit 802f60a. Each input is named by the first twelve digits
+of its SHA-256, which every check prints.
+
+Scan shift
+----------
+
+The testbench holds ``scan_mode``, ``scan_en`` and every functional reset at 1, as the
+tester does, and ties every other input low. The scan clock has a 40 ns period on the port
+that carries it in shift (``core_clk`` at the partition, ``scan_clk`` at the top). The
+inputs change on the falling edge, and ``scan_out`` is strobed 1 ns before the rising edge.
+
+Every chain gets a pattern of its own: a pseudo-random sequence as long as the longest
+chain, runs of zeros and ones of 1 to 256 bits (inverted on the odd chains), and random
+bits up to twice the longest chain plus the 1,022 bits of the runs. The expected length of
+chain k is the count in the stitch report, to which the top adds four times the
+partition's count of chain k. The check also traces each chain in the netlist, from
+``scan_out[k]`` back through buffers, inverters, lockup latches, the ``SCD`` pins of the
+scan flops and, at the top, the partition instances. The seen length is the smallest delay
+at which ``scan_out[k]`` matches ``scan_in[k]`` over the whole pattern. A chain passes when
+the report, the trace and the simulation agree, with no mismatch at the expected length and
+no change of ``scan_out[k]`` while the clock is high.
+
+Partition
+~~~~~~~~~
+
+Netlist ``build/vdec_stripe/final.v`` (5f90393f6df3) of the partition rebuilt after R6,
+stitch report ``build/vdec_stripe/reports/6_stitch_chains.txt`` (3a4cc4c11429), 4,020
+shift cycles with a 2,978-bit pattern:
+
+=====  ========  =====  =====  ==========  ===================  ======
+Chain  Report    Trace  Seen   Mismatches  Changes, low / high  Result
+=====  ========  =====  =====  ==========  ===================  ======
+0      978       978    978    0           1,020 / 0            pass
+1      977       977    977    0           1,020 / 0            pass
+2      978       978    978    0           994 / 0              pass
+3      977       977    977    0           1,001 / 0            pass
+4      977       977    977    0           983 / 0              pass
+5      978       978    978    0           967 / 0              pass
+6      977       977    977    0           1,025 / 0            pass
+7      977       977    977    0           970 / 0              pass
+=====  ========  =====  =====  ==========  ===================  ======
+
+The simulation took 2.3 to 4.4 s and the whole target about 10 s, with four threads. A run
+on the R6 netlist, before the rebuild, gave the same lengths with no mismatch.
+
+Every chain ends in a lockup latch (``sg13g2_dllrq_1``) that is open while the clock is
+low. The latch passes the last flop's new value after the falling edge and holds it
+through the next high phase, so the tester sees the same bit as it would at the flop. In
+the simulation every change of ``scan_out`` came in the low phase, and every delay equals
+the chain's flop count, so the latches add no cycle.
+
+Bad input
+~~~~~~~~~
+
+``make scan-shift-bad`` has ``checks/scan_shift_break.py`` copy the partition netlist to
+``build/checks/sim/scan_bad/`` with the flop in the middle of chain 3 bypassed (the next
+flop's ``SCD`` takes the bypassed flop's scan input). The check fails on chain 3 alone::
+
+    chain 3  expected 977  netlist 976  seen 976  mismatches 1000 of 2978  changes low 1001 high 0  FAIL
+
+The target passes only when the check exits 1, chain 3 shows mismatches and no other chain
+fails.
+
+Reset from an unknown state
+---------------------------
+
+Every register and SRAM word starts at x. All resets of the level are held low for eight
+periods of its slowest clock with every clock running, and are released together 0.3 ns
+after an edge of that clock. The run goes on for 200 more periods. Every other input is
+held idle: valids low, ``pix_ready`` and ``dc_out_ready`` high at the partition,
+``scan_mode`` and ``scan_en`` low. Each output is sampled on the falling edge of its own
+clock.
+
+A control output fails if it is x or z in any sample from eight cycles after the release.
+``slc_ready`` and ``s_axis_tready`` must also be low in reset from the third sample. A data
+bus may stay x while its valid is low, and fails only if it is x while its valid is high.
+``scan_out`` is judged in the RTL runs only, because the RTL drives it low and the chains
+drive it in the netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Clocks (ns)
+     - Control outputs judged
+     - Result
+   * - ``reset-x-stripe``
+     - RTL of the partition's design file, 14 files (36f76cdd4e3d)
+     - 9.708
+     - ``slc_ready``, ``pix_valid``, ``dc_in_ready``, ``dc_out_valid``, ``scan_out``
+     - pass, all known from the first sample in reset
+   * - ``reset-x-stripe-netlist``
+     - ``build/vdec_stripe/final.v`` (5f90393f6df3)
+     - 9.708
+     - the same without ``scan_out``
+     - pass, all known from the first sample in reset
+   * - ``reset-x-top``
+     - RTL of the top's design file, 26 files (997a887f73e1)
+     - 9.708, 16.0, 13.468
+     - ``s_axis_tready``, ``vid_valid``, ``vid_frame``, ``vid_line``, ``vid_error``,
+       ``scan_out``
+     - pass, all known from the first sample in reset
+
+The simulations took 0.1 to 0.2 s (partition RTL), 0.5 to 0.6 s (partition netlist) and
+0.2 s (top RTL).
+Every data bus (``pix_data``, ``dc_out_data``, ``vid_data``) was still wholly x at the end
+of each run, with its valid low throughout.
+
+Bad input
+~~~~~~~~~
+
+``make reset-x-bad`` has ``checks/reset_x_break.py`` copy ``rtl/slice_input.sv`` with the
+reset of ``beat_count`` removed. That counter drives ``slc_ready`` and counts from its own
+value, so it never leaves x. The check fails on ``slc_ready`` alone::
+
+    slc_ready        core_clk  in reset 0  known never  last x  FAIL unknown in 192 of 192 samples from cycle 8
+
+Open items
+----------
+
+- RTL simulation is optimistic about x: an ``if`` on an unknown condition takes its else
+  branch. The netlist runs have no such optimism and are the stronger test.
+- The netlists run without delays. Hold races in the clock trees and the lockup latches'
+  timing are left to static timing.
+- The shift uses a single pattern and seed, and capture (``scan_en`` low for a cycle) is not
+  simulated.
