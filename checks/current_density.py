@@ -153,7 +153,7 @@ def read_def(path, layers, vias, macros):
             if statement[-1] != ";":
                 continue
             if section == "VIAS":
-                read_def_via(statement, scale, local_vias)
+                read_def_via(statement, scale, layers, local_vias)
             elif section == "COMPONENTS":
                 read_component(statement, scale, macros, pin_shapes)
             elif section == "SPECIALNETS":
@@ -171,12 +171,18 @@ def read_def(path, layers, vias, macros):
     return wires, placed_vias
 
 
-def read_def_via(statement, scale, local_vias):
+def read_def_via(statement, scale, layers, local_vias):
     name = statement[1]
     fields = {}
+    shapes = []
     at = 2
     while at < len(statement):
-        if statement[at] == "+":
+        if statement[at] == "+" and statement[at + 1] == "RECT":
+            values = [float(value) / scale for value in statement[at + 4:at + 6] + statement[at + 8:at + 10]]
+            shapes.append((statement[at + 2], (min(values[0], values[2]), min(values[1], values[3]),
+                                               max(values[0], values[2]), max(values[1], values[3]))))
+            at += 11
+        elif statement[at] == "+":
             key = statement[at + 1]
             values = []
             at += 2
@@ -186,6 +192,21 @@ def read_def_via(statement, scale, local_vias):
             fields[key] = values
         else:
             at += 1
+
+    # a via drawn rectangle by rectangle
+    if shapes and "VIARULE" not in fields:
+        boxes = defaultdict(list)
+        for layer, box in shapes:
+            boxes[layer].append(box)
+        metals = [layer for layer in boxes if layers.get(layer, {}).get("type") == "ROUTING"]
+        cuts = sum(len(found) for layer, found in boxes.items() if layers.get(layer, {}).get("type") == "CUT")
+        if len(metals) != 2 or not cuts:
+            raise Unreadable(f"via {name} does not join two metal layers through cuts")
+        order = list(layers)
+        metals.sort(key=order.index)
+        local_vias[name] = {"cuts": cuts, "layers": metals, "boxes": dict(boxes)}
+        return
+
     if "ROWCOL" not in fields:
         raise Unreadable(f"via {name} is not a generated array")
     rows, cols = (int(value) for value in fields["ROWCOL"])
