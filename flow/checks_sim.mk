@@ -2,6 +2,7 @@
   reset-x-top-netlist reset-x-bad
 
 SIM_OUT := $(BUILD)/checks/sim
+SIM_TOP_NETLIST ?= $(TOP)/final.v
 
 # cell and memory models, read where the kit keeps them
 SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -24,7 +25,7 @@ scan-shift-stripe:
 
 scan-shift-top:
 	@mkdir -p $(SIM_OUT)
-	@$(call sim_report,$(SCAN_SHIFT) $(SCAN_TOP) --netlist $(TOP)/final.v --out $(SIM_OUT)/scan_top,scan_top)
+	@$(call sim_report,$(SCAN_SHIFT) $(SCAN_TOP) --netlist $(SIM_TOP_NETLIST) --out $(SIM_OUT)/scan_top,scan_top)
 
 # one flop of one chain bypassed, which only the simulation of that chain may catch
 scan-shift-bad:
@@ -64,7 +65,7 @@ reset-x-stripe-netlist:
 
 reset-x-top-netlist:
 	@mkdir -p $(SIM_OUT)
-	@$(call sim_report,$(RESET_X) $(RESET_TOP) --netlist $(TOP)/final.v $(STRIPE)/final.v --out $(SIM_OUT)/reset_top_netlist,reset_top_netlist)
+	@$(call sim_report,$(RESET_X) $(RESET_TOP) --netlist $(SIM_TOP_NETLIST) $(STRIPE)/final.v --out $(SIM_OUT)/reset_top_netlist,reset_top_netlist)
 
 reset-x-top:
 	@mkdir -p $(SIM_OUT)
