@@ -124,6 +124,27 @@ value, so it never leaves x. The check fails on ``slc_ready`` alone::
 
     slc_ready        core_clk  in reset 0  known never  last x  FAIL unknown in 192 of 192 samples from cycle 8
 
+Top netlist
+~~~~~~~~~~~
+
+Until the top is routed, ``reset-x-top-netlist`` was run on the placed top
+(``SIM_TOP_NETLIST=build/vdec/5_place.v``) with the routed partition. The current placement passes with the same figures as the top
+RTL (input 5cad83dcfb6b, 1.9 s).
+
+The earlier placement of the same RTL failed: every control output of the top turned x
+within ten cycles of the release and stayed x to the end. The x starts in the link state of both
+crossing FIFOs (``u_ingress/u_fifo``, ``u_video_out/u_fifo``). The pointers have no reset
+and clear a cycle before the link leaves ``LINK_DOWN``, so at the clearing edge the link's
+next state reads the old, unknown pointer. The RTL's ``if`` takes its else branch and the
+link stays down, while the gates give x, which the handshake then keeps. In silicon either
+next state is harmless, because the pointer is zero after that edge. The same netlist came
+out of reset in the simulator's two-state mode with three random start states (seeds 1 to
+3), with ``s_axis_tready`` high seven ``rx_clk`` cycles after the release and every ``vid_``
+output low.
+That placement has since been overwritten, so this result cannot be repeated. A routed
+top that fails here should be read with this in mind, and a reset flag that gates the
+link's step out of ``LINK_DOWN`` would remove the unknown from the handshake.
+
 Open items
 ----------
 
