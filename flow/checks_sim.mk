@@ -27,7 +27,7 @@ scan-shift-top:
 	@mkdir -p $(SIM_OUT)
 	@$(call sim_report,$(SCAN_SHIFT) $(SCAN_TOP) --netlist $(SIM_TOP_NETLIST) --out $(SIM_OUT)/scan_top,scan_top)
 
-# one flop of one chain bypassed, which only the simulation of that chain may catch
+# a copy of the partition with one flop of one chain bypassed
 scan-shift-bad:
 	@mkdir -p $(SIM_OUT)/scan_bad
 	@$(PYTHON) checks/scan_shift_break.py --netlist $(STRIPE)/final.v --top vdec_stripe --models $(SIM_MODELS) \
