@@ -237,14 +237,17 @@ def main():
             if wrong == 0 and compared >= sent.shape[1] - 64:
                 best = lag
                 break
+        # a latch open on the low phase changes the port after the falling edge, a flop after the rising edge
         low, high = changes.get(k, (0, 0))
+        phase_good = (chain.end == "low latch" and high == 0) or (chain.end == "flop" and low == 0)
         netlist = "broken" if chain.error else str(chain.length)
         crossed = [f"{name} segment {segment}" for name, segment, _ in chain.segments if segment != k]
         good = (chain.error is None and chain.start == f"scan_in[{k}]" and not crossed and chain.length == expected[k]
-                and best == expected[k] and mismatches == 0 and high == 0)
+                and best == expected[k] and mismatches == 0 and phase_good)
         failed += not good
         print(f"chain {k}  expected {expected[k]}  netlist {netlist}  seen {best if best is not None else 'none'}"
-              f"  mismatches {mismatches} of {window}  changes low {low} high {high}  {'PASS' if good else 'FAIL'}")
+              f"  mismatches {mismatches} of {window}  ends in a {chain.end}, changes low {low} high {high}"
+              f"  {'PASS' if good else 'FAIL'}")
         if chain.error:
             print(f"  netlist trace: {chain.error}")
         elif chain.start != f"scan_in[{k}]":

@@ -19,6 +19,7 @@ class Chain:
         self.inversions = 0
         self.segments = []
         self.error = None
+        self.end = None
 
 
 def read_report(path):
@@ -68,6 +69,12 @@ def trace_chain(design, index, partitions):
             continue
         inputs = design.inputs[instance.name]
         cell = instance.cell
+        if chain.end is None:
+            chain.end = "flop" if SCAN_FLOP.match(cell) else None
+            if LATCH.match(cell):
+                chain.end = "low latch" if "GATE_N" in inputs else "high latch"
+            elif cell in partitions:
+                chain.end = partitions[cell][int(pin[len("scan_out["):-1])].end if pin.startswith("scan_out[") else None
         if SCAN_FLOP.match(cell) and pin == "Q":
             chain.flops.append(instance.name)
             chain.length += 1
