@@ -136,6 +136,45 @@ The worst Metal1 segment joins a rail to the 0.26 um supply stub of the buffer
 x = 817.48 um, y = 423.36 um. The TopMetal1 straps are the partition's supply pins, which the grid
 solver holds at the supply, so it gives them no current. They are checked at the top.
 
+Top
+---
+
+The hold area and utilization were read from the top's routed database that the flow
+wrote at 22:12 UTC (``build/vdec/final.odb``, no run number recorded yet), with checks of
+commit 48b1268. The partitions and FIFOs are macros there, so the cell area is the top's
+own.
+
+======================================  ====================================================
+Quantity                                Value
+======================================  ====================================================
+cell area without fill                  496,226 um2 (28,681 cells)
+hold buffers                            2,114 um2 (281 cells), 0.43%
+delay cells                             20,512 um2 (1,288 cells), 4.13%, of which
+                                        18,922 um2 were added by hold repair
+hold buffers and delay cells            22,626 um2, 4.56% (limit 10%)
+core less partitions (6 um halos) and   6,129,518 um2
+FIFOs (8 um halos)
+utilization                             8.1% (17.4% of the rows)
+======================================  ====================================================
+
+The top's core is set by the partition row, and its rows lie only in the two strips, so
+the utilization over the whole core is low by construction and has no limit. The channels
+are measured between the placed outlines of neighbouring partitions:
+
+=================================  ========  ================================
+Channel                            Width     Verdict
+=================================  ========  ================================
+``u_stripe0`` to ``u_stripe1``     37.80 um  under 40 um, above plain 36 um
+``u_stripe1`` to ``u_stripe2``     37.80 um  under 40 um, above plain 36 um
+``u_stripe2`` to ``u_stripe3``     37.80 um  under 40 um, above plain 36 um
+=================================  ========  ================================
+
+The channel is half the 75.6 um TopMetal1 strap pitch, so that the top's straps land on
+the partitions' own straps. That is 1.8 um above the 36 um first planned for plain
+channels and within the 40 um limit, which is what the check enforces. The row stands
+606.2 um from the west and east core edges, 151.2 um above the south edge and 499.0 um
+below the north edge. Those sides are strips, not channels.
+
 Current limits
 --------------
 
@@ -177,12 +216,12 @@ Target                     Case in ``tests/area_bad/``                Fails with
 Open points
 -----------
 
-* The top was not checked here: its routed database and sign-off output did not exist
-  when these runs were made.
+* The top's hold table and current density need its sign-off output, which did not exist
+  when this was written, so both fail at the top for now.
 * The hold table's slacks are about 20 ps below the sign-off figures at the fast corner
-  (+0.062 against +0.082 ns on the same path), because sign-off times with the flow
-  platform's copy of the cell Liberty and the table with the kit's own views, as the flow
-  does.
+  (+0.062 against +0.082 ns on the same path). The table reads revision 0.1.4 of the
+  kit's cell Liberty, as the flow does, and sign-off reads revision 0.1.3 from the flow
+  scripts' platform. With 0.1.3 loaded, the same session gives +0.082 ns on that path.
 * The slow and fast SPEF of R6 hold the same parasitics, so the corners differ only in
   their libraries.
 * The hold area of the partition comes from a newer database than its hold table. That
