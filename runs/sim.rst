@@ -1,13 +1,13 @@
 Scan shift and reset simulation
 ===============================
 
-The routed netlists were shifted through their scan chains, and the RTL and the routed
-partition were reset from an unknown state, in a four-state simulation with the kit's cell
-and SRAM models. The models run with their specify blocks off, so the netlists simulate
-without delays. The checks are ``checks/scan_shift.py`` and ``checks/reset_x.py``, the
-make targets are in ``flow/checks_sim.mk``, and the simulator is named in ``tools/``.
-The figures below come from commit 802f60a. Each input is named by the first twelve digits
-of its SHA-256, which every check prints.
+The routed netlists of both levels were shifted through their scan chains, and the RTL
+and the routed netlists were reset from an unknown state, in a four-state simulation with
+the kit's cell and SRAM models. The models run with their specify blocks off, so the
+netlists simulate without delays. The checks are ``checks/scan_shift.py`` and
+``checks/reset_x.py``, the make targets are in ``flow/checks_sim.mk``, and the simulator
+is named in ``tools/``. The figures below come from commit 41c1bcd. Each input is named by
+the first twelve digits of its SHA-256, which every check prints.
 
 Scan shift
 ----------
@@ -25,37 +25,47 @@ partition's count of chain k. The check also traces each chain in the netlist, f
 ``scan_out[k]`` back through buffers, inverters, lockup latches, the ``SCD`` pins of the
 scan flops and, at the top, the partition instances. The seen length is the smallest delay
 at which ``scan_out[k]`` matches ``scan_in[k]`` over the whole pattern. A chain passes when
-the report, the trace and the simulation agree, with no mismatch at the expected length and
-no change of ``scan_out[k]`` while the clock is high.
+the report, the trace and the simulation agree with no mismatch at the expected length, and
+when ``scan_out[k]`` changes only in the phase that its last stage allows: the low phase
+after a lockup latch, the high phase after a flop.
 
-Partition
-~~~~~~~~~
+=======  ===========  ================  ==============  =========  ==========  ==========
+Level    Chain        Report            Trace and seen  Pattern    Mismatches  Result
+=======  ===========  ================  ==============  =========  ==========  ==========
+stripe   0, 2, 5      978               978             2,978      0           pass
+stripe   1, 3, 4,     977               977             2,978      0           pass
+         6, 7
+top      0            532 + 4 x 978     4,444           9,934      0           pass
+top      1            534 + 4 x 977     4,442           9,934      0           pass
+top      2            532 + 4 x 978     4,444           9,934      0           pass
+top      3            533 + 4 x 977     4,441           9,934      0           pass
+top      4            532 + 4 x 977     4,440           9,934      0           pass
+top      5            539 + 4 x 978     4,451           9,934      0           pass
+top      6            540 + 4 x 977     4,448           9,934      0           pass
+top      7            548 + 4 x 977     4,456           9,934      0           pass
+=======  ===========  ================  ==============  =========  ==========  ==========
 
-Netlist ``build/vdec_stripe/final.v`` (5f90393f6df3) of the partition rebuilt after R6,
-stitch report ``build/vdec_stripe/reports/6_stitch_chains.txt`` (3a4cc4c11429), 4,020
-shift cycles with a 2,978-bit pattern:
+The inputs were:
 
-=====  ========  =====  =====  ==========  ===================  ======
-Chain  Report    Trace  Seen   Mismatches  Changes, low / high  Result
-=====  ========  =====  =====  ==========  ===================  ======
-0      978       978    978    0           1,020 / 0            pass
-1      977       977    977    0           1,020 / 0            pass
-2      978       978    978    0           994 / 0              pass
-3      977       977    977    0           1,001 / 0            pass
-4      977       977    977    0           983 / 0              pass
-5      978       978    978    0           967 / 0              pass
-6      977       977    977    0           1,025 / 0            pass
-7      977       977    977    0           970 / 0              pass
-=====  ========  =====  =====  ==========  ===================  ======
+- partition: ``build/vdec_stripe/final.v`` (5f90393f6df3) of the partition rebuilt after R6,
+  and its stitch report (3a4cc4c11429);
+- top: the first routed ``build/vdec/final.v`` (41cbc8e2ca86) and its stitch report
+  (4b62af554d69), with the same partition netlist.
 
-The simulation took 2.3 to 4.4 s and the whole target about 10 s, with four threads. A run
-on the R6 netlist, before the rebuild, gave the same lengths with no mismatch.
+The partition ran 4,020 shift cycles in 2.1 to 4.4 s of simulation (about 10 s for the
+whole target), and the top 14,454 cycles in 44 s (56 s for the target), with four threads.
+A run on the R6 partition netlist, before the rebuild, gave the same lengths with no
+mismatch, and so did the top's stitched netlist (``6_stitch.v``) before routing.
 
-Every chain ends in a lockup latch (``sg13g2_dllrq_1``) that is open while the clock is
-low. The latch passes the last flop's new value after the falling edge and holds it
-through the next high phase, so the tester sees the same bit as it would at the flop. In
-the simulation every change of ``scan_out`` came in the low phase, and every delay equals
-the chain's flop count, so the latches add no cycle.
+Every lockup latch (``sg13g2_dllrq_1``) is open while the clock is low. It passes the new
+value of the flop before it after the falling edge and holds that value through the next
+high phase, so the next stage samples the same bit as it would at the flop. Each partition
+chain ends in such a latch, and each top chain passes seven of them (the ends of the
+``rx_clk``, ``vid_clk`` and ``core_clk`` segments at the top and one in each partition)
+and ends in a top flop. In the simulation every delay equals the chain's flop count, so
+none of the latches adds a cycle. ``scan_out`` changed only in the low phase at the
+partition (967 to 1,025 changes a chain) and only in the high phase at the top (4,357 to
+4,516 changes a chain).
 
 Bad input
 ~~~~~~~~~
@@ -64,7 +74,7 @@ Bad input
 ``build/checks/sim/scan_bad/`` with the flop in the middle of chain 3 bypassed (the next
 flop's ``SCD`` takes the bypassed flop's scan input). The check fails on chain 3 alone::
 
-    chain 3  expected 977  netlist 976  seen 976  mismatches 1000 of 2978  changes low 1001 high 0  FAIL
+    chain 3  expected 977  netlist 976  seen 976  mismatches 1000 of 2978  ends in a low latch, changes low 1001 high 0  FAIL
 
 The target passes only when the check exits 1, chain 3 shows mismatches and no other chain
 fails.
@@ -109,9 +119,14 @@ drive it in the netlists.
      - ``s_axis_tready``, ``vid_valid``, ``vid_frame``, ``vid_line``, ``vid_error``,
        ``scan_out``
      - pass, all known from the first sample in reset
+   * - ``reset-x-top-netlist``
+     - ``build/vdec/final.v`` with the partition's ``final.v`` (353e6ca28921)
+     - 9.708, 16.0, 13.468
+     - the same without ``scan_out``
+     - pass, all known from the first sample in reset
 
-The simulations took 0.1 to 0.2 s (partition RTL), 0.5 to 0.6 s (partition netlist) and
-0.2 s (top RTL).
+The simulations took 0.1 to 0.2 s (partition RTL), 0.5 to 0.6 s (partition netlist),
+0.2 s (top RTL) and 2.0 s (top netlist).
 Every data bus (``pix_data``, ``dc_out_data``, ``vid_data``) was still wholly x at the end
 of each run, with its valid low throughout.
 
@@ -124,26 +139,26 @@ value, so it never leaves x. The check fails on ``slc_ready`` alone::
 
     slc_ready        core_clk  in reset 0  known never  last x  FAIL unknown in 192 of 192 samples from cycle 8
 
-Top netlist
-~~~~~~~~~~~
+Unknown link state in an earlier top placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Until the top is routed, ``reset-x-top-netlist`` was run on the placed top
-(``SIM_TOP_NETLIST=build/vdec/5_place.v``) with the routed partition. The current placement passes with the same figures as the top
-RTL (input 5cad83dcfb6b, 1.9 s).
+Before the top was routed, ``reset-x-top-netlist`` was run on its placed netlist
+(``SIM_TOP_NETLIST=build/vdec/5_place.v``). The placement that preceded the routed one
+passes, but an earlier placement of the same RTL failed: every control output of the top
+turned x within ten cycles of the release and stayed x to the end.
 
-The earlier placement of the same RTL failed: every control output of the top turned x
-within ten cycles of the release and stayed x to the end. The x starts in the link state of both
-crossing FIFOs (``u_ingress/u_fifo``, ``u_video_out/u_fifo``). The pointers have no reset
-and clear a cycle before the link leaves ``LINK_DOWN``, so at the clearing edge the link's
-next state reads the old, unknown pointer. The RTL's ``if`` takes its else branch and the
-link stays down, while the gates give x, which the handshake then keeps. In silicon either
-next state is harmless, because the pointer is zero after that edge. The same netlist came
-out of reset in the simulator's two-state mode with three random start states (seeds 1 to
-3), with ``s_axis_tready`` high seven ``rx_clk`` cycles after the release and every ``vid_``
-output low.
-That placement has since been overwritten, so this result cannot be repeated. A routed
-top that fails here should be read with this in mind, and a reset flag that gates the
-link's step out of ``LINK_DOWN`` would remove the unknown from the handshake.
+The x starts in the link state of both crossing FIFOs (``u_ingress/u_fifo`` and
+``u_video_out/u_fifo``). The pointers have no reset and clear a cycle before the link
+leaves ``LINK_DOWN``, so at the clearing edge the link's next state reads the old, unknown
+pointer. The RTL's ``if`` takes its else branch and the link stays down, while the gates
+of that netlist gave x, which the handshake then kept. In silicon either next state is
+harmless, because the pointer is zero after that edge. The same netlist came out of reset
+in the simulator's two-state mode with three random start states (seeds 1 to 3), with
+``s_axis_tready`` high seven ``rx_clk`` cycles after the release and every ``vid_`` output
+low. Whether the gates keep the x depends on how synthesis builds the next-state logic, so
+a later netlist can fail again. A reset flag that gates the link's step out of
+``LINK_DOWN`` would remove the unknown from the handshake. That netlist has since been
+overwritten, so the failure cannot be repeated.
 
 Open items
 ----------
