@@ -9,6 +9,7 @@ import vc2
 
 MAJOR_VERSION = 1
 PROFILE_LOW_DELAY = 0
+LONG_CODE_BITS = 40
 BASE_FORMAT_1080P60 = 13
 BASE_FORMAT_CUSTOM = 0
 
@@ -121,6 +122,7 @@ class PictureSettings:
     base_format: int = BASE_FORMAT_1080P60
     corrupt_slices: list = field(default_factory=list)
     extreme_slices: dict = field(default_factory=dict)
+    long_code_slices: list = field(default_factory=list)
     major_version: int = MAJOR_VERSION
     wavelet_ho: int = None
 
@@ -243,6 +245,11 @@ class SliceCoder:
                 budget = 8 * nbytes - 7 - length_bits
 
                 forced = (sx, sy) in self.settings.extreme_slices
+
+                # the last value of each part becomes a code longer than the decoder's 64-bit window
+                long_codes = (sx, sy) in self.settings.long_code_slices
+                if long_codes:
+                    budget -= 2 * (2 * LONG_CODE_BITS + 3)
                 if forced:
                     qindex = self.settings.extreme_slices[(sx, sy)]
                 else:
@@ -258,6 +265,9 @@ class SliceCoder:
                 luma, chroma = self._values(sx, sy, qindex, commit=True, forced=forced)
                 if int(code_lengths(luma).sum() + code_lengths(chroma).sum()) > budget:
                     raise ValueError("slice (%d, %d) does not fit at qindex 127" % (sx, sy))
+                if long_codes:
+                    luma[-1] = 1 << LONG_CODE_BITS
+                    chroma[-1] = -(1 << LONG_CODE_BITS)
                 slices.append(slice_bits(luma, chroma, qindex, length_bits, nbytes,
                                          (sx, sy) in corrupt))
         return b"".join(slices)

@@ -93,7 +93,9 @@ def case_resets():
 
 def case_corrupt():
     settings = PictureSettings(1920, 16, LEGALL, 1, corrupt_slices=[(5, 0), (15, 1), (37, 0), (59, 1)])
-    return sequence_of([(settings, 50, True, None)]), {}
+    long_codes = PictureSettings(96, 32, LEGALL, 1, slice_bytes_numerator=160,
+                                 long_code_slices=[(sx, sy) for sx in range(3) for sy in range(4)])
+    return sequence_of([(settings, 50, True, None), (long_codes, 51, True, None)]), {}
 
 
 def case_truncated():
@@ -185,7 +187,7 @@ CASE_LIST = [
     ("chroma", case_chroma, "1920 x 16, LeGall depth 1, two matrices"),
     ("config_change", case_config_change, "1920 x 16 to 480 x 24, one 9/7 picture"),
     ("resets", case_resets, "960 to 1920 x 16, LeGall depth 1, six pictures"),
-    ("corrupt", case_corrupt, "1920 x 16, LeGall depth 1, four bad slices"),
+    ("corrupt", case_corrupt, "1920 x 16 and 96 x 32, bad slices, long codes"),
     ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
     ("shapes", case_shapes, "96 and 288 x 16, 96 x 136, LeGall depth 1"),
     ("saturation", case_saturation, "1920 x 16, LeGall depth 1, two pictures"),
@@ -229,7 +231,11 @@ and 5 are 1920 pixels wide, so that the picture output in full after the second
 every stripe.
 
 ``corrupt`` sets ``slice_y_length`` to 4095 in slices (5, 0), (15, 1), (37, 0) and
-(59, 1), one in each stripe, where (sx, sy) is the slice column and row.
+(59, 1), one in each stripe, where (sx, sy) is the slice column and row. A 96 x 32
+picture with slices of 160 bytes follows, in which the last value of the luma part and
+of the chroma part of every slice is coded as plus and minus 2^40. Each of these codes
+is 82 bits long, longer than the 64-bit window of the coefficient parser, and the value
+saturates.
 
 ``truncated`` ends the first picture's data unit with ``s_axis_tlast`` after about
 half of its slice bytes, then sends a complete picture.

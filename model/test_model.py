@@ -174,6 +174,27 @@ class RoundTrip(unittest.TestCase):
             error = (decoded - source).astype(np.float64)
             self.assertLess(np.sqrt((error ** 2).mean()), 4.0)
 
+    def test_long_codes_are_read_whole(self):
+        settings = PictureSettings(96, 16, vc2.LEGALL_5_3, 1, slice_bytes_numerator=160,
+                                   long_code_slices=[(1, 0)])
+        writer = StreamWriter()
+        writer.sequence_header(settings)
+        writer.picture(encoder.test_picture(96, 16, 3), settings, 7)
+        writer.end_of_sequence()
+        units = [data for code, data, _ in vc2.split_data_units(writer.words()) if code == vc2.LD_PICTURE]
+        result = vc2.decode_stream(writer.words())
+        self.assertEqual(result.errors, 0)
+        record = result.pictures[0].records[1]
+        self.assertGreater(record.luma_bits, 2 * encoder.LONG_CODE_BITS)
+
+        # the last code of each part of slice (1, 0) is read back in full
+        picture = result.pictures[0].config.picture
+        sequence = result.pictures[0].config.sequence
+        coefficients, _, _ = vc2.read_slices(units[0], 8 * (len(units[0]) - 6 * 160), sequence, picture)
+        self.assertEqual(coefficients[0][(1, 3)][3, 31], vc2.COEF_MAX)
+        self.assertEqual(coefficients[2][(1, 3)][3, 15], vc2.COEF_MIN)
+        self.assertLess(abs(int(coefficients[0][(1, 3)][3, 15])), vc2.COEF_MAX)
+
     def test_video_word_layout(self):
         planes = [np.full((8, 96), 0x155), np.full((8, 48), 0x2AA), np.full((8, 48), 0x0F0)]
         words = vc2.video_words(planes)
