@@ -148,9 +148,9 @@ passes, but an earlier placement of the same RTL failed: every control output of
 turned x within ten cycles of the release and stayed x to the end.
 
 The x starts in the link state of both crossing FIFOs (``u_ingress/u_fifo`` and
-``u_video_out/u_fifo``). The pointers have no reset and clear a cycle before the link
-leaves ``LINK_DOWN``, so at the clearing edge the link's next state reads the old, unknown
-pointer. The RTL's ``if`` takes its else branch and the link stays down, while the gates
+``u_video_out/u_fifo``). The pointers have no reset. They are cleared at the first edge at
+which the peer is seen closed, and at that same edge the link's next state reads the old,
+unknown pointer. The RTL's ``if`` takes its else branch and the link stays down, while the gates
 of that netlist gave x, which the handshake then kept. In silicon either next state is
 harmless, because the pointer is zero after that edge. The same netlist came out of reset
 in the simulator's two-state mode with three random start states (seeds 1 to 3), with
@@ -169,3 +169,5 @@ Open items
   timing are left to static timing.
 - The shift uses a single pattern and seed, and capture (``scan_en`` low for a cycle) is not
   simulated.
+- The reset runs hold every input idle. A reset in the middle of traffic is left to the
+  bench's reset cases.
