@@ -79,6 +79,11 @@ flop's ``SCD`` takes the bypassed flop's scan input). The check fails on chain 3
 The target passes only when the check exits 1, chain 3 shows mismatches and no other chain
 fails.
 
+A copy with the scan inputs of the first flops of chains 2 and 5 swapped, made once in
+``build/`` with a one-off edit, failed on both chains with 1,983 mismatches of 2,978
+each and no delay that matched. The trace named the crossing (``scan_out[2] comes from
+scan_in[5]``).
+
 Reset from an unknown state
 ---------------------------
 
