@@ -217,6 +217,7 @@ def main():
                     raised = sum(1 for value in during[2:] if value != "0")
                     if raised:
                         problems.append(f"not low in {raised} samples of reset")
+                failed += bool(problems)
                 print(f"{port:16s} {clock:9s} in reset {during[-1]}  known {known_from}  last {last}  "
                       + ("FAIL " + ", ".join(problems) if problems else "PASS"))
             else:
@@ -228,9 +229,9 @@ def main():
                 flag = ports.index(valid)
                 bad = sum(1 for values in judged if values[flag] == "1" and not known(values[index]))
                 unknown_bits = sum(1 for bit in last if bit not in "01")
+                failed += bool(bad)
                 print(f"{port:16s} {clock:9s} data, {unknown_bits} of {len(last)} bits unknown at the end, "
                       f"unknown in {bad} samples with {valid} high  " + ("FAIL" if bad else "PASS"))
-            failed += bool(problems) if port in dict(controls) else bool(bad)
 
     print(f"{args.top}: resets released at {release_ns:.1f} ns, run to {end_ns:.1f} ns, simulation {seconds:.1f} s")
     print("PASS" if failed == 0 else f"FAIL ({failed} of {len(outputs)} outputs)")
