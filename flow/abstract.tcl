@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS_DIR)/5_place.odb
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
 # every layer that the block uses is closed to the top except at the pins
 set lef_file $::env(RESULTS_DIR)/abstract/$::env(DESIGN).lef
