@@ -1,7 +1,7 @@
 source $::env(SETTINGS)
 source $::env(ROUTE_SETTINGS)
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(RESULTS_DIR)/9_route.odb
+read_db $::env(RESULTS_DIR)/9_eco.odb
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 
@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read_constraints.tcl
 set_propagated_clock [all_clocks]
 source $::env(RC_FILE)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 \
   > $reports/10_final_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/10_final_hold.txt

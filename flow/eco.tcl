@@ -1,0 +1,93 @@
+source $::env(SETTINGS)
+source $::env(ROUTE_SETTINGS)
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(RESULTS_DIR)/9_route.odb
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/read_constraints.tcl
+set_propagated_clock [all_clocks]
+source $::env(RC_FILE)
+
+proc limit_violators {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# pins near their slew or load limit on extracted wires are repaired with
+# a margin, since sign-off's extraction reads some nets a few percent higher
+set report_file [open $reports/9_eco.txt w]
+set before [limit_violators]
+puts $report_file "pins over limits before: [llength $before] $before"
+
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $eco_margin -cap_margin $eco_margin
+
+# only new and resized cells may move, and every net at a changed cell is routed again
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set nets {}
+foreach inst $changed {
+  puts $report_file "[$inst getName] [[$inst getMaster] getName]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report_file "cells changed: [llength $changed], nets routed again: [llength $nets]"
+global_connect
+global_route -end_incremental
+
+if {[llength $nets] > 0} {
+  set_routing_layers -signal $signal_layers
+  detailed_route -output_drc $reports/9_eco_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -droute_end_iter $route_iterations -verbose 1
+}
+
+set left [limit_violators]
+puts $report_file "pins over limits after: [llength $left] $left"
+close $report_file
+
+write_db $::env(RESULTS_DIR)/9_eco.odb
+write_def $::env(RESULTS_DIR)/9_eco.def
