@@ -12,6 +12,7 @@ set reports $::env(REPORTS_DIR)
 # which the router then cannot reach cleanly; the srams' own obstructions
 # close Metal1 to Metal4 over them anyway, so the blockages are dropped
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set sram_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -28,6 +29,63 @@ foreach obstruction [$block getObstructions] {
   }
 }
 puts "grt: $dropped routing blockages over srams dropped"
+
+# the srams' Metal1 runs wide along their edges, where the kit wants more
+# than the LEF's spacing, so a thin Metal1 blockage keeps wires further off
+set clearance [expr {round($sram_metal1_clearance * $dbu)}]
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+foreach box $sram_boxes {
+  lassign $box x0 y0 x1 y1
+  foreach strip [list [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] $y0] \
+                      [list [expr {$x0 - $clearance}] $y1 [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]] \
+                      [list [expr {$x0 - $clearance}] $y0 $x0 $y1] \
+                      [list $x1 $y0 [expr {$x1 + $clearance}] $y1]] {
+    odb::dbObstruction_create $block $metal1 {*}$strip
+  }
+}
+
+# the abstract of a hardened block carries no antenna figures, so each net
+# across its edge gets a diode beside the block's pin and beside every gate
+# that the block drives
+if {[info exists block_antenna_masters]} {
+  set diode [[ord::get_db] findMaster $antenna_diode]
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_antenna_masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set places {}
+      if {[$iterm isInputSignal]} {
+        lappend places [$iterm getBBox]
+      } else {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend places [[$load getInst] getBBox]
+          }
+        }
+      }
+      foreach box $places {
+        set cell [odb::dbInst_create $block $diode block_antenna_$diodes]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$cell findITerm A] connect $net
+        $net setDoNotTouch $kept
+        incr diodes
+      }
+    }
+  }
+  puts "grt: $diodes diodes at the edges of hardened blocks"
+  detailed_placement
+  check_placement -verbose
+  global_connect
+}
 
 # layers, with a little of Metal2 and Metal3 held back for pin access
 set_routing_layers -signal $signal_layers

@@ -31,6 +31,7 @@ set hold_margin 0.05
 set sram_hold_uncertainty 0.15
 
 # global route
+set sram_metal1_clearance 0.1
 set route_adjustments {Metal2 0.1 Metal3 0.05 Metal4-Metal5 0.0}
 set route_congestion_iterations 150
 set route_setup_margin 0.3
@@ -42,6 +43,9 @@ set antenna_ratio_margin 30
 set route_bottom_layer Metal1
 set route_top_layer Metal5
 set route_iterations 64
+
+# limits after routing, with a margin for sign-off's extraction
+set eco_margin 10
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
