@@ -1,7 +1,8 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth place place-stripe stitch cts grt route finish gds abstract top-synth top-place images parsers clean-build FORCE
+.PHONY: all synth place place-stripe stitch cts grt route finish gds abstract top-synth top-place top-cts top-grt \
+  top-route top-gds images parsers clean-build signoff signoff-stripe signoff-top FORCE
 
 BUILD := build
 FLOW_DIR := flow
@@ -145,43 +146,58 @@ $(eval $(call design_rules,vdec))
 $(TOP)/stamps/synth.sha: $(ABSTRACT)/vdec_stripe_slow.lib
 $(TOP)/stamps/floorplan.sha: $(ABSTRACT)/vdec_stripe.lef
 
-# partition abstract and its timing views, one corner a session
-$(STRIPE)/stamps/abstract.sha: $(STRIPE)/5_place.odb FORCE
+# partition abstract and its timing views, one corner a session; the
+# routed database gives the top its clock insertion, and an earlier one
+# lets the top start before the partition is routed
+ABSTRACT_SOURCE ?= final
+$(STRIPE)/stamps/abstract.sha: $(STRIPE)/$(ABSTRACT_SOURCE).odb FORCE
 	@$(PYTHON) $(FLOW_DIR)/stamp.py $@ $< $(vdec_stripe_SDC) $(FLOW_DIR)/abstract.tcl \
-	  $(FLOW_DIR)/timing_view.tcl $(FLOW_DIR)/view_sdc.py
+	  $(FLOW_DIR)/timing_view.tcl $(FLOW_DIR)/view_sdc.py --value $(ABSTRACT_SOURCE)
 
 $(ABSTRACT)/vdec_stripe.lef: $(STRIPE)/stamps/abstract.sha
 	@echo "vdec_stripe: abstract"
 	@mkdir -p $(@D)
 	@$(PYTHON) $(FLOW_DIR)/view_sdc.py $(vdec_stripe_SDC) > $(ABSTRACT)/view.sdc
-	@env $(call stage_env,vdec_stripe) $(PNR) $(FLOW_DIR)/abstract.tcl \
+	@env $(call stage_env,vdec_stripe) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(PNR) $(FLOW_DIR)/abstract.tcl \
 	  > $(STRIPE)/logs/6_abstract.log 2>&1 || (tail -20 $(STRIPE)/logs/6_abstract.log; false)
 
 $(ABSTRACT)/vdec_stripe_%.lib: $(ABSTRACT)/vdec_stripe.lef
 	@echo "vdec_stripe: $* timing view"
 	@env $(call stage_env,vdec_stripe) CORNER=$* VIEW_SDC=$(ABSTRACT)/view.sdc \
+	  ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) RCX_RULES=$(RCX_RULES) \
 	  $(PNR) $(FLOW_DIR)/timing_view.tcl > $(STRIPE)/logs/6_view_$*.log 2>&1 \
 	  || (tail -20 $(STRIPE)/logs/6_view_$*.log; false)
 
-# partition after placement: stitch, tree, global and detailed route, finish
-ROUTE_SETTINGS := $(FLOW_DIR)/vdec_stripe_route.tcl
+# each level after placement: stitch, tree, global and detailed route, finish
+vdec_stripe_STITCH := stitch.tcl
+vdec_STITCH := stitch_top.tcl
+vdec_stripe_SHIFT_SDC := constraints/vdec_stripe_shift.sdc
+vdec_SHIFT_SDC := constraints/vdec_shift.sdc
 
-define stripe_stage
-$(STRIPE)/stamps/$(1).sha: $(STRIPE)/$(2).odb FORCE
-	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(vdec_stripe_SDC) $(FLOW_DIR)/vdec_stripe.tcl $(ROUTE_SETTINGS) \
-	  $(FLOW_DIR)/$(1).tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_constraints.tcl $(LAYOUT_SCRIPTS) $(STAGE_HOOKS)
+define route_stage
+$(BUILD)/$(1)/stamps/$(2).sha: $(BUILD)/$(1)/$(3).odb FORCE
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $($(1)_SDC) $($(1)_SHIFT_SDC) $(FLOW_DIR)/$(1).tcl \
+	  $(FLOW_DIR)/$(1)_route.tcl $(FLOW_DIR)/$(5) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_constraints.tcl \
+	  $(LAYOUT_SCRIPTS) $(STAGE_HOOKS)
 
-$(STRIPE)/$(3).odb: $(STRIPE)/stamps/$(1).sha
-	@echo "vdec_stripe: $(4)"
-	@env $(call stage_env,vdec_stripe) ROUTE_SETTINGS=$(ROUTE_SETTINGS) HOOKS_DIR=$(HOOKS_DIR) RCX_RULES=$(RCX_RULES) \
-	  $(PNR) $(FLOW_DIR)/$(1).tcl > $(STRIPE)/logs/$(3).log 2>&1 || (tail -30 $(STRIPE)/logs/$(3).log; false)
+$(BUILD)/$(1)/$(4).odb: $(BUILD)/$(1)/stamps/$(2).sha
+	@echo "$(1): $(6)"
+	@env $(call stage_env,$(1)) ROUTE_SETTINGS=$(FLOW_DIR)/$(1)_route.tcl HOOKS_DIR=$(HOOKS_DIR) \
+	  RCX_RULES=$(RCX_RULES) SHIFT_SDC=$($(1)_SHIFT_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  $(PNR) $(FLOW_DIR)/$(5) > $(BUILD)/$(1)/logs/$(4).log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/$(4).log; false)
 endef
 
-$(eval $(call stripe_stage,stitch,5_place,6_stitch,scan stitching))
-$(eval $(call stripe_stage,cts,6_stitch,7_cts,clock tree))
-$(eval $(call stripe_stage,grt,7_cts,8_grt,global route))
-$(eval $(call stripe_stage,route,8_grt,9_route,detailed route))
-$(eval $(call stripe_stage,finish,9_route,final,fill and final netlist))
+define route_stages
+$(eval $(call route_stage,$(1),stitch,5_place,6_stitch,$($(1)_STITCH),scan stitching))
+$(eval $(call route_stage,$(1),cts,6_stitch,7_cts,cts.tcl,clock tree))
+$(eval $(call route_stage,$(1),grt,7_cts,8_grt,grt.tcl,global route))
+$(eval $(call route_stage,$(1),route,8_grt,9_route,route.tcl,detailed route))
+$(eval $(call route_stage,$(1),eco,9_route,9_eco,eco.tcl,drivers over limits resized))
+$(eval $(call route_stage,$(1),finish,9_eco,final,finish.tcl,fill and final netlist))
+endef
+
+$(eval $(call route_stages,vdec_stripe))
+$(eval $(call route_stages,vdec))
 
 stitch: $(STRIPE)/6_stitch.odb
 cts: $(STRIPE)/7_cts.odb
@@ -189,23 +205,31 @@ grt: $(STRIPE)/8_grt.odb
 route: $(STRIPE)/9_route.odb
 finish: $(STRIPE)/final.odb
 gds: $(STRIPE)/final.gds $(STRIPE)/synth.v
+top-cts: $(TOP)/7_cts.odb
+top-grt: $(TOP)/8_grt.odb
+top-route: $(TOP)/9_route.odb
+top-gds: $(TOP)/final.gds $(TOP)/synth.v
 
 # sign-off reads the synthesized netlist under its own name
-$(STRIPE)/synth.v: $(STRIPE)/1_synth.v
+$(BUILD)/%/synth.v: $(BUILD)/%/1_synth.v
 	cp $< $@
 
-# the kit's cell and sram layouts merged into the routed DEF
+# the kit's cell and sram layouts, and at the top the routed partition,
+# merged into the routed DEF
 KLAYOUT := klayout -zz
 STREAM_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 STD_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 vdec_stripe_GDS := $(KIT_REF)/sg13g2_sram/gds/$(SRAM_SP).gds
+vdec_GDS := $(KIT_REF)/sg13g2_sram/gds/$(SRAM_DP).gds $(STRIPE)/final.gds
 
-$(STRIPE)/final.gds: $(STRIPE)/final.odb $(FLOW_DIR)/gds.py
-	@echo "vdec_stripe: stream"
-	@$(KLAYOUT) -r $(FLOW_DIR)/gds.py -rd design_def=$(STRIPE)/final.def -rd out_gds=$@ \
-	  -rd layer_map=$(STREAM_MAP) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(vdec_stripe_MACRO_LEFS)" \
-	  -rd gds_files="$(STD_GDS) $(vdec_stripe_GDS)" \
-	  > $(STRIPE)/logs/11_gds.log 2>&1 || (tail -20 $(STRIPE)/logs/11_gds.log; false)
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb $(FLOW_DIR)/gds.py
+	@echo "$*: stream"
+	@$(KLAYOUT) -r $(FLOW_DIR)/gds.py -rd design_def=$(BUILD)/$*/final.def -rd out_gds=$@ \
+	  -rd layer_map=$(STREAM_MAP) -rd lef_files="$(TECH_LEF) $(SC_LEF) $($*_MACRO_LEFS)" \
+	  -rd gds_files="$(STD_GDS) $($*_GDS)" \
+	  > $(BUILD)/$*/logs/11_gds.log 2>&1 || (tail -20 $(BUILD)/$*/logs/11_gds.log; false)
+
+$(TOP)/final.gds: $(STRIPE)/final.gds
 
 # pictures of the placed levels
 # the partition is tall and dense, the top wide and sparse
@@ -259,6 +283,31 @@ include tools/equivalence.mk
 # sign-off output of each level, and the project's own checks that read it
 SIGNOFF_DIR := $(BUILD)/so
 include $(sort $(wildcard flow/checks_*.mk))
+
+# both levels from the RTL to GDS, then the sign-off command on each and the
+# project's own checks; a failing check is recorded and the next one runs
+SIGNOFF_JOBS ?= 8
+PROJECT_CHECKS ?= scan-shift-stripe scan-shift-top reset-x-stripe reset-x-top flat-timing flat-clocks \
+  hold-area hold-table utilization current-density
+
+signoff-stripe: gds
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/vdec_stripe.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/vdec_stripe \
+	  > $(SIGNOFF_DIR)/vdec_stripe.log 2>&1 || true
+	@grep -E '^(SIGNOFF|PASS|FAIL|OPEN)' $(SIGNOFF_DIR)/vdec_stripe.log
+
+signoff-top: abstract top-gds signoff-stripe
+	signoff run signoff/vdec.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_DIR)/vdec \
+	  > $(SIGNOFF_DIR)/vdec.log 2>&1 || true
+	@grep -E '^(SIGNOFF|PASS|FAIL|OPEN)' $(SIGNOFF_DIR)/vdec.log
+
+signoff: signoff-stripe signoff-top
+	@rm -f $(SIGNOFF_DIR)/checks.txt
+	@for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; \
+	  then echo "PASS $$check" | tee -a $(SIGNOFF_DIR)/checks.txt; \
+	  else echo "FAIL $$check" | tee -a $(SIGNOFF_DIR)/checks.txt; fi; \
+	done
 
 # continuous integration, after the flow so that all stays the default goal
 include flow/ci.mk

@@ -63,3 +63,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vid_clk]
 # its read pointer and link state return to core_clk through sync_bit, bounded and without hold as above
 set_max_delay 9.7 -ignore_clock_latency -from [get_clocks vid_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks vid_clk] -to [get_clocks core_clk]
+
+# rx_clk and vid_clk crossings
+# only the scan chains join the two trees, and they move data only in shift, so bound them like the fifo crossings and drop hold
+set_max_delay 9.7 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks vid_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks vid_clk]
+set_max_delay 9.7 -ignore_clock_latency -from [get_clocks vid_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks vid_clk] -to [get_clocks rx_clk]

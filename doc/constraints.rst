@@ -148,7 +148,10 @@ Every ``set_max_delay`` is 9.7 ns with ``-ignore_clock_latency``, one ``core_clk
 period. It bounds the skew among the bits of a Gray pointer or link state, and the time
 from a reset pin to its synchronizers. The crossings are ``rx_clk`` to ``core_clk`` and
 back, and ``core_clk`` to ``vid_clk`` and back. Clock groups and plain false paths are not
-used for them, because either would remove the bound.
+used for them, because either would remove the bound. No functional path joins ``rx_clk``
+and ``vid_clk``, but the top's scan segments hand over from the ``rx_clk`` tree to the
+``vid_clk`` tree through a lockup latch, and those paths carry data only in ``shift``. They
+get the same bound, which matches a path only once the chains are stitched.
 
 The ingress gates ``s_axis_tready`` with the raw ``core_rst_n``, so a path runs from that
 reset pin to an output whose 10.4 ns output delay the timer adds to the path. No bound of

@@ -54,6 +54,19 @@ proc rise_latency {pin corner} {
   expr {($early + $late) / 2.0}
 }
 
+proc mean_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [rise_latency [get_full_name $pin] $corner]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# the partition's constraints bring the arrival helpers, the top's do not
+if {[info commands mean_clock_arrival] eq ""} {
+  source $::env(SDC_HELPER_DIR)/sdc.tcl
+}
+
 set latency_file [open $reports/7_cts_sram_latency.txt w]
 set mean [mean_clock_arrival core_clk slow]
 puts $latency_file [format "registers mean %.3f" $mean]
@@ -77,6 +90,83 @@ estimate_parasitics -placement
 report_clock_skew -digits 3 > $reports/7_cts_skew.txt
 report_worst_slack -max -digits 3 > $reports/7_cts_before_repair.txt
 report_worst_slack -min -digits 3 >> $reports/7_cts_before_repair.txt
+
+# the buffers of the reset nets grew into long chains over the earlier
+# repairs, so they are removed back to the synchronizers and built again
+proc from_port {net port} {
+  while {$net ne "NULL"} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+if {[info exists reset_sources]} {
+  set chain_buffers {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach pattern $reset_sources {
+      if {[string match $pattern [$inst getName]]} {
+        lappend nets [[$inst findITerm Q] getNet]
+      }
+    }
+  }
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net in $seen} {
+      continue
+    }
+    lappend seen $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output ""
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+          set output [$pin getNet]
+        }
+      }
+      if {$output eq "NULL" || $output eq ""} {
+        continue
+      }
+      if {[string match sg13g2_buf_* $master] && ![$inst isDoNotTouch]} {
+        lappend chain_buffers [$inst getName]
+        lappend nets $output
+      } elseif {[string match sg13g2_or2_* $master]} {
+        set others {}
+        foreach pin [$inst getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne $net} {
+            lappend others [$pin getNet]
+          }
+        }
+        if {[llength $others] == 1 && [from_port [lindex $others 0] $reset_bypass_port]} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  puts "cts: [llength $chain_buffers] buffers removed from the reset nets"
+  if {[llength $chain_buffers] > 0} {
+    remove_buffers {*}$chain_buffers
+  }
+  estimate_parasitics -placement
+}
 
 # setup
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -122,6 +212,49 @@ report_worst_slack -max -digits 3 > $reports/7_cts_slack.txt
 report_tns -digits 3 >> $reports/7_cts_slack.txt
 report_worst_slack -min -digits 3 >> $reports/7_cts_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_cts_drv.txt
+
+# in shift, scan_clk enters each tree at its mux, and the short trees get
+# delay cells on that branch until their sinks arrive with the longest;
+# the functional timing above does not see these cells
+if {[info exists shift_branches]} {
+  set sinks_of [dict create]
+  foreach {pin_name clock} $shift_branches {
+    dict set sinks_of $pin_name [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+  }
+  set reference_sinks [all_registers -clock [get_clocks $shift_reference_clock] -edge_triggered -clock_pins]
+
+  set ::clock_tree_built 1
+  delete_clock [all_clocks]
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  set sdc_file $::env(SDC_FILE)
+  set ::env(SDC_FILE) $::env(SHIFT_SDC)
+  source $::env(FLOW_DIR)/read_constraints.tcl
+  set ::env(SDC_FILE) $sdc_file
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  set shift_file [open $reports/7_cts_shift_balance.txt w]
+  set reference [mean_arrival $reference_sinks slow]
+  puts $shift_file [format "%s sinks mean %.3f" $shift_reference_clock $reference]
+  foreach {pin_name clock} $shift_branches {
+    set sinks [dict get $sinks_of $pin_name]
+    set before [mean_arrival $sinks slow]
+    set name [string map {/ _} [join [lrange [split $pin_name /] 0 end-2] /]]
+    for {set step 0} {$step < $shift_steps} {incr step} {
+      if {$reference - [mean_arrival $sinks slow] <= $shift_window} {
+        break
+      }
+      insert_buffer -buffer_cell $shift_delay_cell -load_pins [get_pins $pin_name] \
+        -buffer_name ${name}_shift_delay -net_name ${name}_shift_delay
+      estimate_parasitics -placement
+    }
+    puts $shift_file [format "%s %.3f -> %.3f, %d delay cells" $pin_name $before [mean_arrival $sinks slow] $step]
+  }
+  close $shift_file
+  detailed_placement
+  check_placement -verbose
+  global_connect
+}
 
 write_db $::env(RESULTS_DIR)/7_cts.odb
 write_def $::env(RESULTS_DIR)/7_cts.def

@@ -1,0 +1,71 @@
+# scan chains
+set scan_chains 8
+set scan_flop_pattern sg13g2_sdfrbp*
+set scan_column_width 50.0
+set scan_port_buffer sg13g2_buf_2
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+set sync_first_stages {*/meta*}
+set scan_partitions {u_stripe0 u_stripe1 u_stripe2 u_stripe3}
+
+# each chain runs through the rx_clk, vid_clk and core_clk segments in this
+# order and ends on a core_clk flop, with a lockup latch after each segment
+set scan_domains {rx_clk vid_clk core_clk}
+set scan_last_domain core_clk
+set scan_domain_roots {
+  rx_clk   u_clock_reset/u_rx_mux/u_cell/X
+  vid_clk  u_clock_reset/u_vid_mux/u_cell/X
+  core_clk u_clock_reset/u_core_mux/u_cell/X
+}
+
+# port buffers
+set port_buffer sg13g2_buf_2
+
+# clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaf_size 8
+set clock_leaf_diameter 60
+set sram_clock_pins {u_ofifo0/u_macro/A_CLK u_ofifo1/u_macro/A_CLK u_ofifo2/u_macro/A_CLK u_ofifo3/u_macro/A_CLK
+  u_ofifo0/u_macro/B_CLK u_ofifo1/u_macro/B_CLK u_ofifo2/u_macro/B_CLK u_ofifo3/u_macro/B_CLK}
+set sram_clock_buffer sg13g2_buf_2
+set sram_clock_early 0.05
+set sram_clock_steps 4
+
+# in shift, scan_clk reaches the short rx_clk and vid_clk trees through
+# delay cells, so that all three trees arrive together
+set shift_branches {u_clock_reset/u_rx_mux/u_cell/A1 rx_clk u_clock_reset/u_vid_mux/u_cell/A1 vid_clk}
+set shift_reference_clock core_clk
+set shift_delay_cell sg13g2_dlygate4sd3_1
+set shift_window 0.2
+set shift_steps 40
+
+# repair after the tree
+set reset_sources {u_clock_reset/u_core_reset/held* u_clock_reset/u_rx_reset/held* u_clock_reset/u_vid_reset/held*}
+set reset_bypass_port scan_mode
+set slew_margin 20
+set cap_margin 30
+set setup_margin 0.1
+set hold_margin 0.05
+set sram_hold_uncertainty 0.15
+
+# global route
+set route_adjustments {Metal2 0.1 Metal3 0.05 Metal4-TopMetal1 0.0}
+set route_congestion_iterations 150
+set route_setup_margin 0.3
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set sram_metal1_clearance 0.1
+set block_antenna_masters {vdec_stripe}
+
+# detailed route
+set route_bottom_layer Metal1
+set route_top_layer TopMetal1
+set route_iterations 64
+
+# limits after routing, with a margin for sign-off's extraction
+set eco_margin 10
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
