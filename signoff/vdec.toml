@@ -10,6 +10,10 @@ gds = "build/vdec/final.gds"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# the extra rules take hours at this size, so the decks run as at a release
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vdec_func.sdc"]
@@ -36,6 +40,7 @@ output_ns = [0.0, 16.0]
 name = "vdec_stripe"
 lef = "build/vdec_stripe/abstract/vdec_stripe.lef"
 gds = "build/vdec_stripe/final.gds"
+report = "build/so/vdec_stripe/report.json"
 lib = { slow = "build/vdec_stripe/abstract/vdec_stripe_slow.lib", typical = "build/vdec_stripe/abstract/vdec_stripe_typ.lib", fast = "build/vdec_stripe/abstract/vdec_stripe_fast.lib" }
 
 [[macro]]

@@ -13,6 +13,10 @@ max_delay_ns = 9.7
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# the extra rules take hours at this size, so the decks run as at a release
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vdec_stripe_func.sdc"]
