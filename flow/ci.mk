@@ -20,8 +20,8 @@ CHECK_TARGETS_BAD = mkdir -p $(CI_DIR) \
   && grep -q '^FAIL  stack/layout  u_coef1 is MX$(comma) not R0' $(CI_DIR)/targets_bad.txt \
   && grep -q '^FAIL  pins/sides .*pix_data\[0\] on south' $(CI_DIR)/targets_bad.txt
 
-# bench coverage at both levels against the sign-off bar of 90% of lines and of branches;
-# COVERAGE_RUNS keeps only the runs it lists (plusargs entries), which the bad case cuts to one
+# bench coverage at both levels
+# an empty COVERAGE_RUNS keeps every run, and a list of plusargs entries keeps only those
 COVERAGE_RUNS ?=
 COVERAGE_BAD_RUNS ?= +test=vid_slow
 COVERAGE_DIR := $(CI_DIR)/coverage
