@@ -44,6 +44,23 @@ module dequant #(
     return value[16:0];
   endfunction
 
+  // tables are built at elaboration, because a function called inside the
+  // lookup loop is otherwise kept as 64-bit dividers by some readers
+  function automatic logic [TABLE_SIZE-1:0][16:0] factor_table();
+    for (int index = 0; index < TABLE_SIZE; index++) begin
+      factor_table[index] = quant_factor(index);
+    end
+  endfunction
+
+  function automatic logic [TABLE_SIZE-1:0][16:0] offset_table();
+    for (int index = 0; index < TABLE_SIZE; index++) begin
+      offset_table[index] = quant_offset(index);
+    end
+  endfunction
+
+  localparam logic [TABLE_SIZE-1:0][16:0] FACTORS = factor_table();
+  localparam logic [TABLE_SIZE-1:0][16:0] OFFSETS = offset_table();
+
   // stage 1: factor and offset of the index
   logic                s1_valid;
   logic [15:0]         s1_magnitude;
@@ -63,8 +80,8 @@ module dequant #(
     offset = '0;
     for (int index = 0; index < TABLE_SIZE; index++) begin
       if (in_quant == 7'(index)) begin
-        factor = quant_factor(index);
-        offset = quant_offset(index);
+        factor = FACTORS[index];
+        offset = OFFSETS[index];
       end
     end
   end
