@@ -24,6 +24,45 @@ proc cell_area {block} {
 # analysis, which the port buffering leaves out
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 insert_buffer -net scan_en -buffer_cell $port_buffer -buffer_name scan_en_port -net_name scan_en_port
+
+# an input that still meets logic gets its buffer here; clock ports stay bare
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port
+  }
+}
+
+# port buffers are kept from later repairs, which would remove those on
+# paths that the constraints only bound
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 detailed_placement
 
 # tree
@@ -91,8 +130,8 @@ report_clock_skew -digits 3 > $reports/7_cts_skew.txt
 report_worst_slack -max -digits 3 > $reports/7_cts_before_repair.txt
 report_worst_slack -min -digits 3 >> $reports/7_cts_before_repair.txt
 
-# the buffers of the reset nets grew into long chains over the earlier
-# repairs, so they are removed back to the synchronizers and built again
+# the buffers of the reset and scan enable nets grew into long chains over
+# the earlier repairs, so they are removed back to their source and built again
 proc from_port {net port} {
   while {$net ne "NULL"} {
     if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
@@ -112,13 +151,17 @@ proc from_port {net port} {
   return 0
 }
 
-if {[info exists reset_sources]} {
+if {[info exists rebuilt_sources]} {
   set chain_buffers {}
   set nets {}
   foreach inst [$block getInsts] {
-    foreach pattern $reset_sources {
+    foreach pattern $rebuilt_sources {
       if {[string match $pattern [$inst getName]]} {
-        lappend nets [[$inst findITerm Q] getNet]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend nets [$iterm getNet]
+          }
+        }
       }
     }
   }
@@ -148,6 +191,8 @@ if {[info exists reset_sources]} {
       if {[string match sg13g2_buf_* $master] && ![$inst isDoNotTouch]} {
         lappend chain_buffers [$inst getName]
         lappend nets $output
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend nets $output
       } elseif {[string match sg13g2_or2_* $master]} {
         set others {}
         foreach pin [$inst getITerms] {
@@ -161,7 +206,7 @@ if {[info exists reset_sources]} {
       }
     }
   }
-  puts "cts: [llength $chain_buffers] buffers removed from the reset nets"
+  puts "cts: [llength $chain_buffers] buffers removed from the reset and scan enable nets"
   if {[llength $chain_buffers] > 0} {
     remove_buffers {*}$chain_buffers
   }
@@ -250,6 +295,16 @@ if {[info exists shift_branches]} {
     }
     puts $shift_file [format "%s %.3f -> %.3f, %d delay cells" $pin_name $before [mean_arrival $sinks slow] $step]
   }
+
+  # paths between the trees are timed only in shift, and so is the scan
+  # enable against its tester budget
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $shift_setup_margin
+  repair_timing -hold -hold_margin $shift_hold_margin
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  puts -nonewline $shift_file [sta::redirect_string_end]
   close $shift_file
   detailed_placement
   check_placement -verbose

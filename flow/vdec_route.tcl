@@ -39,9 +39,13 @@ set shift_reference_clock core_clk
 set shift_delay_cell sg13g2_dlygate4sd3_1
 set shift_window 0.2
 set shift_steps 40
+# margins for the routing that follows, since later repairs time func only
+set shift_setup_margin 1.0
+set shift_hold_margin 0.25
 
 # repair after the tree
-set reset_sources {u_clock_reset/u_core_reset/held* u_clock_reset/u_rx_reset/held* u_clock_reset/u_vid_reset/held*}
+set rebuilt_sources {u_clock_reset/u_core_reset/held* u_clock_reset/u_rx_reset/held* u_clock_reset/u_vid_reset/held*
+  scan_en_port*}
 set reset_bypass_port scan_mode
 set slew_margin 20
 set cap_margin 30
@@ -65,7 +69,7 @@ set route_top_layer TopMetal1
 set route_iterations 64
 
 # limits after routing, with a margin for sign-off's extraction
-set eco_margin 10
+set eco_margin 15
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
