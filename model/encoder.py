@@ -123,6 +123,7 @@ class PictureSettings:
     corrupt_slices: list = field(default_factory=list)
     extreme_slices: dict = field(default_factory=dict)
     long_code_slices: list = field(default_factory=list)
+    sequence_fields: dict = field(default_factory=dict)
     major_version: int = MAJOR_VERSION
     wavelet_ho: int = None
 
@@ -297,30 +298,52 @@ def sequence_header_payload(settings):
     writer.boolean(custom_format)
     if custom_format:
         writer.uint(0)
-    writer.boolean(custom_format)
-    if custom_format:
+    # presets and custom values of the optional fields, by index (0 is custom)
+    fields = settings.sequence_fields
+    frame_rate = fields.get("frame_rate", 0 if custom_format else None)
+    writer.boolean(frame_rate is not None)
+    if frame_rate is not None:
+        writer.uint(frame_rate)
+        if frame_rate == 0:
+            writer.uint(60)
+            writer.uint(1)
+    aspect = fields.get("aspect", 1 if custom_format else None)
+    writer.boolean(aspect is not None)
+    if aspect is not None:
+        writer.uint(aspect)
+        if aspect == 0:
+            writer.uint(1)
+            writer.uint(1)
+
+    clean_area = fields.get("clean_area", True)
+    writer.boolean(clean_area)
+    if clean_area:
+        writer.uint(settings.width)
+        writer.uint(settings.height)
         writer.uint(0)
-        writer.uint(60)
-        writer.uint(1)
-    writer.boolean(custom_format)
-    if custom_format:
-        writer.uint(1)
-
-    writer.boolean(True)
-    writer.uint(settings.width)
-    writer.uint(settings.height)
-    writer.uint(0)
-    writer.uint(0)
-
-    writer.boolean(custom_format)
-    if custom_format:
         writer.uint(0)
-        writer.uint(64)
-        writer.uint(876)
-        writer.uint(512)
-        writer.uint(896)
 
-    writer.boolean(False)
+    signal_range = fields.get("signal_range", 0 if custom_format else None)
+    writer.boolean(signal_range is not None)
+    if signal_range is not None:
+        writer.uint(signal_range)
+        if signal_range == 0:
+            writer.uint(64)
+            writer.uint(876)
+            writer.uint(512)
+            writer.uint(896)
+
+    # an index, or custom primaries, matrix and transfer function, each an index or None
+    colour = fields.get("colour")
+    writer.boolean(colour is not None)
+    if isinstance(colour, int):
+        writer.uint(colour)
+    elif colour is not None:
+        writer.uint(0)
+        for index in colour:
+            writer.boolean(index is not None)
+            if index is not None:
+                writer.uint(index)
     writer.uint(0)
     return writer.data()
 

@@ -70,14 +70,19 @@ def case_chroma():
 
 
 def case_config_change():
+    # the optional fields of the sequence headers take every form, presets and custom values
     pictures = [
-        (PictureSettings(1920, 16, LEGALL, 1), 30, True, None),
+        (PictureSettings(1920, 16, LEGALL, 1, sequence_fields={"colour": (None, 1, None)}), 30, True, None),
         (PictureSettings(960, 16, LEGALL, 1, quant_matrix=[2, 1, 1, 3],
                          base_format=encoder.BASE_FORMAT_CUSTOM), 31, True, None),
         (PictureSettings(480, 16, DD97, 1), 32, False, None),
         (PictureSettings(1440, 16, LEGALL, 1, slice_bytes_numerator=1100, slice_bytes_denominator=4,
-                         quant_matrix=[3, 0, 1, 6]), 33, True, None),
-        (PictureSettings(480, 24, LEGALL, 1), 34, False, None),
+                         quant_matrix=[3, 0, 1, 6],
+                         sequence_fields={"frame_rate": 3, "aspect": 0, "clean_area": False,
+                                          "signal_range": 3, "colour": (1, None, 2)}), 33, True, None),
+        (PictureSettings(480, 24, LEGALL, 1,
+                         sequence_fields={"frame_rate": 0, "aspect": 2, "signal_range": 5, "colour": 2}),
+         34, False, None),
     ]
     return sequence_of(pictures, header_each=True), {}
 
@@ -220,7 +225,11 @@ matrix and the second the custom matrix 1, 3, 3, 6.
 1920 x 16 with the default matrix, 960 x 16 with the custom matrix 2, 1, 1, 3 and a
 sequence header built on base video format 0, 480 x 16 in 9/7 depth 1 (dropped),
 1440 x 16 with the custom matrix 3, 0, 1, 6 and slices of 1100/4 bytes, and 480 x 24
-with the default matrix.
+with the default matrix. The optional fields of the sequence headers take both forms:
+the frame rate and the pixel aspect ratio as a preset and as a custom value, the clean
+area given and left out, the signal range as presets 3 and 5 and as custom excursions,
+and the color specification as preset 2 and as custom primaries, matrix and transfer
+function, each given in one header and left out in another.
 
 ``resets`` has a sequence header before each of its six pictures, so that decoding
 can restart after a reset between any two pictures. Pictures 0 and 2 are 960 pixels
