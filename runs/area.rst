@@ -77,32 +77,32 @@ A class with no path in either mode is reported as "none". At the top the video 
 Partition
 ---------
 
-Checks of commit 20b11c1. The hold area and utilization were read from the routed
-database that the flow wrote at 21:47 UTC, which has no run number or commit recorded
-yet. The hold table and current density were read from the
-sign-off output of run R6 (commit c31d0c9), whose layout has 8,212 um2 of hold cells.
+All four checks were run with commit 4f34c9d on the routed database that the flow wrote
+at 22:17 UTC and on the sign-off run of that layout that started at 22:20 UTC
+(``build/so/vdec_stripe``). Neither has a run number recorded yet. The same checks on the
+sign-off output of run R6 (commit c31d0c9) are kept for comparison.
 
 ======================================  ====================================================
 Quantity                                Value
 ======================================  ====================================================
-cell area without fill                  945,384 um2 (56,949 cells)
+cell area without fill                  945,469 um2 (56,952 cells)
 hold buffers                            2,584 um2 (356 cells), 0.27%
 delay cells                             5,627 um2 (357 cells), 0.60%, of which 3,801 um2
                                         were added by hold repair
 hold buffers and delay cells            8,210 um2, 0.87% (limit 10%)
 core less SRAMs and 8 um halos          1,915,725 um2
-utilization                             49.3% (planned 52%)
+utilization                             49.4% (planned 52%, allowed 42 to 55%)
 ======================================  ====================================================
 
-Hold table of R6, worst slack in ns with the mode that gave it:
+Hold table, worst slack in ns with the mode that gave it:
 
-======  ================  ===============  =============  ==============  =============  ==============
-Corner  Hold cells (um2)  domain crossing  SRAM pin       scan shift      port           other
-======  ================  ===============  =============  ==============  =============  ==============
-slow    8212 (0.88%)      none             +0.545 (func)  +0.302 (func)   +0.313 (func)  +0.389 (func)
-typ     8212 (0.88%)      none             +0.303 (func)  +0.151 (shift)  +0.170 (func)  +0.228 (shift)
-fast    8212 (0.88%)      none             +0.159 (func)  +0.062 (func)   +0.078 (func)  +0.124 (func)
-======  ================  ===============  =============  ==============  =============  ==============
+======  ================  ===============  ==============  =============  =============  =============
+Corner  Hold cells (um2)  domain crossing  SRAM pin        scan shift     port           other
+======  ================  ===============  ==============  =============  =============  =============
+slow    8210 (0.87%)      none             +0.442 (shift)  +0.298 (func)  +0.327 (func)  +0.390 (func)
+typ     8210 (0.87%)      none             +0.227 (func)   +0.153 (func)  +0.168 (func)  +0.227 (func)
+fast    8210 (0.87%)      none             +0.121 (func)   +0.056 (func)  +0.081 (func)  +0.123 (func)
+======  ================  ===============  ==============  =============  =============  =============
 
 The partition has one clock in each mode, so no path starts in one clock and ends in
 another. The first stage of ``u_reset_sync`` has its ``D`` pin tied high and its reset
@@ -110,31 +110,45 @@ driven from ``core_rst_n``, which has a maximum delay but no input delay, so no 
 ends there except the scan chain through its ``SCD`` pin, which is counted as scan
 shift. The worst path at the fast corner is a scan path into ``SCD``::
 
-    PASS  vdec_stripe fast scan shift      +0.062 ns (func, 15654 paths in both modes,
+    PASS  vdec_stripe fast SRAM pin        +0.121 ns (func, 616 paths in both modes,
+          worst u_store/sram_wdata[33]$_DFFE_PP0P_/Q -> u_coef0/u_macro/A_DIN[33])
+    PASS  vdec_stripe fast scan shift      +0.056 ns (func, 15654 paths in both modes,
           worst u_store/u_input/last_column[0]$_DFFE_PP0P_/Q -> u_store/g_parser[1].u_dequant/out_tag[3]$_DFF_P_/SCD)
-    PASS  vdec_stripe fast SRAM pin        +0.159 ns (func, 616 paths in both modes,
-          worst u_store/sram_wdata[129]$_DFFE_PP0P_/Q -> u_coef2/u_macro/A_DIN[1])
 
-Current density of R6, VDD and VSS together:
+Current density, VDD and VSS together:
 
 ==========  ========  ==============================  ===============
 Layer       Segments  Worst (current of limit)        Over the limit
 ==========  ========  ==============================  ===============
-Metal1      551,754   63.4% (0.165 of 0.260 mA)       0
-Via1        6,881     14.3% (0.285 of 2.0 mA)         0
-Via2        6,881     14.3%                           0
-Via3        6,881     14.3%                           0
+Metal1      558,958   54.0% (0.140 of 0.260 mA)       0
+Via1        6,881     12.4% (0.248 of 2.0 mA)         0
+Via2        6,881     12.4%                           0
+Via3        6,881     12.4%                           0
 Metal4      8,992     1.0% (0.055 of 5.62 mA)         0
-Via4        16,001    14.3%                           0
+Via4        16,001    12.4%                           0
 Metal5      9,944     0.8% (0.050 of 6.0 mA)          0
-TopVia1     8,309     10.2% (0.285 of 2.8 mA)         0
+TopVia1     8,309     8.9% (0.248 of 2.8 mA)          0
 TopMetal1   9,809     0.0%                            0
 ==========  ========  ==============================  ===============
 
 The worst Metal1 segment joins a rail to the 0.26 um supply stub of the buffer
-``load_slew15325``. The 0.285 mA that crosses every via level is the stack at
-x = 817.48 um, y = 423.36 um. The TopMetal1 straps are the partition's supply pins, which the grid
-solver holds at the supply, so it gives them no current. They are checked at the top.
+``load_slew15468``. The 0.248 mA that crosses every via level is the stack at
+x = 817.48 um, y = 423.36 um. The TopMetal1 straps are the partition's supply pins, which
+the grid solver holds at the supply, so it gives them no current. They are checked at the
+top.
+
+Against R6 the partition changed little:
+
+====================================  ==================  ==================
+Figure                                R6                  22:17 UTC layout
+====================================  ==================  ==================
+hold buffers and delay cells          8,212 um2, 0.88%    8,210 um2, 0.87%
+fast hold, SRAM pin                   +0.159 ns           +0.121 ns
+fast hold, scan shift                 +0.062 ns           +0.056 ns
+fast hold, port                       +0.078 ns           +0.081 ns
+worst current density (Metal1)        63.4%               54.0%
+worst via stack                       0.285 mA            0.248 mA
+====================================  ==================  ==================
 
 Top
 ---
@@ -183,7 +197,7 @@ table and no temperature. Routing layers are read in mA per um of width: Metal1 
 Metal2 to Metal5 2.0, TopMetal1 15 and TopMetal2 16. Cut layers are read per cut: Via1 to
 Via4 0.4 mA, TopVia1 1.4 mA and TopVia2 10 mA. Read as mA per um2 of cut area, which LEF
 also allows, Via1 to Via4 would be about 28 times tighter, and the worst stack of the
-partition (0.285 mA through five cuts) would be about four times over. This reading must
+partition (0.248 mA through five cuts) would be about 3.4 times over. This reading must
 be confirmed against the kit's layout rules.
 
 Each row of the current file is matched to the layout that sign-off solved. A segment on
@@ -218,14 +232,13 @@ Open points
 
 * The top's hold table and current density need its sign-off output, which did not exist
   when this was written, so both fail at the top for now.
-* The hold table's slacks are about 20 ps below the sign-off figures at the fast corner
-  (+0.062 against +0.082 ns on the same path). The table reads revision 0.1.4 of the
+* On R6 the hold table's slacks were about 20 ps below the sign-off figures at the fast
+  corner (+0.062 against +0.082 ns on the same path). The table reads revision 0.1.4 of the
   kit's cell Liberty, as the flow does, and sign-off reads revision 0.1.3 from the flow
   scripts' platform. With 0.1.3 loaded, the same session gives +0.082 ns on that path.
-* The slow and fast SPEF of R6 hold the same parasitics, so the corners differ only in
-  their libraries.
-* The hold area of the partition comes from a newer database than its hold table. That
-  database reports a worst hold slack of -0.727 ns in the flow, so its own sign-off will
-  change the table.
+* The three SPEF files of a sign-off run hold one nominal extraction and differ only in
+  their capacitance unit (1.12 pF at slow, 0.88 pF at fast). The timer reads that unit:
+  with the slow file at the fast corner, ``u_coef0/u_macro/A_DIN[33]`` has +0.211 ns
+  instead of +0.121 ns.
 * The via reading per cut, the widest-shape rule and the nearest-via matches are the
   script's own choices and were not compared with another current-density tool.
