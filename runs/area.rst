@@ -154,21 +154,21 @@ Top
 ---
 
 The hold area and utilization were read from the top's routed database that the flow
-wrote at 22:12 UTC (``build/vdec/final.odb``, no run number recorded yet), with checks of
-commit 48b1268. The partitions and FIFOs are macros there, so the cell area is the top's
+wrote at 22:36 UTC (``build/vdec/final.odb``, no run number recorded yet), with checks of
+commit bc03468. The partitions and FIFOs are macros there, so the cell area is the top's
 own.
 
 ======================================  ====================================================
 Quantity                                Value
 ======================================  ====================================================
-cell area without fill                  496,226 um2 (28,681 cells)
-hold buffers                            2,114 um2 (281 cells), 0.43%
-delay cells                             20,512 um2 (1,288 cells), 4.13%, of which
-                                        18,922 um2 were added by hold repair
-hold buffers and delay cells            22,626 um2, 4.56% (limit 10%)
+cell area without fill                  507,089 um2 (29,102 cells)
+hold buffers                            2,225 um2 (295 cells), 0.44%
+delay cells                             21,082 um2 (1,326 cells), 4.16%, of which
+                                        19,282 um2 were added by hold repair
+hold buffers and delay cells            23,306 um2, 4.60% (limit 10%)
 core less partitions (6 um halos) and   6,129,518 um2
 FIFOs (8 um halos)
-utilization                             8.1% (17.4% of the rows)
+utilization                             8.3% (17.7% of the rows)
 ======================================  ====================================================
 
 The top's core is set by the partition row, and its rows lie only in the two strips, so
