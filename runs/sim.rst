@@ -6,8 +6,9 @@ and the routed netlists were reset from an unknown state, in a four-state simula
 the kit's cell and SRAM models. The models run with their specify blocks off, so the
 netlists simulate without delays. The checks are ``checks/scan_shift.py`` and
 ``checks/reset_x.py``, the make targets are in ``flow/checks_sim.mk``, and the simulator
-is named in ``tools/``. The figures below come from commit 41c1bcd. Each input is named by
-the first twelve digits of its SHA-256, which every check prints.
+is named in ``tools/``. The figures below come from the checks of commit bf9ef86 and the
+RTL of commit 25dceca. Each input is named by the first twelve digits of its SHA-256, which
+every check prints.
 
 Scan shift
 ----------
@@ -35,27 +36,29 @@ Level    Chain        Report            Trace and seen  Pattern    Mismatches  R
 stripe   0, 2, 5      978               978             2,978      0           pass
 stripe   1, 3, 4,     977               977             2,978      0           pass
          6, 7
-top      0            532 + 4 x 978     4,444           9,934      0           pass
-top      1            534 + 4 x 977     4,442           9,934      0           pass
-top      2            532 + 4 x 978     4,444           9,934      0           pass
-top      3            533 + 4 x 977     4,441           9,934      0           pass
-top      4            532 + 4 x 977     4,440           9,934      0           pass
-top      5            539 + 4 x 978     4,451           9,934      0           pass
-top      6            540 + 4 x 977     4,448           9,934      0           pass
-top      7            548 + 4 x 977     4,456           9,934      0           pass
+top      0            532 + 4 x 978     4,444           9,932      0           pass
+top      1            534 + 4 x 977     4,442           9,932      0           pass
+top      2            531 + 4 x 978     4,443           9,932      0           pass
+top      3            533 + 4 x 977     4,441           9,932      0           pass
+top      4            532 + 4 x 977     4,440           9,932      0           pass
+top      5            540 + 4 x 978     4,452           9,932      0           pass
+top      6            541 + 4 x 977     4,449           9,932      0           pass
+top      7            547 + 4 x 977     4,455           9,932      0           pass
 =======  ===========  ================  ==============  =========  ==========  ==========
 
 The inputs were:
 
-- partition: ``build/vdec_stripe/final.v`` (5f90393f6df3) of the partition rebuilt after R6,
-  and its stitch report (3a4cc4c11429);
-- top: the first routed ``build/vdec/final.v`` (41cbc8e2ca86) and its stitch report
-  (4b62af554d69), with the same partition netlist.
+- partition: ``build/vdec_stripe/final.v`` (32927a074a2f) of the partition rebuilt after
+  R6, and its stitch report (3a4cc4c11429);
+- top: the routed ``build/vdec/final.v`` (adae841a1734) of the route committed at 6bf708a
+  and its stitch report (81c7470765ea), with the same partition netlist.
 
-The partition ran 4,020 shift cycles in 2.1 to 4.4 s of simulation (about 10 s for the
-whole target), and the top 14,454 cycles in 44 s (56 s for the target), with four threads.
-A run on the R6 partition netlist, before the rebuild, gave the same lengths with no
-mismatch, and so did the top's stitched netlist (``6_stitch.v``) before routing.
+The partition ran 4,020 shift cycles in 3.4 s of simulation (12 s for the whole target),
+and the top 14,451 cycles in 37 s (48 s for the target), with four threads. The same check
+passed on every earlier netlist it was run on: R6 and an earlier rebuild of the partition,
+the top's stitched netlist (``6_stitch.v``) and two earlier routes of the top. The stitched
+netlist and the first route had one flop more or less in the top's own segments of chains
+2, 5, 6 and 7, and the seen lengths followed.
 
 Every lockup latch (``sg13g2_dllrq_1``) is open while the clock is low. It passes the new
 value of the flop before it after the falling edge and holds that value through the next
@@ -64,7 +67,7 @@ chain ends in such a latch, and each top chain passes seven of them (the ends of
 ``rx_clk``, ``vid_clk`` and ``core_clk`` segments at the top and one in each partition)
 and ends in a top flop. In the simulation every delay equals the chain's flop count, so
 none of the latches adds a cycle. ``scan_out`` changed only in the low phase at the
-partition (967 to 1,025 changes a chain) and only in the high phase at the top (4,357 to
+partition (967 to 1,025 changes a chain) and only in the high phase at the top (4,353 to
 4,516 changes a chain).
 
 Bad input
@@ -109,29 +112,29 @@ drive it in the netlists.
      - Control outputs judged
      - Result
    * - ``reset-x-stripe``
-     - RTL of the partition's design file, 14 files (36f76cdd4e3d)
+     - RTL of the partition's design file, 14 files (ad803c3bd39c)
      - 9.708
      - ``slc_ready``, ``pix_valid``, ``dc_in_ready``, ``dc_out_valid``, ``scan_out``
      - pass, all known from the first sample in reset
    * - ``reset-x-stripe-netlist``
-     - ``build/vdec_stripe/final.v`` (5f90393f6df3)
+     - ``build/vdec_stripe/final.v`` (32927a074a2f)
      - 9.708
      - the same without ``scan_out``
      - pass, all known from the first sample in reset
    * - ``reset-x-top``
-     - RTL of the top's design file, 26 files (997a887f73e1)
+     - RTL of the top's design file, 26 files (7e754c69ce1f)
      - 9.708, 16.0, 13.468
      - ``s_axis_tready``, ``vid_valid``, ``vid_frame``, ``vid_line``, ``vid_error``,
        ``scan_out``
      - pass, all known from the first sample in reset
    * - ``reset-x-top-netlist``
-     - ``build/vdec/final.v`` with the partition's ``final.v`` (353e6ca28921)
+     - ``build/vdec/final.v`` with the partition's ``final.v`` (53e623212892)
      - 9.708, 16.0, 13.468
      - the same without ``scan_out``
      - pass, all known from the first sample in reset
 
-The simulations took 0.1 to 0.2 s (partition RTL), 0.5 to 0.6 s (partition netlist),
-0.2 s (top RTL) and 2.0 s (top netlist).
+The simulations took 0.2 s (partition RTL), 0.5 s (partition netlist), 0.2 s (top RTL)
+and 1.9 s (top netlist), and each target 1 to 4 s.
 Every data bus (``pix_data``, ``dc_out_data``, ``vid_data``) was still wholly x at the end
 of each run, with its valid low throughout.
 
