@@ -30,6 +30,8 @@ def arguments():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--enable-lead", type=int, default=PERIOD_NS,
+                        help="ns from the scan_en change to the first scan clock edge")
     return parser.parse_args()
 
 
@@ -60,7 +62,9 @@ def testbench(module, args, count, cycles):
             value = "scan_in"
         elif port == "scan_out":
             value = "scan_out"
-        elif port in ("scan_mode", "scan_en") or port in held_high:
+        elif port == "scan_en":
+            value = "scan_en"
+        elif port == "scan_mode" or port in held_high:
             value = "'1"
         elif direction == "input":
             value = "'0"
@@ -71,6 +75,8 @@ def testbench(module, args, count, cycles):
     return f"""`timescale 1ns/1ps
 module scan_shift_tb;
   logic clock = 1'b0;
+  logic scan_en = 1'b0;
+  realtime enable_changed = 0;
   logic [{count - 1}:0] scan_in;
   wire [{count - 1}:0] scan_out;
   logic [{count - 1}:0] pattern [{cycles}];
@@ -102,11 +108,23 @@ module scan_shift_tb;
     previous = scan_out;
   end
 
+  // the tester leaves an idle period after each scan_en change, which the
+  // shift constraints take as a multicycle path
+  always @(scan_en) enable_changed = $realtime;
+
+  always @(posedge clock) begin
+    if ($realtime - enable_changed < {PERIOD_NS}) begin
+      $error("scan_en changed %0.1f ns before a scan clock edge", $realtime - enable_changed);
+    end
+  end
+
   // inputs change on the falling edge and outputs are strobed just before the rising edge
   initial begin
     $readmemb("pattern.txt", pattern);
     samples = $fopen("samples.txt", "w");
     scan_in = pattern[0];
+    #{PERIOD_NS} scan_en = 1'b1;
+    #{args.enable_lead};
     for (int i = 0; i < {cycles}; i++) begin
       #{STROBE_NS};
       $fwrite(samples, "%b\\n", scan_out);

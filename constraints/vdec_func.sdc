@@ -43,6 +43,9 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 # scan_en = 0 closes every path through the scan ports, so nothing functional starts or ends at them
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
+# the partitions' scan ports link their chains to the top's segments and end at scan inputs on both sides, closed alike
+set_false_path -through [get_pins {u_stripe*/scan_in[*]}]
+set_false_path -through [get_pins {u_stripe*/scan_out[*]}]
 
 # resets
 # the raw resets are asynchronous and released through a reset_sync in each domain, so bound them to one core period

@@ -29,6 +29,11 @@ set_input_delay {*}$tester -clock_fall -min 1.0 $scan_inputs
 set_output_delay {*}$tester -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
 
+# scan_en changes only between the shift and capture phases, and the tester leaves one idle
+# scan_clk period after each change, so its paths get two periods and keep hold at the same edge
+set_multicycle_path 2 -setup -from [get_ports scan_en]
+set_multicycle_path 1 -hold -from [get_ports scan_en]
+
 set functional_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
 set_input_delay {*}$tester -clock_fall -max 16.0 $functional_inputs
 set_input_delay {*}$tester -clock_fall -min 1.0 $functional_inputs

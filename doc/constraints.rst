@@ -82,8 +82,13 @@ In ``shift`` the tester changes every input on the falling edge of ``scan_clk``,
 input delays are given with ``-clock_fall``. Counted from the rising edge, a change 1.0 ns
 after the edge at the pin would reach the first flops about 4 ns before the clock does,
 because the insertion is about 5 ns. From the falling edge the earliest change is at
-21 ns, and the latest (36 ns) leaves the first flop 40 - 36 - 1.2 = 2.8 ns. This budget
-binds the ``scan_en`` tree, which must reach every scan flop in that time.
+21 ns, and the latest (36 ns) leaves the first flop 40 - 36 - 1.2 = 2.8 ns. That is
+enough for ``scan_in``, which meets one flop near the port, but not for ``scan_en``, which
+must cross the whole die to about 3,600 flops of the top and the four partitions. The
+tester changes ``scan_en`` only between the shift and capture phases and leaves one idle
+``scan_clk`` period after each change, so the top's shift constraints give the paths from
+``scan_en`` two periods for setup and keep hold at the same edge. The scan shift
+simulation drives ``scan_en`` the same way.
 
 Partition port budgets
 ----------------------
@@ -137,6 +142,14 @@ false path inside one clock is used, so none needs a proof.
    * - false paths from ``scan_in`` and to ``scan_out``
      - ``*_func.sdc``
      - ``scan_en`` = 0 closes every path through the scan ports
+   * - false paths through the partitions' ``scan_in`` and ``scan_out`` pins
+     - ``vdec_func.sdc``
+     - these pins link the partitions' chains to the top's segments, and every path
+       through them ends at a scan input that ``scan_en`` = 0 closes
+   * - multicycle of two periods from ``scan_en``
+     - ``vdec_shift.sdc``
+     - ``scan_en`` changes only between shift and capture, with one idle period after
+       each change
    * - ``set_max_delay`` from the reset pins
      - all
      - asynchronous inputs, released through a ``reset_sync`` in each domain
@@ -158,6 +171,14 @@ reset pin to an output whose 10.4 ns output delay the timer adds to the path. No
 9.7 ns can be met there (-0.88 ns on the first top netlist). The gating must move behind a
 ``reset_sync`` clocked by ``rx_clk``, whose clear pin the bound then covers while the clear
 arc itself is not timed.
+
+The false paths through the scan ports and the partitions' scan pins lie inside one
+clock. They rest on the equivalence proof of each routed level against its RTL with
+``scan_en`` held at 0 (the sign-off ``equiv`` check, and ``make equiv-stripe`` for the
+stitched partition): the RTL has no scan path, so none of these paths carries functional
+data. The multicycle from ``scan_en`` rests on the scan shift simulation, whose bench
+asserts that ``scan_en`` never changes less than one idle period before a ``scan_clk``
+edge.
 
 In ``shift`` there is one clock, so no crossing exception is needed. The paths between
 the three trees are timed, and the delayed ``scan_clk`` branches into the ``rx_clk`` and

@@ -1,4 +1,4 @@
-.PHONY: scan-shift-stripe scan-shift-top scan-shift-bad reset-x-stripe reset-x-stripe-netlist reset-x-top \
+.PHONY: scan-shift-stripe scan-shift-top scan-shift-bad scan-shift-enable-bad reset-x-stripe reset-x-stripe-netlist reset-x-top \
   reset-x-top-netlist reset-x-bad
 
 SIM_OUT := $(BUILD)/checks/sim
@@ -38,6 +38,15 @@ scan-shift-bad:
 	  && test $$(grep -c '^chain .*FAIL$$' $(SIM_OUT)/scan_bad.txt) -eq 1 \
 	  && echo "scan-shift-bad: only chain $(SCAN_BAD_CHAIN) fails, as planted" \
 	  || { cat $(SIM_OUT)/scan_bad.txt; echo "scan-shift-bad: the check did not fail on chain $(SCAN_BAD_CHAIN) alone"; false; }
+
+# scan_en raised half a period before the first scan clock edge
+scan-shift-enable-bad:
+	@mkdir -p $(SIM_OUT)
+	@$(SCAN_SHIFT) $(SCAN_STRIPE) --netlist $(STRIPE)/final.v --enable-lead 10 --out $(SIM_OUT)/scan_enable_bad \
+	  > $(SIM_OUT)/scan_enable_bad.txt; test $$? -eq 1 \
+	  && grep -q 'scan_en changed' $(SIM_OUT)/scan_enable_bad/simulation.log \
+	  && echo "scan-shift-enable-bad: the scan_en assertion fails, as planted" \
+	  || { cat $(SIM_OUT)/scan_enable_bad.txt; echo "scan-shift-enable-bad: the scan_en assertion did not fail"; false; }
 
 # four-state reset
 RESET_X = $(PYTHON) checks/reset_x.py --models $(SIM_MODELS) --simulator '$(SIM_CHECK)'
