@@ -323,9 +323,17 @@ as one. No exclusion is needed, and none is configured.
 ===========  ===============  =====  ================  =====
 Level        Lines covered    Share  Branches covered  Share
 ===========  ===============  =====  ================  =====
-vdec         2,523 of 2,574   98.0%  1,167 of 1,226    95.2%
-vdec_stripe  1,756 of 1,778   98.8%  733 of 748        98.0%
+vdec         2,509 of 2,555   98.2%  1,176 of 1,219    96.5%
+vdec_stripe  1,737 of 1,759   98.7%  726 of 741        98.0%
 ===========  ===============  =====  ================  =====
+
+The sequence headers of the ``config_change`` case give the frame rate, the pixel aspect
+ratio, the clean area, the signal range and the color specification in each of their
+forms, so every optional field of the header parser is read. The uncovered points are
+mostly defensive branches of the coefficient store and the parser that no stream reaches
+(see `Mutants`_), header values above their field widths (a matrix entry above 127
+among them), data units that end inside a header, and a sequence header without a frame
+size, whose base formats are all outside the supported envelope.
 
 CI runs the check at both levels in its ``coverage`` step (``make coverage``). The
 ``coverage-bad`` step runs the same target with ``COVERAGE_RUNS=+test=vid_slow``, which

@@ -30,40 +30,47 @@ both levels, and ``make coverage-bad`` runs it again with ``COVERAGE_RUNS=+test=
 which writes a copy of each configuration whose design file keeps that run alone
 (``tb/bench_subset.py``), and passes only when the check fails on a figure below 90%::
 
-    FAIL  coverage     1 of 3 items passed, 58 s
-            fail lines: 86.713 % (at least 90), 2232 of 2574 covered; ...
-            fail branches: 86.052 % (at least 90), 1055 of 1226 covered; ...
+    FAIL  coverage     1 of 3 items passed, 56 s
+            fail lines: 86.654 % (at least 90), 2214 of 2555 covered; ...
+            fail branches: 86.054 % (at least 90), 1049 of 1219 covered; ...
+
+The sequence headers of the cases gave the optional fields only in the one form that
+base format 0 uses, and never gave a color specification. The headers of
+``config_change`` now give each field as a preset, as a custom value and not at all. This
+covers the header parser's steps for them, which were the largest group of uncovered
+branches outside the store.
 
 Results
 -------
 
-Mutants were drawn with ``signoff run signoff/vdec.toml -j 6 --only
-lock,design,bench,mutants`` and the same for ``signoff/vdec_stripe.toml``. The top level
-before is the run in ``build/ver/mut_top`` on commit c565a90 and the cases of f04f098, and
-after is ``build/ver/mut_top_after`` on the bench and cases of commit bcce376. The partition
-before is the last run of the previous revision on the same RTL, bench and cases, and
-after is ``build/ver/mut_stripe`` on the cases of bcce376.
+Each figure comes from ``signoff run CONFIG -j 6 --only ...,bench,mutants`` (coverage
+from ``--only coverage`` before, and from the same final run after). Before is the top
+level on commit c565a90 (``build/ver/mut_top``, cases of f04f098) and the partition's last
+run of the previous revision on the same RTL, bench and cases. After is a clean clone of
+commit e7f11dc (``build/ver/final_top`` and ``build/ver/final_stripe``), which also holds
+the dequantizer tables built at elaboration (b4c76d6). That change moved the coverage
+totals.
 
-=================================  =========  =========  ======
-Figure                             Before     After      Bar
-=================================  =========  =========  ======
-vdec mutants, all                  22 of 30   22 of 30   26
-vdec mutants, control              17 of 20   18 of 20   14
-vdec_stripe mutants, all           25 of 30   25 of 30   26
-vdec_stripe mutants, control       17 of 20   17 of 20   14
-vdec lines covered                 98.0%      98.0%      90%
-vdec branches covered              95.2%      95.2%      90%
-vdec_stripe lines covered          98.8%      98.8%      90%
-vdec_stripe branches covered       98.0%      98.0%      90%
-corrupt and vid_slow, simulated    399.6 us   442.6 us
-twelve runs, simulated             10,473 us  10,559 us
-twelve runs, Verilator wall time   36.5 s     38.2 s
-=================================  =========  =========  ======
+=================================  ===============  ===============  ======
+Figure                             Before           After            Bar
+=================================  ===============  ===============  ======
+vdec mutants, all                  22 of 30         22 of 30         26
+vdec mutants, control              17 of 20         18 of 20         14
+vdec_stripe mutants, all           25 of 30         25 of 30         26
+vdec_stripe mutants, control       17 of 20         17 of 20         14
+vdec lines                         2,523 of 2,574   2,509 of 2,555   90%
+vdec branches                      1,167 of 1,226   1,176 of 1,219   90%
+vdec_stripe lines                  1,756 of 1,778   1,737 of 1,759   90%
+vdec_stripe branches               733 of 748       726 of 741       90%
+corrupt and vid_slow, simulated    399.6 us         442.6 us
+twelve runs, simulated             10,473 us        10,554 us
+twelve runs, Verilator wall time   36.5 s           39.6 s
+=================================  ===============  ===============  ======
 
-The wall times are from the bench checks of the two top-level mutant runs, six runs at a
-time with a load average of about 11. The partition's bench check of the after run took
-43.3 s under a similar load, and noted that the runs passed 40 s. The long-code picture
-covers no line that the runs did not cover before.
+As shares, the top level went from 98.0% to 98.2% of its lines and from 95.2% to 96.5%
+of its branches, and the partition stayed at 98.7 to 98.8% and 98.0%. The wall times are
+the sums over the bench checks of the two top-level runs, six runs at a time with a load
+average of about 11. The partition's final bench check took 39.4 s.
 
 Open
 ----
@@ -78,4 +85,6 @@ Open
 * The tables of runs and run times in *Sevillana-VDEC verification* still give the
   ``corrupt`` and ``vid_slow`` runs as 400 us, and ``signoff/pending`` still gives the
   previous reasons for the shortfall.
-* CI's two new steps were run with ``CI_JOBS=3`` outside CI, not in a CI run.
+* CI's two new steps were run by hand with ``CI_JOBS=2`` and ``3``, not in a CI run.
+* The long codes and the new headers were run through the front-end unit bench of the
+  simulator only for the ``corrupt`` and ``config_change`` cases.
