@@ -245,11 +245,11 @@ closes with that code still inside the dequantizer, the band row is marked ready
 it, and the last lines of the picture differ. The ``corrupt`` and ``vid_slow`` runs both
 catch this mutant, with seeds 1 to 4.
 
-No test can catch the other survivors, for the reasons below. Each reason was checked on
-the RTL. Where the table gives a count, a copy of the bench with a monitor bound into the
-RTL counted the cycles in which the mutated signal would differ, over all twelve runs. The
-counts are for ``u_stripe0`` at the partition level and for the stripe of the mutant at
-the top level.
+The table below gives, for each of the other survivors, the reason no test catches it,
+where that reason is known. Each reason was checked on the RTL. Where the table gives a
+count, a copy of the bench with a monitor bound into the RTL counted the cycles in which
+the mutated signal would differ, over all twelve runs. The counts are for ``u_stripe0`` at
+the partition level and for the stripe of the mutant at the top level.
 
 =========================================  ===============================================
 Survivor                                   Reason
