@@ -68,6 +68,11 @@ set route_bottom_layer Metal1
 set route_top_layer TopMetal1
 set route_iterations 64
 
+# repair after detailed routing
+# the top's long wires read about 1 ns slower at sign-off, whose slow corner
+# takes 1.12 times the extracted capacitance
+set routed_setup_margin 1.0
+
 # limits after routing, with a margin for sign-off's extraction
 set eco_margin 15
 

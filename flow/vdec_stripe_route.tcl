@@ -44,6 +44,9 @@ set route_bottom_layer Metal1
 set route_top_layer Metal5
 set route_iterations 64
 
+# repair after detailed routing
+set routed_setup_margin 0.2
+
 # limits after routing, with a margin for sign-off's extraction
 set eco_margin 10
 
