@@ -77,7 +77,8 @@ abstract: $(ABSTRACT)/vdec_stripe.lef $(ABSTRACT)/vdec_stripe_slow.lib \
   $(ABSTRACT)/vdec_stripe_fast.lib $(ABSTRACT)/vdec_stripe_typ.lib
 top-synth: $(TOP)/1_synth.v
 top-place: $(TOP)/5_place.odb
-images: doc/images/vdec_stripe_placed.png doc/images/vdec_placed.png doc/images/vdec_stripe_routed.png
+images: doc/images/vdec_stripe_placed.png doc/images/vdec_placed.png doc/images/vdec_stripe_routed.png \
+  doc/images/vdec_routed.png
 
 # environment of every step of one design
 stage_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
@@ -245,14 +246,14 @@ doc/images/%_placed.png: $(BUILD)/%/5_place.odb $(FLOW_DIR)/image.tcl
 	  > $(BUILD)/$*/logs/image.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image.log; false)
 	@test -s $@ || (echo "$*: no picture written, see $(BUILD)/$*/logs/image.log"; false)
 
-doc/images/vdec_stripe_routed.png: $(STRIPE)/final.odb $(FLOW_DIR)/image.tcl
-	@echo "vdec_stripe: routed picture"
+doc/images/%_routed.png: $(BUILD)/%/final.odb $(FLOW_DIR)/image.tcl
+	@echo "$*: routed picture"
 	@mkdir -p $(@D)
 	@rm -f $@
-	@env $(call stage_env,vdec_stripe) IMAGE_FILE=$@ IMAGE_WIDTH=$(vdec_stripe_IMAGE_WIDTH) \
-	  IMAGE_DEF=$(STRIPE)/final.def $(IMAGE) $(FLOW_DIR)/image.tcl \
-	  > $(STRIPE)/logs/image_routed.log 2>&1 || (tail -20 $(STRIPE)/logs/image_routed.log; false)
-	@test -s $@ || (echo "vdec_stripe: no picture written, see $(STRIPE)/logs/image_routed.log"; false)
+	@env $(call stage_env,$*) IMAGE_FILE=$@ IMAGE_WIDTH=$($*_IMAGE_WIDTH) \
+	  IMAGE_DEF=$(BUILD)/$*/final.def $(IMAGE) $(FLOW_DIR)/image.tcl \
+	  > $(BUILD)/$*/logs/image_routed.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image_routed.log; false)
+	@test -s $@ || (echo "$*: no picture written, see $(BUILD)/$*/logs/image_routed.log"; false)
 
 # one row of runs/runs.csv from the reports of a placed level
 row-%: $(BUILD)/%/5_place.odb
