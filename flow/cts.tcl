@@ -53,7 +53,7 @@ foreach bterm [$block getBTerms] {
 # paths that the constraints only bound
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
     continue
   }
   foreach iterm [$net getITerms] {
