@@ -77,78 +77,80 @@ A class with no path in either mode is reported as "none". At the top the video 
 Partition
 ---------
 
-All four checks were run with commit 4f34c9d on the routed database that the flow wrote
-at 22:17 UTC and on the sign-off run of that layout that started at 22:20 UTC
-(``build/so/vdec_stripe``). Neither has a run number recorded yet. The same checks on the
-sign-off output of run R6 (commit c31d0c9) are kept for comparison.
+All four checks were run with commit 25dceca on the partition's routed database of
+23:21 UTC and on its sign-off run of 23:15 UTC (``make signoff-stripe``, output in
+``build/so/vdec_stripe``), whose layout holds the same hold and delay cells. Neither has a
+run number recorded yet. The same checks on two earlier layouts are kept for comparison.
 
 ======================================  ====================================================
 Quantity                                Value
 ======================================  ====================================================
-cell area without fill                  945,469 um2 (56,952 cells)
-hold buffers                            2,584 um2 (356 cells), 0.27%
-delay cells                             5,627 um2 (357 cells), 0.60%, of which 3,801 um2
+cell area without fill                  937,842 um2 (56,199 cells)
+hold buffers                            2,856 um2 (393 cells), 0.30%
+delay cells                             7,706 um2 (488 cells), 0.82%, of which 6,360 um2
                                         were added by hold repair
-hold buffers and delay cells            8,210 um2, 0.87% (limit 10%)
+hold buffers and delay cells            10,562 um2, 1.13% (limit 10%)
 core less SRAMs and 8 um halos          1,915,725 um2
-utilization                             49.4% (planned 52%, allowed 42 to 55%)
+utilization                             49.0% (planned 52%, allowed 42 to 55%)
 ======================================  ====================================================
 
 Hold table, worst slack in ns with the mode that gave it:
 
-======  ================  ===============  ==============  =============  =============  =============
-Corner  Hold cells (um2)  domain crossing  SRAM pin        scan shift     port           other
-======  ================  ===============  ==============  =============  =============  =============
-slow    8210 (0.87%)      none             +0.442 (shift)  +0.298 (func)  +0.327 (func)  +0.390 (func)
-typ     8210 (0.87%)      none             +0.227 (func)   +0.153 (func)  +0.168 (func)  +0.227 (func)
-fast    8210 (0.87%)      none             +0.121 (func)   +0.056 (func)  +0.081 (func)  +0.123 (func)
-======  ================  ===============  ==============  =============  =============  =============
+======  ================  ===============  =============  ==============  =============  =============
+Corner  Hold cells (um2)  domain crossing  SRAM pin       scan shift      port           other
+======  ================  ===============  =============  ==============  =============  =============
+slow    10562 (1.13%)     none             +0.520 (func)  +0.267 (func)   +0.301 (func)  +0.358 (func)
+typ     10562 (1.13%)     none             +0.316 (func)  +0.139 (shift)  +0.158 (func)  +0.208 (func)
+fast    10562 (1.13%)     none             +0.136 (func)  +0.059 (func)   +0.066 (func)  +0.111 (func)
+======  ================  ===============  =============  ==============  =============  =============
 
 The partition has one clock in each mode, so no path starts in one clock and ends in
 another. The first stage of ``u_reset_sync`` has its ``D`` pin tied high and its reset
 driven from ``core_rst_n``, which has a maximum delay but no input delay, so no hold path
 ends there except the scan chain through its ``SCD`` pin, which is counted as scan
-shift. The worst path at the fast corner is a scan path into ``SCD``::
+shift. The worst paths at the fast corner::
 
-    PASS  vdec_stripe fast SRAM pin        +0.121 ns (func, 616 paths in both modes,
-          worst u_store/sram_wdata[33]$_DFFE_PP0P_/Q -> u_coef0/u_macro/A_DIN[33])
-    PASS  vdec_stripe fast scan shift      +0.056 ns (func, 15654 paths in both modes,
-          worst u_store/u_input/last_column[0]$_DFFE_PP0P_/Q -> u_store/g_parser[1].u_dequant/out_tag[3]$_DFF_P_/SCD)
+    PASS  vdec_stripe fast SRAM pin        +0.136 ns (func, 616 paths in both modes,
+          worst u_store/sram_wdata[73]$_DFFE_PP0P_/Q -> u_coef1/u_macro/A_DIN[9])
+    PASS  vdec_stripe fast scan shift      +0.059 ns (func, 15654 paths in both modes,
+          worst u_store/u_input/depth[1]$_DFFE_PP0P_/Q -> u_store/g_parser[1].u_parser/slice_offset[0]$_DFFE_PP0P_/SCD)
+    PASS  vdec_stripe fast port            +0.066 ns (func, 8352 paths in both modes,
+          worst pix_data[2]$_DFF_P_/Q -> pix_data[2])
 
 Current density, VDD and VSS together:
 
 ==========  ========  ==============================  ===============
 Layer       Segments  Worst (current of limit)        Over the limit
 ==========  ========  ==============================  ===============
-Metal1      558,958   54.0% (0.140 of 0.260 mA)       0
-Via1        6,881     12.4% (0.248 of 2.0 mA)         0
-Via2        6,881     12.4%                           0
-Via3        6,881     12.4%                           0
+Metal1      553,048   55.3% (0.144 of 0.260 mA)       0
+Via1        6,881     14.2% (0.284 of 2.0 mA)         0
+Via2        6,881     14.2%                           0
+Via3        6,881     14.2%                           0
 Metal4      8,992     1.0% (0.055 of 5.62 mA)         0
-Via4        16,001    12.4%                           0
+Via4        16,001    14.2%                           0
 Metal5      9,944     0.8% (0.050 of 6.0 mA)          0
-TopVia1     8,309     8.9% (0.248 of 2.8 mA)          0
+TopVia1     8,309     10.1% (0.284 of 2.8 mA)         0
 TopMetal1   9,809     0.0%                            0
 ==========  ========  ==============================  ===============
 
-The worst Metal1 segment joins a rail to the 0.26 um supply stub of the buffer
-``load_slew15468``. The 0.248 mA that crosses every via level is the stack at
+The worst Metal1 segment joins a rail to the 0.26 um supply stub of the clock buffer
+``clkbuf_leaf_214_core_clk``. The 0.284 mA that crosses every via level is the stack at
 x = 817.48 um, y = 423.36 um. The TopMetal1 straps are the partition's supply pins, which
 the grid solver holds at the supply, so it gives them no current. They are checked at the
 top.
 
-Against R6 the partition changed little:
+The partition was routed three times during this work. The figures moved little:
 
-====================================  ==================  ==================
-Figure                                R6                  22:17 UTC layout
-====================================  ==================  ==================
-hold buffers and delay cells          8,212 um2, 0.88%    8,210 um2, 0.87%
-fast hold, SRAM pin                   +0.159 ns           +0.121 ns
-fast hold, scan shift                 +0.062 ns           +0.056 ns
-fast hold, port                       +0.078 ns           +0.081 ns
-worst current density (Metal1)        63.4%               54.0%
-worst via stack                       0.285 mA            0.248 mA
-====================================  ==================  ==================
+====================================  ==================  ==================  ==================
+Figure                                R6 (c31d0c9)        22:17 UTC layout    23:15 UTC layout
+====================================  ==================  ==================  ==================
+hold buffers and delay cells          8,212 um2, 0.88%    8,210 um2, 0.87%    10,562 um2, 1.13%
+fast hold, SRAM pin                   +0.159 ns           +0.121 ns           +0.136 ns
+fast hold, scan shift                 +0.062 ns           +0.056 ns           +0.059 ns
+fast hold, port                       +0.078 ns           +0.081 ns           +0.066 ns
+worst current density (Metal1)        63.4%               54.0%               55.3%
+worst via stack                       0.285 mA            0.248 mA            0.284 mA
+====================================  ==================  ==================  ==================
 
 Top
 ---
@@ -197,7 +199,7 @@ table and no temperature. Routing layers are read in mA per um of width: Metal1 
 Metal2 to Metal5 2.0, TopMetal1 15 and TopMetal2 16. Cut layers are read per cut: Via1 to
 Via4 0.4 mA, TopVia1 1.4 mA and TopVia2 10 mA. Read as mA per um2 of cut area, which LEF
 also allows, Via1 to Via4 would be about 28 times tighter, and the worst stack of the
-partition (0.248 mA through five cuts) would be about 3.4 times over. This reading must
+partition (0.284 mA through five cuts) would be about four times over. This reading must
 be confirmed against the kit's layout rules.
 
 Each row of the current file is matched to the layout that sign-off solved. A segment on
