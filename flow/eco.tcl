@@ -31,58 +31,89 @@ set report_file [open $reports/9_eco.txt w]
 set before [limit_violators]
 puts $report_file "pins over limits before: [llength $before] $before"
 
-set masters [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
-
-global_route -start_incremental
-repair_design -slew_margin $eco_margin -cap_margin $eco_margin
-
-# only new and resized cells may move, and every net at a changed cell is routed again
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$round > 1} {
+    set left [limit_violators]
+    puts $report_file "round $round, pins over limits: [llength $left] $left"
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set nets {}
-foreach inst $changed {
-  puts $report_file "[$inst getName] [[$inst getMaster] getName]"
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
+  set masters [dict create]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin $eco_margin -cap_margin $eco_margin
+
+  # hold on extracted wires, with the scan paths, and at the top also in
+  # shift, where the paths between the three trees are timed
+  if {$round == 1 && [info exists eco_hold_margin]} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    if {[info exists shift_branches]} {
+      delete_clock [all_clocks]
+      unset_case_analysis [get_ports scan_mode]
+      set sdc_file $::env(SDC_FILE)
+      set ::env(SDC_FILE) $::env(SHIFT_SDC)
+      source $::env(FLOW_DIR)/read_constraints.tcl
+      set ::env(SDC_FILE) $sdc_file
+      set_propagated_clock [all_clocks]
+      repair_timing -hold -hold_margin $eco_hold_margin
+      delete_clock [all_clocks]
+      unset_case_analysis [get_ports scan_mode]
+      source $::env(FLOW_DIR)/read_constraints.tcl
+      set_propagated_clock [all_clocks]
+    }
+
+    # the hold cells load the nets that they sit on
+    repair_design -slew_margin $eco_margin -cap_margin $eco_margin
+  }
+
+  # only new and resized cells may move, and every net at a changed cell is routed again
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set nets [lsort -unique $nets]
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts $report_file "cells changed: [llength $changed], nets routed again: [llength $nets]"
-global_connect
-global_route -end_incremental
+  set nets {}
+  foreach inst $changed {
+    puts $report_file "[$inst getName] [[$inst getMaster] getName]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $report_file "cells changed: [llength $changed], nets routed again: [llength $nets]"
+  global_connect
+  global_route -end_incremental
 
-if {[llength $nets] > 0} {
-  set_routing_layers -signal $signal_layers
-  detailed_route -output_drc $reports/9_eco_drc.rpt \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -droute_end_iter $route_iterations -verbose 1
+  if {[llength $nets] > 0} {
+    set_routing_layers -signal $signal_layers
+    detailed_route -output_drc $reports/9_eco_drc.rpt \
+      -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+      -droute_end_iter $route_iterations -verbose 1
+  }
 }
 
 set left [limit_violators]

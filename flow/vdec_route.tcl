@@ -73,8 +73,14 @@ set route_iterations 64
 # takes 1.12 times the extracted capacitance
 set routed_setup_margin 1.0
 
-# limits after routing, with a margin for sign-off's extraction
-set eco_margin 15
+# limits after routing, with a margin for sign-off's extraction, which read
+# two of the top's nets at 314 fF where the flow's own stayed under 255 fF
+set eco_margin 25
+# sign-off's fast corner reads the top's hold up to 0.07 ns worse in func and
+# its routed trees leave up to 0.37 ns between them in shift
+set eco_hold_margin 0.15
+# a second round catches the nets that the hold cells of the first lengthened
+set eco_rounds 2
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
