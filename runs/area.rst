@@ -155,23 +155,60 @@ worst via stack                       0.285 mA            0.248 mA            0.
 Top
 ---
 
-The hold area and utilization were read from the top's routed database that the flow
-wrote at 22:36 UTC (``build/vdec/final.odb``, no run number recorded yet), with checks of
-commit bc03468. The partitions and FIFOs are macros there, so the cell area is the top's
-own.
+All checks were run with commit 574cf8c on the top's routed database of 23:49 UTC and on
+its sign-off run of 23:59 UTC (``build/so/vdec``), which exported that database. Neither
+has a run number recorded yet. The partitions and FIFOs are macros at this level, so the
+cell area is the top's own, and the partitions are timed through their Liberty views.
 
 ======================================  ====================================================
 Quantity                                Value
 ======================================  ====================================================
-cell area without fill                  507,089 um2 (29,102 cells)
-hold buffers                            2,225 um2 (295 cells), 0.44%
-delay cells                             21,082 um2 (1,326 cells), 4.16%, of which
-                                        19,282 um2 were added by hold repair
-hold buffers and delay cells            23,306 um2, 4.60% (limit 10%)
+cell area without fill                  541,546 um2 (32,313 cells)
+hold buffers                            8,234 um2 (1,013 cells), 1.52%
+delay cells                             57,685 um2 (3,790 cells), 10.65%, of which
+                                        56,845 um2 were added by hold repair
+hold buffers and delay cells            65,919 um2, 12.17% (limit 10%): fails
 core less partitions (6 um halos) and   6,129,518 um2
 FIFOs (8 um halos)
-utilization                             8.3% (17.7% of the rows)
+utilization                             8.8% (18.9% of the rows)
 ======================================  ====================================================
+
+The top misses the hold budget. Following each chain of hold cells to the pin it ends on,
+36,000 um2 (2,792 cells) end on scan data pins alone, 12,800 um2 on functional ``D``
+pins and 7,600 um2 on FIFO pins. The scan paths that they serve start and end in the same
+functional domain (3,611 of the 4,290 ``SCD`` endpoints are ``core_clk`` to ``core_clk``),
+so they were not spent on crossings between the trees. The repair after the clock tree
+left 11,093 um2 (2.32%) of hold cells (``7_cts_area.txt``), so most were added by the
+repairs after global and detailed routing. The top's database of 22:36 UTC held
+23,306 um2 (4.60%):
+
+====================================  ==================  ==================
+Figure                                22:36 UTC layout    23:49 UTC layout
+====================================  ==================  ==================
+hold buffers                          2,225 um2           8,234 um2
+delay cells                           21,082 um2          57,685 um2
+share of cell area                    4.60%               12.17%
+flow's worst setup slack              +0.385 ns           +0.658 ns
+flow's worst hold slack               +0.051 ns           +0.151 ns
+====================================  ==================  ==================
+
+Hold table, worst slack in ns with the mode that gave it:
+
+======  ================  ===============  =============  ==============  ==============  =============  ==============
+Corner  Hold cells (um2)  domain crossing  SRAM pin       scan shift      port            other          port vid_*
+======  ================  ===============  =============  ==============  ==============  =============  ==============
+slow    65919 (12.17%)    +0.463 (shift)   +0.668 (func)  +0.445 (shift)  +0.112 (func)   +0.399 (func)  +1.479 (shift)
+typ     65919 (12.17%)    +0.263 (shift)   +0.403 (func)  +0.200 (func)   +0.352 (func)   +0.275 (func)  +0.768 (shift)
+fast    65919 (12.17%)    +0.175 (shift)   +0.260 (func)  +0.063 (shift)  +0.248 (shift)  +0.196 (func)  +0.406 (shift)
+======  ================  ===============  =============  ==============  ==============  =============  ==============
+
+In ``func`` every crossing has its hold check removed, so the crossings of the table are
+the ``shift`` paths between registers of different functional clocks, for example from the
+ingress FIFO's storage to ``u_header_parser`` (+0.175 ns at fast). The video outputs hold
++0.561 ns at the fast corner in ``func``, against the 1.0 ns that the SDI formatter asks,
+which the output delay already counts. Their lower figure in the table is the ``shift``
+mode's. The worst port at the slow corner is ``s_axis_tvalid`` (+0.112 ns), on the
+ingress floor of 0.8 ns.
 
 The top's core is set by the partition row, and its rows lie only in the two strips, so
 the utilization over the whole core is low by construction and has no limit. The channels
