@@ -536,6 +536,52 @@ and their halos, well above the top's own 303,600 um2 of standard cells
 (12,000 x 22 um2 x 1.15). Signals route on Metal1 to
 TopMetal1.
 
+Outlines at RTL freeze
+=====================
+
+Both outlines are derived again from the routed layouts of the frozen RTL, with the
+standard-cell area that the utilization check reads from the routed database, fill
+excluded (*Hold cells, hold table, utilization and current density* run record). They
+can join the limits as they stand.
+
+The partition's core must hold its standard cells at 52% beside the four SRAMs and their
+8 um halos. Its width is rounded up to an odd multiple of 37.8 um, so that the top's
+TopMetal1 straps, at a pitch of 75.6 um, fall on the partition's own straps across a
+37.8 um channel, and its height is twice the width.
+
+======================================  =========================================
+Quantity                                Value
+======================================  =========================================
+routed standard cells, fill excluded    937,842 um2
+free core area at 52%                   1,803,542 um2
+four 1P SRAMs with 8 um halos           1,128,548 um2 (800.48 x 352.46 um each)
+core area                               2,932,090 um2, 1,210.8 x 2,421.6 um at 1:2
+with core margins of 10.08 um (x)       1,231.0 um wide
+rounded to 33 x 37.8 um                 1,247.4 um wide
+outline (1:2)                           1,247.4 x 2,494.8 um
+utilization as routed                   49.0%
+======================================  =========================================
+
+The top's outline is set by the partition row and the output FIFOs, not by its own
+cells. The height is the partition row with the two strips, and the width twice the
+height. The strips hold about 2.98 mm2 of rows outside the FIFOs and their halos, so the
+top's own cells fill about a sixth of them.
+
+======================================  =========================================
+Quantity                                Value
+======================================  =========================================
+partition row                           4 x 1,247.4 + 3 x 37.8 = 5,103.0 um wide,
+                                        2,494.8 um tall
+channels between partitions             37.8 um (under 40 um)
+south strip                             151.2 um (40 rows)
+north strip                             499.0 um (four 2P SRAMs of 385.37 um with
+                                        8 um halos and the capture rows below)
+core margins                            10.08 um (x), 11.34 um (y)
+height                                  3,167.64 um
+width (2:1)                             6,335.52 um
+routed standard cells, fill excluded    about 0.51 mm2, about 1.0 mm2 of rows at 52%
+======================================  =========================================
+
 ===========
 Clock trees
 ===========
