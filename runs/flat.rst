@@ -17,6 +17,76 @@ The targets time the top once ``build/vdec/final.v`` exists. Before that, or wit
 ``FLAT_DESIGN=vdec_stripe``, they time the partition alone with its own SPEF and
 constraints.
 
+Top with its partitions
+-----------------------
+
+The top was timed at 00:01 UTC with the check scripts of commit 26feba0 on the default
+inputs: ``build/vdec/final.v`` of 23:49 (sha256 ebc6326d125a), the partition's
+``build/vdec_stripe/final.v`` (1ebf575d22f3), the top's sign-off SPEF of 00:00 and the
+partition's of 23:18. Every loaded net was annotated at every corner, so the partition's
+SPEF joined the top's at each of the four instances. The 132 drivers without parasitics
+drive nothing (mostly the unused ``A_DOUT`` pins of the output FIFO SRAMs). The six
+sessions took 105 s in all.
+
+=================  =============  ================  =============  ================
+Mode and corner    Worst setup    Setup TNS, ends   Worst hold     Hold TNS, ends
+=================  =============  ================  =============  ================
+func, slow         -0.043 ns      -0.043 ns, 1      +0.112 ns      0, 0
+func, typical      +3.088 ns      0, 0              +0.139 ns      0, 0
+func, fast         +3.679 ns      0, 0              +0.059 ns      0, 0
+shift, slow        +1.101 ns      0, 0              +0.267 ns      0, 0
+shift, typical     +1.756 ns      0, 0              +0.139 ns      0, 0
+shift, fast        +2.164 ns      0, 0              +0.059 ns      0, 0
+=================  =============  ================  =============  ================
+
+The one failing endpoint is in the top's slice dealer, and the next is 5 ps from failing::
+
+    setup func slow  -0.043  u_slice_dealer/read_index[0]$_DFFE_PP0P_/Q -> u_slice_dealer/slc_ylen[59]$_DFFE_PP_/D
+    setup func slow  +0.005  u_header_parser/picture_start$_DFF_PP0_/Q -> u_config_regs/cfg_qmatrix[53]$_DFFE_PP_/D
+
+Sign-off of the top, which reads the partition as its timing view and the 0.1.3 Liberty
+(see `Liberty revisions`_), gave +0.099 ns for slow ``func`` setup and +0.090 ns for fast
+hold. The worst fast hold here (+0.059 ns) lies inside the partitions, as it does when
+the partition is timed alone.
+
+The paths through the partitions' pins all meet. The tightest at the slow corner are
+``into u_stripe3`` for setup (+2.826 ns, the top's core reset into the partition's reset
+synchronizer) and for hold (+0.565 ns, ``pix_ready``), and at the fast corner ``into
+u_stripe1`` for hold (+0.192 ns). In ``shift`` the scan hand-overs have at least 12.278 ns
+of setup (``scan top to u_stripe0``) and 19.947 ns of hold.
+
+Two clock limits are missed at the slow corner:
+
+============================================  ===============  ========  ============
+Item (slow)                                   Figure           Limit     Verdict
+============================================  ===============  ========  ============
+``core_clk`` port to partition pins           1.314-1.880 ns   2.4 ns    met
+partition pin to its sinks                    2.057-2.087 ns   2.7 ns    met
+skew inside each partition                    0.333 ns         0.5 ns    met
+``core_clk`` port to any sink                 4.107 ns         5.1 ns    met
+``core_clk`` skew over the block              1.181 ns         0.7 ns    missed
+``rx_clk`` insertion, skew                    1.119, 0.076 ns  2.7, 0.5  met
+``vid_clk`` insertion, skew                   1.185, 0.088 ns  2.7, 0.5  met
+``scan_clk`` tree means apart in ``shift``    1.100 ns         0.5 ns    missed
+============================================  ===============  ========  ============
+
+The block skew comes from both levels. The four partition pins are 0.566 ns apart, so
+the partitions' sinks span 3.067 to 3.938 ns, while the top's own 3,635 sinks span 2.925
+ns (``u_ofifo_ctrl1/sram_read_addr[8]``) to 4.107 ns (``u_slice_dealer/slc_y[18]``). In
+``shift`` the means of the three trees are 3.821 ns (``core_clk`` sinks), 3.659 ns
+(``rx_clk``) and 2.721 ns (``vid_clk``), so the ``vid_clk`` branch is about 1.1 ns short.
+At the typical and fast corners the block skew is 0.680 and 0.437 ns and the tree means
+are 0.771 and 0.577 ns apart.
+
+The output FIFO SRAMs are clocked up to 0.204 ns after the mean of the registers that
+exchange data with them (``u_ofifo1``, whose registers spread 0.157 ns), and the
+partitions' SRAMs within 0.013 ns, as when the partition is timed alone.
+
+``make flat-bad`` on the top failed both cases as planted: the top's SPEF without
+``_0001_`` (driver ``u_composer/pixel_word[0]$_DFFE_PP_/Q``, 4 loads), and four delay
+cells in front of ``u_stripe1/core_clk``, which put that pin at 4.504 ns and the block
+skew at 3.816 ns.
+
 Partition alone
 ---------------
 
@@ -68,8 +138,11 @@ u_hist       -0.001 ns      -0.007 ns      -0.005 ns
 
 In ``shift`` the same tree carries ``scan_clk`` with the same figures.
 
-The earlier route R6 failed here at the slow corner (-0.136 ns, three endpoints in the
-store's SRAM write registers) while sign-off passed it at +0.055 ns. The difference is the
+Liberty revisions
+-----------------
+
+The earlier partition route R6 failed flat at the slow corner (-0.136 ns, three endpoints
+in the store's SRAM write registers) while sign-off passed it at +0.055 ns. The difference is the
 standard-cell Liberty. The kit in ``$PDK_ROOT/ihp-sg13g2`` holds revision 0.1.4, which
 these sessions read, while sign-off reads revision 0.1.3 from the flow scripts' IHP
 platform. With 0.1.3 loaded, the same session gave +0.054 ns on the same path, and
