@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import hashlib
 import os
 import re
@@ -27,14 +28,13 @@ def paths(text):
     return sorted(found)
 
 
-def digest(path, cache={}):
-    if path not in cache:
-        hasher = hashlib.sha256()
-        with open(path, "rb") as stream:
-            for block in iter(lambda: stream.read(1 << 20), b""):
-                hasher.update(block)
-        cache[path] = hasher.hexdigest()[:12]
-    return cache[path]
+@functools.cache
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()[:12]
 
 
 def inputs(folder):
