@@ -12,7 +12,8 @@ module clock_reset (
   output logic vid_clock,
   output logic core_reset_n,
   output logic rx_reset_n,
-  output logic vid_reset_n
+  output logic vid_reset_n,
+  output logic core_rx_reset_n
 );
 
   // clock roots
@@ -57,6 +58,14 @@ module clock_reset (
     .raw_rst_n (vid_rst_n),
     .scan_mode (scan_mode),
     .rst_n     (vid_reset_n)
+  );
+
+  // the core reset as the ingress port sees it: asserted at once, released on rx_clk
+  reset_sync u_core_rx_reset (
+    .clk       (rx_clock),
+    .raw_rst_n (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_rx_reset_n)
   );
 
 endmodule

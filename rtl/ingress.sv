@@ -3,7 +3,7 @@ module ingress (
   input  logic        rx_reset_n,
   input  logic        core_clock,
   input  logic        core_reset_n,
-  input  logic        core_rst_n,
+  input  logic        core_rx_reset_n,
 
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -40,11 +40,12 @@ module ingress (
     end
   end
 
-  // The port copy of ready is also cleared by the raw core reset, because the
-  // write side learns of that reset only through a synchronizer. It drives the
-  // port alone. A word taken internally in those cycles is flushed with the
-  // FIFO, and the sender keeps it, since it saw no ready.
-  assign port_clear_n = rx_reset_n && core_rst_n;
+  // The port copy of ready is also cleared by the core reset, asserted at once
+  // and released on rx_clk, because the write side learns of that reset only
+  // through the FIFO's own synchronizer. It drives the port alone. A word taken
+  // internally in those cycles is flushed with the FIFO, and the sender keeps it,
+  // since it saw no ready.
+  assign port_clear_n = rx_reset_n && core_rx_reset_n;
 
   always_ff @(posedge rx_clock or negedge port_clear_n) begin
     if (!port_clear_n) begin

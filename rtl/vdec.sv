@@ -29,6 +29,7 @@ module vdec (
   logic vid_clock;
   logic core_reset_n;
   logic rx_reset_n;
+  logic core_rx_reset_n;
   logic vid_reset_n;
 
   logic        word_valid;
@@ -129,7 +130,8 @@ module vdec (
     .vid_clock    (vid_clock),
     .core_reset_n (core_reset_n),
     .rx_reset_n   (rx_reset_n),
-    .vid_reset_n  (vid_reset_n)
+    .vid_reset_n  (vid_reset_n),
+    .core_rx_reset_n (core_rx_reset_n)
   );
 
   // stream input
@@ -138,7 +140,7 @@ module vdec (
     .rx_reset_n    (rx_reset_n),
     .core_clock    (core_clock),
     .core_reset_n  (core_reset_n),
-    .core_rst_n    (core_rst_n),
+    .core_rx_reset_n (core_rx_reset_n),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tlast  (s_axis_tlast),

@@ -10,6 +10,7 @@ module ingress_tb;
   logic core_raw_n = 1'b0;
   logic rx_rst_n;
   logic core_rst_n;
+  logic core_rx_n;
 
   logic [31:0] s_axis_tdata;
   logic        s_axis_tvalid;
@@ -40,10 +41,11 @@ module ingress_tb;
 
   reset_sync u_rx_reset (.clk(rx_clk), .raw_rst_n(rx_raw_n), .scan_mode(1'b0), .rst_n(rx_rst_n));
   reset_sync u_core_reset (.clk(core_clk), .raw_rst_n(core_raw_n), .scan_mode(1'b0), .rst_n(core_rst_n));
+  reset_sync u_core_rx_reset (.clk(rx_clk), .raw_rst_n(core_raw_n), .scan_mode(1'b0), .rst_n(core_rx_n));
 
   ingress dut (
     .rx_clock (rx_clk), .rx_reset_n (rx_rst_n), .core_clock (core_clk), .core_reset_n (core_rst_n),
-    .core_rst_n (core_raw_n), .*
+    .core_rx_reset_n (core_rx_n), .*
   );
 
   // sender: counts words, holds each until the handshake, offers in the first cycle after a release
