@@ -34,9 +34,10 @@ set video [get_ports {vid_data[*] vid_valid vid_frame vid_line vid_error}]
 set_output_delay -clock vid_clk -max 6.1 $video
 set_output_delay -clock vid_clk -min -1.0 $video
 
-# scan ports, with the shift mode's budgets in ns
-set_input_delay -clock core_clk -max 16.0 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 1.0 [get_ports {scan_in[*]}]
+# scan ports, with the shift mode's budgets in ns; every chain begins on an rx_clk flop
+# and ends on a core_clk flop
+set_input_delay -clock rx_clk -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay -clock rx_clk -min 1.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 
@@ -44,7 +45,7 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 # the partitions' scan ports link their chains to the top's segments and end at scan inputs on both sides, closed alike
-set_false_path -through [get_pins {u_stripe*/scan_in[*]}]
+set_false_path -to [get_pins {u_stripe*/scan_in[*]}]
 set_false_path -through [get_pins {u_stripe*/scan_out[*]}]
 
 # resets
@@ -67,9 +68,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks vid_clk]
 set_max_delay 9.7 -ignore_clock_latency -from [get_clocks vid_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks vid_clk] -to [get_clocks core_clk]
 
-# rx_clk and vid_clk crossings
-# only the scan chains join the two trees, and they move data only in shift, so bound them like the fifo crossings and drop hold
+# rx_clk to vid_clk
+# only the scan chains join the two trees, from their rx_clk segment to their vid_clk segment, and they move data only in shift, so bound them like the fifo crossings and drop hold
 set_max_delay 9.7 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks vid_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks vid_clk]
-set_max_delay 9.7 -ignore_clock_latency -from [get_clocks vid_clk] -to [get_clocks rx_clk]
-set_false_path -hold -from [get_clocks vid_clk] -to [get_clocks rx_clk]

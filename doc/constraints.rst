@@ -74,8 +74,9 @@ Ports                                         Mode    Clock         Min (ns)  Ma
 
 A minimum output delay of -1.0 ns on ``vid_*`` is the formatter's 1.0 ns hold.
 
-In ``func`` the scan ports keep the ``shift`` budgets, counted against ``core_clk``, and
-false paths then cut them. The delays are needed because a false path from a port with no
+In ``func`` the scan ports keep the ``shift`` budgets, counted against ``rx_clk`` for
+``scan_in`` and ``core_clk`` for ``scan_out`` (the clocks of the first and last flop of
+every chain at the top), and false paths then cut them. The delays are needed because a false path from a port with no
 input delay, or to one with no output delay, matches no path.
 
 In ``shift`` the tester changes every input on the falling edge of ``scan_clk``, and the
@@ -166,11 +167,12 @@ and ``vid_clk``, but the top's scan segments hand over from the ``rx_clk`` tree 
 ``vid_clk`` tree through a lockup latch, and those paths carry data only in ``shift``. They
 get the same bound, which matches a path only once the chains are stitched.
 
-The ingress gates ``s_axis_tready`` with the raw ``core_rst_n``, so a path runs from that
-reset pin to an output whose 10.4 ns output delay the timer adds to the path. No bound of
-9.7 ns can be met there (-0.88 ns on the first top netlist). The gating must move behind a
-``reset_sync`` clocked by ``rx_clk``, whose clear pin the bound then covers while the clear
-arc itself is not timed.
+The ingress clears its ``s_axis_tready`` register with the core reset through a
+``reset_sync`` of its own clocked by ``rx_clk`` (``u_core_rx_reset``), which asserts at
+once and releases on ``rx_clk``. With the raw ``core_rst_n`` on that clear, as first
+built, a path ran from the reset pin to an output whose 10.4 ns output delay the timer
+adds to the path (-0.88 ns on the first top netlist), and the sign-off crossing check took
+the register for the first stage of a reset synchronizer that feeds the port.
 
 The false paths through the scan ports and the partitions' scan pins lie inside one
 clock. They rest on the equivalence proof of each routed level against its RTL with

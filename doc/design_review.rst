@@ -203,8 +203,9 @@ the plan.
 Changes after review
 --------------------
 
-The reference model found two more faults after the reviews. The first changes the
-architecture and has not yet had the same review.
+The reference model found two more faults after the reviews, and the sign-off runs on the
+routed layouts found two more. M1 changes the architecture and M1 and M2 have had the
+review below; S1 and S2 change no architecture and have not been reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -232,6 +233,23 @@ architecture and has not yet had the same review.
        listed misses.
      - ``model/history_map.py`` (prints the peaks), bench run ``wavelets`` (five pairs
        dropped with one error each, pass)
+   * - S1
+     - The ingress cleared its ``s_axis_tready`` register with the raw ``core_rst_n``. On
+       release the register can go metastable and drives the port directly, and the
+       sign-off crossing check failed it as a reset synchronizer's first stage that feeds
+       the port and the scan chain.
+     - serious
+     - A ``reset_sync`` clocked by ``rx_clk`` (``u_core_rx_reset``) takes the core reset to
+       that register, asserting at once and releasing on ``rx_clk``.
+     - sign-off ``crossings`` on the routed top, bench run ``reset_core``
+   * - S2
+     - The dequantizer built its factor and offset tables by calling a function inside the
+       lookup loop. Synthesis folded them, but the sign-off RTL reader kept 57 dividers of
+       64 bits and ran out of memory, so the ``rtl`` check could not run.
+     - minor
+     - The tables are localparams built by constant functions at elaboration. The
+       synthesized partition is unchanged.
+     - sign-off ``rtl`` (now runs), bench (pass)
 
 Review of the changes after review
 ----------------------------------
