@@ -210,6 +210,26 @@ which the output delay already counts. Their lower figure in the table is the ``
 mode's. The worst port at the slow corner is ``s_axis_tvalid`` (+0.112 ns), on the
 ingress floor of 0.8 ns.
 
+Current density, VDD and VSS together:
+
+==========  ========  ==============================  ===============
+Layer       Segments  Worst (current of limit)        Over the limit
+==========  ========  ==============================  ===============
+Metal1      434,660   55.5% (0.144 of 0.260 mA)       0
+Via1        10,084    5.8% (0.115 of 2.0 mA)          0
+Via2        10,084    5.8%                            0
+Via3        10,084    5.8%                            0
+Metal4      6,208     0.1% (0.004 of 5.62 mA)         0
+Via4        30,818    5.8%                            0
+Metal5      21,438    0.1% (0.005 of 6.0 mA)          0
+TopVia1     11,488    4.1% (0.115 of 2.8 mA)          0
+TopMetal1   54,840    4.6% (1.525 of 33.0 mA)         0
+==========  ========  ==============================  ===============
+
+Every row of the top's files was matched to a shape or a via that holds one of its nodes.
+The worst Metal1 segment is again a cell's supply stub (``rebuffer1368``), and the worst
+TopMetal1 segment is the top's strap at x = 1055.8 um where it reaches ``u_stripe0``.
+
 The top's core is set by the partition row, and its rows lie only in the two strips, so
 the utilization over the whole core is low by construction and has no limit. The channels
 are measured between the placed outlines of neighbouring partitions:
@@ -269,8 +289,8 @@ Target                     Case in ``tests/area_bad/``                Fails with
 Open points
 -----------
 
-* The top's hold table and current density need its sign-off output, which did not exist
-  when this was written, so both fail at the top for now.
+* The top fails the hold budget at 12.17%, so ``make hold-area`` fails until its hold
+  repair is eased or retargeted.
 * On R6 the hold table's slacks were about 20 ps below the sign-off figures at the fast
   corner (+0.062 against +0.082 ns on the same path). The table reads revision 0.1.4 of the
   kit's cell Liberty, as the flow does, and sign-off reads revision 0.1.3 from the flow
