@@ -286,6 +286,11 @@ Target                     Case in ``tests/area_bad/``                Fails with
                            on a Metal1 rail, a GatPoly segment        with no limit
 =========================  =========================================  ==========================
 
+All four checks and ``area-bad`` were run again together at commit 6eb2533 on the same
+inputs (``make -k -j2 hold-area hold-table utilization current-density area-bad``, 81 s).
+The figures did not change, every bad case failed as planted, and ``hold-area`` failed
+on the top alone.
+
 Open points
 -----------
 
@@ -301,3 +306,7 @@ Open points
   instead of +0.121 ns.
 * The via reading per cut, the widest-shape rule and the nearest-via matches are the
   script's own choices and were not compared with another current-density tool.
+* A timer session is redone when the layout, SPEF, constraints or script change, but not
+  when a Liberty view changes alone, such as a rebuilt partition view at the top.
+* The channel check enforces the 40 um limit only. The 36 um of plain channels first
+  planned is printed beside each channel and is exceeded by 1.8 um by design.
