@@ -266,7 +266,6 @@ if {[info exists shift_branches]} {
   foreach {pin_name clock} $shift_branches {
     dict set sinks_of $pin_name [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
   }
-  set reference_sinks [all_registers -clock [get_clocks $shift_reference_clock] -edge_triggered -clock_pins]
 
   set ::clock_tree_built 1
   delete_clock [all_clocks]
@@ -278,22 +277,30 @@ if {[info exists shift_branches]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
+  # every branch is delayed to within the window of the latest one
   set shift_file [open $reports/7_cts_shift_balance.txt w]
-  set reference [mean_arrival $reference_sinks slow]
-  puts $shift_file [format "%s sinks mean %.3f" $shift_reference_clock $reference]
+  set latest 0.0
+  foreach {pin_name clock} $shift_branches {
+    set latest [expr {max($latest, [mean_arrival [dict get $sinks_of $pin_name] slow])}]
+  }
+  puts $shift_file [format "latest tree mean %.3f" $latest]
   foreach {pin_name clock} $shift_branches {
     set sinks [dict get $sinks_of $pin_name]
     set before [mean_arrival $sinks slow]
     set name [string map {/ _} [join [lrange [split $pin_name /] 0 end-2] /]]
     for {set step 0} {$step < $shift_steps} {incr step} {
-      if {$reference - [mean_arrival $sinks slow] <= $shift_window} {
+      if {$latest - [mean_arrival $sinks slow] <= $shift_window} {
         break
       }
-      insert_buffer -buffer_cell $shift_delay_cell -load_pins [get_pins $pin_name] \
-        -buffer_name ${name}_shift_delay -net_name ${name}_shift_delay
+      set delay [insert_buffer -buffer_cell $shift_delay_cell -load_pins [get_pins $pin_name] \
+        -buffer_name ${name}_shift_delay -net_name ${name}_shift_delay]
       estimate_parasitics -placement
+
+      # in func this branch carries no clock, and repairs would take the cell out
+      [$block findInst [get_full_name $delay]] setDoNotTouch 1
     }
-    puts $shift_file [format "%s %.3f -> %.3f, %d delay cells" $pin_name $before [mean_arrival $sinks slow] $step]
+    puts $shift_file [format "%s %s %.3f -> %.3f, %d delay cells" $pin_name $clock $before \
+      [mean_arrival $sinks slow] $step]
   }
 
   # paths between the trees are timed only in shift, and so is the scan

@@ -32,12 +32,12 @@ set sram_clock_buffer sg13g2_buf_2
 set sram_clock_early 0.05
 set sram_clock_steps 4
 
-# in shift, scan_clk reaches the short rx_clk and vid_clk trees through
-# delay cells, so that all three trees arrive together
-set shift_branches {u_clock_reset/u_rx_mux/u_cell/A1 rx_clk u_clock_reset/u_vid_mux/u_cell/A1 vid_clk}
-set shift_reference_clock core_clk
-set shift_delay_cell sg13g2_dlygate4sd3_1
-set shift_window 0.2
+# in shift, scan_clk reaches each tree through delay cells on its mux
+# input until all three trees arrive together
+set shift_branches {u_clock_reset/u_core_mux/u_cell/A1 core_clk u_clock_reset/u_rx_mux/u_cell/A1 rx_clk
+  u_clock_reset/u_vid_mux/u_cell/A1 vid_clk}
+set shift_delay_cell sg13g2_dlygate4sd1_1
+set shift_window 0.15
 set shift_steps 40
 # margins for the routing that follows, since later repairs time func only
 set shift_setup_margin 1.0
