@@ -41,6 +41,8 @@ name = "vdec_stripe"
 lef = "build/vdec_stripe/abstract/vdec_stripe.lef"
 gds = "build/vdec_stripe/final.gds"
 report = "build/so/vdec_stripe/report.json"
+# the routed netlist, so that the top's gate-level runs are gates throughout
+model = "build/vdec_stripe/final.v"
 lib = { slow = "build/vdec_stripe/abstract/vdec_stripe_slow.lib", typical = "build/vdec_stripe/abstract/vdec_stripe_typ.lib", fast = "build/vdec_stripe/abstract/vdec_stripe_fast.lib" }
 
 [[macro]]
@@ -83,7 +85,7 @@ reason = "a fifo word is read only after the synchronized write pointer has pass
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_stripe0/scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
 
