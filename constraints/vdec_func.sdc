@@ -44,8 +44,8 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
 # scan_en = 0 closes every path through the scan ports, so nothing functional starts or ends at them
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
-# the partitions' scan ports link their chains to the top's segments and end at scan inputs on both sides, closed alike
-set_false_path -to [get_pins {u_stripe*/scan_in[*]}]
+# a partition's scan_out links its chains to the top's next segment and ends at scan inputs, closed alike;
+# its scan_in has no timing arc in the partition's functional view, so nothing ends there
 set_false_path -through [get_pins {u_stripe*/scan_out[*]}]
 
 # resets

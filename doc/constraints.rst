@@ -143,10 +143,11 @@ false path inside one clock is used, so none needs a proof.
    * - false paths from ``scan_in`` and to ``scan_out``
      - ``*_func.sdc``
      - ``scan_en`` = 0 closes every path through the scan ports
-   * - false paths through the partitions' ``scan_in`` and ``scan_out`` pins
+   * - false paths through the partitions' ``scan_out`` pins
      - ``vdec_func.sdc``
      - these pins link the partitions' chains to the top's segments, and every path
-       through them ends at a scan input that ``scan_en`` = 0 closes
+       through them ends at a scan input that ``scan_en`` = 0 closes (the partitions'
+       ``scan_in`` pins have no arc in their functional timing view)
    * - multicycle of two periods from ``scan_en``
      - ``vdec_shift.sdc``
      - ``scan_en`` changes only between shift and capture, with one idle period after
@@ -174,7 +175,7 @@ built, a path ran from the reset pin to an output whose 10.4 ns output delay the
 adds to the path (-0.88 ns on the first top netlist), and the sign-off crossing check took
 the register for the first stage of a reset synchronizer that feeds the port.
 
-The false paths through the scan ports and the partitions' scan pins lie inside one
+The false paths through the scan ports and the partitions' ``scan_out`` pins lie inside one
 clock. They rest on the equivalence proof of each routed level against its RTL with
 ``scan_en`` held at 0 (the sign-off ``equiv`` check, and ``make equiv-stripe`` for the
 stitched partition): the RTL has no scan path, so none of these paths carries functional
