@@ -175,22 +175,25 @@ utilization                             8.8% (18.9% of the rows)
 
 The top misses the hold budget. Following each chain of hold cells to the pin it ends on,
 36,000 um2 (2,792 cells) end on scan data pins alone, 12,800 um2 on functional ``D``
-pins and 7,600 um2 on FIFO pins. The scan paths that they serve start and end in the same
-functional domain (3,611 of the 4,290 ``SCD`` endpoints are ``core_clk`` to ``core_clk``),
-so they were not spent on crossings between the trees. The repair after the clock tree
+pins and 7,600 um2 on FIFO pins. Only 24 of the 4,290 ``SCD`` endpoints in ``shift`` start in
+another functional domain than their own (3,611 are ``core_clk`` to ``core_clk``), so
+these cells do not serve the crossings between the trees. The repair after the clock tree
 left 11,093 um2 (2.32%) of hold cells (``7_cts_area.txt``), so most were added by the
 repairs after global and detailed routing. The top's database of 22:36 UTC held
 23,306 um2 (4.60%):
 
-====================================  ==================  ==================
-Figure                                22:36 UTC layout    23:49 UTC layout
-====================================  ==================  ==================
-hold buffers                          2,225 um2           8,234 um2
-delay cells                           21,082 um2          57,685 um2
-share of cell area                    4.60%               12.17%
-flow's worst setup slack              +0.385 ns           +0.658 ns
-flow's worst hold slack               +0.051 ns           +0.151 ns
-====================================  ==================  ==================
+====================================  ================  ================  ================
+Figure                                22:36 UTC layout  23:49 UTC layout  00:19 UTC layout
+====================================  ================  ================  ================
+hold buffers                          2,225 um2         8,234 um2         7,804 um2
+delay cells                           21,082 um2        57,685 um2        52,944 um2
+share of cell area                    4.60%             12.17%            11.31%
+flow's worst setup slack              +0.385 ns         +0.658 ns         +1.071 ns
+flow's worst hold slack               +0.051 ns         +0.151 ns         +0.157 ns
+====================================  ================  ================  ================
+
+The database of 00:19 UTC was checked for hold area only, since it had no sign-off run
+when this was written.
 
 Hold table, worst slack in ns with the mode that gave it:
 
@@ -294,8 +297,8 @@ on the top alone.
 Open points
 -----------
 
-* The top fails the hold budget at 12.17%, so ``make hold-area`` fails until its hold
-  repair is eased or retargeted.
+* The top fails the hold budget (12.17% signed off, 11.31% in the database of 00:19 UTC),
+  so ``make hold-area`` fails until its hold repair is eased or retargeted.
 * On R6 the hold table's slacks were about 20 ps below the sign-off figures at the fast
   corner (+0.062 against +0.082 ns on the same path). The table reads revision 0.1.4 of the
   kit's cell Liberty, as the flow does, and sign-off reads revision 0.1.3 from the flow
