@@ -175,9 +175,9 @@ utilization                             8.8% (18.9% of the rows)
 
 The top misses the hold budget. Following each chain of hold cells to the pin it ends on,
 36,000 um2 (2,792 cells) end on scan data pins alone, 12,800 um2 on functional ``D``
-pins and 7,600 um2 on FIFO pins. Only 24 of the 4,290 ``SCD`` endpoints in ``shift`` start in
-another functional domain than their own (3,611 are ``core_clk`` to ``core_clk``), so
-these cells do not serve the crossings between the trees. The repair after the clock tree
+pins and 7,600 um2 on FIFO pins. Only 16 of the 4,290 ``SCD`` endpoints in ``shift`` start in
+another functional domain than their own and 8 at a scan input (3,611 are ``core_clk`` to
+``core_clk``), so these cells do not serve the crossings between the trees. The repair after the clock tree
 left 11,093 um2 (2.32%) of hold cells (``7_cts_area.txt``), so most were added by the
 repairs after global and detailed routing. The top's database of 22:36 UTC held
 23,306 um2 (4.60%):
