@@ -20,72 +20,93 @@ constraints.
 Top with its partitions
 -----------------------
 
-The top was timed at 00:01 UTC with the check scripts of commit 26feba0 on the default
-inputs: ``build/vdec/final.v`` of 23:49 (sha256 ebc6326d125a), the partition's
-``build/vdec_stripe/final.v`` (1ebf575d22f3), the top's sign-off SPEF of 00:00 and the
-partition's of 23:18. Every loaded net was annotated at every corner, so the partition's
-SPEF joined the top's at each of the four instances. The 132 drivers without parasitics
-drive nothing (mostly the unused ``A_DOUT`` pins of the output FIFO SRAMs). The six
-sessions took 105 s in all.
+The top was timed at 00:29 UTC with the check scripts of commit 26feba0 on the default
+inputs: ``build/vdec/final.v`` of 00:19 (sha256 81942a2fb887), the partition's
+``build/vdec_stripe/final.v`` (1ebf575d22f3), the top's sign-off SPEF of 00:21
+(77d6b3c0a92c) and the partition's of 23:18 (9dba5c35d7d7), with the constraints as
+committed at 2b3d043. Every loaded net was annotated at every corner, so the partition's
+SPEF joined the top's at each of the four instances. The 135 drivers without parasitics
+drive nothing (all but six are unused ``A_DOUT`` pins of ``u_ofifo0`` and ``u_ofifo1``).
+The six sessions took 134 s in all.
 
 =================  =============  ================  =============  ================
 Mode and corner    Worst setup    Setup TNS, ends   Worst hold     Hold TNS, ends
 =================  =============  ================  =============  ================
-func, slow         -0.043 ns      -0.043 ns, 1      +0.112 ns      0, 0
-func, typical      +3.088 ns      0, 0              +0.139 ns      0, 0
-func, fast         +3.679 ns      0, 0              +0.059 ns      0, 0
-shift, slow        +1.101 ns      0, 0              +0.267 ns      0, 0
-shift, typical     +1.756 ns      0, 0              +0.139 ns      0, 0
-shift, fast        +2.164 ns      0, 0              +0.059 ns      0, 0
+func, slow         -1.419 ns      -3.707 ns, 4      +0.108 ns      0, 0
+func, typical      +0.921 ns      0, 0              +0.139 ns      0, 0
+func, fast         +2.262 ns      0, 0              +0.059 ns      0, 0
+shift, slow        +0.625 ns      0, 0              +0.267 ns      0, 0
+shift, typical     +1.371 ns      0, 0              +0.093 ns      0, 0
+shift, fast        +1.911 ns      0, 0              -0.074 ns      -0.074 ns, 1
 =================  =============  ================  =============  ================
 
-The one failing endpoint is in the top's slice dealer, and the next is 5 ps from failing::
+The four failing setup endpoints are scan hand-overs into ``u_stripe0``, timed in
+``func``::
 
-    setup func slow  -0.043  u_slice_dealer/read_index[0]$_DFFE_PP0P_/Q -> u_slice_dealer/slc_ylen[59]$_DFFE_PP_/D
-    setup func slow  +0.005  u_header_parser/picture_start$_DFF_PP0_/Q -> u_config_regs/cfg_qmatrix[53]$_DFFE_PP_/D
+    setup func slow   -1.419  scan_lockup_core_clk_2/Q -> u_stripe0/hist_q[0]$_DFF_P_/SCD
+    setup func slow   -1.301  scan_lockup_core_clk_5/Q -> u_stripe0/u_store/g_parser[0].u_parser/queue[2][50]$_DFFE_PP0P_/SCD
+    setup func slow   -0.690  scan_lockup_core_clk_6/Q -> u_stripe0/u_store/g_parser[0].u_parser/ahead[1][37]$_DFFE_PP0P_/SCD
+    setup func slow   -0.297  scan_lockup_core_clk_7/Q -> u_stripe0/u_store/g_parser[0].u_dequant/s2_high[15]$_DFF_P_/SCD
+    setup func slow   +0.104  scan_lockup_core_clk_0/Q -> u_stripe0/u_lift_h/odd_last[1][13]$_DFFE_PP_/SCD
+    setup func slow   +0.165  u_stripe0/u_store/g_parser[0].u_parser/level[0]$_DFFE_PP0P_/Q -> u_stripe0/u_store/sram_write[1]$_DFF_PP0_/D
+    hold  shift fast  -0.074  u_video_out/vid_data[33]$_DFFE_PP_/Q -> vid_data[33]
 
-Sign-off of the top, which reads the partition as its timing view and the 0.1.3 Liberty
-(see `Liberty revisions`_), gave +0.099 ns for slow ``func`` setup and +0.090 ns for fast
-hold. The worst fast hold here (+0.059 ns) lies inside the partitions, as it does when
-the partition is timed alone.
+Each starts at a lockup latch of the top, which opens on the falling edge, so the path
+has half a period. With ``scan_en`` held at 0 these paths carry no data. The functional
+constraints of commit 7148188 cut them with ``set_false_path -through [get_pins
+{u_stripe*/scan_in[*]}]``, and commit b7b4168 dropped that line, because the partition's
+timing view that sign-off reads has no arc at ``scan_in`` and so the exception matched
+nothing there. Flat, the arc exists. The exception is therefore needed for the flat run
+and refused by sign-off, and the two have to be reconciled in the constraints. Without
+these four paths the worst setup path lies inside the partitions (+0.165 ns, as when the
+partition is timed alone). The one hold failure is the top's video output in ``shift`` at
+the fast corner.
 
-The paths through the partitions' pins all meet. The tightest at the slow corner are
-``into u_stripe3`` for setup (+2.826 ns, the top's core reset into the partition's reset
-synchronizer) and for hold (+0.565 ns, ``pix_ready``), and at the fast corner ``into
-u_stripe1`` for hold (+0.192 ns). In ``shift`` the scan hand-overs have at least 12.278 ns
-of setup (``scan top to u_stripe0``) and 19.947 ns of hold.
+The other paths through the partitions' pins all meet. The tightest hold is ``pix_ready``
+into ``u_stripe0`` (+0.567 ns slow, +0.178 ns fast). In ``shift`` the scan hand-overs have
+at least 12.672 ns of setup (``scan top to u_stripe0``) and 20.207 ns of hold.
 
 Two clock limits are missed at the slow corner:
 
 ============================================  ===============  ========  ============
 Item (slow)                                   Figure           Limit     Verdict
 ============================================  ===============  ========  ============
-``core_clk`` port to partition pins           1.314-1.880 ns   2.4 ns    met
-partition pin to its sinks                    2.057-2.087 ns   2.7 ns    met
+``core_clk`` port to partition pins           0.937-1.020 ns   2.4 ns    met
+partition pin to its sinks                    2.074-2.075 ns   2.7 ns    met
 skew inside each partition                    0.333 ns         0.5 ns    met
-``core_clk`` port to any sink                 4.107 ns         5.1 ns    met
-``core_clk`` skew over the block              1.181 ns         0.7 ns    missed
-``rx_clk`` insertion, skew                    1.119, 0.076 ns  2.7, 0.5  met
-``vid_clk`` insertion, skew                   1.185, 0.088 ns  2.7, 0.5  met
-``scan_clk`` tree means apart in ``shift``    1.100 ns         0.5 ns    missed
+``core_clk`` port to any sink                 3.095 ns         5.1 ns    met
+``core_clk`` skew over the block              0.999 ns         0.7 ns    missed
+``rx_clk`` insertion, skew                    1.112, 0.091 ns  2.7, 0.5  met
+``vid_clk`` insertion, skew                   1.349, 0.206 ns  2.7, 0.5  met
+``scan_clk`` tree means apart in ``shift``    1.202 ns         0.5 ns    missed
 ============================================  ===============  ========  ============
 
-The block skew comes from both levels. The four partition pins are 0.566 ns apart, so
-the partitions' sinks span 3.067 to 3.938 ns, while the top's own 3,635 sinks span 2.925
-ns (``u_ofifo_ctrl1/sram_read_addr[8]``) to 4.107 ns (``u_slice_dealer/slc_y[18]``). In
-``shift`` the means of the three trees are 3.821 ns (``core_clk`` sinks), 3.659 ns
-(``rx_clk``) and 2.721 ns (``vid_clk``), so the ``vid_clk`` branch is about 1.1 ns short.
-At the typical and fast corners the block skew is 0.680 and 0.437 ns and the tree means
-are 0.771 and 0.577 ns apart.
+The partitions' sinks arrive at 2.678 to 3.095 ns and the top's own 3,632 sinks at 2.097
+(``u_ofifo_ctrl0/in_data[17]``) to 2.930 ns, so the top's tree is about 0.4 ns short of
+the partitions' mean. In ``shift`` the means of the three trees are 4.402 ns
+(``core_clk`` sinks), 4.342 ns (``rx_clk``) and 3.200 ns (``vid_clk``), so the
+``vid_clk`` branch is about 1.2 ns short. At the typical and fast corners the block skew
+is 0.605 and 0.381 ns and the tree means are 0.860 and 0.663 ns apart. The output FIFO
+SRAMs are clocked within 0.021 ns of the mean of the registers that exchange data with
+them, and the partitions' SRAMs within 0.013 ns.
 
-The output FIFO SRAMs are clocked up to 0.204 ns after the mean of the registers that
-exchange data with them (``u_ofifo1``, whose registers spread 0.157 ns), and the
-partitions' SRAMs within 0.013 ns, as when the partition is timed alone.
+The top routed at 23:49, timed at 00:01 with the constraints of commit 7148188 (which
+still cut the scan hand-overs), gave these figures:
+
+=====================================  ===============  ===============
+Item                                   23:49 layout     00:19 layout
+=====================================  ===============  ===============
+func slow setup, failing ends          -0.043 ns, 1     -1.419 ns, 4
+shift fast hold                        +0.059 ns        -0.074 ns
+``core_clk`` to partition pins         1.314-1.880 ns   0.937-1.020 ns
+``core_clk`` skew over the block       1.181 ns         0.999 ns
+``scan_clk`` tree means apart          1.100 ns         1.202 ns
+=====================================  ===============  ===============
 
 ``make flat-bad`` on the top failed both cases as planted: the top's SPEF without
-``_0001_`` (driver ``u_composer/pixel_word[0]$_DFFE_PP_/Q``, 4 loads), and four delay
-cells in front of ``u_stripe1/core_clk``, which put that pin at 4.504 ns and the block
-skew at 3.816 ns.
+``_0001_`` (driver ``u_composer/pixel_word[0]$_DFFE_PP_/Q``, 6 loads), and four delay
+cells in front of ``u_stripe1/core_clk``, which put that pin at 3.561 ns and the block
+skew at 3.703 ns.
 
 Partition alone
 ---------------
