@@ -54,9 +54,9 @@ The four failing setup endpoints are scan hand-overs into ``u_stripe0``, timed i
 Each starts at a lockup latch of the top, which opens on the falling edge, so the path
 has half a period. With ``scan_en`` held at 0 these paths carry no data. The functional
 constraints of commit 7148188 cut them with ``set_false_path -through [get_pins
-{u_stripe*/scan_in[*]}]``, and commit b7b4168 dropped that line, because the partition's
-timing view that sign-off reads has no arc at ``scan_in`` and so the exception matched
-nothing there. Flat, the arc exists. The exception is therefore needed for the flat run
+{u_stripe*/scan_in[*]}]``. Commit 58565d9 turned that into ``-to`` and commit b7b4168
+dropped it, because the partition's timing view that sign-off reads has no arc at
+``scan_in``, so the exception matched nothing there. Flat, the arc exists. The exception is therefore needed for the flat run
 and refused by sign-off, and the two have to be reconciled in the constraints. Without
 these four paths the worst setup path lies inside the partitions (+0.165 ns, as when the
 partition is timed alone). The one hold failure is the top's video output in ``shift`` at
