@@ -2,7 +2,8 @@
 
 CI_DIR := build/ci
 
-# the bench passes, so every landing also draws mutants at both levels
+# the bench passes, so every landing also draws mutants at both levels; the top's
+# checks follow the partition's routing, since the top names its routed netlist as a model
 CI_JOBS ?= 12
 CI_STRIPE_PLACED ?= build/vdec_stripe/6_stitch.def
 CI_TOP_SYNTH ?= build/vdec/1_synth.v
@@ -50,13 +51,13 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@$(call ci_step,lock,signoff lock)
 	@$(call ci_step,bench-stripe,signoff run signoff/vdec_stripe.toml -j $(CI_JOBS) --only lock$(comma)design$(comma)bench$(comma)mutants)
-	@$(call ci_step,bench-top,signoff run signoff/vdec.toml -j $(CI_JOBS) --only lock$(comma)design$(comma)bench$(comma)mutants)
-	@$(call ci_step,coverage,$(COVERAGE))
-	@$(call ci_step,coverage-bad,$(COVERAGE_BAD))
 	@$(call ci_step,place-stripe,$(MAKE) place-stripe stitch)
 	@$(call ci_step,equiv-stripe,$(MAKE) equiv-stripe)
 	@$(call ci_step,early-stripe,signoff run signoff/vdec_stripe.toml --early $(CI_STRIPE_PLACED))
 	@$(call ci_step,abstract-stripe,$(MAKE) abstract)
+	@$(call ci_step,bench-top,signoff run signoff/vdec.toml -j $(CI_JOBS) --only lock$(comma)design$(comma)bench$(comma)mutants)
+	@$(call ci_step,coverage,$(COVERAGE))
+	@$(call ci_step,coverage-bad,$(COVERAGE_BAD))
 	@$(call ci_step,scan-shift-stripe,$(MAKE) scan-shift-stripe)
 	@$(call ci_step,reset-x,$(MAKE) reset-x-stripe reset-x-top)
 	@$(call ci_step,checks-bad,$(MAKE) scan-shift-bad scan-shift-enable-bad reset-x-bad area-bad)
