@@ -23,15 +23,13 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design -hier $::env(FLAT_DESIGN)
 
-proc read_parasitics {} {
-  if {$::env(FLAT_SPEF) ne ""} {
-    read_spef $::env(FLAT_SPEF)
-  }
-  foreach block $::env(FLAT_BLOCKS) {
-    read_spef -path $block $::env(FLAT_BLOCK_SPEF)
-  }
+# each file once, because OpenSTA adds a second read with -path to the first
+if {$::env(FLAT_SPEF) ne ""} {
+  read_spef $::env(FLAT_SPEF)
 }
-read_parasitics
+foreach block $blocks {
+  read_spef -path $block $::env(FLAT_BLOCK_SPEF)
+}
 
 # the sdc counts port budgets from the mean register arrival only once the tree is marked as built
 set ::clock_tree_built 1
@@ -49,9 +47,6 @@ if {[llength $faults]} {
   exit 1
 }
 set_propagated_clock [all_clocks]
-
-# read again, because a load that the sdc sets after asking for an arrival misses the reduced nets
-read_parasitics
 
 # parasitics
 sta::redirect_string_begin
