@@ -20,7 +20,8 @@ constraints.
 Top with its partitions
 -----------------------
 
-The top was timed at 00:29 UTC with the check scripts of commit 26feba0 on the default
+The top was timed at 00:29 UTC with the check scripts of commit 26feba0 (those of commit
+1534316 give the same figures) on the default
 inputs: ``build/vdec/final.v`` of 00:19 (sha256 81942a2fb887), the partition's
 ``build/vdec_stripe/final.v`` (1ebf575d22f3), the top's sign-off SPEF of 00:21
 (77d6b3c0a92c) and the partition's of 23:18 (9dba5c35d7d7), with the constraints as
@@ -168,6 +169,27 @@ standard-cell Liberty. The kit in ``$PDK_ROOT/ihp-sg13g2`` holds revision 0.1.4,
 these sessions read, while sign-off reads revision 0.1.3 from the flow scripts' IHP
 platform. With 0.1.3 loaded, the same session gave +0.054 ns on the same path, and
 OpenROAD's own timer with 0.1.4 gave -0.135 ns, so the timer is not the cause.
+
+Cross-checks
+------------
+
+OpenSTA 3.1.0 (``sta``) was run by hand at the slow corner in ``func`` on the same
+netlists, SPEF and constraints, with the same Liberty:
+
+=====================  ==========================  ==========================
+Level                  This check (ns)             OpenSTA (ns)
+=====================  ==========================  ==========================
+partition alone        setup +0.165, hold +0.267   setup +0.168, hold +0.268
+top, 00:19 layout      setup -1.419, TNS -3.707,   setup -1.400, TNS -3.636,
+                       hold +0.108                 hold +0.106
+=====================  ==========================  ==========================
+
+OpenSTA reports the same four failing endpoints at the top. It took about four minutes and
+2.4 GB for the top, against about 22 s a session here. When OpenSTA reads a SPEF with ``-path``
+a second time it adds it to the first: the capacitances inside the partitions doubled and
+one path inside them fell to -4.752 ns. The sessions therefore read each file once.
+OpenROAD's own hierarchical link could not run the session (a pin property that the
+session reads is missing there), and its timing showed the same doubling.
 
 Bad inputs
 ----------
