@@ -21,14 +21,13 @@ Top with its partitions
 -----------------------
 
 The top was timed at 00:29 UTC with the check scripts of commit 26feba0 (those of commit
-1534316 give the same figures) on the default
-inputs: ``build/vdec/final.v`` of 00:19 (sha256 81942a2fb887), the partition's
-``build/vdec_stripe/final.v`` (1ebf575d22f3), the top's sign-off SPEF of 00:21
-(77d6b3c0a92c) and the partition's of 23:18 (9dba5c35d7d7), with the constraints as
-committed at 2b3d043. Every loaded net was annotated at every corner, so the partition's
-SPEF joined the top's at each of the four instances. The 135 drivers without parasitics
-drive nothing (all but six are unused ``A_DOUT`` pins of ``u_ofifo0`` and ``u_ofifo1``).
-The six sessions took 134 s in all.
+1534316 give the same figures) on the default inputs: ``build/vdec/final.v`` of 00:19
+(sha256 81942a2fb887), the partition's ``build/vdec_stripe/final.v`` (1ebf575d22f3), the
+top's sign-off SPEF of 00:21 (77d6b3c0a92c), the partition's of 23:18 (9dba5c35d7d7) and
+the constraints of commit b7b4168. Every loaded net was annotated at every corner, so the
+partition's SPEF joined the top's at each of the four instances. The 135 drivers without
+parasitics drive nothing (all but six are unused ``A_DOUT`` pins of ``u_ofifo0`` and
+``u_ofifo1``). The six sessions took 134 s in all.
 
 =================  =============  ================  =============  ================
 Mode and corner    Worst setup    Setup TNS, ends   Worst hold     Hold TNS, ends
@@ -57,8 +56,9 @@ has half a period. With ``scan_en`` held at 0 these paths carry no data. The fun
 constraints of commit 7148188 cut them with ``set_false_path -through [get_pins
 {u_stripe*/scan_in[*]}]``. Commit 58565d9 turned that into ``-to`` and commit b7b4168
 dropped it, because the partition's timing view that sign-off reads has no arc at
-``scan_in``, so the exception matched nothing there. Flat, the arc exists. The exception is therefore needed for the flat run
-and refused by sign-off, and the two have to be reconciled in the constraints. Without
+``scan_in``, so the exception matched nothing there. Flat, the arc exists. The exception
+is therefore needed for the flat run and refused by sign-off, and the two have to be
+reconciled in the constraints. Without
 these four paths the worst setup path lies inside the partitions (+0.165 ns, as when the
 partition is timed alone). The one hold failure is the top's video output in ``shift`` at
 the fast corner.
@@ -112,7 +112,8 @@ skew at 3.703 ns.
 Partition alone
 ---------------
 
-The figures below are from commit ff0ffb2 with the default inputs: the routed partition's
+The figures below are from the check scripts of commit d618d84 (those of commit 1534316
+give the same figures) with the default inputs: the routed partition's
 ``build/vdec_stripe/final.v`` (sha256 1ebf575d22f3) and the SPEF that sign-off extracted
 from the same layout at 23:15 UTC (``build/so/vdec_stripe/parasitics/``). Each session
 took 4 to 5 s.
@@ -164,9 +165,9 @@ Liberty revisions
 -----------------
 
 The earlier partition route R6 failed flat at the slow corner (-0.136 ns, three endpoints
-in the store's SRAM write registers) while sign-off passed it at +0.055 ns. The difference is the
-standard-cell Liberty. The kit in ``$PDK_ROOT/ihp-sg13g2`` holds revision 0.1.4, which
-these sessions read, while sign-off reads revision 0.1.3 from the flow scripts' IHP
+in the store's SRAM write registers) while sign-off passed it at +0.055 ns. The difference
+is the standard-cell Liberty. The kit in ``$PDK_ROOT/ihp-sg13g2`` holds revision 0.1.4,
+which these sessions read, while sign-off reads revision 0.1.3 from the flow scripts' IHP
 platform. With 0.1.3 loaded, the same session gave +0.054 ns on the same path, and
 OpenROAD's own timer with 0.1.4 gave -0.135 ns, so the timer is not the cause.
 
@@ -185,10 +186,10 @@ top, 00:19 layout      setup -1.419, TNS -3.707,   setup -1.400, TNS -3.636,
 =====================  ==========================  ==========================
 
 OpenSTA reports the same four failing endpoints at the top. It took about four minutes and
-2.4 GB for the top, against about 22 s a session here. When OpenSTA reads a SPEF with ``-path``
-a second time it adds it to the first: the capacitances inside the partitions doubled and
-one path inside them fell to -4.752 ns. The sessions therefore read each file once.
-OpenROAD's own hierarchical link could not run the session (a pin property that the
+2.4 GB for the top, against about 22 s a session here. When OpenSTA reads a SPEF with
+``-path`` a second time it adds it to the first: the capacitances inside the partitions
+doubled and one path inside them fell to -4.752 ns. The sessions therefore read each file
+once. OpenROAD's own hierarchical link could not run the session (a pin property that the
 session reads is missing there), and its timing showed the same doubling.
 
 Bad inputs
@@ -219,3 +220,27 @@ SPEF, every session failed, as it must: 1,183 nets had no parasitics and 3,371 h
 only in part, and slow ``func`` setup fell to -1.687 ns. ``FLAT_TOP_NETLIST`` and
 ``FLAT_STRIPE_NETLIST`` name other netlists, such as the one that sign-off exports beside
 its SPEF.
+
+Definitions and open points
+---------------------------
+
+A partition's clock pin is timed at the buffer that it drives inside the partition
+(``clkbuf_0_core_clk/A``), so the pin figure includes that short wire. Insertion is
+counted from the clock port, whose driving cell is part of it. SRAM clock pins count as
+sinks in every skew figure, and their offset from the registers that exchange data with
+them has no limit of its own. The ten worst paths are those of each path group, one for
+each endpoint. A driver without parasitics fails the run unless its net has no load.
+
+Open at the end of this run:
+
+- the four ``func`` scan hand-overs into ``u_stripe0`` (-1.419 ns) and the constraint
+  that would cut them flat but matches nothing at sign-off,
+- the ``core_clk`` skew over the block (0.999 ns against 0.7 ns), with the top's sinks
+  about 0.4 ns early,
+- the ``scan_clk`` trees in ``shift`` (1.202 ns apart against 0.5 ns), with the
+  ``vid_clk`` branch short,
+- hold at ``vid_data[33]`` in ``shift`` at the fast corner (-0.074 ns).
+
+Not checked: the bad cases and the OpenSTA comparison ran at the slow corner in ``func``
+only, and the six sessions of each level were run on one layout each, so a change of
+netlist between the flow and sign-off is caught only by the annotation count.
