@@ -155,32 +155,34 @@ worst via stack                       0.285 mA            0.248 mA            0.
 Top
 ---
 
-All checks were run with commit 574cf8c on the top's routed database of 23:49 UTC and on
-its sign-off run of 23:59 UTC (``build/so/vdec``), which exported that database. Neither
+All checks were run with commit 2b3d043 on the top's routed database of 00:19 UTC and on
+its sign-off run of 00:21 UTC (``build/so/vdec``), which exported that database. Neither
 has a run number recorded yet. The partitions and FIFOs are macros at this level, so the
-cell area is the top's own, and the partitions are timed through their Liberty views.
+cell area is the top's own, and the partitions are timed through their Liberty views. The
+same checks on the database of 23:49 UTC and its sign-off of 23:59 UTC are kept for
+comparison.
 
 ======================================  ====================================================
 Quantity                                Value
 ======================================  ====================================================
-cell area without fill                  541,546 um2 (32,313 cells)
-hold buffers                            8,234 um2 (1,013 cells), 1.52%
-delay cells                             57,685 um2 (3,790 cells), 10.65%, of which
-                                        56,845 um2 were added by hold repair
-hold buffers and delay cells            65,919 um2, 12.17% (limit 10%): fails
+cell area without fill                  536,881 um2 (31,629 cells)
+hold buffers                            7,804 um2 (955 cells), 1.45%
+delay cells                             52,944 um2 (3,507 cells), 9.86%, of which
+                                        51,863 um2 were added by hold repair
+hold buffers and delay cells            60,748 um2, 11.31% (limit 10%): fails
 core less partitions (6 um halos) and   6,129,518 um2
 FIFOs (8 um halos)
-utilization                             8.8% (18.9% of the rows)
+utilization                             8.8% (18.8% of the rows)
 ======================================  ====================================================
 
-The top misses the hold budget. Following each chain of hold cells to the pin it ends on,
-36,000 um2 (2,792 cells) end on scan data pins alone, 12,800 um2 on functional ``D``
-pins and 7,600 um2 on FIFO pins. Only 16 of the 4,290 ``SCD`` endpoints in ``shift`` start in
-another functional domain than their own and 8 at a scan input (3,611 are ``core_clk`` to
-``core_clk``), so these cells do not serve the crossings between the trees. The repair after the clock tree
-left 11,093 um2 (2.32%) of hold cells (``7_cts_area.txt``), so most were added by the
-repairs after global and detailed routing. The top's database of 22:36 UTC held
-23,306 um2 (4.60%):
+The top misses the hold budget. On the database of 23:49 UTC, following each chain of
+hold cells to the pin it ends on, 36,000 um2 (2,792 cells) ended on scan data pins alone,
+12,800 um2 on functional ``D`` pins and 7,600 um2 on FIFO pins. Only 16 of the 4,290
+``SCD`` endpoints in ``shift`` start in another functional domain than their own and 8 at
+a scan input (3,611 are ``core_clk`` to ``core_clk``), so these cells do not serve the
+crossings between the trees. The repair after the clock tree left 11,093 um2 (2.32%) of
+hold cells (``7_cts_area.txt``), so most were added by the repairs after global and
+detailed routing. The top's database of 22:36 UTC held 23,306 um2 (4.60%):
 
 ====================================  ================  ================  ================
 Figure                                22:36 UTC layout  23:49 UTC layout  00:19 UTC layout
@@ -190,48 +192,59 @@ delay cells                           21,082 um2        57,685 um2        52,944
 share of cell area                    4.60%             12.17%            11.31%
 flow's worst setup slack              +0.385 ns         +0.658 ns         +1.071 ns
 flow's worst hold slack               +0.051 ns         +0.151 ns         +0.157 ns
+sign-off run checked here             none              23:59 UTC         00:21 UTC
 ====================================  ================  ================  ================
-
-The database of 00:19 UTC was checked for hold area only, since it had no sign-off run
-when this was written.
 
 Hold table, worst slack in ns with the mode that gave it:
 
 ======  ================  ===============  =============  ==============  ==============  =============  ==============
 Corner  Hold cells (um2)  domain crossing  SRAM pin       scan shift      port            other          port vid_*
 ======  ================  ===============  =============  ==============  ==============  =============  ==============
-slow    65919 (12.17%)    +0.463 (shift)   +0.668 (func)  +0.445 (shift)  +0.112 (func)   +0.399 (func)  +1.479 (shift)
-typ     65919 (12.17%)    +0.263 (shift)   +0.403 (func)  +0.200 (func)   +0.352 (func)   +0.275 (func)  +0.768 (shift)
-fast    65919 (12.17%)    +0.175 (shift)   +0.260 (func)  +0.063 (shift)  +0.248 (shift)  +0.196 (func)  +0.406 (shift)
+slow    60748 (11.31%)    +0.843 (shift)   +0.592 (func)  +0.357 (func)   +0.108 (func)   +0.560 (func)  +0.704 (shift)
+typ     60748 (11.31%)    +0.544 (shift)   +0.347 (func)  +0.251 (shift)  +0.254 (shift)  +0.318 (func)  +0.254 (shift)
+fast    60748 (11.31%)    +0.262 (shift)   +0.210 (func)  +0.174 (func)   +0.038 (shift)  +0.146 (func)  +0.038 (shift)
 ======  ================  ===============  =============  ==============  ==============  =============  ==============
 
 In ``func`` every crossing has its hold check removed, so the crossings of the table are
-the ``shift`` paths between registers of different functional clocks, for example from the
-ingress FIFO's storage to ``u_header_parser`` (+0.175 ns at fast). The video outputs hold
-+0.561 ns at the fast corner in ``func``, against the 1.0 ns that the SDI formatter asks,
-which the output delay already counts. Their lower figure in the table is the ``shift``
-mode's. The worst port at the slow corner is ``s_axis_tvalid`` (+0.112 ns), on the
-ingress floor of 0.8 ns.
+the ``shift`` paths between registers of different functional clocks, for example from
+``rd_ptr_gray`` of the video FIFO to its pointer synchronizer (+0.262 ns at fast). The
+video outputs hold +0.231 ns at the fast corner in ``func`` (``vid_data[33]``), against
+the 1.0 ns that the SDI formatter asks, which the output delay already counts. Their
+lower figure in the table, +0.038 ns, is the ``shift`` mode's. The worst port at the slow
+corner is ``s_axis_tvalid`` (+0.108 ns), on the ingress floor of 0.8 ns.
+
+The same table on the sign-off of 23:59 UTC, at the fast corner, for comparison:
+
+====================================  ================  ================
+Class at the fast corner              23:59 UTC         00:21 UTC
+====================================  ================  ================
+domain crossing                       +0.175 (shift)    +0.262 (shift)
+SRAM pin                              +0.260 (func)     +0.210 (func)
+scan shift                            +0.063 (shift)    +0.174 (func)
+port                                  +0.248 (shift)    +0.038 (shift)
+video outputs in ``func``             +0.561            +0.231
+====================================  ================  ================
 
 Current density, VDD and VSS together:
 
 ==========  ========  ==============================  ===============
 Layer       Segments  Worst (current of limit)        Over the limit
 ==========  ========  ==============================  ===============
-Metal1      434,660   55.5% (0.144 of 0.260 mA)       0
-Via1        10,084    5.8% (0.115 of 2.0 mA)          0
-Via2        10,084    5.8%                            0
-Via3        10,084    5.8%                            0
+Metal1      434,634   57.4% (0.149 of 0.260 mA)       0
+Via1        10,084    6.3% (0.127 of 2.0 mA)          0
+Via2        10,084    6.3%                            0
+Via3        10,084    6.3%                            0
 Metal4      6,208     0.1% (0.004 of 5.62 mA)         0
-Via4        30,818    5.8%                            0
+Via4        30,818    6.3%                            0
 Metal5      21,438    0.1% (0.005 of 6.0 mA)          0
-TopVia1     11,488    4.1% (0.115 of 2.8 mA)          0
+TopVia1     11,488    4.5% (0.127 of 2.8 mA)          0
 TopMetal1   54,840    4.6% (1.525 of 33.0 mA)         0
 ==========  ========  ==============================  ===============
 
 Every row of the top's files was matched to a shape or a via that holds one of its nodes.
-The worst Metal1 segment is again a cell's supply stub (``rebuffer1368``), and the worst
-TopMetal1 segment is the top's strap at x = 1055.8 um where it reaches ``u_stripe0``.
+The worst Metal1 segment is again a cell's supply stub (``fanout12143``), and the worst
+TopMetal1 segment is the top's strap at x = 1055.8 um, drawn over ``u_stripe0``. The
+sign-off of 23:59 UTC gave the same TopMetal1 figure and 55.5% on Metal1.
 
 The top's core is set by the partition row, and its rows lie only in the two strips, so
 the utilization over the whole core is low by construction and has no limit. The channels
@@ -297,8 +310,8 @@ on the top alone.
 Open points
 -----------
 
-* The top fails the hold budget (12.17% signed off, 11.31% in the database of 00:19 UTC),
-  so ``make hold-area`` fails until its hold repair is eased or retargeted.
+* The top fails the hold budget (11.31% on its latest database), so ``make hold-area``
+  fails until its hold repair is eased or retargeted.
 * On R6 the hold table's slacks were about 20 ps below the sign-off figures at the fast
   corner (+0.062 against +0.082 ns on the same path). The table reads revision 0.1.4 of the
   kit's cell Liberty, as the flow does, and sign-off reads revision 0.1.3 from the flow
