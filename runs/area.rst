@@ -302,10 +302,10 @@ Target                     Case in ``tests/area_bad/``                Fails with
                            on a Metal1 rail, a GatPoly segment        with no limit
 =========================  =========================================  ==========================
 
-All four checks and ``area-bad`` were run again together at commit 6eb2533 on the same
-inputs (``make -k -j2 hold-area hold-table utilization current-density area-bad``, 81 s).
-The figures did not change, every bad case failed as planted, and ``hold-area`` failed
-on the top alone.
+All four checks and ``area-bad`` were run again together at commit e311acd on the inputs
+named above, the partition of 23:15 UTC and the top of 00:19 UTC (``make -k -j2 hold-area
+hold-table utilization current-density area-bad``, 74 s). The figures did not change,
+every bad case failed as planted, and ``hold-area`` failed on the top alone.
 
 Open points
 -----------
