@@ -318,8 +318,8 @@ Open points
   scripts' platform. With 0.1.3 loaded, the same session gives +0.082 ns on that path.
 * The three SPEF files of a sign-off run hold one nominal extraction and differ only in
   their capacitance unit (1.12 pF at slow, 0.88 pF at fast). The timer reads that unit:
-  with the slow file at the fast corner, ``u_coef0/u_macro/A_DIN[33]`` has +0.211 ns
-  instead of +0.121 ns.
+  with the slow file at the fast corner, ``u_coef0/u_macro/A_DIN[33]`` of the partition's
+  layout of 22:17 UTC has +0.211 ns instead of +0.121 ns.
 * The via reading per cut, the widest-shape rule and the nearest-via matches are the
   script's own choices and were not compared with another current-density tool.
 * A timer session is redone when the layout, SPEF, constraints or script change, but not
