@@ -38,6 +38,9 @@ set ::clock_tree_built 1
 # The sdc's arrival query also warns of missing parasitics, which the annotation report below covers.
 sta::redirect_string_begin
 read_sdc $::env(FLAT_SDC)
+foreach extra $::env(FLAT_EXTRA_SDC) {
+  read_sdc $extra
+}
 set messages [sta::redirect_string_end]
 set faults [lsearch -all -inline -regexp [split $messages "\n"] {WARNING|ERROR}]
 set faults [lsearch -all -inline -not -regexp $faults $::env(FLAT_PARASITIC_MESSAGES)]

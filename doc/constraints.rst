@@ -148,6 +148,10 @@ false path inside one clock is used, so none needs a proof.
      - these pins link the partitions' chains to the top's segments, and every path
        through them ends at a scan input that ``scan_en`` = 0 closes (the partitions'
        ``scan_in`` pins have no arc in their functional timing view)
+   * - false paths through the partitions' ``scan_in`` pins
+     - ``vdec_func_flat.sdc``, flat timing only
+     - flat, these pins lead on to the partitions' first scan flops, and every path
+       through them ends at a scan input that ``scan_en`` = 0 closes
    * - multicycle of two periods from ``scan_en``
      - ``vdec_shift.sdc``
      - ``scan_en`` changes only between shift and capture, with one idle period after

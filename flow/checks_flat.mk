@@ -26,7 +26,8 @@ vdec_stripe_FLAT_BLOCKS :=
 flat_env = FLAT_DESIGN=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_OUT=$(4) \
   FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(call flat_libs,$(3))" FLAT_NETLISTS="$(5)" FLAT_SPEF=$(6) \
   FLAT_BLOCKS="$($(1)_FLAT_BLOCKS)" FLAT_BLOCK_SPEF=$(call flat_spef,vdec_stripe,$(3)) \
-  FLAT_SDC=constraints/$(1)_$(2).sdc FLAT_PARASITIC_MESSAGES="$(FLAT_PARASITIC_MESSAGES)"
+  FLAT_SDC=constraints/$(1)_$(2).sdc FLAT_EXTRA_SDC="$(wildcard constraints/$(1)_$(2)_flat.sdc)" \
+  FLAT_PARASITIC_MESSAGES="$(FLAT_PARASITIC_MESSAGES)"
 
 flat_run = @rm -rf $(4) && mkdir -p $(4) \
   && env $(call flat_env,$(1),$(2),$(3),$(4),$(5),$(6)) $(FLAT_STA) checks/flat_session.tcl > $(4)/session.log 2>&1 \
@@ -37,6 +38,7 @@ define flat_session
 $(FLAT_DIR)/stamps/$(1)_$(2)_$(3).sha: FORCE
 	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $($(1)_FLAT_NETLISTS) $(call flat_spef,$(1),$(3)) \
 	  $(if $($(1)_FLAT_BLOCKS),$(call flat_spef,vdec_stripe,$(3))) constraints/$(1)_$(2).sdc \
+	  $(wildcard constraints/$(1)_$(2)_flat.sdc) \
 	  $(call flat_libs,$(3)) checks/flat_session.tcl
 
 $(FLAT_DIR)/$(1)/$(2)/$(3)/done: $(FLAT_DIR)/stamps/$(1)_$(2)_$(3).sha
