@@ -244,3 +244,31 @@ Open at the end of this run:
 Not checked: the bad cases and the OpenSTA comparison ran at the slow corner in ``func``
 only, and the six sessions of each level were run on one layout each, so a change of
 netlist between the flow and sign-off is caught only by the annotation count.
+
+With the flat-only exception
+----------------------------
+
+The func paths from the top's lockup latches into ``u_stripe0``'s first scan flops exist
+only in the flat view, since the partition's functional timing view has no arc at its
+``scan_in``. They end at scan inputs that ``scan_en`` = 0 closes, so the flat sessions
+now also read ``constraints/vdec_func_flat.sdc``, which cuts them. On T12 with commit
+4dc4959 (``make flat-timing flat-clocks``, 55 s):
+
+=================  =============  =============
+Mode and corner    Worst setup    Worst hold
+=================  =============  =============
+func, slow         +0.165 ns      +0.108 ns
+func, typical      +3.310 ns      +0.139 ns
+func, fast         +3.916 ns      +0.059 ns
+shift, slow        +0.625 ns      +0.267 ns
+shift, typical     +1.371 ns      +0.093 ns
+shift, fast        +1.911 ns      -0.074 ns
+=================  =============  =============
+
+The one miss is the ``vid_data[33]`` output in ``shift`` at the fast corner. The clock
+figures are unchanged: ``core_clk`` skew over the block 0.999 ns against 0.7 ns, and the
+``shift`` tree means 1.202 ns apart against 0.5 ns. The tree stage had balanced the three
+trees to within 0.12 ns by its own estimate (``runs/top_routing.rst``). The likely cause,
+not yet traced, is that the ``scan_clk`` buffers in front of the muxes carry no clock in
+``func``, so the later repairs are free to rebuild them; the delay cells themselves are
+kept.

@@ -29,3 +29,5 @@ R3,bee42ae + working-tree coef_store.sv,vdec_stripe,routed,,,,,,,0,0,"SRAM routi
 R4,6b07522 + working-tree coef_store.sv,vdec_stripe,routed,57833,,,-0.614,,,0,0,"ports buffered, repair margins 30% slew and 45% load; sign-off setup and electrical failed, lvs, power, ir, gatesim and routing passed; drc stopped unfinished"
 R5,02f2764 + working-tree coef_store.sv,vdec_stripe,routed,55888,,,0.553,0.000,0.062,0,0,"repair after routing, two rounds; slack met at sign-off, 6 load pins over, 6 scan inputs unbuffered; built in a scratch folder"
 R6,c31d0c9,vdec_stripe,routed,56018,,,0.055,0.000,0.082,0,3,"scan input buffers kept, three rounds of repair after routing; whole sign-off: slack, electrical, layout, lvs, power, ir and gatesim met; drc 3 markers of M1.e in the main deck, four decks unfinished at the time of recording; runs/routing.rst"
+R7,ff0ffb2,vdec_stripe,routed,56199,937842,49.0,0.444,0.000,0.080,0,0,"Metal1 kept 0.1 um off the SRAM edges, views from the routed database, ECO stage; whole sign-off: 26 checks pass, drc clean, mutants and rtl open; runs/signoff_runs.rst"
+T12,b7b4168,vdec,routed,31629,536880,8.8,0.619,0.000,0.119,0,0,"RTL of 5a58c68; scan stitched through three domains and the partitions, shift trees balanced, reset and scan_en nets rebuilt, ECO hold in both modes; whole sign-off: 24 checks pass, ir 1.504% against 1.5%, equiv and rtl 8 rewired scan_in pins, placement legality crashed, levels and mutants open; runs/signoff_runs.rst"

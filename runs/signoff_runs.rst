@@ -1,0 +1,78 @@
+Whole sign-off runs
+===================
+
+Each level had one whole run of the sign-off command on its last layout, with
+``--record`` and eight jobs: the partition on R7 (``make signoff-stripe``, output in
+``build/so/vdec_stripe``, started at 23:15 UTC) and the top on T12 (``signoff run
+signoff/vdec.toml``, output in ``build/so/vdec``, started at 00:21 UTC). The decks ran
+as at a release, without the kit's extra rules (``[decks] extra_rules = false``), because
+the extra rules had not ended after an hour on the partition alone. Density was not
+checked, since the layouts carry no metal fill. The verdict lines of each run are kept in
+``runs/excerpts/``.
+
+Partition, R7
+-------------
+
+Every timing, layout and function check passes; ``mutants`` and ``rtl`` stay open with
+rows in ``signoff/pending``. The three M1.e markers of R6 under ``u_hist`` are gone: the
+router now keeps Metal1 0.1 um off every SRAM edge. The run took 41 minutes.
+
+=====================================  ==========================================
+Check                                  Result on R7
+=====================================  ==========================================
+slack, corners                         met, worst setup +0.444 ns (``func``,
+                                       slow), worst hold +0.080 ns
+electrical, clocks, sdc, constrained,  met
+exceptions, parasitics
+layout: placement, macros, grid,       met, drc clean in the main deck
+routing, antenna, drc, lvs
+power, ir                              met (58.3 mW)
+bench, coverage, gatesim, equiv,       met
+crossings, structure, size
+rtl                                    open: 3,075 registers of unpacked arrays
+                                       paired by no name (``tool:`` row)
+mutants                                open: 25 of 30 against 26
+=====================================  ==========================================
+
+Top, T12
+--------
+
+The run took 45 minutes. Timing passes in both modes at every corner with the
+partitions read through their timing views, and the layout checks pass with the
+partitions as black boxes whose own drc and lvs passed on R7.
+
+=====================================  ==========================================
+Check                                  Result on T12
+=====================================  ==========================================
+slack, corners                         met, worst setup +0.619 ns, worst hold
+                                       +0.119 ns
+electrical, clocks, sdc, constrained,  met; the exceptions that lie inside one
+exceptions, parasitics                 clock rest on the equivalence proofs and
+                                       the scan shift bench (*Sevillana-VDEC
+                                       constraints*, section "Exceptions")
+crossings                              met (failed on T11, fixed by S1)
+layout: macros, grid, routing,         met
+antenna, drc, lvs
+placement                              open: the legality run of the check stops
+                                       without a verdict (``tool:`` row)
+power, ir                              power met (260.9 mW); ir failed, VDD drop
+                                       1.5043% against 1.5%, at the point where
+                                       each partition's 58.32 mW is drawn
+bench, coverage, gatesim, structure,   met; gatesim simulates the partitions by
+size                                   their routed netlist
+equiv, rtl                             stopped in this run on an ``[[inserted]]``
+                                       pattern that named a partition pin, since
+                                       removed; the rerun of the two with
+                                       ``--only`` proves everything except the 8
+                                       ``scan_in`` pins of ``u_stripe0`` that the
+                                       stitching rewires (``tool:`` rows)
+levels                                 failed: the partition's run is OPEN and
+                                       predates the top's RTL change
+mutants                                open: 22 of 30 against 26
+=====================================  ==========================================
+
+The whole run on the earlier layout T11 was stopped after 23 checks, when T12 was
+ready. It had found the crossing fault S1, two exceptions that matched no path and the
+scan inputs timed against the wrong clock in ``func``, and it had failed gatesim at the
+top because the partitions ran as RTL from random start states, where an assertion of
+``pixel_pack`` fires before reset has acted.

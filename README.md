@@ -9,83 +9,110 @@ compressed slices of a 480-pixel stripe with 32 pixels of overlap on each side, 
 them and runs the inverse wavelet transform line by line. The top joins the four stripes
 through four two-port SRAM FIFOs. The block holds 20 SRAMs.
 
-**The block is not signed off.** It decodes LeGall 5/3 at transform depth 1 only, and
-drops every other wavelet and depth with a `vid_error` pulse (see "Open" below). The
-partition is routed to GDS and has had one whole sign-off run; the top is placed and not
-routed.
+**The block is not signed off.** Both levels are routed to GDS and have each had one whole
+sign-off run, listed below with every item that does not pass. The block decodes LeGall
+5/3 at transform depth 1 only, and drops every other wavelet and depth with a `vid_error`
+pulse (see "Open").
+
+**RTL freeze.** The RTL of both levels is frozen at commit 5a58c68. A later change to
+`rtl/` needs a reason from a report, a review or a failing test. The outlines derived from
+the routed layouts of this RTL are in *Sevillana-VDEC implementation plan*, section
+"Outlines at RTL freeze".
+
+![The top vdec routed, with the four partitions in a row and the output FIFOs above them](doc/images/vdec_routed.png)
 
 ![The partition vdec_stripe routed, with its four SRAMs on the west side](doc/images/vdec_stripe_routed.png)
 
 The specification is in `doc/` (reStructuredText): *Sevillana-VDEC implementation plan*
 (`doc/plan.rst`, with the floorplan, clocking and the derived budgets), the interface,
 the stream syntax, the constraints, the verification, the design review and the
-integration notes.
+integration notes. Run records are in `runs/`.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.csv` and the records beside it; the commit
-of each is given. "Placement" figures use ideal clocks at the slow corner with 5% OCV.
+Layout run R7 is the routed partition that the flow wrote at 23:21 UTC with the flow of
+commit ff0ffb2, and layout run T12 the routed top that the flow wrote at 00:19 UTC with
+the RTL of 5a58c68 and the flow of b7b4168 (`runs/runs.csv`). Sign-off figures come from
+the whole run on each (`runs/signoff_runs.rst`), at the slow corner with 5% OCV unless
+named; the other figures name their record.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured | Run, record |
 |---|---|---|---|
-| stream decoded | 1080p60 4:2:2 10-bit, LeGall 5/3 or 9/7, depth up to 3, at least 2:1 | LeGall 5/3 at depth 1 only; the five other pairs are dropped with `vid_error` | `model/history_map.py`, `model/store_map.py`, bench run `wavelets`, 1fc2510 |
-| line time on the workload (`bench_line_cycles`) | at most 1,525 core cycles | 1,400, on a 1920 x 128 LeGall 5/3 depth-1 picture at 2:1 (the 9/7 depth-3 picture of the workload is dropped) | bench run `workload`, 5df53e0 |
-| output under a stream paced at 1080p60 | every line one unbroken burst | met | bench run `paced`, 1fc2510 |
-| bench | self-checking, bit-exact against the reference model | 12 of 12 runs pass, 35.6 s in all | sign-off `bench`, 1fc2510 |
-| coverage | 90% of lines and branches | 97.7% of lines, 94.1% of branches | sign-off `coverage`, 3a0a116 |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 22 of 30 (control passes), partition 25 of 30 (control passes) | sign-off `mutants` in CI, 1fc2510 |
-| partition equivalence, netlist to RTL | proved | equivalent, stitched netlist | `make equiv-stripe`, 54a839f |
-| setup, partition | met in both modes at slow with OCV | met in both modes, worst +0.055 ns (`func`, slow) | sign-off on R6, c31d0c9 |
-| setup, top | met in both modes at slow with OCV | +1.180 ns at placement, `func` | T10, 9385e5a |
-| placed timing within 5% of the period | no worse than -0.49 ns | partition +0.02 to +0.5 ns, top +1.18 ns | S11, T10 |
-| hold, all corners | met | partition met at slow, typical and fast, worst +0.082 ns (fast); top not repaired (-0.632 ns at placement) | sign-off on R6, c31d0c9; T10 |
-| hold buffers and delay cells | at most 10% of standard-cell area | partition 0.44% in hold cells and 0.48% in delay cells, by the flow's count; top not measured | R6, c31d0c9, `runs/routing.rst` |
-| `core_clk` insertion and skew in a partition | 2.7 ns, 0.5 ns | 1.84 to 2.01 ns, 166 ps skew by the tree builder (396 ps by the timer with derates), slow corner; clock checks met at sign-off | R6, c31d0c9, `runs/routing.rst` |
-| `core_clk` over the block, `rx_clk`, `vid_clk` | 5.1 ns port to sink, 0.7 ns skew; 2.7 ns, 0.5 ns | not measured (top has no tree) | |
-| static IR drop | 1.5% a level, 3% in all | partition 0.61% on VDD and 0.37% on VSS; top not measured | sign-off on R6, c31d0c9 |
-| grid currents within the LEF's DC limits | met | not checked | |
-| partition outline | 1:2 at 52% | 1,247.4 x 2,494.8 um | S11 |
-| top outline, channels | 2:1, channels under 40 um | 6,335.52 x 3,167.64 um, channels 37.8 um | T10 |
-| cells and SRAMs | about 84,000 cells, 20 SRAMs | about 56,000 a partition routed and 24,600 at the top placed (about 249,000 in all), 20 SRAMs | R6, T10 |
-| hold table per level, corner and path class | delivered | not built | |
-| sign-off | SIGNOFF PASS at every level | partition: one whole run; every timing, layout, LVS, power, IR and gate-level check met; `structure` failed on the unread `cfg_wavelet` (now allowed with its reason, not rerun), `rtl` could not run, DRC shows 3 markers of M1.e under `u_hist` with four decks unfinished; top: not run | `runs/routing.rst`, R6 at c31d0c9 |
+| stream decoded | 1080p60 4:2:2 10-bit, LeGall 5/3 or 9/7, depth up to 3, at least 2:1 | LeGall 5/3 at depth 1 only; the five other pairs are dropped with `vid_error` | `model/history_map.py`, `model/store_map.py`, bench run `wavelets` |
+| line time on the workload (`bench_line_cycles`) | at most 1,525 core cycles | 1,400, on a 1920 x 128 LeGall 5/3 depth-1 picture at 2:1 (the 9/7 depth-3 picture of the workload is dropped) | sign-off on R7 and T12 |
+| bench | self-checking, bit-exact against the reference model | every run passes at both levels | sign-off on R7 and T12 |
+| coverage | 90% of lines and branches | top 98.2% / 96.5%, partition 98.7% / 98.0% | `runs/ver.rst` |
+| mutants | 26 of 30, and 14 of 20 in control logic | **top 22 of 30** and 18 of 20, **partition 25 of 30** and 17 of 20 | sign-off on R7 and T12, `runs/ver.rst` |
+| setup, both modes, every corner | met | partition +0.444 ns, top +0.619 ns | sign-off on R7 and T12 |
+| hold, both modes, every corner | met | partition +0.080 ns, top +0.119 ns | sign-off on R7 and T12 |
+| flat timing across the hierarchy | met in both modes at three corners | all met but one hold of **-0.074 ns** (`vid_data[33]`, `shift`, fast) | T12, `runs/flat.rst` |
+| `core_clk` insertion | 2.4 ns to a partition pin, 2.7 ns inside, 5.1 ns to any sink | 0.94 to 1.02 ns, 2.07 ns, 3.10 ns | T12, `runs/flat.rst` |
+| `core_clk` skew | 0.5 ns in a partition, 0.7 ns over the block | 0.333 ns; **0.999 ns over the block** | T12, `runs/flat.rst` |
+| `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | 1.11 and 1.35 ns, 0.09 and 0.21 ns | T12, `runs/flat.rst` |
+| trees in `shift` | within 0.5 ns | **1.202 ns apart** (0.12 ns by the tree stage's own estimate) | T12, `runs/flat.rst` |
+| hold buffers and delay cells | at most 10% of standard-cell area a level | partition 1.13%, **top 11.31%** | R7, T12, `runs/area.rst` |
+| hold table per level, corner and path class | delivered | every class met at both levels; video outputs +0.231 ns at the fast corner | R7, T12, `runs/area.rst` |
+| utilization, channels | 52% planned; channels under 40 um | partition 49.0%; channels 37.8 um | R7, T12, `runs/area.rst` |
+| static IR drop | 1.5% a level, 3% in all | partition met; **top 1.504% on VDD** | sign-off on R7 and T12 |
+| grid currents within the LEF's DC limits | met | worst 55% of a Metal1 limit at either level, vias read per cut | `runs/area.rst` |
+| scan | eight chains, every one shifts | every chain of both routed levels shifts its pattern with no mismatch | `runs/sim.rst` |
+| control outputs after reset | known | known at both levels, RTL and routed netlists | `runs/sim.rst` |
+| cells and SRAMs | about 84,000 cells, 20 SRAMs | 56,199 a routed partition and 31,629 at the routed top (about 256,000 in all), 20 SRAMs | R7, T12 |
+| sign-off | SIGNOFF PASS at every level | partition 26 checks pass, `rtl` and `mutants` open; top 24 checks pass, `ir` and `levels` fail, `mutants` open, `equiv`, `rtl` and `placement` open on `tool:` rows | R7, T12, `runs/signoff_runs.rst` |
 
 ## Closed and open
 
-Closed: the specification, the interface and stream documents, the reference model and
-encoder with the generated test cases, the RTL of both levels at full size, the
-self-checking bench (written from the specification) and its twelve runs, coverage, the
-constraints of both levels in both modes, the partition's flow through scan, clock tree,
-routing and GDS, the top's flow through placement, and CI.
+Closed: the specification and its documents, the reference model and encoder with the
+generated cases, the RTL of both levels at full size (frozen), the self-checking bench
+and its runs, coverage, the constraints of both levels in both modes, the flow of both
+levels from RTL to GDS (`make signoff`), the project's own checks (flat timing and clock
+trees, scan shift, four-state reset, hold area and hold table, utilization and channels,
+current density), and CI.
 
 Open, each with its figure in `signoff/pending`:
 
 - Only LeGall 5/3 at depth 1 fits the partition's history SRAM under the synthesis
   schedule as built (3,264 of 4,096 coefficients; 4,352 to 10,744 for the other pairs).
   Deslauriers-Dubuc 9/7 at depth 3 at 2:1 also overflows the coefficient store (3,943 of
-  3,072 words). The required SRAM set is kept, so these modes are flagged and dropped.
-  The review of this change found that LeGall 5/3 at depth 2 and 9/7 at depth 1 would fit
-  the four SRAMs together, which is the next work on the envelope.
-- The partition reconstructs 0.78 samples a cycle, not one, because its DC prediction takes
-  two cycles a value. The line time still meets its limit with 8% in hand.
-- The block is about three times the planned cell count (two parsers and the store's own
-  logic in each partition), and the outlines have grown to match.
-- Mutants: the top level catches 22 of 30 and the partition 25 of 30, against 26.
-- The top is not routed: no clock trees, hold repair, flat timing, hold table, IR drop or
-  current-density check at the top yet.
-- Every item of the partition's sign-off run that does not pass.
+  3,072 words). These modes are flagged and dropped. LeGall 5/3 at depth 2 and 9/7 at
+  depth 1 would fit the four SRAMs together (*Design review*, R-M2-1).
+- The partition reconstructs 0.78 samples a cycle, not one, because its DC prediction
+  takes two cycles a value. The line time still meets its limit with 8% in hand.
+- The block is about three times the planned cell count.
+- Mutants: the top catches 22 of 30 and the partition 25 of 30, against 26. The
+  survivors and the reason for each are in *Sevillana-VDEC verification*, section
+  "Mutants".
+- The top's static IR drop on VDD is 1.504% against 1.5%, where the sign-off draws each
+  partition's own power at its centre.
+- The top's hold buffers and delay cells take 11.31% of its cell area against 10%, most
+  of them at scan data pins after the hold repair that follows routing.
+- Flat timing: the `core_clk` skew over the block is 0.999 ns against 0.7 ns, the three
+  trees in `shift` are 1.202 ns apart against 0.5 ns, and one video output misses hold in
+  `shift` at the fast corner by 0.074 ns.
+- The partition's sign-off run predates the top's last RTL change, which leaves the
+  partition unchanged, so the top's `levels` check fails.
+- Three items stay open because the sign-off command cannot serve the design (rows that
+  begin with `tool:`), each with the project's own check standing in: the partition's
+  `rtl` check pairs no register of an unpacked array (the equivalence checker's proof of
+  the stitched netlist and sign-off's own `equiv` stand in); the top's `equiv` and `rtl`
+  checks compare the eight partition `scan_in` pins that stitching rewires (the scan
+  shift simulation stands in); the top's placement legality run stops without a verdict
+  (the flow's `check_placement` after fill stands in).
+- The DC current limits of the vias are read per cut. Read per square micron of cut area
+  they would be about 28 times tighter, and the kit's rule text was not read.
 
 The tables in *Design review* (`doc/design_review.rst`) list every case found in review and
-the test or run that covers it.
+after it, with the test or run that covers it.
 
 ## Test
 
 `make ci` runs the checks of continuous integration: the lock of the specification's
-limits, the bench and mutants at both levels, the partition's flow through scan stitching,
-its equivalence with the RTL, the early sign-off of both levels, and the floorplan and scan
-target check with its deliberate bad case. `.ci/run` installs what it needs and calls it.
-A dry run from a clean clone with an empty HOME at 1fc2510 passed all eleven steps in
-24 minutes.
+limits, the bench and mutants at both levels, bench coverage with a deliberately cut run
+list that must fail, the partition's flow through routing and its abstract, its
+equivalence with the RTL after stitching, the early sign-off of both levels, the
+partition's scan shift simulation, the four-state reset runs, the planted faults of the
+project's checks, and the floorplan and scan target check with its deliberate bad case.
+`.ci/run` installs what it needs and calls it.
 
 ## Tools
 
@@ -97,6 +124,8 @@ them, gives their versions and says which tool runs each step.
 
 ## Build
 
-`make` synthesizes and places the partition and writes its abstract; `make gds` takes it
-on through scan stitching, clock tree, routing and GDS; `make top-place` places the top.
-`make signoff` and the top's routing are not written yet.
+`make gds` builds the partition from its RTL to GDS, `make abstract` writes its LEF and
+one timing view a corner from the routed database, and `make top-gds` builds the top to
+GDS with the routed partitions merged in. `make signoff` does all of that from a clean
+checkout, runs the sign-off command on the partition and then on the top, and runs the
+project's checks (`PROJECT_CHECKS`), writing each verdict to `build/so/`.
