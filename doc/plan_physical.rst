@@ -281,9 +281,13 @@ the same way.
 Clock plan
 ==========
 
-Placement runs with ideal clocks. The clock trees are the next phase, against the budgets
-of the implementation plan: ``core_clk`` 5.1 ns from port to any sink, 2.7 ns inside a
-partition, 0.5 ns of skew inside a partition and 0.7 ns over the block.
+Placement runs with ideal clocks. The clock tree stage builds the trees against the
+budgets of the implementation plan: ``core_clk`` 5.1 ns from port to any sink, 2.7 ns
+inside a partition, 0.5 ns of skew inside a partition and 0.7 ns over the block. The top
+reads the partition's insertion from its timing views and delays its own sinks to meet
+the partitions' flops. In ``shift`` the stage delays the ``scan_clk`` input of each clock
+mux until the three trees arrive together. The run records *Partition routing* and *Top
+routing* give the results.
 
 The ``core_clk`` pin of each level is at the south centre, beside ``core_rst_n``. Inside the
 partition the tree has three roots below the port: the free clock (2,926 pins on the net,
