@@ -95,7 +95,7 @@ current-density: $(foreach level,$(AREA_LEVELS),current-density-$(level))
 AREA_BAD := $(AREA_DIR)/bad
 AREA_CASES := tests/area_bad
 
-$(AREA_BAD)/hold_cells.tsv: $(AREA_CASES)/hold_heavy.def checks/utilization_cells.tcl
+$(AREA_BAD)/hold_cells.tsv: $(AREA_CASES)/hold_heavy_def.txt checks/utilization_cells.tcl
 	@mkdir -p $(@D)
 	@env $(call stage_env,vdec_stripe) MACRO_LEFS= LAYOUT_DEF=$< CELLS_FILE=$@ $(PNR) checks/utilization_cells.tcl \
 	  > $(AREA_BAD)/hold_cells.log 2>&1 || (tail -20 $(AREA_BAD)/hold_cells.log; false)
@@ -124,7 +124,7 @@ hold-table-bad: $(AREA_BAD)/hold_cells.tsv
 
 current-density-bad:
 	@mkdir -p $(AREA_BAD)
-	@$(PYTHON) checks/current_density.py --def $(AREA_CASES)/grid.def --lef $(TECH_LEF) \
+	@$(PYTHON) checks/current_density.py --def $(AREA_CASES)/grid_def.txt --lef $(TECH_LEF) \
 	  VDD=$(AREA_CASES)/VDD.current.csv > $(AREA_BAD)/current_density.txt; test $$? -eq 1
 	@grep -q '^FAIL  Metal1 .* 1 over the limit' $(AREA_BAD)/current_density.txt
 	@grep -q '^FAIL  GatPoly .* none matched to a limit' $(AREA_BAD)/current_density.txt

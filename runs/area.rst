@@ -292,13 +292,13 @@ for that fault alone:
 =========================  =========================================  ==========================
 Target                     Case in ``tests/area_bad/``                Fails with
 =========================  =========================================  ==========================
-``hold-area-bad``          ``hold_heavy.def``: two hold buffers and   hold and delay cells
+``hold-area-bad``          ``hold_heavy_def.txt``: two hold buffers and   hold and delay cells
                            four delay cells beside eight flops        15.71% of cell area
 ``hold-table-bad``         ``hold_paths/``: an SRAM data path at      SRAM pin -0.120 ns, domain
                            -0.120 ns, no crossing                     crossing "none"
 ``utilization-bad``        ``wide_channel.tsv``: ``u_stripe2`` and    one channel of 45.12 um
                            ``u_stripe3`` 7.3 um east of the plan
-``current-density-bad``    ``grid.def``, ``VDD.current.csv``: 0.6 mA  Metal1 at 136%, GatPoly
+``current-density-bad``    ``grid_def.txt``, ``VDD.current.csv``: 0.6 mA  Metal1 at 136%, GatPoly
                            on a Metal1 rail, a GatPoly segment        with no limit
 =========================  =========================================  ==========================
 
