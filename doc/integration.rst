@@ -3,38 +3,38 @@ Sevillana-VDEC integration notes
 
 Sevillana-VDEC is delivered as one hard macro, ``vdec``, that contains four placed
 instances of the hardened partition ``vdec_stripe`` and four two-port SRAMs. It takes one
-1.2 V supply and four clocks, and every signal port is on its north or south edge. As
-placed so far the macro is about 6.0 x 3.0 mm. The outline is fixed at RTL freeze. The
+1.2 V supply and four clocks, and every signal port is on its north or south edge. The
+macro is 6,335.52 x 3,167.64 um, the outline derived at RTL freeze. The
 ports and their behaviour are specified in *Sevillana-VDEC interface* and the design in
 *Sevillana-VDEC implementation plan*.
 
 Views
 -----
 
-``make`` builds the views from a clean checkout. The flow writes them under
+``make signoff`` builds the views from a clean checkout. The flow writes them under
 ``build/LEVEL/`` (``LEVEL`` is ``vdec`` or ``vdec_stripe``), and sign-off writes the
-netlist and the parasitics that it extracts under ``build/signoff/LEVEL/``.
+netlist and the parasitics that it extracts under ``build/so/LEVEL/``.
 
 ======================  =====================================================  ========================
 View                    File                                                   State
 ======================  =====================================================  ========================
-layout                  ``build/vdec/final.gds``                               not built yet
+layout                  ``build/vdec/final.gds``, the partitions merged in     built (``make top-gds``)
 abstract                top-level LEF                                          no make target yet
 timing, per corner      top-level Liberty                                      no make target yet
-netlist                 ``build/signoff/vdec/layout/final.v``                  not built yet
-parasitics, per corner  ``build/signoff/vdec/parasitics/CORNER.spef``          not built yet
+netlist                 ``build/so/vdec/layout/final.v``                       built by sign-off
+parasitics, per corner  ``build/so/vdec/parasitics/CORNER.spef``               built by sign-off
 constraints, ``func``   ``constraints/vdec_func.sdc``                          written
 constraints, ``shift``  ``constraints/vdec_shift.sdc``                         written
-partition abstract      ``build/vdec_stripe/abstract/vdec_stripe.lef``         built with the placement
-partition timing        ``build/vdec_stripe/abstract/vdec_stripe_CORNER.lib``  built with the placement
+partition abstract      ``build/vdec_stripe/abstract/vdec_stripe.lef``         from the routed database
+partition timing        ``build/vdec_stripe/abstract/vdec_stripe_CORNER.lib``  from the routed database
 ======================  =====================================================  ========================
 
 ``CORNER`` stands for the slow (1.08 V, 125 C), typical (1.20 V, 25 C) or fast (1.32 V,
 -40 C) corner. Each timing view is written in a session that has only its own corner loaded, so
 that the fast view keeps the fast clock-to-output. The SRAMs' fast view is characterized
 at -55 C, so fast-corner hold at their pins is slightly pessimistic. The partition's views
-are needed only to rebuild the top. Until the partition is routed they are written from
-its placed database.
+are needed only to rebuild the top. They carry the partition's own clock insertion, which
+the top's tree builds against.
 
 Supply
 ------
@@ -124,11 +124,9 @@ were dropped or output with damaged slices.
 Not delivered yet
 -----------------
 
-* The routed layout of both levels, and so the GDS, the abstract, the timing views, the
-  netlist and the parasitics.
-* The table, per level and corner, of hold-buffer area and worst hold slack by path class
-  (domain crossing, SRAM pin, scan shift and port).
-* A sign-off pass at any level. Until then the block is not signed off.
+* The top-level abstract and timing views.
+* A sign-off pass at any level. Until then the block is not signed off; the open items
+  are listed with their figures in the README.
 * Deslauriers-Dubuc 9/7 at depth 3 at 2:1, which the partition's memory does not hold.
   Such pictures are dropped with ``vid_error``, and the throughput figure measured on that
   configuration is missing.
