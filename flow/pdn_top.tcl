@@ -70,8 +70,10 @@ add_pdn_connect -grid fifo -layers {Metal5 TopMetal1}
 pdngen
 
 # the grid stops at the partitions, so each of their straps gets a top strap
-# of its own, exactly on it and running the full core height, which joins
-# it to the grid's straps in the strips above and below the row
+# of its own, centred on it and running the full core height, which joins
+# it to the grid's straps in the strips above and below the row; it is wider
+# than the partition's pin, because it carries the partition's current from
+# the strips to the middle of the row
 set misses 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -91,7 +93,9 @@ foreach net_name {VDD VSS} {
       if {[lsearch -exact $wires [list $sx0 $sx1]] < 0} {
         incr misses
       }
-      odb::dbSBox_create $swire $top_layer $sx0 [$core yMin] $sx1 [$core yMax] STRIPE
+      set widen [expr {max(0, (round($partition_strap_width * $dbu) - ($sx1 - $sx0)) / 2)}]
+      odb::dbSBox_create $swire $top_layer [expr {$sx0 - $widen}] [$core yMin] [expr {$sx1 + $widen}] \
+        [$core yMax] STRIPE
     }
   }
 }

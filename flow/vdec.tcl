@@ -36,6 +36,9 @@ set sram_strap_width 3.0
 set sram_strap_pitch 20.0
 set top_strap_width 2.2
 set top_strap_pitch 75.6
+# a 2.2 um strap over a partition dropped 18 mV from the strips to the
+# partition's centre at its 58 mW
+set partition_strap_width 10.0
 
 # placement
 set place_density 0.6
