@@ -179,6 +179,7 @@ define route_stage
 $(BUILD)/$(1)/stamps/$(2).sha: $(BUILD)/$(1)/$(3).odb FORCE
 	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $($(1)_SDC) $($(1)_SHIFT_SDC) $(FLOW_DIR)/$(1).tcl \
 	  $(FLOW_DIR)/$(1)_route.tcl $(FLOW_DIR)/$(5) $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/read_constraints.tcl \
+	  $(FLOW_DIR)/clock_arrival.tcl \
 	  $(LAYOUT_SCRIPTS) $(STAGE_HOOKS)
 
 $(BUILD)/$(1)/$(4).odb: $(BUILD)/$(1)/stamps/$(2).sha

@@ -82,24 +82,7 @@ estimate_parasitics -placement
 
 # the tree puts the srams' clock pins on short branches, so each one that
 # comes early gets buffers in front until it is within reach of the mean
-proc rise_latency {pin corner} {
-  sta::redirect_string_begin
-  report_arrival -scene $corner $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    puts "error: no clock arrival at $pin"
-    exit 1
-  }
-  expr {($early + $late) / 2.0}
-}
-
-proc mean_arrival {pins corner} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [rise_latency [get_full_name $pin] $corner]}]
-  }
-  expr {$total / [llength $pins]}
-}
+source $::env(FLOW_DIR)/clock_arrival.tcl
 
 # the partition's constraints bring the arrival helpers, the top's do not
 if {[info commands mean_clock_arrival] eq ""} {
@@ -279,28 +262,27 @@ if {[info exists shift_branches]} {
 
   # every branch is delayed to within the window of the latest one
   set shift_file [open $reports/7_cts_shift_balance.txt w]
-  set latest 0.0
-  foreach {pin_name clock} $shift_branches {
-    set latest [expr {max($latest, [mean_arrival [dict get $sinks_of $pin_name] slow])}]
-  }
-  puts $shift_file [format "latest tree mean %.3f" $latest]
-  foreach {pin_name clock} $shift_branches {
-    set sinks [dict get $sinks_of $pin_name]
-    set before [mean_arrival $sinks slow]
-    set name [string map {/ _} [join [lrange [split $pin_name /] 0 end-2] /]]
-    for {set step 0} {$step < $shift_steps} {incr step} {
-      if {$latest - [mean_arrival $sinks slow] <= $shift_window} {
-        break
-      }
-      set delay [insert_buffer -buffer_cell $shift_delay_cell -load_pins [get_pins $pin_name] \
-        -buffer_name ${name}_shift_delay -net_name ${name}_shift_delay]
-      estimate_parasitics -placement
+  balance_shift_trees $sinks_of $shift_file 1
 
-      # in func this branch carries no clock, and repairs would take the cell out
-      [$block findInst [get_full_name $delay]] setDoNotTouch 1
+  # the scan_clk buffers in front of the muxes carry no clock in func, where
+  # later repairs would rebuild them, so they are kept as balanced here
+  set nets [list [[$block findBTerm $shift_clock_port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
+        $inst setDoNotTouch 1
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal]} {
+            lappend nets [$pin getNet]
+          }
+        }
+      }
     }
-    puts $shift_file [format "%s %s %.3f -> %.3f, %d delay cells" $pin_name $clock $before \
-      [mean_arrival $sinks slow] $step]
   }
 
   # paths between the trees are timed only in shift, and so is the scan

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read_constraints.tcl
 set_propagated_clock [all_clocks]
 source $::env(RC_FILE)
+source $::env(FLOW_DIR)/clock_arrival.tcl
 
 proc limit_violators {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
@@ -53,6 +54,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin
     if {[info exists shift_branches]} {
+      set sinks_of [dict create]
+      foreach {pin_name clock} $shift_branches {
+        dict set sinks_of $pin_name [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins]
+      }
       delete_clock [all_clocks]
       unset_case_analysis [get_ports scan_mode]
       set sdc_file $::env(SDC_FILE)
@@ -60,6 +65,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
       source $::env(FLOW_DIR)/read_constraints.tcl
       set ::env(SDC_FILE) $sdc_file
       set_propagated_clock [all_clocks]
+
+      # the tree stage balanced the trees on estimated wires, which read the
+      # long scan_clk branches slower than the routed ones, so they are
+      # balanced again here
+      balance_shift_trees $sinks_of $report_file 0
       repair_timing -hold -hold_margin $eco_hold_margin
       delete_clock [all_clocks]
       unset_case_analysis [get_ports scan_mode]

@@ -36,12 +36,14 @@ set sram_clock_steps 4
 # input until all three trees arrive together
 set shift_branches {u_clock_reset/u_core_mux/u_cell/A1 core_clk u_clock_reset/u_rx_mux/u_cell/A1 rx_clk
   u_clock_reset/u_vid_mux/u_cell/A1 vid_clk}
+set shift_clock_port scan_clk
 set shift_delay_cell sg13g2_dlygate4sd1_1
 set shift_window 0.15
 set shift_steps 40
-# margins for the routing that follows, since later repairs time func only
+# margins for the routing that follows, since later repairs time setup in
+# func only; hold in shift is repaired again after routing
 set shift_setup_margin 1.0
-set shift_hold_margin 0.25
+set shift_hold_margin 0.05
 
 # repair after the tree
 set rebuilt_sources {u_clock_reset/u_core_reset/held* u_clock_reset/u_rx_reset/held* u_clock_reset/u_vid_reset/held*
@@ -76,9 +78,8 @@ set routed_setup_margin 1.0
 # limits after routing, with a margin for sign-off's extraction, which read
 # two of the top's nets at 314 fF where the flow's own stayed under 255 fF
 set eco_margin 25
-# sign-off's fast corner reads the top's hold up to 0.07 ns worse in func and
-# its routed trees leave up to 0.37 ns between them in shift
-set eco_hold_margin 0.15
+# sign-off's fast corner reads the top's hold up to 0.07 ns worse in func
+set eco_hold_margin 0.1
 # a second round catches the nets that the hold cells of the first lengthened
 set eco_rounds 2
 

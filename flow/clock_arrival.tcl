@@ -1,0 +1,55 @@
+proc rise_latency {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    puts "error: no clock arrival at $pin"
+    exit 1
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [rise_latency [get_full_name $pin] $corner]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# delay cells on the scan_clk input of each clock mux until the mean arrival
+# of every tree is within the window of the latest one
+proc balance_shift_trees {sinks_of report estimate} {
+  global shift_branches shift_window shift_steps shift_delay_cell
+  set block [ord::get_db_block]
+  set latest 0.0
+  foreach {pin_name clock} $shift_branches {
+    set latest [expr {max($latest, [mean_arrival [dict get $sinks_of $pin_name] slow])}]
+  }
+  puts $report [format "latest tree mean %.3f" $latest]
+  foreach {pin_name clock} $shift_branches {
+    set sinks [dict get $sinks_of $pin_name]
+    set before [mean_arrival $sinks slow]
+    set name [string map {/ _} [join [lrange [split $pin_name /] 0 end-2] /]]
+    for {set step 0} {$step < $shift_steps} {incr step} {
+      if {$latest - [mean_arrival $sinks slow] <= $shift_window} {
+        break
+      }
+      set net [[$block findITerm $pin_name] getNet]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set delay [insert_buffer -buffer_cell $shift_delay_cell -load_pins [get_pins $pin_name] \
+        -buffer_name ${name}_shift_delay -net_name ${name}_shift_delay]
+      $net setDoNotTouch $kept
+      [[$block findITerm $pin_name] getNet] setDoNotTouch $kept
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+
+      # in func this branch carries no clock, and repairs would take the cell out
+      [$block findInst [get_full_name $delay]] setDoNotTouch 1
+    }
+    puts $report [format "%s %s %.3f -> %.3f, %d delay cells" $pin_name $clock $before \
+      [mean_arrival $sinks slow] $step]
+  }
+}
