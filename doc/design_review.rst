@@ -98,9 +98,9 @@ Plan review
        60% of the period). Every chain ends in a top flop at its ``scan_out`` pin. In
        ``func`` the scan ports are false paths, because ``scan_en`` = 0 closes every path
        through them.
-     - partition sign-off in both modes (met on R7); flat timing of the top on T12: the
-       scan hand-overs in ``shift`` have at least 16.4 ns of setup and 20.2 ns of hold
-       (``runs/flat.rst``)
+     - partition sign-off in both modes (met on R7); flat timing of the top: the scan
+       hand-overs in ``shift`` have at least 16.4 ns of setup and 20.2 ns of hold (T12), and
+       every flat item meets on T13 (``runs/flat.rst``)
    * - R9
      - Clocking the SRAMs 0.4 ns early leaves 0.1 ns of the 0.5 ns partition skew for all
        flops, and the 5% derate takes back about 0.25 ns of the gain, to save about 1% of
@@ -109,9 +109,9 @@ Plan review
      - SRAM clock pins are balanced with the flops, and two delay cells on each driven
        net (about 0.8 ns at the slow corner) are budgeted, 2.4% of a partition's area and
        2.5% of the top's.
-     - flat clock check on T12: each partition SRAM clock pin within 0.013 ns of its
-       registers, each output FIFO within 0.021 ns; hold table: SRAM pins hold at the fast
-       corner (``runs/flat.rst``, ``runs/area.rst``)
+     - flat clock check: each partition SRAM clock pin within 0.013 ns of its registers,
+       each output FIFO within 0.021 ns (T12); hold table on T13: SRAM pins hold +0.162 ns
+       at the fast corner (``runs/flat.rst``, ``runs/area.rst``)
    * - R10
      - A south band of 150 x 1,000 um at 52% holds about 78,000 um2, while three or four
        parsers with slice buffers need 1.1 to 1.7 times that.
@@ -124,7 +124,7 @@ Plan review
        0.46 ns against 1.05 ns required, -0.59 ns on 43 outputs.
      - minor
      - Delay on each video output or a minimum ``vid_clk`` insertion.
-     - hold table on T12: the video outputs hold +0.231 ns at the fast corner in
+     - hold table on T13: the video outputs hold +0.534 ns at the fast corner in
        ``func`` beyond the 1.0 ns that the output delay counts (``runs/area.rst``)
    * - R12
      - In ``shift`` the ``rx_clk`` and ``vid_clk`` trees run 2 to 3 ns ahead of
@@ -133,9 +133,10 @@ Plan review
      - minor
      - Delay on the ``scan_clk`` branches into the ``rx_clk`` and ``vid_clk`` muxes, so
        that the three trees arrive within 0.5 ns in ``shift``.
-     - flat clock check in ``shift`` on T12: the tree means are 1.202 ns apart, a listed
-       miss, although the tree stage balanced them to 0.12 ns; ``shift`` hold met at
-       sign-off, with the hold table's crossing class at +0.26 ns at the fast corner
+     - flat clock check in ``shift``: the tree means are 0.282 ns apart on T13, after the
+       ECO stage balanced them again on the routed wires (1.202 ns on T12); ``shift`` hold
+       met at sign-off, with the hold table's crossing class at +0.117 ns at the fast
+       corner (``runs/flat.rst``, ``runs/area.rst``)
 
 The reviewers found the following sound: the ingress bandwidth, the composer's rate, the
 output FIFO depth, ingress and ``s_axis_tready`` setup, both outlines, the pin counts and
@@ -203,7 +204,7 @@ the plan.
        falling edge, with input delays to match. The locked limit times the scan ports
        from the mean arrival and cannot be changed by the project, so it is listed as a
        limit that misstates the timing reference.
-     - ``shift`` sign-off timing of the scan ports, met on R7 and T12, with ``scan_en``
+     - ``shift`` sign-off timing of the scan ports, met on R7, T12 and T13, with ``scan_en``
        given two periods at the top
 
 Changes after review

@@ -326,3 +326,34 @@ Open points
   when a Liberty view changes alone, such as a rebuilt partition view at the top.
 * The channel check enforces the 40 um limit only. The 36 um of plain channels first
   planned is printed beside each channel and is exceeded by 1.8 um by design.
+
+Top, layout T13
+---------------
+
+The checks were run again with commit 19bfacd on T13's routed database and its whole
+sign-off run (``build/so/vdec``, started at 02:00 UTC). The ECO stage now repairs hold
+with 0.10 ns of margin after the ``shift`` trees have been balanced on the routed wires,
+and the tree stage with 0.05 ns in ``shift``.
+
+======================================  ====================================================
+Quantity                                Value
+======================================  ====================================================
+cell area without fill                  498,367 um2
+hold buffers and delay cells            22,892 um2, 4.59% (limit 10%), of which 1,767 um2
+                                        hold buffers and 21,125 um2 delay cells
+utilization                             8.1% of the core less the partitions and FIFOs
+channels                                3 x 37.80 um, under 40 um
+worst current density                   55.81% of the Metal1 limit, TopMetal1 1.02%
+======================================  ====================================================
+
+Hold table, worst slack in ns with the mode that gave it:
+
+======  ===============  ==============  ==============  ==============  ==============  ==============
+Corner  domain crossing  SRAM pin        scan shift      port            other           port vid_*
+======  ===============  ==============  ==============  ==============  ==============  ==============
+slow    +0.328 (shift)   +0.459 (func)   +0.282 (func)   +0.386 (func)   +0.396 (func)   +2.521 (shift)
+typ     +0.247 (shift)   +0.267 (shift)  +0.145 (func)   +0.341 (shift)  +0.237 (func)   +1.348 (shift)
+fast    +0.117 (shift)   +0.162 (func)   +0.055 (func)   +0.226 (shift)  +0.107 (func)   +0.534 (func)
+======  ===============  ==============  ==============  ==============  ==============  ==============
+
+Every check on T13 passes.

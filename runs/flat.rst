@@ -272,3 +272,28 @@ trees to within 0.12 ns by its own estimate (``runs/top_routing.rst``). The like
 not yet traced, is that the ``scan_clk`` buffers in front of the muxes carry no clock in
 ``func``, so the later repairs are free to rebuild them; the delay cells themselves are
 kept.
+
+Layout T13
+----------
+
+T13 balances the ``shift`` trees again after routing (``runs/top_routing.rst``). Its
+checks ran at commit 19bfacd on T13's netlist, built in a scratch folder and then moved
+unchanged to ``build/vdec``, with the SPEF of a sign-off run with ``--only`` on the same
+layout (``make flat-timing flat-clocks`` with ``SIGNOFF_DIR`` pointing at that run).
+
+=================  =============  =============
+Mode and corner    Worst setup    Worst hold
+=================  =============  =============
+func, slow         +0.165 ns      +0.267 ns
+func, typical      +3.393 ns      +0.139 ns
+func, fast         +3.922 ns      +0.055 ns
+shift, slow        +0.481 ns      +0.267 ns
+shift, typical     +1.213 ns      +0.139 ns
+shift, fast        +1.693 ns      +0.037 ns
+=================  =============  =============
+
+Every timing item passes. Of the clock items one is missed: the ``core_clk`` skew over
+the block is 1.031 ns against 0.7 ns. The top's own 3,632 sinks span 0.875 ns (2.108 ns
+at ``u_ofifo_ctrl0/guard[1]`` to 2.983 ns at ``u_composer/pixel_word[20]``), and the
+partitions' sinks reach 3.139 ns. In ``shift`` the tree means are 4.609 ns (``core_clk``),
+4.327 ns (``rx_clk``) and 4.446 ns (``vid_clk``), 0.282 ns apart against 0.5 ns.

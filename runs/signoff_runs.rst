@@ -1,10 +1,11 @@
 Whole sign-off runs
 ===================
 
-Each level had one whole run of the sign-off command on its last layout, with
-``--record`` and eight jobs: the partition on R7 (``make signoff-stripe``, output in
-``build/so/vdec_stripe``, started at 23:15 UTC) and the top on T12 (``signoff run
-signoff/vdec.toml``, output in ``build/so/vdec``, started at 00:21 UTC). The decks ran
+Each level had a whole run of the sign-off command on its last layout, with ``--record``:
+the partition on R7 (``make signoff-stripe``, output in ``build/so/vdec_stripe``, started
+at 23:15 UTC) and the top on T13 (``signoff run signoff/vdec.toml``, output in
+``build/so/vdec``, started at 02:00 UTC). The top's earlier layout T12 had a whole run of
+its own (00:21 UTC), kept below. The decks ran
 as at a release, without the kit's extra rules (``[decks] extra_rules = false``), because
 the extra rules had not ended after an hour on the partition alone. Density was not
 checked, since the layouts carry no metal fill. The verdict lines of each run are kept in
@@ -76,3 +77,22 @@ ready. It had found the crossing fault S1, two exceptions that matched no path a
 scan inputs timed against the wrong clock in ``func``, and it had failed gatesim at the
 top because the partitions ran as RTL from random start states, where an assertion of
 ``pixel_pack`` fires before reset has acted.
+
+Top, T13
+--------
+
+T13 balances the ``shift`` trees after routing, widens the top's straps over the
+partitions and repairs hold with smaller margins (``runs/top_routing.rst``). Against T12
+the run fixes the static drop (0.33% on VDD and 0.31% on VSS, from 1.504%), with setup
++0.451 ns, hold +0.067 ns and 260.9 mW. It took 51 minutes and reported
+``ir`` as failed only because the T12 row for that item was still in ``signoff/pending``
+when it started, and the row has since been removed. Everything else is as on T12:
+timing, layout, power and gate-level checks pass, ``equiv``, ``rtl`` and ``placement``
+stay open on their ``tool:`` rows, and ``levels`` and ``mutants`` are open or failed for
+the same reasons.
+
+A clean checkout of b411375 ran ``make signoff`` from the RTL while T13 was signed off.
+It rebuilt the partition with a DEF equal byte for byte to R7's and the top with one
+equal to T12's, and the partition's
+whole run gave the same figures (25 checks pass, ``lock`` was not applicable in that
+checkout, ``mutants`` and ``rtl`` open).

@@ -179,3 +179,11 @@ Open items
   simulated.
 - The reset runs hold every input idle. A reset in the middle of traffic is left to the
   bench's reset cases.
+
+Layout T13
+----------
+
+On the routed top T13 (commit 19bfacd), ``make scan-shift-top`` traced and shifted all
+eight chains, 4,440 to 4,453 flops each, with no mismatch in 14,445 shift cycles (63.7 s
+of simulation), and ``make reset-x-top-netlist`` passed with every control output known
+after reset.

@@ -5,9 +5,10 @@ The top ``vdec`` was taken from placement through scan stitching, the clock tree
 global and detailed routing, an ECO stage and GDS with the same stage scripts as the
 partition (``make top-gds``), reading the partition as a macro through the abstract and
 timing views of its routed database (run R7). Every run was made at four threads. Layout
-run T12 is the last of them: the RTL of 5a58c68, the flow and constraints of b7b4168,
-written at 00:19 UTC. The earlier layouts were overwritten; their figures below come from
-their own reports and sign-off runs with ``--only``.
+run T13 is the last of them: the RTL of 5a58c68 and the flow and constraints of 19bfacd,
+written at 01:50 UTC. T12 (flow of b7b4168, 00:19 UTC) had a whole sign-off run of its
+own; the earlier layouts were overwritten, and their figures below come from their own
+reports and sign-off runs with ``--only``.
 
 .. image:: ../doc/images/vdec_routed.png
    :width: 600
@@ -36,7 +37,7 @@ been written with extraction that never reached the timer (1.20 to 1.68 ns); the
 stage now hands the extracted wires to the timer.
 
 =====================  ===================================================================
-Clock (T12)            Tree builder, slow corner
+Clock (T12, T13)       Tree builder, slow corner
 =====================  ===================================================================
 ``core_clk``           3,636 sinks, 1.09 ns (partition pins) to 3.44 ns (top flops)
 ``rx_clk``             603 sinks, 1.19 to 1.25 ns
@@ -56,6 +57,20 @@ were delayed::
     u_clock_reset/u_core_mux/u_cell/A1 core_clk 2.978 -> 4.134, 6 delay cells
     u_clock_reset/u_rx_mux/u_cell/A1 rx_clk 1.323 -> 4.014, 14 delay cells
     u_clock_reset/u_vid_mux/u_cell/A1 vid_clk 4.117 -> 4.117, 0 delay cells
+
+On T12 the flat clock check found the three trees 1.2 ns apart in ``shift`` after
+routing, although the tree stage had balanced them to 0.12 ns: the estimated wires read
+the long ``scan_clk`` branches far slower than the routed ones. The ECO stage now
+balances the trees again on the extracted wires, and the ``scan_clk`` buffers and nets in
+front of the muxes are kept from later repairs. On T13::
+
+    latest tree mean 4.237
+    u_clock_reset/u_core_mux/u_cell/A1 core_clk 3.906 -> 4.119, 1 delay cells
+    u_clock_reset/u_rx_mux/u_cell/A1 rx_clk 4.237 -> 4.237, 0 delay cells
+    u_clock_reset/u_vid_mux/u_cell/A1 vid_clk 2.963 -> 4.186, 6 delay cells
+
+and the flat check reads the tree means 0.282 ns apart at the slow corner
+(``runs/flat.rst``).
 
 Reset and scan enable nets
 --------------------------
@@ -104,6 +119,26 @@ inputs timed against ``core_clk`` while every chain begins on an ``rx_clk`` flop
 ``scan_in`` is now timed against ``rx_clk`` in ``func``, and two exceptions that matched
 no path were dropped.
 
-The flow's own figures on T12 after fill: setup +1.071 ns, hold +0.157 ns, 31,629 cells
-without fill, hold buffers 2.10% and delay cells 1.95% of the cell area after the tree.
-The whole sign-off run on T12 is in ``runs/signoff_runs.rst``.
+On T12 the hold repair took 11.31% of the top's cell area, most of it delay cells at
+scan data pins: the ECO stage repaired hold with 0.15 ns of margin in both modes, and
+the tree stage with 0.25 ns in ``shift``, on paths between trees that were still 1.2 ns
+apart. With the trees balanced after routing, 0.05 ns at the tree stage and 0.10 ns in
+the ECO stage, T13 takes 4.59%, and sign-off hold still meets.
+
+The top's static drop on VDD was 1.504% on T12, against 1.5%. The supply enters the top's
+TopMetal1 straps only in the two strips, and the straps over each partition, 2.2 um
+wide like the partition's own pins, carried its 58 mW 1.25 mm to its centre. They are
+now 10 um wide, and the drop is 0.33% on T13.
+
+==========================================  ==============  ==============
+Figure                                      T12             T13
+==========================================  ==============  ==============
+flow's setup and hold after fill            +1.071, +0.157  +1.023, +0.101
+cells without fill                          31,629          28,712
+hold buffers and delay cells                11.31%          4.59%
+static drop on VDD                          1.504%          0.33%
+``shift`` tree means apart, flat            1.202 ns        0.282 ns
+flat timing, worst hold                     -0.074 ns       +0.037 ns
+==========================================  ==============  ==============
+
+The whole sign-off runs on T12 and T13 are in ``runs/signoff_runs.rst``.

@@ -31,34 +31,36 @@ integration notes. Run records are in `runs/`.
 ## Targets and results
 
 Layout run R7 is the routed partition that the flow wrote at 23:21 UTC with the flow of
-commit ff0ffb2, and layout run T12 the routed top that the flow wrote at 00:19 UTC with
-the RTL of 5a58c68 and the flow of b7b4168 (`runs/runs.csv`). Sign-off figures come from
+commit ff0ffb2, and layout run T13 the routed top that the flow wrote at 01:50 UTC with
+the RTL of 5a58c68 and the flow of 19bfacd (`runs/runs.csv`). Sign-off figures come from
 the whole run on each (`runs/signoff_runs.rst`), at the slow corner with 5% OCV unless
-named; the other figures name their record.
+named; the other figures name their record. `make signoff` from a clean checkout of
+b411375 rebuilt the partition and the top with DEFs equal byte for byte to R7's and to
+the earlier top layout T12's, and the partition's sign-off gave the same figures.
 
 | Target | Required | Measured | Run, record |
 |---|---|---|---|
 | stream decoded | 1080p60 4:2:2 10-bit, LeGall 5/3 or 9/7, depth up to 3, at least 2:1 | LeGall 5/3 at depth 1 only; the five other pairs are dropped with `vid_error` | `model/history_map.py`, `model/store_map.py`, bench run `wavelets` |
-| line time on the workload (`bench_line_cycles`) | at most 1,525 core cycles | 1,400, on a 1920 x 128 LeGall 5/3 depth-1 picture at 2:1 (the 9/7 depth-3 picture of the workload is dropped) | sign-off on R7 and T12 |
-| bench | self-checking, bit-exact against the reference model | every run passes at both levels | sign-off on R7 and T12 |
+| line time on the workload (`bench_line_cycles`) | at most 1,525 core cycles | 1,400, on a 1920 x 128 LeGall 5/3 depth-1 picture at 2:1 (the 9/7 depth-3 picture of the workload is dropped) | sign-off on R7 and T13 |
+| bench | self-checking, bit-exact against the reference model | every run passes at both levels | sign-off on R7 and T13 |
 | coverage | 90% of lines and branches | top 98.2% / 96.5%, partition 98.7% / 98.0% | `runs/ver.rst` |
-| mutants | 26 of 30, and 14 of 20 in control logic | **top 22 of 30** and 18 of 20, **partition 25 of 30** and 17 of 20 | sign-off on R7 and T12, `runs/ver.rst` |
-| setup, both modes, every corner | met | partition +0.444 ns, top +0.619 ns | sign-off on R7 and T12 |
-| hold, both modes, every corner | met | partition +0.080 ns, top +0.119 ns | sign-off on R7 and T12 |
-| flat timing across the hierarchy | met in both modes at three corners | all met but one hold of **-0.074 ns** (`vid_data[33]`, `shift`, fast) | T12, `runs/flat.rst` |
-| `core_clk` insertion | 2.4 ns to a partition pin, 2.7 ns inside, 5.1 ns to any sink | 0.94 to 1.02 ns, 2.07 ns, 3.10 ns | T12, `runs/flat.rst` |
-| `core_clk` skew | 0.5 ns in a partition, 0.7 ns over the block | 0.333 ns; **0.999 ns over the block** | T12, `runs/flat.rst` |
-| `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | 1.11 and 1.35 ns, 0.09 and 0.21 ns | T12, `runs/flat.rst` |
-| trees in `shift` | within 0.5 ns | **1.202 ns apart** (0.12 ns by the tree stage's own estimate) | T12, `runs/flat.rst` |
-| hold buffers and delay cells | at most 10% of standard-cell area a level | partition 1.13%, **top 11.31%** | R7, T12, `runs/area.rst` |
-| hold table per level, corner and path class | delivered | every class met at both levels; video outputs +0.231 ns at the fast corner | R7, T12, `runs/area.rst` |
-| utilization, channels | 52% planned; channels under 40 um | partition 49.0%; channels 37.8 um | R7, T12, `runs/area.rst` |
-| static IR drop | 1.5% a level, 3% in all | partition met; **top 1.504% on VDD** | sign-off on R7 and T12 |
-| grid currents within the LEF's DC limits | met | worst 55% of a Metal1 limit at either level, vias read per cut | `runs/area.rst` |
-| scan | eight chains, every one shifts | every chain of both routed levels shifts its pattern with no mismatch | `runs/sim.rst` |
+| mutants | 26 of 30, and 14 of 20 in control logic | **top 22 of 30** and 18 of 20, **partition 25 of 30** and 17 of 20 | sign-off on R7 and T13, `runs/ver.rst` |
+| setup, both modes, every corner | met | partition +0.444 ns, top +0.451 ns | sign-off on R7 and T13 |
+| hold, both modes, every corner | met | partition +0.080 ns, top +0.067 ns | sign-off on R7 and T13 |
+| flat timing across the hierarchy | met in both modes at three corners | met: worst setup +0.165 ns, worst hold +0.037 ns (`shift`, fast) | T13, `runs/flat.rst` |
+| `core_clk` insertion | 2.4 ns to a partition pin, 2.7 ns inside, 5.1 ns to any sink | 0.94 to 1.03 ns, 2.08 ns, 3.14 ns | T13, `runs/flat.rst` |
+| `core_clk` skew | 0.5 ns in a partition, 0.7 ns over the block | 0.333 ns; **1.031 ns over the block** | T13, `runs/flat.rst` |
+| `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | 1.12 and 1.33 ns, 0.09 and 0.21 ns | T13, `runs/flat.rst` |
+| trees in `shift` | within 0.5 ns | 0.282 ns apart | T13, `runs/flat.rst` |
+| hold buffers and delay cells | at most 10% of standard-cell area a level | partition 1.13%, top 4.59% | R7, T13, `runs/area.rst` |
+| hold table per level, corner and path class | delivered | every class met at both levels; at the top, fast corner: crossing +0.117 ns, SRAM pin +0.162 ns, scan shift +0.055 ns, port +0.226 ns, video outputs +0.534 ns | R7, T13, `runs/area.rst` |
+| utilization, channels | 52% planned; channels under 40 um | partition 49.0%; channels 37.8 um | R7, T13, `runs/area.rst` |
+| static IR drop | 1.5% a level, 3% in all | partition 0.54%; top 0.33% | sign-off on R7 and T13 |
+| grid currents within the LEF's DC limits | met | worst 55.8% of a Metal1 limit at either level, vias read per cut | `runs/area.rst` |
+| scan | eight chains, every one shifts | every chain of both routed levels shifts its pattern with no mismatch | R7, T13, `runs/sim.rst` |
 | control outputs after reset | known | known at both levels, RTL and routed netlists | `runs/sim.rst` |
-| cells and SRAMs | about 84,000 cells, 20 SRAMs | 56,199 a routed partition and 31,629 at the routed top (about 256,000 in all), 20 SRAMs | R7, T12 |
-| sign-off | SIGNOFF PASS at every level | partition 26 checks pass, `rtl` and `mutants` open; top 24 checks pass, `ir` and `levels` fail, `mutants` open, `equiv`, `rtl` and `placement` open on `tool:` rows | R7, T12, `runs/signoff_runs.rst` |
+| cells and SRAMs | about 84,000 cells, 20 SRAMs | 56,199 a routed partition and 28,712 at the routed top (about 254,000 in all), 20 SRAMs | R7, T13 |
+| sign-off | SIGNOFF PASS at every level | partition: 26 checks pass, `rtl` and `mutants` open; top: 25 checks pass (`ir` among them, reported failed only on a stale pending row), `mutants` and `levels` open, and `equiv`, `rtl` and `placement` open on `tool:` rows | R7, T13, `runs/signoff_runs.rst` |
 
 ## Closed and open
 
@@ -82,13 +84,8 @@ Open, each with its figure in `signoff/pending`:
 - Mutants: the top catches 22 of 30 and the partition 25 of 30, against 26. The
   survivors and the reason for each are in *Sevillana-VDEC verification*, section
   "Mutants".
-- The top's static IR drop on VDD is 1.504% against 1.5%, where the sign-off draws each
-  partition's own power at its centre.
-- The top's hold buffers and delay cells take 11.31% of its cell area against 10%, most
-  of them at scan data pins after the hold repair that follows routing.
-- Flat timing: the `core_clk` skew over the block is 0.999 ns against 0.7 ns, the three
-  trees in `shift` are 1.202 ns apart against 0.5 ns, and one video output misses hold in
-  `shift` at the fast corner by 0.074 ns.
+- The `core_clk` skew over the block is 1.031 ns against 0.7 ns: the top's own sinks
+  span 0.875 ns and arrive ahead of the partitions' flops.
 - The partition's sign-off run predates the top's last RTL change, which leaves the
   partition unchanged, so the top's `levels` check fails.
 - Three items stay open because the sign-off command cannot serve the design (rows that
