@@ -91,8 +91,11 @@ timing, layout, power and gate-level checks pass, ``equiv``, ``rtl`` and ``place
 stay open on their ``tool:`` rows, and ``levels`` and ``mutants`` are open or failed for
 the same reasons.
 
-A clean checkout of b411375 ran ``make signoff`` from the RTL while T13 was signed off.
-It rebuilt the partition with a DEF equal byte for byte to R7's and the top with one
-equal to T12's, and the partition's
-whole run gave the same figures (25 checks pass, ``lock`` was not applicable in that
-checkout, ``mutants`` and ``rtl`` open).
+A clean checkout of b411375 ran ``make signoff`` from the RTL while T13 was signed off,
+in 112 minutes. It rebuilt the partition with a DEF equal byte for byte to R7's and the
+top with one equal to T12's. The partition's whole run gave R7's figures (25 checks pass,
+``lock`` was not applicable in that checkout, ``mutants`` and ``rtl`` open), and the
+top's T12's (23 pass; ``mutants``, ``equiv``, ``rtl``, ``placement``, ``ir`` and
+``levels`` open on their rows of that commit). Of the project's checks, scan shift, the
+four-state reset runs, the hold table, utilization and current density passed, and flat
+timing, flat clocks and hold area failed as they did on T12, before the changes of T13.
