@@ -36,8 +36,9 @@ the RTL of 5a58c68 and the flow of 19bfacd (`runs/runs.csv`). Sign-off figures c
 the whole run on each (`runs/signoff_runs.rst`), at the slow corner with 5% OCV unless
 named; the other figures name their record. `make signoff` from a clean checkout of
 b411375 ran in 112 minutes: it rebuilt the partition and the top with DEFs equal byte for
-byte to R7's and to the earlier top layout T12's, and its sign-off runs and checks gave
-their results. T13's changes were built with the same make targets.
+byte to R7's and to the earlier top layout T12's, and its sign-off runs and project
+checks gave the results of R7 and T12 (`runs/signoff_runs.rst`). T13's changes were built
+with the same make targets.
 
 | Target | Required | Measured | Run, record |
 |---|---|---|---|
