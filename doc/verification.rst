@@ -201,6 +201,10 @@ truncated        pass    643 us     2.5 s      643 us     1.8 s      one error p
 shapes           pass                          574 us     1.4 s      3 of 3 pictures complete, two error pulses
 ===============  ======  =========  =========  =========  =========  ==============================================
 
+The long-code picture added to the ``corrupt`` case since this table was made lengthens
+the ``corrupt`` and ``vid_slow`` runs to 442.6 us simulated; their rows give the earlier
+figures.
+
 The eleven runs took 32.2 s before, and four more checks made while the machine was more
 heavily loaded gave 33.5, 36.8, 37.1 and 38.7 s. The twelve runs of this revision took
 35.6 s in the check of the table, with a load average of about 10 on the machine, and 41.6
