@@ -17,9 +17,8 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.025 [all_outputs]
 
-# tester ports, against the mean register arrival
-source /opt/signoff/sdc.tcl
-set tester [at_mean_arrival scan_clk]
+# tester ports, against the scan_clk pin where the tester sits
+set tester [list -clock scan_clk]
 
 # the tester changes every input on the falling edge, because the tree's insertion would let a change
 # after the rising edge at the pin reach the first flops ahead of their own clock edge
@@ -34,12 +33,15 @@ set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
 set_multicycle_path 2 -setup -from [get_ports scan_en]
 set_multicycle_path 1 -hold -from [get_ports scan_en]
 
+# functional ports, which the tester also drives and samples on scan_clk, against the mean register arrival
+source /opt/signoff/sdc.tcl
+set register_mean [at_mean_arrival scan_clk]
 set functional_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$tester -clock_fall -max 16.0 $functional_inputs
-set_input_delay {*}$tester -clock_fall -min 1.0 $functional_inputs
+set_input_delay {*}$register_mean -clock_fall -max 16.0 $functional_inputs
+set_input_delay {*}$register_mean -clock_fall -min 1.0 $functional_inputs
 set functional_outputs [get_ports {s_axis_tready vid_data[*] vid_valid vid_frame vid_line vid_error}]
-set_output_delay {*}$tester -max 16.0 $functional_outputs
-set_output_delay {*}$tester -min 0.0 $functional_outputs
+set_output_delay {*}$register_mean -max 16.0 $functional_outputs
+set_output_delay {*}$register_mean -min 0.0 $functional_outputs
 
 # resets
 # the raw resets stay asynchronous in shift, so keep the same bound

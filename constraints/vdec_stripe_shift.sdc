@@ -18,18 +18,19 @@ set_case_analysis 1 [get_ports scan_mode]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.025 [all_outputs]
 
-# scan segments, against the mean register arrival
+# scan segments, against the clock pin as at the top's tester ports
+# each segment ends in a lockup latch that opens on the falling edge, so scan_in changes
+# after the falling edge and arrives by 65% of the period, and scan_out is due at 65%
+set segment [list -clock scan_clk]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$segment -clock_fall -max 6.0 $scan_inputs
+set_input_delay {*}$segment -clock_fall -min 1.0 $scan_inputs
+set_output_delay {*}$segment -max 14.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$segment -min 0.0 [get_ports {scan_out[*]}]
+
+# registered ports, half the period on each side of the mean register arrival
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
-
-# each segment ends in a lockup latch that opens on the falling edge, so scan_in arrives at 60% and scan_out is due at 60%
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$tester -max 24.0 $scan_inputs
-set_input_delay {*}$tester -min 1.0 $scan_inputs
-set_output_delay {*}$tester -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$tester -min 0.0 [get_ports {scan_out[*]}]
-
-# registered ports, half the period on each side
 set registered_inputs [get_ports {cfg_* slc_valid slc_data[*] slc_first slc_last slc_pic slc_x[*] slc_y[*] slc_qindex[*] slc_ylen[*] slc_len[*] slc_abort dc_in_valid dc_in_data[*] dc_out_ready pix_ready}]
 set_input_delay {*}$tester -max 20.0 $registered_inputs
 set_input_delay {*}$tester -min 0.0 $registered_inputs

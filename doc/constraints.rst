@@ -60,7 +60,10 @@ Top-level port budgets
 
 The ingress and video budgets count from the clock pin (plain ``-clock``), because the
 stream receiver and the SDI formatter are timed to the clock at the block boundary. The
-``shift`` budgets count from the mean register arrival through ``at_mean_arrival``.
+scan ports' ``shift`` budgets count from the ``scan_clk`` pin as well, because the tester
+sits at the pins and is timed to the clock there. The functional ports, which the tester
+also drives and samples in ``shift``, count from the mean register arrival through
+``at_mean_arrival``.
 
 ============================================  ======  ============  ========  ========  ========================
 Ports                                         Mode    Clock         Min (ns)  Max (ns)  Reference
@@ -68,8 +71,10 @@ Ports                                         Mode    Clock         Min (ns)  Ma
 ``s_axis_tdata``, ``_tvalid``, ``_tlast``     func    ``rx_clk``    0.8       10.4      clock pin
 ``s_axis_tready`` (output)                    func    ``rx_clk``    0.0       10.4      clock pin
 ``vid_*`` (outputs)                           func    ``vid_clk``   -1.0      6.1       clock pin
-``scan_in``, ``scan_en``, ``s_axis_*``        shift   ``scan_clk``  1.0       16.0      mean arrival, falling edge
-``scan_out``, ``s_axis_tready``, ``vid_*``    shift   ``scan_clk``  0.0       16.0      mean arrival
+``scan_in``, ``scan_en``                      shift   ``scan_clk``  1.0       16.0      clock pin, falling edge
+``scan_out``                                  shift   ``scan_clk``  0.0       16.0      clock pin
+``s_axis_tdata``, ``_tvalid``, ``_tlast``     shift   ``scan_clk``  1.0       16.0      mean arrival, falling edge
+``s_axis_tready``, ``vid_*``                  shift   ``scan_clk``  0.0       16.0      mean arrival
 ============================================  ======  ============  ========  ========  ========================
 
 A minimum output delay of -1.0 ns on ``vid_*`` is the formatter's 1.0 ns hold.
@@ -83,9 +88,10 @@ In ``shift`` the tester changes every input on the falling edge of ``scan_clk``,
 input delays are given with ``-clock_fall``. Counted from the rising edge, a change 1.0 ns
 after the edge at the pin would reach the first flops about 4 ns before the clock does,
 because the insertion is about 5 ns. From the falling edge the earliest change is at
-21 ns, and the latest (36 ns) leaves the first flop 40 - 36 - 1.2 = 2.8 ns. That is
-enough for ``scan_in``, which meets one flop near the port, but not for ``scan_en``, which
-must cross the whole die to about 3,600 flops of the top and the four partitions. The
+21 ns, and the latest (36 ns) leaves the first flop its own insertion plus
+40 - 36 - 1.2 = 2.8 ns. That is enough for ``scan_in``, which meets one flop near the port,
+but not for ``scan_en``, which must cross the whole die to about 3,600 flops of the top and
+the four partitions. The
 tester changes ``scan_en`` only between the shift and capture phases and leaves one idle
 ``scan_clk`` period after each change, so the top's shift constraints give the paths from
 ``scan_en`` two periods for setup and keep hold at the same edge. The scan shift
@@ -96,8 +102,9 @@ Partition port budgets
 
 Every ``cfg_``, ``slc_``, ``dc_`` and ``pix_`` port is registered on both sides of the boundary,
 so each side gets half the period. The ``dc_`` ports join neighbouring partitions directly,
-so there the two halves are the two partitions' own. The budgets count from the mean register arrival and
-stand in ``signoff/vdec_stripe.toml`` as percentages of the period.
+so there the two halves are the two partitions' own. These budgets count from the mean register arrival.
+The scan ports count in ``shift`` from the partition's clock pin, as the tester's ports do at the top.
+All stand in ``signoff/vdec_stripe.toml`` as percentages of the period.
 
 ===============================  ======  ====================  ====================
 Ports                            Mode    Input min / max       Output min / max
@@ -106,27 +113,32 @@ Ports                            Mode    Input min / max       Output min / max
 ``pix_*``
 ``cfg_*``, ``slc_*``, ``dc_*``,  shift   0.0 / 20.0 ns (50%)   0.0 / 20.0 ns (50%)
 ``pix_*``
-``scan_in``, ``scan_en``         shift   1.0 / 24.0 ns (60%)
-``scan_out``                     shift                         0.0 / 16.0 ns (40%)
+``scan_in``, ``scan_en``         shift   21.0 / 26.0 ns (65%)
+``scan_out``                     shift                         0.0 / 14.0 ns (35%)
 ``scan_in``                      func    0.243 / 5.825 ns      cut by a false path
 ``scan_out``                     func                          0.0 / 3.883 ns, cut
 ===============================  ======  ====================  ====================
 
 Each scan segment ends in a lockup latch that opens on the falling edge, so the scan
-ports are half-period paths. The latch changes ``scan_out`` at about 20.5 ns, and the
-output delay of 40% requires it by 40 - 16 - 1.2 = 22.8 ns. The next partition's
-``scan_in`` then arrives by 24 ns, which leaves 14.8 ns inside it.
+ports are half-period paths. In ``shift`` they count from the partition's clock pin, and
+the inputs are given with ``-clock_fall`` (1.0 and 6.0 ns after the falling edge, so 21.0
+and 26.0 ns after the rising one). The latch changes ``scan_out`` at about 20 ns plus the
+partition's insertion of about 2.4 ns, and the output delay of 35% requires it by
+40 - 14 - 1.2 = 24.8 ns. The next partition's ``scan_in`` then arrives by 26 ns, which
+leaves about 15 ns inside it before its flops' edge at 40 ns plus their insertion.
 
 The top delivers ``scan_en`` after its own tree, at up to 36 ns plus that tree, which is
-later than the 24 ns that the partition budget assumes. The partition budget is kept at
-60% so that its own tree is built to a reachable target, and the whole ``scan_en`` path
+later than the 26 ns that the partition budget assumes. The partition budget is kept at
+65% so that its own tree is built to a reachable target, and the whole ``scan_en`` path
 is judged by flat timing at the top.
 
 Exceptions
 ----------
 
-Every exception has its reason in a comment right above it. No multicycle path and no
-false path inside one clock is used, so none needs a proof.
+Every exception has its reason in a comment right above it. Four lie inside one clock,
+and each has its proof or its testbench assertion, given after the table: the false paths
+from ``scan_in``, to ``scan_out`` and through the partitions' ``scan_out`` pins in
+``func``, and the multicycle from ``scan_en`` in ``shift``.
 
 .. list-table::
    :header-rows: 1

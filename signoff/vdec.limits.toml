@@ -51,10 +51,11 @@ output_ns = [-1.0, 6.1]
 against = "pin"
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_*"                 # the tester is timed from scan_clk at the pins
 modes = ["shift"]
 input_ns = [1.0, 16.0]
 output_ns = [0.0, 16.0]
+against = "pin"
 
 [[timing.port]]
 name = "*"

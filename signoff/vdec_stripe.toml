@@ -25,11 +25,19 @@ sdc = ["constraints/vdec_stripe_func.sdc"]
 name = "shift"
 sdc = ["constraints/vdec_stripe_shift.sdc"]
 
-# scan segments end in a lockup latch that opens on the falling edge, so they are half-period paths,
-# and func keeps the same shares under its false paths
+# scan segments end in a lockup latch that opens on the falling edge, so they are half-period paths
+# counted from the clock pin, as the tester's ports at the top
 [[timing.port]]
 name = ["scan_*"]
-modes = ["func", "shift"]
+modes = ["shift"]
+input_pct = [2.5, 65]
+output_pct = [0, 35]
+against = "pin"
+
+# func keeps shares of its own period under its false paths
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
 input_pct = [2.5, 60]
 output_pct = [0, 40]
 
