@@ -67,7 +67,7 @@ def read_lefs(paths):
                         layers[words[1]] = {"type": None, "limit": None, "table": None}
                         order.append(words[1])
                 elif key == "VIA" and len(stack) == 1:
-                    vias[words[1]] = {"cuts": 0, "boxes": {}}
+                    vias[words[1]] = {"cuts": 0, "cut_area": 0.0, "boxes": {}}
                 elif key == "MACRO":
                     macros[words[1]] = {"size": None, "class": None, "pins": defaultdict(list), "uses": {}}
                 continue
@@ -91,6 +91,7 @@ def read_lefs(paths):
                     box = tuple(float(value) for value in words[1:5])
                     if layers.get(shape_layer, {}).get("type") == "CUT":
                         vias[name]["cuts"] += 1
+                        vias[name]["cut_area"] += (box[2] - box[0]) * (box[3] - box[1])
                     vias[name]["boxes"].setdefault(shape_layer, []).append(box)
             elif context == ["MACRO"]:
                 if key == "SIZE":
@@ -204,7 +205,9 @@ def read_def_via(statement, scale, layers, local_vias):
             raise Unreadable(f"via {name} does not join two metal layers through cuts")
         order = list(layers)
         metals.sort(key=order.index)
-        local_vias[name] = {"cuts": cuts, "layers": metals, "boxes": dict(boxes)}
+        cut_area = sum((box[2] - box[0]) * (box[3] - box[1]) for layer, found in boxes.items()
+                       if layers.get(layer, {}).get("type") == "CUT" for box in found)
+        local_vias[name] = {"cuts": cuts, "cut_area": cut_area, "layers": metals, "boxes": dict(boxes)}
         return
 
     if "ROWCOL" not in fields:
@@ -221,6 +224,7 @@ def read_def_via(statement, scale, layers, local_vias):
     half_y = (rows * cut_y + (rows - 1) * space_y) / 2
     local_vias[name] = {
         "cuts": rows * cols,
+        "cut_area": rows * cols * cut_x * cut_y,
         "layers": [bottom, top],
         "boxes": {bottom: [(offset_x - half_x - bottom_x, offset_y - half_y - bottom_y,
                             offset_x + half_x + bottom_x, offset_y + half_y + bottom_y)],
@@ -352,13 +356,11 @@ def routing_limit(layer, width):
     return None if layer["limit"] is None else layer["limit"] * width
 
 
-def cut_limit(layer, cuts):
-    """Allowed current in mA of a via, from the LEF's figure taken per cut."""
-    # each via is allowed the LEF figure once per cut. read per um2 of cut area, as LEF
-    # also defines a cut layer's density, Via1 to Via4 would be about 28 times tighter
+def cut_limit(layer, via):
+    """Allowed current in mA of a via, from the LEF's density per um2 of cut area."""
     if layer["table"] or layer["limit"] is None:
         return None
-    return layer["limit"] * cuts
+    return layer["limit"] * via["cut_area"]
 
 
 def wire_limit(grid, layers, layer, x0, y0, x1, y1):
@@ -392,7 +394,7 @@ def via_limit(grid, layers, cut, x0, y0, x1, y1):
                 found = via
                 break
         if found:
-            return cut_limit(layers[cut], found["cuts"]), False
+            return cut_limit(layers[cut], found), False
     nearest = None
     for x, y in ((x0, y0), (x1, y1)):
         for index in grid.near(x, y):
@@ -402,7 +404,7 @@ def via_limit(grid, layers, cut, x0, y0, x1, y1):
                 nearest = (distance, via)
     if nearest is None:
         return None, False
-    return cut_limit(layers[cut], nearest[1]["cuts"]), True
+    return cut_limit(layers[cut], nearest[1]), True
 
 
 def main():

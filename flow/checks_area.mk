@@ -127,8 +127,9 @@ current-density-bad:
 	@$(PYTHON) checks/current_density.py --def $(AREA_CASES)/grid_def.txt --lef $(TECH_LEF) \
 	  VDD=$(AREA_CASES)/VDD.current.csv > $(AREA_BAD)/current_density.txt; test $$? -eq 1
 	@grep -q '^FAIL  Metal1 .* 1 over the limit' $(AREA_BAD)/current_density.txt
+	@grep -q '^FAIL  Via1 .* (0.6000 of 0.0722 mA, .*1 over the limit' $(AREA_BAD)/current_density.txt
 	@grep -q '^FAIL  GatPoly .* none matched to a limit' $(AREA_BAD)/current_density.txt
-	@test $$(grep -c '^PASS' $(AREA_BAD)/current_density.txt) -eq 2
-	@echo "current-density-bad: failed as planted, one Metal1 segment at 136% and a layer without a limit"
+	@test $$(grep -c '^PASS' $(AREA_BAD)/current_density.txt) -eq 1
+	@echo "current-density-bad: failed as planted, one Metal1 segment at 136%, a five-cut Via1 at 831% of its cut area's limit and a layer without a limit"
 
 area-bad: hold-area-bad hold-table-bad utilization-bad current-density-bad

@@ -269,11 +269,29 @@ Current limits
 
 The technology LEF gives one ``DCCURRENTDENSITY AVERAGE`` value per layer, with no width
 table and no temperature. Routing layers are read in mA per um of width: Metal1 1.0,
-Metal2 to Metal5 2.0, TopMetal1 15 and TopMetal2 16. Cut layers are read per cut: Via1 to
-Via4 0.4 mA, TopVia1 1.4 mA and TopVia2 10 mA. Read as mA per um2 of cut area, which LEF
-also allows, Via1 to Via4 would be about 28 times tighter, and the worst stack of the
-partition (0.284 mA through five cuts) would be about four times over. This reading must
-be confirmed against the kit's layout rules.
+Metal2 to Metal5 2.0, TopMetal1 15 and TopMetal2 16. Cut layers are read in mA per um2 of
+cut area, as the LEF/DEF reference defines the figure for a cut layer: Via1 to Via4 0.4,
+TopVia1 1.4 and TopVia2 10. A five-cut Via1 of 0.19 um cuts may so carry 0.0722 mA. The
+kit's layout rules are a PDF that could not be read as text on this machine, so no kit
+document settled a reading per cut. The tables above were first drawn per cut, which
+allows 28 times as much on Via1 to Via4.
+
+Read per um2, the grids of both present layouts miss on Via1 to Via4, with every metal
+segment still within its limit (``make current-density``, check of the sign-off currents
+of R7 and T13):
+
+=========  =============================  ==============  ==============================  ==============
+Level      Worst via stack                Stacks over     Where                           TopVia1
+=========  =============================  ==============  ==============================  ==============
+partition  0.284 of 0.0722 mA (393%)      100 of 6,881    rows beside the SRAM stack's    57.5%
+                                                          south and north halos
+top        0.125 of 0.0722 mA (174%)      33 of 10,084    strips                          25.4%
+=========  =============================  ==============  ==============================  ==============
+
+The median partition stack carries 0.010 mA. The stacks over the limit lie in the rows at
+y = 415 to 430 um and 2,294 to 2,298 um, next to the SRAM stack, where the rows under
+the halos have no stack of their own. The grid is rebuilt with the memory plan of the
+whole envelope, and the check then runs on the new layouts.
 
 Each row of the current file is matched to the layout that sign-off solved. A segment on
 one layer takes the width of the widest supply shape that holds both its nodes (a wire of
