@@ -1,6 +1,10 @@
 include = "signoff/vdec.limits.toml"
 design = "design.json"
 
+# the partition's netlist that the top's gate-level runs read; an earlier stage serves runs that stop before gates
+[vars]
+stripe_model = "build/vdec_stripe/final.v"
+
 [files]
 synth = "build/vdec/synth.v"
 def = "build/vdec/final.def"
@@ -42,7 +46,7 @@ lef = "build/vdec_stripe/abstract/vdec_stripe.lef"
 gds = "build/vdec_stripe/final.gds"
 report = "build/so/vdec_stripe/report.json"
 # the routed netlist, so that the top's gate-level runs are gates throughout
-model = "build/vdec_stripe/final.v"
+model = "$stripe_model"
 lib = { slow = "build/vdec_stripe/abstract/vdec_stripe_slow.lib", typical = "build/vdec_stripe/abstract/vdec_stripe_typ.lib", fast = "build/vdec_stripe/abstract/vdec_stripe_fast.lib" }
 
 [[macro]]
@@ -84,10 +88,10 @@ from = ["*memory*"]
 reason = "a fifo word is read only after the synchronized write pointer has passed it, so it is stable when sampled"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_stripe0/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement; stitching moves the first partition's scan_in pins from the scan_in ports to the top's lockup latches, and inside the partition they reach only scan inputs that scan_en = 0 closes"
 
 [[allow]]
 what = "latch"
