@@ -311,5 +311,12 @@ signoff: signoff-stripe signoff-top
 	  else echo "FAIL $$check" | tee -a $(SIGNOFF_DIR)/checks.txt; fi; \
 	done
 
+# hand-off views of both levels from their routed databases, with the hold table
+include flow/views.mk
+.PHONY: views
+views: $(VIEW_FILES) views-hold
+	@$(foreach level,$(VIEW_LEVELS),$(PYTHON) $(FLOW_DIR)/check_views.py $(VIEWS_DIR)/$(level) \
+	  --corners $(VIEW_CORNERS) --sdc $($(level)_VIEW_SDC) &&) true
+
 # continuous integration, after the flow so that all stays the default goal
 include flow/ci.mk
