@@ -117,5 +117,29 @@ foreach pin [all_registers -clock_pins] {
     puts $out "register\t[instance $pin]\t[name $clock]"
   }
 }
+
+# loads of every buffer and delay cell, so that the area of the hold cells can be
+# put to the class of the pins that they serve
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+    continue
+  }
+  set loads {}
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$term getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [[$load getInst] getName]/[[$load getMTerm] getName]
+      }
+    }
+    foreach port [[$term getNet] getBTerms] {
+      lappend loads [$port getName]
+    }
+  }
+  puts $out "loads\t[$inst getName]\t[join $loads " "]"
+}
 puts $out "end"
 close $out
