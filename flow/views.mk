@@ -35,7 +35,7 @@ $(VIEWS_WORK)/$(1)/source.sha: FORCE
 
 # the hold table is timed on the layout that sign-off exported, which is named as well
 $(VIEWS_DIR)/$(1)/manifest.txt: $(VIEWS_WORK)/$(1)/source.sha
-	@(echo "level $(1)"; echo "commit $$$$(git rev-parse --short HEAD)"; \
+	@(echo "level $(1)"; echo "commit $$$$(git describe --always --dirty)"; \
 	  sha256sum $(call view_database,$(1)) $(call view_def,$(1)) $(SIGNOFF_DIR)/$(1)/layout/final.def \
 	  | sed 's/^/sha256 /') > $$@
 
