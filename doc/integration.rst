@@ -1,40 +1,53 @@
 Sevillana-VDEC integration notes
 ================================
 
-Sevillana-VDEC is delivered as one hard macro, ``vdec``, that contains four placed
-instances of the hardened partition ``vdec_stripe`` and four two-port SRAMs. It takes one
-1.2 V supply and four clocks, and every signal port is on its north or south edge. The
-macro is 6,335.52 x 3,167.64 um, the outline derived at RTL freeze. The
-ports and their behaviour are specified in *Sevillana-VDEC interface* and the design in
-*Sevillana-VDEC implementation plan*.
+Sevillana-VDEC is delivered as one hard macro, ``vdec``, with one 1.2 V supply, four clock
+inputs and all of its signal pins on the north and south edges. It contains four placed
+instances of the hardened partition ``vdec_stripe`` (``u_stripe0`` to ``u_stripe3``, west to
+east) and the four two-port SRAMs of the output FIFOs, and each partition contains four
+single-port SRAMs. The ports and their behaviour are specified in *Sevillana-VDEC
+interface* and the design in *Sevillana-VDEC implementation plan*.
 
-Views
------
+Every figure below names the layout it comes from. T13 is the routed top and R7 the routed
+partition, the two layouts that the README's sign-off figures come from. The block is not
+signed off, and the open items are listed in the README.
 
-``make signoff`` builds the views from a clean checkout. The flow writes them under
-``build/LEVEL/`` (``LEVEL`` is ``vdec`` or ``vdec_stripe``), and sign-off writes the
-netlist and the parasitics that it extracts under ``build/so/LEVEL/``.
+The implementation plan grows the partition's memory until every wavelet and depth fits
+(section "Memories"). The partition's outline, its SRAM count and every figure here that
+depends on them will then change. ``make views`` and the project's checks rebuild the views
+and tables from the new layouts.
 
-======================  =====================================================  ========================
-View                    File                                                   State
-======================  =====================================================  ========================
-layout                  ``build/vdec/final.gds``, the partitions merged in     built (``make top-gds``)
-abstract                top-level LEF                                          no make target yet
-timing, per corner      top-level Liberty                                      no make target yet
-netlist                 ``build/so/vdec/layout/final.v``                       built by sign-off
-parasitics, per corner  ``build/so/vdec/parasitics/CORNER.spef``               built by sign-off
-constraints, ``func``   ``constraints/vdec_func.sdc``                          written
-constraints, ``shift``  ``constraints/vdec_shift.sdc``                         written
-partition abstract      ``build/vdec_stripe/abstract/vdec_stripe.lef``         from the routed database
-partition timing        ``build/vdec_stripe/abstract/vdec_stripe_CORNER.lib``  from the routed database
-======================  =====================================================  ========================
+Outline and pins
+----------------
 
-``CORNER`` stands for the slow (1.08 V, 125 C), typical (1.20 V, 25 C) or fast (1.32 V,
--40 C) corner. Each timing view is written in a session that has only its own corner loaded, so
-that the fast view keeps the fast clock-to-output. The SRAMs' fast view is characterized
-at -55 C, so fast-corner hold at their pins is slightly pessimistic. The partition's views
-are needed only to rebuild the top. They carry the partition's own clock insertion, which
-the top's tree builds against.
+===============  ========================  ========================  ==============================
+Level            Outline                   Core inset (x, y)         Signal pins
+===============  ========================  ========================  ==============================
+``vdec``         6,335.52 x 3,167.64 um    10.08 um, 11.34 um        Metal2, north and south edges
+``vdec_stripe``  1,247.4 x 2,494.8 um      10.08 um, 11.34 um        Metal2 north and south, Metal3
+                                                                     west and east
+===============  ========================  ========================  ==============================
+
+Every signal pin is a 0.2 x 0.72 um shape on the outline. The pins of ``vdec`` lie in two
+groups near the middle of the long edges (T13):
+
+=====  =============================================================  ==================
+Edge   Ports                                                          x range (um)
+=====  =============================================================  ==================
+south  ``s_axis_*``, ``scan_*``, ``core_clk``, ``core_rst_n``,        2,868.5 to 3,467.5
+       ``rx_clk``, ``rx_rst_n``
+north  ``vid_*``, ``vid_clk``, ``vid_rst_n``                          3,095.0 to 3,393.6
+=====  =============================================================  ==================
+
+The abstract closes Metal1 to Metal5 over the whole outline. On TopMetal1 it holds the
+supply straps as pins and, at the top, 800 obstruction shapes of the signal wires that the
+top routes on TopMetal1 (T13). TopVia2 and TopMetal2 are free, and the chip routes over the
+block on TopMetal2 only. The block needs no halo of its own beyond the spacing rules to
+its outline.
+
+Inside the block the partitions stand in a row with 37.8 um channels and 6 um halos, 606.2
+um from the west and east core edges and 151.2 um above the south core edge. The FIFO
+SRAMs in the north strip and the SRAMs inside each partition have 8 um halos.
 
 Supply
 ------
@@ -46,29 +59,97 @@ Net      Value  Connection
 ``VSS``  0 V    TopMetal1 straps
 =======  =====  ============================================================
 
-The block's supply pins are its TopMetal1 straps, which run north to south over the whole
-macro, the partitions included. The block uses no TopMetal2, so the chip's TopMetal2 grid
-crosses the macro and connects to every TopMetal1 strap with TopVia2. The block's static
-drop of 3% (36 mV) is counted from those straps. The chip's own drop comes on top of it.
-The pitch of the chip's TopMetal2 straps over the macro must be agreed, because the
-block's IR analysis takes its sources at those crossings.
+The straps run north to south over the whole block, with ``VDD`` and ``VSS`` alternating
+and each net's straps 75.6 um apart. They are 2.2 um wide, and 10 um wide where they cross the partitions,
+whose own 2.2 um straps lie exactly beneath them. The chip's TopMetal2 grid crosses the
+block and joins every strap with TopVia2. The abstract gives each whole strap as a supply
+pin (T13: 211 ``VDD`` and 226 ``VSS`` shapes), so TopVia2 can land anywhere along it.
+
+The requirements allow 3% of static drop in the block, shared as 1.5% to the top and 1.5%
+to the partition because the drops of the two levels add. Sign-off measured 0.33% (4.0 mV)
+at the top (T13) and 0.54% (6.5 mV) in a partition (R7), 0.87% together. Those figures
+hold the supply ideal at the block's TopMetal1 pins, and at the top the analysis fed the
+straps over the partitions only at their ends in the south and north strips. The drop of
+the chip's TopMetal2 grid, bumps and package above the block therefore adds to them and
+is the chip's own to budget. Sign-off's power analysis gives 260.8 mW for the whole block
+(T13, partitions included), about 217 mA.
 
 Clocks
 ------
 
-============  ================  ===================  ===========================================
+============  ================  ===================  ==================================
 Clock         Source            Frequency            Relation
-============  ================  ===================  ===========================================
+============  ================  ===================  ==================================
 ``core_clk``  chip clock pad    103 MHz              reference of the decoder
 ``rx_clk``    stream receiver   62.5 MHz             asynchronous
-``vid_clk``   studio reference  74.25 or 74.176 MHz  asynchronous, shared with the SDI formatter
-``scan_clk``  tester            25 MHz               used in ``shift`` only
-============  ================  ===================  ===========================================
+``vid_clk``   studio reference  74.25 or 74.176 MHz  asynchronous, shared with the SDI
+                                                     formatter
+``scan_clk``  tester            25 MHz               ``shift`` only, through a mux at
+                                                     the root of each tree
+============  ================  ===================  ==================================
 
-The block builds its own trees. Insertion is up to 5.1 ns for ``core_clk`` and 2.7 ns for
-``rx_clk`` and ``vid_clk`` at the slow corner. The ingress and video budgets below count
-from the block's clock pins, so the chip must deliver ``rx_clk`` and ``vid_clk`` to those
-pins with the same timing that the stream receiver and the SDI formatter see.
+The block builds its own trees from its clock pins, so the chip's tree ends at those pins.
+The table gives the insertion from each pin to the latest sink and the skew over all sinks,
+both midway between early and late arrival, from the flat timing of T13 with its
+partitions (``make flat-clocks``, sign-off parasitics of T13 and R7). The ingress and
+video budgets count from the clock pins, so the chip must deliver ``rx_clk`` and
+``vid_clk`` there with the timing that the stream receiver and the SDI formatter see.
+
+======================================  =========  =========  =========  =============
+Item (T13)                              Slow       Typical    Fast       Limit at slow
+======================================  =========  =========  =========  =============
+``core_clk`` pin to partition pins      0.945 to   0.606 to   0.416 to   2.4 ns
+                                        1.063 ns   0.709 ns   0.503 ns
+partition pin to its sinks              2.076 ns   1.339 ns   0.909 ns   2.7 ns
+skew inside a partition                 0.333 ns   0.231 ns   0.167 ns   0.5 ns
+``core_clk`` insertion                  3.139 ns   2.048 ns   1.413 ns   5.1 ns
+``core_clk`` earliest sink              2.108 ns   1.414 ns   1.006 ns
+``core_clk`` skew over the block        1.031 ns   0.633 ns   0.406 ns   0.7 ns
+``rx_clk`` insertion, skew              1.116,     0.697,     0.462,     2.7, 0.5 ns
+                                        0.086 ns   0.061 ns   0.046 ns
+``vid_clk`` insertion, skew             1.327,     0.855,     0.579,     2.7, 0.5 ns
+                                        0.205 ns   0.180 ns   0.155 ns
+``scan_clk`` insertion, skew            4.869,     3.102,     2.096,
+                                        1.031 ns   0.633 ns   0.467 ns
+``shift`` tree means apart              0.282 ns   0.263 ns   0.272 ns   0.5 ns
+======================================  =========  =========  =========  =============
+
+The ``core_clk`` skew over the block misses its limit at the slow corner, because the
+top's own sinks arrive ahead of the partitions' flops. Insertion is counted from the port
+with the ``sg13g2_buf_4`` that the constraints put in front of it. The Liberty views,
+which are written without that driver, give the same trees as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin (T13, slow, at zero input slew: ``core_clk``
+1.87 to 2.81 ns, ``rx_clk`` 0.95 to 1.05 ns, ``vid_clk`` 0.95 to 1.08 ns, with the 5%
+derates).
+
+Port budgets
+------------
+
+The budgets below are those of ``constraints/vdec_func.sdc`` and
+``constraints/vdec_shift.sdc`` as of commit 0f05f08. Every input is driven by an
+``sg13g2_buf_4`` and every output loaded with 25 fF, so a weaker driver or a heavier load
+at the chip level must be buffered. The partitions' own budgets are in *Sevillana-VDEC
+timing constraints*, section "Partition port budgets".
+
+============================================  ======  ============  ========  ========  ============================
+Ports                                         Mode    Clock         Min (ns)  Max (ns)  Reference
+============================================  ======  ============  ========  ========  ============================
+``s_axis_tdata``, ``_tvalid``, ``_tlast``     func    ``rx_clk``    0.8       10.4      clock pin, rising edge
+``s_axis_tready``                             func    ``rx_clk``    0.0       10.4      clock pin, rising edge
+``vid_*``                                     func    ``vid_clk``   -1.0      6.1       clock pin, rising edge
+``scan_in``, ``scan_en``                      shift   ``scan_clk``  1.0       16.0      clock pin, falling edge
+``scan_out``                                  shift   ``scan_clk``  0.0       16.0      clock pin, rising edge
+``s_axis_tdata``, ``_tvalid``, ``_tlast``     shift   ``scan_clk``  1.0       16.0      mean register arrival,
+                                                                                        falling edge
+``s_axis_tready``, ``vid_*``                  shift   ``scan_clk``  0.0       16.0      mean register arrival
+``core_rst_n``, ``rx_rst_n``, ``vid_rst_n``   both    none                    9.7       maximum delay to the
+                                                                                        synchronizers
+============================================  ======  ============  ========  ========  ============================
+
+Input budgets are input delays and output budgets are output delays. The -1.0 ns on
+``vid_*`` is the SDI formatter's hold of 1.0 ns. The paths from ``scan_en`` have two
+``scan_clk`` periods for setup. In ``func`` the scan ports carry the ``shift`` budgets only
+to have a clock, and false paths cut them.
 
 Resets
 ------
@@ -77,38 +158,169 @@ Resets
 time, in any order, with no clock running. Each is released into its own domain through a
 two-stage synchronizer, and the partitions retime the core reset once more, so a domain
 leaves reset a few cycles of its own clock after the release, and only while that clock
-runs. The resets need no sequencing between them. A reset of one domain alone
-leaves the other two running, with the outcomes given in *Sevillana-VDEC interface*,
-section "Resets". ``s_axis_tready`` is low while ``rx_rst_n`` or ``core_rst_n`` is
-asserted. After a reset of ``core_rst_n`` or ``rx_rst_n``, decoding restarts at the next
-sequence header in the stream.
+runs. The resets need no order between them. A reset of one domain alone leaves the other
+two running, with the outcomes given in *Sevillana-VDEC interface*, section "Resets".
+``s_axis_tready`` is low while ``rx_rst_n`` or ``core_rst_n`` is asserted, and decoding
+restarts at the next sequence header after either.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, all on the south edge. Each
-passes through the top and through ``u_stripe0`` to ``u_stripe3`` from west to east. In
-``shift`` mode ``scan_mode`` is held at 1 for the whole test, the reset pins are held high,
-and ``scan_clk`` clocks every register of the block. The tester changes ``scan_in`` and
-``scan_en`` on the falling edge of ``scan_clk`` and samples ``scan_out`` before the next
-rising edge. In functional operation ``scan_mode`` and ``scan_en`` must be tied low.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, both on the south edge. Each
+chain passes the top's ``rx_clk``, ``vid_clk`` and ``core_clk`` segments in that order,
+then ``u_stripe0`` to ``u_stripe3`` from west to east, and ends on a ``core_clk`` flop of
+the top. A lockup latch (``sg13g2_dllrq_1``, open while the clock is low) ends each of the
+top's three segments and each partition's segment, so a chain passes seven. None of them
+adds a shift cycle.
 
-Port budgets
-------------
+=======  =========================  ==========================  ===========
+Chain    Flops at the top (T13)     Flops in each partition     Length
+                                    (R7)
+=======  =========================  ==========================  ===========
+0        541                        978                         4,453
+1        536                        977                         4,444
+2        534                        978                         4,446
+3        540                        977                         4,448
+4        537                        977                         4,445
+5        535                        978                         4,447
+6        532                        977                         4,440
+7        534                        977                         4,442
+=======  =========================  ==========================  ===========
 
-=====================================================  ============  ================================  ===================================
-Ports                                                  Clock         Budget                            Reference
-=====================================================  ============  ================================  ===================================
-``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``  ``rx_clk``    valid from 0.8 ns to 10.4 ns      clock pin
-``s_axis_tready``                                      ``rx_clk``    output delay 10.4 ns              clock pin
-``vid_*``                                              ``vid_clk``   output delay 6.1 ns, hold 1.0 ns  clock pin
-``scan_in``, ``scan_en``                               ``scan_clk``  input delay 1.0 to 16.0 ns        mean register arrival, falling edge
-``scan_out``                                           ``scan_clk``  output delay 0.0 to 16.0 ns       mean register arrival
-resets                                                 none          bounded by 9.7 ns                 none
-=====================================================  ============  ================================  ===================================
+The counts are those of each level's stitch report, and the scan shift simulation of the
+routed netlists saw the same lengths with no mismatch. In ``shift`` mode ``scan_mode`` is
+held at 1 for the whole test and the reset pins are held high. The tester launches
+``scan_in`` and ``scan_en`` on the falling edge of ``scan_clk`` and samples ``scan_out``
+before the next rising edge. ``scan_en`` changes only between the shift and capture
+phases, and the tester leaves one idle ``scan_clk`` period after each change. In
+functional operation ``scan_mode`` and ``scan_en`` must be tied low.
 
-The budgets assume that every input is driven by an ``sg13g2_buf_4`` and every output
-loaded by 25 fF. A weaker driver or a heavier load at the chip level must be buffered.
+Hold table
+----------
+
+The hold table times each level on the layout and the extracted parasitics of its
+sign-off run, one timer session for each corner and mode with only that corner loaded
+(``make views``, which runs ``checks/hold_table.py``). The layouts that the sign-off runs
+exported differ from the DEFs of R7 and T13 only in the order of their group members. Each hold buffer and
+delay cell is followed through the buffers and hold cells it drives to the pins it serves,
+and counted once, in the first of the classes SRAM pin, port, domain crossing and scan
+shift that one of those pins belongs to. The delay cells on the ``scan_clk`` branches of
+the top's clock muxes count as domain crossing, because they balance the three trees in
+``shift``. The share is of each level's standard-cell area, fill excluded, against a limit
+of 10%.
+
+Hold buffers and delay cells, partition (R7):
+
+==========  ==================  =================  =====  ==================
+Class       Hold buffers (um2)  Delay cells (um2)  Cells  Share of cell area
+==========  ==================  =================  =====  ==================
+SRAM pin    1127                5436               494    0.70%
+port        1301                1807               299    0.33%
+scan shift  414                 367                80     0.08%
+other       15                  96                 8      0.01%
+all         2856                7706               881    1.13%
+==========  ==================  =================  =====  ==================
+
+Hold buffers and delay cells, top (T13):
+
+===============  ==================  =================  =====  ==================
+Class            Hold buffers (um2)  Delay cells (um2)  Cells  Share of cell area
+===============  ==================  =================  =====  ==================
+SRAM pin         292                 6775               464    1.42%
+port             191                 2702               195    0.58%
+domain crossing  58                  931                68     0.20%
+scan shift       802                 2081               243    0.58%
+other            425                 8637               592    1.82%
+all              1767                21125              1562   4.59%
+===============  ==================  =================  =====  ==================
+
+"Other" holds the cells in front of functional pins inside one clock domain, and a few in
+front of logic gates whose endpoints the trace does not follow. Worst hold slack in ns of
+each class, partition (R7):
+
+======  =====  ===============  ========  ==========  ======  ======
+Corner  Mode   domain crossing  SRAM pin  scan shift  port    other
+======  =====  ===============  ========  ==========  ======  ======
+slow    func   none             +0.520    +0.267      +0.301  +0.358
+slow    shift  none             +0.520    +0.267      +0.301  +0.358
+typ     func   none             +0.316    +0.139      +0.158  +0.208
+typ     shift  none             +0.316    +0.139      +0.158  +0.208
+fast    func   none             +0.136    +0.059      +0.066  +0.111
+fast    shift  none             +0.136    +0.059      +0.066  +0.111
+======  =====  ===============  ========  ==========  ======  ======
+
+The partition has one clock in each mode, so it has no crossing, and both modes time the
+same paths against the same hold uncertainty. Top (T13), with the video outputs also on
+their own:
+
+======  =====  ===============  ========  ==========  ======  ======  ==========
+Corner  Mode   domain crossing  SRAM pin  scan shift  port    other   port vid_*
+======  =====  ===============  ========  ==========  ======  ======  ==========
+slow    func   none             +0.459    +0.282      +0.386  +0.396  +3.029
+slow    shift  +0.328           +0.459    +0.282      +0.938  +0.396  +2.521
+typ     func   none             +0.267    +0.145      +0.523  +0.237  +1.408
+typ     shift  +0.247           +0.267    +0.145      +0.459  +0.237  +1.348
+fast    func   none             +0.162    +0.055      +0.534  +0.107  +0.534
+fast    shift  +0.117           +0.162    +0.055      +0.226  +0.107  +0.740
+======  =====  ===============  ========  ==========  ======  ======  ==========
+
+In ``func`` every crossing has its hold check removed, so the top's crossings are the
+``shift`` paths between registers of different functional clocks. Every class holds at
+every corner at both levels. These tables were made at commit 56094cf with the shift
+constraints of commit 0f05f08.
+
+Views
+-----
+
+``make views`` writes every view of both levels into ``build/views/LEVEL/`` from the
+routed databases ``build/LEVEL/final.odb`` and ``final.def`` as they stand, and never
+rebuilds a layout. It then prints each view with its size and fails on one that is
+missing, empty or of another design, or whose database has changed since it was written. Each level's
+``manifest.txt`` gives the commit and the sha256 of the database, its DEF and the sign-off
+layout of the hold table. A whole run with the scripts of commit 56094cf on R7 and T13 took
+1 min 43 s with ``make -j2 THREADS=2``.
+
+=====================  =============================  ===========  ===========
+View                   File                           ``vdec``     ``vdec_stripe``
+                                                      (T13)        (R7)
+=====================  =============================  ===========  ===========
+layout                 ``LEVEL.gds``                  131.6 MB     81.4 MB
+abstract               ``LEVEL.lef``                  137.9 kB     226.1 kB
+netlist                ``LEVEL.v``                    4.5 MB       9.9 MB
+netlist with supplies  ``LEVEL.pg.v``                 5.3 MB       11.6 MB
+timing, per corner     ``LEVEL_CORNER.lib``           273 to       968 to
+                                                      287 kB       988 kB
+parasitics, per        ``LEVEL_CORNER.spef``          50.6 MB      101.6 MB
+corner
+constraints            ``LEVEL_func.sdc``,            4.1, 2.3     2.0, 2.2 kB
+                       ``LEVEL_shift.sdc``            kB
+flat-only exception    ``vdec_func_flat.sdc``         240 B
+hold table             ``hold_table.rst``,            1.5 kB       1.3 kB
+                       ``hold_table.txt``
+=====================  =============================  ===========  ===========
+
+``CORNER`` is ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast`` (1.32 V,
+-40 C).
+
+* The top's GDS merges the four partitions' GDS and the FIFO SRAMs' layout from the kit
+  into T13, and the partition's merges its SRAMs into R7. Record for record, apart from
+  their dates, both equal the GDS that sign-off's DRC and LVS read.
+* The partition's abstract has the same shapes as the one the top was built with. The
+  top's abstract is new.
+* Each timing view is written in a session that has only its own corner loaded, from the
+  ``func`` constraints without their ``set_driving_cell`` lines, on the built tree with
+  the extracted wires. The partition's three views equal the ones the top was built and
+  signed off with. The top's views read the partitions through the partition's views.
+* The netlist with supplies is the one that LVS reads. Both netlists leave out the fill
+  cells, which have no devices.
+* The parasitics are extracted with the kit's extraction rules, which hold one nominal
+  corner, so the three files of a level hold the same extraction. The three files that
+  sign-off writes hold it too, with the capacitance scaled per corner.
+* The constraints are copies of ``constraints/``. They assume a built tree with
+  propagated clocks. The partition's files and the top's ``shift`` file source the
+  sign-off helper ``/opt/signoff/sdc.tcl`` for the mean register arrival, so a timer that
+  reads them needs that file and ``::clock_tree_built`` set to 1. ``vdec_func_flat.sdc``
+  is read after ``vdec_func.sdc`` in flat timing only.
 
 Video output buffering
 ----------------------
@@ -121,12 +333,23 @@ from these bursts. It needs at least one whole line of buffer (960 words of 40 b
 a fixed delay that covers the longest gap it can meet. ``vid_error`` marks pictures that
 were dropped or output with damaged slices.
 
-Not delivered yet
------------------
+Limits of what was checked
+--------------------------
 
-* The top-level abstract and timing views.
-* A sign-off pass at any level. Until then the block is not signed off; the open items
-  are listed with their figures in the README.
-* Deslauriers-Dubuc 9/7 at depth 3 at 2:1, which the partition's memory does not hold.
-  Such pictures are dropped with ``vid_error``, and the throughput figure measured on that
-  configuration is missing.
+* The SRAMs' fast view is characterized at -55 C, not -40 C, so fast-corner hold at their
+  pins is slightly pessimistic.
+* Sign-off ran the DRC decks without their extra rules and on layouts without metal fill.
+  The chip's fill over the block and its density checks are not covered.
+* The timing views are of the ``func`` mode only. The view writer leaves out the
+  exceptions given with ``-through`` or ``-to``, so a view may be tighter than the block.
+* The top's abstract was read back by the router, but no chip-level route over it was
+  tried.
+* The SPEF views come from the flow's own extraction, and sign-off's timing and the hold
+  table from sign-off's, whose slow and fast files scale the capacitance by 1.12 and 0.88.
+  Between sessions of the flow's extraction a few coupling values differ in their last
+  digits.
+* The hold table and the flat clock figures read the standard-cell Liberty of the kit,
+  revision 0.1.4, and sign-off reads revision 0.1.3. On R6 the fast-corner slack differed
+  by about 20 ps (*Flat timing and clock trees* run record).
+* Static drop was analysed by sign-off with ideal sources on the TopMetal1 pins, with no
+  chip grid above them.
