@@ -8,6 +8,9 @@ SYNTH = gatesyn tools/synth.tcl
 # layout: OpenROAD Tcl scripts, one session each
 PNR = laypnr -exit -no_init -threads $(THREADS)
 
+# the router's extraction hands its wires to the timer only when asked to
+EXTRACT_OPTIONS := -for_timing
+
 # the router does not draw, so pictures come from OpenROAD on the DEF
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS)
 
