@@ -13,7 +13,7 @@ source $::env(RC_FILE)
 source $::env(FLOW_DIR)/clock_arrival.tcl
 
 proc limit_violators {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]

@@ -19,7 +19,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read_constraints.tcl
 set_propagated_clock [all_clocks]
 source $::env(RC_FILE)
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 \
   > $reports/10_final_paths.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/10_final_hold.txt

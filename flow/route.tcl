@@ -13,7 +13,7 @@ detailed_route -output_drc $reports/9_route_drc.rpt \
 # timing on the routed wires, with the shift paths and sram margin as before;
 # extraction comes first, since the timer warns on routed nets without it
 source $::env(RC_FILE)
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read_constraints.tcl
 set_propagated_clock [all_clocks]

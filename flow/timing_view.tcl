@@ -8,7 +8,7 @@ if {$::env(ABSTRACT_SOURCE) eq "final"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
 } else {
   read_sdc $::env(VIEW_SDC)
   estimate_parasitics -placement
