@@ -78,7 +78,7 @@ abstract: $(ABSTRACT)/vdec_stripe.lef $(ABSTRACT)/vdec_stripe_slow.lib \
 top-synth: $(TOP)/1_synth.v
 top-place: $(TOP)/5_place.odb
 images: doc/images/vdec_stripe_placed.png doc/images/vdec_placed.png doc/images/vdec_stripe_routed.png \
-  doc/images/vdec_routed.png
+  doc/images/vdec_routed.png doc/images/vdec_layout.png
 
 # environment of every step of one design
 stage_env = DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
@@ -255,6 +255,11 @@ doc/images/%_routed.png: $(BUILD)/%/final.odb $(FLOW_DIR)/image.tcl
 	  IMAGE_DEF=$(BUILD)/$*/final.def $(IMAGE) $(FLOW_DIR)/image.tcl \
 	  > $(BUILD)/$*/logs/image_routed.log 2>&1 || (tail -20 $(BUILD)/$*/logs/image_routed.log; false)
 	@test -s $@ || (echo "$*: no picture written, see $(BUILD)/$*/logs/image_routed.log"; false)
+
+# the README's picture: the merged layout's cells, srams and pins, without wires
+doc/images/vdec_layout.png: $(TOP)/final.gds $(FLOW_DIR)/picture.py
+	@echo "vdec: layout picture"
+	@$(PYTHON) $(FLOW_DIR)/picture.py $< $@ --width 800 --height 400 --sram $(SRAM_SP) --sram $(SRAM_DP)
 
 # one row of runs/runs.csv from the reports of a placed level
 row-%: $(BUILD)/%/5_place.odb
