@@ -17,6 +17,14 @@ run S5), with the RTL default of two parsers, and the top's from run T10 of comm
 .. image:: images/vdec_placed.png
    :width: 480
 
+The routed partition (R7) and the routed top (T13):
+
+.. image:: images/vdec_stripe_routed.png
+   :width: 160
+
+.. image:: images/vdec_routed.png
+   :width: 480
+
 Flow
 ====
 
@@ -46,7 +54,7 @@ Target                 Result
 ``make place``         the partition through detailed placement (also ``place-stripe``)
 ``make abstract``      the partition's LEF and its three timing views
 ``make top-place``     the top through detailed placement, with the partition as a macro
-``make images``        the two pictures in ``doc/images/``
+``make images``        the pictures in ``doc/images/``, the README's from the top's GDS
 ``make parsers``       one synthesis of the partition for each parser count
 ``make congestion-L``  a trial global route of level L, outside the flow's checks
 =====================  ===============================================================

@@ -19,9 +19,7 @@ pulse (see "Open").
 the routed layouts of this RTL are in *Sevillana-VDEC implementation plan*, section
 "Outlines at RTL freeze".
 
-![The top vdec routed, with the four partitions in a row and the output FIFOs above them](doc/images/vdec_routed.png)
-
-![The partition vdec_stripe routed, with its four SRAMs on the west side](doc/images/vdec_stripe_routed.png)
+![The routed top vdec: standard cells in grey, the 20 SRAMs in blue and the signal pins in yellow, with the four partitions in a row and the output FIFOs above them (layout T13, wires and straps hidden)](doc/images/vdec_layout.png)
 
 The specification is in `doc/` (reStructuredText): *Sevillana-VDEC implementation plan*
 (`doc/plan.rst`, with the floorplan, clocking and the derived budgets), the interface,
