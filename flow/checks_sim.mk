@@ -3,6 +3,7 @@
 
 SIM_OUT := $(BUILD)/checks/sim
 SIM_TOP_NETLIST ?= $(TOP)/final.v
+SIM_STRIPE_NETLIST ?= $(STRIPE)/final.v
 
 # cell and memory models, read where the kit keeps them
 SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -21,7 +22,7 @@ SCAN_BAD_CHAIN := 3
 
 scan-shift-stripe:
 	@mkdir -p $(SIM_OUT)
-	@$(call sim_report,$(SCAN_SHIFT) $(SCAN_STRIPE) --netlist $(STRIPE)/final.v --out $(SIM_OUT)/scan_stripe,scan_stripe)
+	@$(call sim_report,$(SCAN_SHIFT) $(SCAN_STRIPE) --netlist $(SIM_STRIPE_NETLIST) --out $(SIM_OUT)/scan_stripe,scan_stripe)
 
 scan-shift-top:
 	@mkdir -p $(SIM_OUT)
@@ -30,7 +31,7 @@ scan-shift-top:
 # a copy of the partition with one flop of one chain bypassed
 scan-shift-bad:
 	@mkdir -p $(SIM_OUT)/scan_bad
-	@$(PYTHON) checks/scan_shift_break.py --netlist $(STRIPE)/final.v --top vdec_stripe --models $(SIM_MODELS) \
+	@$(PYTHON) checks/scan_shift_break.py --netlist $(SIM_STRIPE_NETLIST) --top vdec_stripe --models $(SIM_MODELS) \
 	  --chain $(SCAN_BAD_CHAIN) --out $(SIM_OUT)/scan_bad/vdec_stripe.v
 	@$(SCAN_SHIFT) $(SCAN_STRIPE) --netlist $(SIM_OUT)/scan_bad/vdec_stripe.v --out $(SIM_OUT)/scan_bad \
 	  > $(SIM_OUT)/scan_bad.txt; test $$? -eq 1 \
@@ -42,7 +43,7 @@ scan-shift-bad:
 # scan_en raised half a period before the first scan clock edge
 scan-shift-enable-bad:
 	@mkdir -p $(SIM_OUT)
-	@$(SCAN_SHIFT) $(SCAN_STRIPE) --netlist $(STRIPE)/final.v --enable-lead 10 --out $(SIM_OUT)/scan_enable_bad \
+	@$(SCAN_SHIFT) $(SCAN_STRIPE) --netlist $(SIM_STRIPE_NETLIST) --enable-lead 10 --out $(SIM_OUT)/scan_enable_bad \
 	  > $(SIM_OUT)/scan_enable_bad.txt; test $$? -eq 1 \
 	  && grep -q 'scan_en changed' $(SIM_OUT)/scan_enable_bad/simulation.log \
 	  && echo "scan-shift-enable-bad: the scan_en assertion fails, as planted" \

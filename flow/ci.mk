@@ -2,10 +2,13 @@
 
 CI_DIR := build/ci
 
-# the bench passes, so every landing also draws mutants at both levels; the top's
-# checks follow the partition's routing, since the top names its routed netlist as a model
+# the bench passes, so every landing also draws mutants at both levels; the top reads the
+# partition's abstract, timing views and netlist from the stitched placement, and routing
+# with everything that needs the routed partition is left to make signoff
 CI_JOBS ?= 12
 CI_STRIPE_PLACED ?= build/vdec_stripe/6_stitch.def
+CI_STRIPE_SOURCE ?= 6_stitch
+CI_STRIPE_NETLIST ?= build/vdec_stripe/6_stitch.v
 CI_TOP_SYNTH ?= build/vdec/1_synth.v
 comma := ,
 
@@ -33,7 +36,7 @@ coverage_runs = $(if $(COVERAGE_RUNS),python3 tb/bench_subset.py signoff/$(1).to
 
 COVERAGE = mkdir -p $(COVERAGE_DIR) \
   && $(call coverage_runs,vdec) $(call coverage_runs,vdec_stripe) \
-  signoff run $(call coverage_config,vdec) -j $(CI_JOBS) --only coverage --out $(COVERAGE_DIR)/vdec \
+  signoff run $(call coverage_config,vdec) -D stripe_model=$(CI_STRIPE_NETLIST) -j $(CI_JOBS) --only coverage --out $(COVERAGE_DIR)/vdec \
   && signoff run $(call coverage_config,vdec_stripe) -j $(CI_JOBS) --only coverage --out $(COVERAGE_DIR)/vdec_stripe
 
 # the one-run bench must fail, and on the coverage bar
@@ -54,15 +57,17 @@ ci:
 	@$(call ci_step,place-stripe,$(MAKE) place-stripe stitch)
 	@$(call ci_step,equiv-stripe,$(MAKE) equiv-stripe)
 	@$(call ci_step,early-stripe,signoff run signoff/vdec_stripe.toml --early $(CI_STRIPE_PLACED))
-	@$(call ci_step,abstract-stripe,$(MAKE) abstract)
-	@$(call ci_step,bench-top,signoff run signoff/vdec.toml -j $(CI_JOBS) --only lock$(comma)design$(comma)bench$(comma)mutants)
+	@$(call ci_step,abstract-stripe,$(MAKE) abstract ABSTRACT_SOURCE=$(CI_STRIPE_SOURCE))
+	@$(call ci_step,bench-top,signoff run signoff/vdec.toml -D stripe_model=$(CI_STRIPE_NETLIST) -j $(CI_JOBS) \
+	  --only lock$(comma)design$(comma)bench$(comma)mutants)
 	@$(call ci_step,coverage,$(COVERAGE))
 	@$(call ci_step,coverage-bad,$(COVERAGE_BAD))
-	@$(call ci_step,scan-shift-stripe,$(MAKE) scan-shift-stripe)
+	@$(call ci_step,scan-shift-stripe,$(MAKE) scan-shift-stripe SIM_STRIPE_NETLIST=$(CI_STRIPE_NETLIST))
 	@$(call ci_step,reset-x,$(MAKE) reset-x-stripe reset-x-top)
-	@$(call ci_step,checks-bad,$(MAKE) scan-shift-bad scan-shift-enable-bad reset-x-bad area-bad)
-	@$(call ci_step,synth-top,$(MAKE) top-synth)
-	@$(call ci_step,early-top,signoff run signoff/vdec.toml --early $(CI_TOP_SYNTH))
+	@$(call ci_step,checks-bad,$(MAKE) scan-shift-bad scan-shift-enable-bad reset-x-bad area-bad \
+	  SIM_STRIPE_NETLIST=$(CI_STRIPE_NETLIST))
+	@$(call ci_step,synth-top,$(MAKE) top-synth ABSTRACT_SOURCE=$(CI_STRIPE_SOURCE))
+	@$(call ci_step,early-top,signoff run signoff/vdec.toml -D stripe_model=$(CI_STRIPE_NETLIST) --early $(CI_TOP_SYNTH))
 	@$(call ci_step,targets,$(CHECK_TARGETS))
 	@$(call ci_step,targets-bad,$(CHECK_TARGETS_BAD))
 	@! grep -q '^FAIL' $(CI_DIR)/results
