@@ -99,3 +99,32 @@ top's T12's (23 pass; ``mutants``, ``equiv``, ``rtl``, ``placement``, ``ir`` and
 ``levels`` open on their rows of that commit). Of the project's checks, scan shift, the
 four-state reset runs, the hold table, utilization and current density passed, and flat
 timing, flat clocks and hold area failed as they did on T12, before the changes of T13.
+
+Checks rerun on T13 after the scan-port limits changed
+------------------------------------------------------
+
+The specification's limits now time the scan ports in ``shift`` from the ``scan_clk`` pin.
+With the shift constraints changed to match (commit 0f05f08), ``signoff run --only
+lock,sdc,constrained,exceptions,slack,clocks`` on T13 passed every item: setup +0.451 ns,
+hold +0.067 ns, 24,248 timed endpoints, 20 exceptions. Its ``exceptions`` note names the
+three exceptions inside one clock (``vdec_func.sdc`` line 49, ``vdec_shift.sdc`` lines 33
+and 34), whose proofs are in *Sevillana-VDEC constraints*, section "Exceptions". The
+partition's ``slack`` on R7 with its new shift constraints passed all 39 items.
+
+With the first partition's ``scan_in`` pins held at 0 under ``[[inserted]]`` (the setting
+takes an instance pin as well as a port), ``equiv`` and ``rtl`` on T13 passed every item
+(26 s and 48 s), and their two ``tool:`` rows were removed.
+
+The placement check's legality run (OpenROAD's ``check_placement``) stops on T13 with
+``vector::_M_range_check: __n (which is 705) >= this->size() (which is 170)``. Reduced
+step by step in scratch copies of the sign-off database, it stops the same way with only
+the north strip's cells (no partitions, FIFOs or south-strip cells), with only the
+10,958 north-strip cells that are not fill, and with one cell alone,
+``u_composer/_1392_`` in the first north-strip row (index 703), or ``hold12209`` in the
+last (index 826). With only the macros, or only the south strip's cells, it passes. The
+top's rows stand at 170 distinct heights in two strips, 11.3 to 151.2 um and 2,664.9 to
+3,152.5 um, and the index is the row's place counted from the core's lower edge, so the
+check fails on any cell above the row-less middle of the core. A small floorplan of 28
+rows in two strips with one cell in the upper strip did not stop, so the smallest layout
+that shows the fault is the top's own with that one cell. The flow's ``check_placement``
+after fill, which passes, stands in.
