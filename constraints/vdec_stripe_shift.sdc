@@ -23,8 +23,8 @@ set_load 0.025 [all_outputs]
 # after the falling edge and arrives by 65% of the period, and scan_out is due at 65%
 set segment [list -clock scan_clk]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$segment -clock_fall -max 6.0 $scan_inputs
-set_input_delay {*}$segment -clock_fall -min 1.0 $scan_inputs
+set_input_delay {*}$segment -max 26.0 $scan_inputs
+set_input_delay {*}$segment -min 21.0 $scan_inputs
 set_output_delay {*}$segment -max 14.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$segment -min 0.0 [get_ports {scan_out[*]}]
 

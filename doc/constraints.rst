@@ -121,8 +121,8 @@ Ports                            Mode    Input min / max       Output min / max
 
 Each scan segment ends in a lockup latch that opens on the falling edge, so the scan
 ports are half-period paths. In ``shift`` they count from the partition's clock pin, and
-the inputs are given with ``-clock_fall`` (1.0 and 6.0 ns after the falling edge, so 21.0
-and 26.0 ns after the rising one). The latch changes ``scan_out`` at about 20 ns plus the
+the inputs change no earlier than 1.0 ns after the falling edge and arrive by 26.0 ns, so
+their delays are 21.0 and 26.0 ns after the rising edge. The latch changes ``scan_out`` at about 20 ns plus the
 partition's insertion of about 2.4 ns, and the output delay of 35% requires it by
 40 - 14 - 1.2 = 24.8 ns. The next partition's ``scan_in`` then arrives by 26 ns, which
 leaves about 15 ns inside it before its flops' edge at 40 ns plus their insertion.

@@ -30,7 +30,7 @@ sdc = ["constraints/vdec_stripe_shift.sdc"]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_pct = [2.5, 65]
+input_pct = [52.5, 65]
 output_pct = [0, 35]
 against = "pin"
 
