@@ -2,7 +2,8 @@
 
 CI_DIR := build/ci
 
-# the bench passes, so every landing also draws mutants at both levels; the top reads the
+# the bench passes, so every landing also draws the partition's mutants, where most of the
+# logic lies, and make signoff draws the top's with its whole run; the top reads the
 # partition's abstract, timing views and netlist from the stitched placement, and routing
 # with everything that needs the routed partition is left to make signoff
 CI_JOBS ?= 12
@@ -59,7 +60,7 @@ ci:
 	@$(call ci_step,early-stripe,signoff run signoff/vdec_stripe.toml --early $(CI_STRIPE_PLACED))
 	@$(call ci_step,abstract-stripe,$(MAKE) abstract ABSTRACT_SOURCE=$(CI_STRIPE_SOURCE))
 	@$(call ci_step,bench-top,signoff run signoff/vdec.toml -D stripe_model=$(CI_STRIPE_NETLIST) -j $(CI_JOBS) \
-	  --only lock$(comma)design$(comma)bench$(comma)mutants)
+	  --only lock$(comma)design$(comma)bench)
 	@$(call ci_step,coverage,$(COVERAGE))
 	@$(call ci_step,coverage-bad,$(COVERAGE_BAD))
 	@$(call ci_step,scan-shift-stripe,$(MAKE) scan-shift-stripe SIM_STRIPE_NETLIST=$(CI_STRIPE_NETLIST))
