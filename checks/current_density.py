@@ -383,28 +383,25 @@ def wire_limit(grid, layers, layer, x0, y0, x1, y1):
 
 
 def via_limit(grid, layers, cut, x0, y0, x1, y1):
-    """Allowed current of a via between two nodes: the via whose metal holds a node, else the nearest."""
+    """Allowed current of a via between two nodes and the placed via itself: the via whose
+    metal holds a node, else the nearest."""
     if grid is None:
-        return None, False
-    found = None
+        return None, False, None
     for x, y, side in ((x1, y1, 1), (x0, y0, 0)):
         for index in grid.holding(x, y):
             box, via, centre = grid.boxes[index]
             if box[side] is not None:
-                found = via
-                break
-        if found:
-            return cut_limit(layers[cut], found), False
+                return cut_limit(layers[cut], via), False, (id(via), centre)
     nearest = None
     for x, y in ((x0, y0), (x1, y1)):
         for index in grid.near(x, y):
             box, via, centre = grid.boxes[index]
             distance = math.hypot(centre[0] - x, centre[1] - y)
             if distance <= NEAREST and (nearest is None or distance < nearest[0]):
-                nearest = (distance, via)
+                nearest = (distance, via, centre)
     if nearest is None:
-        return None, False
-    return cut_limit(layers[cut], nearest[1]), True
+        return None, False, None
+    return cut_limit(layers[cut], nearest[1]), True, (id(nearest[1]), nearest[2])
 
 
 def main():
@@ -421,8 +418,8 @@ def main():
         print(f"ERROR {options.layout}: {error}")
         return 2
 
-    # shapes and vias by net, with each via kept once a layer pair by its bottom and top metal
-    grids = {key: Grid(boxes) for key, boxes in wires.items()}
+    # shapes and vias by net, with each via kept once a layer pair by its bottom and top metal;
+    # a via's metal also holds the solver's segments that join its parallel nodes
     via_grids = {}
     for net, placements in placed_vias.items():
         by_pair = defaultdict(list)
@@ -432,11 +429,21 @@ def main():
                 for box in via["boxes"][layer]:
                     moved = (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
                     by_pair[bottom, top].append(((moved, None) if side == 0 else (None, moved), via, (x, y)))
+                    wires[net, layer].append((moved, "via"))
         for pair, entries in by_pair.items():
             via_grids[net, pair] = ViaGrid(entries)
+    grids = {key: Grid(boxes) for key, boxes in wires.items()}
 
     worst = {}
     over = defaultdict(int)
+    via_currents = {}
+
+    def judge(key, current_ma, allowed, net, number):
+        ratio = current_ma / allowed
+        if key not in worst or ratio > worst[key][0]:
+            worst[key] = (ratio, current_ma, allowed, net, number)
+        if ratio > 1.0:
+            over[key] += 1
     rows = defaultdict(int)
     unmatched = defaultdict(int)
     guessed = defaultdict(int)
@@ -467,19 +474,24 @@ def main():
                     if layer0 in order and layer1 in order and order.index(layer1) == order.index(layer0) + 2:
                         cut = order[order.index(layer0) + 1]
                     key = cut or f"{layer0}-{layer1}"
-                    allowed, near = via_limit(via_grids.get((net, (layer0, layer1))), layers, cut, x0, y0, x1, y1) \
-                        if cut else (None, False)
+                    allowed, near, placed = via_limit(via_grids.get((net, (layer0, layer1))), layers, cut,
+                                                      x0, y0, x1, y1) if cut else (None, False, None)
                     guessed[key] += near
                 rows[key] += 1
                 if allowed is None or allowed <= 0:
                     unmatched[key] += 1
                     examples.setdefault(key, f"{net} line {number}: {','.join(row)}")
                     continue
-                ratio = current_ma / allowed
-                if key not in worst or ratio > worst[key][0]:
-                    worst[key] = (ratio, current_ma, allowed, net, number)
-                if ratio > 1.0:
-                    over[key] += 1
+
+                # the solver splits a wide via into parallel nodes, so a via is judged on the sum
+                if layer0 != layer1:
+                    entry = via_currents.setdefault((net, key, placed), [0.0, allowed, number])
+                    entry[0] += current_ma
+                    continue
+                judge(key, current_ma, allowed, net, number)
+
+    for (net, key, placed), (current_ma, allowed, number) in via_currents.items():
+        judge(key, current_ma, allowed, net, number)
 
     if not rows:
         print("ERROR: no segments in the current files")

@@ -1,14 +1,16 @@
 include = "signoff/vdec.limits.toml"
 design = "design.json"
 
-# the partition's netlist that the top's gate-level runs read; an earlier stage serves runs that stop before gates
+# the partition's netlist that the top's gate-level runs read (an earlier stage serves runs that
+# stop before gates), and the top's build folder (a trial layout is judged from its own)
 [vars]
 stripe_model = "build/vdec_stripe/final.v"
+top = "build/vdec"
 
 [files]
-synth = "build/vdec/synth.v"
-def = "build/vdec/final.def"
-gds = "build/vdec/final.gds"
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 # the flow builds on the kit's own technology LEF, whose TopMetal1 via rule the layout uses
 [platform]
