@@ -48,6 +48,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 
+  # the top's own registers are brought up to the partitions' on extracted
+  # wires, before hold is repaired against the new arrivals
+  if {$round == 1 && [info exists leaf_window]} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
+    balance_leaves core_clk $report_file
+  }
+
   # hold on extracted wires, with the scan paths, and at the top also in
   # shift, where the paths between the three trees are timed
   if {$round == 1 && [info exists eco_hold_margin]} {

@@ -83,5 +83,14 @@ set eco_hold_margin 0.1
 # a second round catches the nets that the hold cells of the first lengthened
 set eco_rounds 2
 
+# after routing, nets of the top's own registers and srams that arrive more
+# than the window before the partitions' latest registers get buffers in front
+# of them; sign-off read the top's earliest sinks 0.3 ns later than the flow
+# does, and the partitions' latest 0.26 ns later
+set leaf_window 0.35
+set leaf_blocks {vdec_stripe}
+set leaf_steps 8
+set leaf_delay_cell sg13g2_buf_2
+
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
