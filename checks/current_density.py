@@ -113,17 +113,31 @@ def read_lefs(paths):
     return layers, order, vias, macros
 
 
+ANGLES = {"N": 0, "W": 90, "S": 180, "E": 270, "FN": 0, "FW": 90, "FS": 180, "FE": 270}
+
+
+def turned(x, y, orient):
+    """A point of a macro after its orientation: flipped orientations mirror x first, then
+    every orientation turns counterclockwise by its angle."""
+    if orient.startswith("F"):
+        x = -x
+    for _ in range(ANGLES[orient] // 90):
+        x, y = -y, x
+    return x, y
+
+
 def placed(box, origin, orient, size):
-    """A macro's box in the design, for the orientations a floorplan uses."""
-    x0, y0, x1, y1 = box
-    width, height = size
-    if orient in ("S", "FN"):
-        x0, x1 = width - x1, width - x0
-    if orient in ("S", "FS"):
-        y0, y1 = height - y1, height - y0
-    if orient not in ("N", "S", "FN", "FS"):
+    """A macro's box in the design, in any of the eight orientations."""
+    if orient not in ANGLES:
         raise Unreadable(f"orientation {orient} of a macro is not handled")
-    return (origin[0] + x0, origin[1] + y0, origin[0] + x1, origin[1] + y1)
+    width, height = size
+    corners = [turned(x, y, orient) for x, y in ((0, 0), (width, height))]
+    shift_x = min(x for x, _ in corners)
+    shift_y = min(y for _, y in corners)
+    points = [turned(x, y, orient) for x, y in ((box[0], box[1]), (box[2], box[3]))]
+    xs = [x - shift_x for x, _ in points]
+    ys = [y - shift_y for _, y in points]
+    return (origin[0] + min(xs), origin[1] + min(ys), origin[0] + max(xs), origin[1] + max(ys))
 
 
 def read_def(path, layers, vias, macros):
