@@ -297,3 +297,28 @@ the block is 1.031 ns against 0.7 ns. The top's own 3,632 sinks span 0.875 ns (2
 at ``u_ofifo_ctrl0/guard[1]`` to 2.983 ns at ``u_composer/pixel_word[20]``), and the
 partitions' sinks reach 3.139 ns. In ``shift`` the tree means are 4.609 ns (``core_clk``),
 4.327 ns (``rx_clk``) and 4.446 ns (``vid_clk``), 0.282 ns apart against 0.5 ns.
+
+T14
+---
+
+The checks ran at commit 723fc56 on T14's netlist (``build/s3``, later moved unchanged to
+``build/vdec``), with the SPEF of a sign-off run with ``--only`` on the same layout
+(``make flat-timing flat-clocks BUILD=build/s3 SIGNOFF_DIR=build/so-s3``). Flat timing
+passes all 216 items, and flat clocks all 19.
+
+============================================  ===============  ========  ============
+Item (slow)                                   Figure           Limit     Verdict
+============================================  ===============  ========  ============
+``core_clk`` port to partition pins           0.945-1.063 ns   2.4 ns    met
+skew inside each partition                    0.333 ns         0.5 ns    met
+``core_clk`` port to any sink                 3.139 ns         5.1 ns    met
+``core_clk`` skew over the block              0.454 ns         0.7 ns    met
+top's own 3,632 sinks                         2.704-2.980 ns
+``rx_clk`` insertion, skew                    1.116, 0.086 ns  2.7, 0.5  met
+``vid_clk`` insertion, skew                   1.323, 0.205 ns  2.7, 0.5  met
+``scan_clk`` tree means apart in ``shift``    0.296 ns         0.5 ns    met
+============================================  ===============  ========  ============
+
+At the typical corner the block skew is 0.336 ns (0.469 ns on the first trial with the
+output FIFOs left out), and the earliest sinks are now the partitions' own registers
+(``runs/top_routing.rst``, section "T14").

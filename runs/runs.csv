@@ -32,3 +32,4 @@ R6,c31d0c9,vdec_stripe,routed,56018,,,0.055,0.000,0.082,0,3,"scan input buffers 
 R7,ff0ffb2,vdec_stripe,routed,56199,937842,49.0,0.444,0.000,0.080,0,0,"Metal1 kept 0.1 um off the SRAM edges, views from the routed database, ECO stage; whole sign-off: 26 checks pass, drc clean, mutants and rtl open; runs/signoff_runs.rst"
 T12,b7b4168,vdec,routed,31629,536880,8.8,0.619,0.000,0.119,0,0,"RTL of 5a58c68; scan stitched through three domains and the partitions, shift trees balanced, reset and scan_en nets rebuilt, ECO hold in both modes; whole sign-off: 24 checks pass, ir 1.504% against 1.5%, equiv and rtl 8 rewired scan_in pins, placement legality crashed, levels and mutants open; runs/signoff_runs.rst"
 T13,19bfacd,vdec,routed,28712,498367,8.1,0.451,0.000,0.067,0,0,"T12 plus shift trees balanced again after routing, 10 um straps over the partitions, smaller hold margins; hold cells 4.59%, ir 0.33%, flat timing met, flat shift trees 0.28 ns apart; whole sign-off: 25 checks pass, equiv, rtl and placement open on tool rows, levels and mutants open; runs/signoff_runs.rst"
+T14,723fc56,vdec,routed,29698,507635,8.3,0.665,0.000,0.081,0,0,"T13's routed database through the ECO stage again, with the top's own registers and SRAMs brought up to the partitions' after routing (990 leaf delay buffers); flat core_clk skew 0.454 ns, hold cells 4.54%; whole sign-off: 27 checks pass, record renewed, mutants, placement (tool) and levels open; built in a scratch folder; runs/top_routing.rst"

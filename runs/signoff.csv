@@ -5,12 +5,12 @@ vdec,core_area_um2,1.98616e+07
 vdec,die_area_um2,2.00686e+07
 vdec,excepted_endpoints,8952
 vdec,exceptions,20
-vdec,hold_slack_ns,0.067207
+vdec,hold_slack_ns,0.081422
 vdec,max_delays_ns,9.7
 vdec,multicycles,3
 vdec,period_ns,9.708
 vdec,power_mw,260.846
-vdec,setup_slack_ns,0.450611
+vdec,setup_slack_ns,0.665209
 vdec,synth_cells,19975
 vdec,timed_endpoints,24248
 vdec,wire_length_um,3.51089e+06

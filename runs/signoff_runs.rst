@@ -128,3 +128,15 @@ check fails on any cell above the row-less middle of the core. A small floorplan
 rows in two strips with one cell in the upper strip did not stop, so the smallest layout
 that shows the fault is the top's own with that one cell. The flow's ``check_placement``
 after fill, which passes, stands in.
+
+Top, T14
+--------
+
+T14 takes T13's routed database through the ECO stage again with the top's own sinks
+brought up to the partitions' (``runs/top_routing.rst``). The whole run, with the
+partition's R7 run as its macro's report, passed 27 checks: timing (setup +0.665 ns, hold
++0.081 ns), electrical, clocks, layout, drc, lvs, ir, power (263.5 mW), gatesim, equiv
+and rtl among them. ``record`` failed only on the setup slack that had moved by more than
+2% of the period, and the figures were renewed with ``--record``. ``mutants`` (22 of 30),
+``placement`` (the legality run's own fault) and ``levels`` (the partition's run is open)
+stay open. It took 56 minutes at ``-j 6``.

@@ -142,3 +142,45 @@ flat timing, worst hold                     -0.074 ns       +0.037 ns
 ==========================================  ==============  ==============
 
 The whole sign-off runs on T12 and T13 are in ``runs/signoff_runs.rst``.
+
+T14: the top's sinks brought up to the partitions'
+--------------------------------------------------
+
+Flat timing of T13 missed one clock item: the ``core_clk`` skew over the block was 1.031 ns
+against 0.7 ns. The partitions' registers arrive at 2.75 to 3.14 ns at the slow corner,
+within 0.333 ns of each other, while the top's own 3,632 sinks spanned 2.108 to 2.983 ns.
+The tree stage balances the top's sinks to the partitions' pins plus the tree inside them,
+which their timing views give, and on estimated wires it put the top's registers at about
+3.1 ns. On routed and extracted wires the top's long branches read faster, and the flat
+run with sign-off's parasitics put its earliest sinks 0.3 ns and more ahead of where the
+tree stage had them.
+
+The ECO stage now measures the latest register arrival with the partitions' inner tree
+(``report_clock_latency -include_internal_latency``) on extracted wires, and gives every
+clock net of the top whose registers or SRAM clock pins arrive more than 0.35 ns before it
+buffers in front of those sinks (``balance_leaves`` in ``flow/clock_arrival.tcl``), before
+hold is repaired. The partitions' own pins are left alone. A first trial with a window of
+0.40 ns and the FIFO SRAMs left out reached 0.724 ns, with the output FIFOs' clock pins the
+earliest sinks at 2.415 ns.
+
+T14 is T13's routed database taken through the ECO, fill and stream stages again with
+that change, in a scratch folder (``build/s3``). The ECO stage delayed 452 nets with 990
+buffers.
+
+==========================================  ==============  ==============
+Figure                                      T13             T14
+==========================================  ==============  ==============
+``core_clk`` skew over the block, flat      1.031 ns        0.454 ns
+top's own sinks, flat, slow                 2.108-2.983 ns  2.704-2.980 ns
+sign-off setup, hold                        +0.451, +0.067  +0.665, +0.081
+hold buffers and delay cells                4.59%           4.54%
+cells without fill                          28,712          29,698
+flat timing                                 met             met (216 items)
+``shift`` tree means apart, flat            0.282 ns        0.296 ns
+==========================================  ==============  ==============
+
+The whole sign-off run on T14 passed 27 checks; ``record`` failed only because setup had
+moved by more than 2% of the period, and the figures were then renewed with ``--record``.
+``mutants`` (22 of 30), ``placement`` (the check's own fault) and ``levels`` stay open as on
+T13. The via stacks of the top's strips still miss the per-area current limit, 174% at
+worst on 21 stacks, because the grid was not changed.
