@@ -34,10 +34,8 @@ def sequence_of(pictures, header_each=False):
 
 
 def case_workload():
-    # the dropped picture is coded at 8:1 because its bytes are only discarded
-    dropped = PictureSettings(1920, 128, DD97, 3, slice_bytes_numerator=80)
-    decoded = PictureSettings(1920, 128, LEGALL, 1)
-    return sequence_of([(dropped, 1, True, None), (decoded, 4, True, None)]), {"first_line_row4": 32}
+    settings = PictureSettings(1920, 128, DD97, 3)
+    return sequence_of([(settings, 4, True, None)]), {"first_line_row4": 32}
 
 
 def case_workload_legall():
@@ -46,25 +44,23 @@ def case_workload_legall():
 
 
 def case_paced():
-    settings = PictureSettings(1920, 24, LEGALL, 1)
+    settings = PictureSettings(1920, 24, DD97, 3)
     return sequence_of([(settings, 2, True, None)]), {}
 
 
 def case_wavelets():
-    pictures = []
-    for seed, (wavelet, depth) in enumerate([(LEGALL, 1), (LEGALL, 2), (LEGALL, 3),
-                                             (DD97, 1), (DD97, 2), (DD97, 3)]):
-        # dropped pictures at 8:1, which quarters their share of the bench time
-        rate = 320 if (wavelet, depth) in vc2.SUPPORTED_TRANSFORMS else 80
-        settings = PictureSettings(1920, 16, wavelet, depth, slice_bytes_numerator=rate)
-        pictures.append((settings, 10 + seed, False, None))
+    # every step changes the wavelet, and the last picture's pair follows it in config_change
+    sizes = [(1920, 16, LEGALL, 1), (1920, 16, DD97, 2), (1920, 16, LEGALL, 3), (1920, 16, DD97, 1),
+             (1920, 16, LEGALL, 2), (96, 24, DD97, 3)]
+    pictures = [(PictureSettings(width, height, wavelet, depth), 10 + index, False, None)
+                for index, (width, height, wavelet, depth) in enumerate(sizes)]
     return sequence_of(pictures), {}
 
 
 def case_chroma():
     pictures = [
-        (PictureSettings(1920, 16, LEGALL, 1), 20, True, None),
-        (PictureSettings(1920, 16, LEGALL, 1, quant_matrix=[1, 3, 3, 6]), 21, True, None),
+        (PictureSettings(1920, 24, DD97, 3), 20, True, None),
+        (PictureSettings(1920, 24, DD97, 3, quant_matrix=[1, 3, 3, 6, 8, 2, 5, 4, 10, 1]), 21, True, None),
     ]
     return sequence_of(pictures), {}
 
@@ -73,14 +69,14 @@ def case_config_change():
     # the optional fields of the sequence headers take every form, presets and custom values
     pictures = [
         (PictureSettings(1920, 16, LEGALL, 1, sequence_fields={"colour": (None, 1, None)}), 30, True, None),
-        (PictureSettings(960, 16, LEGALL, 1, quant_matrix=[2, 1, 1, 3],
+        (PictureSettings(960, 16, LEGALL, 3, quant_matrix=[2, 1, 1, 3, 4, 4, 1, 6, 6, 2],
                          base_format=encoder.BASE_FORMAT_CUSTOM), 31, True, None),
-        (PictureSettings(480, 16, DD97, 1), 32, False, None),
-        (PictureSettings(1440, 16, LEGALL, 1, slice_bytes_numerator=1100, slice_bytes_denominator=4,
-                         quant_matrix=[3, 0, 1, 6],
+        (PictureSettings(480, 24, DD97, 3), 32, False, None),
+        (PictureSettings(1440, 16, DD97, 2, slice_bytes_numerator=1100, slice_bytes_denominator=4,
+                         quant_matrix=[3, 0, 1, 6, 2, 2, 5],
                          sequence_fields={"frame_rate": 3, "aspect": 0, "clean_area": False,
                                           "signal_range": 3, "colour": (1, None, 2)}), 33, True, None),
-        (PictureSettings(480, 24, LEGALL, 1,
+        (PictureSettings(480, 24, DD97, 1,
                          sequence_fields={"frame_rate": 0, "aspect": 2, "signal_range": 5, "colour": 2}),
          34, False, None),
     ]
@@ -91,7 +87,7 @@ def case_resets():
     # narrow pictures shorten the reset runs, pictures 1 and 3 reach stripe 3 when the first
     # events abort them, and the last two use every stripe after a reset
     widths = [960, 1536, 960, 1536, 1920, 1920]
-    pictures = [(PictureSettings(width, 16, LEGALL, 1), 40 + index, index % 2 == 0, None)
+    pictures = [(PictureSettings(width, 16, DD97, 3), 40 + index, index % 2 == 0, None)
                 for index, width in enumerate(widths)]
     return sequence_of(pictures, header_each=True), {}
 
@@ -104,7 +100,7 @@ def case_corrupt():
 
 
 def case_truncated():
-    settings = PictureSettings(1920, 16, LEGALL, 1)
+    settings = PictureSettings(1920, 24, DD97, 3)
     return sequence_of([(settings, 60, True, 0.5), (settings, 61, False, None)]), {}
 
 
@@ -185,15 +181,15 @@ def case_units():
 
 
 CASE_LIST = [
-    ("workload", case_workload, "1920 x 128, 9/7 depth 3 then LeGall depth 1"),
+    ("workload", case_workload, "1920 x 128, 9/7 depth 3, one picture"),
     ("workload_legall", case_workload_legall, "1920 x 128, LeGall depth 1, one picture"),
-    ("paced", case_paced, "1920 x 24, LeGall depth 1, one picture"),
-    ("wavelets", case_wavelets, "1920 x 16, LeGall then 9/7, depths 1 to 3"),
-    ("chroma", case_chroma, "1920 x 16, LeGall depth 1, two matrices"),
-    ("config_change", case_config_change, "1920 x 16 to 480 x 24, one 9/7 picture"),
-    ("resets", case_resets, "960 to 1920 x 16, LeGall depth 1, six pictures"),
+    ("paced", case_paced, "1920 x 24, 9/7 depth 3, one picture"),
+    ("wavelets", case_wavelets, "1920 x 16 and 96 x 24, five pairs, then 9/7 depth 3"),
+    ("chroma", case_chroma, "1920 x 24, 9/7 depth 3, two matrices"),
+    ("config_change", case_config_change, "1920 x 16 to 480 x 24, five pairs"),
+    ("resets", case_resets, "960 to 1920 x 16, 9/7 depth 3, six pictures"),
     ("corrupt", case_corrupt, "1920 x 16 and 96 x 32, bad slices, long codes"),
-    ("truncated", case_truncated, "1920 x 16, LeGall depth 1, cut then whole"),
+    ("truncated", case_truncated, "1920 x 24, 9/7 depth 3, cut then whole"),
     ("shapes", case_shapes, "96 and 288 x 16, 96 x 136, LeGall depth 1"),
     ("saturation", case_saturation, "1920 x 16, LeGall depth 1, two pictures"),
     ("units", case_units, "1920 x 16, LeGall depth 1, other data units"),
@@ -204,50 +200,60 @@ Every slice is 32 x 8 pixels and 320 bytes (2:1) unless stated. Pictures are
 synthetic: gradients, bars, a patch of hashed noise in every stripe, and in some
 pictures chroma stripes across x = 480, 960 and 1440. Every stream but ``units``
 starts with a sequence header, and every stream ends with an end of sequence unit.
-Every decoded picture is LeGall 5/3 depth 1.
+Pictures of both wavelets at depths 1 to 3 are decoded. The dropped pictures are those
+outside the specification, which ``shapes`` and ``units`` hold: asymmetric transforms and
+a high-quality picture.
 
-``workload`` holds two 1920 x 128 pictures under one sequence header. The first is the
-throughput picture of the plan (9/7 depth 3), which is outside the envelope and is
-expected as one error and no video words. Its slices are 80 bytes (8:1) because its
-bytes are only discarded. The second is LeGall 5/3 depth 1 at 2:1, and the line time
-of the workload run is measured on it because 9/7 depth 3 cannot be decoded.
-``first_line_row4`` counts lines of this decoded picture. ``workload_legall`` holds the
-LeGall picture alone for the unit runs of the front end and is not a bench run.
+A picture of a given wavelet and depth is at least as tall as the vertical reach of the
+pair (2, 4 and 8 lines for LeGall 5/3 at depths 1 to 3, and 4, 10 and 22 for 9/7),
+except in ``resets``, where the 16-line 9/7 depth 3 pictures keep the reset runs short.
 
-``wavelets`` holds LeGall 5/3 at depths 1, 2 and 3 and 9/7 at depths 1, 2 and 3,
-one picture each, in one sequence. Only the first picture is decoded. The five
-dropped pictures have slices of 80 bytes (8:1).
+``workload`` is the throughput picture of the plan: 1920 x 128 in 9/7 at depth 3 with
+chroma stripes, under one sequence header. ``first_line_row4`` counts its lines.
+``workload_legall`` holds a LeGall 5/3 depth 1 picture of the same size for the unit runs
+of the front end and is not a bench run.
 
-``chroma`` has chroma stripes in both pictures. The first picture uses the default
-matrix and the second the custom matrix 1, 3, 3, 6.
+``paced`` holds one 9/7 depth 3 picture with chroma stripes.
 
-``config_change`` has a sequence header before every picture. The pictures are
-1920 x 16 with the default matrix, 960 x 16 with the custom matrix 2, 1, 1, 3 and a
-sequence header built on base video format 0, 480 x 16 in 9/7 depth 1 (dropped),
-1440 x 16 with the custom matrix 3, 0, 1, 6 and slices of 1100/4 bytes, and 480 x 24
-with the default matrix. The optional fields of the sequence headers take both forms:
-the frame rate and the pixel aspect ratio as a preset and as a custom value, the clean
-area given and left out, the signal range as presets 3 and 5 and as custom excursions,
-and the color specification as preset 2 and as custom primaries, matrix and transfer
-function, each given in one header and left out in another.
+``wavelets`` holds one picture of each pair in one sequence, and the wavelet changes at
+every picture: LeGall 5/3 depth 1, 9/7 depth 2, LeGall 5/3 depth 3, 9/7 depth 1 and
+LeGall 5/3 depth 2, each 1920 x 16, then 9/7 depth 3 at 96 x 24 under a new sequence
+header. Every pair is followed by another. The 9/7 depth 3 picture is followed by 9/7
+depth 2 in ``config_change``.
+
+``chroma`` has chroma stripes in two 9/7 depth 3 pictures. The first uses the default
+matrix and the second the custom matrix 1, 3, 3, 6, 8, 2, 5, 4, 10, 1.
+
+``config_change`` has a sequence header before every picture, and the wavelet, depth,
+size or matrix changes at each one. The pictures are 1920 x 16 in LeGall 5/3 depth 1 with
+the default matrix, 960 x 16 in LeGall 5/3 depth 3 with the custom matrix 2, 1, 1, 3, 4,
+4, 1, 6, 6, 2 and a sequence header built on base video format 0, 480 x 24 in 9/7 depth 3,
+1440 x 16 in 9/7 depth 2 with the custom matrix 3, 0, 1, 6, 2, 2, 5 and slices of 1100/4
+bytes, and 480 x 24 in 9/7 depth 1 with the default matrix. The optional fields of the
+sequence headers take both forms: the frame rate and the pixel aspect ratio as a preset
+and as a custom value, the clean area given and left out, the signal range as presets 3
+and 5 and as custom excursions, and the color specification as preset 2 and as custom
+primaries, matrix and transfer function, each given in one header and left out in
+another.
 
 ``resets`` has a sequence header before each of its six pictures, so that decoding
-can restart after a reset between any two pictures. Pictures 0 and 2 are 960 pixels
-wide and use stripes 0 and 1. Pictures 1 and 3 are 1536 pixels wide, so that stripe 3
-holds a picture when the first ``core_rst_n`` or ``rx_rst_n`` events cut it. Pictures 4
-and 5 are 1920 pixels wide, so that the picture output in full after the second
-``core_rst_n`` or ``rx_rst_n`` event and the one after the last ``vid_rst_n`` event use
-every stripe.
+can restart after a reset between any two pictures. Every picture is 9/7 depth 3 and 16
+lines tall. Pictures 0 and 2 are 960 pixels wide and use stripes 0 and 1. Pictures 1 and
+3 are 1536 pixels wide, so that stripe 3 holds a picture when the first ``core_rst_n``
+or ``rx_rst_n`` events cut it. Pictures 4 and 5 are 1920 pixels wide, so that the picture
+output in full after the second ``core_rst_n`` or ``rx_rst_n`` event and the one after
+the last ``vid_rst_n`` event use every stripe.
 
 ``corrupt`` sets ``slice_y_length`` to 4095 in slices (5, 0), (15, 1), (37, 0) and
 (59, 1), one in each stripe, where (sx, sy) is the slice column and row. A 96 x 32
 picture with slices of 160 bytes follows, in which the last value of the luma part and
 of the chroma part of every slice is coded as plus and minus 2^40. Each of these codes
 is 82 bits long, longer than the 64-bit window of the coefficient parser, and the value
-saturates.
+saturates. Both pictures are LeGall 5/3 depth 1.
 
-``truncated`` ends the first picture's data unit with ``s_axis_tlast`` after about
-half of its slice bytes, then sends a complete picture.
+``truncated`` holds two 9/7 depth 3 pictures under one sequence header. The first
+picture's data unit ends with ``s_axis_tlast`` after about half of its slice bytes, and
+the second is complete.
 
 ``shapes`` holds five pictures, and each size change comes with its own sequence header.
 The first is 96 x 136 with slices of 160 bytes, so that the LL band has more than 64
@@ -259,7 +265,7 @@ own (decoded), and one with ``dwt_depth_ho`` of 1 and the custom matrix flag set
 follows a padding unit of 71 bytes without ``s_axis_tlast``, which only its
 ``next_parse_offset`` ends and whose payload holds three complete parse info headers of
 high-quality pictures on word boundaries. No picture unit of the case is a whole number
-of words.
+of words. Every picture of the case is LeGall 5/3 depth 1.
 
 ``saturation`` codes slices (3, 0) and (46, 1) at qindex 127, (20, 1) at 60, (31, 0)
 at 52 and (47, 1) at 64 in both pictures, with small coded values of mixed sign in

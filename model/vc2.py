@@ -25,9 +25,8 @@ MAX_SLICE_BYTES = 320
 COEF_MIN = -32768
 COEF_MAX = 32767
 
-# every other pair needs more lifting history than u_hist holds
 SUPPORTED_TRANSFORMS = {
-    (LEGALL_5_3, 1),
+    (wavelet, depth) for wavelet in (DESLAURIERS_DUBUC_9_7, LEGALL_5_3) for depth in (1, 2, 3)
 }
 
 # base video formats: width, height, color difference format, signal range index
