@@ -29,27 +29,56 @@ proc unit_area {block patterns} {
 }
 set cell_area [unit_area $block *]
 
-# sram stack
+# srams of each group in name order, south to north; a pair faces across a
+# pin channel, and an odd one left over faces up into a channel of its own
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set pair_gap [expr {2 * $sram_halo}]
-set stack_height [expr {4 * $sram_height + 2 * $sram_channel + $pair_gap}]
-set sram_blocked [expr {4 * ($sram_width + $sram_halo) * ($sram_height + 2 * $sram_halo)}]
+set stack {}
+set stack_height 0.0
+set gap 0.0
+foreach pattern $sram_groups {
+  set names [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref_name == $sram_master" $pattern/*] {
+    get_full_name $inst
+  }]]
+  if {[llength $names] == 0} {
+    puts "error: no $sram_master matches $pattern"
+    exit 1
+  }
+  for {set index 0} {$index < [llength $names]} {incr index 2} {
+    set stack_height [expr {$stack_height + $gap}]
+    lappend stack [lindex $names $index] MX $stack_height
+    set stack_height [expr {$stack_height + $sram_height + $sram_channel}]
+    set gap 0.0
+    if {$index + 1 < [llength $names]} {
+      lappend stack [lindex $names [expr {$index + 1}]] R0 $stack_height
+      set stack_height [expr {$stack_height + $sram_height}]
+      set gap $pair_gap
+    }
+  }
+}
+set sram_count [expr {[llength $stack] / 3}]
+set sram_blocked [expr {$sram_count * ($sram_width + $sram_halo) * ($sram_height + 2 * $sram_halo)}]
+puts [format "stack of %d srams, %.2f um tall" $sram_count $stack_height]
 
 # outline: the smallest die of the given aspect at which the grown cell
-# area meets the target utilization of the core less the srams and halos
+# area meets the target utilization of the core less the srams and halos,
+# and the stack with its halos fits between the two strips
 set needed [expr {$cell_area * $growth / $target_utilization + $sram_blocked}]
-set die_width [expr {$width_step * (2 * ceil(($least_width / $width_step - 1) / 2.0) + 1)}]
+set needed_height [expr {$stack_height + 2 * $sram_halo + $rail_width + 2 * $least_strip}]
+set die_width [expr {$width_step * ceil($least_width / $width_step)}]
 while {1} {
   set die_height [expr {$row_height * ceil($aspect_ratio * $die_width / $row_height)}]
-  set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)}]
-  if {$core_area >= $needed} {
+  set core_height [expr {$die_height - 2 * $core_margin_y}]
+  set core_area [expr {($die_width - 2 * $core_margin_x) * $core_height}]
+  if {$core_area >= $needed && $core_height >= $needed_height} {
     break
   }
-  set die_width [expr {$die_width + 2 * $width_step}]
+  set die_width [expr {$die_width + $width_step}]
 }
-puts [format "outline %.2f x %.2f um for %.0f um2 of cells" $die_width $die_height $cell_area]
+puts [format "outline %.2f x %.2f um for %.0f um2 of cells (area needs %.0f um2, stack %.1f um)" \
+  $die_width $die_height $cell_area $needed $needed_height]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -62,39 +91,24 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-
-set south_area [unit_area $block $south_units]
-set north_area [unit_area $block $north_units]
-
-# each band is as tall as its units need at the band utilization, and the
-# rows left over are shared out evenly beside the stack
 set core_width [expr {$core_x1 - $core_x0}]
-set free_height [expr {$core_y1 - $core_y0 - $stack_height - 2 * $sram_halo}]
-set south_height [expr {$row_height * ceil($south_area * $growth / $band_utilization / $core_width / $row_height)}]
-set north_height [expr {$row_height * ceil($north_area * $growth / $band_utilization / $core_width / $row_height)}]
-set spare_height [expr {$free_height - $south_height - $north_height}]
-if {$spare_height < 0} {
-  puts [format "error: the bands need %.1f um beside the stack, and %.1f um are left" \
-    [expr {$south_height + $north_height}] $free_height]
-  exit 1
-}
-set stack_y0 [expr {$core_y0 + $south_height + $sram_halo + $row_height * round($spare_height / 2.0 / $row_height)}]
 
-set y $stack_y0
+# the rows left over are shared out evenly between the strips. the stack
+# starts a rail width above a row edge, because the rail on the edge would
+# lie under the halo of the sram grid and get no via up
+set spare_height [expr {$core_y1 - $core_y0 - $stack_height - 2 * $sram_halo - $rail_width}]
+set south_strip [expr {$row_height * floor($spare_height / 2.0 / $row_height)}]
+set stack_y0 [expr {$core_y0 + $south_strip + $sram_halo + $rail_width}]
+
 set sram_boxes {}
-foreach {name orientation} $sram_stack {
-  set inst [lindex [get_cells -hierarchical -filter "ref_name == $sram_master" $name/*] 0]
-  set inst_name [get_full_name $inst]
-  place_macro -macro_name $inst_name -location [list $core_x0 $y] -orientation $orientation -exact
-  [$block findInst $inst_name] setPlacementStatus FIRM
+foreach {name orientation offset} $stack {
+  set y [expr {$stack_y0 + $offset}]
+  place_macro -macro_name $name -location [list $core_x0 $y] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
   lappend sram_boxes [list $core_x0 $y [expr {$core_x0 + $sram_width}] [expr {$y + $sram_height}]]
-  if {$orientation eq "MX"} {
-    set y [expr {$y + $sram_height + $sram_channel}]
-  } else {
-    set y [expr {$y + $sram_height + $pair_gap}]
-  }
 }
-set stack_y1 [expr {$y - $pair_gap}]
+set stack_y1 [expr {$stack_y0 + $stack_height}]
+set north_strip [expr {$core_y1 - $stack_y1 - $sram_halo}]
 
 # halos and routing blockages over the srams
 foreach box $sram_boxes {
@@ -110,26 +124,62 @@ foreach box $sram_boxes {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# the east mouths of the two channels carry every wire between those srams
-# and the logic beside them, so soft blockages keep global placement off them
-foreach {lower upper} $sram_boxes {
-  set mouth [list [expr {[lindex $lower 2] - $mouth_depth}] [lindex $lower 3] \
-    [expr {[lindex $lower 2] + $sram_halo + $mouth_depth}] [lindex $upper 1]]
+# the east mouth of each pin channel carries every wire between its srams
+# and the logic beside them, so soft blockages keep global placement off it
+set east_x0 [expr {$core_x0 + $sram_width + $sram_halo}]
+foreach {name orientation offset} $stack box $sram_boxes {
+  if {$orientation ne "MX"} {
+    continue
+  }
+  set mouth [list [expr {[lindex $box 2] - $mouth_depth}] [lindex $box 3] \
+    [expr {$east_x0 + $mouth_depth}] [expr {[lindex $box 3] + $sram_channel}]]
   lassign [lmap value $mouth {expr {round($value * $dbu)}}] mx0 my0 mx1 my1
   set blockage [odb::dbBlockage_create $block $mx0 $my0 $mx1 $my1]
   $blockage setSoft
 }
 
-# bands are fences: their members stay inside and all other cells outside,
-# so the store, the schedule and the vertical lifting share the channels and
-# the east column beside the stack
-set south_band [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $south_height}]]
-set north_band [list $core_x0 [expr {$core_y1 - $north_height}] $core_x1 $core_y1]
-foreach {band_name box patterns} [list south $south_band $south_units north $north_band $north_units] {
+# bands are fences: their members stay inside and all other cells outside.
+# each takes its strip and as much of the east column beside the stack as
+# its units need at the band utilization; the store, the schedule and the
+# vertical lifting share the channels and the east column between them
+set south_area [unit_area $block $south_units]
+set north_area [unit_area $block $north_units]
+set east_width [expr {$core_x1 - $east_x0}]
+set south_strip_top [expr {$core_y0 + $south_strip}]
+set north_strip_bottom [expr {$stack_y1 + $sram_halo}]
+set lane_share [expr {($lane_rows + 1.0) / $lane_rows}]
+set south_rows [expr {ceil(max(0.0, $south_area * $growth / $band_utilization - $core_width * $south_strip) \
+  * $lane_share / $east_width / $row_height)}]
+set north_rows [expr {ceil(max(0.0, $north_area * $growth / $band_utilization - $core_width * $north_strip) \
+  * $lane_share / $east_width / $row_height)}]
+set south_top [expr {$south_strip_top + $south_rows * $row_height}]
+set north_bottom [expr {$north_strip_bottom - $north_rows * $row_height}]
+if {$south_top > $north_bottom} {
+  puts [format "error: the bands need %.1f um of the east column, and %.1f um are there" \
+    [expr {($south_rows + $north_rows) * $row_height}] [expr {$north_strip_bottom - $south_strip_top}]]
+  exit 1
+}
+
+# the east part of a band as boxes of lane_rows rows with one row between
+proc lane_boxes {x0 y0 x1 y1 row_height lane_rows} {
+  set boxes {}
+  set step [expr {($lane_rows + 1) * $row_height}]
+  for {set y $y0} {$y < $y1 - 0.001} {set y [expr {$y + $step}]} {
+    lappend boxes [list $x0 $y $x1 [expr {min($y + $lane_rows * $row_height, $y1)}]]
+  }
+  return $boxes
+}
+set south_boxes [concat [list [list $core_x0 $core_y0 $core_x1 $south_strip_top]] \
+  [lane_boxes $east_x0 [expr {$south_strip_top + $row_height}] $core_x1 $south_top $row_height $lane_rows]]
+set north_boxes [concat [list [list $core_x0 $north_strip_bottom $core_x1 $core_y1]] \
+  [lane_boxes $east_x0 $north_bottom $core_x1 [expr {$north_strip_bottom - $row_height}] $row_height $lane_rows]]
+foreach {band_name boxes patterns} [list south $south_boxes $south_units north $north_boxes $north_units] {
   set region [odb::dbRegion_create $block $band_name]
   $region setRegionType INCLUSIVE
-  lassign [lmap value $box {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
-  odb::dbBox_create $region $bx0 $by0 $bx1 $by1
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
+    odb::dbBox_create $region $bx0 $by0 $bx1 $by1
+  }
   set group [odb::dbGroup_create $region $band_name]
   set members 0
   foreach inst [$block getInsts] {
@@ -141,10 +191,10 @@ foreach {band_name box patterns} [list south $south_band $south_units north $nor
       }
     }
   }
-  puts [format "band %-6s %8.1f x %7.1f um, %6d cells" $band_name \
-    [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}] $members]
+  puts [format "band %-6s %d boxes, %6d cells" $band_name [llength $boxes] $members]
 }
-puts [format "unit area south %.0f north %.0f um2, spare height %.1f um" $south_area $north_area $spare_height]
+puts [format "unit area south %.0f north %.0f um2; strips %.1f and %.1f um, east column %.1f um wide, bands reach %.1f and %.1f um" \
+  $south_area $north_area $south_strip $north_strip $east_width $south_top $north_bottom]
 
 # pins by interface
 set die_centre [expr {$die_width / 2.0}]
@@ -155,7 +205,7 @@ foreach pin_name $centre_pins {
     -force_to_die_boundary
   set offset [expr {$offset + $pin_step}]
 }
-set side_range "[expr {$core_y0 + 10}]-[expr {$stack_y0 - $sram_halo - 10}]"
+set side_range "[expr {$core_y0 + 10}]-[expr {$south_strip_top - 10}]"
 set placed_ports $centre_pins
 foreach {edge patterns} $pin_groups {
   set ports {}

@@ -19,9 +19,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_s
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # the stock grid does not reach an sram: its supply pins run upright on
-# Metal4, so Metal5 straps are laid across them
-define_pdn_grid -name sram -macro -cells $sram_master -halo [list $sram_halo $sram_halo] \
-  -voltage_domains CORE
+# Metal4, so Metal5 straps are laid across them. the grid's halo is a rail
+# narrower than the rows' cut, because a rail that touches the halo at the
+# edge of a cut gets no via up
+set grid_halo [expr {$sram_halo - $rail_width}]
+define_pdn_grid -name sram -macro -cells $sram_master -halo $grid_halo -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
   -offset [expr {$sram_strap_pitch / 4.0}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -62,6 +62,87 @@ if {$faults > 0} {
   exit 1
 }
 
+# sram read flops at their pins. clock to A_DOUT leaves under 2 ns of the
+# period, so each flop that A_DOUT drives is fixed in the channel row next
+# to its pin before global placement, in pin order, and moves one row out
+# where the row is full
+set read_flops 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$inst getBBox]
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set pins_up [expr {[$pin_box yMin] > ([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$flop getMaster] getName]]} {
+        lappend loads [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $flop]
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+
+  # rows of the channel beside the pin edge, nearest first
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [$macro_box xMax] || [$box xMax] < [$macro_box xMin]} {
+      continue
+    }
+    if {$pins_up && [$box yMin] >= [$macro_box yMax]} {
+      lappend rows [list [expr {[$box yMin] - [$macro_box yMax]}] $row]
+    } elseif {!$pins_up && [$box yMax] <= [$macro_box yMin]} {
+      lappend rows [list [expr {[$macro_box yMin] - [$box yMax]}] $row]
+    }
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+
+  # a flop goes to the nearest row where it can sit at its pin, or else to
+  # the row where it lands closest to it
+  set row_ends [lrepeat [llength $rows] 0]
+  foreach entry [lsort -integer -index 0 $loads] {
+    lassign $entry pin_x flop
+    set width [[$flop getMaster] getWidth]
+    set best ""
+    foreach row $rows end $row_ends index [lsearch -all $rows *] {
+      set row_box [$row getBBox]
+      set site_width [[$row getSite] getWidth]
+      set x [expr {max($pin_x - $width / 2, $end, [$row_box xMin])}]
+      set x [expr {[$row_box xMin] + $site_width * int(ceil(double($x - [$row_box xMin]) / $site_width))}]
+      if {$x + $width > [$row_box xMax]} {
+        continue
+      }
+      set miss [expr {$x - ($pin_x - $width / 2) + abs([$row_box yMin] - [[[lindex $rows 0] getBBox] yMin])}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $index $x]
+      }
+      if {$x - ($pin_x - $width / 2) <= $site_width} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      puts "error: no row left beside [$inst getName] for [$flop getName]"
+      exit 1
+    }
+    lassign $best miss index x
+    set row [lindex $rows $index]
+    $flop setOrient [$row getOrient]
+    $flop setLocation $x [[$row getBBox] yMin]
+    $flop setPlacementStatus FIRM
+    lset row_ends $index [expr {$x + $width}]
+    incr read_flops
+  }
+}
+puts "sram read flops fixed at their pins: $read_flops"
+
 # global placement, timing driven at the slow corner
 global_placement -timing_driven -density $place_density
 

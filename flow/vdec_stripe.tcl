@@ -5,29 +5,33 @@ set growth 1.15
 set core_margin_x 10.08
 set core_margin_y 11.34
 
-# the width is an odd multiple of half the top strap pitch, so that the
-# top's straps land on every partition's straps across a channel of that size
+# the width is a whole number of TopMetal1 strap pitches, so that with a
+# channel of one pitch the top's straps land on every partition's straps
 set width_step 37.8
 set least_width 1020.0
 
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set sram_halo 8.0
-set sram_channel 100.0
+set sram_channel 84.0
 set mouth_depth 60.0
 
-# south to north; MX turns the pins up, R0 leaves them down
-set sram_stack {
-  u_coef0 MX
-  u_coef1 R0
-  u_coef2 MX
-  u_hist  R0
-}
+# the store stack, then the history stack above it, both flush west; in
+# each stack the srams pair up face to face across a pin channel (MX turns
+# the pins up, R0 leaves them down), and an odd one left over faces up
+# into a channel of its own
+set sram_groups {u_coef* u_hist*}
 
-# the bands are packed tighter than the whole, because the stack leaves
-# little height for them and the east column takes the rest
+# rows above and below the stack, which also take the side pins
+set least_strip 45.0
+
+# the bands are fences in the east column and the strips, packed tighter
+# than the whole; every lane_rows rows one row is left out of the fence, so
+# that tree and repair buffers land beside their sinks and not in a line at
+# the fence edge
 set band_utilization 0.65
 set south_units {u_store/u_input/* u_store/g_parser*}
 set north_units {u_lift_h/* u_pack/*}
+set lane_rows 16
 
 set pin_groups {
   bottom {cfg_* slc_* scan_mode scan_en}
@@ -46,9 +50,12 @@ set sram_blocked_layers {Metal1 Metal2 Metal3 Metal4}
 set rail_width 0.44
 set sram_strap_width 3.0
 set sram_strap_pitch 20.0
-set top_strap_width 2.2
-set top_strap_pitch 75.6
-set top_strap_offset 13.6
+# the cut layers' limit is per um2 of cut area (0.4 mA/um2 on Via1 to Via4),
+# so each rail is tapped every 37.8 um on each net by a 10-cut stack
+# (0.144 mA), where R7's 5-cut stacks every 75.6 um carried up to 0.284 mA
+set top_strap_width 4.0
+set top_strap_pitch 37.8
+set top_strap_offset 9.45
 
 # placement
 set place_density 0.6

@@ -16,7 +16,7 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_leaf_size 8
 set clock_leaf_diameter 60
-set sram_clock_pins {u_coef0/u_macro/A_CLK u_coef1/u_macro/A_CLK u_coef2/u_macro/A_CLK u_hist/u_macro/A_CLK}
+set sram_clock_pins {u_coef*/u_macro/A_CLK u_hist*/u_macro/A_CLK}
 set sram_clock_buffer sg13g2_buf_2
 set sram_clock_early 0.05
 set sram_clock_steps 4
