@@ -77,7 +77,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 45,
     "plusargs": [
       "+test=workload",
       "+test=paced",

@@ -35,7 +35,7 @@ cycle against these rules:
 * ``vid_valid`` is low in the cycle before every line start,
 * a picture is output in full unless a reset allows it to be cut or dropped,
 * ``vid_error`` pulses exactly as often as the case expects (each cycle high counts as
-  one pulse).
+  one pulse), and a pulse beyond that count fails the run when it occurs.
 
 Assertions check the output relations (``vid_frame`` only with ``vid_line``, ``vid_line``
 only with ``vid_valid``), that no control output is unknown after reset, and that the
@@ -49,46 +49,89 @@ Runs
 
 Each run is one plusargs entry of ``design.json``. A run uses the case of its own name
 unless the table gives another, ``+case=NAME`` overrides the case and ``+seed=N`` changes
-the phases and reset times.
+the phases and reset times. Every picture of a supported wavelet and depth is compared
+word for word, so a run fails on a picture that is dropped or decoded wrongly.
 
 ===============  ===============  ================================================================
 Run              Case             Checks
 ===============  ===============  ================================================================
-workload         workload         stream at the full ingress rate, the 9/7 depth 3 picture dropped
-                                  with one error pulse, the LeGall picture after it compared word
-                                  for word, prints ``FIGURE line_cycles N`` and fails above 1,525.
-                                  Its activity gives power.
-paced            paced            stream paced at five words in eight cycles, every line one
-                                  unbroken burst, every word compared
-wavelets         wavelets         full rate, bit-exact, one error pulse for each picture outside
-                                  the envelope
-chroma           chroma           full rate, bit-exact
-config_change    config_change    full rate, bit-exact, line lengths follow each picture's width
-reset_core       resets           three ``core_rst_n`` events, see below
+workload         workload         9/7 depth 3 at the full ingress rate, bit-exact, prints
+                                  ``FIGURE line_cycles N`` and fails above 1,525. Its activity
+                                  gives power.
+paced            paced            9/7 depth 3, stream paced at five words in eight cycles, every
+                                  line one unbroken burst, every word compared
+wavelets         wavelets         full rate, bit-exact, the wavelet changes at every picture
+chroma           chroma           9/7 depth 3 at full rate, bit-exact across x = 480, 960 and 1440
+config_change    config_change    full rate, bit-exact, wavelet, depth, width or matrix change at
+                                  every picture, line lengths follow each picture's width
+reset_core       resets           three ``core_rst_n`` events in 9/7 depth 3 pictures, see below
 reset_rx         resets           three ``rx_rst_n`` events
 reset_vid        resets           three ``vid_rst_n`` events
 vid_slow         corrupt          ``vid_clk`` at 74.176 MHz, bit-exact
 corrupt          corrupt          oversized ``slice_y_length``, bit-exact, no error pulse
-truncated        truncated        the cut picture output in full with one error pulse, the next
-                                  picture bit-exact
+truncated        truncated        the cut 9/7 depth 3 picture output in full with one error
+                                  pulse, the next picture bit-exact
 shapes           shapes           pictures 96 and 288 pixels wide and up to 136 lines, bit-exact,
                                   one error pulse for each asymmetric picture, a unit ended by
                                   its offset alone
 ===============  ===============  ================================================================
 
+Every pair of wavelet and depth is decoded in at least one run at 1920 pixels wide, from a
+picture at least as tall as the vertical reach of the pair, and is followed by a picture
+of another pair at the full ingress rate:
+
+=====================  =====  =====================  ============================================
+Wavelet                Depth  1920 wide              Followed by
+=====================  =====  =====================  ============================================
+LeGall 5/3             1      wavelets (16 lines)    9/7 depth 2 (wavelets), LeGall 5/3 depth 3
+                                                     (config_change)
+LeGall 5/3             2      wavelets (16 lines)    9/7 depth 3 (wavelets)
+LeGall 5/3             3      wavelets (16 lines)    9/7 depth 1 (wavelets), 9/7 depth 3
+                                                     (config_change)
+Deslauriers-Dubuc 9/7  1      wavelets (16 lines)    LeGall 5/3 depth 2 (wavelets)
+Deslauriers-Dubuc 9/7  2      wavelets (16 lines)    LeGall 5/3 depth 3 (wavelets), 9/7 depth 1
+                                                     (config_change)
+Deslauriers-Dubuc 9/7  3      workload (128 lines),  9/7 depth 2 (config_change)
+                              paced, chroma and
+                              truncated (24 lines)
+=====================  =====  =====================  ============================================
+
 Throughput figure
 -----------------
 
-The workload picture of the plan (1920 x 128, 9/7 depth 3, 2:1) is outside the supported
-envelope. The workload case therefore sends it first, coded at 8:1 because it is only
-discarded, and follows it with a LeGall 5/3 depth 1 picture of the same size at 2:1 under
-the same sequence header. The run checks the single error pulse of the dropped picture and
-measures the figure on the decoded one. ``FIGURE line_cycles N`` is the mean number of
-``core_clk`` cycles per output line of the decoded picture, from the start of its line 32
-(the first line of slice row 4) to the start of its last line. The first four slice rows
-are left out because their timing includes the start of the picture. The run fails if
-those lines are never seen, and also if the figure is above 1,525, the line time of
-1080p60 at 103 MHz (*Sevillana-VDEC implementation plan*, section Throughput).
+The workload run decodes the throughput picture of the plan: 1920 x 128 in 9/7 at depth 3
+with 32 x 8 slices at 2:1, sent at the full ingress rate. ``FIGURE line_cycles N`` is the
+mean number of ``core_clk`` cycles per output line, from the start of line 32 (the first
+line of slice row 4) to the start of the last line, as seen at the video output. The
+first four slice rows are left out because their timing includes the start of the
+picture. The run fails if those lines are never seen, and also if the figure is above
+1,525, the line time of 1080p60 at 103 MHz (*Sevillana-VDEC implementation plan*, section
+Throughput).
+
+``FIGURE samples_per_cycle_stripeN X`` (N from 0 to 3) is the rate at which each partition
+delivers samples on its ``pix_`` port over the same lines of the same picture, taken at
+that port: from the word that starts stripe line 32 to the word that starts the last
+line. It is three times the number of words with ``pix_valid`` high, divided by the
+number of ``core_clk`` cycles in which ``pix_ready`` was high. Every word with
+``pix_valid`` high counts as taken, because the output FIFO lowers ``pix_ready`` early
+enough to take the words in flight (*Sevillana-VDEC interface*, section "Partition
+ports"). A 480-pixel stripe line is 320 words, so each partition delivers 91,200 samples in
+the 95 lines of the window. Note that the figure counts the 960 samples of a stripe line,
+not the 1,088 that an inner partition reconstructs for its window, and that cycles in
+which a partition waits for slices or for the LL edge values of its west neighbour count
+when ``pix_ready`` is high.
+
+The requirements ask for one reconstructed sample per core cycle in each partition, but
+the specification sets no bar on this figure, so the run prints it and does not fail on
+it. The sign-off bench may only use the ports of ``vdec``, so the figure comes from the
+monitor ``stripe_rate`` in ``tb/stripe_rate.sv``, which is bound into every
+``vdec_stripe`` in a simulator run of the workload and is not part of the sign-off runs::
+
+   python3 tools/run_bench.py workload --extra tb/stripe_rate.sv
+
+The monitor takes the stripe index from ``cfg_stripe`` and the picture height from
+``cfg_height`` at the first beat with ``slc_pic``. It ends the run with an error if a
+partition never shows both lines.
 
 Reset runs
 ----------
@@ -138,9 +181,10 @@ contents. Each case is a stream file (``NAME.stream.hex``, one word a line with
 ``s_axis_tlast`` in bit 32), the expected video (``NAME.video.hex``, one word a line with
 ``vid_frame`` in bit 41 and ``vid_line`` in bit 40) and ``NAME.meta`` with the word
 counts and the expected number of error pulses. The bench checks that the loaded files
-agree with the word counts of the meta file. A picture outside the supported envelope is
-expected as no video and one error pulse, so the expected output follows the model's
-envelope at generation time.
+agree with the word counts of the meta file. A picture outside the supported envelope,
+such as an asymmetric transform, is expected as no video and one error pulse. The
+expected output therefore follows the model's envelope at generation time, which holds
+both wavelets at depths 1 to 3.
 
 Running the bench
 -----------------
@@ -149,6 +193,10 @@ Sign-off runs the bench in Verilator once per plusargs entry of ``design.json``,
 ``+period_ns`` appended::
 
    signoff run signoff/vdec.toml --only design,bench
+
+The configuration names the routed partition netlist as the model of ``vdec_stripe``, and
+the check stops with an error while that file has not been built. A copy of the
+configuration without that line runs the bench on the RTL of both levels.
 
 The same runs in the simulator, with the kit's cell and SRAM models, are made by
 ``python3 tools/run_bench.py [RUN ...]``, which writes one log per run under
@@ -178,52 +226,80 @@ The specification leaves these points open. The bench tests the reading given he
 Results
 -------
 
-The sign-off bench check on the RTL passed every run. The table gives the simulated time
-and the Verilator wall time of each run in two checks with four runs at a time, the first
-with the eleven runs of the previous cases and the second with the twelve runs of this
-revision. Wall times vary by about a third with the load on the machine.
+The runs of this revision were made with seed 1 on the RTL frozen at 5a58c68, which
+decodes LeGall 5/3 at depth 1 only and drops every other pair with a ``vid_error`` pulse.
+They were made once in Verilator by the sign-off bench check and once in the simulator
+with ``tools/run_bench.py`` and the stripe monitor bound in. Both gave the results below.
+Every failure is a dropped picture that the cases now expect to be decoded, and no run
+reported a mismatching word.
 
-===============  ======  =========  =========  =========  =========  ==============================================
-Run              Result  Before     Before     Now        Now        Note
-                         simulated  Verilator  simulated  Verilator
-===============  ======  =========  =========  =========  =========  ==============================================
-workload         pass    2,229 us   7.2 s      2,229 us   7.0 s      one error pulse, ``FIGURE line_cycles 1400``
-paced            pass    568 us     1.6 s      568 us     2.6 s      one picture, every line unbroken
-wavelets         pass    390 us     1.2 s      390 us     1.4 s      five error pulses
-chroma           pass    627 us     1.9 s      627 us     1.7 s
-config_change    pass    1,112 us   4.1 s      1,112 us   3.6 s      one error pulse
-reset_core       pass    900 us     3.5 s      967 us     2.2 s      2 of 6 pictures complete
-reset_rx         pass    1,026 us   2.6 s      1,036 us   4.7 s      3 of 6 pictures complete, 3 error pulses
-reset_vid        pass    1,511 us   4.8 s      1,530 us   6.0 s      4 of 6 pictures complete
-vid_slow         pass    400 us     1.2 s      400 us     1.4 s
-corrupt          pass    400 us     1.7 s      400 us     1.8 s
-truncated        pass    643 us     2.5 s      643 us     1.8 s      one error pulse
-shapes           pass                          574 us     1.4 s      3 of 3 pictures complete, two error pulses
-===============  ======  =========  =========  =========  =========  ==============================================
+===============  ======  =========  ==================================================================
+Run              Result  End        Outcome
+===============  ======  =========  ==================================================================
+workload         fail    1,540 us   the 9/7 depth 3 picture dropped with one pulse, line 32 never seen
+paced            fail    680 us     the 9/7 depth 3 picture dropped
+wavelets         fail    1,100 us   the LeGall 5/3 depth 1 picture bit-exact (15,360 words), five
+                                    pictures dropped
+chroma           fail    770 us     both pictures dropped
+config_change    fail    770 us     the LeGall 5/3 depth 1 picture bit-exact, four pictures dropped
+reset_core       fail    580 us     every picture dropped, stopped waiting for the picture after the
+                                    first event
+reset_rx         fail    840 us     every picture dropped, all three events made
+reset_vid        fail    1,020 us   every picture dropped
+vid_slow         pass    442.6 us
+corrupt          pass    442.6 us
+truncated        fail    650 us     both pictures dropped, two pulses against one
+shapes           pass    573.6 us   3 of 3 pictures complete, two error pulses
+===============  ======  =========  ==================================================================
 
-The long-code picture added to the ``corrupt`` case since this table was made lengthens
-the ``corrupt`` and ``vid_slow`` runs to 442.6 us simulated; their rows give the earlier
-figures.
+The runs that fail stop after 300 us without progress, so their times say nothing of the
+decoded cases. With the cases of the previous revision every run passed on the same RTL,
+in 34.4 s of Verilator runs.
 
-The eleven runs took 32.2 s before, and four more checks made while the machine was more
-heavily loaded gave 33.5, 36.8, 37.1 and 38.7 s. The twelve runs of this revision took
-35.6 s in the check of the table, with a load average of about 10 on the machine, and 41.6
-s in an earlier check at a load average of about 11. The shapes run took 1.4 and 1.7 s of
-them. The reset runs and the shapes run also passed with seeds 2 and 3 on the cases of
-this revision, and the workload, paced, chroma, config_change and truncated runs with seed
-2 on the cases before it. Every reset event of these runs met the situation it was meant
-for (ingress full with ``vid_clk`` stopped, ingress empty, ingress partly full).
+The workload figures on a decoded picture were taken in the simulator from
+``workload_legall``, the same picture in LeGall 5/3 at depth 1 (``+test=workload
++case=workload_legall``): ``FIGURE line_cycles 1400``, and 0.947, 0.840, 0.686 and 0.686
+samples a cycle for stripes 0 to 3. Stripes 2 and 3 had ``pix_ready`` high throughout the
+window and deliver 960 samples in 1,400 cycles. Stripes 0 and 1 run ahead, and their FIFOs
+held them for 28% and 19% of the window. The stripe monitor was also seen to end the run
+with an error when the picture is dropped (the 9/7 workload above) and when the first
+picture is shorter than the window (``+case=corrupt``).
 
-A case's time follows its number of lines more than its width. A 16-line picture costs
-about 220 us whether it is 960 or 1920 pixels wide, because the partitions decode their
-stripes side by side and a line takes about 1,400 ``core_clk`` cycles. A picture 96
-pixels wide takes about 270 cycles a line. The decoded workload picture alone takes
-1.75 ms of the 10.5 ms that all runs simulate. Narrow pictures still help where the
-partitions must back up, and they simulate faster in Verilator because less of the design
-is active.
+The run time on the new cases is estimated, because the 9/7 pictures are not decoded yet.
+The cases were coded once more with every picture in LeGall 5/3 at depth 1 and the same
+sizes, as a copy made only for this measurement, and run in Verilator three at a time
+next to the previous cases:
 
-The simulator runs with the kit's cell and SRAM models were not repeated with the current
-cases.
+===============  =========  ==========  =========  ==========
+Run              Previous   Previous    Stand-in   Stand-in
+                 simulated  Verilator   simulated  Verilator
+===============  =========  ==========  =========  ==========
+workload         2,229 us   7.4 s       1,918 us   8.4 s
+paced            568 us     2.0 s       568 us     1.5 s
+wavelets         390 us     1.1 s       1,359 us   4.4 s
+chroma           627 us     2.0 s       845 us     2.7 s
+config_change    1,107 us   5.0 s       1,414 us   4.9 s
+reset_core       967 us     2.8 s       967 us     3.7 s
+reset_rx         1,036 us   2.9 s       1,036 us   3.4 s
+reset_vid        1,530 us   4.5 s       1,530 us   5.4 s
+vid_slow         443 us     1.1 s       443 us     1.2 s
+corrupt          443 us     1.4 s       443 us     1.6 s
+truncated        643 us     2.2 s       860 us     3.1 s
+shapes           574 us     1.5 s       574 us     1.5 s
+all              10,554 us  34.1 s      11,954 us  41.7 s
+===============  =========  ==========  =========  ==========
+
+A line of 9/7 at depth 3 may take up to 1,525 cycles against 1,400, which would add about
+3 s to the runs that decode it. The time budget in ``design.json`` was therefore raised
+from 40 to 45 s. It must be measured again on the RTL that decodes every pair.
+
+A case's time follows its number of lines more than its width, because the partitions
+decode their stripes side by side. A 16-line picture costs about 220 us at 1,400 cycles a
+line whether it is 960 or 1920 pixels wide, and a picture 96 pixels wide takes about 270
+cycles a line. Narrow pictures still help where the partitions must back up, and they
+simulate faster in Verilator because less of the design is active. The reset pictures are
+therefore 16 lines tall, below the vertical reach of 9/7 at depth 3, and the wavelet,
+depth and reach of every pair are covered by the other runs.
 
 Mutants
 -------

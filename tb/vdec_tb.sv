@@ -582,6 +582,8 @@ module vdec_tb;
         if (vid_error) begin
           error_pulses++;
           last_progress = $realtime;
+          if (error_pulses > errors_max)
+            fail($sformatf("vid_error pulse %0d, where the case allows %0d", error_pulses, errors_max));
         end
         if (vid_valid)
           take_word({vid_frame, vid_line, vid_data});
