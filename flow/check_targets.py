@@ -22,18 +22,21 @@ TARGETS = {
         "sides": [("cfg_*", "south"), ("slc_*", "south"), ("scan_mode", "south"), ("scan_en", "south"),
                   ("core_clk", "south"), ("core_rst_n", "south"), ("pix_*", "north"),
                   ("scan_in*", "west"), ("dc_in_*", "west"), ("scan_out*", "east"), ("dc_out_*", "east")],
-        "stack": [("u_coef0", "MX"), ("u_coef1", "R0"), ("u_coef2", "MX"), ("u_hist", "R0")],
+        "groups": ["u_coef*", "u_hist*"],
         "top_layer": "Metal5",
         "aspect": 2.0,
     },
     "top": {
         "sides": [("s_axis_*", "south"), ("core_clk", "south"), ("core_rst_n", "south"), ("rx_clk", "south"),
                   ("rx_rst_n", "south"), ("scan_*", "south"), ("vid_*", "north")],
-        "stack": [],
+        "groups": [],
         "top_layer": "TopMetal1",
         "aspect": 0.5,
     },
 }
+
+# an sram read flop must be within this distance of its A_DOUT pin
+READ_REACH = 25.0
 
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
@@ -86,16 +89,22 @@ def read_settings(path):
 
 # lef sizes
 def read_sizes(extra):
-    sizes, site = {}, None
+    sizes, site, pins = {}, None, {}
     for path in LEFS + [Path(name) for name in extra]:
         text = path.read_text()
         for name, body in re.findall(r"(?ms)^MACRO\s+(\S+)(.*?)^END\s+\1", text):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             kind = re.search(r"CLASS\s+(\w+)", body)
             sizes[name] = (float(size[1]), float(size[2]), kind[1] if kind else "CORE")
+            if sizes[name][2] == "BLOCK":
+                for pin, pin_body in re.findall(r"(?ms)^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body):
+                    rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin_body)
+                    if rect:
+                        x0, y0, x1, y1 = (float(value) for value in rect.groups())
+                        pins[name, pin] = ((x0 + x1) / 2, (y0 + y1) / 2)
         found = re.search(r"(?ms)^SITE\s+CoreSite.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
         site = site or (found and (float(found[1]), float(found[2])))
-    return sizes, site
+    return sizes, site, pins
 
 
 # def
@@ -160,7 +169,7 @@ def box_of(component, sizes):
     return (x, y, x + width, y + height)
 
 
-def check(level, layout, settings, sizes, site, unstitched):
+def check(level, layout, settings, sizes, site, pins, unstitched):
     report = Report()
     targets = TARGETS[level]
     die = layout["die"]
@@ -232,26 +241,61 @@ def check(level, layout, settings, sizes, site, unstitched):
     report.item("pins/sides", not wrong, f"{len(wrong)} pins off their side" + (f": {', '.join(wrong[:4])}" if wrong else ""))
     report.item("pins/names", not unmatched, "every interface has pins" if not unmatched else f"no pin matches {', '.join(unmatched)}")
 
-    # sram stack
-    if targets["stack"]:
-        stated = tcl_words(settings.get("sram_stack", ""))
-        stated = list(zip(stated[0::2], stated[1::2]))
-        report.item("stack/setting", stated == targets["stack"], f"sram_stack is {stated}")
-        found, misses = [], []
-        for instance, orient in targets["stack"]:
-            hits = [name for name in macros if re.search(rf"(^|[./]){instance}([./]|$)", name)]
-            if len(hits) != 1:
-                misses.append(f"{instance}: {len(hits)} macros")
-                continue
-            part = macros[hits[0]]
-            found.append(part["at"][1])
-            if part["orient"] != orient:
-                misses.append(f"{instance} is {part['orient']}, not {orient}")
-            if part["at"][0] - core[0] > halo + 1.0:
-                misses.append(f"{instance} is {part['at'][0] - core[0]:.1f} um from the west edge of the core")
-        if len(found) == len(targets["stack"]) and found != sorted(found):
+    # sram stack: each group in name order from south to north, pairs facing
+    # across a channel (MX then R0), an odd one left over MX, all flush west
+    if targets["groups"]:
+        stated = tcl_words(settings.get("sram_groups", ""))
+        report.item("stack/setting", stated == targets["groups"], f"sram_groups is {stated}")
+        order, misses = [], []
+        for pattern in targets["groups"]:
+            element = re.escape(pattern).replace(r"\*", r"[^./]*")
+            hits = sorted((name for name in macros if re.search(rf"(^|[./]){element}([./]|$)", name)),
+                          key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+            if not hits:
+                misses.append(f"no SRAM matches {pattern}")
+            for index, name in enumerate(hits):
+                part = macros[name]
+                instance = re.search(rf"(^|[./])({element})([./]|$)", name)[2]
+                orient = "R0" if index % 2 else "MX"
+                if part["orient"] != orient:
+                    misses.append(f"{instance} is {part['orient']}, not {orient}")
+                if part["at"][0] - core[0] > halo + 1.0:
+                    misses.append(f"{instance} is {part['at'][0] - core[0]:.1f} um from the west edge of the core")
+                order.append(part["at"][1])
+        if order != sorted(order):
             misses.append("the stack is not in order from south to north")
-        report.item("stack/layout", not misses, "SRAMs in order, turned and flush west" if not misses else "; ".join(misses))
+        report.item("stack/layout", not misses, f"{len(order)} SRAMs in order, turned and flush west" if not misses
+                    else "; ".join(misses))
+
+        # every A_DOUT bit goes straight into a flop beside its pin
+        reads, far = 0, []
+        for net, ends in layout["nets"].items():
+            sources = [(name, pin) for name, pin in ends if name in macros and pin.startswith("A_DOUT")]
+            for name, pin in sources:
+                part = macros[name]
+                width, height, _ = sizes[part["master"]]
+                local = pins.get((part["master"], re.sub(r"\[\d+\]$", "", pin))) or pins.get((part["master"], pin))
+                if local is None:
+                    raise Unreadable(f"no LEF pin {pin} on {part['master']}")
+                x = local[0] if part["orient"] in ("R0", "MX") else width - local[0]
+                y = local[1] if part["orient"] in ("R0", "MY") else height - local[1]
+                at = (part["at"][0] + x, part["at"][1] + y)
+                flops = [other for other, other_pin in ends
+                         if other_pin == "D" and components.get(other, {}).get("master", "").startswith("sg13g2_sdf")]
+                loads = [other for other, other_pin in ends if other not in (name, "PIN")]
+                if not loads:
+                    continue
+                reads += 1
+                if not flops or len(loads) != 1:
+                    far.append(f"{name}/{pin} drives {len(loads)} loads, {len(flops)} of them flops")
+                    continue
+                flop = box_of(components[flops[0]], sizes)
+                reach = max(flop[0] - at[0], at[0] - flop[2], 0.0) + max(flop[1] - at[1], at[1] - flop[3], 0.0)
+                if reach > READ_REACH:
+                    far.append(f"{flops[0]} is {reach:.1f} um from {name}/{pin}")
+        report.item("sram/reads", reads and not far, f"{reads} A_DOUT bits each drive one flop within {READ_REACH:g} um"
+                    if reads and not far else (f"{len(far)} of {reads} A_DOUT bits miss: {', '.join(far[:3])}"
+                                               if reads else "no A_DOUT bit drives anything"))
 
     # scan
     flops = {name for name, part in components.items() if re.match(r"sg13g2_s?df", part["master"])}
@@ -362,10 +406,10 @@ def main():
     parser.add_argument("--unstitched", action="store_true", help="accept a layout whose chains are not stitched yet")
     options = parser.parse_args()
     try:
-        sizes, site = read_sizes(options.lef)
+        sizes, site, pins = read_sizes(options.lef)
         settings = read_settings(options.settings)
         layout = read_def(options.layout)
-        misses = check(options.level, layout, settings, sizes, site, options.unstitched)
+        misses = check(options.level, layout, settings, sizes, site, pins, options.unstitched)
     except (OSError, TypeError, IndexError, ValueError, KeyError, Unreadable) as error:
         print(f"ERROR {options.layout}: {error}")
         return 2
