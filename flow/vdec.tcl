@@ -34,11 +34,14 @@ set signal_layers Metal1-TopMetal1
 set rail_width 0.44
 set sram_strap_width 3.0
 set sram_strap_pitch 20.0
-set top_strap_width 2.2
-set top_strap_pitch 75.6
-# a 2.2 um strap over a partition dropped 18 mV from the strips to the
-# partition's centre at its 58 mW
-set partition_strap_width 10.0
+# the straps over the partitions land exactly on the partition's own, so
+# width and pitch are the partition's
+set top_strap_width 4.0
+set top_strap_pitch 37.8
+# a 2.2 um strap every 75.6 um over a partition dropped 18 mV from the strips
+# to the partition's centre at its 58 mW; 5 um every 37.8 um carries as much
+# as the 10 um straps that cured it
+set partition_strap_width 5.0
 
 # placement
 set place_density 0.6
