@@ -1,47 +1,84 @@
 Sevillana-VDEC coefficient store
 ================================
 
-The front end of a partition keeps every slice of its window compressed in the three
-coefficient SRAMs (``u_coef0`` to ``u_coef2``) and decodes the coefficients one band row at
+The front end of a partition keeps every slice of its window compressed in five
+coefficient SRAMs (``u_coef0`` to ``u_coef4``) and decodes the coefficients one band row at
 a time, when the synthesis asks for that row. It consists of ``slice_input``, ``PARSERS``
 copies of ``coef_parser`` with one ``dequant`` lane each, and ``coef_store``, which holds
-the memory map, the schedule, the configuration sets and the band interface to the back
-end. The back end sees band rows only, never the compressed data.
+the memory map, the port schedule, the configuration sets and the band interface to the
+back end. The back end sees band rows only, never the compressed data.
 
-A slice row of an inner stripe is 680 words compressed at 2:1 and 2,176 words decoded, so
-only one band row of each level is held decoded. The price is a second pass over the
-compressed data. Each slice part is parsed once after its slice row has arrived, to
-record where each of its bands starts, and each band row is then parsed from cursors
-that move on by one row every time that row is decoded.
+A slice row of an inner stripe is 765 words compressed at 2:1 and 2,176 words decoded, so
+only the band rows in synthesis are held decoded. The price is a second pass over the
+compressed data. Each slice part is parsed once after it has arrived, to record where each
+of its bands starts, and each band row is then parsed from cursors that move on by one row
+every time that row is decoded.
 
 Memory map
 ----------
 
-The three SRAMs form one space of 3,072 words. Address ``a`` lies in SRAM ``a / 1024`` at
-word ``a % 1024``.
+The store has five ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, 5,120 words. The ring of
+compressed slices takes 3,964 words and the band row regions 1,156. The ring is addressed
+as one space of 3,964 words, which is laid over the macros as follows.
 
-=====================  ============  ===========================  =====  ===============================================
-Region                 Addresses     SRAM words                   Words  Content
-=====================  ============  ===========================  =====  ===============================================
-ring                   0 to 2323     ``u_coef0``, ``u_coef1``,    2,324  slice records in arrival order
-                                     ``u_coef2`` 0 to 275
-finest band row        2324 to 2731  ``u_coef2`` 276 to 683       408    level ``depth``
-second band row        2732 to 2935  ``u_coef2`` 684 to 887       204    level ``depth - 1``, or level 0 at depth 1
-third band row         2936 to 3037  ``u_coef2`` 888 to 989       102    level ``depth - 2``, or level 0 at depth 2
-level 0 at depth 3     3038 to 3071  ``u_coef2`` 990 to 1023      34     level 0 at depth 3
-=====================  ============  ===========================  =====  ===============================================
+==================  ===============  =====  ===============================================
+SRAM                Words            Count  Content
+==================  ===============  =====  ===============================================
+``u_coef0``         0 to 1023        1,024  ring 0 to 1023
+``u_coef1``         0 to 1023        1,024  ring 1024 to 2047
+``u_coef2``         0 to 1023        1,024  ring 2048 to 3071
+``u_coef3``         0 to 479         480    ring 3072 to 3551
+``u_coef3``         480 to 513       34     level 0 at depth 3
+``u_coef3``         514 to 615       102    level ``depth - 2``, or level 0 at depth 2
+``u_coef3``         616 to 1023      408    finest band row, even rows
+``u_coef4``         0 to 411         412    ring 3552 to 3963
+``u_coef4``         412 to 615       204    level ``depth - 1``, or level 0 at depth 1
+``u_coef4``         616 to 1023      408    finest band row, odd rows
+==================  ===============  =====  ===============================================
 
-``coef_store`` registers the SRAM inputs and takes each read word straight into a flop,
-so a read returns three cycles after it is granted. The partition top connects the
-``sram_`` ports straight to the wrappers, because another register stage on either side
-would break that count. Each SRAM takes one access a cycle, with fixed priority: decoded
-writes, then slice writes, the band reader and the parsers.
+Ring address ``a`` lies in SRAM ``a / 1024`` at word ``a % 1024`` below 3552, and in
+``u_coef4`` at word ``a - 3552`` from there on. The two buffers of the finest level lie in
+different SRAMs, so that the band reader sends one row while the lanes write the next.
 
-The band row regions are sized for a window of 17 slices. A band row of a level whose
-bands are ``w`` codes wide per slice and part takes ``3 x 2 x 17 x w / 4`` words, one word
-for four codes, for the three orientations of both parts. ``w`` is 16, 8 and 4 from the
-finest level down, which gives 408, 204 and 102 words. Level 0 has one orientation and
-the width of level 1, so it takes a third of the level 1 row.
+Each macro is 784.48 x 336.46 um, 0.264 mm2. The five take 1.32 mm2 a partition, 0.53 mm2
+more than the three coefficient SRAMs of the requirements, and 2.11 mm2 more in the block.
+Three macros cannot hold the envelope that the same requirements ask for, and four cannot
+either, for two reasons, both measured with the store model below.
+
+* Deslauriers-Dubuc 9/7 at depth 3 reaches three slice rows ahead. Output line ``8r + 3``
+  needs the coarsest bands of slice row ``r + 3`` while the finest bands of row ``r`` are
+  still being decoded, so four slice rows are held. With the chroma slice that each inner
+  window also takes on both sides at this depth (see `Window`_), a row is 19 records of 45
+  words, and the ring needs 4 x 855 + 54 = 3,474 words.
+* At one sample a cycle the back end asks for the finest band row of a part every two
+  lines, about 2,176 cycles. Decoding that row takes about 1,100 cycles, and with a single
+  buffer it can only start once the row before has been sent, which leaves about 800. The
+  finest level therefore has two buffers, 816 words in all.
+
+The band row regions then take 1,156 words, and four macros would leave 2,940 for the
+ring. With five the ring has 490 words (about 11 records) above the 3,474 that the worst
+case needs.
+
+Port schedule
+-------------
+
+Every SRAM takes at most one access a cycle. ``coef_store`` decides per SRAM in a fixed
+order of ports, registers the winner's enable, write, address and data into the macro's
+inputs, and takes each read word straight into a flop at the macro's output, so a read
+returns four cycles after it is granted (grant, macro input register, macro, output flop).
+
+========  ==================================================  ============================
+Priority  Port                                                SRAMs it reaches
+========  ==================================================  ============================
+1         decoded word of lane 0, 1, and so on                ``u_coef3``, ``u_coef4``
+2         slice input, payload and header words               every SRAM, by ring address
+3         band reader                                         ``u_coef3``, ``u_coef4``
+4         parser 0, 1, and so on: records, cursors, payload   every SRAM, by ring address
+========  ==================================================  ============================
+
+A lane completes a word at most every fourth cycle and waits at most one cycle for each
+lane above it, so a decoded word never waits past the next. The band reader and the
+parsers wait as long as they must, which the model counts as lost time of the back end.
 
 Slice record
 ~~~~~~~~~~~~
@@ -79,12 +116,27 @@ and 2 the low word, so the decodes of one part run one after another.
 Band row buffer
 ~~~~~~~~~~~~~~~
 
-In the region of level ``L`` with ``W`` words per band row (``W = S x w / 4`` for a window
-of ``S`` slices), the word of part ``p`` (0 luma, 1 chroma), orientation ``O`` and word
-column ``j`` lies at ``region + p x 3W + O x W + j`` for ``L >= 1`` and at
-``region + p x W + j`` for level 0. A word holds four codes in decode order, the first in
-bits 15:0. For luma these are four band columns. For chroma they are Cb and Cr of two
-band columns, Cb in the first and third lane.
+Each level has a region for one band row of all three components, in a luma part and a
+chroma part, and the finest level has two such regions, used for even and odd rows. In a
+region of level ``L`` with ``W`` words per band row (``W = S x w / 4`` for a window of
+``S`` slices and ``w`` band columns a slice), the word of part ``p`` (0 luma, 1 chroma),
+orientation ``O`` and word column ``j`` lies at ``region + p x 3W + O x W + j`` for
+``L >= 1`` and at ``region + p x W + j`` for level 0. A word holds four codes in decode
+order, the first in bits 15:0. For luma these are four band columns. For chroma they are
+Cb and Cr of two band columns, Cb in the first and third lane. The regions are sized for
+17 slices: ``3 x 2 x 17 x w / 4`` words with ``w`` = 16, 8 and 4 from the finest level
+down (408, 204 and 102), and level 0 a third of the level 1 region.
+
+Window
+~~~~~~
+
+Stripe ``s`` decodes slice columns ``max(0, 15s - 1)`` to ``min(slices_x - 1, 15s + 15)``,
+at most 17 slices. At Deslauriers-Dubuc 9/7 depth 3 the synthesis reaches 22 chroma
+samples past a window edge, six more than the 16 of the overlap, so each window also
+needs the chroma part of the next slice outside it on each inner side (*Sevillana-VDEC
+stream syntax and decoding*, section "Decoding by stripes"). The ring is sized to hold
+those slices as whole records. Neither the dealer nor the store sends or keeps them yet,
+so at that pair an inner stripe edge is not exact in chroma until they do.
 
 Operation
 ---------
@@ -101,39 +153,43 @@ slice starts only when the ring has 54 free words and a row descriptor is free, 
 first slice of a picture also waits while the load-side configuration set is full.
 
 ``coef_store`` keeps a descriptor for each slice row in the ring, at most eight: the
-record address of its first slice, its slice row number, its slice count and a one-bit
-picture tag. A row counts as complete when the header of its last window slice has been
-written.
+record address of its first slice, its slice row number, its slice count, the count of
+slices whose header has been written and a one-bit picture tag. A row counts as complete
+when the header of its last window slice has been written. An assertion checks that the
+words in use, from the tail to the head of the ring, never exceed 3,964.
 
 Index pass
 ~~~~~~~~~~
 
-Each complete row is indexed slice by slice, the luma and chroma parts as separate jobs.
-The parser reads the header, parses the part from its start through every band but the
-last, and writes both cursor words. The last band's start is where the band before it
-ends, so at depth 3 the pass parses 192 of the 256 codes of a part. Index jobs run on any
-idle parser, after every waiting decode job.
+Each slice is indexed as soon as its header has been written, the luma and chroma parts
+as separate jobs. The parser reads the header, parses the part from its start through
+every band but the last, and writes both cursor words. The last band's start is where the
+band before it ends, so at depth 3 the pass parses 192 of the 256 codes of a part. Index
+jobs run on any idle parser, after every waiting decode job. Indexing slices as they
+arrive, rather than after the whole row, keeps the pass off the path from a row's last
+slice to its first decoded band row.
 
 Band rows
 ~~~~~~~~~
 
-Each level has a buffer for one band row of all three components, in a luma part and a
-chroma part, each empty, busy or ready. A part starts decoding its next row whenever it
-is empty and the slice row that holds that band row is complete and indexed for that
-part. This serves both the request that is waiting and the read-ahead of the next row.
-The decode is one job per part, walking the records of the slice row. For each slice it
-reads the header and the cursor words that the level uses, decodes ``w`` codes of the row
-from each orientation's cursor, writes the four-code words into the buffer and writes
-the cursors back. While one orientation is decoded, the parser reads the first two words of the next
-one. A part turns ready 15 cycles after its job ends, by when the job's last words have
-left the dequantizer and been written.
+Each buffer of a level is empty, busy or ready, separately for the luma and the chroma
+part. A part starts decoding its next row whenever it has an empty buffer and the slice
+row that holds that band row is complete and indexed for that part. This serves both the
+request that is waiting and the read-ahead of the next rows, one at the coarse levels and
+two at the finest. The decode is one job per part, walking the records of the slice row.
+For each slice it reads the header and the cursor words that the level uses, decodes
+``w`` codes of the row from each orientation's cursor, writes the four-code words into the
+buffer and writes the cursors back. While one orientation is decoded, the parser reads
+the first two words of the next one. A buffer turns ready 15 cycles after its job ends, by
+when the job's last words have left the dequantizer and been written.
 
-A request for row ``r`` of level ``L`` is answered when buffer ``L`` is ready with row
-``r``. The words are read from ``u_coef2`` in groups of one word (level 0) or three words
-(HL, LH, HH). A group gives four luma or two chroma beats. The reader holds two groups and
-reads the next group into one of them as soon as that one has been sent, while the other
-is being sent. The luma part empties when Y has been sent and the chroma part when Cb and
-Cr have both been sent, or either when a later row of its level is requested.
+A request for row ``r`` of level ``L`` is answered when the buffer of level ``L`` that
+holds row ``r`` is ready. The words are read in groups of one word (level 0) or three
+words (HL, LH, HH). A group gives four luma or two chroma beats. The reader holds two
+groups and reads the next group into one of them as soon as that one has been sent,
+while the other is being sent. The luma part of a buffer empties when Y has been sent and
+the chroma part when Cb and Cr have both been sent, or either when a later row of its
+level is requested.
 
 Release
 ~~~~~~~
@@ -182,77 +238,128 @@ magnitude is 2^15 or more, when its code is longer than 64 bits or when ``qi`` i
 more, because the factor is at least 4 and the factor of index 60 is 2^17. The result
 saturates to -32768 and 32767.
 
+Schedule model
+--------------
+
+``python3 model/store_schedule.py`` runs the store cycle by cycle over a whole 1920 x 1080
+picture for one stripe, with the map and port order above, and exits with an error when a
+run fails. With no options it runs all six pairs of wavelet and depth, stripes 0 (edge, 16
+slices) and 1 (inner, 17 slices), at the full ingress rate and paced at 1080p60, 24 runs
+that take about 80 seconds each. Its inputs are these.
+
+* Every slice has 320 bytes, the most at 2:1, so every record is 45 words. The payload
+  bits are spread evenly over the 512 codes of a slice, about five bits a code.
+* The stream is dealt in raster order to the partitions whose window holds each slice, at
+  0.607 beats a core cycle (the full ingress rate) or one slice row every 12,716 cycles
+  (1080p60). A slice starts only when each partition it goes to has 54 free ring words.
+  The other three partitions are followed as ring occupancy only, and release each slice
+  row when the modelled one does and they hold it.
+* At 9/7 depth 3 each window also stores the slice beyond each inner edge, as a whole
+  record. These slices take ring space only, and the model does not parse them.
+* The back end asks for band rows in the order that its lines need them (level 0 first,
+  then Cb, Cr and Y of each level), one request at a time, and takes a band row only when
+  all four partitions hold its slice row. It runs at one sample a cycle: each line costs
+  the window's samples (1,088 inner, 1,024 edge) in cycles, shared evenly among the beats
+  that the picture takes, and a beat that is not there stalls it.
+* The parsers follow the states of ``coef_parser``, one code a cycle, with a decoded word
+  written six cycles after its fourth code.
+
+A run fails when a macro takes two accesses in one cycle, the ring or a region overflows
+or two regions overlap, a lane word waits past the next, or nothing moves for 200,000
+cycles (deadlock). At the full ingress rate it also fails when the mean line time from
+slice row 4 to the end exceeds 1.05 times the window's samples, or when the back end
+waits on the store rather than on the stream for more than 5% of the picture's cycles at
+one sample a cycle. Paced, it fails when the mean line time lags the stream's 1,589.5
+cycles a line by more than 1%.
+
+Results
+~~~~~~~
+
+With five macros and three parsers all 24 runs pass. "Ring peak" is the most ring words in
+use. At the full ingress rate the ring fills and back-pressure holds the stream, so the
+peak is the ring less the admission reserve. Paced, it is what the pair needs. Every
+macro's ring words are all in use at some time in every run, since the ring wraps through
+them. "Busy" is the share of cycles in which each SRAM is accessed, and no SRAM was
+accessed twice in a cycle in any run.
+
+=====================  =====  ======  =====  =========  =====  ======  ===================  ==========
+Wavelet                Depth  Stripe  Rate   Ring peak  Line   Stall   Busy u_coef0 to 4 %  Parsers %
+=====================  =====  ======  =====  =========  =====  ======  ===================  ==========
+LeGall 5/3             1      0       full   3,915      1,045  2.0%    12 12 11 28 42       93 79 57
+LeGall 5/3             1      1       full   3,825      1,110  2.0%    11 11 11 28 43       93 80 57
+LeGall 5/3             1      0       paced  1,440      1,586  2.0%    8 8 7 18 28          62 55 34
+LeGall 5/3             1      1       paced  1,440      1,586  2.0%    8 8 8 20 30          73 65 23
+LeGall 5/3             2      0       full   3,915      1,040  1.3%    13 13 13 33 39       92 82 63
+LeGall 5/3             2      1       full   3,825      1,105  1.3%    13 13 13 33 40       89 86 61
+LeGall 5/3             2      0       paced  1,440      1,586  1.5%    9 9 8 21 26          59 62 35
+LeGall 5/3             2      1       paced  1,530      1,586  1.2%    9 9 9 23 28          70 67 28
+LeGall 5/3             3      0       full   3,915      1,039  1.2%    13 13 13 33 39       90 86 58
+LeGall 5/3             3      1       full   3,825      1,102  1.2%    13 13 13 33 40       89 87 59
+LeGall 5/3             3      0       paced  2,160      1,586  1.2%    9 9 8 21 26          64 63 27
+LeGall 5/3             3      1       paced  1,800      1,586  1.2%    9 9 9 23 27          62 57 44
+Deslauriers-Dubuc 9/7  1      0       full   3,915      1,045  2.0%    12 12 11 28 42       93 79 57
+Deslauriers-Dubuc 9/7  1      1       full   3,825      1,110  2.0%    11 11 11 28 43       92 80 57
+Deslauriers-Dubuc 9/7  1      0       paced  1,440      1,586  2.0%    8 8 7 18 28          62 55 34
+Deslauriers-Dubuc 9/7  1      1       paced  1,440      1,586  2.0%    8 8 8 20 30          73 65 23
+Deslauriers-Dubuc 9/7  2      0       full   3,915      1,039  1.4%    13 13 13 33 39       92 81 62
+Deslauriers-Dubuc 9/7  2      1       full   3,825      1,105  1.5%    13 13 13 33 39       89 86 60
+Deslauriers-Dubuc 9/7  2      0       paced  2,160      1,586  1.5%    9 9 8 21 26          58 61 36
+Deslauriers-Dubuc 9/7  2      1       paced  2,295      1,586  1.2%    9 9 9 23 28          71 64 28
+Deslauriers-Dubuc 9/7  3      0       full   3,825      1,039  1.4%    13 13 13 32 39       93 84 54
+Deslauriers-Dubuc 9/7  3      1       full   3,915      1,102  1.3%    13 13 13 33 39       93 90 49
+Deslauriers-Dubuc 9/7  3      0       paced  3,060      1,577  1.4%    9 8 8 21 26          64 62 26
+Deslauriers-Dubuc 9/7  3      1       paced  3,420      1,579  1.3%    9 9 9 23 27          64 55 42
+=====================  =====  ======  =====  =========  =====  ======  ===================  ==========
+
+"Line" is the mean cycles a line from slice row 4 to the end, and "Stall" the back end's
+wait on the store as a share of the picture's cycles at one sample a cycle. The paced
+runs follow the stream, 1,589.5 cycles a line on average, and the inner 9/7 depth-3 run
+holds 3,420 words, four rows of 19 records.
+
+The same model with other stores and parser counts shows where the limits lie. Each row
+is the inner stripe at 9/7 depth 3 at the full ingress rate unless named.
+
+=================================================  =====  =======  =====  ======  ======
+Store                                              Ring   Regions  Line   Stall   Result
+=================================================  =====  =======  =====  ======  ======
+five macros, three parsers (the design)            3,964  1,156    1,102  1.3%    pass
+ring cut to 3,500 words                            3,500  1,156    1,103  1.4%    pass
+ring cut to 3,300 words                            3,300  1,156    1,528  1.3%    fail
+four macros, two finest buffers                    2,940  1,156    1,770  1.3%    fail
+four macros, one finest buffer                     3,348  748      1,815  11.4%   fail
+five macros, one finest buffer                     4,372  748      1,206  10.8%   fail
+the same, LeGall 5/3 at depth 3                    4,372  748      1,207  10.8%   fail
+the same, LeGall 5/3 at depth 1                    4,372  748      1,121  3.1%    pass
+two parsers                                        3,964  1,156    1,319  21.4%   fail
+one parser                                         3,964  1,156    2,544  136%    fail
+four parsers                                       3,964  1,156    1,102  1.3%    pass
+=================================================  =====  =======  =====  ======  ======
+
+A ring of 3,300 words holds too few rows for the 9/7 depth-3 look-ahead, so the dealer
+can send row ``r + 3`` only after row ``r`` has gone and the back end waits on the stream.
+With one buffer at the finest level the back end waits for each finest row at depth 3,
+while at depth 1 the longer time between two finest rows of a part hides the decode. Run with ``--grant-all``, which grants every request, the model fails on two
+accesses to one SRAM in a cycle.
+
+The model does not cover picture boundaries (each run is one picture), an abort, codes
+whose lengths differ between bands, or the parse of the extra chroma slices at 9/7
+depth 3.
+
 Throughput
 ----------
 
 A partition's slice row of 17 slices at depth 3 needs 15,232 codes: 8,704 decoded and
-6,528 in the index pass. The parser takes one code a cycle, and each band row segment
-and each record read adds a few cycles. The unit bench measures the load on eight slice
-rows of a 1920-wide picture (stripe 1, depth 3).
-
-=======  =========================  ===============  ==============================
-Parsers  Parser cycles a slice row  Load of 12,208   Bench cycles for 8 slice rows
-=======  =========================  ===============  ==============================
-1        20,264                     166%             165,174
-2        20,589                     84%              91,010
-3        20,811                     57%              81,222
-=======  =========================  ===============  ==============================
-
-One parser cannot sustain 1080p60, and two are 84% busy. In the same run with two
-parsers a band row of the finest level takes about 1,260 cycles to decode, each part on
-its own parser, 406 cycles to send its luma and 316 for each chroma component, with
-``band_ready`` low one cycle in five. The bench asks for each row as soon as the one
-before it has been sent, more often than the synthesis will, and takes 11,376 cycles a
-slice row with two parsers. The synthesis needs one finest row every two lines, 3,052
-cycles at 1080p60.
-
-The send rate matters as much as the decode, because the synthesis takes a beat every
-three cycles in a pass and every two in a DC row (*Sevillana-VDEC partition synthesis*,
-section "Throughput"). A group takes seven cycles from its first read to its first beat
-(three reads, three cycles of read latency and the capture). A reader with a single group
-buffer therefore sent a chroma beat only every 3.5 cycles and a chroma DC beat every 2.5,
-which held the synthesis back by about 160 cycles for every output line of the top-level
-workload (run record *Line throughput*). With two group buffers a chroma row of the
-finest level is sent at about 2.3 cycles a beat, with ``band_ready`` low one cycle in
-five.
-
-Occupancy and envelope
-----------------------
-
-``python3 model/store_map.py`` replays a 1920 x 1080 picture at 2:1 through the schedule.
-Slices arrive in raster order at the paced rate of 1080p60 (12,716 cycles a slice row) and
-go to the one or two partitions whose window holds them. The four partitions output a
-line every 1,526 cycles in lockstep, each line once every partition holds the slice rows
-that its lifting reaches. A slice row is released one line after its last band row is
-requested. The peak counts the ring and the 748 words of band row buffers. A second run
-offers the stream at the full ingress rate into the 2,324-word ring and checks that the
-picture completes.
-
-=====================  =====  ==========  ==========  =======  =======  ====  ===========
-Wavelet                Depth  Rows ahead  Peak words  Peak p0  Peak p3  Fits  Ingress run
-=====================  =====  ==========  ==========  =======  =======  ====  ===========
-LeGall 5/3             1      1           2,278       2,188    1,783    yes   completes
-LeGall 5/3             2      1           2,503       2,503    2,188    yes   completes
-LeGall 5/3             3      1           3,043       2,908    2,188    yes   completes
-Deslauriers-Dubuc 9/7  1      1           2,278       2,188    1,783    yes   completes
-Deslauriers-Dubuc 9/7  2      2           3,043       2,908    2,188    yes   completes
-Deslauriers-Dubuc 9/7  3      3           3,943       3,943    3,628    no    deadlocks
-=====================  =====  ==========  ==========  =======  =======  ====  ===========
-
-"Rows ahead" is how many slice rows past the one being output the lifting reaches. The
-peak is that of the worst partition, an inner one with 17 slices. The first partition
-(p0) holds more than the last (p3) although both have 16 slices, because it receives each
-row earlier and keeps it while the others are loaded. A store of 3,072 words holds three
-slice rows of 765 words and the band row buffers, so every pair that reaches one or two
-rows ahead fits, LeGall 5/3 at depth 3 with 29 words to spare. Deslauriers-Dubuc 9/7 at
-depth 3 reaches three rows ahead and needs 3,943 words.
-
-The store therefore supports LeGall 5/3 at depths 1 to 3 and Deslauriers-Dubuc 9/7 at
-depths 1 and 2. The supported envelope is this set less any pair that the history SRAM of
-the back end cannot hold.
+6,528 in the index pass. Each band row segment and each record read adds a few cycles, so
+with three parsers the parsers are busy for about 20,400 cycles of the 8,816 that a slice
+row takes at one sample a cycle (93%, 90% and 49% in the inner 9/7 depth-3 run). The
+decodes of one part run one after another, so two parsers carry the luma and chroma
+decodes and the third mostly the index pass. Two parsers cannot keep up at one sample a
+cycle: the back end waits 21% of the time and a line takes 1,319 cycles against 1,088.
 
 Size and timing
 ---------------
+
+The figures in this section were taken on the store of three SRAMs, before the map above.
 
 ``tools/front_synth.sh`` synthesizes ``coef_store`` alone against
 ``constraints/coef_store.sdc`` at the slow corner.
@@ -279,6 +386,8 @@ takes wires from the area, shows -0.53 ns to -0.85 ns on paths from the offset r
 
 Verification
 ------------
+
+The unit bench below was run on the store of three SRAMs, before the map above.
 
 ``tools/front_unit.sh`` runs ``tb/unit/coef_store_tb.sv`` in the simulator with the kit's
 SRAM and cell models. ``tb/unit/front_vectors.py`` encodes four pictures (1920 x 64 at
