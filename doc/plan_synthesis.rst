@@ -2,296 +2,336 @@ Sevillana-VDEC partition synthesis
 ==================================
 
 The back end of ``vdec_stripe`` turns the band rows that the coefficient store serves into
-``pix_`` words. ``synth_ctrl`` runs the line-based schedule and owns the history SRAM
-``u_hist`` and the LL edge ports, ``lift_vertical`` predicts the DC band and lifts the
-columns, ``lift_horizontal`` lifts the rows and applies the shift, and ``pixel_pack`` adds
-the offset, clips, crops the stripe and packs three samples a word. The arithmetic is
-that of *Sevillana-VDEC stream syntax and decoding*, sections "DC prediction" and
-"Wavelet synthesis", and the port contract is that of *Sevillana-VDEC interface*, section
-"Partition ports".
+``pix_`` words, for LeGall 5/3 and Deslauriers-Dubuc 9/7 at every depth from 1 to 3. It
+runs the inverse wavelet transform one step of one level at a time in a pass engine that
+lifts one column a cycle, vertically and then horizontally, and keeps all state between
+steps in five single-port history SRAMs (``u_hist0`` to ``u_hist4``). The DC prediction
+runs beside it at one value a cycle, and a reader sends the finished lines out in pixel
+order. The arithmetic is that of *Sevillana-VDEC stream syntax and decoding*, sections "DC
+prediction" and "Wavelet synthesis", and the port contract is that of *Sevillana-VDEC
+interface*, section "Partition ports".
 
-The back end decodes LeGall 5/3 at depth 1. Every other pair of wavelet and depth needs
-more history than ``u_hist`` holds (see `History map`_), and the top drops such pictures
-before they reach a partition. An assertion in ``synth_ctrl`` checks the configuration of
-every picture that starts.
+``python3 model/synth_schedule.py`` is the cycle model of this back end. It holds the
+memory map and the port schedule below, replays the data through them and compares every
+sample and edge value with the reference model, and runs whole 1080-line pictures to
+count words, accesses and cycles (see `Schedule model`_). The figures in this document
+come from its run on the commit that added it.
 
-Partition top
--------------
+Units
+-----
 
-``vdec_stripe`` registers every ``cfg_``, ``slc_``, ``dc_`` and ``pix_`` port in a flop at
-the boundary, the ready signals included. ``core_rst_n`` is retimed by ``u_reset_sync``,
-which ``scan_mode`` holds inactive. ``scan_out`` is tied low until the flow stitches the
-chains. ``slc_abort`` reaches the store and the back end one cycle after the port, and
-from that cycle no word leaves on ``pix_``.
-
-==================  ==========================  ============================================
+==================  ==========================  ==============================================
 Instance            Module                      Content
-==================  ==========================  ============================================
-``u_store``         ``coef_store``              front end, parameter ``PARSERS`` passed down
-``u_coef0..2``      ``sram_sp_1024x64``         coefficient store, driven by ``u_store``
-``u_hist``          ``sram_sp_1024x64``         lifting history, driven by ``u_synth_ctrl``
-``u_synth_ctrl``    ``synth_ctrl``              schedule, band requests, history port, edge values
-``u_lift_v``        ``lift_vertical``           DC prediction and vertical lifting, behind ``u_gate_v``
-``u_lift_h``        ``lift_horizontal``         horizontal lifting and shift, behind ``u_gate_h``
-``u_pack``          ``pixel_pack``              offset, clip, crop, packing, word queue
-==================  ==========================  ============================================
+==================  ==========================  ==============================================
+``u_store``         ``coef_store``              front end and band interface
+``u_coef0..3``      ``sram_sp_1024x64``         coefficient store, driven by ``u_store``
+``u_hist0..4``      ``sram_sp_1024x64``         history, see `History map`_
+``u_synth_ctrl``    ``synth_ctrl``              job order, band requests, pass engine control,
+                                                residual loader, history ports
+``u_dc``            ``dc_predict``              DC prediction, ``dc_in`` and ``dc_out`` edge values
+``u_lift_v``        ``lift_vertical``           vertical lifting of one column a cycle
+``u_lift_h``        ``lift_horizontal``         two horizontal lanes and the shift after each level
+``u_reader``        ``line_reader``             finished lines in pixel order from the parked buffers
+``u_pack``          ``pixel_pack``              offset, clip, three samples a word, word queue
+==================  ==========================  ==============================================
 
-Both clock gates take ``scan_en`` as test enable and are open while a picture is in
-synthesis, ``u_gate_h`` also for 24 cycles after its last frame. The read data of
-``u_hist`` goes straight into a 64-bit flop in ``vdec_stripe``, which both lifting units
-read.
+``lift_vertical`` and both lanes of ``lift_horizontal`` use the same five-stage lifting
+step (``lift_step``). Each history SRAM has a 64-bit capture flop for its read data,
+which every reader of that SRAM takes from.
 
 Window and stripe
 -----------------
 
-Stripe ``s`` synthesizes the window of slice columns ``max(0, 15s - 1)`` to
-``min(slices_x - 1, 15s + 15)``, ``n`` slices wide, and treats its edges as picture edges.
-It sends pixels ``480s`` to ``min(480s + 480, width) - 1``. A stripe with ``15s`` not
-below ``slices_x`` requests nothing, pulses ``synth_pic_done`` at once and sends nothing.
+Stripe ``s`` synthesizes luma on the slice columns ``max(0, 15s - 1)`` to
+``min(slices_x - 1, 15s + 15)``, ``n`` slices wide, and treats the window edges as picture
+edges. Chroma uses the same window, except at depth 3, where the LL band and level 1 of
+Cb and Cr span one more slice on each side that has one (``max(0, 15s - 2)`` to
+``min(slices_x - 1, 15s + 16)``). Deslauriers-Dubuc 9/7 at depth 3 reaches 22 chroma
+samples from a window edge and the overlap is 16, and the reach of levels 2 and 3 alone
+stays inside the overlap, so only these two chroma levels need the wider window. The
+level 1 output is cropped back to the ``n``-slice window before level 2 reads it.
 
-=============  ======================  =========================  ==========================
-Stripe         Window luma width       First pixel in the window  Pixel pairs sent a line
-=============  ======================  =========================  ==========================
-0              ``32n``, ``n`` <= 16    0                          ``min(240, width/2)``
-1 to 3         ``32n``, ``n`` <= 17    32                         ``min(240, width/2 - 240s)``
-=============  ======================  =========================  ==========================
+=============  =============  ======================  ===============================
+Stripe         Luma window    Chroma window at        Pixels sent a line
+                              depth 3, levels 0, 1
+=============  =============  ======================  ===============================
+0              ``32n``        ``16n + 16``            ``min(480, width)``
+1, 2           ``32n``        ``16n + 32``            ``min(480, width - 480s)``
+3              ``32n``        ``16n + 16``            ``min(480, width - 1440)``
+=============  =============  ======================  ===============================
+
+The figures are those of a 1920-pixel picture, and a narrower picture clips both windows
+at its last slice. A stripe with ``15s`` not below ``slices_x`` requests nothing, pulses
+``synth_pic_done`` at once and sends nothing.
+
+Work order
+----------
+
+Level ``L`` runs from 1 (coarsest) to the depth ``d``, and its band rows are
+``h(L) = height >> (d - L + 1)`` high. Step ``n`` of level ``L`` takes band row ``n`` of
+the level and row ``n`` of its LL input, lifts every column and makes two output rows of
+the level, which are LL rows of level ``L + 1`` or, at level ``d``, two picture lines.
+LeGall 5/3 makes rows ``2n - 2`` and ``2n - 1`` in step ``n`` and 9/7 rows ``2n - 4`` and
+``2n - 3``, so a level has ``h(L) + 1`` or ``h(L) + 2`` steps, the last ones without a
+band row. A step is one pass for each of Y, Cb and Cr, in that order.
+
+The jobs run in a fixed order that depends only on the picture size, the depth and the
+wavelet. After every job the sequencer takes the first of:
+
+#. a residual load of LL row ``m``, while fewer than ``min(h(1), steps of level 1 + 2)``
+   rows are loaded,
+#. the next step of the finest level that can run: level ``L > 1`` can run when level
+   ``L - 1`` has made the LL row of that step, or has finished and the step is one of
+   the last steps without a band row; level 1 can always run.
+
+So a coarse step runs only when the finer levels have used every row it made, and two
+LL rows a level are enough. ``synth_ctrl`` walks this order twice, once for the band
+requests and once for the jobs, with the same counters. The requests run up to three
+bursts ahead, and a request of level ``L`` waits while a request of the same level for
+another row has not been received in full.
+
+A residual load takes the three level 0 bursts (Y, Cb, Cr) of one LL row and writes
+them to the history, four values a word. ``dc_predict`` then predicts the row on its
+own, while the passes go on. A level 1 step waits until its LL row is predicted.
+
+Pass engine
+-----------
+
+A pass lifts one component of one step. It takes the window's columns in groups of four,
+one group every rotation of four cycles, and one column a cycle. A group needs two band
+beats, which ``synth_ctrl`` takes from a queue of four beats filled from the band
+stream, and half an LL word. Even columns take the LL value and LH, odd columns HL and
+HH. Every access of the pass has a fixed phase in the rotation:
+
+=====  ================================  =========================================
+Phase  Rotation of group ``g``           Later rotations
+=====  ================================  =========================================
+0      read E(n-1), O(n-1), LL word      
+1      read E(n-2), O(n-2)               ``g + 5``: write even line word ``g - 1``
+2      read E(n-3)                       ``g + 1``: write O(n); ``g + 5``: write odd
+                                         line word ``g - 1``
+3                                        ``g + 3``: write E(n)
+=====  ================================  =========================================
+
+E are the lifted even rows and O the raw odd rows of the level. 9/7 keeps three E rows
+and two O rows a column, in rings that the step number indexes, and LeGall one of each,
+overwritten in place. The LL word is read on even groups only. Read data reaches the
+capture flop three cycles after its request, the column stage starts two cycles after the
+last read, and the horizontal lanes finish a word of each line in the fifth rotation
+after its group. A flush group after the last one lets the lanes finish the row. The
+next pass starts six rotations after the flush group, when every write of the pass has
+been issued, so the fixed phases of two passes never meet.
+
+Lifting
+-------
+
+``lift_step`` takes the raw even and odd input of a column (or, in a lane, of a column
+pair) and the state ``O(n-1)``, ``O(n-2)``, ``E(n-1)``, ``E(n-2)``, ``E(n-3)``, and makes the
+new ``E(n)`` and the outputs, with one adder and a saturation or a shift per stage:
+
+=====  =============================================  ====================================
+Stage  9/7                                            LeGall 5/3
+=====  =============================================  ====================================
+1      ``a = O(n-1) + O(n) + 2``, ``b = E(n-2) +      ``a = O(n-1) + O(n) + 2``
+       E(n-1)``, ``c = 8 - E(n-3)``
+2      ``E(n) = sat(E - (a >> 2))``, ``b9 = 8b + b``  ``E(n) = sat(E - (a >> 2))``
+3      ``t = b9 + c``                                 ``f = E(n-1) + E(n) + 1``
+4      ``u = t - E(n)``                               
+5      ``odd = sat(O(n-2) + (u >> 4))``, even out     ``odd = sat(O(n-1) + (f >> 1))``, even
+       ``E(n-2)``                                     out ``E(n-1)``
+=====  =============================================  ====================================
+
+The edges follow the stream syntax. In the first step ``O(n-1)`` is ``O(n)``. In the
+steps without a band row ``E(n)`` is ``E(n-1)``, which gives ``E(h) = E(h+1) = E(h-1)``.
+In step 2 of 9/7, ``E(n-3)`` is ``E(n-2)``. The first ``lag`` steps (1 for LeGall, 2 for
+9/7) output nothing. The lanes run the same step along the row, one column pair every
+two cycles at most, with the state in registers, and then apply ``(x + 1) >> 1``. E(n) of
+a lane is ready two cycles after its pair enters, in time for the next pair.
 
 DC prediction
 -------------
 
-The store serves the LL band as residuals. The back end adds the prediction as the DC
-rows arrive, row by row and from left to right, and saturates each value to 16 bits. The
-predicted row replaces the row above it in ``u_hist`` word by word, after the word above
-has been read, so the prediction needs no history of its own. Each value is the left
-neighbour of the next, so a value takes two cycles: the sum of the three neighbours and
-its third in the first, the residual added and saturated in the second. The third is
-formed as ``((n + 196608) * 174763 >> 19) - 65536``, which is exact for every sum ``n`` of
-three 16-bit values and needs no negation.
+The LL rows arrive as residuals. ``dc_predict`` predicts a row in two chains, A for Y
+and B for Cb and then Cr, which have equal lengths because chroma is half as wide. Each
+value takes two cycles (the sum of its three neighbours and its third, then the residual
+added and saturated), and the chains alternate, so the unit takes one value a cycle. The
+third is formed as ``((n + 196608) * 174763 >> 19) - 65536``, exact for every sum of three
+16-bit values. The predicted row goes to the other one of two row buffers, so the level
+1 passes can read the row before it meanwhile.
 
-The first column of stripes 1 to 3 predicts from the LL value of the column left of the
-window, which the west partition sends on ``dc_in_``, and from the one it sent for the row
-above. Stripe 0 uses the picture edge. The value at window column 223 (luma) or 111
-(chroma) of stripe 0, and 239 or 119 of stripes 1 and 2, is the column left of the east
-neighbour's window, and goes out on ``dc_out_`` as soon as it is predicted, if the east
-neighbour has pixels in the picture. Both run once per LL row and component, in the order
-Cb, Cr, Y of each row. The edge values from the west wait in a queue of 16, and
-``dc_in_ready`` falls while fewer than four places are free. A value that must go east
-while ``dc_out_ready`` is low holds the DC row. An abort empties the queue and drops the
-values that arrive in the two cycles after it, which the west partition sent before its
-own abort register was set, and no value goes east from the cycle of the registered
-abort.
+The unit works in rotations of eight cycles. In rotation ``r`` each chain reads its
+residual and row-above words ``r``, predicts word ``r - 1`` and writes word ``r - 2``:
 
-Schedule
---------
+=====  ===============================
+Phase  Access on ``u_hist2``
+=====  ===============================
+0, 4   pass LL read, or residual write
+1      chain A residual read
+2      chain A row-above read
+3      chain B residual read
+5      chain B row-above read
+6      chain A write
+7      chain B write
+=====  ===============================
 
-The band rows of level 1 and the DC rows are ``h = height/2`` high. Step ``k`` of the
-vertical synthesis takes band row ``k`` of a component and DC row ``k``, lifts every
-column and keeps two rows per component: the raw odd row ``O`` (LH and HH of row ``k``)
-and the lifted even row ``E``. The finished odd row ``P`` (``O(k - 1)`` after step 2) is
-output line ``2k - 1``, and ``E`` becomes output line ``2k``, both after the horizontal
-synthesis. Step ``h`` is a flush with no band row, which finishes ``O(h - 1)`` against the
-clamped ``E(h)``.
+A rotation is skipped as a whole when the edge value for the first word of a row has
+not arrived, or when it would produce a value for the east while ``dc_out_ready`` is low.
 
-A step runs its tasks one after another, and the band requests follow the same order up
-to three bursts ahead:
+The first column of stripes 1 to 3 predicts from the value of the column left of the
+window (the wide chroma window at depth 3), which the west partition sends on
+``dc_in_``, and from the one it sent for the row above. Stripe 0 uses the picture edge.
+The value of the column left of the east neighbour's window goes out on ``dc_out_`` as it
+is predicted, if that neighbour has pixels in the picture. Counted in LL columns of the
+sender's own window, that column is:
 
-#. front: line ``2k - 2`` out of the ``E`` rows of all three components, and meanwhile
-   the DC rows of Cb, Cr and Y for step ``k``, predicted,
-#. Cb pass, with ``P`` written to ``u_hist``,
-#. Cr pass, the same,
-#. Y pass, which sends ``P`` to the output as line ``2k - 1``, together with the Cb and Cr
-   ``P`` rows read from ``u_hist``.
+=============  ======================  =============================================
+Stripe         Luma                    Chroma
+=============  ======================  =============================================
+0              ``14 (32 >> d) - 1``    ``14 (16 >> d) - 1``, and 25 at depth 3
+1, 2           ``15 (32 >> d) - 1``    ``15 (16 >> d) - 1``
+=============  ======================  =============================================
 
-Luma runs last because its pass is the only one that can feed the output while it lifts,
-and it needs the finished chroma rows of the same step. Step 0 has no line ``2k - 2`` and
-no line ``2k - 1``, and step ``h`` has no DC rows. ``synth_pic_done`` is pulsed with the
-last beat of the Y band row ``h - 1``. The next picture starts when the last line has left
-the lifting units.
+The chain timing sends the values of each LL row in the order Cb, Y, Cr, and the
+receiver takes Cb and Y at the start of the row and Cr when chain B reaches it. The receive queue holds 16 values and ``dc_in_ready`` falls while fewer than
+four places are free. An abort empties the queue and drops the values that arrive in the
+two cycles after it.
+
+Output
+------
+
+The finest level writes its two lines into a parked buffer (``PA`` in ``u_hist3`` for
+even output steps, ``PB`` in ``u_hist4`` for odd ones), only the words of the stripe
+itself. A finest step waits while its buffer is still being read. ``line_reader`` reads
+a full buffer line by line in blocks of four words (Cb, Y, Cr, Y, eight pixels), on
+whatever cycles the passes leave that SRAM free, and hands four quads a block to
+``pixel_pack``. A block starts only if its six words and those of the blocks in flight fit
+the 16-word queue of ``pixel_pack``. ``pixel_pack`` adds 512, clips to 0 to 1023 and packs
+three samples a word, with the line and picture flags.
 
 History map
 -----------
 
-Band rows arrive as one burst per component, so the three components of an output line
-are never lifted at the same time. Each finished chroma odd row therefore waits in
-``u_hist`` for the luma pass. The map is fixed for the largest window of 17 slices.
+The map is fixed for a luma window of 17 slices and a chroma window of 19. Levels are
+counted from the finest (``k = d - L``), so that a region serves the same width at every
+depth. A row of level ``k`` holds Y, Cb and Cr in that order.
 
-===========  ===============================================
-Words        Content
-===========  ===============================================
-0-271        Y ``O`` and ``E``, 136 words each
-272-475      Cb ``O``, ``E`` and ``P``, 68 words each
-476-679      Cr ``O``, ``E`` and ``P``, 68 words each
-680-815      DC rows of Y (680), Cb (748) and Cr (782)
-816-1023     free
-===========  ===============================================
+==========  =========  ============  ===========================================
+Macro       Words      Region        Content
+==========  =========  ============  ===========================================
+u_hist0     0-815      E0            three E rows of the finest level, 272 words each
+u_hist0     816-959    O2            two O rows of level ``k = 2``, 72 words each
+u_hist1     0-543      O0            two O rows of the finest level
+u_hist1     544-951    E1            three E rows of level ``k = 1``, 136 words each
+u_hist2     0-543      DC            two residual and two predicted LL rows, 136 words each
+u_hist3     0-479      PA            parked lines of even output steps, 240 words a line
+u_hist3     480-751    LL0           two LL rows for the finest level, 136 words each
+u_hist3     752-887    LL1           two LL rows for level ``k = 1``, 68 words each
+u_hist4     0-479      PB            parked lines of odd output steps
+u_hist4     480-751    O1            two O rows of level ``k = 1``
+u_hist4     752-967    E2            three E rows of level ``k = 2``
+==========  =========  ============  ===========================================
 
-``python3 model/history_map.py`` computes the regions of this schedule for every wavelet
-and depth and prints the peak against the 4,096 coefficients of ``u_hist``, and ``--map``
-prints the word ranges. It exits with an error when no pair fits. At a deeper transform
-each coarse level also keeps its lifting state and parks its odd row in a buffer shared
-by the components.
+Each pass kind finds its E ring, its O ring, its LL input and its output on different
+SRAMs, or on the same SRAM only where their phases differ:
 
-=====================  =====  =====  ======  =======  ======  ============
-Wavelet                Depth  State  Parked  Buffers  Peak    Result
-=====================  =====  =====  ======  =======  ======  ============
-LeGall 5/3             1      2176   544     544      3264    fits
-LeGall 5/3             2      3264   544     544      4352    does not fit
-LeGall 5/3             3      3808   544     544      4896    does not fit
-Deslauriers-Dubuc 9/7  1      5440   544     544      6528    does not fit
-Deslauriers-Dubuc 9/7  2      8160   544     544      9248    does not fit
-Deslauriers-Dubuc 9/7  3      9520   544     544      10608   does not fit
-=====================  =====  =====  ======  =======  ======  ============
+===========  ========  ========  ==================  ==============
+Pass         E ring    O ring    LL input            Output
+===========  ========  ========  ==================  ==============
+``k = 0``    u_hist0   u_hist1   LL0, DC at depth 1  PA or PB
+``k = 1``    u_hist1   u_hist4   LL1, DC at depth 2  LL0 (u_hist3)
+``k = 2``    u_hist4   u_hist0   DC                  LL1 (u_hist3)
+===========  ========  ========  ==================  ==============
 
-9/7 keeps five state rows a level (two raw odd rows and three lifted even rows), which
-alone exceed ``u_hist`` at depth 1. LeGall 5/3 at depth 2 misses by 256 coefficients, the
-three predicted LL rows (272) that must last from one coarse step to the next. Without
-them, with the DC row loaded into the upper half of the shared coarse buffer, it needs
-4,080 and fits, so a store that served predicted LL rows would bring depth 2 back. At
-depth 3 the lifting state alone (3,808) leaves no room for a parked row, which would need
-the band rows of all components and levels interleaved beat by beat on the single band
-stream of the store.
+``u_hist2`` carries the DC unit alone, whose chains use six of every eight cycles, and
+the LL reads of the coarsest pass fall on the other two. The reader takes the free cycles
+of ``u_hist3`` or ``u_hist4``.
 
-Pipeline
---------
+Why five SRAMs
+~~~~~~~~~~~~~~
 
-A pass takes two beats (four columns) per group and runs a fixed rotation of six history
-slots, so a pass lasts three cycles a beat. Read data is in the capture flop three cycles
-after its slot. A DC word serves two groups and is read for even groups only.
+The requirements plan one history SRAM a partition, and the first back end fitted LeGall
+5/3 at depth 1 only into it. Five are needed for the whole envelope at one sample a cycle:
 
-====  ============================================  ============================================
-Slot  Access                                        Note
-====  ============================================  ============================================
-0     read ``O`` of group ``g``                     ``O(k - 1)`` for the even step
-1     read ``E`` of group ``g``                     ``E(k - 1)`` for the odd step
-2     read the DC word                              even ``g``, the Cr ``P`` word on odd ``g`` in
-                                                    the Y pass
-3     write ``O`` of group ``g``                    LH and HH of the two beats
-4     write ``E`` of group ``g - 1``
-5     write ``P`` of group ``g - 1``                the Cb ``P`` word on even ``g`` in the Y pass
-====  ============================================  ============================================
+- The state of 9/7 at depth 3 is five rows a column for 1,904 columns (1,088, 544 and
+  272 over the three levels), 2,380 words, more than two SRAMs hold.
+- The finest pass makes seven state accesses, two output writes and half an LL read in
+  every four cycles, so its E ring, O ring and output need three different SRAMs.
+- The DC prediction must run beside the passes to keep one sample a cycle at depth 1
+  (544 values a row, one row every two lines), and its two chains use six of every eight
+  cycles of their SRAM.
+- The parked lines of two steps (960 words) do not fit one SRAM with anything else.
 
-``lift_vertical`` forms ``O(k - 1) + O(k) + 2`` in the cycle after the ``E`` read, the lifted
-even value and the partial ``2 O(k - 1) + E(k - 1) + 1`` in the next, and the finished odd
-value ``(partial + E(k)) >> 1`` in the last, so each stage holds one adder and a
-saturation. The split is exact, because ``o + ((s + 1) >> 1)`` equals ``(2o + s + 1) >> 1``.
-The horizontal lanes use the same split, and fold the shift into the odd step, because
-halving a saturated ``s >> 1`` equals ``(s + 2) >> 2`` clamped to -16384 and 16384.
+Without the DC SRAM, the state, LL rows and parked lines of 9/7 at depth 3 come to 3,768
+words against 3,072 in three SRAMs, so four cannot hold them under this schedule. Each
+macro is 784.48 x 336.46 um (0.264 mm2). The five take 1.320 mm2 a partition, 1.056 mm2
+more than the one of the first layouts, and 5.28 mm2 over the four partitions. With the
+four coefficient SRAMs of the store a partition holds nine macros, so the outline of
+*Sevillana-VDEC implementation plan*, section "Floorplan", grows with the next floorplan.
 
-The even line is read in frames of eight window pixels and six cycles: luma at offsets 0
-and 3, Cb at 1 and Cr at 4. The streamed odd line fills the same four held words from
-two luma groups (their finished odd words) and the two chroma reads. Each frame feeds
-luma pairs at offsets 2 to 5 and chroma pairs at 2 and 4 of the six cycles that follow
-its last word. Luma leaves one pair later than its lane, so every quad (Cb, Y, Cr, Y of
-one pixel pair) meets its chroma sample. A line takes ``4n`` frames and one flush frame.
+Schedule model
+--------------
 
-``pixel_pack`` crops to the stripe, adds 512, clips to 0 to 1023 and packs three quads
-into four words. Its queue holds 16 words. A frame is started, or in the Y pass its even
-luma group, only if four times the quads already reserved and those of the new frame,
-plus six samples, fit in three times the free words. The queue so never overflows while
-``pix_ready`` is low, and the Y pass waits at its even groups.
+``model/synth_schedule.py`` simulates the back end cycle by cycle with the job order, the
+pass rotation, the DC rotation, the reader and a store that sends a beat a cycle when
+asked. Every history access goes through one function that raises an error when an SRAM
+is taken twice in a cycle or an address falls outside its region. With data replay it
+keeps the words themselves, runs the lifting steps on what it reads and compares every
+sample and every ``dc_out`` value with ``model/vc2.py``.
+
+=========================================================  ======================================
+Run                                                        Result
+=========================================================  ======================================
+replay, six pairs, stripes 0, 1 and 3 of 1920 x 48,        every sample and edge value equal
+stripe 1 of 576 x 48, stripe 0 of 96 x 48
+replay, three pictures back to back (9/7 depth 3,          equal
+LeGall depth 1, 9/7 depth 2)
+replay with 30% band gaps, ``pix_ready`` low 40%,          equal
+``dc_out_ready`` low 30% (9/7 depth 3, LeGall depth 1)
+count, six pairs, stripes 0 and 1 of 1920 x 1080           see below
+``--fault slot`` (O write moved to phase 0)                fails: an SRAM taken twice
+``--fault region`` (E2 eight words short)                  fails: region overflow
+``--fault data`` (the clamp of step 2 left out)            fails: samples differ
+=========================================================  ======================================
+
+========================  ======  =======  =======  =======  =======  =======  ===========  ========
+Pair                      Stripe  hist0    hist1    hist2    hist3    hist4    Cycles a     Samples
+                                                                               line         a cycle
+========================  ======  =======  =======  =======  =======  =======  ===========  ========
+LeGall 5/3, depth 1       0       268      268      542      480      480      784.6        1.305
+LeGall 5/3, depth 1       1       272      272      544      480      480      832.5        1.307
+LeGall 5/3, depth 2       0       268      678      526      750      614      727.5        1.408
+LeGall 5/3, depth 2       1       272      680      527      752      616      771.4        1.410
+LeGall 5/3, depth 3       0       886      678      519      887      822      717.0        1.428
+LeGall 5/3, depth 3       1       888      680      520      888      824      761.3        1.429
+9/7, depth 1              0       812      540      542      480      480      784.1        1.306
+9/7, depth 1              1       816      544      544      480      480      832.0        1.308
+9/7, depth 2              0       812      950      526      750      750      726.5        1.409
+9/7, depth 2              1       816      952      527      752      752      770.4        1.412
+9/7, depth 3              0       958      950      519      887      966      715.9        1.430
+9/7, depth 3              1       960      952      520      888      968      760.2        1.431
+========================  ======  =======  =======  =======  =======  =======  ===========  ========
+
+The columns ``hist0`` to ``hist4`` are the peak words of each SRAM. The accesses a cycle
+of the busiest SRAM are 0.74 (``u_hist0``, 9/7 at depth 3), and of ``u_hist2`` 0.41 at
+depth 1. A line of an inner stripe takes 760 to 833 cycles, against 1,088 at one sample a
+cycle and the 1,525 of a 1080p60 line, because the pass engine lifts two samples a cycle
+(one column of two rows) and its rotation and the DC prediction keep it busy.
+
+The peak is the highest word used plus one. The history reaches 968 words of a macro at
+most (9/7 at depth 3), and no cycle has more than one access on any macro. The window
+samples of a line are 1,088 for an inner stripe and 1,024 for stripe 0, and a line is
+timed from the first sample of line 4 to that of the last line. The run over the twelve
+whole pictures takes about five minutes.
 
 Latency bound
 -------------
 
-Coefficients reach ``pix_`` through ``u_hist``, because both lines ``2k - 1`` and ``2k``
-depend on band row ``k`` of all three components, which arrive in three bursts. The bound
-of 32 cycles is therefore held from the history read. From the cycle in which
-``synth_ctrl`` issues the ``u_hist`` read of the last word that a ``pix_`` word depends on,
-to the cycle in which that word is on ``pix_data``, at most 30 cycles pass while
-``pix_ready`` stays high. The boundary register at the top and the FIFO write take the
-other two. A quad of the even line leaves the lanes at most 10 cycles after the last
-read of its frame, and a quad of the streamed line at most 12 cycles after the Cr read of
-its second luma group, which is the last read it depends on. The assertion
-``latency_bound`` in ``pixel_pack`` holds the time from a quad to the pop of its word to 17
-cycles whenever ``pix_ready`` has been high for the 32 cycles before the pop, which bounds
-the total at 30. In the unit runs that time is 2 cycles.
-
-Throughput
-----------
-
-An inner stripe of a 1920-pixel picture has a 544-pixel window with 272 luma and 136
-chroma columns in each band row. One step makes two lines.
-
-==============================================================  =======
-Task                                                            Cycles
-==============================================================  =======
-front: the longer of line ``2k - 2`` (414) and the DC rows      about 1,100
-Cb and Cr passes, 68 groups of six each                         816
-Y pass with line ``2k - 1``, 136 groups of six                  816
-total for two lines                                             about 2,730
-==============================================================  =======
-
-The DC rows take about 1,100 cycles because their 544 values take two cycles each. The
-unit runs measure 1,392 cycles per line for an inner 1920-pixel stripe with the band
-stream and ``pix_ready`` always ready, against the 1,525 of *Sevillana-VDEC implementation
-plan*, section "Throughput". A window line of 1,088 samples so takes 1.28 cycles a
-sample, short of one sample a cycle.
-
-The stand-in store sends a beat whenever it is asked. The real store must send a beat
-every three cycles in a pass and every two in a DC row, or every step grows
-(*Sevillana-VDEC coefficient store*, section "Throughput").
-
-Verification
-------------
-
-``tools/back_unit.sh`` runs ``tb/unit/synth_tb.sv`` with a stand-in for the store
-(``tb/unit/coef_store.sv``) in the simulator. ``tb/unit/synth_vectors.py`` draws random
-bands, 1% of them at the 16-bit limits, and random DC residuals, predicts and synthesizes
-the whole picture with the reference model and packs the stripe. The bench compares every
-``pix_`` word, sends the west edge values on ``dc_in_`` and checks every ``dc_out_`` value,
-checks the request order per component and level and the burst lengths, and inserts
-random gaps in the band stream, the edge values and ``pix_ready``. An abort case drops the
-rest of the first picture and expects the second whole. One wrong edge value changed no
-word of the bench's pictures, because its error fades along the row, so the bench was
-seen to fail with every edge value off by 1,000 instead.
-
-==================  =======================  ======  ============  ======  ===========
-Case                Pictures                 Stripe  Gaps, stalls  Result  Line cycles
-==================  =======================  ======  ============  ======  ===========
-inner_1920          1920 x 16                1       none          pass    1,392
-inner_stalls        1920 x 32                2       30%, 40%      pass    1,460
-left_two_pictures   576 x 24, 1920 x 16      0       20%, 20%      pass    1,384
-right_1920          1920 x 32                3       10%, 10%      pass    1,314
-narrow_last_stripe  576 x 16, 672 x 16       1       50%, 10%      pass    575
-stripe_outside      384 x 16, 672 x 16       1       10%, none     pass    591
-smallest            96 x 16                  0       none, 60%     pass    286
-abort_early         1920 x 32, 1920 x 16     1       10%, 20%      pass    1,356
-abort_late          1920 x 32, 960 x 16      2       20%, none     pass    1,409
-tall_1080           576 x 1080               1       10%, 10%      pass    349
-==================  =======================  ======  ============  ======  ===========
-
-The tall case takes band rows past 255, whose requests carry only the low eight bits.
-The unit runs do not cover the real store, a 1080-line picture of full width, or scan.
-
-Synthesis
----------
-
-A trial synthesis of ``vdec_stripe`` with the store as a black box, at the slow corner and
-9.708 ns, meets the clock with 0.12 ns to spare by the synthesis estimate, which spends
-the slack on area. The netlist passes five of the unit cases in the simulator with the
-kit's cell models (``tools/back_gate.sh``).
-
-===================  =======  =========
-Unit                 Cells    Registers
-===================  =======  =========
-``lift_vertical``    6,462    965
-``lift_horizontal``  4,585    855
-``pixel_pack``       3,136    599
-``synth_ctrl``       2,859    552
-top and wrappers     1,373    322
-total                18,415   3,293
-===================  =======  =========
-
-A trial synthesis of the whole partition with the store, one change of ``synth_ctrl``
-earlier (the edge queue's head was not yet registered), came to 48,383 cells.
-
-The top and wrappers row holds the boundary registers, the capture flop of ``u_hist``,
-the reset synchronizer, the clock gates and the tie cells of ``u_hist``. The largest single
-items are the constant multiply of the DC prediction in ``lift_vertical``, the queue of
-``pixel_pack`` (512 flops), the edge queue of ``synth_ctrl`` (256 flops) and the four held
-words of ``lift_horizontal`` (256 flops). Registers without a load, such as the
-timestamps of the latency assertion, are removed by synthesis. The back end alone is
-above the planned 18,000 cells of the whole partition.
+The lines reach ``pix_`` through the parked buffers, so the bound of 32 cycles is held
+from the reader's read. From the cycle in which ``line_reader`` issues the read of the
+last word that a ``pix_`` word depends on to the cycle in which that word is on
+``pix_data``, at most 30 cycles pass while ``pix_ready`` stays high. The boundary register
+at the top and the FIFO write take the other two. The assertion ``latency_bound`` in
+``pixel_pack`` checks it.
 
 Front-end contract
 ------------------
@@ -299,10 +339,19 @@ Front-end contract
 The back end relies on these points of the store's band interface:
 
 - a band row arrives as one burst of exactly the window's band width, ending with ``band_last``,
+- at depth 3, Cb and Cr rows of levels 0 and 1 span the wide chroma window of
+  `Window and stripe`_, one slice more on each side that has one. The dealer already sends
+  that slice (*Sevillana-VDEC implementation plan*, section "Units and pipeline"), and the
+  store decodes only these two levels of it. This is a change of the band interface.
 - level-0 rows carry the LL residual, before the DC prediction,
+- requests are issued in the job order above, up to three bursts ahead, and a request of
+  a level waits while a request of the same level for another row is still being
+  received, so a request for row ``r + 1`` of a part frees row ``r`` only after it was sent,
 - ``synth_pic_valid`` falls within the cycles between ``synth_pic_done`` and the end of the
-  picture's last line, and rises again for the next picture,
+  picture's last job, and rises again for the next picture,
 - ``band_req_row`` is eight bits wide, so rows 256 and above go out as their low eight bits
-  and the store counts rows per level itself,
-- a request for row ``r + 1`` of a level is issued only after every component's row ``r``
-  of that level has been received, which the look-ahead of three bursts ensures.
+  and the store counts rows per level itself.
+
+The passes take two beats every four cycles and a residual load one beat a cycle, so the
+back end needs a beat in about two cycles on average (see the store's section
+"Throughput").
