@@ -110,7 +110,7 @@ Phase  Rotation of group ``g``           Later rotations
 1      read E(n-2), O(n-2)               ``g + 5``: write even line word ``g - 1``
 2      read E(n-3)                       ``g + 1``: write O(n); ``g + 5``: write odd
                                          line word ``g - 1``
-3                                        ``g + 3``: write E(n)
+3                                        ``g + 2``: write E(n)
 =====  ================================  =========================================
 
 E are the lifted even rows and O the raw odd rows of the level. 9/7 keeps three E rows
