@@ -141,11 +141,11 @@ module vdec_stripe #(
   end
 
   // front end and coefficient memories
-  logic [2:0]   coef_enable;
-  logic [2:0]   coef_write;
-  logic [29:0]  coef_addr;
-  logic [191:0] coef_wdata;
-  logic [191:0] coef_rdata;
+  logic [4:0]   coef_enable;
+  logic [4:0]   coef_write;
+  logic [49:0]  coef_addr;
+  logic [319:0] coef_wdata;
+  logic [319:0] coef_rdata;
 
   logic         synth_pic_valid;
   logic [10:0]  synth_width;
@@ -235,6 +235,24 @@ module vdec_stripe #(
     .addr   (coef_addr[29:20]),
     .wdata  (coef_wdata[191:128]),
     .rdata  (coef_rdata[191:128])
+  );
+
+  sram_sp_1024x64 u_coef3 (
+    .clk    (clk),
+    .enable (coef_enable[3]),
+    .write  (coef_write[3]),
+    .addr   (coef_addr[39:30]),
+    .wdata  (coef_wdata[255:192]),
+    .rdata  (coef_rdata[255:192])
+  );
+
+  sram_sp_1024x64 u_coef4 (
+    .clk    (clk),
+    .enable (coef_enable[4]),
+    .write  (coef_write[4]),
+    .addr   (coef_addr[49:40]),
+    .wdata  (coef_wdata[319:256]),
+    .rdata  (coef_rdata[319:256])
   );
 
   // history memory
