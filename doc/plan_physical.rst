@@ -3,19 +3,47 @@ Sevillana-VDEC physical plan
 =============================
 
 The physical design has two levels. Each of the four partitions ``u_stripe0`` to
-``u_stripe3`` is one hardened ``vdec_stripe`` with four single-port SRAMs, and the top
-``vdec`` places the four partitions as macros in a row with the four output FIFO SRAMs
-above them. This document gives the floorplan, power grid and clock plan of both levels as
-the flow builds them, and derives their sizes. The plan they follow is in
-*Sevillana-VDEC implementation plan*, sections "Floorplan", "Clock trees" and "Power grid".
-The partition's figures below come from the clean run of commit 5a2bc92 (``runs/runs.csv``,
-run S5), with the RTL default of two parsers, and the top's from run T10 of commit 9385e5a.
+``u_stripe3`` is one hardened ``vdec_stripe``, and the top ``vdec`` places the four
+partitions as macros in a row with the four output FIFO SRAMs above them. This document
+gives the floorplan, power grid and clock plan of both levels as the flow builds them, and
+derives their sizes. The plan they follow is in *Sevillana-VDEC implementation plan*,
+sections "Floorplan", "Clock trees" and "Power grid".
+
+The partition is laid out for the larger memory plan of seven single-port SRAMs, four for
+the coefficient store (``u_coef0`` to ``u_coef3``) and three for the lifting history
+(``u_hist0`` to ``u_hist2``). The scripts find the SRAMs by name pattern, so the final
+counts of the memory map need no change to them. The RTL with these instances does not
+exist yet, so every partition figure below rests on a stand-in netlist: the synthesized
+partition of the frozen RTL (the netlist of R7), with ``u_hist`` renamed ``u_hist0`` and
+``u_coef3``, ``u_hist1`` and ``u_hist2`` added with their inputs tied. The stand-in has
+today's standard cells and none of the logic of the new back end, so its timing and power
+are only indicative. The figures come from these trial runs:
+
+=====  ==========================================================  ================
+Run    Content                                                     Commit
+=====  ==========================================================  ================
+F1     stand-in through floorplan, scan swap, grid, placement and  193008c
+       a trial global route
+F2     F1 through scan stitching and the clock tree                193008c, with the
+                                                                   seven SRAM clock
+                                                                   pins listed
+F3     as F2 with the fences left without lanes                    193008c, as F2
+F4     top floorplan, grid and placement on the partition          231793e
+       abstract written from F1
+G1     R7's placement and sign-off powers under the new partition  193008c
+       grid, solved with the flow's grid analysis
+=====  ==========================================================  ================
 
 .. image:: images/vdec_stripe_placed.png
    :width: 160
 
 .. image:: images/vdec_placed.png
    :width: 480
+
+The two pictures are the placed stand-in (F1) and the placed top (F4), drawn by ``make
+images`` from those runs. The stand-in's tied inputs became two constant nets, which the
+abstract writer gave as supply pins (``zero_``, ``one_``). They were taken out of F4's copy
+of the abstract, because the top's placement stops on an unconnected supply pin.
 
 Flow
 ====
@@ -62,69 +90,118 @@ Partition
 Outline
 -------
 
-The outline follows from the synthesized area. The floorplan takes the standard-cell area
-of the netlist, grows it by 1.15 for the clock tree and repair, and asks for 52% of the
-core less the SRAMs and their 8 um halos. Each SRAM with its halo blocks 792.5 x 352.5 um,
-1.117 mm2 for all four. The die has a height of twice its width, rounded up to whole rows
-(3.78 um). Its width is an odd multiple of 37.8 um, so that the partition plus a 37.8 um
-channel is a whole number of the top's 75.6 um strap pitch.
+The outline follows from the synthesized area and from the height of the SRAM stack. The
+floorplan takes the standard-cell area of the netlist, grows it by 1.15 for the clock tree
+and repair, and asks for 52% of the core less the SRAMs and their 8 um halos. Each SRAM
+with its halo blocks 792.48 x 352.46 um. The die has a height of twice its width, rounded
+up to whole rows (3.78 um), and its width is a whole number of TopMetal1 strap pitches
+(37.8 um), so that the top's straps land on the partition's own across a channel of one
+pitch. The width grows by one pitch until the core holds the area and the stack fits
+between two strips of at least 45 um.
 
-=====================================  ====================
-Quantity                               Value
-=====================================  ====================
-synthesized standard cells             648,423 um2
-grown by 1.15, at 52%                  1,434,000 um2
-plus four SRAMs with halos             2,551,000 um2
-least core that holds it, 1:2          1151.5 x 2320.9 um
-die (31 x 37.8 um wide)                1171.8 x 2343.6 um
-core margins                           10.08 um (21 sites), 11.34 um (3 rows)
-=====================================  ====================
+=======================================  ==========================================
+Quantity (F1)                            Value
+=======================================  ==========================================
+synthesized standard cells               741,464 um2
+grown by 1.15, at 52%                    1,639,777 um2
+plus seven SRAMs with halos              3,594,998 um2, which 36 x 37.8 um would hold
+stack (7 SRAMs, 4 channels, 3 gaps)      2,739.22 um
+core height needed                       2,845.66 um (stack, halos, half a rail
+                                         width and two 45 um strips)
+die (38 x 37.8 um wide)                  1,436.4 x 2,872.8 um
+core margins                             10.08 um (21 sites), 11.34 um (3 rows)
+free core (SRAMs and halos taken off)    2,080,547 um2
+utilization of the synthesized cells     35.6%
+=======================================  ==========================================
 
-The outline is 15% wider than the 1.02 x 2.04 mm of the implementation plan, because the
-partition has 2.4 times the planned 18,000 cells. It will move with the RTL until the RTL
-is frozen, and then be written into the settings.
+With seven SRAMs the stack sets the outline, not the cell area. The 1,436.4 um outline
+holds 52% up to about 941,000 um2 of synthesized cells, which is 27% above the stand-in.
+A netlist with 20 to 40% more cells, as the new back end is expected to give, lands at
+52% in this outline or one or two pitches wider. The outline will move with the RTL until
+the RTL is frozen again, and then be written into the settings.
+
+A single stack is the only arrangement that keeps the SRAMs unturned at 1:2 and 52%. Two
+SRAMs side by side need a core of 1,585 um or more, whose 1:2 outline would leave the
+cells at about 30%.
 
 SRAM stack
 ----------
 
-The four SRAMs (784.48 x 336.46 um, pins on the long south edge) stand flush with the
-west edge of the core. Two pairs face each other across 100 um channels, and the backs of
-the pairs are 16 um apart, which the two halos fill.
+The SRAMs (784.48 x 336.46 um, pins on the long south edge) stand flush with the west
+edge of the core in one stack, the store group below the history group. Within a group
+the SRAMs are taken in name order and pair up face to face across a pin channel of 84 um
+(the first of a pair mirrored with its pins up, the second unturned with its pins down).
+The backs of two pairs are 16 um apart, which the two halos fill. An odd SRAM left over
+faces up into a channel of its own, so that no SRAM faces the back of another.
 
-============  ===========  ====================  =====================
-Instance      Orientation  South edge            Pins
-============  ===========  ====================  =====================
-``u_coef0``   MX           457.82 um             up, into channel 1
-``u_coef1``   R0           894.28 um             down, into channel 1
-``u_coef2``   MX           1,246.74 um           up, into channel 2
-``u_hist``    R0           1,683.20 um           down, into channel 2
-============  ===========  ====================  =====================
+============  ===========  ====================  ===============================
+Instance      Orientation  South edge (F1)       Pins
+============  ===========  ====================  ===============================
+``u_coef0``   MX           65.14 um              up, into channel 1
+``u_coef1``   R0           485.60 um             down, into channel 1
+``u_coef2``   MX           838.06 um             up, into channel 2
+``u_coef3``   R0           1,258.52 um           down, into channel 2
+``u_hist0``   MX           1,610.98 um           up, into channel 3
+``u_hist1``   R0           2,031.44 um           down, into channel 3
+``u_hist2``   MX           2,383.90 um           up, into channel 4 below the
+                                                 north strip
+============  ===========  ====================  ===============================
 
-The stack is 4 x 336.46 + 2 x 100 + 16 = 1,561.8 um tall. Each SRAM has a placement
-blockage over it and its halo, and routing blockages on Metal1 to Metal4, so signals cross
-it on Metal5 only. The east mouth of each channel, from 60 um inside the channel to 60 um
-beyond the halo, has a soft placement blockage, because every wire between those SRAMs
-and the logic beside them turns there (``runs/congestion.rst``). The east column beside the stack is 1161.6 - 802.6 = 359 um wide.
+The stack is 7 x 336.46 + 4 x 84 + 3 x 16 = 2,739.22 um tall. It starts 0.44 um above a
+row edge, because a rail exactly on the edge of the rows cut below an SRAM lies under the
+halo of the SRAM's grid and gets no via up. Each SRAM has a placement blockage over it and
+its halo, and routing blockages on Metal1 to Metal4, so signals cross it on Metal5 only.
+The east mouth of each pin channel, from 60 um inside the channel to 60 um beyond the
+halo, has a soft placement blockage, because every wire between those SRAMs and the logic
+beside them turns there (``runs/congestion.rst``). The east column beside the stack is
+623.5 um wide.
+
+Clock to ``A_DOUT`` leaves less than 2 ns of the period, so placement fixes every flop
+that an ``A_DOUT`` bit drives in the channel row next to its pin before global
+placement. Each flop sits at its pin where the row has room, and otherwise in the nearest
+row where it lands closest. In F1 all 256 read flops of the four connected SRAMs lie
+within 25 um of their pins.
+
+The pin channels were 100 um in the four-SRAM plan, which would make the outline two
+pitches wider. At 66 um the trial route of the stand-in was short of tracks on 3% of the
+die, worst at the east mouth of channel 1, and before the read flops were fixed the
+placer put those of ``u_coef1`` in channel 2, 700 um from their pins (0.23 ns short). At
+84 um the outline is the same as at 66 um, and 2% of the die is short of tracks (see
+"Results at placement").
 
 Bands
 -----
 
 The two bands are fences. Their members must stay inside, and no other cell may enter.
+Each fence takes its full-width strip and as much of the east column beside the stack as
+its members' synthesized area needs at 65%, grown by 1.15. The south band reaches up
+beside the store SRAMs and the north band down beside the history SRAMs, so the parsers
+sit by the store and the horizontal lifting by the last history SRAMs. The store's own
+logic, ``synth_ctrl`` and ``lift_vertical`` are not fenced and fill the channels and the
+east column between the bands.
 
-=========  ============================================  ========================
-Band       Members                                       Height
-=========  ============================================  ========================
-south      ``u_store/u_input``, ``u_store/g_parser*``    366.7 um (236,739 um2)
-north      ``u_lift_h``, ``u_pack``                      230.6 um (148,229 um2)
-=========  ============================================  ========================
+=========  ============================================  =====================================
+Band       Members                                       Extent (F1)
+=========  ============================================  =====================================
+south      ``u_store/u_input``, ``u_store/g_parser*``    strip of 45.4 um, east column up to
+                                                         782.5 um (276,326 um2 of cells)
+north      ``u_lift_h``, ``u_pack``                      strip of 49.1 um, east column down
+                                                         to 2,544.0 um (128,057 um2)
+=========  ============================================  =====================================
 
-Each band is as tall as its members' synthesized area needs at 65%, grown by 1.15, over
-the full core width. The bands are packed tighter than the 52% of the whole, because the
-stack leaves only 743 um of core height beside it, and at 52% the bands alone would take
-nearly all of it (740 um in this run, 760 um in an earlier one). The rows left over
-(145.8 um) go half above and half below the stack. The store's own logic,
-``synth_ctrl`` and ``lift_vertical`` are not fenced. They fill those rows, the two channels
-and the east column.
+Inside the east column one row in every 17 is left out of each fence. The tree builder
+puts its buffers at the centre of their sinks, and the legalizer moves each buffer that
+lands inside a fence to the nearest row it may use. In R7 that was the first row outside
+the full-width bands, and 790 of the 1,710 tree buffers stood in the five rows above the
+south band, which concentrated the partition's current in one rail (see "Power grid").
+The free rows take these buffers beside their sinks.
+
+=====================================  ==================  ==================
+Tree buffers (clock tree stage)        with lanes (F2)     without (F3)
+=====================================  ==================  ==================
+buffers                                1,624               1,520
+most in one row                        84                  103
+=====================================  ==================  ==================
 
 Pins
 ----
@@ -135,13 +212,15 @@ Ports                                             Edge
 ``core_clk``, ``core_rst_n``                      south, at the centre, 4 um apart
 ``cfg_*``, ``slc_*``, ``scan_mode``, ``scan_en``  south
 ``pix_*``                                         north
-``scan_in[*]``                                    west, beside the south band
-``scan_out[*]``                                   east, beside the south band
+``scan_in[*]``, ``dc_in_*``                       west, beside the south strip
+``scan_out[*]``, ``dc_out_*``                     east, beside the south strip
 ================================================  ============================================
 
-Pins on the south and north edges are on Metal2, those on the sides on Metal3. Both scan
-groups sit at the same height, so a chain crosses each 37.8 um channel of the top in a
-straight line. Signals route on Metal1 to Metal5.
+Pins on the south and north edges are on Metal2, those on the sides on Metal3. The side
+pins lie 10 um inside the south strip at each end (21.3 to 46.7 um in F1), because the
+stack covers the west edge above it. Both side groups sit at the same height, so a chain
+crosses each 37.8 um channel of the top in a straight line. Signals route on Metal1 to
+Metal5.
 
 Power grid
 ----------
@@ -152,19 +231,68 @@ Layer          Shape                            Role
 Metal1         0.44 um rails on every row
 Metal5         3.0 um straps, 20 um pitch       over each SRAM, across its Metal4 supply
                                                 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
-TopMetal1      2.2 um straps, 75.6 um pitch     the partition's supply pins, joined to the
-                                                rails and to the SRAM straps by via stacks
+TopMetal1      4.0 um straps, 37.8 um pitch     the partition's supply pins, joined to the
+               for each net                     rails by 10-cut stacks and to the SRAM
+                                                straps
 =============  ===============================  ==========================================
 
 ``VDD!`` and ``VDDARRAY!`` of the SRAMs are connected to ``VDD`` and ``VSS!`` to ``VSS``.
 The SRAM supply pins run upright on Metal4 (``VDD!`` only along the first 38.8 um of the
-pin edge), so horizontal Metal5 straps every 20 um cross each of them at least once.
+pin edge), so horizontal Metal5 straps every 20 um cross each of them at least once. The
+SRAM grid's halo is 7.56 um, a rail width less than the rows' cut, so that the rails at the
+edge of a cut keep their vias.
+
+The LEF limits a cut layer's DC current per um2 of cut area, 0.4 mA/um2 on Via1 to Via4
+and 1.4 mA/um2 on TopVia1. A stack from a rail to a TopMetal1 strap has one row of
+0.19 um cuts on the 0.44 um rail, so its capacity follows from the strap width.
+
+=========  ========  ========  ============  =====================================
+Grid       Strap     Pitch     Via1 to Via4  Capacity of a stack
+=========  ========  ========  ============  =====================================
+R7         2.2 um    75.6 um   5 cuts        0.072 mA
+this flow  4.0 um    37.8 um   10 cuts       0.144 mA (TopVia1 4 cuts, 0.988 mA)
+=========  ========  ========  ============  =====================================
+
+In R7 every VDD rail has a stack under every strap. The worst stacks (0.284 mA, 393% of
+the per-area limit) all stand on the rail at y = 423.36 um and its neighbours, whose cells
+draw only 0.03 mW. The current comes from the 790 tree buffers that the legalizer placed
+in the five rows just above the south band, up to 245 in one row, so those three rails
+carry 4.9 mA against a median of 0.064 mA a rail. The rows just below the north band
+carry the same load (1.9 mA on the rail at y = 2,298.24 um). The grid is therefore
+widened and doubled, and the fences get lanes so that the buffers spread out.
+
+The grid was judged with the flow's own grid analysis, at the solver's resistances for the
+kit and its via rules. The solver splits each 4 um stack into two parallel nodes, so the
+current of a stack below is the sum of its nodes. The stand-in figures rest on estimated
+power: in F2 each cell takes the power that R7's sign-off gave the cell of the same name,
+or the mean of R7's cells of its master, and the three tied SRAMs take R7's power of
+their kind.
+
+=====================================  =========  ===========  =============================
+Layout and power                       Power      Static drop  Worst stack (of its limit)
+=====================================  =========  ===========  =============================
+R7 as signed off, R7 grid              58.3 mW    0.54%        0.284 mA (393%)
+R7 placement and power, new grid (G1)  58.3 mW    0.64%        0.158 mA (109%)
+stand-in tree, estimated power (F2)    68.5 mW    0.25%        0.093 mA (64%)
+stand-in tree without lanes (F3)       67.4 mW    0.36%        0.125 mA (87%)
+=====================================  =========  ===========  =============================
+
+G1 keeps R7's line of tree buffers, so the grid alone leaves its worst stack 9% over. On
+the stand-in the tree buffers gather less, because the fences now stand in the east
+column, and the lanes take the worst stack from 0.125 to 0.093 mA and the most loaded
+rail from 1.17 to 1.04 mA. That rail is the row below the north band, outside its
+fence. The static drop stays well inside the partition's share of 1.5%. The
+vectorless estimate of the timer (131 mW at an input activity of 0.2) puts 0.40 mA on one
+stack at placement and 0.69 mA after the tree, at a cluster of ``lift_vertical`` adders that
+it gives up to 96 uW each. It is not used to judge the grid, because it gives over twice
+the power of R7's workload. None of these figures comes from a routed layout or from
+sign-off, and ``checks/current_density.py`` has not been run on a routed stand-in.
 
 The implementation plan also puts Metal5 straps across the rows. They are left out: with
 them, the grid generator could not join the rails of the east column to the TopMetal1
 straps (it reports unrepaired channels on Metal1 there, with straps aligned to same-net
-rails too), and the rows are fed from TopMetal1 directly. The rails beside one SRAM edge
-are fed only two strap pitches apart, which the grid generator reports as a warning.
+rails too), and the rows are fed from TopMetal1 directly. The stacks take 21% of the
+Metal2 and Metal4 tracks, against 5.8% in R7.
 
 Scan
 ----
@@ -196,23 +324,23 @@ The height is the two strips and the partition row. The width is twice the heigh
 least the 5.4 mm of the implementation plan.
 
 =============================  ====================================
-Quantity                       Value
+Quantity (F4)                  Value
 =============================  ====================================
-partition                      1,247.4 x 2,494.8 um
+partition                      1,436.4 x 2,872.8 um
 south strip                    151.2 um (40 rows)
-partition row                  2,494.8 um
+partition row                  2,872.8 um
 north strip                    499.0 um
 core margins                   10.08 um (x), 11.34 um (y)
-die height                     3,167.64 um
-die width (2:1)                6,335.52 um
-partition row width            4 x 1,247.4 + 3 x 37.8 = 5,103.0 um
+die height                     3,545.64 um
+die width (2:1)                7,091.52 um
+partition row width            4 x 1,436.4 + 3 x 37.8 = 5,858.4 um
 =============================  ====================================
 
 Partition row
 -------------
 
 The partitions stand unturned in a row at the centre, 37.8 um apart, from x = 616.32 um
-at a pitch of 1,285.2 um (17 strap pitches). The rows of the whole band that the
+at a pitch of 1,474.2 um (39 strap pitches). The rows of the whole band that the
 partitions span are removed, from edge to edge of the core, so no cell is placed beside or
 between the partitions. The sides, about 606 um each, carry only the power grid and the scan
 wiring.
@@ -229,7 +357,9 @@ Output FIFOs and strips
 
 Each FIFO (685.49 x 385.37 um) is centred over its partition, flush with the north edge
 of the core and unturned, so its pins face down into the 113.6 um between it and the
-partition, where ``ofifo_ctrl`` and the capture flops sit.
+partition, where ``ofifo_ctrl`` and the capture flops sit. The FIFOs stand 1,474.2 um
+apart, as the partitions do, and the video fence between ``u_ofifo1`` and ``u_ofifo2`` is
+773 um wide in F4.
 
 The strips hold two fences. Their members must stay inside, and no other cell may enter.
 
@@ -239,16 +369,15 @@ Fence  Members                                                    Box
 front  ``u_ingress``, ``u_header_parser``, ``u_config_regs``,     full core width,
        ``u_slice_dealer``, the ``core_clk`` and ``rx_clk`` reset  y 11.34 to 126.3 um
        synchronizers and clock muxes
-video  ``u_composer``, ``u_video_out``, the ``vid_clk`` reset     x 2,876.05 to 3,459.52 um,
-       synchronizer and clock mux                                 y 2,663.34 um to the core edge
+video  ``u_composer``, ``u_video_out``, the ``vid_clk`` reset     x 3,159.25 to 3,932.32 um,
+       synchronizer and clock mux                                 y 3,041.34 um to the core edge
 =====  =========================================================  ==============================
 
 The front fence stops 8 rows below the top of the south strip. Those rows take the port
 buffers and the buffers that repair adds outside any unit. Without the front fence, the
 global placer leaves part of the header parser over the partition row, and legalization
 splits it between the strips (``runs/top_placement.rst``). The ``ofifo_ctrl`` units are not
-fenced and stay beside their FIFOs by their wires. The front members fill 36% of their
-fence, and the video members 31% of theirs.
+fenced and stay beside their FIFOs by their wires.
 
 The top's placement script differs from the partition's in one step. After the first
 legalization it repairs slew and load once more and legalizes again, because the buffers
@@ -266,17 +395,24 @@ route on Metal1 to TopMetal1. TopMetal2 is left to the chip.
 Power grid
 ----------
 
-The top has Metal1 rails in both strips and TopMetal1 straps of 2.2 um at 75.6 um, with
-Metal5 straps across each FIFO's supply pins as in the partition. The TopMetal1 straps take
-their offset, their order of nets and their spacing from the first partition's own
-TopMetal1 pins. The grid generator stops its straps at the partitions, so the grid script
-then lays a strap exactly on each partition strap, of the same net, for the full core
-height. That strap joins the partition's pin to the grid's straps in both strips, and the
-script stops if any partition strap does not land on a strap of the top's pitch. The
-partition abstract has no TopMetal1 obstruction for this reason, since that layer holds
-only the partition's straps, which are pins. Metal5 straps in the strips are left out, as
-in the partition: with them the grid generator left the rails beside the FIFOs unjoined in
-the same way.
+The top has Metal1 rails in both strips and TopMetal1 straps of 4.0 um at 37.8 um for
+each net, with Metal5 straps across each FIFO's supply pins as in the partition. The
+TopMetal1 straps take their offset, their order of nets and their spacing from the first
+partition's own TopMetal1 pins, so their width and pitch must be the partition's. The grid
+generator stops its straps at the partitions, so the grid script then lays a strap on
+each partition strap, of the same net and centred on it, for the full core height. That
+strap joins the partition's pin to the grid's straps in both strips, and the script stops
+if any partition strap does not land on a strap of the top's pitch (none did in F4). The
+straps over the partitions are 5 um wide, because they carry each partition's current from
+the strips to the middle of the row. At 2.2 um every 75.6 um they dropped 18 mV at 58 mW
+a partition, and 10 um every 75.6 um cured that in T13, so 5 um every 37.8 um keeps the
+same copper a micron of row. The partition abstract has no TopMetal1 obstruction, since
+that layer holds only the partition's straps, which are pins. Metal5 straps in the strips
+are left out, as in the partition: with them the grid generator left the rails beside the
+FIFOs unjoined in the same way.
+
+In F4 every shape of ``VDD`` and ``VSS`` is connected after placement. The top's static
+drop was not analyzed, because the partitions' abstracts carry no power.
 
 Clock plan
 ==========
@@ -293,30 +429,50 @@ The ``core_clk`` pin of each level is at the south centre, beside ``core_rst_n``
 partition the tree has three roots below the port: the free clock (2,926 pins on the net,
 SRAM clock pins included), ``u_gate_h`` in front of the horizontal lifting (1,069 pins) and
 the parsers' gate ``u_store/u_parser_gate`` (1,917 pins). Liberty's fanout limit of 8 binds
-the leaves of all three. At the top, the tree runs along the south strip to the four
-partition pins, 1,285.2 um apart, and up through one of the 37.8 um channels to the north
-strip.
+the leaves of all three. The SRAM clock pins are listed by pattern (``u_coef*`` and
+``u_hist*``). At the top, the tree runs along the south strip to the four partition pins,
+1,474.2 um apart, and up through one of the 37.8 um channels to the north strip.
 
 Results at placement
 ====================
 
 Slow corner, 5% derates, 0.292 ns setup uncertainty, functional constraints, ideal clocks.
+The partition column is the stand-in, whose logic is today's, so its timing is only
+indicative.
 
-=====================================  ==================  ==================
-Figure                                 ``vdec_stripe``     ``vdec``
-=====================================  ==================  ==================
-standard cells, placed                 47,173              24,633
-standard-cell area                     777,242 um2         448,834 um2
-utilization over the rows              50.2%               15.7%
-worst setup slack                      +0.805 ns           +1.180 ns
-worst setup slack, ``core_clk``        +0.805 ns           +1.180 ns
-worst hold slack (not repaired)        -0.645 ns           -0.632 ns
-trial global route, tracks lacking     16,665              10
-=====================================  ==================  ==================
+=====================================  ======================  ==================
+Figure                                 ``vdec_stripe`` (F1)    ``vdec`` (F4)
+=====================================  ======================  ==================
+standard cells, placed                 52,620                  24,639
+standard-cell area                     886,868 um2             449,403 um2
+utilization over the rows              42.8%                   13.5%
+utilization of the free core           42.6%
+worst setup slack                      -0.081 ns               +0.550 ns
+worst setup slack, ``core_clk``        -0.081 ns               +0.840 ns
+worst hold slack (not repaired)        -0.639 ns               -0.627 ns
+slew over the limit                    4 ``A_DIN`` pins, 1      3 buffer inputs
+                                       buffer
+=====================================  ======================  ==================
 
-The top's worst path is the read of ``u_ofifo3`` into ``u_ofifo_ctrl3``. The top has no
-slew or capacitance violation, and its 10 tracks of congestion are over the adjusted
-capacity only, with free tracks left.
-The partition's congestion, and what one parser does to it, is in ``runs/congestion.rst``.
-Not yet checked at this stage: the clock trees, hold, routing, antennas, IR drop and every
-sign-off figure.
+The partition's worst path runs from ``u_store/u_input/held`` through a chain of
+placement buffers to ``u_store/sram_wdata[165]``, the write data of ``u_coef2`` in
+channel 2, about 730 um away. After the tree (F2) the repair gives +1.021 ns of setup
+and +0.050 ns of hold. The SRAM read paths no longer appear among the worst, since every
+read flop sits at its pin. The top's worst setup path is its reset into
+``u_ofifo_ctrl0``, and its three slew faults are on nets between the strips, which now
+cross a partition row 378 um taller than before.
+
+The trial global route (``make congestion-vdec_stripe``, adjustments of 0.65 on Metal2,
+0.5 on Metal3 and 0.15 above) of F1 finds 2% of the die short of tracks: 3,525 tracks
+over 115% of the adjusted capacity and 1,165 gcell edges short of free tracks. R7's
+placement, routed the same way, has 3,012 gcells over the adjusted capacity and none short
+of free tracks, and R7 then routed without a fault. The stand-in's shortage lies mostly on
+the vertical layers of the east column at 500 to 800 um, where the south band ends beside
+``u_coef1`` and ``u_coef2``, and on the horizontal layers at the east end of channel 1.
+The column is narrower than R7's full-width band, and the 10-cut stacks take 21% of the
+Metal2 and Metal4 tracks. Band utilizations of 52% and 75% gave 2,673 and 1,874 short
+edges, and 3.0 um straps with 7-cut stacks gave 1,025. This must be settled on the real
+netlist before the partition is routed.
+
+Not yet checked at this stage: routing, antennas, sign-off timing, the routed current
+density and every other sign-off figure.
