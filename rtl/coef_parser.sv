@@ -1,5 +1,5 @@
 module coef_parser #(
-  parameter int RING_WORDS = 2324
+  parameter int RING_WORDS = 3956
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,7 +12,7 @@ module coef_parser #(
   input  logic [4:0]  job_slices,
   input  logic [1:0]  job_level,
   input  logic [20:0] job_qmatrix,
-  input  logic [11:0] job_buffer,
+  input  logic [10:0] job_buffer,
   input  logic [6:0]  job_row_words,
   output logic        job_done,
   output logic [11:0] job_next,
@@ -28,7 +28,7 @@ module coef_parser #(
   output logic        code_big,
   output logic        code_negative,
   output logic [6:0]  code_quant,
-  output logic [13:0] code_tag
+  output logic [12:0] code_tag
 );
 
   typedef enum logic [3:0] {
@@ -54,7 +54,7 @@ module coef_parser #(
   logic [4:0]  slices_left;
   logic [1:0]  level;
   logic [20:0] qmatrix;
-  logic [11:0] buffer;
+  logic [10:0] buffer;
   logic [6:0]  row_words;
   logic [11:0] slice_offset;
   logic [11:0] payload_base;
@@ -65,6 +65,7 @@ module coef_parser #(
   logic [6:0]  qindex;
   logic [6:0]  payload_words;
   logic [1:0]  depth;
+  logic        outside;
   logic [11:0] cursor [10];
   logic [1:0]  returns_left;
   logic [1:0]  orient;
@@ -81,7 +82,7 @@ module coef_parser #(
   logic        run_active;
   logic [8:0]  codes_left;
   logic [4:0]  code_count;
-  logic [11:0] write_addr;
+  logic [10:0] write_addr;
   logic [6:0]  quant;
 
   // word queue: slots 0 and 1 form the decode window
@@ -383,7 +384,7 @@ module coef_parser #(
         end
         RECORD_WAIT: begin
           if (returns_left == 2'd0 || (record_return && returns_left == 2'd1)) begin
-            state <= SEGMENT;
+            state <= skip_now ? NEXT : SEGMENT;
           end
         end
         SEGMENT: begin
@@ -425,6 +426,15 @@ module coef_parser #(
 
   assign returns_total = index_mode ? 2'd1 : 2'd1 + 2'(need_low) + 2'(need_high);
 
+  // a slice beyond the window only serves levels 0 and 1 of chroma, so every other job passes over it
+  logic skip;
+  logic skip_now;
+  logic outside_now;
+
+  assign skip = index_mode ? !part : !(part && level <= 2'd1);
+  assign outside_now = (record_return && returns_left == returns_total) ? mem_rdata[48] : outside;
+  assign skip_now = outside_now && skip;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index_mode <= 1'b0;
@@ -443,6 +453,7 @@ module coef_parser #(
       qindex <= '0;
       payload_words <= '0;
       depth <= '0;
+      outside <= 1'b0;
       for (int index = 0; index < 10; index++) begin
         cursor[index] <= '0;
       end
@@ -476,6 +487,7 @@ module coef_parser #(
               qindex <= mem_rdata[38:32];
               payload_words <= mem_rdata[45:39];
               depth <= mem_rdata[47:46];
+              outside <= mem_rdata[48];
             end else if (need_low && returns_left == returns_total - 2'd1) begin
               for (int index = 0; index < 5; index++) begin
                 cursor[index] <= mem_rdata[12 * index +: 12];
@@ -501,7 +513,7 @@ module coef_parser #(
           end else begin
             codes_left <= {4'd0, row_codes};
             quant <= quant_next;
-            write_addr <= buffer + slice_offset + ((orient == 2'd0) ? 12'd0 : (orient == 2'd1) ? {5'd0, row_words} : {4'd0, row_words, 1'b0});
+            write_addr <= buffer + slice_offset[10:0] + ((orient == 2'd0) ? 11'd0 : (orient == 2'd1) ? {4'd0, row_words} : {3'd0, row_words, 1'b0});
           end
           code_count <= '0;
         end
@@ -521,7 +533,7 @@ module coef_parser #(
         NEXT: begin
           record <= ring_add(record, 7'd5 + payload_words);
           slices_left <= slices_left - 5'd1;
-          slice_offset <= slice_offset + {9'd0, slice_words};
+          slice_offset <= slice_offset + ((outside && skip) ? 12'd0 : {9'd0, slice_words});
           returns_left <= returns_total;
         end
         default: begin
@@ -693,7 +705,7 @@ module coef_parser #(
   logic [4:0]  stage_pairs;
   logic        stage_big;
   logic [6:0]  stage_quant;
-  logic [13:0] stage_tag;
+  logic [12:0] stage_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -730,7 +742,7 @@ module coef_parser #(
       stage_pairs <= pairs;
       stage_big <= long_code || pairs >= 5'd16;
       stage_quant <= quant;
-      stage_tag <= {write_addr + {9'd0, code_count[4:2]}, code_count[1:0]};
+      stage_tag <= {write_addr + {8'd0, code_count[4:2]}, code_count[1:0]};
     end
   end
 

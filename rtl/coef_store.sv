@@ -22,11 +22,11 @@ module coef_store #(
   input  logic [6:0]   slc_qindex,
   input  logic [15:0]  slc_ylen,
   input  logic [15:0]  slc_len,
-  output logic [2:0]   sram_enable,
-  output logic [2:0]   sram_write,
-  output logic [29:0]  sram_addr,
-  output logic [191:0] sram_wdata,
-  input  logic [191:0] sram_rdata,
+  output logic [4:0]   sram_enable,
+  output logic [4:0]   sram_write,
+  output logic [49:0]  sram_addr,
+  output logic [319:0] sram_wdata,
+  input  logic [319:0] sram_rdata,
   output logic         synth_pic_valid,
   output logic [10:0]  synth_width,
   output logic [10:0]  synth_height,
@@ -44,20 +44,37 @@ module coef_store #(
   output logic         band_last
 );
 
-  // compressed ring below, decoded band rows above
-  localparam int RING_WORDS = 2324;
-  localparam int DECODED_BASE = 2324;
+  // the ring fills u_coef0 to u_coef2 and the low words of u_coef3 and u_coef4
+  localparam int MACROS = 5;
+  localparam int RING_WORDS = 3956;
+  localparam int RING_SPLIT = 3544;
   localparam int ROWS = 8;
   localparam int PORTS = 2 * PARSERS + 2;
   localparam int READ_LATENCY = 3;
 
-  // decoded region of each scale, finest first, where level 0 takes the region one scale coarser
-  function automatic logic [11:0] region_base(input logic [2:0] region);
+  // band row regions as {u_coef4, word}, where level 0 takes the region one scale coarser
+  localparam logic [10:0] FINEST_EVEN = {1'b0, 10'd616};
+  localparam logic [10:0] FINEST_ODD = {1'b1, 10'd616};
+  localparam logic [10:0] SCALE_2 = {1'b1, 10'd412};
+  localparam logic [10:0] SCALE_3 = {1'b0, 10'd508};
+  localparam logic [10:0] SCALE_4 = {1'b0, 10'd472};
+
+  function automatic logic [10:0] region_base(input logic [2:0] region);
     case (region)
-      3'd1: return 12'(DECODED_BASE);
-      3'd2: return 12'(DECODED_BASE + 408);
-      3'd3: return 12'(DECODED_BASE + 612);
-      default: return 12'(DECODED_BASE + 714);
+      3'd1: return FINEST_EVEN;
+      3'd2: return SCALE_2;
+      3'd3: return SCALE_3;
+      3'd5: return FINEST_ODD;
+      default: return SCALE_4;
+    endcase
+  endfunction
+
+  function automatic logic [10:0] region_words(input logic [2:0] region);
+    case (region)
+      3'd2: return 11'd204;
+      3'd3: return 11'd108;
+      3'd4: return 11'd36;
+      default: return 11'd408;
     endcase
   endfunction
 
@@ -81,6 +98,7 @@ module coef_store #(
   logic [11:0] row_start_addr [ROWS];
   logic [7:0]  row_y [ROWS];
   logic [4:0]  row_slices [ROWS];
+  logic [4:0]  row_written [ROWS];
   logic        row_tag [ROWS];
   logic        row_complete [ROWS];
   logic [1:0]  row_indexed [ROWS];
@@ -106,10 +124,9 @@ module coef_store #(
   logic [11:0] input_row_start;
   logic [7:0]  input_row_y;
   logic [4:0]  input_row_slices;
-  logic        input_row_pic;
   logic        input_row_complete;
   logic [11:0] input_row_end;
-
+  logic        input_header_done;
 
   // slice input
   logic        input_grant;
@@ -149,15 +166,16 @@ module coef_store #(
     .row_start     (input_row_start),
     .row_y         (input_row_y),
     .row_slices    (input_row_slices),
-    .row_pic       (input_row_pic),
     .row_complete  (input_row_complete),
-    .row_end       (input_row_end)
+    .row_end       (input_row_end),
+    .header_done   (input_header_done)
   );
 
-  // synthesis-side geometry
+  // synthesis-side geometry, with the chroma of levels 0 and 1 one slice wider on each inner side at depth 3
   logic [5:0] window_first;
   logic [5:0] window_last;
   logic [4:0] window_slices;
+  logic [4:0] wide_slices;
   logic [5:0] synth_columns_end;
 
   assign window_first = (cfg_stripe == 2'd0) ? 6'd0 : 6'(15 * cfg_stripe - 1);
@@ -168,39 +186,60 @@ module coef_store #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_slices <= '0;
+      wide_slices <= '0;
     end else begin
       window_slices <= 5'(window_last - window_first + 6'd1);
+      wide_slices <= 5'(window_last - window_first + 6'd1) + 5'(window_first != 6'd0) + 5'(window_last != synth_columns_end);
     end
   end
 
   logic [1:0]  level_scale [4];
-  logic [2:0]  level_region [4];
-  logic [6:0]  level_row_words [4];
   logic [9:0]  level_rows [4];
   logic        level_active [4];
-  logic [11:0] level_base [4][2];
   logic [20:0] level_qmatrix [4];
+  logic [6:0]  part_row_words [4][2];
 
   always_comb begin
     for (int level = 0; level < 4; level++) begin
       level_active[level] = synth_valid && (2'(level) <= synth_depth);
       level_scale[level] = (level == 0) ? synth_depth : 2'(synth_depth - 2'(level) + 2'd1);
-      level_region[level] = (level == 0) ? 3'(synth_depth) + 3'd1 : 3'(level_scale[level]);
-      level_row_words[level] = 7'(({2'd0, window_slices} << 2) >> (level_scale[level] - 2'd1));
       level_rows[level] = 10'(synth_height >> level_scale[level]);
-      if (level == 0) begin
-        level_base[level][0] = region_base(level_region[level]);
-        level_base[level][1] = region_base(level_region[level]) + {5'd0, level_row_words[level]};
-        level_qmatrix[level] = {14'd0, synth_qmatrix[6:0]};
-      end else begin
-        level_base[level][0] = region_base(level_region[level]);
-        level_base[level][1] = region_base(level_region[level]) + 12'(3 * level_row_words[level]);
-        level_qmatrix[level] = synth_qmatrix[7 * (3 * (level - 1) + 1) +: 21];
-      end
+      part_row_words[level][0] = 7'(({2'd0, window_slices} << 2) >> (level_scale[level] - 2'd1));
+      part_row_words[level][1] = (synth_depth == 2'd3 && level <= 1) ? 7'(wide_slices) : part_row_words[level][0];
+      level_qmatrix[level] = (level == 0) ? {14'd0, synth_qmatrix[6:0]} : synth_qmatrix[7 * (3 * (level - 1) + 1) +: 21];
     end
   end
 
-  // band row buffers, one row of every component per level
+  // buffers 0 to 3 belong to levels 0 to 3, and buffer 4 takes the odd rows of the finest level
+  localparam int BUFFERS = 5;
+
+  logic [1:0]  buffer_level [BUFFERS];
+  logic [2:0]  buffer_region [BUFFERS];
+  logic [10:0] buffer_base [BUFFERS][2];
+  logic [11:0] buffer_end [BUFFERS];
+
+  always_comb begin
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      buffer_level[buffer] = (buffer == 4) ? synth_depth : 2'(buffer);
+      if (buffer == 4) begin
+        buffer_region[buffer] = 3'd5;
+      end else if (buffer == 0) begin
+        buffer_region[buffer] = 3'(synth_depth) + 3'd1;
+      end else begin
+        buffer_region[buffer] = 3'(level_scale[buffer]);
+      end
+      buffer_base[buffer][0] = region_base(buffer_region[buffer]);
+      buffer_base[buffer][1] = region_base(buffer_region[buffer])
+                             + ((buffer == 0) ? 11'(part_row_words[0][0]) : 11'(3 * part_row_words[buffer_level[buffer]][0]));
+      buffer_end[buffer] = {1'b0, region_base(buffer_region[buffer])} + {1'b0, region_words(buffer_region[buffer])};
+    end
+  end
+
+  // buffer of a level that holds a band row, by the row's parity at the finest level
+  function automatic logic [2:0] row_buffer(input logic [1:0] level, input logic odd, input logic [1:0] depth);
+    return (level == depth && odd) ? 3'd4 : 3'(level);
+  endfunction
+
   typedef enum logic [1:0] {
     EMPTY,
     BUSY,
@@ -208,13 +247,30 @@ module coef_store #(
   } buffer_t;
 
   // each part of a buffer is refilled as soon as its own components have been sent
-  buffer_t     buffer_state [4][2];
+  buffer_t     buffer_state [BUFFERS][2];
   logic [9:0]  next_row [4][2];
-  logic [1:0]  served [4];
-  logic [2:0]  buffer_slot [4][2];
-  logic [1:0]  decode_pending [4];
-  logic [1:0]  decode_done [4];
-  logic [3:0]  settle [4][2];
+  logic [1:0]  served [BUFFERS];
+  logic [2:0]  buffer_slot [BUFFERS][2];
+  logic [1:0]  decode_pending [BUFFERS];
+  logic [1:0]  decode_done [BUFFERS];
+  logic [3:0]  settle [BUFFERS][2];
+
+  // row held by each buffer: the latest launch of its level, or the one before at the finest level
+  logic [9:0]  buffer_row [BUFFERS][2];
+
+  always_comb begin
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      for (int part = 0; part < 2; part++) begin
+        logic [9:0] latest;
+        latest = next_row[buffer_level[buffer]][part] - 10'd1;
+        if (buffer_level[buffer] == synth_depth && latest[0] != (buffer == 4)) begin
+          buffer_row[buffer][part] = latest - 10'd1;
+        end else begin
+          buffer_row[buffer][part] = latest;
+        end
+      end
+    end
+  end
 
   // index walkers, one per slice part
   logic [2:0]  index_row [2];
@@ -226,11 +282,12 @@ module coef_store #(
   // decodes of one part run one at a time, because levels share cursor words
   logic        part_decoding [2];
 
+  // a slice is indexed as soon as its header is written
   always_comb begin
     for (int part = 0; part < 2; part++) begin
       index_ready[part] = !index_running[part]
                        && row_live(index_row[part], row_head, row_count)
-                       && row_complete[index_row[part]]
+                       && index_slice[part] < row_written[index_row[part]]
                        && !row_indexed[index_row[part]][part];
     end
   end
@@ -241,9 +298,14 @@ module coef_store #(
   logic [7:0] launch_y;
   logic       launch_found;
   logic [2:0] launch_slot;
+  logic [2:0] launch_buffer;
+  logic       launch_waiting;
 
   always_comb begin
     launch_y = 8'(next_row[launch_level][launch_part] >> (2'd3 - level_scale[launch_level]));
+    launch_buffer = row_buffer(launch_level, next_row[launch_level][launch_part][0], synth_depth);
+    launch_waiting = decode_pending[3'(launch_level)][launch_part]
+                  || (launch_level == synth_depth && decode_pending[4][launch_part]);
     launch_found = 1'b0;
     launch_slot = '0;
     for (int slot = 0; slot < ROWS; slot++) begin
@@ -257,8 +319,8 @@ module coef_store #(
 
   logic launch;
 
-  assign launch = level_active[launch_level] && buffer_state[launch_level][launch_part] == EMPTY && !flushing
-               && next_row[launch_level][launch_part] < level_rows[launch_level] && launch_found;
+  assign launch = level_active[launch_level] && buffer_state[launch_buffer][launch_part] == EMPTY && !launch_waiting
+               && !flushing && next_row[launch_level][launch_part] < level_rows[launch_level] && launch_found;
 
   // band request
   logic       request_active;
@@ -268,17 +330,23 @@ module coef_store #(
   logic       stream_active;
   logic       stream_done;
   logic       request_stale;
+  logic       request_skipped;
 
   logic       request_part;
-  logic [9:0] buffered_row;
-
-  // a part that is busy or ready holds the row before its next one
-  assign buffered_row = next_row[request_level][request_part] - 10'd1;
+  logic [2:0] request_buffer;
+  logic [2:0] other_buffer;
 
   assign band_req_ready = !request_active;
   assign request_part = request_comp != 2'd0;
-  assign request_stale = request_active && !stream_active && buffer_state[request_level][request_part] == READY
-                      && buffered_row[7:0] != request_row;
+  assign request_buffer = row_buffer(request_level, request_row[0], synth_depth);
+  assign other_buffer = row_buffer(request_level, !request_row[0], synth_depth);
+
+  // a ready row other than the one asked for was skipped, and so was an older row in the other finest buffer
+  assign request_stale = request_active && !stream_active && buffer_state[request_buffer][request_part] == READY
+                      && buffer_row[request_buffer][request_part][7:0] != request_row;
+  assign request_skipped = request_active && !stream_active && request_level == synth_depth
+                        && buffer_state[other_buffer][request_part] == READY
+                        && buffer_row[other_buffer][request_part][7:0] == request_row - 8'd1;
 
   // parsers
   logic                 parser_job_ready [PARSERS];
@@ -288,17 +356,18 @@ module coef_store #(
   logic                 parser_active [PARSERS];
   logic                 parser_index [PARSERS];
   logic                 parser_part [PARSERS];
-  logic [1:0]           parser_level [PARSERS];
+  logic [2:0]           parser_buffer [PARSERS];
   logic                 lane_busy [PARSERS];
 
   logic        job_index;
   logic        job_part;
+  logic [2:0]  job_buffer_index;
   logic [1:0]  job_level;
   logic        job_found;
   logic [11:0] job_record;
   logic [4:0]  job_slices;
   logic [20:0] job_qmatrix;
-  logic [11:0] job_buffer;
+  logic [10:0] job_buffer;
   logic [6:0]  job_row_words;
   logic        job_parser_found;
   int          job_parser;
@@ -307,7 +376,7 @@ module coef_store #(
     job_found = 1'b0;
     job_index = 1'b0;
     job_part = 1'b0;
-    job_level = '0;
+    job_buffer_index = '0;
     for (int part = 1; part >= 0; part--) begin
       if (index_ready[part]) begin
         job_found = 1'b1;
@@ -315,27 +384,28 @@ module coef_store #(
         job_part = 1'(part);
       end
     end
-    for (int level = 3; level >= 0; level--) begin
+    for (int buffer = BUFFERS - 1; buffer >= 0; buffer--) begin
       for (int part = 1; part >= 0; part--) begin
-        if (decode_pending[level][part] && !part_decoding[part]) begin
+        if (decode_pending[buffer][part] && !part_decoding[part]) begin
           job_found = 1'b1;
           job_index = 1'b0;
           job_part = 1'(part);
-          job_level = 2'(level);
+          job_buffer_index = 3'(buffer);
         end
       end
     end
+    job_level = buffer_level[job_buffer_index];
 
     if (job_index) begin
       job_record = (index_slice[job_part] == 5'd0) ? row_start_addr[index_row[job_part]] : index_record[job_part];
       job_slices = 5'd1;
     end else begin
-      job_record = row_start_addr[buffer_slot[job_level][job_part]];
-      job_slices = row_slices[buffer_slot[job_level][job_part]];
+      job_record = row_start_addr[buffer_slot[job_buffer_index][job_part]];
+      job_slices = row_slices[buffer_slot[job_buffer_index][job_part]];
     end
     job_qmatrix = level_qmatrix[job_level];
-    job_buffer = level_base[job_level][job_part];
-    job_row_words = level_row_words[job_level];
+    job_buffer = buffer_base[job_buffer_index][job_part];
+    job_row_words = part_row_words[job_level][job_part];
 
     job_parser_found = 1'b0;
     job_parser = 0;
@@ -356,6 +426,12 @@ module coef_store #(
       parser_job_valid[index] = dispatch && job_parser == index;
     end
   end
+
+  // the band row of a decode stays inside its region
+  assert property (@(posedge clk) disable iff (!rst_n || abort)
+                   dispatch && !job_index
+                   |-> {1'b0, job_buffer} + ((job_level == 2'd0) ? 12'd1 : 12'd3) * 12'(job_row_words) <= buffer_end[job_buffer_index])
+    else $error("band row of buffer %0d overflows its region", job_buffer_index);
 
   // one clock gate for every parser
   logic parser_clk;
@@ -395,7 +471,7 @@ module coef_store #(
 
   // decoded words gathered from each lane
   logic [15:0] lane_value [PARSERS];
-  logic [13:0] lane_tag [PARSERS];
+  logic [12:0] lane_tag [PARSERS];
   logic        lane_valid [PARSERS];
 
   for (genvar index = 0; index < PARSERS; index++) begin : g_parser
@@ -404,7 +480,7 @@ module coef_store #(
     logic        code_big;
     logic        code_negative;
     logic [6:0]  code_quant;
-    logic [13:0] code_tag;
+    logic [12:0] code_tag;
     logic        dequant_busy;
 
     coef_parser #(
@@ -441,7 +517,7 @@ module coef_store #(
     );
 
     dequant #(
-      .TAG_BITS (14)
+      .TAG_BITS (13)
     ) u_dequant (
       .clk          (parser_clk),
       .rst_n        (rst_n),
@@ -463,7 +539,7 @@ module coef_store #(
     // four values of a segment share one word, lane 0 in the low bits
     logic [47:0] gather;
     logic        pending;
-    logic [11:0] pending_addr;
+    logic [10:0] pending_addr;
     logic [63:0] pending_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -478,7 +554,7 @@ module coef_store #(
             2'd1: gather[31:16] <= lane_value[index];
             2'd2: gather[47:32] <= lane_value[index];
             default: begin
-              pending_addr <= lane_tag[index][13:2];
+              pending_addr <= lane_tag[index][12:2];
               pending_data <= {lane_value[index], gather};
             end
           endcase
@@ -500,7 +576,7 @@ module coef_store #(
 
     assign port_valid[index] = pending;
     assign port_write[index] = 1'b1;
-    assign port_addr[index] = pending_addr;
+    assign port_addr[index] = {1'b0, pending_addr};
     assign port_wdata[index] = pending_data;
 
     assign lane_busy[index] = dequant_busy || pending;
@@ -511,18 +587,28 @@ module coef_store #(
       else $error("decoded word of lane %0d overwritten while waiting", index);
   end
 
-  // fixed priority per SRAM, and the decoded band rows lie in u_coef2 alone
-  logic [1:0] port_sram [PORTS];
-  logic       sram_taken [4];
+  // decoded words and the band reader address {u_coef4, word}, ring ports a ring word
+  logic [2:0] port_sram [PORTS];
+  logic [9:0] port_word [PORTS];
+  logic       sram_taken [MACROS];
 
   always_comb begin
-    for (int sram = 0; sram < 4; sram++) begin
+    for (int sram = 0; sram < MACROS; sram++) begin
       sram_taken[sram] = 1'b0;
     end
     for (int port = 0; port < PORTS; port++) begin
-      port_sram[port] = (port < PARSERS || port == READER_PORT) ? 2'd2 : port_addr[port][11:10];
+      if (port < PARSERS || port == READER_PORT) begin
+        port_sram[port] = 3'd3 + 3'(port_addr[port][10]);
+        port_word[port] = port_addr[port][9:0];
+      end else if (port_addr[port] >= 12'(RING_SPLIT)) begin
+        port_sram[port] = 3'd4;
+        port_word[port] = 10'(port_addr[port] - 12'(RING_SPLIT));
+      end else begin
+        port_sram[port] = {1'b0, port_addr[port][11:10]};
+        port_word[port] = port_addr[port][9:0];
+      end
       port_grant[port] = 1'b0;
-      if (port_valid[port] && !abort && port_sram[port] != 2'd3 && !sram_taken[port_sram[port]]) begin
+      if (port_valid[port] && !abort && !sram_taken[port_sram[port]]) begin
         port_grant[port] = 1'b1;
         sram_taken[port_sram[port]] = 1'b1;
       end
@@ -530,26 +616,26 @@ module coef_store #(
   end
 
   // registered SRAM inputs, and the read tags that follow them
-  logic        read_tag_valid [READ_LATENCY][3];
-  logic [3:0]  read_tag_port [READ_LATENCY][3];
-  logic [191:0] rdata;
+  logic        read_tag_valid [READ_LATENCY][MACROS];
+  logic [3:0]  read_tag_port [READ_LATENCY][MACROS];
+  logic [319:0] rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_enable <= '0;
       sram_write <= '0;
       for (int stage = 0; stage < READ_LATENCY; stage++) begin
-        for (int sram = 0; sram < 3; sram++) begin
+        for (int sram = 0; sram < MACROS; sram++) begin
           read_tag_valid[stage][sram] <= 1'b0;
         end
       end
     end else begin
-      for (int sram = 0; sram < 3; sram++) begin
+      for (int sram = 0; sram < MACROS; sram++) begin
         sram_enable[sram] <= 1'b0;
         sram_write[sram] <= 1'b0;
         read_tag_valid[0][sram] <= 1'b0;
         for (int port = 0; port < PORTS; port++) begin
-          if (port_grant[port] && port_sram[port] == 2'(sram)) begin
+          if (port_grant[port] && port_sram[port] == 3'(sram)) begin
             sram_enable[sram] <= 1'b1;
             sram_write[sram] <= port_write[port];
             read_tag_valid[0][sram] <= !port_write[port];
@@ -567,15 +653,15 @@ module coef_store #(
       sram_addr <= '0;
       sram_wdata <= '0;
       for (int stage = 0; stage < READ_LATENCY; stage++) begin
-        for (int sram = 0; sram < 3; sram++) begin
+        for (int sram = 0; sram < MACROS; sram++) begin
           read_tag_port[stage][sram] <= '0;
         end
       end
     end else begin
-      for (int sram = 0; sram < 3; sram++) begin
+      for (int sram = 0; sram < MACROS; sram++) begin
         for (int port = 0; port < PORTS; port++) begin
-          if (port_grant[port] && port_sram[port] == 2'(sram)) begin
-            sram_addr[10 * sram +: 10] <= port_addr[port][9:0];
+          if (port_grant[port] && port_sram[port] == 3'(sram)) begin
+            sram_addr[10 * sram +: 10] <= port_word[port];
             sram_wdata[64 * sram +: 64] <= port_wdata[port];
             read_tag_port[0][sram] <= 4'(port);
           end
@@ -596,7 +682,7 @@ module coef_store #(
     for (int port = 0; port < PORTS; port++) begin
       port_rvalid[port] = 1'b0;
       port_rdata[port] = rdata[63:0];
-      for (int sram = 0; sram < 3; sram++) begin
+      for (int sram = 0; sram < MACROS; sram++) begin
         if (read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == 4'(port)) begin
           port_rvalid[port] = 1'b1;
           port_rdata[port] = rdata[64 * sram +: 64];
@@ -621,21 +707,21 @@ module coef_store #(
   logic        group_valid;
   logic [1:0]  beat;
   logic [1:0]  beats;
-  logic [11:0] reader_addr;
+  logic [10:0] reader_addr;
   logic        reader_request;
   logic        reader_part;
 
   assign reader_part = request_comp != 2'd0;
   assign group_words = (request_level == 2'd0) ? 2'd1 : 2'd3;
   assign beats = reader_part ? 2'd1 : 2'd3;
-  assign stream_groups = level_row_words[request_level];
+  assign stream_groups = part_row_words[request_level][reader_part];
 
   always_comb begin
-    reader_addr = level_base[request_level][reader_part] + 12'(fetch_group);
+    reader_addr = buffer_base[request_buffer][reader_part] + 11'(fetch_group);
     if (words_issued == 2'd1) begin
-      reader_addr = reader_addr + {5'd0, stream_groups};
+      reader_addr = reader_addr + {4'd0, stream_groups};
     end else if (words_issued == 2'd2) begin
-      reader_addr = reader_addr + {4'd0, stream_groups, 1'b0};
+      reader_addr = reader_addr + {3'd0, stream_groups, 1'b0};
     end
   end
 
@@ -644,7 +730,7 @@ module coef_store #(
                        && (words_issued != 2'd0 || !group_claimed[fill_select]);
   assign port_valid[READER_PORT] = reader_request;
   assign port_write[READER_PORT] = 1'b0;
-  assign port_addr[READER_PORT] = reader_addr;
+  assign port_addr[READER_PORT] = {1'b0, reader_addr};
   assign port_wdata[READER_PORT] = '0;
 
   logic       beat_taken;
@@ -680,8 +766,8 @@ module coef_store #(
     end else if (abort) begin
       stream_active <= 1'b0;
     end else begin
-      if (request_active && !stream_active && !request_stale && buffer_state[request_level][request_part] == READY
-          && buffered_row[7:0] == request_row) begin
+      if (request_active && !stream_active && !request_stale && buffer_state[request_buffer][request_part] == READY
+          && buffer_row[request_buffer][request_part][7:0] == request_row) begin
         stream_active <= 1'b1;
       end
       if (stream_done) begin
@@ -767,8 +853,8 @@ module coef_store #(
 
   always_comb begin
     decoding = 1'b0;
-    for (int level = 0; level < 4; level++) begin
-      decoding = decoding | (buffer_state[level][0] == BUSY) | (buffer_state[level][1] == BUSY);
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      decoding = decoding | (buffer_state[buffer][0] == BUSY) | (buffer_state[buffer][1] == BUSY);
     end
   end
 
@@ -785,7 +871,8 @@ module coef_store #(
     for (int level = 0; level < 4; level++) begin
       rows_needed[level] = 12'(({4'd0, row_y[row_head]} + 12'd1) << (2'd3 - level_scale[level]));
       for (int part = 0; part < 2; part++) begin
-        done_rows[level][part] = (buffer_state[level][part] == BUSY) ? next_row[level][part] - 10'd1 : next_row[level][part];
+        done_rows[level][part] = next_row[level][part] - ((buffer_state[level][part] == BUSY) ? 10'd1 : 10'd0)
+                               - ((2'(level) == synth_depth && buffer_state[4][part] == BUSY) ? 10'd1 : 10'd0);
         if (level_active[level] && {2'd0, done_rows[level][part]} < rows_needed[level]) begin
           head_done = 1'b0;
         end
@@ -795,6 +882,17 @@ module coef_store #(
     head_release = row_count != 4'd0 && row_complete[row_head] && !head_indexing
                 && (head_done || (flushing && row_tag[row_head] == synth_tag));
   end
+
+  // the tail moves to the next row's start, never past the head
+  logic [11:0] tail_step;
+  logic [11:0] ring_used;
+
+  assign tail_step = (head_end >= ring_tail) ? head_end - ring_tail : head_end + 12'(RING_WORDS) - ring_tail;
+  assign ring_used = (write_addr >= ring_tail) ? write_addr - ring_tail : write_addr + 12'(RING_WORDS) - ring_tail;
+
+  assert property (@(posedge clk) disable iff (!rst_n || abort)
+                   head_release && row_count > 4'd1 |-> tail_step <= ring_used)
+    else $error("ring tail would pass the head");
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -812,14 +910,18 @@ module coef_store #(
       launch_part <= 1'b0;
       request_active <= 1'b0;
       for (int level = 0; level < 4; level++) begin
+        next_row[level][0] <= '0;
+        next_row[level][1] <= '0;
+      end
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
         for (int part = 0; part < 2; part++) begin
-          buffer_state[level][part] <= EMPTY;
-          next_row[level][part] <= '0;
-          settle[level][part] <= '0;
+          buffer_state[buffer][part] <= EMPTY;
+          settle[buffer][part] <= '0;
+          buffer_slot[buffer][part] <= '0;
         end
-        decode_pending[level] <= '0;
-        decode_done[level] <= '0;
-        served[level] <= '0;
+        decode_pending[buffer] <= '0;
+        decode_done[buffer] <= '0;
+        served[buffer] <= '0;
       end
       for (int part = 0; part < 2; part++) begin
         index_row[part] <= '0;
@@ -833,11 +935,8 @@ module coef_store #(
         row_start_addr[slot] <= '0;
         row_y[slot] <= '0;
         row_slices[slot] <= '0;
+        row_written[slot] <= '0;
         row_tag[slot] <= 1'b0;
-      end
-      for (int level = 0; level < 4; level++) begin
-        buffer_slot[level][0] <= '0;
-        buffer_slot[level][1] <= '0;
       end
       index_record[0] <= '0;
       index_record[1] <= '0;
@@ -853,14 +952,17 @@ module coef_store #(
       ring_tail <= '0;
       request_active <= 1'b0;
       for (int level = 0; level < 4; level++) begin
+        next_row[level][0] <= '0;
+        next_row[level][1] <= '0;
+      end
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
         for (int part = 0; part < 2; part++) begin
-          buffer_state[level][part] <= EMPTY;
-          next_row[level][part] <= '0;
-          settle[level][part] <= '0;
+          buffer_state[buffer][part] <= EMPTY;
+          settle[buffer][part] <= '0;
         end
-        decode_pending[level] <= '0;
-        decode_done[level] <= '0;
-        served[level] <= '0;
+        decode_pending[buffer] <= '0;
+        decode_done[buffer] <= '0;
+        served[buffer] <= '0;
       end
       for (int part = 0; part < 2; part++) begin
         index_row[part] <= '0;
@@ -887,19 +989,21 @@ module coef_store #(
         for (int level = 0; level < 4; level++) begin
           next_row[level][0] <= '0;
           next_row[level][1] <= '0;
-          served[level] <= '0;
+        end
+        for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+          served[buffer] <= '0;
         end
       end
-      if (input_row_push && input_row_pic) begin
+      if (pic_start) begin
         load_tag <= !load_tag;
       end
       if (synth_pic_done && synth_valid) begin
         synth_valid <= 1'b0;
         flushing <= 1'b1;
-        for (int level = 0; level < 4; level++) begin
+        for (int buffer = 0; buffer < BUFFERS; buffer++) begin
           for (int part = 0; part < 2; part++) begin
-            if (buffer_state[level][part] == READY) begin
-              buffer_state[level][part] <= EMPTY;
+            if (buffer_state[buffer][part] == READY) begin
+              buffer_state[buffer][part] <= EMPTY;
             end
           end
         end
@@ -913,11 +1017,15 @@ module coef_store #(
         row_start_addr[row_tail] <= input_row_start;
         row_y[row_tail] <= input_row_y;
         row_slices[row_tail] <= input_row_slices;
-        row_tag[row_tail] <= input_row_pic ? !load_tag : load_tag;
+        row_written[row_tail] <= '0;
+        row_tag[row_tail] <= pic_start ? !load_tag : load_tag;
         row_complete[row_tail] <= 1'b0;
         row_indexed[row_tail] <= '0;
         row_tail <= row_tail + 3'd1;
         count = count + 4'd1;
+      end
+      if (input_header_done) begin
+        row_written[row_tail - 3'd1] <= row_written[row_tail - 3'd1] + 5'd1;
       end
       if (input_row_complete) begin
         row_complete[row_fill] <= 1'b1;
@@ -935,11 +1043,11 @@ module coef_store #(
       // launches
       {launch_level, launch_part} <= {launch_level, launch_part} + 3'd1;
       if (launch && !(synth_pic_done && synth_valid)) begin
-        buffer_state[launch_level][launch_part] <= BUSY;
+        buffer_state[launch_buffer][launch_part] <= BUSY;
         next_row[launch_level][launch_part] <= next_row[launch_level][launch_part] + 10'd1;
-        buffer_slot[launch_level][launch_part] <= launch_slot;
-        decode_pending[launch_level][launch_part] <= 1'b1;
-        decode_done[launch_level][launch_part] <= 1'b0;
+        buffer_slot[launch_buffer][launch_part] <= launch_slot;
+        decode_pending[launch_buffer][launch_part] <= 1'b1;
+        decode_done[launch_buffer][launch_part] <= 1'b0;
       end
 
       // dispatch and completion
@@ -947,7 +1055,7 @@ module coef_store #(
         if (job_index) begin
           index_running[job_part] <= 1'b1;
         end else begin
-          decode_pending[job_level][job_part] <= 1'b0;
+          decode_pending[job_buffer_index][job_part] <= 1'b0;
           part_decoding[job_part] <= 1'b1;
         end
       end
@@ -964,22 +1072,22 @@ module coef_store #(
               index_slice[parser_part[index]] <= index_slice[parser_part[index]] + 5'd1;
             end
           end else begin
-            decode_done[parser_level[index]][parser_part[index]] <= 1'b1;
-            settle[parser_level[index]][parser_part[index]] <= 4'd15;
+            decode_done[parser_buffer[index]][parser_part[index]] <= 1'b1;
+            settle[parser_buffer[index]][parser_part[index]] <= 4'd15;
             part_decoding[parser_part[index]] <= 1'b0;
           end
         end
       end
       // the last words of a job leave the dequantizer and the lane within 15 cycles of its end
-      for (int level = 0; level < 4; level++) begin
+      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
         for (int part = 0; part < 2; part++) begin
-          if (settle[level][part] != 4'd0) begin
-            settle[level][part] <= settle[level][part] - 4'd1;
+          if (settle[buffer][part] != 4'd0) begin
+            settle[buffer][part] <= settle[buffer][part] - 4'd1;
           end
-          if (buffer_state[level][part] == BUSY && decode_done[level][part] && settle[level][part] == 4'd0) begin
-            buffer_state[level][part] <= (flushing || !synth_valid) ? EMPTY : READY;
+          if (buffer_state[buffer][part] == BUSY && decode_done[buffer][part] && settle[buffer][part] == 4'd0) begin
+            buffer_state[buffer][part] <= (flushing || !synth_valid) ? EMPTY : READY;
             if (part == 1) begin
-              served[level] <= '0;
+              served[buffer] <= '0;
             end
           end
         end
@@ -990,16 +1098,19 @@ module coef_store #(
         request_active <= 1'b1;
       end
       if (request_stale) begin
-        buffer_state[request_level][request_part] <= EMPTY;
+        buffer_state[request_buffer][request_part] <= EMPTY;
+      end
+      if (request_skipped) begin
+        buffer_state[other_buffer][request_part] <= EMPTY;
       end
       if (stream_done) begin
         request_active <= 1'b0;
         if (!request_part) begin
-          buffer_state[request_level][0] <= EMPTY;
+          buffer_state[request_buffer][0] <= EMPTY;
         end else begin
-          served[request_level][request_comp[1]] <= 1'b1;
-          if ((served[request_level] | (2'd1 << request_comp[1])) == 2'b11) begin
-            buffer_state[request_level][1] <= EMPTY;
+          served[request_buffer][request_comp[1]] <= 1'b1;
+          if ((served[request_buffer] | (2'd1 << request_comp[1])) == 2'b11) begin
+            buffer_state[request_buffer][1] <= EMPTY;
           end
         end
       end
@@ -1024,7 +1135,7 @@ module coef_store #(
       for (int index = 0; index < PARSERS; index++) begin
         parser_index[index] <= 1'b0;
         parser_part[index] <= 1'b0;
-        parser_level[index] <= '0;
+        parser_buffer[index] <= '0;
       end
     end else begin
       if (band_req_valid && !request_active) begin
@@ -1050,7 +1161,7 @@ module coef_store #(
         if (parser_job_valid[index]) begin
           parser_index[index] <= job_index;
           parser_part[index] <= job_part;
-          parser_level[index] <= job_level;
+          parser_buffer[index] <= job_buffer_index;
         end
       end
     end

@@ -1,5 +1,5 @@
 module slice_input #(
-  parameter int RING_WORDS = 2324
+  parameter int RING_WORDS = 3956
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,9 +30,9 @@ module slice_input #(
   output logic [11:0] row_start,
   output logic [7:0]  row_y,
   output logic [4:0]  row_slices,
-  output logic        row_pic,
   output logic        row_complete,
-  output logic [11:0] row_end
+  output logic [11:0] row_end,
+  output logic        header_done
 );
 
 
@@ -113,9 +113,11 @@ module slice_input #(
     return sum[11:0];
   endfunction
 
-  // window of the stripe being loaded
+  // window of the stripe being loaded, one slice wider on each inner side at depth 3
   logic [5:0] first_column;
-  logic [5:0] last_column;
+  logic [5:0] window_last;
+  logic [5:0] store_first;
+  logic [5:0] store_last;
   logic [4:0] slices;
   logic [1:0] depth;
 
@@ -128,10 +130,29 @@ module slice_input #(
   assign picture_end = 6'(cfg_width[10:5] - 6'd1);
 
   logic [5:0] window_end_now;
+  logic       wide_now;
+  logic [5:0] store_first_now;
+  logic [5:0] store_last_now;
   logic [4:0] slices_now;
 
   assign window_end_now = (window_end < picture_end) ? window_end : picture_end;
-  assign slices_now = 5'(window_end_now - first_column + 6'd1);
+  assign wide_now = cfg_depth == 2'd3;
+  assign store_first_now = (wide_now && first_column != 6'd0) ? first_column - 6'd1 : first_column;
+  assign store_last_now = (wide_now && window_end_now < picture_end) ? window_end_now + 6'd1 : window_end_now;
+  assign slices_now = 5'(store_last_now - store_first_now + 6'd1);
+
+  // a slice outside the stored columns is taken and dropped
+  logic [5:0] first_kept;
+  logic [5:0] last_kept;
+  logic [5:0] last_inside;
+  logic       keep;
+  logic       outside;
+
+  assign first_kept = in_pic ? store_first_now : store_first;
+  assign last_kept = in_pic ? store_last_now : store_last;
+  assign last_inside = in_pic ? window_end_now : window_last;
+  assign keep = in_x >= first_kept && in_x <= last_kept;
+  assign outside = in_x < first_column || in_x > last_inside;
 
   // slice being written
   logic        in_slice;
@@ -145,6 +166,7 @@ module slice_input #(
   logic [11:0] len;
   logic        row_last;
   logic        row_pending;
+  logic        slice_outside;
 
   logic [12:0] used_diff;
   logic [11:0] ring_used;
@@ -174,7 +196,7 @@ module slice_input #(
   always_comb begin
     take = !header_pending && (!held || write_ready);
     if (!in_slice) begin
-      take = take && room && row_space && (load_set_free || !in_pic);
+      take = take && (!keep || (room && row_space)) && (load_set_free || !in_pic);
     end
   end
 
@@ -219,7 +241,7 @@ module slice_input #(
     low = (half && !in_first) ? in_data : 32'hffff_ffff;
     payload_word = {high, low};
     word_ends = ((half && !in_first) || in_last) && beat_words < 7'(MAX_PAYLOAD);
-    push_payload = beat && word_ends;
+    push_payload = beat && word_ends && keep;
   end
 
   // the next payload word goes to head, which a slice's first beat moves past the record words
@@ -228,8 +250,10 @@ module slice_input #(
 
   assign word_addr = in_first ? ring_add(head, 7'd5) : head;
   assign beat_head = ring_add(head, (in_first ? 7'd5 : 7'd0) + (word_ends ? 7'd1 : 7'd0));
+  assign header_word = {15'd0, slice_outside, depth_of_slice, words, qindex, 4'd0, ylen, 4'd0, len};
 
-  assign header_word = {16'd0, depth_of_slice, words, qindex, 4'd0, ylen, 4'd0, len};
+
+  assign header_done = header_pending && !held && write_ready;
 
   // store port
   always_comb begin
@@ -266,7 +290,7 @@ module slice_input #(
       row_push <= 1'b0;
       pic_start <= 1'b0;
     end else begin
-      if (beat) begin
+      if (beat && keep) begin
         head <= beat_head;
       end
 
@@ -275,9 +299,9 @@ module slice_input #(
       end else if (write_ready) begin
         held <= 1'b0;
       end
-      if (beat && in_last) begin
+      if (beat && in_last && keep) begin
         header_pending <= 1'b1;
-      end else if (header_pending && !held && write_ready) begin
+      end else if (header_done) begin
         header_pending <= 1'b0;
       end
 
@@ -286,10 +310,10 @@ module slice_input #(
         half <= in_first ? !in_last : !half;
       end
 
-      row_push <= beat && in_first && (in_x == first_column || in_pic);
+      row_push <= beat && in_first && keep && (in_x == first_kept || in_pic);
       pic_start <= beat && in_first && in_pic;
 
-      if (beat && in_last && row_last) begin
+      if (beat && in_last && row_last && keep) begin
         row_pending <= 1'b1;
         row_end <= beat_head;
       end
@@ -316,7 +340,7 @@ module slice_input #(
 
   // the ring never holds more than it has room for
   assert property (@(posedge clk) disable iff (!rst_n || abort)
-                   beat |-> 13'(ring_used) + (in_first ? 13'd5 : 13'd0) + (word_ends ? 13'd1 : 13'd0) < 13'(RING_WORDS))
+                   beat && keep |-> 13'(ring_used) + (in_first ? 13'd5 : 13'd0) + (word_ends ? 13'd1 : 13'd0) < 13'(RING_WORDS))
     else $error("compressed store overflow");
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -328,10 +352,12 @@ module slice_input #(
       row_last <= 1'b0;
       row_start <= '0;
       row_y <= '0;
-      row_pic <= 1'b0;
       row_slices <= '0;
       depth_of_slice <= '0;
-      last_column <= '0;
+      slice_outside <= 1'b0;
+      window_last <= '0;
+      store_first <= '0;
+      store_last <= '0;
       slices <= '0;
       depth <= '0;
       upper <= '0;
@@ -342,17 +368,19 @@ module slice_input #(
         qindex <= beat_qindex;
         ylen <= beat_ylen;
         len <= beat_len;
-        row_last <= in_x == ((in_pic ? window_end_now : last_column));
+        row_last <= in_x == last_kept;
+        slice_outside <= outside;
         row_start <= head;
         row_y <= in_y;
-        row_pic <= in_pic;
         row_slices <= in_pic ? slices_now : slices;
       end
       if (beat && in_first) begin
         depth_of_slice <= beat_depth;
       end
       if (beat && in_first && in_pic) begin
-        last_column <= window_end_now;
+        window_last <= window_end_now;
+        store_first <= store_first_now;
+        store_last <= store_last_now;
         slices <= slices_now;
         depth <= cfg_depth;
       end
