@@ -47,9 +47,6 @@ module config_regs (
   localparam logic [4:0] FIELD_MATRIX_ENTRY = 5'd17;
   localparam logic [4:0] FIELD_DECIDE = 5'd18;
 
-  // supported transforms from the partition history map, one bit per depth 0 to 3, LeGall 5/3 above Deslauriers-Dubuc 9/7
-  localparam logic [7:0] SUPPORTED_TRANSFORMS = {4'b0010, 4'b0000};
-
   localparam logic [69:0] DEFAULT_MATRIX_97 = {7'd2, 7'd5, 7'd5, 7'd1, 7'd4, 7'd4, 7'd0, 7'd3, 7'd3, 7'd5};
   localparam logic [69:0] DEFAULT_MATRIX_53 = {7'd3, 7'd5, 7'd5, 7'd2, 7'd4, 7'd4, 7'd0, 7'd2, 7'd2, 7'd4};
 
@@ -247,8 +244,7 @@ module config_regs (
       width_ok <= (width >= 13'd96) && (width <= 13'd1920) && (width[4:0] == 5'd0) && (width[12:5] % 8'd3 == 8'd0);
       height_ok <= (height >= 13'd16) && (height <= 13'd1080) && (height[2:0] == 3'd0);
       format_ok <= base_known && (chroma_format == 2'd1) && frames && (luma_bits == 5'd10) && (chroma_bits == 5'd10);
-      transform_ok <= !wavelet[1] && !depth[2] && SUPPORTED_TRANSFORMS[{wavelet[0], depth[1:0]}]
-                      && (wavelet_ho == wavelet) && depth_ho_zero;
+      transform_ok <= !wavelet[1] && !depth[2] && (depth[1:0] != 2'd0) && (wavelet_ho == wavelet) && depth_ho_zero;
       slices_ok <= ({slices_x, 5'd0} == width) && ({1'b0, slices_y, 3'd0} == height);
       bytes_low_ok <= (denominator != 24'd0) && (numerator >= denominator);
       bytes_limit <= {1'b0, denominator, 8'd0} + {3'd0, denominator, 6'd0};
