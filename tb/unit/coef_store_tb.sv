@@ -17,7 +17,7 @@ module coef_store_tb;
   logic [95:0]  beat_memory [BEATS];
   logic [11:0]  request_memory [REQUESTS];
   logic [51:0]  expected_memory [EXPECTED];
-  logic [119:0] picture_memory [PICTURES];
+  logic [135:0] picture_memory [PICTURES];
 
   initial begin
     $readmemh("beats.hex", beat_memory);
@@ -26,7 +26,7 @@ module coef_store_tb;
     $readmemh("pictures.hex", picture_memory);
   end
 
-  // dut and its three coefficient SRAMs
+  // dut and its five coefficient SRAMs
   logic         abort = 1'b0;
   logic [10:0]  cfg_width;
   logic [10:0]  cfg_height;
@@ -36,11 +36,11 @@ module coef_store_tb;
   logic         slc_valid;
   logic         slc_ready;
   logic [95:0]  slc_beat;
-  logic [2:0]   sram_enable;
-  logic [2:0]   sram_write;
-  logic [29:0]  sram_addr;
-  logic [191:0] sram_wdata;
-  logic [191:0] sram_rdata;
+  logic [4:0]   sram_enable;
+  logic [4:0]   sram_write;
+  logic [49:0]  sram_addr;
+  logic [319:0] sram_wdata;
+  logic [319:0] sram_rdata;
   logic         synth_pic_valid;
   logic [10:0]  synth_width;
   logic [10:0]  synth_height;
@@ -106,7 +106,7 @@ module coef_store_tb;
     .band_last       (band_last)
   );
 
-  for (genvar index = 0; index < 3; index++) begin : g_sram
+  for (genvar index = 0; index < 5; index++) begin : g_sram
     sram_sp_1024x64 u_sram (
       .clk    (clk),
       .enable (sram_enable[index]),
@@ -187,13 +187,13 @@ module coef_store_tb;
   assign slc_beat = stage_beat[1];
 
   always_comb begin
-    logic [119:0] entry;
+    logic [135:0] entry;
     entry = picture_memory[stage_valid[1] ? stage_picture[1] : store_picture];
-    cfg_width = entry[119:108];
-    cfg_height = entry[107:96];
-    cfg_wavelet = entry[92];
-    cfg_depth = entry[89:88];
-    cfg_qmatrix = entry[85:16];
+    cfg_width = entry[135:124];
+    cfg_height = entry[123:112];
+    cfg_wavelet = entry[108];
+    cfg_depth = entry[105:104];
+    cfg_qmatrix = entry[101:32];
   end
 
 `ifndef NETLIST
@@ -213,6 +213,15 @@ module coef_store_tb;
   end
 `endif
 
+  // Back end at one sample a cycle: every beat costs its share of the picture's window samples
+  // (entry bits 31:16, in 256ths of a cycle), and a late beat loses the time it waited.
+  int credit = 0;
+  int beat_cost;
+  int picture_start = 0;
+  int picture_beats = 0;
+
+  assign beat_cost = int'(picture_memory[(synth_picture < PICTURES) ? synth_picture : 0][31:16]);
+
   // back end: requests in order, every beat checked
   int request_index = 0;
   int expect_index = 0;
@@ -225,16 +234,19 @@ module coef_store_tb;
   int code_count = 0;
   logic request_open = 1'b0;
   logic waiting_picture = 1'b1;
-  logic ready_gap = 1'b1;
 
   assign band_request = request_memory[(request_index < REQUESTS) ? request_index : 0];
   assign band_req_valid = rst_n && !waiting_picture && !request_open && request_index < REQUESTS;
-  assign band_ready = !ready_gap;
+  assign band_ready = credit >= beat_cost;
 
   always_ff @(posedge clk) begin
     synth_pic_done <= 1'b0;
-    ready_gap <= (next_random() % 5) == 0;
     cycles <= cycles + 1;
+    if (band_valid && band_ready) begin
+      credit <= credit + 256 - beat_cost;
+    end else if (credit < beat_cost) begin
+      credit <= credit + 256;
+    end
 `ifndef NETLIST
     for (int index = 0; index < PARSERS; index++) begin
       busy_cycles += !dut.parser_job_ready[index];
@@ -242,12 +254,13 @@ module coef_store_tb;
 `endif
 
     if (waiting_picture && synth_pic_valid && !synth_pic_done && synth_picture < PICTURES) begin
-      logic [119:0] entry;
+      logic [135:0] entry;
       entry = picture_memory[synth_picture];
       waiting_picture <= 1'b0;
       picture_requests <= 0;
-      if (synth_width != entry[119:108] || synth_height != entry[107:96] || synth_wavelet != entry[92]
-          || synth_depth != entry[89:88]) begin
+      picture_beats <= 0;
+      if (synth_width != entry[135:124] || synth_height != entry[123:112] || synth_wavelet != entry[108]
+          || synth_depth != entry[105:104]) begin
         $error("picture %0d: synthesis set %0d x %0d wavelet %0d depth %0d", synth_picture,
                synth_width, synth_height, synth_wavelet, synth_depth);
         errors <= errors + 1;
@@ -260,6 +273,10 @@ module coef_store_tb;
 
     if (band_valid && band_ready) begin
       words <= words + 1;
+      picture_beats <= picture_beats + 1;
+      if (picture_beats == 0) begin
+        picture_start <= cycles;
+      end
       if ({band_last, band_data} !== expected_memory[expect_index][48:0]) begin
         if (errors < 20) begin
           $error("request %0d (comp %0d level %0d row %0d) word %0d: got %0d %012x, expected %013x",
@@ -274,6 +291,9 @@ module coef_store_tb;
         request_index <= request_index + 1;
         picture_requests <= picture_requests + 1;
         if (picture_requests + 1 == int'(picture_memory[synth_picture][15:0])) begin
+          $display("picture %0d: wavelet %0d depth %0d, %0d beats in %0d cycles, %0d cycles a line",
+                   synth_picture, picture_memory[synth_picture][108], picture_memory[synth_picture][105:104],
+                   picture_beats + 1, cycles - picture_start, (cycles - picture_start) / int'(picture_memory[synth_picture][123:112]));
           synth_pic_done <= 1'b1;
           waiting_picture <= 1'b1;
           synth_picture <= synth_picture + 1;

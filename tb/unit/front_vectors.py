@@ -62,51 +62,73 @@ def build_picture(rng, width, height, depth, wavelet, nbytes, stripe):
 
     first = 0 if stripe == 0 else 15 * stripe - 1
     last = min(slices_x - 1, 15 * stripe + 15)
+    # the dealer also sends the slice beyond each inner edge, which the store keeps at depth 3 only
+    sent_first = max(first - 1, 0)
+    sent_last = min(last + 1, slices_x - 1)
+    wide_first, wide_last = (sent_first, sent_last) if depth == 3 else (first, last)
     return dict(width=width, height=height, depth=depth, wavelet=wavelet, matrix=matrix,
-                slices_y=slices_y, first=first, last=last, sideband=sideband,
-                coefficients=coefficients)
+                slices_y=slices_y, first=first, last=last, sent_first=sent_first, sent_last=sent_last,
+                wide_first=wide_first, wide_last=wide_last, sideband=sideband, coefficients=coefficients)
 
 
 def beats_of(picture):
     lines = []
     for sy in range(picture["slices_y"]):
-        for sx in range(picture["first"], picture["last"] + 1):
+        for sx in range(picture["sent_first"], picture["sent_last"] + 1):
             payload, qindex, y_length, available = picture["sideband"][(sx, sy)]
             padded = payload + "1" * (-len(payload) % 32)
             count = len(padded) // 32
             for index in range(count):
                 word = int(padded[32 * index:32 * index + 32], 2)
-                flags = (int(index == 0) << 2) | (int(index == count - 1) << 1) | int(sx == picture["first"] and sy == 0 and index == 0)
+                flags = (int(index == 0) << 2) | (int(index == count - 1) << 1) | int(sx == picture["sent_first"] and sy == 0)
                 value = (flags << 86) | (sx << 80) | (sy << 72) | (qindex << 65) | (y_length << 48) | (available << 32) | word
                 lines.append("%024x" % value)
     return lines
 
 
+def reach(wavelet, rows):
+    """Last band row of one level that output rows 0 to rows of that level need."""
+    if wavelet == vc2.LEGALL_5_3:
+        return (rows + 1) // 2
+    return rows // 2 + 1 + (rows % 2)
+
+
 def requests_of(picture):
+    """Band rows in the order that the lines of the picture need them, coarse levels first."""
     depth = picture["depth"]
+    height = picture["height"]
+    requested = {level: -1 for level in range(depth + 1)}
+    order = []
+    for line in range(height):
+        need = {}
+        current = line
+        for scale in range(1, depth + 1):
+            current = min(reach(picture["wavelet"], current), (height >> scale) - 1)
+            need[depth - scale + 1] = current
+        need[0] = need[1]
+        for level in range(depth + 1):
+            for row in range(requested[level] + 1, need[level] + 1):
+                order += [(comp, level, row) for comp in (1, 2, 0)]
+            requested[level] = max(requested[level], need[level])
+
     requests = []
     expected = []
-    for sy in range(picture["slices_y"]):
-        for level in range(depth + 1):
-            scale = depth if level == 0 else depth - level + 1
-            rows = 8 >> scale
-            for local in range(rows):
-                row = sy * rows + local
-                for comp in range(3):
-                    requests.append("%03x" % ((comp << 10) | (level << 8) | (row & 0xff)))
-                    bands = picture["coefficients"][comp]
-                    per_slice = (32 >> scale) if comp == 0 else (16 >> scale)
-                    x1 = per_slice * picture["first"]
-                    x2 = per_slice * (picture["last"] + 1)
-                    for x in range(x1, x2):
-                        if level == 0:
-                            value = int(bands[(0, 0)][row, x]) & 0xffff
-                        else:
-                            value = 0
-                            for orient in (3, 2, 1):
-                                value = (value << 16) | (int(bands[(level, orient)][row, x]) & 0xffff)
-                        last = int(x == x2 - 1)
-                        expected.append("%013x" % ((last << 48) | value))
+    for comp, level, row in order:
+        scale = depth if level == 0 else depth - level + 1
+        requests.append("%03x" % ((comp << 10) | (level << 8) | (row & 0xff)))
+        bands = picture["coefficients"][comp]
+        per_slice = (32 >> scale) if comp == 0 else (16 >> scale)
+        first, last = picture["first"], picture["last"]
+        if comp != 0 and level <= 1:
+            first, last = picture["wide_first"], picture["wide_last"]
+        for x in range(per_slice * first, per_slice * (last + 1)):
+            if level == 0:
+                value = int(bands[(0, 0)][row, x]) & 0xffff
+            else:
+                value = 0
+                for orient in (3, 2, 1):
+                    value = (value << 16) | (int(bands[(level, orient)][row, x]) & 0xffff)
+            expected.append("%013x" % ((int(x == per_slice * (last + 1) - 1) << 48) | value))
     return requests, expected
 
 
@@ -115,19 +137,19 @@ def main():
     parser.add_argument("folder")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--stripe", type=int, default=1)
-    parser.add_argument("--wide-only", action="store_true", help="only the 1920-wide picture, for the parser load")
+    parser.add_argument("--height", type=int, default=64, help="lines of the 1920-wide pictures")
+    parser.add_argument("--only", help="one pair as WAVELET,DEPTH, for the parser load")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
     os.makedirs(args.folder, exist_ok=True)
-    pictures = [
-        build_picture(rng, 1920, 64, 3, 1, 320, args.stripe),
-        build_picture(rng, 576, 160, 3, 1, 320, args.stripe),
-        build_picture(rng, 576, 32, 1, 0, 200, args.stripe),
-        build_picture(rng, 576, 48, 2, 1, 260, args.stripe),
-    ]
-    if args.wide_only:
-        pictures = pictures[:1]
+    # every pair at 1920 wide and the 2:1 slice size, wavelet and depth changing with each picture
+    pairs = [(1, 1), (0, 3), (1, 2), (0, 1), (1, 3), (0, 2)]
+    if args.only:
+        pairs = [tuple(int(field) for field in args.only.split(","))]
+    pictures = [build_picture(rng, 1920, args.height, depth, wavelet, 320, args.stripe) for wavelet, depth in pairs]
+    if not args.only:
+        pictures.append(build_picture(rng, 576, 48, 3, 0, 260, args.stripe))
     # a partition whose window lies beyond the picture gets nothing of it
     pictures = [picture for picture in pictures if picture["first"] <= picture["last"]]
 
@@ -144,8 +166,10 @@ def main():
         qmatrix = 0
         for index, entry in enumerate(picture["matrix"]):
             qmatrix |= entry << (7 * index)
-        lines.append("%03x%03x%d%d%018x%04x" % (picture["width"], picture["height"], picture["wavelet"],
-                                                picture["depth"], qmatrix, len(picture_requests)))
+        samples = 64 * (picture["last"] - picture["first"] + 1)
+        cost = (256 * picture["height"] * samples) // len(picture_expected)
+        lines.append("%03x%03x%d%d%018x%04x%04x" % (picture["width"], picture["height"], picture["wavelet"],
+                                                    picture["depth"], qmatrix, cost, len(picture_requests)))
 
     with open(os.path.join(args.folder, "beats.hex"), "w") as handle:
         handle.write("\n".join(beats) + "\n")
