@@ -537,7 +537,7 @@ and their halos, well above the top's own 303,600 um2 of standard cells
 TopMetal1.
 
 Outlines at RTL freeze
-=====================
+======================
 
 Both outlines are derived again from the routed layouts of the frozen RTL, with the
 standard-cell area that the utilization check reads from the routed database, fill
@@ -580,6 +580,49 @@ core margins                            10.08 um (x), 11.34 um (y)
 height                                  3,167.64 um
 width (2:1)                             6,335.52 um
 routed standard cells, fill excluded    about 0.51 mm2, about 1.0 mm2 of rows at 52%
+======================================  =========================================
+
+Outlines for seven SRAMs
+========================
+
+The larger memory plan puts seven single-port SRAMs in each partition, four for the store
+and three for the history, in one stack flush with the west edge (*Sevillana-VDEC physical
+plan*, section "SRAM stack"). The stack then sets the partition's height, and through the
+1:2 aspect its width, until the cells need more. The figures below come from trial runs
+on a stand-in netlist with today's cells and the seven SRAMs (runs F1 and F4 of the
+physical plan), so they are estimates until the RTL with these SRAMs is synthesized.
+
+======================================  =========================================
+Quantity                                Value
+======================================  =========================================
+seven 1P SRAMs                          784.48 x 336.46 um each, 792.48 x 352.46 um
+                                        with halos, 1,955,220 um2 in all
+stack                                   7 x 336.46 + 4 x 84 (pin channels)
+                                        + 3 x 16 (backs) = 2,739.22 um
+core height for the stack               2,845.66 um, with two strips of 45 um
+outline (1:2, 38 x 37.8 um wide)        1,436.4 x 2,872.8 um
+free core                               2,080,547 um2
+synthesized cells at 52%, grown 1.15    up to about 941,000 um2 in this outline
+stand-in cells, synthesized             741,464 um2 (35.6% before growth)
+stand-in cells, placed                  886,868 um2, 42.6% of the free core
+======================================  =========================================
+
+The width is now a whole number of 37.8 um strap pitches, because the partition's and the
+top's TopMetal1 straps both have that pitch. At the top the row is four partitions and
+three channels of 37.8 um.
+
+======================================  =========================================
+Quantity                                Value
+======================================  =========================================
+partition row                           4 x 1,436.4 + 3 x 37.8 = 5,858.4 um wide,
+                                        2,872.8 um tall
+channels between partitions             37.8 um (under 40 um)
+south strip                             151.2 um (40 rows)
+north strip                             499.0 um
+core margins                            10.08 um (x), 11.34 um (y)
+height                                  3,545.64 um
+width (2:1)                             7,091.52 um
+sides of the row                        about 606 um each
 ======================================  =========================================
 
 ===========
