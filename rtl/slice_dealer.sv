@@ -59,7 +59,7 @@ module slice_dealer (
   logic [15:0] head_len;
   logic [3:0]  head_targets;
 
-  // stripe windows: stripe s owns columns 15s to 15s+14 and overlaps one column each side
+  // stripe s owns columns 15s to 15s+14 and gets two more on each side, the outer one for its chroma at depth 3
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       active[s] = (picture_width > 11'(480 * s));
@@ -71,8 +71,8 @@ module slice_dealer (
     column = beat_x - 6'(15 * owner);
     targets = 4'd0;
     targets[owner] = 1'b1;
-    if (column == 6'd14 && owner != 2'd3 && active[owner + 2'd1]) targets[owner + 2'd1] = 1'b1;
-    if (column == 6'd0 && owner != 2'd0) targets[owner - 2'd1] = 1'b1;
+    if (column >= 6'd13 && owner != 2'd3 && active[owner + 2'd1]) targets[owner + 2'd1] = 1'b1;
+    if (column <= 6'd1 && owner != 2'd0) targets[owner - 2'd1] = 1'b1;
   end
 
   // beat queue, ready leaves room for the two beats in flight

@@ -56,7 +56,7 @@ def expected_lines(stream):
                 for stripe in range(4):
                     if 15 * stripe >= picture.slices_x:
                         continue
-                    first, last = vc2.partition_columns(stripe, picture.slices_x)
+                    first, last = vc2.partition_columns(stripe, picture.slices_x, 2)
                     if not first <= sx <= last:
                         continue
                     pic = 0 if stripe in seen else 1
