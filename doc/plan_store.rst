@@ -18,8 +18,8 @@ Memory map
 ----------
 
 The store has five ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, 5,120 words. The ring of
-compressed slices takes 3,964 words and the band row regions 1,156. The ring is addressed
-as one space of 3,964 words, which is laid over the macros as follows.
+compressed slices takes 3,956 words and the band row regions 1,164. The ring is addressed
+as one space of 3,956 words, which is laid over the macros as follows.
 
 ==================  ===============  =====  ===============================================
 SRAM                Words            Count  Content
@@ -27,17 +27,18 @@ SRAM                Words            Count  Content
 ``u_coef0``         0 to 1023        1,024  ring 0 to 1023
 ``u_coef1``         0 to 1023        1,024  ring 1024 to 2047
 ``u_coef2``         0 to 1023        1,024  ring 2048 to 3071
-``u_coef3``         0 to 479         480    ring 3072 to 3551
-``u_coef3``         480 to 513       34     level 0 at depth 3
-``u_coef3``         514 to 615       102    level ``depth - 2``, or level 0 at depth 2
+``u_coef3``         0 to 471         472    ring 3072 to 3543
+``u_coef3``         472 to 507       36     level 0 at depth 3
+``u_coef3``         508 to 615       108    level ``depth - 2``, or level 0 at depth 2
 ``u_coef3``         616 to 1023      408    finest band row, even rows
-``u_coef4``         0 to 411         412    ring 3552 to 3963
+``u_coef4``         0 to 411         412    ring 3544 to 3955
 ``u_coef4``         412 to 615       204    level ``depth - 1``, or level 0 at depth 1
 ``u_coef4``         616 to 1023      408    finest band row, odd rows
 ==================  ===============  =====  ===============================================
 
-Ring address ``a`` lies in SRAM ``a / 1024`` at word ``a % 1024`` below 3552, and in
-``u_coef4`` at word ``a - 3552`` from there on. The two buffers of the finest level lie in
+Ring address ``a`` lies in SRAM ``a / 1024`` at word ``a % 1024`` below 3544, and in
+``u_coef4`` at word ``a - 3544`` from there on. The band row regions are addressed by SRAM
+(``u_coef3`` or ``u_coef4``) and word. The two buffers of the finest level lie in
 different SRAMs, so that the band reader sends one row while the lanes write the next.
 
 Each macro is 784.48 x 336.46 um, 0.264 mm2. The five take 1.32 mm2 a partition, 0.53 mm2
@@ -47,16 +48,16 @@ either, for two reasons, both measured with the store model below.
 
 * Deslauriers-Dubuc 9/7 at depth 3 reaches three slice rows ahead. Output line ``8r + 3``
   needs the coarsest bands of slice row ``r + 3`` while the finest bands of row ``r`` are
-  still being decoded, so four slice rows are held. With the chroma slice that each inner
-  window also takes on both sides at this depth (see `Window`_), a row is 19 records of 45
+  still being decoded, so four slice rows are held. With the slice that each inner window
+  also keeps on both sides at depth 3 (see `Window`_), a row is 19 records of at most 45
   words, and the ring needs 4 x 855 + 54 = 3,474 words.
 * At one sample a cycle the back end asks for the finest band row of a part every two
   lines, about 2,176 cycles. Decoding that row takes about 1,100 cycles, and with a single
   buffer it can only start once the row before has been sent, which leaves about 800. The
   finest level therefore has two buffers, 816 words in all.
 
-The band row regions then take 1,156 words, and four macros would leave 2,940 for the
-ring. With five the ring has 490 words (about 11 records) above the 3,474 that the worst
+The band row regions then take 1,164 words, and four macros would leave 2,932 for the
+ring. With five the ring has 482 words (about ten records) above the 3,474 that the worst
 case needs.
 
 Port schedule
@@ -89,7 +90,7 @@ number of 64-bit payload words (40 at 2:1). Word offsets wrap in the ring.
 ======  ==============================================================================
 Offset  Content
 ======  ==============================================================================
-0       header: part ends and quantization index, see below
+0       header: part ends, quantization index and flags, see below
 1, 2    luma cursors, slots 0 to 4 and 5 to 9
 3, 4    chroma cursors, slots 0 to 4 and 5 to 9
 5       payload, first bit in bit 63, two slice beats a word, unused bits set to one
@@ -103,6 +104,7 @@ Header bit  Field
 38:32       ``slc_qindex``
 45:39       ``n``, payload words of the record
 47:46       transform depth of the slice's picture
+48          the slice lies beyond the window (see `Window`_)
 ==========  ===================================================================
 
 A cursor is a bit position counted from the payload start, 12 bits wide, with slot ``k``
@@ -123,20 +125,25 @@ region of level ``L`` with ``W`` words per band row (``W = S x w / 4`` for a win
 orientation ``O`` and word column ``j`` lies at ``region + p x 3W + O x W + j`` for
 ``L >= 1`` and at ``region + p x W + j`` for level 0. A word holds four codes in decode
 order, the first in bits 15:0. For luma these are four band columns. For chroma they are
-Cb and Cr of two band columns, Cb in the first and third lane. The regions are sized for
-17 slices: ``3 x 2 x 17 x w / 4`` words with ``w`` = 16, 8 and 4 from the finest level
-down (408, 204 and 102), and level 0 a third of the level 1 region.
+Cb and Cr of two band columns, Cb in the first and third lane. At depth 3 the chroma part
+of levels 0 and 1 spans the wider window, so its ``W`` counts up to 19 slices. The regions
+are sized for 17 slices, ``3 x 2 x 17 x w / 4`` words with ``w`` = 16, 8 and 4 from the
+finest level down (408, 204 and 102), and level 0 a third of the level 1 region, except
+that the two coarsest regions hold 19 slices of chroma (108 and 36 words).
 
 Window
 ~~~~~~
 
 Stripe ``s`` decodes slice columns ``max(0, 15s - 1)`` to ``min(slices_x - 1, 15s + 15)``,
 at most 17 slices. At Deslauriers-Dubuc 9/7 depth 3 the synthesis reaches 22 chroma
-samples past a window edge, six more than the 16 of the overlap, so each window also
-needs the chroma part of the next slice outside it on each inner side (*Sevillana-VDEC
-stream syntax and decoding*, section "Decoding by stripes"). The ring is sized to hold
-those slices as whole records. Neither the dealer nor the store sends or keeps them yet,
-so at that pair an inner stripe edge is not exact in chroma until they do.
+samples past a window edge, six more than the 16 of the overlap, so at depth 3 the chroma
+of levels 0 and 1 spans one more slice on each side that has one (*Sevillana-VDEC stream
+syntax and decoding*, section "Decoding by stripes"). The dealer sends stripe ``s`` the
+columns ``15s - 2`` to ``15s + 16`` that exist, at every depth. The store keeps the two
+outer slices at depth 3 as whole records with header bit 48 set, and takes and drops them
+at depths 1 and 2. A job on the luma part or on levels 2 and 3 reads the header of such a
+record and passes over it, while the chroma index pass and the chroma decodes of levels 0
+and 1 parse it.
 
 Operation
 ---------
@@ -155,14 +162,16 @@ first slice of a picture also waits while the load-side configuration set is ful
 ``coef_store`` keeps a descriptor for each slice row in the ring, at most eight: the
 record address of its first slice, its slice row number, its slice count, the count of
 slices whose header has been written and a one-bit picture tag. A row counts as complete
-when the header of its last window slice has been written. An assertion checks that the
-words in use, from the tail to the head of the ring, never exceed 3,964.
+when the header of its last slice has been written. Three assertions guard the map: a
+beat never takes the ring's words in use past 3,956 (``slice_input``), a release never
+moves the tail past the head, and a decode's band row never runs past the end of its
+region (``coef_store``).
 
 Index pass
 ~~~~~~~~~~
 
 Each slice is indexed as soon as its header has been written, the luma and chroma parts
-as separate jobs. The parser reads the header, parses the part from its start through
+as separate jobs, and the luma job passes over a slice beyond the window. The parser reads the header, parses the part from its start through
 every band but the last, and writes both cursor words. The last band's start is where the
 band before it ends, so at depth 3 the pass parses 192 of the 256 codes of a part. Index
 jobs run on any idle parser, after every waiting decode job. Indexing slices as they
@@ -254,8 +263,8 @@ that take about 80 seconds each. Its inputs are these.
   (1080p60). A slice starts only when each partition it goes to has 54 free ring words.
   The other three partitions are followed as ring occupancy only, and release each slice
   row when the modelled one does and they hold it.
-* At 9/7 depth 3 each window also stores the slice beyond each inner edge, as a whole
-  record. These slices take ring space only, and the model does not parse them.
+* At depth 3 each window also keeps the slice beyond each inner edge, as a whole record,
+  and parses it for the chroma index pass and levels 0 and 1 of chroma.
 * The back end asks for band rows in the order that its lines need them (level 0 first,
   then Cb, Cr and Y of each level), one request at a time, and takes a band row only when
   all four partitions hold its slice row. It runs at one sample a cycle: each line costs
@@ -266,7 +275,7 @@ that take about 80 seconds each. Its inputs are these.
 
 A run fails when a macro takes two accesses in one cycle, the ring or a region overflows
 or two regions overlap, a lane word waits past the next, or nothing moves for 200,000
-cycles (deadlock). At the full ingress rate it also fails when the mean line time from
+cycles (deadlock), or a band row overflows its region. At the full ingress rate it also fails when the mean line time from
 slice row 4 to the end exceeds 1.05 times the window's samples, or when the back end
 waits on the store rather than on the stream for more than 5% of the picture's cycles at
 one sample a cycle. Paced, it fails when the mean line time lags the stream's 1,589.5
@@ -285,30 +294,30 @@ accessed twice in a cycle in any run.
 =====================  =====  ======  =====  =========  =====  ======  ===================  ==========
 Wavelet                Depth  Stripe  Rate   Ring peak  Line   Stall   Busy u_coef0 to 4 %  Parsers %
 =====================  =====  ======  =====  =========  =====  ======  ===================  ==========
-LeGall 5/3             1      0       full   3,915      1,045  2.0%    12 12 11 28 42       93 79 57
-LeGall 5/3             1      1       full   3,825      1,110  2.0%    11 11 11 28 43       93 80 57
-LeGall 5/3             1      0       paced  1,440      1,586  2.0%    8 8 7 18 28          62 55 34
-LeGall 5/3             1      1       paced  1,440      1,586  2.0%    8 8 8 20 30          73 65 23
-LeGall 5/3             2      0       full   3,915      1,040  1.3%    13 13 13 33 39       92 82 63
-LeGall 5/3             2      1       full   3,825      1,105  1.3%    13 13 13 33 40       89 86 61
-LeGall 5/3             2      0       paced  1,440      1,586  1.5%    9 9 8 21 26          59 62 35
-LeGall 5/3             2      1       paced  1,530      1,586  1.2%    9 9 9 23 28          70 67 28
-LeGall 5/3             3      0       full   3,915      1,039  1.2%    13 13 13 33 39       90 86 58
-LeGall 5/3             3      1       full   3,825      1,102  1.2%    13 13 13 33 40       89 87 59
-LeGall 5/3             3      0       paced  2,160      1,586  1.2%    9 9 8 21 26          64 63 27
-LeGall 5/3             3      1       paced  1,800      1,586  1.2%    9 9 9 23 27          62 57 44
-Deslauriers-Dubuc 9/7  1      0       full   3,915      1,045  2.0%    12 12 11 28 42       93 79 57
-Deslauriers-Dubuc 9/7  1      1       full   3,825      1,110  2.0%    11 11 11 28 43       92 80 57
-Deslauriers-Dubuc 9/7  1      0       paced  1,440      1,586  2.0%    8 8 7 18 28          62 55 34
-Deslauriers-Dubuc 9/7  1      1       paced  1,440      1,586  2.0%    8 8 8 20 30          73 65 23
-Deslauriers-Dubuc 9/7  2      0       full   3,915      1,039  1.4%    13 13 13 33 39       92 81 62
-Deslauriers-Dubuc 9/7  2      1       full   3,825      1,105  1.5%    13 13 13 33 39       89 86 60
-Deslauriers-Dubuc 9/7  2      0       paced  2,160      1,586  1.5%    9 9 8 21 26          58 61 36
+LeGall 5/3             1      0       full   3,915      1,044  2.0%    12 12 11 28 43       93 79 57
+LeGall 5/3             1      0       paced  1,440      1,586  2.0%    8 8 7 18 28          62 56 34
+LeGall 5/3             1      1       full   3,825      1,110  2.0%    12 11 11 28 43       93 79 57
+LeGall 5/3             1      1       paced  1,485      1,586  2.0%    8 8 8 20 30          73 64 23
+LeGall 5/3             2      0       full   3,915      1,040  1.3%    13 13 13 33 39       91 82 63
+LeGall 5/3             2      0       paced  1,440      1,586  1.5%    9 9 8 21 26          59 61 36
+LeGall 5/3             2      1       full   3,825      1,105  1.3%    13 13 13 33 40       90 85 61
+LeGall 5/3             2      1       paced  1,530      1,586  1.2%    9 9 9 23 28          69 67 28
+LeGall 5/3             3      0       full   3,825      1,038  1.2%    13 13 13 33 40       90 86 62
+LeGall 5/3             3      0       paced  2,295      1,586  1.2%    9 9 9 22 26          65 64 28
+LeGall 5/3             3      1       full   3,915      1,102  1.2%    14 13 13 33 40       93 86 64
+LeGall 5/3             3      1       paced  2,025      1,586  1.2%    10 9 9 23 28         64 59 46
+Deslauriers-Dubuc 9/7  1      0       full   3,915      1,044  2.0%    12 12 11 28 43       93 79 57
+Deslauriers-Dubuc 9/7  1      0       paced  1,440      1,586  2.0%    8 8 7 18 28          62 56 34
+Deslauriers-Dubuc 9/7  1      1       full   3,825      1,110  2.0%    12 11 11 28 43       93 79 57
+Deslauriers-Dubuc 9/7  1      1       paced  1,485      1,586  2.0%    8 8 8 20 30          73 64 23
+Deslauriers-Dubuc 9/7  2      0       full   3,915      1,039  1.4%    13 13 13 32 39       91 82 61
+Deslauriers-Dubuc 9/7  2      0       paced  2,160      1,586  1.5%    9 9 8 21 26          59 60 36
+Deslauriers-Dubuc 9/7  2      1       full   3,825      1,105  1.5%    13 13 13 33 39       89 85 60
 Deslauriers-Dubuc 9/7  2      1       paced  2,295      1,586  1.2%    9 9 9 23 28          71 64 28
-Deslauriers-Dubuc 9/7  3      0       full   3,825      1,039  1.4%    13 13 13 32 39       93 84 54
-Deslauriers-Dubuc 9/7  3      1       full   3,915      1,102  1.3%    13 13 13 33 39       93 90 49
-Deslauriers-Dubuc 9/7  3      0       paced  3,060      1,577  1.4%    9 8 8 21 26          64 62 26
-Deslauriers-Dubuc 9/7  3      1       paced  3,420      1,579  1.3%    9 9 9 23 27          64 55 42
+Deslauriers-Dubuc 9/7  3      0       full   3,825      1,038  1.4%    13 13 13 33 39       94 83 59
+Deslauriers-Dubuc 9/7  3      0       paced  3,060      1,577  1.4%    9 9 9 21 26          64 64 27
+Deslauriers-Dubuc 9/7  3      1       full   3,915      1,104  1.4%    14 13 13 33 39       93 89 58
+Deslauriers-Dubuc 9/7  3      1       paced  3,420      1,579  1.3%    10 9 9 23 27         65 58 45
 =====================  =====  ======  =====  =========  =====  ======  ===================  ==========
 
 "Line" is the mean cycles a line from slice row 4 to the end, and "Stall" the back end's
@@ -322,17 +331,17 @@ is the inner stripe at 9/7 depth 3 at the full ingress rate unless named.
 =================================================  =====  =======  =====  ======  ======
 Store                                              Ring   Regions  Line   Stall   Result
 =================================================  =====  =======  =====  ======  ======
-five macros, three parsers (the design)            3,964  1,156    1,102  1.3%    pass
-ring cut to 3,500 words                            3,500  1,156    1,103  1.4%    pass
-ring cut to 3,300 words                            3,300  1,156    1,528  1.3%    fail
-four macros, two finest buffers                    2,940  1,156    1,770  1.3%    fail
-four macros, one finest buffer                     3,348  748      1,815  11.4%   fail
-five macros, one finest buffer                     4,372  748      1,206  10.8%   fail
-the same, LeGall 5/3 at depth 3                    4,372  748      1,207  10.8%   fail
-the same, LeGall 5/3 at depth 1                    4,372  748      1,121  3.1%    pass
-two parsers                                        3,964  1,156    1,319  21.4%   fail
-one parser                                         3,964  1,156    2,544  136%    fail
-four parsers                                       3,964  1,156    1,102  1.3%    pass
+five macros, three parsers (the design)            3,956  1,164    1,104  1.4%    pass
+ring cut to 3,500 words                            3,500  1,164    1,103  1.4%    pass
+ring cut to 3,300 words                            3,300  1,164    1,531  1.4%    fail
+four macros, two finest buffers                    2,932  1,164    1,789  1.3%    fail
+four macros, one finest buffer                     3,340  756      1,819  11.6%   fail
+five macros, one finest buffer                     4,364  756      1,212  11.4%   fail
+the same, LeGall 5/3 at depth 3                    4,364  756      1,210  11.1%   fail
+the same, LeGall 5/3 at depth 1                    4,364  756      1,121  3.0%    pass
+two parsers                                        3,956  1,164    1,375  26.6%   fail
+one parser                                         3,956  1,164    2,628  144%    fail
+four parsers                                       3,956  1,164    1,102  1.3%    pass
 =================================================  =====  =======  =====  ======  ======
 
 A ring of 3,300 words holds too few rows for the 9/7 depth-3 look-ahead, so the dealer
@@ -341,20 +350,20 @@ With one buffer at the finest level the back end waits for each finest row at de
 while at depth 1 the longer time between two finest rows of a part hides the decode. Run with ``--grant-all``, which grants every request, the model fails on two
 accesses to one SRAM in a cycle.
 
-The model does not cover picture boundaries (each run is one picture), an abort, codes
-whose lengths differ between bands, or the parse of the extra chroma slices at 9/7
-depth 3.
+The model does not cover picture boundaries (each run is one picture), an abort, or codes
+whose lengths differ between bands. The unit bench covers the first two in the RTL.
 
 Throughput
 ----------
 
 A partition's slice row of 17 slices at depth 3 needs 15,232 codes: 8,704 decoded and
 6,528 in the index pass. Each band row segment and each record read adds a few cycles, so
-with three parsers the parsers are busy for about 20,400 cycles of the 8,816 that a slice
-row takes at one sample a cycle (93%, 90% and 49% in the inner 9/7 depth-3 run). The
-decodes of one part run one after another, so two parsers carry the luma and chroma
-decodes and the third mostly the index pass. Two parsers cannot keep up at one sample a
-cycle: the back end waits 21% of the time and a line takes 1,319 cycles against 1,088.
+with three parsers the parsers are busy for about 21,200 cycles of the 8,832 that a slice
+row takes at one sample a cycle (93%, 89% and 58% in the inner 9/7 depth-3 run, which also
+parses the chroma of the two outer slices). The decodes of one part run one after
+another, so two parsers carry the luma and chroma decodes and the third mostly the index
+pass. Two parsers cannot keep up at one sample a cycle: the back end waits 27% of the
+time and a line takes 1,375 cycles against 1,088.
 
 Size and timing
 ---------------

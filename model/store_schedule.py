@@ -70,21 +70,22 @@ class Map:
     def __init__(self, macros, double):
         self.macros = macros
         self.double = double
-        sizes = {1: 408, 2: 204, 3: 102, 4: 34}
+        # levels 0 and 1 of chroma at depth 3 span two more slices, which regions 3 and 4 allow for
+        sizes = {1: 408, 2: 204, 3: 108, 4: 36}
         if macros == 4 and not double:
-            self.regions = {(1, 0): (3, 276), (2, 0): (3, 684), (3, 0): (3, 888), (4, 0): (3, 990)}
-            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 1024), (3, 0, 276)]
+            self.regions = {(1, 0): (3, 268), (2, 0): (3, 676), (3, 0): (3, 880), (4, 0): (3, 988)}
+            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 1024), (3, 0, 268)]
         elif macros == 5 and not double:
-            self.regions = {(1, 0): (4, 276), (2, 0): (4, 684), (3, 0): (4, 888), (4, 0): (4, 990)}
-            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 1024), (3, 0, 1024), (4, 0, 276)]
+            self.regions = {(1, 0): (4, 268), (2, 0): (4, 676), (3, 0): (4, 880), (4, 0): (4, 988)}
+            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 1024), (3, 0, 1024), (4, 0, 268)]
         elif macros == 4 and double:
-            self.regions = {(1, 0): (3, 616), (3, 0): (3, 514), (4, 0): (3, 480),
+            self.regions = {(1, 0): (3, 616), (3, 0): (3, 508), (4, 0): (3, 472),
                             (1, 1): (2, 616), (2, 0): (2, 412)}
-            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 412), (3, 0, 480)]
+            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 412), (3, 0, 472)]
         elif macros == 5 and double:
-            self.regions = {(1, 0): (3, 616), (3, 0): (3, 514), (4, 0): (3, 480),
+            self.regions = {(1, 0): (3, 616), (3, 0): (3, 508), (4, 0): (3, 472),
                             (1, 1): (4, 616), (2, 0): (4, 412)}
-            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 1024), (3, 0, 480), (4, 0, 412)]
+            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 1024), (3, 0, 472), (4, 0, 412)]
         else:
             raise ValueError("no map for %d macros" % macros)
         self.sizes = sizes
@@ -118,11 +119,18 @@ class Map:
         return address // MACRO_WORDS
 
     def level_base(self, depth, level, part, slices, slot=0):
+        """First word of a part's band row, with the luma part's window of slices before it."""
         scale = scale_of(depth, level)
         region = depth + 1 if level == 0 else scale
         row_words = 4 * slices >> (scale - 1)
         macro, first = self.regions[region, slot if region == 1 else 0]
         return macro * MACRO_WORDS + first + part * (row_words if level == 0 else 3 * row_words)
+
+    def region_end(self, depth, level, slot=0):
+        scale = scale_of(depth, level)
+        region = depth + 1 if level == 0 else scale
+        macro, first = self.regions[region, slot if region == 1 else 0]
+        return macro * MACRO_WORDS + first + self.sizes[region]
 
     def ring_words_in_macros(self, tail, used):
         counts = [0] * self.macros
@@ -229,8 +237,8 @@ class Model:
         self.current = None
         self.input_words = collections.deque()
         self.beat_half = False
-        # the inner partitions also keep the chroma of one more slice on each side at 9/7 depth 3
-        self.extra = wavelet == vc2.DESLAURIERS_DUBUC_9_7 and depth == 3
+        # at depth 3 every window also keeps the slice beyond each inner edge for levels 0 and 1 of chroma
+        self.extra = depth == 3
         self.windows = []
         for p in range(PARTITIONS):
             first, last = window(p)
@@ -288,8 +296,14 @@ class Model:
     def band_rows_per_slice(self, level):
         return 8 >> scale_of(self.depth, level)
 
-    def row_words(self, level):
-        return 4 * self.slices >> (scale_of(self.depth, level) - 1)
+    def wide(self, level, part):
+        return part == 1 and self.extra and level <= 1
+
+    def part_slices(self, level, part):
+        return self.store_last - self.store_first + 1 if self.wide(level, part) else self.slices
+
+    def row_words(self, level, part=0):
+        return 4 * self.part_slices(level, part) >> (scale_of(self.depth, level) - 1)
 
     def level_rows(self, level):
         return self.height >> scale_of(self.depth, level)
@@ -359,12 +373,10 @@ class Model:
             if mine:
                 if sx == self.store_first:
                     self.rows.append(dict(picture=picture, y=sy, start=self.head, slices=0, complete=False,
-                                          indexed=[0, 0], records=[], written=0, extra=0))
+                                          indexed=[0, 0], records=[], inside=[], written=0))
                 row = self.rows[-1]
-                if self.first <= sx <= self.last:
-                    row["records"].append(self.head)
-                else:
-                    row["extra"] += 1
+                row["records"].append(self.head)
+                row["inside"].append(self.first <= sx <= self.last)
                 self.current["record"] = self.head
                 self.current["word"] = 0
                 self.used += RECORD_WORDS
@@ -399,7 +411,7 @@ class Model:
     def release_head(self):
         row = self.rows[0]
         self.rows.popleft()
-        self.used -= RECORD_WORDS * (len(row["records"]) + row["extra"])
+        self.used -= RECORD_WORDS * len(row["records"])
         self.tail = self.rows[0]["start"] if self.rows else self.head
         if self.current is not None and self.current["mine"] and not self.rows:
             self.tail = self.current["record"]
@@ -488,6 +500,10 @@ class Model:
         ops = parser.ops
         ops.append(("read", record))
         ops.append(("wait",))
+        parser.job = ("index", part, row)
+        if part == 0 and not row["inside"][slot]:
+            ops.append(("done",))
+            return
         start = bands[0][0]
         codes = sum(band[1] for band in bands[:-1])
         ops.append(("segment", record, start, codes, bands[0][2], None, True))
@@ -495,7 +511,6 @@ class Model:
             ops.append(("write", self.ring_address(record + word)))
         ops.append(("cycle",))
         ops.append(("done",))
-        parser.job = ("index", part, row)
 
     def start_decode(self, parser, level, part, row, band_row, entry):
         bands = self.band_layout(part)
@@ -506,10 +521,18 @@ class Model:
         need_low = level != 3
         need_high = level >= 2
         base = self.map.level_base(self.depth, level, part, self.slices, entry["slot"])
-        row_words = self.row_words(level)
+        row_words = self.row_words(level, part)
+        if base + (1 if level == 0 else 3) * row_words > self.map.region_end(self.depth, level, entry["slot"]):
+            self.errors.append("band row of level %d overflows its region" % level)
         ops = parser.ops
-        for slice_index, record in enumerate(row["records"]):
+        slice_index = -1
+        for record, inside in zip(row["records"], row["inside"]):
             ops.append(("read", record))
+            if not inside and not self.wide(level, part):
+                ops.append(("wait",))
+                ops.append(("cycle",))
+                continue
+            slice_index += 1
             if need_low:
                 ops.append(("read", self.ring_address(record + 1 + 2 * part)))
             if need_high:
@@ -646,8 +669,11 @@ class Model:
                 for band_row in range(self.requested[level] + 1, need[level] + 1):
                     for component in (CB, CR, Y):
                         self.request_queue.append((component, level, band_row, line))
-                        columns = self.slices * (32 >> scale_of(self.depth, level))
-                        beats += columns if component == Y else columns // 2
+                        columns = 32 >> scale_of(self.depth, level)
+                        if component == Y:
+                            beats += columns * self.slices
+                        else:
+                            beats += columns * self.part_slices(level, 1) // 2
                 self.requested[level] = max(self.requested[level], need[level])
         # the back end spends its window samples a line, at one a cycle, spread over the beats it takes
         self.beat_cost = self.height * self.window_samples / beats
@@ -674,7 +700,7 @@ class Model:
                    if p != self.stripe and 15 * p < self.slices_x):
                 self.note_stall()
                 return
-            groups = self.row_words(level)
+            groups = self.row_words(level, part)
             words = 1 if level == 0 else 3
             beats = 4 if part == 0 else 2
             self.reader = dict(groups=groups, words=words, beats=beats, fetch=0, issued=0, buffers=[],
@@ -798,7 +824,7 @@ class Model:
             address, header = self.input_words[0]
             if ("input", 0) in granted:
                 self.input_words.popleft()
-                if header is not None and header[2]:
+                if header is not None:
                     self.rows[-1]["written"] += 1
                 if header is not None and header[1]:
                     self.rows[-1]["complete"] = True
