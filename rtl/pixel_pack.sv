@@ -3,10 +3,9 @@ module pixel_pack (
   input  logic        rst_n,
   input  logic        abort,
   input  logic        picture_start,
-  input  logic [4:0]  crop_first,
-  input  logic [7:0]  crop_count,
-  input  logic [8:0]  row_quads,
   input  logic        quad_valid,
+  input  logic        quad_line,
+  input  logic [3:0]  quad_age,
   input  logic [15:0] quad_cb,
   input  logic [15:0] quad_y0,
   input  logic [15:0] quad_cr,
@@ -31,42 +30,25 @@ module pixel_pack (
     end
   endfunction
 
-  // position in the window row and crop to the stripe
-  logic [8:0] quad_index;
-  logic       row_end;
-  logic       keep;
-  logic       line_start;
-
-  assign row_end = quad_index == row_quads - 9'd1;
-  assign keep = quad_index >= 9'(crop_first) && quad_index < 9'(crop_first) + 9'(crop_count);
-  assign line_start = quad_index == 9'(crop_first);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quad_index <= '0;
-    end else if (abort || picture_start) begin
-      quad_index <= '0;
-    end else if (quad_valid) begin
-      quad_index <= row_end ? 9'd0 : quad_index + 9'd1;
-    end
-  end
-
   // offset and clip
   logic       held_valid;
   logic       held_line;
   logic [9:0] held [4];
+  logic [5:0] held_stamp;
+  logic [5:0] now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= quad_valid & keep & ~abort;
+      held_valid <= quad_valid & ~abort;
     end
   end
 
   always_ff @(posedge clk) begin
     if (quad_valid) begin
-      held_line <= line_start;
+      held_line <= quad_line;
+      held_stamp <= now - 6'(quad_age);
       held[0] <= offset_clip(quad_cb);
       held[1] <= offset_clip(quad_y0);
       held[2] <= offset_clip(quad_cr);
@@ -170,8 +152,7 @@ module pixel_pack (
   assign word_valid = level != 5'd0;
   assign word_data = queue[read_pointer];
 
-  // the last history read of a quad is at most 12 cycles before it, so a pop within 17 keeps pix_data within 30
-  logic [5:0] now;
+  // each word carries the cycle of the history read of its newest quad
   logic [5:0] stamp [DEPTH];
   logic [5:0] ready_run;
 
@@ -191,15 +172,16 @@ module pixel_pack (
 
   always_ff @(posedge clk) begin
     if (write_one) begin
-      stamp[write_pointer] <= now - 6'd1;
+      stamp[write_pointer] <= held_stamp;
     end
     if (write_two) begin
-      stamp[write_next] <= now - 6'd1;
+      stamp[write_next] <= held_stamp;
     end
   end
 
+  // pix_data follows the pop by one cycle, so a pop within 29 cycles of the read keeps it within 30
   latency_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    (word_take && ready_run >= 6'd32) |-> (6'(now - stamp[read_pointer]) <= 6'd17));
+    (word_take && ready_run >= 6'd32) |-> (6'(now - stamp[read_pointer]) <= 6'd29));
 
   depth_bound: assert property (@(posedge clk) disable iff (!rst_n)
     level + {4'd0, write_one} + {4'd0, write_two} <= 5'(DEPTH));

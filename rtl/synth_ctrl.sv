@@ -16,703 +16,881 @@ module synth_ctrl (
   output logic [7:0]  band_req_row,
   input  logic        band_valid,
   output logic        band_ready,
+  input  logic [47:0] band_data,
   input  logic        band_last,
-  output logic        hist_enable,
-  output logic        hist_write,
-  output logic [9:0]  hist_addr,
-  output logic        vertical_active,
-  output logic        horizontal_active,
-  output logic        group_go,
-  output logic [1:0]  pass_mode,
-  output logic        dc_half,
-  output logic        dc_fresh,
-  output logic        beat_load,
-  output logic        dc_load,
-  output logic [1:0]  dc_lane,
-  output logic        dc_top_row,
-  output logic        dc_first_column,
-  output logic        dc_picture_edge,
-  output logic [15:0] dc_edge_left,
-  output logic [15:0] dc_edge_above_left,
-  output logic        above_capture,
-  output logic        above_advance,
-  input  logic        dc_in_valid,
-  input  logic [15:0] dc_in_data,
-  output logic        dc_in_ready,
-  input  logic        dc_out_ready,
-  output logic        dc_out_send,
-  output logic        wdata_load,
-  output logic [1:0]  wdata_sel,
-  output logic        frame_go,
-  output logic        frame_first,
-  output logic        frame_flush,
-  output logic        frame_reads,
-  output logic        stream_load_low,
-  output logic        stream_load_high,
-  output logic        stream_load_blue,
-  output logic        stream_load_red,
-  output logic        picture_start,
-  input  logic        quad_valid,
-  input  logic [4:0]  pack_level,
-  output logic [4:0]  crop_first,
-  output logic [7:0]  crop_count,
-  output logic [8:0]  row_quads
+  output logic [2:0]  phase,
+  output logic [4:0]  engine_request,
+  output logic [4:0]  engine_write,
+  output logic [49:0] engine_addr,
+  output logic [14:0] engine_select,
+  output logic [63:0] residual_word,
+  output logic        group_start,
+  output logic [95:0] group_beats,
+  output logic        ll_fresh,
+  output logic        ll_half,
+  output logic [2:0]  even_macro,
+  output logic [2:0]  odd_macro,
+  output logic [2:0]  ll_macro,
+  output logic        nine,
+  output logic        step_first,
+  output logic        step_flush,
+  output logic        step_clamp,
+  output logic        step_emit,
+  output logic        pass_start,
+  output logic        flush_start,
+  output logic [8:0]  pairs,
+  output logic        dc_row_start,
+  output logic [9:0]  dc_row,
+  output logic [6:0]  dc_luma_words,
+  output logic [6:0]  dc_chroma_words,
+  output logic        picture_edge,
+  output logic        east_used,
+  output logic [8:0]  east_luma,
+  output logic [8:0]  east_chroma,
+  input  logic        dc_busy,
+  output logic [1:0]  parked,
+  output logic [11:0] parked_blocks,
+  output logic [1:0]  parked_first,
+  input  logic [1:0]  release_buffer,
+  output logic        active
 );
 
-  localparam logic [1:0] MODE_NORMAL = 2'd0;
-  localparam logic [1:0] MODE_FIRST = 2'd1;
-  localparam logic [1:0] MODE_FLUSH = 2'd2;
+  // write data of an engine access
+  localparam logic [2:0] DATA_EVEN = 3'd0;
+  localparam logic [2:0] DATA_ODD = 3'd1;
+  localparam logic [2:0] DATA_EVEN_LINE = 3'd2;
+  localparam logic [2:0] DATA_ODD_LINE = 3'd3;
+  localparam logic [2:0] DATA_RESIDUAL = 3'd4;
 
-  localparam logic [1:0] SEL_ODD = 2'd0;
-  localparam logic [1:0] SEL_EVEN = 2'd1;
-  localparam logic [1:0] SEL_OUT = 2'd2;
+  localparam logic [9:0] DC_PREDICTED = 10'd272;
+  localparam logic [9:0] DC_ROW = 10'd136;
 
-  localparam logic [1:0] Y = 2'd0;
-
-  // history map in words: raw odd, lifted even and finished odd rows per component, then the DC rows
-  localparam logic [9:0] ODD_ROW [3] = '{10'd0, 10'd272, 10'd476};
-  localparam logic [9:0] EVEN_ROW [3] = '{10'd136, 10'd340, 10'd544};
-  localparam logic [9:0] OUT_ROW [3] = '{10'd0, 10'd408, 10'd612};
-  localparam logic [9:0] DC_ROW [3] = '{10'd680, 10'd748, 10'd782};
-
-  // a step starts with the even line of the step before, then one pass per component, luma last
-  // because its pass feeds the output directly
-  function automatic logic [1:0] component_at(input logic [2:0] position);
-    case (position)
-      3'd0: return 2'd1;
-      3'd1: return 2'd2;
-      default: return 2'd0;
+  // the history map, by level counted from the finest
+  function automatic logic [2:0] even_ring_macro(input logic [1:0] k);
+    case (k)
+      2'd0: return 3'd0;
+      2'd1: return 3'd1;
+      default: return 3'd4;
     endcase
   endfunction
 
+  function automatic logic [2:0] odd_ring_macro(input logic [1:0] k);
+    case (k)
+      2'd0: return 3'd1;
+      2'd1: return 3'd4;
+      default: return 3'd0;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] even_ring_base(input logic [1:0] k);
+    case (k)
+      2'd0: return 10'd0;
+      2'd1: return 10'd544;
+      default: return 10'd752;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] odd_ring_base(input logic [1:0] k);
+    case (k)
+      2'd0: return 10'd0;
+      2'd1: return 10'd480;
+      default: return 10'd816;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] ring_row(input logic [1:0] k);
+    case (k)
+      2'd0: return 10'd272;
+      2'd1: return 10'd136;
+      default: return 10'd72;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] ring_component(input logic [1:0] k, input logic [1:0] component);
+    logic [9:0] luma;
+    logic [9:0] chroma;
+    case (k)
+      2'd0: begin
+        luma = 10'd136;
+        chroma = 10'd68;
+      end
+      2'd1: begin
+        luma = 10'd68;
+        chroma = 10'd34;
+      end
+      default: begin
+        luma = 10'd34;
+        chroma = 10'd19;
+      end
+    endcase
+    case (component)
+      2'd0: return 10'd0;
+      2'd1: return luma;
+      default: return luma + chroma;
+    endcase
+  endfunction
+
+  // LL rows of level k, two rows each; LL0 feeds the finest level, LL1 the one above it
+  function automatic logic [9:0] ll_base(input logic [1:0] k);
+    return (k == 2'd0) ? 10'd480 : 10'd752;
+  endfunction
+
+  function automatic logic [9:0] ll_row(input logic [1:0] k);
+    return (k == 2'd0) ? 10'd136 : 10'd68;
+  endfunction
+
+  function automatic logic [9:0] ll_component(input logic [1:0] k, input logic [1:0] component);
+    case (component)
+      2'd0: return 10'd0;
+      2'd1: return (k == 2'd0) ? 10'd68 : 10'd34;
+      default: return (k == 2'd0) ? 10'd102 : 10'd51;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] dc_component(input logic [1:0] component);
+    case (component)
+      2'd0: return 10'd0;
+      2'd1: return 10'd68;
+      default: return 10'd102;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] parked_component(input logic [1:0] component);
+    case (component)
+      2'd0: return 10'd0;
+      2'd1: return 10'd120;
+      default: return 10'd180;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] ring_slot(input logic [1:0] slot, input logic [1:0] back);
+    logic [2:0] value;
+    value = {1'b0, slot} + 3'd3 - {1'b0, back};
+    return (value >= 3'd3) ? 2'(value - 3'd3) : value[1:0];
+  endfunction
+
+  // rotation phase, free running
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  logic rotation_end;
+
+  assign rotation_end = phase[1:0] == 2'd3;
+
+  // picture geometry
   typedef enum logic [2:0] {
     IDLE,
     SETUP,
-    NEXT,
-    FRONT,
+    PICK,
+    LOAD,
     PASS,
+    TAIL,
     FINISH
   } state_t;
 
   state_t state;
 
-  // picture geometry
   logic [10:0] width;
   logic [10:0] height;
+  logic [1:0]  depth;
+  logic        empty;
   logic [4:0]  slices;
-  logic [9:0]  rows;
+  logic [4:0]  chroma_slices;
+  logic        west_extra;
+  logic [7:0]  quads;
+  logic [9:0]  heights [1:3];
+  logic [9:0]  totals [1:3];
+  logic [1:0]  lag;
+  logic        wide;
 
-  logic [5:0]  slices_x;
-  logic [5:0]  stripe_first;
-  logic [6:0]  stripe_end;
-  logic [6:0]  window_last;
-  logic [10:0] stripe_left;
-  logic [10:0] stripe_pixels;
+  logic [5:0] slices_x;
+  logic [6:0] window_first;
+  logic [6:0] window_last;
+  logic [6:0] chroma_first;
+  logic [6:0] chroma_last;
+  logic [6:0] east_first;
+  logic [11:0] stripe_left;
+  logic [11:0] stripe_pixels;
 
   always_comb begin
     slices_x = width[10:5];
-    stripe_first = (stripe == 2'd0) ? 6'd0 : 6'(15 * stripe - 1);
-    stripe_end = 7'(15 * stripe + 15);
-    window_last = (7'(slices_x) - 7'd1 < stripe_end) ? 7'(slices_x) - 7'd1 : stripe_end;
-    stripe_left = width - 11'(480 * stripe);
-    stripe_pixels = (stripe_left > 11'd480) ? 11'd480 : stripe_left;
+    window_first = (stripe == 2'd0) ? 7'd0 : 7'(15 * stripe - 1);
+    window_last = (7'(slices_x) - 7'd1 < 7'(15 * stripe + 15)) ? 7'(slices_x) - 7'd1 : 7'(15 * stripe + 15);
+    chroma_first = (stripe == 2'd0 || depth != 2'd3) ? window_first : window_first - 7'd1;
+    chroma_last = (depth == 2'd3 && 7'(slices_x) - 7'd1 > window_last) ? window_last + 7'd1 : window_last;
+    east_first = 7'(15 * stripe + 14);
+    stripe_left = {1'b0, width} - 12'(480 * stripe);
+    stripe_pixels = (stripe_left > 12'd480) ? 12'd480 : stripe_left;
   end
 
-  assign row_quads = {slices, 4'b0000};
+  assign wide = depth == 2'd3;
+  assign picture_edge = stripe == 2'd0;
 
-  // band requests walk the same tasks, at most three bursts ahead
-  logic [9:0] request_step;
-  logic [2:0] request_position;
-  logic       request_done;
-  logic [2:0] bursts_ahead;
-  logic       burst_end;
-  logic       request_take;
+  // band columns and LL words of a component and level
+  function automatic logic [9:0] columns(input logic [4:0] window, input logic [1:0] shift, input logic luma);
+    logic [9:0] full;
+    full = luma ? {window, 5'd0} : {1'b0, window, 4'd0};
+    return full >> shift;
+  endfunction
 
-  assign burst_end = band_valid && band_ready && band_last;
+  // the job order, walked once for the requests and once for the jobs
+  localparam logic [1:0] JOB_NONE = 2'd0;
+  localparam logic [1:0] JOB_LOAD = 2'd1;
+  localparam logic [1:0] JOB_STEP = 2'd2;
+
+  typedef struct packed {
+    logic [9:0] loads;
+    logic [9:0] done1;
+    logic [9:0] done2;
+    logic [9:0] done3;
+  } walk_t;
+
+  function automatic logic [1:0] produced_ok(input logic [9:0] done, input logic [9:0] above,
+                                             input logic [9:0] above_total, input logic [9:0] height_here,
+                                             input logic [9:0] total_here, input logic [1:0] lag_here);
+    logic [10:0] made;
+    made = (above > 10'(lag_here)) ? {above - 10'(lag_here), 1'b0} : 11'd0;
+    if (done >= total_here) begin
+      return 2'd0;
+    end
+    if (11'(done) < made || (above == above_total && done >= height_here)) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  function automatic logic [13:0] pick(input walk_t walk, input logic [1:0] depth_here,
+                                       input logic [9:0] h1, input logic [9:0] h2, input logic [9:0] h3,
+                                       input logic [9:0] t1, input logic [9:0] t2, input logic [9:0] t3,
+                                       input logic [1:0] lag_here);
+    logic [10:0] wanted;
+    wanted = (11'(walk.done1) + 11'd2 < 11'(h1)) ? 11'(walk.done1) + 11'd2 : 11'(h1);
+    if (11'(walk.loads) < wanted) begin
+      return {JOB_LOAD, 2'd0, walk.loads};
+    end
+    if (depth_here == 2'd3 && produced_ok(walk.done3, walk.done2, t2, h3, t3, lag_here) != 2'd0) begin
+      return {JOB_STEP, 2'd3, walk.done3};
+    end
+    if (depth_here >= 2'd2 && produced_ok(walk.done2, walk.done1, t1, h2, t2, lag_here) != 2'd0) begin
+      return {JOB_STEP, 2'd2, walk.done2};
+    end
+    if (walk.done1 < t1) begin
+      return {JOB_STEP, 2'd1, walk.done1};
+    end
+    return {JOB_NONE, 2'd0, 10'd0};
+  endfunction
+
+  function automatic walk_t advance(input walk_t walk, input logic [13:0] job);
+    walk_t next;
+    next = walk;
+    if (job[13:12] == JOB_LOAD) begin
+      next.loads = walk.loads + 10'd1;
+    end else begin
+      case (job[11:10])
+        2'd1: next.done1 = walk.done1 + 10'd1;
+        2'd2: next.done2 = walk.done2 + 10'd1;
+        default: next.done3 = walk.done3 + 10'd1;
+      endcase
+    end
+    return next;
+  endfunction
+
+  // burst length of a band row request
+  function automatic logic [9:0] burst_length(input logic [1:0] level, input logic [1:0] component,
+                                              input logic [4:0] luma_slices, input logic [4:0] wide_slices,
+                                              input logic [1:0] depth_here);
+    logic [4:0] window;
+    window = (component != 2'd0 && depth_here == 2'd3 && level <= 2'd1) ? wide_slices : luma_slices;
+    if (level == 2'd0) begin
+      return columns(window, depth_here, component == 2'd0);
+    end
+    return columns(window, depth_here - level + 2'd1, component == 2'd0);
+  endfunction
+
+  walk_t       request_walk;
+  logic [13:0] request_job;
+  logic [1:0]  request_comp;
+  logic        request_bursts;
+  logic        requests_done;
+
+  assign request_job = pick(request_walk, depth, heights[1], heights[2], heights[3],
+                            totals[1], totals[2], totals[3], lag);
+  assign request_bursts = request_job[13:12] == JOB_LOAD
+                          || (request_job[13:12] == JOB_STEP && request_job[9:0] < heights[request_job[11:10]]);
+
+  // bursts on their way, oldest first
+  logic [1:0]  out_count;
+  logic [1:0]  out_level [3];
+  logic [9:0]  out_row [3];
+  logic [9:0]  out_length [3];
+  logic [9:0]  received;
+  logic        beat_in;
+  logic        burst_in;
+  logic        request_take;
+  logic [1:0]  new_level;
+  logic        level_busy;
+  logic [1:0]  out_slot;
+
   assign request_take = band_req_valid && band_req_ready;
+  assign beat_in = band_valid && band_ready;
+  assign burst_in = beat_in && band_last;
+  assign new_level = request_job[13:12] == JOB_LOAD ? 2'd0 : request_job[11:10];
+  assign out_slot = out_count - {1'b0, burst_in};
+
+  always_comb begin
+    level_busy = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      if (2'(i) < out_count && out_level[i] == new_level && out_row[i] != request_job[9:0]) begin
+        level_busy = 1'b1;
+      end
+    end
+  end
+
+  burst_length_check: assert property (@(posedge clk) disable iff (!rst_n || abort)
+    beat_in |-> out_count != 2'd0 && (band_last == (received == out_length[0] - 10'd1)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_req_valid <= 1'b0;
-      band_req_comp <= '0;
-      band_req_level <= '0;
-      band_req_row <= '0;
-      request_step <= '0;
-      request_position <= '0;
-      request_done <= 1'b0;
-      bursts_ahead <= '0;
-    end else if (abort || state inside {IDLE, SETUP, FINISH}) begin
+      request_walk <= '0;
+      request_comp <= '0;
+      requests_done <= 1'b0;
+      out_count <= '0;
+      received <= '0;
+    end else if (abort || state == IDLE || state == SETUP || state == FINISH) begin
       band_req_valid <= 1'b0;
-      request_step <= '0;
-      request_position <= '0;
-      request_done <= 1'b0;
-      bursts_ahead <= '0;
+      request_walk <= '0;
+      request_comp <= '0;
+      requests_done <= 1'b0;
+      out_count <= '0;
+      received <= '0;
     end else begin
-      bursts_ahead <= bursts_ahead + {2'd0, request_take} - {2'd0, burst_end};
+      received <= burst_in ? 10'd0 : received + {9'd0, beat_in};
+      out_count <= out_count + {1'b0, request_take} - {1'b0, burst_in};
+      if (burst_in) begin
+        out_level[0] <= out_level[1];
+        out_level[1] <= out_level[2];
+        out_row[0] <= out_row[1];
+        out_row[1] <= out_row[2];
+        out_length[0] <= out_length[1];
+        out_length[1] <= out_length[2];
+      end
       if (request_take) begin
         band_req_valid <= 1'b0;
-      end
-      if (!band_req_valid && !request_done && bursts_ahead < 3'd3) begin
-        if (request_step == rows) begin
-          request_done <= 1'b1;
+        out_level[out_slot] <= band_req_level;
+        out_row[out_slot] <= request_job[9:0];
+        out_length[out_slot] <= burst_length(band_req_level, band_req_comp, slices, chroma_slices, depth);
+        if (request_comp == 2'd2) begin
+          request_comp <= '0;
+          request_walk <= advance(request_walk, request_job);
         end else begin
+          request_comp <= request_comp + 2'd1;
+        end
+      end else if (!band_req_valid && !requests_done) begin
+        if (request_job[13:12] == JOB_NONE) begin
+          requests_done <= 1'b1;
+        end else if (!request_bursts) begin
+          request_walk <= advance(request_walk, request_job);
+        end else if (out_count != 2'd3 && !level_busy) begin
           band_req_valid <= 1'b1;
-          band_req_comp <= component_at(request_position < 3'd3 ? request_position : request_position - 3'd3);
-          band_req_level <= (request_position < 3'd3) ? 2'd0 : 2'd1;
-          band_req_row <= request_step[7:0];
-          if (request_position == 3'd5) begin
-            request_position <= '0;
-            request_step <= request_step + 10'd1;
-          end else begin
-            request_position <= request_position + 3'd1;
-          end
+          band_req_comp <= request_comp;
+          band_req_level <= new_level;
+          band_req_row <= request_job[7:0];
         end
       end
     end
   end
 
-  // the task in hand
-  logic [9:0] step;
-  logic [2:0] position;
-  logic [1:0] comp;
-  logic [8:0] beat_count;
-  logic [7:0] group_count;
+  // beats wait in a queue of four
+  logic [47:0] beats [4];
+  logic [2:0]  beat_count;
+  logic [1:0]  beat_pop;
 
-  assign comp = component_at(position - 3'd1);
-  assign beat_count = {slices, 4'b0000} >> (comp != Y);
-  assign group_count = beat_count[8:1];
+  assign band_ready = beat_count < 3'd4 && !abort && state != IDLE;
 
-  // DC rows: the prediction takes a value every other cycle, reading the row above one word ahead
-  // and writing each finished word back in its place, while the even line goes out
-  logic       dc_active;
-  logic       front_dc;
-  logic [1:0] front_comp;
-  logic [1:0] dc_comp;
-  logic [8:0] dc_count;
-  logic [8:0] dc_beat;
-  logic       dc_pending;
-  logic [9:0] dc_address;
-  logic       dc_take;
-  logic       dc_write;
-  logic       dc_busy;
-  logic       busy_lane3;
-  logic       above_read;
-  logic       above_pending;
-  logic [9:0] above_address;
-  logic [2:0] above_pipe;
-  logic       above_ready;
-  logic       edge_column;
-  logic       edge_used;
-  logic [1:0] edge_pipe;
-  logic [8:0] edge_index;
-
-  assign dc_comp = front_comp;
-  assign dc_count = {slices, 4'b0000} >> (dc_comp != Y);
-  assign dc_active = state == FRONT && front_dc;
-  assign dc_top_row = step == 10'd0;
-  assign dc_first_column = dc_beat == 9'd0;
-  assign dc_picture_edge = stripe == 2'd0;
-  assign edge_index = ((stripe == 2'd0) ? 9'd224 : 9'd240) >> (dc_comp != Y);
-  assign edge_column = dc_beat == edge_index - 9'd1;
-  assign edge_used = stripe != 2'd3 && 12'(480 * (32'(stripe) + 1)) < {1'b0, width};
-
-  // edge values from the west, up to 16, with four places kept for the values in flight
-  logic [15:0] edge_queue [16];
-  logic [3:0]  edge_head;
-  logic [3:0]  edge_tail;
-  logic [4:0]  edge_count;
-  logic [15:0] edge_above [3];
-  logic        edge_pop;
-  logic        edge_push;
-  logic [1:0]  abort_hold;
-  logic [15:0] edge_front;
-  logic        edge_front_ready;
-
-  // the queue's head is read a cycle early so that the prediction starts from a flop
-  assign dc_edge_left = edge_front;
-  assign dc_edge_above_left = edge_above[dc_comp];
-  assign dc_in_ready = edge_count <= 5'd12;
-
-  assign dc_take = dc_active && band_valid && !dc_busy
-                   && !(dc_beat[1:0] == 2'd3 && dc_pending)
-                   && (dc_beat[1:0] != 2'd0 || dc_top_row || above_ready)
-                   && (!dc_first_column || dc_picture_edge || edge_front_ready)
-                   && (!edge_column || !edge_used || dc_out_ready);
-  assign dc_load = dc_take;
-  assign dc_lane = dc_beat[1:0];
-  assign above_advance = dc_take && dc_beat[1:0] == 2'd0;
-  assign above_capture = above_pipe[2];
-  assign edge_pop = dc_take && dc_first_column && !dc_picture_edge;
-
-  // a value that the west sent as the abort reached it arrives two cycles later and is dropped
-  assign edge_push = dc_in_valid && abort_hold == 2'b00;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+    end else if (abort || state == IDLE) begin
+      beat_count <= '0;
+    end else begin
+      beat_count <= beat_count + {2'd0, beat_in} - {1'b0, beat_pop};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (edge_push) begin
-      edge_queue[edge_tail] <= dc_in_data;
-    end
-    edge_front <= edge_queue[edge_head];
-    if (edge_pop) begin
-      edge_above[dc_comp] <= dc_edge_left;
+    for (int i = 0; i < 4; i++) begin
+      if (beat_in && 3'(i) == beat_count - {1'b0, beat_pop}) begin
+        beats[i] <= band_data;
+      end else if (i + int'(beat_pop) < 4) begin
+        beats[i] <= beats[i + int'(beat_pop)];
+      end
     end
   end
-  assign dc_out_send = edge_pipe[1];
 
-  // passes: a rotation of six history slots per group of two beats
-  logic       pass_active;
-  logic [2:0] slot;
-  logic [7:0] group;
-  logic [8:0] beat;
-  logic [1:0] next_beats;
-  logic       started;
-  logic       write_due;
-  logic       write_odd;
-  logic [7:0] read_group;
-  logic [7:0] write_group;
-  logic       flush_frame_done;
-  logic       pass_flush;
-  logic       pass_first;
-  logic       streaming;
-  logic       pass_take;
-  logic       group_ready;
-  logic       credit_group;
+  beat_queue_bound: assert property (@(posedge clk) disable iff (!rst_n) beat_count <= 3'd4);
 
-  assign pass_active = state == PASS;
-  assign pass_flush = step == rows;
-  assign pass_first = step == 10'd0;
-  assign streaming = comp == Y && !pass_first;
-  assign pass_mode = pass_flush ? MODE_FLUSH : (pass_first ? MODE_FIRST : MODE_NORMAL);
+  // jobs
+  walk_t       job_walk;
+  logic [13:0] job;
+  logic [1:0]  level;
+  logic [9:0]  step;
+  logic [1:0]  component;
+  logic [1:0]  k;
+  logic [1:0]  even_slot [1:3];
+  logic [7:0]  group;
+  logic [7:0]  groups;
+  logic [2:0]  tail;
+  logic        band_step;
+  logic        done_sent;
+  logic        done_wait;
 
-  // output credit: quads reserved by frames in flight must fit the packer queue
-  logic [4:0] reserved;
-  logic [4:0] frame_quads;
-  logic       credit_ok;
-  logic [6:0] credit_need;
-  logic [6:0] credit_room;
+  assign job = pick(job_walk, depth, heights[1], heights[2], heights[3], totals[1], totals[2], totals[3], lag);
+  assign k = depth - level;
 
-  assign credit_room = 7'd48 - 7'({pack_level, 1'b0}) - 7'(pack_level);
-  assign credit_need = 7'({reserved + frame_quads, 2'b00}) + 7'd6;
-  assign credit_ok = credit_need <= credit_room;
+  // DC rows, predicted beside the passes
+  logic [9:0] dc_started;
+  logic [9:0] dc_finished;
+  logic       dc_running;
+  logic       dc_busy_seen;
+  logic       dc_can_start;
 
-  assign group_ready = pass_flush || next_beats == 2'd2;
-  assign credit_group = !streaming || group[0] || credit_ok;
-  assign group_go = pass_active && slot == 3'd0 && group != group_count && group_ready && credit_group;
-  assign pass_take = pass_active && !pass_flush && band_valid && beat != beat_count && next_beats != 2'd2;
-  assign beat_load = pass_take;
-  assign dc_half = group[0];
-  assign dc_fresh = !group[0];
+  assign dc_can_start = state != IDLE && state != SETUP && state != FINISH && !dc_running
+                        && dc_started < heights[1] && job_walk.loads > dc_started
+                        && (dc_started < 10'd2 || job_walk.done1 >= dc_started - 10'd1) && phase == 3'd7;
+  assign dc_row_start = dc_can_start && !abort;
+  assign dc_row = dc_started;
 
-  // even line out: frames of eight window pixels, reads at offsets 0, 1, 3 and 4
-  logic       out_active;
-  logic       out_running;
-  logic [6:0] out_frame;
-  logic [2:0] out_slot;
-  logic       out_reading;
-  logic       out_go;
-  logic [6:0] frames;
-  logic [9:0] horizontal_tail;
-
-  assign frames = {slices, 2'b00};
-  assign out_active = state == FRONT && out_running;
-  assign out_go = out_active && out_slot == 3'd0 && credit_ok;
-
-  logic stream_flush_go;
-  logic stream_frame_go;
-
-  assign stream_frame_go = group_go && streaming && group[0];
-  assign stream_flush_go = pass_active && streaming && slot == 3'd0 && group == group_count
-                           && !started && !flush_frame_done && credit_ok;
-
-  always_comb begin
-    if (out_active) begin
-      frame_quads = (out_frame == 7'd0 || out_frame == frames) ? 5'd2 : 5'd4;
-    end else if (group == group_count) begin
-      frame_quads = 5'd2;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dc_started <= '0;
+      dc_finished <= '0;
+      dc_running <= 1'b0;
+      dc_busy_seen <= 1'b0;
+    end else if (abort || state == SETUP) begin
+      dc_started <= '0;
+      dc_finished <= '0;
+      dc_running <= 1'b0;
+      dc_busy_seen <= 1'b0;
     end else begin
-      frame_quads = (group == 8'd0) ? 5'd2 : 5'd4;
+      if (dc_row_start) begin
+        dc_started <= dc_started + 10'd1;
+        dc_running <= 1'b1;
+        dc_busy_seen <= 1'b0;
+      end else if (dc_running && dc_busy) begin
+        dc_busy_seen <= 1'b1;
+      end else if (dc_running && dc_busy_seen && !dc_busy) begin
+        dc_running <= 1'b0;
+        dc_finished <= dc_finished + 10'd1;
+      end
     end
   end
 
-  assign frame_go = out_go || stream_frame_go || stream_flush_go;
+  // parked line buffers, filled in turn
+  logic       park_select;
+  logic       park_first;
+  logic       park_due;
+  logic       park_buffer;
 
-  logic [4:0] reserve_step;
+  // residual loader
+  logic [1:0]  load_component;
+  logic [8:0]  load_column;
+  logic [8:0]  load_count;
+  logic [47:0] load_low;
+  logic [1:0]  load_lane;
+  logic        load_pending;
+  logic [9:0]  load_addr;
+  logic        load_pop;
+  logic        load_word_end;
+  logic [9:0]  load_row;
 
-  always_comb begin
-    reserve_step = reserved - {4'd0, quad_valid};
-    if (out_go || stream_flush_go || (group_go && streaming && !group[0])) begin
-      reserve_step = reserve_step + frame_quads;
+  assign load_count = (load_component == 2'd0) ? 9'(columns(slices, depth, 1'b1))
+                                                : 9'(columns(wide ? chroma_slices : slices, depth, 1'b0));
+  assign load_pop = state == LOAD && load_component != 2'd3 && beat_count != 3'd0
+                    && !(load_pending && (load_lane == 2'd3 || load_column == load_count - 9'd1));
+  assign load_word_end = load_lane == 2'd3 || load_column == load_count - 9'd1;
+
+  // pass in hand
+  logic [9:0] pass_columns;
+  logic [4:0] pass_window;
+  logic [7:0] out_first;
+  logic [7:0] out_words;
+  logic [2:0] out_macro;
+  logic [9:0] out_base;
+  logic [9:0] out_line;
+  logic [9:0] ll_address;
+  logic [9:0] even_base;
+  logic [9:0] odd_base;
+  logic [1:0] slot_now;
+
+  assign pass_window = (component != 2'd0 && wide && level == 2'd1) ? chroma_slices : slices;
+  assign pass_columns = columns(pass_window, k, component == 2'd0);
+  assign slot_now = nine ? even_slot[level] : 2'd0;
+
+  // group records, one a rotation, for the accesses that follow the reads
+  logic [5:0] stage_valid;
+  logic [5:0] stage_flush;
+  logic [7:0] stage_group [6];
+  logic       issue;
+  logic       issue_flush;
+
+  assign issue = state == PASS && rotation_end && group != groups && (!band_step || beat_count >= 3'd2);
+  assign issue_flush = state == PASS && rotation_end && group == groups;
+  assign beat_pop = issue && band_step ? 2'd2 : {1'b0, load_pop};
+
+  assign group_start = phase[1:0] == 2'd0 && stage_valid[0] && !stage_flush[0];
+  assign flush_start = phase[1:0] == 2'd0 && stage_valid[0] && stage_flush[0];
+  assign ll_fresh = band_step && !stage_group[0][0];
+  assign ll_half = stage_group[0][0];
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      group_beats <= {beats[1], beats[0]};
     end
   end
-  assign frame_first = out_active ? out_frame == 7'd0 : group == 8'd1;
-  assign frame_flush = out_active ? out_frame == frames : stream_flush_go;
-  assign frame_reads = out_active;
 
-  // history port requests
-  logic       out_read_now;
-  logic       port_read;
-  logic       port_write;
-  logic [9:0] port_address;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_flush <= '0;
+    end else if (abort) begin
+      stage_valid <= '0;
+      stage_flush <= '0;
+    end else if (rotation_end) begin
+      stage_valid <= {stage_valid[4:0], issue || issue_flush};
+      stage_flush <= {stage_flush[4:0], issue_flush};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rotation_end) begin
+      for (int i = 5; i > 0; i--) begin
+        stage_group[i] <= stage_group[i - 1];
+      end
+      stage_group[0] <= group;
+    end
+  end
+
+  // history requests of the engine on their phases
+  logic [4:0] request;
+  logic [4:0] write;
+  logic [9:0] address [5];
+  logic [2:0] select [5];
+  logic [7:0] out_index;
+  logic       out_ok;
+
+  assign out_index = stage_group[5] - 8'd1 - out_first;
+  assign out_ok = stage_valid[5] && step_emit && stage_group[5] != 8'd0
+                  && stage_group[5] - 8'd1 >= out_first && out_index < out_words;
+
+  logic collision;
+  logic [4:0] claims [5];
 
   always_comb begin
-    port_read = 1'b0;
-    port_write = 1'b0;
-    port_address = ODD_ROW[comp] + 10'(group);
-    wdata_load = 1'b0;
-    wdata_sel = SEL_ODD;
+    for (int m = 0; m < 5; m++) begin
+      claims[m] = '0;
+    end
+    if (state == PASS || state == TAIL) begin
+      if (phase[1:0] == 2'd0 && stage_valid[0] && !stage_flush[0] && step >= 10'd1) begin
+        claims[0][even_macro] = 1'b1;
+        claims[1][odd_macro] = 1'b1;
+      end
+      if (phase[1:0] == 2'd0 && stage_valid[0] && !stage_flush[0] && band_step && !stage_group[0][0]) begin
+        claims[2][ll_macro] = 1'b1;
+      end
+      if (phase[1:0] == 2'd1 && out_ok) begin
+        claims[3][out_macro] = 1'b1;
+      end
+      if (phase[1:0] == 2'd1 && stage_valid[0] && !stage_flush[0] && nine && step >= 10'd2) begin
+        claims[0][even_macro] = 1'b1;
+        claims[1][odd_macro] = 1'b1;
+      end
+      if (phase[1:0] == 2'd2 && out_ok) begin
+        claims[3][out_macro] = 1'b1;
+      end
+      if (phase[1:0] == 2'd2 && stage_valid[1] && !stage_flush[1] && band_step) begin
+        claims[1][odd_macro] = 1'b1;
+      end
+      if (phase[1:0] == 2'd2 && stage_valid[0] && !stage_flush[0] && nine && step >= 10'd3) begin
+        claims[0][even_macro] = 1'b1;
+      end
+    end
+    if (load_pending && phase[1:0] == 2'd0) begin
+      claims[4][2] = 1'b1;
+    end
+    collision = 1'b0;
+    for (int m = 0; m < 5; m++) begin
+      if (32'(claims[0][m]) + 32'(claims[1][m]) + 32'(claims[2][m]) + 32'(claims[3][m]) + 32'(claims[4][m]) > 1) begin
+        collision = 1'b1;
+      end
+    end
+  end
 
-    if (pass_active) begin
-      case (slot)
-        3'd0: begin
-          port_read = group_go;
-        end
-        3'd1: begin
-          port_read = started;
-          port_address = EVEN_ROW[comp] + 10'(read_group);
-        end
-        3'd2: begin
-          if (started && !read_group[0] && !pass_flush) begin
-            port_read = 1'b1;
-            port_address = DC_ROW[comp] + 10'(read_group[7:1]);
-          end else if (started && read_group[0] && streaming) begin
-            port_read = 1'b1;
-            port_address = OUT_ROW[2] + 10'(read_group[7:1]);
+  always_comb begin
+    request = '0;
+    write = '0;
+    for (int m = 0; m < 5; m++) begin
+      address[m] = '0;
+      select[m] = DATA_EVEN;
+    end
+    if (state == PASS || state == TAIL) begin
+      case (phase[1:0])
+        2'd0: begin
+          if (stage_valid[0] && !stage_flush[0] && step >= 10'd1) begin
+            request[even_macro] = 1'b1;
+            address[even_macro] = even_base + ring_row(k) * 10'(nine ? ring_slot(slot_now, 2'd1) : 2'd0)
+                                   + 10'(stage_group[0]);
+            request[odd_macro] = 1'b1;
+            address[odd_macro] = odd_base + ((nine && !step[0]) ? ring_row(k) : 10'd0) + 10'(stage_group[0]);
+          end
+          if (stage_valid[0] && !stage_flush[0] && band_step && !stage_group[0][0]) begin
+            request[ll_macro] = 1'b1;
+            address[ll_macro] = ll_address + 10'(stage_group[0][7:1]);
           end
         end
-        3'd3: begin
-          port_write = started && !pass_flush;
-          port_address = ODD_ROW[comp] + 10'(read_group);
-          wdata_load = port_write;
-          wdata_sel = SEL_ODD;
+        2'd1: begin
+          if (stage_valid[0] && !stage_flush[0] && nine && step >= 10'd2) begin
+            request[even_macro] = 1'b1;
+            address[even_macro] = even_base + ring_row(k) * 10'(ring_slot(slot_now, 2'd2)) + 10'(stage_group[0]);
+            request[odd_macro] = 1'b1;
+            address[odd_macro] = odd_base + (step[0] ? ring_row(k) : 10'd0) + 10'(stage_group[0]);
+          end
+          if (out_ok) begin
+            request[out_macro] = 1'b1;
+            write[out_macro] = 1'b1;
+            address[out_macro] = out_base + 10'(out_index);
+            select[out_macro] = DATA_EVEN_LINE;
+          end
         end
-        3'd4: begin
-          port_write = write_due && !pass_flush;
-          port_address = EVEN_ROW[comp] + 10'(write_group);
-          wdata_load = port_write;
-          wdata_sel = SEL_EVEN;
+        2'd2: begin
+          if (stage_valid[0] && !stage_flush[0] && nine && step >= 10'd3) begin
+            request[even_macro] = 1'b1;
+            address[even_macro] = even_base + ring_row(k) * 10'(ring_slot(slot_now, 2'd3)) + 10'(stage_group[0]);
+          end
+          if (stage_valid[1] && !stage_flush[1] && band_step) begin
+            request[odd_macro] = 1'b1;
+            write[odd_macro] = 1'b1;
+            address[odd_macro] = odd_base + ((nine && step[0]) ? ring_row(k) : 10'd0) + 10'(stage_group[1]);
+            select[odd_macro] = DATA_ODD;
+          end
+          if (out_ok) begin
+            request[out_macro] = 1'b1;
+            write[out_macro] = 1'b1;
+            address[out_macro] = out_base + out_line + 10'(out_index);
+            select[out_macro] = DATA_ODD_LINE;
+          end
         end
         default: begin
-          if (streaming) begin
-            port_read = started && !read_group[0];
-            port_address = OUT_ROW[1] + 10'(read_group[7:1]);
-          end else begin
-            port_write = write_due && !pass_first;
-            port_address = OUT_ROW[comp] + 10'(write_group);
-            wdata_load = port_write;
-            wdata_sel = SEL_OUT;
+          if (stage_valid[2] && !stage_flush[2]) begin
+            request[even_macro] = 1'b1;
+            write[even_macro] = 1'b1;
+            address[even_macro] = even_base + ring_row(k) * 10'(slot_now) + 10'(stage_group[2]);
+            select[even_macro] = DATA_EVEN;
           end
         end
       endcase
-    end else begin
-      if (out_go && out_frame != frames) begin
-        port_read = 1'b1;
-        port_address = EVEN_ROW[0] + {2'b00, out_frame, 1'b0};
-      end else if (out_reading) begin
-        case (out_slot)
-          3'd1: begin
-            port_read = 1'b1;
-            port_address = EVEN_ROW[1] + {3'b000, out_frame};
-          end
-          3'd3: begin
-            port_read = 1'b1;
-            port_address = EVEN_ROW[0] + {2'b00, out_frame, 1'b1};
-          end
-          3'd4: begin
-            port_read = 1'b1;
-            port_address = EVEN_ROW[2] + {3'b000, out_frame};
-          end
-          default: begin
-          end
-        endcase
-      end
-      if (!port_read && dc_pending) begin
-        port_write = 1'b1;
-        port_address = dc_address;
-      end else if (!port_read && above_pending) begin
-        port_read = 1'b1;
-        port_address = above_address;
-      end
+    end
+    if (load_pending && phase[1:0] == 2'd0) begin
+      request[2] = 1'b1;
+      write[2] = 1'b1;
+      address[2] = load_addr;
+      select[2] = DATA_RESIDUAL;
     end
   end
 
-  assign out_read_now = (out_go && out_frame != frames) || (out_reading && out_slot inside {3'd1, 3'd3, 3'd4});
-  assign dc_write = !pass_active && !out_read_now && dc_pending;
-  assign above_read = !pass_active && !out_read_now && !dc_pending && above_pending;
+  assign engine_request = request;
+  assign engine_write = write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hist_enable <= 1'b0;
-      hist_write <= 1'b0;
-      hist_addr <= '0;
-    end else begin
-      hist_enable <= port_read | port_write;
-      hist_write <= port_write;
-      if (port_read || port_write) begin
-        hist_addr <= port_address;
-      end
+  always_comb begin
+    for (int m = 0; m < 5; m++) begin
+      engine_addr[10*m +: 10] = address[m];
+      engine_select[3*m +: 3] = select[m];
     end
   end
-
-  // words of the streamed odd line: luma from the vertical stage, chroma from the history
-  assign stream_load_low = pass_active && streaming && slot == 3'd1 && write_due && !write_odd;
-  assign stream_load_high = pass_active && streaming && slot == 3'd1 && write_due && write_odd;
-  assign stream_load_blue = pass_active && streaming && slot == 3'd2 && write_due && !write_odd;
-  assign stream_load_red = pass_active && streaming && slot == 3'd5 && started && read_group[0];
-
-  band_ready_comb: assert property (@(posedge clk) disable iff (!rst_n) !(dc_take && pass_take));
-  assign band_ready = dc_take || pass_take;
 
   // sequence of a picture
-  logic last_row_in;
+  logic [7:0] quads_now;
 
-  assign last_row_in = pass_take && comp == Y && beat == beat_count - 9'd1 && step == rows - 10'd1;
+  assign quads_now = 8'(stripe_pixels[8:1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      step <= '0;
-      position <= '0;
-      width <= '0;
-      height <= '0;
-      slices <= '0;
-      rows <= '0;
-      crop_first <= '0;
-      crop_count <= '0;
-      picture_start <= 1'b0;
       synth_pic_done <= 1'b0;
-      dc_beat <= '0;
-      dc_pending <= 1'b0;
-      dc_address <= '0;
-      slot <= '0;
+      done_sent <= 1'b0;
+      done_wait <= 1'b0;
+      job_walk <= '0;
       group <= '0;
-      beat <= '0;
-      next_beats <= '0;
-      started <= 1'b0;
-      write_due <= 1'b0;
-      write_odd <= 1'b0;
-      read_group <= '0;
-      write_group <= '0;
-      flush_frame_done <= 1'b0;
-      out_frame <= '0;
-      out_slot <= '0;
-      out_reading <= 1'b0;
-      out_running <= 1'b0;
-      front_dc <= 1'b0;
-      front_comp <= '0;
-      reserved <= '0;
-      horizontal_tail <= '0;
-      dc_busy <= 1'b0;
-      busy_lane3 <= 1'b0;
-      above_pending <= 1'b0;
-      above_address <= '0;
-      above_pipe <= '0;
-      above_ready <= 1'b0;
-      edge_pipe <= '0;
-      edge_head <= '0;
-      edge_tail <= '0;
-      edge_count <= '0;
-      abort_hold <= '0;
-      edge_front_ready <= 1'b0;
+      tail <= '0;
+      parked <= '0;
+      park_select <= 1'b0;
+      park_due <= 1'b0;
+      load_pending <= 1'b0;
+      load_component <= '0;
+      pass_start <= 1'b0;
     end else if (abort) begin
       state <= IDLE;
-      picture_start <= 1'b0;
       synth_pic_done <= 1'b0;
-      dc_pending <= 1'b0;
-      next_beats <= '0;
-      started <= 1'b0;
-      write_due <= 1'b0;
-      out_slot <= '0;
-      out_reading <= 1'b0;
-      out_running <= 1'b0;
-      front_dc <= 1'b0;
-      reserved <= '0;
-      horizontal_tail <= '0;
-      dc_busy <= 1'b0;
-      busy_lane3 <= 1'b0;
-      above_pending <= 1'b0;
-      above_pipe <= '0;
-      above_ready <= 1'b0;
-      edge_pipe <= '0;
-      edge_head <= '0;
-      edge_tail <= '0;
-      edge_count <= '0;
-      abort_hold <= 2'b11;
-      edge_front_ready <= 1'b0;
+      done_sent <= 1'b0;
+      done_wait <= 1'b0;
+      group <= '0;
+      parked <= '0;
+      park_select <= 1'b0;
+      park_due <= 1'b0;
+      load_pending <= 1'b0;
+      pass_start <= 1'b0;
     end else begin
-      picture_start <= 1'b0;
-      synth_pic_done <= last_row_in;
-
-      // a streamed frame reserves its quads with its even group
-      reserved <= reserve_step;
-
-      if (frame_go) begin
-        horizontal_tail <= 10'd24;
-      end else if (horizontal_tail != 10'd0) begin
-        horizontal_tail <= horizontal_tail - 10'd1;
+      synth_pic_done <= 1'b0;
+      pass_start <= 1'b0;
+      parked <= parked & ~release_buffer;
+      if (!synth_pic_valid) begin
+        done_wait <= 1'b0;
       end
 
-      // DC rows: each value takes two cycles, a finished word is written in the first free slot
-      dc_busy <= dc_take;
-      busy_lane3 <= dc_take && dc_beat[1:0] == 2'd3;
-      edge_pipe <= {edge_pipe[0], dc_take && edge_column && edge_used};
-      above_pipe <= {above_pipe[1:0], above_read};
-      if (above_read) begin
-        above_pending <= 1'b0;
-      end
-      if (above_pipe[2]) begin
-        above_ready <= 1'b1;
-      end
-      if (busy_lane3) begin
-        dc_pending <= 1'b1;
-      end
-      if (dc_take) begin
-        if (dc_beat[1:0] == 2'd3) begin
-          dc_address <= DC_ROW[dc_comp] + 10'(dc_beat[8:2]);
-        end
-        if (above_advance) begin
-          above_ready <= 1'b0;
-          if (!dc_top_row && dc_beat + 9'd4 < dc_count) begin
-            above_pending <= 1'b1;
-            above_address <= DC_ROW[dc_comp] + 10'(dc_beat[8:2]) + 10'd1;
-          end
-        end
-        if (state == FRONT && dc_beat == dc_count - 9'd1) begin
-          logic [1:0] next_comp;
-          next_comp = (front_comp == 2'd2) ? 2'd0 : front_comp + 2'd1;
-          dc_beat <= '0;
-          front_comp <= next_comp;
-          front_dc <= front_comp != 2'd0;
-          if (front_comp != 2'd0 && !dc_top_row) begin
-            above_pending <= 1'b1;
-            above_address <= DC_ROW[next_comp];
-          end
-        end else begin
-          dc_beat <= dc_beat + 9'd1;
-        end
-      end
-      if (dc_write) begin
-        dc_pending <= 1'b0;
+      // every band beat of the picture is in: the store may move to the next picture
+      if (state != IDLE && state != SETUP && !done_sent && requests_done && out_count == 2'd0
+          && beat_count == 3'd0) begin
+        synth_pic_done <= 1'b1;
+        done_sent <= 1'b1;
+        done_wait <= 1'b1;
       end
 
-      // edge values: the west partition's values queue up, one is taken per DC row
-      if (edge_push) begin
-        edge_tail <= edge_tail + 4'd1;
+      // a step's lines are parked once its last write is issued
+      if (park_due && rotation_end) begin
+        park_due <= 1'b0;
+        parked[park_buffer] <= 1'b1;
       end
-      if (edge_pop) begin
-        edge_head <= edge_head + 4'd1;
-      end
-      edge_count <= edge_count + {4'd0, edge_push} - {4'd0, edge_pop};
-      abort_hold <= {abort_hold[0], 1'b0};
-      edge_front_ready <= edge_count != 5'd0 && !edge_pop;
 
-      // even line of the step before
-      if (out_active) begin
-        if (out_go || out_slot != 3'd0) begin
-          out_slot <= (out_slot == 3'd5) ? 3'd0 : out_slot + 3'd1;
-        end
-        if (out_go) begin
-          out_reading <= out_frame != frames;
-        end
-        if (out_slot == 3'd5) begin
-          out_reading <= 1'b0;
-          if (out_frame == frames) begin
-            out_running <= 1'b0;
-          end else begin
-            out_frame <= out_frame + 7'd1;
-          end
-        end
+      // residual words go out on the loader's phase
+      if (load_pending && phase[1:0] == 2'd0) begin
+        load_pending <= 1'b0;
       end
 
       case (state)
         IDLE: begin
-          if (synth_pic_valid) begin
+          if (synth_pic_valid && !done_wait) begin
             width <= synth_width;
             height <= synth_height;
+            nine <= !synth_wavelet;
+            depth <= synth_depth;
             state <= SETUP;
           end
         end
 
         SETUP: begin
-          slices <= 5'(window_last - 7'(stripe_first) + 7'd1);
-          rows <= height[10:1];
-          crop_first <= (stripe == 2'd0) ? 5'd0 : 5'd16;
-          crop_count <= stripe_pixels[8:1];
-          step <= '0;
-          position <= '0;
-          if (7'(15 * stripe) < 7'(slices_x)) begin
-            picture_start <= 1'b1;
-            state <= NEXT;
-          end else begin
+          empty <= 7'(15 * stripe) >= 7'(slices_x);
+          slices <= 5'(window_last - window_first + 7'd1);
+          chroma_slices <= 5'(chroma_last - chroma_first + 7'd1);
+          west_extra <= chroma_first != window_first;
+          quads <= quads_now;
+          lag <= nine ? 2'd2 : 2'd1;
+          for (int level_index = 1; level_index <= 3; level_index++) begin
+            heights[level_index] <= (depth >= 2'(level_index))
+                                    ? 10'(height >> (depth - 2'(level_index) + 2'd1)) : 10'd0;
+            totals[level_index] <= (depth >= 2'(level_index))
+                                   ? 10'(height >> (depth - 2'(level_index) + 2'd1)) + (nine ? 10'd2 : 10'd1) : 10'd0;
+            even_slot[level_index] <= '0;
+          end
+          job_walk <= '0;
+          done_sent <= 1'b0;
+          park_first <= 1'b1;
+          if (7'(15 * stripe) >= 7'(slices_x)) begin
             synth_pic_done <= 1'b1;
+            done_sent <= 1'b1;
+            done_wait <= 1'b1;
             state <= FINISH;
-          end
-        end
-
-        // a step: the front, then the passes of Cb, Cr and Y
-        NEXT: begin
-          if (step > rows) begin
-            state <= FINISH;
-          end else if (position == 3'd4) begin
-            position <= '0;
-            step <= step + 10'd1;
-          end else if (position == 3'd0) begin
-            state <= FRONT;
-            out_running <= step != 10'd0;
-            out_frame <= '0;
-            out_slot <= '0;
-            front_dc <= step < rows;
-            front_comp <= 2'd1;
-            dc_beat <= '0;
-            above_pending <= step < rows && step != 10'd0;
-            above_address <= DC_ROW[1];
-            above_ready <= 1'b0;
           end else begin
-            state <= PASS;
-            slot <= '0;
-            group <= '0;
-            beat <= '0;
-            next_beats <= '0;
-            started <= 1'b0;
-            write_due <= 1'b0;
-            flush_frame_done <= 1'b0;
+            state <= PICK;
           end
         end
 
-        FRONT: begin
-          if (!out_running && !front_dc && !dc_pending && !dc_busy && !busy_lane3 && !above_pending
-              && above_pipe == 3'd0 && edge_pipe == 2'd0) begin
-            position <= position + 3'd1;
-            state <= NEXT;
+        PICK: begin
+          if (job[13:12] == JOB_NONE) begin
+            state <= FINISH;
+          end else if (job[13:12] == JOB_LOAD) begin
+            load_component <= '0;
+            load_column <= '0;
+            load_lane <= '0;
+            load_row <= job[9:0];
+            state <= LOAD;
+          end else if ((job[11:10] != 2'd1 || job[9:0] >= heights[1] || dc_finished > job[9:0])
+                       && !(job[11:10] == depth && job[9:0] >= 10'(lag) && (parked[park_select] || park_due))) begin
+            level <= job[11:10];
+            step <= job[9:0];
+            component <= '0;
+            group <= '0;
+            state <= PASS;
+            pass_start <= 1'b1;
+          end
+        end
+
+        LOAD: begin
+          if (load_pop) begin
+            load_low <= {beats[0][15:0], load_low[47:16]};
+            load_lane <= load_lane + 2'd1;
+            if (load_word_end) begin
+              load_pending <= 1'b1;
+              residual_word <= {beats[0][15:0], load_low} >> (6'd48 - {load_lane, 4'd0});
+              load_addr <= (load_row[0] ? DC_ROW : 10'd0) + dc_component(load_component)
+                           + 10'(load_column[8:2]);
+              load_lane <= '0;
+            end
+            if (load_column == load_count - 9'd1) begin
+              load_column <= '0;
+              load_component <= load_component + 2'd1;
+            end else begin
+              load_column <= load_column + 9'd1;
+            end
+          end
+          if (load_component == 2'd3 && !load_pending) begin
+            job_walk <= advance(job_walk, job);
+            state <= PICK;
           end
         end
 
         PASS: begin
-          if (pass_take) begin
-            beat <= beat + 9'd1;
-          end
-          next_beats <= (group_go ? 2'd0 : next_beats) + {1'b0, pass_take};
-          slot <= (slot == 3'd5) ? 3'd0 : slot + 3'd1;
-          if (group_go) begin
-            started <= 1'b1;
-            read_group <= group;
+          if (issue) begin
             group <= group + 8'd1;
           end
-          if (stream_flush_go) begin
-            flush_frame_done <= 1'b1;
+          if (issue_flush) begin
+            tail <= 3'd5;
+            state <= TAIL;
           end
-          if (slot == 3'd5) begin
-            write_due <= started;
-            write_odd <= read_group[0];
-            write_group <= read_group;
-            started <= 1'b0;
-            if (!started && group == group_count && (!streaming || flush_frame_done)) begin
-              position <= position + 3'd1;
-              state <= NEXT;
+        end
+
+        TAIL: begin
+          if (rotation_end) begin
+            if (tail != 3'd0) begin
+              tail <= tail - 3'd1;
+            end else if (component != 2'd2) begin
+              component <= component + 2'd1;
+              group <= '0;
+              state <= PASS;
+              pass_start <= 1'b1;
+            end else begin
+              if (level == depth && step >= 10'(lag)) begin
+                park_due <= 1'b1;
+                park_buffer <= park_select;
+                parked_first[park_select] <= park_first;
+                park_first <= 1'b0;
+                park_select <= !park_select;
+              end
+              if (nine) begin
+                even_slot[level] <= (even_slot[level] == 2'd2) ? 2'd0 : even_slot[level] + 2'd1;
+              end
+              job_walk <= advance(job_walk, job);
+              state <= PICK;
             end
           end
         end
 
         FINISH: begin
-          if (horizontal_tail == 10'd0) begin
+          if (!dc_running) begin
             state <= IDLE;
           end
         end
@@ -724,15 +902,85 @@ module synth_ctrl (
     end
   end
 
-  assign vertical_active = abort || !(state inside {IDLE, FINISH});
-  assign horizontal_active = abort || !(state inside {IDLE}) || horizontal_tail != 10'd0;
+  always_ff @(posedge clk) begin
+    if (state == TAIL && rotation_end && tail == 3'd0 && component == 2'd2 && level == depth
+        && step >= 10'(lag)) begin
+      parked_blocks[6*park_select +: 6] <= quads[7:2];
+    end
+  end
 
-  // the history holds LeGall 5/3 at depth 1 only, and the top drops anything else
-  supported_transform: assert property (@(posedge clk) disable iff (!rst_n)
-    (state == IDLE && synth_pic_valid) |-> (synth_wavelet == 1'b1 && synth_depth == 2'd1));
+  // pass parameters follow the job in hand
+  always_comb begin
+    band_step = step < heights[level];
+    step_first = step == 10'd0;
+    step_flush = !band_step;
+    step_clamp = nine && step == 10'd2;
+    step_emit = step >= 10'(lag);
+    groups = 8'(pass_columns >> 2);
+    pairs = 9'(pass_columns >> 1);
+    even_macro = even_ring_macro(k);
+    odd_macro = odd_ring_macro(k);
+    even_base = even_ring_base(k) + ring_component(k, component);
+    odd_base = odd_ring_base(k) + ring_component(k, component);
+    if (level == 2'd1) begin
+      ll_macro = 3'd2;
+      ll_address = DC_PREDICTED + (step[0] ? DC_ROW : 10'd0) + dc_component(component);
+    end else begin
+      ll_macro = 3'd3;
+      ll_address = ll_base(k) + (step[0] ? ll_row(k) : 10'd0) + ll_component(k, component);
+    end
+    if (k == 2'd0) begin
+      out_macro = park_select ? 3'd4 : 3'd3;
+      out_base = parked_component(component);
+      out_line = 10'd240;
+      out_first = (component == 2'd0) ? ((stripe == 2'd0) ? 8'd0 : 8'd8) : ((stripe == 2'd0) ? 8'd0 : 8'd4);
+      out_words = (component == 2'd0) ? {1'b0, quads[7:1]} : {2'b00, quads[7:2]};
+    end else begin
+      out_macro = 3'd3;
+      out_base = ll_base(k - 2'd1) + ll_component(k - 2'd1, component);
+      out_line = ll_row(k - 2'd1);
+      out_first = (component != 2'd0 && wide && level == 2'd1) ? {7'd0, west_extra} : 8'd0;
+      out_words = (component != 2'd0 && wide && level == 2'd1) ? {3'd0, slices} : 8'(pass_columns >> 2);
+    end
+  end
 
-  burst_length: assert property (@(posedge clk) disable iff (!rst_n)
-    band_ready && band_valid |-> band_last == (dc_take ? dc_beat == dc_count - 9'd1
-                                                        : beat == beat_count - 9'd1));
+  // DC rows and the edge columns for the east neighbour
+  assign dc_luma_words = 7'(columns(slices, depth, 1'b1) >> 2);
+  assign dc_chroma_words = 7'((columns(wide ? chroma_slices : slices, depth, 1'b0) + 10'd3) >> 2);
+  assign east_used = stripe != 2'd3 && 12'(480 * (32'(stripe) + 1)) < {1'b0, width};
+  assign east_luma = 9'(columns(5'(east_first - window_first), depth, 1'b1)) - 9'd1;
+  assign east_chroma = 9'(columns(5'(east_first - (wide ? 7'd1 : 7'd0) - chroma_first), depth, 1'b0)) - 9'd1;
+
+  assign active = abort || state != IDLE || dc_running || stage_valid != 6'd0;
+
+  // every history region holds what a pass puts in it
+  logic [9:0] component_words;
+
+  assign component_words = (component == 2'd0) ? ring_component(k, 2'd1)
+                                               : ring_component(k, 2'd2) - ring_component(k, 2'd1);
+
+  ring_region: assert property (@(posedge clk) disable iff (!rst_n)
+    state == PASS |-> 10'(groups) <= component_words);
+
+  ll_region: assert property (@(posedge clk) disable iff (!rst_n)
+    state == PASS && level != 2'd1 |-> (10'(groups) + 10'd1) >> 1
+                                        <= ll_component(k, 2'd1) >> (component != 2'd0));
+
+  dc_region: assert property (@(posedge clk) disable iff (!rst_n)
+    state == PASS && level == 2'd1 |-> (10'(groups) + 10'd1) >> 1 <= dc_component(2'd1) >> (component != 2'd0));
+
+  out_region: assert property (@(posedge clk) disable iff (!rst_n)
+    state == PASS && k != 2'd0 |-> 10'(out_words) <= ll_component(k - 2'd1, 2'd1) >> (component != 2'd0));
+
+  parked_region: assert property (@(posedge clk) disable iff (!rst_n)
+    state == PASS && k == 2'd0 |-> 10'(out_words) <= parked_component(2'd1) >> (component != 2'd0));
+
+  parked_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+    out_ok && k == 2'd0 |-> !parked[park_select]);
+
+  load_region: assert property (@(posedge clk) disable iff (!rst_n)
+    load_pending |-> load_addr < 10'd272);
+
+  engine_collision: assert property (@(posedge clk) disable iff (!rst_n) !collision);
 
 endmodule

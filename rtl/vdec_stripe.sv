@@ -255,126 +255,325 @@ module vdec_stripe #(
     .rdata  (coef_rdata[319:256])
   );
 
-  // history memory
-  logic        hist_enable;
-  logic        hist_write;
-  logic [9:0]  hist_addr;
-  logic [63:0] hist_wdata;
-  logic [63:0] hist_rdata;
-  logic [63:0] hist_q;
+  // history memories
+  logic [2:0]   phase;
+  logic [4:0]   engine_request;
+  logic [4:0]   engine_write;
+  logic [49:0]  engine_addr;
+  logic [14:0]  engine_select;
+  logic [63:0]  residual_word;
+  logic [63:0]  even_word;
+  logic [63:0]  odd_word;
+  logic [63:0]  even_line_word;
+  logic [63:0]  odd_line_word;
+  logic         dc_request;
+  logic         dc_write;
+  logic [9:0]   dc_addr;
+  logic [63:0]  dc_data;
+  logic         reader_request;
+  logic         reader_macro;
+  logic [9:0]   reader_addr;
+  logic [4:0]   reader_free;
+  logic [4:0]   hist_enable;
+  logic [4:0]   hist_write;
+  logic [49:0]  hist_addr;
+  logic [319:0] hist_wdata;
+  logic [319:0] hist_rdata;
+  logic [319:0] hist_q;
 
-  sram_sp_1024x64 u_hist (
-    .clk    (clk),
-    .enable (hist_enable),
-    .write  (hist_write),
-    .addr   (hist_addr),
-    .wdata  (hist_wdata),
-    .rdata  (hist_rdata)
+  hist_port u_hist_port0 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .engine_request (engine_request[0]),
+    .engine_write   (engine_write[0]),
+    .engine_addr    (engine_addr[9:0]),
+    .engine_select  (engine_select[2:0]),
+    .even_word      (even_word),
+    .odd_word       (odd_word),
+    .even_line_word (even_line_word),
+    .odd_line_word  (odd_line_word),
+    .residual_word  (residual_word),
+    .dc_request     (1'b0),
+    .dc_write       (1'b0),
+    .dc_addr        (10'd0),
+    .dc_data        (64'd0),
+    .reader_request (1'b0),
+    .reader_addr    (10'd0),
+    .reader_free    (reader_free[0]),
+    .sram_enable    (hist_enable[0]),
+    .sram_write     (hist_write[0]),
+    .sram_addr      (hist_addr[9:0]),
+    .sram_wdata     (hist_wdata[63:0]),
+    .sram_rdata     (hist_rdata[63:0]),
+    .q              (hist_q[63:0])
   );
 
-  // read data arrives late in the cycle, so it goes straight into a flop
-  always_ff @(posedge clk) begin
-    hist_q <= hist_rdata;
-  end
+  hist_port u_hist_port1 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .engine_request (engine_request[1]),
+    .engine_write   (engine_write[1]),
+    .engine_addr    (engine_addr[19:10]),
+    .engine_select  (engine_select[5:3]),
+    .even_word      (even_word),
+    .odd_word       (odd_word),
+    .even_line_word (even_line_word),
+    .odd_line_word  (odd_line_word),
+    .residual_word  (residual_word),
+    .dc_request     (1'b0),
+    .dc_write       (1'b0),
+    .dc_addr        (10'd0),
+    .dc_data        (64'd0),
+    .reader_request (1'b0),
+    .reader_addr    (10'd0),
+    .reader_free    (reader_free[1]),
+    .sram_enable    (hist_enable[1]),
+    .sram_write     (hist_write[1]),
+    .sram_addr      (hist_addr[19:10]),
+    .sram_wdata     (hist_wdata[127:64]),
+    .sram_rdata     (hist_rdata[127:64]),
+    .q              (hist_q[127:64])
+  );
+
+  hist_port u_hist_port2 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .engine_request (engine_request[2]),
+    .engine_write   (engine_write[2]),
+    .engine_addr    (engine_addr[29:20]),
+    .engine_select  (engine_select[8:6]),
+    .even_word      (even_word),
+    .odd_word       (odd_word),
+    .even_line_word (even_line_word),
+    .odd_line_word  (odd_line_word),
+    .residual_word  (residual_word),
+    .dc_request     (dc_request),
+    .dc_write       (dc_write),
+    .dc_addr        (dc_addr),
+    .dc_data        (dc_data),
+    .reader_request (1'b0),
+    .reader_addr    (10'd0),
+    .reader_free    (reader_free[2]),
+    .sram_enable    (hist_enable[2]),
+    .sram_write     (hist_write[2]),
+    .sram_addr      (hist_addr[29:20]),
+    .sram_wdata     (hist_wdata[191:128]),
+    .sram_rdata     (hist_rdata[191:128]),
+    .q              (hist_q[191:128])
+  );
+
+  hist_port u_hist_port3 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .engine_request (engine_request[3]),
+    .engine_write   (engine_write[3]),
+    .engine_addr    (engine_addr[39:30]),
+    .engine_select  (engine_select[11:9]),
+    .even_word      (even_word),
+    .odd_word       (odd_word),
+    .even_line_word (even_line_word),
+    .odd_line_word  (odd_line_word),
+    .residual_word  (residual_word),
+    .dc_request     (1'b0),
+    .dc_write       (1'b0),
+    .dc_addr        (10'd0),
+    .dc_data        (64'd0),
+    .reader_request (reader_request && !reader_macro),
+    .reader_addr    (reader_addr),
+    .reader_free    (reader_free[3]),
+    .sram_enable    (hist_enable[3]),
+    .sram_write     (hist_write[3]),
+    .sram_addr      (hist_addr[39:30]),
+    .sram_wdata     (hist_wdata[255:192]),
+    .sram_rdata     (hist_rdata[255:192]),
+    .q              (hist_q[255:192])
+  );
+
+  hist_port u_hist_port4 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .engine_request (engine_request[4]),
+    .engine_write   (engine_write[4]),
+    .engine_addr    (engine_addr[49:40]),
+    .engine_select  (engine_select[14:12]),
+    .even_word      (even_word),
+    .odd_word       (odd_word),
+    .even_line_word (even_line_word),
+    .odd_line_word  (odd_line_word),
+    .residual_word  (residual_word),
+    .dc_request     (1'b0),
+    .dc_write       (1'b0),
+    .dc_addr        (10'd0),
+    .dc_data        (64'd0),
+    .reader_request (reader_request && reader_macro),
+    .reader_addr    (reader_addr),
+    .reader_free    (reader_free[4]),
+    .sram_enable    (hist_enable[4]),
+    .sram_write     (hist_write[4]),
+    .sram_addr      (hist_addr[49:40]),
+    .sram_wdata     (hist_wdata[319:256]),
+    .sram_rdata     (hist_rdata[319:256]),
+    .q              (hist_q[319:256])
+  );
+
+  sram_sp_1024x64 u_hist0 (
+    .clk    (clk),
+    .enable (hist_enable[0]),
+    .write  (hist_write[0]),
+    .addr   (hist_addr[9:0]),
+    .wdata  (hist_wdata[63:0]),
+    .rdata  (hist_rdata[63:0])
+  );
+
+  sram_sp_1024x64 u_hist1 (
+    .clk    (clk),
+    .enable (hist_enable[1]),
+    .write  (hist_write[1]),
+    .addr   (hist_addr[19:10]),
+    .wdata  (hist_wdata[127:64]),
+    .rdata  (hist_rdata[127:64])
+  );
+
+  sram_sp_1024x64 u_hist2 (
+    .clk    (clk),
+    .enable (hist_enable[2]),
+    .write  (hist_write[2]),
+    .addr   (hist_addr[29:20]),
+    .wdata  (hist_wdata[191:128]),
+    .rdata  (hist_rdata[191:128])
+  );
+
+  sram_sp_1024x64 u_hist3 (
+    .clk    (clk),
+    .enable (hist_enable[3]),
+    .write  (hist_write[3]),
+    .addr   (hist_addr[39:30]),
+    .wdata  (hist_wdata[255:192]),
+    .rdata  (hist_rdata[255:192])
+  );
+
+  sram_sp_1024x64 u_hist4 (
+    .clk    (clk),
+    .enable (hist_enable[4]),
+    .write  (hist_write[4]),
+    .addr   (hist_addr[49:40]),
+    .wdata  (hist_wdata[319:256]),
+    .rdata  (hist_rdata[319:256])
+  );
 
   // schedule
-  logic        vertical_active;
-  logic        horizontal_active;
-  logic        group_go;
-  logic [1:0]  pass_mode;
-  logic        dc_half;
-  logic        dc_fresh;
-  logic [63:0] stream_word;
-  logic        frame_reads;
-  logic        stream_load_low;
-  logic        stream_load_high;
-  logic        stream_load_blue;
-  logic        stream_load_red;
-  logic        beat_load;
-  logic        dc_load;
-  logic [1:0]  dc_lane;
-  logic        dc_top_row;
-  logic        dc_first_column;
-  logic        dc_picture_edge;
-  logic [15:0] dc_edge_left;
-  logic [15:0] dc_edge_above_left;
-  logic        above_capture;
-  logic        above_advance;
-  logic        wdata_load;
-  logic [1:0]  wdata_sel;
-  logic        frame_go;
-  logic        frame_first;
-  logic        frame_flush;
-  logic        picture_start;
-  logic        quad_valid;
-  logic [15:0] quad_cb;
-  logic [15:0] quad_y0;
-  logic [15:0] quad_cr;
-  logic [15:0] quad_y1;
-  logic [4:0]  pack_level;
-  logic [4:0]  crop_first;
-  logic [7:0]  crop_count;
-  logic [8:0]  row_quads;
+  logic        back_active;
+  logic        group_start;
+  logic [95:0] group_beats;
+  logic        ll_fresh;
+  logic        ll_half;
+  logic [2:0]  even_macro;
+  logic [2:0]  odd_macro;
+  logic [2:0]  ll_macro;
+  logic        nine;
+  logic        step_first;
+  logic        step_flush;
+  logic        step_clamp;
+  logic        step_emit;
+  logic        pass_start;
+  logic        flush_start;
+  logic [8:0]  pairs;
+  logic        dc_row_start;
+  logic [9:0]  dc_row;
+  logic [6:0]  dc_luma_words;
+  logic [6:0]  dc_chroma_words;
+  logic        picture_edge;
+  logic        east_used;
+  logic [8:0]  east_luma;
+  logic [8:0]  east_chroma;
+  logic        dc_busy;
+  logic [1:0]  parked;
+  logic [11:0] parked_blocks;
+  logic [1:0]  parked_first;
+  logic [1:0]  release_buffer;
 
   synth_ctrl u_synth_ctrl (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .abort             (abort_q),
-    .stripe            (cfg_stripe_q),
-    .synth_pic_valid   (synth_pic_valid),
-    .synth_width       (synth_width),
-    .synth_height      (synth_height),
-    .synth_wavelet     (synth_wavelet),
-    .synth_depth       (synth_depth),
-    .synth_pic_done    (synth_pic_done),
-    .band_req_valid    (band_req_valid),
-    .band_req_ready    (band_req_ready),
-    .band_req_comp     (band_req_comp),
-    .band_req_level    (band_req_level),
-    .band_req_row      (band_req_row),
-    .band_valid        (band_valid),
-    .band_ready        (band_ready),
-    .band_last         (band_last),
-    .hist_enable       (hist_enable),
-    .hist_write        (hist_write),
-    .hist_addr         (hist_addr),
-    .vertical_active   (vertical_active),
-    .horizontal_active (horizontal_active),
-    .group_go          (group_go),
-    .pass_mode         (pass_mode),
-    .dc_half           (dc_half),
-    .dc_fresh          (dc_fresh),
-    .beat_load         (beat_load),
-    .dc_load           (dc_load),
-    .dc_lane           (dc_lane),
-    .dc_top_row        (dc_top_row),
-    .dc_first_column   (dc_first_column),
-    .dc_picture_edge   (dc_picture_edge),
-    .dc_edge_left      (dc_edge_left),
-    .dc_edge_above_left (dc_edge_above_left),
-    .above_capture     (above_capture),
-    .above_advance     (above_advance),
-    .dc_in_valid       (dc_in_valid_q),
-    .dc_in_data        (dc_in_data_q),
-    .dc_in_ready       (edge_ready),
-    .dc_out_ready      (dc_out_ready_q),
-    .dc_out_send       (edge_send),
-    .wdata_load        (wdata_load),
-    .wdata_sel         (wdata_sel),
-    .frame_go          (frame_go),
-    .frame_first       (frame_first),
-    .frame_flush       (frame_flush),
-    .frame_reads       (frame_reads),
-    .stream_load_low   (stream_load_low),
-    .stream_load_high  (stream_load_high),
-    .stream_load_blue  (stream_load_blue),
-    .stream_load_red   (stream_load_red),
-    .picture_start     (picture_start),
-    .quad_valid        (quad_valid),
-    .pack_level        (pack_level),
-    .crop_first        (crop_first),
-    .crop_count        (crop_count),
-    .row_quads         (row_quads)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .abort           (abort_q),
+    .stripe          (cfg_stripe_q),
+    .synth_pic_valid (synth_pic_valid),
+    .synth_width     (synth_width),
+    .synth_height    (synth_height),
+    .synth_wavelet   (synth_wavelet),
+    .synth_depth     (synth_depth),
+    .synth_pic_done  (synth_pic_done),
+    .band_req_valid  (band_req_valid),
+    .band_req_ready  (band_req_ready),
+    .band_req_comp   (band_req_comp),
+    .band_req_level  (band_req_level),
+    .band_req_row    (band_req_row),
+    .band_valid      (band_valid),
+    .band_ready      (band_ready),
+    .band_data       (band_data),
+    .band_last       (band_last),
+    .phase           (phase),
+    .engine_request  (engine_request),
+    .engine_write    (engine_write),
+    .engine_addr     (engine_addr),
+    .engine_select   (engine_select),
+    .residual_word   (residual_word),
+    .group_start     (group_start),
+    .group_beats     (group_beats),
+    .ll_fresh        (ll_fresh),
+    .ll_half         (ll_half),
+    .even_macro      (even_macro),
+    .odd_macro       (odd_macro),
+    .ll_macro        (ll_macro),
+    .nine            (nine),
+    .step_first      (step_first),
+    .step_flush      (step_flush),
+    .step_clamp      (step_clamp),
+    .step_emit       (step_emit),
+    .pass_start      (pass_start),
+    .flush_start     (flush_start),
+    .pairs           (pairs),
+    .dc_row_start    (dc_row_start),
+    .dc_row          (dc_row),
+    .dc_luma_words   (dc_luma_words),
+    .dc_chroma_words (dc_chroma_words),
+    .picture_edge    (picture_edge),
+    .east_used       (east_used),
+    .east_luma       (east_luma),
+    .east_chroma     (east_chroma),
+    .dc_busy         (dc_busy),
+    .parked          (parked),
+    .parked_blocks   (parked_blocks),
+    .parked_first    (parked_first),
+    .release_buffer  (release_buffer),
+    .active          (back_active)
+  );
+
+  dc_predict u_dc (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .abort           (abort_q),
+    .phase           (phase),
+    .row_start       (dc_row_start),
+    .row             (dc_row),
+    .luma_words      (dc_luma_words),
+    .chroma_words    (dc_chroma_words),
+    .picture_edge    (picture_edge),
+    .east_used       (east_used),
+    .east_luma       (east_luma),
+    .east_chroma     (east_chroma),
+    .dc_in_valid     (dc_in_valid_q),
+    .dc_in_data      (dc_in_data_q),
+    .dc_in_ready     (edge_ready),
+    .dc_out_ready    (dc_out_ready_q),
+    .dc_out_send     (edge_send),
+    .dc_out_value    (dc_value),
+    .hist_q          (hist_q[191:128]),
+    .busy            (dc_busy),
+    .request         (dc_request),
+    .request_write   (dc_write),
+    .request_addr    (dc_addr),
+    .request_data    (dc_data)
   );
 
   // lifting stages, each behind its own clock gate
@@ -383,64 +582,94 @@ module vdec_stripe #(
 
   clock_gate u_gate_v (
     .clk         (clk),
-    .enable      (vertical_active),
+    .enable      (back_active),
     .test_enable (scan_en),
     .gated_clk   (vertical_clk)
   );
 
   clock_gate u_gate_h (
     .clk         (clk),
-    .enable      (horizontal_active),
+    .enable      (back_active),
     .test_enable (scan_en),
     .gated_clk   (horizontal_clk)
   );
 
+  logic        column_valid;
+  logic [15:0] column_even;
+  logic [15:0] column_odd;
+
   lift_vertical u_lift_v (
-    .clk        (vertical_clk),
-    .rst_n      (rst_n),
-    .band_data  (band_data),
-    .beat_load  (beat_load),
-    .group_go   (group_go),
-    .pass_mode  (pass_mode),
-    .dc_half    (dc_half),
-    .dc_fresh   (dc_fresh),
-    .dc_load    (dc_load),
-    .dc_lane    (dc_lane),
-    .dc_top_row (dc_top_row),
-    .dc_first_column (dc_first_column),
-    .dc_picture_edge (dc_picture_edge),
-    .dc_edge_left (dc_edge_left),
-    .dc_edge_above_left (dc_edge_above_left),
-    .above_capture (above_capture),
-    .above_advance (above_advance),
-    .hist_q     (hist_q),
-    .wdata_load (wdata_load),
-    .wdata_sel  (wdata_sel),
-    .hist_wdata (hist_wdata),
-    .stream_word (stream_word),
-    .dc_value   (dc_value)
+    .clk          (vertical_clk),
+    .rst_n        (rst_n),
+    .abort        (abort_q),
+    .group_start  (group_start),
+    .group_beats  (group_beats),
+    .ll_fresh     (ll_fresh),
+    .ll_half      (ll_half),
+    .even_macro   (even_macro),
+    .odd_macro    (odd_macro),
+    .ll_macro     (ll_macro),
+    .nine         (nine),
+    .first        (step_first),
+    .flush        (step_flush),
+    .clamp        (step_clamp),
+    .emit         (step_emit),
+    .hist_q       (hist_q),
+    .even_word    (even_word),
+    .odd_word     (odd_word),
+    .column_valid (column_valid),
+    .column_even  (column_even),
+    .column_odd   (column_odd)
   );
 
   lift_horizontal u_lift_h (
-    .clk         (horizontal_clk),
-    .rst_n       (rst_n),
-    .abort       (abort_q),
-    .frame_go    (frame_go),
-    .frame_first (frame_first),
-    .frame_flush (frame_flush),
-    .frame_reads (frame_reads),
-    .stream_load_low (stream_load_low),
-    .stream_load_high (stream_load_high),
-    .stream_load_blue (stream_load_blue),
-    .stream_load_red (stream_load_red),
-    .stream_word (stream_word),
-    .hist_q      (hist_q),
+    .clk            (horizontal_clk),
+    .rst_n          (rst_n),
+    .abort          (abort_q),
+    .pass_start     (pass_start),
+    .flush_start    (flush_start),
+    .nine           (nine),
+    .pairs          (pairs),
+    .column_valid   (column_valid),
+    .column_even    (column_even),
+    .column_odd     (column_odd),
+    .even_line_word (even_line_word),
+    .odd_line_word  (odd_line_word)
+  );
 
-    .quad_valid  (quad_valid),
-    .quad_cb     (quad_cb),
-    .quad_y0     (quad_y0),
-    .quad_cr     (quad_cr),
-    .quad_y1     (quad_y1)
+  // finished lines in pixel order
+  logic        picture_start;
+  logic        quad_valid;
+  logic        quad_line;
+  logic [3:0]  quad_age;
+  logic [15:0] quad_cb;
+  logic [15:0] quad_y0;
+  logic [15:0] quad_cr;
+  logic [15:0] quad_y1;
+  logic [4:0]  pack_level;
+
+  line_reader u_reader (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .abort          (abort_q),
+    .parked         (parked),
+    .parked_blocks  (parked_blocks),
+    .parked_first   (parked_first),
+    .release_buffer (release_buffer),
+    .slot_free      (reader_free[4:3]),
+    .request        (reader_request),
+    .request_macro  (reader_macro),
+    .request_addr   (reader_addr),
+    .hist_q         (hist_q[319:192]),
+    .pack_level     (pack_level),
+    .picture_start  (picture_start),
+    .quad_valid     (quad_valid),
+    .quad_line      (quad_line),
+    .quad_age       (quad_age),
+    .quad_cb        (quad_cb),
+    .quad_y0        (quad_y0),
+    .quad_cr        (quad_cr),
+    .quad_y1        (quad_y1)
   );
 
   pixel_pack u_pack (
@@ -448,10 +677,9 @@ module vdec_stripe #(
     .rst_n         (rst_n),
     .abort         (abort_q),
     .picture_start (picture_start),
-    .crop_first    (crop_first),
-    .crop_count    (crop_count),
-    .row_quads     (row_quads),
     .quad_valid    (quad_valid),
+    .quad_line     (quad_line),
+    .quad_age      (quad_age),
     .quad_cb       (quad_cb),
     .quad_y0       (quad_y0),
     .quad_cr       (quad_cr),
