@@ -127,6 +127,7 @@ module coef_store #(
   logic        input_row_complete;
   logic [11:0] input_row_end;
   logic        input_header_done;
+  logic [11:0] ring_head;
 
   // slice input
   logic        input_grant;
@@ -168,7 +169,8 @@ module coef_store #(
     .row_slices    (input_row_slices),
     .row_complete  (input_row_complete),
     .row_end       (input_row_end),
-    .header_done   (input_header_done)
+    .header_done   (input_header_done),
+    .ring_head     (ring_head)
   );
 
   // synthesis-side geometry, with the chroma of levels 0 and 1 one slice wider on each inner side at depth 3
@@ -888,10 +890,10 @@ module coef_store #(
   logic [11:0] ring_used;
 
   assign tail_step = (head_end >= ring_tail) ? head_end - ring_tail : head_end + 12'(RING_WORDS) - ring_tail;
-  assign ring_used = (write_addr >= ring_tail) ? write_addr - ring_tail : write_addr + 12'(RING_WORDS) - ring_tail;
+  assign ring_used = (ring_head >= ring_tail) ? ring_head - ring_tail : ring_head + 12'(RING_WORDS) - ring_tail;
 
   assert property (@(posedge clk) disable iff (!rst_n || abort)
-                   head_release && row_count > 4'd1 |-> tail_step <= ring_used)
+                   head_release |-> tail_step <= ring_used)
     else $error("ring tail would pass the head");
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -32,7 +32,8 @@ module slice_input #(
   output logic [4:0]  row_slices,
   output logic        row_complete,
   output logic [11:0] row_end,
-  output logic        header_done
+  output logic        header_done,
+  output logic [11:0] ring_head
 );
 
 
@@ -254,6 +255,7 @@ module slice_input #(
 
 
   assign header_done = header_pending && !held && write_ready;
+  assign ring_head = head;
 
   // store port
   always_comb begin
