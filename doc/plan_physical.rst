@@ -128,11 +128,12 @@ SRAM stack
 ----------
 
 The SRAMs (784.48 x 336.46 um, pins on the long south edge) stand flush with the west
-edge of the core in one stack, the store group below the history group. Within a group
-the SRAMs are taken in name order and pair up face to face across a pin channel of 84 um
+edge of the core in one stack, the store group below the history group, each group in
+name order. In that order the SRAMs pair up face to face across a pin channel of 84 um
 (the first of a pair mirrored with its pins up, the second unturned with its pins down).
-The backs of two pairs are 16 um apart, which the two halos fill. An odd SRAM left over
-faces up into a channel of its own, so that no SRAM faces the back of another.
+The backs of two pairs are 16 um apart, which the two halos fill. An odd SRAM left over at
+the top faces up into a channel of its own, so that no SRAM faces the back of another.
+With the four SRAMs of the frozen RTL the same rules give R7's stack.
 
 ============  ===========  ====================  ===============================
 Instance      Orientation  South edge (F1)       Pins
@@ -173,10 +174,11 @@ Bands
 -----
 
 The two bands are fences. Their members must stay inside, and no other cell may enter.
-Each fence takes its full-width strip and as much of the east column beside the stack as
-its members' synthesized area needs at 65%, grown by 1.15. The south band reaches up
-beside the store SRAMs and the north band down beside the history SRAMs, so the parsers
-sit by the store and the horizontal lifting by the last history SRAMs. The store's own
+Each fence is as large as its members' synthesized area needs at 65%, grown by 1.15,
+first in its full-width strip and then in the east column beside the stack. With seven
+SRAMs the strips are short, so the south band reaches up beside the store SRAMs and the
+north band down beside the history SRAMs, and the parsers sit by the store and the
+horizontal lifting by the last history SRAMs. The store's own
 logic, ``synth_ctrl`` and ``lift_vertical`` are not fenced and fill the channels and the
 east column between the bands.
 
@@ -189,7 +191,7 @@ north      ``u_lift_h``, ``u_pack``                      strip of 49.1 um, east 
                                                          to 2,544.0 um (128,057 um2)
 =========  ============================================  =====================================
 
-Inside the east column one row in every 17 is left out of each fence. The tree builder
+One row in every 17 is left out of each fence. The tree builder
 puts its buffers at the centre of their sinks, and the legalizer moves each buffer that
 lands inside a fence to the nearest row it may use. In R7 that was the first row outside
 the full-width bands, and 790 of the 1,710 tree buffers stood in the five rows above the

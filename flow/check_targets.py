@@ -241,8 +241,8 @@ def check(level, layout, settings, sizes, site, pins, unstitched):
     report.item("pins/sides", not wrong, f"{len(wrong)} pins off their side" + (f": {', '.join(wrong[:4])}" if wrong else ""))
     report.item("pins/names", not unmatched, "every interface has pins" if not unmatched else f"no pin matches {', '.join(unmatched)}")
 
-    # sram stack: each group in name order from south to north, pairs facing
-    # across a channel (MX then R0), an odd one left over MX, all flush west
+    # sram stack: the groups from south to north, each in name order, in pairs
+    # facing across a channel (MX then R0), an odd one left over MX, all flush west
     if targets["groups"]:
         stated = tcl_words(settings.get("sram_groups", ""))
         report.item("stack/setting", stated == targets["groups"], f"sram_groups is {stated}")
@@ -253,10 +253,10 @@ def check(level, layout, settings, sizes, site, pins, unstitched):
                           key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
             if not hits:
                 misses.append(f"no SRAM matches {pattern}")
-            for index, name in enumerate(hits):
+            for name in hits:
                 part = macros[name]
                 instance = re.search(rf"(^|[./])({element})([./]|$)", name)[2]
-                orient = "R0" if index % 2 else "MX"
+                orient = "R0" if len(order) % 2 else "MX"
                 if part["orient"] != orient:
                     misses.append(f"{instance} is {part['orient']}, not {orient}")
                 if part["at"][0] - core[0] > halo + 1.0:

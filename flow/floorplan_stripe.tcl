@@ -29,33 +29,35 @@ proc unit_area {block patterns} {
 }
 set cell_area [unit_area $block *]
 
-# srams of each group in name order, south to north; a pair faces across a
-# pin channel, and an odd one left over faces up into a channel of its own
+# srams of each group in name order, the groups from south to north; in
+# that order they pair up face to face across a pin channel, and an odd one
+# left over at the top faces up into a channel of its own
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
 set pair_gap [expr {2 * $sram_halo}]
-set stack {}
-set stack_height 0.0
-set gap 0.0
+set names {}
 foreach pattern $sram_groups {
-  set names [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref_name == $sram_master" $pattern/*] {
+  set group [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref_name == $sram_master" $pattern/*] {
     get_full_name $inst
   }]]
-  if {[llength $names] == 0} {
+  if {[llength $group] == 0} {
     puts "error: no $sram_master matches $pattern"
     exit 1
   }
-  for {set index 0} {$index < [llength $names]} {incr index 2} {
-    set stack_height [expr {$stack_height + $gap}]
-    lappend stack [lindex $names $index] MX $stack_height
-    set stack_height [expr {$stack_height + $sram_height + $sram_channel}]
-    set gap 0.0
-    if {$index + 1 < [llength $names]} {
-      lappend stack [lindex $names [expr {$index + 1}]] R0 $stack_height
-      set stack_height [expr {$stack_height + $sram_height}]
-      set gap $pair_gap
-    }
+  lappend names {*}$group
+}
+set stack {}
+set stack_height 0.0
+for {set index 0} {$index < [llength $names]} {incr index 2} {
+  if {$index > 0} {
+    set stack_height [expr {$stack_height + $pair_gap}]
+  }
+  lappend stack [lindex $names $index] MX $stack_height
+  set stack_height [expr {$stack_height + $sram_height + $sram_channel}]
+  if {$index + 1 < [llength $names]} {
+    lappend stack [lindex $names [expr {$index + 1}]] R0 $stack_height
+    set stack_height [expr {$stack_height + $sram_height}]
   }
 }
 set sram_count [expr {[llength $stack] / 3}]
@@ -139,19 +141,24 @@ foreach {name orientation offset} $stack box $sram_boxes {
 }
 
 # bands are fences: their members stay inside and all other cells outside.
-# each takes its strip and as much of the east column beside the stack as
-# its units need at the band utilization; the store, the schedule and the
-# vertical lifting share the channels and the east column between them
+# each is as large as its units need at the band utilization, first in
+# its strip and then in the east column beside the stack; the store, the
+# schedule and the vertical lifting take the rest of the strips, the
+# channels and the east column between the bands
 set south_area [unit_area $block $south_units]
 set north_area [unit_area $block $north_units]
 set east_width [expr {$core_x1 - $east_x0}]
 set south_strip_top [expr {$core_y0 + $south_strip}]
 set north_strip_bottom [expr {$stack_y1 + $sram_halo}]
 set lane_share [expr {($lane_rows + 1.0) / $lane_rows}]
-set south_rows [expr {ceil(max(0.0, $south_area * $growth / $band_utilization - $core_width * $south_strip) \
-  * $lane_share / $east_width / $row_height)}]
-set north_rows [expr {ceil(max(0.0, $north_area * $growth / $band_utilization - $core_width * $north_strip) \
-  * $lane_share / $east_width / $row_height)}]
+set south_need [expr {$south_area * $growth / $band_utilization}]
+set north_need [expr {$north_area * $growth / $band_utilization}]
+set south_band_top [expr {min($south_strip_top,
+  $core_y0 + $row_height * ceil($south_need * $lane_share / $core_width / $row_height))}]
+set north_band_bottom [expr {max($north_strip_bottom,
+  $core_y1 - $row_height * ceil($north_need * $lane_share / $core_width / $row_height))}]
+set south_rows [expr {ceil(max(0.0, $south_need - $core_width * $south_strip) * $lane_share / $east_width / $row_height)}]
+set north_rows [expr {ceil(max(0.0, $north_need - $core_width * $north_strip) * $lane_share / $east_width / $row_height)}]
 set south_top [expr {$south_strip_top + $south_rows * $row_height}]
 set north_bottom [expr {$north_strip_bottom - $north_rows * $row_height}]
 if {$south_top > $north_bottom} {
@@ -160,7 +167,7 @@ if {$south_top > $north_bottom} {
   exit 1
 }
 
-# the east part of a band as boxes of lane_rows rows with one row between
+# a band as boxes of lane_rows rows with one row between
 proc lane_boxes {x0 y0 x1 y1 row_height lane_rows} {
   set boxes {}
   set step [expr {($lane_rows + 1) * $row_height}]
@@ -169,10 +176,16 @@ proc lane_boxes {x0 y0 x1 y1 row_height lane_rows} {
   }
   return $boxes
 }
-set south_boxes [concat [list [list $core_x0 $core_y0 $core_x1 $south_strip_top]] \
-  [lane_boxes $east_x0 [expr {$south_strip_top + $row_height}] $core_x1 $south_top $row_height $lane_rows]]
-set north_boxes [concat [list [list $core_x0 $north_strip_bottom $core_x1 $core_y1]] \
-  [lane_boxes $east_x0 $north_bottom $core_x1 [expr {$north_strip_bottom - $row_height}] $row_height $lane_rows]]
+set south_boxes [lane_boxes $core_x0 $core_y0 $core_x1 $south_band_top $row_height $lane_rows]
+set north_boxes [lane_boxes $core_x0 $north_band_bottom $core_x1 $core_y1 $row_height $lane_rows]
+if {$south_rows > 0} {
+  lappend south_boxes {*}[lane_boxes $east_x0 [expr {$south_strip_top + $row_height}] $core_x1 $south_top \
+    $row_height $lane_rows]
+}
+if {$north_rows > 0} {
+  lappend north_boxes {*}[lane_boxes $east_x0 $north_bottom $core_x1 [expr {$north_strip_bottom - $row_height}] \
+    $row_height $lane_rows]
+}
 foreach {band_name boxes patterns} [list south $south_boxes $south_units north $north_boxes $north_units] {
   set region [odb::dbRegion_create $block $band_name]
   $region setRegionType INCLUSIVE
@@ -194,7 +207,8 @@ foreach {band_name boxes patterns} [list south $south_boxes $south_units north $
   puts [format "band %-6s %d boxes, %6d cells" $band_name [llength $boxes] $members]
 }
 puts [format "unit area south %.0f north %.0f um2; strips %.1f and %.1f um, east column %.1f um wide, bands reach %.1f and %.1f um" \
-  $south_area $north_area $south_strip $north_strip $east_width $south_top $north_bottom]
+  $south_area $north_area $south_strip $north_strip $east_width [expr {max($south_band_top, $south_top)}] \
+  [expr {min($north_band_bottom, $north_bottom)}]]
 
 # pins by interface
 set die_centre [expr {$die_width / 2.0}]

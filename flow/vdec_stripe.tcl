@@ -15,10 +15,10 @@ set sram_halo 8.0
 set sram_channel 84.0
 set mouth_depth 60.0
 
-# the store stack, then the history stack above it, both flush west; in
-# each stack the srams pair up face to face across a pin channel (MX turns
-# the pins up, R0 leaves them down), and an odd one left over faces up
-# into a channel of its own
+# one stack flush west, the store srams below the history srams; in that
+# order they pair up face to face across a pin channel (MX turns the pins
+# up, R0 leaves them down), and an odd one left over faces up into a
+# channel of its own
 set sram_groups {u_coef* u_hist*}
 
 # rows above and below the stack, which also take the side pins
