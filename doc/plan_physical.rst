@@ -22,8 +22,8 @@ are only indicative. The figures come from these trial runs:
 =====  ==========================================================  ================
 Run    Content                                                     Commit
 =====  ==========================================================  ================
-F1     stand-in through floorplan, scan swap, grid, placement and  193008c
-       a trial global route
+F1     stand-in through floorplan, scan swap, grid, placement and  193008c (8d5a00e
+       a trial global route                                        places the same)
 F2     F1 through scan stitching and the clock tree                193008c, with the
                                                                    seven SRAM clock
                                                                    pins listed
@@ -475,6 +475,14 @@ The column is narrower than R7's full-width band, and the 10-cut stacks take 21%
 Metal2 and Metal4 tracks. Band utilizations of 52% and 75% gave 2,673 and 1,874 short
 edges, and 3.0 um straps with 7-cut stacks gave 1,025. This must be settled on the real
 netlist before the partition is routed.
+
+The frozen RTL's own netlist (four SRAMs) was placed with commit 8d5a00e as well. It gets
+R7's stack, but the width rule now allows any multiple of 37.8 um, so its outline is
+1,209.6 x 2,419.2 um at 51.9% of the rows instead of R7's 1,247.4 um at 49.0%. Its trial
+route has 10% of the die short of tracks (8,686 gcell edges), mostly on the vertical
+layers of the east column just above the south band, and its worst setup slack at
+placement is -1.687 ns. This flow therefore does not rebuild R7, and its figures for the
+four-SRAM netlist are no guide to routability.
 
 Not yet checked at this stage: routing, antennas, sign-off timing, the routed current
 density and every other sign-off figure.
