@@ -122,7 +122,7 @@ the RTL is frozen again, and then be written into the settings.
 
 A single stack is the only arrangement that keeps the SRAMs unturned at 1:2 and 52%. Two
 SRAMs side by side need a core of 1,585 um or more, whose 1:2 outline would leave the
-cells at about 30%.
+stand-in's cells at about 30%.
 
 SRAM stack
 ----------
@@ -191,12 +191,12 @@ north      ``u_lift_h``, ``u_pack``                      strip of 49.1 um, east 
                                                          to 2,544.0 um (128,057 um2)
 =========  ============================================  =====================================
 
-One row in every 17 is left out of each fence. The tree builder
-puts its buffers at the centre of their sinks, and the legalizer moves each buffer that
-lands inside a fence to the nearest row it may use. In R7 that was the first row outside
-the full-width bands, and 790 of the 1,710 tree buffers stood in the five rows above the
-south band, which concentrated the partition's current in one rail (see "Power grid").
-The free rows take these buffers beside their sinks.
+One row in every 17 is left out of each fence. The tree builder puts its buffers at the
+centre of their sinks, and the legalizer moves each buffer that lands inside a fence to
+the nearest row it may use. In R7 that was the first row outside the full-width bands:
+580 of the 1,710 tree buffers stood in the five rows above the south band and 284 in the
+two rows below the north band, which concentrated the partition's current in a few rails
+(see "Power grid"). The free rows take these buffers beside their sinks.
 
 =====================================  ==================  ==================
 Tree buffers (clock tree stage)        with lanes (F2)     without (F3)
@@ -257,8 +257,8 @@ this flow  4.0 um    37.8 um   10 cuts       0.144 mA (TopVia1 4 cuts, 0.988 mA)
 
 In R7 every VDD rail has a stack under every strap. The worst stacks (0.284 mA, 393% of
 the per-area limit) all stand on the rail at y = 423.36 um and its neighbours, whose cells
-draw only 0.03 mW. The current comes from the 790 tree buffers that the legalizer placed
-in the five rows just above the south band, up to 245 in one row, so those three rails
+draw only 0.03 mW. The current comes from the 580 tree buffers that the legalizer placed
+in the five rows just above the south band, up to 196 in one row, so those three rails
 carry 4.9 mA against a median of 0.064 mA a rail. The rows just below the north band
 carry the same load (1.9 mA on the rail at y = 2,298.24 um). The grid is therefore
 widened and doubled, and the fences get lanes so that the buffers spread out.
