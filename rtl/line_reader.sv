@@ -231,4 +231,37 @@ module line_reader (
     end
   end
 
+  // a parked line pair starts out within 512 cycles while the packer's queue has room for a block;
+  // a step of the level that keeps its E ring in u_hist4 holds every cycle of that SRAM for up to 380
+  logic [9:0] start_wait;
+  logic       waiting;
+  logic       crowded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      start_wait <= '0;
+      crowded <= 1'b0;
+    end else if (abort) begin
+      waiting <= 1'b0;
+    end else if (!running && parked[buffer]) begin
+      waiting <= 1'b1;
+      start_wait <= '0;
+      crowded <= 1'b0;
+    end else if (waiting) begin
+      if (quad_valid) begin
+        waiting <= 1'b0;
+      end
+      if (start_wait != 10'd1023) begin
+        start_wait <= start_wait + 10'd1;
+      end
+      if (pack_level > 5'd8) begin
+        crowded <= 1'b1;
+      end
+    end
+  end
+
+  line_start_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    waiting && quad_valid && !crowded |-> start_wait <= 10'd512);
+
 endmodule
