@@ -20,24 +20,32 @@ come from its run on the commit that added it.
 Units
 -----
 
-==================  ==========================  ==============================================
-Instance            Module                      Content
-==================  ==========================  ==============================================
-``u_store``         ``coef_store``              front end and band interface
-``u_coef0..3``      ``sram_sp_1024x64``         coefficient store, driven by ``u_store``
-``u_hist0..4``      ``sram_sp_1024x64``         history, see `History map`_
-``u_synth_ctrl``    ``synth_ctrl``              job order, band requests, pass engine control,
-                                                residual loader, history ports
-``u_dc``            ``dc_predict``              DC prediction, ``dc_in`` and ``dc_out`` edge values
-``u_lift_v``        ``lift_vertical``           vertical lifting of one column a cycle
-``u_lift_h``        ``lift_horizontal``         two horizontal lanes and the shift after each level
-``u_reader``        ``line_reader``             finished lines in pixel order from the parked buffers
-``u_pack``          ``pixel_pack``              offset, clip, three samples a word, word queue
-==================  ==========================  ==============================================
+=====================  ==========================  ==============================================
+Instance               Module                      Content
+=====================  ==========================  ==============================================
+``u_store``            ``coef_store``              front end and band interface
+``u_coef0..4``         ``sram_sp_1024x64``         coefficient store, driven by ``u_store``
+``u_hist0..4``         ``sram_sp_1024x64``         history, see `History map`_
+``u_hist_port0..4``    ``hist_port``               SRAM input registers, requester choice, capture
+                                                   flop
+``u_synth_ctrl``       ``synth_ctrl``              job order, band requests, pass engine control,
+                                                   residual loader
+``u_dc``               ``dc_predict``              DC prediction, ``dc_in`` and ``dc_out`` edge values
+``u_lift_v``           ``lift_vertical``           vertical lifting of one column a cycle, behind
+                                                   ``u_gate_v``
+``u_lift_h``           ``lift_horizontal``         two ``lift_lane`` (even and odd line) with the shift,
+                                                   behind ``u_gate_h``
+``u_reader``           ``line_reader``             finished lines in pixel order from the parked buffers
+``u_pack``             ``pixel_pack``              offset, clip, three samples a word, word queue
+=====================  ==========================  ==============================================
 
 ``lift_vertical`` and both lanes of ``lift_horizontal`` use the same five-stage lifting
-step (``lift_step``). Each history SRAM has a 64-bit capture flop for its read data,
-which every reader of that SRAM takes from.
+step (``lift_step``). Each ``hist_port`` registers the address, the write data and the
+enable of its SRAM and takes the read data straight into a 64-bit flop, from which every
+unit reads. The pass engine has the first claim on a port, ``dc_predict`` (only on
+``u_hist2``) the second, and ``line_reader`` takes a cycle that both leave free. Both
+clock gates take ``scan_en`` as test enable and are open while a picture is in synthesis,
+a DC row is predicted or a group is in flight.
 
 Window and stripe
 -----------------
@@ -119,8 +127,9 @@ overwritten in place. The LL word is read on even groups only. Read data reaches
 capture flop three cycles after its request, the column stage starts two cycles after the
 last read, and the horizontal lanes finish a word of each line in the fifth rotation
 after its group. A flush group after the last one lets the lanes finish the row. The
-next pass starts six rotations after the flush group, when every write of the pass has
-been issued, so the fixed phases of two passes never meet.
+next pass starts seven rotations after the flush group, one rotation after the last
+write of the pass, so the fixed phases of two passes never meet and the parameters of a
+pass hold until its last write.
 
 Lifting
 -------
@@ -252,8 +261,9 @@ Why five SRAMs
 The requirements plan one history SRAM a partition, and the first back end fitted LeGall
 5/3 at depth 1 only into it. Five are needed for the whole envelope at one sample a cycle:
 
-- The state of 9/7 at depth 3 is five rows a column for 1,904 columns (1,088, 544 and
-  272 over the three levels), 2,380 words, more than two SRAMs hold.
+- The state of 9/7 at depth 3 is five rows a column for 1,920 columns (1,088, 544 and
+  288 over the three levels, the last with the wide chroma window), 2,400 words, more
+  than two SRAMs hold.
 - The finest pass makes seven state accesses, two output writes and half an LL read in
   every four cycles, so its E ring, O ring and output need three different SRAMs.
 - The DC prediction must run beside the passes to keep one sample a cycle at depth 1
@@ -265,7 +275,7 @@ Without the DC SRAM, the state, LL rows and parked lines of 9/7 at depth 3 come 
 words against 3,072 in three SRAMs, so four cannot hold them under this schedule. Each
 macro is 784.48 x 336.46 um (0.264 mm2). The five take 1.320 mm2 a partition, 1.056 mm2
 more than the one of the first layouts, and 5.28 mm2 over the four partitions. With the
-four coefficient SRAMs of the store a partition holds nine macros, so the outline of
+five coefficient SRAMs of the store a partition holds ten macros, so the outline of
 *Sevillana-VDEC implementation plan*, section "Floorplan", grows with the next floorplan.
 
 Schedule model
@@ -297,23 +307,23 @@ count, six pairs, stripes 0 and 1 of 1920 x 1080           see below
 Pair                      Stripe  hist0    hist1    hist2    hist3    hist4    Cycles a     Samples
                                                                                line         a cycle
 ========================  ======  =======  =======  =======  =======  =======  ===========  ========
-LeGall 5/3, depth 1       0       268      268      542      480      480      784.6        1.305
-LeGall 5/3, depth 1       1       272      272      544      480      480      832.5        1.307
-LeGall 5/3, depth 2       0       268      678      526      750      614      727.5        1.408
-LeGall 5/3, depth 2       1       272      680      527      752      616      771.4        1.410
-LeGall 5/3, depth 3       0       886      678      519      887      822      717.0        1.428
-LeGall 5/3, depth 3       1       888      680      520      888      824      761.3        1.429
-9/7, depth 1              0       812      540      542      480      480      784.1        1.306
-9/7, depth 1              1       816      544      544      480      480      832.0        1.308
-9/7, depth 2              0       812      950      526      750      750      726.5        1.409
-9/7, depth 2              1       816      952      527      752      752      770.4        1.412
-9/7, depth 3              0       958      950      519      887      966      715.9        1.430
-9/7, depth 3              1       960      952      520      888      968      760.2        1.431
+LeGall 5/3, depth 1       0       268      268      542      480      480      786.6        1.302
+LeGall 5/3, depth 1       1       272      272      544      480      480      834.5        1.304
+LeGall 5/3, depth 2       0       268      678      526      750      614      730.5        1.402
+LeGall 5/3, depth 2       1       272      680      527      752      616      774.4        1.405
+LeGall 5/3, depth 3       0       886      678      519      887      822      720.5        1.421
+LeGall 5/3, depth 3       1       888      680      520      888      824      764.8        1.423
+9/7, depth 1              0       812      540      542      480      480      786.1        1.303
+9/7, depth 1              1       816      544      544      480      480      834.0        1.305
+9/7, depth 2              0       812      950      526      750      750      729.5        1.404
+9/7, depth 2              1       816      952      527      752      752      773.4        1.407
+9/7, depth 3              0       958      950      519      887      966      719.4        1.423
+9/7, depth 3              1       960      952      520      888      968      763.7        1.425
 ========================  ======  =======  =======  =======  =======  =======  ===========  ========
 
 The columns ``hist0`` to ``hist4`` are the peak words of each SRAM. The accesses a cycle
 of the busiest SRAM are 0.74 (``u_hist0``, 9/7 at depth 3), and of ``u_hist2`` 0.41 at
-depth 1. A line of an inner stripe takes 760 to 833 cycles, against 1,088 at one sample a
+depth 1. A line of an inner stripe takes 764 to 835 cycles, against 1,088 at one sample a
 cycle and the 1,525 of a 1080p60 line, because the pass engine lifts two samples a cycle
 (one column of two rows) and its rotation and the DC prediction keep it busy.
 
@@ -323,15 +333,82 @@ samples of a line are 1,088 for an inner stripe and 1,024 for stripe 0, and a li
 timed from the first sample of line 4 to that of the last line. The run over the twelve
 whole pictures takes about five minutes.
 
+Verification
+------------
+
+``tools/back_unit.sh`` runs ``tb/unit/synth_tb.sv`` in the simulator with a stand-in for the
+store (``tb/unit/synth_store.sv``), which serves each requested band row from a file, a
+beat a cycle when asked or with random gaps. ``tb/unit/synth_vectors.py`` draws the bands
+with ``model/synth_schedule.py`` (random values, 1% of them at the 16-bit limits, small DC
+residuals), synthesizes the whole picture with ``model/vc2.py`` and packs the stripe. The
+bench compares every ``pix_`` word and every ``dc_out_`` value, sends the west edge values on
+``dc_in_`` in the order Cb, Y, Cr, and lowers ``pix_ready`` and ``dc_out_ready`` at random. The
+stand-in checks that the rows of each component and level come in order, that a level's
+next row is not asked for while its row before is still waiting or being sent, and that
+``synth_pic_done`` comes when every requested row has been sent. An abort drops the rest
+of the first picture, and the second must follow whole.
+
+====================  =========================================  ======  =========================  ======  ===========
+Case                  Pictures                                   Stripe  Gaps, stalls               Result  Line cycles
+====================  =========================================  ======  =========================  ======  ===========
+legall_1_inner        1920 x 16 LeGall depth 1                   1       none                       pass    712.0
+legall_2_left         1920 x 32 LeGall depth 2                   0       20%, 20%, ``dc_out`` 20%   pass    718.0
+legall_3_right        1920 x 32 LeGall depth 3                   3       10%, 10%                   pass    706.3
+dd_1_inner_stalls     1920 x 24 9/7 depth 1                      2       30%, 40%, ``dc_out`` 30%   pass    831.3
+dd_2_right            1920 x 32 9/7 depth 2                      3       none                       pass    666.5
+dd_3_inner            1920 x 64 9/7 depth 3                      1       none                       pass    755.0
+dd_3_left_stalls      1920 x 32 9/7 depth 3                      0       30%, 40%, ``dc_out`` 30%   pass    679.6
+change                1920 x 32 9/7 d3, 1920 x 16 LeGall d1,     1       10%, 10%                   pass    845.5
+                      960 x 24 9/7 d2
+abort_dd_3            1920 x 48 9/7 d3, aborted at cycle         1       10%, 20%                   pass    922.8
+                      15,000, then 1920 x 16 LeGall d2
+narrow                576 x 16 9/7 d3, 672 x 16 LeGall d3        1       50%, 10%                   pass    363.0
+stripe_outside        384 x 16 9/7 d2 (no pixels), 672 x 16      1       10%, none                  pass    301.8
+                      9/7 d1
+smallest              96 x 16 9/7 depth 3                        0       none, 60%                  pass    169.3
+tall_1080             576 x 1080 9/7 depth 3                     1       10%, 10%                   pass    248.2
+====================  =========================================  ======  =========================  ======  ===========
+
+The line cycles are the mean between the first word of line 4 and that of the last line.
+The inner 1920-wide stripe of 9/7 at depth 3 with no gaps or stalls (``dd_3_inner``) takes
+755.0 cycles a line, 1.441 window samples a cycle, against the 763.7 that the model gives
+over a whole 1080-line picture. The tall case takes band rows past 255, whose requests
+carry only the low eight bits.
+
+The bench was seen to fail with one ``dc_out`` value off by one (``edge value 5: got febb,
+expected febc``) and with the 9/7 clamp of step 2 taking zero instead of ``E(n-2)`` (word
+320 differs). Leaving that clamp out altogether changed no word of ``dd_3_inner``, so that
+case alone does not show the clamp is needed; the reason was not traced. The unit runs do
+not cover the real store, scan or a netlist of the new back end.
+
 Latency bound
 -------------
 
-The lines reach ``pix_`` through the parked buffers, so the bound of 32 cycles is held
-from the reader's read. From the cycle in which ``line_reader`` issues the read of the
-last word that a ``pix_`` word depends on to the cycle in which that word is on
-``pix_data``, at most 30 cycles pass while ``pix_ready`` stays high. The boundary register
-at the top and the FIFO write take the other two. The assertion ``latency_bound`` in
-``pixel_pack`` checks it.
+The requirements bound the time from a coefficient's read to the FIFO write at 32
+cycles, so that the composer can drain the four stripes in lockstep. A line-based
+synthesis cannot hold that from the store's read: a line needs the band rows of Y, Cb
+and Cr, which the store sends as separate bursts, and the lines of a step leave only
+after its Cr pass. At depth 1 on an inner stripe the first luma coefficient of a step is
+read at least 544 + 272 pass columns, so 816 cycles, before the parked buffer of its
+lines is whole. This is a departure from the requirements, and the bound is held in two
+parts instead.
+
+From the cycle in which ``line_reader`` issues the read of the last parked word that a
+``pix_`` word depends on, to the cycle in which that word is on ``pix_data``, at most 30
+cycles pass while ``pix_ready`` stays high. The boundary register at the top and the FIFO
+write take the other two. The assertion ``latency_bound`` in ``pixel_pack`` checks it
+with the read cycle carried along with each quad.
+
+A parked line pair starts out, its first quad handed to ``pixel_pack``, within 512 cycles
+of its buffer filling while the queue of ``pixel_pack`` has room for a block (assertion
+``line_start_bound`` in ``line_reader``). Only the passes of level ``k = 2`` take every cycle
+of ``u_hist4``, for at most three passes of 9/7 at depth 3 (about 380 cycles). The unit runs
+saw 140 cycles at most. The buffer fills seven rotations after the last beat of the step's
+Cr row. So every partition sends a line pair within about 560 cycles of its last band
+beat, and the spread between the four partitions is that of their band rows plus this
+figure, against the 3.2 stripe lines (about 4,900 cycles at 1080p60) that each output FIFO
+holds. The top's composer and bench must check that spread, which the partition cannot
+see.
 
 Front-end contract
 ------------------

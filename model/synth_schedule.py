@@ -45,7 +45,7 @@ PASS_SLOTS = {
     "Ew": (3, 2),
     "even": (1, 5), "odd": (2, 5),
 }
-PASS_TAIL = 6
+PASS_TAIL = 7
 
 # DC rotation of eight cycles: phase of each chain's residual read, row-above read and write
 DC_SLOTS = {"A": (1, 2, 6), "B": (3, 5, 7)}
@@ -892,7 +892,7 @@ def prepare(width, height, wavelet, depth, stripe, generator=None):
         stream, predicted = reference(planes, geometry)
         picture["bands"] = planes
         picture["expected"] = stream if not geometry.empty else []
-        columns = edge_columns(geometry)
+        columns = edge_columns(geometry) if not geometry.empty else (-1, -1, -1)
         picture["edge_in"] = {(row, component): int(predicted[component][row, columns[component]])
                               for component in range(3) for row in range(predicted[component].shape[0])
                               if columns[component] >= 0}

@@ -15,6 +15,7 @@ module synth_tb;
   logic        dc_in_ready;
   logic        dc_out_valid;
   logic [15:0] dc_out_data;
+  logic        dc_out_ready = 1'b1;
 
   always #4.854 clk = ~clk;
 
@@ -44,7 +45,7 @@ module synth_tb;
     .dc_in_ready (dc_in_ready),
     .dc_out_valid (dc_out_valid),
     .dc_out_data (dc_out_data),
-    .dc_out_ready (1'b1),
+    .dc_out_ready (dc_out_ready),
     .pix_valid   (pix_valid),
     .pix_data    (pix_data),
     .pix_ready   (pix_ready),
@@ -69,6 +70,18 @@ module synth_tb;
   int lines;
   longint cycle;
   longint line_start [$];
+  int picture_window [$];
+  int dc_stall_percent;
+
+  function automatic int window_slices(int width);
+    int slices_x;
+    int first;
+    int last;
+    slices_x = width / 32;
+    first = (stripe == 0) ? 0 : 15 * stripe - 1;
+    last = (15 * stripe + 15 < slices_x - 1) ? 15 * stripe + 15 : slices_x - 1;
+    return last - first + 1;
+  endfunction
 
   initial begin
     string path;
@@ -79,11 +92,15 @@ module synth_tb;
     int depth;
     int in_total;
     int out_total;
+    int wavelet;
     if (!$value$plusargs("case=%s", path)) begin
       $fatal(1, "no +case=DIR");
     end
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 0;
+    end
+    if (!$value$plusargs("dcstall=%d", dc_stall_percent)) begin
+      dc_stall_percent = 0;
     end
     file = $fopen({path, "/case.txt"}, "r");
     if (file == 0) begin
@@ -97,8 +114,9 @@ module synth_tb;
       int count;
       int count_in;
       int count_out;
-      void'($fscanf(file, "%d %d %d %d %d %d", width, height, count, depth, count_in, count_out));
+      void'($fscanf(file, "%d %d %d %d %d %d %d", width, height, count, depth, wavelet, count_in, count_out));
       picture_words.push_back(count);
+      picture_window.push_back(64 * window_slices(width));
       edge_in_first.push_back(in_total);
       edge_out_first.push_back(out_total);
       in_total += count_in;
@@ -135,6 +153,8 @@ module synth_tb;
     dc_in_valid <= 1'b0;
     if (abort_cycle >= 0 && cycle == abort_cycle && edge_in_first.size() > 1) begin
       edge_sent = edge_in_first[1];
+    end else if (abort_cycle >= 0 && cycle > abort_cycle && cycle < abort_cycle + 8) begin
+      // like the west partition, which aborts at the same time and predicts its next row later
     end else if (rst_n && dc_in_ready && edge_sent < edge_in.size() && $urandom_range(99) >= stall_percent) begin
       dc_in_valid <= 1'b1;
       dc_in_data <= edge_in[edge_sent];
@@ -159,9 +179,10 @@ module synth_tb;
     end
   end
 
-  // output FIFO at the top: lowers pix_ready at random
+  // output FIFO at the top and the east neighbour: each lowers its ready at random
   always @(posedge clk) begin
     pix_ready <= rst_n && $urandom_range(99) >= stall_percent;
+    dc_out_ready <= $urandom_range(99) >= dc_stall_percent;
   end
 
   // an abort drops the rest of the first picture, and the second follows in full
@@ -218,10 +239,13 @@ module synth_tb;
       $error("saw %0d of %0d edge values", edge_seen, edge_out.size());
       failures++;
     end
-    if (line_start.size() > 4) begin
+    if (line_start.size() > 8) begin
       longint span;
-      span = line_start[line_start.size() - 1] - line_start[2];
-      $display("FIGURE line_cycles %0d", span / (line_start.size() - 3));
+      real cycles;
+      span = line_start[line_start.size() - 1] - line_start[4];
+      cycles = real'(span) / real'(line_start.size() - 5);
+      $display("FIGURE line_cycles %0.1f samples_a_cycle %0.3f", cycles,
+               real'(picture_window[picture_window.size() - 1]) / cycles);
     end
     $display("words %0d of %0d", received, expected.size());
     if (failures == 0) begin
