@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/back/unit
+out=${BACK_OUT:-build/be/unit}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
@@ -17,9 +17,14 @@ cat > "$out/files.f" <<EOF
 rtl/sram_sp_1024x64.sv
 rtl/clock_gate.sv
 rtl/reset_sync.sv
-tb/unit/coef_store.sv
+tb/unit/synth_store.sv
+rtl/lift_step.sv
+rtl/lift_lane.sv
 rtl/lift_vertical.sv
 rtl/lift_horizontal.sv
+rtl/dc_predict.sv
+rtl/line_reader.sv
+rtl/hist_port.sv
 rtl/synth_ctrl.sv
 rtl/pixel_pack.sv
 rtl/vdec_stripe.sv
@@ -32,16 +37,19 @@ EOF
 
 # name | generator arguments | plusargs
 cases="
-inner_1920|--stripe 1 --size 1920x16 --seed 3|
-inner_stalls|--stripe 2 --size 1920x32 --seed 4|+gap=30 +stall=40
-left_two_pictures|--stripe 0 --size 576x24 --size 1920x16 --seed 5|+gap=20 +stall=20
-right_1920|--stripe 3 --size 1920x32 --seed 7|+gap=10 +stall=10
-narrow_last_stripe|--stripe 1 --size 576x16 --size 672x16 --seed 9|+gap=50 +stall=10
-stripe_outside|--stripe 1 --size 384x16 --size 672x16 --seed 11|+gap=10
-smallest|--stripe 0 --size 96x16 --seed 13|+stall=60
-abort_early|--stripe 1 --size 1920x32 --size 1920x16 --seed 21|+abort=3000 +stall=20 +gap=10
-abort_late|--stripe 2 --size 1920x32 --size 960x16 --seed 23|+abort=20000 +gap=20
-tall_1080|--stripe 1 --size 576x1080 --seed 41|+gap=10 +stall=10
+legall_1_inner|--stripe 1 --picture 1920x16:legall:1 --seed 3|
+legall_2_left|--stripe 0 --picture 1920x32:legall:2 --seed 4|+gap=20 +stall=20 +dcstall=20
+legall_3_right|--stripe 3 --picture 1920x32:legall:3 --seed 5|+gap=10 +stall=10
+dd_1_inner_stalls|--stripe 2 --picture 1920x24:97:1 --seed 6|+gap=30 +stall=40 +dcstall=30
+dd_2_right|--stripe 3 --picture 1920x32:97:2 --seed 7|
+dd_3_inner|--stripe 1 --picture 1920x64:97:3 --seed 8|
+dd_3_left_stalls|--stripe 0 --picture 1920x32:97:3 --seed 9|+gap=30 +stall=40 +dcstall=30
+change|--stripe 1 --picture 1920x32:97:3 --picture 1920x16:legall:1 --picture 960x24:97:2 --seed 10|+gap=10 +stall=10
+abort_dd_3|--stripe 1 --picture 1920x48:97:3 --picture 1920x16:legall:2 --seed 11|+abort=15000 +gap=10 +stall=20
+narrow|--stripe 1 --picture 576x16:97:3 --picture 672x16:legall:3 --seed 12|+gap=50 +stall=10
+stripe_outside|--stripe 1 --picture 384x16:97:2 --picture 672x16:97:1 --seed 13|+gap=10
+smallest|--stripe 0 --picture 96x16:97:3 --seed 14|+stall=60
+tall_1080|--stripe 1 --picture 576x1080:97:3 --seed 15|+gap=10 +stall=10
 "
 
 passed=0
