@@ -607,6 +607,11 @@ stand-in cells, synthesized             741,464 um2 (35.6% before growth)
 stand-in cells, placed                  886,868 um2, 42.6% of the free core
 ======================================  =========================================
 
+The memory maps as proven need ten SRAMs, five for the store and five for the history. In
+one stack they set a 2,003.4 x 4,006.8 um outline at 14.5% with the stand-in's cells, so
+the seven-SRAM outline above is the largest that the single stack serves at 52% (*Sevillana-VDEC
+physical plan*, section "Ten SRAMs").
+
 The width is now a whole number of 37.8 um strap pitches, because the partition's and the
 top's TopMetal1 straps both have that pitch. At the top the row is four partitions and
 three channels of 37.8 um.

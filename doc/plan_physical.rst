@@ -11,9 +11,9 @@ sections "Floorplan", "Clock trees" and "Power grid".
 
 The partition is laid out for the larger memory plan of seven single-port SRAMs, four for
 the coefficient store (``u_coef0`` to ``u_coef3``) and three for the lifting history
-(``u_hist0`` to ``u_hist2``). The scripts find the SRAMs by name pattern, so the final
-counts of the memory map need no change to them. The RTL with these instances does not
-exist yet, so every partition figure below rests on a stand-in netlist: the synthesized
+(``u_hist0`` to ``u_hist2``). The scripts find the SRAMs by name pattern and run for any
+count, but the single stack that they build holds 1:2 at 52% only up to about seven SRAMs
+(see "Ten SRAMs"). The RTL with these instances does not exist yet, so every partition figure below rests on a stand-in netlist: the synthesized
 partition of the frozen RTL (the netlist of R7), with ``u_hist`` renamed ``u_hist0`` and
 ``u_coef3``, ``u_hist1`` and ``u_hist2`` added with their inputs tied. The stand-in has
 today's standard cells and none of the logic of the new back end, so its timing and power
@@ -32,6 +32,8 @@ F4     top floorplan, grid and placement on the partition          231793e
        abstract written from F1
 G1     R7's placement and sign-off powers under the new partition  193008c
        grid, solved with the flow's grid analysis
+F5     floorplan of a stand-in with ten SRAMs (``u_coef0`` to      8d5a00e
+       ``u_coef4``, ``u_hist0`` to ``u_hist4``)
 =====  ==========================================================  ================
 
 .. image:: images/vdec_stripe_placed.png
@@ -123,6 +125,22 @@ the RTL is frozen again, and then be written into the settings.
 A single stack is the only arrangement that keeps the SRAMs unturned at 1:2 and 52%. Two
 SRAMs side by side need a core of 1,585 um or more, whose 1:2 outline would leave the
 stand-in's cells at about 30%.
+
+Ten SRAMs
+---------
+
+The memory maps as proven need five store SRAMs and five history SRAMs a partition
+(*Sevillana-VDEC coefficient store* and *Sevillana-VDEC partition synthesis*). In one stack
+they are 10 x 336.46 + 5 x 84 + 4 x 16 = 3,848.6 um tall, and F5 gets a 2,003.4 x
+4,006.8 um outline in which today's cells fill 14.5% of the free core. At 1:2 and 52% the
+ten SRAMs (2.79 mm2 with halos) and about 1,000,000 um2 of synthesized cells need a core of
+about 1,580 x 3,160 um. Two unturned columns of SRAMs are 1,585 um wide, so they leave no
+room between them for the wires of their pin channels, and a column of logic between them
+would bring the cells below 30%. SRAMs turned by 90 degrees (336.46 um wide, pins on a long
+side) fit two face-to-face pairs in 1,562 um, and three such tiers in about 2,400 um of
+height. That arrangement changes the floorplan of the implementation plan and is not
+built. The sign-off current-density check does not read turned macros yet, and the pin
+rule of ``flow/check_targets.py`` reads only unturned and mirrored ones.
 
 SRAM stack
 ----------
