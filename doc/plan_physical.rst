@@ -137,7 +137,7 @@ ten SRAMs (2.79 mm2 with halos) and about 1,000,000 um2 of synthesized cells nee
 about 1,580 x 3,160 um. Two unturned columns of SRAMs are 1,585 um wide, so they leave no
 room between them for the wires of their pin channels, and a column of logic between them
 would bring the cells below 30%. SRAMs turned by 90 degrees (336.46 um wide, pins on a long
-side) fit two face-to-face pairs in 1,562 um, and three such tiers in about 2,400 um of
+side) fit two face-to-face pairs in about 1,530 um, and three such tiers in about 2,400 um of
 height. That arrangement changes the floorplan of the implementation plan and is not
 built. The sign-off current-density check does not read turned macros yet, and the pin
 rule of ``flow/check_targets.py`` reads only unturned and mirrored ones.
