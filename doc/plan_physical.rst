@@ -13,9 +13,9 @@ The partition is laid out for the larger memory plan of seven single-port SRAMs,
 the coefficient store (``u_coef0`` to ``u_coef3``) and three for the lifting history
 (``u_hist0`` to ``u_hist2``). The scripts find the SRAMs by name pattern and run for any
 count, but the single stack that they build holds 1:2 at 52% only up to about seven SRAMs
-(see "Ten SRAMs"). The RTL with these instances does not exist yet, so every partition figure below rests on a stand-in netlist: the synthesized
-partition of the frozen RTL (the netlist of R7), with ``u_hist`` renamed ``u_hist0`` and
-``u_coef3``, ``u_hist1`` and ``u_hist2`` added with their inputs tied. The stand-in has
+(see "Ten SRAMs"). The RTL with these instances does not exist yet, so every partition figure below rests on a stand-in netlist. The stand-in is
+the synthesized partition of the frozen RTL (the netlist of R7), with ``u_hist`` renamed
+``u_hist0`` and ``u_coef3``, ``u_hist1`` and ``u_hist2`` added with their inputs tied. The stand-in has
 today's standard cells and none of the logic of the new back end, so its timing and power
 are only indicative. The figures come from these trial runs:
 
@@ -284,7 +284,7 @@ widened and doubled, and the fences get lanes so that the buffers spread out.
 The grid was judged with the flow's own grid analysis, at the solver's resistances for the
 kit and its via rules. The solver splits each 4 um stack into two parallel nodes, so the
 current of a stack below is the sum of its nodes. The stand-in figures rest on estimated
-power: in F2 each cell takes the power that R7's sign-off gave the cell of the same name,
+power. In F2 each cell takes the power that R7's sign-off gave the cell of the same name,
 or the mean of R7's cells of its master, and the three tied SRAMs take R7's power of
 their kind.
 
@@ -483,8 +483,8 @@ read flop sits at its pin. The top's worst setup path is its reset into
 cross a partition row 378 um taller than before.
 
 The trial global route (``make congestion-vdec_stripe``, adjustments of 0.65 on Metal2,
-0.5 on Metal3 and 0.15 above) of F1 finds 2% of the die short of tracks: 3,525 tracks
-over 115% of the adjusted capacity and 1,165 gcell edges short of free tracks. R7's
+0.5 on Metal3 and 0.15 above) of F1 finds 2% of the die short of tracks, with 3,525
+tracks over 115% of the adjusted capacity and 1,165 gcell edges short of free tracks. R7's
 placement, routed the same way, has 3,012 gcells over the adjusted capacity and none short
 of free tracks, and R7 then routed without a fault. The stand-in's shortage lies mostly on
 the vertical layers of the east column at 500 to 800 um, where the south band ends beside
