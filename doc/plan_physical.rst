@@ -138,8 +138,13 @@ about 1,580 x 3,160 um. Two unturned columns of SRAMs are 1,585 um wide, so they
 room between them for the wires of their pin channels, and a column of logic between them
 would bring the cells below 30%. SRAMs turned by 90 degrees (336.46 um wide, pins on a long
 side) fit two face-to-face pairs in about 1,530 um, and three such tiers in about 2,400 um of
-height. That arrangement changes the floorplan of the implementation plan and is not
-built. The sign-off current-density check does not read turned macros yet, and the pin
+height. A trial of that arrangement with a scratch copy of the floorplan script (not in
+the repository) gave a 1,587.6 x 3,175.2 um outline with 42.7% of the rows filled after
+placement, and its SRAMs were joined to the TopMetal1 straps directly from their Metal4
+pins. Its trial route had 19% of the die short of tracks, because tiers across the whole
+width leave only the pin channels for vertical wires, so tiers need vertical corridors
+between the pairs, which widen the outline again. The arrangement changes the floorplan
+of the implementation plan and is not built. The sign-off current-density check does not read turned macros yet, and the pin
 rule of ``flow/check_targets.py`` reads only unturned and mirrored ones.
 
 SRAM stack
