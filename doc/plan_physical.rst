@@ -13,7 +13,8 @@ The partition is laid out for the larger memory plan of seven single-port SRAMs,
 the coefficient store (``u_coef0`` to ``u_coef3``) and three for the lifting history
 (``u_hist0`` to ``u_hist2``). The scripts find the SRAMs by name pattern and run for any
 count, but the single stack that they build holds 1:2 at 52% only up to about seven SRAMs
-(see "Ten SRAMs"). The RTL with these instances does not exist yet, so every partition figure below rests on a stand-in netlist. The stand-in is
+(see "Ten SRAMs"). No netlist with these instances had been synthesized when the runs
+below were made, so every partition figure below rests on a stand-in netlist. The stand-in is
 the synthesized partition of the frozen RTL (the netlist of R7), with ``u_hist`` renamed
 ``u_hist0`` and ``u_coef3``, ``u_hist1`` and ``u_hist2`` added with their inputs tied. The stand-in has
 today's standard cells and none of the logic of the new back end, so its timing and power
