@@ -78,7 +78,14 @@ module coef_store #(
     endcase
   endfunction
 
-  // load-side and synthesis-side configuration sets
+  // the set that arrives with a picture's first beat, and the load-side and synthesis-side sets
+  logic        held_valid;
+  logic [10:0] held_width;
+  logic [10:0] held_height;
+  logic        held_wavelet;
+  logic [1:0]  held_depth;
+  logic [69:0] held_qmatrix;
+
   logic        load_valid;
   logic        load_tag;
   logic [10:0] load_width;
@@ -129,6 +136,40 @@ module coef_store #(
   logic        input_header_done;
   logic [11:0] ring_head;
 
+  // cfg_ may change once a picture's first beat is in, so the set is held from that beat until it
+  // leaves the queue, and slc_ready stays low meanwhile so that no later picture's beat overtakes it
+  logic input_slc_ready;
+
+  assign slc_ready = input_slc_ready && !held_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else if (abort) begin
+      held_valid <= 1'b0;
+    end else if (slc_valid && slc_first && slc_pic) begin
+      held_valid <= 1'b1;
+    end else if (pic_start) begin
+      held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_width <= '0;
+      held_height <= '0;
+      held_wavelet <= 1'b0;
+      held_depth <= '0;
+      held_qmatrix <= '0;
+    end else if (slc_valid && slc_first && slc_pic) begin
+      held_width <= cfg_width;
+      held_height <= cfg_height;
+      held_wavelet <= cfg_wavelet;
+      held_depth <= cfg_depth;
+      held_qmatrix <= cfg_qmatrix;
+    end
+  end
+
   // slice input
   logic        input_grant;
   logic        write_valid;
@@ -142,10 +183,10 @@ module coef_store #(
     .rst_n         (rst_n),
     .abort         (abort),
     .cfg_stripe    (cfg_stripe),
-    .cfg_width     (cfg_width),
-    .cfg_depth     (cfg_depth),
+    .cfg_width     (held_width),
+    .cfg_depth     (held_depth),
     .slc_valid     (slc_valid),
-    .slc_ready     (slc_ready),
+    .slc_ready     (input_slc_ready),
     .slc_data      (slc_data),
     .slc_first     (slc_first),
     .slc_last      (slc_last),
@@ -1146,11 +1187,11 @@ module coef_store #(
         request_row <= band_req_row;
       end
       if (pic_start) begin
-        load_width <= cfg_width;
-        load_height <= cfg_height;
-        load_wavelet <= cfg_wavelet;
-        load_depth <= cfg_depth;
-        load_qmatrix <= cfg_qmatrix;
+        load_width <= held_width;
+        load_height <= held_height;
+        load_wavelet <= held_wavelet;
+        load_depth <= held_depth;
+        load_qmatrix <= held_qmatrix;
       end
       if (!synth_valid && !flushing && load_valid && !pic_start) begin
         synth_width <= load_width;

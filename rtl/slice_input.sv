@@ -131,15 +131,13 @@ module slice_input #(
   assign picture_end = 6'(cfg_width[10:5] - 6'd1);
 
   logic [5:0] window_end_now;
-  logic       wide_now;
   logic [5:0] store_first_now;
   logic [5:0] store_last_now;
   logic [4:0] slices_now;
 
   assign window_end_now = (window_end < picture_end) ? window_end : picture_end;
-  assign wide_now = cfg_depth == 2'd3;
-  assign store_first_now = (wide_now && first_column != 6'd0) ? first_column - 6'd1 : first_column;
-  assign store_last_now = (wide_now && window_end_now < picture_end) ? window_end_now + 6'd1 : window_end_now;
+  assign store_first_now = (cfg_depth == 2'd3 && first_column != 6'd0) ? first_column - 6'd1 : first_column;
+  assign store_last_now = (cfg_depth == 2'd3 && window_end_now < picture_end) ? window_end_now + 6'd1 : window_end_now;
   assign slices_now = 5'(store_last_now - store_first_now + 6'd1);
 
   // a slice outside the stored columns is taken and dropped
@@ -315,7 +313,8 @@ module slice_input #(
       row_push <= beat && in_first && keep && (in_x == first_kept || in_pic);
       pic_start <= beat && in_first && in_pic;
 
-      if (beat && in_last && row_last && keep) begin
+      // a slice of one beat ends the row in the same beat that names its column
+      if (beat && in_last && (in_first ? in_x == last_kept : row_last) && keep) begin
         row_pending <= 1'b1;
         row_end <= beat_head;
       end
