@@ -150,6 +150,9 @@ def main():
     pictures = [build_picture(rng, 1920, args.height, depth, wavelet, 320, args.stripe) for wavelet, depth in pairs]
     if not args.only:
         pictures.append(build_picture(rng, 576, 48, 3, 0, 260, args.stripe))
+        # two smallest pictures of one-beat slices, whose first beats follow each other closely
+        pictures.append(build_picture(rng, 96, 16, 2, 1, 4, args.stripe))
+        pictures.append(build_picture(rng, 96, 16, 1, 0, 4, args.stripe))
     # a partition whose window lies beyond the picture gets nothing of it
     pictures = [picture for picture in pictures if picture["first"] <= picture["last"]]
 
