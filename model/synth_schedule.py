@@ -79,7 +79,7 @@ class Geometry:
         self.first = max(0, 15 * self.stripe - 1)
         self.last = min(slices_x - 1, 15 * self.stripe + 15)
         self.slices = self.last - self.first + 1
-        wide = self.depth == 3
+        wide = self.depth == 3 and self.wavelet == vc2.DESLAURIERS_DUBUC_9_7
         self.chroma_first = max(0, 15 * self.stripe - 2) if wide else self.first
         self.chroma_last = min(slices_x - 1, 15 * self.stripe + 16) if wide else self.last
         self.chroma_slices = self.chroma_last - self.chroma_first + 1
@@ -100,7 +100,8 @@ class Geometry:
             self.edge_out = (luma, chroma, chroma)
 
     def wide_level(self, component, level):
-        return component != 0 and self.depth == 3 and level <= 1
+        return (component != 0 and self.depth == 3 and self.wavelet == vc2.DESLAURIERS_DUBUC_9_7
+                and level <= 1)
 
     def columns(self, component, level):
         """Output columns of a level (the LL band for level 0) in the window of the component."""
@@ -472,6 +473,8 @@ class Model:
                 return
             self.passes = [self.make_pass(level, component, step) for component in (0, 1, 2)]
         current = self.passes[0]
+        if current.group == 0 and self.cycle <= self.pass_busy_until:
+            return
         if current.group < current.groups:
             if current.beats and len(self.beats) < 2:
                 return

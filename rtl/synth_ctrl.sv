@@ -221,14 +221,14 @@ module synth_ctrl (
     slices_x = width[10:5];
     window_first = (stripe == 2'd0) ? 7'd0 : 7'(15 * stripe - 1);
     window_last = (7'(slices_x) - 7'd1 < 7'(15 * stripe + 15)) ? 7'(slices_x) - 7'd1 : 7'(15 * stripe + 15);
-    chroma_first = (stripe == 2'd0 || depth != 2'd3) ? window_first : window_first - 7'd1;
-    chroma_last = (depth == 2'd3 && 7'(slices_x) - 7'd1 > window_last) ? window_last + 7'd1 : window_last;
+    chroma_first = (stripe == 2'd0 || !wide) ? window_first : window_first - 7'd1;
+    chroma_last = (wide && 7'(slices_x) - 7'd1 > window_last) ? window_last + 7'd1 : window_last;
     east_first = 7'(15 * stripe + 14);
     stripe_left = {1'b0, width} - 12'(480 * stripe);
     stripe_pixels = (stripe_left > 12'd480) ? 12'd480 : stripe_left;
   end
 
-  assign wide = depth == 2'd3;
+  assign wide = depth == 2'd3 && nine;
   assign picture_edge = stripe == 2'd0;
 
   // band columns and LL words of a component and level
@@ -305,7 +305,7 @@ module synth_ctrl (
                                               input logic [4:0] luma_slices, input logic [4:0] wide_slices,
                                               input logic [1:0] depth_here);
     logic [4:0] window;
-    window = (component != 2'd0 && depth_here == 2'd3 && level <= 2'd1) ? wide_slices : luma_slices;
+    window = (component != 2'd0 && level <= 2'd1) ? wide_slices : luma_slices;
     if (level == 2'd0) begin
       return columns(window, depth_here, component == 2'd0);
     end

@@ -78,8 +78,8 @@ module coef_store #(
   int sending_row;
   bit sending;
 
-  // the window of a component and level, one slice wider on each side for chroma levels 0 and 1 at depth 3
-  function automatic int window_slices(int width, int depth, int comp, int level);
+  // the window of a component and level, one slice wider on each side for chroma levels 0 and 1 of 9/7 at depth 3
+  function automatic int window_slices(int width, int depth, int wavelet, int comp, int level);
     int slices_x;
     int first;
     int last;
@@ -87,7 +87,7 @@ module coef_store #(
     int stripe;
     stripe = int'(cfg_stripe);
     slices_x = width / 32;
-    margin = (comp != 0 && depth == 3 && level <= 1) ? 2 : 1;
+    margin = (comp != 0 && depth == 3 && wavelet == 0 && level <= 1) ? 2 : 1;
     first = (15 * stripe - margin < 0) ? 0 : 15 * stripe - margin;
     last = (15 * stripe + 14 + margin < slices_x - 1) ? 15 * stripe + 14 + margin : slices_x - 1;
     return last - first + 1;
@@ -206,7 +206,7 @@ module coef_store #(
           depth = depths[picture];
           shift = (level == 0) ? depth : depth - level + 1;
           base = (((picture * 3 + comp) * MAX_LEVELS + level) * MAX_ROWS + row) * MAX_COLUMNS;
-          burst_length = (window_slices(widths[picture], depth, comp, level) * ((comp == 0) ? 32 : 16)) >> shift;
+          burst_length = (window_slices(widths[picture], depth, wavelets[picture], comp, level) * ((comp == 0) ? 32 : 16)) >> shift;
           column = 0;
           sending_level = level;
           sending_row = row;
