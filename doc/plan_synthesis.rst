@@ -52,15 +52,17 @@ Window and stripe
 
 Stripe ``s`` synthesizes luma on the slice columns ``max(0, 15s - 1)`` to
 ``min(slices_x - 1, 15s + 15)``, ``n`` slices wide, and treats the window edges as picture
-edges. Chroma uses the same window, except at depth 3, where the LL band and level 1 of
-Cb and Cr span one more slice on each side that has one (``max(0, 15s - 2)`` to
-``min(slices_x - 1, 15s + 16)``). Deslauriers-Dubuc 9/7 at depth 3 reaches 22 chroma
+edges. Chroma uses the same window, except for Deslauriers-Dubuc 9/7 at depth 3, where
+the LL band and level 1 of Cb and Cr span one more slice on each side that has one
+(``max(0, 15s - 2)`` to ``min(slices_x - 1, 15s + 16)``). That pair reaches 22 chroma
 samples from a window edge and the overlap is 16, and the reach of levels 2 and 3 alone
-stays inside the overlap, so only these two chroma levels need the wider window. The
-level 1 output is cropped back to the ``n``-slice window before level 2 reads it.
+stays inside the overlap, so only these two chroma levels need the wider window. Every
+other pair decodes exactly without it, LeGall 5/3 at depth 3 included (*Sevillana-VDEC
+stream syntax and decoding*, section "Decoding by stripes"). The level 1 output is
+cropped back to the ``n``-slice window before level 2 reads it.
 
 =============  =============  ======================  ===============================
-Stripe         Luma window    Chroma window at        Pixels sent a line
+Stripe         Luma window    Chroma window, 9/7      Pixels sent a line
                               depth 3, levels 0, 1
 =============  =============  ======================  ===============================
 0              ``32n``        ``16n + 16``            ``min(480, width)``
@@ -123,13 +125,35 @@ Phase  Rotation of group ``g``           Later rotations
 
 E are the lifted even rows and O the raw odd rows of the level. 9/7 keeps three E rows
 and two O rows a column, in rings that the step number indexes, and LeGall one of each,
-overwritten in place. The LL word is read on even groups only. Read data reaches the
-capture flop three cycles after its request, the column stage starts two cycles after the
-last read, and the horizontal lanes finish a word of each line in the fifth rotation
-after its group. A flush group after the last one lets the lanes finish the row. The
+overwritten in place. The LL word is read on even groups only. A flush group after the
+last one lets the lanes finish the row. Counted from the first cycle ``t`` of the group's
+rotation:
+
+=========  ======================================================================
+Cycle      Event
+=========  ======================================================================
+t          E(n-1), O(n-1) and LL read requests; the requests are registered in the
+           ``hist_port`` and reach the SRAM in ``t + 1``
+t + 3      their words are in the capture flops, one cycle after the SRAM clocked
+           them out (E(n-2) and O(n-2) in ``t + 4``, E(n-3) in ``t + 5``)
+t + 5      the group's words go from the capture flops into the column registers
+t + 6      column 0 enters stage 1 of ``lift_step`` (columns 1 to 3 in the next cycles)
+t + 8      E(n) of column 0 leaves stage 2; O(n) was written in ``t + 6``
+t + 11     E(n) written, with the fourth column's value taken from stage 2 in that cycle
+t + 11     column 0 reaches the lanes; the lanes take a column pair every two cycles
+t + 21     even line word ``g - 1`` written (odd line word in ``t + 22``)
+=========  ======================================================================
+
+Every SRAM read in the back end returns in the capture flop three cycles after the
+request cycle, the same for the DC unit and the reader. E(n-3) is never used before the
+column registers take it, so its path is a flop to flop transfer. The
 next pass starts seven rotations after the flush group, one rotation after the last
 write of the pass, so the fixed phases of two passes never meet and the parameters of a
-pass hold until its last write.
+pass hold until its last write. A pass of ``G`` groups so takes ``G + 7`` rotations, and
+passes never overlap. For 9/7 at depth 3 on an inner stripe, eight lines take four
+finest steps of 293 rotations (136, 68 and 68 groups), two steps of level 2 of 157, one
+step of level 1 of 93 (34, 19 and 19 groups) and 144 cycles of residual loads, about
+812 cycles a line. The model counts the same jobs and measures the waits between them.
 
 Lifting
 -------
@@ -185,6 +209,10 @@ Phase  Access on ``u_hist2``
 
 A rotation is skipped as a whole when the edge value for the first word of a row has
 not arrived, or when it would produce a value for the east while ``dc_out_ready`` is low.
+Every component row of the DC and LL regions starts on a word of its own, so a chroma
+DC row of 34 or 38 values at 9/7 depth 3 ends in a part word, and chain B starts Cr on
+the next word. The row takes as many rotations as the longer chain, and the shorter one
+waits, idle, for the other.
 
 The first column of stripes 1 to 3 predicts from the value of the column left of the
 window (the wide chroma window at depth 3), which the west partition sends on
@@ -196,7 +224,7 @@ sender's own window, that column is:
 =============  ======================  =============================================
 Stripe         Luma                    Chroma
 =============  ======================  =============================================
-0              ``14 (32 >> d) - 1``    ``14 (16 >> d) - 1``, and 25 at depth 3
+0              ``14 (32 >> d) - 1``    ``14 (16 >> d) - 1``, and 25 at 9/7 depth 3
 1, 2           ``15 (32 >> d) - 1``    ``15 (16 >> d) - 1``
 =============  ======================  =============================================
 
@@ -307,23 +335,23 @@ count, six pairs, stripes 0 and 1 of 1920 x 1080           see below
 Pair                      Stripe  hist0    hist1    hist2    hist3    hist4    Cycles a     Samples
                                                                                line         a cycle
 ========================  ======  =======  =======  =======  =======  =======  ===========  ========
-LeGall 5/3, depth 1       0       268      268      542      480      480      786.6        1.302
-LeGall 5/3, depth 1       1       272      272      544      480      480      834.5        1.304
-LeGall 5/3, depth 2       0       268      678      526      750      614      730.5        1.402
-LeGall 5/3, depth 2       1       272      680      527      752      616      774.4        1.405
-LeGall 5/3, depth 3       0       886      678      519      887      822      720.5        1.421
-LeGall 5/3, depth 3       1       888      680      520      888      824      764.8        1.423
-9/7, depth 1              0       812      540      542      480      480      786.1        1.303
-9/7, depth 1              1       816      544      544      480      480      834.0        1.305
-9/7, depth 2              0       812      950      526      750      750      729.5        1.404
-9/7, depth 2              1       816      952      527      752      752      773.4        1.407
-9/7, depth 3              0       958      950      519      887      966      719.4        1.423
-9/7, depth 3              1       960      952      520      888      968      763.7        1.425
+LeGall 5/3, depth 1       0       268      268      542      480      480      810.6        1.263
+LeGall 5/3, depth 1       1       272      272      544      480      480      858.5        1.267
+LeGall 5/3, depth 2       0       268      678      526      750      614      766.5        1.336
+LeGall 5/3, depth 2       1       272      680      527      752      616      810.4        1.343
+LeGall 5/3, depth 3       0       885      678      518      887      821      760.4        1.347
+LeGall 5/3, depth 3       1       886      680      519      888      822      803.8        1.354
+9/7, depth 1              0       812      540      542      480      480      810.1        1.264
+9/7, depth 1              1       816      544      544      480      480      858.0        1.268
+9/7, depth 2              0       812      950      526      750      750      765.4        1.338
+9/7, depth 2              1       816      952      527      752      752      809.3        1.344
+9/7, depth 3              0       958      950      519      887      966      761.2        1.345
+9/7, depth 3              1       960      952      520      888      968      805.5        1.351
 ========================  ======  =======  =======  =======  =======  =======  ===========  ========
 
 The columns ``hist0`` to ``hist4`` are the peak words of each SRAM. The accesses a cycle
-of the busiest SRAM are 0.74 (``u_hist0``, 9/7 at depth 3), and of ``u_hist2`` 0.41 at
-depth 1. A line of an inner stripe takes 764 to 835 cycles, against 1,088 at one sample a
+of the busiest SRAM are 0.70 (``u_hist0``, 9/7 at depth 3), and of ``u_hist2`` 0.39 at
+depth 1. A line of an inner stripe takes 804 to 859 cycles, against 1,088 at one sample a
 cycle and the 1,525 of a 1080p60 line, because the pass engine lifts two samples a cycle
 (one column of two rows) and its rotation and the DC prediction keep it busy.
 
@@ -371,8 +399,9 @@ tall_1080             576 x 1080 9/7 depth 3                     1       10%, 10
 
 The line cycles are the mean between the first word of line 4 and that of the last line.
 The inner 1920-wide stripe of 9/7 at depth 3 with no gaps or stalls (``dd_3_inner``) takes
-755.0 cycles a line, 1.441 window samples a cycle, against the 763.7 that the model gives
-over a whole 1080-line picture. The tall case takes band rows past 255, whose requests
+755.0 cycles a line, 1.441 window samples a cycle, against the 805.5 that the model gives
+over a whole 1080-line picture, whose coarse levels run throughout while the 64-line
+case ends with finest steps alone. The tall case takes band rows past 255, whose requests
 carry only the low eight bits.
 
 The bench was seen to fail with one ``dc_out`` value off by one (``edge value 5: got febb,
@@ -410,22 +439,78 @@ figure, against the 3.2 stripe lines (about 4,900 cycles at 1080p60) that each o
 holds. The top's composer and bench must check that spread, which the partition cannot
 see.
 
+Synthesis
+---------
+
+``tools/back_gate.sh`` synthesizes ``vdec_stripe`` with the store as a black box against
+``constraints/vdec_stripe_func.sdc`` at the slow corner and 9.708 ns, on four threads, and
+runs three unit cases on the netlist in the simulator with the kit's cell and SRAM models.
+The run on the commit that brought this table took 45 seconds. Synthesis estimates that
+the clock is met with 0.10 ns to spare, and all three netlist cases pass (``dd_3_inner`` on
+1920 x 16, a LeGall depth 1 stripe with 30% gaps and 40% stalls, and an abort followed by a
+change of wavelet and depth).
+
+=========================================  =======  =========  ==========
+Unit                                       Cells    Registers  Area (um2)
+=========================================  =======  =========  ==========
+``dc_predict``                             6,718    1,292      112,326
+``lift_vertical`` with its ``lift_step``   5,276    1,469      105,446
+``synth_ctrl``                             4,874    807        76,074
+``lift_horizontal``, two lanes             4,396    1,388      96,345
+``pixel_pack``                             3,213    590        52,535
+``hist_port``, five                        2,781    700        53,148
+``line_reader``                            1,799    500        35,566
+top, reset, clock gates, SRAM ties         2,468    260        32,090
+total                                      31,525   7,006      563,535
+=========================================  =======  =========  ==========
+
+The back end of the first layouts came to 18,415 cells, so the whole envelope costs about
+13,000 more. The largest items are the edge queue and the constant multiply of
+``dc_predict``, the column registers of ``lift_vertical`` (seven words and the beats of a
+group, twice) and the 140 registers of each ``hist_port``. The latest path runs from the
+phase counter through the operand choice, the three-input sum and the multiply of the DC
+prediction into its register, 9.094 ns against 9.190 ns. It is the one to watch after
+placement: its operands can be chosen a cycle earlier, since only the left value comes
+from the loop. No layout of the new back end has been made.
+
+Abort
+-----
+
+``slc_abort`` reaches the back end as ``abort`` one cycle after the port, and from that
+cycle no ``pix_`` word and no ``dc_out_`` value leaves. In the next cycle the back end is
+idle, with these cleared: the job walkers, the request in flight and the outstanding
+bursts, the beat queue, the group records of the pass engine and every write they would
+issue, the valid bits of the three ``lift_step`` pipelines and of the lanes, the residual
+loader, the DC row in hand with its pending writes and its edge queue (values arriving in
+the two cycles after the abort are dropped), both parked buffer flags, the reader with its
+reads in flight and the quads it holds, and the word queue of ``pixel_pack``. The history
+contents are left as they are, because every word is written before it is read in a new
+picture. The unit case ``abort_dd_3`` aborts a 9/7 depth 3 picture in its middle and
+checks that no word of it follows and that the next picture is whole. The cycle model
+does not model an abort.
+
 Front-end contract
 ------------------
 
 The back end relies on these points of the store's band interface:
 
 - a band row arrives as one burst of exactly the window's band width, ending with ``band_last``,
-- at depth 3, Cb and Cr rows of levels 0 and 1 span the wide chroma window of
-  `Window and stripe`_, one slice more on each side that has one. The dealer already sends
-  that slice (*Sevillana-VDEC implementation plan*, section "Units and pipeline"), and the
-  store decodes only these two levels of it. This is a change of the band interface.
+- for 9/7 at depth 3, Cb and Cr rows of levels 0 and 1 span the wide chroma window of
+  `Window and stripe`_, one slice more on each side that has one. This is a change of the
+  band interface. It needs the dealer to send each inner partition the slice beyond its
+  overlap on each side, and the store to keep that slice's chroma part and decode only
+  these two levels of it.
 - level-0 rows carry the LL residual, before the DC prediction,
 - requests are issued in the job order above, up to three bursts ahead, and a request of
   a level waits while a request of the same level for another row is still being
   received, so a request for row ``r + 1`` of a part frees row ``r`` only after it was sent,
-- ``synth_pic_valid`` falls within the cycles between ``synth_pic_done`` and the end of the
-  picture's last job, and rises again for the next picture,
+- the store holds ``synth_width``, ``synth_height``, ``synth_wavelet`` and ``synth_depth`` from
+  the rise of ``synth_pic_valid`` until ``synth_pic_done``. The back end copies them in the
+  first cycle in which it is idle with ``synth_pic_valid`` high, which is after the
+  previous picture's last job, and ignores ``synth_pic_valid`` until it has seen it fall
+  after its own ``synth_pic_done``,
+- ``synth_pic_done`` is pulsed once the last beat of the picture's last band row is in,
+  and ``synth_pic_valid`` falls after it and rises again for the next picture,
 - ``band_req_row`` is eight bits wide, so rows 256 and above go out as their low eight bits
   and the store counts rows per level itself.
 
