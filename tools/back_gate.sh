@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/back/gate
+out=${BACK_OUT:-build/be/gate}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 mkdir -p "$out/reports"
 
@@ -24,7 +24,7 @@ if ! env DESIGN=vdec_stripe RESULTS_DIR=$out REPORTS_DIR=$out/reports THREADS=4 
     MACRO_LIBS_SLOW=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
     DONT_USE="sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*" \
     PARAMETERS="" BLACKBOXES="coef_store" \
-    RTL_FILES="rtl/sram_sp_1024x64.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef_store.sv rtl/lift_vertical.sv rtl/lift_horizontal.sv rtl/synth_ctrl.sv rtl/pixel_pack.sv rtl/vdec_stripe.sv" \
+    RTL_FILES="rtl/sram_sp_1024x64.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef_store.sv rtl/lift_step.sv rtl/lift_lane.sv rtl/lift_vertical.sv rtl/lift_horizontal.sv rtl/dc_predict.sv rtl/line_reader.sv rtl/hist_port.sv rtl/synth_ctrl.sv rtl/pixel_pack.sv rtl/vdec_stripe.sv" \
     timeout 1200 gatesyn tools/synth.tcl > $out/synth.log 2>&1; then
   echo "synthesis failed (see $out/synth.log)"
   echo "0 passed, 1 failed"
@@ -36,7 +36,7 @@ python3 flow/unit_cells.py $out/1_synth.v --top vdec_stripe \
 
 cat > "$out/files.f" <<EOF
 $out/1_synth.v
-tb/unit/coef_store.sv
+tb/unit/synth_store.sv
 tb/unit/synth_tb.sv
 -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
 -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -46,11 +46,9 @@ EOF
 
 # name | generator arguments | plusargs
 cases="
-inner_stalls|--stripe 2 --size 1920x32 --seed 4|+gap=30 +stall=40
-left_two_pictures|--stripe 0 --size 576x24 --size 1920x16 --seed 5|+gap=20 +stall=20
-stripe_outside|--stripe 1 --size 384x16 --size 672x16 --seed 11|+gap=10
-right_1920|--stripe 3 --size 1920x32 --seed 7|+gap=10 +stall=10
-abort_early|--stripe 1 --size 1920x32 --size 1920x16 --seed 21|+abort=3000 +stall=20 +gap=10
+dd_3_inner|--stripe 1 --picture 1920x16:97:3 --seed 8|
+legall_1_stalls|--stripe 2 --picture 1920x16:legall:1 --seed 6|+gap=30 +stall=40 +dcstall=30
+abort_change|--stripe 1 --picture 1920x32:97:2 --picture 960x16:legall:3 --seed 11|+abort=8000 +gap=10 +stall=20
 "
 
 passed=0
