@@ -398,6 +398,9 @@ tall_1080             576 x 1080 9/7 depth 3                     1       10%, 10
 ====================  =========================================  ======  =========================  ======  ===========
 
 The line cycles are the mean between the first word of line 4 and that of the last line.
+The same thirteen cases also pass in Verilator with assertions on, built once in 15
+seconds and each run in 0.2 to 1.3 seconds (``tall_1080`` the longest); the script runs
+them in Poppy.
 The inner 1920-wide stripe of 9/7 at depth 3 with no gaps or stalls (``dd_3_inner``) takes
 755.0 cycles a line, 1.441 window samples a cycle, against the 805.5 that the model gives
 over a whole 1080-line picture, whose coarse levels run throughout while the 64-line
