@@ -184,6 +184,7 @@ module coef_store #(
     .abort         (abort),
     .cfg_stripe    (cfg_stripe),
     .cfg_width     (held_width),
+    .cfg_wavelet   (held_wavelet),
     .cfg_depth     (held_depth),
     .slc_valid     (slc_valid),
     .slc_ready     (input_slc_ready),
@@ -214,7 +215,7 @@ module coef_store #(
     .ring_head     (ring_head)
   );
 
-  // synthesis-side geometry, with the chroma of levels 0 and 1 one slice wider on each inner side at depth 3
+  // synthesis-side geometry, with the chroma of levels 0 and 1 one slice wider on each inner side at 9/7 depth 3
   logic [5:0] window_first;
   logic [5:0] window_last;
   logic [4:0] window_slices;
@@ -248,7 +249,8 @@ module coef_store #(
       level_scale[level] = (level == 0) ? synth_depth : 2'(synth_depth - 2'(level) + 2'd1);
       level_rows[level] = 10'(synth_height >> level_scale[level]);
       part_row_words[level][0] = 7'(({2'd0, window_slices} << 2) >> (level_scale[level] - 2'd1));
-      part_row_words[level][1] = (synth_depth == 2'd3 && level <= 1) ? 7'(wide_slices) : part_row_words[level][0];
+      part_row_words[level][1] = (synth_depth == 2'd3 && !synth_wavelet && level <= 1) ? 7'(wide_slices)
+                                                                                       : part_row_words[level][0];
       level_qmatrix[level] = (level == 0) ? {14'd0, synth_qmatrix[6:0]} : synth_qmatrix[7 * (3 * (level - 1) + 1) +: 21];
     end
   end

@@ -6,6 +6,7 @@ module slice_input #(
   input  logic        abort,
   input  logic [1:0]  cfg_stripe,
   input  logic [10:0] cfg_width,
+  input  logic        cfg_wavelet,
   input  logic [1:0]  cfg_depth,
   input  logic        slc_valid,
   output logic        slc_ready,
@@ -114,7 +115,7 @@ module slice_input #(
     return sum[11:0];
   endfunction
 
-  // window of the stripe being loaded, one slice wider on each inner side at depth 3
+  // window of the stripe being loaded, one slice wider on each inner side at 9/7 depth 3
   logic [5:0] first_column;
   logic [5:0] window_last;
   logic [5:0] store_first;
@@ -131,13 +132,15 @@ module slice_input #(
   assign picture_end = 6'(cfg_width[10:5] - 6'd1);
 
   logic [5:0] window_end_now;
+  logic       wide_now;
   logic [5:0] store_first_now;
   logic [5:0] store_last_now;
   logic [4:0] slices_now;
 
   assign window_end_now = (window_end < picture_end) ? window_end : picture_end;
-  assign store_first_now = (cfg_depth == 2'd3 && first_column != 6'd0) ? first_column - 6'd1 : first_column;
-  assign store_last_now = (cfg_depth == 2'd3 && window_end_now < picture_end) ? window_end_now + 6'd1 : window_end_now;
+  assign wide_now = cfg_depth == 2'd3 && !cfg_wavelet;
+  assign store_first_now = (wide_now && first_column != 6'd0) ? first_column - 6'd1 : first_column;
+  assign store_last_now = (wide_now && window_end_now < picture_end) ? window_end_now + 6'd1 : window_end_now;
   assign slices_now = 5'(store_last_now - store_first_now + 6'd1);
 
   // a slice outside the stored columns is taken and dropped
@@ -313,17 +316,14 @@ module slice_input #(
       row_push <= beat && in_first && keep && (in_x == first_kept || in_pic);
       pic_start <= beat && in_first && in_pic;
 
-      // a slice of one beat ends the row in the same beat that names its column
-      if (beat && in_last && (in_first ? in_x == last_kept : row_last) && keep) begin
-        row_pending <= 1'b1;
+      // a row is complete when the header of its last slice is written, and a slice of one beat
+      // names its column in the same beat that ends it
+      if (beat && in_last && keep) begin
+        row_pending <= in_first ? in_x == last_kept : row_last;
         row_end <= beat_head;
       end
 
-      row_complete <= 1'b0;
-      if (row_pending && !held && !header_pending && !(beat && in_last)) begin
-        row_pending <= 1'b0;
-        row_complete <= 1'b1;
-      end
+      row_complete <= header_done && row_pending;
     end
   end
 

@@ -62,10 +62,11 @@ def build_picture(rng, width, height, depth, wavelet, nbytes, stripe):
 
     first = 0 if stripe == 0 else 15 * stripe - 1
     last = min(slices_x - 1, 15 * stripe + 15)
-    # the dealer also sends the slice beyond each inner edge, which the store keeps at depth 3 only
+    # the dealer also sends the slice beyond each inner edge, which the store keeps at 9/7 depth 3 only
     sent_first = max(first - 1, 0)
     sent_last = min(last + 1, slices_x - 1)
-    wide_first, wide_last = (sent_first, sent_last) if depth == 3 else (first, last)
+    wide = depth == 3 and wavelet == vc2.DESLAURIERS_DUBUC_9_7
+    wide_first, wide_last = (sent_first, sent_last) if wide else (first, last)
     return dict(width=width, height=height, depth=depth, wavelet=wavelet, matrix=matrix,
                 slices_y=slices_y, first=first, last=last, sent_first=sent_first, sent_last=sent_last,
                 wide_first=wide_first, wide_last=wide_last, sideband=sideband, coefficients=coefficients)
