@@ -253,46 +253,99 @@ module dc_predict (
     end
   end
 
-  logic        stage_valid;
-  logic        stage_chain;
-  logic [1:0]  stage_lane;
-  logic [1:0]  stage_component;
-  logic        stage_first;
-  logic [8:0]  stage_column;
+  // stage 1's operands are chosen a cycle ahead, so that only the left value comes from the loop
+  logic [2:0]  phase_next;
+  logic        opening;
+  logic        choose_valid;
+  logic        choose_chain;
+  logic [1:0]  choose_lane;
+  logic [1:0]  choose_component;
+  logic [8:0]  choose_column;
+  logic        choose_first;
+  logic [63:0] choose_above;
+  logic [63:0] choose_residual;
+  logic [15:0] north;
+  logic [15:0] corner;
+
+  assign phase_next = phase + 3'd1;
+  assign opening = phase == 3'd0;
 
   always_comb begin
-    stage_valid = 1'b0;
-    stage_chain = 1'b0;
-    stage_lane = 2'd0;
-    if (phase[0] && active) begin
-      stage_valid = luma_run;
-      stage_chain = 1'b0;
-      stage_lane = phase[2:1];
-    end else if (!phase[0] && phase != 3'd0 && active) begin
-      stage_valid = chroma_run;
-      stage_chain = 1'b1;
-      stage_lane = phase[2:1] - 2'd1;
-    end else if (phase == 3'd0 && active) begin
-      stage_valid = chroma_run;
-      stage_chain = 1'b1;
-      stage_lane = 2'd3;
+    choose_valid = 1'b0;
+    choose_chain = 1'b0;
+    choose_lane = 2'd0;
+    if (opening) begin
+      choose_valid = start_rotation && luma_valid;
+    end else if (phase_next[0]) begin
+      choose_valid = active && luma_run;
+      choose_lane = phase_next[2:1];
+    end else if (phase_next != 3'd0) begin
+      choose_valid = active && chroma_run;
+      choose_chain = 1'b1;
+      choose_lane = phase_next[2:1] - 2'd1;
+    end else begin
+      choose_valid = active && chroma_run;
+      choose_chain = 1'b1;
+      choose_lane = 2'd3;
     end
-    stage_component = stage_chain ? in_blue_component : 2'd0;
-    stage_column = stage_chain ? {chroma_word_held, stage_lane} : {luma_word_held, stage_lane};
-    stage_first = stage_column == 9'd0;
+    choose_component = choose_chain ? in_blue_component : 2'd0;
+    if (opening) begin
+      choose_above = luma_above_next;
+      choose_residual = luma_residual_next;
+      choose_column = {compute_word[6:0], 2'd0};
+    end else if (choose_chain) begin
+      choose_above = chroma_above;
+      choose_residual = chroma_residual;
+      choose_column = {chroma_word_held, choose_lane};
+    end else begin
+      choose_above = luma_above;
+      choose_residual = luma_residual;
+      choose_column = {luma_word_held, choose_lane};
+    end
+    choose_first = choose_column == 9'd0;
   end
 
   logic [15:0] left [2];
   logic [15:0] above_left [2];
-  logic [15:0] north;
-  logic [15:0] residual;
-  logic [15:0] west;
-  logic [15:0] corner;
 
-  assign north = stage_chain ? chroma_above[16*stage_lane +: 16] : luma_above[16*stage_lane +: 16];
-  assign residual = stage_chain ? chroma_residual[16*stage_lane +: 16] : luma_residual[16*stage_lane +: 16];
+  assign north = choose_above[16*choose_lane +: 16];
+  assign corner = choose_first ? edge_above[choose_component] : above_left[choose_chain];
+
+  logic        stage_valid;
+  logic        stage_chain;
+  logic [1:0]  stage_lane;
+  logic [1:0]  stage_component;
+  logic [8:0]  stage_column;
+  logic        stage_first;
+  logic [15:0] stage_north;
+  logic [15:0] stage_residual;
+  logic [17:0] stage_partial;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= choose_valid && !abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_chain <= choose_chain;
+    stage_lane <= choose_lane;
+    stage_component <= choose_component;
+    stage_column <= choose_column;
+    stage_first <= choose_first;
+    stage_north <= north;
+    stage_residual <= choose_residual[16*choose_lane +: 16];
+    stage_partial <= 18'(signed'(corner)) + 18'(signed'(north)) + 18'sd1;
+    if (choose_valid) begin
+      above_left[choose_chain] <= north;
+    end
+  end
+
+  logic [15:0] west;
+
   assign west = stage_first ? edge_left[stage_component] : left[stage_chain];
-  assign corner = stage_first ? edge_above[stage_component] : above_left[stage_chain];
 
   logic        predicted_valid;
   logic        predicted_chain;
@@ -315,16 +368,13 @@ module dc_predict (
     predicted_lane <= stage_lane;
     predicted_component <= stage_component;
     predicted_column <= stage_column;
-    predicted_residual <= residual;
+    predicted_residual <= stage_residual;
     if (stage_first && picture_edge) begin
-      prediction <= top_row ? 16'sd0 : north;
+      prediction <= top_row ? 16'sd0 : stage_north;
     end else if (top_row) begin
       prediction <= west;
     end else begin
-      prediction <= third(18'(signed'(west)) + 18'(signed'(corner)) + 18'(signed'(north)) + 18'sd1);
-    end
-    if (stage_valid) begin
-      above_left[stage_chain] <= north;
+      prediction <= third(18'(signed'(west)) + stage_partial);
     end
     if (stage_valid && stage_first && !picture_edge) begin
       edge_above[stage_component] <= edge_left[stage_component];
