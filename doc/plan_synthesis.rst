@@ -192,7 +192,9 @@ third is formed as ``((n + 196608) * 174763 >> 19) - 65536``, exact for every su
 16-bit values. The predicted row goes to the other one of two row buffers, so the level
 1 passes can read the row before it meanwhile.
 
-The unit works in rotations of eight cycles. In rotation ``r`` each chain reads its
+The neighbours other than the left one are chosen and the row-above pair summed with the
+rounding one a cycle before stage 1, so that the loop holds only that sum, the multiply
+and the residual's add. The unit works in rotations of eight cycles. In rotation ``r`` each chain reads its
 residual and row-above words ``r``, predicts word ``r - 1`` and writes word ``r - 2``:
 
 =====  ===============================
@@ -448,33 +450,34 @@ Synthesis
 ``tools/back_gate.sh`` synthesizes ``vdec_stripe`` with the store as a black box against
 ``constraints/vdec_stripe_func.sdc`` at the slow corner and 9.708 ns, on four threads, and
 runs three unit cases on the netlist in the simulator with the kit's cell and SRAM models.
-The run on the commit that brought this table took 45 seconds. Synthesis estimates that
-the clock is met with 0.10 ns to spare, and all three netlist cases pass (``dd_3_inner`` on
-1920 x 16, a LeGall depth 1 stripe with 30% gaps and 40% stalls, and an abort followed by a
-change of wavelet and depth).
+The run on the commit that brought this table took under a minute. Synthesis estimates
+that the clock is met with 0.33 ns to spare, and all three netlist cases pass
+(``dd_3_inner`` on 1920 x 16, a LeGall depth 1 stripe with 30% gaps and 40% stalls, and an
+abort followed by a change of wavelet and depth).
 
 =========================================  =======  =========  ==========
 Unit                                       Cells    Registers  Area (um2)
 =========================================  =======  =========  ==========
-``dc_predict``                             6,718    1,292      112,326
-``lift_vertical`` with its ``lift_step``   5,276    1,469      105,446
-``synth_ctrl``                             4,874    807        76,074
-``lift_horizontal``, two lanes             4,396    1,388      96,345
-``pixel_pack``                             3,213    590        52,535
-``hist_port``, five                        2,781    700        53,148
-``line_reader``                            1,799    500        35,566
-top, reset, clock gates, SRAM ties         2,468    260        32,090
-total                                      31,525   7,006      563,535
+``dc_predict``                             6,425    1,326      110,478
+``lift_vertical`` with its ``lift_step``   5,270    1,469      105,576
+``synth_ctrl``                             4,904    807        76,614
+``lift_horizontal``, two lanes             4,408    1,388      96,824
+``pixel_pack``                             3,225    590        52,614
+``hist_port``, five                        2,683    700        53,113
+``line_reader``                            1,793    500        35,508
+top, reset, clock gates, SRAM ties         2,418    260        31,854
+total                                      31,126   7,040      562,585
 =========================================  =======  =========  ==========
 
 The back end of the first layouts came to 18,415 cells, so the whole envelope costs about
-13,000 more. The largest items are the edge queue and the constant multiply of
+12,700 more. The largest items are the edge queue and the constant multiply of
 ``dc_predict``, the column registers of ``lift_vertical`` (seven words and the beats of a
-group, twice) and the 140 registers of each ``hist_port``. The latest path runs from the
-phase counter through the operand choice, the three-input sum and the multiply of the DC
-prediction into its register, 9.094 ns against 9.190 ns. It is the one to watch after
-placement: its operands can be chosen a cycle earlier, since only the left value comes
-from the loop. No layout of the new back end has been made.
+group, twice) and the 140 registers of each ``hist_port``. The latest path is still the
+DC prediction's loop, from the registered operands through the sum with the left value
+and the multiply into the prediction register, 8.864 ns against 9.193 ns. The operands
+other than the left value are chosen and summed a cycle ahead for that reason; a run
+that chose them in the same cycle met the clock by only 0.10 ns. No layout of the new
+back end has been made.
 
 Abort
 -----
