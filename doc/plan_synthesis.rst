@@ -325,6 +325,8 @@ replay, six pairs, stripes 0, 1 and 3 of 1920 x 48,        every sample and edge
 stripe 1 of 576 x 48, stripe 0 of 96 x 48
 replay, three pictures back to back (9/7 depth 3,          equal
 LeGall depth 1, 9/7 depth 2)
+replay, 9/7 depth 3 aborted at cycle 15,000, then          equal before and after the abort
+LeGall depth 2
 replay with 30% band gaps, ``pix_ready`` low 40%,          equal
 ``dc_out_ready`` low 30% (9/7 depth 3, LeGall depth 1)
 count, six pairs, stripes 0 and 1 of 1920 x 1080           see below
@@ -491,9 +493,10 @@ loader, the DC row in hand with its pending writes and its edge queue (values ar
 the two cycles after the abort are dropped), both parked buffer flags, the reader with its
 reads in flight and the quads it holds, and the word queue of ``pixel_pack``. The history
 contents are left as they are, because every word is written before it is read in a new
-picture. The unit case ``abort_dd_3`` aborts a 9/7 depth 3 picture in its middle and
-checks that no word of it follows and that the next picture is whole. The cycle model
-does not model an abort.
+picture. The unit case ``abort_dd_3`` and a replay run of the cycle model abort a 9/7 depth 3
+picture in its middle and check that no word of it follows and that the next picture,
+LeGall 5/3 at depth 2, is whole. The model's run fails, with no progress, when the abort
+leaves the parked buffer flags set.
 
 Front-end contract
 ------------------

@@ -272,7 +272,7 @@ class Pass:
 
 
 class Model:
-    def __init__(self, pictures, stripe, replay=False, dc_ready=None, pix_ready=None, gap=None):
+    def __init__(self, pictures, stripe, replay=False, dc_ready=None, pix_ready=None, gap=None, abort_at=None):
         self.pictures = pictures
         self.stripe = stripe
         self.replay = replay
@@ -286,6 +286,8 @@ class Model:
         self.line_marks = []
         self.edge_sent = []
         self.figures = {}
+        self.abort_at = abort_at
+        self.abort_marks = None
 
     # events run in the cycle that they name, reads before the computation that needs them
     def at(self, cycle, action):
@@ -301,6 +303,20 @@ class Model:
             self.tick()
             self.cycle += 1
         return self
+
+    # an abort drops the picture in synthesis and everything in flight, but not the history words
+    def abort(self):
+        self.events = {}
+        self.passes = []
+        self.loader = None
+        self.dc = None
+        self.reader = None
+        self.queue = []
+        self.parked = [None, None]
+        self.read_sequence = self.park_sequence
+        self.pass_busy_until = self.cycle
+        self.abort_marks = (len(self.samples), len(self.edge_sent), self.number)
+        self.start_picture(self.number + 1)
 
     # picture setup
     def start_picture(self, number):
@@ -338,6 +354,9 @@ class Model:
                 and self.parked == [None, None] and self.reader is None and not self.queue)
 
     def tick(self):
+        if self.cycle == self.abort_at:
+            self.abort()
+            return
         self.store()
         self.request()
         self.run_passes()
@@ -915,8 +934,8 @@ class Run(Model):
         return self.pictures[self.number]["edge_in"].get((row, component), 0) if self.replay else 0
 
 
-def simulate(pictures, stripe, replay, stalls=None):
-    hooks = {}
+def simulate(pictures, stripe, replay, stalls=None, abort_at=None):
+    hooks = {"abort_at": abort_at}
     if stalls is not None:
         generator = np.random.default_rng(stalls)
         hooks = {"gap": lambda cycle: generator.random() < 0.3,
@@ -966,6 +985,8 @@ def check_data(model):
     expected = []
     for picture in model.pictures:
         expected += picture["expected"]
+    if model.abort_marks is not None:
+        return check_aborted(model)
     if model.samples != expected:
         mismatch = next((i for i, (a, b) in enumerate(zip(model.samples, expected)) if a != b),
                         min(len(model.samples), len(expected)))
@@ -976,6 +997,28 @@ def check_data(model):
         wanted += picture.get("edge_out", [])
     if sent != wanted:
         failures.append(f"edge values differ: {len(sent)} sent, {len(wanted)} expected")
+    return failures
+
+
+def check_aborted(model):
+    """Before the abort a prefix of the dropped picture, after it every later picture whole."""
+    samples, edges, dropped = model.abort_marks
+    failures = []
+    before = sum((picture["expected"] for picture in model.pictures[:dropped]), [])
+    partial = model.pictures[dropped]["expected"]
+    after = sum((picture["expected"] for picture in model.pictures[dropped + 1:]), [])
+    head = model.samples[:samples]
+    if head != (before + partial)[:len(head)]:
+        failures.append("samples before the abort differ")
+    if model.samples[samples:] != after:
+        failures.append(f"samples after the abort differ ({len(model.samples) - samples} of {len(after)})")
+    sent = [(component, row, value) for _, component, row, value in model.edge_sent]
+    wanted_before = sum((picture.get("edge_out", []) for picture in model.pictures[:dropped + 1]), [])
+    wanted_after = sum((picture.get("edge_out", []) for picture in model.pictures[dropped + 1:]), [])
+    if sent[:edges] != wanted_before[:edges] or sent[edges:] != wanted_after:
+        failures.append("edge values differ around the abort")
+    if samples >= len(before + partial) or samples <= len(before):
+        failures.append("the abort did not fall inside the dropped picture")
     return failures
 
 
@@ -1022,6 +1065,15 @@ def main():
         failures = [str(error)]
     failed |= bool(failures)
     print("  three pictures, 9/7 depth 3, LeGall depth 1, 9/7 depth 2, stripe 1:",
+          "pass" if not failures else "FAIL " + "; ".join(failures))
+    pictures = [prepare(1920, 48, vc2.DESLAURIERS_DUBUC_9_7, 3, 1, generator),
+                prepare(1920, 16, vc2.LEGALL_5_3, 2, 1, generator)]
+    try:
+        failures = check_data(simulate(pictures, 1, replay=True, abort_at=15000))
+    except ScheduleError as error:
+        failures = [str(error)]
+    failed |= bool(failures)
+    print("  9/7 depth 3 1920 x 48 aborted at cycle 15,000, then LeGall depth 2 1920 x 16, stripe 1:",
           "pass" if not failures else "FAIL " + "; ".join(failures))
     for wavelet, depth, stripe in ((vc2.DESLAURIERS_DUBUC_9_7, 3, 1), (vc2.LEGALL_5_3, 1, 2)):
         pictures = [prepare(1920, 32, wavelet, depth, stripe, generator)]
