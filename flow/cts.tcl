@@ -92,7 +92,12 @@ if {[info commands mean_clock_arrival] eq ""} {
 set latency_file [open $reports/7_cts_sram_latency.txt w]
 set mean [mean_clock_arrival core_clk slow]
 puts $latency_file [format "registers mean %.3f" $mean]
-foreach pin_name $sram_clock_pins {
+set sram_clock_pin_names [lsort -dictionary [lmap pin [get_pins $sram_clock_pins] {get_full_name $pin}]]
+if {[llength $sram_clock_pin_names] == 0} {
+  puts "error: no sram clock pin matches $sram_clock_pins"
+  exit 1
+}
+foreach pin_name $sram_clock_pin_names {
   set before [rise_latency $pin_name slow]
   for {set step 0} {$step < $sram_clock_steps} {incr step} {
     if {$mean - [rise_latency $pin_name slow] <= $sram_clock_early} {
