@@ -26,7 +26,7 @@ Instance               Module                      Content
 ``u_store``            ``coef_store``              front end and band interface
 ``u_coef0..4``         ``sram_sp_1024x64``         coefficient store, driven by ``u_store``
 ``u_hist0..4``         ``sram_sp_1024x64``         history, see `History map`_
-``u_hist_port0..4``    ``hist_port``               SRAM input registers, requester choice, capture
+``u_port0..4``         ``hist_port``               SRAM input registers, requester choice, capture
                                                    flop
 ``u_synth_ctrl``       ``synth_ctrl``              job order, band requests, pass engine control,
                                                    residual loader
@@ -465,7 +465,7 @@ Unit                                       Cells    Registers  Area (um2)
 ``synth_ctrl``                             4,904    807        76,614
 ``lift_horizontal``, two lanes             4,408    1,388      96,824
 ``pixel_pack``                             3,225    590        52,614
-``hist_port``, five                        2,683    700        53,113
+``hist_port``, five (``u_port0..4``)        2,683    700        53,113
 ``line_reader``                            1,793    500        35,508
 top, reset, clock gates, SRAM ties         2,418    260        31,854
 total                                      31,126   7,040      562,585

@@ -281,7 +281,7 @@ module vdec_stripe #(
   logic [319:0] hist_rdata;
   logic [319:0] hist_q;
 
-  hist_port u_hist_port0 (
+  hist_port u_port0 (
     .clk            (clk),
     .rst_n          (rst_n),
     .engine_request (engine_request[0]),
@@ -308,7 +308,7 @@ module vdec_stripe #(
     .q              (hist_q[63:0])
   );
 
-  hist_port u_hist_port1 (
+  hist_port u_port1 (
     .clk            (clk),
     .rst_n          (rst_n),
     .engine_request (engine_request[1]),
@@ -335,7 +335,7 @@ module vdec_stripe #(
     .q              (hist_q[127:64])
   );
 
-  hist_port u_hist_port2 (
+  hist_port u_port2 (
     .clk            (clk),
     .rst_n          (rst_n),
     .engine_request (engine_request[2]),
@@ -362,7 +362,7 @@ module vdec_stripe #(
     .q              (hist_q[191:128])
   );
 
-  hist_port u_hist_port3 (
+  hist_port u_port3 (
     .clk            (clk),
     .rst_n          (rst_n),
     .engine_request (engine_request[3]),
@@ -389,7 +389,7 @@ module vdec_stripe #(
     .q              (hist_q[255:192])
   );
 
-  hist_port u_hist_port4 (
+  hist_port u_port4 (
     .clk            (clk),
     .rst_n          (rst_n),
     .engine_request (engine_request[4]),
