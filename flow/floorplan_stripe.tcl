@@ -29,13 +29,14 @@ proc unit_area {block patterns} {
 }
 set cell_area [unit_area $block *]
 
-# srams of each group in name order, the groups from south to north; in
-# that order they pair up face to face across a pin channel, and an odd one
-# left over at the top faces up into a channel of its own
+# srams in the order of their groups. the first stands unturned at the
+# south end of the centre with its pins up, the last at the north end with
+# its pins down, and the rest are turned in tiers of two, one flush with
+# each side of the core, so that every pin edge faces the centre and the
+# centre stays free for vertical wires from end to end
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
-set pair_gap [expr {2 * $sram_halo}]
 set names {}
 foreach pattern $sram_groups {
   set group [lsort -dictionary [lmap inst [get_cells -hierarchical -filter "ref_name == $sram_master" $pattern/*] {
@@ -47,40 +48,44 @@ foreach pattern $sram_groups {
   }
   lappend names {*}$group
 }
-set stack {}
-set stack_height 0.0
-for {set index 0} {$index < [llength $names]} {incr index 2} {
-  if {$index > 0} {
-    set stack_height [expr {$stack_height + $pair_gap}]
+set sram_count [llength $names]
+set slots [list [list [lindex $names 0] centre MX 0]]
+set tier 0
+foreach {west east} [lrange $names 1 end-1] {
+  lappend slots [list $west west R90 $tier]
+  if {$east ne ""} {
+    lappend slots [list $east east R270 $tier]
   }
-  lappend stack [lindex $names $index] MX $stack_height
-  set stack_height [expr {$stack_height + $sram_height + $sram_channel}]
-  if {$index + 1 < [llength $names]} {
-    lappend stack [lindex $names [expr {$index + 1}]] R0 $stack_height
-    set stack_height [expr {$stack_height + $sram_height}]
-  }
+  incr tier
 }
-set sram_count [expr {[llength $stack] / 3}]
-set sram_blocked [expr {$sram_count * ($sram_width + $sram_halo) * ($sram_height + 2 * $sram_halo)}]
-puts [format "stack of %d srams, %.2f um tall" $sram_count $stack_height]
+if {$sram_count > 1} {
+  lappend slots [list [lindex $names end] centre R0 [expr {max($tier - 1, 0)}]]
+}
+set tier_pitch [expr {$sram_width + 2 * $sram_halo}]
+set column_height [expr {$tier * $tier_pitch - 2 * $sram_halo}]
+set column_width [expr {$tier > 0 ? $sram_height + $sram_halo : 0.0}]
+set sram_blocked [expr {$sram_count * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
+puts [format "%d srams: %d tiers of turned srams, columns %.2f um tall" $sram_count $tier $column_height]
 
 # outline: the smallest die of the given aspect at which the grown cell
 # area meets the target utilization of the core less the srams and halos,
-# and the stack with its halos fits between the two strips
+# the columns fit above the south strip, and the centre srams leave a
+# corridor on each side
 set needed [expr {$cell_area * $growth / $target_utilization + $sram_blocked}]
-set needed_height [expr {$stack_height + 2 * $sram_halo + $rail_width + 2 * $least_strip}]
+set needed_height [expr {max($column_height, 2 * $sram_height + 2 * $sram_halo) + $sram_halo + $rail_width + $least_strip}]
+set needed_width [expr {2 * $column_width + $sram_width + 2 * $sram_halo + 2 * $least_corridor}]
 set die_width [expr {$width_step * ceil($least_width / $width_step)}]
 while {1} {
   set die_height [expr {$row_height * ceil($aspect_ratio * $die_width / $row_height)}]
   set core_height [expr {$die_height - 2 * $core_margin_y}]
-  set core_area [expr {($die_width - 2 * $core_margin_x) * $core_height}]
-  if {$core_area >= $needed && $core_height >= $needed_height} {
+  set core_width [expr {$die_width - 2 * $core_margin_x}]
+  if {$core_width * $core_height >= $needed && $core_height >= $needed_height && $core_width >= $needed_width} {
     break
   }
   set die_width [expr {$die_width + $width_step}]
 }
-puts [format "outline %.2f x %.2f um for %.0f um2 of cells (area needs %.0f um2, stack %.1f um)" \
-  $die_width $die_height $cell_area $needed $needed_height]
+puts [format "outline %.2f x %.2f um for %.0f um2 of cells (area needs %.0f um2, height %.1f um, width %.1f um)" \
+  $die_width $die_height $cell_area $needed $needed_height $needed_width]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -95,28 +100,54 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 
-# the rows left over are shared out evenly between the strips. the stack
-# starts a rail width above a row edge, because the rail on the edge would
-# lie under the halo of the sram grid and get no via up
-set spare_height [expr {$core_y1 - $core_y0 - $stack_height - 2 * $sram_halo - $rail_width}]
-set south_strip [expr {$row_height * floor($spare_height / 2.0 / $row_height)}]
-set stack_y0 [expr {$core_y0 + $south_strip + $sram_halo + $rail_width}]
+# the columns stand on the south strip, which takes the side pins, and the
+# rows above them are left to the north. they start a rail width above a
+# row edge, because the rail on the edge would lie under the halo of the
+# sram grid and get no via up
+set spare_height [expr {$core_y1 - $core_y0 - $needed_height + $least_strip}]
+set south_strip [expr {$row_height * floor(($spare_height - 0.001) / $row_height)}]
+set south_strip [expr {min($south_strip, $row_height * ceil($least_strip / $row_height))}]
+set sram_y0 [expr {$core_y0 + $south_strip + $sram_halo + $rail_width}]
+set centre_x0 [expr {round((($core_x0 + $core_x1) / 2.0 - $sram_width / 2.0) / 0.48) * 0.48}]
+set west_x0 [expr {$core_x0 + $column_width}]
+set east_x1 [expr {$core_x1 - $column_width}]
 
 set sram_boxes {}
-foreach {name orientation offset} $stack {
-  set y [expr {$stack_y0 + $offset}]
-  place_macro -macro_name $name -location [list $core_x0 $y] -orientation $orientation -exact
+foreach slot $slots {
+  lassign $slot name side orientation tier
+  switch $side {
+    west {
+      set x $core_x0
+      set y [expr {$sram_y0 + $tier * $tier_pitch}]
+      set box [list $x $y [expr {$x + $sram_height}] [expr {$y + $sram_width}]]
+    }
+    east {
+      set x [expr {$core_x1 - $sram_height}]
+      set y [expr {$sram_y0 + $tier * $tier_pitch}]
+      set box [list $x $y [expr {$x + $sram_height}] [expr {$y + $sram_width}]]
+    }
+    centre {
+      set x $centre_x0
+      if {$orientation eq "MX"} {
+        set y $sram_y0
+      } else {
+        set y [expr {$core_y1 - $sram_height - $sram_halo - $rail_width}]
+        set y [expr {$core_y0 + $row_height * floor(($y - $core_y0) / $row_height) + $sram_halo + $rail_width}]
+      }
+      set box [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}]]
+    }
+  }
+  place_macro -macro_name $name -location [lrange $box 0 1] -orientation $orientation -exact
   [$block findInst $name] setPlacementStatus FIRM
-  lappend sram_boxes [list $core_x0 $y [expr {$core_x0 + $sram_width}] [expr {$y + $sram_height}]]
+  lappend sram_boxes $box
+  puts [format "%-10s %-6s %-4s %8.2f %8.2f" $name $side $orientation {*}[lrange $box 0 1]]
 }
-set stack_y1 [expr {$stack_y0 + $stack_height}]
-set north_strip [expr {$core_y1 - $stack_y1 - $sram_halo}]
 
 # halos and routing blockages over the srams
 foreach box $sram_boxes {
   lassign $box x0 y0 x1 y1
-  set halo_box [list [expr {max($x0 - $sram_halo, $core_x0)}] [expr {$y0 - $sram_halo}] \
-    [expr {$x1 + $sram_halo}] [expr {$y1 + $sram_halo}]]
+  set halo_box [list [expr {max($x0 - $sram_halo, $core_x0)}] [expr {max($y0 - $sram_halo, $core_y0)}] \
+    [expr {min($x1 + $sram_halo, $core_x1)}] [expr {min($y1 + $sram_halo, $core_y1)}]]
   lassign [lmap value $halo_box {expr {round($value * $dbu)}}] hx0 hy0 hx1 hy1
   odb::dbBlockage_create $block $hx0 $hy0 $hx1 $hy1
   lassign [lmap value $box {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
@@ -126,44 +157,27 @@ foreach box $sram_boxes {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# the east mouth of each pin channel carries every wire between its srams
-# and the logic beside them, so soft blockages keep global placement off it
-set east_x0 [expr {$core_x0 + $sram_width + $sram_halo}]
-foreach {name orientation offset} $stack box $sram_boxes {
-  if {$orientation ne "MX"} {
-    continue
-  }
-  set mouth [list [expr {[lindex $box 2] - $mouth_depth}] [lindex $box 3] \
-    [expr {$east_x0 + $mouth_depth}] [expr {[lindex $box 3] + $sram_channel}]]
-  lassign [lmap value $mouth {expr {round($value * $dbu)}}] mx0 my0 mx1 my1
-  set blockage [odb::dbBlockage_create $block $mx0 $my0 $mx1 $my1]
-  $blockage setSoft
-}
-
-# bands are fences: their members stay inside and all other cells outside.
-# each is as large as its units need at the band utilization, first in
-# its strip and then in the east column beside the stack; the store, the
-# schedule and the vertical lifting take the rest of the strips, the
-# channels and the east column between the bands
+# bands are fences across the centre: the parsers' band above the south
+# centre sram and the output band below the north one, each as tall as its
+# units need at the band utilization. the store, the schedule and the pass
+# engine take the centre between them
 set south_area [unit_area $block $south_units]
 set north_area [unit_area $block $north_units]
-set east_width [expr {$core_x1 - $east_x0}]
-set south_strip_top [expr {$core_y0 + $south_strip}]
-set north_strip_bottom [expr {$stack_y1 + $sram_halo}]
+set band_x0 [expr {$west_x0 + $sram_halo}]
+set band_x1 [expr {$east_x1 - $sram_halo}]
+set band_width [expr {$band_x1 - $band_x0}]
 set lane_share [expr {($lane_rows + 1.0) / $lane_rows}]
-set south_need [expr {$south_area * $growth / $band_utilization}]
-set north_need [expr {$north_area * $growth / $band_utilization}]
-set south_band_top [expr {min($south_strip_top,
-  $core_y0 + $row_height * ceil($south_need * $lane_share / $core_width / $row_height))}]
-set north_band_bottom [expr {max($north_strip_bottom,
-  $core_y1 - $row_height * ceil($north_need * $lane_share / $core_width / $row_height))}]
-set south_rows [expr {ceil(max(0.0, $south_need - $core_width * $south_strip) * $lane_share / $east_width / $row_height)}]
-set north_rows [expr {ceil(max(0.0, $north_need - $core_width * $north_strip) * $lane_share / $east_width / $row_height)}]
-set south_top [expr {$south_strip_top + $south_rows * $row_height}]
-set north_bottom [expr {$north_strip_bottom - $north_rows * $row_height}]
+set south_floor [expr {[lindex $sram_boxes 0 3] + $sram_halo}]
+set north_ceiling [expr {$sram_count > 1 ? [lindex $sram_boxes end 1] - $sram_halo : $core_y1}]
+set south_floor [expr {$core_y0 + $row_height * ceil(($south_floor - $core_y0) / $row_height)}]
+set north_ceiling [expr {$core_y0 + $row_height * floor(($north_ceiling - $core_y0) / $row_height)}]
+set south_top [expr {$south_floor + $row_height * ceil($south_area * $growth / $band_utilization * $lane_share \
+  / $band_width / $row_height)}]
+set north_bottom [expr {$north_ceiling - $row_height * ceil($north_area * $growth / $band_utilization * $lane_share \
+  / $band_width / $row_height)}]
 if {$south_top > $north_bottom} {
-  puts [format "error: the bands need %.1f um of the east column, and %.1f um are there" \
-    [expr {($south_rows + $north_rows) * $row_height}] [expr {$north_strip_bottom - $south_strip_top}]]
+  puts [format "error: the bands need %.1f um of the centre, and %.1f um are there" \
+    [expr {$south_top - $south_floor + $north_ceiling - $north_bottom}] [expr {$north_ceiling - $south_floor}]]
   exit 1
 }
 
@@ -176,16 +190,8 @@ proc lane_boxes {x0 y0 x1 y1 row_height lane_rows} {
   }
   return $boxes
 }
-set south_boxes [lane_boxes $core_x0 $core_y0 $core_x1 $south_band_top $row_height $lane_rows]
-set north_boxes [lane_boxes $core_x0 $north_band_bottom $core_x1 $core_y1 $row_height $lane_rows]
-if {$south_rows > 0} {
-  lappend south_boxes {*}[lane_boxes $east_x0 [expr {$south_strip_top + $row_height}] $core_x1 $south_top \
-    $row_height $lane_rows]
-}
-if {$north_rows > 0} {
-  lappend north_boxes {*}[lane_boxes $east_x0 $north_bottom $core_x1 [expr {$north_strip_bottom - $row_height}] \
-    $row_height $lane_rows]
-}
+set south_boxes [lane_boxes $band_x0 $south_floor $band_x1 $south_top $row_height $lane_rows]
+set north_boxes [lane_boxes $band_x0 $north_bottom $band_x1 $north_ceiling $row_height $lane_rows]
 foreach {band_name boxes patterns} [list south $south_boxes $south_units north $north_boxes $north_units] {
   set region [odb::dbRegion_create $block $band_name]
   $region setRegionType INCLUSIVE
@@ -206,9 +212,9 @@ foreach {band_name boxes patterns} [list south $south_boxes $south_units north $
   }
   puts [format "band %-6s %d boxes, %6d cells" $band_name [llength $boxes] $members]
 }
-puts [format "unit area south %.0f north %.0f um2; strips %.1f and %.1f um, east column %.1f um wide, bands reach %.1f and %.1f um" \
-  $south_area $north_area $south_strip $north_strip $east_width [expr {max($south_band_top, $south_top)}] \
-  [expr {min($north_band_bottom, $north_bottom)}]]
+puts [format "unit area south %.0f north %.0f um2; south strip %.1f um, centre %.1f um wide, bands %.1f to %.1f and %.1f to %.1f um" \
+  $south_area $north_area $south_strip $band_width $south_floor $south_top $north_bottom $north_ceiling]
+set south_strip_top [expr {$core_y0 + $south_strip}]
 
 # pins by interface
 set die_centre [expr {$die_width / 2.0}]
@@ -219,7 +225,7 @@ foreach pin_name $centre_pins {
     -force_to_die_boundary
   set offset [expr {$offset + $pin_step}]
 }
-set side_range "[expr {$core_y0 + 10}]-[expr {$south_strip_top - 10}]"
+set side_range "[expr {$core_y0 + $side_pin_margin}]-[expr {$south_strip_top - $side_pin_margin}]"
 set placed_ports $centre_pins
 foreach {edge patterns} $pin_groups {
   set ports {}
@@ -253,7 +259,8 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set blocked 0.0
 foreach box $sram_boxes {
   lassign $box x0 y0 x1 y1
-  set blocked [expr {$blocked + ($x1 + $sram_halo - max($x0 - $sram_halo, $core_x0)) * ($y1 - $y0 + 2 * $sram_halo)}]
+  set blocked [expr {$blocked + (min($x1 + $sram_halo, $core_x1) - max($x0 - $sram_halo, $core_x0)) *
+    (min($y1 + $sram_halo, $core_y1) - max($y0 - $sram_halo, $core_y0))}]
 }
 puts [format "utilization %.1f%% (cells %.0f um2, free core %.0f um2)" \
   [expr {100.0 * $cell_area / ($core_area - $blocked)}] $cell_area [expr {$core_area - $blocked}]]

@@ -18,16 +18,23 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_s
   -offset $top_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# the stock grid does not reach an sram: its supply pins run upright on
-# Metal4, so Metal5 straps are laid across them. the grid's halo is a rail
-# narrower than the rows' cut, because a rail that touches the halo at the
-# edge of a cut gets no via up
+# the stock grid does not reach an sram. its supply pins run along its
+# short sides on Metal4, so an unturned sram gets Metal5 straps across
+# them, and a turned one, whose pins then lie across the TopMetal1 straps,
+# is joined to those straps directly. the grid's halo is a rail narrower
+# than the rows' cut, because a rail that touches the halo at the edge of
+# a cut gets no via up
 set grid_halo [expr {$sram_halo - $rail_width}]
-define_pdn_grid -name sram -macro -cells $sram_master -halo $grid_halo -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells $sram_master -orient {R0 MX MY R180} -halo $grid_halo \
+  -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
   -offset [expr {$sram_strap_pitch / 4.0}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name sram_turned -macro -cells $sram_master -orient {R90 R270 MXR90 MYR90} \
+  -halo $grid_halo -voltage_domains CORE
+add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
 
 pdngen
 

@@ -63,26 +63,34 @@ if {$faults > 0} {
 }
 
 # sram read flops at their pins. clock to A_DOUT leaves under 2 ns of the
-# period, so each flop that A_DOUT drives is fixed in the channel row next
-# to its pin before global placement, in pin order, and moves one row out
-# where the row is full
+# period, so each flop that A_DOUT drives is fixed beside its pin before
+# global placement, in pin order: along the row next to a pin edge that
+# faces up or down, or in the rows level with the pin, working outwards,
+# where the edge faces a side
 set read_flops 0
+set read_reach 6
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set macro_box [$inst getBBox]
   set loads {}
+  set edge ""
   foreach iterm [$inst getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set pin_box [$iterm getBBox]
-    set pins_up [expr {[$pin_box yMin] > ([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set gaps [dict create \
+      south [expr {$pin_y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $pin_y}] \
+      west [expr {$pin_x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $pin_x}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
     foreach load [[$iterm getNet] getITerms] {
       set flop [$load getInst]
       if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$flop getMaster] getName]]} {
-        lappend loads [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $flop]
+        lappend loads [list [expr {$edge in {south north} ? $pin_x : $pin_y}] $pin_x $pin_y $flop]
       }
     }
   }
@@ -90,42 +98,68 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # rows of the channel beside the pin edge, nearest first
+  # rows that can take the flops: beside an upper or lower edge, the rows
+  # beyond it nearest first; beside a side edge, every row that starts or
+  # ends at the halo there
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] > [$macro_box xMax] || [$box xMax] < [$macro_box xMin]} {
-      continue
-    }
-    if {$pins_up && [$box yMin] >= [$macro_box yMax]} {
-      lappend rows [list [expr {[$box yMin] - [$macro_box yMax]}] $row]
-    } elseif {!$pins_up && [$box yMax] <= [$macro_box yMin]} {
-      lappend rows [list [expr {[$macro_box yMin] - [$box yMax]}] $row]
+    switch $edge {
+      north - south {
+        if {[$box xMin] > [$macro_box xMax] || [$box xMax] < [$macro_box xMin]} {
+          continue
+        }
+        if {$edge eq "north" && [$box yMin] >= [$macro_box yMax]} {
+          lappend rows [list [expr {[$box yMin] - [$macro_box yMax]}] $row]
+        } elseif {$edge eq "south" && [$box yMax] <= [$macro_box yMin]} {
+          lappend rows [list [expr {[$macro_box yMin] - [$box yMax]}] $row]
+        }
+      }
+      east {
+        if {[$box xMin] >= [$macro_box xMax] && [$box xMin] - [$macro_box xMax] < 2 * $sram_halo * $dbu} {
+          lappend rows [list [$box yMin] $row]
+        }
+      }
+      west {
+        if {[$box xMax] <= [$macro_box xMin] && [$macro_box xMin] - [$box xMax] < 2 * $sram_halo * $dbu} {
+          lappend rows [list [$box yMin] $row]
+        }
+      }
     }
   }
   set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+  set fronts [lmap row $rows {
+    expr {$edge eq "west" ? [[$row getBBox] xMax] : [[$row getBBox] xMin]}
+  }]
 
-  # a flop goes to the nearest row where it can sit at its pin, or else to
-  # the row where it lands closest to it
-  set row_ends [lrepeat [llength $rows] 0]
+  # a flop goes where it lands closest to its pin: along the nearest row
+  # that has room at the pin, or in the free front of a row level with it
   foreach entry [lsort -integer -index 0 $loads] {
-    lassign $entry pin_x flop
+    lassign $entry order pin_x pin_y flop
     set width [[$flop getMaster] getWidth]
     set best ""
-    foreach row $rows end $row_ends index [lsearch -all $rows *] {
+    foreach row $rows front $fronts index [lsearch -all $rows *] {
       set row_box [$row getBBox]
       set site_width [[$row getSite] getWidth]
-      set x [expr {max($pin_x - $width / 2, $end, [$row_box xMin])}]
-      set x [expr {[$row_box xMin] + $site_width * int(ceil(double($x - [$row_box xMin]) / $site_width))}]
-      if {$x + $width > [$row_box xMax]} {
+      set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+      if {$edge in {east west} && abs($row_y - $pin_y) > $read_reach * ([$row_box yMax] - [$row_box yMin])} {
         continue
       }
-      set miss [expr {$x - ($pin_x - $width / 2) + abs([$row_box yMin] - [[[lindex $rows 0] getBBox] yMin])}]
+      if {$edge eq "west"} {
+        set x [expr {[$row_box xMin] + $site_width * int(floor(double($front - $width - [$row_box xMin]) / $site_width))}]
+        if {$x < [$row_box xMin]} {
+          continue
+        }
+      } else {
+        set x [expr {$edge eq "east" ? $front : max($pin_x - $width / 2, $front)}]
+        set x [expr {[$row_box xMin] + $site_width * int(ceil(double($x - [$row_box xMin]) / $site_width))}]
+        if {$x + $width > [$row_box xMax]} {
+          continue
+        }
+      }
+      set miss [expr {abs($x + $width / 2 - $pin_x) + abs($row_y - $pin_y)}]
       if {$best eq "" || $miss < [lindex $best 0]} {
         set best [list $miss $index $x]
-      }
-      if {$x - ($pin_x - $width / 2) <= $site_width} {
-        break
       }
     }
     if {$best eq ""} {
@@ -137,7 +171,7 @@ foreach inst [$block getInsts] {
     $flop setOrient [$row getOrient]
     $flop setLocation $x [[$row getBBox] yMin]
     $flop setPlacementStatus FIRM
-    lset row_ends $index [expr {$x + $width}]
+    lset fronts $index [expr {$edge eq "west" ? $x : $x + $width}]
     incr read_flops
   }
 }

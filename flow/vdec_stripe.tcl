@@ -1,7 +1,9 @@
 # floorplan
 set target_utilization 0.52
 set aspect_ratio 2.0
-set growth 1.15
+# scan twins, repair, the tree and hold buffers, as measured from
+# synthesis to the tree
+set growth 1.28
 set core_margin_x 10.08
 set core_margin_y 11.34
 
@@ -12,22 +14,25 @@ set least_width 1020.0
 
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set sram_halo 8.0
-set sram_channel 84.0
-set mouth_depth 60.0
 
-# one stack flush west, the store srams below the history srams; in that
-# order they pair up face to face across a pin channel (MX turns the pins
-# up, R0 leaves them down), and an odd one left over faces up into a
-# channel of its own
+# the first sram caps the south end of the centre and the last its north
+# end, unturned and facing in; the rest stand turned in two columns flush
+# with the sides, tier by tier from the south, their pins to the centre.
+# store srams come first, so they meet the parsers and the band reader,
+# and the history srams follow beside the pass engine
 set sram_groups {u_coef* u_hist*}
 
-# rows above and below the stack, which also take the side pins
-set least_strip 45.0
+# each centre sram leaves at least this corridor to the columns on both
+# sides, which carries the vertical wires past it
+set least_corridor 40.0
 
-# the bands are fences in the east column and the strips, packed tighter
-# than the whole; every lane_rows rows one row is left out of the fence, so
-# that tree and repair buffers land beside their sinks and not in a line at
-# the fence edge
+# rows under the columns, which also take the side pins
+set least_strip 30.0
+set side_pin_margin 3.0
+
+# the bands are fences across the centre, packed tighter than the whole;
+# every lane_rows rows one row is left out of the fence, so that tree and
+# repair buffers land beside their sinks and not in a line at the fence edge
 set band_utilization 0.65
 set south_units {u_store/u_input/* u_store/g_parser*}
 set north_units {u_lift_h/* u_pack/*}
