@@ -169,6 +169,17 @@ def box_of(component, sizes):
     return (x, y, x + width, y + height)
 
 
+def pin_at(part, local, width, height):
+    """The placed position of a macro pin from its position in the LEF."""
+    x, y = local
+    placed = {"R0": (x, y), "MX": (x, height - y), "MY": (width - x, y), "R180": (width - x, height - y),
+              "R90": (height - y, x), "R270": (y, width - x), "MXR90": (y, x), "MYR90": (height - y, width - x)}
+    if part["orient"] not in placed:
+        raise Unreadable(f"unknown orientation {part['orient']}")
+    x, y = placed[part["orient"]]
+    return (part["at"][0] + x, part["at"][1] + y)
+
+
 def check(level, layout, settings, sizes, site, pins, unstitched):
     report = Report()
     targets = TARGETS[level]
@@ -241,30 +252,43 @@ def check(level, layout, settings, sizes, site, pins, unstitched):
     report.item("pins/sides", not wrong, f"{len(wrong)} pins off their side" + (f": {', '.join(wrong[:4])}" if wrong else ""))
     report.item("pins/names", not unmatched, "every interface has pins" if not unmatched else f"no pin matches {', '.join(unmatched)}")
 
-    # sram stack: the groups from south to north, each in name order, in pairs
-    # facing across a channel (MX then R0), an odd one left over MX, all flush west
+    # srams: the groups in name order fill the slots from south to north. the
+    # first caps the south end of the centre (MX), the last its north end
+    # (R0), and the rest stand in tiers of two, turned with their pins to
+    # the centre (R90 flush west, R270 flush east)
     if targets["groups"]:
         stated = tcl_words(settings.get("sram_groups", ""))
-        report.item("stack/setting", stated == targets["groups"], f"sram_groups is {stated}")
-        order, misses = [], []
+        report.item("sram/setting", stated == targets["groups"], f"sram_groups is {stated}")
+        names, misses = [], []
         for pattern in targets["groups"]:
             element = re.escape(pattern).replace(r"\*", r"[^./]*")
             hits = sorted((name for name in macros if re.search(rf"(^|[./]){element}([./]|$)", name)),
                           key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
             if not hits:
                 misses.append(f"no SRAM matches {pattern}")
-            for name in hits:
-                part = macros[name]
-                instance = re.search(rf"(^|[./])({element})([./]|$)", name)[2]
-                orient = "R0" if len(order) % 2 else "MX"
-                if part["orient"] != orient:
-                    misses.append(f"{instance} is {part['orient']}, not {orient}")
-                if part["at"][0] - core[0] > halo + 1.0:
-                    misses.append(f"{instance} is {part['at'][0] - core[0]:.1f} um from the west edge of the core")
-                order.append(part["at"][1])
-        if order != sorted(order):
-            misses.append("the stack is not in order from south to north")
-        report.item("stack/layout", not misses, f"{len(order)} SRAMs in order, turned and flush west" if not misses
+            names += [(name, re.search(rf"(^|[./])({element})([./]|$)", name)[2]) for name in hits]
+        slots = [("centre", "MX")] + [("west", "R90") if index % 2 == 0 else ("east", "R270")
+                                      for index in range(len(names) - 2)] + [("centre", "R0")]
+        slots = slots[:len(names)] if len(names) < 2 else slots
+        centre = (core[0] + core[2]) / 2
+        tiers = {}
+        for (name, instance), (side, orient) in zip(names, slots):
+            part = macros[name]
+            x0, y0, x1, y1 = box_of(part, sizes)
+            if part["orient"] != orient:
+                misses.append(f"{instance} is {part['orient']}, not {orient}")
+            if side == "west" and x0 - core[0] > halo + 1.0:
+                misses.append(f"{instance} is {x0 - core[0]:.1f} um from the west edge of the core")
+            if side == "east" and core[2] - x1 > halo + 1.0:
+                misses.append(f"{instance} is {core[2] - x1:.1f} um from the east edge of the core")
+            if side == "centre" and abs((x0 + x1) / 2 - centre) > 1.0:
+                misses.append(f"{instance} is {(x0 + x1) / 2 - centre:.1f} um off the centre")
+            tiers.setdefault(side, []).append(y0)
+        if any(column != sorted(column) for column in tiers.values()):
+            misses.append("the SRAMs are not in order from south to north")
+        if len(names) > 1 and tiers["centre"][0] >= tiers["centre"][-1]:
+            misses.append("the centre SRAMs are the wrong way round")
+        report.item("sram/layout", not misses, f"{len(names)} SRAMs in order, turned to face the centre" if not misses
                     else "; ".join(misses))
 
         # every A_DOUT bit goes straight into a flop beside its pin
@@ -277,9 +301,7 @@ def check(level, layout, settings, sizes, site, pins, unstitched):
                 local = pins.get((part["master"], re.sub(r"\[\d+\]$", "", pin))) or pins.get((part["master"], pin))
                 if local is None:
                     raise Unreadable(f"no LEF pin {pin} on {part['master']}")
-                x = local[0] if part["orient"] in ("R0", "MX") else width - local[0]
-                y = local[1] if part["orient"] in ("R0", "MY") else height - local[1]
-                at = (part["at"][0] + x, part["at"][1] + y)
+                at = pin_at(part, local, width, height)
                 flops = [other for other, other_pin in ends
                          if other_pin == "D" and components.get(other, {}).get("master", "").startswith("sg13g2_sdf")]
                 loads = [other for other, other_pin in ends if other not in (name, "PIN")]
