@@ -125,8 +125,11 @@ def program(geometry):
     done = {level: 0 for level in heights}
     loads = 0
     jobs = []
+    # residual loads run two LL rows ahead of level 1, except at depth 3, where one LL row is a
+    # whole slice row and the store holds four: there a row is loaded just before its step
+    early = 0 if depth == 3 else 2
     while True:
-        wanted = min(heights[1], done[1] + 2)
+        wanted = min(heights[1], done[1] + early)
         if loads < wanted:
             jobs.append(("load", loads))
             loads += 1
@@ -145,6 +148,10 @@ def program(geometry):
                 break
         if chosen is None:
             break
+        if chosen == 1 and done[1] < heights[1] and loads <= done[1]:
+            jobs.append(("load", loads))
+            loads += 1
+            continue
         jobs.append(("step", chosen, done[chosen]))
         done[chosen] += 1
     return jobs

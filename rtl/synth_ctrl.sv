@@ -238,7 +238,9 @@ module synth_ctrl (
     return full >> shift;
   endfunction
 
-  // the job order, walked once for the requests and once for the jobs
+  // the job order, walked once for the requests and once for the jobs; residual loads run two LL
+  // rows ahead of level 1, except at depth 3, where an LL row is a slice row and the store holds four
+  // slice rows, so a row is loaded just before the step that needs it
   localparam logic [1:0] JOB_NONE = 2'd0;
   localparam logic [1:0] JOB_LOAD = 2'd1;
   localparam logic [1:0] JOB_STEP = 2'd2;
@@ -269,7 +271,9 @@ module synth_ctrl (
                                        input logic [9:0] t1, input logic [9:0] t2, input logic [9:0] t3,
                                        input logic [1:0] lag_here);
     logic [10:0] wanted;
-    wanted = (11'(walk.done1) + 11'd2 < 11'(h1)) ? 11'(walk.done1) + 11'd2 : 11'(h1);
+    logic [10:0] early;
+    early = (depth_here == 2'd3) ? 11'd0 : 11'd2;
+    wanted = (11'(walk.done1) + early < 11'(h1)) ? 11'(walk.done1) + early : 11'(h1);
     if (11'(walk.loads) < wanted) begin
       return {JOB_LOAD, 2'd0, walk.loads};
     end
@@ -278,6 +282,9 @@ module synth_ctrl (
     end
     if (depth_here >= 2'd2 && produced_ok(walk.done2, walk.done1, t1, h2, t2, lag_here) != 2'd0) begin
       return {JOB_STEP, 2'd2, walk.done2};
+    end
+    if (walk.done1 < h1 && walk.loads <= walk.done1) begin
+      return {JOB_LOAD, 2'd0, walk.loads};
     end
     if (walk.done1 < t1) begin
       return {JOB_STEP, 2'd1, walk.done1};
