@@ -89,13 +89,29 @@ The jobs run in a fixed order that depends only on the picture size, the depth a
 wavelet. After every job the sequencer takes the first of:
 
 #. a residual load of LL row ``m``, while fewer than ``min(h(1), steps of level 1 + 2)``
-   rows are loaded,
+   rows are loaded, at depths 1 and 2,
 #. the next step of the finest level that can run: level ``L > 1`` can run when level
    ``L - 1`` has made the LL row of that step, or has finished and the step is one of
-   the last steps without a band row; level 1 can always run.
+   the last steps without a band row; level 1 can always run, but if its LL row is not
+   loaded yet, the residual load of that row comes first.
 
 So a coarse step runs only when the finer levels have used every row it made, and two
-LL rows a level are enough. ``synth_ctrl`` walks this order twice, once for the band
+LL rows a level are enough. At depth 3 an LL row is a whole slice row, and loading two
+ahead would make the requests reach a fifth or sixth slice row while the store holds
+four. Counted from the oldest slice row with a band row not yet asked for to the newest
+asked for, the order spans at most these slice rows over a 1920 x 1080 picture:
+
+======  ==========  =====
+Depth   LeGall 5/3  9/7
+======  ==========  =====
+1       2           2
+2       3           3
+3       3           4
+======  ==========  =====
+
+The first version of this order loaded two LL rows ahead at every depth, which spans six
+slice rows at 9/7 depth 3, and the top-level workload run (9/7 depth 3, 1920 x 128, stream
+at the full ingress rate) then stopped with the store full after 4.4 slice rows. ``synth_ctrl`` walks this order twice, once for the band
 requests and once for the jobs, with the same counters. The requests run up to three
 bursts ahead, and a request of level ``L`` waits while a request of the same level for
 another row has not been received in full.
@@ -153,7 +169,8 @@ pass hold until its last write. A pass of ``G`` groups so takes ``G + 7`` rotati
 passes never overlap. For 9/7 at depth 3 on an inner stripe, eight lines take four
 finest steps of 293 rotations (136, 68 and 68 groups), two steps of level 2 of 157, one
 step of level 1 of 93 (34, 19 and 19 groups) and 144 cycles of residual loads, about
-812 cycles a line. The model counts the same jobs and measures the waits between them.
+812 cycles a line. Level 1 then waits for its LL row to be predicted, about 180 cycles
+every eight lines. The model counts the same jobs and measures the waits between them.
 
 Lifting
 -------
@@ -343,19 +360,19 @@ LeGall 5/3, depth 1       0       268      268      542      480      480      8
 LeGall 5/3, depth 1       1       272      272      544      480      480      858.5        1.267
 LeGall 5/3, depth 2       0       268      678      526      750      614      766.5        1.336
 LeGall 5/3, depth 2       1       272      680      527      752      616      810.4        1.343
-LeGall 5/3, depth 3       0       885      678      518      887      821      760.4        1.347
-LeGall 5/3, depth 3       1       886      680      519      888      822      803.8        1.354
+LeGall 5/3, depth 3       0       885      678      518      887      821      778.3        1.316
+LeGall 5/3, depth 3       1       886      680      519      888      822      824.2        1.320
 9/7, depth 1              0       812      540      542      480      480      810.1        1.264
 9/7, depth 1              1       816      544      544      480      480      858.0        1.268
 9/7, depth 2              0       812      950      526      750      750      765.4        1.338
 9/7, depth 2              1       816      952      527      752      752      809.3        1.344
-9/7, depth 3              0       958      950      519      887      966      761.2        1.345
-9/7, depth 3              1       960      952      520      888      968      805.5        1.351
+9/7, depth 3              0       958      950      519      887      966      780.8        1.311
+9/7, depth 3              1       960      952      520      888      968      827.6        1.315
 ========================  ======  =======  =======  =======  =======  =======  ===========  ========
 
 The columns ``hist0`` to ``hist4`` are the peak words of each SRAM. The accesses a cycle
-of the busiest SRAM are 0.70 (``u_hist0``, 9/7 at depth 3), and of ``u_hist2`` 0.39 at
-depth 1. A line of an inner stripe takes 804 to 859 cycles, against 1,088 at one sample a
+of the busiest SRAM are 0.68 (``u_hist0``, 9/7 at depth 3), and of ``u_hist2`` 0.39 at
+depth 1. A line of an inner stripe takes 809 to 859 cycles, against 1,088 at one sample a
 cycle and the 1,525 of a 1080p60 line, because the pass engine lifts two samples a cycle
 (one column of two rows) and its rotation and the DC prediction keep it busy.
 
@@ -385,20 +402,20 @@ Case                  Pictures                                   Stripe  Gaps, s
 ====================  =========================================  ======  =========================  ======  ===========
 legall_1_inner        1920 x 16 LeGall depth 1                   1       none                       pass    712.0
 legall_2_left         1920 x 32 LeGall depth 2                   0       20%, 20%, ``dc_out`` 20%   pass    718.0
-legall_3_right        1920 x 32 LeGall depth 3                   3       10%, 10%                   pass    706.3
+legall_3_right        1920 x 32 LeGall depth 3                   3       10%, 10%                   pass    716.1
 dd_1_inner_stalls     1920 x 24 9/7 depth 1                      2       30%, 40%, ``dc_out`` 30%   pass    831.3
 dd_2_right            1920 x 32 9/7 depth 2                      3       none                       pass    666.5
-dd_3_inner            1920 x 64 9/7 depth 3                      1       none                       pass    755.0
-dd_3_left_stalls      1920 x 32 9/7 depth 3                      0       30%, 40%, ``dc_out`` 30%   pass    679.6
+dd_3_inner            1920 x 64 9/7 depth 3                      1       none                       pass    769.3
+dd_3_left_stalls      1920 x 32 9/7 depth 3                      0       30%, 40%, ``dc_out`` 30%   pass    679.1
 change                1920 x 32 9/7 d3, 1920 x 16 LeGall d1,     1       10%, 10%                   pass    845.5
                       960 x 24 9/7 d2
-abort_dd_3            1920 x 48 9/7 d3, aborted at cycle         1       10%, 20%                   pass    922.8
+abort_dd_3            1920 x 48 9/7 d3, aborted at cycle         1       10%, 20%                   pass    934.0
                       15,000, then 1920 x 16 LeGall d2
-narrow                576 x 16 9/7 d3, 672 x 16 LeGall d3        1       50%, 10%                   pass    363.0
+narrow                576 x 16 9/7 d3, 672 x 16 LeGall d3        1       50%, 10%                   pass    366.2
 stripe_outside        384 x 16 9/7 d2 (no pixels), 672 x 16      1       10%, none                  pass    301.8
                       9/7 d1
-smallest              96 x 16 9/7 depth 3                        0       none, 60%                  pass    169.3
-tall_1080             576 x 1080 9/7 depth 3                     1       10%, 10%                   pass    248.2
+smallest              96 x 16 9/7 depth 3                        0       none, 60%                  pass    167.5
+tall_1080             576 x 1080 9/7 depth 3                     1       10%, 10%                   pass    256.8
 ====================  =========================================  ======  =========================  ======  ===========
 
 The line cycles are the mean between the first word of line 4 and that of the last line.
@@ -406,10 +423,16 @@ The same thirteen cases also pass in Verilator with assertions on, built once in
 seconds and each run in 0.2 to 1.3 seconds (``tall_1080`` the longest); the script runs
 them in Poppy.
 The inner 1920-wide stripe of 9/7 at depth 3 with no gaps or stalls (``dd_3_inner``) takes
-755.0 cycles a line, 1.441 window samples a cycle, against the 805.5 that the model gives
+769.3 cycles a line, 1.414 window samples a cycle, against the 827.6 that the model gives
 over a whole 1080-line picture, whose coarse levels run throughout while the 64-line
 case ends with finest steps alone. The tall case takes band rows past 255, whose requests
 carry only the low eight bits.
+
+The top-level bench (``tools/run_bench.py``) runs the new back end with the real store
+when the design's file list names the five new files (``lift_step``, ``lift_lane``,
+``dc_predict``, ``line_reader``, ``hist_port``). With such a list, on the worktree's RTL
+of this commit, all twelve runs pass, the workload (9/7 depth 3, 1920 x 128, full ingress
+rate) at 1,497 cycles a line against the limit of 1,525.
 
 The bench was seen to fail with one ``dc_out`` value off by one (``edge value 5: got febb,
 expected febc``) and with the 9/7 clamp of step 2 taking zero instead of ``E(n-2)`` (word
@@ -513,6 +536,7 @@ The back end relies on these points of the store's band interface:
 - requests are issued in the job order above, up to three bursts ahead, and a request of
   a level waits while a request of the same level for another row is still being
   received, so a request for row ``r + 1`` of a part frees row ``r`` only after it was sent,
+- the requests span at most four slice rows (9/7 at depth 3), as `Work order`_ lists,
 - the store holds ``synth_width``, ``synth_height``, ``synth_wavelet`` and ``synth_depth`` from
   the rise of ``synth_pic_valid`` until ``synth_pic_done``. The back end copies them in the
   first cycle in which it is idle with ``synth_pic_valid`` high, which is after the
