@@ -582,51 +582,51 @@ width (2:1)                             6,335.52 um
 routed standard cells, fill excluded    about 0.51 mm2, about 1.0 mm2 of rows at 52%
 ======================================  =========================================
 
-Outlines for seven SRAMs
-========================
+Outlines for ten SRAMs
+======================
 
-The larger memory plan puts seven single-port SRAMs in each partition, four for the store
-and three for the history, in one stack flush with the west edge (*Sevillana-VDEC physical
-plan*, section "SRAM stack"). The stack then sets the partition's height, and through the
-1:2 aspect its width, until the cells need more. The figures below come from trial runs
-on a stand-in netlist with today's cells and the seven SRAMs (runs F1 and F4 of the
-physical plan), so they are estimates until the RTL with these SRAMs is synthesized.
+The proven memory maps put ten single-port SRAMs in each partition, five for the store and
+five for the history. They stand in two columns of four turned SRAMs flush with the sides,
+their pins to the centre, with one unturned SRAM at each end of the centre
+(*Sevillana-VDEC physical plan*, section "SRAM layout"). The figures below come from runs
+F7 and F8 of the physical plan, on the synthesized netlist of the RTL with the ten SRAMs
+and two parsers. They are measured at placement and after the clock tree, not on a routed
+layout.
 
 ======================================  =========================================
 Quantity                                Value
 ======================================  =========================================
-seven 1P SRAMs                          784.48 x 336.46 um each, 792.48 x 352.46 um
-                                        with halos, 1,955,220 um2 in all
-stack                                   7 x 336.46 + 4 x 84 (pin channels)
-                                        + 3 x 16 (backs) = 2,739.22 um
-core height for the stack               2,845.66 um, with two strips of 45 um
-outline (1:2, 38 x 37.8 um wide)        1,436.4 x 2,872.8 um
-free core                               2,080,547 um2
-synthesized cells at 52%, grown 1.15    up to about 941,000 um2 in this outline
-stand-in cells, synthesized             741,464 um2 (35.6% before growth)
-stand-in cells, placed                  886,868 um2, 42.6% of the free core
+ten 1P SRAMs                            784.48 x 336.46 um each, 800.48 x 352.46 um
+                                        with halos, 2,821,372 um2 in all
+columns                                 4 x 784.48 + 3 x 16 (backs) = 3,185.92 um
+synthesized cells                       1,050,565 um2
+grown by 1.28, at 52%                   2,586,006 um2 of free core
+outline (1:2, 44 x 37.8 um wide)        1,663.2 x 3,326.4 um
+free core                               2,662,117 um2
+placed cells                            1,283,051 um2, 48.2% of the free core
+cells after the clock tree              1,346,533 um2, 50.6% of the free core
 ======================================  =========================================
 
-The memory maps as proven need ten SRAMs, five for the store and five for the history. In
-one stack they set a 2,003.4 x 4,006.8 um outline at 14.5% with the stand-in's cells, so
-the seven-SRAM outline above is the largest that the single stack serves at 52% (*Sevillana-VDEC
-physical plan*, section "Ten SRAMs").
+The growth of 1.28 is measured from synthesis to the clock tree, scan twins included. The
+next narrower outline, 43 pitches, reached 55.4% after the tree. A third parser adds about
+105,000 um2 of synthesized cells and would widen the partition to 45 pitches (1,701.0 x
+3,402.0 um), with a top of about 8,150 x 4,075 um.
 
-The width is now a whole number of 37.8 um strap pitches, because the partition's and the
+The width is a whole number of 37.8 um strap pitches, because the partition's and the
 top's TopMetal1 straps both have that pitch. At the top the row is four partitions and
 three channels of 37.8 um.
 
 ======================================  =========================================
 Quantity                                Value
 ======================================  =========================================
-partition row                           4 x 1,436.4 + 3 x 37.8 = 5,858.4 um wide,
-                                        2,872.8 um tall
+partition row                           4 x 1,663.2 + 3 x 37.8 = 6,766.2 um wide,
+                                        3,326.4 um tall
 channels between partitions             37.8 um (under 40 um)
 south strip                             151.2 um (40 rows)
 north strip                             499.0 um
 core margins                            10.08 um (x), 11.34 um (y)
-height                                  3,545.64 um
-width (2:1)                             7,091.52 um
+height                                  3,999.24 um
+width (2:1)                             7,998.72 um
 sides of the row                        about 606 um each
 ======================================  =========================================
 

@@ -9,33 +9,38 @@ gives the floorplan, power grid and clock plan of both levels as the flow builds
 derives their sizes. The plan they follow is in *Sevillana-VDEC implementation plan*,
 sections "Floorplan", "Clock trees" and "Power grid".
 
-The partition is laid out for the larger memory plan of seven single-port SRAMs, four for
-the coefficient store (``u_coef0`` to ``u_coef3``) and three for the lifting history
-(``u_hist0`` to ``u_hist2``). The scripts find the SRAMs by name pattern and run for any
-count, but the single stack that they build holds 1:2 at 52% only up to about seven SRAMs
-(see "Ten SRAMs"). No netlist with these instances had been synthesized when the runs
-below were made, so every partition figure below rests on a stand-in netlist. The stand-in is
-the synthesized partition of the frozen RTL (the netlist of R7), with ``u_hist`` renamed
-``u_hist0`` and ``u_coef3``, ``u_hist1`` and ``u_hist2`` added with their inputs tied. The stand-in has
-today's standard cells and none of the logic of the new back end, so its timing and power
-are only indicative. The figures come from these trial runs:
+The partition holds ten single-port SRAMs, five for the coefficient store (``u_coef0`` to
+``u_coef4``) and five for the pass engine (``u_hist0`` to ``u_hist4``). The scripts find
+them by query and lay out any count by the same rules. The partition figures below rest on
+the synthesized netlist of the real RTL with these ten SRAMs and two parsers, except the
+power-grid figures, which rest on the seven-SRAM stand-in of the earlier runs and have not
+been repeated. The netlist was synthesized from the RTL at commit 33c2d17 with edits to
+``coef_store.sv``, ``slice_input.sv`` and ``dc_predict.sv`` that were not yet committed,
+and with the back end's five new files (``lift_step.sv``, ``lift_lane.sv``,
+``dc_predict.sv``, ``line_reader.sv``, ``hist_port.sv``) given to synthesis by hand,
+because the partition's design file does not list them yet. The stand-in is the
+synthesized partition of the frozen RTL (the netlist of R7) with ``u_hist`` renamed
+``u_hist0`` and ``u_coef3``, ``u_hist1`` and ``u_hist2`` added with their inputs tied.
 
-=====  ==========================================================  ================
+=====  ==========================================================  ==================
 Run    Content                                                     Commit
-=====  ==========================================================  ================
-F1     stand-in through floorplan, scan swap, grid, placement and  193008c (8d5a00e
-       a trial global route                                        places the same)
-F2     F1 through scan stitching and the clock tree                193008c, with the
-                                                                   seven SRAM clock
-                                                                   pins listed
-F3     as F2 with the fences left without lanes                    193008c, as F2
-F4     top floorplan, grid and placement on the partition          231793e
-       abstract written from F1
-G1     R7's placement and sign-off powers under the new partition  193008c
+=====  ==========================================================  ==================
+F7     real netlist, ten SRAMs: floorplan, scan swap, grid,        922133a
+       placement, trial global route, scan stitching and the
+       clock tree (the chosen outline)
+F8     top floorplan, grid and placement on the partition          922133a
+       abstract written from F7's placement
+F6     as F7 with the cells grown by 1.15, which gave a            922133a with
+       1,625.4 um outline                                          growth 1.15
+F9     as F7 through the trial global route, with the two end      922133a with the
+       SRAMs turned in the middle of the centre                    end SRAMs turned
+F5     single stack of ten SRAMs on a stand-in                     8d5a00e
+F2     seven-SRAM stand-in through scan stitching and the clock    193008c
+       tree, for the grid analysis
+F3     as F2 with the fences left without lanes                    193008c
+G1     R7's placement and sign-off powers under the partition      193008c
        grid, solved with the flow's grid analysis
-F5     floorplan of a stand-in with ten SRAMs (``u_coef0`` to      8d5a00e
-       ``u_coef4``, ``u_hist0`` to ``u_hist4``)
-=====  ==========================================================  ================
+=====  ==========================================================  ==================
 
 .. image:: images/vdec_stripe_placed.png
    :width: 160
@@ -43,10 +48,8 @@ F5     floorplan of a stand-in with ten SRAMs (``u_coef0`` to      8d5a00e
 .. image:: images/vdec_placed.png
    :width: 480
 
-The two pictures are the placed stand-in (F1) and the placed top (F4), drawn by ``make
-images`` from those runs. The stand-in's tied inputs became two constant nets, which the
-abstract writer gave as supply pins (``zero_``, ``one_``). They were taken out of F4's copy
-of the abstract, because the top's placement stops on an unconnected supply pin.
+The two pictures are the placed partition (F7) and the placed top (F8), drawn by ``make
+images`` from those runs.
 
 Flow
 ====
@@ -93,141 +96,147 @@ Partition
 Outline
 -------
 
-The outline follows from the synthesized area and from the height of the SRAM stack. The
-floorplan takes the standard-cell area of the netlist, grows it by 1.15 for the clock tree
-and repair, and asks for 52% of the core less the SRAMs and their 8 um halos. Each SRAM
-with its halo blocks 792.48 x 352.46 um. The die has a height of twice its width, rounded
-up to whole rows (3.78 um), and its width is a whole number of TopMetal1 strap pitches
-(37.8 um), so that the top's straps land on the partition's own across a channel of one
-pitch. The width grows by one pitch until the core holds the area and the stack fits
-between two strips of at least 45 um.
+The outline follows from the synthesized area and from the height of the SRAM columns.
+The floorplan takes the standard-cell area of the netlist, grows it by 1.28 for the scan
+twins, repair, the clock tree and the hold buffers, and asks for 52% of the core less the
+SRAMs and their 8 um halos. The growth is the one measured on F6, from 1,050,565 um2
+synthesized to 1,340,204 um2 after the tree. Each SRAM with its halos blocks 800.48 x
+352.46 um. The die has a height of twice its width, rounded up to whole rows (3.78 um),
+and its width is a whole number of TopMetal1 strap pitches (37.8 um), so that the top's
+straps land on the partition's own across a channel of one pitch. The width grows by one
+pitch until the core holds the area, the columns fit above a strip of at least 30 um, and
+each centre SRAM leaves a corridor of at least 40 um on both sides.
 
 =======================================  ==========================================
-Quantity (F1)                            Value
+Quantity (F7)                            Value
 =======================================  ==========================================
-synthesized standard cells               741,464 um2
-grown by 1.15, at 52%                    1,639,777 um2
-plus seven SRAMs with halos              3,594,998 um2, which 36 x 37.8 um would hold
-stack (7 SRAMs, 4 channels, 3 gaps)      2,739.22 um
-core height needed                       2,845.66 um (stack, halos, half a rail
-                                         width and two 45 um strips)
-die (38 x 37.8 um wide)                  1,436.4 x 2,872.8 um
+synthesized standard cells               1,050,565 um2 (63,015 cells)
+grown by 1.28, at 52%                    2,586,006 um2
+plus ten SRAMs with halos                5,407,378 um2
+columns (4 turned SRAMs, 3 gaps)         4 x 784.48 + 3 x 16 = 3,185.92 um
+core height needed                       3,224.4 um (columns, halo, rail and a
+                                         30 um strip)
+core width needed                        1,569.4 um (two columns, a centre SRAM
+                                         and two 40 um corridors)
+die (44 x 37.8 um wide)                  1,663.2 x 3,326.4 um
 core margins                             10.08 um (21 sites), 11.34 um (3 rows)
-free core (SRAMs and halos taken off)    2,080,547 um2
-utilization of the synthesized cells     35.6%
+free core (SRAMs and halos taken off)    2,662,117 um2
+utilization of the synthesized cells     39.5%
 =======================================  ==========================================
 
-With seven SRAMs the stack sets the outline, not the cell area. The 1,436.4 um outline
-holds 52% up to about 941,000 um2 of synthesized cells, which is 27% above the stand-in.
-A netlist with 20 to 40% more cells, as the new back end is expected to give, lands at
-52% in this outline or one or two pitches wider. The outline will move with the RTL until
-the RTL is frozen again, and then be written into the settings.
+Here the cell area sets the outline. At 43 pitches (1,625.4 x 3,250.8 um) the core holds
+5,181,907 um2, short of the 5,407,378 um2 needed. With the earlier growth of 1.15 the
+floorplan chose that outline (F6), and the tree then filled 55.4% of its free core. The
+third parser that the store's schedule asks for adds about 105,000 um2 of synthesized
+cells, and the same rule then gives 45 pitches (1,701.0 x 3,402.0 um).
 
-A single stack is the only arrangement that keeps the SRAMs unturned at 1:2 and 52%. Two
-SRAMs side by side need a core of 1,585 um or more, whose 1:2 outline would leave the
-stand-in's cells at about 30%.
+SRAM layout
+-----------
 
-Ten SRAMs
----------
+The SRAMs (784.48 x 336.46 um, all pins on one long edge) are taken in the order of their
+groups, the store before the history, each group in name order. The first is placed
+unturned at the south end of the centre with its pins up (MX), and the last at the north
+end with its pins down (R0). The others stand turned by 90 degrees in tiers of two from
+the south, one flush with each side of the core, with their pins to the centre (R90 on the
+west side, R270 on the east side). The pin edges of all ten therefore face the logic, and
+the centre, about 938 um wide, is free of SRAMs from end to end. No pin channel is needed.
 
-The memory maps as proven need five store SRAMs and five history SRAMs a partition
-(*Sevillana-VDEC coefficient store* and *Sevillana-VDEC partition synthesis*). In one stack
-they are 10 x 336.46 + 5 x 84 + 4 x 16 = 3,848.6 um tall, and F5 gets a 2,003.4 x
-4,006.8 um outline in which today's cells fill 14.5% of the free core. At 1:2 and 52% the
-ten SRAMs (2.79 mm2 with halos) and about 1,000,000 um2 of synthesized cells need a core of
-about 1,580 x 3,160 um. Two unturned columns of SRAMs are 1,585 um wide, so they leave no
-room between them for the wires of their pin channels, and a column of logic between them
-would bring the cells below 30%. SRAMs turned by 90 degrees (336.46 um wide, pins on a long
-side) fit two face-to-face pairs in about 1,530 um, and three such tiers in about 2,400 um of
-height. A trial of that arrangement with a scratch copy of the floorplan script (not in
-the repository) gave a 1,587.6 x 3,175.2 um outline with 42.7% of the rows filled after
-placement, and its SRAMs were joined to the TopMetal1 straps directly from their Metal4
-pins. Its trial route had 19% of the die short of tracks, because tiers across the whole
-width leave only the pin channels for vertical wires, so tiers need vertical corridors
-between the pairs, which widen the outline again. The arrangement changes the floorplan
-of the implementation plan and is not built. The sign-off current-density check does not read turned macros yet, and the pin
-rule of ``flow/check_targets.py`` reads only unturned and mirrored ones.
+===========  =========  ===========  ===========  ===========  =============================
+Instance     Place      Orientation  x (F7)       y (F7)       Read by
+===========  =========  ===========  ===========  ===========  =============================
+``u_coef0``  south cap  MX           439.20 um    50.02 um     parsers (compressed ring)
+``u_coef1``  west, 1    R90          10.08 um     50.02 um     parsers (compressed ring)
+``u_coef2``  east, 1    R270         1,316.66 um  50.02 um     parsers (compressed ring)
+``u_coef3``  west, 2    R90          10.08 um     850.50 um    band reader (finest even row)
+``u_coef4``  east, 2    R270         1,316.66 um  850.50 um    band reader (finest odd row)
+``u_hist0``  west, 3    R90          10.08 um     1,650.98 um  pass engine
+``u_hist1``  east, 3    R270         1,316.66 um  1,650.98 um  pass engine
+``u_hist2``  west, 4    R90          10.08 um     2,451.46 um  DC prediction
+``u_hist3``  east, 4    R270         1,316.66 um  2,451.46 um  line reader (parked lines)
+``u_hist4``  north cap  R0           439.20 um    2,975.74 um  line reader (parked lines)
+===========  =========  ===========  ===========  ===========  =============================
 
-SRAM stack
-----------
+The order follows the data. The ring SRAMs sit at the south beside the parsers' band, the
+band-row SRAMs above them where the band reader feeds the pass engine, the pass engine's
+rings in the middle, and the parked lines at the north beside the horizontal lifting and
+``pixel_pack``. The columns start 8.44 um above the 30.24 um south strip, and the caps
+lie 8.44 um above a row edge, because a rail exactly on the edge of the rows cut below an
+SRAM lies under the halo of the SRAM's grid and gets no via up. Between the halos of a cap
+and of the columns beside it are corridors of about 77 um. Each SRAM has a placement
+blockage over it and its halo, and routing blockages on Metal1 to Metal4, so signals cross
+it on Metal5 only, which runs east to west. Vertical wires therefore use the centre.
 
-The SRAMs (784.48 x 336.46 um, pins on the long south edge) stand flush with the west
-edge of the core in one stack, the store group below the history group, each group in
-name order. In that order the SRAMs pair up face to face across a pin channel of 84 um
-(the first of a pair mirrored with its pins up, the second unturned with its pins down).
-The backs of two pairs are 16 um apart, which the two halos fill. An odd SRAM left over at
-the top faces up into a channel of its own, so that no SRAM faces the back of another.
-With the four SRAMs of the frozen RTL the same rules give R7's stack.
+Clock to ``A_DOUT`` leaves less than 2 ns of the period, so placement fixes every flop that
+an ``A_DOUT`` bit drives beside its pin before global placement. Beside a cap the flop goes
+to the nearest row with room at the pin. Beside a turned SRAM it goes to the front of the
+row level with its pin, or of a row up to six rows away, wherever it lands closest. In F7
+all 640 read flops lie within 25 um of their pins.
 
-============  ===========  ====================  ===============================
-Instance      Orientation  South edge (F1)       Pins
-============  ===========  ====================  ===============================
-``u_coef0``   MX           65.14 um              up, into channel 1
-``u_coef1``   R0           485.60 um             down, into channel 1
-``u_coef2``   MX           838.06 um             up, into channel 2
-``u_coef3``   R0           1,258.52 um           down, into channel 2
-``u_hist0``   MX           1,610.98 um           up, into channel 3
-``u_hist1``   R0           2,031.44 um           down, into channel 3
-``u_hist2``   MX           2,383.90 um           up, into channel 4 below the
-                                                 north strip
-============  ===========  ====================  ===============================
+Arrangements for ten SRAMs
+--------------------------
 
-The stack is 7 x 336.46 + 4 x 84 + 3 x 16 = 2,739.22 um tall. It starts 0.44 um above a
-row edge, because a rail exactly on the edge of the rows cut below an SRAM lies under the
-halo of the SRAM's grid and gets no via up. Each SRAM has a placement blockage over it and
-its halo, and routing blockages on Metal1 to Metal4, so signals cross it on Metal5 only.
-The east mouth of each pin channel, from 60 um inside the channel to 60 um beyond the
-halo, has a soft placement blockage, because every wire between those SRAMs and the logic
-beside them turns there (``runs/congestion.rst``). The east column beside the stack is
-623.5 um wide.
+The ten SRAMs with their halos cover 2.82 mm2, about as much as the cells need at 52%, so
+the arrangement decides whether the partition routes. Metal5 is the only layer over an
+SRAM and runs east to west, so every SRAM row that spans the core cuts the vertical wires.
 
-Clock to ``A_DOUT`` leaves less than 2 ns of the period, so placement fixes every flop
-that an ``A_DOUT`` bit drives in the channel row next to its pin before global
-placement. Each flop sits at its pin where the row has room, and otherwise in the nearest
-row where it lands closest. In F1 all 256 read flops of the four connected SRAMs lie
-within 25 um of their pins.
+==================================  =====================  ============================
+Arrangement                         Outline                Result
+==================================  =====================  ============================
+one stack flush west (F5)           2,003.4 x 4,006.8 um   14.5% with the stand-in's
+                                                           cells, far from 52%
+five rows of two unturned SRAMs     1,625.4 x 3,250.8 um   not run: the SRAMs take
+                                                           1,585 of the 1,605 um core,
+                                                           so 20 um carry every wire
+                                                           across 1,966 um of rows
+three tiers of turned pairs across  1,587.6 x 3,175.2 um   stand-in, 42.7% placed, 19%
+the core width                                             of the die short of tracks
+                                                           at the trial route
+columns facing a centre, 43         1,625.4 x 3,250.8 um   real netlist, 53.1% placed,
+pitches (F6)                                               55.4% after the tree, no
+                                                           gcell edge short of tracks
+columns facing a centre, 44         1,663.2 x 3,326.4 um   real netlist, 48.2% placed,
+pitches (F7)                                               50.6% after the tree, 2,677
+                                                           gcell edges over the
+                                                           adjusted capacity, none
+                                                           short of tracks
+as F7 with the end SRAMs turned in  1,663.2 x 3,326.4 um   real netlist, 48.5% placed,
+the middle of the centre (F9)                              6,137 gcell edges over the
+                                                           adjusted capacity, none
+                                                           short of tracks
+==================================  =====================  ============================
 
-The pin channels were 100 um in the four-SRAM plan, which would make the outline two
-pitches wider. At 66 um the trial route of the stand-in was short of tracks on 3% of the
-die, worst at the east mouth of channel 1, and before the read flops were fixed the
-placer put those of ``u_coef1`` in channel 2, 700 um from their pins (0.23 ns short). At
-84 um the outline is the same as at 66 um, and 2% of the die is short of tracks (see
-"Results at placement").
+F7 is the chosen arrangement and outline. In F9 the end SRAMs stand turned in the middle
+of the centre, ``u_coef0`` facing ``u_coef1`` and ``u_hist4`` facing ``u_hist3`` across
+corridors of about 293 um, which are four times as wide as F7's. Each of these corridors
+then takes two pin edges and the vertical wires past them, and its congestion more than
+doubles the edges over capacity. F9 was run with a copy of the floorplan script that
+differs only in the end slots, which is not kept.
+
+The routed utilization is not measured yet. Repair after global routing and the antenna
+diodes will add to the 50.6% measured after the tree. At 44 pitches the outline is the one
+nearest to 52% that the pitch rule allows, while 43 pitches would end above 55%.
 
 Bands
 -----
 
-The two bands are fences. Their members must stay inside, and no other cell may enter.
-Each fence is as large as its members' synthesized area needs at 65%, grown by 1.15,
-first in its full-width strip and then in the east column beside the stack. With seven
-SRAMs the strips are short, so the south band reaches up beside the store SRAMs and the
-north band down beside the history SRAMs, and the parsers sit by the store and the
-horizontal lifting by the last history SRAMs. The store's own
-logic, ``synth_ctrl`` and ``lift_vertical`` are not fenced and fill the channels and the
-east column between the bands.
+The two bands are fences across the centre. Their members must stay inside. The parsers'
+band lies above the south cap and the output band below the north cap, and each is as
+large as its members' synthesized area needs at 65%, grown by 1.28. The store's own logic,
+``synth_ctrl``, the pass engine, the DC prediction and the line reader are not fenced and
+fill the centre between the bands and the rows beside the caps.
 
 =========  ============================================  =====================================
-Band       Members                                       Extent (F1)
+Band       Members                                       Extent (F7)
 =========  ============================================  =====================================
-south      ``u_store/u_input``, ``u_store/g_parser*``    strip of 45.4 um, east column up to
-                                                         782.5 um (276,326 um2 of cells)
-north      ``u_lift_h``, ``u_pack``                      strip of 49.1 um, east column down
-                                                         to 2,544.0 um (128,057 um2)
+south      ``u_store/u_input``, ``u_store/g_parser*``    y 396.9 to 1,024.4 um, full centre
+                                                         width (281,032 um2 of cells)
+north      ``u_lift_h``, ``u_pack``                      y 2,630.9 to 2,967.3 um, full centre
+                                                         width (149,153 um2)
 =========  ============================================  =====================================
 
-One row in every 17 is left out of each fence. The tree builder puts its buffers at the
-centre of their sinks, and the legalizer moves each buffer that lands inside a fence to
-the nearest row it may use. In R7 that was the first row outside the full-width bands:
-580 of the 1,710 tree buffers stood in the five rows above the south band and 284 in the
-two rows below the north band, which concentrated the partition's current in a few rails
-(see "Power grid"). The free rows take these buffers beside their sinks.
-
-=====================================  ==================  ==================
-Tree buffers (clock tree stage)        with lanes (F2)     without (F3)
-=====================================  ==================  ==================
-buffers                                1,624               1,520
-most in one row                        84                  103
-=====================================  ==================  ==================
+One row in every 17 is left out of each fence, so that the tree builder's buffers can land
+beside their sinks instead of in a line at the fence edge, where R7 put 580 of its 1,710
+tree buffers in the five rows above its south band.
 
 Pins
 ----
@@ -243,10 +252,10 @@ Ports                                             Edge
 ================================================  ============================================
 
 Pins on the south and north edges are on Metal2, those on the sides on Metal3. The side
-pins lie 10 um inside the south strip at each end (21.3 to 46.7 um in F1), because the
-stack covers the west edge above it. Both side groups sit at the same height, so a chain
-crosses each 37.8 um channel of the top in a straight line. Signals route on Metal1 to
-Metal5.
+pins lie in the south strip below the columns, 3 um inside it at each end (14.3 to 38.6 um
+in F7), because the columns cover both sides above it. Both side groups sit at the same
+height, so a chain crosses each 37.8 um channel of the top in a straight line. Signals
+route on Metal1 to Metal5.
 
 Power grid
 ----------
@@ -255,18 +264,24 @@ Power grid
 Layer          Shape                            Role
 =============  ===============================  ==========================================
 Metal1         0.44 um rails on every row
-Metal5         3.0 um straps, 20 um pitch       over each SRAM, across its Metal4 supply
-                                                pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+Metal5         3.0 um straps, 20 um pitch       over each unturned SRAM, across its Metal4
+                                                supply pins (``VDD!``, ``VDDARRAY!``,
+                                                ``VSS!``)
 TopMetal1      4.0 um straps, 37.8 um pitch     the partition's supply pins, joined to the
-               for each net                     rails by 10-cut stacks and to the SRAM
-                                                straps
+               for each net                     rails by 10-cut stacks, to the Metal5
+                                                straps, and to the Metal4 supply pins of
+                                                the turned SRAMs
 =============  ===============================  ==========================================
 
 ``VDD!`` and ``VDDARRAY!`` of the SRAMs are connected to ``VDD`` and ``VSS!`` to ``VSS``.
-The SRAM supply pins run upright on Metal4 (``VDD!`` only along the first 38.8 um of the
-pin edge), so horizontal Metal5 straps every 20 um cross each of them at least once. The
-SRAM grid's halo is 7.56 um, a rail width less than the rows' cut, so that the rails at the
-edge of a cut keep their vias.
+The SRAM supply pins run along the SRAM's short sides on Metal4 (``VDD!`` only along the
+first 38.8 um from the pin edge). On the two caps they run upright, so horizontal Metal5
+straps every 20 um cross each of them at least once. On the turned SRAMs they run east to
+west, across the upright TopMetal1 straps, which are joined to them directly. Each
+``VDD!`` pin of a turned SRAM lies wholly under one VDD strap and touches the edge of
+another. The grid generator warns about the second contact (256 PDN-0110 warnings in F7),
+and the first carries the pin. The SRAM grid's halo is 7.56 um, a rail width less than the
+rows' cut, so that the rails at the edge of a cut keep their vias.
 
 The LEF limits a cut layer's DC current per um2 of cut area, 0.4 mA/um2 on Via1 to Via4
 and 1.4 mA/um2 on TopVia1. A stack from a rail to a TopMetal1 strap has one row of
@@ -279,20 +294,12 @@ R7         2.2 um    75.6 um   5 cuts        0.072 mA
 this flow  4.0 um    37.8 um   10 cuts       0.144 mA (TopVia1 4 cuts, 0.988 mA)
 =========  ========  ========  ============  =====================================
 
-In R7 every VDD rail has a stack under every strap. The worst stacks (0.284 mA, 393% of
-the per-area limit) all stand on the rail at y = 423.36 um and its neighbours, whose cells
-draw only 0.03 mW. The current comes from the 580 tree buffers that the legalizer placed
-in the five rows just above the south band, up to 196 in one row, so those three rails
-carry 4.9 mA against a median of 0.064 mA a rail. The rows just below the north band
-carry the same load (1.9 mA on the rail at y = 2,298.24 um). The grid is therefore
-widened and doubled, and the fences get lanes so that the buffers spread out.
-
-The grid was judged with the flow's own grid analysis, at the solver's resistances for the
-kit and its via rules. The solver splits each 4 um stack into two parallel nodes, so the
-current of a stack below is the sum of its nodes. The stand-in figures rest on estimated
-power. In F2 each cell takes the power that R7's sign-off gave the cell of the same name,
-or the mean of R7's cells of its master, and the three tied SRAMs take R7's power of
-their kind.
+The grid was judged on the seven-SRAM stand-in and on R7, not on the ten-SRAM partition,
+with the flow's own grid analysis at the solver's resistances for the kit and its via
+rules. The solver splits each 4 um stack into two parallel nodes, so the current of a
+stack below is the sum of its nodes. In F2 each cell takes the power that R7's sign-off
+gave the cell of the same name, or the mean of R7's cells of its master, and the three
+tied SRAMs take R7's power of their kind.
 
 =====================================  =========  ===========  =============================
 Layout and power                       Power      Static drop  Worst stack (of its limit)
@@ -303,19 +310,15 @@ stand-in tree, estimated power (F2)    68.5 mW    0.25%        0.093 mA (64%)
 stand-in tree without lanes (F3)       67.4 mW    0.36%        0.125 mA (87%)
 =====================================  =========  ===========  =============================
 
-G1 keeps R7's line of tree buffers, so the grid alone leaves its worst stack 9% over. On
-the stand-in the tree buffers gather less, because the fences now stand in the east
-column, and the lanes take the worst stack from 0.125 to 0.093 mA and the most loaded
-rail from 1.17 to 1.04 mA. That rail is the row below the north band, outside its
-fence. The static drop stays well inside the partition's share of 1.5%. The
-vectorless estimate of the timer (131 mW at an input activity of 0.2) puts 0.40 mA on one
-stack at placement and 0.69 mA after the tree, at a cluster of ``lift_vertical`` adders that
-it gives up to 96 uW each. It is not used to judge the grid, because it gives over twice
-the power of R7's workload. None of these figures comes from a routed layout or from
-sign-off, and ``checks/current_density.py`` has not been run on a routed stand-in.
+In R7 the worst stacks stood on the rails just above the south band, where the tree
+buffers gathered, so the grid was widened and doubled and the fences got lanes. On the
+stand-in the lanes took the worst stack from 0.125 to 0.093 mA. With ten SRAMs the
+partition's power is not estimated yet, and the current through the direct joins of the
+turned SRAMs has not been analyzed. ``checks/current_density.py`` has not been run on a
+routed partition of either kind.
 
 The implementation plan also puts Metal5 straps across the rows. They are left out: with
-them, the grid generator could not join the rails of the east column to the TopMetal1
+them, the grid generator could not join the rails beside the SRAMs to the TopMetal1
 straps (it reports unrepaired channels on Metal1 there, with straps aligned to same-net
 rails too), and the rows are fed from TopMetal1 directly. The stacks take 21% of the
 Metal2 and Metal4 tracks, against 5.8% in R7.
@@ -337,8 +340,8 @@ Flop                        Scan twin
 ==========================  ==========================
 
 Every ``SCE`` is on ``scan_en``, and every ``SCD`` on the flop's own ``Q`` until the chains
-are stitched by location after the first global placement. All 6,673 flops of the
-partition and 4,203 of the top are scan flops. Placement buffers ``scan_en``.
+are stitched by location after the first global placement. All 12,074 flops of the
+partition (F7) and 4,292 of the top (F8) are scan flops. Placement buffers ``scan_en``.
 
 Top
 ===
@@ -350,32 +353,32 @@ The height is the two strips and the partition row. The width is twice the heigh
 least the 5.4 mm of the implementation plan.
 
 =============================  ====================================
-Quantity (F4)                  Value
+Quantity (F8)                  Value
 =============================  ====================================
-partition                      1,436.4 x 2,872.8 um
+partition                      1,663.2 x 3,326.4 um
 south strip                    151.2 um (40 rows)
-partition row                  2,872.8 um
+partition row                  3,326.4 um
 north strip                    499.0 um
 core margins                   10.08 um (x), 11.34 um (y)
-die height                     3,545.64 um
-die width (2:1)                7,091.52 um
-partition row width            4 x 1,436.4 + 3 x 37.8 = 5,858.4 um
+die height                     3,999.24 um
+die width (2:1)                7,998.72 um
+partition row width            4 x 1,663.2 + 3 x 37.8 = 6,766.2 um
 =============================  ====================================
 
 Partition row
 -------------
 
 The partitions stand unturned in a row at the centre, 37.8 um apart, from x = 616.32 um
-at a pitch of 1,474.2 um (39 strap pitches). The rows of the whole band that the
+at a pitch of 1,701.0 um (45 strap pitches). The rows of the whole band that the
 partitions span are removed, from edge to edge of the core, so no cell is placed beside or
-between the partitions. The sides, about 606 um each, carry only the power grid and the scan
-wiring.
+between the partitions. The sides, about 606 um each, carry only the power grid and the
+scan wiring.
 
 The partitions pass the ``dc_`` chain from the east edge of one to the west edge of the
 next, straight across the channel. A partition's ``dc_out_`` port is too weak to drive its
 neighbour's ``dc_in_`` pin alone, and a buffer that repair puts in a channel has no row to
 land on. The floorplan therefore inserts one ``sg13g2_buf_4`` on each of these 54 nets,
-fixed in the top full row of the south strip (y = 147.42 um) below its channel, and marks
+fixed in the top full row of the south strip (y = 147.42 um in F8) below its channel, and marks
 the buffers and their nets so that no later step changes them.
 
 Output FIFOs and strips
@@ -385,7 +388,7 @@ Each FIFO (685.49 x 385.37 um) is centred over its partition, flush with the nor
 of the core and unturned, so its pins face down into the 113.6 um between it and the
 partition, where ``ofifo_ctrl`` and the capture flops sit. The FIFOs stand 1,474.2 um
 apart, as the partitions do, and the video fence between ``u_ofifo1`` and ``u_ofifo2`` is
-773 um wide in F4.
+999.6 um wide in F8.
 
 The strips hold two fences. Their members must stay inside, and no other cell may enter.
 
@@ -395,8 +398,8 @@ Fence  Members                                                    Box
 front  ``u_ingress``, ``u_header_parser``, ``u_config_regs``,     full core width,
        ``u_slice_dealer``, the ``core_clk`` and ``rx_clk`` reset  y 11.34 to 126.3 um
        synchronizers and clock muxes
-video  ``u_composer``, ``u_video_out``, the ``vid_clk`` reset     x 3,159.25 to 3,932.32 um,
-       synchronizer and clock mux                                 y 3,041.34 um to the core edge
+video  ``u_composer``, ``u_video_out``, the ``vid_clk`` reset     x 3,499.57 to 4,499.20 um,
+       synchronizer and clock mux                                 y 3,494.94 um to the core edge
 =====  =========================================================  ==============================
 
 The front fence stops 8 rows below the top of the south strip. Those rows take the port
@@ -428,7 +431,7 @@ partition's own TopMetal1 pins, so their width and pitch must be the partition's
 generator stops its straps at the partitions, so the grid script then lays a strap on
 each partition strap, of the same net and centred on it, for the full core height. That
 strap joins the partition's pin to the grid's straps in both strips, and the script stops
-if any partition strap does not land on a strap of the top's pitch (none did in F4). The
+if any partition strap does not land on a strap of the top's pitch (none did in F8). The
 straps over the partitions are 5 um wide, because they carry each partition's current from
 the strips to the middle of the row. At 2.2 um every 75.6 um they dropped 18 mV at 58 mW
 a partition, and 10 um every 75.6 um cured that in T13, so 5 um every 37.8 um keeps the
@@ -437,7 +440,7 @@ that layer holds only the partition's straps, which are pins. Metal5 straps in t
 are left out, as in the partition: with them the grid generator left the rails beside the
 FIFOs unjoined in the same way.
 
-In F4 every shape of ``VDD`` and ``VSS`` is connected after placement. The top's static
+In F8 every shape of ``VDD`` and ``VSS`` is connected after placement. The top's static
 drop was not analyzed, because the partitions' abstracts carry no power.
 
 Clock plan
@@ -452,61 +455,63 @@ mux until the three trees arrive together. The run records *Partition routing* a
 routing* give the results.
 
 The ``core_clk`` pin of each level is at the south centre, beside ``core_rst_n``. Inside the
-partition the tree has three roots below the port: the free clock (2,926 pins on the net,
-SRAM clock pins included), ``u_gate_h`` in front of the horizontal lifting (1,069 pins) and
-the parsers' gate ``u_store/u_parser_gate`` (1,917 pins). Liberty's fanout limit of 8 binds
-the leaves of all three. The SRAM clock pins are listed by pattern (``u_coef*`` and
-``u_hist*``). At the top, the tree runs along the south strip to the four partition pins,
-1,474.2 um apart, and up through one of the 37.8 um channels to the north strip.
+partition the tree has roots below the port for the free clock, the gate in front of the
+vertical lifting (``u_gate_v``), the gate in front of the horizontal lifting (``u_gate_h``)
+and the parsers' gate (``u_store/u_parser_gate``). Liberty's fanout limit of 8 binds the
+leaves of all of them. The SRAM clock pins are given by pattern (``u_coef*`` and
+``u_hist*``), expanded to the pins before the tree stage walks them. In F7 each of the ten
+arrived 0.07 to 0.10 ns before the registers' mean of 2.424 ns and got one delay buffer.
+At the top, the tree runs along the south strip to the four partition pins, 1,701.0 um
+apart, and up through one of the 37.8 um channels to the north strip.
 
 Results at placement
 ====================
 
-Slow corner, 5% derates, 0.292 ns setup uncertainty, functional constraints, ideal clocks.
-The partition column is the stand-in, whose logic is today's, so its timing is only
-indicative.
+Slow corner, 5% derates, 0.292 ns setup uncertainty, functional constraints, ideal clocks
+up to placement and the built tree after it.
 
-=====================================  ======================  ==================
-Figure                                 ``vdec_stripe`` (F1)    ``vdec`` (F4)
-=====================================  ======================  ==================
-standard cells, placed                 52,620                  24,639
-standard-cell area                     886,868 um2             449,403 um2
-utilization over the rows              42.8%                   13.5%
-utilization of the free core           42.6%
-worst setup slack                      -0.081 ns               +0.550 ns
-worst setup slack, ``core_clk``        -0.081 ns               +0.840 ns
-worst hold slack (not repaired)        -0.639 ns               -0.627 ns
-slew over the limit                    4 ``A_DIN`` pins, 1      3 buffer inputs
-                                       buffer
-=====================================  ======================  ==================
+=====================================  ======================  ======================  ==================
+Figure                                 ``vdec_stripe`` (F7)    ``vdec_stripe`` (F6)    ``vdec`` (F8)
+=====================================  ======================  ======================  ==================
+standard cells, placed                 72,022                  72,034                  24,392
+standard-cell area, placed             1,283,051 um2           1,283,176 um2           450,236 um2
+utilization of the free core, placed   48.2%                   53.1%
+worst setup slack, placed              +0.332 ns               +0.739 ns               +0.100 ns
+worst hold slack, placed (not          -0.630 ns               -0.617 ns               -0.643 ns
+repaired)
+slew over the limit, placed            none                    none                    80 pins
+gcell edges over the adjusted          2,677 (none short of    3,334 (none short of
+capacity, trial route                  free tracks)            free tracks)
+clock buffers                          2,508                   2,419
+standard-cell area after the tree      1,346,533 um2           1,340,204 um2
+utilization after the tree             50.6%                   55.4%
+hold buffers and delay cells           1.59%                   1.43%
+worst setup slack after the tree       +0.201 ns               +0.165 ns
+worst hold slack after the tree        -0.003 ns               +0.052 ns
+=====================================  ======================  ======================  ==================
 
-The partition's worst path runs from ``u_store/u_input/held`` through a chain of
-placement buffers to ``u_store/sram_wdata[165]``, the write data of ``u_coef2`` in
-channel 2, about 730 um away. After the tree (F2) the repair gives +1.021 ns of setup
-and +0.050 ns of hold. The SRAM read paths no longer appear among the worst, since every
-read flop sits at its pin. The top's worst setup path is its reset into
-``u_ofifo_ctrl0``, and its three slew faults are on nets between the strips, which now
-cross a partition row 378 um taller than before.
+The partition's worst path at placement runs from the state of parser 0 to the store's
+write data (``u_store/sram_wdata``), and after the tree from the parser's queue count to
+the same registers. The SRAM read paths do not appear among the worst, since every read
+flop sits at its pin. The top's worst path is its reset into ``u_ofifo_ctrl0``. Its 80
+slew faults are on long nets between the strips, which now cross a partition row 3,326 um
+tall, and are left to the repair after the tree.
 
 The trial global route (``make congestion-vdec_stripe``, adjustments of 0.65 on Metal2,
-0.5 on Metal3 and 0.15 above) of F1 finds 2% of the die short of tracks, with 3,525
-tracks over 115% of the adjusted capacity and 1,165 gcell edges short of free tracks. R7's
-placement, routed the same way, has 3,012 gcells over the adjusted capacity and none short
-of free tracks, and R7 then routed without a fault. The stand-in's shortage lies mostly on
-the vertical layers of the east column at 500 to 800 um, where the south band ends beside
-``u_coef1`` and ``u_coef2``, and on the horizontal layers at the east end of channel 1.
-The column is narrower than R7's full-width band, and the 10-cut stacks take 21% of the
-Metal2 and Metal4 tracks. Band utilizations of 52% and 75% gave 2,673 and 1,874 short
-edges, and 3.0 um straps with 7-cut stacks gave 1,025. This must be settled on the real
-netlist before the partition is routed.
+0.5 on Metal3 and 0.15 above) of F7 finds 2,677 gcell edges over the adjusted capacity by
+5,520 tracks and none short of free tracks. R7's placement, routed the same way, has
+3,012 gcell edges over the adjusted capacity and none short, and R7 then routed without a
+fault, where the three tiers of turned pairs had 19% of the die short. The report lists
+1,892 congested gcells in F7, 1,735 of them on vertical layers, in three places:
 
-The frozen RTL's own netlist (four SRAMs) was placed with commit 8d5a00e as well. It gets
-R7's stack, but the width rule now allows any multiple of 37.8 um, so its outline is
-1,209.6 x 2,419.2 um at 51.9% of the rows instead of R7's 1,247.4 um at 49.0%. Its trial
-route has 10% of the die short of tracks (8,686 gcell edges), mostly on the vertical
-layers of the east column just above the south band, and its worst setup slack at
-placement is -1.687 ns. This flow therefore does not rebuild R7, and its figures for the
-four-SRAM netlist are no guide to routability.
+* a line along the top of the south band, where the store's unfenced logic meets the
+  parsers (609 gcells, mostly ``u_store`` nets),
+* the corridors beside ``u_hist4``, into which the upper part of the pin edges of
+  ``u_hist2`` and ``u_hist3`` opens (721 gcells, mostly ``u_hist_port2``,
+  ``u_hist_port4`` and the partition's own nets),
+* the corridor east of ``u_coef0``, for the same reason at ``u_coef2`` (197 gcells).
 
-Not yet checked at this stage: routing, antennas, sign-off timing, the routed current
-density and every other sign-off figure.
+Not yet checked at this stage: detailed routing, the routed utilization, antennas,
+sign-off timing, the partition's power and current density with ten SRAMs, and every
+other sign-off figure. The partition's hold after the tree misses by 3 ps at one endpoint,
+which the repair after global routing must close.
