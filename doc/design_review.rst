@@ -343,3 +343,171 @@ width, ``slc_abort``, the core reset, pictures narrower than four stripes, the e
 columns of each window, and the envelope decision at the top against the partitions.
 These cases rest on the plan, the interface and the stream syntax, and the RTL, the bench
 and the flow were not read.
+
+Review of the memory plan for the whole envelope
+------------------------------------------------
+
+The first layouts decoded LeGall 5/3 at depth 1 only, so the store and the back end were
+planned again for every wavelet and depth at one sample a cycle (*Sevillana-VDEC
+coefficient store* and *Sevillana-VDEC partition synthesis*). Before the RTL, three
+reviewers who had no part in the change were given the requirements and the changed plan
+alone. One worked ordinary operation at full load (OP), one limits, errors and mode changes
+(LM), and one the budgets, area and floorplan (BU). Cases that more than one reviewer found
+are merged, and IN marks a fault that reading the two plans together found. This
+supersedes the listed-miss parts of R1, R-M1-1, R-M2-1 and R-M2-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - OP-1, LM-1, BU-4, IN-1
+     - At depth 3 the back end expected Cb and Cr rows of levels 0 and 1 to span 19 slices
+       (38 beats) on an inner stripe, the store sent 17 (34 beats), and the dealer sent
+       each slice to two partitions at most. Wider rows would also have overrun the store's
+       regions: level 0 needs 36 of 34 words and level 1 108 of 102, 6 words into the even
+       finest buffer. Without the extra slices 9/7 at depth 3 gave 5 to 27 wrong chroma
+       samples a stripe in a 1920 x 8 row.
+     - serious
+     - The dealer sends stripe s the slice columns 15s-2 to 15s+16 that exist. The store
+       keeps those slices' chroma at depth 3, with regions of 36 and 108 words and a ring
+       of 3,956 words, and asserts that every band row stays in its region. The back end
+       widens only 9/7 at depth 3, the one pair whose reach passes the overlap.
+     - store model (24 runs); store unit bench with the planted short region; bench runs
+       ``chroma``, ``workload`` and ``paced`` (9/7 depth 3, chroma detail across x = 480,
+       960 and 1440)
+   * - LM-2, OP-8
+     - The top's envelope decision and the documents still allowed LeGall 5/3 at depth 1
+       only, so a 9/7 depth 2 picture was dropped.
+     - serious
+     - Every pair of wavelet and depth from 1 to 3 is accepted.
+     - bench runs ``wavelets`` and ``config_change``
+   * - LM-3
+     - At a picture boundary the store could decode the next picture's rows on top of rows
+       the current one still needs (N at 9/7 depth 3, N+1 at LeGall depth 1: N+1's level 0
+       row 0 at ``u_coef4`` 412-547 over N's level 2 rows 266 to 269).
+     - serious
+     - See the store's plan, section "Pictures".
+     - store unit bench, picture change; bench run ``config_change``
+   * - LM-4
+     - The store sampled ``cfg_`` when the ``slc_pic`` beat left its queue, so with six
+       one-beat slices of a 96 x 16 picture queued the load side could take the next
+       picture's set.
+     - serious
+     - A picture's configuration is held from the arrival of its first beat, and
+       ``slc_ready`` stays low until that beat leaves the queue.
+     - store unit vectors with two 96 x 16 pictures of one-beat slices, which fail with
+       the change undone
+   * - LM-5
+     - The synthesis-side set could change before the old picture's last jobs ran.
+     - serious
+     - The back end copies the set when ``synth_pic_valid`` rises and starts a picture only
+       after the previous picture's last job.
+     - back-end unit case of a change of wavelet and depth; bench run ``config_change``
+   * - LM-6
+     - An abort did not clear the store's buffer states, row counters and band reader, or
+       the back end's queues, so the next picture could wait forever or take an old row.
+     - serious
+     - Both plans list everything that an abort clears.
+     - store and back-end unit benches with an abort of 9/7 depth 3; the back end's model
+       replays an abort; bench runs ``truncated`` and ``reset_core``
+   * - OP-2, LM-7, BU-7
+     - The requirement bounds coefficient read to FIFO write at 32 cycles without
+       contention. A line-based synthesis reads band row k long before lines 2k and
+       2k + 1 leave (at depth 1 at least 300 cycles after the Cr read), so the bound can
+       only be held from the last read that a word depends on.
+     - serious
+     - As in the first plan, which held it from the history read, the bound is held from
+       the parked-line read (assertion ``latency_bound``), and the start of a parked line
+       pair is bounded at 512 cycles while the packer has room, the partition's share of
+       the lockstep drain. This departs from the requirement's wording, and the
+       specification says so.
+     - assertions in the back end, on in every bench run
+   * - OP-3, BU-8
+     - One sample a cycle was not shown: the store model allowed 1,102 to 1,110 cycles per
+       1,088-sample line and passed at 1.05 times the window, with the back end's request
+       order not modelled.
+     - serious
+     - See the store's plan, section "Throughput".
+     - store model; back-end model; bench figure ``samples_per_cycle_stripeN``
+   * - IN-2
+     - The top-level workload (9/7 depth 3, 1920 x 128, full ingress rate) stopped with
+       the store full after 21,164 of 76,817 words: the band requests spanned five slice
+       rows.
+     - serious
+     - A depth-3 LL row is loaded just before the level 1 step that needs it, so the
+       requests span at most four slice rows.
+     - bench run ``workload`` (1,497 cycles a line against 1,525)
+   * - BU-1, BU-2
+     - Ten SRAMs in one west stack give a 2,003.4 x 4,006.8 um partition at about 15%
+       utilization, far from 52%, and the top's outline did not follow the partition.
+     - serious
+     - Two columns of turned SRAMs flush with the sides, pins to the centre, with an
+       unturned SRAM at each end; the top is derived from that partition (*Sevillana-VDEC
+       physical plan*).
+     - placement and trial route of the real netlist (runs F7, F8)
+   * - BU-3, LM-9
+     - The documents disagreed on the macro count, and the change from the requirements'
+       20 SRAMs was not recorded.
+     - serious
+     - Ten SRAMs a partition and 44 in the block, with the capacity and port reasons, in
+       *Sevillana-VDEC implementation plan*, section "Memories".
+     - reading
+   * - BU-5
+     - The plan said two parsers; two give 1,319 cycles a line against 1,088.
+     - serious
+     - ``PARSERS`` = 3.
+     - store model; bench run ``workload``
+   * - BU-6
+     - The planned 18,000 cells a partition did not follow the changed plan, which
+       synthesizes to about 67,000.
+     - serious
+     - The specification corrects the planned size with its reason, and area that the
+       jobs do not need is taken out.
+     - synthesis cell table by unit; sign-off ``size``
+   * - OP-4
+     - The read latency was stated three ways, and the 9/7 column stage started a cycle
+       before its operand reached the capture flop.
+     - minor
+     - One cycle table for the wrapper, and the operand formed a stage later.
+     - back-end unit cases (9/7 pairs)
+   * - OP-5
+     - The documented pass schedule gave 809 to 860 cycles a line where the model gave 760
+       to 833.
+     - minor
+     - The pass gaps of the model are stated, and the model keeps every pass apart as the
+       RTL does (809 to 859 cycles a line on inner stripes).
+     - back-end model
+   * - LM-8, OP-6
+     - At depth 3 the chroma DC rows are 34 or 38 values, 8.5 or 9.5 words, and the two
+       prediction chains are not of equal length.
+     - minor
+     - Each component's DC and LL row is padded to whole words, and chain A waits for
+       chain B at the end of a row.
+     - back-end unit cases at depth 3
+   * - OP-7
+     - The DC stage held a three-input sum and a 19 x 18 constant multiply in one cycle of
+       a two-cycle loop.
+     - minor
+     - The row-above pair is summed a cycle ahead, so the loop holds one sum and the
+       multiply (synthesis slack 0.33 ns).
+     - trial synthesis; partition sign-off ``slack``
+   * - BU-9
+     - The plan's power and via limits were stale (0.4 mA a cut, 30 to 40 mW).
+     - minor
+     - Limits read per um2 of cut area, and power restated from the layouts.
+     - ``make current-density``
+   * - BU-10
+     - The history text said 1,904 columns and 2,380 words where the map holds 2,400.
+     - minor
+     - Text corrected.
+     - reading
+   * - LM-10
+     - The store model asked for rows in another order than the back end does.
+     - minor
+     - See the store's plan.
+     - store model
