@@ -315,7 +315,8 @@ buffers gathered, so the grid was widened and doubled and the fences got lanes. 
 stand-in the lanes took the worst stack from 0.125 to 0.093 mA. With ten SRAMs the
 partition's power is not estimated yet, and the current through the direct joins of the
 turned SRAMs has not been analyzed. ``checks/current_density.py`` has not been run on a
-routed partition of either kind.
+routed partition of either kind, and it stops on a macro turned by 90 degrees, so it must
+learn to read the turned SRAMs before it can judge this layout.
 
 The implementation plan also puts Metal5 straps across the rows. They are left out: with
 them, the grid generator could not join the rails beside the SRAMs to the TopMetal1
