@@ -109,7 +109,8 @@ Depth   LeGall 5/3  9/7
 3       3           4
 ======  ==========  =====
 
-The first version of this order loaded two LL rows ahead at every depth, which spans six
+The model computes this span and fails above four. The first version of this order
+loaded two LL rows ahead at every depth, which spans six
 slice rows at 9/7 depth 3, and the top-level workload run (9/7 depth 3, 1920 x 128, stream
 at the full ingress rate) then stopped with the store full after 4.4 slice rows. ``synth_ctrl`` walks this order twice, once for the band
 requests and once for the jobs, with the same counters. The requests run up to three

@@ -168,6 +168,29 @@ def bursts(geometry, job):
     return [(component, level, step, geometry.columns(component, level) // 2) for component in (0, 1, 2)]
 
 
+STORE_SLICE_ROWS = 4
+
+
+def slice_span(geometry):
+    """Most slice rows between the oldest one with a band row not yet asked for and the newest asked for."""
+    depth = geometry.depth
+    requests = []
+    for job in program(geometry):
+        requests += [(level, row) for _, level, row, _ in bursts(geometry, job)]
+
+    def slice_row(level, row):
+        return row >> (3 - depth) if level == 0 else row >> (2 - depth + level)
+
+    last = {}
+    for index, (level, row) in enumerate(requests):
+        last[slice_row(level, row)] = index
+    worst = 0
+    for index, (level, row) in enumerate(requests):
+        oldest = min(row_index for row_index, final in last.items() if final >= index)
+        worst = max(worst, slice_row(level, row) - oldest + 1)
+    return worst
+
+
 class Memory:
     def __init__(self, replay):
         self.replay = replay
@@ -1117,6 +1140,13 @@ def main():
                 failed = True
                 print(f"FAIL {label} reconstructs {rate:.3f} window samples a cycle")
         print("no cycle had more than one access on a macro, and no region overflowed")
+        print(f"slice rows that the band requests span (the store holds {STORE_SLICE_ROWS}):")
+        for wavelet, depth in pairs:
+            span = slice_span(Geometry(args.width, args.height, wavelet, depth, 1))
+            print(f"  {NAMES[wavelet]:<22} depth {depth}: {span}")
+            if span > STORE_SLICE_ROWS:
+                failed = True
+                print(f"FAIL {NAMES[wavelet]} depth {depth} spans {span} slice rows")
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
