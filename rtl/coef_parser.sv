@@ -1,5 +1,6 @@
 module coef_parser #(
-  parameter int RING_WORDS = 3956
+  parameter int RING_WORDS = 6004,
+  parameter int RING_BITS = $clog2(RING_WORDS)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,17 +9,17 @@ module coef_parser #(
   output logic        job_ready,
   input  logic        job_index,
   input  logic        job_part,
-  input  logic [11:0] job_record,
+  input  logic [RING_BITS-1:0] job_record,
   input  logic [4:0]  job_slices,
   input  logic [1:0]  job_level,
   input  logic [20:0] job_qmatrix,
   input  logic [10:0] job_buffer,
   input  logic [6:0]  job_row_words,
   output logic        job_done,
-  output logic [11:0] job_next,
+  output logic [RING_BITS-1:0] job_next,
   output logic        mem_valid,
   output logic        mem_write,
-  output logic [11:0] mem_addr,
+  output logic [RING_BITS-1:0] mem_addr,
   output logic [63:0] mem_wdata,
   input  logic        mem_ready,
   input  logic        mem_rvalid,
@@ -50,14 +51,14 @@ module coef_parser #(
   // job
   logic        index_mode;
   logic        part;
-  logic [11:0] record;
+  logic [RING_BITS-1:0] record;
   logic [4:0]  slices_left;
   logic [1:0]  level;
   logic [20:0] qmatrix;
   logic [10:0] buffer;
   logic [6:0]  row_words;
   logic [11:0] slice_offset;
-  logic [11:0] payload_base;
+  logic [RING_BITS-1:0] payload_base;
 
   // record header and the part's band cursors
   logic [11:0] part_start;
@@ -115,17 +116,17 @@ module coef_parser #(
     band_codes = 9'd64 >> (2 * (band_scale - 2'd1));
   end
 
-  function automatic logic [11:0] ring_add(input logic [11:0] base, input logic [6:0] step);
-    logic [12:0] sum;
-    sum = {1'b0, base} + {6'd0, step};
-    if (sum >= 13'(RING_WORDS)) begin
-      sum = sum - 13'(RING_WORDS);
+  function automatic logic [RING_BITS-1:0] ring_add(input logic [RING_BITS-1:0] base, input logic [6:0] step);
+    logic [RING_BITS:0] sum;
+    sum = {1'b0, base} + (RING_BITS + 1)'(step);
+    if (sum >= (RING_BITS + 1)'(RING_WORDS)) begin
+      sum = sum - (RING_BITS + 1)'(RING_WORDS);
     end
-    return sum[11:0];
+    return sum[RING_BITS-1:0];
   endfunction
 
-  logic [11:0] cursor_low_addr;
-  logic [11:0] cursor_high_addr;
+  logic [RING_BITS-1:0] cursor_low_addr;
+  logic [RING_BITS-1:0] cursor_high_addr;
 
   assign cursor_low_addr = ring_add(record, {5'd0, part, 1'b1});
   assign cursor_high_addr = ring_add(record, {5'd0, part, 1'b0} + 7'd2);

@@ -1,5 +1,6 @@
 module coef_store #(
-  parameter int PARSERS = 2
+  parameter int PARSERS = 2,
+  parameter int MACROS = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,11 +23,11 @@ module coef_store #(
   input  logic [6:0]   slc_qindex,
   input  logic [15:0]  slc_ylen,
   input  logic [15:0]  slc_len,
-  output logic [4:0]   sram_enable,
-  output logic [4:0]   sram_write,
-  output logic [49:0]  sram_addr,
-  output logic [319:0] sram_wdata,
-  input  logic [319:0] sram_rdata,
+  output logic [MACROS-1:0]      sram_enable,
+  output logic [MACROS-1:0]      sram_write,
+  output logic [10*MACROS-1:0]   sram_addr,
+  output logic [64*MACROS-1:0]   sram_wdata,
+  input  logic [64*MACROS-1:0]   sram_rdata,
   output logic         synth_pic_valid,
   output logic [10:0]  synth_width,
   output logic [10:0]  synth_height,
@@ -44,15 +45,16 @@ module coef_store #(
   output logic         band_last
 );
 
-  // the ring fills u_coef0 to u_coef2 and the low words of u_coef3 and u_coef4
-  localparam int MACROS = 5;
-  localparam int RING_WORDS = 3956;
-  localparam int RING_SPLIT = 3544;
+  // the ring fills every SRAM but the last two, and the low words of those two, which hold the band rows above
+  localparam int EVEN_SRAM = MACROS - 2;
+  localparam int RING_SPLIT = 1024 * EVEN_SRAM + 472;
+  localparam int RING_WORDS = RING_SPLIT + 412;
+  localparam int RING_BITS = $clog2(RING_WORDS);
   localparam int ROWS = 8;
   localparam int PORTS = 2 * PARSERS + 2;
   localparam int READ_LATENCY = 3;
 
-  // band row regions as {u_coef4, word}, where level 0 takes the region one scale coarser
+  // band row regions as {odd SRAM, word}, where level 0 takes the region one scale coarser
   localparam logic [10:0] FINEST_EVEN = {1'b0, 10'd616};
   localparam logic [10:0] FINEST_ODD = {1'b1, 10'd616};
   localparam logic [10:0] SCALE_2 = {1'b1, 10'd412};
@@ -102,10 +104,10 @@ module coef_store #(
   logic        pic_start;
 
   // row descriptors
-  logic [11:0] row_start_addr [ROWS];
+  logic [RING_BITS-1:0] row_start_addr [ROWS];
   logic [7:0]  row_y [ROWS];
   logic [4:0]  row_slices [ROWS];
-  logic [4:0]  row_written [ROWS];
+  logic [4:0]  fill_written;
   logic        row_tag [ROWS];
   logic        row_complete [ROWS];
   logic [1:0]  row_indexed [ROWS];
@@ -114,9 +116,9 @@ module coef_store #(
   logic [2:0]  row_tail;
   logic [2:0]  row_fill;
   logic [3:0]  row_count;
-  logic [11:0] ring_tail;
-  logic [11:0] last_end;
-  logic [11:0] head_end;
+  logic [RING_BITS-1:0] ring_tail;
+  logic [RING_BITS-1:0] last_end;
+  logic [RING_BITS-1:0] head_end;
 
   function automatic logic row_live(input logic [2:0] slot, input logic [2:0] head, input logic [3:0] count);
     logic [2:0] distance;
@@ -128,13 +130,13 @@ module coef_store #(
   assign head_end = row_live(row_head + 3'd1, row_head, row_count) ? row_start_addr[row_head + 3'd1] : last_end;
 
   logic        input_row_push;
-  logic [11:0] input_row_start;
+  logic [RING_BITS-1:0] input_row_start;
   logic [7:0]  input_row_y;
   logic [4:0]  input_row_slices;
   logic        input_row_complete;
-  logic [11:0] input_row_end;
+  logic [RING_BITS-1:0] input_row_end;
   logic        input_header_done;
-  logic [11:0] ring_head;
+  logic [RING_BITS-1:0] ring_head;
 
   // cfg_ may change once a picture's first beat is in, so the set is held from that beat until it
   // leaves the queue, and slc_ready stays low meanwhile so that no later picture's beat overtakes it
@@ -173,7 +175,7 @@ module coef_store #(
   // slice input
   logic        input_grant;
   logic        write_valid;
-  logic [11:0] write_addr;
+  logic [RING_BITS-1:0] write_addr;
   logic [63:0] write_data;
 
   slice_input #(
@@ -297,8 +299,9 @@ module coef_store #(
   logic [1:0]  served [BUFFERS];
   logic [2:0]  buffer_slot [BUFFERS][2];
   logic [1:0]  decode_pending [BUFFERS];
-  logic [1:0]  decode_done [BUFFERS];
-  logic [3:0]  settle [BUFFERS][2];
+  logic [3:0]  settle [PARSERS];
+  logic [2:0]  settle_buffer [PARSERS];
+  logic        settle_part [PARSERS];
 
   // row held by each buffer: the latest launch of its level, or the one before at the finest level
   logic [9:0]  buffer_row [BUFFERS][2];
@@ -320,19 +323,19 @@ module coef_store #(
   // index walkers, one per slice part
   logic [2:0]  index_row [2];
   logic [4:0]  index_slice [2];
-  logic [11:0] index_record [2];
+  logic [RING_BITS-1:0] index_record [2];
   logic        index_running [2];
   logic        index_ready [2];
 
   // decodes of one part run one at a time, because levels share cursor words
   logic        part_decoding [2];
 
-  // a slice is indexed as soon as its header is written
+  // a slice is indexed as soon as its header is written, and only the newest row can be incomplete
   always_comb begin
     for (int part = 0; part < 2; part++) begin
       index_ready[part] = !index_running[part]
                        && row_live(index_row[part], row_head, row_count)
-                       && index_slice[part] < row_written[index_row[part]]
+                       && index_slice[part] < (row_complete[index_row[part]] ? row_slices[index_row[part]] : fill_written)
                        && !row_indexed[index_row[part]][part];
     end
   end
@@ -397,7 +400,7 @@ module coef_store #(
   logic                 parser_job_ready [PARSERS];
   logic                 parser_job_valid [PARSERS];
   logic                 parser_job_done [PARSERS];
-  logic [11:0]          parser_job_next [PARSERS];
+  logic [RING_BITS-1:0] parser_job_next [PARSERS];
   logic                 parser_active [PARSERS];
   logic                 parser_index [PARSERS];
   logic                 parser_part [PARSERS];
@@ -409,7 +412,7 @@ module coef_store #(
   logic [2:0]  job_buffer_index;
   logic [1:0]  job_level;
   logic        job_found;
-  logic [11:0] job_record;
+  logic [RING_BITS-1:0] job_record;
   logic [4:0]  job_slices;
   logic [20:0] job_qmatrix;
   logic [10:0] job_buffer;
@@ -499,7 +502,7 @@ module coef_store #(
   // store ports in priority order: decoded writes, slice input, band reader, parsers
   logic        port_valid [PORTS];
   logic        port_write [PORTS];
-  logic [11:0] port_addr [PORTS];
+  logic [RING_BITS-1:0] port_addr [PORTS];
   logic [63:0] port_wdata [PORTS];
   logic        port_grant [PORTS];
   logic        port_rvalid [PORTS];
@@ -621,7 +624,7 @@ module coef_store #(
 
     assign port_valid[index] = pending;
     assign port_write[index] = 1'b1;
-    assign port_addr[index] = {1'b0, pending_addr};
+    assign port_addr[index] = RING_BITS'(pending_addr);
     assign port_wdata[index] = pending_data;
 
     assign lane_busy[index] = dequant_busy || pending;
@@ -632,7 +635,7 @@ module coef_store #(
       else $error("decoded word of lane %0d overwritten while waiting", index);
   end
 
-  // decoded words and the band reader address {u_coef4, word}, ring ports a ring word
+  // decoded words and the band reader address {odd SRAM, word}, ring ports a ring word
   logic [2:0] port_sram [PORTS];
   logic [9:0] port_word [PORTS];
   logic       sram_taken [MACROS];
@@ -643,13 +646,13 @@ module coef_store #(
     end
     for (int port = 0; port < PORTS; port++) begin
       if (port < PARSERS || port == READER_PORT) begin
-        port_sram[port] = 3'd3 + 3'(port_addr[port][10]);
+        port_sram[port] = 3'(EVEN_SRAM) + 3'(port_addr[port][10]);
         port_word[port] = port_addr[port][9:0];
-      end else if (port_addr[port] >= 12'(RING_SPLIT)) begin
-        port_sram[port] = 3'd4;
-        port_word[port] = 10'(port_addr[port] - 12'(RING_SPLIT));
+      end else if (port_addr[port] >= RING_BITS'(RING_SPLIT)) begin
+        port_sram[port] = 3'(EVEN_SRAM + 1);
+        port_word[port] = 10'(port_addr[port] - RING_BITS'(RING_SPLIT));
       end else begin
-        port_sram[port] = {1'b0, port_addr[port][11:10]};
+        port_sram[port] = 3'(port_addr[port] >> 10);
         port_word[port] = port_addr[port][9:0];
       end
       port_grant[port] = 1'b0;
@@ -663,7 +666,7 @@ module coef_store #(
   // registered SRAM inputs, and the read tags that follow them
   logic        read_tag_valid [READ_LATENCY][MACROS];
   logic [3:0]  read_tag_port [READ_LATENCY][MACROS];
-  logic [319:0] rdata;
+  logic [64*MACROS-1:0] rdata;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -728,7 +731,9 @@ module coef_store #(
       port_rvalid[port] = 1'b0;
       port_rdata[port] = rdata[63:0];
       for (int sram = 0; sram < MACROS; sram++) begin
-        if (read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == 4'(port)) begin
+        // the band reader only reads the band row regions in the last two SRAMs
+        if ((port != READER_PORT || sram >= EVEN_SRAM)
+            && read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == 4'(port)) begin
           port_rvalid[port] = 1'b1;
           port_rdata[port] = rdata[64 * sram +: 64];
         end
@@ -775,7 +780,7 @@ module coef_store #(
                        && (words_issued != 2'd0 || !group_claimed[fill_select]);
   assign port_valid[READER_PORT] = reader_request;
   assign port_write[READER_PORT] = 1'b0;
-  assign port_addr[READER_PORT] = {1'b0, reader_addr};
+  assign port_addr[READER_PORT] = RING_BITS'(reader_addr);
   assign port_wdata[READER_PORT] = '0;
 
   logic       beat_taken;
@@ -929,11 +934,11 @@ module coef_store #(
   end
 
   // the tail moves to the next row's start, never past the head
-  logic [11:0] tail_step;
-  logic [11:0] ring_used;
+  logic [RING_BITS-1:0] tail_step;
+  logic [RING_BITS-1:0] ring_used;
 
-  assign tail_step = (head_end >= ring_tail) ? head_end - ring_tail : head_end + 12'(RING_WORDS) - ring_tail;
-  assign ring_used = (ring_head >= ring_tail) ? ring_head - ring_tail : ring_head + 12'(RING_WORDS) - ring_tail;
+  assign tail_step = (head_end >= ring_tail) ? head_end - ring_tail : head_end + RING_BITS'(RING_WORDS) - ring_tail;
+  assign ring_used = (ring_head >= ring_tail) ? ring_head - ring_tail : ring_head + RING_BITS'(RING_WORDS) - ring_tail;
 
   assert property (@(posedge clk) disable iff (!rst_n || abort)
                    head_release |-> tail_step <= ring_used)
@@ -961,12 +966,15 @@ module coef_store #(
       for (int buffer = 0; buffer < BUFFERS; buffer++) begin
         for (int part = 0; part < 2; part++) begin
           buffer_state[buffer][part] <= EMPTY;
-          settle[buffer][part] <= '0;
           buffer_slot[buffer][part] <= '0;
         end
         decode_pending[buffer] <= '0;
-        decode_done[buffer] <= '0;
         served[buffer] <= '0;
+      end
+      for (int index = 0; index < PARSERS; index++) begin
+        settle[index] <= '0;
+        settle_buffer[index] <= '0;
+        settle_part[index] <= 1'b0;
       end
       for (int part = 0; part < 2; part++) begin
         index_row[part] <= '0;
@@ -980,12 +988,12 @@ module coef_store #(
         row_start_addr[slot] <= '0;
         row_y[slot] <= '0;
         row_slices[slot] <= '0;
-        row_written[slot] <= '0;
         row_tag[slot] <= 1'b0;
       end
       index_record[0] <= '0;
       index_record[1] <= '0;
       last_end <= '0;
+      fill_written <= '0;
     end else if (abort) begin
       load_valid <= 1'b0;
       synth_valid <= 1'b0;
@@ -1003,11 +1011,12 @@ module coef_store #(
       for (int buffer = 0; buffer < BUFFERS; buffer++) begin
         for (int part = 0; part < 2; part++) begin
           buffer_state[buffer][part] <= EMPTY;
-          settle[buffer][part] <= '0;
         end
         decode_pending[buffer] <= '0;
-        decode_done[buffer] <= '0;
         served[buffer] <= '0;
+      end
+      for (int index = 0; index < PARSERS; index++) begin
+        settle[index] <= '0;
       end
       for (int part = 0; part < 2; part++) begin
         index_row[part] <= '0;
@@ -1062,15 +1071,16 @@ module coef_store #(
         row_start_addr[row_tail] <= input_row_start;
         row_y[row_tail] <= input_row_y;
         row_slices[row_tail] <= input_row_slices;
-        row_written[row_tail] <= '0;
         row_tag[row_tail] <= pic_start ? !load_tag : load_tag;
         row_complete[row_tail] <= 1'b0;
         row_indexed[row_tail] <= '0;
         row_tail <= row_tail + 3'd1;
         count = count + 4'd1;
       end
-      if (input_header_done) begin
-        row_written[row_tail - 3'd1] <= row_written[row_tail - 3'd1] + 5'd1;
+      if (input_row_push) begin
+        fill_written <= '0;
+      end else if (input_header_done) begin
+        fill_written <= fill_written + 5'd1;
       end
       if (input_row_complete) begin
         row_complete[row_fill] <= 1'b1;
@@ -1092,7 +1102,6 @@ module coef_store #(
         next_row[launch_level][launch_part] <= next_row[launch_level][launch_part] + 10'd1;
         buffer_slot[launch_buffer][launch_part] <= launch_slot;
         decode_pending[launch_buffer][launch_part] <= 1'b1;
-        decode_done[launch_buffer][launch_part] <= 1'b0;
       end
 
       // dispatch and completion
@@ -1117,23 +1126,25 @@ module coef_store #(
               index_slice[parser_part[index]] <= index_slice[parser_part[index]] + 5'd1;
             end
           end else begin
-            decode_done[parser_buffer[index]][parser_part[index]] <= 1'b1;
-            settle[parser_buffer[index]][parser_part[index]] <= 4'd15;
             part_decoding[parser_part[index]] <= 1'b0;
           end
         end
       end
-      // the last words of a job leave the dequantizer and the lane within 15 cycles of its end
-      for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-        for (int part = 0; part < 2; part++) begin
-          if (settle[buffer][part] != 4'd0) begin
-            settle[buffer][part] <= settle[buffer][part] - 4'd1;
-          end
-          if (buffer_state[buffer][part] == BUSY && decode_done[buffer][part] && settle[buffer][part] == 4'd0) begin
-            buffer_state[buffer][part] <= (flushing || !synth_valid) ? EMPTY : READY;
-            if (part == 1) begin
-              served[buffer] <= '0;
-            end
+
+      // the last words of a job leave the dequantizer and the lane within 15 cycles of its end,
+      // and a decode job takes longer than that, so a parser settles one job at a time
+      for (int index = 0; index < PARSERS; index++) begin
+        if (parser_job_done[index] && !parser_index[index]) begin
+          settle[index] <= 4'd15;
+          settle_buffer[index] <= parser_buffer[index];
+          settle_part[index] <= parser_part[index];
+        end else if (settle[index] != 4'd0) begin
+          settle[index] <= settle[index] - 4'd1;
+        end
+        if (settle[index] == 4'd1) begin
+          buffer_state[settle_buffer[index]][settle_part[index]] <= (flushing || !synth_valid) ? EMPTY : READY;
+          if (settle_part[index]) begin
+            served[settle_buffer[index]] <= '0;
           end
         end
       end
@@ -1213,5 +1224,11 @@ module coef_store #(
   end
 
   assign synth_pic_valid = synth_valid;
+
+  for (genvar index = 0; index < PARSERS; index++) begin : g_settle
+    assert property (@(posedge clk) disable iff (!rst_n || abort)
+                     parser_job_done[index] && !parser_index[index] |-> settle[index] == 4'd0)
+      else $error("parser %0d ended a decode before its last one settled", index);
+  end
 
 endmodule

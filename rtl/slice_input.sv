@@ -1,5 +1,6 @@
 module slice_input #(
-  parameter int RING_WORDS = 3956
+  parameter int RING_WORDS = 6004,
+  parameter int RING_BITS = $clog2(RING_WORDS)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,22 +20,22 @@ module slice_input #(
   input  logic [6:0]  slc_qindex,
   input  logic [15:0] slc_ylen,
   input  logic [15:0] slc_len,
-  input  logic [11:0] ring_tail,
+  input  logic [RING_BITS-1:0] ring_tail,
   input  logic        row_space,
   input  logic        load_set_free,
   output logic        write_valid,
   input  logic        write_ready,
-  output logic [11:0] write_addr,
+  output logic [RING_BITS-1:0] write_addr,
   output logic [63:0] write_data,
   output logic        pic_start,
   output logic        row_push,
-  output logic [11:0] row_start,
+  output logic [RING_BITS-1:0] row_start,
   output logic [7:0]  row_y,
   output logic [4:0]  row_slices,
   output logic        row_complete,
-  output logic [11:0] row_end,
+  output logic [RING_BITS-1:0] row_end,
   output logic        header_done,
-  output logic [11:0] ring_head
+  output logic [RING_BITS-1:0] ring_head
 );
 
 
@@ -106,13 +107,13 @@ module slice_input #(
   localparam int RESERVE = 48;
   localparam int MAX_PAYLOAD = 40;
 
-  function automatic logic [11:0] ring_add(input logic [11:0] base, input logic [6:0] step);
-    logic [12:0] sum;
-    sum = {1'b0, base} + {6'd0, step};
-    if (sum >= 13'(RING_WORDS)) begin
-      sum = sum - 13'(RING_WORDS);
+  function automatic logic [RING_BITS-1:0] ring_add(input logic [RING_BITS-1:0] base, input logic [6:0] step);
+    logic [RING_BITS:0] sum;
+    sum = {1'b0, base} + (RING_BITS + 1)'(step);
+    if (sum >= (RING_BITS + 1)'(RING_WORDS)) begin
+      sum = sum - (RING_BITS + 1)'(RING_WORDS);
     end
-    return sum[11:0];
+    return sum[RING_BITS-1:0];
   endfunction
 
   // window of the stripe being loaded, one slice wider on each inner side at 9/7 depth 3
@@ -160,8 +161,8 @@ module slice_input #(
   logic        in_slice;
   logic        half;
   logic [31:0] upper;
-  logic [11:0] head;
-  logic [11:0] record;
+  logic [RING_BITS-1:0] head;
+  logic [RING_BITS-1:0] record;
   logic [6:0]  words;
   logic [6:0]  qindex;
   logic [11:0] ylen;
@@ -170,11 +171,11 @@ module slice_input #(
   logic        row_pending;
   logic        slice_outside;
 
-  logic [12:0] used_diff;
-  logic [11:0] ring_used;
+  logic [RING_BITS:0]   used_diff;
+  logic [RING_BITS-1:0] ring_used;
 
   assign used_diff = {1'b0, head} - {1'b0, ring_tail};
-  assign ring_used = used_diff[12] ? 12'(used_diff + 13'(RING_WORDS)) : used_diff[11:0];
+  assign ring_used = used_diff[RING_BITS] ? RING_BITS'(used_diff + (RING_BITS + 1)'(RING_WORDS)) : used_diff[RING_BITS-1:0];
 
   // room is a cycle old, so it allows for the six words that one beat can take
   logic room;
@@ -183,13 +184,13 @@ module slice_input #(
     if (!rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= 13'(ring_used) + 13'(RESERVE + 6) <= 13'(RING_WORDS);
+      room <= (RING_BITS + 1)'(ring_used) + (RING_BITS + 1)'(RESERVE + 6) <= (RING_BITS + 1)'(RING_WORDS);
     end
   end
 
   // a word waits in a register for the store, and the header follows the last word
   logic        held;
-  logic [11:0] held_addr;
+  logic [RING_BITS-1:0] held_addr;
   logic [63:0] held_data;
   logic        header_pending;
 
@@ -210,7 +211,7 @@ module slice_input #(
   logic [63:0] payload_word;
   logic [63:0] header_word;
   logic [1:0]  depth_of_slice;
-  logic [11:0] beat_record;
+  logic [RING_BITS-1:0] beat_record;
   logic [6:0]  beat_words;
   logic [6:0]  beat_qindex;
   logic [11:0] beat_ylen;
@@ -247,8 +248,8 @@ module slice_input #(
   end
 
   // the next payload word goes to head, which a slice's first beat moves past the record words
-  logic [11:0] word_addr;
-  logic [11:0] beat_head;
+  logic [RING_BITS-1:0] word_addr;
+  logic [RING_BITS-1:0] beat_head;
 
   assign word_addr = in_first ? ring_add(head, 7'd5) : head;
   assign beat_head = ring_add(head, (in_first ? 7'd5 : 7'd0) + (word_ends ? 7'd1 : 7'd0));
@@ -341,7 +342,7 @@ module slice_input #(
 
   // the ring never holds more than it has room for
   assert property (@(posedge clk) disable iff (!rst_n || abort)
-                   beat && keep |-> 13'(ring_used) + (in_first ? 13'd5 : 13'd0) + (word_ends ? 13'd1 : 13'd0) < 13'(RING_WORDS))
+                   beat && keep |-> 16'(ring_used) + (in_first ? 16'd5 : 16'd0) + (word_ends ? 16'd1 : 16'd0) < 16'(RING_WORDS))
     else $error("compressed store overflow");
 
   always_ff @(posedge clk or negedge rst_n) begin
