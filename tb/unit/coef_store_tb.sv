@@ -4,7 +4,8 @@ module coef_store_tb;
 
   `include "sizes.svh"
 
-  parameter int PARSERS = 2;
+  parameter int PARSERS = 3;
+  parameter int MACROS = 7;
   parameter int SEED = 1;
   // beat at which the stream is aborted once and then sent again from the start, 0 for none
   parameter int ABORT_BEAT = 6000;
@@ -26,7 +27,7 @@ module coef_store_tb;
     $readmemh("pictures.hex", picture_memory);
   end
 
-  // dut and its five coefficient SRAMs
+  // dut and its coefficient SRAMs
   logic         abort = 1'b0;
   logic [10:0]  cfg_width;
   logic [10:0]  cfg_height;
@@ -36,11 +37,11 @@ module coef_store_tb;
   logic         slc_valid;
   logic         slc_ready;
   logic [95:0]  slc_beat;
-  logic [4:0]   sram_enable;
-  logic [4:0]   sram_write;
-  logic [49:0]  sram_addr;
-  logic [319:0] sram_wdata;
-  logic [319:0] sram_rdata;
+  logic [MACROS-1:0]    sram_enable;
+  logic [MACROS-1:0]    sram_write;
+  logic [10*MACROS-1:0] sram_addr;
+  logic [64*MACROS-1:0] sram_wdata;
+  logic [64*MACROS-1:0] sram_rdata;
   logic         synth_pic_valid;
   logic [10:0]  synth_width;
   logic [10:0]  synth_height;
@@ -60,7 +61,8 @@ module coef_store_tb;
   coef_store dut (
 `else
   coef_store #(
-    .PARSERS (PARSERS)
+    .PARSERS (PARSERS),
+    .MACROS  (MACROS)
   ) dut (
 `endif
     .clk             (clk),
@@ -106,7 +108,7 @@ module coef_store_tb;
     .band_last       (band_last)
   );
 
-  for (genvar index = 0; index < 5; index++) begin : g_sram
+  for (genvar index = 0; index < MACROS; index++) begin : g_sram
     sram_sp_1024x64 u_sram (
       .clk    (clk),
       .enable (sram_enable[index]),

@@ -10,6 +10,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 
 import vc2  # noqa: E402
 from encoder import sint_code  # noqa: E402
+from store_schedule import job_bursts, line_bursts  # noqa: E402
 
 
 def random_value(rng):
@@ -87,30 +88,15 @@ def beats_of(picture):
     return lines
 
 
-def reach(wavelet, rows):
-    """Last band row of one level that output rows 0 to rows of that level need."""
-    if wavelet == vc2.LEGALL_5_3:
-        return (rows + 1) // 2
-    return rows // 2 + 1 + (rows % 2)
-
-
-def requests_of(picture):
-    """Band rows in the order that the lines of the picture need them, coarse levels first."""
+def requests_of(picture, order_name):
+    """Band rows in the back end's job order, or in the order that the lines first need them."""
     depth = picture["depth"]
-    height = picture["height"]
-    requested = {level: -1 for level in range(depth + 1)}
-    order = []
-    for line in range(height):
-        need = {}
-        current = line
-        for scale in range(1, depth + 1):
-            current = min(reach(picture["wavelet"], current), (height >> scale) - 1)
-            need[depth - scale + 1] = current
-        need[0] = need[1]
-        for level in range(depth + 1):
-            for row in range(requested[level] + 1, need[level] + 1):
-                order += [(comp, level, row) for comp in (1, 2, 0)]
-            requested[level] = max(requested[level], need[level])
+    if order_name == "jobs":
+        order = [(comp, level, row) for level, row in job_bursts(picture["wavelet"], depth, picture["height"])
+                 for comp in (0, 1, 2)]
+    else:
+        order = [(comp, level, row) for level, row in line_bursts(picture["wavelet"], depth, picture["height"])
+                 for comp in (1, 2, 0)]
 
     requests = []
     expected = []
@@ -140,6 +126,8 @@ def main():
     parser.add_argument("--stripe", type=int, default=1)
     parser.add_argument("--height", type=int, default=64, help="lines of the 1920-wide pictures")
     parser.add_argument("--only", help="one pair as WAVELET,DEPTH, for the parser load")
+    parser.add_argument("--order", choices=("jobs", "lines"), default="jobs",
+                        help="band requests in the back end's job order or in the order of the lines")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -163,7 +151,7 @@ def main():
     lines = []
     for number, picture in enumerate(pictures):
         picture_beats = beats_of(picture)
-        picture_requests, picture_expected = requests_of(picture)
+        picture_requests, picture_expected = requests_of(picture, args.order)
         beats += picture_beats
         requests += picture_requests
         expected += picture_expected
