@@ -9,8 +9,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import encoder  # noqa: E402
-import history_map  # noqa: E402
 import vc2  # noqa: E402
+import windows  # noqa: E402
 from encoder import PictureSettings, StreamWriter  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -225,20 +225,52 @@ class Envelope(unittest.TestCase):
         self.assertTrue(vc2.supported(self.config(slice_bytes_numerator=639, slice_bytes_denominator=2)))
         self.assertFalse(vc2.supported(self.config(slices_y=67)))
         self.assertFalse(vc2.supported(self.config(depth_ho=1)))
-        for (wavelet, depth) in [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (1, 4), (2, 1)]:
-            matrix = vc2.default_quant_matrix(wavelet, depth) or [0] * (3 * depth + 1)
-            self.assertFalse(vc2.supported(self.config(wavelet=wavelet, wavelet_ho=wavelet,
-                                                       depth=depth, quant_matrix=matrix)))
+        self.assertFalse(vc2.supported(self.config(wavelet_ho=0)))
 
+    def test_transforms(self):
+        for wavelet in (0, 1, 2):
+            for depth in (0, 1, 2, 3, 4):
+                matrix = vc2.default_quant_matrix(wavelet, depth) or [0] * (3 * depth + 1)
+                config = self.config(wavelet=wavelet, wavelet_ho=wavelet, depth=depth, quant_matrix=matrix)
+                self.assertEqual(vc2.supported(config), wavelet < 2 and 1 <= depth <= 3, (wavelet, depth))
 
-    def test_set_is_what_the_history_holds(self):
-        fitting = set()
+    def test_every_pair_is_decoded(self):
+        planes = encoder.test_picture(96, 16, 4, chroma_detail=True)
         for wavelet in (vc2.LEGALL_5_3, vc2.DESLAURIERS_DUBUC_9_7):
             for depth in (1, 2, 3, 4):
-                peak = sum(size for _, size in history_map.regions(wavelet, depth, 17))
-                if peak <= history_map.CAPACITY:
-                    fitting.add((wavelet, depth))
-        self.assertEqual(vc2.SUPPORTED_TRANSFORMS, fitting)
+                settings = PictureSettings(96, 16, wavelet, depth)
+                writer = StreamWriter()
+                writer.sequence_header(settings)
+                writer.picture(planes, settings, 3)
+                writer.end_of_sequence()
+                result = vc2.decode_stream(writer.words())
+                expected = (16 * 48, 0) if depth <= 3 else (0, 1)
+                self.assertEqual((len(result.words), result.errors), expected, (wavelet, depth))
+
+
+class Windows(unittest.TestCase):
+    def test_dealt_columns(self):
+        for slices_x in (3, 30, 45, 60):
+            dealt = [vc2.partition_columns(stripe, slices_x, 2) for stripe in range(4)
+                     if 15 * stripe < slices_x]
+            for column in range(slices_x):
+                stripes = [stripe for stripe, (first, last) in enumerate(dealt) if first <= column <= last]
+                owner = column // 15
+                self.assertIn(owner, stripes)
+                self.assertLessEqual(len(stripes), 2)
+                if column % 15 <= 1 and owner > 0:
+                    self.assertIn(owner - 1, stripes)
+                if column % 15 >= 13 and owner + 1 < len(dealt):
+                    self.assertIn(owner + 1, stripes)
+
+    def test_every_pair_decodes_from_its_window(self):
+        for wavelet, depth in windows.TRANSFORMS:
+            self.assertEqual(windows.compare(wavelet, depth, 3)["block"], [0, 0], (wavelet, depth))
+
+    def test_plain_chroma_window_fails_at_9_7_depth_3(self):
+        modes = windows.compare(vc2.DESLAURIERS_DUBUC_9_7, 3, 3, wide_pairs=set())
+        self.assertEqual(modes["block"][0], 0)
+        self.assertGreater(modes["block"][1], 0)
 
 
 class SequenceHeader(unittest.TestCase):

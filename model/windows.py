@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks whether each partition can decode its stripe from its own window of slices."""
+"""Checks that each partition decodes its stripe exactly from the slices dealt to it."""
 
 import argparse
 import sys
@@ -16,6 +16,10 @@ SLICES_Y = HEIGHT // vc2.SLICE_HEIGHT
 TRANSFORMS = [(vc2.DESLAURIERS_DUBUC_9_7, depth) for depth in (1, 2, 3)] + \
              [(vc2.LEGALL_5_3, depth) for depth in (1, 2, 3)]
 NAMES = {vc2.DESLAURIERS_DUBUC_9_7: "9/7", vc2.LEGALL_5_3: "LeGall"}
+CHROMA_OVERLAP = 16
+
+# pairs whose chroma takes levels 0 and 1 one slice wider on each inner side
+WIDE_CHROMA = {(vc2.DESLAURIERS_DUBUC_9_7, 3)}
 
 
 def horizontal_reach(wavelet, depth):
@@ -67,50 +71,57 @@ def random_coefficients(geometry, seed):
     return bands
 
 
-def synthesize(bands, wavelet, depth, width, height, left=None):
-    bands = dict(bands)
-    bands[(0, 0)] = vc2.dc_prediction(bands[(0, 0)], left)
-    samples = vc2.inverse_transform(bands, wavelet, depth)[:height, :width]
-    return np.clip(samples + 512, 0, 1023)
+def columns(geometry, level, first, last):
+    """Band columns of a level that slices first to last cover."""
+    _, _, x1, _ = geometry.region(level, first, 0)
+    _, _, _, x2 = geometry.region(level, last, 0)
+    return x1, x2
 
 
-def window_bands(bands, geometry, first, last):
-    """Columns of every band that slices first to last cover."""
-    window = {}
-    for band, values in bands.items():
-        _, _, x1, _ = geometry.region(band[0], first, 0)
-        _, _, _, x2 = geometry.region(band[0], last, 0)
-        window[band] = values[:, x1:x2]
-    return window
+def decode_window(bands, geometry, wavelet, depth, spans, left):
+    """Synthesis of one component over the slice columns spans[level] of each level.
+
+    The LL band takes spans[0]. Before level L is lifted, the output of the
+    level above is cropped from spans[L - 1] to spans[L].
+    """
+    x1, x2 = columns(geometry, 0, *spans[0])
+    picture = vc2.dc_prediction(bands[(0, 0)][:, x1:x2], left)
+    for level in range(1, depth + 1):
+        start, _ = columns(geometry, level, *spans[level - 1])
+        x1, x2 = columns(geometry, level, *spans[level])
+        picture = picture[:, x1 - start:x2 - start]
+        picture = vc2.synthesize_level(picture, bands[(level, 1)][:, x1:x2], bands[(level, 2)][:, x1:x2],
+                                       bands[(level, 3)][:, x1:x2], wavelet)
+    return np.clip(picture + 512, 0, 1023)
 
 
-def compare(wavelet, depth, seed):
-    """Mismatching samples per mode, summed over the four stripes."""
-    components = []
+def compare(wavelet, depth, seed, wide_pairs=WIDE_CHROMA):
+    """Mismatching samples of each mode, luma and chroma, summed over the four stripes."""
+    modes = {"alone": [0, 0], "left_given": [0, 0], "block": [0, 0]}
     for index, scale in enumerate((1, 2, 2)):
         geometry = vc2.Geometry(WIDTH // scale, HEIGHT, depth, SLICES_X, SLICES_Y)
         bands = random_coefficients(geometry, seed + 1000 * index)
         predicted = vc2.dc_prediction(bands[(0, 0)])
-        full = synthesize(bands, wavelet, depth, WIDTH // scale, HEIGHT)
-        components.append((scale, geometry, bands, predicted, full))
+        whole = dict(bands)
+        whole[(0, 0)] = predicted
+        full = np.clip(vc2.inverse_transform(whole, wavelet, depth)[:HEIGHT] + 512, 0, 1023)
 
-    modes = {"alone": [0, 0], "left_given": [0, 0], "extra_chroma": [0, 0]}
-    for stripe in range(4):
-        for mode in modes:
-            for index, (scale, geometry, bands, predicted, full) in enumerate(components):
-                margin = 2 if mode == "extra_chroma" and index else 1
-                first, last = vc2.partition_columns(stripe, SLICES_X, margin)
-                window = window_bands(bands, geometry, first, last)
+        for stripe in range(4):
+            plain = vc2.partition_columns(stripe, SLICES_X, 1)
+            wide = vc2.partition_columns(stripe, SLICES_X, 2)
+            for mode in modes:
+                spans = [plain] * (depth + 1)
+                if mode == "block" and index and (wavelet, depth) in wide_pairs:
+                    spans[0] = spans[1] = wide
                 left = None
-                _, _, x1, _ = geometry.region(0, first, 0)
+                x1, _ = columns(geometry, 0, *spans[0])
                 if mode != "alone" and x1 > 0:
                     left = predicted[:, x1 - 1]
-                width = (last - first + 1) * vc2.SLICE_WIDTH // scale
-                decoded = synthesize(window, wavelet, depth, width, HEIGHT, left)
+                decoded = decode_window(bands, geometry, wavelet, depth, spans, left)
 
                 start = vc2.STRIPE_PIXELS * stripe // scale
                 stop = min(start + vc2.STRIPE_PIXELS // scale, WIDTH // scale)
-                offset = first * vc2.SLICE_WIDTH // scale
+                offset = plain[0] * vc2.SLICE_WIDTH // scale
                 differ = decoded[:, start - offset:stop - offset] != full[:, start:stop]
                 modes[mode][0 if index == 0 else 1] += int(differ.sum())
     return modes
@@ -121,40 +132,41 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    print("Stripe decode from a window of slices columns 15s-1 to 15s+15, picture %d x %d,"
-          % (WIDTH, HEIGHT))
-    print("random coefficients. Counts are mismatching samples over four stripes (luma/chroma).")
-    print("The reach is counted in samples of a component from a window edge inward. The")
-    print("overlap is 32 luma pixels and 16 chroma samples, or 32 chroma samples with the")
-    print("extra chroma slice. alone: the window is a picture of its own, DC prediction")
-    print("included. left given: the window also gets the predicted LL values of the column")
-    print("just left of it, one a row of the LL band of each component.")
+    print("Stripe s decoded from slice columns 15s-1 to 15s+15, picture %d x %d, random" % (WIDTH, HEIGHT))
+    print("coefficients. Counts are mismatching samples over four stripes (luma/chroma), and the")
+    print("reach is in samples of a component from a window edge inward. alone: the window is a")
+    print("picture of its own. left given: the window also gets the predicted LL value of the")
+    print("column left of it for every LL row. block: as left given, and at the pairs marked")
+    print("wide the chroma LL band and level 1 span columns 15s-2 to 15s+16, cropped to the")
+    print("window before level 2.")
     print()
-    print("%-7s %5s  %9s  %13s  %13s  %13s" % (
-        "wavelet", "depth", "reach", "alone", "left given", "left given and"))
-    print("%-7s %5s  %9s  %13s  %13s  %13s" % (
-        "", "", "(samples)", "", "", "extra chroma"))
+    print("%-7s %5s  %9s  %13s  %13s  %13s" % ("wavelet", "depth", "reach", "alone", "left given", "block"))
 
-    failed = False
+    failed = []
     for wavelet, depth in TRANSFORMS:
         reach = horizontal_reach(wavelet, depth)
         modes = compare(wavelet, depth, args.seed)
         cells = []
-        for mode in ("alone", "left_given", "extra_chroma"):
+        for mode in ("alone", "left_given", "block"):
             luma, chroma = modes[mode]
             cells.append("match" if luma + chroma == 0 else "%d/%d" % (luma, chroma))
-        supported = (wavelet, depth) in vc2.SUPPORTED_TRANSFORMS
-        if supported and cells[1] != "match":
-            failed = True
-        print("%-7s %5d  %9d  %13s  %13s  %13s%s" % (
-            NAMES[wavelet], depth, reach, cells[0], cells[1], cells[2],
-            "" if supported else "  (outside envelope)"))
+        notes = []
+        if (wavelet, depth) in WIDE_CHROMA:
+            notes.append("wide")
+        if reach > CHROMA_OVERLAP and (wavelet, depth) not in WIDE_CHROMA:
+            notes.append("chroma reach past the overlap")
+        if (wavelet, depth) not in vc2.SUPPORTED_TRANSFORMS:
+            notes.append("not in the supported set")
+        if cells[2] != "match" or (wavelet, depth) not in vc2.SUPPORTED_TRANSFORMS:
+            failed.append("%s depth %d" % (NAMES[wavelet], depth))
+        line = "%-7s %5d  %9d  %13s  %13s  %13s  %s" % (
+            NAMES[wavelet], depth, reach, cells[0], cells[1], cells[2], ", ".join(notes))
+        print(line.rstrip())
 
-    # the partitions pass the left LL column on dc_in and dc_out, so that is the block's mode
     if failed:
-        print("FAIL a supported wavelet and depth does not decode from its window with the left LL column")
+        print("FAIL not decoded exactly by the block, or not supported: " + ", ".join(failed))
         return 1
-    print("PASS every supported wavelet and depth decodes from its window with the left LL column")
+    print("PASS all six pairs are supported and decode exactly from the slices dealt to each stripe")
     return 0
 
 
