@@ -125,8 +125,11 @@ Port                Dir    Width  Function
 ``scan_out``        out    8      segment outputs
 ==================  =====  =====  ===============================================================
 
-``cfg_`` is held stable from the first slice of a picture until the first slice of the
-next, and the partition samples it with the beat that carries ``slc_pic``. Entry 0 of
+``cfg_`` must carry the picture's set in the cycle in which the first beat with
+``slc_pic`` is at the port, and the partition samples it in that cycle. From then until
+that beat has left the partition's input queue, ``slc_ready`` is low, so no beat of a later
+picture can arrive before the set has moved to the load side. The top holds ``cfg_`` from
+the first slice of a picture until the first slice of the next. Entry 0 of
 ``cfg_qmatrix`` (bits 6:0) is the DC band of level 0. For level L from 1 to 3 and
 orientation O (0 HL, 1 LH, 2 HH), the entry is number 3(L-1)+1+O. An entry above 127 in the
 stream is loaded as 127.
@@ -135,7 +138,12 @@ The slice payload is the slice with its 7-bit quantization index and its length 
 removed, so the luma part starts at bit 31 of the first beat. The beats of a slice are
 sent in order with no other slice between them. The sideband fields ``slc_pic`` to
 ``slc_len`` are constant over all beats of a slice. ``slc_ylen`` is already limited to
-``slc_len``. Unused bits of the last beat are ones.
+``slc_len``. Unused bits of the last beat are ones. Stripe ``s`` receives every slice of
+columns ``15s - 2`` to ``15s + 16`` that lies in the picture, and uses the two outer
+columns only for the chroma of Deslauriers-Dubuc 9/7 at depth 3 (see *Decoding by
+stripes* in the stream syntax). The partition has room for the beats that are still on
+their way when ``slc_ready`` falls, up to four, which covers the registers on both sides
+of the boundary.
 
 ``pix_data`` carries three samples of one stripe line in 4:2:2 order (Cb, Y, Cr, Y, ...):
 
@@ -160,18 +168,22 @@ along whole rows of the band, across slice and stripe edges (see *DC prediction*
 stream syntax). Each partition adds the prediction to the LL rows of its own window as
 it serves them to the synthesis. The first column of the window of ``u_stripe1`` to
 ``u_stripe3`` needs the predicted value of the column to its left, which lies in the
-window of the partition to the west. That partition sends it on ``dc_out_*`` once for
-every LL row of every component it serves, in the order of service, which is the same in
-every partition. The ports of neighbouring partitions are joined with no logic between
+window of the partition to the west. At Deslauriers-Dubuc 9/7 depth 3 the chroma value is
+that of the column left of the wider chroma window. The west partition sends one value on
+``dc_out_*`` for every LL row of every component, and the values of each LL row in the
+order Cb, Y, Cr. The ports of neighbouring partitions are joined with no logic between
 them, because the partitions stand side by side and each registers its own ports.
 ``u_stripe0`` has ``dc_in_valid`` tied low and uses the picture edge. A partition whose
 east neighbour has no pixels in the picture (480 times the neighbour's index not below
 the width) sends nothing on ``dc_out_*``. The receiver holds up to 16 values and lowers
 ``dc_in_ready`` while fewer than four places are free.
 
-``slc_abort`` clears every stored slice, the synthesis state and both configuration sets.
-``slc_ready`` is low for at most 16 cycles afterwards, and no word of the discarded picture
-is sent after the abort.
+``slc_abort`` clears every stored slice, the synthesis state and every configuration set
+the partition holds. A beat at the port in the same cycle as ``slc_abort`` is dropped.
+From the second cycle after ``slc_abort``, ``pix_valid`` and ``dc_out_valid`` stay low until
+the next picture has data, and ``dc_in_`` values that arrive in the cycle of ``slc_abort``
+or in the two cycles after it are dropped. ``slc_ready`` is low in the second cycle after
+``slc_abort`` and high again in the next.
 
 Supported streams
 -----------------
@@ -188,7 +200,7 @@ color difference format     4:2:2
 picture coding              frames
 signal range                10-bit (luma and chroma depth 10)
 slice size                  32 luma pixels by 8 lines (``slices_x`` = width/32, ``slices_y`` = height/8)
-wavelet and depth           as the memory map proves, see *Sevillana-VDEC implementation plan*
+wavelet and depth           LeGall 5/3 or Deslauriers-Dubuc 9/7, each at depth 1, 2 or 3
 slice bytes                 at most the 2:1 size, 320 bytes a slice
 ==========================  ==================================================================
 
@@ -203,9 +215,9 @@ Configuration during a picture
    when it reads the picture's first word.
 
 A slice dealt to two partitions
-   A slice within 32 pixels of a stripe edge belongs to both stripes. The dealer sends each
-   beat of it to both partitions in the same cycle, and waits while either one holds
-   ``slc_ready`` low. Both receive identical beats.
+   A slice in the two columns on either side of a stripe edge (64 pixels) goes to both
+   partitions. The dealer sends each beat of it to both in the same cycle, and waits while
+   either one holds ``slc_ready`` low. Both receive identical beats.
 
 FIFOs full and empty
    A full ingress FIFO lowers ``s_axis_tready``. A full output FIFO lowers ``pix_ready`` and

@@ -151,13 +151,13 @@ supported when all of these hold:
 
 * width a multiple of 96 from 96 to 1920, height a multiple of 8 from 16 to 1080,
 * 4:2:2, frames, luma and chroma depth 10, a known base video format,
-* (wavelet, depth) in ``SUPPORTED_TRANSFORMS``, ``wavelet_index_ho`` equal to
+* ``wavelet_index`` 0 or 1 at ``dwt_depth`` 1, 2 or 3, ``wavelet_index_ho`` equal to
   ``wavelet_index`` and ``dwt_depth_ho`` zero,
 * ``slices_x`` = width / 32 and ``slices_y`` = height / 8,
 * denominator at least 1, numerator at least the denominator and at most 320 times it.
 
-``SUPPORTED_TRANSFORMS`` holds one bit per (wavelet, depth) pair. It allows LeGall 5/3 at
-depth 1 only, the one pair whose lifting history the partition holds.
+The transform check accepts both wavelets at every depth from 1 to 3, the six pairs that
+the reference model keeps in ``SUPPORTED_TRANSFORMS``.
 
 A supported picture starts when the size queue has room and the dealer is empty. The start
 copies the loaded set into four applied sets, one next to each partition, which drive
@@ -167,10 +167,12 @@ copies the loaded set into four applied sets, one next to each partition, which 
 Slice dealing
 =============
 
-Stripe *s* takes slice columns max(0, 15\ *s* - 1) to min(``slices_x`` - 1, 15\ *s* + 15),
+Stripe *s* takes slice columns max(0, 15\ *s* - 2) to min(``slices_x`` - 1, 15\ *s* + 16),
 and only when 480\ *s* is less than the width. A column is therefore dealt to its own
-stripe, and also to the left neighbour when it is the first column of a stripe, or to the
-right neighbour when it is the last column of a stripe and that neighbour is active.
+stripe, and also to the left neighbour when it is one of the first two columns of a
+stripe, or to the right neighbour when it is one of the last two columns of a stripe and
+that neighbour is active. The outer column on each side is used only for the chroma of
+Deslauriers-Dubuc 9/7 at depth 3, but it is dealt at every depth.
 
 The dealer queues up to four beats. It launches the head beat to all its target partitions
 in one cycle when the registered copy of ``slc_ready`` is high for each of them, and every

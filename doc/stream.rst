@@ -178,12 +178,11 @@ Supported envelope
 ------------------
 
 A picture is decoded only if every check in the two tables above passes and its size is
-within *Supported streams* in the interface. The only pair of wavelet and depth that is
-decoded is LeGall 5/3 (1) at depth 1. The set follows from the partition memory map,
-because every other pair needs more vertical lifting history than the history SRAM holds
-(*Sevillana-VDEC implementation plan*, section "History map").
+within *Supported streams* in the interface. Both wavelets, Deslauriers-Dubuc 9/7 (0) and
+LeGall 5/3 (1), are decoded at every depth from 1 to 3. A depth of 0 or above 3, or any
+other wavelet index, is dropped with one error.
 
-The model keeps this set in ``SUPPORTED_TRANSFORMS`` and the whole rule in
+The model keeps the six pairs in ``SUPPORTED_TRANSFORMS`` and the whole rule in
 ``supported(config)``. Any other picture is dropped with one error.
 
 Slices
@@ -322,12 +321,13 @@ chroma plane is ``width/2 x height``. Pixel pair ``k`` of a line takes luma samp
 Decoding by stripes
 -------------------
 
-Each partition synthesizes its stripe from the slices within one slice of it (columns
-``15s - 1`` to ``15s + 15`` of stripe ``s``, limited to the picture), as if the edges of
-that window were picture edges. A sample within the reach of a window edge depends on
+Stripe ``s`` is dealt slice columns ``15s - 2`` to ``15s + 16``, limited to the picture.
+It synthesizes luma from columns ``15s - 1`` to ``15s + 15`` as if the edges of that
+window were picture edges, so the window overlaps the stripe by 32 luma and 16 chroma
+samples on each inner side. A sample within the reach of a window edge depends on
 coefficients beyond the edge, so the window gives the full-picture result only where the
-overlap is at least the reach. The overlap is 32 luma samples and 16 chroma samples. The
-reach below is exact, counted in samples of the component from the window edge inward.
+overlap is at least the reach. The reach below is exact, counted in samples of the
+component from the window edge inward.
 
 =====================  =====  =====  ===============  =================
 Wavelet                Depth  Reach  Luma within 32   Chroma within 16
@@ -340,21 +340,27 @@ LeGall 5/3             2      4      yes              yes
 LeGall 5/3             3      8      yes              yes
 =====================  =====  =====  ===============  =================
 
-One more slice on each inner edge would give chroma an overlap of 32 samples, enough for
-every pair. The dealer does not send it, because 9/7 at depth 3 is outside the envelope.
+Chroma uses the same window, except at Deslauriers-Dubuc 9/7 depth 3. There the chroma LL
+band and level 1 span the outer dealt columns too (``15s - 2`` to ``15s + 16``), which
+gives 32 chroma samples of overlap, and the output of level 1 is cropped back to the
+window before level 2 reads it. Levels 2 and 3 alone reach no further than the 16-sample
+overlap. The other five pairs decode exactly without the wider chroma. The dealer sends
+the outer columns at every depth.
 
 The DC prediction does not stay inside a window, because each LL value depends on every
 LL value to its left in the same row and above it. A window that does not start at the
 left picture edge decodes its stripe exactly only if it also gets the predicted LL value
-of the column just left of it, one for each LL row of each component. At depth 3 that is
-one value for each of Y, Cb and Cr per slice row, and at depth 1 four of each. The
-partitions pass these values on ``dc_in`` and ``dc_out`` (see *Partition ports* in the
-interface).
+of the column just left of it (left of the wider chroma window at 9/7 depth 3), one for
+each LL row of each component. At depth 3 that is one value for each of Y, Cb and Cr per
+slice row, and at depth 1 four of each. The partitions pass these values on ``dc_in`` and
+``dc_out`` (see *Partition ports* in the interface).
 
-``python3 model/windows.py`` decodes every stripe from its window with random
-coefficients, alone and with the left LL column given. It fails if a supported pair does
-not decode exactly with the left LL column. The window alone mismatches on stripes 1 to 3
-at every wavelet and depth.
+``python3 model/windows.py`` decodes every stripe of a 1920 x 32 picture of random
+coefficients from its window for all six pairs, alone, with the left LL column given, and
+as the block does it (the left LL column given and the wider chroma at 9/7 depth 3). It
+fails if a pair is not in ``SUPPORTED_TRANSFORMS`` or does not decode exactly as the block
+does it. The window alone mismatches on stripes 1 to 3 at every pair, and with only the
+left LL column given, 9/7 at depth 3 mismatches in chroma.
 
 Damaged streams
 ---------------
