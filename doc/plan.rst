@@ -25,20 +25,30 @@ on cell counts or on an SRAM view and are replaced by measured ones once a run g
 Levels and names
 ================
 
-=========  ===============  ==============================  =================
-Level      Module           Instances                       Planned size
-=========  ===============  ==============================  =================
-top        ``vdec``         one                             12,000 own cells
-partition  ``vdec_stripe``  ``u_stripe0`` to ``u_stripe3``  18,000 cells each
-=========  ===============  ==============================  =================
+=========  ===============  ==============================  ==================  ==================  =====
+Level      Module           Instances                       Planned cells       Synthesized cells   SRAMs
+=========  ===============  ==============================  ==================  ==================  =====
+top        ``vdec``         one                             12,000 own cells    20,010 own cells    4
+partition  ``vdec_stripe``  ``u_stripe0`` to ``u_stripe3``  18,000 each         about 67,700 each   10
+=========  ===============  ==============================  ==================  ==================  =====
 
-The whole block is about 84,000 cells and 20 SRAM macros as placed. Each level has its own
-sign-off configuration (``signoff/vdec.toml`` and ``signoff/vdec_stripe.toml``), which
-includes the specification's limits (``signoff/vdec.limits.toml`` and
-``signoff/vdec_stripe.limits.toml``). The partition's design description is
-``designs/vdec_stripe.json`` and the top's is ``design.json``. The four partitions are
-instantiated by name, not in a generate loop, so hierarchical names in constraints and
-reports stay plain.
+The requirements estimate the block at about 84,000 cells and 20 SRAM macros. The design
+holds 44 macros (see `memories <plan-memories_>`_), and its synthesized figures come to
+about 291,000 cells. The top's figure is its trial synthesis with the partitions as black
+boxes (*Sevillana-VDEC top level*). The partition's is the sum of two syntheses made
+apart: the coefficient store with three parsers, 36,547 cells, taken on the store of three
+SRAMs (*Sevillana-VDEC coefficient store*, section "Size and timing"), and the back end
+with the store as a black box, 31,126 cells (*Sevillana-VDEC partition synthesis*, section
+"Synthesis"). No synthesis of the whole partition with ten SRAMs and three parsers has
+been made. The reasons for the excess are given with the `partition's units
+<plan-partition-units_>`_.
+
+Each level has its own sign-off configuration (``signoff/vdec.toml`` and
+``signoff/vdec_stripe.toml``), which includes the specification's limits
+(``signoff/vdec.limits.toml`` and ``signoff/vdec_stripe.limits.toml``). The partition's
+design description is ``designs/vdec_stripe.json`` and the top's is ``design.json``. The
+four partitions are instantiated by name, not in a generate loop, so hierarchical names in
+constraints and reports stay plain.
 
 ========================
 Clocks, resets and modes
@@ -135,9 +145,10 @@ Unit               Function
 ``clock_reset``    clock muxes and reset synchronizers
 =================  ===================================================================================================================================
 
-A slice near a stripe edge goes to both partitions in the same cycle, as the interface
-specifies, so an inner partition receives 17 slices of each slice row (544 pixels) and an
-outer one 16.
+A slice in the two columns next to a stripe edge goes to both partitions in the same
+cycle, as the interface specifies, so an inner partition receives 19 slices of each slice
+row and an outer one 17. Its luma window is 17 slices (544 pixels) or 16, and the outer
+slice on each side serves only the chroma of Deslauriers-Dubuc 9/7 at depth 3.
 
 The composer starts a line only when that line of every stripe is wholly in the output
 FIFOs and sends it as one burst of W/2 words. Each FIFO word carries the picture flag in
@@ -198,85 +209,148 @@ falling edge. The derivation is given with the partition port budgets of the
 constraints. In ``func`` every path through a scan port ends at a scan input that
 ``scan_en`` = 0 closes, which is the reason for their false paths.
 
+.. _plan-partition-units:
+
 Units
 =====
 
-===================  ===========================================================================================================================
-Unit                 Function
-===================  ===========================================================================================================================
-``slice_input``      writes compressed slices into the store as they arrive, with the start address of each slice part
-``coef_store``       memory map over ``u_coef0`` to ``u_coef2``, parse schedule, configuration sets, band rows to the synthesis
-``coef_parser``      ``PARSERS`` copies, one signed interleaved exp-Golomb code a cycle, stops after a level and resumes at a saved bit position
-``dequant``          one lane per parser, slice quantization index and matrix entry of the subband
-``lift_vertical``    DC prediction and vertical synthesis, with its history in ``u_hist``
-``lift_horizontal``  horizontal synthesis of each line
-``synth_ctrl``       line-based synthesis schedule, history SRAM, LL edge ports
-``pixel_pack``       three 10-bit samples a word onto ``pix_``
-===================  ===========================================================================================================================
+=====================  =============================  ===========================================================================
+Unit                   Instance                       Function
+=====================  =============================  ===========================================================================
+``slice_input``        in ``u_store``                 writes compressed slices into the ring as they arrive, with a header per slice
+``coef_store``         ``u_store``                    memory map over ``u_coef0`` to ``u_coef4``, port schedule, index and decode
+                                                      jobs, configuration sets, band rows to the back end
+``coef_parser``        three, in ``u_store``          one signed interleaved exp-Golomb code a cycle, index pass and band row decode
+``dequant``            three, in ``u_store``          one lane per parser, slice quantization index and matrix entry of the subband
+``synth_ctrl``         ``u_synth_ctrl``               job order, band requests, pass engine control, residual loader
+``hist_port``          ``u_port0`` to ``u_port4``     input registers, requester choice and capture flop of ``u_hist0`` to ``u_hist4``
+``lift_vertical``      ``u_lift_v``                   vertical lifting of one column a cycle
+``lift_horizontal``    ``u_lift_h``                   two lanes for the even and odd line, with the shift after each level
+``dc_predict``         ``u_dc``                       DC prediction at one value a cycle, ``dc_in_`` and ``dc_out_``
+``line_reader``        ``u_reader``                   finished lines in pixel order from the parked buffers
+``pixel_pack``         ``u_pack``                     offset, clip, three samples a word onto ``pix_``
+=====================  =============================  ===========================================================================
 
-Two parsers are used. The RTL takes ``PARSERS`` from 1 to 4. One parser would come
-nearest the 18,000-cell estimate, but the store parses each code twice (an index pass and
-a decoding pass), so one parser needs 166% of the slice row time and two need 84%.
+The front end and the back end are specified in *Sevillana-VDEC coefficient store* and
+*Sevillana-VDEC partition synthesis*, which follow the memory map below.
 
-The store indexes and decodes both wavelets at depths 1 to 3, but the synthesis as built
-holds only LeGall 5/3 at depth 1 in the history SRAM, so that is the one pair the block
-decodes. The store's logic for the deeper levels is reached by no supported picture.
+Three parsers are used (``PARSERS`` = 3). The store parses each code twice, once to index
+its bands and once to decode its band row, so a slice row of 17 slices at depth 3 takes
+15,232 codes (8,704 decoded, 6,528 indexed). The store's cycle model gives these figures
+for an inner stripe at Deslauriers-Dubuc 9/7 depth 3 and the full ingress rate
+(*Sevillana-VDEC coefficient store*, section "Schedule model"):
+
+=======  =====================  ======================  =========================
+Parsers  Cycles a 1,088-sample  Back end waiting on     Synthesized store, cells
+         line                   the store               (three-SRAM map)
+=======  =====================  ======================  =========================
+1        2,628                  144%                    19,495
+2        1,375                  26.6%                   28,025
+3        1,104                  1.4%                    36,547
+4        1,102                  1.3%                    45,591, misses the clock
+=======  =====================  ======================  =========================
+
+The three parsers are 93%, 89% and 58% busy in that run. Two parsers cannot keep one
+sample a cycle, and a fourth gains two cycles a line while its arbitration misses the
+clock by 1.19 ns.
+
+The partition is about 3.8 times the estimate of 18,000 cells. The store's second pass
+over every code needs three parsers, each about 8,500 cells with its lane, beside the
+store's own logic. The back end of the whole envelope is 31,126 cells, about 12,700 more
+than the back end of the first layouts, which decoded LeGall 5/3 at depth 1 only. Its
+largest units are ``dc_predict`` (6,425 cells), ``lift_vertical`` (5,270) and
+``synth_ctrl`` (4,904).
 
 Configuration sets
 ==================
 
 Two pictures are in flight in a partition at every picture boundary, because the
 synthesis of picture N's last rows runs while picture N+1's slices are stored. The
-partition therefore samples ``cfg_`` into a load-side set with the beat that carries
-``slc_pic``. A picture-start marker stored with the slices moves that set to the
-synthesis-side set when the synthesis reaches the picture. A configuration packet never
-changes a picture that is already being loaded.
+partition therefore takes ``cfg_`` into a held set when the first beat with ``slc_pic``
+arrives, and keeps ``slc_ready`` low until that beat leaves the input queue and the set
+moves to the load side. A picture-start marker stored with the slices moves the load-side
+set to the synthesis side when the synthesis reaches the picture, and the back end copies
+it before the picture's first job. Band rows are decoded only for the picture on the
+synthesis side, so a change of wavelet or depth never lays a row of the new map over one
+that the old picture still needs. A configuration packet never changes a picture that is
+already being loaded.
 
 Memory map and supported configurations
 =======================================
 
+Both wavelets are decoded at every depth from 1 to 3, at 2:1 and at one reconstructed
+sample a cycle. ``vid_error`` is kept for a picture outside the specification's envelope
+(*Sevillana-VDEC interface*, section "Supported streams").
+
 The store is sized by the vertical look-ahead of the synthesis, not by one slice row. With
 8-line slice rows, output line 8r+3 of Deslauriers-Dubuc 9/7 at depth 3 needs the coarsest
-band of slice row r+3, 28 lines ahead. LeGall 5/3 at depth 3 needs row r+1.
+band of slice row r+3, 28 lines ahead, so four slice rows are held. LeGall 5/3 at depth 3
+needs row r+1.
 
-============================  ===================================  ============
-Slice row of an inner stripe  Size                                 64-bit words
-============================  ===================================  ============
-coefficients                  544 x 8 luma and 2 x 272 x 8 chroma  8,704 codes
-decoded                       four 16-bit coefficients a word      2,176
-compressed at 2:1             10 bits a sample, halved             680
-============================  ===================================  ============
+============================  ==========================================  ============
+Slice row of an inner stripe  Size                                        64-bit words
+============================  ==========================================  ============
+coefficients                  544 x 8 luma and 2 x 272 x 8 chroma         8,704 codes
+decoded                       four 16-bit coefficients a word             2,176
+compressed at 2:1             17 records of 45 words (40 payload, 5       765
+                              header and cursors)
+compressed, 9/7 at depth 3    19 records, with the slice beyond each      855
+                              inner edge
+============================  ==========================================  ============
 
 Rows r to r+3 decoded (8,704 words) cannot be held, so the rows ahead stay compressed.
-Each slice part is parsed in stages, its coarse levels when the coarse synthesis reaches
-its row and its finest level when the finest synthesis does, and only what the synthesis
-is working on is held decoded. The partitions are loaded one after another and synthesize
-in lockstep, so the store, not the output FIFOs, absorbs the skew between the first and
-the last partition's arrival.
+Each band row is decoded from the compressed slices when the synthesis asks for it, and
+only the band rows in synthesis are held decoded. The partitions are loaded one after
+another and synthesize in lockstep, so the store, not the output FIFOs, absorbs the skew
+between the first and the last partition's arrival.
 
-This fits only narrowly. One decoded row with three compressed rows ahead already takes
-2,176 + 3 x 680 = 4,216 words against the 4,096 of all four SRAMs, before any lifting
-state. The partition's memory map therefore sets the supported envelope, from the peak
-occupancy of the store and of the history SRAM that the reference model computes for each
-wavelet and depth at 2:1 over at least 16 slice rows of a 1080-line picture. The history
-SRAM bounds the envelope as well as the store. At planning, LeGall 5/3 at depths 1 to 3
-and Deslauriers-Dubuc 9/7 at depth 1 were expected to fit. Deslauriers-Dubuc 9/7 at
-depth 3 does not fit, because its store alone peaks above the 3,072 words of the three
-coefficient SRAMs. An assertion in the RTL checks the occupancy.
+The requirements plan three 1024x64 coefficient SRAMs and one history SRAM a partition,
+four in all, and 20 in the block with the output FIFOs. The whole envelope at one sample a
+cycle needs ten a partition and 44 in the block, a departure from the requirements for
+capacity and for ports. The figures below come from the cycle models of the store and of
+the back end over whole 1080-line pictures of all six pairs, inner and edge stripes
+(*Sevillana-VDEC coefficient store*, section "Memory map", and *Sevillana-VDEC partition
+synthesis*, section "Why five SRAMs").
 
-A picture whose wavelet and depth lie outside the envelope is read from the stream and
-dropped, and ``vid_error`` pulses once for it. It is never decoded wrongly. The supported
-pairs, with the store and history maps that prove them, are given in the partition
-documents that follow. As built, only LeGall 5/3 at depth 1 is supported, fewer than the
-pairs expected at planning.
+=====================  ==========================================  ===================================
+Group                  Need                                        Result
+=====================  ==========================================  ===================================
+store ring             four slice rows of 19 records at 9/7        3,474 words, 3,956 held
+                       depth 3, and 54 words of reserve
+store band rows        one region a level, two at the finest       1,164 words
+                       level, so that the lanes write one row
+                       while the other is sent
+store in all           ring and band rows                          5,120 words, five SRAMs
+history state          9/7 at depth 3, five rows a column over     2,400 words
+                       1,920 columns of three levels
+history ports          E ring, O ring and output of the finest     three SRAMs at least
+                       pass on different SRAMs, and the DC
+                       prediction beside the passes, six of
+                       every eight cycles
+history in all         state, LL rows, DC rows, two parked steps   peak 968 of 1,024 words a macro,
+                                                                   five SRAMs
+=====================  ==========================================  ===================================
+
+Four store SRAMs would leave 2,932 words for the ring, and the store model then gives
+1,789 cycles a line against 1,088. With one band row buffer at the finest level the back
+end waits 11.6% of the time on the store. Without the DC SRAM the history of 9/7 at depth
+3 needs 3,768 words against the 3,072 of three SRAMs, so the history needs five as well.
+Each group has its own port schedule and shares no SRAM with the other. The 2048x64 macro
+would not reduce the count, because its clock to ``A_DOUT`` is 8.99 to 9.13 ns at the slow
+corner in the kit's timing view, up to 9.59 ns with the 5% derate, against the 9.416 ns
+that a period leaves after uncertainty. The ten macros take 2.64 mm2 a partition, 1.58 mm2
+more than the requirements' four, and the partition outline grows with them
+(*Sevillana-VDEC physical plan*, section "SRAM layout"). Assertions in the RTL check that
+the ring never overflows and that no band row runs past its region.
 
 The horizontal window must also cover the synthesis. In 4:2:2 the 32-pixel overlap is 16
-chroma samples. Every pair except Deslauriers-Dubuc 9/7 at depth 3 reaches no further
-than 16 samples, so luma and chroma are exact at every stripe edge. 9/7 at depth 3
-reaches 22 chroma samples, but that pair is outside the memory envelope, so the dealer
-sends no slice beyond the 32-pixel window. The reach of every pair is given in
-*Sevillana-VDEC stream syntax and decoding*, section "Decoding by stripes", and the
-reference model's window check verifies it.
+chroma samples. Every pair except Deslauriers-Dubuc 9/7 at depth 3 reaches no further than
+16 samples, so luma and chroma are exact at every stripe edge. 9/7 at depth 3 reaches 22
+chroma samples, so the dealer sends stripe ``s`` slice columns ``15s - 2`` to ``15s + 16``,
+one more on each side than the luma window, and at that pair the chroma LL band and
+level 1 span the wider window. The reach of every pair is given in *Sevillana-VDEC stream
+syntax and decoding*, section "Decoding by stripes", and the reference model's window
+check decodes every stripe of all six pairs exactly under this rule.
 
 .. include:: plan_store.rst
 
@@ -292,9 +366,33 @@ multiply does not. Two loops cannot be pipelined and are fixed by the architectu
 
 * The parser's bit-pointer update closes in one cycle, because each code starts where the
   previous one ends.
-* From the read of a coefficient SRAM to the write into the output FIFO a sample takes at
-  most 32 core cycles without back-pressure, because the composer drains all four stripes
-  in lockstep. An assertion in the RTL checks that bound.
+* The composer drains all four stripes in lockstep, so the requirements bound the time
+  from the read of a coefficient to its write into the output FIFO at 32 core cycles
+  without back-pressure.
+
+The line-based synthesis cannot hold the second bound from the store's read. A line needs
+the band rows of Y, Cb and Cr, which the store sends as separate bursts, and the two lines
+of a finest step leave only after its Cr pass. At depth 1 on an inner stripe the first
+luma coefficient of a step is read at least 816 cycles before the parked buffer of its
+lines is whole. This is a departure from the requirements, and the bound is held in two
+parts instead (*Sevillana-VDEC partition synthesis*, section "Latency bound"):
+
+===================================  ======================  ======  ======================================
+From                                 To                      Cycles  Assertion
+===================================  ======================  ======  ======================================
+read of the last parked word that a  the word on ``pix_``    30      ``latency_bound`` in ``pixel_pack``
+``pix_`` word needs
+parked line pair whole               its first quad in       512     ``line_start_bound`` in ``line_reader``
+                                     ``pixel_pack``
+===================================  ======================  ======  ======================================
+
+The top's boundary register and FIFO write add two cycles to the first bound, which makes
+32 from the parked read to the FIFO write. Both bounds hold while ``pix_ready`` is high
+and the queue of ``pixel_pack`` has room. Each partition then sends a line pair within
+about 560 cycles of its last band beat, so the spread between the four partitions is that
+of their band rows plus this figure. It must stay within the 3.2 stripe lines that each
+output FIFO holds, about 4,900 cycles at 1080p60. The partition cannot see the spread, so
+the top's composer and the testbench must check it.
 
 SRAM read data is registered in a flop at the macro with no logic in front of it (see
 `read path <plan-read-path_>`_). Every partition port except the clock, the reset and the
@@ -315,25 +413,31 @@ cycle, and the lockstep synthesis would deadlock on the store. The stream is the
 compressed on arrival, and all four partitions parse in parallel as their synthesis needs
 the data.
 
-============================  ===========================================  ============================
-Load                          Derivation                                   Result
-============================  ===========================================  ============================
-ingress bandwidth             32 bits at 62.5 MHz, against 1.244 Gbit/s    2.0 Gbit/s
-store write, inner partition  5,440 bytes a row at the ingress rate        about 2,240 cycles of 12,207
-parsing, inner partition      8,704 codes in 12,207 cycles                 0.71 codes a cycle
-parser occupancy at planning  two parsers                                  36%
-lifting at depth 3            1,088 + 272 + 68 samples a line, over 1,088  1.31 samples a cycle
-partition output              1,088 samples in 1,525.9 cycles              71% (68% over the frame)
-composer                      103 M words x 3 samples / 4 samples          77.25 M words/s
-``vid_clk`` demand            two pixels a cycle                           74.25 M words/s
-composer per 1920-pixel line  3,840 samples / 3                            1,280 of 1,332 cycles
-output FIFO depth             1,024 words / 320 words a stripe line        3.2 stripe lines
-============================  ===========================================  ============================
+=============================  ==============================================  ================================
+Load                           Derivation                                      Result
+=============================  ==============================================  ================================
+ingress bandwidth              32 bits at 62.5 MHz, against 1.244 Gbit/s       2.0 Gbit/s
+store write, inner partition   19 slices of 320 bytes a row at the ingress     about 2,500 cycles of 12,207
+                               rate
+parsing, inner partition       15,232 codes a slice row at depth 3 (8,704      1.25 codes a cycle, 1.75 at one
+                               decoded, 6,528 indexed), in 12,207 cycles       sample a cycle
+parser occupancy               three parsers, store model, 9/7 depth 3,        93%, 89%, 58%
+                               inner stripe, full ingress rate
+lifting at depth 3             1,088 + 272 + 68 samples a line, over 1,088     1.31 samples a cycle needed
+pass engine, inner stripe      back-end model, six pairs, 1080-line pictures   809 to 859 cycles a line
+store, inner stripe            store model, six pairs, full ingress rate       1,102 to 1,110 cycles a line
+partition output               1,088 samples in 1,525.9 cycles                 71% (68% over the frame)
+composer                       103 M words x 3 samples / 4 samples             77.25 M words/s
+``vid_clk`` demand             two pixels a cycle                              74.25 M words/s
+composer per 1920-pixel line   3,840 samples / 3                               1,280 of 1,332 cycles
+output FIFO depth              1,024 words / 320 words a stripe line           3.2 stripe lines
+=============================  ==============================================  ================================
 
-At planning one parser would be 71% busy and two would leave 64% of margin. The store as
-built parses every slice part twice, once on arrival to index its bands, which raises
-the load. *Sevillana-VDEC coefficient store*, section "Throughput", gives the measured
-figures.
+The store's figure is the mean line time from slice row 4 to the end of a picture with the
+stream at the full ingress rate, so the store, not the stream, sets it. It is 0.98 to 0.99
+samples a cycle, which the store model accepts up to 1.05 times the window's samples
+(*Sevillana-VDEC coefficient store*, section "Schedule model"). Against the 1,525.9 cycles
+of a 1080p60 line it leaves about 27% to spare.
 
 The composer reads one word a cycle, and 1,332 is the number of core cycles that the 960
 words of a line take at 74.25 MHz, so a line that is wholly in the FIFOs never runs the
@@ -343,27 +447,36 @@ Output follows decoding. Lines and pictures are separated by gaps with ``vid_val
 and the SDI formatter's own line buffer rebuilds a regular raster, because the block has
 no frame store to lock a free-running raster to the stream.
 
-The testbench's workload run first offers a 1920 x 128 picture in Deslauriers-Dubuc 9/7 at
-depth 3 with 32 x 8 slices, which lies outside the memory envelope and is dropped with one
-``vid_error``. It then offers a 1920 x 128 picture in LeGall 5/3 at depth 1 at 2:1, at the
-full ingress rate, and prints ``FIGURE line_cycles N``, the mean core cycles per output
-line from the first line of slice row 4 to the last line of that picture. The figure
-therefore measures the supported transform, whose lifting load is lower than that of 9/7
-at depth 3. It is 1,400 cycles against the limit of 1,525 (*Sevillana-VDEC verification*).
-A second run paces the stream at the 2:1 rate of 1080p60 and checks that every line leaves
-as one unbroken burst.
+The testbench's workload run offers a 1920 x 128 picture in Deslauriers-Dubuc 9/7 at
+depth 3 with 32 x 8 slices at 2:1, at the full ingress rate, and prints
+``FIGURE line_cycles N``, the mean core cycles per output line from the first line of
+slice row 4 to the last line. That pair needs the most history and holds four slice rows
+in the store. In the simulator run on the RTL with the new back end and the real
+store, the workload took 1,497 cycles a line against the limit of 1,525
+(*Sevillana-VDEC partition synthesis*, section "Verification"). A second run paces the
+stream at the 2:1 rate of 1080p60 and checks that every line leaves as one unbroken
+burst.
+
+.. _plan-memories:
 
 ========
 Memories
 ========
 
-========================  ====================================  ===================================================================================================================
-Instance                  Macro                                 Content
-========================  ====================================  ===================================================================================================================
-``u_stripeN/u_coef0..2``  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  compressed slices of the window, decoded band rows in synthesis
-``u_stripeN/u_hist``      ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  vertical lifting history, intermediate low-pass lines
-``u_ofifo0..3``           ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  output FIFO of one stripe, written on port A from ``pix_`` and read on port B by the composer, both on ``core_clk``
-========================  ====================================  ===================================================================================================================
+========================  ====================================  =====  ================================================================================================
+Instance                  Macro                                 Count  Content
+========================  ====================================  =====  ================================================================================================
+``u_stripeN/u_coef0..2``  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  12     ring of compressed slices
+``u_stripeN/u_coef3``     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  4      end of the ring, band rows two and three levels above the finest, finest band rows of even rows
+``u_stripeN/u_coef4``     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  4      end of the ring, band rows one level above the finest, finest band rows of odd rows
+``u_stripeN/u_hist0..4``  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  20     lifting state, LL and DC rows, parked lines of the finest level
+``u_ofifo0..3``           ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  4      output FIFO of one stripe, written on port A from ``pix_`` and read on port B by the composer
+========================  ====================================  =====  ================================================================================================
+
+The block holds 44 macros, ten in each partition and four at the top. The word maps are
+given in *Sevillana-VDEC coefficient store*, section "Memory map", and *Sevillana-VDEC
+partition synthesis*, section "History map", and the reason for ten a partition under
+`memory map and supported configurations`_.
 
 Every SRAM is used through ``sram_sp_1024x64`` or ``sram_dp_1024x32``. BIST inputs are
 tied inactive, ``A_DLY`` and ``B_DLY`` are tied to 1, and writes are whole words with the
@@ -374,14 +487,19 @@ bit mask tied high.
 Read path
 =========
 
-Read data appears one cycle after the request and late in that cycle. At the slow corner
-the single-port macro's clock to ``A_DOUT`` is 7.27 to 7.50 ns for clock slews up to
-0.35 ns and loads up to 34 fF. With one flop at the pin (a few fF) it is about 7.33 ns,
-or 7.70 ns with the 5% late derate. The two-port macro takes 7.84 ns under the same
-conditions. Of the 9.416 ns that remain after the setup uncertainty, 1.72 and 1.58 ns are
-left, and the capture flop's setup time (about 0.2 ns) and the local skew bring that to
-about 1.2 to 1.5 ns. Every ``A_DOUT`` and ``B_DOUT`` bit therefore goes straight into a
-flop placed at its pin, with no logic in front of it.
+At the macro, read data appears late in the cycle after the clock edge that takes the
+request. Each unit registers its request into the macro's inputs and takes the word into a
+flop at the pin. A read of the back end is in that flop three cycles after its request
+(*Sevillana-VDEC partition synthesis*, section "Pass engine"), and a read of the store four
+cycles after its grant (*Sevillana-VDEC coefficient store*, section "Port schedule").
+
+At the slow corner the single-port macro's clock to ``A_DOUT`` is 7.27 to 7.50 ns for
+clock slews up to 0.35 ns and loads up to 34 fF. With one flop at the pin (a few fF) it is
+about 7.33 ns, or 7.70 ns with the 5% late derate. The two-port macro takes 7.84 ns under
+the same conditions. Of the 9.416 ns that remain after the setup uncertainty, 1.72 and
+1.58 ns are left, and the capture flop's setup time (about 0.2 ns) and the local skew
+bring that to about 1.2 to 1.5 ns. Every ``A_DOUT`` and ``B_DOUT`` bit therefore goes
+straight into a flop placed at its pin, with no logic in front of it.
 
 Hold at the SRAM pins
 =====================
@@ -397,19 +515,20 @@ corner, so hold repair sets the final count.
 The SRAM clock pins are balanced with the flops. Clocking them early would spend most of
 the 0.5 ns partition skew to save about 1% of area.
 
-=========================  ============  =========  ===========================
-Level                      Delayed nets  Area       Share of standard-cell area
-=========================  ============  =========  ===========================
-partition, four 1P macros  4 x 76        9,400 um2  2.4% of 396,000 um2
-top, four 2P macros        4 x 54        6,700 um2  2.5% of 264,000 um2
-=========================  ============  =========  ===========================
+========================  ============  ==========  ===========================
+Level                     Delayed nets  Area        Share of standard-cell area
+========================  ============  ==========  ===========================
+partition, ten 1P macros  10 x 76       23,400 um2  2.2% of 1,050,565 um2
+top, four 2P macros       4 x 54        6,700 um2   2.5% of 264,000 um2
+========================  ============  ==========  ===========================
 
 A single-port macro has 76 driven nets (64 data, 10 address, enable and write) and a
 two-port macro 54 (32 data, two 10-bit addresses, write and read). A pair of delay cells
-is 30.8 um2. The standard-cell areas are the planned cell counts at 22 um2 a cell. These
-figures are estimates. The fast views of the SRAMs are characterized at -55 C, not
--40 C, which makes the fast-corner hold at their pins, and the fast-corner figure above,
-slightly pessimistic.
+is 30.8 um2. The partition's standard-cell area is that of the synthesized netlist with
+the ten SRAMs and two parsers that the physical plan's runs F7 and F8 place, and the top's
+is its planned cell count at 22 um2 a cell. These figures are estimates. The fast views of
+the SRAMs are characterized at -55 C, not -40 C, which makes the fast-corner hold at their
+pins, and the fast-corner figure above, slightly pessimistic.
 
 .. _plan-crossings:
 
@@ -662,11 +781,12 @@ over each partition exactly on the partition's own straps, so the partitions are
 without TopMetal2, which belongs to the chip.
 
 The static drop limit of 3% (36 mV) is split 1.5% (18 mV) to the top and 1.5% to the
-partition, because the drops add. On a planning estimate of 30 to 40 mW a partition, a
-partition draws 25 to 33 mA. The LEF allows 15 mA per um of TopMetal1, 2 mA per um of
-Metal2 to Metal5, 1 mA per um of Metal1, and 0.4 mA per cut of Via1 to Via4, so one 2.2 um
-TopMetal1 strap could carry a whole partition's current. The limits are expected to bind first at the via
-arrays that feed the SRAM supply pins. A project script holds every segment of
+partition, because the drops add. The routed partition R7, with four SRAMs, drew 58.3 mW
+at sign-off, and the seven-SRAM stand-in was estimated at 68.5 mW (*Sevillana-VDEC
+physical plan*, section "Power grid"). The partition with ten SRAMs has no power estimate
+yet. The LEF limits a cut layer's current per um2 of cut area (0.4 mA/um2 on Via1 to Via4),
+so the limit binds first at the via stacks from the rails to the TopMetal1 straps, which
+the physical plan sizes. A project script holds every segment of
 ``ir/NET.current.csv`` to the LEF's DC current density.
 
 .. include:: plan_physical.rst
@@ -678,7 +798,7 @@ Hold
 ===============  =========================================================  ===========================================================================================
 Class            Where                                                      Plan
 ===============  =========================================================  ===========================================================================================
-SRAM pin         16 coefficient and history SRAMs, 4 output FIFOs           balanced SRAM clocks, two delay cells on each driven net
+SRAM pin         40 coefficient and history SRAMs, 4 output FIFOs           balanced SRAM clocks, two delay cells on each driven net
 domain crossing  both ``async_fifo``, reset synchronizers, ``shift`` paths  ``set_max_delay`` in ``func``, trees balanced in ``shift``
 scan shift       chains across the four partitions and the top's trees      lockup latches, hold repair with ``scan_en`` free
 port             ingress inputs, video outputs                              delay on each ingress input, delay or a minimum ``vid_clk`` insertion for the video outputs
@@ -696,6 +816,6 @@ a minimum ``vid_clk`` insertion.
 
 With about 2,200 um2 on the 34 ingress inputs and 1,400 um2 on the 44 video outputs
 (two ``sg13g2_dlygate4sd3_1`` each), the top's estimate is about 10,300 um2, 3.9% of its
-264,000 um2, and the partition's is 2.4% before scan-shift repair. Hold buffers and
+264,000 um2, and the partition's is 2.2% before scan-shift repair. Hold buffers and
 delay cells must stay under 10% of standard-cell area at each level. A project script counts them and reports, per level and corner, the hold-buffer area and
 the worst hold slack of each class.
