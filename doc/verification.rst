@@ -306,99 +306,108 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, once for the top level
 and once for the partition, where only ``u_stripe0`` is mutated. The bar is 26 of 30 and 14
-of 20. The table gives the caught mutants before this revision and after it.
+of 20. The last draw was made by the sign-off runs on R7 and T13, on the RTL frozen at
+5a58c68, which decoded LeGall 5/3 at depth 1 only. No mutant run has been made on the RTL
+with the five-SRAM store and the new back end, so every figure and reason in this section
+is of the frozen RTL.
 
-===========  =======  ==========  ==========  =======
-Level        Draw     Before      After       Bar
-===========  =======  ==========  ==========  =======
-vdec         all      22 of 30    22 of 30    26
-vdec         control  17 of 20    18 of 20    14
-vdec_stripe  all      25 of 30    25 of 30    26
-vdec_stripe  control  17 of 20    17 of 20    14
-===========  =======  ==========  ==========  =======
+===========  =======  ==========  =======
+Level        Draw     Caught      Bar
+===========  =======  ==========  =======
+vdec         all      22 of 30    26
+vdec         control  18 of 20    14
+vdec_stripe  all      25 of 30    26
+vdec_stripe  control  17 of 20    14
+===========  =======  ==========  =======
 
-The ``corrupt`` case now ends with a 96 x 32 picture in which the last value of each slice
-part is coded in 82 bits. The parser takes such a code in two steps, because it is longer
-than the 64-bit window, so the last code of a band follows a cycle without a code. When the
+The ``corrupt`` case ends with a 96 x 32 picture in which the last value of each slice part
+is coded in 82 bits. The parser takes such a code in two steps, because it is longer than
+the 64-bit window, so the last code of a band follows a cycle without a code. When the
 dequantizer busy of parser 1 in ``u_stripe0`` is inverted, the parser clock gate then
 closes with that code still inside the dequantizer, the band row is marked ready without
 it, and the last lines of the picture differ. The ``corrupt`` and ``vid_slow`` runs both
-catch this mutant, with seeds 1 to 4.
+caught this mutant, with seeds 1 to 4.
 
-The table below gives, for each of the other survivors, the reason no test catches it,
-where that reason is known. Each reason was checked on the RTL. Where the table gives a
-count, a copy of the bench with a monitor bound into the RTL counted the cycles in which
-the mutated signal would differ, over all twelve runs. The counts are for ``u_stripe0`` at
-the partition level and for the stripe of the mutant at the top level.
+The table below gives, for each of the other survivors, the reason no test caught it,
+where that reason is known, and what the new RTL changes. Each reason was checked on the
+frozen RTL. Where the table gives a count, a copy of the bench with a monitor bound into
+the RTL counted the cycles in which the mutated signal would differ, over all twelve runs.
+The counts are for ``u_stripe0`` at the partition level and for the stripe of the mutant
+at the top level. "Unchanged" marks a reason that rests on no unit that was changed,
+"gone" a signal that the new back end no longer has, and "open" a reason that has not been
+checked again on the changed store.
 
-=========================================  ===============================================
-Survivor                                   Reason
-=========================================  ===============================================
-``cfg_qmatrix`` bit 30 stuck at 1 (vdec)   entry 4 is the HL band of level 2, which the
-                                           only supported depth (1) never uses
-Test enable of a parser clock gate         high in functional mode, it holds the gate
+=========================================  =================================================  ==================================
+Survivor                                   Reason on the frozen RTL                           New RTL
+=========================================  =================================================  ==================================
+``cfg_qmatrix`` bit 30 stuck at 1 (vdec)   entry 4 is the HL band of level 2, which depth     should be caught by ``chroma`` and
+                                           1 never uses                                       ``config_change``, whose custom
+                                                                                              matrices clear bit 2 of entry 4 at
+                                                                                              depths 3 and 2, not run
+Test enable of a parser clock gate         high in functional mode, it holds the gate         unchanged
 inverted (vdec)                            open, which costs power only
-Busy of the dequantizer of parser 1 in     it holds the gate open, which costs power only
+Busy of the dequantizer of parser 1 in     it holds the gate open, which costs power only     unchanged
 ``u_stripe0`` stuck at 1 (vdec)
-Read enable during a write of a            the macro then shows the written word, but the
+Read enable during a write of a            the macro then shows the written word, but the     unchanged
 coefficient SRAM (vdec)                    store registers each read word at the edge
                                            after its read, before a later access can
                                            change it
-Functional clock of the core clock mux     the core domain meets ``rx_clk`` and ``vid_clk``
+Functional clock of the core clock mux     the core domain meets ``rx_clk`` and ``vid_clk``    unchanged
 inverted (vdec)                            only through synchronized FIFOs, so only its
                                            phase changes
-``group_valid`` of the band reader never   it is cleared in the first cycle after reset,
+``group_valid`` of the band reader never   it is cleared in the first cycle after reset,      open
 reset (vdec)                               while the synthesis is idle and takes no beat
-Clear of ``bursts_ahead`` in stripe 3      the store takes one band request at a time, so
+Clear of ``bursts_ahead`` in stripe 3      the store takes one band request at a time, so     gone
 (vdec)                                     the count never passes 1 and a start of 1 never
                                            reaches the limit of 3
-Bit 0 of the row end of stripe 3 stuck     the ring frees one word late until the next row
+Bit 0 of the row end of stripe 3 stuck     the ring frees one word late until the next row    open
 at 0 (vdec)                                is released, and only when the last stored row
                                            ends on an odd word, which no run of stripe 3
                                            reaches
-``dwt_depth_ho`` not marking a picture     the mark only decides whether the custom matrix
+``dwt_depth_ho`` not marking a picture     the mark only decides whether the custom matrix    unchanged
 asymmetric (vdec, control)                 of a picture that is dropped anyway is read
-Flush of ready band buffers at the end     every row of a level is requested once and in
-of a picture in stripe 3 (vdec, control)   order, so no buffer is ready or still decoding
-                                           when the last beat of a picture is taken (0
-                                           cycles, and ``coef_store.sv`` line 901 is not
-                                           covered)
-``odd_last`` written on the end beat       the end beat repeats the last pair, so the
+Flush of ready band buffers at the end     every row of a level is requested once and in      open, the store now empties its
+of a picture in stripe 3 (vdec, control)   order, so no buffer is ready or still decoding     ready buffers at
+                                           when the last beat of a picture is taken (0        ``synth_pic_done`` and reads two
+                                           cycles)                                            finest rows ahead
+``odd_last`` written on the end beat       the end beat repeats the last pair, so the         gone
 (vdec_stripe)                              register is written with the value it holds
-Return of ``buffer_state`` to empty after  for the same reason no request finds a ready
-a stale band request (vdec_stripe)         buffer of another row (0 cycles, line 992 is
-                                           not covered)
-Tag kinds of parser 1 when it jumps to     the kind changes only for a record word, but a
+Return of ``buffer_state`` to empty after  for the same reason no request finds a ready       open
+a stale band request (vdec_stripe)         buffer of another row (0 cycles)
+Tag kinds of parser 1 when it jumps to     the kind changes only for a record word, but a     open
 the next band (vdec_stripe)                jump happens only in ``SEGMENT``, after
                                            ``RECORD_WAIT`` has taken every record word, so
                                            no record tag is in flight (0 cycles)
-Write enable of one bit of tag slot 0 of   not explained. No run shows it, the long-code
+Write enable of one bit of tag slot 0 of   not explained. No run shows it, the long-code      open
 parser 1 (vdec_stripe, control)            picture included
-Bit 3 of ``done_rows`` (vdec_stripe)       a slice row is released after the decode of the
+Bit 3 of ``done_rows`` (vdec_stripe)       a slice row is released after the decode of the    open
                                            next band row ends instead of when it starts.
                                            This happens in the workload, paced and shapes
                                            runs (4, 1 and 8 releases), and their output,
                                            line time and end time stay the same
-Constant of the header states in the       every path to a band also passes another state
+Constant of the header states in the       every path to a band also passes another state     open
 logic of ``orient`` (vdec_stripe)          of the same branch, which clears ``orient``
-Abort clear of ``crop_count``              the setup of every picture loads the counter
+Abort clear of ``crop_count``              the setup of every picture loads the counter       gone
 (vdec_stripe, control)                     before it is used
-``payload_base`` loaded in every state     it follows the record address, which changes
+``payload_base`` loaded in every state     it follows the record address, which changes       open
 (vdec_stripe, control)                     only in the step before the header states that
                                            load it
-=========================================  ===============================================
+=========================================  =================================================  ==================================
 
-Both levels therefore stay below the bar of 26, at 22 and 25. The proof that replaces an
+Both levels stayed below the bar of 26, at 22 and 25. The proof that replaces an
 unobservable mutant did not finish at the top level for the two clock-gate mutants, the
 clock mux, the SRAM read enable and the ``bursts_ahead`` clear. The shortfall of both
-checks stands in ``signoff/pending``.
+checks stands in ``signoff/pending``. The next draw runs on different RTL, so its
+survivors must be found and explained again.
 
 Coverage
 --------
 
 The sign-off coverage check runs the twelve runs on the RTL with line and branch coverage.
 The bar is 90% of the lines and 90% of the branches, with the instances of a module counted
-as one. No exclusion is needed, and none is configured.
+as one. No exclusion is needed, and none is configured. The figures below are those of
+the frozen RTL (5a58c68) with the cases of that time, and coverage has not been measured
+on the RTL with the new store and back end.
 
 ===========  ===============  =====  ================  =====
 Level        Lines covered    Share  Branches covered  Share
