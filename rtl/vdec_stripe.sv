@@ -141,11 +141,11 @@ module vdec_stripe #(
   end
 
   // front end and coefficient memories
-  logic [6:0]   coef_enable;
-  logic [6:0]   coef_write;
-  logic [69:0]  coef_addr;
-  logic [447:0] coef_wdata;
-  logic [447:0] coef_rdata;
+  logic [5:0]   coef_enable;
+  logic [5:0]   coef_write;
+  logic [59:0]  coef_addr;
+  logic [383:0] coef_wdata;
+  logic [383:0] coef_rdata;
 
   logic         synth_pic_valid;
   logic [10:0]  synth_width;
@@ -262,15 +262,6 @@ module vdec_stripe #(
     .addr   (coef_addr[59:50]),
     .wdata  (coef_wdata[383:320]),
     .rdata  (coef_rdata[383:320])
-  );
-
-  sram_sp_1024x64 u_coef6 (
-    .clk    (clk),
-    .enable (coef_enable[6]),
-    .write  (coef_write[6]),
-    .addr   (coef_addr[69:60]),
-    .wdata  (coef_wdata[447:384]),
-    .rdata  (coef_rdata[447:384])
   );
 
   // history memories
