@@ -1,5 +1,5 @@
 module coef_parser #(
-  parameter int RING_WORDS = 6004,
+  parameter int RING_WORDS = 4980,
   parameter int RING_BITS = $clog2(RING_WORDS)
 ) (
   input  logic        clk,

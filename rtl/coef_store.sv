@@ -1,6 +1,6 @@
 module coef_store #(
   parameter int PARSERS = 2,
-  parameter int MACROS = 7
+  parameter int MACROS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -5,7 +5,7 @@ module coef_store_tb;
   `include "sizes.svh"
 
   parameter int PARSERS = 3;
-  parameter int MACROS = 7;
+  parameter int MACROS = 6;
   parameter int SEED = 1;
   // beat at which the stream is aborted once and then sent again from the start, 0 for none
   parameter int ABORT_BEAT = 6000;
