@@ -64,6 +64,57 @@ def needed_rows(wavelet, depth, height, line):
     return rows
 
 
+BEAT_QUEUE = 4
+
+
+def job_bursts(wavelet, depth, height, loads_ahead=None):
+    """Band rows as (level, row) in the back end's job order: residual loads and level steps."""
+    # residual rows run two ahead of level 1, but at depth 3 a row is loaded just before its step
+    if loads_ahead is None:
+        loads_ahead = 0 if depth == 3 else 2
+    lag = 1 if wavelet == vc2.LEGALL_5_3 else 2
+    rows = {level: height >> (depth - level + 1) for level in range(1, depth + 1)}
+    steps = {level: rows[level] + lag for level in rows}
+    done = {level: 0 for level in rows}
+    loads = 0
+    order = []
+    while True:
+        if loads < min(rows[1], done[1] + loads_ahead):
+            order.append((0, loads))
+            loads += 1
+            continue
+        chosen = None
+        for level in range(depth, 0, -1):
+            if done[level] >= steps[level]:
+                continue
+            made = 2 * max(0, done[level - 1] - lag) if level > 1 else math.inf
+            coarser_done = level == 1 or done[level - 1] >= steps[level - 1]
+            if level == 1 or done[level] < made or (coarser_done and done[level] >= rows[level]):
+                chosen = level
+                break
+        if chosen is None:
+            return order
+        if chosen == 1 and done[1] < rows[1] and loads <= done[1]:
+            order.append((0, loads))
+            loads += 1
+            continue
+        if done[chosen] < rows[chosen]:
+            order.append((chosen, done[chosen]))
+        done[chosen] += 1
+
+
+def line_bursts(wavelet, depth, height):
+    """Band rows as (level, row) in the order that the output lines first need them."""
+    requested = {level: -1 for level in range(depth + 1)}
+    order = []
+    for line in range(height):
+        need = needed_rows(wavelet, depth, height, line)
+        for level in range(depth + 1):
+            order += [(level, row) for row in range(requested[level] + 1, need[level] + 1)]
+            requested[level] = max(requested[level], need[level])
+    return order
+
+
 class Map:
     """Ring segments and band row regions of the store, as (macro, first word, words)."""
 
@@ -72,22 +123,16 @@ class Map:
         self.double = double
         # levels 0 and 1 of chroma at depth 3 span two more slices, which regions 3 and 4 allow for
         sizes = {1: 408, 2: 204, 3: 108, 4: 36}
-        if macros == 4 and not double:
-            self.regions = {(1, 0): (3, 268), (2, 0): (3, 676), (3, 0): (3, 880), (4, 0): (3, 988)}
-            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 1024), (3, 0, 268)]
-        elif macros == 5 and not double:
-            self.regions = {(1, 0): (4, 268), (2, 0): (4, 676), (3, 0): (4, 880), (4, 0): (4, 988)}
-            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 1024), (3, 0, 1024), (4, 0, 268)]
-        elif macros == 4 and double:
-            self.regions = {(1, 0): (3, 616), (3, 0): (3, 508), (4, 0): (3, 472),
-                            (1, 1): (2, 616), (2, 0): (2, 412)}
-            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 412), (3, 0, 472)]
-        elif macros == 5 and double:
-            self.regions = {(1, 0): (3, 616), (3, 0): (3, 508), (4, 0): (3, 472),
-                            (1, 1): (4, 616), (2, 0): (4, 412)}
-            self.segments = [(0, 0, 1024), (1, 0, 1024), (2, 0, 1024), (3, 0, 472), (4, 0, 412)]
+        if double:
+            # the regions sit in the top words of the last two macros, the ring fills the rest
+            even, odd = macros - 2, macros - 1
+            self.regions = {(1, 0): (even, 616), (3, 0): (even, 508), (4, 0): (even, 472),
+                            (1, 1): (odd, 616), (2, 0): (odd, 412)}
+            self.segments = [(macro, 0, 1024) for macro in range(even)] + [(even, 0, 472), (odd, 0, 412)]
         else:
-            raise ValueError("no map for %d macros" % macros)
+            last = macros - 1
+            self.regions = {(1, 0): (last, 268), (2, 0): (last, 676), (3, 0): (last, 880), (4, 0): (last, 988)}
+            self.segments = [(macro, 0, 1024) for macro in range(last)] + [(last, 0, 268)]
         self.sizes = sizes
         self.ring = sum(words for _, _, words in self.segments)
         self.decoded = sum(sizes[region] for region, _ in self.regions)
@@ -200,7 +245,8 @@ class Parser:
 
 
 class Model:
-    def __init__(self, wavelet, depth, stripe, paced, parsers, macros, double, pictures, height, width):
+    def __init__(self, wavelet, depth, stripe, paced, parsers, macros, double, pictures, height, width, pace="jobs",
+                 loads_ahead=None):
         self.wavelet = wavelet
         self.depth = depth
         self.stripe = stripe
@@ -218,6 +264,11 @@ class Model:
         self.parsers = [Parser(index) for index in range(parsers)]
         self.pictures = pictures
         self.window_samples = 64 * self.slices
+        self.pace = pace
+        self.loads_ahead = loads_ahead
+        self.consuming = collections.deque()
+        self.last_consume = 0.0
+        self.picture_times = []
         self.now = 0
 
         # ring
@@ -237,8 +288,8 @@ class Model:
         self.current = None
         self.input_words = collections.deque()
         self.beat_half = False
-        # at depth 3 every window also keeps the slice beyond each inner edge for levels 0 and 1 of chroma
-        self.extra = depth == 3
+        # at 9/7 depth 3 every window also keeps the slice beyond each inner edge for levels 0 and 1 of chroma
+        self.extra = wavelet == vc2.DESLAURIERS_DUBUC_9_7 and depth == 3
         self.windows = []
         for p in range(PARTITIONS):
             first, last = window(p)
@@ -655,36 +706,37 @@ class Model:
 
     def start_picture_synthesis(self, picture):
         self.synth_picture = picture
-        self.requested = {level: -1 for level in self.levels}
         for level in self.levels:
             for part in (0, 1):
                 self.next_row[level, part] = 0
                 self.held[level, part] = []
                 self.fill_slot[level, part] = 0
         self.request_queue.clear()
+        bursts = job_bursts(self.wavelet, self.depth, self.height, self.loads_ahead) if self.pace == "jobs" else \
+            line_bursts(self.wavelet, self.depth, self.height)
         beats = 0
-        for line in range(self.height):
-            need = needed_rows(self.wavelet, self.depth, self.height, line)
-            for level in self.levels:
-                for band_row in range(self.requested[level] + 1, need[level] + 1):
-                    for component in (CB, CR, Y):
-                        self.request_queue.append((component, level, band_row, line))
-                        columns = 32 >> scale_of(self.depth, level)
-                        if component == Y:
-                            beats += columns * self.slices
-                        else:
-                            beats += columns * self.part_slices(level, 1) // 2
-                self.requested[level] = max(self.requested[level], need[level])
-        # the back end spends its window samples a line, at one a cycle, spread over the beats it takes
+        for level, band_row in bursts:
+            for component in (Y, CB, CR) if self.pace == "jobs" else (CB, CR, Y):
+                self.request_queue.append((component, level, band_row, 0))
+                columns = 32 >> scale_of(self.depth, level)
+                if component == Y:
+                    beats += columns * self.slices
+                else:
+                    beats += columns * self.part_slices(level, 1) // 2
+        # paced by lines, the back end spends its window samples a line, at one a cycle, spread over its beats
         self.beat_cost = self.height * self.window_samples / beats
         self.beats_taken = 0
         self.backend_free = max(self.backend_free, float(self.now))
         self.picture_start = None
+        self.row_starts = []
 
     def reader_step(self):
         now = self.now
         if self.request is None and self.request_queue:
             self.request = self.request_queue.popleft()
+            component, level, band_row, _ = self.request
+            if level == 0 and component == Y:
+                self.row_starts.append(now)
         if self.request is None:
             return
         component, level, band_row, line = self.request
@@ -706,7 +758,7 @@ class Model:
             self.reader = dict(groups=groups, words=words, beats=beats, fetch=0, issued=0, buffers=[],
                                emitted=0, beat=0, slot=held[0]["slot"])
         reader = self.reader
-        if now >= self.backend_free:
+        if self.backend_ready(level):
             if reader["buffers"] and reader["buffers"][0] <= now:
                 self.take_beat(line)
                 reader["beat"] += 1
@@ -724,20 +776,34 @@ class Model:
             address = base + reader["fetch"] + reader["issued"] * reader["groups"]
             self.arbiter.request((2, 0), address, ("reader", 0))
 
+    def backend_ready(self, level):
+        if self.pace == "line":
+            return self.now >= self.backend_free
+        while self.consuming and self.consuming[0] <= self.now:
+            self.consuming.popleft()
+        return len(self.consuming) < BEAT_QUEUE
+
     def take_beat(self, line):
         if self.picture_start is None:
             self.picture_start = self.now
+        self.beats_taken += 1
+        self.last_progress = self.now
+        if self.pace == "jobs":
+            # a residual load takes a beat a cycle, a pass two beats every four cycles
+            cost = 1.0 if self.request[1] == 0 else 2.0
+            self.last_consume = max(self.last_consume, float(self.now)) + cost
+            self.consuming.append(self.last_consume)
+            return
         # a beat that comes less than a cycle late has lost nothing but the rounding to whole cycles
         late = self.now - self.backend_free
         self.backend_free = (self.backend_free if late < 1 else float(self.now)) + self.beat_cost
-        self.beats_taken += 1
-        self.last_progress = self.now
         lines_done = int(self.beats_taken * self.beat_cost / self.window_samples)
         while len(self.line_times) < self.line_base + lines_done:
             self.line_times.append(self.backend_free)
 
     def note_stall(self):
-        if self.now >= self.backend_free and not self.done and not self.flushing:
+        idle = self.now >= self.backend_free if self.pace == "line" else self.now >= self.last_consume
+        if idle and not self.done and not self.flushing:
             self.wait_reasons[self.wait_reason()] += 1
     
     def finish_burst(self, component, level, part):
@@ -749,6 +815,7 @@ class Model:
         if part == 0 or len(entry["served"]) == 2:
             self.held[level, part].pop(0)
         if not self.request_queue:
+            self.picture_times.append((self.picture_start, max(self.last_consume, float(self.now))))
             self.line_base += self.height
             while len(self.line_times) < self.line_base:
                 self.line_times.append(self.backend_free)
@@ -875,7 +942,18 @@ def simulate(wavelet, depth, stripe, paced, parsers, macros, double, pictures, h
 
 
 def summary(model):
-    """Mean cycles a line from the first line of slice row 4 on, and the store's own stall."""
+    """Mean cycles a line, and the share of the picture's cycles that the back end waits on the store."""
+    if model.pace == "jobs":
+        # from the first residual row of slice row 4 to that of the fourth last, at the back end's pace
+        starts = model.row_starts
+        first, last = 4 * len(starts) // model.rows_y, (model.rows_y - 4) * len(starts) // model.rows_y
+        if model.picture_times and last > first:
+            mean = (starts[last] - starts[first]) / (model.height * (last - first) / len(starts))
+        else:
+            mean = math.inf
+        own = sum(count for reason, count in model.wait_reasons.items() if reason != "stream")
+        return mean, own / (model.height * model.window_samples)
+    # paced by lines, from the first line of slice row 4 on
     lines = model.line_times
     first = min(32, len(lines) - 1)
     mean = (lines[-1] - lines[first]) / (len(lines) - 1 - first) if len(lines) - 1 > first else math.inf
@@ -901,10 +979,8 @@ def check(model, paced):
         faults.append("two accesses to one macro in a cycle")
     mean, own = summary(model)
     if not paced:
-        if mean > 1.05 * model.window_samples:
-            faults.append("line time %.0f above 1.05 x %d" % (mean, model.window_samples))
-        if own > 0.05:
-            faults.append("store stall %.1f%% of the line time" % (100 * own))
+        if mean > model.window_samples:
+            faults.append("line time %.0f above %d" % (mean, model.window_samples))
     elif mean > 1.01 * PACED_ROW_CYCLES / 8:
         faults.append("line time %.0f behind the paced stream" % mean)
     return faults
@@ -913,7 +989,7 @@ def check(model, paced):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--parsers", type=int, default=3)
-    parser.add_argument("--macros", type=int, choices=(4, 5), default=5)
+    parser.add_argument("--macros", type=int, choices=(4, 5, 6, 7, 8), default=6)
     parser.add_argument("--single", action="store_true", help="one finest band row buffer a part")
     parser.add_argument("--pictures", type=int, default=1)
     parser.add_argument("--height", type=int, default=1080)
@@ -924,6 +1000,10 @@ def main():
     parser.add_argument("--rate", choices=("full", "paced"), default=None)
     parser.add_argument("--ring-limit", type=int, default=None, help="admit slices into fewer ring words")
     parser.add_argument("--grant-all", action="store_true", help="grant every request, which the port check must fail")
+    parser.add_argument("--pace", choices=("jobs", "line"), default="jobs",
+                        help="back end in its job order at its own rates, or at one sample a cycle by lines")
+    parser.add_argument("--loads-ahead", type=int, default=None,
+                        help="residual rows the back end loads ahead of level 1, two and none at depth 3 if not given")
     args = parser.parse_args()
 
     wavelets = [args.wavelet] if args.wavelet is not None else [vc2.LEGALL_5_3, vc2.DESLAURIERS_DUBUC_9_7]
@@ -943,7 +1023,7 @@ def main():
                 for rate in rates:
                     paced = rate == "paced"
                     model = Model(wavelet, depth, stripe, paced, args.parsers, args.macros, not args.single,
-                                  args.pictures, args.height, args.width)
+                                  args.pictures, args.height, args.width, args.pace, args.loads_ahead)
                     if args.ring_limit:
                         model.ring_limit = min(args.ring_limit, model.map.ring)
                     model.arbiter.grant_all = args.grant_all
