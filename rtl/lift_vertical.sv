@@ -45,7 +45,6 @@ module lift_vertical (
   logic [63:0] even2_held;
   logic [63:0] odd2_held;
   logic [63:0] ll_held;
-  logic [95:0] beats_held;
   logic        half_held;
   logic        fresh_held;
   logic [95:0] beats_group;
@@ -53,12 +52,13 @@ module lift_vertical (
 
   always_ff @(posedge clk) begin
     if (group_start) begin
-      beats_held <= group_beats;
       half_held <= ll_half;
       fresh_held <= ll_fresh;
     end
+
+    // the control holds the group's beats until the next group is issued, at the end of this cycle
     if (go[3]) begin
-      beats_group <= beats_held;
+      beats_group <= group_beats;
       half_group <= half_held;
       even1_held <= macro_word(hist_q, even_macro);
       odd1_held <= macro_word(hist_q, odd_macro);
@@ -104,12 +104,8 @@ module lift_vertical (
     end
   end
 
-  // the raw odd row goes back as it came, four columns a word
-  always_ff @(posedge clk) begin
-    if (go[5]) begin
-      odd_word <= {beats_group[95:80], beats_group[79:64], beats_group[47:32], beats_group[31:16]};
-    end
-  end
+  // the raw odd row goes back as it came, in the cycle before its columns start to shift
+  assign odd_word = odd_in;
 
   logic feed;
 

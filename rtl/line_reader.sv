@@ -45,11 +45,18 @@ module line_reader (
 
   logic [7:0] need;
   logic [7:0] room;
+  logic [5:0] in_flight;
+  logic [2:0] emitting;
 
   assign need = 8'({reserved, 2'b00}) + 8'd22;
   assign room = 8'd48 - 8'(pack_level) * 8'd3;
   assign credit = need <= room;
-  assign take = issuing && slot_free[buffer] && (word != 2'd0 || credit);
+  // a block's words stay in their registers until its quads are out, so the next block starts
+  // when none is in flight or the one in flight is handing out its quads
+  logic block_free;
+
+  assign block_free = in_flight == 6'd0 || (in_flight == 6'd1 && emitting != 3'd0);
+  assign take = issuing && slot_free[buffer] && (word != 2'd0 || (credit && block_free));
   assign block_end = take && word == 2'd3;
 
   assign request = take;
@@ -98,11 +105,7 @@ module line_reader (
   logic [63:0] blue;
   logic [63:0] low;
   logic [63:0] red;
-  logic [63:0] emit_blue;
-  logic [63:0] emit_low;
-  logic [63:0] emit_red;
-  logic [63:0] emit_high;
-  logic [2:0]  emitting;
+  logic [63:0] high;
   logic [1:0]  emit_quad;
   logic        emit_line;
   logic        block_line [2];
@@ -119,10 +122,7 @@ module line_reader (
       red <= returned;
     end
     if (back[3] && back_word[3] == 2'd3) begin
-      emit_blue <= blue;
-      emit_low <= low;
-      emit_red <= red;
-      emit_high <= returned;
+      high <= returned;
       emit_line <= block_line[0];
     end
   end
@@ -152,10 +152,10 @@ module line_reader (
   assign quad_valid = emitting != 3'd0;
   assign quad_line = emit_line && emit_quad == 2'd0;
   assign quad_age = age;
-  assign quad_cb = emit_blue[16*emit_quad +: 16];
-  assign quad_cr = emit_red[16*emit_quad +: 16];
-  assign quad_y0 = emit_quad[1] ? emit_high[32*emit_quad[0] +: 16] : emit_low[32*emit_quad[0] +: 16];
-  assign quad_y1 = emit_quad[1] ? emit_high[32*emit_quad[0] + 16 +: 16] : emit_low[32*emit_quad[0] + 16 +: 16];
+  assign quad_cb = blue[16*emit_quad +: 16];
+  assign quad_cr = red[16*emit_quad +: 16];
+  assign quad_y0 = emit_quad[1] ? high[32*emit_quad[0] +: 16] : low[32*emit_quad[0] +: 16];
+  assign quad_y1 = emit_quad[1] ? high[32*emit_quad[0] + 16 +: 16] : low[32*emit_quad[0] + 16 +: 16];
 
   // the first block of a line carries the line flag to the packer
   assign block_line_next = block == 6'd0;
@@ -170,7 +170,6 @@ module line_reader (
   end
 
   // sequence of buffers, lines and blocks
-  logic [5:0] in_flight;
   logic       block_emitted;
 
   assign block_emitted = emitting == 3'd1;

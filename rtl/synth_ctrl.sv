@@ -198,7 +198,6 @@ module synth_ctrl (
   logic [10:0] width;
   logic [10:0] height;
   logic [1:0]  depth;
-  logic        empty;
   logic [4:0]  slices;
   logic [4:0]  chroma_slices;
   logic        west_extra;
@@ -413,30 +412,37 @@ module synth_ctrl (
     end
   end
 
-  // beats wait in a queue of four
-  logic [47:0] beats [4];
+  // beats wait in a ring of four
+  logic [47:0] beat_ring [4];
+  logic [47:0] beats [2];
+  logic [1:0]  beat_head;
+  logic [1:0]  beat_tail;
   logic [2:0]  beat_count;
   logic [1:0]  beat_pop;
 
   assign band_ready = beat_count < 3'd4 && !abort && state != IDLE;
+  assign beats[0] = beat_ring[beat_head];
+  assign beats[1] = beat_ring[beat_head + 2'd1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= '0;
+      beat_head <= '0;
+      beat_tail <= '0;
     end else if (abort || state == IDLE) begin
       beat_count <= '0;
+      beat_head <= '0;
+      beat_tail <= '0;
     end else begin
       beat_count <= beat_count + {2'd0, beat_in} - {1'b0, beat_pop};
+      beat_head <= beat_head + beat_pop;
+      beat_tail <= beat_tail + {1'b0, beat_in};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (beat_in && 3'(i) == beat_count - {1'b0, beat_pop}) begin
-        beats[i] <= band_data;
-      end else if (i + int'(beat_pop) < 4) begin
-        beats[i] <= beats[i + int'(beat_pop)];
-      end
+    if (beat_in) begin
+      beat_ring[beat_tail] <= band_data;
     end
   end
 
@@ -790,7 +796,6 @@ module synth_ctrl (
         end
 
         SETUP: begin
-          empty <= 7'(15 * stripe) >= 7'(slices_x);
           slices <= 5'(window_last - window_first + 7'd1);
           chroma_slices <= 5'(chroma_last - chroma_first + 7'd1);
           west_extra <= chroma_first != window_first;
