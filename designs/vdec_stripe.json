@@ -10,9 +10,13 @@
     "rtl/coef_store.sv",
     "rtl/coef_parser.sv",
     "rtl/dequant.sv",
+    "rtl/lift_step.sv",
     "rtl/lift_vertical.sv",
     "rtl/lift_horizontal.sv",
+    "rtl/dc_predict.sv",
+    "rtl/hist_port.sv",
     "rtl/synth_ctrl.sv",
+    "rtl/line_reader.sv",
     "rtl/pixel_pack.sv",
     "rtl/vdec_stripe.sv"
   ],
