@@ -24,7 +24,7 @@ if ! env DESIGN=vdec_stripe RESULTS_DIR=$out REPORTS_DIR=$out/reports THREADS=4 
     MACRO_LIBS_SLOW=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
     DONT_USE="sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*" \
     PARAMETERS="" BLACKBOXES="coef_store" \
-    RTL_FILES="rtl/sram_sp_1024x64.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef_store.sv rtl/lift_step.sv rtl/lift_lane.sv rtl/lift_vertical.sv rtl/lift_horizontal.sv rtl/dc_predict.sv rtl/line_reader.sv rtl/hist_port.sv rtl/synth_ctrl.sv rtl/pixel_pack.sv rtl/vdec_stripe.sv" \
+    RTL_FILES="rtl/sram_sp_1024x64.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/coef_store.sv rtl/lift_step.sv rtl/lift_vertical.sv rtl/lift_horizontal.sv rtl/dc_predict.sv rtl/line_reader.sv rtl/hist_port.sv rtl/synth_ctrl.sv rtl/pixel_pack.sv rtl/vdec_stripe.sv" \
     timeout 1200 gatesyn tools/synth.tcl > $out/synth.log 2>&1; then
   echo "synthesis failed (see $out/synth.log)"
   echo "0 passed, 1 failed"

@@ -19,7 +19,6 @@ rtl/clock_gate.sv
 rtl/reset_sync.sv
 tb/unit/synth_store.sv
 rtl/lift_step.sv
-rtl/lift_lane.sv
 rtl/lift_vertical.sv
 rtl/lift_horizontal.sv
 rtl/dc_predict.sv
