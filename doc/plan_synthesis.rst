@@ -33,14 +33,14 @@ Instance               Module                      Content
 ``u_dc``               ``dc_predict``              DC prediction, ``dc_in`` and ``dc_out`` edge values
 ``u_lift_v``           ``lift_vertical``           vertical lifting of one column a cycle, behind
                                                    ``u_gate_v``
-``u_lift_h``           ``lift_horizontal``         two ``lift_lane`` (even and odd line) with the shift,
-                                                   behind ``u_gate_h``
+``u_lift_h``           ``lift_horizontal``         even and odd line on one ``lift_step``, with the
+                                                   shift, behind ``u_gate_h``
 ``u_reader``           ``line_reader``             finished lines in pixel order from the parked buffers
 ``u_pack``             ``pixel_pack``              offset, clip, three samples a word, word queue
 =====================  ==========================  ==============================================
 
-``lift_vertical`` and both lanes of ``lift_horizontal`` use the same five-stage lifting
-step (``lift_step``). Each ``hist_port`` registers the address, the write data and the
+``lift_vertical`` and ``lift_horizontal`` each have one five-stage lifting step
+(``lift_step``). Each ``hist_port`` registers the address, the write data and the
 enable of its SRAM and takes the read data straight into a 64-bit flop, from which every
 unit reads. The pass engine has the first claim on a port, ``dc_predict`` (only on
 ``u_hist2``) the second, and ``line_reader`` takes a cycle that both leave free. Both
@@ -158,7 +158,8 @@ t + 6      column 0 enters stage 1 of ``lift_step`` (columns 1 to 3 in the next 
 t + 8      E(n) of column 0 leaves stage 2; O(n) was written in ``t + 6``
 t + 11     E(n) written, with the fourth column's value taken from stage 2 in that cycle
 t + 11     column 0 reaches the lanes; the lanes take a column pair every two cycles
-t + 21     even line word ``g - 1`` written (odd line word in ``t + 22``)
+t + 21     even line word ``g - 1`` written (the odd line's word, whole a cycle later, in
+           ``t + 22``)
 =========  ======================================================================
 
 Every SRAM read in the back end returns in the capture flop three cycles after the
@@ -195,9 +196,12 @@ Stage  9/7                                            LeGall 5/3
 The edges follow the stream syntax. In the first step ``O(n-1)`` is ``O(n)``. In the
 steps without a band row ``E(n)`` is ``E(n-1)``, which gives ``E(h) = E(h+1) = E(h-1)``.
 In step 2 of 9/7, ``E(n-3)`` is ``E(n-2)``. The first ``lag`` steps (1 for LeGall, 2 for
-9/7) output nothing. The lanes run the same step along the row, one column pair every
-two cycles at most, with the state in registers, and then apply ``(x + 1) >> 1``. E(n) of
-a lane is ready two cycles after its pair enters, in time for the next pair.
+9/7) output nothing. The two lines of a pass run the same step along the row, with the
+state of each line in registers: the even line steps in the cycle its column pair is
+whole and the odd line in the next, so each line gets a step every two cycles at most
+and one ``lift_step`` serves both. E(n) of a line is ready two cycles after its pair
+enters, in time for that line's next pair. Each output is then shifted by
+``(x + 1) >> 1``, and the odd line's word is whole a cycle after the even line's.
 
 DC prediction
 -------------
@@ -262,7 +266,9 @@ itself. A finest step waits while its buffer is still being read. ``line_reader`
 a full buffer line by line in blocks of four words (Cb, Y, Cr, Y, eight pixels), on
 whatever cycles the passes leave that SRAM free, and hands four quads a block to
 ``pixel_pack``. A block starts only if its six words and those of the blocks in flight fit
-the 16-word queue of ``pixel_pack``. ``pixel_pack`` adds 512, clips to 0 to 1023 and packs
+the 16-word queue of ``pixel_pack``, and only once the block before it hands out its quads,
+because the four words of a block stay in the reader's registers until then. A block so
+takes seven cycles at least, 2.3 samples a cycle. ``pixel_pack`` adds 512, clips to 0 to 1023 and packs
 three samples a word, with the line and picture flags.
 
 History map
@@ -357,17 +363,17 @@ count, six pairs, stripes 0 and 1 of 1920 x 1080           see below
 Pair                      Stripe  hist0    hist1    hist2    hist3    hist4    Cycles a     Samples
                                                                                line         a cycle
 ========================  ======  =======  =======  =======  =======  =======  ===========  ========
-LeGall 5/3, depth 1       0       268      268      542      480      480      810.6        1.263
-LeGall 5/3, depth 1       1       272      272      544      480      480      858.5        1.267
-LeGall 5/3, depth 2       0       268      678      526      750      614      766.5        1.336
-LeGall 5/3, depth 2       1       272      680      527      752      616      810.4        1.343
-LeGall 5/3, depth 3       0       885      678      518      887      821      778.3        1.316
-LeGall 5/3, depth 3       1       886      680      519      888      822      824.2        1.320
-9/7, depth 1              0       812      540      542      480      480      810.1        1.264
-9/7, depth 1              1       816      544      544      480      480      858.0        1.268
-9/7, depth 2              0       812      950      526      750      750      765.4        1.338
+LeGall 5/3, depth 1       0       268      268      542      480      480      810.7        1.263
+LeGall 5/3, depth 1       1       272      272      544      480      480      858.6        1.267
+LeGall 5/3, depth 2       0       268      678      526      750      614      766.6        1.336
+LeGall 5/3, depth 2       1       272      680      527      752      616      810.4        1.342
+LeGall 5/3, depth 3       0       885      678      518      887      821      778.4        1.315
+LeGall 5/3, depth 3       1       886      680      519      888      822      824.3        1.320
+9/7, depth 1              0       812      540      542      480      480      810.2        1.264
+9/7, depth 1              1       816      544      544      480      480      858.1        1.268
+9/7, depth 2              0       812      950      526      750      750      765.5        1.338
 9/7, depth 2              1       816      952      527      752      752      809.3        1.344
-9/7, depth 3              0       958      950      519      887      966      780.8        1.311
+9/7, depth 3              0       958      950      519      887      966      780.9        1.311
 9/7, depth 3              1       960      952      520      888      968      827.6        1.315
 ========================  ======  =======  =======  =======  =======  =======  ===========  ========
 
@@ -429,11 +435,12 @@ over a whole 1080-line picture, whose coarse levels run throughout while the 64-
 case ends with finest steps alone. The tall case takes band rows past 255, whose requests
 carry only the low eight bits.
 
-The top-level bench (``tools/run_bench.py``) runs the new back end with the real store
-when the design's file list names the five new files (``lift_step``, ``lift_lane``,
-``dc_predict``, ``line_reader``, ``hist_port``). With such a list, on the worktree's RTL
-of this commit, all twelve runs pass, the workload (9/7 depth 3, 1920 x 128, full ingress
-rate) at 1,497 cycles a line against the limit of 1,525.
+The top-level bench (``tools/run_bench.py``) runs the new back end with the real store,
+now that the design's file lists name the four new files (``lift_step``, ``dc_predict``,
+``line_reader``, ``hist_port``). On the worktree's RTL of this commit all twelve runs pass,
+the workload (9/7 depth 3, 1920 x 128, full ingress rate) at 1,396 cycles a line against
+the limit of 1,525. The top's sign-off bench was not run: it takes the partition from its
+routed netlist, and no layout of the new partition exists yet.
 
 The bench was seen to fail with one ``dc_out`` value off by one (``edge value 5: got febb,
 expected febc``) and with the 9/7 clamp of step 2 taking zero instead of ``E(n-2)`` (word
@@ -477,33 +484,38 @@ Synthesis
 ``constraints/vdec_stripe_func.sdc`` at the slow corner and 9.708 ns, on four threads, and
 runs three unit cases on the netlist in the simulator with the kit's cell and SRAM models.
 The run on the commit that brought this table took under a minute. Synthesis estimates
-that the clock is met with 0.33 ns to spare, and all three netlist cases pass
+that the clock is met with 0.08 ns to spare, and all three netlist cases pass
 (``dd_3_inner`` on 1920 x 16, a LeGall depth 1 stripe with 30% gaps and 40% stalls, and an
 abort followed by a change of wavelet and depth).
 
-=========================================  =======  =========  ==========
-Unit                                       Cells    Registers  Area (um2)
-=========================================  =======  =========  ==========
-``dc_predict``                             6,425    1,326      110,478
-``lift_vertical`` with its ``lift_step``   5,270    1,469      105,576
-``synth_ctrl``                             4,904    807        76,614
-``lift_horizontal``, two lanes             4,408    1,388      96,824
-``pixel_pack``                             3,225    590        52,614
-``hist_port``, five (``u_port0..4``)        2,683    700        53,113
-``line_reader``                            1,793    500        35,508
-top, reset, clock gates, SRAM ties         2,418    260        31,854
-total                                      31,126   7,040      562,585
-=========================================  =======  =========  ==========
+==========================================  =======  =========  ==========
+Unit                                        Cells    Registers  Area (um2)
+==========================================  =======  =========  ==========
+``dc_predict``                              6,293    1,326      109,433
+``lift_vertical`` with its ``lift_step``    4,749    1,309      94,715
+``synth_ctrl``                              4,719    811        75,170
+``pixel_pack``                              3,221    590        52,567
+``lift_horizontal`` with its ``lift_step``  3,079    879        62,993
+``hist_port``, five (``u_port0..4``)         2,646    700        52,192
+``line_reader``                             1,205    308        22,722
+top, reset, clock gates, SRAM ties          2,458    260        32,138
+total                                       28,370   6,183      501,930
+==========================================  =======  =========  ==========
 
-The back end of the first layouts came to 18,415 cells, so the whole envelope costs about
-12,700 more. The largest items are the edge queue and the constant multiply of
-``dc_predict``, the column registers of ``lift_vertical`` (seven words and the beats of a
-group, twice) and the 140 registers of each ``hist_port``. The latest path is still the
-DC prediction's loop, from the registered operands through the sum with the left value
-and the multiply into the prediction register, 8.864 ns against 9.193 ns. The operands
-other than the left value are chosen and summed a cycle ahead for that reason; a run
-that chose them in the same cycle met the clock by only 0.10 ns. No layout of the new
-back end has been made.
+The partition's size is held to 54,000 cells with buffers and ties set aside, and the
+back end's share of that is 24,000. Without buffers and ties the seven units above come
+to 23,949 cells. Four changes brought them there from 26,633: the two lines of
+``lift_horizontal`` share one ``lift_step``, ``line_reader`` keeps a block's words only
+once, ``lift_vertical`` takes the raw odd word and the beats straight from the registers
+that already hold them, and each ``hist_port`` gets only the write data that its SRAM can
+take. The largest items left are the edge queue and the constant multiply of
+``dc_predict``, the column registers of ``lift_vertical`` and the 140 registers of each
+``hist_port``, which the SRAM timing needs. The latest path is the DC prediction's loop,
+from the registered operands through the sum with the left value and the multiply into
+the prediction register. Its operands other than the left value are chosen and summed a
+cycle ahead; a run that chose them in the same cycle met the clock by 0.10 ns, and the
+choice ahead gave 0.33 ns before the area was cut. No layout of the new back end has
+been made.
 
 Abort
 -----

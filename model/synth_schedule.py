@@ -712,7 +712,9 @@ class Model:
         if reader["line"] < 2:
             ready = True
             if reader["read"] == 0:
-                ready = self.pack_level() + 6 * (reader["inflight"] + 1) <= PACK_WORDS
+                # a block's words stay in their registers until its quads are out
+                ready = (self.pack_level() + 6 * (reader["inflight"] + 1) <= PACK_WORDS
+                         and self.cycle >= reader.get("free_at", 0))
             if ready and self.memory.free(self.cycle, region):
                 name = ("cb", "y0", "cr", "y1")[reader["read"]]
                 block = reader["block"]
@@ -726,6 +728,7 @@ class Model:
                 reader["read"] += 1
                 if reader["read"] == 4:
                     self.at(self.cycle + READ_LATENCY + 1, lambda key=key: self.emit_block(key))
+                    reader["free_at"] = self.cycle + READ_LATENCY + 1
                     reader["read"] = 0
                     reader["block"] += 1
                     if reader["block"] == blocks:
