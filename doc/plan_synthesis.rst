@@ -407,19 +407,19 @@ of the first picture, and the second must follow whole.
 ====================  =========================================  ======  =========================  ======  ===========
 Case                  Pictures                                   Stripe  Gaps, stalls               Result  Line cycles
 ====================  =========================================  ======  =========================  ======  ===========
-legall_1_inner        1920 x 16 LeGall depth 1                   1       none                       pass    712.0
-legall_2_left         1920 x 32 LeGall depth 2                   0       20%, 20%, ``dc_out`` 20%   pass    718.0
-legall_3_right        1920 x 32 LeGall depth 3                   3       10%, 10%                   pass    716.1
+legall_1_inner        1920 x 16 LeGall depth 1                   1       none                       pass    721.1
+legall_2_left         1920 x 32 LeGall depth 2                   0       20%, 20%, ``dc_out`` 20%   pass    719.3
+legall_3_right        1920 x 32 LeGall depth 3                   3       10%, 10%                   pass    718.6
 dd_1_inner_stalls     1920 x 24 9/7 depth 1                      2       30%, 40%, ``dc_out`` 30%   pass    831.3
-dd_2_right            1920 x 32 9/7 depth 2                      3       none                       pass    666.5
-dd_3_inner            1920 x 64 9/7 depth 3                      1       none                       pass    769.3
-dd_3_left_stalls      1920 x 32 9/7 depth 3                      0       30%, 40%, ``dc_out`` 30%   pass    679.1
-change                1920 x 32 9/7 d3, 1920 x 16 LeGall d1,     1       10%, 10%                   pass    845.5
+dd_2_right            1920 x 32 9/7 depth 2                      3       none                       pass    670.2
+dd_3_inner            1920 x 64 9/7 depth 3                      1       none                       pass    771.0
+dd_3_left_stalls      1920 x 32 9/7 depth 3                      0       30%, 40%, ``dc_out`` 30%   pass    679.2
+change                1920 x 32 9/7 d3, 1920 x 16 LeGall d1,     1       10%, 10%                   pass    846.4
                       960 x 24 9/7 d2
-abort_dd_3            1920 x 48 9/7 d3, aborted at cycle         1       10%, 20%                   pass    934.0
+abort_dd_3            1920 x 48 9/7 d3, aborted at cycle         1       10%, 20%                   pass    935.2
                       15,000, then 1920 x 16 LeGall d2
-narrow                576 x 16 9/7 d3, 672 x 16 LeGall d3        1       50%, 10%                   pass    366.2
-stripe_outside        384 x 16 9/7 d2 (no pixels), 672 x 16      1       10%, none                  pass    301.8
+narrow                576 x 16 9/7 d3, 672 x 16 LeGall d3        1       50%, 10%                   pass    367.3
+stripe_outside        384 x 16 9/7 d2 (no pixels), 672 x 16      1       10%, none                  pass    305.5
                       9/7 d1
 smallest              96 x 16 9/7 depth 3                        0       none, 60%                  pass    167.5
 tall_1080             576 x 1080 9/7 depth 3                     1       10%, 10%                   pass    256.8
@@ -427,10 +427,10 @@ tall_1080             576 x 1080 9/7 depth 3                     1       10%, 10
 
 The line cycles are the mean between the first word of line 4 and that of the last line.
 The same thirteen cases also pass in Verilator with assertions on, built once in 15
-seconds and each run in 0.2 to 1.3 seconds (``tall_1080`` the longest); the script runs
+seconds and each run in 0.2 to 2.0 seconds (``tall_1080`` the longest); the script runs
 them in Poppy.
 The inner 1920-wide stripe of 9/7 at depth 3 with no gaps or stalls (``dd_3_inner``) takes
-769.3 cycles a line, 1.414 window samples a cycle, against the 827.6 that the model gives
+771.0 cycles a line, 1.411 window samples a cycle, against the 827.6 that the model gives
 over a whole 1080-line picture, whose coarse levels run throughout while the 64-line
 case ends with finest steps alone. The tall case takes band rows past 255, whose requests
 carry only the low eight bits.
