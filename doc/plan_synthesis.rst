@@ -15,7 +15,7 @@ interface*, section "Partition ports".
 memory map and the port schedule below, replays the data through them and compares every
 sample and edge value with the reference model, and runs whole 1080-line pictures to
 count words, accesses and cycles (see `Schedule model`_). The figures in this document
-come from its run on the commit that added it.
+come from its run on the commit that last changed them.
 
 Units
 -----
@@ -110,12 +110,14 @@ Depth   LeGall 5/3  9/7
 ======  ==========  =====
 
 The model computes this span and fails above four. The first version of this order
-loaded two LL rows ahead at every depth, which spans six
-slice rows at 9/7 depth 3, and the top-level workload run (9/7 depth 3, 1920 x 128, stream
-at the full ingress rate) then stopped with the store full after 4.4 slice rows. ``synth_ctrl`` walks this order twice, once for the band
-requests and once for the jobs, with the same counters. The requests run up to three
-bursts ahead, and a request of level ``L`` waits while a request of the same level for
-another row has not been received in full.
+loaded two LL rows ahead at every depth, which spans six slice rows at 9/7 depth 3, and
+the top-level workload run (9/7 depth 3, 1920 x 128, stream at the full ingress rate)
+then stopped with the store full after 4.4 slice rows.
+
+``synth_ctrl`` walks this order twice, once for the band requests and once for the jobs,
+with the same counters. The requests run up to three bursts ahead, and a request of level
+``L`` waits while a request of the same level for another row has not been received in
+full.
 
 A residual load takes the three level 0 bursts (Y, Cb, Cr) of one LL row and writes
 them to the history, four values a word. ``dc_predict`` then predicts the row on its
@@ -143,7 +145,7 @@ Phase  Rotation of group ``g``           Later rotations
 E are the lifted even rows and O the raw odd rows of the level. 9/7 keeps three E rows
 and two O rows a column, in rings that the step number indexes, and LeGall one of each,
 overwritten in place. The LL word is read on even groups only. A flush group after the
-last one lets the lanes finish the row. Counted from the first cycle ``t`` of the group's
+last one lets ``lift_horizontal`` finish the row. Counted from the first cycle ``t`` of the group's
 rotation:
 
 =========  ======================================================================
@@ -157,15 +159,16 @@ t + 5      the group's words go from the capture flops into the column registers
 t + 6      column 0 enters stage 1 of ``lift_step`` (columns 1 to 3 in the next cycles)
 t + 8      E(n) of column 0 leaves stage 2; O(n) was written in ``t + 6``
 t + 11     E(n) written, with the fourth column's value taken from stage 2 in that cycle
-t + 11     column 0 reaches the lanes; the lanes take a column pair every two cycles
+t + 11     column 0 reaches ``lift_horizontal``, which takes a column pair every two cycles
 t + 21     even line word ``g - 1`` written (the odd line's word, whole a cycle later, in
            ``t + 22``)
 =========  ======================================================================
 
 Every SRAM read in the back end returns in the capture flop three cycles after the
 request cycle, the same for the DC unit and the reader. E(n-3) is never used before the
-column registers take it, so its path is a flop to flop transfer. The
-next pass starts seven rotations after the flush group, one rotation after the last
+column registers take it, so its path is a flop to flop transfer.
+
+The next pass starts seven rotations after the flush group, one rotation after the last
 write of the pass, so the fixed phases of two passes never meet and the parameters of a
 pass hold until its last write. A pass of ``G`` groups so takes ``G + 7`` rotations, and
 passes never overlap. For 9/7 at depth 3 on an inner stripe, eight lines take four
@@ -177,8 +180,8 @@ every eight lines. The model counts the same jobs and measures the waits between
 Lifting
 -------
 
-``lift_step`` takes the raw even and odd input of a column (or, in a lane, of a column
-pair) and the state ``O(n-1)``, ``O(n-2)``, ``E(n-1)``, ``E(n-2)``, ``E(n-3)``, and makes the
+``lift_step`` takes the raw even and odd input of a column (or, in ``lift_horizontal``, of
+a column pair) and the state ``O(n-1)``, ``O(n-2)``, ``E(n-1)``, ``E(n-2)``, ``E(n-3)``, and makes the
 new ``E(n)`` and the outputs, with one adder and a saturation or a shift per stage:
 
 =====  =============================================  ====================================
@@ -216,7 +219,9 @@ third is formed as ``((n + 196608) * 174763 >> 19) - 65536``, exact for every su
 
 The neighbours other than the left one are chosen and the row-above pair summed with the
 rounding one a cycle before stage 1, so that the loop holds only that sum, the multiply
-and the residual's add. The unit works in rotations of eight cycles. In rotation ``r`` each chain reads its
+and the residual's add.
+
+The unit works in rotations of eight cycles. In rotation ``r`` each chain reads its
 residual and row-above words ``r``, predicts word ``r - 1`` and writes word ``r - 2``:
 
 =====  ===============================
@@ -239,7 +244,7 @@ the next word. The row takes as many rotations as the longer chain, and the shor
 waits, idle, for the other.
 
 The first column of stripes 1 to 3 predicts from the value of the column left of the
-window (the wide chroma window at depth 3), which the west partition sends on
+window (the wide chroma window at 9/7 depth 3), which the west partition sends on
 ``dc_in_``, and from the one it sent for the row above. Stripe 0 uses the picture edge.
 The value of the column left of the east neighbour's window goes out on ``dc_out_`` as it
 is predicted, if that neighbour has pixels in the picture. Counted in LL columns of the
@@ -253,9 +258,10 @@ Stripe         Luma                    Chroma
 =============  ======================  =============================================
 
 The chain timing sends the values of each LL row in the order Cb, Y, Cr, and the
-receiver takes Cb and Y at the start of the row and Cr when chain B reaches it. The receive queue holds 16 values and ``dc_in_ready`` falls while fewer than
-four places are free. An abort empties the queue and drops the values that arrive in the
-two cycles after it.
+receiver takes Cb and Y at the start of the row and Cr when chain B reaches it. The
+receive queue holds 16 values and ``dc_in_ready`` falls while fewer than four places are
+free. An abort empties the queue and drops the values that arrive in the two cycles
+after it.
 
 Output
 ------
@@ -268,8 +274,8 @@ whatever cycles the passes leave that SRAM free, and hands four quads a block to
 ``pixel_pack``. A block starts only if its six words and those of the blocks in flight fit
 the 16-word queue of ``pixel_pack``, and only once the block before it hands out its quads,
 because the four words of a block stay in the reader's registers until then. A block so
-takes seven cycles at least, 2.3 samples a cycle. ``pixel_pack`` adds 512, clips to 0 to 1023 and packs
-three samples a word, with the line and picture flags.
+takes seven cycles at least, 2.3 samples a cycle. ``pixel_pack`` adds 512, clips to 0 to
+1023 and packs three samples a word, with the line and picture flags.
 
 History map
 -----------
@@ -381,7 +387,8 @@ The columns ``hist0`` to ``hist4`` are the peak words of each SRAM. The accesses
 of the busiest SRAM are 0.68 (``u_hist0``, 9/7 at depth 3), and of ``u_hist2`` 0.39 at
 depth 1. A line of an inner stripe takes 809 to 859 cycles, against 1,088 at one sample a
 cycle and the 1,525 of a 1080p60 line, because the pass engine lifts two samples a cycle
-(one column of two rows) and its rotation and the DC prediction keep it busy.
+(one column of two rows), less the pass tails, the residual loads and the waits for
+predicted LL rows.
 
 The peak is the highest word used plus one. The history reaches 968 words of a macro at
 most (9/7 at depth 3), and no cycle has more than one access on any macro. The window
@@ -429,6 +436,7 @@ The line cycles are the mean between the first word of line 4 and that of the la
 The same thirteen cases also pass in Verilator with assertions on, built once in 15
 seconds and each run in 0.2 to 2.0 seconds (``tall_1080`` the longest); the script runs
 them in Poppy.
+
 The inner 1920-wide stripe of 9/7 at depth 3 with no gaps or stalls (``dd_3_inner``) takes
 771.0 cycles a line, 1.411 window samples a cycle, against the 827.6 that the model gives
 over a whole 1080-line picture, whose coarse levels run throughout while the 64-line
@@ -446,7 +454,8 @@ The bench was seen to fail with one ``dc_out`` value off by one (``edge value 5:
 expected febc``) and with the 9/7 clamp of step 2 taking zero instead of ``E(n-2)`` (word
 320 differs). Leaving that clamp out altogether changed no word of ``dd_3_inner``, so that
 case alone does not show the clamp is needed; the reason was not traced. The unit runs do
-not cover the real store, scan or a netlist of the new back end.
+not cover the real store, which the top-level bench above does, or scan. Three of the
+cases also run on the synthesized netlist (see `Synthesis`_).
 
 Latency bound
 -------------
