@@ -391,7 +391,9 @@ cycle and the 1,525 of a 1080p60 line, because the pass engine lifts two samples
 predicted LL rows.
 
 The peak is the highest word used plus one. The history reaches 968 words of a macro at
-most (9/7 at depth 3), and no cycle has more than one access on any macro. The window
+most (9/7 at depth 3), and no cycle has more than one access on any macro.
+``python3 model/history_map.py`` adds up the same peaks from the map alone, without the
+cycle run, and gives the figures of stripe 1 above. The window
 samples of a line are 1,088 for an inner stripe and 1,024 for stripe 0, and a line is
 timed from the first sample of line 4 to that of the last line. The run over the twelve
 whole pictures takes about five minutes.

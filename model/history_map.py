@@ -1,84 +1,66 @@
 #!/usr/bin/env python3
-"""Peak occupancy of the history SRAM (u_hist) under the partition's synthesis schedule.
+"""Words that each pair of wavelet and depth needs in the five history SRAMs, from the map alone.
 
-Band rows come from the store one component burst at a time. In each step the
-chroma components are lifted first and luma last, and the luma finest pass
-feeds its odd line straight to the output, so only the chroma odd rows of the
-finest level are parked. A coarse level would park one odd row at a time in a
-buffer shared by the components. The LL band arrives as prediction residuals,
-and each predicted LL row stays until the row below it has been predicted, so
-one LL row per component is held for the whole picture. Every region is reused
-by every step, so the peak is the sum of the regions.
+The map and the schedule are those of model/synth_schedule.py, which also proves them cycle
+by cycle; this script only adds up the rows that each region holds for a window of 17 slices
+(19 for the chroma of 9/7 at depth 3) and prints the peak of every SRAM.
 """
 
 import argparse
 
+import synth_schedule
 import vc2
 
-CAPACITY = 1024 * 4
-COEFFICIENTS_PER_WORD = 4
-
-# rows of lifting state per column and level: raw odd rows and lifted even rows kept across a step
-STATE_ROWS = {vc2.LEGALL_5_3: 2, vc2.DESLAURIERS_DUBUC_9_7: 5}
-NAMES = {vc2.LEGALL_5_3: "LeGall 5/3", vc2.DESLAURIERS_DUBUC_9_7: "Deslauriers-Dubuc 9/7"}
-COMPONENTS = ("Y", "Cb", "Cr")
+CAPACITY = synth_schedule.MACRO_WORDS
 
 
-def level_width(component, level, depth, slices):
-    """Samples in one row of a level's output for the window (level 0 is the DC band)."""
-    window = vc2.SLICE_WIDTH * slices // (1 if component == 0 else 2)
-    return window >> (depth - level)
-
-
-def regions(wavelet, depth, slices):
-    """Regions of u_hist as (name, coefficients), in the order of the map."""
+def regions(wavelet, depth, slices=17):
+    """Words of each region of the map that the pair uses, up to the last one written."""
+    rings = 3 if wavelet == vc2.DESLAURIERS_DUBUC_9_7 else 1
+    odd_rings = 2 if wavelet == vc2.DESLAURIERS_DUBUC_9_7 else 1
+    wide = 2 if wavelet == vc2.DESLAURIERS_DUBUC_9_7 and depth == 3 else 0
     table = []
-    for level in range(depth, 0, -1):
-        for component, name in enumerate(COMPONENTS):
-            width = level_width(component, level, depth, slices)
-            table.append((f"level {level} {name} state", STATE_ROWS[wavelet] * width))
-            if level == depth and component != 0:
-                table.append((f"level {level} {name} odd row", width))
-    for component, name in enumerate(COMPONENTS):
-        table.append((f"{name} DC row", level_width(component, 0, depth, slices)))
-    for level in range(1, depth):
-        table.append((f"level {level} odd row buffer", level_width(0, level, depth, slices)))
+    for k in range(depth):
+        luma, chroma = synth_schedule.ROW_WORDS[k]
+        row = luma + 2 * chroma
+        used = luma + chroma + (16 * (slices + (wide if k == depth - 1 else 0)) >> k) // 4
+        table.append((f"E{k}", (rings - 1) * row + used))
+        table.append((f"O{k}", (odd_rings - 1) * row + used))
+    for k in range(depth - 1):
+        luma, chroma = synth_schedule.LL_WORDS[k]
+        table.append((f"LL{k}", luma + 2 * chroma + luma + chroma + (16 * slices >> (k + 1)) // 4))
+    luma, chroma = synth_schedule.DC_WORDS
+    table.append(("DC", 3 * (luma + 2 * chroma) + luma + chroma + -(-(16 * (slices + wide) >> depth) // 4)))
+    table.append(("PA", 480))
+    table.append(("PB", 480))
     return table
+
+
+def peaks(wavelet, depth, slices=17):
+    """Highest word of each SRAM, with every region at its base in the map."""
+    top = [0] * synth_schedule.MACROS
+    for name, words in regions(wavelet, depth, slices):
+        macro, base, size = synth_schedule.REGIONS[name]
+        if words > size:
+            raise ValueError(f"region {name} needs {words} words of {size}")
+        top[macro] = max(top[macro], base + words)
+    return top
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--slices", type=int, default=17, help="slices in the stripe window")
-    parser.add_argument("--map", action="store_true", help="print the word map of each pair that fits")
+    parser.add_argument("--slices", type=int, default=17, help="slices in the luma window")
     args = parser.parse_args()
 
-    print(f"history capacity {CAPACITY} coefficients, window of {args.slices} slices")
-    print(f"{'wavelet':<24}{'depth':>6}{'state':>8}{'parked':>8}{'buffers':>9}{'peak':>7}  result")
-    supported = []
+    print(f"{'wavelet':<24}{'depth':>6}" + "".join(f"{'hist' + str(m):>8}" for m in range(synth_schedule.MACROS)))
+    failed = False
     for wavelet in (vc2.LEGALL_5_3, vc2.DESLAURIERS_DUBUC_9_7):
         for depth in (1, 2, 3):
-            table = regions(wavelet, depth, args.slices)
-            state = sum(size for name, size in table if name.endswith("state"))
-            parked = sum(size for name, size in table if name.endswith("odd row"))
-            buffers = sum(size for name, size in table if name.endswith("buffer") or name.endswith("DC row"))
-            peak = state + parked + buffers
-            fits = peak <= CAPACITY
-            if fits:
-                supported.append((wavelet, depth))
-            print(f"{NAMES[wavelet]:<24}{depth:>6}{state:>8}{parked:>8}{buffers:>9}{peak:>7}  "
-                  f"{'fits' if fits else 'does not fit'}")
-    print("supported: " + ", ".join(f"{NAMES[w]} depth {d}" for w, d in supported))
-
-    if args.map:
-        for wavelet, depth in supported:
-            print(f"\n{NAMES[wavelet]} depth {depth}, words")
-            base = 0
-            for name, size in regions(wavelet, depth, args.slices):
-                words = size // COEFFICIENTS_PER_WORD
-                print(f"  {base:4d}-{base + words - 1:4d}  {name}")
-                base += words
-
-    return 0 if supported else 1
+            top = peaks(wavelet, depth, args.slices)
+            failed |= max(top) > CAPACITY
+            print(f"{synth_schedule.NAMES[wavelet]:<24}{depth:>6}" + "".join(f"{words:>8}" for words in top))
+    print("FAIL" if failed else f"every pair fits {synth_schedule.MACROS} SRAMs of {CAPACITY} words")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
