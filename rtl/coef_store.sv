@@ -1,5 +1,5 @@
 module coef_store #(
-  parameter int PARSERS = 2,
+  parameter int PARSERS = 3,
   parameter int MACROS = 6
 ) (
   input  logic         clk,
@@ -639,8 +639,11 @@ module coef_store #(
   logic [2:0] port_sram [PORTS];
   logic [9:0] port_word [PORTS];
   logic       sram_taken [MACROS];
+  logic       ring_write_taken;
 
+  // the SRAMs that hold ring words only share one write data register, so they take one write a cycle
   always_comb begin
+    ring_write_taken = 1'b0;
     for (int sram = 0; sram < MACROS; sram++) begin
       sram_taken[sram] = 1'b0;
     end
@@ -656,17 +659,38 @@ module coef_store #(
         port_word[port] = port_addr[port][9:0];
       end
       port_grant[port] = 1'b0;
-      if (port_valid[port] && !abort && !sram_taken[port_sram[port]]) begin
+      if (port_valid[port] && !abort && !sram_taken[port_sram[port]]
+          && !(port_write[port] && port_sram[port] < 3'(EVEN_SRAM) && ring_write_taken)) begin
         port_grant[port] = 1'b1;
         sram_taken[port_sram[port]] = 1'b1;
+        if (port_write[port] && port_sram[port] < 3'(EVEN_SRAM)) begin
+          ring_write_taken = 1'b1;
+        end
       end
     end
   end
 
-  // registered SRAM inputs, and the read tags that follow them
-  logic        read_tag_valid [READ_LATENCY][MACROS];
-  logic [3:0]  read_tag_port [READ_LATENCY][MACROS];
-  logic [64*MACROS-1:0] rdata;
+  // registered SRAM inputs, and the read tags that follow them, which name the band reader (0) or a parser
+  localparam int READERS = PARSERS + 1;
+  localparam int READER_BITS = $clog2(READERS);
+
+  logic                   read_tag_valid [READ_LATENCY][MACROS];
+  logic [READER_BITS-1:0] read_tag_port [READ_LATENCY][MACROS];
+  logic [64*MACROS-1:0]   rdata;
+  logic [63:0]            ring_wdata;
+  logic [63:0]            region_wdata [2];
+
+  function automatic logic [READER_BITS-1:0] reader_of(input int port);
+    return (port == READER_PORT) ? '0 : READER_BITS'(port - READER_PORT);
+  endfunction
+
+  for (genvar sram = 0; sram < MACROS; sram++) begin : g_wdata
+    if (sram < EVEN_SRAM) begin : g_ring
+      assign sram_wdata[64 * sram +: 64] = ring_wdata;
+    end else begin : g_region
+      assign sram_wdata[64 * sram +: 64] = region_wdata[sram - EVEN_SRAM];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -699,19 +723,30 @@ module coef_store #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_addr <= '0;
-      sram_wdata <= '0;
+      ring_wdata <= '0;
+      region_wdata[0] <= '0;
+      region_wdata[1] <= '0;
       for (int stage = 0; stage < READ_LATENCY; stage++) begin
         for (int sram = 0; sram < MACROS; sram++) begin
           read_tag_port[stage][sram] <= '0;
         end
       end
     end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (port_grant[port] && port_write[port] && port_sram[port] < 3'(EVEN_SRAM)) begin
+          ring_wdata <= port_wdata[port];
+        end
+      end
       for (int sram = 0; sram < MACROS; sram++) begin
         for (int port = 0; port < PORTS; port++) begin
           if (port_grant[port] && port_sram[port] == 3'(sram)) begin
             sram_addr[10 * sram +: 10] <= port_word[port];
-            sram_wdata[64 * sram +: 64] <= port_wdata[port];
-            read_tag_port[0][sram] <= 4'(port);
+            if (sram >= EVEN_SRAM) begin
+              region_wdata[sram - EVEN_SRAM] <= port_wdata[port];
+            end
+            if (!port_write[port]) begin
+              read_tag_port[0][sram] <= reader_of(port);
+            end
           end
         end
         for (int stage = 1; stage < READ_LATENCY; stage++) begin
@@ -732,8 +767,8 @@ module coef_store #(
       port_rdata[port] = rdata[63:0];
       for (int sram = 0; sram < MACROS; sram++) begin
         // the band reader only reads the band row regions in the last two SRAMs
-        if ((port != READER_PORT || sram >= EVEN_SRAM)
-            && read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == 4'(port)) begin
+        if (port >= READER_PORT && (port != READER_PORT || sram >= EVEN_SRAM)
+            && read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == reader_of(port)) begin
           port_rvalid[port] = 1'b1;
           port_rdata[port] = rdata[64 * sram +: 64];
         end
