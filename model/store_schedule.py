@@ -202,16 +202,22 @@ class Arbiter:
         self.granted_address = {}
         self.grant_all = False
 
-    def request(self, priority, address, owner):
-        self.requests.append((priority, address, owner))
+    def request(self, priority, address, owner, write=False):
+        self.requests.append((priority, address, owner, write))
 
     def resolve(self, store_map):
         taken = {}
         granted = []
-        for priority, address, owner in sorted(self.requests, key=lambda item: item[0]):
+        # the SRAMs that hold ring words only share one write data register, so they take one write a cycle
+        ring_write = False
+        for priority, address, owner, write in sorted(self.requests, key=lambda item: item[0]):
             macro = store_map.macro(address)
             if macro in taken and not self.grant_all:
                 continue
+            below = write and macro < store_map.macros - 2
+            if below and ring_write and not self.grant_all:
+                continue
+            ring_write = ring_write or below
             taken[macro] = owner
             granted.append(owner)
             self.granted_address[owner] = address
@@ -606,13 +612,13 @@ class Model:
     def parser_requests(self, parser):
         """Returns the one request a parser makes this cycle, as (address, kind)."""
         if parser.pending is not None:
-            self.arbiter.request((0, parser.index), parser.pending, ("lane", parser.index))
+            self.arbiter.request((0, parser.index), parser.pending, ("lane", parser.index), True)
         if not parser.ops:
             return
         op = parser.ops[0]
         kind = op[0]
         if kind == "read" or kind == "write":
-            self.arbiter.request((3, parser.index), self.map.physical(op[1]), ("parser", parser.index))
+            self.arbiter.request((3, parser.index), self.map.physical(op[1]), ("parser", parser.index), kind == "write")
         elif kind == "segment" and parser.run is not None:
             run = parser.run
             parser.fetching = run["requested"] < run["last_word"] + 1 and run["requested"] - run["word"] < 3
@@ -901,7 +907,7 @@ class Model:
 
     def input_request(self):
         if self.input_words:
-            self.arbiter.request((1, 0), self.map.physical(self.input_words[0][0]), ("input", 0))
+            self.arbiter.request((1, 0), self.map.physical(self.input_words[0][0]), ("input", 0), True)
 
     # main loop -------------------------------------------------------------
 
