@@ -51,7 +51,8 @@ module coef_store #(
   localparam int RING_WORDS = RING_SPLIT + 412;
   localparam int RING_BITS = $clog2(RING_WORDS);
   localparam int ROWS = 8;
-  localparam int PORTS = 2 * PARSERS + 2;
+  localparam int LANES = 2;
+  localparam int PORTS = LANES + 2 + PARSERS;
   localparam int READ_LATENCY = 3;
 
   // band row regions as {odd SRAM, word}, where level 0 takes the region one scale coarser
@@ -405,7 +406,7 @@ module coef_store #(
   logic                 parser_index [PARSERS];
   logic                 parser_part [PARSERS];
   logic [2:0]           parser_buffer [PARSERS];
-  logic                 lane_busy [PARSERS];
+  logic                 lane_busy [LANES];
 
   logic        job_index;
   logic        job_part;
@@ -488,7 +489,10 @@ module coef_store #(
   always_comb begin
     parser_enable = abort | dispatch;
     for (int index = 0; index < PARSERS; index++) begin
-      parser_enable = parser_enable | parser_active[index] | lane_busy[index];
+      parser_enable = parser_enable | parser_active[index];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      parser_enable = parser_enable | lane_busy[lane];
     end
   end
 
@@ -508,8 +512,8 @@ module coef_store #(
   logic        port_rvalid [PORTS];
   logic [63:0] port_rdata [PORTS];
 
-  localparam int INPUT_PORT = PARSERS;
-  localparam int READER_PORT = PARSERS + 1;
+  localparam int INPUT_PORT = LANES;
+  localparam int READER_PORT = LANES + 1;
 
   assign input_grant = port_grant[INPUT_PORT];
   assign port_valid[INPUT_PORT] = write_valid;
@@ -517,20 +521,15 @@ module coef_store #(
   assign port_addr[INPUT_PORT] = write_addr;
   assign port_wdata[INPUT_PORT] = write_data;
 
-  // decoded words gathered from each lane
-  logic [15:0] lane_value [PARSERS];
-  logic [12:0] lane_tag [PARSERS];
-  logic        lane_valid [PARSERS];
+  // parsers, and one dequantizer lane for each part, since the decodes of a part run one at a time
+  logic        code_valid [PARSERS];
+  logic [15:0] code_magnitude [PARSERS];
+  logic        code_big [PARSERS];
+  logic        code_negative [PARSERS];
+  logic [6:0]  code_quant [PARSERS];
+  logic [12:0] code_tag [PARSERS];
 
   for (genvar index = 0; index < PARSERS; index++) begin : g_parser
-    logic        code_valid;
-    logic [15:0] code_magnitude;
-    logic        code_big;
-    logic        code_negative;
-    logic [6:0]  code_quant;
-    logic [12:0] code_tag;
-    logic        dequant_busy;
-
     coef_parser #(
       .RING_WORDS (RING_WORDS)
     ) u_parser (
@@ -556,13 +555,48 @@ module coef_store #(
       .mem_ready      (port_grant[READER_PORT + 1 + index]),
       .mem_rvalid     (port_rvalid[READER_PORT + 1 + index]),
       .mem_rdata      (port_rdata[READER_PORT + 1 + index]),
-      .code_valid     (code_valid),
-      .code_magnitude (code_magnitude),
-      .code_big       (code_big),
-      .code_negative  (code_negative),
-      .code_quant     (code_quant),
-      .code_tag       (code_tag)
+      .code_valid     (code_valid[index]),
+      .code_magnitude (code_magnitude[index]),
+      .code_big       (code_big[index]),
+      .code_negative  (code_negative[index]),
+      .code_quant     (code_quant[index]),
+      .code_tag       (code_tag[index])
     );
+
+    assign parser_active[index] = !parser_job_ready[index] || parser_job_done[index] || code_valid[index];
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic        in_valid;
+    logic [15:0] in_magnitude;
+    logic        in_big;
+    logic        in_negative;
+    logic [6:0]  in_quant;
+    logic [12:0] in_tag;
+    logic        out_valid;
+    logic [15:0] out_value;
+    logic [12:0] out_tag;
+    logic        dequant_busy;
+
+    // the parser that decodes this part feeds the lane, and only a decode job sends codes
+    always_comb begin
+      in_valid = 1'b0;
+      in_magnitude = '0;
+      in_big = 1'b0;
+      in_negative = 1'b0;
+      in_quant = '0;
+      in_tag = '0;
+      for (int index = 0; index < PARSERS; index++) begin
+        if (code_valid[index] && parser_part[index] == 1'(lane)) begin
+          in_valid = 1'b1;
+          in_magnitude = in_magnitude | code_magnitude[index];
+          in_big = in_big | code_big[index];
+          in_negative = in_negative | code_negative[index];
+          in_quant = in_quant | code_quant[index];
+          in_tag = in_tag | code_tag[index];
+        end
+      end
+    end
 
     dequant #(
       .TAG_BITS (13)
@@ -570,19 +604,17 @@ module coef_store #(
       .clk          (parser_clk),
       .rst_n        (rst_n),
       .clear        (abort),
-      .in_valid     (code_valid),
-      .in_magnitude (code_magnitude),
-      .in_big       (code_big),
-      .in_negative  (code_negative),
-      .in_quant     (code_quant),
-      .in_tag       (code_tag),
-      .out_valid    (lane_valid[index]),
-      .out_value    (lane_value[index]),
-      .out_tag      (lane_tag[index]),
+      .in_valid     (in_valid),
+      .in_magnitude (in_magnitude),
+      .in_big       (in_big),
+      .in_negative  (in_negative),
+      .in_quant     (in_quant),
+      .in_tag       (in_tag),
+      .out_valid    (out_valid),
+      .out_value    (out_value),
+      .out_tag      (out_tag),
       .busy         (dequant_busy)
     );
-
-    assign parser_active[index] = !parser_job_ready[index] || parser_job_done[index] || code_valid;
 
     // four values of a segment share one word, lane 0 in the low bits
     logic [47:0] gather;
@@ -596,14 +628,14 @@ module coef_store #(
         pending_addr <= '0;
         pending_data <= '0;
       end else begin
-        if (lane_valid[index]) begin
-          case (lane_tag[index][1:0])
-            2'd0: gather[15:0] <= lane_value[index];
-            2'd1: gather[31:16] <= lane_value[index];
-            2'd2: gather[47:32] <= lane_value[index];
+        if (out_valid) begin
+          case (out_tag[1:0])
+            2'd0: gather[15:0] <= out_value;
+            2'd1: gather[31:16] <= out_value;
+            2'd2: gather[47:32] <= out_value;
             default: begin
-              pending_addr <= lane_tag[index][12:2];
-              pending_data <= {lane_value[index], gather};
+              pending_addr <= out_tag[12:2];
+              pending_data <= {out_value, gather};
             end
           endcase
         end
@@ -615,24 +647,36 @@ module coef_store #(
         pending <= 1'b0;
       end else if (abort) begin
         pending <= 1'b0;
-      end else if (lane_valid[index] && lane_tag[index][1:0] == 2'd3) begin
+      end else if (out_valid && out_tag[1:0] == 2'd3) begin
         pending <= 1'b1;
-      end else if (port_grant[index]) begin
+      end else if (port_grant[lane]) begin
         pending <= 1'b0;
       end
     end
 
-    assign port_valid[index] = pending;
-    assign port_write[index] = 1'b1;
-    assign port_addr[index] = RING_BITS'(pending_addr);
-    assign port_wdata[index] = pending_data;
+    assign port_valid[lane] = pending;
+    assign port_write[lane] = 1'b1;
+    assign port_addr[lane] = RING_BITS'(pending_addr);
+    assign port_wdata[lane] = pending_data;
 
-    assign lane_busy[index] = dequant_busy || pending;
+    assign lane_busy[lane] = dequant_busy || pending;
 
-    // a word completes at most every fourth cycle, and a lane waits at most one cycle for each lane above it
+    // a word completes at most every fourth cycle, and a lane waits at most one cycle for the lane above it
     assert property (@(posedge clk) disable iff (!rst_n || abort)
-                     lane_valid[index] && lane_tag[index][1:0] == 2'd3 |-> !pending || port_grant[index])
-      else $error("decoded word of lane %0d overwritten while waiting", index);
+                     out_valid && out_tag[1:0] == 2'd3 |-> !pending || port_grant[lane])
+      else $error("decoded word of lane %0d overwritten while waiting", lane);
+  end
+
+  // one code a cycle reaches each lane
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      int feeding;
+      feeding = 0;
+      for (int index = 0; index < PARSERS; index++) begin
+        feeding += int'(code_valid[index] && parser_part[index] == 1'(lane));
+      end
+      assert (!rst_n || feeding <= 1) else $error("two parsers feed lane %0d", lane);
+    end
   end
 
   // decoded words and the band reader address {odd SRAM, word}, ring ports a ring word
@@ -640,15 +684,18 @@ module coef_store #(
   logic [9:0] port_word [PORTS];
   logic       sram_taken [MACROS];
   logic       ring_write_taken;
+  logic       parser_read_taken;
 
-  // the SRAMs that hold ring words only share one write data register, so they take one write a cycle
+  // the SRAMs that hold ring words only share one write data register, so they take one write a
+  // cycle, and the parsers share one read data bus, so one parser read is granted a cycle
   always_comb begin
     ring_write_taken = 1'b0;
+    parser_read_taken = 1'b0;
     for (int sram = 0; sram < MACROS; sram++) begin
       sram_taken[sram] = 1'b0;
     end
     for (int port = 0; port < PORTS; port++) begin
-      if (port < PARSERS || port == READER_PORT) begin
+      if (port < LANES || port == READER_PORT) begin
         port_sram[port] = 3'(EVEN_SRAM) + 3'(port_addr[port][10]);
         port_word[port] = port_addr[port][9:0];
       end else if (port_addr[port] >= RING_BITS'(RING_SPLIT)) begin
@@ -660,11 +707,15 @@ module coef_store #(
       end
       port_grant[port] = 1'b0;
       if (port_valid[port] && !abort && !sram_taken[port_sram[port]]
-          && !(port_write[port] && port_sram[port] < 3'(EVEN_SRAM) && ring_write_taken)) begin
+          && !(port_write[port] && port_sram[port] < 3'(EVEN_SRAM) && ring_write_taken)
+          && !(port > READER_PORT && !port_write[port] && parser_read_taken)) begin
         port_grant[port] = 1'b1;
         sram_taken[port_sram[port]] = 1'b1;
         if (port_write[port] && port_sram[port] < 3'(EVEN_SRAM)) begin
           ring_write_taken = 1'b1;
+        end
+        if (port > READER_PORT && !port_write[port]) begin
+          parser_read_taken = 1'b1;
         end
       end
     end
@@ -761,18 +812,35 @@ module coef_store #(
     rdata <= sram_rdata;
   end
 
+  // a parser read returns on the shared bus, a band reader read from the last two SRAMs
+  logic [63:0] parser_rdata;
+  logic [63:0] reader_rdata;
+
   always_comb begin
+    parser_rdata = '0;
+    reader_rdata = '0;
     for (int port = 0; port < PORTS; port++) begin
       port_rvalid[port] = 1'b0;
-      port_rdata[port] = rdata[63:0];
-      for (int sram = 0; sram < MACROS; sram++) begin
-        // the band reader only reads the band row regions in the last two SRAMs
-        if (port >= READER_PORT && (port != READER_PORT || sram >= EVEN_SRAM)
-            && read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == reader_of(port)) begin
-          port_rvalid[port] = 1'b1;
-          port_rdata[port] = rdata[64 * sram +: 64];
+    end
+    for (int sram = 0; sram < MACROS; sram++) begin
+      if (read_tag_valid[READ_LATENCY - 1][sram]) begin
+        if (read_tag_port[READ_LATENCY - 1][sram] != '0) begin
+          parser_rdata = parser_rdata | rdata[64 * sram +: 64];
+        end else if (sram >= EVEN_SRAM) begin
+          reader_rdata = reader_rdata | rdata[64 * sram +: 64];
         end
       end
+    end
+    for (int port = READER_PORT; port < PORTS; port++) begin
+      for (int sram = 0; sram < MACROS; sram++) begin
+        if (read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == reader_of(port)
+            && (port != READER_PORT || sram >= EVEN_SRAM)) begin
+          port_rvalid[port] = 1'b1;
+        end
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      port_rdata[port] = (port == READER_PORT) ? reader_rdata : parser_rdata;
     end
   end
 
