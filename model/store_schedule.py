@@ -208,8 +208,10 @@ class Arbiter:
     def resolve(self, store_map):
         taken = {}
         granted = []
-        # the SRAMs that hold ring words only share one write data register, so they take one write a cycle
+        # the SRAMs that hold ring words only share one write data register, so they take one write a
+        # cycle, and the parsers share one read data bus, so one parser read is granted a cycle
         ring_write = False
+        parser_read = False
         for priority, address, owner, write in sorted(self.requests, key=lambda item: item[0]):
             macro = store_map.macro(address)
             if macro in taken and not self.grant_all:
@@ -217,7 +219,11 @@ class Arbiter:
             below = write and macro < store_map.macros - 2
             if below and ring_write and not self.grant_all:
                 continue
+            reading = owner[0] == "parser" and not write
+            if reading and parser_read and not self.grant_all:
+                continue
             ring_write = ring_write or below
+            parser_read = parser_read or reading
             taken[macro] = owner
             granted.append(owner)
             self.granted_address[owner] = address
@@ -240,9 +246,6 @@ class Parser:
         self.reads_back = 0
         self.wait_until = 0
         self.run = None
-        self.lane = collections.deque()
-        self.pending = None
-        self.overwrites = 0
         self.ahead = []
         self.fetching = False
 
@@ -343,6 +346,9 @@ class Model:
         self.deadlock = False
         self.last_progress = 0
         self.errors = []
+        self.lanes = [collections.deque(), collections.deque()]
+        self.lane_pending = [None, None]
+        self.overwrites = 0
         self.wait_reasons = collections.Counter()
         self.backend_free = 0.0
         self.line_base = 0
@@ -611,8 +617,6 @@ class Model:
 
     def parser_requests(self, parser):
         """Returns the one request a parser makes this cycle, as (address, kind)."""
-        if parser.pending is not None:
-            self.arbiter.request((0, parser.index), parser.pending, ("lane", parser.index), True)
         if not parser.ops:
             return
         op = parser.ops[0]
@@ -631,13 +635,6 @@ class Model:
 
     def parser_step(self, parser, granted):
         now = self.now
-        while parser.lane and parser.lane[0][0] <= now:
-            _, address = parser.lane.popleft()
-            if parser.pending is not None:
-                parser.overwrites += 1
-            parser.pending = address
-        if ("lane", parser.index) in granted:
-            parser.pending = None
         if parser.job is None:
             return
         parser.busy_cycles += 1
@@ -689,7 +686,7 @@ class Model:
                 run["word"] = int(run["position"] // 64)
                 run["done"] += 1
                 if run["word_base"] is not None and run["done"] % 4 == 0:
-                    parser.lane.append((now + LANE_DELAY, run["word_base"] + run["done"] // 4 - 1))
+                    self.lanes[parser.job[2]].append((now + LANE_DELAY, run["word_base"] + run["done"] // 4 - 1))
                 if run["done"] == run["codes"]:
                     parser.run = None
                     parser.ops.popleft()
@@ -905,6 +902,22 @@ class Model:
                         if not row["complete"]:
                             self.errors.append("rows completed out of order")
 
+    def lane_requests(self):
+        """One dequantizer lane a part, since the decodes of a part run one at a time."""
+        for part in (0, 1):
+            if self.lane_pending[part] is not None:
+                self.arbiter.request((0, part), self.lane_pending[part], ("lane", part), True)
+
+    def lane_step(self, granted):
+        for part in (0, 1):
+            if ("lane", part) in granted:
+                self.lane_pending[part] = None
+            while self.lanes[part] and self.lanes[part][0][0] <= self.now:
+                _, address = self.lanes[part].popleft()
+                if self.lane_pending[part] is not None:
+                    self.overwrites += 1
+                self.lane_pending[part] = address
+
     def input_request(self):
         if self.input_words:
             self.arbiter.request((1, 0), self.map.physical(self.input_words[0][0]), ("input", 0), True)
@@ -918,11 +931,13 @@ class Model:
             self.launch_step()
             self.dispatch_step()
             self.input_request()
+            self.lane_requests()
             for parser in self.parsers:
                 self.parser_requests(parser)
             self.reader_step()
             granted = self.arbiter.resolve(self.map)
             self.input_step(granted)
+            self.lane_step(granted)
             self.reader_grant(granted)
             for parser in self.parsers:
                 self.parser_step(parser, granted)
@@ -978,7 +993,7 @@ def check(model, paced):
     for macro, peak in enumerate(model.peak_macro):
         if peak > counts[macro]:
             faults.append("u_coef%d overflow" % macro)
-    overwrites = sum(parser.overwrites for parser in model.parsers)
+    overwrites = model.overwrites
     if overwrites:
         faults.append("%d decoded words overwritten in a lane" % overwrites)
     if model.arbiter.busiest > 1:
