@@ -4,7 +4,7 @@ set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 
 for parsers in ${COUNTS:-1 2 3 4}; do
-  out=$root/build/front/synth_p$parsers
+  out=${OUT:-$root/build/front}/synth_p$parsers
   mkdir -p "$out"
   gatesyn "$root/tools/front_synth.tcl" "$parsers" "$out" > "$out/synth.log" 2>&1 || { tail -20 "$out/synth.log"; exit 1; }
   echo "PARSERS=$parsers"
