@@ -177,8 +177,24 @@ foreach inst [$block getInsts] {
 }
 puts "sram read flops fixed at their pins: $read_flops"
 
+# a synchronizer's second stage stands beside its first with nothing between
+# them, as the scan stitching and the crossing check expect
+set sync_pairs {}
+foreach {first_pattern second_pattern} $sync_stages {
+  set first [$block findInst [get_full_name [get_cells $first_pattern]]]
+  set second [$block findInst [get_full_name [get_cells $second_pattern]]]
+  set net [[$first findITerm Q] getNet]
+  $net setDoNotTouch 1
+  lappend sync_pairs [list $first $second $net]
+}
+
 # global placement, timing driven at the slow corner
 global_placement -timing_driven -density $place_density
+foreach pair $sync_pairs {
+  lassign $pair first second net
+  lassign [$first getLocation] x y
+  $second setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+}
 
 estimate_parasitics -placement
 repair_design
@@ -191,6 +207,9 @@ report_tns -digits 3 >> $reports/5_global_slack.txt
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach pair $sync_pairs {
+  [lindex $pair 2] setDoNotTouch 0
+}
 
 # buffers from repair need their supplies too
 global_connect

@@ -63,4 +63,6 @@ set top_strap_pitch 37.8
 set top_strap_offset 9.45
 
 # placement
+# the reset synchronizer's first and second stage
+set sync_stages {u_reset_sync/meta* u_reset_sync/held*}
 set place_density 0.6
