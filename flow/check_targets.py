@@ -252,10 +252,11 @@ def check(level, layout, settings, sizes, site, pins, unstitched):
     report.item("pins/sides", not wrong, f"{len(wrong)} pins off their side" + (f": {', '.join(wrong[:4])}" if wrong else ""))
     report.item("pins/names", not unmatched, "every interface has pins" if not unmatched else f"no pin matches {', '.join(unmatched)}")
 
-    # srams: the groups in name order fill the slots from south to north. the
-    # first caps the south end of the centre (MX), the last its north end
-    # (R0), and the rest stand in tiers of two, turned with their pins to
-    # the centre (R90 flush west, R270 flush east)
+    # srams: the groups in name order fill the slots. the first caps the south
+    # end of the centre (MX) and the last its north end (R0). the rest stand
+    # in tiers of two, turned with their pins to the centre (R90 flush west,
+    # R270 flush east), up to column_tiers tiers, and one more stands
+    # unturned in the centre (MX) at each tier boundary that middle_tiers names
     if targets["groups"]:
         stated = tcl_words(settings.get("sram_groups", ""))
         report.item("sram/setting", stated == targets["groups"], f"sram_groups is {stated}")
@@ -267,12 +268,22 @@ def check(level, layout, settings, sizes, site, pins, unstitched):
             if not hits:
                 misses.append(f"no SRAM matches {pattern}")
             names += [(name, re.search(rf"(^|[./])({element})([./]|$)", name)[2]) for name in hits]
-        slots = [("centre", "MX")] + [("west", "R90") if index % 2 == 0 else ("east", "R270")
-                                      for index in range(len(names) - 2)] + [("centre", "R0")]
-        slots = slots[:len(names)] if len(names) < 2 else slots
+        column_tiers = int(settings.get("column_tiers", 0))
+        middle_tiers = [int(word) for word in tcl_words(settings.get("middle_tiers", ""))]
+        turned = min(max(len(names) - 2, 0), 2 * column_tiers)
+        middle = max(len(names) - 2 - turned, 0)
+        if middle > len(middle_tiers):
+            misses.append(f"{len(names)} SRAMs leave {middle} for the middle of the centre, with room for {len(middle_tiers)}")
+        slots = [("south", "MX", 0)]
+        for index in range(turned):
+            tier = index // 2
+            if index % 2 == 0 and tier in middle_tiers[:middle]:
+                slots.append(("middle", "MX", tier))
+            slots.append(("west", "R90", tier) if index % 2 == 0 else ("east", "R270", tier))
+        slots = (slots + [("north", "R0", 0)])[:len(names)]
         centre = (core[0] + core[2]) / 2
-        tiers = {}
-        for (name, instance), (side, orient) in zip(names, slots):
+        rows, tiers, middles = {}, {}, []
+        for (name, instance), (side, orient, tier) in zip(names, slots):
             part = macros[name]
             x0, y0, x1, y1 = box_of(part, sizes)
             if part["orient"] != orient:
@@ -281,14 +292,23 @@ def check(level, layout, settings, sizes, site, pins, unstitched):
                 misses.append(f"{instance} is {x0 - core[0]:.1f} um from the west edge of the core")
             if side == "east" and core[2] - x1 > halo + 1.0:
                 misses.append(f"{instance} is {core[2] - x1:.1f} um from the east edge of the core")
-            if side == "centre" and abs((x0 + x1) / 2 - centre) > 1.0:
+            if side in ("south", "middle", "north") and abs((x0 + x1) / 2 - centre) > 1.0:
                 misses.append(f"{instance} is {(x0 + x1) / 2 - centre:.1f} um off the centre")
-            tiers.setdefault(side, []).append(y0)
-        if any(column != sorted(column) for column in tiers.values()):
+            if side in ("west", "east"):
+                rows.setdefault(side, []).append(y0)
+                tiers.setdefault(tier, []).append((y0, y1))
+            else:
+                rows.setdefault("centre", []).append(y0)
+            if side == "middle":
+                middles.append((instance, tier, (y0 + y1) / 2))
+        for instance, tier, middle_y in middles:
+            if not tiers.get(tier - 1) or not tiers.get(tier) or \
+                    not tiers[tier - 1][0][0] < middle_y < tiers[tier][0][1] or \
+                    abs(middle_y - (tiers[tier - 1][0][1] + tiers[tier][0][0]) / 2) > 0.25 * (tiers[tier][0][1] - tiers[tier][0][0]):
+                misses.append(f"{instance} does not stand at the boundary of tiers {tier} and {tier + 1}")
+        if any(column != sorted(column) for column in rows.values()):
             misses.append("the SRAMs are not in order from south to north")
-        if len(names) > 1 and tiers["centre"][0] >= tiers["centre"][-1]:
-            misses.append("the centre SRAMs are the wrong way round")
-        report.item("sram/layout", not misses, f"{len(names)} SRAMs in order, turned to face the centre" if not misses
+        report.item("sram/layout", not misses, f"{len(names)} SRAMs in order, each facing the logic" if not misses
                     else "; ".join(misses))
 
         # every A_DOUT bit goes straight into a flop beside its pin

@@ -29,11 +29,7 @@ proc unit_area {block patterns} {
 }
 set cell_area [unit_area $block *]
 
-# srams in the order of their groups. the first stands unturned at the
-# south end of the centre with its pins up, the last at the north end with
-# its pins down, and the rest are turned in tiers of two, one flush with
-# each side of the core, so that every pin edge faces the centre and the
-# centre stays free for vertical wires from end to end
+# srams in the order of their groups
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram getWidth] / double($dbu)}]
 set sram_height [expr {[$sram getHeight] / double($dbu)}]
@@ -48,24 +44,51 @@ foreach pattern $sram_groups {
   }
   lappend names {*}$group
 }
+
+# slots. the first sram stands unturned at the south end of the centre with
+# its pins up and the last at the north end with its pins down. the others
+# are turned in tiers of two, one flush with each side of the core, their
+# pins to the centre, so that the centre stays free for vertical wires.
+# beyond column_tiers tiers, the next sram in order stands unturned in the
+# centre between the tiers that middle_tiers names, pins up
 set sram_count [llength $names]
-set slots [list [list [lindex $names 0] centre MX 0]]
-set tier 0
-foreach {west east} [lrange $names 1 end-1] {
-  lappend slots [list $west west R90 $tier]
-  if {$east ne ""} {
-    lappend slots [list $east east R270 $tier]
+set turned_count [expr {min(max($sram_count - 2, 0), 2 * $column_tiers)}]
+set middle_count [expr {max($sram_count - 2 - $turned_count, 0)}]
+if {[llength [lmap tier $middle_tiers {expr {$tier > 0 && $tier < $column_tiers ? [continue] : $tier}}]] > 0} {
+  puts "error: middle_tiers $middle_tiers must lie between 1 and [expr {$column_tiers - 1}]"
+  exit 1
+}
+if {$middle_count > [llength $middle_tiers]} {
+  puts "error: $sram_count srams leave $middle_count for the middle of the centre, which has room for [llength $middle_tiers]"
+  exit 1
+}
+set middle_tiers [lrange $middle_tiers 0 [expr {$middle_count - 1}]]
+set slots [list [list [lindex $names 0] south MX 0]]
+set index 1
+for {set tier 0} {2 * $tier < $turned_count} {incr tier} {
+  if {$tier in $middle_tiers} {
+    lappend slots [list [lindex $names $index] middle MX $tier]
+    incr index
   }
-  incr tier
+  lappend slots [list [lindex $names $index] west R90 $tier]
+  incr index
+  if {2 * $tier + 1 < $turned_count} {
+    lappend slots [list [lindex $names $index] east R270 $tier]
+    incr index
+  }
 }
 if {$sram_count > 1} {
-  lappend slots [list [lindex $names end] centre R0 [expr {max($tier - 1, 0)}]]
+  lappend slots [list [lindex $names end] north R0 0]
 }
 set tier_pitch [expr {$sram_width + 2 * $sram_halo}]
 set column_height [expr {$tier * $tier_pitch - 2 * $sram_halo}]
 set column_width [expr {$tier > 0 ? $sram_height + $sram_halo : 0.0}]
-set sram_blocked [expr {$sram_count * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
-puts [format "%d srams: %d tiers of turned srams, columns %.2f um tall" $sram_count $tier $column_height]
+
+# the halo of a column sram beyond the side of the core takes no core
+set sram_blocked [expr {$sram_count * ($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo) -
+  $turned_count * $sram_halo * $tier_pitch}]
+puts [format "%d srams: %d tiers of turned srams, columns %.2f um tall, %d in the middle of the centre" \
+  $sram_count $tier $column_height $middle_count]
 
 # outline: the smallest die of the given aspect at which the grown cell
 # area meets the target utilization of the core less the srams and halos,
@@ -126,14 +149,22 @@ foreach slot $slots {
       set y [expr {$sram_y0 + $tier * $tier_pitch}]
       set box [list $x $y [expr {$x + $sram_height}] [expr {$y + $sram_width}]]
     }
-    centre {
+    south {
       set x $centre_x0
-      if {$orientation eq "MX"} {
-        set y $sram_y0
-      } else {
-        set y [expr {$core_y1 - $sram_height - $sram_halo - $rail_width}]
-        set y [expr {$core_y0 + $row_height * floor(($y - $core_y0) / $row_height) + $sram_halo + $rail_width}]
-      }
+      set y $sram_y0
+      set box [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}]]
+    }
+    middle {
+      set x $centre_x0
+      set y [expr {$sram_y0 + $tier * $tier_pitch - $sram_halo - $sram_height / 2.0}]
+      set y [expr {$core_y0 + $row_height * floor(($y - $core_y0 - $sram_halo - $rail_width) / $row_height) +
+        $sram_halo + $rail_width}]
+      set box [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}]]
+    }
+    north {
+      set x $centre_x0
+      set y [expr {$core_y1 - $sram_height - $sram_halo - $rail_width}]
+      set y [expr {$core_y0 + $row_height * floor(($y - $core_y0) / $row_height) + $sram_halo + $rail_width}]
       set box [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}]]
     }
   }
@@ -158,7 +189,7 @@ foreach box $sram_boxes {
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # bands are fences across the centre: the parsers' band above the south
-# centre sram and the output band below the north one, each as tall as its
+# end sram and the output band below the north one, each as tall as its
 # units need at the band utilization. the store, the schedule and the pass
 # engine take the centre between them
 set south_area [unit_area $block $south_units]
@@ -169,12 +200,19 @@ set band_width [expr {$band_x1 - $band_x0}]
 set lane_share [expr {($lane_rows + 1.0) / $lane_rows}]
 set south_floor [expr {[lindex $sram_boxes 0 3] + $sram_halo}]
 set north_ceiling [expr {$sram_count > 1 ? [lindex $sram_boxes end 1] - $sram_halo : $core_y1}]
+set middle_boxes [lmap slot $slots box $sram_boxes {expr {[lindex $slot 1] eq "middle" ? $box : [continue]}}]
 set south_floor [expr {$core_y0 + $row_height * ceil(($south_floor - $core_y0) / $row_height)}]
 set north_ceiling [expr {$core_y0 + $row_height * floor(($north_ceiling - $core_y0) / $row_height)}]
 set south_top [expr {$south_floor + $row_height * ceil($south_area * $growth / $band_utilization * $lane_share \
   / $band_width / $row_height)}]
 set north_bottom [expr {$north_ceiling - $row_height * ceil($north_area * $growth / $band_utilization * $lane_share \
   / $band_width / $row_height)}]
+foreach box $middle_boxes {
+  if {$south_top > [lindex $box 1] - $sram_halo || $north_bottom < [lindex $box 3] + $sram_halo} {
+    puts [format "error: a band reaches the middle sram at %.1f um" [lindex $box 1]]
+    exit 1
+  }
+}
 if {$south_top > $north_bottom} {
   puts [format "error: the bands need %.1f um of the centre, and %.1f um are there" \
     [expr {$south_top - $south_floor + $north_ceiling - $north_bottom}] [expr {$north_ceiling - $south_floor}]]

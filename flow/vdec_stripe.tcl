@@ -15,16 +15,18 @@ set least_width 1020.0
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set sram_halo 8.0
 
-# the first sram caps the south end of the centre and the last its north
-# end, unturned and facing in; the rest stand turned in two columns flush
-# with the sides, tier by tier from the south, their pins to the centre.
 # store srams come first, so they meet the parsers and the band reader,
-# and the history srams follow beside the pass engine
+# and the history srams follow beside the pass engine. the sram beyond the
+# columns stands between the store's tiers and the history's
 set sram_groups {u_coef* u_hist*}
+set column_tiers 4
+set middle_tiers {2}
 
 # each centre sram leaves at least this corridor to the columns on both
-# sides, which carries the vertical wires past it
-set least_corridor 40.0
+# sides, which carries the vertical wires past it. with eleven srams,
+# corridors of 96 um left the global route 1,248 gcell edges short of free
+# tracks at the corners of the north sram
+set least_corridor 110.0
 
 # rows under the columns, which also take the side pins
 set least_strip 30.0
