@@ -135,8 +135,6 @@ module coef_store_tb;
   logic [1:0] ready_delay = '0;
   logic [1:0] stage_valid = '0;
   logic [95:0] stage_beat [2];
-  int         stage_picture [2];
-  int         store_picture = 0;
   logic       launch;
 
   assign launch = rst_n && beat_index < BEATS && !feed_gap && ready_delay[1] && !abort;
@@ -167,8 +165,6 @@ module coef_store_tb;
     stage_valid <= {stage_valid[0], launch};
     stage_beat[0] <= beat_memory[(beat_index < BEATS) ? beat_index : BEATS - 1];
     stage_beat[1] <= stage_beat[0];
-    stage_picture[0] <= feed_picture;
-    stage_picture[1] <= stage_picture[0];
     if (launch) begin
       beat_index <= beat_index + 1;
       if (beat_index + 1 < BEATS && beat_memory[beat_index + 1][86] && beat_memory[beat_index + 1][88]) begin
@@ -180,17 +176,16 @@ module coef_store_tb;
       feed_picture <= 0;
       stage_valid <= '0;
     end
-    if (stage_valid[1]) begin
-      store_picture <= stage_picture[1];
-    end
   end
 
   assign slc_valid = stage_valid[1];
   assign slc_beat = stage_beat[1];
 
+  // like the top, which loads the next picture's set once it has parsed that picture's header,
+  // cfg_ moves on as soon as the last beat of a picture has left the feed
   always_comb begin
     logic [135:0] entry;
-    entry = picture_memory[stage_valid[1] ? stage_picture[1] : store_picture];
+    entry = picture_memory[(feed_picture < PICTURES) ? feed_picture : PICTURES - 1];
     cfg_width = entry[135:124];
     cfg_height = entry[123:112];
     cfg_wavelet = entry[108];
