@@ -1,10 +1,11 @@
 Sevillana-VDEC coefficient store
 ================================
 
-The front end of a partition keeps every slice of its window compressed in five
-coefficient SRAMs (``u_coef0`` to ``u_coef4``) and decodes the coefficients one band row at
+The front end of a partition keeps every slice of its window compressed in six
+coefficient SRAMs (``u_coef0`` to ``u_coef5``) and decodes the coefficients one band row at
 a time, when the synthesis asks for that row. It consists of ``slice_input``, ``PARSERS``
-copies of ``coef_parser`` with one ``dequant`` lane each, and ``coef_store``, which holds
+copies of ``coef_parser``, two ``dequant`` lanes (one for the luma and one for the chroma
+part, whose decodes each run one at a time), and ``coef_store``, which holds
 the memory map, the port schedule, the configuration sets and the band interface to the
 back end. The back end sees band rows only, never the compressed data.
 
@@ -17,48 +18,51 @@ every time that row is decoded.
 Memory map
 ----------
 
-The store has five ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, 5,120 words. The ring of
-compressed slices takes 3,956 words and the band row regions 1,164. The ring is addressed
-as one space of 3,956 words, which is laid over the macros as follows.
+The store has ``MACROS`` = 6 ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, 6,144 words.
+The band row regions take 1,164 words in the upper words of the last two SRAMs, and the
+ring of compressed slices takes the other 4,980, addressed as one space.
 
 ==================  ===============  =====  ===============================================
 SRAM                Words            Count  Content
 ==================  ===============  =====  ===============================================
-``u_coef0``         0 to 1023        1,024  ring 0 to 1023
-``u_coef1``         0 to 1023        1,024  ring 1024 to 2047
-``u_coef2``         0 to 1023        1,024  ring 2048 to 3071
-``u_coef3``         0 to 471         472    ring 3072 to 3543
-``u_coef3``         472 to 507       36     level 0 at depth 3
-``u_coef3``         508 to 615       108    level ``depth - 2``, or level 0 at depth 2
-``u_coef3``         616 to 1023      408    finest band row, even rows
-``u_coef4``         0 to 411         412    ring 3544 to 3955
-``u_coef4``         412 to 615       204    level ``depth - 1``, or level 0 at depth 1
-``u_coef4``         616 to 1023      408    finest band row, odd rows
+``u_coef0`` to      0 to 1023        4,096  ring 0 to 4095, ``a`` in SRAM ``a / 1024`` at
+``u_coef3``                                 word ``a % 1024``
+``u_coef4``         0 to 471         472    ring 4096 to 4567
+``u_coef4``         472 to 507       36     level 0 at depth 3
+``u_coef4``         508 to 615       108    level ``depth - 2``, or level 0 at depth 2
+``u_coef4``         616 to 1023      408    finest band row, even rows
+``u_coef5``         0 to 411         412    ring 4568 to 4979, word ``a - 4568``
+``u_coef5``         412 to 615       204    level ``depth - 1``, or level 0 at depth 1
+``u_coef5``         616 to 1023      408    finest band row, odd rows
 ==================  ===============  =====  ===============================================
 
-Ring address ``a`` lies in SRAM ``a / 1024`` at word ``a % 1024`` below 3544, and in
-``u_coef4`` at word ``a - 3544`` from there on. The band row regions are addressed by SRAM
-(``u_coef3`` or ``u_coef4``) and word. The two buffers of the finest level lie in
-different SRAMs, so that the band reader sends one row while the lanes write the next.
+The band row regions are addressed by SRAM (``u_coef4`` or ``u_coef5``) and word. The two
+buffers of the finest level lie in different SRAMs, so that the band reader sends one row
+while the lanes write the next. The RTL derives the map from ``MACROS``: the ring fills
+every SRAM but the last two and the low words of those two.
 
-Each macro is 784.48 x 336.46 um, 0.264 mm2. The five take 1.32 mm2 a partition, 0.53 mm2
-more than the three coefficient SRAMs of the requirements, and 2.11 mm2 more in the block.
-Three macros cannot hold the envelope that the same requirements ask for, and four cannot
-either, for two reasons, both measured with the store model below.
+Each macro is 784.48 x 336.46 um, 0.264 mm2. The six take 1.584 mm2 a partition, 0.792 mm2
+more than the three coefficient SRAMs of the requirements, and 3.17 mm2 more in the block.
+Three or four macros cannot hold the envelope that the same requirements ask for, and five
+cannot keep Deslauriers-Dubuc 9/7 at depth 3 at one sample a cycle, as the store model
+below measures. The reasons are these.
 
-* Deslauriers-Dubuc 9/7 at depth 3 reaches three slice rows ahead. Output line ``8r + 3``
-  needs the coarsest bands of slice row ``r + 3`` while the finest bands of row ``r`` are
-  still being decoded, so four slice rows are held. With the slice that each inner window
-  also keeps on both sides at depth 3 (see `Window`_), a row is 19 records of at most 45
-  words, and the ring needs 4 x 855 + 54 = 3,474 words.
-* At one sample a cycle the back end asks for the finest band row of a part every two
-  lines, about 2,176 cycles. Decoding that row takes about 1,100 cycles, and with a single
-  buffer it can only start once the row before has been sent, which leaves about 800. The
-  finest level therefore has two buffers, 816 words in all.
-
-The band row regions then take 1,164 words, and four macros would leave 2,932 for the
-ring. With five the ring has 482 words (about ten records) above the 3,474 that the worst
-case needs.
+* 9/7 at depth 3 reaches three slice rows ahead: output line ``8r + 3`` needs the coarsest
+  bands of slice row ``r + 3`` while the finest bands of row ``r`` are still to be decoded.
+  The back end's job order keeps to that, so its requests span four slice rows
+  (*Sevillana-VDEC partition synthesis*, section "Work order"). With the slice that each
+  inner window also keeps on both sides at this pair (see `Window`_), a row is 19 records of
+  at most 45 words, and four rows with the admission reserve take 4 x 855 + 54 = 3,474
+  words.
+* The dealer must be able to send the next slice row while those four are held, or the
+  back end waits for each new row. A ring of five macros (3,956 words) holds 0.6 of a row
+  more and the inner 9/7 depth-3 stripe takes 1,215 cycles a line against its 1,088 window
+  samples. Six (4,980 words) hold 1.8 rows more and it takes 991, the pace of the stream.
+* The back end asks for the finest band row of a part every two lines. Decoding that row
+  takes about 1,100 cycles, and with a single buffer it can only start once the row before
+  has been sent. The finest level therefore has two buffers, 816 words in all, which keep
+  the inner 9/7 depth-3 stripe at the stream's pace (991 cycles a line, against 1,059 with
+  one buffer).
 
 Port schedule
 -------------
@@ -71,14 +75,22 @@ returns four cycles after it is granted (grant, macro input register, macro, out
 ========  ==================================================  ============================
 Priority  Port                                                SRAMs it reaches
 ========  ==================================================  ============================
-1         decoded word of lane 0, 1, and so on                ``u_coef3``, ``u_coef4``
+1         decoded word of the luma lane, then the chroma      ``u_coef4``, ``u_coef5``
+          lane
 2         slice input, payload and header words               every SRAM, by ring address
-3         band reader                                         ``u_coef3``, ``u_coef4``
+3         band reader                                         ``u_coef4``, ``u_coef5``
 4         parser 0, 1, and so on: records, cursors, payload   every SRAM, by ring address
 ========  ==================================================  ============================
 
-A lane completes a word at most every fourth cycle and waits at most one cycle for each
-lane above it, so a decoded word never waits past the next. The band reader and the
+Two more rules keep the datapath narrow. ``u_coef0`` to ``u_coef3`` hold ring words only
+and share one write data register, so they take one write a cycle between them (the slice
+input or a parser's cursor write). The parsers share one read data bus, so one parser read
+is granted a cycle, and each read is tagged with the number of its reader (0 the band
+reader, 1 to ``PARSERS`` the parsers).
+
+A lane completes a word at most every fourth cycle and waits at most one cycle for the
+lane above it, so a decoded word never waits past the next. A lane takes the codes of the
+one parser that runs a decode of its part, which an assertion checks. The band reader and the
 parsers wait as long as they must, which the model counts as lost time of the back end.
 
 Slice record
@@ -125,8 +137,8 @@ region of level ``L`` with ``W`` words per band row (``W = S x w / 4`` for a win
 orientation ``O`` and word column ``j`` lies at ``region + p x 3W + O x W + j`` for
 ``L >= 1`` and at ``region + p x W + j`` for level 0. A word holds four codes in decode
 order, the first in bits 15:0. For luma these are four band columns. For chroma they are
-Cb and Cr of two band columns, Cb in the first and third lane. At depth 3 the chroma part
-of levels 0 and 1 spans the wider window, so its ``W`` counts up to 19 slices. The regions
+Cb and Cr of two band columns, Cb in the first and third lane. At 9/7 depth 3 the chroma
+part of levels 0 and 1 spans the wider window, so its ``W`` counts up to 19 slices. The regions
 are sized for 17 slices, ``3 x 2 x 17 x w / 4`` words with ``w`` = 16, 8 and 4 from the
 finest level down (408, 204 and 102), and level 0 a third of the level 1 region, except
 that the two coarsest regions hold 19 slices of chroma (108 and 36 words).
@@ -136,12 +148,12 @@ Window
 
 Stripe ``s`` decodes slice columns ``max(0, 15s - 1)`` to ``min(slices_x - 1, 15s + 15)``,
 at most 17 slices. At Deslauriers-Dubuc 9/7 depth 3 the synthesis reaches 22 chroma
-samples past a window edge, six more than the 16 of the overlap, so at depth 3 the chroma
-of levels 0 and 1 spans one more slice on each side that has one (*Sevillana-VDEC stream
-syntax and decoding*, section "Decoding by stripes"). The dealer sends stripe ``s`` the
-columns ``15s - 2`` to ``15s + 16`` that exist, at every depth. The store keeps the two
-outer slices at depth 3 as whole records with header bit 48 set, and takes and drops them
-at depths 1 and 2. A job on the luma part or on levels 2 and 3 reads the header of such a
+samples past a window edge, six more than the 16 of the overlap, so at that pair the
+chroma of levels 0 and 1 spans one more slice on each side that has one (*Sevillana-VDEC
+stream syntax and decoding*, section "Decoding by stripes"). The dealer sends stripe ``s``
+the columns ``15s - 2`` to ``15s + 16`` that exist, for every picture. The store keeps the
+two outer slices at 9/7 depth 3 as whole records with header bit 48 set, and takes and
+drops them for every other pair. A job on the luma part or on levels 2 and 3 reads the header of such a
 record and passes over it, while the chroma index pass and the chroma decodes of levels 0
 and 1 parse it.
 
@@ -163,7 +175,7 @@ first slice of a picture also waits while the load-side configuration set is ful
 record address of its first slice, its slice row number, its slice count, the count of
 slices whose header has been written and a one-bit picture tag. A row counts as complete
 when the header of its last slice has been written. Three assertions guard the map: a
-beat never takes the ring's words in use past 3,956 (``slice_input``), a release never
+beat never takes the ring's words in use past 4,980 (``slice_input``), a release never
 moves the tail past the head, and a decode's band row never runs past the end of its
 region (``coef_store``).
 
@@ -217,8 +229,24 @@ every row left of the finished picture. The picture tag of each row keeps the ro
 the two pictures apart, and the index pass reads each slice's depth from its header. A
 third picture waits at its first slice until the set ahead of it has moved.
 
-``abort`` clears the queue, the ring, the descriptors, both sets and the parsers in one
-cycle. ``slc_ready`` is low in that cycle only.
+Band rows are decoded only for the picture on the synthesis side. The back end raises
+``synth_pic_done`` after the last beat of its picture, every ready buffer is emptied then,
+and the next set moves across only when no decode is running, so a change of depth or
+wavelet never lays a row of the new map over one that the old picture still needs.
+
+The top may change ``cfg_`` once a picture's first beat has arrived, while that beat still
+waits in the input queue. The set is therefore taken into a held set in the cycle in which
+the beat with ``slc_pic`` arrives, and ``slc_ready`` stays low until that beat leaves the
+queue and the held set moves to the load side. A second picture's first beat cannot come
+in the meantime, because a picture gives a partition at least six beats and at most four
+are on their way when ``slc_ready`` falls.
+
+``abort`` clears, in the cycle after the port: the input queue and the slice being
+written, the ring's head and tail, every row descriptor, the held, load and synthesis
+sets, every buffer state and settle counter, the pending band request and the band
+reader with its two groups, the index walkers, the parsers with their reads in flight,
+and the dequantizer lanes with their waiting words. ``slc_ready`` is low in that cycle
+only. Reads that the SRAMs return after the abort are dropped by their tags.
 
 Band interface
 --------------
@@ -232,11 +260,21 @@ release                 a request for row ``r + 1`` frees row ``r`` of its part 
 row number              ``band_req_row`` is compared with the low eight bits of the row kept in the store
 ``band_data``, level 0  LL residual before DC prediction in bits 15:0, other bits zero
 ``band_data``, others   HL in bits 15:0, LH in 31:16, HH in 47:32
-columns                 the window's band columns from left to right, half as many for chroma
+columns                 the window's band columns from left to right, half as many for chroma, and at 9/7
+                        depth 3 the chroma of levels 0 and 1 one slice wider on each side that has one
+look-ahead              from any request to the last request for a band row of slice row ``y``, no request
+                        may name a band row of slice row ``y + 4`` or later
+picture                 ``synth_pic_done`` follows the last beat of the picture's last band row
 ======================  ===================================================================================
 
 ``band_req_row`` has eight bits while the finest band of a 1080-line picture has 540 rows,
 so the store keeps the full row count itself and the port gives the low bits.
+
+The look-ahead rule keeps the slice rows in use at four, which at 9/7 depth 3 leaves the
+ring room for 1.8 more, so that the dealer can send the next row while the four are in
+use (`Memory map`_). A back end that asks further ahead, for a row of slice row ``y + 5``
+while band rows of ``y`` are still to come, waits for a row that the dealer can only send
+once ``y`` has left the ring, and the stream stops for good.
 
 Dequantization
 --------------
@@ -254,7 +292,7 @@ Schedule model
 picture for one stripe, with the map and port order above, and exits with an error when a
 run fails. With no options it runs all six pairs of wavelet and depth, stripes 0 (edge, 16
 slices) and 1 (inner, 17 slices), at the full ingress rate and paced at 1080p60, 24 runs
-that take about 80 seconds each. Its inputs are these.
+of one to three minutes each. Its inputs are these.
 
 * Every slice has 320 bytes, the most at 2:1, so every record is 45 words. The payload
   bits are spread evenly over the 512 codes of a slice, about five bits a code.
@@ -263,92 +301,97 @@ that take about 80 seconds each. Its inputs are these.
   (1080p60). A slice starts only when each partition it goes to has 54 free ring words.
   The other three partitions are followed as ring occupancy only, and release each slice
   row when the modelled one does and they hold it.
-* At depth 3 each window also keeps the slice beyond each inner edge, as a whole record,
-  and parses it for the chroma index pass and levels 0 and 1 of chroma.
-* The back end asks for band rows in the order that its lines need them (level 0 first,
-  then Cb, Cr and Y of each level), one request at a time, and takes a band row only when
-  all four partitions hold its slice row. It runs at one sample a cycle: each line costs
-  the window's samples (1,088 inner, 1,024 edge) in cycles, shared evenly among the beats
-  that the picture takes, and a beat that is not there stalls it.
+* At 9/7 depth 3 each window also keeps the slice beyond each inner edge, as a whole
+  record, and parses it for the chroma index pass and levels 0 and 1 of chroma.
+* The back end asks for band rows in its job order (*Sevillana-VDEC partition synthesis*,
+  section "Work order"), Y, Cb and Cr for each job, one request at a time, and takes a
+  band row only when all four partitions hold its slice row. It queues four beats and
+  takes a beat a cycle in a residual load and two beats every four cycles in a pass.
+  ``--pace line`` instead asks for the rows in the order that the output lines first need
+  them and spreads the window's samples a line evenly over the beats, a back end that runs
+  at exactly one sample a cycle with no slack of its own.
 * The parsers follow the states of ``coef_parser``, one code a cycle, with a decoded word
   written six cycles after its fourth code.
 
 A run fails when a macro takes two accesses in one cycle, the ring or a region overflows
-or two regions overlap, a lane word waits past the next, or nothing moves for 200,000
-cycles (deadlock), or a band row overflows its region. At the full ingress rate it also fails when the mean line time from
-slice row 4 to the end exceeds 1.05 times the window's samples, or when the back end
-waits on the store rather than on the stream for more than 5% of the picture's cycles at
-one sample a cycle. Paced, it fails when the mean line time lags the stream's 1,589.5
-cycles a line by more than 1%.
+or two regions overlap, a band row overflows its region, a lane word waits past the next,
+or nothing moves for 200,000 cycles (deadlock). At the full ingress rate it also fails
+when the mean time a line, from slice row 4 to slice row 130, exceeds the window's samples
+a line (1,088 inner, 1,024 edge), so that the partition keeps up with one sample a cycle.
+Paced, it fails when that time lags the stream's 1,589.5 cycles a line by more than 1%.
 
 Results
 ~~~~~~~
 
-With five macros and three parsers all 24 runs pass. "Ring peak" is the most ring words in
-use. At the full ingress rate the ring fills and back-pressure holds the stream, so the
-peak is the ring less the admission reserve. Paced, it is what the pair needs. Every
-macro's ring words are all in use at some time in every run, since the ring wraps through
-them. "Busy" is the share of cycles in which each SRAM is accessed, and no SRAM was
-accessed twice in a cycle in any run.
+With six macros and three parsers all 24 runs pass. "Ring peak" is the most ring words in
+use. Every macro's ring words are all in use at some time in every run, since the ring
+wraps through them. "Busy" is the share of cycles in which each SRAM is accessed, and no
+SRAM was accessed twice in a cycle in any run. "Line" is the mean cycles a line as defined
+above.
 
-=====================  =====  ======  =====  =========  =====  ======  ===================  ==========
-Wavelet                Depth  Stripe  Rate   Ring peak  Line   Stall   Busy u_coef0 to 4 %  Parsers %
-=====================  =====  ======  =====  =========  =====  ======  ===================  ==========
-LeGall 5/3             1      0       full   3,915      1,044  2.0%    12 12 11 28 43       93 79 57
-LeGall 5/3             1      0       paced  1,440      1,586  2.0%    8 8 7 18 28          62 56 34
-LeGall 5/3             1      1       full   3,825      1,110  2.0%    12 11 11 28 43       93 79 57
-LeGall 5/3             1      1       paced  1,485      1,586  2.0%    8 8 8 20 30          73 64 23
-LeGall 5/3             2      0       full   3,915      1,040  1.3%    13 13 13 33 39       91 82 63
-LeGall 5/3             2      0       paced  1,440      1,586  1.5%    9 9 8 21 26          59 61 36
-LeGall 5/3             2      1       full   3,825      1,105  1.3%    13 13 13 33 40       90 85 61
-LeGall 5/3             2      1       paced  1,530      1,586  1.2%    9 9 9 23 28          69 67 28
-LeGall 5/3             3      0       full   3,825      1,038  1.2%    13 13 13 33 40       90 86 62
-LeGall 5/3             3      0       paced  2,295      1,586  1.2%    9 9 9 22 26          65 64 28
-LeGall 5/3             3      1       full   3,915      1,102  1.2%    14 13 13 33 40       93 86 64
-LeGall 5/3             3      1       paced  2,025      1,586  1.2%    10 9 9 23 28         64 59 46
-Deslauriers-Dubuc 9/7  1      0       full   3,915      1,044  2.0%    12 12 11 28 43       93 79 57
-Deslauriers-Dubuc 9/7  1      0       paced  1,440      1,586  2.0%    8 8 7 18 28          62 56 34
-Deslauriers-Dubuc 9/7  1      1       full   3,825      1,110  2.0%    12 11 11 28 43       93 79 57
-Deslauriers-Dubuc 9/7  1      1       paced  1,485      1,586  2.0%    8 8 8 20 30          73 64 23
-Deslauriers-Dubuc 9/7  2      0       full   3,915      1,039  1.4%    13 13 13 32 39       91 82 61
-Deslauriers-Dubuc 9/7  2      0       paced  2,160      1,586  1.5%    9 9 8 21 26          59 60 36
-Deslauriers-Dubuc 9/7  2      1       full   3,825      1,105  1.5%    13 13 13 33 39       89 85 60
-Deslauriers-Dubuc 9/7  2      1       paced  2,295      1,586  1.2%    9 9 9 23 28          71 64 28
-Deslauriers-Dubuc 9/7  3      0       full   3,825      1,038  1.4%    13 13 13 33 39       94 83 59
-Deslauriers-Dubuc 9/7  3      0       paced  3,060      1,577  1.4%    9 9 9 21 26          64 64 27
-Deslauriers-Dubuc 9/7  3      1       full   3,915      1,104  1.4%    14 13 13 33 39       93 89 58
-Deslauriers-Dubuc 9/7  3      1       paced  3,420      1,579  1.3%    10 9 9 23 27         65 58 45
-=====================  =====  ======  =====  =========  =====  ======  ===================  ==========
+=====================  =====  ======  =====  =========  =====  ======================  ==========
+Wavelet                Depth  Stripe  Rate   Ring peak  Line   Busy u_coef0 to 5 %     Parsers %
+=====================  =====  ======  =====  =========  =====  ======================  ==========
+LeGall 5/3             1      0       full   1,440      989    10 10 10 9 28 44        91 88 69
+LeGall 5/3             1      0       paced  1,440      1,590  6 6 6 6 18 27           57 54 44
+LeGall 5/3             1      1       full   1,530      990    10 10 10 10 30 47       98 93 71
+LeGall 5/3             1      1       paced  1,530      1,589  6 6 6 6 19 29           76 60 25
+LeGall 5/3             2      0       full   2,430      989    11 11 11 11 33 40       89 89 74
+LeGall 5/3             2      0       paced  2,160      1,589  7 7 7 7 21 25           57 53 48
+LeGall 5/3             2      1       full   2,700      989    12 12 12 11 35 43       96 91 81
+LeGall 5/3             2      1       paced  2,295      1,590  7 7 7 7 22 27           79 54 33
+LeGall 5/3             3      0       full   2,430      989    11 11 11 11 33 40       92 90 70
+LeGall 5/3             3      0       paced  2,160      1,590  7 7 7 7 21 25           57 55 46
+LeGall 5/3             3      1       full   3,060      990    12 12 12 11 35 43       96 93 78
+LeGall 5/3             3      1       paced  2,295      1,590  7 7 7 7 22 27           79 53 33
+Deslauriers-Dubuc 9/7  1      0       full   1,440      989    10 10 10 9 28 44        91 88 69
+Deslauriers-Dubuc 9/7  1      0       paced  1,440      1,590  6 6 6 6 18 27           57 54 44
+Deslauriers-Dubuc 9/7  1      1       full   1,530      990    10 10 10 10 30 47       98 93 71
+Deslauriers-Dubuc 9/7  1      1       paced  1,530      1,589  6 6 6 6 19 29           76 60 25
+Deslauriers-Dubuc 9/7  2      0       full   2,880      989    11 11 11 11 33 40       91 88 74
+Deslauriers-Dubuc 9/7  2      0       paced  2,880      1,589  7 7 7 7 21 25           56 54 47
+Deslauriers-Dubuc 9/7  2      1       full   3,060      989    12 12 12 11 35 43       95 92 80
+Deslauriers-Dubuc 9/7  2      1       paced  2,790      1,589  7 7 7 7 22 27           78 54 34
+Deslauriers-Dubuc 9/7  3      0       full   3,825      989    11 11 11 11 33 40       93 89 72
+Deslauriers-Dubuc 9/7  3      0       paced  3,825      1,590  7 7 7 7 21 25           58 55 47
+Deslauriers-Dubuc 9/7  3      1       full   4,275      991    12 12 12 12 35 42       97 94 81
+Deslauriers-Dubuc 9/7  3      1       paced  4,050      1,589  8 7 7 7 22 27           82 53 36
+=====================  =====  ======  =====  =========  =====  ======================  ==========
 
-"Line" is the mean cycles a line from slice row 4 to the end, and "Stall" the back end's
-wait on the store as a share of the picture's cycles at one sample a cycle. The paced
-runs follow the stream, 1,589.5 cycles a line on average, and the inner 9/7 depth-3 run
-holds 3,420 words, four rows of 19 records.
+At the full ingress rate every pair runs at the pace of the stream, a slice row every
+7,910 cycles or 989 a line, below the window's samples. The back end itself runs faster
+than one sample a cycle, so the store is never the limit, and the parsers are the busiest
+units. Paced, every pair follows the stream.
 
-The same model with other stores and parser counts shows where the limits lie. Each row
-is the inner stripe at 9/7 depth 3 at the full ingress rate unless named.
+The same model with other stores, parser counts and back-end orders shows where the
+limits lie. Each row is the inner stripe at 9/7 depth 3 at the full ingress rate.
 
-=================================================  =====  =======  =====  ======  ======
-Store                                              Ring   Regions  Line   Stall   Result
-=================================================  =====  =======  =====  ======  ======
-five macros, three parsers (the design)            3,956  1,164    1,104  1.4%    pass
-ring cut to 3,500 words                            3,500  1,164    1,103  1.4%    pass
-ring cut to 3,300 words                            3,300  1,164    1,531  1.4%    fail
-four macros, two finest buffers                    2,932  1,164    1,789  1.3%    fail
-four macros, one finest buffer                     3,340  756      1,819  11.6%   fail
-five macros, one finest buffer                     4,364  756      1,212  11.4%   fail
-the same, LeGall 5/3 at depth 3                    4,364  756      1,210  11.1%   fail
-the same, LeGall 5/3 at depth 1                    4,364  756      1,121  3.0%    pass
-two parsers                                        3,956  1,164    1,375  26.6%   fail
-one parser                                         3,956  1,164    2,628  144%    fail
-four parsers                                       3,956  1,164    1,102  1.3%    pass
-=================================================  =====  =======  =====  ======  ======
+===================================================  =====  =======  =====  ======
+Store and back end                                   Ring   Regions  Line   Result
+===================================================  =====  =======  =====  ======
+six macros, three parsers (the design)               4,980  1,164    991    pass
+ring cut to 4,350 words                              4,350  1,164    991    pass
+ring cut to 4,200 words                              4,200  1,164    1,162  fail
+five macros                                          3,956  1,164    1,215  fail
+five macros, one finest buffer                       4,364  756      1,092  fail
+six macros, one finest buffer                        5,388  756      1,059  pass
+seven macros                                         6,004  1,164    991    pass
+two parsers                                          4,980  1,164    1,481  fail
+one parser                                           4,980  1,164    2,660  fail
+four parsers                                         4,980  1,164    989    pass
+back end loading LL rows two ahead at depth 3        4,980  1,164    -      deadlock
+back end at exactly one sample a cycle, line order   4,980  1,164    1,103  fail
+===================================================  =====  =======  =====  ======
 
-A ring of 3,300 words holds too few rows for the 9/7 depth-3 look-ahead, so the dealer
-can send row ``r + 3`` only after row ``r`` has gone and the back end waits on the stream.
-With one buffer at the finest level the back end waits for each finest row at depth 3,
-while at depth 1 the longer time between two finest rows of a part hides the decode. Run with ``--grant-all``, which grants every request, the model fails on two
-accesses to one SRAM in a cycle.
+A ring of 4,200 words or less leaves too little room beyond the four slice rows in use,
+so the dealer sends each new row late and the back end waits on the stream. The six-macro
+ring of 4,980 words is 630 words above the smallest ring that was seen to pass (4,350).
+Five macros with a single finest buffer hold a ring of 4,364 words and miss the line time
+by 0.4%. The first version of the back end's order, which loaded LL rows two ahead at every
+depth, spans six slice rows at 9/7 depth 3 and stops for good with the store full. A back
+end with no slack of its own, fed in the order of the lines, loses 1.4% of the line time
+to the burst starts and the row changes of the store. Run with ``--grant-all``, which
+grants every request, the model fails on two accesses to one SRAM in a cycle.
 
 The model does not cover picture boundaries (each run is one picture), an abort, or codes
 whose lengths differ between bands. The unit bench covers the first two in the RTL.
@@ -358,72 +401,111 @@ Throughput
 
 A partition's slice row of 17 slices at depth 3 needs 15,232 codes: 8,704 decoded and
 6,528 in the index pass. Each band row segment and each record read adds a few cycles, so
-with three parsers the parsers are busy for about 21,200 cycles of the 8,832 that a slice
-row takes at one sample a cycle (93%, 89% and 58% in the inner 9/7 depth-3 run, which also
-parses the chroma of the two outer slices). The decodes of one part run one after
-another, so two parsers carry the luma and chroma decodes and the third mostly the index
-pass. Two parsers cannot keep up at one sample a cycle: the back end waits 27% of the
-time and a line takes 1,375 cycles against 1,088.
+with three parsers the parsers are busy for about 21,600 cycles a slice row in the inner
+9/7 depth-3 run (97%, 94% and 81% of 7,928), which also parses the chroma of the two outer
+slices. At one sample a cycle a slice row may take 8 x 1,088 = 8,704 cycles, which three
+parsers cover with 18% to spare. The decodes of one part run one after another, so two
+parsers carry the luma and chroma decodes and the third mostly the index pass. Two
+parsers cannot keep up: a line takes 1,481 cycles against 1,088.
 
 Size and timing
 ---------------
 
-The figures in this section were taken on the store of three SRAMs, before the map above.
+``tools/front_synth.sh`` synthesizes ``coef_store`` alone, with six SRAMs, against
+``constraints/coef_store.sdc`` at the slow corner, for one to four parsers. The table
+gives the cells of each unit, all instances together.
 
-``tools/front_synth.sh`` synthesizes ``coef_store`` alone against
-``constraints/coef_store.sdc`` at the slow corner.
+=======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
+Parsers  coef_store  slice_input  Parsers  Dequant  Total   Registers  Area (um2)  Estimate at 9.708 ns
+=======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
+1        11,145      3,245        5,686    3,606    23,688  4,102      378,192     met, 0.05 ns spare
+2        13,380      3,327        10,010   3,741    30,465  4,913      472,062     met, 0.01 ns spare
+3        14,942      3,292        15,033   3,653    36,928  5,706      563,750     met, 0.10 ns spare
+4        13,078      3,169        23,292   4,065    43,612  6,517      658,835     met, 0.11 ns spare
+=======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
 
-=======  =======  =========  ============  ==================================
-Parsers  Cells    Registers  Area (um2)    Synthesis estimate at 9.708 ns
-=======  =======  =========  ============  ==================================
-1        19,495   3,417      310,727       met, 0.05 ns spare
-2        28,025   4,523      433,860       met, 0.10 ns spare
-3        36,547   5,629      555,898       met, 0.14 ns spare
-4        45,591   6,735      685,951       missed by 1.19 ns
-=======  =======  =========  ============  ==================================
+Each parser adds 6,500 to 6,800 cells. Three parsers are the fewest that keep up with one
+sample a cycle (`Throughput`_), so three is the value nearest 18,000 cells a partition
+that meets the throughput, and ``coef_store`` takes it by default. The partition passes
+``PARSERS`` down from its own parameter, which must be set to three as well.
 
-Each parser with its lane adds about 8,500 cells, and the input queue of six beats takes
-about 1,500 of the 3,146 cells of ``slice_input``. With four parsers the arbitration runs
-from one parser's address through all four, and that path misses the clock.
+Four cuts took 4,289 cells (10%) from the first six-SRAM version at three parsers without
+a change of function:
+
+* the dequantizer lanes follow the two parts instead of the parsers, because the decodes
+  of a part run one at a time and index jobs send no codes (one lane and its words fewer),
+* the parsers share one read data bus, with one parser read granted a cycle,
+* ``u_coef0`` to ``u_coef3`` share one write data register and take one ring write a
+  cycle,
+* reads are tagged with the reader's number, two bits, and each parser has one settle
+  counter, where each buffer had one.
+
+Of the store's own 14,942 cells, 2,205 are registers, mostly datapath: the read data flops
+at the six SRAM outputs (384), the band reader's two groups (384), the write data
+registers (192), the lanes' gathered and waiting words (224), the three configuration
+sets (285) and the row descriptors (250).
 
 The parser's pointer loop runs from the offset register through the window shifter, the
-even-bit search and the length adder back to the offset. Built against a 7.5 ns clock it
-arrives at 7.57 ns through 29 cells, and the value stage behind it at 7.63 ns, where
-9.17 ns is required at 9.708 ns. At 9.708 ns synthesis trades the spare time for area, so
-its estimate meets the clock with almost no slack, and the plain timing report, which
-takes wires from the area, shows -0.53 ns to -0.85 ns on paths from the offset register.
+even-bit search and the length adder back to the offset. Synthesis trades the spare time
+for area, so its estimate meets the clock with almost no slack, and the plain timing
+report, which takes wires from the area, shows -0.64 to -0.81 ns on paths from the offset
+register and -0.95 ns from one parser's address through the grant to the next parser's
+read tags, at three parsers.
 
 Verification
 ------------
 
-The unit bench below was run on the store of three SRAMs, before the map above.
+``tools/front_unit.sh`` builds ``tb/unit/coef_store_tb.sv`` in Verilator with the kit's
+SRAM and cell models and runs it for stripes 0 and 1, three parsers and six SRAMs by
+default. ``tb/unit/front_vectors.py`` encodes nine pictures: one 1920 x 64 picture of each
+wavelet and depth, in the order LeGall 5/3 at depth 1, 9/7 at 3, LeGall at 2, 9/7 at 1,
+LeGall at 3 and 9/7 at 2, so that both change with every picture, then a 576 x 48 picture
+of 9/7 at depth 3, whose window ends at the picture edge, and two 96 x 16 pictures of
+one-beat slices. Slices have 320 bytes (2:1) in the large pictures, matrices are random,
+magnitudes reach 2^40, and 2% of the slices have a luma length that fills the slice. The
+dealer's neighbour slices are sent at every depth. The expected coefficients come from the
+reference model's slice parser.
 
-``tools/front_unit.sh`` runs ``tb/unit/coef_store_tb.sv`` in the simulator with the kit's
-SRAM and cell models. ``tb/unit/front_vectors.py`` encodes four pictures (1920 x 64 at
-depth 3, 576 x 160 at depth 3, 576 x 32 at depth 1 and 576 x 48 at depth 2, stripe 1,
-both wavelets, random matrices, slices of 320, 200 and 260 bytes, magnitudes up to 2^40
-and some slices whose luma length fills the slice) and takes the expected coefficients from the reference
-model's slice parser. The bench feeds the beats through two cycles of delay each way, as
-at the partition boundary, requests every band row of every level and component, and
-compares each band word. It aborts the stream once in the first picture, while rows are
-being decoded and sent, and then sends the whole stream again. With ``NETLIST`` set, the
-script runs a synthesized ``coef_store`` with the kit's cell models in place of the RTL.
-Every control register takes the reset, because a netlist run from unknown flops
-otherwise turned the control unknown after about 5,800 cycles.
+The bench feeds the beats through two cycles of delay each way, as at the partition
+boundary, with random gaps. Like the top, which loads the next picture's set once it has
+parsed that picture's header, it changes ``cfg_`` as soon as the last beat of a picture has
+left the feed, while that picture's first beat may still wait in the input queue. Its
+back end asks for the band rows in the back end's job order, or in the order of the lines
+with ``--order lines``, takes each beat only after its share of the picture's window
+samples at one sample a cycle, and compares every band word. It aborts the stream once at
+beat 16,000, in the 9/7 depth-3 picture while rows are decoded and sent, and sends the
+whole stream again. With ``NETLIST`` set the script runs a synthesized ``coef_store`` in
+the simulator instead.
 
-===============================================  ========================================
-Check                                            Result
-===============================================  ========================================
-band words compared, ``PARSERS`` 1 to 4          46,720 each after the abort, all equal
-stripes 0, 2 and 3 with two parsers              all band words equal
-synthesized netlist, two parsers, four-state     all band words equal, abort included
-``slc_ready`` after the abort                    high again in the next cycle
-abort check, band reader left running            fails on the first word
-ring fills and back-pressure holds the stream    yes, 1920-wide picture
-ring overflow assertion, reserve cut to 4        fires
-lane overwrite assertion, grant ignored          fires
-input queue assertion, ready three cycles late   fires
-===============================================  ========================================
+==============================================  =============================================
+Check                                           Result
+==============================================  =============================================
+stripe 0, three parsers, six SRAMs, job order   203,088 band words equal, 1,392 requests,
+                                                540,812 cycles, abort included
+stripe 1, the same                              195,086 band words equal, 1,296 requests,
+                                                512,468 cycles, abort included
+stripe 1 with one, two and four parsers         all band words equal, abort included
+stripe 1 with five SRAMs, either request order  all band words equal (five SRAMs are slower,
+                                                not wrong)
+both finest buffers in one SRAM region          fails at request 6, word 1,088
+level 0 region two words short                  region assertion fires
+stale end of the last row                       tail assertion fires
+configuration taken when the first beat         picture 7 gets the set of picture 8
+leaves the queue
+row end of a one-beat slice taken from the      fails at request 1,305
+slice before
+==============================================  =============================================
+
+The run times are about 30 seconds to build and 3 to 4 seconds to run each stripe. The
+lines of the 1920-wide pictures take 1,059 to 1,170 cycles in the bench, more than the
+model's steady 991, because the 64-line pictures are mostly start and end, and the bench's
+back end spreads every picture's samples evenly over its beats at one sample a cycle.
+
+The top-level bench was run on the partition with this store and the back end of the same
+worktree: ``workload`` (9/7 at depth 3, 1920 x 128, stream at the full ingress rate) passes
+with ``FIGURE line_cycles 1418``, and ``paced``, ``wavelets``, ``chroma`` and
+``config_change`` pass.
 
 The bench does not cover a picture whose stripe is empty, slice rows missing from the
 stream, a back end that skips rows, or ``synth_pic_done`` before every row was asked for.
+The synthesized netlist has not been run since the store moved to six SRAMs.
