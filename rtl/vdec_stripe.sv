@@ -1,5 +1,5 @@
 module vdec_stripe #(
-  parameter int PARSERS = 2
+  parameter int PARSERS = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
