@@ -426,8 +426,7 @@ Parsers  coef_store  slice_input  Parsers  Dequant  Total   Registers  Area (um2
 
 Each parser adds 6,500 to 6,800 cells. Three parsers are the fewest that keep up with one
 sample a cycle (`Throughput`_), so three is the value nearest 18,000 cells a partition
-that meets the throughput, and ``coef_store`` takes it by default. The partition passes
-``PARSERS`` down from its own parameter, which must be set to three as well.
+that meets the throughput, and ``coef_store`` and the partition take it by default.
 
 Four cuts took 4,289 cells (10%) from the first six-SRAM version at three parsers without
 a change of function:
@@ -502,9 +501,10 @@ model's steady 991, because the 64-line pictures are mostly start and end, and t
 back end spreads every picture's samples evenly over its beats at one sample a cycle.
 
 The top-level bench was run on the partition with this store and the back end of the same
-worktree: ``workload`` (9/7 at depth 3, 1920 x 128, stream at the full ingress rate) passes
-with ``FIGURE line_cycles 1418``, and ``paced``, ``wavelets``, ``chroma`` and
-``config_change`` pass.
+worktree. With three parsers ``workload`` (9/7 at depth 3, 1920 x 128, stream at the full
+ingress rate) passes with ``FIGURE line_cycles 1336`` (1,418 with two) and ``paced``
+passes. With two parsers ``wavelets``, ``chroma`` and ``config_change`` also passed, and
+were not run again with three.
 
 The bench does not cover a picture whose stripe is empty, slice rows missing from the
 stream, a back end that skips rows, or ``synth_pic_done`` before every row was asked for.
