@@ -188,6 +188,19 @@ foreach box $sram_boxes {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# the rows above the columns beside the north sram are reached only through
+# its corridors, so they take no cells. with cells there the global route
+# ran out of tracks at the corners of the north sram
+set north_box [lindex $sram_boxes end]
+set column_top [expr {$sram_y0 + $column_height + $sram_halo}]
+if {$sram_count > 1 && $column_height > 0 && $column_top < $core_y1} {
+  foreach {x0 x1} [list $core_x0 [expr {[lindex $north_box 0] - $sram_halo}] \
+      [expr {[lindex $north_box 2] + $sram_halo}] $core_x1] {
+    lassign [lmap value [list $x0 $column_top $x1 $core_y1] {expr {round($value * $dbu)}}] bx0 by0 bx1 by1
+    odb::dbBlockage_create $block $bx0 $by0 $bx1 $by1
+  }
+}
+
 # bands are fences across the centre: the parsers' band above the south
 # end sram and the output band below the north one, each as tall as its
 # units need at the band utilization. the store, the schedule and the pass
