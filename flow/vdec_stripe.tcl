@@ -23,10 +23,8 @@ set column_tiers 4
 set middle_tiers {2}
 
 # each centre sram leaves at least this corridor to the columns on both
-# sides, which carries the vertical wires past it. with eleven srams,
-# corridors of 96 um left the global route 1,248 gcell edges short of free
-# tracks at the corners of the north sram
-set least_corridor 110.0
+# sides, which carries the vertical wires past it
+set least_corridor 40.0
 
 # rows under the columns, which also take the side pins
 set least_strip 30.0
