@@ -701,35 +701,38 @@ width (2:1)                             6,335.52 um
 routed standard cells, fill excluded    about 0.51 mm2, about 1.0 mm2 of rows at 52%
 ======================================  =========================================
 
-Outlines for ten SRAMs
-======================
+Outlines for eleven SRAMs
+=========================
 
-The proven memory maps put ten single-port SRAMs in each partition, five for the store and
-five for the history. They stand in two columns of four turned SRAMs flush with the sides,
-their pins to the centre, with one unturned SRAM at each end of the centre
-(*Sevillana-VDEC physical plan*, section "SRAM layout"). The figures below come from runs
-F7 and F8 of the physical plan, on the synthesized netlist of the RTL with the ten SRAMs
-and two parsers. They are measured at placement and after the clock tree, not on a routed
-layout.
+The store's and the history's memory maps put eleven single-port SRAMs in each partition,
+six for the store and five for the history. They stand in two columns of four turned
+SRAMs flush with the sides, their pins to the centre, with one unturned SRAM at each end
+of the centre and ``u_coef5`` unturned in the middle of the centre between the store's
+tiers and the history's (*Sevillana-VDEC physical plan*, section "SRAM layout"). The
+figures below come from run F16 of the physical plan, on the synthesized netlist of the
+whole partition with eleven SRAMs and three parsers. They are measured through the global
+route, not on a routed layout. The top has not been run on this partition, so its figures
+are derived from the partition's outline.
 
 ======================================  =========================================
 Quantity                                Value
 ======================================  =========================================
-ten 1P SRAMs                            784.48 x 336.46 um each, 800.48 x 352.46 um
-                                        with halos, 2,821,372 um2 in all
+eleven 1P SRAMs                         784.48 x 336.46 um each, 800.48 x 352.46 um
+                                        with halos, 3,052,279 um2 in all with the
+                                        column halos beyond the core left out
 columns                                 4 x 784.48 + 3 x 16 (backs) = 3,185.92 um
-synthesized cells                       1,050,565 um2
-grown by 1.28, at 52%                   2,586,006 um2 of free core
-outline (1:2, 44 x 37.8 um wide)        1,663.2 x 3,326.4 um
-free core                               2,662,117 um2
-placed cells                            1,283,051 um2, 48.2% of the free core
-cells after the clock tree              1,346,533 um2, 50.6% of the free core
+synthesized cells                       1,067,034 um2
+grown by 1.28, at 52%                   2,626,545 um2 of free core
+outline (1:2, 45 x 37.8 um wide)        1,701.0 x 3,402.0 um
+free core                               2,630,716 um2
+placed cells                            1,309,431 um2, 49.8% of the free core
+cells after the clock tree              1,367,645 um2, 52.0% of the free core
+cells after the global route            52.2% of the free core
 ======================================  =========================================
 
-The growth of 1.28 is measured from synthesis to the clock tree, scan twins included. The
-next narrower outline, 43 pitches, reached 55.4% after the tree. A third parser adds about
-105,000 um2 of synthesized cells and would widen the partition to 45 pitches (1,701.0 x
-3,402.0 um), with a top of about 8,150 x 4,075 um.
+The growth of 1.28 is measured from synthesis to the clock tree, scan twins included, and
+F16 measured 1.282. One pitch wider (1,738.8 x 3,477.6 um) the cells fill 47.8% of the
+free core after the global route.
 
 The width is a whole number of 37.8 um strap pitches, because the partition's and the
 top's TopMetal1 straps both have that pitch. At the top the row is four partitions and
@@ -738,14 +741,14 @@ three channels of 37.8 um.
 ======================================  =========================================
 Quantity                                Value
 ======================================  =========================================
-partition row                           4 x 1,663.2 + 3 x 37.8 = 6,766.2 um wide,
-                                        3,326.4 um tall
+partition row                           4 x 1,701.0 + 3 x 37.8 = 6,917.4 um wide,
+                                        3,402.0 um tall
 channels between partitions             37.8 um (under 40 um)
 south strip                             151.2 um (40 rows)
 north strip                             499.0 um
 core margins                            10.08 um (x), 11.34 um (y)
-height                                  3,999.24 um
-width (2:1)                             7,998.72 um
+height                                  about 4,075 um
+width (2:1)                             about 8,150 um
 sides of the row                        about 606 um each
 ======================================  =========================================
 

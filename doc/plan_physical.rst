@@ -9,25 +9,37 @@ gives the floorplan, power grid and clock plan of both levels as the flow builds
 derives their sizes. The plan they follow is in *Sevillana-VDEC implementation plan*,
 sections "Floorplan", "Clock trees" and "Power grid".
 
-The partition holds ten single-port SRAMs, five for the coefficient store (``u_coef0`` to
-``u_coef4``) and five for the pass engine (``u_hist0`` to ``u_hist4``). The scripts find
+The partition holds eleven single-port SRAMs, six for the coefficient store (``u_coef0`` to
+``u_coef5``) and five for the pass engine (``u_hist0`` to ``u_hist4``). The scripts find
 them by query and lay out any count by the same rules. The partition figures below rest on
-the synthesized netlist of the real RTL with these ten SRAMs and two parsers, except the
-power-grid figures, which rest on the seven-SRAM stand-in of the earlier runs and have not
-been repeated. The netlist was synthesized from the RTL at commit 33c2d17 with edits to
-``coef_store.sv``, ``slice_input.sv`` and ``dc_predict.sv`` that were not yet committed,
-and with the back end's five new files (``lift_step.sv``, ``lift_lane.sv``,
-``dc_predict.sv``, ``line_reader.sv``, ``hist_port.sv``) given to synthesis by hand,
-because the partition's design file does not list them yet. The stand-in is the
-synthesized partition of the frozen RTL (the netlist of R7) with ``u_hist`` renamed
-``u_hist0`` and ``u_coef3``, ``u_hist1`` and ``u_hist2`` added with their inputs tied.
+the synthesized netlist of the whole partition with these eleven SRAMs and three parsers,
+made from the RTL at commit d44ce52 (65,547 cells), except the power-grid figures, which
+rest on the seven-SRAM stand-in of the earlier runs and have not been repeated. Runs F6 to
+F9 had ten SRAMs and two parsers, on a netlist of RTL edits that were not yet committed.
+Their figures are kept where they explain a choice. The stand-in is the synthesized
+partition of the frozen RTL (the netlist of R7) with ``u_hist`` renamed ``u_hist0`` and
+``u_coef3``, ``u_hist1`` and ``u_hist2`` added with their inputs tied.
 
 =====  ==========================================================  ==================
 Run    Content                                                     Commit
 =====  ==========================================================  ==================
-F7     real netlist, ten SRAMs: floorplan, scan swap, grid,        922133a
+F16    eleven SRAMs, three parsers: floorplan, scan swap, grid,    10decd7
+       placement, trial global route, scan stitching, clock tree
+       and global route (the chosen outline)
+F15    as F16 with corridors of at least 110 um, which gave 46     8aefa6d
+       pitches
+F11    as F15 without the blockages over the pockets above the     7e2a7d9
+       columns
+F10    as F16 without the blockages over the pockets               7e2a7d9 with
+                                                                   corridors of 40 um
+F12    eleven SRAMs with the last two back to back at the north    copy, not kept
+       end, through the trial global route, 46 pitches
+F13    as F12 at 45 pitches                                        copy, not kept
+F14    eleven SRAMs with the first two back to back at the south   copy, not kept
+       end, floorplan only
+F7     ten SRAMs, two parsers: floorplan, scan swap, grid,         922133a
        placement, trial global route, scan stitching and the
-       clock tree (the chosen outline)
+       clock tree
 F8     top floorplan, grid and placement on the partition          922133a
        abstract written from F7's placement
 F6     as F7 with the cells grown by 1.15, which gave a            922133a with
@@ -48,8 +60,9 @@ G1     R7's placement and sign-off powers under the partition      193008c
 .. image:: images/vdec_placed.png
    :width: 480
 
-The two pictures are the placed partition (F7) and the placed top (F8), drawn by ``make
-images`` from those runs.
+The two pictures are the placed partition of F7, with ten SRAMs, and the placed top (F8),
+drawn by ``make images`` from those runs. They have not been redrawn for eleven SRAMs, and
+the top has not been run on the eleven-SRAM partition.
 
 Flow
 ====
@@ -99,36 +112,37 @@ Outline
 The outline follows from the synthesized area and from the height of the SRAM columns.
 The floorplan takes the standard-cell area of the netlist, grows it by 1.28 for the scan
 twins, repair, the clock tree and the hold buffers, and asks for 52% of the core less the
-SRAMs and their 8 um halos. The growth is the one measured on F6, from 1,050,565 um2
-synthesized to 1,340,204 um2 after the tree. Each SRAM with its halos blocks 800.48 x
-352.46 um. The die has a height of twice its width, rounded up to whole rows (3.78 um),
-and its width is a whole number of TopMetal1 strap pitches (37.8 um), so that the top's
-straps land on the partition's own across a channel of one pitch. The width grows by one
-pitch until the core holds the area, the columns fit above a strip of at least 30 um, and
-each centre SRAM leaves a corridor of at least 40 um on both sides.
+SRAMs and their 8 um halos. The growth was measured on F6, from 1,050,565 um2 synthesized
+to 1,340,204 um2 after the tree, and F16 measured 1.282 with eleven SRAMs and three
+parsers. Each SRAM with its halos blocks 800.48 x 352.46 um, less the outer halo of a
+column SRAM, which lies beyond the side of the core. The die has a height of twice its
+width, rounded up to whole rows (3.78 um), and its width is a whole number of TopMetal1
+strap pitches (37.8 um), so that the top's straps land on the partition's own across a
+channel of one pitch. The width grows by one pitch until the core holds the area, the
+columns fit above a strip of at least 30 um, and each centre SRAM leaves a corridor of at
+least 40 um on both sides.
 
 =======================================  ==========================================
-Quantity (F7)                            Value
+Quantity (F16)                           Value
 =======================================  ==========================================
-synthesized standard cells               1,050,565 um2 (63,015 cells)
-grown by 1.28, at 52%                    2,586,006 um2
-plus ten SRAMs with halos                5,407,378 um2
+synthesized standard cells               1,067,034 um2 (65,547 cells)
+grown by 1.28, at 52%                    2,626,545 um2
+plus eleven SRAMs with halos             5,678,824 um2
 columns (4 turned SRAMs, 3 gaps)         4 x 784.48 + 3 x 16 = 3,185.92 um
 core height needed                       3,224.4 um (columns, halo, rail and a
                                          30 um strip)
 core width needed                        1,569.4 um (two columns, a centre SRAM
                                          and two 40 um corridors)
-die (44 x 37.8 um wide)                  1,663.2 x 3,326.4 um
+die (45 x 37.8 um wide)                  1,701.0 x 3,402.0 um
 core margins                             10.08 um (21 sites), 11.34 um (3 rows)
-free core (SRAMs and halos taken off)    2,662,117 um2
-utilization of the synthesized cells     39.5%
+free core (SRAMs and halos taken off)    2,630,716 um2
+utilization of the synthesized cells     40.6%
 =======================================  ==========================================
 
-Here the cell area sets the outline. At 43 pitches (1,625.4 x 3,250.8 um) the core holds
-5,181,907 um2, short of the 5,407,378 um2 needed. With the earlier growth of 1.15 the
-floorplan chose that outline (F6), and the tree then filled 55.4% of its free core. The
-third parser that the store's schedule asks for adds about 105,000 um2 of synthesized
-cells, and the same rule then gives 45 pitches (1,701.0 x 3,402.0 um).
+Here the cell area sets the outline. At 44 pitches (1,663.2 x 3,326.4 um) the core holds
+5,428,130 um2, short of the 5,678,824 um2 needed. One pitch wider (F15, 1,738.8 x 3,477.6
+um) the global route has more room, but the cells then fill only 47.8% of the free core
+after it.
 
 SRAM layout
 -----------
@@ -138,46 +152,112 @@ groups, the store before the history, each group in name order. The first is pla
 unturned at the south end of the centre with its pins up (MX), and the last at the north
 end with its pins down (R0). The others stand turned by 90 degrees in tiers of two from
 the south, one flush with each side of the core, with their pins to the centre (R90 on the
-west side, R270 on the east side). The pin edges of all ten therefore face the logic, and
-the centre, about 938 um wide, is free of SRAMs from end to end. No pin channel is needed.
+west side, R270 on the east side). The columns hold four tiers, and the SRAM that follows
+the second tier in order stands unturned in the middle of the centre, pins up, centred on
+the boundary between the second and third tiers. The pin edges of all eleven therefore
+face the logic. No pin channel is needed.
 
-===========  =========  ===========  ===========  ===========  =============================
-Instance     Place      Orientation  x (F7)       y (F7)       Read by
-===========  =========  ===========  ===========  ===========  =============================
-``u_coef0``  south cap  MX           439.20 um    50.02 um     parsers (compressed ring)
-``u_coef1``  west, 1    R90          10.08 um     50.02 um     parsers (compressed ring)
-``u_coef2``  east, 1    R270         1,316.66 um  50.02 um     parsers (compressed ring)
-``u_coef3``  west, 2    R90          10.08 um     850.50 um    band reader (finest even row)
-``u_coef4``  east, 2    R270         1,316.66 um  850.50 um    band reader (finest odd row)
-``u_hist0``  west, 3    R90          10.08 um     1,650.98 um  pass engine
-``u_hist1``  east, 3    R270         1,316.66 um  1,650.98 um  pass engine
-``u_hist2``  west, 4    R90          10.08 um     2,451.46 um  DC prediction
-``u_hist3``  east, 4    R270         1,316.66 um  2,451.46 um  line reader (parked lines)
-``u_hist4``  north cap  R0           439.20 um    2,975.74 um  line reader (parked lines)
-===========  =========  ===========  ===========  ===========  =============================
+===========  ==========  ===========  ===========  ===========  ==============================
+Instance     Place       Orientation  x (F16)      y (F16)      Read by
+===========  ==========  ===========  ===========  ===========  ==============================
+``u_coef0``  south cap   MX           457.92 um    50.02 um     parsers (compressed ring)
+``u_coef1``  west, 1     R90          10.08 um     50.02 um     parsers (compressed ring)
+``u_coef2``  east, 1     R270         1,354.10 um  50.02 um     parsers (compressed ring)
+``u_coef3``  west, 2     R90          10.08 um     850.50 um    parsers (compressed ring)
+``u_coef4``  east, 2     R270         1,354.10 um  850.50 um    parsers, band reader (finest
+                                                                even row)
+``u_coef5``  middle      MX           457.92 um    1,471.30 um  parsers, band reader (finest
+                                                                odd row)
+``u_hist0``  west, 3     R90          10.08 um     1,650.98 um  pass engine
+``u_hist1``  east, 3     R270         1,354.10 um  1,650.98 um  pass engine
+``u_hist2``  west, 4     R90          10.08 um     2,451.46 um  DC prediction
+``u_hist3``  east, 4     R270         1,354.10 um  2,451.46 um  line reader (parked lines),
+                                                                pass engine (LL rows)
+``u_hist4``  north cap   R0           457.92 um    3,051.34 um  line reader (parked lines),
+                                                                pass engine
+===========  ==========  ===========  ===========  ===========  ==============================
 
-The order follows the data. The ring SRAMs sit at the south beside the parsers' band, the
-band-row SRAMs above them where the band reader feeds the pass engine, the pass engine's
-rings in the middle, and the parked lines at the north beside the horizontal lifting and
-``pixel_pack``. The columns start 8.44 um above the 30.24 um south strip, and the caps
-lie 8.44 um above a row edge, because a rail exactly on the edge of the rows cut below an
-SRAM lies under the halo of the SRAM's grid and gets no via up. Between the halos of a cap
-and of the columns beside it are corridors of about 77 um. Each SRAM has a placement
-blockage over it and its halo, and routing blockages on Metal1 to Metal4, so signals cross
-it on Metal5 only, which runs east to west. Vertical wires therefore use the centre.
+The order follows the data. The ring SRAMs sit at the south beside the parsers' band. The
+two SRAMs that also hold the band rows follow, ``u_coef5`` in the middle of the centre
+with its pins up, where the band reader feeds the pass engine. The pass engine's rings
+come next, and the parked lines lie at the north beside the horizontal lifting and
+``pixel_pack``. The columns start 8.44 um above the 30.24 um south strip, and the caps and
+the middle SRAM lie 8.44 um above a row edge, because a rail exactly on the edge of the
+rows cut below an SRAM lies under the halo of the SRAM's grid and gets no via up. The
+centre between the columns is 991.9 um wide, so each centre SRAM leaves corridors of
+95.7 um between its halo and the columns' halos. Each SRAM has a placement blockage over
+it and its halo, and routing blockages on Metal1 to Metal4, so signals cross it on Metal5
+only, which runs east to west. Vertical wires therefore use the centre and the corridors.
+
+The columns end 147 um below the top of the core, so rows remain above each column beside
+the north cap. Those two pockets are reached only through the corridors beside the cap,
+and in F11 the global placer filled them with 705 cells (``u_dc`` and ``u_port2`` in
+the west, the ports of ``u_hist3`` and ``u_hist4`` in the east). The floorplan therefore
+puts a placement blockage over each pocket.
 
 Clock to ``A_DOUT`` leaves less than 2 ns of the period, so placement fixes every flop that
 an ``A_DOUT`` bit drives beside its pin before global placement. Beside a cap the flop goes
 to the nearest row with room at the pin. Beside a turned SRAM it goes to the front of the
-row level with its pin, or of a row up to six rows away, wherever it lands closest. In F7
-all 640 read flops lie within 25 um of their pins.
+row level with its pin, or of a row up to six rows away, wherever it lands closest. In F16
+all 704 read flops lie within 25 um of their pins.
 
-Arrangements for ten SRAMs
---------------------------
+Arrangements
+------------
 
-The ten SRAMs with their halos cover 2.82 mm2, about as much as the cells need at 52%, so
-the arrangement decides whether the partition routes. Metal5 is the only layer over an
-SRAM and runs east to west, so every SRAM row that spans the core cuts the vertical wires.
+The eleven SRAMs with their halos cover 3.05 mm2 of the core, more than the 2.63 mm2 that
+the cells need at 52%, so the arrangement decides whether the partition routes. Metal5 is
+the only layer over an SRAM and runs east to west, so every SRAM that stands in the centre
+narrows the way for vertical wires to its two corridors. The rules for ten SRAMs would put
+nine turned SRAMs into columns five tiers tall (3,986.4 um), which need a 2,041.2 x 4,082.4
+um outline, where the synthesized cells would fill 20.7% of the free core (derived, not
+run). Eleven SRAMs were therefore tried as columns of four tiers with three unturned SRAMs
+in the centre, all on the three-parser netlist.
+
+==================================  =====================  ============================
+Arrangement                         Outline                Result
+==================================  =====================  ============================
+first two back to back at the       1,814.4 x 3,628.8 um   floorplan only, 31.2% of the
+south end, parsers' band in a                              free core synthesized: the
+strip below the columns (F14)                              band needs a 353 um strip
+last two back to back at the north  1,738.8 x 3,477.6 um   45.6% placed, trial route 95
+end, output band in a strip above                          gcell edges short of tracks
+the columns (F12)
+as F12 at 45 pitches (F13)          1,701.0 x 3,402.0 um   50.1% placed, trial route 477
+                                                           edges short of free tracks
+one in the middle of the centre     1,701.0 x 3,402.0 um   49.9% placed, 52.9% after the
+(F10)                                                      tree, global route failed
+                                                           with 1,248 edges short
+as F10 at 46 pitches (F11)          1,738.8 x 3,477.6 um   47.5% after the tree, global
+                                                           route failed, 122 edges short
+as F11 with the pockets above the   1,738.8 x 3,477.6 um   47.4% after the tree, 47.8%
+columns blocked (F15)                                      after the global route, 4
+                                                           edges over the adjusted
+                                                           capacity, none short
+as F10 with the pockets blocked     1,701.0 x 3,402.0 um   52.0% after the tree, 52.2%
+(F16)                                                      after the global route, 82
+                                                           edges over the adjusted
+                                                           capacity, none short
+==================================  =====================  ============================
+
+F16 is the chosen arrangement and outline. A back-to-back pair at either end covers about
+700 um of the pin edges of the tier beside it, so the pins of a whole tier and the logic
+in the strip beyond the pair all feed through the two corridors. In F12 and F13 those
+corridors held most of the congested gcells (94% in F12). The south pair was not
+placed, because its strip must hold the parsers' band and then needs 48 pitches. The
+middle SRAM instead covers the ends of two tiers by half its height each, as the caps do,
+and its corridors carry only the wires between the store and the pass engine. Columns two
+SRAMs deep with a pin channel between them were not run. At 45 pitches four columns take
+1,378 of the 1,681 um core width and leave 303 um for two pin channels and the centre. F12
+to F14 were run with a copy of the floorplan script that is not kept.
+
+F10 and F11 placed about 700 cells in the pockets above the columns beside the north cap,
+and their global routes ran out of tracks at the corners of ``u_hist4`` (202% of what
+detailed routing can fill near 475 um, 3,125 um in F11), where the wires of those cells,
+of the upper end of ``u_hist2`` and of the cap's own pins meet. With the pockets blocked
+the global route passes at both widths. F15 has more room, but F16 comes within 0.2% of
+the 52% target, so F16 is kept.
+
+The ten-SRAM arrangements that led to the columns were judged on F5 to F9.
 
 ==================================  =====================  ============================
 Arrangement                         Outline                Result
@@ -205,16 +285,10 @@ the middle of the centre (F9)                              6,137 gcell edges ove
                                                            short of tracks
 ==================================  =====================  ============================
 
-F7 is the chosen arrangement and outline. In F9 the end SRAMs stand turned in the middle
-of the centre, ``u_coef0`` facing ``u_coef1`` and ``u_hist4`` facing ``u_hist3`` across
-corridors of about 293 um, which are four times as wide as F7's. Each of these corridors
-then takes two pin edges and the vertical wires past them, and its congestion more than
-doubles the edges over capacity. F9 was run with a copy of the floorplan script that
-differs only in the end slots, which is not kept.
-
-The routed utilization is not measured yet. Repair after global routing and the antenna
-diodes will add to the 50.6% measured after the tree. At 44 pitches the outline is the one
-nearest to 52% that the pitch rule allows, while 43 pitches would end above 55%.
+In F9 the end SRAMs stood turned in the middle of the centre, ``u_coef0`` facing
+``u_coef1`` and ``u_hist4`` facing ``u_hist3`` across corridors of about 293 um. Each of
+these corridors took two pin edges and the vertical wires past them, and its congestion
+more than doubled the edges over capacity.
 
 Bands
 -----
@@ -223,15 +297,16 @@ The two bands are fences across the centre. Their members must stay inside. The 
 band lies above the south cap and the output band below the north cap, and each is as
 large as its members' synthesized area needs at 65%, grown by 1.28. The store's own logic,
 ``synth_ctrl``, the pass engine, the DC prediction and the line reader are not fenced and
-fill the centre between the bands and the rows beside the caps.
+fill the centre between the bands, on both sides of the middle SRAM, and the rows beside
+the caps. The floorplan stops if a band would reach the halo of the middle SRAM.
 
 =========  ============================================  =====================================
-Band       Members                                       Extent (F7)
+Band       Members                                       Extent (F16)
 =========  ============================================  =====================================
-south      ``u_store/u_input``, ``u_store/g_parser*``    y 396.9 to 1,024.4 um, full centre
-                                                         width (281,032 um2 of cells)
-north      ``u_lift_h``, ``u_pack``                      y 2,630.9 to 2,967.3 um, full centre
-                                                         width (149,153 um2)
+south      ``u_store/u_input``, ``u_store/g_parser*``    y 396.9 to 1,020.6 um, full centre
+                                                         width (290,210 um2 of cells)
+north      ``u_lift_h``, ``u_pack``                      y 2,793.4 to 3,042.9 um, full centre
+                                                         width (115,572 um2)
 =========  ============================================  =====================================
 
 One row in every 17 is left out of each fence, so that the tree builder's buffers can land
@@ -253,7 +328,7 @@ Ports                                             Edge
 
 Pins on the south and north edges are on Metal2, those on the sides on Metal3. The side
 pins lie in the south strip below the columns, 3 um inside it at each end (14.3 to 38.6 um
-in F7), because the columns cover both sides above it. Both side groups sit at the same
+in F16), because the columns cover both sides above it. Both side groups sit at the same
 height, so a chain crosses each 37.8 um channel of the top in a straight line. Signals
 route on Metal1 to Metal5.
 
@@ -279,7 +354,7 @@ first 38.8 um from the pin edge). On the two caps they run upright, so horizonta
 straps every 20 um cross each of them at least once. On the turned SRAMs they run east to
 west, across the upright TopMetal1 straps, which are joined to them directly. Each
 ``VDD!`` pin of a turned SRAM lies wholly under one VDD strap and touches the edge of
-another. The grid generator warns about the second contact (256 PDN-0110 warnings in F7),
+another. The grid generator warns about the second contact (256 PDN-0110 warnings in F16),
 and the first carries the pin. The SRAM grid's halo is 7.56 um, a rail width less than the
 rows' cut, so that the rails at the edge of a cut keep their vias.
 
@@ -294,7 +369,7 @@ R7         2.2 um    75.6 um   5 cuts        0.072 mA
 this flow  4.0 um    37.8 um   10 cuts       0.144 mA (TopVia1 4 cuts, 0.988 mA)
 =========  ========  ========  ============  =====================================
 
-The grid was judged on the seven-SRAM stand-in and on R7, not on the ten-SRAM partition,
+The grid was judged on the seven-SRAM stand-in and on R7, not on the eleven-SRAM partition,
 with the flow's own grid analysis at the solver's resistances for the kit and its via
 rules. The solver splits each 4 um stack into two parallel nodes, so the current of a
 stack below is the sum of its nodes. In F2 each cell takes the power that R7's sign-off
@@ -312,7 +387,7 @@ stand-in tree without lanes (F3)       67.4 mW    0.36%        0.125 mA (87%)
 
 In R7 the worst stacks stood on the rails just above the south band, where the tree
 buffers gathered, so the grid was widened and doubled and the fences got lanes. On the
-stand-in the lanes took the worst stack from 0.125 to 0.093 mA. With ten SRAMs the
+stand-in the lanes took the worst stack from 0.125 to 0.093 mA. With eleven SRAMs the
 partition's power is not estimated yet, and the current through the direct joins of the
 turned SRAMs has not been analyzed. ``checks/current_density.py`` has not been run on a
 routed partition of either kind, and it stops on a macro turned by 90 degrees, so it must
@@ -341,8 +416,8 @@ Flop                        Scan twin
 ==========================  ==========================
 
 Every ``SCE`` is on ``scan_en``, and every ``SCD`` on the flop's own ``Q`` until the chains
-are stitched by location after the first global placement. All 12,074 flops of the
-partition (F7) and 4,292 of the top (F8) are scan flops. Placement buffers ``scan_en``.
+are stitched by location after the first global placement. All 11,889 flops of the
+partition (F16) and 4,292 of the top (F8) are scan flops. Placement buffers ``scan_en``.
 
 Top
 ===
@@ -460,8 +535,9 @@ partition the tree has roots below the port for the free clock, the gate in fron
 vertical lifting (``u_gate_v``), the gate in front of the horizontal lifting (``u_gate_h``)
 and the parsers' gate (``u_store/u_parser_gate``). Liberty's fanout limit of 8 binds the
 leaves of all of them. The SRAM clock pins are given by pattern (``u_coef*`` and
-``u_hist*``), expanded to the pins before the tree stage walks them. In F7 each of the ten
-arrived 0.07 to 0.10 ns before the registers' mean of 2.424 ns and got one delay buffer.
+``u_hist*``), expanded to the pins before the tree stage walks them. In F16 ten of the
+eleven arrived 0.095 to 0.135 ns before the registers' mean of 2.367 ns and got one delay
+buffer each, and ``u_coef5`` arrived 0.047 ns early and got none.
 At the top, the tree runs along the south strip to the four partition pins, 1,701.0 um
 apart, and up through one of the 37.8 um channels to the north strip.
 
@@ -472,47 +548,61 @@ Slow corner, 5% derates, 0.292 ns setup uncertainty, functional constraints, ide
 up to placement and the built tree after it.
 
 =====================================  ======================  ======================  ==================
-Figure                                 ``vdec_stripe`` (F7)    ``vdec_stripe`` (F6)    ``vdec`` (F8)
+Figure                                 ``vdec_stripe`` (F16)   ``vdec_stripe`` (F15)   ``vdec`` (F8)
 =====================================  ======================  ======================  ==================
-standard cells, placed                 72,022                  72,034                  24,392
-standard-cell area, placed             1,283,051 um2           1,283,176 um2           450,236 um2
-utilization of the free core, placed   48.2%                   53.1%
-worst setup slack, placed              +0.332 ns               +0.739 ns               +0.100 ns
-worst hold slack, placed (not          -0.630 ns               -0.617 ns               -0.643 ns
+standard cells, placed                 75,501                  75,572                  24,392
+standard-cell area, placed             1,309,431 um2           1,309,255 um2           450,236 um2
+utilization of the free core, placed   49.8%                   45.3%
+worst setup slack, placed              -0.210 ns               +0.190 ns               +0.100 ns
+worst hold slack, placed (not          -0.652 ns               -0.643 ns               -0.643 ns
 repaired)
 slew over the limit, placed            none                    none                    80 pins
-gcell edges over the adjusted          2,677 (none short of    3,334 (none short of
+gcell edges over the adjusted          2,541 (none short of    585 (none short of
 capacity, trial route                  free tracks)            free tracks)
-clock buffers                          2,508                   2,419
-standard-cell area after the tree      1,346,533 um2           1,340,204 um2
-utilization after the tree             50.6%                   55.4%
-hold buffers and delay cells           1.59%                   1.43%
-worst setup slack after the tree       +0.201 ns               +0.165 ns
-worst hold slack after the tree        -0.003 ns               +0.052 ns
+clock buffers                          2,358                   2,362
+standard-cell area after the tree      1,367,645 um2           1,367,863 um2
+utilization after the tree             52.0%                   47.4%
+hold buffers                           1.09%                   1.15%
+worst setup slack after the tree       -0.318 ns               -0.528 ns
+worst hold slack after the tree        +0.051 ns               +0.047 ns
+gcell edges over the adjusted          82 (none short of       4 (none short of free
+capacity, global route                 free tracks)            tracks)
+utilization after the global route     52.2%                   47.8%
+worst setup slack after the global     -0.250 ns               +0.506 ns
+route
+worst hold slack after the global      +0.016 ns               +0.056 ns
+route
 =====================================  ======================  ======================  ==================
 
-The partition's worst path at placement runs from the state of parser 0 to the store's
-write data (``u_store/sram_wdata``), and after the tree from the parser's queue count to
-the same registers. The SRAM read paths do not appear among the worst, since every read
-flop sits at its pin. The top's worst path is its reset into ``u_ofifo_ctrl0``. Its 80
-slew faults are on long nets between the strips, which now cross a partition row 3,326 um
-tall, and are left to the repair after the tree.
+The partition's worst path at placement runs from the queue count of parser 0 to the tag
+registers of parser 2, and after the tree and after the global route from the index mode
+of parser 0 to the store's region write data (``u_store/region_wdata``). The repair after
+the global route takes the setup slack from -0.318 to -0.250 ns (TNS -2.0 ns) and leaves
+it to the repair after detailed routing. The SRAM read paths do not appear among the
+worst, since every read flop sits at its pin. The top's column rests on F7's ten-SRAM
+abstract. Its worst path is its reset into ``u_ofifo_ctrl0``, and its 80 slew faults are
+on long nets between the strips, which are left to the repair after the tree.
 
 The trial global route (``make congestion-vdec_stripe``, adjustments of 0.65 on Metal2,
-0.5 on Metal3 and 0.15 above) of F7 finds 2,677 gcell edges over the adjusted capacity by
-5,520 tracks and none short of free tracks. R7's placement, routed the same way, has
-3,012 gcell edges over the adjusted capacity and none short, and R7 then routed without a
-fault, where the three tiers of turned pairs had 19% of the die short. The report lists
-1,892 congested gcells in F7, 1,735 of them on vertical layers, in three places:
+0.5 on Metal3 and 0.15 above) of F16 finds 2,541 gcell edges over the adjusted capacity
+by 4,835 tracks and none short of free tracks. F7 had 2,677 edges by 5,520 tracks, and
+R7's placement, routed the same way, had 3,012 edges and then routed without a fault. The
+report lists 1,657 congested gcells in F16, 1,612 of them on vertical layers:
 
+* the corridors beside ``u_coef5`` (1,167 gcells),
+* the corridors beside ``u_coef0`` (265 gcells),
 * a line along the top of the south band, where the store's unfenced logic meets the
-  parsers (609 gcells, mostly ``u_store`` nets),
-* the corridors beside ``u_hist4``, into which the upper part of the pin edges of
-  ``u_hist2`` and ``u_hist3`` opens (721 gcells, mostly ``u_hist_port2``,
-  ``u_hist_port4`` and the partition's own nets),
-* the corridor east of ``u_coef0``, for the same reason at ``u_coef2`` (197 gcells).
+  parsers (164 gcells, mostly ``u_store`` nets),
+* the corridors beside ``u_hist4`` (61 gcells).
+
+The flow's own global route after the tree (``make grt``, with the adjustments of the
+route settings) ends with 82 gcell edges over the adjusted capacity by 100 tracks, all of
+them with free tracks, and the tightest area is the corridor east of ``u_coef0`` at 123%
+of what detailed routing can fill. 0.5% of the die lies above 100%.
 
 Not yet checked at this stage: detailed routing, the routed utilization, antennas,
-sign-off timing, the partition's power and current density with ten SRAMs, and every
-other sign-off figure. The partition's hold after the tree misses by 3 ps at one endpoint,
-which the repair after global routing must close.
+sign-off timing, the partition's power and current density with eleven SRAMs, the top on
+the eleven-SRAM partition, and every other sign-off figure. The partition's setup after
+the global route misses by 0.250 ns on the parser paths above, and one slew at
+``u_coef2/A_ADDR[1]`` exceeds its limit by 0.01 ns, which the repair after detailed routing
+must close.
