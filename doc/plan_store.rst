@@ -1,47 +1,97 @@
 Sevillana-VDEC coefficient store
 ================================
 
-The front end of a partition keeps every slice of its window compressed in the three
-coefficient SRAMs (``u_coef0`` to ``u_coef2``) and decodes the coefficients one band row at
+The front end of a partition keeps every slice of its window compressed in six
+coefficient SRAMs (``u_coef0`` to ``u_coef5``) and decodes the coefficients one band row at
 a time, when the synthesis asks for that row. It consists of ``slice_input``, ``PARSERS``
-copies of ``coef_parser`` with one ``dequant`` lane each, and ``coef_store``, which holds
-the memory map, the schedule, the configuration sets and the band interface to the back
-end. The back end sees band rows only, never the compressed data.
+copies of ``coef_parser``, two ``dequant`` lanes (one for the luma and one for the chroma
+part, whose decodes each run one at a time), and ``coef_store``, which holds
+the memory map, the port schedule, the configuration sets and the band interface to the
+back end. The back end sees band rows only, never the compressed data.
 
-A slice row of an inner stripe is 680 words compressed at 2:1 and 2,176 words decoded, so
-only one band row of each level is held decoded. The price is a second pass over the
-compressed data. Each slice part is parsed once after its slice row has arrived, to
-record where each of its bands starts, and each band row is then parsed from cursors
-that move on by one row every time that row is decoded.
+A slice row of an inner stripe is 765 words compressed at 2:1 and 2,176 words decoded, so
+only the band rows in synthesis are held decoded. The price is a second pass over the
+compressed data. Each slice part is parsed once after it has arrived, to record where each
+of its bands starts, and each band row is then parsed from cursors that move on by one row
+every time that row is decoded.
 
 Memory map
 ----------
 
-The three SRAMs form one space of 3,072 words. Address ``a`` lies in SRAM ``a / 1024`` at
-word ``a % 1024``.
+The store has ``MACROS`` = 6 ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, 6,144 words.
+The band row regions take 1,164 words in the upper words of the last two SRAMs, and the
+ring of compressed slices takes the other 4,980, addressed as one space.
 
-=====================  ============  ===========================  =====  ===============================================
-Region                 Addresses     SRAM words                   Words  Content
-=====================  ============  ===========================  =====  ===============================================
-ring                   0 to 2323     ``u_coef0``, ``u_coef1``,    2,324  slice records in arrival order
-                                     ``u_coef2`` 0 to 275
-finest band row        2324 to 2731  ``u_coef2`` 276 to 683       408    level ``depth``
-second band row        2732 to 2935  ``u_coef2`` 684 to 887       204    level ``depth - 1``, or level 0 at depth 1
-third band row         2936 to 3037  ``u_coef2`` 888 to 989       102    level ``depth - 2``, or level 0 at depth 2
-level 0 at depth 3     3038 to 3071  ``u_coef2`` 990 to 1023      34     level 0 at depth 3
-=====================  ============  ===========================  =====  ===============================================
+==================  ===============  =====  ===============================================
+SRAM                Words            Count  Content
+==================  ===============  =====  ===============================================
+``u_coef0`` to      0 to 1023        4,096  ring 0 to 4095, ``a`` in SRAM ``a / 1024`` at
+``u_coef3``                                 word ``a % 1024``
+``u_coef4``         0 to 471         472    ring 4096 to 4567
+``u_coef4``         472 to 507       36     level 0 at depth 3
+``u_coef4``         508 to 615       108    level ``depth - 2``, or level 0 at depth 2
+``u_coef4``         616 to 1023      408    finest band row, even rows
+``u_coef5``         0 to 411         412    ring 4568 to 4979, word ``a - 4568``
+``u_coef5``         412 to 615       204    level ``depth - 1``, or level 0 at depth 1
+``u_coef5``         616 to 1023      408    finest band row, odd rows
+==================  ===============  =====  ===============================================
 
-``coef_store`` registers the SRAM inputs and takes each read word straight into a flop,
-so a read returns three cycles after it is granted. The partition top connects the
-``sram_`` ports straight to the wrappers, because another register stage on either side
-would break that count. Each SRAM takes one access a cycle, with fixed priority: decoded
-writes, then slice writes, the band reader and the parsers.
+The band row regions are addressed by SRAM (``u_coef4`` or ``u_coef5``) and word. The two
+buffers of the finest level lie in different SRAMs, so that the band reader sends one row
+while the lanes write the next. The RTL derives the map from ``MACROS``: the ring fills
+every SRAM but the last two and the low words of those two.
 
-The band row regions are sized for a window of 17 slices. A band row of a level whose
-bands are ``w`` codes wide per slice and part takes ``3 x 2 x 17 x w / 4`` words, one word
-for four codes, for the three orientations of both parts. ``w`` is 16, 8 and 4 from the
-finest level down, which gives 408, 204 and 102 words. Level 0 has one orientation and
-the width of level 1, so it takes a third of the level 1 row.
+Each macro is 784.48 x 336.46 um, 0.264 mm2. The six take 1.584 mm2 a partition, 0.792 mm2
+more than the three coefficient SRAMs of the requirements, and 3.17 mm2 more in the block.
+Three or four macros cannot hold the envelope that the same requirements ask for, and five
+cannot keep Deslauriers-Dubuc 9/7 at depth 3 at one sample a cycle, as the store model
+below measures. The reasons are these.
+
+* 9/7 at depth 3 reaches three slice rows ahead: output line ``8r + 3`` needs the coarsest
+  bands of slice row ``r + 3`` while the finest bands of row ``r`` are still to be decoded.
+  The back end's job order keeps to that, so its requests span four slice rows
+  (*Sevillana-VDEC partition synthesis*, section "Work order"). With the slice that each
+  inner window also keeps on both sides at this pair (see `Window`_), a row is 19 records of
+  at most 45 words, and four rows with the admission reserve take 4 x 855 + 54 = 3,474
+  words.
+* The dealer must be able to send the next slice row while those four are held, or the
+  back end waits for each new row. A ring of five macros (3,956 words) holds 0.6 of a row
+  more and the inner 9/7 depth-3 stripe takes 1,215 cycles a line against its 1,088 window
+  samples. Six (4,980 words) hold 1.8 rows more and it takes 991, the pace of the stream.
+* The back end asks for the finest band row of a part every two lines. Decoding that row
+  takes about 1,100 cycles, and with a single buffer it can only start once the row before
+  has been sent. The finest level therefore has two buffers, 816 words in all, which keep
+  the inner 9/7 depth-3 stripe at the stream's pace (991 cycles a line, against 1,059 with
+  one buffer).
+
+Port schedule
+-------------
+
+Every SRAM takes at most one access a cycle. ``coef_store`` decides per SRAM in a fixed
+order of ports, registers the winner's enable, write, address and data into the macro's
+inputs, and takes each read word straight into a flop at the macro's output, so a read
+returns four cycles after it is granted (grant, macro input register, macro, output flop).
+
+========  ==================================================  ============================
+Priority  Port                                                SRAMs it reaches
+========  ==================================================  ============================
+1         decoded word of the luma lane, then the chroma      ``u_coef4``, ``u_coef5``
+          lane
+2         slice input, payload and header words               every SRAM, by ring address
+3         band reader                                         ``u_coef4``, ``u_coef5``
+4         parser 0, 1, and so on: records, cursors, payload   every SRAM, by ring address
+========  ==================================================  ============================
+
+Two more rules keep the datapath narrow. ``u_coef0`` to ``u_coef3`` hold ring words only
+and share one write data register, so they take one write a cycle between them (the slice
+input or a parser's cursor write). The parsers share one read data bus, so one parser read
+is granted a cycle, and each read is tagged with the number of its reader (0 the band
+reader, 1 to ``PARSERS`` the parsers).
+
+A lane completes a word at most every fourth cycle and waits at most one cycle for the
+lane above it, so a decoded word never waits past the next. A lane takes the codes of the
+one parser that runs a decode of its part, which an assertion checks. The band reader and the
+parsers wait as long as they must, which the model counts as lost time of the back end.
 
 Slice record
 ~~~~~~~~~~~~
@@ -52,7 +102,7 @@ number of 64-bit payload words (40 at 2:1). Word offsets wrap in the ring.
 ======  ==============================================================================
 Offset  Content
 ======  ==============================================================================
-0       header: part ends and quantization index, see below
+0       header: part ends, quantization index and flags, see below
 1, 2    luma cursors, slots 0 to 4 and 5 to 9
 3, 4    chroma cursors, slots 0 to 4 and 5 to 9
 5       payload, first bit in bit 63, two slice beats a word, unused bits set to one
@@ -66,6 +116,7 @@ Header bit  Field
 38:32       ``slc_qindex``
 45:39       ``n``, payload words of the record
 47:46       transform depth of the slice's picture
+48          the slice lies beyond the window (see `Window`_)
 ==========  ===================================================================
 
 A cursor is a bit position counted from the payload start, 12 bits wide, with slot ``k``
@@ -79,12 +130,32 @@ and 2 the low word, so the decodes of one part run one after another.
 Band row buffer
 ~~~~~~~~~~~~~~~
 
-In the region of level ``L`` with ``W`` words per band row (``W = S x w / 4`` for a window
-of ``S`` slices), the word of part ``p`` (0 luma, 1 chroma), orientation ``O`` and word
-column ``j`` lies at ``region + p x 3W + O x W + j`` for ``L >= 1`` and at
-``region + p x W + j`` for level 0. A word holds four codes in decode order, the first in
-bits 15:0. For luma these are four band columns. For chroma they are Cb and Cr of two
-band columns, Cb in the first and third lane.
+Each level has a region for one band row of all three components, in a luma part and a
+chroma part, and the finest level has two such regions, used for even and odd rows. In a
+region of level ``L`` with ``W`` words per band row (``W = S x w / 4`` for a window of
+``S`` slices and ``w`` band columns a slice), the word of part ``p`` (0 luma, 1 chroma),
+orientation ``O`` and word column ``j`` lies at ``region + p x 3W + O x W + j`` for
+``L >= 1`` and at ``region + p x W + j`` for level 0. A word holds four codes in decode
+order, the first in bits 15:0. For luma these are four band columns. For chroma they are
+Cb and Cr of two band columns, Cb in the first and third lane. At 9/7 depth 3 the chroma
+part of levels 0 and 1 spans the wider window, so its ``W`` counts up to 19 slices. The regions
+are sized for 17 slices, ``3 x 2 x 17 x w / 4`` words with ``w`` = 16, 8 and 4 from the
+finest level down (408, 204 and 102), and level 0 a third of the level 1 region, except
+that the two coarsest regions hold 19 slices of chroma (108 and 36 words).
+
+Window
+~~~~~~
+
+Stripe ``s`` decodes slice columns ``max(0, 15s - 1)`` to ``min(slices_x - 1, 15s + 15)``,
+at most 17 slices. At Deslauriers-Dubuc 9/7 depth 3 the synthesis reaches 22 chroma
+samples past a window edge, six more than the 16 of the overlap, so at that pair the
+chroma of levels 0 and 1 spans one more slice on each side that has one (*Sevillana-VDEC
+stream syntax and decoding*, section "Decoding by stripes"). The dealer sends stripe ``s``
+the columns ``15s - 2`` to ``15s + 16`` that exist, for every picture. The store keeps the
+two outer slices at 9/7 depth 3 as whole records with header bit 48 set, and takes and
+drops them for every other pair. A job on the luma part or on levels 2 and 3 reads the header of such a
+record and passes over it, while the chroma index pass and the chroma decodes of levels 0
+and 1 parse it.
 
 Operation
 ---------
@@ -101,39 +172,45 @@ slice starts only when the ring has 54 free words and a row descriptor is free, 
 first slice of a picture also waits while the load-side configuration set is full.
 
 ``coef_store`` keeps a descriptor for each slice row in the ring, at most eight: the
-record address of its first slice, its slice row number, its slice count and a one-bit
-picture tag. A row counts as complete when the header of its last window slice has been
-written.
+record address of its first slice, its slice row number, its slice count, the count of
+slices whose header has been written and a one-bit picture tag. A row counts as complete
+when the header of its last slice has been written. Three assertions guard the map: a
+beat never takes the ring's words in use past 4,980 (``slice_input``), a release never
+moves the tail past the head, and a decode's band row never runs past the end of its
+region (``coef_store``).
 
 Index pass
 ~~~~~~~~~~
 
-Each complete row is indexed slice by slice, the luma and chroma parts as separate jobs.
-The parser reads the header, parses the part from its start through every band but the
-last, and writes both cursor words. The last band's start is where the band before it
-ends, so at depth 3 the pass parses 192 of the 256 codes of a part. Index jobs run on any
-idle parser, after every waiting decode job.
+Each slice is indexed as soon as its header has been written, the luma and chroma parts
+as separate jobs, and the luma job passes over a slice beyond the window. The parser reads the header, parses the part from its start through
+every band but the last, and writes both cursor words. The last band's start is where the
+band before it ends, so at depth 3 the pass parses 192 of the 256 codes of a part. Index
+jobs run on any idle parser, after every waiting decode job. Indexing slices as they
+arrive, rather than after the whole row, keeps the pass off the path from a row's last
+slice to its first decoded band row.
 
 Band rows
 ~~~~~~~~~
 
-Each level has a buffer for one band row of all three components, in a luma part and a
-chroma part, each empty, busy or ready. A part starts decoding its next row whenever it
-is empty and the slice row that holds that band row is complete and indexed for that
-part. This serves both the request that is waiting and the read-ahead of the next row.
-The decode is one job per part, walking the records of the slice row. For each slice it
-reads the header and the cursor words that the level uses, decodes ``w`` codes of the row
-from each orientation's cursor, writes the four-code words into the buffer and writes
-the cursors back. While one orientation is decoded, the parser reads the first two words of the next
-one. A part turns ready 15 cycles after its job ends, by when the job's last words have
-left the dequantizer and been written.
+Each buffer of a level is empty, busy or ready, separately for the luma and the chroma
+part. A part starts decoding its next row whenever it has an empty buffer and the slice
+row that holds that band row is complete and indexed for that part. This serves both the
+request that is waiting and the read-ahead of the next rows, one at the coarse levels and
+two at the finest. The decode is one job per part, walking the records of the slice row.
+For each slice it reads the header and the cursor words that the level uses, decodes
+``w`` codes of the row from each orientation's cursor, writes the four-code words into the
+buffer and writes the cursors back. While one orientation is decoded, the parser reads
+the first two words of the next one. A buffer turns ready 15 cycles after its job ends, by
+when the job's last words have left the dequantizer and been written.
 
-A request for row ``r`` of level ``L`` is answered when buffer ``L`` is ready with row
-``r``. The words are read from ``u_coef2`` in groups of one word (level 0) or three words
-(HL, LH, HH). A group gives four luma or two chroma beats. The reader holds two groups and
-reads the next group into one of them as soon as that one has been sent, while the other
-is being sent. The luma part empties when Y has been sent and the chroma part when Cb and
-Cr have both been sent, or either when a later row of its level is requested.
+A request for row ``r`` of level ``L`` is answered when the buffer of level ``L`` that
+holds row ``r`` is ready. The words are read in groups of one word (level 0) or three
+words (HL, LH, HH). A group gives four luma or two chroma beats. The reader holds two
+groups and reads the next group into one of them as soon as that one has been sent,
+while the other is being sent. The luma part of a buffer empties when Y has been sent and
+the chroma part when Cb and Cr have both been sent, or either when a later row of its
+level is requested.
 
 Release
 ~~~~~~~
@@ -152,8 +229,24 @@ every row left of the finished picture. The picture tag of each row keeps the ro
 the two pictures apart, and the index pass reads each slice's depth from its header. A
 third picture waits at its first slice until the set ahead of it has moved.
 
-``abort`` clears the queue, the ring, the descriptors, both sets and the parsers in one
-cycle. ``slc_ready`` is low in that cycle only.
+Band rows are decoded only for the picture on the synthesis side. The back end raises
+``synth_pic_done`` after the last beat of its picture, every ready buffer is emptied then,
+and the next set moves across only when no decode is running, so a change of depth or
+wavelet never lays a row of the new map over one that the old picture still needs.
+
+The top may change ``cfg_`` once a picture's first beat has arrived, while that beat still
+waits in the input queue. The set is therefore taken into a held set in the cycle in which
+the beat with ``slc_pic`` arrives, and ``slc_ready`` stays low until that beat leaves the
+queue and the held set moves to the load side. A second picture's first beat cannot come
+in the meantime, because a picture gives a partition at least six beats and at most four
+are on their way when ``slc_ready`` falls.
+
+``abort`` clears, in the cycle after the port: the input queue and the slice being
+written, the ring's head and tail, every row descriptor, the held, load and synthesis
+sets, every buffer state and settle counter, the pending band request and the band
+reader with its two groups, the index walkers, the parsers with their reads in flight,
+and the dequantizer lanes with their waiting words. ``slc_ready`` is low in that cycle
+only. Reads that the SRAMs return after the abort are dropped by their tags.
 
 Band interface
 --------------
@@ -167,11 +260,21 @@ release                 a request for row ``r + 1`` frees row ``r`` of its part 
 row number              ``band_req_row`` is compared with the low eight bits of the row kept in the store
 ``band_data``, level 0  LL residual before DC prediction in bits 15:0, other bits zero
 ``band_data``, others   HL in bits 15:0, LH in 31:16, HH in 47:32
-columns                 the window's band columns from left to right, half as many for chroma
+columns                 the window's band columns from left to right, half as many for chroma, and at 9/7
+                        depth 3 the chroma of levels 0 and 1 one slice wider on each side that has one
+look-ahead              from any request to the last request for a band row of slice row ``y``, no request
+                        may name a band row of slice row ``y + 4`` or later
+picture                 ``synth_pic_done`` follows the last beat of the picture's last band row
 ======================  ===================================================================================
 
 ``band_req_row`` has eight bits while the finest band of a 1080-line picture has 540 rows,
 so the store keeps the full row count itself and the port gives the low bits.
+
+The look-ahead rule keeps the slice rows in use at four, which at 9/7 depth 3 leaves the
+ring room for 1.8 more, so that the dealer can send the next row while the four are in
+use (`Memory map`_). A back end that asks further ahead, for a row of slice row ``y + 5``
+while band rows of ``y`` are still to come, waits for a row that the dealer can only send
+once ``y`` has left the ring, and the stream stops for good.
 
 Dequantization
 --------------
@@ -182,130 +285,227 @@ magnitude is 2^15 or more, when its code is longer than 64 bits or when ``qi`` i
 more, because the factor is at least 4 and the factor of index 60 is 2^17. The result
 saturates to -32768 and 32767.
 
+Schedule model
+--------------
+
+``python3 model/store_schedule.py`` runs the store cycle by cycle over a whole 1920 x 1080
+picture for one stripe, with the map and port order above, and exits with an error when a
+run fails. With no options it runs all six pairs of wavelet and depth, stripes 0 (edge, 16
+slices) and 1 (inner, 17 slices), at the full ingress rate and paced at 1080p60, 24 runs
+of one to three minutes each. Its inputs are these.
+
+* Every slice has 320 bytes, the most at 2:1, so every record is 45 words. The payload
+  bits are spread evenly over the 512 codes of a slice, about five bits a code.
+* The stream is dealt in raster order to the partitions whose window holds each slice, at
+  0.607 beats a core cycle (the full ingress rate) or one slice row every 12,716 cycles
+  (1080p60). A slice starts only when each partition it goes to has 54 free ring words.
+  The other three partitions are followed as ring occupancy only, and release each slice
+  row when the modelled one does and they hold it.
+* At 9/7 depth 3 each window also keeps the slice beyond each inner edge, as a whole
+  record, and parses it for the chroma index pass and levels 0 and 1 of chroma.
+* The back end asks for band rows in its job order (*Sevillana-VDEC partition synthesis*,
+  section "Work order"), Y, Cb and Cr for each job, one request at a time, and takes a
+  band row only when all four partitions hold its slice row. It queues four beats and
+  takes a beat a cycle in a residual load and two beats every four cycles in a pass.
+  ``--pace line`` instead asks for the rows in the order that the output lines first need
+  them and spreads the window's samples a line evenly over the beats, a back end that runs
+  at exactly one sample a cycle with no slack of its own.
+* The parsers follow the states of ``coef_parser``, one code a cycle, with a decoded word
+  written six cycles after its fourth code.
+
+A run fails when a macro takes two accesses in one cycle, the ring or a region overflows
+or two regions overlap, a band row overflows its region, a lane word waits past the next,
+or nothing moves for 200,000 cycles (deadlock). At the full ingress rate it also fails
+when the mean time a line, from slice row 4 to slice row 130, exceeds the window's samples
+a line (1,088 inner, 1,024 edge), so that the partition keeps up with one sample a cycle.
+Paced, it fails when that time lags the stream's 1,589.5 cycles a line by more than 1%.
+
+Results
+~~~~~~~
+
+With six macros and three parsers all 24 runs pass. "Ring peak" is the most ring words in
+use. Every macro's ring words are all in use at some time in every run, since the ring
+wraps through them. "Busy" is the share of cycles in which each SRAM is accessed, and no
+SRAM was accessed twice in a cycle in any run. "Line" is the mean cycles a line as defined
+above.
+
+=====================  =====  ======  =====  =========  =====  ======================  ==========
+Wavelet                Depth  Stripe  Rate   Ring peak  Line   Busy u_coef0 to 5 %     Parsers %
+=====================  =====  ======  =====  =========  =====  ======================  ==========
+LeGall 5/3             1      0       full   1,440      989    10 10 10 9 28 44        91 88 69
+LeGall 5/3             1      0       paced  1,440      1,590  6 6 6 6 18 27           57 54 44
+LeGall 5/3             1      1       full   1,530      990    10 10 10 10 30 47       98 93 71
+LeGall 5/3             1      1       paced  1,530      1,589  6 6 6 6 19 29           76 60 25
+LeGall 5/3             2      0       full   2,430      989    11 11 11 11 33 40       89 89 74
+LeGall 5/3             2      0       paced  2,160      1,589  7 7 7 7 21 25           57 53 48
+LeGall 5/3             2      1       full   2,700      989    12 12 12 11 35 43       96 91 81
+LeGall 5/3             2      1       paced  2,295      1,590  7 7 7 7 22 27           79 54 33
+LeGall 5/3             3      0       full   2,430      989    11 11 11 11 33 40       92 90 70
+LeGall 5/3             3      0       paced  2,160      1,590  7 7 7 7 21 25           57 55 46
+LeGall 5/3             3      1       full   3,060      990    12 12 12 11 35 43       96 93 78
+LeGall 5/3             3      1       paced  2,295      1,590  7 7 7 7 22 27           79 53 33
+Deslauriers-Dubuc 9/7  1      0       full   1,440      989    10 10 10 9 28 44        91 88 69
+Deslauriers-Dubuc 9/7  1      0       paced  1,440      1,590  6 6 6 6 18 27           57 54 44
+Deslauriers-Dubuc 9/7  1      1       full   1,530      990    10 10 10 10 30 47       98 93 71
+Deslauriers-Dubuc 9/7  1      1       paced  1,530      1,589  6 6 6 6 19 29           76 60 25
+Deslauriers-Dubuc 9/7  2      0       full   2,880      989    11 11 11 11 33 40       91 88 74
+Deslauriers-Dubuc 9/7  2      0       paced  2,880      1,589  7 7 7 7 21 25           56 54 47
+Deslauriers-Dubuc 9/7  2      1       full   3,060      989    12 12 12 11 35 43       95 92 80
+Deslauriers-Dubuc 9/7  2      1       paced  2,790      1,589  7 7 7 7 22 27           78 54 34
+Deslauriers-Dubuc 9/7  3      0       full   3,825      989    11 11 11 11 33 40       93 89 72
+Deslauriers-Dubuc 9/7  3      0       paced  3,825      1,590  7 7 7 7 21 25           58 55 47
+Deslauriers-Dubuc 9/7  3      1       full   4,275      991    12 12 12 12 35 42       97 94 81
+Deslauriers-Dubuc 9/7  3      1       paced  4,050      1,589  8 7 7 7 22 27           82 53 36
+=====================  =====  ======  =====  =========  =====  ======================  ==========
+
+At the full ingress rate every pair runs at the pace of the stream, a slice row every
+7,910 cycles or 989 a line, below the window's samples. The back end itself runs faster
+than one sample a cycle, so the store is never the limit, and the parsers are the busiest
+units. Paced, every pair follows the stream.
+
+The same model with other stores, parser counts and back-end orders shows where the
+limits lie. Each row is the inner stripe at 9/7 depth 3 at the full ingress rate.
+
+===================================================  =====  =======  =====  ======
+Store and back end                                   Ring   Regions  Line   Result
+===================================================  =====  =======  =====  ======
+six macros, three parsers (the design)               4,980  1,164    991    pass
+ring cut to 4,350 words                              4,350  1,164    991    pass
+ring cut to 4,200 words                              4,200  1,164    1,162  fail
+five macros                                          3,956  1,164    1,215  fail
+five macros, one finest buffer                       4,364  756      1,092  fail
+six macros, one finest buffer                        5,388  756      1,059  pass
+seven macros                                         6,004  1,164    991    pass
+two parsers                                          4,980  1,164    1,481  fail
+one parser                                           4,980  1,164    2,660  fail
+four parsers                                         4,980  1,164    989    pass
+back end loading LL rows two ahead at depth 3        4,980  1,164    -      deadlock
+back end at exactly one sample a cycle, line order   4,980  1,164    1,103  fail
+===================================================  =====  =======  =====  ======
+
+A ring of 4,200 words or less leaves too little room beyond the four slice rows in use,
+so the dealer sends each new row late and the back end waits on the stream. The six-macro
+ring of 4,980 words is 630 words above the smallest ring that was seen to pass (4,350).
+Five macros with a single finest buffer hold a ring of 4,364 words and miss the line time
+by 0.4%. The first version of the back end's order, which loaded LL rows two ahead at every
+depth, spans six slice rows at 9/7 depth 3 and stops for good with the store full. A back
+end with no slack of its own, fed in the order of the lines, loses 1.4% of the line time
+to the burst starts and the row changes of the store. Run with ``--grant-all``, which
+grants every request, the model fails on two accesses to one SRAM in a cycle.
+
+The model does not cover picture boundaries (each run is one picture), an abort, or codes
+whose lengths differ between bands. The unit bench covers the first two in the RTL.
+
 Throughput
 ----------
 
 A partition's slice row of 17 slices at depth 3 needs 15,232 codes: 8,704 decoded and
-6,528 in the index pass. The parser takes one code a cycle, and each band row segment
-and each record read adds a few cycles. The unit bench measures the load on eight slice
-rows of a 1920-wide picture (stripe 1, depth 3).
-
-=======  =========================  ===============  ==============================
-Parsers  Parser cycles a slice row  Load of 12,208   Bench cycles for 8 slice rows
-=======  =========================  ===============  ==============================
-1        20,264                     166%             165,174
-2        20,589                     84%              91,010
-3        20,811                     57%              81,222
-=======  =========================  ===============  ==============================
-
-One parser cannot sustain 1080p60, and two are 84% busy. In the same run with two
-parsers a band row of the finest level takes about 1,260 cycles to decode, each part on
-its own parser, 406 cycles to send its luma and 316 for each chroma component, with
-``band_ready`` low one cycle in five. The bench asks for each row as soon as the one
-before it has been sent, more often than the synthesis will, and takes 11,376 cycles a
-slice row with two parsers. The synthesis needs one finest row every two lines, 3,052
-cycles at 1080p60.
-
-The send rate matters as much as the decode, because the synthesis takes a beat every
-three cycles in a pass and every two in a DC row (*Sevillana-VDEC partition synthesis*,
-section "Throughput"). A group takes seven cycles from its first read to its first beat
-(three reads, three cycles of read latency and the capture). A reader with a single group
-buffer therefore sent a chroma beat only every 3.5 cycles and a chroma DC beat every 2.5,
-which held the synthesis back by about 160 cycles for every output line of the top-level
-workload (run record *Line throughput*). With two group buffers a chroma row of the
-finest level is sent at about 2.3 cycles a beat, with ``band_ready`` low one cycle in
-five.
-
-Occupancy and envelope
-----------------------
-
-``python3 model/store_map.py`` replays a 1920 x 1080 picture at 2:1 through the schedule.
-Slices arrive in raster order at the paced rate of 1080p60 (12,716 cycles a slice row) and
-go to the one or two partitions whose window holds them. The four partitions output a
-line every 1,526 cycles in lockstep, each line once every partition holds the slice rows
-that its lifting reaches. A slice row is released one line after its last band row is
-requested. The peak counts the ring and the 748 words of band row buffers. A second run
-offers the stream at the full ingress rate into the 2,324-word ring and checks that the
-picture completes.
-
-=====================  =====  ==========  ==========  =======  =======  ====  ===========
-Wavelet                Depth  Rows ahead  Peak words  Peak p0  Peak p3  Fits  Ingress run
-=====================  =====  ==========  ==========  =======  =======  ====  ===========
-LeGall 5/3             1      1           2,278       2,188    1,783    yes   completes
-LeGall 5/3             2      1           2,503       2,503    2,188    yes   completes
-LeGall 5/3             3      1           3,043       2,908    2,188    yes   completes
-Deslauriers-Dubuc 9/7  1      1           2,278       2,188    1,783    yes   completes
-Deslauriers-Dubuc 9/7  2      2           3,043       2,908    2,188    yes   completes
-Deslauriers-Dubuc 9/7  3      3           3,943       3,943    3,628    no    deadlocks
-=====================  =====  ==========  ==========  =======  =======  ====  ===========
-
-"Rows ahead" is how many slice rows past the one being output the lifting reaches. The
-peak is that of the worst partition, an inner one with 17 slices. The first partition
-(p0) holds more than the last (p3) although both have 16 slices, because it receives each
-row earlier and keeps it while the others are loaded. A store of 3,072 words holds three
-slice rows of 765 words and the band row buffers, so every pair that reaches one or two
-rows ahead fits, LeGall 5/3 at depth 3 with 29 words to spare. Deslauriers-Dubuc 9/7 at
-depth 3 reaches three rows ahead and needs 3,943 words.
-
-The store therefore supports LeGall 5/3 at depths 1 to 3 and Deslauriers-Dubuc 9/7 at
-depths 1 and 2. The supported envelope is this set less any pair that the history SRAM of
-the back end cannot hold.
+6,528 in the index pass. Each band row segment and each record read adds a few cycles, so
+with three parsers the parsers are busy for about 21,600 cycles a slice row in the inner
+9/7 depth-3 run (97%, 94% and 81% of 7,928), which also parses the chroma of the two outer
+slices. At one sample a cycle a slice row may take 8 x 1,088 = 8,704 cycles, which three
+parsers cover with 18% to spare. The decodes of one part run one after another, so two
+parsers carry the luma and chroma decodes and the third mostly the index pass. Two
+parsers cannot keep up: a line takes 1,481 cycles against 1,088.
 
 Size and timing
 ---------------
 
-``tools/front_synth.sh`` synthesizes ``coef_store`` alone against
-``constraints/coef_store.sdc`` at the slow corner.
+``tools/front_synth.sh`` synthesizes ``coef_store`` alone, with six SRAMs, against
+``constraints/coef_store.sdc`` at the slow corner, for one to four parsers. The table
+gives the cells of each unit, all instances together.
 
-=======  =======  =========  ============  ==================================
-Parsers  Cells    Registers  Area (um2)    Synthesis estimate at 9.708 ns
-=======  =======  =========  ============  ==================================
-1        19,495   3,417      310,727       met, 0.05 ns spare
-2        28,025   4,523      433,860       met, 0.10 ns spare
-3        36,547   5,629      555,898       met, 0.14 ns spare
-4        45,591   6,735      685,951       missed by 1.19 ns
-=======  =======  =========  ============  ==================================
+=======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
+Parsers  coef_store  slice_input  Parsers  Dequant  Total   Registers  Area (um2)  Estimate at 9.708 ns
+=======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
+1        11,145      3,245        5,686    3,606    23,688  4,102      378,192     met, 0.05 ns spare
+2        13,380      3,327        10,010   3,741    30,465  4,913      472,062     met, 0.01 ns spare
+3        14,942      3,292        15,033   3,653    36,928  5,706      563,750     met, 0.10 ns spare
+4        13,078      3,169        23,292   4,065    43,612  6,517      658,835     met, 0.11 ns spare
+=======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
 
-Each parser with its lane adds about 8,500 cells, and the input queue of six beats takes
-about 1,500 of the 3,146 cells of ``slice_input``. With four parsers the arbitration runs
-from one parser's address through all four, and that path misses the clock.
+Each parser adds 6,500 to 6,800 cells. Three parsers are the fewest that keep up with one
+sample a cycle (`Throughput`_), so three is the value nearest 18,000 cells a partition
+that meets the throughput, and ``coef_store`` and the partition take it by default.
+
+Four cuts took 4,289 cells (10%) from the first six-SRAM version at three parsers without
+a change of function:
+
+* the dequantizer lanes follow the two parts instead of the parsers, because the decodes
+  of a part run one at a time and index jobs send no codes (one lane and its words fewer),
+* the parsers share one read data bus, with one parser read granted a cycle,
+* ``u_coef0`` to ``u_coef3`` share one write data register and take one ring write a
+  cycle,
+* reads are tagged with the reader's number, two bits, and each parser has one settle
+  counter, where each buffer had one.
+
+Of the store's own 14,942 cells, 2,205 are registers, mostly datapath: the read data flops
+at the six SRAM outputs (384), the band reader's two groups (384), the write data
+registers (192), the lanes' gathered and waiting words (224), the three configuration
+sets (285) and the row descriptors (250).
 
 The parser's pointer loop runs from the offset register through the window shifter, the
-even-bit search and the length adder back to the offset. Built against a 7.5 ns clock it
-arrives at 7.57 ns through 29 cells, and the value stage behind it at 7.63 ns, where
-9.17 ns is required at 9.708 ns. At 9.708 ns synthesis trades the spare time for area, so
-its estimate meets the clock with almost no slack, and the plain timing report, which
-takes wires from the area, shows -0.53 ns to -0.85 ns on paths from the offset register.
+even-bit search and the length adder back to the offset. Synthesis trades the spare time
+for area, so its estimate meets the clock with almost no slack, and the plain timing
+report, which takes wires from the area, shows -0.64 to -0.81 ns on paths from the offset
+register and -0.95 ns from one parser's address through the grant to the next parser's
+read tags, at three parsers.
 
 Verification
 ------------
 
-``tools/front_unit.sh`` runs ``tb/unit/coef_store_tb.sv`` in the simulator with the kit's
-SRAM and cell models. ``tb/unit/front_vectors.py`` encodes four pictures (1920 x 64 at
-depth 3, 576 x 160 at depth 3, 576 x 32 at depth 1 and 576 x 48 at depth 2, stripe 1,
-both wavelets, random matrices, slices of 320, 200 and 260 bytes, magnitudes up to 2^40
-and some slices whose luma length fills the slice) and takes the expected coefficients from the reference
-model's slice parser. The bench feeds the beats through two cycles of delay each way, as
-at the partition boundary, requests every band row of every level and component, and
-compares each band word. It aborts the stream once in the first picture, while rows are
-being decoded and sent, and then sends the whole stream again. With ``NETLIST`` set, the
-script runs a synthesized ``coef_store`` with the kit's cell models in place of the RTL.
-Every control register takes the reset, because a netlist run from unknown flops
-otherwise turned the control unknown after about 5,800 cycles.
+``tools/front_unit.sh`` builds ``tb/unit/coef_store_tb.sv`` in Verilator with the kit's
+SRAM and cell models and runs it for stripes 0 and 1, three parsers and six SRAMs by
+default. ``tb/unit/front_vectors.py`` encodes nine pictures: one 1920 x 64 picture of each
+wavelet and depth, in the order LeGall 5/3 at depth 1, 9/7 at 3, LeGall at 2, 9/7 at 1,
+LeGall at 3 and 9/7 at 2, so that both change with every picture, then a 576 x 48 picture
+of 9/7 at depth 3, whose window ends at the picture edge, and two 96 x 16 pictures of
+one-beat slices. Slices have 320 bytes (2:1) in the large pictures, matrices are random,
+magnitudes reach 2^40, and 2% of the slices have a luma length that fills the slice. The
+dealer's neighbour slices are sent at every depth. The expected coefficients come from the
+reference model's slice parser.
 
-===============================================  ========================================
-Check                                            Result
-===============================================  ========================================
-band words compared, ``PARSERS`` 1 to 4          46,720 each after the abort, all equal
-stripes 0, 2 and 3 with two parsers              all band words equal
-synthesized netlist, two parsers, four-state     all band words equal, abort included
-``slc_ready`` after the abort                    high again in the next cycle
-abort check, band reader left running            fails on the first word
-ring fills and back-pressure holds the stream    yes, 1920-wide picture
-ring overflow assertion, reserve cut to 4        fires
-lane overwrite assertion, grant ignored          fires
-input queue assertion, ready three cycles late   fires
-===============================================  ========================================
+The bench feeds the beats through two cycles of delay each way, as at the partition
+boundary, with random gaps. Like the top, which loads the next picture's set once it has
+parsed that picture's header, it changes ``cfg_`` as soon as the last beat of a picture has
+left the feed, while that picture's first beat may still wait in the input queue. Its
+back end asks for the band rows in the back end's job order, or in the order of the lines
+with ``--order lines``, takes each beat only after its share of the picture's window
+samples at one sample a cycle, and compares every band word. It aborts the stream once at
+beat 16,000, in the 9/7 depth-3 picture while rows are decoded and sent, and sends the
+whole stream again. With ``NETLIST`` set the script runs a synthesized ``coef_store`` in
+the simulator instead.
+
+==============================================  =============================================
+Check                                           Result
+==============================================  =============================================
+stripe 0, three parsers, six SRAMs, job order   203,088 band words equal, 1,392 requests,
+                                                540,812 cycles, abort included
+stripe 1, the same                              195,086 band words equal, 1,296 requests,
+                                                512,468 cycles, abort included
+stripe 1 with one, two and four parsers         all band words equal, abort included
+stripe 1 with five SRAMs, either request order  all band words equal (five SRAMs are slower,
+                                                not wrong)
+both finest buffers in one SRAM region          fails at request 6, word 1,088
+level 0 region two words short                  region assertion fires
+stale end of the last row                       tail assertion fires
+configuration taken when the first beat         picture 7 gets the set of picture 8
+leaves the queue
+row end of a one-beat slice taken from the      fails at request 1,305
+slice before
+==============================================  =============================================
+
+The run times are about 30 seconds to build and 3 to 4 seconds to run each stripe. The
+lines of the 1920-wide pictures take 1,059 to 1,170 cycles in the bench, more than the
+model's steady 991, because the 64-line pictures are mostly start and end, and the bench's
+back end spreads every picture's samples evenly over its beats at one sample a cycle.
+
+The top-level bench was run on the partition with this store and the back end of the same
+worktree. With three parsers ``workload`` (9/7 at depth 3, 1920 x 128, stream at the full
+ingress rate) passes with ``FIGURE line_cycles 1336`` (1,418 with two), and ``paced``,
+``wavelets``, ``chroma`` and ``config_change`` pass. The other top-level runs were not
+made.
 
 The bench does not cover a picture whose stripe is empty, slice rows missing from the
 stream, a back end that skips rows, or ``synth_pic_done`` before every row was asked for.
+The synthesized netlist has not been run since the store moved to six SRAMs.

@@ -35,7 +35,7 @@ cycle against these rules:
 * ``vid_valid`` is low in the cycle before every line start,
 * a picture is output in full unless a reset allows it to be cut or dropped,
 * ``vid_error`` pulses exactly as often as the case expects (each cycle high counts as
-  one pulse).
+  one pulse), and a pulse beyond that count fails the run when it occurs.
 
 Assertions check the output relations (``vid_frame`` only with ``vid_line``, ``vid_line``
 only with ``vid_valid``), that no control output is unknown after reset, and that the
@@ -49,46 +49,89 @@ Runs
 
 Each run is one plusargs entry of ``design.json``. A run uses the case of its own name
 unless the table gives another, ``+case=NAME`` overrides the case and ``+seed=N`` changes
-the phases and reset times.
+the phases and reset times. Every picture of a supported wavelet and depth is compared
+word for word, so a run fails on a picture that is dropped or decoded wrongly.
 
 ===============  ===============  ================================================================
 Run              Case             Checks
 ===============  ===============  ================================================================
-workload         workload         stream at the full ingress rate, the 9/7 depth 3 picture dropped
-                                  with one error pulse, the LeGall picture after it compared word
-                                  for word, prints ``FIGURE line_cycles N`` and fails above 1,525.
-                                  Its activity gives power.
-paced            paced            stream paced at five words in eight cycles, every line one
-                                  unbroken burst, every word compared
-wavelets         wavelets         full rate, bit-exact, one error pulse for each picture outside
-                                  the envelope
-chroma           chroma           full rate, bit-exact
-config_change    config_change    full rate, bit-exact, line lengths follow each picture's width
-reset_core       resets           three ``core_rst_n`` events, see below
+workload         workload         9/7 depth 3 at the full ingress rate, bit-exact, prints
+                                  ``FIGURE line_cycles N`` and fails above 1,525. Its activity
+                                  gives power.
+paced            paced            9/7 depth 3, stream paced at five words in eight cycles, every
+                                  line one unbroken burst, every word compared
+wavelets         wavelets         full rate, bit-exact, the wavelet changes at every picture
+chroma           chroma           9/7 depth 3 at full rate, bit-exact across x = 480, 960 and 1440
+config_change    config_change    full rate, bit-exact, wavelet, depth, width or matrix change at
+                                  every picture, line lengths follow each picture's width
+reset_core       resets           three ``core_rst_n`` events in 9/7 depth 3 pictures, see below
 reset_rx         resets           three ``rx_rst_n`` events
 reset_vid        resets           three ``vid_rst_n`` events
 vid_slow         corrupt          ``vid_clk`` at 74.176 MHz, bit-exact
 corrupt          corrupt          oversized ``slice_y_length``, bit-exact, no error pulse
-truncated        truncated        the cut picture output in full with one error pulse, the next
-                                  picture bit-exact
+truncated        truncated        the cut 9/7 depth 3 picture output in full with one error
+                                  pulse, the next picture bit-exact
 shapes           shapes           pictures 96 and 288 pixels wide and up to 136 lines, bit-exact,
                                   one error pulse for each asymmetric picture, a unit ended by
                                   its offset alone
 ===============  ===============  ================================================================
 
+Every pair of wavelet and depth is decoded in at least one run at 1920 pixels wide, from a
+picture at least as tall as the vertical reach of the pair, and is followed by a picture
+of another pair at the full ingress rate:
+
+=====================  =====  =====================  ============================================
+Wavelet                Depth  1920 wide              Followed by
+=====================  =====  =====================  ============================================
+LeGall 5/3             1      wavelets (16 lines)    9/7 depth 2 (wavelets), LeGall 5/3 depth 3
+                                                     (config_change)
+LeGall 5/3             2      wavelets (16 lines)    9/7 depth 3 (wavelets)
+LeGall 5/3             3      wavelets (16 lines)    9/7 depth 1 (wavelets), 9/7 depth 3
+                                                     (config_change)
+Deslauriers-Dubuc 9/7  1      wavelets (16 lines)    LeGall 5/3 depth 2 (wavelets)
+Deslauriers-Dubuc 9/7  2      wavelets (16 lines)    LeGall 5/3 depth 3 (wavelets), 9/7 depth 1
+                                                     (config_change)
+Deslauriers-Dubuc 9/7  3      workload (128 lines),  9/7 depth 2 (config_change)
+                              paced, chroma and
+                              truncated (24 lines)
+=====================  =====  =====================  ============================================
+
 Throughput figure
 -----------------
 
-The workload picture of the plan (1920 x 128, 9/7 depth 3, 2:1) is outside the supported
-envelope. The workload case therefore sends it first, coded at 8:1 because it is only
-discarded, and follows it with a LeGall 5/3 depth 1 picture of the same size at 2:1 under
-the same sequence header. The run checks the single error pulse of the dropped picture and
-measures the figure on the decoded one. ``FIGURE line_cycles N`` is the mean number of
-``core_clk`` cycles per output line of the decoded picture, from the start of its line 32
-(the first line of slice row 4) to the start of its last line. The first four slice rows
-are left out because their timing includes the start of the picture. The run fails if
-those lines are never seen, and also if the figure is above 1,525, the line time of
-1080p60 at 103 MHz (*Sevillana-VDEC implementation plan*, section Throughput).
+The workload run decodes the throughput picture of the plan: 1920 x 128 in 9/7 at depth 3
+with 32 x 8 slices at 2:1, sent at the full ingress rate. ``FIGURE line_cycles N`` is the
+mean number of ``core_clk`` cycles per output line, from the start of line 32 (the first
+line of slice row 4) to the start of the last line, as seen at the video output. The
+first four slice rows are left out because their timing includes the start of the
+picture. The run fails if those lines are never seen, and also if the figure is above
+1,525, the line time of 1080p60 at 103 MHz (*Sevillana-VDEC implementation plan*, section
+Throughput).
+
+``FIGURE samples_per_cycle_stripeN X`` (N from 0 to 3) is the rate at which each partition
+delivers samples on its ``pix_`` port over the same lines of the same picture, taken at
+that port: from the word that starts stripe line 32 to the word that starts the last
+line. It is three times the number of words with ``pix_valid`` high, divided by the
+number of ``core_clk`` cycles in which ``pix_ready`` was high. Every word with
+``pix_valid`` high counts as taken, because the output FIFO lowers ``pix_ready`` early
+enough to take the words in flight (*Sevillana-VDEC interface*, section "Partition
+ports"). A 480-pixel stripe line is 320 words, so each partition delivers 91,200 samples in
+the 95 lines of the window. Note that the figure counts the 960 samples of a stripe line,
+not the 1,088 that an inner partition reconstructs for its window, and that cycles in
+which a partition waits for slices or for the LL edge values of its west neighbour count
+when ``pix_ready`` is high.
+
+The requirements ask for one reconstructed sample per core cycle in each partition, but
+the specification sets no bar on this figure, so the run prints it and does not fail on
+it. The sign-off bench may only use the ports of ``vdec``, so the figure comes from the
+monitor ``stripe_rate`` in ``tb/stripe_rate.sv``, which is bound into every
+``vdec_stripe`` in a simulator run of the workload and is not part of the sign-off runs::
+
+   python3 tools/run_bench.py workload --extra tb/stripe_rate.sv
+
+The monitor takes the stripe index from ``cfg_stripe`` and the picture height from
+``cfg_height`` at the first beat with ``slc_pic``. It ends the run with an error if a
+partition never shows both lines.
 
 Reset runs
 ----------
@@ -138,9 +181,10 @@ contents. Each case is a stream file (``NAME.stream.hex``, one word a line with
 ``s_axis_tlast`` in bit 32), the expected video (``NAME.video.hex``, one word a line with
 ``vid_frame`` in bit 41 and ``vid_line`` in bit 40) and ``NAME.meta`` with the word
 counts and the expected number of error pulses. The bench checks that the loaded files
-agree with the word counts of the meta file. A picture outside the supported envelope is
-expected as no video and one error pulse, so the expected output follows the model's
-envelope at generation time.
+agree with the word counts of the meta file. A picture outside the supported envelope,
+such as an asymmetric transform, is expected as no video and one error pulse. The
+expected output therefore follows the model's envelope at generation time, which holds
+both wavelets at depths 1 to 3.
 
 Running the bench
 -----------------
@@ -149,6 +193,10 @@ Sign-off runs the bench in Verilator once per plusargs entry of ``design.json``,
 ``+period_ns`` appended::
 
    signoff run signoff/vdec.toml --only design,bench
+
+The configuration names the routed partition netlist as the model of ``vdec_stripe``, and
+the check stops with an error while that file has not been built. A copy of the
+configuration without that line runs the bench on the RTL of both levels.
 
 The same runs in the simulator, with the kit's cell and SRAM models, are made by
 ``python3 tools/run_bench.py [RUN ...]``, which writes one log per run under
@@ -178,151 +226,188 @@ The specification leaves these points open. The bench tests the reading given he
 Results
 -------
 
-The sign-off bench check on the RTL passed every run. The table gives the simulated time
-and the Verilator wall time of each run in two checks with four runs at a time, the first
-with the eleven runs of the previous cases and the second with the twelve runs of this
-revision. Wall times vary by about a third with the load on the machine.
+The runs of this revision were made with seed 1 on the RTL frozen at 5a58c68, which
+decodes LeGall 5/3 at depth 1 only and drops every other pair with a ``vid_error`` pulse.
+They were made once in Verilator by the sign-off bench check and once in the simulator
+with ``tools/run_bench.py`` and the stripe monitor bound in. Both gave the results below.
+Every failure is a dropped picture that the cases now expect to be decoded, and no run
+reported a mismatching word.
 
-===============  ======  =========  =========  =========  =========  ==============================================
-Run              Result  Before     Before     Now        Now        Note
-                         simulated  Verilator  simulated  Verilator
-===============  ======  =========  =========  =========  =========  ==============================================
-workload         pass    2,229 us   7.2 s      2,229 us   7.0 s      one error pulse, ``FIGURE line_cycles 1400``
-paced            pass    568 us     1.6 s      568 us     2.6 s      one picture, every line unbroken
-wavelets         pass    390 us     1.2 s      390 us     1.4 s      five error pulses
-chroma           pass    627 us     1.9 s      627 us     1.7 s
-config_change    pass    1,112 us   4.1 s      1,112 us   3.6 s      one error pulse
-reset_core       pass    900 us     3.5 s      967 us     2.2 s      2 of 6 pictures complete
-reset_rx         pass    1,026 us   2.6 s      1,036 us   4.7 s      3 of 6 pictures complete, 3 error pulses
-reset_vid        pass    1,511 us   4.8 s      1,530 us   6.0 s      4 of 6 pictures complete
-vid_slow         pass    400 us     1.2 s      400 us     1.4 s
-corrupt          pass    400 us     1.7 s      400 us     1.8 s
-truncated        pass    643 us     2.5 s      643 us     1.8 s      one error pulse
-shapes           pass                          574 us     1.4 s      3 of 3 pictures complete, two error pulses
-===============  ======  =========  =========  =========  =========  ==============================================
+===============  ======  =========  ==================================================================
+Run              Result  End        Outcome
+===============  ======  =========  ==================================================================
+workload         fail    1,540 us   the 9/7 depth 3 picture dropped with one pulse, line 32 never seen
+paced            fail    680 us     the 9/7 depth 3 picture dropped
+wavelets         fail    1,100 us   the LeGall 5/3 depth 1 picture bit-exact (15,360 words), five
+                                    pictures dropped
+chroma           fail    770 us     both pictures dropped
+config_change    fail    770 us     the LeGall 5/3 depth 1 picture bit-exact, four pictures dropped
+reset_core       fail    580 us     every picture dropped, stopped waiting for the picture after the
+                                    first event
+reset_rx         fail    840 us     every picture dropped, all three events made
+reset_vid        fail    1,020 us   every picture dropped
+vid_slow         pass    442.6 us
+corrupt          pass    442.6 us
+truncated        fail    650 us     both pictures dropped, two pulses against one
+shapes           pass    573.6 us   3 of 3 pictures complete, two error pulses
+===============  ======  =========  ==================================================================
 
-The long-code picture added to the ``corrupt`` case since this table was made lengthens
-the ``corrupt`` and ``vid_slow`` runs to 442.6 us simulated; their rows give the earlier
-figures.
+The runs that fail stop after 300 us without progress, so their times say nothing of the
+decoded cases. With the cases of the previous revision every run passed on the same RTL,
+in 34.4 s of Verilator runs.
 
-The eleven runs took 32.2 s before, and four more checks made while the machine was more
-heavily loaded gave 33.5, 36.8, 37.1 and 38.7 s. The twelve runs of this revision took
-35.6 s in the check of the table, with a load average of about 10 on the machine, and 41.6
-s in an earlier check at a load average of about 11. The shapes run took 1.4 and 1.7 s of
-them. The reset runs and the shapes run also passed with seeds 2 and 3 on the cases of
-this revision, and the workload, paced, chroma, config_change and truncated runs with seed
-2 on the cases before it. Every reset event of these runs met the situation it was meant
-for (ingress full with ``vid_clk`` stopped, ingress empty, ingress partly full).
+The workload figures on a decoded picture were taken in the simulator from
+``workload_legall``, the same picture in LeGall 5/3 at depth 1 (``+test=workload
++case=workload_legall``): ``FIGURE line_cycles 1400``, and 0.947, 0.840, 0.686 and 0.686
+samples a cycle for stripes 0 to 3. Stripes 2 and 3 had ``pix_ready`` high throughout the
+window and deliver 960 samples in 1,400 cycles. Stripes 0 and 1 run ahead, and their FIFOs
+held them for 28% and 19% of the window. The stripe monitor was also seen to end the run
+with an error when the picture is dropped (the 9/7 workload above) and when the first
+picture is shorter than the window (``+case=corrupt``).
 
-A case's time follows its number of lines more than its width. A 16-line picture costs
-about 220 us whether it is 960 or 1920 pixels wide, because the partitions decode their
-stripes side by side and a line takes about 1,400 ``core_clk`` cycles. A picture 96
-pixels wide takes about 270 cycles a line. The decoded workload picture alone takes
-1.75 ms of the 10.5 ms that all runs simulate. Narrow pictures still help where the
-partitions must back up, and they simulate faster in Verilator because less of the design
-is active.
+The run time on the new cases is estimated, because the 9/7 pictures are not decoded yet.
+The cases were coded once more with every picture in LeGall 5/3 at depth 1 and the same
+sizes, as a copy made only for this measurement, and run in Verilator three at a time
+next to the previous cases:
 
-The simulator runs with the kit's cell and SRAM models were not repeated with the current
-cases.
+===============  =========  ==========  =========  ==========
+Run              Previous   Previous    Stand-in   Stand-in
+                 simulated  Verilator   simulated  Verilator
+===============  =========  ==========  =========  ==========
+workload         2,229 us   7.4 s       1,918 us   8.4 s
+paced            568 us     2.0 s       568 us     1.5 s
+wavelets         390 us     1.1 s       1,359 us   4.4 s
+chroma           627 us     2.0 s       845 us     2.7 s
+config_change    1,107 us   5.0 s       1,414 us   4.9 s
+reset_core       967 us     2.8 s       967 us     3.7 s
+reset_rx         1,036 us   2.9 s       1,036 us   3.4 s
+reset_vid        1,530 us   4.5 s       1,530 us   5.4 s
+vid_slow         443 us     1.1 s       443 us     1.2 s
+corrupt          443 us     1.4 s       443 us     1.6 s
+truncated        643 us     2.2 s       860 us     3.1 s
+shapes           574 us     1.5 s       574 us     1.5 s
+all              10,554 us  34.1 s      11,954 us  41.7 s
+===============  =========  ==========  =========  ==========
+
+A line of 9/7 at depth 3 may take up to 1,525 cycles against 1,400, which would add about
+3 s to the runs that decode it. The time budget in ``design.json`` was therefore raised
+from 40 to 45 s. It must be measured again on the RTL that decodes every pair.
+
+A case's time follows its number of lines more than its width, because the partitions
+decode their stripes side by side. A 16-line picture costs about 220 us at 1,400 cycles a
+line whether it is 960 or 1920 pixels wide, and a picture 96 pixels wide takes about 270
+cycles a line. Narrow pictures still help where the partitions must back up, and they
+simulate faster in Verilator because less of the design is active. The reset pictures are
+therefore 16 lines tall, below the vertical reach of 9/7 at depth 3, and the wavelet,
+depth and reach of every pair are covered by the other runs.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, once for the top level
 and once for the partition, where only ``u_stripe0`` is mutated. The bar is 26 of 30 and 14
-of 20. The table gives the caught mutants before this revision and after it.
+of 20. The last draw was made by the sign-off runs on R7 and T13, on the RTL frozen at
+5a58c68, which decoded LeGall 5/3 at depth 1 only. No mutant run has been made on the RTL
+with the five-SRAM store and the new back end, so every figure and reason in this section
+is of the frozen RTL.
 
-===========  =======  ==========  ==========  =======
-Level        Draw     Before      After       Bar
-===========  =======  ==========  ==========  =======
-vdec         all      22 of 30    22 of 30    26
-vdec         control  17 of 20    18 of 20    14
-vdec_stripe  all      25 of 30    25 of 30    26
-vdec_stripe  control  17 of 20    17 of 20    14
-===========  =======  ==========  ==========  =======
+===========  =======  ==========  =======
+Level        Draw     Caught      Bar
+===========  =======  ==========  =======
+vdec         all      22 of 30    26
+vdec         control  18 of 20    14
+vdec_stripe  all      25 of 30    26
+vdec_stripe  control  17 of 20    14
+===========  =======  ==========  =======
 
-The ``corrupt`` case now ends with a 96 x 32 picture in which the last value of each slice
-part is coded in 82 bits. The parser takes such a code in two steps, because it is longer
-than the 64-bit window, so the last code of a band follows a cycle without a code. When the
+The ``corrupt`` case ends with a 96 x 32 picture in which the last value of each slice part
+is coded in 82 bits. The parser takes such a code in two steps, because it is longer than
+the 64-bit window, so the last code of a band follows a cycle without a code. When the
 dequantizer busy of parser 1 in ``u_stripe0`` is inverted, the parser clock gate then
 closes with that code still inside the dequantizer, the band row is marked ready without
 it, and the last lines of the picture differ. The ``corrupt`` and ``vid_slow`` runs both
-catch this mutant, with seeds 1 to 4.
+caught this mutant, with seeds 1 to 4.
 
-The table below gives, for each of the other survivors, the reason no test catches it,
-where that reason is known. Each reason was checked on the RTL. Where the table gives a
-count, a copy of the bench with a monitor bound into the RTL counted the cycles in which
-the mutated signal would differ, over all twelve runs. The counts are for ``u_stripe0`` at
-the partition level and for the stripe of the mutant at the top level.
+The table below gives, for each of the other survivors, the reason no test caught it,
+where that reason is known, and what the new RTL changes. Each reason was checked on the
+frozen RTL. Where the table gives a count, a copy of the bench with a monitor bound into
+the RTL counted the cycles in which the mutated signal would differ, over all twelve runs.
+The counts are for ``u_stripe0`` at the partition level and for the stripe of the mutant
+at the top level. "Unchanged" marks a reason that rests on no unit that was changed,
+"gone" a signal that the new back end no longer has, and "open" a reason that has not been
+checked again on the changed store.
 
-=========================================  ===============================================
-Survivor                                   Reason
-=========================================  ===============================================
-``cfg_qmatrix`` bit 30 stuck at 1 (vdec)   entry 4 is the HL band of level 2, which the
-                                           only supported depth (1) never uses
-Test enable of a parser clock gate         high in functional mode, it holds the gate
+=========================================  =================================================  ==================================
+Survivor                                   Reason on the frozen RTL                           New RTL
+=========================================  =================================================  ==================================
+``cfg_qmatrix`` bit 30 stuck at 1 (vdec)   entry 4 is the HL band of level 2, which depth     should be caught by ``chroma`` and
+                                           1 never uses                                       ``config_change``, whose custom
+                                                                                              matrices clear bit 2 of entry 4 at
+                                                                                              depths 3 and 2, not run
+Test enable of a parser clock gate         high in functional mode, it holds the gate         unchanged
 inverted (vdec)                            open, which costs power only
-Busy of the dequantizer of parser 1 in     it holds the gate open, which costs power only
+Busy of the dequantizer of parser 1 in     it holds the gate open, which costs power only     unchanged
 ``u_stripe0`` stuck at 1 (vdec)
-Read enable during a write of a            the macro then shows the written word, but the
+Read enable during a write of a            the macro then shows the written word, but the     unchanged
 coefficient SRAM (vdec)                    store registers each read word at the edge
                                            after its read, before a later access can
                                            change it
-Functional clock of the core clock mux     the core domain meets ``rx_clk`` and ``vid_clk``
+Functional clock of the core clock mux     the core domain meets ``rx_clk`` and ``vid_clk``    unchanged
 inverted (vdec)                            only through synchronized FIFOs, so only its
                                            phase changes
-``group_valid`` of the band reader never   it is cleared in the first cycle after reset,
+``group_valid`` of the band reader never   it is cleared in the first cycle after reset,      open
 reset (vdec)                               while the synthesis is idle and takes no beat
-Clear of ``bursts_ahead`` in stripe 3      the store takes one band request at a time, so
+Clear of ``bursts_ahead`` in stripe 3      the store takes one band request at a time, so     gone
 (vdec)                                     the count never passes 1 and a start of 1 never
                                            reaches the limit of 3
-Bit 0 of the row end of stripe 3 stuck     the ring frees one word late until the next row
+Bit 0 of the row end of stripe 3 stuck     the ring frees one word late until the next row    open
 at 0 (vdec)                                is released, and only when the last stored row
                                            ends on an odd word, which no run of stripe 3
                                            reaches
-``dwt_depth_ho`` not marking a picture     the mark only decides whether the custom matrix
+``dwt_depth_ho`` not marking a picture     the mark only decides whether the custom matrix    unchanged
 asymmetric (vdec, control)                 of a picture that is dropped anyway is read
-Flush of ready band buffers at the end     every row of a level is requested once and in
-of a picture in stripe 3 (vdec, control)   order, so no buffer is ready or still decoding
-                                           when the last beat of a picture is taken (0
-                                           cycles, and ``coef_store.sv`` line 901 is not
-                                           covered)
-``odd_last`` written on the end beat       the end beat repeats the last pair, so the
+Flush of ready band buffers at the end     every row of a level is requested once and in      open, the store now empties its
+of a picture in stripe 3 (vdec, control)   order, so no buffer is ready or still decoding     ready buffers at
+                                           when the last beat of a picture is taken (0        ``synth_pic_done`` and reads two
+                                           cycles)                                            finest rows ahead
+``odd_last`` written on the end beat       the end beat repeats the last pair, so the         gone
 (vdec_stripe)                              register is written with the value it holds
-Return of ``buffer_state`` to empty after  for the same reason no request finds a ready
-a stale band request (vdec_stripe)         buffer of another row (0 cycles, line 992 is
-                                           not covered)
-Tag kinds of parser 1 when it jumps to     the kind changes only for a record word, but a
+Return of ``buffer_state`` to empty after  for the same reason no request finds a ready       open
+a stale band request (vdec_stripe)         buffer of another row (0 cycles)
+Tag kinds of parser 1 when it jumps to     the kind changes only for a record word, but a     open
 the next band (vdec_stripe)                jump happens only in ``SEGMENT``, after
                                            ``RECORD_WAIT`` has taken every record word, so
                                            no record tag is in flight (0 cycles)
-Write enable of one bit of tag slot 0 of   not explained. No run shows it, the long-code
+Write enable of one bit of tag slot 0 of   not explained. No run shows it, the long-code      open
 parser 1 (vdec_stripe, control)            picture included
-Bit 3 of ``done_rows`` (vdec_stripe)       a slice row is released after the decode of the
+Bit 3 of ``done_rows`` (vdec_stripe)       a slice row is released after the decode of the    open
                                            next band row ends instead of when it starts.
                                            This happens in the workload, paced and shapes
                                            runs (4, 1 and 8 releases), and their output,
                                            line time and end time stay the same
-Constant of the header states in the       every path to a band also passes another state
+Constant of the header states in the       every path to a band also passes another state     open
 logic of ``orient`` (vdec_stripe)          of the same branch, which clears ``orient``
-Abort clear of ``crop_count``              the setup of every picture loads the counter
+Abort clear of ``crop_count``              the setup of every picture loads the counter       gone
 (vdec_stripe, control)                     before it is used
-``payload_base`` loaded in every state     it follows the record address, which changes
+``payload_base`` loaded in every state     it follows the record address, which changes       open
 (vdec_stripe, control)                     only in the step before the header states that
                                            load it
-=========================================  ===============================================
+=========================================  =================================================  ==================================
 
-Both levels therefore stay below the bar of 26, at 22 and 25. The proof that replaces an
+Both levels stayed below the bar of 26, at 22 and 25. The proof that replaces an
 unobservable mutant did not finish at the top level for the two clock-gate mutants, the
 clock mux, the SRAM read enable and the ``bursts_ahead`` clear. The shortfall of both
-checks stands in ``signoff/pending``.
+checks stands in ``signoff/pending``. The next draw runs on different RTL, so its
+survivors must be found and explained again.
 
 Coverage
 --------
 
 The sign-off coverage check runs the twelve runs on the RTL with line and branch coverage.
 The bar is 90% of the lines and 90% of the branches, with the instances of a module counted
-as one. No exclusion is needed, and none is configured.
+as one. No exclusion is needed, and none is configured. The figures below are those of
+the frozen RTL (5a58c68) with the cases of that time, and coverage has not been measured
+on the RTL with the new store and back end.
 
 ===========  ===============  =====  ================  =====
 Level        Lines covered    Share  Branches covered  Share

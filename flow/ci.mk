@@ -22,7 +22,7 @@ CHECK_TARGETS = python3 flow/check_targets.py --level stripe --def $(CI_STRIPE_P
 CHECK_TARGETS_BAD = mkdir -p $(CI_DIR) \
   && { python3 flow/check_targets.py --level stripe --def tests/cases/targets_bad/placed_def.txt \
          --settings flow/vdec_stripe.tcl > $(CI_DIR)/targets_bad.txt; test $$? -eq 1; } \
-  && grep -q '^FAIL  stack/layout  u_coef1 is MX$(comma) not R0' $(CI_DIR)/targets_bad.txt \
+  && grep -q '^FAIL  sram/layout   u_coef1 is R270$(comma) not R90' $(CI_DIR)/targets_bad.txt \
   && grep -q '^FAIL  pins/sides .*pix_data\[0\] on south' $(CI_DIR)/targets_bad.txt
 
 # bench coverage at both levels

@@ -1,5 +1,6 @@
 module coef_parser #(
-  parameter int RING_WORDS = 2324
+  parameter int RING_WORDS = 4980,
+  parameter int RING_BITS = $clog2(RING_WORDS)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -8,17 +9,17 @@ module coef_parser #(
   output logic        job_ready,
   input  logic        job_index,
   input  logic        job_part,
-  input  logic [11:0] job_record,
+  input  logic [RING_BITS-1:0] job_record,
   input  logic [4:0]  job_slices,
   input  logic [1:0]  job_level,
   input  logic [20:0] job_qmatrix,
-  input  logic [11:0] job_buffer,
+  input  logic [10:0] job_buffer,
   input  logic [6:0]  job_row_words,
   output logic        job_done,
-  output logic [11:0] job_next,
+  output logic [RING_BITS-1:0] job_next,
   output logic        mem_valid,
   output logic        mem_write,
-  output logic [11:0] mem_addr,
+  output logic [RING_BITS-1:0] mem_addr,
   output logic [63:0] mem_wdata,
   input  logic        mem_ready,
   input  logic        mem_rvalid,
@@ -28,7 +29,7 @@ module coef_parser #(
   output logic        code_big,
   output logic        code_negative,
   output logic [6:0]  code_quant,
-  output logic [13:0] code_tag
+  output logic [12:0] code_tag
 );
 
   typedef enum logic [3:0] {
@@ -50,14 +51,14 @@ module coef_parser #(
   // job
   logic        index_mode;
   logic        part;
-  logic [11:0] record;
+  logic [RING_BITS-1:0] record;
   logic [4:0]  slices_left;
   logic [1:0]  level;
   logic [20:0] qmatrix;
-  logic [11:0] buffer;
+  logic [10:0] buffer;
   logic [6:0]  row_words;
   logic [11:0] slice_offset;
-  logic [11:0] payload_base;
+  logic [RING_BITS-1:0] payload_base;
 
   // record header and the part's band cursors
   logic [11:0] part_start;
@@ -65,6 +66,7 @@ module coef_parser #(
   logic [6:0]  qindex;
   logic [6:0]  payload_words;
   logic [1:0]  depth;
+  logic        outside;
   logic [11:0] cursor [10];
   logic [1:0]  returns_left;
   logic [1:0]  orient;
@@ -81,7 +83,7 @@ module coef_parser #(
   logic        run_active;
   logic [8:0]  codes_left;
   logic [4:0]  code_count;
-  logic [11:0] write_addr;
+  logic [10:0] write_addr;
   logic [6:0]  quant;
 
   // word queue: slots 0 and 1 form the decode window
@@ -114,17 +116,17 @@ module coef_parser #(
     band_codes = 9'd64 >> (2 * (band_scale - 2'd1));
   end
 
-  function automatic logic [11:0] ring_add(input logic [11:0] base, input logic [6:0] step);
-    logic [12:0] sum;
-    sum = {1'b0, base} + {6'd0, step};
-    if (sum >= 13'(RING_WORDS)) begin
-      sum = sum - 13'(RING_WORDS);
+  function automatic logic [RING_BITS-1:0] ring_add(input logic [RING_BITS-1:0] base, input logic [6:0] step);
+    logic [RING_BITS:0] sum;
+    sum = {1'b0, base} + (RING_BITS + 1)'(step);
+    if (sum >= (RING_BITS + 1)'(RING_WORDS)) begin
+      sum = sum - (RING_BITS + 1)'(RING_WORDS);
     end
-    return sum[11:0];
+    return sum[RING_BITS-1:0];
   endfunction
 
-  logic [11:0] cursor_low_addr;
-  logic [11:0] cursor_high_addr;
+  logic [RING_BITS-1:0] cursor_low_addr;
+  logic [RING_BITS-1:0] cursor_high_addr;
 
   assign cursor_low_addr = ring_add(record, {5'd0, part, 1'b1});
   assign cursor_high_addr = ring_add(record, {5'd0, part, 1'b0} + 7'd2);
@@ -383,7 +385,7 @@ module coef_parser #(
         end
         RECORD_WAIT: begin
           if (returns_left == 2'd0 || (record_return && returns_left == 2'd1)) begin
-            state <= SEGMENT;
+            state <= skip_now ? NEXT : SEGMENT;
           end
         end
         SEGMENT: begin
@@ -425,6 +427,15 @@ module coef_parser #(
 
   assign returns_total = index_mode ? 2'd1 : 2'd1 + 2'(need_low) + 2'(need_high);
 
+  // a slice beyond the window only serves levels 0 and 1 of chroma, so every other job passes over it
+  logic skip;
+  logic skip_now;
+  logic outside_now;
+
+  assign skip = index_mode ? !part : !(part && level <= 2'd1);
+  assign outside_now = (record_return && returns_left == returns_total) ? mem_rdata[48] : outside;
+  assign skip_now = outside_now && skip;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index_mode <= 1'b0;
@@ -443,6 +454,7 @@ module coef_parser #(
       qindex <= '0;
       payload_words <= '0;
       depth <= '0;
+      outside <= 1'b0;
       for (int index = 0; index < 10; index++) begin
         cursor[index] <= '0;
       end
@@ -476,6 +488,7 @@ module coef_parser #(
               qindex <= mem_rdata[38:32];
               payload_words <= mem_rdata[45:39];
               depth <= mem_rdata[47:46];
+              outside <= mem_rdata[48];
             end else if (need_low && returns_left == returns_total - 2'd1) begin
               for (int index = 0; index < 5; index++) begin
                 cursor[index] <= mem_rdata[12 * index +: 12];
@@ -501,7 +514,7 @@ module coef_parser #(
           end else begin
             codes_left <= {4'd0, row_codes};
             quant <= quant_next;
-            write_addr <= buffer + slice_offset + ((orient == 2'd0) ? 12'd0 : (orient == 2'd1) ? {5'd0, row_words} : {4'd0, row_words, 1'b0});
+            write_addr <= buffer + slice_offset[10:0] + ((orient == 2'd0) ? 11'd0 : (orient == 2'd1) ? {4'd0, row_words} : {3'd0, row_words, 1'b0});
           end
           code_count <= '0;
         end
@@ -521,7 +534,7 @@ module coef_parser #(
         NEXT: begin
           record <= ring_add(record, 7'd5 + payload_words);
           slices_left <= slices_left - 5'd1;
-          slice_offset <= slice_offset + {9'd0, slice_words};
+          slice_offset <= slice_offset + ((outside && skip) ? 12'd0 : {9'd0, slice_words});
           returns_left <= returns_total;
         end
         default: begin
@@ -693,7 +706,7 @@ module coef_parser #(
   logic [4:0]  stage_pairs;
   logic        stage_big;
   logic [6:0]  stage_quant;
-  logic [13:0] stage_tag;
+  logic [12:0] stage_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -730,7 +743,7 @@ module coef_parser #(
       stage_pairs <= pairs;
       stage_big <= long_code || pairs >= 5'd16;
       stage_quant <= quant;
-      stage_tag <= {write_addr + {9'd0, code_count[4:2]}, code_count[1:0]};
+      stage_tag <= {write_addr + {8'd0, code_count[4:2]}, code_count[1:0]};
     end
   end
 
