@@ -391,8 +391,11 @@ supersedes the listed-miss parts of R1, R-M1-1, R-M2-1 and R-M2-2.
        the current one still needs (N at 9/7 depth 3, N+1 at LeGall depth 1: N+1's level 0
        row 0 at ``u_coef4`` 412-547 over N's level 2 rows 266 to 269).
      - serious
-     - See the store's plan, section "Pictures".
-     - store unit bench, picture change; bench run ``config_change``
+     - Band rows are decoded only for the picture on the synthesis side, every ready
+       buffer is emptied at ``synth_pic_done``, and the next set moves across only when
+       no decode is running.
+     - store unit bench, picture change; bench runs ``config_change`` and ``wavelets``,
+       in which every pair is followed by another
    * - LM-4
      - The store sampled ``cfg_`` when the ``slc_pic`` beat left its queue, so with six
        one-beat slices of a 96 x 16 picture queued the load side could take the next
@@ -432,8 +435,11 @@ supersedes the listed-miss parts of R1, R-M1-1, R-M2-1 and R-M2-2.
        1,088-sample line and passed at 1.05 times the window, with the back end's request
        order not modelled.
      - serious
-     - See the store's plan, section "Throughput".
-     - store model; back-end model; bench figure ``samples_per_cycle_stripeN``
+     - The store model holds a line to the window's samples exactly and is driven by the
+       back end's job order and burst rates. Six SRAMs keep the inner 9/7 depth-3 stripe
+       at 990 cycles a line, where five give 1,215, so the store has six.
+     - store model (24 runs, 988 to 991 cycles a line at the full ingress rate); bench
+       figures ``samples_per_cycle_stripeN`` (2.137 to 2.144 on the workload)
    * - IN-2
      - The top-level workload (9/7 depth 3, 1920 x 128, full ingress rate) stopped with
        the store full after 21,164 of 76,817 words: the band requests spanned five slice
@@ -446,10 +452,12 @@ supersedes the listed-miss parts of R1, R-M1-1, R-M2-1 and R-M2-2.
      - Ten SRAMs in one west stack give a 2,003.4 x 4,006.8 um partition at about 15%
        utilization, far from 52%, and the top's outline did not follow the partition.
      - serious
-     - Two columns of turned SRAMs flush with the sides, pins to the centre, with an
-       unturned SRAM at each end; the top is derived from that partition (*Sevillana-VDEC
-       physical plan*).
-     - placement and trial route of the real netlist (runs F7, F8)
+     - Columns of four turned SRAMs flush with both sides, pins to the centre, an
+       unturned SRAM at each end of the centre and, with the store's sixth SRAM, one in
+       its middle; the rows above the columns beside the north SRAM are blocked. The top
+       is derived from that partition (*Sevillana-VDEC physical plan*).
+     - placement, tree and global route of the real netlist: 1,701.0 x 3,402.0 um at
+       52.2% with no gcell edge short of tracks (run F16)
    * - BU-3, LM-9
      - The documents disagreed on the macro count, and the change from the requirements'
        20 SRAMs was not recorded.
@@ -509,5 +517,6 @@ supersedes the listed-miss parts of R1, R-M1-1, R-M2-1 and R-M2-2.
    * - LM-10
      - The store model asked for rows in another order than the back end does.
      - minor
-     - See the store's plan.
+     - The store model is driven by default with the back end's job order and burst
+       rates.
      - store model
