@@ -84,7 +84,3 @@ what = "latch"
 names = ["*lockup*"]
 reason = "each scan segment ends in a lockup latch that opens on the falling edge of the clock"
 
-[[allow]]
-what = "unread_input"
-names = ["cfg_wavelet"]
-reason = "only LeGall 5/3 is decoded, so the wavelet is read only by the partition's assertion that the top dealt a supported picture"
