@@ -226,44 +226,35 @@ The specification leaves these points open. The bench tests the reading given he
 Results
 -------
 
-The runs of this revision were made with seed 1 on the RTL frozen at 5a58c68, which
-decodes LeGall 5/3 at depth 1 only and drops every other pair with a ``vid_error`` pulse.
-They were made once in Verilator by the sign-off bench check and once in the simulator
-with ``tools/run_bench.py`` and the stripe monitor bound in. Both gave the results below.
-Every failure is a dropped picture that the cases now expect to be decoded, and no run
-reported a mismatching word.
+The runs were made with seed 1 on the RTL of the whole envelope (three parsers, six
+coefficient and five history SRAMs a partition), by the sign-off bench check in Verilator
+(``signoff run --only design,bench``, 79 s of runs). Every run passes, and every picture
+that a run expects is compared word for word.
 
-===============  ======  =========  ==================================================================
-Run              Result  End        Outcome
-===============  ======  =========  ==================================================================
-workload         fail    1,540 us   the 9/7 depth 3 picture dropped with one pulse, line 32 never seen
-paced            fail    680 us     the 9/7 depth 3 picture dropped
-wavelets         fail    1,100 us   the LeGall 5/3 depth 1 picture bit-exact (15,360 words), five
-                                    pictures dropped
-chroma           fail    770 us     both pictures dropped
-config_change    fail    770 us     the LeGall 5/3 depth 1 picture bit-exact, four pictures dropped
-reset_core       fail    580 us     every picture dropped, stopped waiting for the picture after the
-                                    first event
-reset_rx         fail    840 us     every picture dropped, all three events made
-reset_vid        fail    1,020 us   every picture dropped
-vid_slow         pass    442.6 us
-corrupt          pass    442.6 us
-truncated        fail    650 us     both pictures dropped, two pulses against one
-shapes           pass    573.6 us   3 of 3 pictures complete, two error pulses
-===============  ======  =========  ==================================================================
+===============  ======  ===========  ==============================================================
+Run              Result  End          Outcome
+===============  ======  ===========  ==============================================================
+workload         pass    2,092.6 us   9/7 depth 3, 1920 x 128, ``FIGURE line_cycles 1336``
+paced            pass    775.6 us     9/7 depth 3 paced at 1080p60, every line one burst
+wavelets         pass    1,265.6 us   6 of 6 pictures, every pair but 9/7 depth 3 at 1920 wide
+chroma           pass    990.6 us     2 of 2 pictures, 9/7 depth 3 with chroma detail at the seams
+config_change    pass    1,104.6 us   5 of 5 pictures, a new pair, size and matrix each time
+reset_core       pass    1,120.9 us   2 of 6 pictures whole, the rest cut by the three events
+reset_rx         pass    1,109.4 us   3 of 6 pictures whole, 3 error pulses as expected
+reset_vid        pass    1,388.1 us   4 of 6 pictures whole
+vid_slow         pass    406.6 us     2 of 2 pictures at 74.176 MHz
+corrupt          pass    406.6 us     2 of 2 pictures, no error pulse
+truncated        pass    1,026.6 us   the cut picture whole with one pulse, the next bit-exact
+shapes           pass    436.6 us     3 of 3 pictures, two error pulses for the asymmetric ones
+===============  ======  ===========  ==============================================================
 
-The runs that fail stop after 300 us without progress, so their times say nothing of the
-decoded cases. With the cases of the previous revision every run passed on the same RTL,
-in 34.4 s of Verilator runs.
-
-The workload figures on a decoded picture were taken in the simulator from
-``workload_legall``, the same picture in LeGall 5/3 at depth 1 (``+test=workload
-+case=workload_legall``): ``FIGURE line_cycles 1400``, and 0.947, 0.840, 0.686 and 0.686
-samples a cycle for stripes 0 to 3. Stripes 2 and 3 had ``pix_ready`` high throughout the
-window and deliver 960 samples in 1,400 cycles. Stripes 0 and 1 run ahead, and their FIFOs
-held them for 28% and 19% of the window. The stripe monitor was also seen to end the run
-with an error when the picture is dropped (the 9/7 workload above) and when the first
-picture is shorter than the window (``+case=corrupt``).
+The workload run in the simulator with the stripe monitor bound in
+(``tools/run_bench.py workload --extra tb/stripe_rate.sv``) gives ``line_cycles`` 1,336 and
+2.137 to 2.144 samples a cycle for the four stripes, counted over the cycles in which
+``pix_ready`` was high. With two parsers the line takes 1,418 cycles. The stripe monitor
+was seen to end the run with an error when the picture is dropped (the 9/7 workload on
+the earlier RTL, which dropped it) and when the first picture is shorter than the window
+(``+case=corrupt``).
 
 The run time on the new cases is estimated, because the 9/7 pictures are not decoded yet.
 The cases were coded once more with every picture in LeGall 5/3 at depth 1 and the same
@@ -291,7 +282,8 @@ all              10,554 us  34.1 s      11,954 us  41.7 s
 
 A line of 9/7 at depth 3 may take up to 1,525 cycles against 1,400, which would add about
 3 s to the runs that decode it. The time budget in ``design.json`` was therefore raised
-from 40 to 45 s. It must be measured again on the RTL that decodes every pair.
+from 40 to 45 s. On the RTL that decodes every pair the twelve runs took 79 s of Verilator
+in all (the sign-off bench check of the Results below).
 
 A case's time follows its number of lines more than its width, because the partitions
 decode their stripes side by side. A 16-line picture costs about 220 us at 1,400 cycles a
