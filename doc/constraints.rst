@@ -113,23 +113,25 @@ Ports                            Mode    Input min / max       Output min / max
 ``pix_*``
 ``cfg_*``, ``slc_*``, ``dc_*``,  shift   0.0 / 20.0 ns (50%)   0.0 / 20.0 ns (50%)
 ``pix_*``
-``scan_in``, ``scan_en``         shift   21.0 / 26.0 ns (65%)
-``scan_out``                     shift                         0.0 / 14.0 ns (35%)
+``scan_in``, ``scan_en``         shift   21.0 / 30.0 ns (75%)
+``scan_out``                     shift                         0.0 / 10.0 ns (25%)
 ``scan_in``                      func    0.243 / 5.825 ns      cut by a false path
 ``scan_out``                     func                          0.0 / 3.883 ns, cut
 ===============================  ======  ====================  ====================
 
 Each scan segment ends in a lockup latch that opens on the falling edge, so the scan
 ports are half-period paths. In ``shift`` they count from the partition's clock pin, and
-the inputs change no earlier than 1.0 ns after the falling edge and arrive by 26.0 ns, so
-their delays are 21.0 and 26.0 ns after the rising edge. The latch changes ``scan_out`` at about 20 ns plus the
-partition's insertion of about 2.4 ns, and the output delay of 35% requires it by
-40 - 14 - 1.2 = 24.8 ns. The next partition's ``scan_in`` then arrives by 26 ns, which
-leaves about 15 ns inside it before its flops' edge at 40 ns plus their insertion.
+the inputs change no earlier than 1.0 ns after the falling edge and arrive by 30.0 ns, so
+their delays are 21.0 and 30.0 ns after the rising edge. The latch changes ``scan_out`` at
+about 20 ns plus the partition's insertion of 2.4 to 2.7 ns, and the output delay of 25%
+requires it by 40 - 10 - 1.2 = 28.8 ns, which leaves the wire across the partition to its
+east edge (1.17 ns short at 35% on the eleven-SRAM partition). The next partition's
+``scan_in`` then arrives by 30 ns, which leaves about 11 ns inside it before its flops'
+edge at 40 ns plus their insertion.
 
 The top delivers ``scan_en`` after its own tree, at up to 36 ns plus that tree, which is
-later than the 26 ns that the partition budget assumes. The partition budget is kept at
-65% so that its own tree is built to a reachable target, and the whole ``scan_en`` path
+later than the 30 ns that the partition budget assumes. The partition budget is kept at
+75% so that its own tree is built to a reachable target, and the whole ``scan_en`` path
 is judged by flat timing at the top.
 
 Exceptions

@@ -30,8 +30,8 @@ sdc = ["constraints/vdec_stripe_shift.sdc"]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_pct = [52.5, 65]
-output_pct = [0, 35]
+input_pct = [52.5, 75]
+output_pct = [0, 25]
 against = "pin"
 
 # func keeps shares of its own period under its false paths
