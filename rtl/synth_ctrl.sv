@@ -917,7 +917,13 @@ module synth_ctrl (
   always_ff @(posedge clk) begin
     if (state == TAIL && rotation_end && tail == 3'd0 && component == 2'd2 && level == depth
         && step >= 10'(lag)) begin
-      parked_blocks[6*park_select +: 6] <= quads[7:2];
+      // write each buffer's field with a constant select. Yosys writes a variable-base part-select
+      // as a select that starts below bit 0, which Verilator reads wrongly, so the field was lost.
+      if (park_select) begin
+        parked_blocks[11:6] <= quads[7:2];
+      end else begin
+        parked_blocks[5:0] <= quads[7:2];
+      end
     end
   end
 
