@@ -33,3 +33,5 @@ R7,ff0ffb2,vdec_stripe,routed,56199,937842,49.0,0.444,0.000,0.080,0,0,"Metal1 ke
 T12,b7b4168,vdec,routed,31629,536880,8.8,0.619,0.000,0.119,0,0,"RTL of 5a58c68; scan stitched through three domains and the partitions, shift trees balanced, reset and scan_en nets rebuilt, ECO hold in both modes; whole sign-off: 24 checks pass, ir 1.504% against 1.5%, equiv and rtl 8 rewired scan_in pins, placement legality crashed, levels and mutants open; runs/signoff_runs.rst"
 T13,19bfacd,vdec,routed,28712,498367,8.1,0.451,0.000,0.067,0,0,"T12 plus shift trees balanced again after routing, 10 um straps over the partitions, smaller hold margins; hold cells 4.59%, ir 0.33%, flat timing met, flat shift trees 0.28 ns apart; whole sign-off: 25 checks pass, equiv, rtl and placement open on tool rows, levels and mutants open; runs/signoff_runs.rst"
 T14,723fc56,vdec,routed,29698,507635,8.3,0.665,0.000,0.081,0,0,"T13's routed database through the ECO stage again, with the top's own registers and SRAMs brought up to the partitions' after routing (990 leaf delay buffers); flat core_clk skew 0.454 ns, hold cells 4.54%; whole sign-off: 27 checks pass, record renewed, mutants, placement (tool) and levels open; built in a scratch folder; runs/top_routing.rst"
+R8,16835c9,vdec_stripe,routed,80316,1376197,52.3,0.223,0.000,0.063,0,0,"RTL of the whole envelope (six coefficient and five history SRAMs, three parsers), eleven-SRAM floorplan 1,701.0 x 3,402.0 um; slack is the flow's after fill; whole sign-off: drc, lvs, ir 0.05%, current density met, size 61,267 cells against 54,000, scan_out shift budget missed by 1.167 ns before it was widened, mutants not started (Yosys part-select, fixed in c9f6da1); built in a scratch clone; runs/envelope_layouts.rst"
+T15,16835c9,vdec,routed,33574,448649,11.2,-2.051,-14.745,0.065,0,0,"top on R8, 8,149.92 x 4,074.84 um, leaf balancing added 3,678 buffers; sign-off (partial): core reset recovery -2.389 ns, setup -0.127 ns func and -0.329 ns shift, hold -0.044 ns fast, clock slew 204.5 ps at typical, flat core_clk insertion 5.140 ns and skew 1.683 ns; built in a scratch clone; runs/envelope_layouts.rst"

@@ -1,0 +1,87 @@
+First layouts of the whole envelope
+===================================
+
+R8 and T15 are the first partition and top built from the RTL that decodes every wavelet
+and depth (merge 16835c9: six coefficient and five history SRAMs and three parsers a
+partition, the eleven-SRAM floorplan). Both were built with ``make gds`` and ``make
+abstract top-gds`` in a scratch clone of that state, and judged there. The RTL changed once
+after them (c9f6da1, a part-select that Yosys writes out wrongly, proved equivalent), so
+``make`` on the present commit gives another netlist.
+
+Partition, R8
+-------------
+
+The flow took 17 minutes to GDS at eight threads. The outline is 1,701.0 x 3,402.0 um,
+45 strap pitches wide, with the SRAMs as the physical plan sets them (run F16 there).
+
+===================================  ==================================================
+Figure                               R8
+===================================  ==================================================
+cells without fill, SRAMs included   80,316
+standard-cell area without fill      1,376,197 um2, 52.3% of the free core (42 to 55%)
+flow's slack after fill              setup +0.223 ns, hold +0.063 ns
+hold buffers and delay cells         21,067 um2, 1.53%
+static drop                          0.05% (VDD)
+worst via stack, per um2 of cut      0.0575 of 0.1444 mA (39.8%), every layer met
+===================================  ==================================================
+
+The whole sign-off run passed drc, lvs, ir, power, antenna, placement, grid, macros,
+routing, equiv, crossings, clocks, electrical, coverage and the bench. It failed:
+
+* ``size``: 61,267 cells without buffers and ties against at most 54,000 (1.5 times the
+  planned 36,000).
+* ``slack``: ``scan_out`` in ``shift`` at the slow corner, -1.167 ns on 5 of 60
+  endpoints. The lockup latch opens on the falling edge and its output crosses the
+  3.4 mm partition to the east edge, which the 35% output budget did not allow. The
+  budget is now 25% out and 75% in (*Sevillana-VDEC constraints*, section "Partition
+  port budgets"); the check was not rerun.
+* ``structure``: an ``[[allow]]`` for an unread ``cfg_wavelet``, which the new back end
+  reads; the entry is gone.
+* ``exceptions``: the shift constraints were edited while the run was going, so the check
+  read a line number that had moved; not rerun.
+* ``mutants`` stopped with an error: the baseline runs fail on the RTL as Yosys writes it.
+  The cause was ``parked_blocks[6*park_select +: 6]`` in ``synth_ctrl``, which Yosys writes
+  with a negative base that Verilator simulates wrongly. With the fix of c9f6da1 the
+  partition's mutants are 27 of 30 caught and 16 of 20 in control logic, both over their
+  bars (run with ``--only design,bench,mutants``).
+
+The grid of 4.0 um TopMetal1 straps at 37.8 um, with ten-cut stacks, takes the worst via
+stack from 393% of its per-area limit on R7 to 39.8%.
+
+Top, T15
+--------
+
+The top is 8,149.92 x 4,074.84 um (2:1), with the four partitions in a row and 37.8 um
+channels. The flow took 35 minutes. The partitions' own tree now reaches its registers
+at about 3.3 ns from their pin, so the ECO stage's leaf balancing read a latest arrival
+of 4.312 ns and put 3,678 buffers in front of the top's sinks.
+
+Sign-off was run on the timing, layout and power groups only:
+
+============================================  ==========================================
+Item                                          T15
+============================================  ==========================================
+recovery, ``func``, slow                      -2.389 ns, core reset to the composer, 41 ends
+setup, ``func`` and ``shift``, slow           -0.127 ns and -0.329 ns (``s_axis_tlast``)
+hold, both modes, fast                        -0.044 ns, 8 ends
+slew, slow                                    2.646 ns against 2.507 ns, 4 composer pins
+clock slew at typical                         204.5 ps against 150 ps, 18 composer pins
+flat ``core_clk`` insertion, skew             5.140 ns against 5.1, 1.683 ns against 0.7
+============================================  ==========================================
+
+Three causes are read from the reports:
+
+* The core reset crosses about 4 mm from ``u_clock_reset`` in the south strip to the
+  composer in the north strip through some 40 buffers that slew repair strung, and hold
+  repair put delay cells on it. The reset and ``scan_en`` nets are rebuilt at the tree
+  stage, but the ECO stage's repair strings them again.
+* The leaf balancing measures the partitions' latest register from their timing views'
+  late clock tree path, which sits above where flat timing puts their registers (3.46 to
+  about 4.0 ns), so the top's sinks were pushed past them to 5.14 ns. On T14 the same
+  rule came out right because the partition's tree was 1 ns shorter.
+* The leaf delay buffer (``sg13g2_buf_2``) drives all the sinks of a net, which breaks the
+  clock slew limit on the largest leaves.
+
+The next top run needs the balancing target taken from the views' early and late tree
+paths together, a stronger leaf delay cell, and the reset net kept out of the ECO stage's
+repairs. None of this was tried in this run.

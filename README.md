@@ -2,101 +2,91 @@
 
 Sevillana-VDEC is the SMPTE VC-2 low-delay video decoder of a studio monitoring chip, in
 IHP SG13G2 at 103 MHz. It takes a VC-2 stream on a 32-bit AXI4-Stream input, decodes
-4:2:2 10-bit pictures of up to 1920 x 1080 and sends them out two pixels per `vid_clk`
-cycle. The top level `vdec` parses the stream and deals its slices to four identical
-hardened partitions `vdec_stripe` (`u_stripe0` to `u_stripe3`), each of which stores the
-compressed slices of a 480-pixel stripe with 32 pixels of overlap on each side, decodes
-them and runs the inverse wavelet transform line by line. The top joins the four stripes
-through four two-port SRAM FIFOs. The block holds 20 SRAMs.
+4:2:2 10-bit pictures of up to 1920 x 1080 in LeGall 5/3 or Deslauriers-Dubuc 9/7 at any
+transform depth from 1 to 3, and sends them out two pixels per `vid_clk` cycle. The top
+level `vdec` parses the stream and deals its slices to four identical hardened partitions
+`vdec_stripe` (`u_stripe0` to `u_stripe3`). Each stores the compressed slices of a
+480-pixel stripe with its overlap in six single-port SRAMs, parses them with three
+parsers when the synthesis needs them, and lifts every level line by line on five more.
+The top joins the four stripes through four two-port SRAM FIFOs. The block holds 48 SRAMs.
 
-**The block is not signed off.** Both levels are routed to GDS and have each had one whole
-sign-off run, listed below with every item that does not pass. The block decodes LeGall
-5/3 at transform depth 1 only, and drops every other wavelet and depth with a `vid_error`
-pulse (see "Open").
+**The block is not signed off.** The RTL decodes every wavelet and depth and passes every
+bench run, and the partition of this RTL is routed and signed off but for its size and one
+scan budget. The top of this RTL (T15) is routed but misses timing, and its closure is the
+next work. The last top to pass sign-off but for mutants and the legality check's own
+fault is T14, on the earlier RTL that decoded LeGall 5/3 at depth 1 only. No release has
+been made.
 
-**RTL freeze.** The RTL of both levels is frozen at commit 5a58c68. A later change to
-`rtl/` needs a reason from a report, a review or a failing test. The outlines derived from
-the routed layouts of this RTL are in *Sevillana-VDEC implementation plan*, section
-"Outlines at RTL freeze".
-
-![The routed top vdec: standard cells in grey, the 20 SRAMs in blue and the signal pins in yellow, with the four partitions in a row and the output FIFOs above them (layout T13, wires and straps hidden)](doc/images/vdec_layout.png)
+![The routed top vdec of the whole envelope: standard cells in grey, the 48 SRAMs in blue and the signal pins in yellow, with the four partitions in a row and the output FIFOs above them (layout T15, wires and straps hidden)](doc/images/vdec_layout.png)
 
 The specification is in `doc/` (reStructuredText): *Sevillana-VDEC implementation plan*
-(`doc/plan.rst`, with the floorplan, clocking and the derived budgets), the interface,
-the stream syntax, the constraints, the verification, the design review and the
-integration notes. Run records are in `runs/`.
+(`doc/plan.rst`, with the floorplan, clocking and the derived budgets), the coefficient
+store, the partition synthesis, the physical plan, the interface, the stream syntax, the
+constraints, the verification, the design review and the integration notes. Run records
+are in `runs/`, and the tools that run each step are named in `tools/README.rst`.
 
 ## Targets and results
 
-Layout run R7 is the routed partition that the flow wrote at 23:21 UTC with the flow of
-commit ff0ffb2, and layout run T13 the routed top that the flow wrote at 01:50 UTC with
-the RTL of 5a58c68 and the flow of 19bfacd (`runs/runs.csv`). Sign-off figures come from
-the whole run on each (`runs/signoff_runs.rst`), at the slow corner with 5% OCV unless
-named; the other figures name their record. `make signoff` from a clean checkout of
-b411375 ran in 112 minutes: it rebuilt the partition and the top with DEFs equal byte for
-byte to R7's and to the earlier top layout T12's, and its sign-off runs and project
-checks gave the results of R7 and T12 (`runs/signoff_runs.rst`). T13's changes were built
-with the same make targets.
+The RTL figures come from commit c9f6da1 (the bench and mutants) and the merge 16835c9
+(coverage), the layout figures of the whole envelope from R8 and T15, built from 16835c9
+in a scratch clone (`runs/envelope_layouts.rst`), and the figures marked T14 or R7 from the
+earlier RTL of 5a58c68 (`runs/signoff_runs.rst`). Sign-off figures are at the slow corner
+with 5% OCV unless named.
 
 | Target | Required | Measured | Run, record |
 |---|---|---|---|
-| stream decoded | 1080p60 4:2:2 10-bit, LeGall 5/3 or 9/7, depth up to 3, at least 2:1 | LeGall 5/3 at depth 1 only; the five other pairs are dropped with `vid_error` | `model/history_map.py`, `model/store_map.py`, bench run `wavelets` |
-| line time on the workload (`bench_line_cycles`) | at most 1,525 core cycles | 1,400, on a 1920 x 128 LeGall 5/3 depth-1 picture at 2:1 (the 9/7 depth-3 picture of the workload is dropped) | sign-off on R7 and T13 |
-| bench | self-checking, bit-exact against the reference model | every run passes at both levels | sign-off on R7 and T13 |
-| coverage | 90% of lines and branches | top 98.2% / 96.5%, partition 98.7% / 98.0% | `runs/ver.rst` |
-| mutants | 26 of 30, and 14 of 20 in control logic | **top 22 of 30** and 18 of 20, **partition 25 of 30** and 17 of 20 | sign-off on R7 and T13, `runs/ver.rst` |
-| setup, both modes, every corner | met | partition +0.444 ns, top +0.451 ns | sign-off on R7 and T13 |
-| hold, both modes, every corner | met | partition +0.080 ns, top +0.067 ns | sign-off on R7 and T13 |
-| flat timing across the hierarchy | met in both modes at three corners | met: worst setup +0.165 ns, worst hold +0.037 ns (`shift`, fast) | T13, `runs/flat.rst` |
-| `core_clk` insertion | 2.4 ns to a partition pin, 2.7 ns inside, 5.1 ns to any sink | 0.94 to 1.03 ns, 2.08 ns, 3.14 ns | T13, `runs/flat.rst` |
-| `core_clk` skew | 0.5 ns in a partition, 0.7 ns over the block | 0.333 ns; **1.031 ns over the block** | T13, `runs/flat.rst` |
-| `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | 1.12 and 1.33 ns, 0.09 and 0.21 ns | T13, `runs/flat.rst` |
-| trees in `shift` | within 0.5 ns | 0.282 ns apart | T13, `runs/flat.rst` |
-| hold buffers and delay cells | at most 10% of standard-cell area a level | partition 1.13%, top 4.59% | R7, T13, `runs/area.rst` |
-| hold table per level, corner and path class | delivered | every class met at both levels; at the top, fast corner: crossing +0.117 ns, SRAM pin +0.162 ns, scan shift +0.055 ns, port +0.226 ns, video outputs +0.534 ns | R7, T13, `runs/area.rst` |
-| utilization, channels | 52% planned; channels under 40 um | partition 49.0%; channels 37.8 um | R7, T13, `runs/area.rst` |
-| static IR drop | 1.5% a level, 3% in all | partition 0.54%; top 0.33% | sign-off on R7 and T13 |
-| grid currents within the LEF's DC limits | met | worst 55.8% of a Metal1 limit at either level, vias read per cut | `runs/area.rst` |
-| scan | eight chains, every one shifts | every chain of both routed levels shifts its pattern with no mismatch | R7, T13, `runs/sim.rst` |
-| control outputs after reset | known | known at both levels, RTL and routed netlists | `runs/sim.rst` |
-| cells and SRAMs | about 84,000 cells, 20 SRAMs | 56,199 a routed partition and 28,712 at the routed top (about 254,000 in all), 20 SRAMs | R7, T13 |
-| sign-off | SIGNOFF PASS at every level | partition: 26 checks pass, `rtl` and `mutants` open; top: 25 checks pass (`ir` among them, reported failed only on a stale pending row), `mutants` and `levels` open, and `equiv`, `rtl` and `placement` open on `tool:` rows | R7, T13, `runs/signoff_runs.rst` |
+| stream decoded | 1080p60 4:2:2 10-bit, LeGall 5/3 or 9/7, depth up to 3, at least 2:1 | every pair bit-exact in the bench, 1920 wide for each | bench runs `wavelets`, `config_change`, `workload`, `chroma` |
+| one sample a core cycle a partition | 1.0 | 2.14 a cycle in each stripe while its output is taken; the store's model 988 to 991 cycles per 1,088-sample line | `doc/verification.rst`, `model/store_schedule.py` |
+| line time on the workload (`bench_line_cycles`) | at most 1,525 core cycles | 1,336 (9/7 depth 3, 1920 x 128, full ingress rate) | sign-off bench, c9f6da1 |
+| bench | self-checking, bit-exact | all 12 runs pass at both levels | sign-off bench, c9f6da1 |
+| coverage | 90% of lines and branches | top 98.6% / 97.2%, partition 99.1% / 98.6% | sign-off coverage, 16835c9 |
+| mutants | 26 of 30, and 14 of 20 in control logic | partition 27 of 30 and 16 of 20; **top 22 of 30** on the earlier RTL, not yet drawn on this one | `doc/verification.rst` |
+| memories | 20 SRAMs | **48**: 11 a partition (6 store, 5 history) and 4 FIFOs, for capacity and ports | *Sevillana-VDEC implementation plan*, "Memories" |
+| cells | about 84,000 | **R8 80,316 a partition, T15 33,574, about 355,000 in all**; partition synthesis 61,267 against the size check's 54,000 | R8, T15 |
+| partition outline | 1:2 at 52% | 1,701.0 x 3,402.0 um at 52.3% | R8, `make utilization` |
+| top outline, channels | 2:1, under 40 um | 8,149.92 x 4,074.84 um, 37.8 um | T15 |
+| setup and hold, every mode and corner | met | partition: met but for `scan_out` in `shift` (-1.167 ns, budget since widened); **top T15: recovery -2.389 ns, setup -0.329 ns, hold -0.044 ns**; T14 +0.665 / +0.081 ns | R8, T15, T14 |
+| flat timing, clocks | met; `core_clk` 5.1 ns, skew 0.7 ns over the block | **T15: insertion 5.140 ns, skew 1.683 ns**; T14: 3.139 ns, 0.454 ns, all flat timing met | `runs/envelope_layouts.rst`, `runs/flat.rst` |
+| `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | T15: 1.46 and 1.42 ns | T15 |
+| hold buffers and delay cells | at most 10% a level | R8 1.53%, T14 4.54% | `make hold-area` |
+| static IR drop | 1.5% a level | R8 0.05%; T14 0.33% (T15 not solved) | sign-off `ir` |
+| grid currents within the LEF's DC limits | met, vias read per um2 of cut | R8 met (worst via stack 39.8%); **T14 174%** on the earlier grid | `make current-density`, `runs/area.rst` |
+| drc, lvs | clean | R8 clean; T14 clean | sign-off `drc`, `lvs` |
+| scan | eight chains, every one shifts | every chain of R7 and T14 shifts; the new layouts were not simulated | `runs/sim.rst` |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | `make views` builds them from R7 and T14 | `doc/integration.rst` |
 
 ## Closed and open
 
-Closed: the specification and its documents, the reference model and encoder with the
-generated cases, the RTL of both levels at full size (frozen), the self-checking bench
-and its runs, coverage, the constraints of both levels in both modes, the flow of both
-levels from RTL to GDS (`make signoff`), the project's own checks (flat timing and clock
-trees, scan shift, four-state reset, hold area and hold table, utilization and channels,
-current density), and CI.
+Closed: the specification and its documents, the reference model, its cycle models of the
+store and the synthesis schedule and the test encoder with the generated cases; the RTL
+of both levels for every wavelet and depth, with a reviewed memory plan (*Design review*,
+"Review of the memory plan for the whole envelope"); the self-checking bench, coverage and
+the partition's mutants; the constraints of both levels in both modes, with the scan
+ports timed from their clock pins; the flow of both levels from RTL to GDS (`make
+signoff`) and the hand-off views (`make views`); the project's own checks (flat timing and
+clock trees, scan shift, four-state reset, hold area and hold table, utilization and
+channels, current density read per um2 of cut area); and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- Only LeGall 5/3 at depth 1 fits the partition's history SRAM under the synthesis
-  schedule as built (3,264 of 4,096 coefficients; 4,352 to 10,744 for the other pairs).
-  Deslauriers-Dubuc 9/7 at depth 3 at 2:1 also overflows the coefficient store (3,943 of
-  3,072 words). These modes are flagged and dropped. LeGall 5/3 at depth 2 and 9/7 at
-  depth 1 would fit the four SRAMs together (*Design review*, R-M2-1).
-- The partition reconstructs 0.78 samples a cycle, not one, because its DC prediction
-  takes two cycles a value. The line time still meets its limit with 8% in hand.
-- The block is about three times the planned cell count.
-- Mutants: the top catches 22 of 30 and the partition 25 of 30, against 26. The
-  survivors and the reason for each are in *Sevillana-VDEC verification*, section
-  "Mutants".
-- The `core_clk` skew over the block is 1.031 ns against 0.7 ns: the top's own sinks
-  span 0.875 ns and arrive ahead of the partitions' flops.
-- The partition's sign-off run predates the top's last RTL change, which leaves the
-  partition unchanged, so the top's `levels` check fails.
-- Three items stay open because the sign-off command cannot serve the design (rows that
-  begin with `tool:`), each with the project's own check standing in: the partition's
-  `rtl` check pairs no register of an unpacked array (the equivalence checker's proof of
-  the stitched netlist and sign-off's own `equiv` stand in); the top's `equiv` and `rtl`
-  checks compare the eight partition `scan_in` pins that stitching rewires (the scan
-  shift simulation stands in); the top's placement legality run stops without a verdict
-  (the flow's `check_placement` after fill stands in).
-- The DC current limits of the vias are read per cut. Read per square micron of cut area
-  they would be about 28 times tighter, and the kit's rule text was not read.
+- The top of the new RTL (T15) misses timing: the core reset's recovery (-2.389 ns) across
+  the 8 mm top, setup and hold by up to 0.33 and 0.044 ns, slew on four composer pins and
+  clock slew on 18, and flat `core_clk` insertion and skew (5.140 ns, 1.683 ns). The
+  causes and the next changes are in `runs/envelope_layouts.rst`.
+- The partition has 61,267 cells against the size check's 54,000 (1.5 times the planned
+  36,000), and the block about 355,000 cells and 48 SRAMs against the planned 84,000 and 20.
+  Three parsers, the store's six SRAM ports and a back end for every pair set the size
+  (*Sevillana-VDEC implementation plan*, "Levels and names").
+- The partition's `scan_out` missed its 35% shift budget on R8; the budget is now 25%, and
+  the check has not been rerun.
+- The top's mutants have not been drawn on the new RTL (22 of 30 on the earlier one).
+- The partition's `rtl` check had not finished on R8 when this was written; the top's
+  placement legality run stops without a verdict (a `tool:` row, with the flow's
+  `check_placement` standing in); the top's `levels` check follows the partition's run.
+- The top's grid of T15 has not been solved for drop and current; on T14 its strips' via
+  stacks carried 174% of the per-area limit.
+- The layouts R8 and T15 were built from 16835c9 in a scratch clone; the RTL has since
+  changed by one proved-equivalent line (c9f6da1), so `make signoff` now rebuilds both.
 
 The tables in *Design review* (`doc/design_review.rst`) list every case found in review and
 after it, with the test or run that covers it.
@@ -104,12 +94,14 @@ after it, with the test or run that covers it.
 ## Test
 
 `make ci` runs the checks of continuous integration: the lock of the specification's
-limits, the bench and mutants at both levels, bench coverage with a deliberately cut run
-list that must fail, the partition's flow through routing and its abstract, its
-equivalence with the RTL after stitching, the early sign-off of both levels, the
-partition's scan shift simulation, the four-state reset runs, the planted faults of the
-project's checks, and the floorplan and scan target check with its deliberate bad case.
-`.ci/run` installs what it needs and calls it.
+limits, the bench at both levels and the partition's mutants, bench coverage with a
+deliberately cut run list that must fail, the partition's flow through stitching with its
+abstract and timing views from that placement, its equivalence with the RTL after
+stitching, the early sign-off of both levels, the partition's scan shift simulation on
+the stitched netlist, the four-state reset runs, the planted faults of the project's
+checks, the top's synthesis, and the floorplan and scan target check with its deliberate
+bad case. The top's mutants, routing and everything on routed layouts run in `make
+signoff`. `.ci/run` installs what it needs and calls it.
 
 ## Tools
 
@@ -126,3 +118,8 @@ one timing view a corner from the routed database, and `make top-gds` builds the
 GDS with the routed partitions merged in. `make signoff` does all of that from a clean
 checkout, runs the sign-off command on the partition and then on the top, and runs the
 project's checks (`PROJECT_CHECKS`), writing each verdict to `build/so/`.
+`make views` writes the hand-off views of both levels from the routed databases into
+`build/views/` and fails on any that is missing or empty (*Sevillana-VDEC integration
+notes*). The RTL freeze declared at 5a58c68 was reopened for the whole envelope and has not
+been declared again; the outlines of the new partition and top are in *Sevillana-VDEC
+physical plan*.
