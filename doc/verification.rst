@@ -298,10 +298,41 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 in control logic, once for the top level
 and once for the partition, where only ``u_stripe0`` is mutated. The bar is 26 of 30 and 14
-of 20. The last draw was made by the sign-off runs on R7 and T13, on the RTL frozen at
-5a58c68, which decoded LeGall 5/3 at depth 1 only. No mutant run has been made on the RTL
-with the five-SRAM store and the new back end, so every figure and reason in this section
-is of the frozen RTL.
+of 20.
+
+On the RTL of the whole envelope (commit c9f6da1) the partition's draw catches 27 of 30
+and 16 of 20 (``signoff run signoff/vdec_stripe.toml --only design,bench,mutants``, 951 s),
+with one further mutant proved to change no output and one set aside by sign-off's rule
+and drawn again. The top's mutants have not been drawn on this RTL. No survivor below has
+yet been given a better test or a reading that shows it cannot reach an output, and each
+stays open:
+
+==========  ========  ===================  =========================================================
+Mutant      Draw      Where                What it changes
+==========  ========  ===================  =========================================================
+15          all       ``clock_gate.sv:8``  the parser clock gate's test enable stuck at 1, which
+                                           keeps the gate open
+20          all       ``coef_parser.sv``   bit 1 of the value after ``if (jump)`` stuck at 0, in
+                      line 635             parser 1's ``tag_kind``
+24          all       ``synth_ctrl.sv``    ``level_busy`` reads ``out_level`` of the neighbouring
+                      line 354             slot
+91          control   ``synth_ctrl.sv``    the abort condition inverted in the logic of
+                      line 749             ``parked_first``
+95          control   ``coef_parser.sv``   parser 1's ``run_active`` inverted
+                      line 354
+101         control   ``coef_store.sv``    ``fill_select`` inverted at ``issue_end``
+                      line 973
+105         control   ``dc_predict.sv``    ``chroma_above_late`` loaded with 1 instead of 0
+                      line 231
+==========  ========  ===================  =========================================================
+
+The first draw on this RTL could not start: its baseline runs failed on the RTL as Yosys
+writes it, because ``parked_blocks[6*park_select +: 6]`` in ``synth_ctrl`` came out with
+a negative base that Verilator simulates wrongly. The write now uses a constant select
+(c9f6da1), proved equal to the old module by Yosys's equivalence passes.
+
+The rest of this section is of the RTL frozen at 5a58c68, which decoded LeGall 5/3 at depth
+1 only; its draws were made by the sign-off runs on R7 and T13.
 
 ===========  =======  ==========  =======
 Level        Draw     Caught      Bar
