@@ -9,13 +9,15 @@ single-port SRAMs. The ports and their behaviour are specified in *Sevillana-VDE
 interface* and the design in *Sevillana-VDEC implementation plan*.
 
 Every figure below names the layout it comes from. T13 is the routed top and R7 the routed
-partition, the two layouts that the README's sign-off figures come from. The block is not
-signed off, and the open items are listed in the README.
+partition of the earlier RTL, which decoded LeGall 5/3 at depth 1 only (T14 differs from
+T13 only in the top's clock leaves, ``runs/top_routing.rst``). The block is not signed off,
+and the open items are listed in the README.
 
-The implementation plan grows the partition's memory until every wavelet and depth fits
-(section "Memories"). The partition's outline, its SRAM count and every figure here that
-depends on them will then change. ``make views`` and the project's checks rebuild the views
-and tables from the new layouts.
+The RTL now decodes every wavelet and depth with eleven SRAMs a partition. Its first
+layouts, R8 (1,701.0 x 3,402.0 um) and T15 (8,149.92 x 4,074.84 um), are routed but T15
+misses timing (``runs/envelope_layouts.rst``), so they are not a hand-off yet. Every
+outline, SRAM count and figure here that depends on them will change, and ``make views``
+and the project's checks rebuild the views and tables from the final layouts.
 
 Outline and pins
 ----------------
