@@ -25,8 +25,13 @@ static drop                          0.05% (VDD)
 worst via stack, per um2 of cut      0.0575 of 0.1444 mA (39.8%), every layer met
 ===================================  ==================================================
 
-The whole sign-off run passed drc, lvs, ir, power, antenna, placement, grid, macros,
-routing, equiv, crossings, clocks, electrical, coverage and the bench. It failed:
+The whole sign-off run (``runs/excerpts/R8_vdec_stripe_signoff.txt``, 64 minutes at
+``-j 6``) passed 21 checks, among them drc, lvs, ir, power (89.6 mW), gatesim, antenna,
+placement, grid, macros, routing, equiv, crossings, clocks, electrical, coverage and the
+bench, with hold +0.068 ns. ``rtl`` stayed open: 16 registers differ and 43 are undecided,
+1,838 find no partner because the RTL reader names unpacked arrays flat and the netlist
+two-dimensionally, and 128 inputs of ``u_coef5`` are unmatched behind the shared
+write-data register. It failed:
 
 * ``size``: 61,267 cells without buffers and ties against at most 54,000 (1.5 times the
   planned 36,000).
@@ -56,7 +61,8 @@ channels. The flow took 35 minutes. The partitions' own tree now reaches its reg
 at about 3.3 ns from their pin, so the ECO stage's leaf balancing read a latest arrival
 of 4.312 ns and put 3,678 buffers in front of the top's sinks.
 
-Sign-off was run on the timing, layout and power groups only:
+Sign-off was run on the timing, layout and power groups only
+(``runs/excerpts/T15_vdec_partial_signoff.txt``):
 
 ============================================  ==========================================
 Item                                          T15

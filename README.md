@@ -80,9 +80,12 @@ Open, each with its figure in `signoff/pending`:
 - The partition's `scan_out` missed its 35% shift budget on R8; the budget is now 25%, and
   the check has not been rerun.
 - The top's mutants have not been drawn on the new RTL (22 of 30 on the earlier one).
-- The partition's `rtl` check had not finished on R8 when this was written; the top's
-  placement legality run stops without a verdict (a `tool:` row, with the flow's
-  `check_placement` standing in); the top's `levels` check follows the partition's run.
+- The partition's `rtl` check on R8 leaves 16 registers differing and 43 undecided, and
+  pairs no register of 1,838, because the RTL reader names unpacked arrays flat and the
+  netlist two-dimensionally (the equivalence checker's proof and sign-off's `equiv`
+  stand in). The top's placement legality run stops without a verdict (a `tool:` row,
+  with the flow's `check_placement` standing in), and the top's `levels` check follows
+  the partition's run.
 - The top's grid of T15 has not been solved for drop and current; on T14 its strips' via
   stacks carried 174% of the per-area limit.
 - The layouts R8 and T15 were built from 16835c9 in a scratch clone; the RTL has since
