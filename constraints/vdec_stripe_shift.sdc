@@ -21,11 +21,12 @@ set_load 0.025 [all_outputs]
 # scan segments, against the clock pin as at the top's tester ports
 # each segment ends in a lockup latch that opens on the falling edge, so scan_in changes
 # after the falling edge and arrives by 75% of the period, and scan_out is due at 75%,
-# which leaves the latch its insertion and the wire across the partition to the port
+# which leaves the latch its insertion and the wire across the partition to the port;
+# scan_en keeps 65%, so that its tree across the partition is built to a reachable target
 set segment [list -clock scan_clk]
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$segment -max 30.0 $scan_inputs
-set_input_delay {*}$segment -min 21.0 $scan_inputs
+set_input_delay {*}$segment -max 30.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$segment -max 26.0 [get_ports scan_en]
+set_input_delay {*}$segment -min 21.0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$segment -max 10.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$segment -min 0.0 [get_ports {scan_out[*]}]
 

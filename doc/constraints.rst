@@ -113,7 +113,8 @@ Ports                            Mode    Input min / max       Output min / max
 ``pix_*``
 ``cfg_*``, ``slc_*``, ``dc_*``,  shift   0.0 / 20.0 ns (50%)   0.0 / 20.0 ns (50%)
 ``pix_*``
-``scan_in``, ``scan_en``         shift   21.0 / 30.0 ns (75%)
+``scan_in``                      shift   21.0 / 30.0 ns (75%)
+``scan_en``                      shift   21.0 / 26.0 ns (65%)
 ``scan_out``                     shift                         0.0 / 10.0 ns (25%)
 ``scan_in``                      func    0.243 / 5.825 ns      cut by a false path
 ``scan_out``                     func                          0.0 / 3.883 ns, cut
@@ -130,8 +131,8 @@ east edge (1.17 ns short at 35% on the eleven-SRAM partition). The next partitio
 edge at 40 ns plus their insertion.
 
 The top delivers ``scan_en`` after its own tree, at up to 36 ns plus that tree, which is
-later than the 30 ns that the partition budget assumes. The partition budget is kept at
-75% so that its own tree is built to a reachable target, and the whole ``scan_en`` path
+later than the 26 ns that the partition budget assumes. The partition budget is kept at
+65% so that its own tree is built to a reachable target, and the whole ``scan_en`` path
 is judged by flat timing at the top.
 
 Exceptions

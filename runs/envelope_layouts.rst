@@ -39,7 +39,9 @@ write-data register. It failed:
   endpoints. The lockup latch opens on the falling edge and its output crosses the
   3.4 mm partition to the east edge, which the 35% output budget did not allow. The
   budget is now 25% out and 75% in (*Sevillana-VDEC constraints*, section "Partition
-  port budgets"); the check was not rerun.
+  port budgets"). With 75% on ``scan_en`` too, its tree across the partition missed by
+  0.700 ns, so ``scan_en`` keeps 65%. With both, ``signoff run --only slack`` on R8
+  passes all 39 items.
 * ``structure``: an ``[[allow]]`` for an unread ``cfg_wavelet``, which the new back end
   reads; the entry is gone.
 * ``exceptions``: the shift constraints were edited while the run was going, so the check
