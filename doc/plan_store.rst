@@ -222,8 +222,9 @@ Pictures
 ~~~~~~~~
 
 The load-side set (``cfg_width``, ``cfg_height``, ``cfg_wavelet``, ``cfg_depth``,
-``cfg_qmatrix``) is taken in the cycle after the beat with ``slc_pic`` leaves the input
-queue. It moves to the synthesis side as soon as that side is free, and
+``cfg_qmatrix``) is taken from ``cfg_`` when the beat with ``slc_pic`` arrives at the input
+queue and held from then, and ``slc_ready`` stays low until that beat leaves the queue, so
+that a later picture's ``cfg_`` cannot replace it. It moves to the synthesis side as soon as that side is free, and
 ``synth_pic_valid`` then rises. ``synth_pic_done`` frees the synthesis side and releases
 every row left of the finished picture. The picture tag of each row keeps the rows of
 the two pictures apart, and the index pass reads each slice's depth from its header. A
