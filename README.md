@@ -11,11 +11,11 @@ parsers when the synthesis needs them, and lifts every level line by line on fiv
 The top joins the four stripes through four two-port SRAM FIFOs. The block holds 48 SRAMs.
 
 **The block is not signed off.** The RTL decodes every wavelet and depth and passes every
-bench run, and the partition of this RTL is routed and signed off but for its size and one
-scan budget. The top of this RTL (T15) is routed but misses timing, and its closure is the
-next work. The last top to pass sign-off but for mutants and the legality check's own
-fault is T14, on the earlier RTL that decoded LeGall 5/3 at depth 1 only. No release has
-been made.
+bench run. The partition of this RTL (R8) is routed, and with the fixes that its sign-off
+run found its only failing check is size, with `rtl` open. The top of this RTL (T15) is
+routed but misses timing, and its closure is the next work. The last top whose sign-off
+failed nothing but mutants, levels and the legality check's own fault is T14, on the
+earlier RTL that decoded LeGall 5/3 at depth 1 only. No release has been made.
 
 ![The routed top vdec of the whole envelope: standard cells in grey, the 48 SRAMs in blue and the signal pins in yellow, with the four partitions in a row and the output FIFOs above them (layout T15, wires and straps hidden)](doc/images/vdec_layout.png)
 
