@@ -104,7 +104,8 @@ Every ``cfg_``, ``slc_``, ``dc_`` and ``pix_`` port is registered on both sides 
 so each side gets half the period. The ``dc_`` ports join neighbouring partitions directly,
 so there the two halves are the two partitions' own. These budgets count from the mean register arrival.
 The scan ports count in ``shift`` from the partition's clock pin, as the tester's ports do at the top.
-All stand in ``signoff/vdec_stripe.toml`` as percentages of the period.
+All stand in ``signoff/vdec_stripe.toml`` as percentages of the period, the scan inputs
+with ``scan_en``'s 65%, which the 75% of ``scan_in`` exceeds.
 
 ===============================  ======  ====================  ====================
 Ports                            Mode    Input min / max       Output min / max

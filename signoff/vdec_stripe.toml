@@ -30,7 +30,7 @@ sdc = ["constraints/vdec_stripe_shift.sdc"]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["shift"]
-input_pct = [52.5, 75]
+input_pct = [52.5, 65]
 output_pct = [0, 25]
 against = "pin"
 
