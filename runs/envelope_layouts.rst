@@ -40,12 +40,14 @@ write-data register. It failed:
   3.4 mm partition to the east edge, which the 35% output budget did not allow. The
   budget is now 25% out and 75% in (*Sevillana-VDEC constraints*, section "Partition
   port budgets"). With 75% on ``scan_en`` too, its tree across the partition missed by
-  0.700 ns, so ``scan_en`` keeps 65%. With both, ``signoff run --only slack`` on R8
-  passes all 39 items.
+  0.700 ns, so ``scan_en`` keeps 65%. With both, ``signoff run --only
+  sdc,constrained,exceptions,slack`` on R8 passes all 39 slack items (setup +0.030 ns,
+  hold +0.068 ns) and the exceptions, once the configuration holds the scan inputs to
+  ``scan_en``'s 65%.
 * ``structure``: an ``[[allow]]`` for an unread ``cfg_wavelet``, which the new back end
   reads; the entry is gone.
 * ``exceptions``: the shift constraints were edited while the run was going, so the check
-  read a line number that had moved; not rerun.
+  read a line number that had moved; it passes when run again.
 * ``mutants`` stopped with an error: the baseline runs fail on the RTL as Yosys writes it.
   The cause was ``parked_blocks[6*park_select +: 6]`` in ``synth_ctrl``, which Yosys writes
   with a negative base that Verilator simulates wrongly. With the fix of c9f6da1 the

@@ -45,7 +45,7 @@ with 5% OCV unless named.
 | cells | about 84,000 | **R8 80,316 a partition, T15 33,574, about 355,000 in all**; partition synthesis 61,267 against the size check's 54,000 | R8, T15 |
 | partition outline | 1:2 at 52% | 1,701.0 x 3,402.0 um at 52.3% | R8, `make utilization` |
 | top outline, channels | 2:1, under 40 um | 8,149.92 x 4,074.84 um, 37.8 um | T15 |
-| setup and hold, every mode and corner | met | partition: met, hold +0.068 ns (all 39 items, after the scan budgets were set for the taller partition); **top T15: recovery -2.389 ns, setup -0.329 ns, hold -0.044 ns**; T14 +0.665 / +0.081 ns | R8, T15, T14 |
+| setup and hold, every mode and corner | met | partition: met, setup +0.030 ns, hold +0.068 ns (all 39 items, after the scan budgets were set for the taller partition); **top T15: recovery -2.389 ns, setup -0.329 ns, hold -0.044 ns**; T14 +0.665 / +0.081 ns | R8, T15, T14 |
 | flat timing, clocks | met; `core_clk` 5.1 ns, skew 0.7 ns over the block | **T15: insertion 5.140 ns, skew 1.683 ns**; T14: 3.139 ns, 0.454 ns, all flat timing met | `runs/envelope_layouts.rst`, `runs/flat.rst` |
 | `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | T15: 1.46 and 1.42 ns | T15 |
 | hold buffers and delay cells | at most 10% a level | R8 1.53%, T14 4.54% | `make hold-area` |
