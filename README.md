@@ -102,7 +102,8 @@ stitching, the early sign-off of both levels, the partition's scan shift simulat
 the stitched netlist, the four-state reset runs, the planted faults of the project's
 checks, the top's synthesis, and the floorplan and scan target check with its deliberate
 bad case. The top's mutants, routing and everything on routed layouts run in `make
-signoff`. `.ci/run` installs what it needs and calls it.
+signoff`. `.ci/run` installs what it needs and calls it; from a clean clone of b680e7e
+with an empty HOME it passed all 16 steps in 15 minutes.
 
 ## Tools
 
