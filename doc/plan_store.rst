@@ -68,9 +68,12 @@ Port schedule
 -------------
 
 Every SRAM takes at most one access a cycle. ``coef_store`` decides per SRAM in a fixed
-order of ports, registers the winner's enable, write, address and data into the macro's
-inputs, and takes each read word straight into a flop at the macro's output, so a read
-returns four cycles after it is granted (grant, macro input register, macro, output flop).
+order of ports and registers the winner's enable, write, address and data into the macro's
+inputs. When no port is granted an SRAM, these registers load zero, which the disabled macro
+ignores. A parser's read word passes from the macro outputs over the
+parsers' shared bus into one 64-bit register, and returns four cycles after it is granted
+(grant, macro input register, macro, bus register). A band reader word goes from the
+macro outputs straight into its group register, a cycle sooner.
 
 ========  ==================================================  ============================
 Priority  Port                                                SRAMs it reaches

@@ -157,19 +157,80 @@ module coef_store #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // each set loads through a clock gate of its own
+  logic held_clk;
+  logic load_clk;
+  logic synth_clk;
+  logic synth_move;
+
+  assign synth_move = !synth_valid && !flushing && load_valid && !pic_start;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (slc_valid && slc_first && slc_pic),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (pic_start),
+    .test_enable (test_enable),
+    .gated_clk   (load_clk)
+  );
+
+  clock_gate u_synth_gate (
+    .clk         (clk),
+    .enable      (synth_move),
+    .test_enable (test_enable),
+    .gated_clk   (synth_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_width <= '0;
       held_height <= '0;
       held_wavelet <= 1'b0;
       held_depth <= '0;
       held_qmatrix <= '0;
-    end else if (slc_valid && slc_first && slc_pic) begin
+    end else begin
       held_width <= cfg_width;
       held_height <= cfg_height;
       held_wavelet <= cfg_wavelet;
       held_depth <= cfg_depth;
       held_qmatrix <= cfg_qmatrix;
+    end
+  end
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_width <= '0;
+      load_height <= '0;
+      load_wavelet <= 1'b0;
+      load_depth <= '0;
+      load_qmatrix <= '0;
+    end else begin
+      load_width <= held_width;
+      load_height <= held_height;
+      load_wavelet <= held_wavelet;
+      load_depth <= held_depth;
+      load_qmatrix <= held_qmatrix;
+    end
+  end
+
+  always_ff @(posedge synth_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synth_width <= '0;
+      synth_height <= '0;
+      synth_wavelet <= 1'b0;
+      synth_depth <= '0;
+      synth_qmatrix <= '0;
+    end else begin
+      synth_width <= load_width;
+      synth_height <= load_height;
+      synth_wavelet <= load_wavelet;
+      synth_depth <= load_depth;
+      synth_qmatrix <= load_qmatrix;
     end
   end
 
@@ -616,28 +677,40 @@ module coef_store #(
       .busy         (dequant_busy)
     );
 
-    // four values of a segment share one word, lane 0 in the low bits
+    // four values of a segment share one word, lane 0 in the low bits, and each quarter loads
+    // through a clock gate of its own, the last one together with the address
     logic [47:0] gather;
     logic        pending;
     logic [10:0] pending_addr;
     logic [63:0] pending_data;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        gather <= '0;
-        pending_addr <= '0;
-        pending_data <= '0;
-      end else begin
-        if (out_valid) begin
-          case (out_tag[1:0])
-            2'd0: gather[15:0] <= out_value;
-            2'd1: gather[31:16] <= out_value;
-            2'd2: gather[47:32] <= out_value;
-            default: begin
-              pending_addr <= out_tag[12:2];
-              pending_data <= {out_value, gather};
-            end
-          endcase
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+      logic quarter_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (out_valid && out_tag[1:0] == 2'(quarter)),
+        .test_enable (test_enable),
+        .gated_clk   (quarter_clk)
+      );
+
+      if (quarter < 3) begin : g_gather
+        always_ff @(posedge quarter_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            gather[16 * quarter +: 16] <= '0;
+          end else begin
+            gather[16 * quarter +: 16] <= out_value;
+          end
+        end
+      end else begin : g_word
+        always_ff @(posedge quarter_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            pending_addr <= '0;
+            pending_data <= '0;
+          end else begin
+            pending_addr <= out_tag[12:2];
+            pending_data <= {out_value, gather};
+          end
         end
       end
     end
@@ -727,7 +800,6 @@ module coef_store #(
 
   logic                   read_tag_valid [READ_LATENCY][MACROS];
   logic [READER_BITS-1:0] read_tag_port [READ_LATENCY][MACROS];
-  logic [64*MACROS-1:0]   rdata;
   logic [63:0]            ring_wdata;
   logic [63:0]            region_wdata [2];
 
@@ -771,6 +843,41 @@ module coef_store #(
     end
   end
 
+  // an SRAM that is not granted ignores its inputs, so they load from the granted port alone and
+  // hold nothing; the parsers' cursor words fill the low 60 bits
+  logic [63:0]            ring_wdata_next;
+  logic [63:0]            region_wdata_next [2];
+  logic [9:0]             addr_next [MACROS];
+  logic [READER_BITS-1:0] tag_next [MACROS];
+
+  always_comb begin
+    ring_wdata_next = '0;
+    region_wdata_next[0] = '0;
+    region_wdata_next[1] = '0;
+    for (int sram = 0; sram < MACROS; sram++) begin
+      addr_next[sram] = '0;
+      tag_next[sram] = '0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      logic [63:0] data;
+      data = (port > READER_PORT) ? {4'd0, port_wdata[port][59:0]} : port_wdata[port];
+      if (port_grant[port] && port_write[port] && port_sram[port] < 3'(EVEN_SRAM)) begin
+        ring_wdata_next = ring_wdata_next | data;
+      end
+      for (int sram = 0; sram < MACROS; sram++) begin
+        if (port_grant[port] && port_sram[port] == 3'(sram)) begin
+          addr_next[sram] = addr_next[sram] | port_word[port];
+          if (sram >= EVEN_SRAM && port != READER_PORT) begin
+            region_wdata_next[sram - EVEN_SRAM] = region_wdata_next[sram - EVEN_SRAM] | data;
+          end
+          if (!port_write[port]) begin
+            tag_next[sram] = tag_next[sram] | reader_of(port);
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_addr <= '0;
@@ -783,23 +890,12 @@ module coef_store #(
         end
       end
     end else begin
-      for (int port = 0; port < PORTS; port++) begin
-        if (port_grant[port] && port_write[port] && port_sram[port] < 3'(EVEN_SRAM)) begin
-          ring_wdata <= port_wdata[port];
-        end
-      end
+      ring_wdata <= ring_wdata_next;
+      region_wdata[0] <= region_wdata_next[0];
+      region_wdata[1] <= region_wdata_next[1];
       for (int sram = 0; sram < MACROS; sram++) begin
-        for (int port = 0; port < PORTS; port++) begin
-          if (port_grant[port] && port_sram[port] == 3'(sram)) begin
-            sram_addr[10 * sram +: 10] <= port_word[port];
-            if (sram >= EVEN_SRAM) begin
-              region_wdata[sram - EVEN_SRAM] <= port_wdata[port];
-            end
-            if (!port_write[port]) begin
-              read_tag_port[0][sram] <= reader_of(port);
-            end
-          end
-        end
+        sram_addr[10 * sram +: 10] <= addr_next[sram];
+        read_tag_port[0][sram] <= tag_next[sram];
         for (int stage = 1; stage < READ_LATENCY; stage++) begin
           read_tag_port[stage][sram] <= read_tag_port[stage - 1][sram];
         end
@@ -807,40 +903,45 @@ module coef_store #(
     end
   end
 
-  // read data goes straight into flops at the macro outputs
-  always_ff @(posedge clk) begin
-    rdata <= sram_rdata;
-  end
-
-  // a parser read returns on the shared bus, a band reader read from the last two SRAMs
+  // the tags one stage short of the end name the word on the macro outputs: a parser word is
+  // registered after the shared bus, and a band reader word goes straight into its group
   logic [63:0] parser_rdata;
+  logic [63:0] parser_rdata_next;
   logic [63:0] reader_rdata;
 
   always_comb begin
-    parser_rdata = '0;
+    parser_rdata_next = '0;
     reader_rdata = '0;
     for (int port = 0; port < PORTS; port++) begin
       port_rvalid[port] = 1'b0;
     end
     for (int sram = 0; sram < MACROS; sram++) begin
-      if (read_tag_valid[READ_LATENCY - 1][sram]) begin
-        if (read_tag_port[READ_LATENCY - 1][sram] != '0) begin
-          parser_rdata = parser_rdata | rdata[64 * sram +: 64];
+      if (read_tag_valid[READ_LATENCY - 2][sram]) begin
+        if (read_tag_port[READ_LATENCY - 2][sram] != '0) begin
+          parser_rdata_next = parser_rdata_next | sram_rdata[64 * sram +: 64];
         end else if (sram >= EVEN_SRAM) begin
-          reader_rdata = reader_rdata | rdata[64 * sram +: 64];
+          reader_rdata = reader_rdata | sram_rdata[64 * sram +: 64];
+          port_rvalid[READER_PORT] = 1'b1;
         end
       end
     end
-    for (int port = READER_PORT; port < PORTS; port++) begin
+    for (int port = READER_PORT + 1; port < PORTS; port++) begin
       for (int sram = 0; sram < MACROS; sram++) begin
-        if (read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == reader_of(port)
-            && (port != READER_PORT || sram >= EVEN_SRAM)) begin
+        if (read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == reader_of(port)) begin
           port_rvalid[port] = 1'b1;
         end
       end
     end
     for (int port = 0; port < PORTS; port++) begin
       port_rdata[port] = (port == READER_PORT) ? reader_rdata : parser_rdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parser_rdata <= '0;
+    end else begin
+      parser_rdata <= parser_rdata_next;
     end
   end
 
@@ -942,11 +1043,6 @@ module coef_store #(
       fill_select <= 1'b0;
       return_select <= 1'b0;
       emit_select <= 1'b0;
-      for (int buffer = 0; buffer < 2; buffer++) begin
-        for (int index = 0; index < 3; index++) begin
-          group[buffer][index] <= '0;
-        end
-      end
     end else begin
       if (abort || !stream_active) begin
         fetch_group <= '0;
@@ -976,7 +1072,6 @@ module coef_store #(
           fill_select <= !fill_select;
         end
         if (port_rvalid[READER_PORT]) begin
-          group[return_select][words_back] <= port_rdata[READER_PORT];
           words_back <= words_back + 2'd1;
         end
         if (return_end) begin
@@ -997,6 +1092,29 @@ module coef_store #(
         group_full <= full_next;
         emit_select <= emit_next;
         group_valid <= full_next[emit_next];
+      end
+    end
+  end
+
+  // each group word has a clock gate of its own, which opens when its read word is on the macro outputs
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_group
+    for (genvar index = 0; index < 3; index++) begin : g_word
+      logic word_clk;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (!abort && stream_active && port_rvalid[READER_PORT] && return_select == 1'(buffer)
+                      && words_back == 2'(index)),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          group[buffer][index] <= '0;
+        end else begin
+          group[buffer][index] <= port_rdata[READER_PORT];
+        end
       end
     end
   end
@@ -1034,6 +1152,32 @@ module coef_store #(
     head_indexing = (index_running[0] && index_row[0] == row_head) || (index_running[1] && index_row[1] == row_head);
     head_release = row_count != 4'd0 && row_complete[row_head] && !head_indexing
                 && (head_done || (flushing && row_tag[row_head] == synth_tag));
+  end
+
+  // each descriptor loads through a clock gate of its own
+  for (genvar slot = 0; slot < ROWS; slot++) begin : g_row
+    logic row_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!abort && input_row_push && row_tail == 3'(slot)),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_start_addr[slot] <= '0;
+        row_y[slot] <= '0;
+        row_slices[slot] <= '0;
+        row_tag[slot] <= 1'b0;
+      end else begin
+        row_start_addr[slot] <= input_row_start;
+        row_y[slot] <= input_row_y;
+        row_slices[slot] <= input_row_slices;
+        row_tag[slot] <= pic_start ? !load_tag : load_tag;
+      end
+    end
   end
 
   // the tail moves to the next row's start, never past the head
@@ -1088,10 +1232,6 @@ module coef_store #(
       for (int slot = 0; slot < ROWS; slot++) begin
         row_complete[slot] <= 1'b0;
         row_indexed[slot] <= '0;
-        row_start_addr[slot] <= '0;
-        row_y[slot] <= '0;
-        row_slices[slot] <= '0;
-        row_tag[slot] <= 1'b0;
       end
       index_record[0] <= '0;
       index_record[1] <= '0;
@@ -1139,7 +1279,7 @@ module coef_store #(
       if (pic_start) begin
         load_valid <= 1'b1;
       end
-      if (!synth_valid && !flushing && load_valid && !pic_start) begin
+      if (synth_move) begin
         synth_valid <= 1'b1;
         synth_tag <= load_tag;
         load_valid <= 1'b0;
@@ -1171,10 +1311,6 @@ module coef_store #(
 
       // descriptors
       if (input_row_push) begin
-        row_start_addr[row_tail] <= input_row_start;
-        row_y[row_tail] <= input_row_y;
-        row_slices[row_tail] <= input_row_slices;
-        row_tag[row_tail] <= pic_start ? !load_tag : load_tag;
         row_complete[row_tail] <= 1'b0;
         row_indexed[row_tail] <= '0;
         row_tail <= row_tail + 3'd1;
@@ -1281,16 +1417,6 @@ module coef_store #(
       request_comp <= '0;
       request_level <= '0;
       request_row <= '0;
-      load_width <= '0;
-      load_height <= '0;
-      load_wavelet <= 1'b0;
-      load_depth <= '0;
-      load_qmatrix <= '0;
-      synth_width <= '0;
-      synth_height <= '0;
-      synth_wavelet <= 1'b0;
-      synth_depth <= '0;
-      synth_qmatrix <= '0;
       for (int index = 0; index < PARSERS; index++) begin
         parser_index[index] <= 1'b0;
         parser_part[index] <= 1'b0;
@@ -1301,20 +1427,6 @@ module coef_store #(
         request_comp <= band_req_comp;
         request_level <= band_req_level;
         request_row <= band_req_row;
-      end
-      if (pic_start) begin
-        load_width <= held_width;
-        load_height <= held_height;
-        load_wavelet <= held_wavelet;
-        load_depth <= held_depth;
-        load_qmatrix <= held_qmatrix;
-      end
-      if (!synth_valid && !flushing && load_valid && !pic_start) begin
-        synth_width <= load_width;
-        synth_height <= load_height;
-        synth_wavelet <= load_wavelet;
-        synth_depth <= load_depth;
-        synth_qmatrix <= load_qmatrix;
       end
       for (int index = 0; index < PARSERS; index++) begin
         if (parser_job_valid[index]) begin
