@@ -302,7 +302,6 @@ module coef_store #(
   end
 
   logic [1:0]  level_scale [4];
-  logic [9:0]  level_rows [4];
   logic        level_active [4];
   logic [20:0] level_qmatrix [4];
   logic [6:0]  part_row_words [4][2];
@@ -311,7 +310,6 @@ module coef_store #(
     for (int level = 0; level < 4; level++) begin
       level_active[level] = synth_valid && (2'(level) <= synth_depth);
       level_scale[level] = (level == 0) ? synth_depth : 2'(synth_depth - 2'(level) + 2'd1);
-      level_rows[level] = 10'(synth_height >> level_scale[level]);
       part_row_words[level][0] = 7'(({2'd0, window_slices} << 2) >> (level_scale[level] - 2'd1));
       part_row_words[level][1] = (synth_depth == 2'd3 && !synth_wavelet && level <= 1) ? 7'(wide_slices)
                                                                                        : part_row_words[level][0];
@@ -324,7 +322,6 @@ module coef_store #(
 
   logic [1:0]  buffer_level [BUFFERS];
   logic [2:0]  buffer_region [BUFFERS];
-  logic [10:0] buffer_base [BUFFERS][2];
   logic [11:0] buffer_end [BUFFERS];
 
   always_comb begin
@@ -337,12 +334,17 @@ module coef_store #(
       end else begin
         buffer_region[buffer] = 3'(level_scale[buffer]);
       end
-      buffer_base[buffer][0] = region_base(buffer_region[buffer]);
-      buffer_base[buffer][1] = region_base(buffer_region[buffer])
-                             + ((buffer == 0) ? 11'(part_row_words[0][0]) : 11'(3 * part_row_words[buffer_level[buffer]][0]));
       buffer_end[buffer] = {1'b0, region_base(buffer_region[buffer])} + {1'b0, region_words(buffer_region[buffer])};
     end
   end
+
+  // a chroma part starts after the three luma bands of its region, or the one band of level 0
+  function automatic logic [10:0] part_base(input logic [2:0] region, input logic part, input logic [1:0] level,
+                                            input logic [6:0] words);
+    logic [10:0] offset;
+    offset = (level == 2'd0) ? 11'(words) : 11'(words) + 11'({words, 1'b0});
+    return region_base(region) + (part ? offset : 11'd0);
+  endfunction
 
   // buffer of a level that holds a band row, by the row's parity at the finest level
   function automatic logic [2:0] row_buffer(input logic [1:0] level, input logic odd, input logic [1:0] depth);
@@ -365,22 +367,6 @@ module coef_store #(
   logic [2:0]  settle_buffer [PARSERS];
   logic        settle_part [PARSERS];
 
-  // row held by each buffer: the latest launch of its level, or the one before at the finest level
-  logic [9:0]  buffer_row [BUFFERS][2];
-
-  always_comb begin
-    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
-      for (int part = 0; part < 2; part++) begin
-        logic [9:0] latest;
-        latest = next_row[buffer_level[buffer]][part] - 10'd1;
-        if (buffer_level[buffer] == synth_depth && latest[0] != (buffer == 4)) begin
-          buffer_row[buffer][part] = latest - 10'd1;
-        end else begin
-          buffer_row[buffer][part] = latest;
-        end
-      end
-    end
-  end
 
   // index walkers, one per slice part
   logic [2:0]  index_row [2];
@@ -430,7 +416,8 @@ module coef_store #(
   logic launch;
 
   assign launch = level_active[launch_level] && buffer_state[launch_buffer][launch_part] == EMPTY && !launch_waiting
-               && !flushing && next_row[launch_level][launch_part] < level_rows[launch_level] && launch_found;
+               && !flushing && next_row[launch_level][launch_part] < 10'(synth_height >> level_scale[launch_level])
+               && launch_found;
 
   // band request
   logic       request_active;
@@ -446,6 +433,18 @@ module coef_store #(
   logic [2:0] request_buffer;
   logic [2:0] other_buffer;
 
+  // low bits of the row held by the requested buffer and by the other buffer of its level: the latest
+  // launch of the level, or the one before at the finest level when the parity differs
+  logic [7:0] request_latest;
+  logic [7:0] request_held;
+  logic [7:0] other_held;
+
+  assign request_latest = 8'(next_row[request_level][request_part]) - 8'd1;
+  assign request_held = (request_level == synth_depth && request_latest[0] != (request_buffer == 3'd4))
+                      ? request_latest - 8'd1 : request_latest;
+  assign other_held = (request_level == synth_depth && request_latest[0] != (other_buffer == 3'd4))
+                    ? request_latest - 8'd1 : request_latest;
+
   assign band_req_ready = !request_active;
   assign request_part = request_comp != 2'd0;
   assign request_buffer = row_buffer(request_level, request_row[0], synth_depth);
@@ -453,10 +452,10 @@ module coef_store #(
 
   // a ready row other than the one asked for was skipped, and so was an older row in the other finest buffer
   assign request_stale = request_active && !stream_active && buffer_state[request_buffer][request_part] == READY
-                      && buffer_row[request_buffer][request_part][7:0] != request_row;
+                      && request_held != request_row;
   assign request_skipped = request_active && !stream_active && request_level == synth_depth
                         && buffer_state[other_buffer][request_part] == READY
-                        && buffer_row[other_buffer][request_part][7:0] == request_row - 8'd1;
+                        && other_held == request_row - 8'd1;
 
   // parsers
   logic                 parser_job_ready [PARSERS];
@@ -514,7 +513,7 @@ module coef_store #(
       job_slices = row_slices[buffer_slot[job_buffer_index][job_part]];
     end
     job_qmatrix = level_qmatrix[job_level];
-    job_buffer = buffer_base[job_buffer_index][job_part];
+    job_buffer = part_base(buffer_region[job_buffer_index], job_part, job_level, part_row_words[job_level][0]);
     job_row_words = part_row_words[job_level][job_part];
 
     job_parser_found = 1'b0;
@@ -971,7 +970,8 @@ module coef_store #(
   assign stream_groups = part_row_words[request_level][reader_part];
 
   always_comb begin
-    reader_addr = buffer_base[request_buffer][reader_part] + 11'(fetch_group);
+    reader_addr = part_base(buffer_region[request_buffer], reader_part, request_level, part_row_words[request_level][0])
+                + 11'(fetch_group);
     if (words_issued == 2'd1) begin
       reader_addr = reader_addr + {4'd0, stream_groups};
     end else if (words_issued == 2'd2) begin
@@ -1021,7 +1021,7 @@ module coef_store #(
       stream_active <= 1'b0;
     end else begin
       if (request_active && !stream_active && !request_stale && buffer_state[request_buffer][request_part] == READY
-          && buffer_row[request_buffer][request_part][7:0] == request_row) begin
+          && request_held == request_row) begin
         stream_active <= 1'b1;
       end
       if (stream_done) begin
