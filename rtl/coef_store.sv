@@ -797,8 +797,6 @@ module coef_store #(
   localparam int READERS = PARSERS + 1;
   localparam int READER_BITS = $clog2(READERS);
 
-  logic                   read_tag_valid [READ_LATENCY][MACROS];
-  logic [READER_BITS-1:0] read_tag_port [READ_LATENCY][MACROS];
   logic [63:0]            ring_wdata;
   logic [63:0]            region_wdata [2];
 
@@ -818,25 +816,15 @@ module coef_store #(
     if (!rst_n) begin
       sram_enable <= '0;
       sram_write <= '0;
-      for (int stage = 0; stage < READ_LATENCY; stage++) begin
-        for (int sram = 0; sram < MACROS; sram++) begin
-          read_tag_valid[stage][sram] <= 1'b0;
-        end
-      end
     end else begin
       for (int sram = 0; sram < MACROS; sram++) begin
         sram_enable[sram] <= 1'b0;
         sram_write[sram] <= 1'b0;
-        read_tag_valid[0][sram] <= 1'b0;
         for (int port = 0; port < PORTS; port++) begin
           if (port_grant[port] && port_sram[port] == 3'(sram)) begin
             sram_enable[sram] <= 1'b1;
             sram_write[sram] <= port_write[port];
-            read_tag_valid[0][sram] <= !port_write[port];
           end
-        end
-        for (int stage = 1; stage < READ_LATENCY; stage++) begin
-          read_tag_valid[stage][sram] <= read_tag_valid[stage - 1][sram] && !abort;
         end
       end
     end
@@ -847,7 +835,6 @@ module coef_store #(
   logic [63:0]            ring_wdata_next;
   logic [63:0]            region_wdata_next [2];
   logic [9:0]             addr_next [MACROS];
-  logic [READER_BITS-1:0] tag_next [MACROS];
 
   always_comb begin
     ring_wdata_next = '0;
@@ -855,7 +842,6 @@ module coef_store #(
     region_wdata_next[1] = '0;
     for (int sram = 0; sram < MACROS; sram++) begin
       addr_next[sram] = '0;
-      tag_next[sram] = '0;
     end
     for (int port = 0; port < PORTS; port++) begin
       logic [63:0] data;
@@ -869,9 +855,6 @@ module coef_store #(
           if (sram >= EVEN_SRAM && port != READER_PORT) begin
             region_wdata_next[sram - EVEN_SRAM] = region_wdata_next[sram - EVEN_SRAM] | data;
           end
-          if (!port_write[port]) begin
-            tag_next[sram] = tag_next[sram] | reader_of(port);
-          end
         end
       end
     end
@@ -883,26 +866,61 @@ module coef_store #(
       ring_wdata <= '0;
       region_wdata[0] <= '0;
       region_wdata[1] <= '0;
-      for (int stage = 0; stage < READ_LATENCY; stage++) begin
-        for (int sram = 0; sram < MACROS; sram++) begin
-          read_tag_port[stage][sram] <= '0;
-        end
-      end
     end else begin
       ring_wdata <= ring_wdata_next;
       region_wdata[0] <= region_wdata_next[0];
       region_wdata[1] <= region_wdata_next[1];
       for (int sram = 0; sram < MACROS; sram++) begin
         sram_addr[10 * sram +: 10] <= addr_next[sram];
-        read_tag_port[0][sram] <= tag_next[sram];
-        for (int stage = 1; stage < READ_LATENCY; stage++) begin
-          read_tag_port[stage][sram] <= read_tag_port[stage - 1][sram];
-        end
       end
     end
   end
 
-  // the tags one stage short of the end name the word on the macro outputs: a parser word is
+  // at most one parser read and one band reader read are granted a cycle, so the tags follow these
+  // two reads: the parser, and the SRAM that returns each word
+  logic                   parser_read [READ_LATENCY];
+  logic [READER_BITS-1:0] parser_read_port [READ_LATENCY];
+  logic [2:0]             parser_read_sram [READ_LATENCY - 1];
+  logic                   reader_read [READ_LATENCY - 1];
+  logic                   reader_read_odd [READ_LATENCY - 1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < READ_LATENCY; stage++) begin
+        parser_read[stage] <= 1'b0;
+        parser_read_port[stage] <= '0;
+      end
+      for (int stage = 0; stage < READ_LATENCY - 1; stage++) begin
+        parser_read_sram[stage] <= '0;
+        reader_read[stage] <= 1'b0;
+        reader_read_odd[stage] <= 1'b0;
+      end
+    end else begin
+      parser_read[0] <= 1'b0;
+      parser_read_port[0] <= '0;
+      parser_read_sram[0] <= '0;
+      for (int port = READER_PORT + 1; port < PORTS; port++) begin
+        if (port_grant[port] && !port_write[port]) begin
+          parser_read[0] <= 1'b1;
+          parser_read_port[0] <= reader_of(port);
+          parser_read_sram[0] <= port_sram[port];
+        end
+      end
+      reader_read[0] <= port_grant[READER_PORT];
+      reader_read_odd[0] <= port_addr[READER_PORT][10];
+      for (int stage = 1; stage < READ_LATENCY; stage++) begin
+        parser_read[stage] <= parser_read[stage - 1] && !abort;
+        parser_read_port[stage] <= parser_read_port[stage - 1];
+      end
+      for (int stage = 1; stage < READ_LATENCY - 1; stage++) begin
+        parser_read_sram[stage] <= parser_read_sram[stage - 1];
+        reader_read[stage] <= reader_read[stage - 1] && !abort;
+        reader_read_odd[stage] <= reader_read_odd[stage - 1];
+      end
+    end
+  end
+
+  // the tags one stage short of the end name the words on the macro outputs: a parser word is
   // registered after the shared bus, and a band reader word goes straight into its group
   logic [63:0] parser_rdata;
   logic [63:0] parser_rdata_next;
@@ -910,28 +928,19 @@ module coef_store #(
 
   always_comb begin
     parser_rdata_next = '0;
-    reader_rdata = '0;
-    for (int port = 0; port < PORTS; port++) begin
-      port_rvalid[port] = 1'b0;
-    end
     for (int sram = 0; sram < MACROS; sram++) begin
-      if (read_tag_valid[READ_LATENCY - 2][sram]) begin
-        if (read_tag_port[READ_LATENCY - 2][sram] != '0) begin
-          parser_rdata_next = parser_rdata_next | sram_rdata[64 * sram +: 64];
-        end else if (sram >= EVEN_SRAM) begin
-          reader_rdata = reader_rdata | sram_rdata[64 * sram +: 64];
-          port_rvalid[READER_PORT] = 1'b1;
-        end
+      if (parser_read_sram[READ_LATENCY - 2] == 3'(sram)) begin
+        parser_rdata_next = parser_rdata_next | sram_rdata[64 * sram +: 64];
       end
     end
-    for (int port = READER_PORT + 1; port < PORTS; port++) begin
-      for (int sram = 0; sram < MACROS; sram++) begin
-        if (read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == reader_of(port)) begin
-          port_rvalid[port] = 1'b1;
-        end
-      end
+    reader_rdata = sram_rdata[64 * (EVEN_SRAM + 1) +: 64];
+    if (!reader_read_odd[READ_LATENCY - 2]) begin
+      reader_rdata = sram_rdata[64 * EVEN_SRAM +: 64];
     end
     for (int port = 0; port < PORTS; port++) begin
+      port_rvalid[port] = (port == READER_PORT) ? reader_read[READ_LATENCY - 2]
+                        : port > READER_PORT && parser_read[READ_LATENCY - 1]
+                          && parser_read_port[READ_LATENCY - 1] == reader_of(port);
       port_rdata[port] = (port == READER_PORT) ? reader_rdata : parser_rdata;
     end
   end
@@ -1180,6 +1189,77 @@ module coef_store #(
     end
   end
 
+  // the request, the end of the newest row and each walker's next record load through clock gates
+  logic request_clk;
+  logic end_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (band_req_valid && !request_active),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_comp <= '0;
+      request_level <= '0;
+      request_row <= '0;
+    end else begin
+      request_comp <= band_req_comp;
+      request_level <= band_req_level;
+      request_row <= band_req_row;
+    end
+  end
+
+  clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (!abort && input_row_complete),
+    .test_enable (test_enable),
+    .gated_clk   (end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_end <= '0;
+    end else begin
+      last_end <= input_row_end;
+    end
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_walker
+    logic                 record_clk;
+    logic                 record_load;
+    logic [RING_BITS-1:0] record_next;
+
+    // one index job of a part runs at a time
+    always_comb begin
+      record_load = 1'b0;
+      record_next = '0;
+      for (int index = 0; index < PARSERS; index++) begin
+        if (parser_job_done[index] && parser_index[index] && parser_part[index] == 1'(part)) begin
+          record_load = !abort;
+          record_next = record_next | parser_job_next[index];
+        end
+      end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (record_load),
+      .test_enable (test_enable),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        index_record[part] <= '0;
+      end else begin
+        index_record[part] <= record_next;
+      end
+    end
+  end
+
   // the tail moves to the next row's start, never past the head
   logic [RING_BITS-1:0] tail_step;
   logic [RING_BITS-1:0] ring_used;
@@ -1233,9 +1313,6 @@ module coef_store #(
         row_complete[slot] <= 1'b0;
         row_indexed[slot] <= '0;
       end
-      index_record[0] <= '0;
-      index_record[1] <= '0;
-      last_end <= '0;
       fill_written <= '0;
     end else if (abort) begin
       load_valid <= 1'b0;
@@ -1323,7 +1400,6 @@ module coef_store #(
       end
       if (input_row_complete) begin
         row_complete[row_fill] <= 1'b1;
-        last_end <= input_row_end;
         row_fill <= row_fill + 3'd1;
       end
       if (head_release) begin
@@ -1356,7 +1432,6 @@ module coef_store #(
         if (parser_job_done[index]) begin
           if (parser_index[index]) begin
             index_running[parser_part[index]] <= 1'b0;
-            index_record[parser_part[index]] <= parser_job_next[index];
             if (index_slice[parser_part[index]] + 5'd1 == row_slices[index_row[parser_part[index]]]) begin
               index_slice[parser_part[index]] <= '0;
               row_indexed[index_row[parser_part[index]]][parser_part[index]] <= 1'b1;
@@ -1414,20 +1489,12 @@ module coef_store #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_comp <= '0;
-      request_level <= '0;
-      request_row <= '0;
       for (int index = 0; index < PARSERS; index++) begin
         parser_index[index] <= 1'b0;
         parser_part[index] <= 1'b0;
         parser_buffer[index] <= '0;
       end
     end else begin
-      if (band_req_valid && !request_active) begin
-        request_comp <= band_req_comp;
-        request_level <= band_req_level;
-        request_row <= band_req_row;
-      end
       for (int index = 0; index < PARSERS; index++) begin
         if (parser_job_valid[index]) begin
           parser_index[index] <= job_index;
