@@ -441,9 +441,10 @@ fourth parser's read tags.
 
 The same script on commit a0fcaa6 gives 36,928 cells at three parsers (``coef_store``
 14,942) with 0.10 ns spare, and 43,612 at four, where it misses the clock by 1.23 ns. In
-the partition, ``make synth`` at commit e1520fe gives the store's own logic 10,353 cells
-and ``slice_input`` 3,382, against 14,423 and 3,359 at commit a0fcaa6. The partition then
-has 61,346 cells, of which 4,238 are buffers, against 65,558 and 4,278.
+the partition, ``make synth`` at commit e1520fe gives the store's own logic with its clock
+gates 10,353 cells (9,918 without buffers) and ``slice_input`` 3,382, against 14,431
+(13,836) and 3,359 at commit a0fcaa6. The partition then has 61,346 cells, of which 4,238
+are buffers, against 65,558 and 4,278.
 
 The store keeps its registers cheap in these ways, none of which changes its function:
 
