@@ -35,7 +35,9 @@ foreach parameter $::env(PARAMETERS) {
 foreach box $::env(BLACKBOXES) {
   lappend rtl_options -blackbox $box
 }
-read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
+# bits of unpacked arrays are named as the sign-off reader of the RTL names
+# them (m[31], and memories by row and bit), so that its check pairs registers
+read_rtl -arrays bits {*}$rtl_options {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
 # clock gates that the RTL instantiates stay, also those held open
