@@ -58,8 +58,10 @@ def case_wavelets():
 
 
 def case_chroma():
+    # one band of each slice in stripe 3 row 1 lands on every quantizer index from 44 to 49
+    forced = {(47 + 2 * step, 1): 44 + step for step in range(6)}
     pictures = [
-        (PictureSettings(1920, 24, DD97, 3), 20, True, None),
+        (PictureSettings(1920, 24, DD97, 3, extreme_slices=forced), 20, True, None),
         (PictureSettings(1920, 24, DD97, 3, quant_matrix=[1, 3, 3, 6, 8, 2, 5, 4, 10, 1]), 21, True, None),
     ]
     return sequence_of(pictures), {}
@@ -125,7 +127,8 @@ def padding_without_tlast(writer):
 
 def asymmetric_depth_picture(writer, settings, number):
     """A picture unit with dwt_depth_ho of 1 and the custom matrix flag set, which is dropped
-    without its matrix being read, so the bytes after the flag are filler."""
+    without its matrix being read. The bytes after the flag are zeros, in which no exp-Golomb
+    code ends, so a parser that reads them runs into the units that follow."""
     bits = encoder.BitWriter()
     bits.nbits(number, 32)
     bits.uint(settings.wavelet)
@@ -139,7 +142,7 @@ def asymmetric_depth_picture(writer, settings, number):
     bits.uint(settings.slice_bytes_denominator)
     bits.boolean(True)
     slices = (settings.width // vc2.SLICE_WIDTH) * (settings.height // vc2.SLICE_HEIGHT)
-    writer.raw_unit(vc2.LD_PICTURE, bits.data() + b"\xff" * (slices * settings.slice_bytes_numerator))
+    writer.raw_unit(vc2.LD_PICTURE, bits.data() + bytes(slices * settings.slice_bytes_numerator))
 
 
 def case_shapes():
@@ -222,7 +225,10 @@ header. Every pair is followed by another. The 9/7 depth 3 picture is followed b
 depth 2 in ``config_change``.
 
 ``chroma`` has chroma stripes in two 9/7 depth 3 pictures. The first uses the default
-matrix and the second the custom matrix 1, 3, 3, 6, 8, 2, 5, 4, 10, 1.
+matrix and the second the custom matrix 1, 3, 3, 6, 8, 2, 5, 4, 10, 1. In the first
+picture the slices (47, 1) to (57, 1) of every other column are coded at qindex 44 to 49
+with small values of mixed sign in every band, so that stripe 3 dequantizes each index
+from 44 to 49 in some band.
 
 ``config_change`` has a sequence header before every picture, and the wavelet, depth,
 size or matrix changes at each one. The pictures are 1920 x 16 in LeGall 5/3 depth 1 with
@@ -260,7 +266,7 @@ The first is 96 x 136 with slices of 160 bytes, so that the LL band has more tha
 rows. Three 96 x 16 pictures follow under major version 3: one with a horizontal wavelet
 of 9/7 (dropped), one with the asymmetric flag set and a horizontal wavelet equal to its
 own (decoded), and one with ``dwt_depth_ho`` of 1 and the custom matrix flag set
-(dropped). The last picture is 288 x 16 with slices of 80 bytes and the custom matrix 6,
+(dropped), whose bytes after the flag are zeros. The last picture is 288 x 16 with slices of 80 bytes and the custom matrix 6,
 2, 0, 1, so that every line of stripe 0 is shorter than 256 words. Its sequence header
 follows a padding unit of 71 bytes without ``s_axis_tlast``, which only its
 ``next_parse_offset`` ends and whose payload holds three complete parse info headers of
