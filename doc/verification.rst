@@ -303,9 +303,8 @@ of 20.
 On the RTL of the whole envelope (commit c9f6da1) the partition's draw catches 27 of 30
 and 16 of 20 (``signoff run signoff/vdec_stripe.toml --only design,bench,mutants``, 951 s),
 with one further mutant proved to change no output and one set aside by sign-off's rule
-and drawn again. The top's mutants have not been drawn on this RTL. No survivor below has
-yet been given a better test or a reading that shows it cannot reach an output, and each
-stays open:
+and drawn again. No survivor below has yet been given a better test or a reading that
+shows it cannot reach an output, and each stays open:
 
 ==========  ========  ===================  =========================================================
 Mutant      Draw      Where                What it changes
@@ -330,6 +329,97 @@ The first draw on this RTL could not start: its baseline runs failed on the RTL 
 writes it, because ``parked_blocks[6*park_select +: 6]`` in ``synth_ctrl`` came out with
 a negative base that Verilator simulates wrongly. The write now uses a constant select
 (c9f6da1), proved equal to the old module by Yosys's equivalence passes.
+
+The top's draw on the RTL of commit a0fcaa6 caught 25 of 30 and 15 of 20 (``signoff run
+signoff/vdec.toml -D stripe_model=build/stripe_model.v --only design,bench,mutants -j 4``,
+2,264 s). The mutated design is simulated from RTL throughout, so this draw also lands in
+the four partitions, while the plain bench runs take the stitched partition netlist of the
+same RTL as the partitions' model. Three mutants were proved to change no output and one
+was set aside by sign-off's rule (a parser clock gate's test enable held low), and each was
+drawn again. The ``chroma`` and ``shapes`` cases were then changed (d1949f9 and 8afd508),
+and the same command on 8afd508 draws the same mutants and catches 26 of 30 and 16 of 20
+(1,698 s). Both bars are met. Sign-off still fails the check on that run, because the row of
+the top's shortfall in ``signoff/pending`` no longer covers a failure and must be removed.
+
+======  ========  ======================  ========================================  ===============================
+Mutant  Draw      Where                   What it changes                           Answer
+======  ========  ======================  ========================================  ===============================
+4       all       ``dequant.sv:82``       the offset of quantizer index 44 in lane  caught by ``chroma``
+                                          0 of ``u_stripe3`` is 4,224, not 4,096
+18      all       ``reset_sync.sv:22``    ``scan_mode`` no longer holds the reset   no output, see below
+                                          of ``u_stripe1`` inactive
+21      all       ``clock_mux.sv:8``      ``core_clk`` inverted at the root of the  no output, see below
+                                          core clock tree
+27      all       ``coef_store.sv:932``   ``group_valid`` of ``u_stripe3`` is       no output, see below
+                                          never reset
+28      all       ``dequant.sv:152``      ``s3_valid`` of lane 0 of ``u_stripe1``   no output, see below
+                                          is never reset
+96      control   ``coef_parser.sv:289``  ``state == RUN`` taken as true in         no output, see below
+                                          ``ahead_request`` of parser 2 of
+                                          ``u_stripe0``
+97      control   ``coef_store.sv:167``   ``held_qmatrix`` of ``u_stripe0`` loaded  no output, see below
+                                          in every cycle
+98      control   ``synth_ctrl.sv:798``   ``west_extra`` of ``u_stripe3`` loaded    no output, see below
+                                          in every state
+99      control   ``coef_parser.sv:284``  ``more_bands`` of parser 2 of             timing only, see below
+                                          ``u_stripe3`` held low, so the parser
+                                          never fetches the next band ahead
+108     control   ``header_parser.sv``    ``dwt_depth_ho`` never marks a picture    caught by ``shapes``
+                  line 613                asymmetric
+======  ========  ======================  ========================================  ===============================
+
+Mutant 4 needs a nonzero coefficient at quantizer index 44 in stripe 3, which no case had.
+The first picture of ``chroma`` now codes the slices (47, 1) to (57, 1) of every other
+column at qindex 44 to 49 with small values of mixed sign in every band, so that some band
+of each of these slices is dequantized at index 44. The reference model with the offset
+of index 44 raised by 128 gives 2,591 different words in that case, all at x of 1,490 or
+more. Mutant 108 makes the header parser read the custom matrix of the dropped asymmetric
+picture of ``shapes``. The bytes after that picture's custom matrix flag are now zeros,
+in which no exp-Golomb code ends, so a parser that reads them runs on into the following
+units. With the mutant the run sees a third ``vid_error`` pulse and loses the last picture.
+
+The other survivors were read in the RTL, and none of them can change an output of
+``vdec`` in functional operation. Sign-off's proof did not finish on them, except on
+mutant 21, where it compares only the input pin of the clock mux cell, which it cuts out.
+
+* Mutant 18 is in the ``reset_sync`` by which each partition retimes the top's synchronized
+  core reset. In scan mode the top's synchronizer already holds that input high, so the
+  partition's synchronizer leaves reset two ``scan_clk`` edges after ``scan_mode`` rises.
+  The OR differs only in those two cycles, and only when the core reset was asserted before
+  scan mode, while the partition still holds its reset state. ``scan_mode`` is low in
+  functional operation.
+* Mutant 21 is a phase change of half a ``core_clk`` period. The core domain meets
+  ``rx_clk`` and ``vid_clk`` only through the synchronized FIFOs, the reset synchronizers
+  and the error toggle, and the bench already draws the phase of ``core_clk`` from the seed.
+  Every run gives the same words with the mutant, and the workload ends 1 us earlier.
+* Mutant 27 can leave ``group_valid`` high through a reset and the first cycle after it,
+  because ``stream_active`` is reset and clears it at the next edge. Its only reader is the
+  band handshake, and ``synth_ctrl`` holds ``band_ready`` low in ``IDLE``, its reset state,
+  which it leaves only when the store offers a picture.
+* Mutant 28 leaves ``s3_valid`` without a reset, but it is loaded from ``s2_valid`` at
+  every edge. After a reset is released, the top's and the partition's synchronizers keep
+  the reset asserted for four ``core_clk`` edges, and ``s2_valid`` stays low through them,
+  so ``s3_valid`` is low before ``out_valid`` can load it.
+* Mutant 96 is redundant. ``run_active`` is set on the step into ``RUN``, cleared on every
+  step out of it, and cleared with ``state`` by reset and abort, so it is high exactly in
+  ``RUN`` and already gates ``ahead_request``.
+* Mutant 97 lets ``held_qmatrix`` follow ``cfg_qmatrix`` instead of holding it from the
+  first beat of a picture to ``pic_start``. ``cfg_qmatrix`` changes only when the header
+  parser starts the next picture, which waits until the slice dealer is empty. From the
+  first beat on, the partition lowers ``slc_ready`` until ``pic_start``, so it takes at
+  most four more beats, and the dealer still holds part of the picture because a
+  partition's share of any picture is at least six beats (three slices by two, one beat
+  each at the least). The first beat has therefore left the queue before the next
+  picture can start.
+* Mutant 98 reloads ``west_extra`` in every state with ``chroma_first != window_first``,
+  which depends only on the stripe number and on ``depth`` and ``nine``. These change only
+  in ``IDLE``, and ``SETUP``, which follows, loads ``west_extra`` without the mutant too.
+* Mutant 99 stops parser 2 of stripe 3 from fetching the first words of the next band ahead,
+  and the parser then fetches them at the jump. The output stays the same in every run.
+  In the workload the longest ingress stall drops from 1,475 to 1,431 cycles, the run ends
+  3 us later and ``line_cycles`` stays at 1,336, within the limit of 1,525. No bench check
+  can catch a change of this size, because the specification sets no other bound on
+  timing.
 
 The rest of this section is of the RTL frozen at 5a58c68, which decoded LeGall 5/3 at depth
 1 only; its draws were made by the sign-off runs on R7 and T13.
@@ -363,10 +453,8 @@ checked again on the changed store.
 =========================================  =================================================  ==================================
 Survivor                                   Reason on the frozen RTL                           New RTL
 =========================================  =================================================  ==================================
-``cfg_qmatrix`` bit 30 stuck at 1 (vdec)   entry 4 is the HL band of level 2, which depth     should be caught by ``chroma`` and
-                                           1 never uses                                       ``config_change``, whose custom
-                                                                                              matrices clear bit 2 of entry 4 at
-                                                                                              depths 3 and 2, not run
+``cfg_qmatrix`` bit 30 stuck at 1 (vdec)   entry 4 is the HL band of level 2, which depth     caught by ``chroma`` in the top's
+                                           1 never uses                                       draw on a0fcaa6
 Test enable of a parser clock gate         high in functional mode, it holds the gate         unchanged
 inverted (vdec)                            open, which costs power only
 Busy of the dequantizer of parser 1 in     it holds the gate open, which costs power only     unchanged
@@ -378,8 +466,8 @@ coefficient SRAM (vdec)                    store registers each read word at the
 Functional clock of the core clock mux     the core domain meets ``rx_clk`` and ``vid_clk``    unchanged
 inverted (vdec)                            only through synchronized FIFOs, so only its
                                            phase changes
-``group_valid`` of the band reader never   it is cleared in the first cycle after reset,      open
-reset (vdec)                               while the synthesis is idle and takes no beat
+``group_valid`` of the band reader never   it is cleared in the first cycle after reset,      unchanged, mutant 27 of the
+reset (vdec)                               while the synthesis is idle and takes no beat      top's draw on a0fcaa6
 Clear of ``bursts_ahead`` in stripe 3      the store takes one band request at a time, so     gone
 (vdec)                                     the count never passes 1 and a start of 1 never
                                            reaches the limit of 3
@@ -387,7 +475,7 @@ Bit 0 of the row end of stripe 3 stuck     the ring frees one word late until th
 at 0 (vdec)                                is released, and only when the last stored row
                                            ends on an odd word, which no run of stripe 3
                                            reaches
-``dwt_depth_ho`` not marking a picture     the mark only decides whether the custom matrix    unchanged
+``dwt_depth_ho`` not marking a picture     the mark only decides whether the custom matrix    caught by ``shapes`` since 8afd508
 asymmetric (vdec, control)                 of a picture that is dropped anyway is read
 Flush of ready band buffers at the end     every row of a level is requested once and in      open, the store now empties its
 of a picture in stripe 3 (vdec, control)   order, so no buffer is ready or still decoding     ready buffers at
@@ -420,8 +508,8 @@ Abort clear of ``crop_count``              the setup of every picture loads the 
 Both levels stayed below the bar of 26, at 22 and 25. The proof that replaces an
 unobservable mutant did not finish at the top level for the two clock-gate mutants, the
 clock mux, the SRAM read enable and the ``bursts_ahead`` clear. The shortfall of both
-checks stands in ``signoff/pending``. The next draw runs on different RTL, so its
-survivors must be found and explained again.
+checks was entered in ``signoff/pending``, where the top's entry still gives the 22 of 30
+of the frozen RTL.
 
 Coverage
 --------
