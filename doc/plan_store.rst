@@ -68,12 +68,9 @@ Port schedule
 -------------
 
 Every SRAM takes at most one access a cycle. ``coef_store`` decides per SRAM in a fixed
-order of ports and registers the winner's enable, write, address and data into the macro's
-inputs. When no port is granted an SRAM, these registers load zero, which the disabled macro
-ignores. A parser's read word passes from the macro outputs over the
-parsers' shared bus into one 64-bit register, and returns four cycles after it is granted
-(grant, macro input register, macro, bus register). A band reader word goes from the
-macro outputs straight into its group register, a cycle sooner.
+order of ports, registers the winner's enable, write, address and data into the macro's
+inputs, and takes each read word straight into a flop at the macro's output, so a read
+returns four cycles after it is granted (grant, macro input register, macro, output flop).
 
 ========  ==================================================  ============================
 Priority  Port                                                SRAMs it reaches
@@ -88,8 +85,8 @@ Priority  Port                                                SRAMs it reaches
 Two more rules keep the datapath narrow. ``u_coef0`` to ``u_coef3`` hold ring words only
 and share one write data register, so they take one write a cycle between them (the slice
 input or a parser's cursor write). The parsers share one read data bus, so one parser read
-is granted a cycle. The read tags therefore follow the two reads that a cycle can grant,
-the parser read with its parser and SRAM and the band reader read with its SRAM.
+is granted a cycle, and each read is tagged with the number of its reader (0 the band
+reader, 1 to ``PARSERS`` the parsers).
 
 A lane completes a word at most every fourth cycle and waits at most one cycle for the
 lane above it, so a decoded word never waits past the next. A lane takes the codes of the
@@ -316,8 +313,6 @@ of one to three minutes each. Its inputs are these.
   at exactly one sample a cycle with no slack of its own.
 * The parsers follow the states of ``coef_parser``, one code a cycle, with a decoded word
   written six cycles after its fourth code.
-* Every read returns four cycles after its grant. The RTL returns the band reader's reads
-  a cycle sooner.
 
 A run fails when a macro takes two accesses in one cycle, the ring or a region overflows
 or two regions overlap, a band row overflows its region, a lane word waits past the next,
@@ -419,70 +414,43 @@ Size and timing
 
 ``tools/front_synth.sh`` synthesizes ``coef_store`` alone, with six SRAMs, against
 ``constraints/coef_store.sdc`` at the slow corner, for one to four parsers. The table
-gives the cells of each unit, all instances together, from ``COUNTS="1 2 3 4"
-tools/front_synth.sh`` at commit e1520fe. The ``coef_store`` column holds the store's own
-logic with its clock gates.
+gives the cells of each unit, all instances together.
 
 =======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
 Parsers  coef_store  slice_input  Parsers  Dequant  Total   Registers  Area (um2)  Estimate at 9.708 ns
 =======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
-1        7,849       3,302        5,394    3,551    20,096  3,762      334,346     met, 0.15 ns spare
-2        9,709       3,286        9,916    3,753    26,664  4,558      425,306     met, 0.06 ns spare
-3        11,066      3,153        14,886   3,662    32,767  5,351      515,262     met, 0.10 ns spare
-4        9,178       3,298        23,396   3,931    39,803  6,147      609,730     missed by 0.71 ns
+1        11,145      3,245        5,686    3,606    23,688  4,102      378,192     met, 0.05 ns spare
+2        13,380      3,327        10,010   3,741    30,465  4,913      472,062     met, 0.01 ns spare
+3        14,942      3,292        15,033   3,653    36,928  5,706      563,750     met, 0.10 ns spare
+4        13,078      3,169        23,292   4,065    43,612  6,517      658,835     met, 0.11 ns spare
 =======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
 
-Each parser adds 6,100 to 7,000 cells. Three parsers are the fewest that keep up with one
+Each parser adds 6,500 to 6,800 cells. Three parsers are the fewest that keep up with one
 sample a cycle (`Throughput`_), so three is the value nearest 18,000 cells a partition
-that meets the throughput, and ``coef_store`` and the partition take it by default. At four
-parsers the parsers are built as one module for all their places, and the estimate misses
-the clock on the path from the first parser's record address through the grant to the
-fourth parser's read tags.
+that meets the throughput, and ``coef_store`` and the partition take it by default.
 
-The same script on commit a0fcaa6 gives 36,928 cells at three parsers (``coef_store``
-14,942) with 0.10 ns spare, and 43,612 at four, where it misses the clock by 1.23 ns. In
-the partition, ``make synth`` at commit e1520fe gives the store's own logic with its clock
-gates 10,353 cells (9,918 without buffers) and ``slice_input`` 3,382, against 14,431
-(13,836) and 3,359 at commit a0fcaa6. The partition then has 61,346 cells, of which 4,238
-are buffers, against 65,558 and 4,278.
+Four cuts took 4,289 cells (10%) from the first six-SRAM version at three parsers without
+a change of function:
 
-The store keeps its registers cheap in these ways, none of which changes its function:
-
-* registers that load from one source under one condition sit behind clock gates of
-  their own, with ``test_enable`` as test enable, instead of hold multiplexers: the band
-  reader's six group words, the held, load and synthesis sets, the lanes' gathered
-  quarters and completed words, the eight row descriptors, the band request, the end of
-  the newest row and the index walkers' next records,
-* the SRAM input registers load zero when their macro is not granted, so they hold
-  nothing,
-* read words are registered once after the parsers' shared bus, and the band reader
-  takes its words into its groups, instead of a flop at each of the six macro outputs,
-* the read tags follow the one parser read and the one band reader read of a cycle (19
-  flops, where a tag for each SRAM took 54),
 * the dequantizer lanes follow the two parts instead of the parsers, because the decodes
-  of a part run one at a time and index jobs send no codes,
+  of a part run one at a time and index jobs send no codes (one lane and its words fewer),
+* the parsers share one read data bus, with one parser read granted a cycle,
 * ``u_coef0`` to ``u_coef3`` share one write data register and take one ring write a
   cycle,
-* each parser has one settle counter, where each buffer had one,
-* the base address, the held row and the row count are computed for the one buffer that
-  a job, the band reader or a request names, rather than for every buffer.
+* reads are tagged with the reader's number, two bits, and each parser has one settle
+  counter, where each buffer had one.
 
-Of the store's own 11,066 cells at three parsers, 1,850 are registers, mostly datapath:
-the band reader's two groups (384), the write data registers (192), the parsers' read
-data register (64), the lanes' gathered and completed words (224), the three
-configuration sets (285) and the row descriptors' start addresses, slice rows, slice
-counts and picture tags (216).
-
-Synthesis moves part of each parser's memory port across the module border, so the
-store's own count includes the parsers' address and cursor word logic that feeds the
-grant and the write data registers.
+Of the store's own 14,942 cells, 2,205 are registers, mostly datapath: the read data flops
+at the six SRAM outputs (384), the band reader's two groups (384), the write data
+registers (192), the lanes' gathered and waiting words (224), the three configuration
+sets (285) and the row descriptors (250).
 
 The parser's pointer loop runs from the offset register through the window shifter, the
 even-bit search and the length adder back to the offset. Synthesis trades the spare time
-for area, so its estimate meets the clock with 0.10 ns to spare, on that loop and on the
-path from one parser's state through the grant to another parser's state, at three
-parsers. The plain timing report, which takes wires from the area, shows +0.01 ns on the
-loop and -1.01 ns from ``cfg_stripe`` to the row end register of ``slice_input``.
+for area, so its estimate meets the clock with almost no slack, and the plain timing
+report, which takes wires from the area, shows -0.64 to -0.81 ns on paths from the offset
+register and -0.95 ns from one parser's address through the grant to the next parser's
+read tags, at three parsers.
 
 Verification
 ------------
@@ -509,47 +477,36 @@ beat 16,000, in the 9/7 depth-3 picture while rows are decoded and sent, and sen
 whole stream again. With ``NETLIST`` set the script runs a synthesized ``coef_store`` in
 the simulator instead.
 
-The results below are of commit e1520fe. The checks that change the RTL were run on
-copies of it with the one change each.
-
 ==============================================  =============================================
 Check                                           Result
 ==============================================  =============================================
-stripe 0, three parsers, six SRAMs, job order   203,101 band words equal, 1,392 requests,
-                                                532,016 cycles, abort included
-stripe 1, the same                              195,094 band words equal, 1,296 requests,
-                                                506,008 cycles, abort included
-stripes 0 and 1 on the netlist of               all band words equal, 532,017 and 506,009
-``tools/front_synth.sh``, three parsers         cycles, abort included
+stripe 0, three parsers, six SRAMs, job order   203,088 band words equal, 1,392 requests,
+                                                540,812 cycles, abort included
+stripe 1, the same                              195,086 band words equal, 1,296 requests,
+                                                512,468 cycles, abort included
 stripe 1 with one, two and four parsers         all band words equal, abort included
 stripe 1 with five SRAMs, either request order  all band words equal (five SRAMs are slower,
                                                 not wrong)
-both finest buffers in one SRAM region,         fails at request 6, word 1,088
-stripe 1
-level 0 region two words short, stripe 1        region assertion fires
-stale end of the last row, stripe 1             tail assertion fires
-set taken from ``cfg_`` as the first beat       picture 7 gets the set of picture 8
-leaves the queue, and ``slc_ready`` not held
-low meanwhile, stripe 0
+both finest buffers in one SRAM region          fails at request 6, word 1,088
+level 0 region two words short                  region assertion fires
+stale end of the last row                       tail assertion fires
+configuration taken when the first beat         picture 7 gets the set of picture 8
+leaves the queue
 row end of a one-beat slice taken from the      fails at request 1,305
-slice before, stripe 0
+slice before
 ==============================================  =============================================
 
-The run times are about 30 seconds to build and 3 to 4 seconds to run each stripe, and
-100 seconds a stripe on the netlist. The lines of the 1920-wide pictures take 1,053 to
-1,155 cycles in the bench, more than the model's steady 991, because the 64-line pictures
-are mostly start and end, and the bench's back end spreads every picture's samples evenly
-over its beats at one sample a cycle.
+The run times are about 30 seconds to build and 3 to 4 seconds to run each stripe. The
+lines of the 1920-wide pictures take 1,059 to 1,170 cycles in the bench, more than the
+model's steady 991, because the 64-line pictures are mostly start and end, and the bench's
+back end spreads every picture's samples evenly over its beats at one sample a cycle.
 
-The partition's bench (``signoff run signoff/vdec_stripe.toml --only bench``) passes all
-15 items on commit e1520fe, with the back end of the same commit. Its ``workload`` run (9/7
-at depth 3, 1920 x 128, stream at the full ingress rate) gives ``FIGURE line_cycles 1336``,
-as before the changes of `Size and timing`_.
+The top-level bench was run on the partition with this store and the back end of the same
+worktree. With three parsers ``workload`` (9/7 at depth 3, 1920 x 128, stream at the full
+ingress rate) passes with ``FIGURE line_cycles 1336`` (1,418 with two), and ``paced``,
+``wavelets``, ``chroma`` and ``config_change`` pass. The other top-level runs were not
+made.
 
 The bench does not cover a picture whose stripe is empty, slice rows missing from the
 stream, a back end that skips rows, or ``synth_pic_done`` before every row was asked for.
-It also passes when the set is taken as the first beat leaves the queue while
-``slc_ready`` is still held low, because it changes ``cfg_`` only after a picture's last
-beat has left the feed, and the low ``slc_ready`` keeps that beat in the feed until the
-first beat has left the queue. The capture of the held set at the first beat's arrival is
-therefore not checked on its own.
+The synthesized netlist has not been run since the store moved to six SRAMs.

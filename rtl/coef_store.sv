@@ -157,80 +157,19 @@ module coef_store #(
     end
   end
 
-  // each set loads through a clock gate of its own
-  logic held_clk;
-  logic load_clk;
-  logic synth_clk;
-  logic synth_move;
-
-  assign synth_move = !synth_valid && !flushing && load_valid && !pic_start;
-
-  clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (slc_valid && slc_first && slc_pic),
-    .test_enable (test_enable),
-    .gated_clk   (held_clk)
-  );
-
-  clock_gate u_load_gate (
-    .clk         (clk),
-    .enable      (pic_start),
-    .test_enable (test_enable),
-    .gated_clk   (load_clk)
-  );
-
-  clock_gate u_synth_gate (
-    .clk         (clk),
-    .enable      (synth_move),
-    .test_enable (test_enable),
-    .gated_clk   (synth_clk)
-  );
-
-  always_ff @(posedge held_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_width <= '0;
       held_height <= '0;
       held_wavelet <= 1'b0;
       held_depth <= '0;
       held_qmatrix <= '0;
-    end else begin
+    end else if (slc_valid && slc_first && slc_pic) begin
       held_width <= cfg_width;
       held_height <= cfg_height;
       held_wavelet <= cfg_wavelet;
       held_depth <= cfg_depth;
       held_qmatrix <= cfg_qmatrix;
-    end
-  end
-
-  always_ff @(posedge load_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      load_width <= '0;
-      load_height <= '0;
-      load_wavelet <= 1'b0;
-      load_depth <= '0;
-      load_qmatrix <= '0;
-    end else begin
-      load_width <= held_width;
-      load_height <= held_height;
-      load_wavelet <= held_wavelet;
-      load_depth <= held_depth;
-      load_qmatrix <= held_qmatrix;
-    end
-  end
-
-  always_ff @(posedge synth_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      synth_width <= '0;
-      synth_height <= '0;
-      synth_wavelet <= 1'b0;
-      synth_depth <= '0;
-      synth_qmatrix <= '0;
-    end else begin
-      synth_width <= load_width;
-      synth_height <= load_height;
-      synth_wavelet <= load_wavelet;
-      synth_depth <= load_depth;
-      synth_qmatrix <= load_qmatrix;
     end
   end
 
@@ -302,6 +241,7 @@ module coef_store #(
   end
 
   logic [1:0]  level_scale [4];
+  logic [9:0]  level_rows [4];
   logic        level_active [4];
   logic [20:0] level_qmatrix [4];
   logic [6:0]  part_row_words [4][2];
@@ -310,6 +250,7 @@ module coef_store #(
     for (int level = 0; level < 4; level++) begin
       level_active[level] = synth_valid && (2'(level) <= synth_depth);
       level_scale[level] = (level == 0) ? synth_depth : 2'(synth_depth - 2'(level) + 2'd1);
+      level_rows[level] = 10'(synth_height >> level_scale[level]);
       part_row_words[level][0] = 7'(({2'd0, window_slices} << 2) >> (level_scale[level] - 2'd1));
       part_row_words[level][1] = (synth_depth == 2'd3 && !synth_wavelet && level <= 1) ? 7'(wide_slices)
                                                                                        : part_row_words[level][0];
@@ -322,6 +263,7 @@ module coef_store #(
 
   logic [1:0]  buffer_level [BUFFERS];
   logic [2:0]  buffer_region [BUFFERS];
+  logic [10:0] buffer_base [BUFFERS][2];
   logic [11:0] buffer_end [BUFFERS];
 
   always_comb begin
@@ -334,17 +276,12 @@ module coef_store #(
       end else begin
         buffer_region[buffer] = 3'(level_scale[buffer]);
       end
+      buffer_base[buffer][0] = region_base(buffer_region[buffer]);
+      buffer_base[buffer][1] = region_base(buffer_region[buffer])
+                             + ((buffer == 0) ? 11'(part_row_words[0][0]) : 11'(3 * part_row_words[buffer_level[buffer]][0]));
       buffer_end[buffer] = {1'b0, region_base(buffer_region[buffer])} + {1'b0, region_words(buffer_region[buffer])};
     end
   end
-
-  // a chroma part starts after the three luma bands of its region, or the one band of level 0
-  function automatic logic [10:0] part_base(input logic [2:0] region, input logic part, input logic [1:0] level,
-                                            input logic [6:0] words);
-    logic [10:0] offset;
-    offset = (level == 2'd0) ? 11'(words) : 11'(words) + 11'({words, 1'b0});
-    return region_base(region) + (part ? offset : 11'd0);
-  endfunction
 
   // buffer of a level that holds a band row, by the row's parity at the finest level
   function automatic logic [2:0] row_buffer(input logic [1:0] level, input logic odd, input logic [1:0] depth);
@@ -367,6 +304,22 @@ module coef_store #(
   logic [2:0]  settle_buffer [PARSERS];
   logic        settle_part [PARSERS];
 
+  // row held by each buffer: the latest launch of its level, or the one before at the finest level
+  logic [9:0]  buffer_row [BUFFERS][2];
+
+  always_comb begin
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      for (int part = 0; part < 2; part++) begin
+        logic [9:0] latest;
+        latest = next_row[buffer_level[buffer]][part] - 10'd1;
+        if (buffer_level[buffer] == synth_depth && latest[0] != (buffer == 4)) begin
+          buffer_row[buffer][part] = latest - 10'd1;
+        end else begin
+          buffer_row[buffer][part] = latest;
+        end
+      end
+    end
+  end
 
   // index walkers, one per slice part
   logic [2:0]  index_row [2];
@@ -416,8 +369,7 @@ module coef_store #(
   logic launch;
 
   assign launch = level_active[launch_level] && buffer_state[launch_buffer][launch_part] == EMPTY && !launch_waiting
-               && !flushing && next_row[launch_level][launch_part] < 10'(synth_height >> level_scale[launch_level])
-               && launch_found;
+               && !flushing && next_row[launch_level][launch_part] < level_rows[launch_level] && launch_found;
 
   // band request
   logic       request_active;
@@ -433,18 +385,6 @@ module coef_store #(
   logic [2:0] request_buffer;
   logic [2:0] other_buffer;
 
-  // low bits of the row held by the requested buffer and by the other buffer of its level: the latest
-  // launch of the level, or the one before at the finest level when the parity differs
-  logic [7:0] request_latest;
-  logic [7:0] request_held;
-  logic [7:0] other_held;
-
-  assign request_latest = 8'(next_row[request_level][request_part]) - 8'd1;
-  assign request_held = (request_level == synth_depth && request_latest[0] != (request_buffer == 3'd4))
-                      ? request_latest - 8'd1 : request_latest;
-  assign other_held = (request_level == synth_depth && request_latest[0] != (other_buffer == 3'd4))
-                    ? request_latest - 8'd1 : request_latest;
-
   assign band_req_ready = !request_active;
   assign request_part = request_comp != 2'd0;
   assign request_buffer = row_buffer(request_level, request_row[0], synth_depth);
@@ -452,10 +392,10 @@ module coef_store #(
 
   // a ready row other than the one asked for was skipped, and so was an older row in the other finest buffer
   assign request_stale = request_active && !stream_active && buffer_state[request_buffer][request_part] == READY
-                      && request_held != request_row;
+                      && buffer_row[request_buffer][request_part][7:0] != request_row;
   assign request_skipped = request_active && !stream_active && request_level == synth_depth
                         && buffer_state[other_buffer][request_part] == READY
-                        && other_held == request_row - 8'd1;
+                        && buffer_row[other_buffer][request_part][7:0] == request_row - 8'd1;
 
   // parsers
   logic                 parser_job_ready [PARSERS];
@@ -513,7 +453,7 @@ module coef_store #(
       job_slices = row_slices[buffer_slot[job_buffer_index][job_part]];
     end
     job_qmatrix = level_qmatrix[job_level];
-    job_buffer = part_base(buffer_region[job_buffer_index], job_part, job_level, part_row_words[job_level][0]);
+    job_buffer = buffer_base[job_buffer_index][job_part];
     job_row_words = part_row_words[job_level][job_part];
 
     job_parser_found = 1'b0;
@@ -676,40 +616,28 @@ module coef_store #(
       .busy         (dequant_busy)
     );
 
-    // four values of a segment share one word, lane 0 in the low bits, and each quarter loads
-    // through a clock gate of its own, the last one together with the address
+    // four values of a segment share one word, lane 0 in the low bits
     logic [47:0] gather;
     logic        pending;
     logic [10:0] pending_addr;
     logic [63:0] pending_data;
 
-    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
-      logic quarter_clk;
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (out_valid && out_tag[1:0] == 2'(quarter)),
-        .test_enable (test_enable),
-        .gated_clk   (quarter_clk)
-      );
-
-      if (quarter < 3) begin : g_gather
-        always_ff @(posedge quarter_clk or negedge rst_n) begin
-          if (!rst_n) begin
-            gather[16 * quarter +: 16] <= '0;
-          end else begin
-            gather[16 * quarter +: 16] <= out_value;
-          end
-        end
-      end else begin : g_word
-        always_ff @(posedge quarter_clk or negedge rst_n) begin
-          if (!rst_n) begin
-            pending_addr <= '0;
-            pending_data <= '0;
-          end else begin
-            pending_addr <= out_tag[12:2];
-            pending_data <= {out_value, gather};
-          end
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        gather <= '0;
+        pending_addr <= '0;
+        pending_data <= '0;
+      end else begin
+        if (out_valid) begin
+          case (out_tag[1:0])
+            2'd0: gather[15:0] <= out_value;
+            2'd1: gather[31:16] <= out_value;
+            2'd2: gather[47:32] <= out_value;
+            default: begin
+              pending_addr <= out_tag[12:2];
+              pending_data <= {out_value, gather};
+            end
+          endcase
         end
       end
     end
@@ -797,6 +725,9 @@ module coef_store #(
   localparam int READERS = PARSERS + 1;
   localparam int READER_BITS = $clog2(READERS);
 
+  logic                   read_tag_valid [READ_LATENCY][MACROS];
+  logic [READER_BITS-1:0] read_tag_port [READ_LATENCY][MACROS];
+  logic [64*MACROS-1:0]   rdata;
   logic [63:0]            ring_wdata;
   logic [63:0]            region_wdata [2];
 
@@ -816,45 +747,25 @@ module coef_store #(
     if (!rst_n) begin
       sram_enable <= '0;
       sram_write <= '0;
+      for (int stage = 0; stage < READ_LATENCY; stage++) begin
+        for (int sram = 0; sram < MACROS; sram++) begin
+          read_tag_valid[stage][sram] <= 1'b0;
+        end
+      end
     end else begin
       for (int sram = 0; sram < MACROS; sram++) begin
         sram_enable[sram] <= 1'b0;
         sram_write[sram] <= 1'b0;
+        read_tag_valid[0][sram] <= 1'b0;
         for (int port = 0; port < PORTS; port++) begin
           if (port_grant[port] && port_sram[port] == 3'(sram)) begin
             sram_enable[sram] <= 1'b1;
             sram_write[sram] <= port_write[port];
+            read_tag_valid[0][sram] <= !port_write[port];
           end
         end
-      end
-    end
-  end
-
-  // an SRAM that is not granted ignores its inputs, so they load from the granted port alone and
-  // hold nothing; the parsers' cursor words fill the low 60 bits
-  logic [63:0]            ring_wdata_next;
-  logic [63:0]            region_wdata_next [2];
-  logic [9:0]             addr_next [MACROS];
-
-  always_comb begin
-    ring_wdata_next = '0;
-    region_wdata_next[0] = '0;
-    region_wdata_next[1] = '0;
-    for (int sram = 0; sram < MACROS; sram++) begin
-      addr_next[sram] = '0;
-    end
-    for (int port = 0; port < PORTS; port++) begin
-      logic [63:0] data;
-      data = (port > READER_PORT) ? {4'd0, port_wdata[port][59:0]} : port_wdata[port];
-      if (port_grant[port] && port_write[port] && port_sram[port] < 3'(EVEN_SRAM)) begin
-        ring_wdata_next = ring_wdata_next | data;
-      end
-      for (int sram = 0; sram < MACROS; sram++) begin
-        if (port_grant[port] && port_sram[port] == 3'(sram)) begin
-          addr_next[sram] = addr_next[sram] | port_word[port];
-          if (sram >= EVEN_SRAM && port != READER_PORT) begin
-            region_wdata_next[sram - EVEN_SRAM] = region_wdata_next[sram - EVEN_SRAM] | data;
-          end
+        for (int stage = 1; stage < READ_LATENCY; stage++) begin
+          read_tag_valid[stage][sram] <= read_tag_valid[stage - 1][sram] && !abort;
         end
       end
     end
@@ -866,90 +777,70 @@ module coef_store #(
       ring_wdata <= '0;
       region_wdata[0] <= '0;
       region_wdata[1] <= '0;
-    end else begin
-      ring_wdata <= ring_wdata_next;
-      region_wdata[0] <= region_wdata_next[0];
-      region_wdata[1] <= region_wdata_next[1];
-      for (int sram = 0; sram < MACROS; sram++) begin
-        sram_addr[10 * sram +: 10] <= addr_next[sram];
-      end
-    end
-  end
-
-  // at most one parser read and one band reader read are granted a cycle, so the tags follow these
-  // two reads: the parser, and the SRAM that returns each word
-  logic                   parser_read [READ_LATENCY];
-  logic [READER_BITS-1:0] parser_read_port [READ_LATENCY];
-  logic [2:0]             parser_read_sram [READ_LATENCY - 1];
-  logic                   reader_read [READ_LATENCY - 1];
-  logic                   reader_read_odd [READ_LATENCY - 1];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       for (int stage = 0; stage < READ_LATENCY; stage++) begin
-        parser_read[stage] <= 1'b0;
-        parser_read_port[stage] <= '0;
-      end
-      for (int stage = 0; stage < READ_LATENCY - 1; stage++) begin
-        parser_read_sram[stage] <= '0;
-        reader_read[stage] <= 1'b0;
-        reader_read_odd[stage] <= 1'b0;
-      end
-    end else begin
-      parser_read[0] <= 1'b0;
-      parser_read_port[0] <= '0;
-      parser_read_sram[0] <= '0;
-      for (int port = READER_PORT + 1; port < PORTS; port++) begin
-        if (port_grant[port] && !port_write[port]) begin
-          parser_read[0] <= 1'b1;
-          parser_read_port[0] <= reader_of(port);
-          parser_read_sram[0] <= port_sram[port];
+        for (int sram = 0; sram < MACROS; sram++) begin
+          read_tag_port[stage][sram] <= '0;
         end
       end
-      reader_read[0] <= port_grant[READER_PORT];
-      reader_read_odd[0] <= port_addr[READER_PORT][10];
-      for (int stage = 1; stage < READ_LATENCY; stage++) begin
-        parser_read[stage] <= parser_read[stage - 1] && !abort;
-        parser_read_port[stage] <= parser_read_port[stage - 1];
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (port_grant[port] && port_write[port] && port_sram[port] < 3'(EVEN_SRAM)) begin
+          ring_wdata <= port_wdata[port];
+        end
       end
-      for (int stage = 1; stage < READ_LATENCY - 1; stage++) begin
-        parser_read_sram[stage] <= parser_read_sram[stage - 1];
-        reader_read[stage] <= reader_read[stage - 1] && !abort;
-        reader_read_odd[stage] <= reader_read_odd[stage - 1];
+      for (int sram = 0; sram < MACROS; sram++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (port_grant[port] && port_sram[port] == 3'(sram)) begin
+            sram_addr[10 * sram +: 10] <= port_word[port];
+            if (sram >= EVEN_SRAM) begin
+              region_wdata[sram - EVEN_SRAM] <= port_wdata[port];
+            end
+            if (!port_write[port]) begin
+              read_tag_port[0][sram] <= reader_of(port);
+            end
+          end
+        end
+        for (int stage = 1; stage < READ_LATENCY; stage++) begin
+          read_tag_port[stage][sram] <= read_tag_port[stage - 1][sram];
+        end
       end
     end
   end
 
-  // the tags one stage short of the end name the words on the macro outputs: a parser word is
-  // registered after the shared bus, and a band reader word goes straight into its group
+  // read data goes straight into flops at the macro outputs
+  always_ff @(posedge clk) begin
+    rdata <= sram_rdata;
+  end
+
+  // a parser read returns on the shared bus, a band reader read from the last two SRAMs
   logic [63:0] parser_rdata;
-  logic [63:0] parser_rdata_next;
   logic [63:0] reader_rdata;
 
   always_comb begin
-    parser_rdata_next = '0;
+    parser_rdata = '0;
+    reader_rdata = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      port_rvalid[port] = 1'b0;
+    end
     for (int sram = 0; sram < MACROS; sram++) begin
-      if (parser_read_sram[READ_LATENCY - 2] == 3'(sram)) begin
-        parser_rdata_next = parser_rdata_next | sram_rdata[64 * sram +: 64];
+      if (read_tag_valid[READ_LATENCY - 1][sram]) begin
+        if (read_tag_port[READ_LATENCY - 1][sram] != '0) begin
+          parser_rdata = parser_rdata | rdata[64 * sram +: 64];
+        end else if (sram >= EVEN_SRAM) begin
+          reader_rdata = reader_rdata | rdata[64 * sram +: 64];
+        end
       end
     end
-    reader_rdata = sram_rdata[64 * (EVEN_SRAM + 1) +: 64];
-    if (!reader_read_odd[READ_LATENCY - 2]) begin
-      reader_rdata = sram_rdata[64 * EVEN_SRAM +: 64];
+    for (int port = READER_PORT; port < PORTS; port++) begin
+      for (int sram = 0; sram < MACROS; sram++) begin
+        if (read_tag_valid[READ_LATENCY - 1][sram] && read_tag_port[READ_LATENCY - 1][sram] == reader_of(port)
+            && (port != READER_PORT || sram >= EVEN_SRAM)) begin
+          port_rvalid[port] = 1'b1;
+        end
+      end
     end
     for (int port = 0; port < PORTS; port++) begin
-      port_rvalid[port] = (port == READER_PORT) ? reader_read[READ_LATENCY - 2]
-                        : port > READER_PORT && parser_read[READ_LATENCY - 1]
-                          && parser_read_port[READ_LATENCY - 1] == reader_of(port);
       port_rdata[port] = (port == READER_PORT) ? reader_rdata : parser_rdata;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      parser_rdata <= '0;
-    end else begin
-      parser_rdata <= parser_rdata_next;
     end
   end
 
@@ -979,8 +870,7 @@ module coef_store #(
   assign stream_groups = part_row_words[request_level][reader_part];
 
   always_comb begin
-    reader_addr = part_base(buffer_region[request_buffer], reader_part, request_level, part_row_words[request_level][0])
-                + 11'(fetch_group);
+    reader_addr = buffer_base[request_buffer][reader_part] + 11'(fetch_group);
     if (words_issued == 2'd1) begin
       reader_addr = reader_addr + {4'd0, stream_groups};
     end else if (words_issued == 2'd2) begin
@@ -1030,7 +920,7 @@ module coef_store #(
       stream_active <= 1'b0;
     end else begin
       if (request_active && !stream_active && !request_stale && buffer_state[request_buffer][request_part] == READY
-          && request_held == request_row) begin
+          && buffer_row[request_buffer][request_part][7:0] == request_row) begin
         stream_active <= 1'b1;
       end
       if (stream_done) begin
@@ -1052,6 +942,11 @@ module coef_store #(
       fill_select <= 1'b0;
       return_select <= 1'b0;
       emit_select <= 1'b0;
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        for (int index = 0; index < 3; index++) begin
+          group[buffer][index] <= '0;
+        end
+      end
     end else begin
       if (abort || !stream_active) begin
         fetch_group <= '0;
@@ -1081,6 +976,7 @@ module coef_store #(
           fill_select <= !fill_select;
         end
         if (port_rvalid[READER_PORT]) begin
+          group[return_select][words_back] <= port_rdata[READER_PORT];
           words_back <= words_back + 2'd1;
         end
         if (return_end) begin
@@ -1101,29 +997,6 @@ module coef_store #(
         group_full <= full_next;
         emit_select <= emit_next;
         group_valid <= full_next[emit_next];
-      end
-    end
-  end
-
-  // each group word has a clock gate of its own, which opens when its read word is on the macro outputs
-  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_group
-    for (genvar index = 0; index < 3; index++) begin : g_word
-      logic word_clk;
-
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (!abort && stream_active && port_rvalid[READER_PORT] && return_select == 1'(buffer)
-                      && words_back == 2'(index)),
-        .test_enable (test_enable),
-        .gated_clk   (word_clk)
-      );
-
-      always_ff @(posedge word_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          group[buffer][index] <= '0;
-        end else begin
-          group[buffer][index] <= port_rdata[READER_PORT];
-        end
       end
     end
   end
@@ -1161,103 +1034,6 @@ module coef_store #(
     head_indexing = (index_running[0] && index_row[0] == row_head) || (index_running[1] && index_row[1] == row_head);
     head_release = row_count != 4'd0 && row_complete[row_head] && !head_indexing
                 && (head_done || (flushing && row_tag[row_head] == synth_tag));
-  end
-
-  // each descriptor loads through a clock gate of its own
-  for (genvar slot = 0; slot < ROWS; slot++) begin : g_row
-    logic row_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (!abort && input_row_push && row_tail == 3'(slot)),
-      .test_enable (test_enable),
-      .gated_clk   (row_clk)
-    );
-
-    always_ff @(posedge row_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        row_start_addr[slot] <= '0;
-        row_y[slot] <= '0;
-        row_slices[slot] <= '0;
-        row_tag[slot] <= 1'b0;
-      end else begin
-        row_start_addr[slot] <= input_row_start;
-        row_y[slot] <= input_row_y;
-        row_slices[slot] <= input_row_slices;
-        row_tag[slot] <= pic_start ? !load_tag : load_tag;
-      end
-    end
-  end
-
-  // the request, the end of the newest row and each walker's next record load through clock gates
-  logic request_clk;
-  logic end_clk;
-
-  clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (band_req_valid && !request_active),
-    .test_enable (test_enable),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_comp <= '0;
-      request_level <= '0;
-      request_row <= '0;
-    end else begin
-      request_comp <= band_req_comp;
-      request_level <= band_req_level;
-      request_row <= band_req_row;
-    end
-  end
-
-  clock_gate u_end_gate (
-    .clk         (clk),
-    .enable      (!abort && input_row_complete),
-    .test_enable (test_enable),
-    .gated_clk   (end_clk)
-  );
-
-  always_ff @(posedge end_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last_end <= '0;
-    end else begin
-      last_end <= input_row_end;
-    end
-  end
-
-  for (genvar part = 0; part < 2; part++) begin : g_walker
-    logic                 record_clk;
-    logic                 record_load;
-    logic [RING_BITS-1:0] record_next;
-
-    // one index job of a part runs at a time
-    always_comb begin
-      record_load = 1'b0;
-      record_next = '0;
-      for (int index = 0; index < PARSERS; index++) begin
-        if (parser_job_done[index] && parser_index[index] && parser_part[index] == 1'(part)) begin
-          record_load = !abort;
-          record_next = record_next | parser_job_next[index];
-        end
-      end
-    end
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (record_load),
-      .test_enable (test_enable),
-      .gated_clk   (record_clk)
-    );
-
-    always_ff @(posedge record_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        index_record[part] <= '0;
-      end else begin
-        index_record[part] <= record_next;
-      end
-    end
   end
 
   // the tail moves to the next row's start, never past the head
@@ -1312,7 +1088,14 @@ module coef_store #(
       for (int slot = 0; slot < ROWS; slot++) begin
         row_complete[slot] <= 1'b0;
         row_indexed[slot] <= '0;
+        row_start_addr[slot] <= '0;
+        row_y[slot] <= '0;
+        row_slices[slot] <= '0;
+        row_tag[slot] <= 1'b0;
       end
+      index_record[0] <= '0;
+      index_record[1] <= '0;
+      last_end <= '0;
       fill_written <= '0;
     end else if (abort) begin
       load_valid <= 1'b0;
@@ -1356,7 +1139,7 @@ module coef_store #(
       if (pic_start) begin
         load_valid <= 1'b1;
       end
-      if (synth_move) begin
+      if (!synth_valid && !flushing && load_valid && !pic_start) begin
         synth_valid <= 1'b1;
         synth_tag <= load_tag;
         load_valid <= 1'b0;
@@ -1388,6 +1171,10 @@ module coef_store #(
 
       // descriptors
       if (input_row_push) begin
+        row_start_addr[row_tail] <= input_row_start;
+        row_y[row_tail] <= input_row_y;
+        row_slices[row_tail] <= input_row_slices;
+        row_tag[row_tail] <= pic_start ? !load_tag : load_tag;
         row_complete[row_tail] <= 1'b0;
         row_indexed[row_tail] <= '0;
         row_tail <= row_tail + 3'd1;
@@ -1400,6 +1187,7 @@ module coef_store #(
       end
       if (input_row_complete) begin
         row_complete[row_fill] <= 1'b1;
+        last_end <= input_row_end;
         row_fill <= row_fill + 3'd1;
       end
       if (head_release) begin
@@ -1432,6 +1220,7 @@ module coef_store #(
         if (parser_job_done[index]) begin
           if (parser_index[index]) begin
             index_running[parser_part[index]] <= 1'b0;
+            index_record[parser_part[index]] <= parser_job_next[index];
             if (index_slice[parser_part[index]] + 5'd1 == row_slices[index_row[parser_part[index]]]) begin
               index_slice[parser_part[index]] <= '0;
               row_indexed[index_row[parser_part[index]]][parser_part[index]] <= 1'b1;
@@ -1489,12 +1278,44 @@ module coef_store #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_comp <= '0;
+      request_level <= '0;
+      request_row <= '0;
+      load_width <= '0;
+      load_height <= '0;
+      load_wavelet <= 1'b0;
+      load_depth <= '0;
+      load_qmatrix <= '0;
+      synth_width <= '0;
+      synth_height <= '0;
+      synth_wavelet <= 1'b0;
+      synth_depth <= '0;
+      synth_qmatrix <= '0;
       for (int index = 0; index < PARSERS; index++) begin
         parser_index[index] <= 1'b0;
         parser_part[index] <= 1'b0;
         parser_buffer[index] <= '0;
       end
     end else begin
+      if (band_req_valid && !request_active) begin
+        request_comp <= band_req_comp;
+        request_level <= band_req_level;
+        request_row <= band_req_row;
+      end
+      if (pic_start) begin
+        load_width <= held_width;
+        load_height <= held_height;
+        load_wavelet <= held_wavelet;
+        load_depth <= held_depth;
+        load_qmatrix <= held_qmatrix;
+      end
+      if (!synth_valid && !flushing && load_valid && !pic_start) begin
+        synth_width <= load_width;
+        synth_height <= load_height;
+        synth_wavelet <= load_wavelet;
+        synth_depth <= load_depth;
+        synth_qmatrix <= load_qmatrix;
+      end
       for (int index = 0; index < PARSERS; index++) begin
         if (parser_job_valid[index]) begin
           parser_index[index] <= job_index;

@@ -4,7 +4,7 @@ set sdc [expr {[llength $argv] > 2 ? [lindex $argv 2] : "constraints/coef_store.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-set_thread_count 3
+set_thread_count 4
 
 # slow corner
 

@@ -41,10 +41,10 @@ for stripe in $stripes; do
     poppy sim $sources -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
       -v "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" -v "$srams/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
       +define+NETLIST +incdir+"$run" -G SEED="$seed" -G ABORT_BEAT="$abort" \
-      -nospecify --threads 3 --build-threads 3 --top coef_store_tb --seed "$seed" > "$log" 2>&1 || status=1
+      -nospecify --threads 4 --build-threads 4 --top coef_store_tb --seed "$seed" > "$log" 2>&1 || status=1
   else
     # the bench stops on the first $error, and a run that does not reach its summary fails
-    verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
       --top-module coef_store_tb -I"$run" -GPARSERS="$parsers" -GSEED="$seed" -GABORT_BEAT="$abort" \
       -Mdir "$run/obj" $sources $models > "$log" 2>&1 || status=1
     "$run/obj/Vcoef_store_tb" >> "$log" 2>&1 || status=1
