@@ -55,13 +55,11 @@ module coef_parser #(
   logic [4:0]  slices_left;
   logic [1:0]  level;
   logic [20:0] qmatrix;
-  logic [10:0] buffer;
+  logic [10:0] slice_base;
   logic [6:0]  row_words;
-  logic [11:0] slice_offset;
   logic [RING_BITS-1:0] payload_base;
 
   // record header and the part's band cursors
-  logic [11:0] part_start;
   logic [11:0] part_end;
   logic [6:0]  qindex;
   logic [6:0]  payload_words;
@@ -69,8 +67,11 @@ module coef_parser #(
   logic        outside;
   logic [11:0] cursor [10];
   logic [1:0]  returns_left;
-  logic [1:0]  orient;
   logic [3:0]  band;
+  logic [1:0]  orient;
+
+  // a decode counts its orientations in the band counter of the index pass
+  assign orient = band[1:0];
 
   // cursor words: slots 0 to 4 in the low word, 5 to 9 in the high word
   logic need_low;
@@ -81,8 +82,7 @@ module coef_parser #(
 
   // segment
   logic        run_active;
-  logic [8:0]  codes_left;
-  logic [4:0]  code_count;
+  logic [6:0]  code_count;
   logic [10:0] write_addr;
   logic [6:0]  quant;
 
@@ -96,24 +96,23 @@ module coef_parser #(
 
   // geometry of the job's level and of each band
   logic [1:0]  scale;
-  logic [4:0]  row_codes;
   logic [2:0]  slice_words;
   logic [3:0]  last_band;
-  logic [8:0]  band_codes;
   logic [1:0]  band_scale;
+  logic [6:0]  code_last;
 
   assign scale = (level == 2'd0) ? depth : 2'(depth - level + 2'd1);
-  assign row_codes = 5'd16 >> (scale - 2'd1);
   assign slice_words = 3'd4 >> (scale - 2'd1);
   assign last_band = 4'(3 * depth);
 
+  // a band row has 16, 8 or 4 codes, a whole band 64, 16 or 4
   always_comb begin
     if (band == 4'd0) begin
       band_scale = depth;
     end else begin
       band_scale = 2'(depth - 2'((band - 4'd1) / 4'd3));
     end
-    band_codes = 9'd64 >> (2 * (band_scale - 2'd1));
+    code_last = index_mode ? 7'd63 >> (2 * (band_scale - 2'd1)) : 7'd15 >> (scale - 2'd1);
   end
 
   function automatic logic [RING_BITS-1:0] ring_add(input logic [RING_BITS-1:0] base, input logic [6:0] step);
@@ -138,17 +137,21 @@ module coef_parser #(
 
   assign slot = (level == 2'd0) ? 4'd0 : 4'(3 * level - 2) + 4'(orient);
   assign jump = (state == SEGMENT) && !(index_mode && band != 4'd0);
-  assign jump_position = index_mode ? part_start : cursor[slot];
+  assign jump_position = cursor[index_mode ? 4'd0 : slot];
 
-  // reads in flight, oldest first, with what each return is for and its payload word
+  // reads in flight, oldest first, with what each return is for and where its word lies against the part end
   localparam logic [1:0] DROP = 2'd0;
   localparam logic [1:0] LIVE = 2'd1;
   localparam logic [1:0] AHEAD = 2'd2;
   localparam logic [1:0] RECORD_WORD = 2'd3;
 
-  logic [1:0] tag_kind [6];
-  logic [5:0] tag_word [6];
-  logic [2:0] tag_count;
+  // the store returns every read three cycles after its grant, so three tags cover all reads in flight
+  localparam int TAGS = 3;
+
+  logic [1:0] tag_kind [TAGS];
+  logic       tag_at_end [TAGS];
+  logic       tag_past_end [TAGS];
+  logic [1:0] tag_count;
 
   // first two words of the next band of the slice, read while the current band runs
   logic [63:0] ahead [2];
@@ -159,12 +162,12 @@ module coef_parser #(
   logic [63:0] masked_word;
 
   always_comb begin
-    if (tag_word[0] < part_end[11:6]) begin
-      masked_word = mem_rdata;
-    end else if (tag_word[0] == part_end[11:6]) begin
+    if (tag_past_end[0]) begin
+      masked_word = {64{1'b1}};
+    end else if (tag_at_end[0]) begin
       masked_word = mem_rdata | ({64{1'b1}} >> part_end[5:0]);
     end else begin
-      masked_word = {64{1'b1}};
+      masked_word = mem_rdata;
     end
   end
 
@@ -238,10 +241,11 @@ module coef_parser #(
   logic segment_done;
   logic last_segment;
 
-  assign segment_done = decode && found && codes_left == 9'd1;
+  assign segment_done = decode && found && code_count == {code_last[6:1], 1'b0};
   assign last_segment = index_mode ? band + 4'd1 == last_band : (level == 2'd0 || orient == 2'd2);
 
-  // the pointer holds a band's end one cycle after its last code, which keeps the adder off the loop
+  // the pointer holds a band's end one cycle after its last code, which keeps the adder off the loop,
+  // and in the index pass that end is where the next band starts
   logic       end_pending;
   logic [3:0] end_slot;
 
@@ -249,7 +253,7 @@ module coef_parser #(
     if (!rst_n) begin
       end_pending <= 1'b0;
     end else begin
-      end_pending <= segment_done && !abort && (!index_mode || last_segment);
+      end_pending <= segment_done && !abort;
     end
   end
 
@@ -257,7 +261,7 @@ module coef_parser #(
     if (!rst_n) begin
       end_slot <= '0;
     end else begin
-      end_slot <= index_mode ? last_band : slot;
+      end_slot <= index_mode ? band + 4'd1 : slot;
     end
   end
 
@@ -280,14 +284,13 @@ module coef_parser #(
   logic        ahead_grant;
   logic [5:0]  ahead_word;
   logic        more_bands;
+  logic [5:0]  grant_word;
 
   assign more_bands = !index_mode && level != 2'd0 && orient != 2'd2;
   assign ahead_word = cursor[(slot == 4'd9) ? 4'd9 : slot + 4'd1][11:6] + 6'(ahead_issued);
   assign fetch_word = jump ? jump_position[11:6] : fetch_index;
-  assign fetch_request = tag_count < 3'd6
-                      && ((jump && ahead_issued == 2'd0) || (state == RUN && run_active && 3'(queue_count) + live < 3'd3));
-  assign ahead_request = tag_count < 3'd6 && !fetch_request && state == RUN && run_active && more_bands
-                      && ahead_issued != 2'd2;
+  assign fetch_request = (jump && ahead_issued == 2'd0) || (state == RUN && run_active && 3'(queue_count) + live < 3'd3);
+  assign ahead_request = !fetch_request && state == RUN && run_active && more_bands && ahead_issued != 2'd2;
 
   logic [11:0] current [10];
 
@@ -297,35 +300,36 @@ module coef_parser #(
     end
   end
 
+  // the store takes the write data only with a granted write
+  assign mem_wdata = (state == WRITE_HIGH) ? {4'd0, current[9], current[8], current[7], current[6], current[5]}
+                                           : {4'd0, current[4], current[3], current[2], current[1], current[0]};
+
   always_comb begin
     mem_valid = 1'b0;
     mem_write = 1'b0;
-    mem_addr = ring_add(payload_base, {1'b0, fetch_request ? fetch_word : ahead_word});
-    mem_wdata = '0;
+    mem_addr = ring_add(payload_base, {1'b0, grant_word});
     case (state)
       HEADER: begin
-        mem_valid = tag_count < 3'd6;
+        mem_valid = 1'b1;
         mem_addr = record;
       end
       CURSOR_LOW: begin
-        mem_valid = tag_count < 3'd6;
+        mem_valid = 1'b1;
         mem_addr = cursor_low_addr;
       end
       CURSOR_HIGH: begin
-        mem_valid = tag_count < 3'd6;
+        mem_valid = 1'b1;
         mem_addr = cursor_high_addr;
       end
       WRITE_LOW: begin
         mem_valid = 1'b1;
         mem_write = 1'b1;
         mem_addr = cursor_low_addr;
-        mem_wdata = {4'd0, current[4], current[3], current[2], current[1], current[0]};
       end
       WRITE_HIGH: begin
         mem_valid = 1'b1;
         mem_write = 1'b1;
         mem_addr = cursor_high_addr;
-        mem_wdata = {4'd0, current[9], current[8], current[7], current[6], current[5]};
       end
       default: begin
         mem_valid = fetch_request || ahead_request;
@@ -333,6 +337,7 @@ module coef_parser #(
     endcase
   end
 
+  assign grant_word = fetch_request ? fetch_word : ahead_word;
   assign fetch_grant = fetch_request && mem_ready;
   assign ahead_grant = ahead_request && mem_ready;
 
@@ -346,7 +351,11 @@ module coef_parser #(
 
   always_comb begin
     logic [6:0] entry;
-    entry = (orient == 2'd3) ? 7'd0 : qmatrix[7 * orient +: 7];
+    case (orient)
+      2'd0: entry = qmatrix[6:0];
+      2'd1: entry = qmatrix[13:7];
+      default: entry = qmatrix[20:14];
+    endcase
     quant_next = (qindex > entry) ? qindex - entry : 7'd0;
   end
 
@@ -444,12 +453,10 @@ module coef_parser #(
       slices_left <= '0;
       level <= '0;
       qmatrix <= '0;
-      buffer <= '0;
+      slice_base <= '0;
       row_words <= '0;
-      slice_offset <= '0;
       returns_left <= '0;
       payload_base <= '0;
-      part_start <= '0;
       part_end <= '0;
       qindex <= '0;
       payload_words <= '0;
@@ -458,9 +465,7 @@ module coef_parser #(
       for (int index = 0; index < 10; index++) begin
         cursor[index] <= '0;
       end
-      orient <= '0;
       band <= '0;
-      codes_left <= '0;
       quant <= '0;
       write_addr <= '0;
       code_count <= '0;
@@ -473,17 +478,17 @@ module coef_parser #(
           slices_left <= job_slices;
           level <= job_level;
           qmatrix <= job_qmatrix;
-          buffer <= job_buffer;
+          slice_base <= job_buffer;
           row_words <= job_row_words;
-          slice_offset <= '0;
           returns_left <= job_index ? 2'd1 : 2'd1 + 2'(job_level != 2'd3) + 2'(job_level[1]);
         end
         HEADER, CURSOR_LOW, CURSOR_HIGH, RECORD_WAIT: begin
           payload_base <= ring_add(record, 7'd5);
           if (record_return) begin
             returns_left <= returns_left - 2'd1;
+            // slot 0 takes the part start for the index pass, and a decode's cursor word replaces it
             if (returns_left == returns_total) begin
-              part_start <= part ? mem_rdata[27:16] : 12'd0;
+              cursor[0] <= part ? mem_rdata[27:16] : 12'd0;
               part_end <= part ? mem_rdata[11:0] : mem_rdata[27:16];
               qindex <= mem_rdata[38:32];
               payload_words <= mem_rdata[45:39];
@@ -499,42 +504,26 @@ module coef_parser #(
               end
             end
           end
-          orient <= 2'd0;
           band <= 4'd0;
         end
         SEGMENT: begin
-          if (index_mode) begin
-            codes_left <= band_codes;
-            quant <= 7'd0;
-            if (band == 4'd0) begin
-              cursor[0] <= part_start;
-            end else begin
-              cursor[band] <= position;
-            end
-          end else begin
-            codes_left <= {4'd0, row_codes};
-            quant <= quant_next;
-            write_addr <= buffer + slice_offset[10:0] + ((orient == 2'd0) ? 11'd0 : (orient == 2'd1) ? {4'd0, row_words} : {3'd0, row_words, 1'b0});
-          end
-          code_count <= '0;
+          quant <= quant_next;
+          write_addr <= slice_base + ((orient == 2'd0) ? 11'd0 : (orient == 2'd1) ? {4'd0, row_words} : {3'd0, row_words, 1'b0});
+          // counts from minus one, so that a code's number is in the counter while its value is staged
+          code_count <= '1;
         end
         RUN: begin
           if (decode && found) begin
-            codes_left <= codes_left - 9'd1;
-            code_count <= code_count + 5'd1;
+            code_count <= code_count + 7'd1;
           end
           if (segment_done) begin
-            if (index_mode) begin
-              band <= band + 4'd1;
-            end else begin
-              orient <= orient + 2'd1;
-            end
+            band <= band + 4'd1;
           end
         end
         NEXT: begin
           record <= ring_add(record, 7'd5 + payload_words);
           slices_left <= slices_left - 5'd1;
-          slice_offset <= slice_offset + ((outside && skip) ? 12'd0 : {9'd0, slice_words});
+          slice_base <= slice_base + ((outside && skip) ? 11'd0 : {8'd0, slice_words});
           returns_left <= returns_total;
         end
         default: begin
@@ -559,6 +548,10 @@ module coef_parser #(
   end
 
   // read tags, word queue and decode pointer
+  logic band_end;
+
+  assign band_end = segment_done && (!index_mode || last_segment);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_count <= '0;
@@ -567,9 +560,10 @@ module coef_parser #(
       ahead_count <= '0;
       ahead_issued <= '0;
       long_code <= 1'b0;
-      for (int index = 0; index < 6; index++) begin
+      for (int index = 0; index < TAGS; index++) begin
         tag_kind[index] <= DROP;
-        tag_word[index] <= '0;
+        tag_at_end[index] <= 1'b0;
+        tag_past_end[index] <= 1'b0;
       end
     end else if (abort) begin
       tag_count <= '0;
@@ -579,38 +573,29 @@ module coef_parser #(
       ahead_issued <= '0;
       long_code <= 1'b0;
     end else begin
-      logic [2:0] tags;
+      logic [1:0] tags;
       logic [1:0] count;
       tags = tag_count;
       count = queue_count;
 
       if (mem_rvalid) begin
-        for (int index = 0; index < 5; index++) begin
+        for (int index = 0; index < TAGS - 1; index++) begin
           tag_kind[index] <= tag_kind[index + 1];
-          tag_word[index] <= tag_word[index + 1];
+          tag_at_end[index] <= tag_at_end[index + 1];
+          tag_past_end[index] <= tag_past_end[index + 1];
         end
-        tags = tags - 3'd1;
+        tags = tags - 2'd1;
       end
-
-      if (record_grant || fetch_grant || ahead_grant) begin
-        tag_kind[tags] <= record_grant ? RECORD_WORD : fetch_grant ? LIVE : AHEAD;
-        tag_word[tags] <= fetch_grant ? fetch_word : ahead_word;
-        tags = tags + 3'd1;
-      end
-      tag_count <= tags;
 
       // words still on their way when a band ends are dropped, unless the index pass runs on
-      if (segment_done && (!index_mode || last_segment)) begin
-        for (int index = 0; index < 5; index++) begin
+      if (band_end) begin
+        for (int index = 0; index < TAGS - 1; index++) begin
           if (tag_kind[mem_rvalid ? index + 1 : index] == LIVE) begin
             tag_kind[index] <= DROP;
           end
         end
-        if (!mem_rvalid && tag_kind[5] == LIVE) begin
-          tag_kind[5] <= DROP;
-        end
-        if (fetch_grant) begin
-          tag_kind[tags - 3'd1] <= DROP;
+        if (!mem_rvalid && tag_kind[TAGS - 1] == LIVE) begin
+          tag_kind[TAGS - 1] <= DROP;
         end
       end
 
@@ -637,21 +622,34 @@ module coef_parser #(
         long_code <= 1'b0;
         ahead_count <= '0;
         ahead_issued <= '0;
-        for (int index = 0; index < 5; index++) begin
+        for (int index = 0; index < TAGS - 1; index++) begin
           if (tag_kind[mem_rvalid ? index + 1 : index] == AHEAD) begin
             tag_kind[index] <= LIVE;
           end
         end
-        if (!mem_rvalid && tag_kind[5] == AHEAD) begin
-          tag_kind[5] <= LIVE;
+        if (!mem_rvalid && tag_kind[TAGS - 1] == AHEAD) begin
+          tag_kind[TAGS - 1] <= LIVE;
         end
       end
+
+      // the new tag comes last, so that the changes above, which may read a stale entry in its
+      // place, cannot turn a read ahead into a dropped one
+      if (record_grant || fetch_grant || ahead_grant) begin
+        tag_kind[tags] <= record_grant ? RECORD_WORD : !fetch_grant ? AHEAD : band_end ? DROP : LIVE;
+        tag_at_end[tags] <= grant_word == part_end[11:6];
+        tag_past_end[tags] <= grant_word > part_end[11:6];
+        tags = tags + 2'd1;
+      end
+      tag_count <= tags;
+
+      assert (mem_rvalid || tag_count != 2'(TAGS) || !(record_grant || fetch_grant || ahead_grant))
+        else $error("read tags overflow");
 
       queue_count <= count;
 
       if (jump) begin
         live <= {1'b0, ahead_issued - ahead_count - (ahead_return ? 2'd1 : 2'd0)} + (fetch_grant ? 3'd1 : 3'd0);
-      end else if (segment_done && (!index_mode || last_segment)) begin
+      end else if (band_end) begin
         live <= '0;
       end else begin
         live <= live + (fetch_grant ? 3'd1 : 3'd0) - (accept ? 3'd1 : 3'd0);
@@ -701,30 +699,25 @@ module coef_parser #(
 
   // value of the code in the next stage, off the pointer loop
   logic        stage_valid;
-  logic [15:0] stage_bits;
+  logic [15:1] stage_bits;
   logic        stage_sign;
-  logic [4:0]  stage_pairs;
+  logic [3:0]  stage_pairs;
   logic        stage_big;
-  logic [6:0]  stage_quant;
-  logic [12:0] stage_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
-      code_valid <= 1'b0;
     end else if (abort) begin
       stage_valid <= 1'b0;
-      code_valid <= 1'b0;
     end else begin
       stage_valid <= decode && found && !index_mode;
-      code_valid <= stage_valid;
     end
   end
 
-  logic [15:0] data_bits;
+  logic [15:1] data_bits;
 
   always_comb begin
-    for (int index = 0; index < 16; index++) begin
+    for (int index = 0; index < 15; index++) begin
       data_bits[15 - index] = window[62 - 2 * index];
     end
   end
@@ -735,36 +728,24 @@ module coef_parser #(
       stage_sign <= 1'b0;
       stage_pairs <= '0;
       stage_big <= 1'b0;
-      stage_quant <= '0;
-      stage_tag <= '0;
     end else begin
       stage_bits <= data_bits;
       stage_sign <= window[6'd62 - {pairs, 1'b0}];
-      stage_pairs <= pairs;
-      stage_big <= long_code || pairs >= 5'd16;
-      stage_quant <= quant;
-      stage_tag <= {write_addr + {8'd0, code_count[4:2]}, code_count[1:0]};
+      stage_pairs <= pairs[3:0];
+      stage_big <= long_code || pairs[4];
     end
   end
 
-  logic [16:0] value_plus_one;
+  // the code leaves from the stage, while quant, write_addr and the counter still belong to its band row
+  logic [15:0] value_plus_one;
 
-  assign value_plus_one = {1'b1, stage_bits} >> (5'd16 - stage_pairs);
+  assign value_plus_one = {1'b1, stage_bits} >> (4'd15 - stage_pairs);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      code_magnitude <= '0;
-      code_big <= 1'b0;
-      code_negative <= 1'b0;
-      code_quant <= '0;
-      code_tag <= '0;
-    end else begin
-      code_magnitude <= stage_big ? 16'hffff : value_plus_one[15:0] - 16'd1;
-      code_big <= stage_big;
-      code_negative <= (stage_big || stage_pairs != 5'd0) && stage_sign;
-      code_quant <= stage_quant;
-      code_tag <= stage_tag;
-    end
-  end
+  assign code_valid = stage_valid;
+  assign code_magnitude = stage_big ? 16'hffff : value_plus_one - 16'd1;
+  assign code_big = stage_big;
+  assign code_negative = (stage_big || stage_pairs != 4'd0) && stage_sign;
+  assign code_quant = quant;
+  assign code_tag = {write_addr + {9'd0, code_count[3:2]}, code_count[1:0]};
 
 endmodule
