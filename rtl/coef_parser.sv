@@ -82,7 +82,7 @@ module coef_parser #(
 
   // segment
   logic        run_active;
-  logic [6:0]  code_count;
+  logic [5:0]  code_count;
   logic [10:0] write_addr;
   logic [6:0]  quant;
 
@@ -91,7 +91,7 @@ module coef_parser #(
   logic [1:0]  queue_count;
   logic [5:0]  head_index;
   logic [5:0]  fetch_index;
-  logic [6:0]  offset;
+  logic [5:0]  offset;
   logic        long_code;
 
   // geometry of the job's level and of each band
@@ -99,7 +99,7 @@ module coef_parser #(
   logic [2:0]  slice_words;
   logic [3:0]  last_band;
   logic [1:0]  band_scale;
-  logic [6:0]  code_last;
+  logic [5:0]  code_last;
 
   assign scale = (level == 2'd0) ? depth : 2'(depth - level + 2'd1);
   assign slice_words = 3'd4 >> (scale - 2'd1);
@@ -112,7 +112,7 @@ module coef_parser #(
     end else begin
       band_scale = 2'(depth - 2'((band - 4'd1) / 4'd3));
     end
-    code_last = index_mode ? 7'd63 >> (2 * (band_scale - 2'd1)) : 7'd15 >> (scale - 2'd1);
+    code_last = index_mode ? 6'd63 >> (2 * (band_scale - 2'd1)) : 6'd15 >> (scale - 2'd1);
   end
 
   function automatic logic [RING_BITS-1:0] ring_add(input logic [RING_BITS-1:0] base, input logic [6:0] step);
@@ -172,7 +172,7 @@ module coef_parser #(
   end
 
   // code boundary: first one at an even position of the window
-  logic [191:0] pair;
+  logic [127:0] pair;
   logic [63:0]  window;
   logic         window_ready;
   logic         decode;
@@ -183,10 +183,10 @@ module coef_parser #(
   logic         advance;
   logic [11:0]  position;
 
-  // the pointer may run into the second word, and the queue moves on in the next cycle, off the loop
-  assign pair = {queue[0], queue[1], queue[2]} << offset;
-  assign window = pair[191:128];
-  assign window_ready = offset[6] ? queue_count == 2'd3 : queue_count >= 2'd2;
+  // the pointer stays in the first word: a code that ends in the second moves the queue on with it
+  assign pair = {queue[0], queue[1]} << offset;
+  assign window = pair[127:64];
+  assign window_ready = queue_count >= 2'd2;
   assign decode = (state == RUN) && run_active && window_ready;
 
   // first one among the even bits, as a tree of pairs so that its depth grows with the log
@@ -234,14 +234,14 @@ module coef_parser #(
     end
   end
 
-  assign offset_sum = {1'b0, offset[5:0]} + length;
-  assign advance = offset[6];
-  assign position = {head_index + {5'd0, offset[6]}, offset[5:0]};
+  assign offset_sum = {1'b0, offset} + length;
+  assign advance = decode && offset_sum[6];
+  assign position = {head_index, offset};
 
   logic segment_done;
   logic last_segment;
 
-  assign segment_done = decode && found && code_count == {code_last[6:1], 1'b0};
+  assign segment_done = decode && found && code_count == {code_last[5:1], 1'b0};
   assign last_segment = index_mode ? band + 4'd1 == last_band : (level == 2'd0 || orient == 2'd2);
 
   // the pointer holds a band's end one cycle after its last code, which keeps the adder off the loop,
@@ -292,17 +292,22 @@ module coef_parser #(
   assign fetch_request = (jump && ahead_issued == 2'd0) || (state == RUN && run_active && 3'(queue_count) + live < 3'd3);
   assign ahead_request = !fetch_request && state == RUN && run_active && more_bands && ahead_issued != 2'd2;
 
-  logic [11:0] current [10];
+  // the store takes the write data only with a granted write, and a band end that has not
+  // reached its cursor yet goes into the word directly
+  logic high_word;
+
+  assign high_word = state == WRITE_HIGH;
 
   always_comb begin
-    for (int index = 0; index < 10; index++) begin
-      current[index] = (end_pending && end_slot == 4'(index)) ? position : cursor[index];
+    mem_wdata = '0;
+    for (int index = 0; index < 5; index++) begin
+      if (end_pending && end_slot == (high_word ? 4'(index + 5) : 4'(index))) begin
+        mem_wdata[12 * index +: 12] = position;
+      end else begin
+        mem_wdata[12 * index +: 12] = high_word ? cursor[index + 5] : cursor[index];
+      end
     end
   end
-
-  // the store takes the write data only with a granted write
-  assign mem_wdata = (state == WRITE_HIGH) ? {4'd0, current[9], current[8], current[7], current[6], current[5]}
-                                           : {4'd0, current[4], current[3], current[2], current[1], current[0]};
 
   always_comb begin
     mem_valid = 1'b0;
@@ -514,7 +519,7 @@ module coef_parser #(
         end
         RUN: begin
           if (decode && found) begin
-            code_count <= code_count + 7'd1;
+            code_count <= code_count + 6'd1;
           end
           if (segment_done) begin
             band <= band + 4'd1;
@@ -678,14 +683,12 @@ module coef_parser #(
       end
       if (jump) begin
         head_index <= jump_position[11:6];
-        offset <= {1'b0, jump_position[5:0]};
+        offset <= jump_position[5:0];
         queue[0] <= (ahead_count == 2'd0) ? masked_word : ahead[0];
         queue[1] <= (ahead_count == 2'd1) ? masked_word : ahead[1];
       end else begin
         if (decode) begin
-          offset <= offset_sum;
-        end else if (advance) begin
-          offset <= {1'b0, offset[5:0]};
+          offset <= offset_sum[5:0];
         end
         if (advance) begin
           head_index <= head_index + 6'd1;
