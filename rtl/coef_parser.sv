@@ -153,10 +153,10 @@ module coef_parser #(
   logic       tag_past_end [TAGS];
   logic [1:0] tag_count;
 
-  // first two words of the next band of the slice, read while the current band runs
-  logic [63:0] ahead [2];
-  logic [1:0]  ahead_count;
-  logic [1:0]  ahead_issued;
+  // first word of the next band of the slice, read while the current band runs
+  logic [63:0] ahead;
+  logic        ahead_count;
+  logic        ahead_issued;
 
   // bounded read: bits at or past the part end read as ones
   logic [63:0] masked_word;
@@ -174,7 +174,7 @@ module coef_parser #(
   // code boundary: first one at an even position of the window
   logic [127:0] pair;
   logic [63:0]  window;
-  logic         window_ready;
+  logic         second_word;
   logic         decode;
   logic         found;
   logic [4:0]   pairs;
@@ -183,11 +183,13 @@ module coef_parser #(
   logic         advance;
   logic [11:0]  position;
 
-  // the pointer stays in the first word: a code that ends in the second moves the queue on with it
-  assign pair = {queue[0], queue[1]} << offset;
+  // the pointer stays in the first word: a code that ends in the second moves the queue on with it;
+  // without the second word a code decodes when its end and sign lie in the first, so the
+  // second reads as zeros and a last bit of the first that would end a code is hidden
+  assign pair = {queue[0][63:1], queue[0][0] & (second_word || !offset[0]), queue[1] & {64{second_word}}} << offset;
   assign window = pair[127:64];
-  assign window_ready = queue_count >= 2'd2;
-  assign decode = (state == RUN) && run_active && window_ready;
+  assign second_word = queue_count >= 2'd2;
+  assign decode = (state == RUN) && run_active && (second_word || (queue_count == 2'd1 && found));
 
   // first one among the even bits, as a tree of pairs so that its depth grows with the log
   logic [31:0] terminal;
@@ -287,10 +289,10 @@ module coef_parser #(
   logic [5:0]  grant_word;
 
   assign more_bands = !index_mode && level != 2'd0 && orient != 2'd2;
-  assign ahead_word = cursor[(slot == 4'd9) ? 4'd9 : slot + 4'd1][11:6] + 6'(ahead_issued);
+  assign ahead_word = cursor[(slot == 4'd9) ? 4'd9 : slot + 4'd1][11:6];
   assign fetch_word = jump ? jump_position[11:6] : fetch_index;
-  assign fetch_request = (jump && ahead_issued == 2'd0) || (state == RUN && run_active && 3'(queue_count) + live < 3'd3);
-  assign ahead_request = !fetch_request && state == RUN && run_active && more_bands && ahead_issued != 2'd2;
+  assign fetch_request = (jump && !ahead_issued) || (state == RUN && run_active && 3'(queue_count) + live < 3'd3);
+  assign ahead_request = !fetch_request && state == RUN && run_active && more_bands && !ahead_issued;
 
   // the store takes the write data only with a granted write, and a band end that has not
   // reached its cursor yet goes into the word directly
@@ -615,15 +617,15 @@ module coef_parser #(
       end
 
       if (ahead_grant) begin
-        ahead_issued <= ahead_issued + 2'd1;
+        ahead_issued <= 1'b1;
       end
       if (ahead_return) begin
-        ahead_count <= ahead_count + 2'd1;
+        ahead_count <= 1'b1;
       end
 
-      // the next band starts on the words read ahead, which the reads still out then join
+      // the next band starts on the word read ahead, which a read still out then joins
       if (jump) begin
-        count = ahead_count + (ahead_return ? 2'd1 : 2'd0);
+        count = {1'b0, ahead_count | ahead_return};
         long_code <= 1'b0;
         ahead_count <= '0;
         ahead_issued <= '0;
@@ -653,7 +655,7 @@ module coef_parser #(
       queue_count <= count;
 
       if (jump) begin
-        live <= {1'b0, ahead_issued - ahead_count - (ahead_return ? 2'd1 : 2'd0)} + (fetch_grant ? 3'd1 : 3'd0);
+        live <= {2'd0, ahead_issued && !ahead_count && !ahead_return} + (fetch_grant ? 3'd1 : 3'd0);
       end else if (band_end) begin
         live <= '0;
       end else begin
@@ -670,8 +672,7 @@ module coef_parser #(
       for (int index = 0; index < 3; index++) begin
         queue[index] <= '0;
       end
-      ahead[0] <= '0;
-      ahead[1] <= '0;
+      ahead <= '0;
     end else begin
       if (fetch_grant) begin
         fetch_index <= fetch_word + 6'd1;
@@ -679,13 +680,12 @@ module coef_parser #(
         fetch_index <= jump_position[11:6] + 6'(ahead_issued);
       end
       if (ahead_return) begin
-        ahead[ahead_count[0]] <= masked_word;
+        ahead <= masked_word;
       end
       if (jump) begin
         head_index <= jump_position[11:6];
         offset <= jump_position[5:0];
-        queue[0] <= (ahead_count == 2'd0) ? masked_word : ahead[0];
-        queue[1] <= (ahead_count == 2'd1) ? masked_word : ahead[1];
+        queue[0] <= ahead_count ? ahead : masked_word;
       end else begin
         if (decode) begin
           offset <= offset_sum[5:0];
