@@ -86,8 +86,8 @@ module coef_parser #(
   logic [10:0] write_addr;
   logic [6:0]  quant;
 
-  // word queue: slots 0 and 1 form the decode window
-  logic [63:0] queue [3];
+  // word queue, which is the decode window
+  logic [63:0] queue [2];
   logic [1:0]  queue_count;
   logic [5:0]  head_index;
   logic [5:0]  fetch_index;
@@ -278,7 +278,7 @@ module coef_parser #(
   // words on their way to the queue
   logic [2:0] live;
 
-  // the queue holds three words, counting those on their way
+  // the queue holds two words, counting those on their way
   logic [5:0]  fetch_word;
   logic        fetch_request;
   logic        fetch_grant;
@@ -291,7 +291,7 @@ module coef_parser #(
   assign more_bands = !index_mode && level != 2'd0 && orient != 2'd2;
   assign ahead_word = cursor[(slot == 4'd9) ? 4'd9 : slot + 4'd1][11:6];
   assign fetch_word = jump ? jump_position[11:6] : fetch_index;
-  assign fetch_request = (jump && !ahead_issued) || (state == RUN && run_active && 3'(queue_count) + live < 3'd3);
+  assign fetch_request = (jump && !ahead_issued) || (state == RUN && run_active && 3'(queue_count) + live < 3'd2);
   assign ahead_request = !fetch_request && state == RUN && run_active && more_bands && !ahead_issued;
 
   // the store takes the write data only with a granted write, and a band end that has not
@@ -544,13 +544,13 @@ module coef_parser #(
 
   assign job_next = record;
 
-  logic [63:0] hold_in [3];
-  logic [63:0] shift_in [3];
+  logic [63:0] hold_in [2];
+  logic [63:0] shift_in [2];
 
   always_comb begin
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 2; index++) begin
       hold_in[index] = (accept && queue_count == 2'(index)) ? masked_word : queue[index];
-      shift_in[index] = (accept && queue_count == 2'(index + 1)) ? masked_word : (index < 2) ? queue[index + 1] : queue[2];
+      shift_in[index] = (accept && queue_count == 2'(index + 1)) ? masked_word : (index < 1) ? queue[index + 1] : queue[1];
     end
   end
 
@@ -669,7 +669,7 @@ module coef_parser #(
       fetch_index <= '0;
       head_index <= '0;
       offset <= '0;
-      for (int index = 0; index < 3; index++) begin
+      for (int index = 0; index < 2; index++) begin
         queue[index] <= '0;
       end
       ahead <= '0;
@@ -695,7 +695,6 @@ module coef_parser #(
         end
         queue[0] <= advance ? shift_in[0] : hold_in[0];
         queue[1] <= advance ? shift_in[1] : hold_in[1];
-        queue[2] <= advance ? shift_in[2] : hold_in[2];
       end
     end
   end
