@@ -124,11 +124,20 @@ module coef_parser #(
     return sum[RING_BITS-1:0];
   endfunction
 
-  logic [RING_BITS-1:0] cursor_low_addr;
-  logic [RING_BITS-1:0] cursor_high_addr;
+  // one adder on the record address serves the cursor words, the payload start and the next record
+  logic [6:0]           record_step;
+  logic [RING_BITS-1:0] record_sum;
 
-  assign cursor_low_addr = ring_add(record, {5'd0, part, 1'b1});
-  assign cursor_high_addr = ring_add(record, {5'd0, part, 1'b0} + 7'd2);
+  always_comb begin
+    case (state)
+      CURSOR_LOW, WRITE_LOW: record_step = {5'd0, part, 1'b1};
+      CURSOR_HIGH, WRITE_HIGH: record_step = {5'd0, part, 1'b0} + 7'd2;
+      NEXT: record_step = 7'd5 + payload_words;
+      default: record_step = 7'd5;
+    endcase
+  end
+
+  assign record_sum = ring_add(record, record_step);
 
   // the band being set up jumps to its cursor, except inside the index pass
   logic        jump;
@@ -322,21 +331,21 @@ module coef_parser #(
       end
       CURSOR_LOW: begin
         mem_valid = 1'b1;
-        mem_addr = cursor_low_addr;
+        mem_addr = record_sum;
       end
       CURSOR_HIGH: begin
         mem_valid = 1'b1;
-        mem_addr = cursor_high_addr;
+        mem_addr = record_sum;
       end
       WRITE_LOW: begin
         mem_valid = 1'b1;
         mem_write = 1'b1;
-        mem_addr = cursor_low_addr;
+        mem_addr = record_sum;
       end
       WRITE_HIGH: begin
         mem_valid = 1'b1;
         mem_write = 1'b1;
-        mem_addr = cursor_high_addr;
+        mem_addr = record_sum;
       end
       default: begin
         mem_valid = fetch_request || ahead_request;
@@ -490,7 +499,9 @@ module coef_parser #(
           returns_left <= job_index ? 2'd1 : 2'd1 + 2'(job_level != 2'd3) + 2'(job_level[1]);
         end
         HEADER, CURSOR_LOW, CURSOR_HIGH, RECORD_WAIT: begin
-          payload_base <= ring_add(record, 7'd5);
+          if (state == HEADER) begin
+            payload_base <= record_sum;
+          end
           if (record_return) begin
             returns_left <= returns_left - 2'd1;
             // slot 0 takes the part start for the index pass, and a decode's cursor word replaces it
@@ -528,7 +539,7 @@ module coef_parser #(
           end
         end
         NEXT: begin
-          record <= ring_add(record, 7'd5 + payload_words);
+          record <= record_sum;
           slices_left <= slices_left - 5'd1;
           slice_base <= slice_base + ((outside && skip) ? 11'd0 : {8'd0, slice_words});
           returns_left <= returns_total;
