@@ -124,20 +124,17 @@ module coef_parser #(
     return sum[RING_BITS-1:0];
   endfunction
 
-  // one adder on the record address serves the cursor words, the payload start and the next record
-  logic [6:0]           record_step;
+  logic [RING_BITS-1:0] cursor_low_addr;
+  logic [RING_BITS-1:0] cursor_high_addr;
+
+  assign cursor_low_addr = ring_add(record, {5'd0, part, 1'b1});
+  assign cursor_high_addr = ring_add(record, {5'd0, part, 1'b0} + 7'd2);
+
+  // the payload start and the next record share an adder; the cursor addresses keep their own,
+  // which keeps the state out of the request path into the store
   logic [RING_BITS-1:0] record_sum;
 
-  always_comb begin
-    case (state)
-      CURSOR_LOW, WRITE_LOW: record_step = {5'd0, part, 1'b1};
-      CURSOR_HIGH, WRITE_HIGH: record_step = {5'd0, part, 1'b0} + 7'd2;
-      NEXT: record_step = 7'd5 + payload_words;
-      default: record_step = 7'd5;
-    endcase
-  end
-
-  assign record_sum = ring_add(record, record_step);
+  assign record_sum = ring_add(record, (state == NEXT) ? 7'd5 + payload_words : 7'd5);
 
   // the band being set up jumps to its cursor, except inside the index pass
   logic        jump;
@@ -180,13 +177,14 @@ module coef_parser #(
     end
   end
 
-  // code boundary: first one at an even position of the window
-  logic [127:0] pair;
-  logic [63:0]  window;
+  // code boundary: first one at an even position of the window, which holds every code below
+  // 16 pairs whole; a longer code saturates, and its bits pass 32 a cycle until its end is found
+  logic [95:0]  pair;
+  logic [31:0]  window;
   logic         second_word;
   logic         decode;
   logic         found;
-  logic [4:0]   pairs;
+  logic [3:0]   pairs;
   logic [6:0]   length;
   logic [6:0]   offset_sum;
   logic         advance;
@@ -195,53 +193,47 @@ module coef_parser #(
   // the pointer stays in the first word: a code that ends in the second moves the queue on with it;
   // without the second word a code decodes when its end and sign lie in the first, so the
   // second reads as zeros and a last bit of the first that would end a code is hidden
-  assign pair = {queue[0][63:1], queue[0][0] & (second_word || !offset[0]), queue[1] & {64{second_word}}} << offset;
-  assign window = pair[127:64];
+  assign pair = {queue[0][63:1], queue[0][0] & (second_word || !offset[0]), queue[1][63:32] & {32{second_word}}} << offset;
+  assign window = pair[95:64];
   assign second_word = queue_count >= 2'd2;
   assign decode = (state == RUN) && run_active && (second_word || (queue_count == 2'd1 && found));
 
   // first one among the even bits, as a tree of pairs so that its depth grows with the log
-  logic [31:0] terminal;
-  logic [15:0] found_2;
-  logic [15:0] first_2;
-  logic [7:0]  found_4;
-  logic [1:0]  first_4 [8];
-  logic [3:0]  found_8;
-  logic [2:0]  first_8 [4];
-  logic [1:0]  found_16;
-  logic [3:0]  first_16 [2];
+  logic [15:0] terminal;
+  logic [7:0]  found_2;
+  logic [7:0]  first_2;
+  logic [3:0]  found_4;
+  logic [1:0]  first_4 [4];
+  logic [1:0]  found_8;
+  logic [2:0]  first_8 [2];
 
   always_comb begin
-    for (int n = 0; n < 32; n++) begin
-      terminal[n] = window[63 - 2 * n];
-    end
     for (int n = 0; n < 16; n++) begin
+      terminal[n] = window[31 - 2 * n];
+    end
+    for (int n = 0; n < 8; n++) begin
       found_2[n] = terminal[2 * n] | terminal[2 * n + 1];
       first_2[n] = !terminal[2 * n];
     end
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 4; n++) begin
       found_4[n] = found_2[2 * n] | found_2[2 * n + 1];
       first_4[n] = found_2[2 * n] ? {1'b0, first_2[2 * n]} : {1'b1, first_2[2 * n + 1]};
     end
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 2; n++) begin
       found_8[n] = found_4[2 * n] | found_4[2 * n + 1];
       first_8[n] = found_4[2 * n] ? {1'b0, first_4[2 * n]} : {1'b1, first_4[2 * n + 1]};
     end
-    for (int n = 0; n < 2; n++) begin
-      found_16[n] = found_8[2 * n] | found_8[2 * n + 1];
-      first_16[n] = found_8[2 * n] ? {1'b0, first_8[2 * n]} : {1'b1, first_8[2 * n + 1]};
-    end
-    found = found_16[0] | found_16[1];
-    pairs = found_16[0] ? {1'b0, first_16[0]} : {1'b1, first_16[1]};
+    found = found_8[0] | found_8[1];
+    pairs = found_8[0] ? {1'b0, first_8[0]} : {1'b1, first_8[1]};
   end
 
   always_comb begin
     if (!found) begin
-      length = 7'd64;
-    end else if (pairs == 5'd0 && !long_code) begin
+      length = 7'd32;
+    end else if (pairs == 4'd0 && !long_code) begin
       length = 7'd1;
     end else begin
-      length = {1'b0, pairs, 1'b0} + 7'd2;
+      length = {2'b0, pairs, 1'b0} + 7'd2;
     end
   end
 
@@ -331,21 +323,21 @@ module coef_parser #(
       end
       CURSOR_LOW: begin
         mem_valid = 1'b1;
-        mem_addr = record_sum;
+        mem_addr = cursor_low_addr;
       end
       CURSOR_HIGH: begin
         mem_valid = 1'b1;
-        mem_addr = record_sum;
+        mem_addr = cursor_high_addr;
       end
       WRITE_LOW: begin
         mem_valid = 1'b1;
         mem_write = 1'b1;
-        mem_addr = record_sum;
+        mem_addr = cursor_low_addr;
       end
       WRITE_HIGH: begin
         mem_valid = 1'b1;
         mem_write = 1'b1;
-        mem_addr = record_sum;
+        mem_addr = cursor_high_addr;
       end
       default: begin
         mem_valid = fetch_request || ahead_request;
@@ -731,7 +723,7 @@ module coef_parser #(
 
   always_comb begin
     for (int index = 0; index < 15; index++) begin
-      data_bits[15 - index] = window[62 - 2 * index];
+      data_bits[15 - index] = window[30 - 2 * index];
     end
   end
 
@@ -743,9 +735,9 @@ module coef_parser #(
       stage_big <= 1'b0;
     end else begin
       stage_bits <= data_bits;
-      stage_sign <= window[6'd62 - {pairs, 1'b0}];
-      stage_pairs <= pairs[3:0];
-      stage_big <= long_code || pairs[4];
+      stage_sign <= window[5'd30 - {pairs, 1'b0}];
+      stage_pairs <= pairs;
+      stage_big <= long_code;
     end
   end
 
