@@ -167,15 +167,7 @@ module coef_parser #(
   // bounded read: bits at or past the part end read as ones
   logic [63:0] masked_word;
 
-  always_comb begin
-    if (tag_past_end[0]) begin
-      masked_word = {64{1'b1}};
-    end else if (tag_at_end[0]) begin
-      masked_word = mem_rdata | ({64{1'b1}} >> part_end[5:0]);
-    end else begin
-      masked_word = mem_rdata;
-    end
-  end
+  assign masked_word = mem_rdata | ({64{tag_at_end[0] || tag_past_end[0]}} >> (tag_past_end[0] ? 6'd0 : part_end[5:0]));
 
   // code boundary: first one at an even position of the window, which holds every code below
   // 16 pairs whole; a longer code saturates, and its bits pass 32 a cycle until its end is found
@@ -277,7 +269,7 @@ module coef_parser #(
   assign ahead_return = mem_rvalid && tag_kind[0] == AHEAD;
 
   // words on their way to the queue
-  logic [2:0] live;
+  logic [1:0] live;
 
   // the queue holds two words, counting those on their way
   logic [5:0]  fetch_word;
@@ -292,7 +284,7 @@ module coef_parser #(
   assign more_bands = !index_mode && level != 2'd0 && orient != 2'd2;
   assign ahead_word = cursor[(slot == 4'd9) ? 4'd9 : slot + 4'd1][11:6];
   assign fetch_word = jump ? jump_position[11:6] : fetch_index;
-  assign fetch_request = (jump && !ahead_issued) || (state == RUN && run_active && 3'(queue_count) + live < 3'd2);
+  assign fetch_request = (jump && !ahead_issued) || (state == RUN && run_active && 3'(queue_count) + 3'(live) < 3'd2);
   assign ahead_request = !fetch_request && state == RUN && run_active && more_bands && !ahead_issued;
 
   // the store takes the write data only with a granted write, and a band end that has not
@@ -658,11 +650,11 @@ module coef_parser #(
       queue_count <= count;
 
       if (jump) begin
-        live <= {2'd0, ahead_issued && !ahead_count && !ahead_return} + (fetch_grant ? 3'd1 : 3'd0);
+        live <= {1'b0, ahead_issued && !ahead_count && !ahead_return} + {1'b0, fetch_grant};
       end else if (band_end) begin
         live <= '0;
       end else begin
-        live <= live + (fetch_grant ? 3'd1 : 3'd0) - (accept ? 3'd1 : 3'd0);
+        live <= live + {1'b0, fetch_grant} - {1'b0, accept};
       end
     end
   end
