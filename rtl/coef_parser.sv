@@ -287,8 +287,8 @@ module coef_parser #(
   assign fetch_request = (jump && !ahead_issued) || (state == RUN && run_active && 3'(queue_count) + 3'(live) < 3'd2);
   assign ahead_request = !fetch_request && state == RUN && run_active && more_bands && !ahead_issued;
 
-  // the store takes the write data only with a granted write, and a band end that has not
-  // reached its cursor yet goes into the word directly
+  // the store takes the write data only with a granted write, and the end of a job's last band,
+  // in slot 0, 3, 6 or 9, goes into the word directly while it has not reached its cursor
   logic high_word;
 
   assign high_word = state == WRITE_HIGH;
@@ -296,10 +296,12 @@ module coef_parser #(
   always_comb begin
     mem_wdata = '0;
     for (int index = 0; index < 5; index++) begin
-      if (end_pending && end_slot == (high_word ? 4'(index + 5) : 4'(index))) begin
+      mem_wdata[12 * index +: 12] = high_word ? cursor[index + 5] : cursor[index];
+      if (index % 3 == 0 && end_pending && !high_word && end_slot == 4'(index)) begin
         mem_wdata[12 * index +: 12] = position;
-      end else begin
-        mem_wdata[12 * index +: 12] = high_word ? cursor[index + 5] : cursor[index];
+      end
+      if ((index + 5) % 3 == 0 && end_pending && high_word && end_slot == 4'(index + 5)) begin
+        mem_wdata[12 * index +: 12] = position;
       end
     end
   end
