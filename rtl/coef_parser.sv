@@ -81,7 +81,6 @@ module coef_parser #(
   assign need_high = index_mode || level[1];
 
   // segment
-  logic        run_active;
   logic [5:0]  code_count;
   logic [10:0] write_addr;
   logic [6:0]  quant;
@@ -188,7 +187,7 @@ module coef_parser #(
   assign pair = {queue[0][63:1], queue[0][0] & (second_word || !offset[0]), queue[1][63:32] & {32{second_word}}} << offset;
   assign window = pair[95:64];
   assign second_word = queue_count >= 2'd2;
-  assign decode = (state == RUN) && run_active && (second_word || (queue_count == 2'd1 && found));
+  assign decode = (state == RUN) && (second_word || (queue_count == 2'd1 && found));
 
   // first one among the even bits, as a tree of pairs so that its depth grows with the log
   logic [15:0] terminal;
@@ -284,8 +283,8 @@ module coef_parser #(
   assign more_bands = !index_mode && level != 2'd0 && orient != 2'd2;
   assign ahead_word = cursor[(slot == 4'd9) ? 4'd9 : slot + 4'd1][11:6];
   assign fetch_word = jump ? jump_position[11:6] : fetch_index;
-  assign fetch_request = (jump && !ahead_issued) || (state == RUN && run_active && 3'(queue_count) + 3'(live) < 3'd2);
-  assign ahead_request = !fetch_request && state == RUN && run_active && more_bands && !ahead_issued;
+  assign fetch_request = (jump && !ahead_issued) || (state == RUN && 3'(queue_count) + 3'(live) < 3'd2);
+  assign ahead_request = !fetch_request && state == RUN && more_bands && !ahead_issued;
 
   // the store takes the write data only with a granted write, and the end of a job's last band,
   // in slot 0, 3, 6 or 9, goes into the word directly while it has not reached its cursor
@@ -366,11 +365,9 @@ module coef_parser #(
     if (!rst_n) begin
       state <= IDLE;
       job_done <= 1'b0;
-      run_active <= 1'b0;
     end else if (abort) begin
       state <= IDLE;
       job_done <= 1'b0;
-      run_active <= 1'b0;
     end else begin
       job_done <= 1'b0;
       case (state)
@@ -401,11 +398,9 @@ module coef_parser #(
         end
         SEGMENT: begin
           state <= RUN;
-          run_active <= 1'b1;
         end
         RUN: begin
           if (segment_done) begin
-            run_active <= 1'b0;
             if (!last_segment) begin
               state <= SEGMENT;
             end else begin
