@@ -50,16 +50,16 @@ module hist_port (
     end
   end
 
+  // address and data matter only in an enabled cycle, so they load every cycle and hold nothing
   always_ff @(posedge clk) begin
     if (engine_request) begin
       sram_addr <= engine_addr;
-      sram_wdata <= engine_data;
     end else if (dc_request) begin
       sram_addr <= dc_addr;
-      sram_wdata <= dc_data;
-    end else if (reader_request) begin
+    end else begin
       sram_addr <= reader_addr;
     end
+    sram_wdata <= dc_request ? dc_data : engine_data;
   end
 
   // read data arrives late in the cycle, so it goes straight into a flop

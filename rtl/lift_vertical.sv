@@ -39,73 +39,93 @@ module lift_vertical (
     end
   end
 
-  // read words as they reach the capture flops
-  logic [63:0] even1_held;
-  logic [63:0] odd1_held;
-  logic [63:0] even2_held;
-  logic [63:0] odd2_held;
-  logic [63:0] ll_held;
+  // the lane registers shift down one lane a cycle and lane 0 feeds the step. Each word is loaded
+  // above the lanes of the group before, which are still in flight, so that lane 0 of a group
+  // arrives in the cycle after go[5] whichever cycle its word came in. The top lane takes its source
+  // in every cycle, because a value shifted down from it is never used before the next load.
   logic        half_held;
   logic        fresh_held;
-  logic [95:0] beats_group;
-  logic        half_group;
+  logic [31:0] ll_upper;
+  logic [63:0] even_source;
+  logic [63:0] odd_source;
+  logic [63:0] ll_source;
+  logic [31:0] ll_pair;
+  logic [63:0] even_beats;
+  logic [63:0] odd_beats;
+
+  assign even_source = macro_word(hist_q, even_macro);
+  assign odd_source = macro_word(hist_q, odd_macro);
+  assign ll_source = macro_word(hist_q, ll_macro);
+  assign ll_pair = half_held ? ll_upper : ll_source[31:0];
+
+  // the control holds the group's beats until the next group is issued, at the end of go[3]
+  assign even_beats = {group_beats[63:48], ll_pair[31:16], group_beats[15:0], ll_pair[15:0]};
+  assign odd_beats = {group_beats[95:80], group_beats[79:64], group_beats[47:32], group_beats[31:16]};
 
   always_ff @(posedge clk) begin
     if (group_start) begin
       half_held <= ll_half;
       fresh_held <= ll_fresh;
     end
-
-    // the control holds the group's beats until the next group is issued, at the end of this cycle
-    if (go[3]) begin
-      beats_group <= group_beats;
-      half_group <= half_held;
-      even1_held <= macro_word(hist_q, even_macro);
-      odd1_held <= macro_word(hist_q, odd_macro);
-    end
     if (go[3] && fresh_held) begin
-      ll_held <= macro_word(hist_q, ll_macro);
-    end
-    if (go[4]) begin
-      even2_held <= macro_word(hist_q, even_macro);
-      odd2_held <= macro_word(hist_q, odd_macro);
+      ll_upper <= ll_source[63:32];
     end
   end
 
-  // the group's columns, shifted down one lane a cycle
-  logic [63:0] even_in;
-  logic [63:0] odd_in;
-  logic [63:0] odd1;
-  logic [63:0] odd2;
-  logic [63:0] even1;
-  logic [63:0] even2;
+  // E(n-1), O(n-1) and the band row come in go[3], E(n-2) and O(n-2) in go[4], E(n-3) in go[5]
+  logic [95:0] even_in;
+  logic [95:0] odd_in;
+  logic [95:0] even1;
+  logic [95:0] odd1;
+  logic [79:0] even2;
+  logic [79:0] odd2;
   logic [63:0] even3;
-  logic [31:0] ll_pair;
-
-  assign ll_pair = half_group ? ll_held[63:32] : ll_held[31:0];
 
   always_ff @(posedge clk) begin
-    if (go[5]) begin
-      even_in <= {beats_group[63:48], ll_pair[31:16], beats_group[15:0], ll_pair[15:0]};
-      odd_in <= {beats_group[95:80], beats_group[79:64], beats_group[47:32], beats_group[31:16]};
-      odd1 <= odd1_held;
-      odd2 <= odd2_held;
-      even1 <= even1_held;
-      even2 <= even2_held;
-      even3 <= macro_word(hist_q, even_macro);
+    even_in[31:0] <= even_in[47:16];
+    odd_in[31:0] <= odd_in[47:16];
+    even1[31:0] <= even1[47:16];
+    odd1[31:0] <= odd1[47:16];
+    even2[15:0] <= even2[31:16];
+    odd2[15:0] <= odd2[31:16];
+
+    even_in[95:80] <= even_beats[63:48];
+    odd_in[95:80] <= odd_beats[63:48];
+    even1[95:80] <= even_source[63:48];
+    odd1[95:80] <= odd_source[63:48];
+    even2[79:64] <= even_source[63:48];
+    odd2[79:64] <= odd_source[63:48];
+    even3[63:48] <= even_source[63:48];
+
+    if (go[3]) begin
+      even_in[79:32] <= even_beats[47:0];
+      odd_in[79:32] <= odd_beats[47:0];
+      even1[79:32] <= even_source[47:0];
+      odd1[79:32] <= odd_source[47:0];
     end else begin
-      even_in <= even_in >> 16;
-      odd_in <= odd_in >> 16;
-      odd1 <= odd1 >> 16;
-      odd2 <= odd2 >> 16;
-      even1 <= even1 >> 16;
-      even2 <= even2 >> 16;
-      even3 <= even3 >> 16;
+      even_in[79:32] <= even_in[95:48];
+      odd_in[79:32] <= odd_in[95:48];
+      even1[79:32] <= even1[95:48];
+      odd1[79:32] <= odd1[95:48];
+    end
+
+    if (go[4]) begin
+      even2[63:16] <= even_source[47:0];
+      odd2[63:16] <= odd_source[47:0];
+    end else begin
+      even2[63:16] <= even2[79:32];
+      odd2[63:16] <= odd2[79:32];
+    end
+
+    if (go[5]) begin
+      even3[47:0] <= even_source[47:0];
+    end else begin
+      even3[47:0] <= even3[63:16];
     end
   end
 
-  // the raw odd row goes back as it came, in the cycle before its columns start to shift
-  assign odd_word = odd_in;
+  // the raw odd row goes back whole in go[6], before its first column leaves lane 0
+  assign odd_word = odd_in[63:0];
 
   logic feed;
 
