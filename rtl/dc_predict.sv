@@ -192,35 +192,40 @@ module dc_predict (
     end
   end
 
-  // words read ahead, and the words of the rotation
-  logic [63:0] luma_residual_next;
-  logic [63:0] luma_above_next;
-  logic [63:0] chroma_residual_next;
-  logic [63:0] chroma_above_next;
+  // words of the rotation, each loaded as it arrives. A word of chain A comes in while lanes 2 and 3
+  // of the word before still wait, and a residual word of chain B while lane 3 waits, so those
+  // lanes are kept aside as the word is replaced. Chain B's row-above word arrives at phase 0,
+  // after the last lane of the word before.
   logic [63:0] luma_residual;
   logic [63:0] luma_above;
   logic [63:0] chroma_residual;
   logic [63:0] chroma_above;
+  logic [15:0] luma_residual_last;
+  logic [15:0] luma_above_last;
+  logic [15:0] chroma_residual_last;
   logic        chroma_above_late;
 
   always_ff @(posedge clk) begin
     if (active && phase == 3'd4) begin
-      luma_residual_next <= hist_q;
+      luma_residual <= hist_q;
     end
     if (active && phase == 3'd5) begin
-      luma_above_next <= hist_q;
+      luma_above <= hist_q;
     end
     if (active && phase == 3'd6) begin
-      chroma_residual_next <= hist_q;
+      chroma_residual <= hist_q;
     end
     if (phase == 3'd0 && chroma_above_late) begin
-      chroma_above_next <= hist_q;
+      chroma_above <= hist_q;
     end
-    if (start_rotation) begin
-      luma_residual <= luma_residual_next;
-      luma_above <= luma_above_next;
-      chroma_residual <= chroma_residual_next;
-      chroma_above <= chroma_above_late ? hist_q : chroma_above_next;
+    if (phase == 3'd4) begin
+      luma_residual_last <= luma_residual[63:48];
+    end
+    if (phase == 3'd5) begin
+      luma_above_last <= luma_above[63:48];
+    end
+    if (phase == 3'd6) begin
+      chroma_residual_last <= chroma_residual[63:48];
     end
   end
 
@@ -289,17 +294,18 @@ module dc_predict (
       choose_lane = 2'd3;
     end
     choose_component = choose_chain ? in_blue_component : 2'd0;
+    if (choose_chain) begin
+      choose_above = chroma_above;
+      choose_residual = {chroma_residual_last, chroma_residual[47:0]};
+    end else begin
+      choose_above = {luma_above_last, luma_above[47:0]};
+      choose_residual = {luma_residual_last, luma_residual[47:0]};
+    end
     if (opening) begin
-      choose_above = luma_above_next;
-      choose_residual = luma_residual_next;
       choose_column = {compute_word[6:0], 2'd0};
     end else if (choose_chain) begin
-      choose_above = chroma_above;
-      choose_residual = chroma_residual;
       choose_column = {chroma_word_held, choose_lane};
     end else begin
-      choose_above = luma_above;
-      choose_residual = luma_residual;
       choose_column = {luma_word_held, choose_lane};
     end
     choose_first = choose_column == 9'd0;

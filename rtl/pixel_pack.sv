@@ -45,57 +45,52 @@ module pixel_pack (
     end
   end
 
+  // held_valid qualifies these, so they load in every cycle
   always_ff @(posedge clk) begin
-    if (quad_valid) begin
-      held_line <= quad_line;
-      held_stamp <= now - 6'(quad_age);
-      held[0] <= offset_clip(quad_cb);
-      held[1] <= offset_clip(quad_y0);
-      held[2] <= offset_clip(quad_cr);
-      held[3] <= offset_clip(quad_y1);
-    end
+    held_line <= quad_line;
+    held_stamp <= now - 6'(quad_age);
+    held[0] <= offset_clip(quad_cb);
+    held[1] <= offset_clip(quad_y0);
+    held[2] <= offset_clip(quad_cr);
+    held[3] <= offset_clip(quad_y1);
   end
 
-  // three quads make four words
-  logic [1:0] phase;
-  logic       picture_pending;
-  logic [9:0] left [2];
-  logic       write_one;
-  logic       write_two;
-  logic [31:0] word_first;
-  logic [31:0] word_second;
-  logic       flag_line;
-  logic       flag_picture;
+  // three quads make four words, so a quad's words always land on the same places of a four-word
+  // group: the write pointer's low bits give the phase, and each queue place has one source
+  logic [1:0]  phase;
+  logic        picture_pending;
+  logic [9:0]  left [2];
+  logic        write_one;
+  logic        write_two;
+  logic [31:0] word_zero;
+  logic [29:0] word_one;
+  logic [29:0] word_two;
+  logic [29:0] word_three;
+  logic        flag_line;
+  logic        flag_picture;
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
 
+  assign phase = write_pointer[1:0];
   assign flag_line = held_line;
   assign flag_picture = held_line & picture_pending;
-
-  always_comb begin
-    write_one = held_valid;
-    write_two = held_valid && phase == 2'd2;
-    case (phase)
-      2'd0: word_first = {flag_picture, flag_line, held[2], held[1], held[0]};
-      2'd1: word_first = {2'b00, held[1], held[0], left[0]};
-      default: word_first = {2'b00, held[0], left[1], left[0]};
-    endcase
-    word_second = {2'b00, held[3], held[2], held[1]};
-  end
+  assign write_one = held_valid;
+  assign write_two = held_valid && phase == 2'd2;
+  assign word_zero = {flag_picture, flag_line, held[2], held[1], held[0]};
+  assign word_one = {held[1], held[0], left[0]};
+  assign word_two = {held[0], left[1], left[0]};
+  assign word_three = {held[3], held[2], held[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= '0;
       picture_pending <= 1'b0;
     end else if (abort) begin
-      phase <= '0;
       picture_pending <= 1'b0;
     end else begin
       if (picture_start) begin
         picture_pending <= 1'b1;
       end else if (held_valid && held_line) begin
         picture_pending <= 1'b0;
-      end
-      if (held_valid) begin
-        phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
       end
     end
   end
@@ -116,13 +111,9 @@ module pixel_pack (
     end
   end
 
-  // word queue, two writes and one read a cycle
-  logic [31:0] queue [DEPTH];
-  logic [3:0]  write_pointer;
-  logic [3:0]  write_next;
-  logic [3:0]  read_pointer;
-
-  assign write_next = write_pointer + 4'd1;
+  // word queue, two writes and one read a cycle; only the first word of a group has flag bits
+  logic [29:0] queue [DEPTH];
+  logic [1:0]  flags [DEPTH / 4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -141,16 +132,25 @@ module pixel_pack (
   end
 
   always_ff @(posedge clk) begin
-    if (write_one) begin
-      queue[write_pointer] <= word_first;
-    end
-    if (write_two) begin
-      queue[write_next] <= word_second;
+    for (int group = 0; group < DEPTH / 4; group++) begin
+      if (write_one && write_pointer == 4'(4 * group)) begin
+        queue[4 * group] <= word_zero[29:0];
+        flags[group] <= word_zero[31:30];
+      end
+      if (write_one && write_pointer == 4'(4 * group + 1)) begin
+        queue[4 * group + 1] <= word_one;
+      end
+      if (write_one && write_pointer == 4'(4 * group + 2)) begin
+        queue[4 * group + 2] <= word_two;
+      end
+      if (write_two && write_pointer[3:2] == 2'(group)) begin
+        queue[4 * group + 3] <= word_three;
+      end
     end
   end
 
   assign word_valid = level != 5'd0;
-  assign word_data = queue[read_pointer];
+  assign word_data = {(read_pointer[1:0] == 2'd0) ? flags[read_pointer[3:2]] : 2'b00, queue[read_pointer]};
 
   // each word carries the cycle of the history read of its newest quad
   logic [5:0] stamp [DEPTH];
@@ -175,7 +175,7 @@ module pixel_pack (
       stamp[write_pointer] <= held_stamp;
     end
     if (write_two) begin
-      stamp[write_next] <= held_stamp;
+      stamp[write_pointer + 4'd1] <= held_stamp;
     end
   end
 
