@@ -39,13 +39,12 @@ module dc_predict (
     end
   endfunction
 
-  // a bias of 3 * 65536 makes the sum positive, so one multiply and shift give the floor
-  function automatic logic signed [15:0] third(input logic signed [17:0] sum);
-    logic [18:0] biased;
-    logic [36:0] product;
-    biased = 19'(sum) + 19'd196608;
-    product = 37'(biased) * 37'd174763;
-    return product[34:19];
+  // the sum comes in with a bias of 3 * 32768 + 1 already added, which keeps it within 1 to
+  // 2^18 - 2, so that the multiply by (2^18 - 1) / 3 and the shift give the floor exactly
+  function automatic logic signed [15:0] third(input logic [17:0] biased);
+    logic [35:0] product;
+    product = 36'(biased) * 36'd87381;
+    return {~product[33], product[32:18]};
   endfunction
 
   function automatic logic [9:0] component_base(input logic [1:0] component);
@@ -343,7 +342,7 @@ module dc_predict (
     stage_first <= choose_first;
     stage_north <= north;
     stage_residual <= choose_residual[16*choose_lane +: 16];
-    stage_partial <= 18'(signed'(corner)) + 18'(signed'(north)) + 18'sd1;
+    stage_partial <= 18'(signed'(corner)) + 18'(signed'(north)) + 18'd98306;
     if (choose_valid) begin
       above_left[choose_chain] <= north;
     end

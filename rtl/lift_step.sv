@@ -99,7 +99,6 @@ module lift_step (
   logic signed [20:0] nine_sum2;
   logic signed [16:0] far2;
   logic signed [15:0] odd_keep2;
-  logic signed [15:0] even1_2;
   logic signed [15:0] even_keep2;
 
   logic signed [15:0] even_lifted;
@@ -113,7 +112,6 @@ module lift_step (
     nine_sum2 <= 21'(even_sum1 <<< 3) + 21'(even_sum1);
     far2 <= far1;
     odd_keep2 <= odd_keep1;
-    even1_2 <= even1_1;
     even_keep2 <= even_keep1;
   end
 
@@ -131,10 +129,11 @@ module lift_step (
   always_ff @(posedge clk) begin
     nine3 <= nine2;
     emit3 <= emit2;
+    // LeGall keeps E(n-1), the value this sum needs
     if (nine2) begin
       total3 <= 22'(nine_sum2) + 22'(far2);
     end else begin
-      total3 <= 22'(even1_2) + 22'(even_new2) + 22'sd1;
+      total3 <= 22'(even_keep2) + 22'(even_new2) + 22'sd1;
     end
     even_new3 <= even_new2;
     odd_keep3 <= odd_keep2;
