@@ -98,14 +98,29 @@ module line_reader (
     back_macro <= {back_macro[2:1], buffer};
   end
 
+  // a sample outside -512 to 511 leaves the packer clipped anyway, so the words are kept as
+  // 10-bit samples, saturated as they come in
+  function automatic logic [9:0] narrow(input logic signed [15:0] value);
+    if (value > 16'sd511) begin
+      return 10'h1ff;
+    end else if (value < -16'sd512) begin
+      return 10'h200;
+    end else begin
+      return value[9:0];
+    end
+  endfunction
+
   logic [63:0] returned;
+  logic [39:0] samples;
 
   assign returned = back_macro[3] ? hist_q[127:64] : hist_q[63:0];
+  assign samples = {narrow(returned[63:48]), narrow(returned[47:32]), narrow(returned[31:16]),
+                    narrow(returned[15:0])};
 
-  logic [63:0] blue;
-  logic [63:0] low;
-  logic [63:0] red;
-  logic [63:0] high;
+  logic [39:0] blue;
+  logic [39:0] low;
+  logic [39:0] red;
+  logic [39:0] high;
   logic [1:0]  emit_quad;
   logic        emit_line;
   logic        block_line [2];
@@ -113,16 +128,16 @@ module line_reader (
 
   always_ff @(posedge clk) begin
     if (back[3] && back_word[3] == CB) begin
-      blue <= returned;
+      blue <= samples;
     end
     if (back[3] && back_word[3] == Y_LOW) begin
-      low <= returned;
+      low <= samples;
     end
     if (back[3] && back_word[3] == CR) begin
-      red <= returned;
+      red <= samples;
     end
     if (back[3] && back_word[3] == 2'd3) begin
-      high <= returned;
+      high <= samples;
       emit_line <= block_line[0];
     end
   end
@@ -149,13 +164,16 @@ module line_reader (
     end
   end
 
+  logic [19:0] luma_pair;
+
+  assign luma_pair = emit_quad[1] ? high[20*emit_quad[0] +: 20] : low[20*emit_quad[0] +: 20];
   assign quad_valid = emitting != 3'd0;
   assign quad_line = emit_line && emit_quad == 2'd0;
   assign quad_age = age;
-  assign quad_cb = blue[16*emit_quad +: 16];
-  assign quad_cr = red[16*emit_quad +: 16];
-  assign quad_y0 = emit_quad[1] ? high[32*emit_quad[0] +: 16] : low[32*emit_quad[0] +: 16];
-  assign quad_y1 = emit_quad[1] ? high[32*emit_quad[0] + 16 +: 16] : low[32*emit_quad[0] + 16 +: 16];
+  assign quad_cb = 16'(signed'(blue[10*emit_quad +: 10]));
+  assign quad_cr = 16'(signed'(red[10*emit_quad +: 10]));
+  assign quad_y0 = 16'(signed'(luma_pair[9:0]));
+  assign quad_y1 = 16'(signed'(luma_pair[19:10]));
 
   // the first block of a line carries the line flag to the packer
   assign block_line_next = block == 6'd0;
