@@ -92,12 +92,11 @@ module lift_step (
     even_keep1 <= nine ? even2 : even1;
   end
 
-  // stage 2: the new even value, and nine times the even sum
+  // stage 2: the new even value, and nine times the even sum with the far tap
   logic               nine2;
   logic               emit2;
   logic signed [15:0] even_new2;
   logic signed [20:0] nine_sum2;
-  logic signed [16:0] far2;
   logic signed [15:0] odd_keep2;
   logic signed [15:0] even_keep2;
 
@@ -109,8 +108,7 @@ module lift_step (
     nine2 <= nine1;
     emit2 <= emit1;
     even_new2 <= even_lifted;
-    nine_sum2 <= 21'(even_sum1 <<< 3) + 21'(even_sum1);
-    far2 <= far1;
+    nine_sum2 <= 21'(even_sum1 <<< 3) + 21'(even_sum1) + 21'(far1);
     odd_keep2 <= odd_keep1;
     even_keep2 <= even_keep1;
   end
@@ -118,38 +116,37 @@ module lift_step (
   assign new_valid = valid2;
   assign even_new = even_new2;
 
-  // stage 3: 9/7 adds the far tap, LeGall sums the two even values
+  // stage 3: 9/7 takes the new even value off, LeGall adds it to E(n-1) and rounds; both
+  // share one adder, the subtraction as the inverted value and the carry in
   logic               nine3;
   logic               emit3;
-  logic signed [21:0] total3;
-  logic signed [15:0] even_new3;
+  logic signed [20:0] total3;
   logic signed [15:0] odd_keep3;
   logic signed [15:0] even_keep3;
+  logic signed [20:0] base2;
+  logic signed [20:0] new_term2;
+
+  assign base2 = nine2 ? nine_sum2 : 21'(even_keep2);
+  assign new_term2 = nine2 ? ~21'(even_new2) : 21'(even_new2);
 
   always_ff @(posedge clk) begin
     nine3 <= nine2;
     emit3 <= emit2;
-    // LeGall keeps E(n-1), the value this sum needs
-    if (nine2) begin
-      total3 <= 22'(nine_sum2) + 22'(far2);
-    end else begin
-      total3 <= 22'(even_keep2) + 22'(even_new2) + 22'sd1;
-    end
-    even_new3 <= even_new2;
+    total3 <= base2 + new_term2 + 21'sd1;
     odd_keep3 <= odd_keep2;
     even_keep3 <= even_keep2;
   end
 
-  // stage 4: 9/7 takes the new even value off
+  // stage 4: a delay that keeps the output five stages after the input
   logic               nine4;
-  logic signed [21:0] total4;
+  logic signed [20:0] total4;
   logic signed [15:0] odd_keep4;
   logic signed [15:0] even_keep4;
 
   always_ff @(posedge clk) begin
     nine4 <= nine3;
     emit4 <= emit3;
-    total4 <= nine3 ? total3 - 22'(even_new3) : total3;
+    total4 <= total3;
     odd_keep4 <= odd_keep3;
     even_keep4 <= even_keep3;
   end
