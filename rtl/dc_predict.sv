@@ -390,8 +390,9 @@ module dc_predict (
 
   assign value = saturate(18'(signed'(predicted_residual)) + 18'(signed'(prediction)));
 
-  // finished words wait for their write slot
-  logic [47:0] word_low [2];
+  // finished words wait for their write slot. Lane 2 of the next word comes in the cycle of the
+  // write at the earliest, so only lanes 0 and 1 wait beside the word.
+  logic [31:0] word_low [2];
   logic        write_a;
   logic        write_b;
   logic [63:0] data_a;
@@ -405,14 +406,22 @@ module dc_predict (
   always_ff @(posedge clk) begin
     if (predicted_valid) begin
       left[predicted_chain] <= value;
-      word_low[predicted_chain] <= {value, word_low[predicted_chain][47:16]};
+    end
+    if (predicted_valid && !predicted_lane[1]) begin
+      word_low[predicted_chain] <= {value, word_low[predicted_chain][31:16]};
+    end
+    if (predicted_valid && predicted_lane == 2'd2 && !predicted_chain) begin
+      data_a[47:0] <= {value, word_low[0]};
+    end
+    if (predicted_valid && predicted_lane == 2'd2 && predicted_chain) begin
+      data_b[47:0] <= {value, word_low[1]};
     end
     if (predicted_valid && predicted_lane == 2'd3 && !predicted_chain) begin
-      data_a <= {value, word_low[0]};
+      data_a[63:48] <= value;
       addr_a <= predicted_row + component_base(2'd0) + 10'(predicted_column[8:2]);
     end
     if (predicted_valid && predicted_lane == 2'd3 && predicted_chain) begin
-      data_b <= {value, word_low[1]};
+      data_b[63:48] <= value;
       addr_b <= predicted_row + component_base(predicted_component) + 10'(predicted_column[8:2]);
     end
   end
