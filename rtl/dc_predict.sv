@@ -359,6 +359,8 @@ module dc_predict (
   logic [8:0]  predicted_column;
   logic [15:0] prediction;
   logic [15:0] predicted_residual;
+  logic        predicted_plain;
+  logic [15:0] plain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -374,13 +376,10 @@ module dc_predict (
     predicted_component <= stage_component;
     predicted_column <= stage_column;
     predicted_residual <= stage_residual;
-    if (stage_first && picture_edge) begin
-      prediction <= top_row ? 16'sd0 : stage_north;
-    end else if (top_row) begin
-      prediction <= west;
-    end else begin
-      prediction <= third(18'(signed'(west)) + stage_partial);
-    end
+    // the picture edge and the top row take a neighbour as it is, chosen beside the loop
+    predicted_plain <= (stage_first && picture_edge) || top_row;
+    plain <= (stage_first && picture_edge) ? (top_row ? 16'sd0 : stage_north) : west;
+    prediction <= third(18'(signed'(west)) + stage_partial);
     if (stage_valid && stage_first && !picture_edge) begin
       edge_above[stage_component] <= edge_left[stage_component];
     end
@@ -388,7 +387,7 @@ module dc_predict (
 
   logic [15:0] value;
 
-  assign value = saturate(18'(signed'(predicted_residual)) + 18'(signed'(prediction)));
+  assign value = saturate(18'(signed'(predicted_residual)) + 18'(signed'(predicted_plain ? plain : prediction)));
 
   // finished words wait for their write slot. Lane 2 of the next word comes in the cycle of the
   // write at the earliest, so only lanes 0 and 1 wait beside the word.

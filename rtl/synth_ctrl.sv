@@ -644,6 +644,41 @@ module synth_ctrl (
     end
   end
 
+  // one address per ring and phase: the phase picks the ring slot and the group, then one sum
+  logic [1:0] even_slot_now;
+  logic       odd_second;
+  logic [7:0] even_group;
+  logic [7:0] odd_group;
+  logic [9:0] even_address;
+  logic [9:0] odd_address;
+  logic [9:0] out_address;
+
+  always_comb begin
+    case (phase[1:0])
+      2'd0: begin
+        even_slot_now = nine ? ring_slot(slot_now, 2'd1) : 2'd0;
+        odd_second = nine && !step[0];
+      end
+      2'd1: begin
+        even_slot_now = ring_slot(slot_now, 2'd2);
+        odd_second = step[0];
+      end
+      2'd2: begin
+        even_slot_now = ring_slot(slot_now, 2'd3);
+        odd_second = nine && step[0];
+      end
+      default: begin
+        even_slot_now = slot_now;
+        odd_second = 1'b0;
+      end
+    endcase
+    even_group = (phase[1:0] == 2'd3) ? stage_group[2] : stage_group[0];
+    odd_group = (phase[1:0] == 2'd2) ? stage_group[1] : stage_group[0];
+    even_address = even_base + ring_row(k) * 10'(even_slot_now) + 10'(even_group);
+    odd_address = odd_base + (odd_second ? ring_row(k) : 10'd0) + 10'(odd_group);
+    out_address = out_base + (phase[1:0] == 2'd2 ? out_line : 10'd0) + 10'(out_index);
+  end
+
   always_comb begin
     request = '0;
     write = '0;
@@ -656,10 +691,9 @@ module synth_ctrl (
         2'd0: begin
           if (stage_valid[0] && !stage_flush[0] && step >= 10'd1) begin
             request[even_macro] = 1'b1;
-            address[even_macro] = even_base + ring_row(k) * 10'(nine ? ring_slot(slot_now, 2'd1) : 2'd0)
-                                   + 10'(stage_group[0]);
+            address[even_macro] = even_address;
             request[odd_macro] = 1'b1;
-            address[odd_macro] = odd_base + ((nine && !step[0]) ? ring_row(k) : 10'd0) + 10'(stage_group[0]);
+            address[odd_macro] = odd_address;
           end
           if (stage_valid[0] && !stage_flush[0] && band_step && !stage_group[0][0]) begin
             request[ll_macro] = 1'b1;
@@ -669,32 +703,32 @@ module synth_ctrl (
         2'd1: begin
           if (stage_valid[0] && !stage_flush[0] && nine && step >= 10'd2) begin
             request[even_macro] = 1'b1;
-            address[even_macro] = even_base + ring_row(k) * 10'(ring_slot(slot_now, 2'd2)) + 10'(stage_group[0]);
+            address[even_macro] = even_address;
             request[odd_macro] = 1'b1;
-            address[odd_macro] = odd_base + (step[0] ? ring_row(k) : 10'd0) + 10'(stage_group[0]);
+            address[odd_macro] = odd_address;
           end
           if (out_ok) begin
             request[out_macro] = 1'b1;
             write[out_macro] = 1'b1;
-            address[out_macro] = out_base + 10'(out_index);
+            address[out_macro] = out_address;
             select[out_macro] = DATA_EVEN_LINE;
           end
         end
         2'd2: begin
           if (stage_valid[0] && !stage_flush[0] && nine && step >= 10'd3) begin
             request[even_macro] = 1'b1;
-            address[even_macro] = even_base + ring_row(k) * 10'(ring_slot(slot_now, 2'd3)) + 10'(stage_group[0]);
+            address[even_macro] = even_address;
           end
           if (stage_valid[1] && !stage_flush[1] && band_step) begin
             request[odd_macro] = 1'b1;
             write[odd_macro] = 1'b1;
-            address[odd_macro] = odd_base + ((nine && step[0]) ? ring_row(k) : 10'd0) + 10'(stage_group[1]);
+            address[odd_macro] = odd_address;
             select[odd_macro] = DATA_ODD;
           end
           if (out_ok) begin
             request[out_macro] = 1'b1;
             write[out_macro] = 1'b1;
-            address[out_macro] = out_base + out_line + 10'(out_index);
+            address[out_macro] = out_address;
             select[out_macro] = DATA_ODD_LINE;
           end
         end
@@ -702,7 +736,7 @@ module synth_ctrl (
           if (stage_valid[2] && !stage_flush[2]) begin
             request[even_macro] = 1'b1;
             write[even_macro] = 1'b1;
-            address[even_macro] = even_base + ring_row(k) * 10'(slot_now) + 10'(stage_group[2]);
+            address[even_macro] = even_address;
             select[even_macro] = DATA_EVEN;
           end
         end
