@@ -56,7 +56,8 @@ module dc_predict (
   endfunction
 
   // edge values from the west, up to 16, with four places kept for the values in flight
-  logic [15:0] queue [16];
+  logic [15:0] queue_even [8];
+  logic [15:0] queue_odd [8];
   logic [3:0]  head;
   logic [3:0]  tail;
   logic [4:0]  count;
@@ -68,9 +69,13 @@ module dc_predict (
   assign push = dc_in_valid && abort_hold == 2'b00;
   assign dc_in_ready = count <= 5'd12;
 
+  // even and odd places in two banks, so that the two values at the head come one from each
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue[tail] <= dc_in_data;
+    if (push && !tail[0]) begin
+      queue_even[tail[3:1]] <= dc_in_data;
+    end
+    if (push && tail[0]) begin
+      queue_odd[tail[3:1]] <= dc_in_data;
     end
   end
 
@@ -153,15 +158,22 @@ module dc_predict (
   logic [15:0] edge_above [3];
   logic [15:0] queue_next;
 
-  assign queue_next = queue[head + 4'd1];
+  logic [15:0] queue_head;
+  logic [15:0] even_out;
+  logic [15:0] odd_out;
+
+  assign even_out = queue_even[head[3:1] + {2'd0, head[0]}];
+  assign odd_out = queue_odd[head[3:1]];
+  assign queue_head = head[0] ? odd_out : even_out;
+  assign queue_next = head[0] ? even_out : odd_out;
 
   always_ff @(posedge clk) begin
     if (start_rotation && need_pair) begin
-      edge_left[1] <= queue[head];
+      edge_left[1] <= queue_head;
       edge_left[0] <= queue_next;
     end
     if (start_rotation && need_red) begin
-      edge_left[2] <= queue[head];
+      edge_left[2] <= queue_head;
     end
   end
 
