@@ -32,7 +32,6 @@ module lift_horizontal (
   logic [15:0] even_first;
   logic [15:0] odd_first;
   logic        odd_pair;
-  logic [15:0] odd_pair_even;
   logic [15:0] odd_pair_odd;
   logic        even_go;
   logic        odd_go;
@@ -55,17 +54,19 @@ module lift_horizontal (
     end
   end
 
+  // the odd line steps in the cycle that the next pair's first column comes in at the earliest,
+  // so it still finds its own first column in odd_first
   always_ff @(posedge clk) begin
     if (column_valid && !pending) begin
       even_first <= column_even;
       odd_first <= column_odd;
     end
-    odd_pair_even <= odd_first;
     odd_pair_odd <= column_odd;
   end
 
-  // lifting state of each line; the new even value is taken straight from the step
-  logic [8:0]  index [2];
+  // lifting state of each line; the new even value is taken straight from the step. The odd line
+  // steps right after the even line, so the two share the step count, which counts on the odd step.
+  logic [8:0]  step;
   logic [15:0] odd1 [2];
   logic [15:0] odd2 [2];
   logic [15:0] even1_held [2];
@@ -83,13 +84,11 @@ module lift_horizontal (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      index[0] <= '0;
-      index[1] <= '0;
+      step <= '0;
     end else if (abort || pass_start) begin
-      index[0] <= '0;
-      index[1] <= '0;
-    end else if (even_go || odd_go) begin
-      index[line] <= index[line] + 9'd1;
+      step <= '0;
+    end else if (odd_go) begin
+      step <= step + 9'd1;
     end
   end
 
@@ -110,9 +109,6 @@ module lift_horizontal (
   logic        out_valid;
   logic [15:0] even_out;
   logic [15:0] odd_out;
-  logic [8:0]  step;
-
-  assign step = index[line];
 
   lift_step u_step (
     .clk       (clk),
@@ -124,7 +120,7 @@ module lift_horizontal (
     .flush     (step >= pairs),
     .clamp     (nine && step == 9'd2),
     .emit      (nine ? step >= 9'd2 : step >= 9'd1),
-    .even_in   (line ? odd_pair_even : even_first),
+    .even_in   (line ? odd_first : even_first),
     .odd_in    (line ? odd_pair_odd : column_even),
     .odd1      (odd1[line]),
     .odd2      (odd2[line]),
