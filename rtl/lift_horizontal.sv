@@ -64,24 +64,38 @@ module lift_horizontal (
     odd_pair_odd <= column_odd;
   end
 
-  // lifting state of each line; the new even value is taken straight from the step. The odd line
-  // steps right after the even line, so the two share the step count, which counts on the odd step.
+  // lifting state of the two lines. An odd step always follows an even one in the next cycle,
+  // so the line about to step is the odd line in an odd step's cycle and the even line in any
+  // other. Its state stands in front, and each step swaps the two, which saves the line choice
+  // on every read. The new even value is taken straight from the step.
   logic [8:0]  step;
-  logic [15:0] odd1 [2];
-  logic [15:0] odd2 [2];
-  logic [15:0] even1_held [2];
-  logic [15:0] even2 [2];
-  logic [15:0] even3 [2];
+  logic        go;
+  logic [15:0] odd1_front;
+  logic [15:0] odd2_front;
+  logic [15:0] even1_front;
+  logic [15:0] even2_front;
+  logic [15:0] even3_front;
+  logic [15:0] odd1_back;
+  logic [15:0] odd2_back;
+  logic [15:0] even1_back;
+  logic [15:0] even2_back;
+  logic [15:0] even3_back;
   logic        new_valid;
   logic [15:0] even_new;
   logic [2:1]  new_line;
   logic [5:1]  out_line;
   logic        line;
+  logic        new_front;
+  logic        new_back;
   logic [15:0] even1;
 
+  assign go = even_go || odd_go;
   assign line = odd_go;
-  assign even1 = (new_valid && new_line[2] == line) ? even_new : even1_held[line];
+  assign new_front = new_valid && new_line[2] == line;
+  assign new_back = new_valid && new_line[2] != line;
+  assign even1 = new_front ? even_new : even1_front;
 
+  // the two lines step in turn, so they share the step count, which counts on the odd step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
@@ -93,15 +107,27 @@ module lift_horizontal (
   end
 
   always_ff @(posedge clk) begin
-    if (new_valid) begin
-      even1_held[new_line[2]] <= even_new;
+    if (go) begin
+      odd1_front <= odd1_back;
+      odd2_front <= odd2_back;
+      even2_front <= even2_back;
+      even3_front <= even3_back;
+      odd1_back <= line ? odd_pair_odd : column_even;
+      odd2_back <= odd1_front;
+      even2_back <= even1;
+      even3_back <= even2_front;
     end
-    if (even_go || odd_go) begin
-      odd1[line] <= line ? odd_pair_odd : column_even;
-      odd2[line] <= odd1[line];
-      even2[line] <= even1;
-      even3[line] <= even2[line];
+
+    // a new even value of the line in front is used as it comes, one of the other line is kept
+    if (go) begin
+      even1_front <= new_back ? even_new : even1_back;
+    end else if (new_front) begin
+      even1_front <= even_new;
     end
+    if (go || new_back) begin
+      even1_back <= even_new;
+    end
+
     new_line <= {new_line[1], line};
     out_line <= {out_line[4:1], line};
   end
@@ -114,7 +140,7 @@ module lift_horizontal (
     .clk       (clk),
     .rst_n     (rst_n),
     .abort     (abort),
-    .valid     (even_go || odd_go),
+    .valid     (go),
     .nine      (nine),
     .first     (step == 9'd0),
     .flush     (step >= pairs),
@@ -122,11 +148,11 @@ module lift_horizontal (
     .emit      (nine ? step >= 9'd2 : step >= 9'd1),
     .even_in   (line ? odd_first : even_first),
     .odd_in    (line ? odd_pair_odd : column_even),
-    .odd1      (odd1[line]),
-    .odd2      (odd2[line]),
+    .odd1      (odd1_front),
+    .odd2      (odd2_front),
     .even1     (even1),
-    .even2     (even2[line]),
-    .even3     (even3[line]),
+    .even2     (even2_front),
+    .even3     (even3_front),
     .new_valid (new_valid),
     .even_new  (even_new),
     .out_valid (out_valid),
