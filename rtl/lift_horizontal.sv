@@ -167,45 +167,33 @@ module lift_horizontal (
     return rounded[16:1];
   endfunction
 
-  logic        pair_valid;
+  // a line word is held four cycles, and the engine writes it in the last of them
   logic        pair_line;
   logic [31:0] pair;
   logic [1:0]  half;
   logic [31:0] low_pair [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_valid <= 1'b0;
-    end else if (abort) begin
-      pair_valid <= 1'b0;
-    end else begin
-      pair_valid <= out_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pair <= {halve(odd_out), halve(even_out)};
-    pair_line <= out_line[5];
-  end
+  assign pair_line = out_line[5];
+  assign pair = {halve(odd_out), halve(even_out)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half <= '0;
     end else if (abort || pass_start) begin
       half <= '0;
-    end else if (pair_valid) begin
+    end else if (out_valid) begin
       half[pair_line] <= !half[pair_line];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pair_valid && !half[pair_line]) begin
+    if (out_valid && !half[pair_line]) begin
       low_pair[pair_line] <= pair;
     end
-    if (pair_valid && half[pair_line] && !pair_line) begin
+    if (out_valid && half[pair_line] && !pair_line) begin
       even_line_word <= {pair, low_pair[0]};
     end
-    if (pair_valid && half[pair_line] && pair_line) begin
+    if (out_valid && half[pair_line] && pair_line) begin
       odd_line_word <= {pair, low_pair[1]};
     end
   end
