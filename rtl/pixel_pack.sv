@@ -30,30 +30,20 @@ module pixel_pack (
     end
   endfunction
 
-  // offset and clip
+  // offset and clip, straight from the reader's registers
   logic       held_valid;
   logic       held_line;
   logic [9:0] held [4];
   logic [5:0] held_stamp;
   logic [5:0] now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-    end else begin
-      held_valid <= quad_valid & ~abort;
-    end
-  end
-
-  // held_valid qualifies these, so they load in every cycle
-  always_ff @(posedge clk) begin
-    held_line <= quad_line;
-    held_stamp <= now - 6'(quad_age);
-    held[0] <= offset_clip(quad_cb);
-    held[1] <= offset_clip(quad_y0);
-    held[2] <= offset_clip(quad_cr);
-    held[3] <= offset_clip(quad_y1);
-  end
+  assign held_valid = quad_valid && !abort;
+  assign held_line = quad_line;
+  assign held_stamp = now - 6'(quad_age);
+  assign held[0] = offset_clip(quad_cb);
+  assign held[1] = offset_clip(quad_y0);
+  assign held[2] = offset_clip(quad_cr);
+  assign held[3] = offset_clip(quad_y1);
 
   // three quads make four words, so a quad's words always land on the same places of a four-word
   // group: the write pointer's low bits give the phase, and each queue place has one source
