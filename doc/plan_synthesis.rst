@@ -154,8 +154,8 @@ Cycle      Event
 t          E(n-1), O(n-1) and LL read requests; the requests are registered in the
            ``hist_port`` and reach the SRAM in ``t + 1``
 t + 3      their words are in the capture flops, one cycle after the SRAM clocked
-           them out (E(n-2) and O(n-2) in ``t + 4``, E(n-3) in ``t + 5``)
-t + 5      the group's words go from the capture flops into the column registers
+           them out, and go into the lane registers (E(n-2) and O(n-2) in ``t + 4``,
+           E(n-3) in ``t + 5``)
 t + 6      column 0 enters stage 1 of ``lift_step`` (columns 1 to 3 in the next cycles)
 t + 8      E(n) of column 0 leaves stage 2; O(n) was written in ``t + 6``
 t + 11     E(n) written, with the fourth column's value taken from stage 2 in that cycle
@@ -166,7 +166,7 @@ t + 21     even line word ``g - 1`` written (the odd line's word, whole a cycle 
 
 Every SRAM read in the back end returns in the capture flop three cycles after the
 request cycle, the same for the DC unit and the reader. E(n-3) is never used before the
-column registers take it, so its path is a flop to flop transfer.
+lane registers take it, so its path is a flop to flop transfer.
 
 The next pass starts seven rotations after the flush group, one rotation after the last
 write of the pass, so the fixed phases of two passes never meet and the parameters of a
@@ -182,19 +182,23 @@ Lifting
 
 ``lift_step`` takes the raw even and odd input of a column (or, in ``lift_horizontal``, of
 a column pair) and the state ``O(n-1)``, ``O(n-2)``, ``E(n-1)``, ``E(n-2)``, ``E(n-3)``, and makes the
-new ``E(n)`` and the outputs, with one adder and a saturation or a shift per stage:
+new ``E(n)`` and the outputs, with one sum and a saturation or a shift per stage:
 
 =====  =============================================  ====================================
 Stage  9/7                                            LeGall 5/3
 =====  =============================================  ====================================
 1      ``a = O(n-1) + O(n) + 2``, ``b = E(n-2) +      ``a = O(n-1) + O(n) + 2``
        E(n-1)``, ``c = 8 - E(n-3)``
-2      ``E(n) = sat(E - (a >> 2))``, ``b9 = 8b + b``  ``E(n) = sat(E - (a >> 2))``
-3      ``t = b9 + c``                                 ``f = E(n-1) + E(n) + 1``
-4      ``u = t - E(n)``                               
+2      ``E(n) = sat(E - (a >> 2))``, ``t = 8b + b +   ``E(n) = sat(E - (a >> 2))``
+       c``
+3      ``u = t - E(n)``                               ``f = E(n-1) + E(n) + 1``
+4      delay                                          delay
 5      ``odd = sat(O(n-2) + (u >> 4))``, even out     ``odd = sat(O(n-1) + (f >> 1))``, even
        ``E(n-2)``                                     out ``E(n-1)``
 =====  =============================================  ====================================
+
+Stage 3 has one adder for both wavelets, which takes ``E(n)`` inverted with a carry in for
+9/7. Stage 4 only keeps the output five stages after the input.
 
 The edges follow the stream syntax. In the first step ``O(n-1)`` is ``O(n)``. In the
 steps without a band row ``E(n)`` is ``E(n-1)``, which gives ``E(h) = E(h+1) = E(h-1)``.
@@ -202,9 +206,17 @@ In step 2 of 9/7, ``E(n-3)`` is ``E(n-2)``. The first ``lag`` steps (1 for LeGal
 9/7) output nothing. The two lines of a pass run the same step along the row, with the
 state of each line in registers: the even line steps in the cycle its column pair is
 whole and the odd line in the next, so each line gets a step every two cycles at most
-and one ``lift_step`` serves both. E(n) of a line is ready two cycles after its pair
+and one ``lift_step`` serves both. The state of the line about to step is held in front,
+and each step swaps the two lines' state, so the step reads it without a choice of line.
+The two lines share one step count. E(n) of a line is ready two cycles after its pair
 enters, in time for that line's next pair. Each output is then shifted by
-``(x + 1) >> 1``, and the odd line's word is whole a cycle after the even line's.
+``(x + 1) >> 1``, and the odd line's word is whole a cycle after the even line's. A line
+word is held four cycles, and the engine writes it in the last of them.
+
+``lift_vertical`` keeps each row of the group in a lane register that shifts down one lane
+a cycle into the step. A word is loaded above the lanes of the group before, which are
+still in flight, so E(n-1), O(n-1) and the band values need six lanes, E(n-2) and O(n-2)
+five and E(n-3) four. The second LL pair of a word waits in a register of its own.
 
 DC prediction
 -------------
@@ -212,14 +224,24 @@ DC prediction
 The LL rows arrive as residuals. ``dc_predict`` predicts a row in two chains, A for Y
 and B for Cb and then Cr, which have equal lengths because chroma is half as wide. Each
 value takes two cycles (the sum of its three neighbours and its third, then the residual
-added and saturated), and the chains alternate, so the unit takes one value a cycle. The
-third is formed as ``((n + 196608) * 174763 >> 19) - 65536``, exact for every sum of three
-16-bit values. The predicted row goes to the other one of two row buffers, so the level
-1 passes can read the row before it meanwhile.
+added and saturated), and the chains alternate, so the unit takes one value a cycle. With
+``n`` the sum of the three neighbours plus the rounding one, the third is formed as
+``((n + 98305) * 87381 >> 18) - 32768``. The biased sum lies between 2 and 196,607, below
+the ``2^18 - 1`` up to which the multiply by ``(2^18 - 1) / 3`` gives the floor exactly. The
+predicted row goes to the other one of two row buffers, so the level 1 passes can read the
+row before it meanwhile.
 
-The neighbours other than the left one are chosen and the row-above pair summed with the
-rounding one a cycle before stage 1, so that the loop holds only that sum, the multiply
-and the residual's add.
+The neighbours other than the left one are chosen, and the row-above pair summed with the
+rounding one and the bias, a cycle before stage 1, so that the loop holds only the sum
+with the left value and the multiply. At the picture edge and in the top row, where the
+prediction is a neighbour as it is, that neighbour is chosen beside the loop and takes the
+place of the product in the residual's add.
+
+Each chain's residual and row-above words are loaded as they arrive. A word of chain A
+comes in while lanes 2 and 3 of the word before still wait, and a residual word of chain B
+while lane 3 waits, so the last lane is kept aside as the word is replaced. A predicted
+word waits for its write slot with only lanes 0 and 1 of the next word beside it, because
+lane 2 comes in the cycle of the write at the earliest.
 
 The unit works in rotations of eight cycles. In rotation ``r`` each chain reads its
 residual and row-above words ``r``, predicts word ``r - 1`` and writes word ``r - 2``:
@@ -260,8 +282,9 @@ Stripe         Luma                    Chroma
 The chain timing sends the values of each LL row in the order Cb, Y, Cr, and the
 receiver takes Cb and Y at the start of the row and Cr when chain B reaches it. The
 receive queue holds 16 values and ``dc_in_ready`` falls while fewer than four places are
-free. An abort empties the queue and drops the values that arrive in the two cycles
-after it.
+free. Its even and odd places are two banks, so that the two values taken at the start of
+a row come one from each. An abort empties the queue and drops the values that arrive in
+the two cycles after it.
 
 Output
 ------
@@ -273,9 +296,13 @@ a full buffer line by line in blocks of four words (Cb, Y, Cr, Y, eight pixels),
 whatever cycles the passes leave that SRAM free, and hands four quads a block to
 ``pixel_pack``. A block starts only if its six words and those of the blocks in flight fit
 the 16-word queue of ``pixel_pack``, and only once the block before it hands out its quads,
-because the four words of a block stay in the reader's registers until then. A block so
-takes seven cycles at least, 2.3 samples a cycle. ``pixel_pack`` adds 512, clips to 0 to
-1023 and packs three samples a word, with the line and picture flags.
+because the four words of a block stay in the reader's registers until then. The reader
+keeps them as 10-bit samples, saturated to -512 to 511 as they arrive, which the packer's
+clip maps to the same codes. A block so takes seven cycles at least, 2.3 samples a cycle.
+``pixel_pack`` adds 512, clips to 0 to 1023 and packs three samples a word, with the line
+and picture flags, in the cycle that a quad comes. Three quads make four words, so every
+word lands on the place of a four-word group that its format belongs to, and only the
+first word of a group has flag bits.
 
 History map
 -----------
@@ -418,26 +445,27 @@ Case                  Pictures                                   Stripe  Gaps, s
 ====================  =========================================  ======  =========================  ======  ===========
 legall_1_inner        1920 x 16 LeGall depth 1                   1       none                       pass    721.1
 legall_2_left         1920 x 32 LeGall depth 2                   0       20%, 20%, ``dc_out`` 20%   pass    719.3
-legall_3_right        1920 x 32 LeGall depth 3                   3       10%, 10%                   pass    718.6
-dd_1_inner_stalls     1920 x 24 9/7 depth 1                      2       30%, 40%, ``dc_out`` 30%   pass    831.3
+legall_3_right        1920 x 32 LeGall depth 3                   3       10%, 10%                   pass    718.5
+dd_1_inner_stalls     1920 x 24 9/7 depth 1                      2       30%, 40%, ``dc_out`` 30%   pass    831.2
 dd_2_right            1920 x 32 9/7 depth 2                      3       none                       pass    670.2
 dd_3_inner            1920 x 64 9/7 depth 3                      1       none                       pass    771.0
 dd_3_left_stalls      1920 x 32 9/7 depth 3                      0       30%, 40%, ``dc_out`` 30%   pass    679.2
 change                1920 x 32 9/7 d3, 1920 x 16 LeGall d1,     1       10%, 10%                   pass    846.4
                       960 x 24 9/7 d2
-abort_dd_3            1920 x 48 9/7 d3, aborted at cycle         1       10%, 20%                   pass    935.2
+abort_dd_3            1920 x 48 9/7 d3, aborted at cycle         1       10%, 20%                   pass    935.3
                       15,000, then 1920 x 16 LeGall d2
-narrow                576 x 16 9/7 d3, 672 x 16 LeGall d3        1       50%, 10%                   pass    367.3
+narrow                576 x 16 9/7 d3, 672 x 16 LeGall d3        1       50%, 10%                   pass    367.4
 stripe_outside        384 x 16 9/7 d2 (no pixels), 672 x 16      1       10%, none                  pass    305.5
                       9/7 d1
 smallest              96 x 16 9/7 depth 3                        0       none, 60%                  pass    167.5
 tall_1080             576 x 1080 9/7 depth 3                     1       10%, 10%                   pass    256.8
 ====================  =========================================  ======  =========================  ======  ===========
 
-The line cycles are the mean between the first word of line 4 and that of the last line.
-The same thirteen cases also pass in Verilator with assertions on, built once in 15
-seconds and each run in 0.2 to 2.0 seconds (``tall_1080`` the longest); the script runs
-them in Poppy.
+The results and line cycles are those of ``tools/back_unit.sh`` on commit 4c857d8. The line
+cycles are the mean between the first word of line 4 and that of the last line. On the
+commit that first listed them, the same thirteen cases also passed in Verilator with
+assertions on, built once in 15 seconds and each run in 0.2 to 2.0 seconds (``tall_1080``
+the longest). The script runs them in the simulator that ``tools/`` names.
 
 The inner 1920-wide stripe of 9/7 at depth 3 with no gaps or stalls (``dd_3_inner``) takes
 771.0 cycles a line, 1.411 window samples a cycle, against the 827.6 that the model gives
@@ -445,18 +473,20 @@ over a whole 1080-line picture, whose coarse levels run throughout while the 64-
 case ends with finest steps alone. The tall case takes band rows past 255, whose requests
 carry only the low eight bits.
 
-The top-level bench (``tools/run_bench.py``) runs the new back end with the real store,
-now that the design's file lists name the four new files (``lift_step``, ``dc_predict``,
-``line_reader``, ``hist_port``). On the worktree's RTL of this commit all twelve runs pass,
-the workload (9/7 depth 3, 1920 x 128, full ingress rate) at 1,396 cycles a line against
-the limit of 1,525. The top's sign-off bench was not run: it takes the partition from its
-routed netlist, and no layout of the new partition exists yet.
+The partition's bench (``signoff run signoff/vdec_stripe.toml --only bench``) runs the
+top-level testbench twelve times around the partition's RTL with the real store, each run
+checked bit-exact against the reference model. On commit 4c857d8 all twelve runs pass, the
+workload (9/7 depth 3, 1920 x 128, full ingress rate) at 1,336 cycles a line against the
+limit of 1,525, as on the commit before the area changes of the `Synthesis`_ table.
 
 The bench was seen to fail with one ``dc_out`` value off by one (``edge value 5: got febb,
 expected febc``) and with the 9/7 clamp of step 2 taking zero instead of ``E(n-2)`` (word
 320 differs). Leaving that clamp out altogether changed no word of ``dd_3_inner``, so that
-case alone does not show the clamp is needed; the reason was not traced. The unit runs do
-not cover the real store, which the top-level bench above does, or scan. Three of the
+case alone does not show the clamp is needed; the reason was not traced. It also failed
+with lane 3 of a luma DC word taken from the new word instead of the one kept aside
+(``edge value 1: got fee4, expected fed5``), and with the reader's saturation one code
+inside its limits (``legall_1_inner`` and ``dd_3_inner`` both fail). The unit runs do not
+cover the real store, which the top-level bench above does, or scan. Three of the
 cases also run on the synthesized netlist (see `Synthesis`_).
 
 Latency bound
@@ -491,42 +521,73 @@ see.
 Synthesis
 ---------
 
+``make synth THREADS=3`` synthesizes the whole partition with every register kept as
+written and the module hierarchy kept, and ``build/vdec_stripe/reports/unit_cells.txt``
+gives the cells of each instance. The figures below are those of that run on commit
+4c857d8, against the same run on a0fcaa6, the commit before the area changes listed after
+the table. Cells include buffers. The registers are counted in the netlist.
+
+==========================================  ========  =======  =========  ==========
+Unit                                        a0fcaa6   Cells    Registers  Area (um2)
+==========================================  ========  =======  =========  ==========
+``dc_predict``                              6,356     5,338    1,135      92,984
+``lift_vertical`` with its ``lift_step``    4,705     3,393    1,032      71,849
+``synth_ctrl``                              5,059     4,996    811        78,493
+``pixel_pack``                              3,234     1,994    522        37,865
+``lift_horizontal`` with its ``lift_step``  3,065     2,803    768        56,102
+``hist_port``, five (``u_port0..4``)         2,593     1,969    700        45,288
+``line_reader``                             1,141     898      212        16,405
+top, reset, clock gates, SRAM ties          2,552     2,236    260        30,329
+total                                       28,705    23,627   5,440      429,315
+==========================================  ========  =======  =========  ==========
+
+The partition's size is held to 54,000 cells with buffers and ties set aside, and the
+back end's share of that is 24,000. Without buffers and ties the units above come to
+21,926 cells, against 26,433 on a0fcaa6. The whole partition has 60,486 cells, 3,848 of
+them buffers and two ties, so 56,636 count, against 61,278 on a0fcaa6. The store's
+figures did not change beyond the run-to-run spread of about 1% that any change of the
+netlist brings.
+
+These changes made the difference, with no change of function or of the schedule:
+
+- every lane register of ``lift_vertical`` loads its word from the capture flop as it
+  arrives, above the lanes still in flight, instead of through a holding register
+  (1,100 cells),
+- ``pixel_pack`` gives each queue place the one word format that its place allows, and
+  packs a quad in the cycle it comes (750 cells),
+- the DC unit loads its row words as they arrive and keeps only the late lanes aside, its
+  edge queue is two banks, and its divide by three takes an 18-bit bias and the constant
+  ``(2^18 - 1) / 3`` (1,000 cells),
+- each ``hist_port`` loads its address and write data in every cycle without holding them,
+  and gets its unused write data inputs tied to the used ones (550 cells),
+- ``synth_ctrl`` forms each ring address once a phase from the phase's slot and group
+  (350 cells, mostly in the top, where synthesis places the port address logic),
+- ``line_reader`` keeps its block words as 10-bit samples (400 cells with the packer's
+  clip, which then sees the narrower range),
+- ``lift_step`` adds the far tap in stage 2 and folds the 9/7 subtraction and the LeGall
+  sum into one stage 3 adder, and ``lift_horizontal`` shares the step count of its two
+  lines and swaps their state instead of choosing it (350 cells).
+
+The largest items left are the edge queue of ``dc_predict`` (256 registers, whose depth of
+16 the interface sets), the lane registers of ``lift_vertical``, the word queue of
+``pixel_pack`` with its 16-way read choice (about 450 cells, placed in the top), the beat
+queue of ``synth_ctrl`` with the group's beats, and the 140 registers of each
+``hist_port``, which the SRAM timing needs.
+
+By the estimate of the same run the clock is met with 0.208 ns to spare on the latest
+back-end path, from ``synth_ctrl``'s depth to its request walker, and with 0.229 ns on the
+DC prediction's loop (0.090 ns on a0fcaa6). The loop runs from the registered operands
+through the sum with the left value and the multiply into the prediction register. Its
+operands other than the left value are chosen and summed a cycle ahead, and the
+predictions that take a neighbour as it is are chosen beside it.
+
 ``tools/back_gate.sh`` synthesizes ``vdec_stripe`` with the store as a black box against
 ``constraints/vdec_stripe_func.sdc`` at the slow corner and 9.708 ns, on four threads, and
 runs three unit cases on the netlist in the simulator with the kit's cell and SRAM models.
-The run on the commit that brought this table took under a minute. Synthesis estimates
-that the clock is met with 0.08 ns to spare, and all three netlist cases pass
-(``dd_3_inner`` on 1920 x 16, a LeGall depth 1 stripe with 30% gaps and 40% stalls, and an
-abort followed by a change of wavelet and depth).
-
-==========================================  =======  =========  ==========
-Unit                                        Cells    Registers  Area (um2)
-==========================================  =======  =========  ==========
-``dc_predict``                              6,293    1,326      109,433
-``lift_vertical`` with its ``lift_step``    4,749    1,309      94,715
-``synth_ctrl``                              4,719    811        75,170
-``pixel_pack``                              3,221    590        52,567
-``lift_horizontal`` with its ``lift_step``  3,079    879        62,993
-``hist_port``, five (``u_port0..4``)         2,646    700        52,192
-``line_reader``                             1,205    308        22,722
-top, reset, clock gates, SRAM ties          2,458    260        32,138
-total                                       28,370   6,183      501,930
-==========================================  =======  =========  ==========
-
-The partition's size is held to 54,000 cells with buffers and ties set aside, and the
-back end's share of that is 24,000. Without buffers and ties the seven units above come
-to 23,949 cells. Four changes brought them there from 26,633: the two lines of
-``lift_horizontal`` share one ``lift_step``, ``line_reader`` keeps a block's words only
-once, ``lift_vertical`` takes the raw odd word and the beats straight from the registers
-that already hold them, and each ``hist_port`` gets only the write data that its SRAM can
-take. The largest items left are the edge queue and the constant multiply of
-``dc_predict``, the column registers of ``lift_vertical`` and the 140 registers of each
-``hist_port``, which the SRAM timing needs. The latest path is the DC prediction's loop,
-from the registered operands through the sum with the left value and the multiply into
-the prediction register. Its operands other than the left value are chosen and summed a
-cycle ahead; a run that chose them in the same cycle met the clock by 0.10 ns, and the
-choice ahead gave 0.33 ns before the area was cut. No layout of the new back end has
-been made.
+On commit 4c857d8 it gives 23,216 cells, 5,440 of them registers, and estimates that the
+clock is met with 0.16 ns to spare on the DC loop. The run takes under a minute, and all
+three netlist cases pass (``dd_3_inner`` on 1920 x 16, a LeGall depth 1 stripe with 30%
+gaps and 40% stalls, and an abort followed by a change of wavelet and depth).
 
 Abort
 -----
