@@ -169,6 +169,22 @@ module synth_ctrl (
     return (value >= 3'd3) ? 2'(value - 3'd3) : value[1:0];
   endfunction
 
+  // a residual word from the lanes taken so far and the last value, zero above it
+  function automatic logic [63:0] residual_lanes(input logic [1:0] last, input logic [15:0] value,
+                                                 input logic [47:0] low);
+    logic [63:0] word;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (2'(lane) == last) begin
+        word[16*lane +: 16] = value;
+      end else if (2'(lane) < last) begin
+        word[16*lane +: 16] = low[16*lane +: 16];
+      end else begin
+        word[16*lane +: 16] = '0;
+      end
+    end
+    return word;
+  endfunction
+
   // rotation phase, free running
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,6 +244,13 @@ module synth_ctrl (
   end
 
   assign wide = depth == 2'd3 && nine;
+
+  // steps of each level: its band rows and the lag
+  always_comb begin
+    for (int level_index = 1; level_index <= 3; level_index++) begin
+      totals[level_index] = (depth >= 2'(level_index)) ? heights[level_index] + 10'(lag) : 10'd0;
+    end
+  end
   assign picture_edge = stripe == 2'd0;
 
   // band columns and LL words of a component and level
@@ -838,8 +861,6 @@ module synth_ctrl (
           for (int level_index = 1; level_index <= 3; level_index++) begin
             heights[level_index] <= (depth >= 2'(level_index))
                                     ? 10'(height >> (depth - 2'(level_index) + 2'd1)) : 10'd0;
-            totals[level_index] <= (depth >= 2'(level_index))
-                                   ? 10'(height >> (depth - 2'(level_index) + 2'd1)) + (nine ? 10'd2 : 10'd1) : 10'd0;
             even_slot[level_index] <= '0;
           end
           job_walk <= '0;
@@ -877,11 +898,17 @@ module synth_ctrl (
 
         LOAD: begin
           if (load_pop) begin
-            load_low <= {beats[0][15:0], load_low[47:16]};
+            case (load_lane)
+              2'd0: load_low[15:0] <= beats[0][15:0];
+              2'd1: load_low[31:16] <= beats[0][15:0];
+              2'd2: load_low[47:32] <= beats[0][15:0];
+              default: begin
+              end
+            endcase
             load_lane <= load_lane + 2'd1;
             if (load_word_end) begin
               load_pending <= 1'b1;
-              residual_word <= {beats[0][15:0], load_low} >> (6'd48 - {load_lane, 4'd0});
+              residual_word <= residual_lanes(load_lane, beats[0][15:0], load_low);
               load_addr <= (load_row[0] ? DC_ROW : 10'd0) + dc_component(load_component)
                            + 10'(load_column[8:2]);
               load_lane <= '0;
