@@ -137,27 +137,22 @@ module lift_step (
     even_keep3 <= even_keep2;
   end
 
-  // stage 4: a delay that keeps the output five stages after the input
-  logic               nine4;
-  logic signed [20:0] total4;
-  logic signed [15:0] odd_keep4;
+  // stage 4: the odd value
+  logic signed [17:0] step3;
+  logic signed [15:0] odd4;
   logic signed [15:0] even_keep4;
 
+  assign step3 = nine3 ? 18'(total3 >>> 4) : 18'(total3 >>> 1);
+
   always_ff @(posedge clk) begin
-    nine4 <= nine3;
     emit4 <= emit3;
-    total4 <= total3;
-    odd_keep4 <= odd_keep3;
+    odd4 <= saturate(23'(odd_keep3) + 23'(step3));
     even_keep4 <= even_keep3;
   end
 
-  // stage 5: the odd value
-  logic signed [17:0] step4;
-
-  assign step4 = nine4 ? 18'(total4 >>> 4) : 18'(total4 >>> 1);
-
+  // stage 5: a delay that keeps the outputs five stages after the input
   always_ff @(posedge clk) begin
-    odd_out <= saturate(23'(odd_keep4) + 23'(step4));
+    odd_out <= odd4;
     even_out <= even_keep4;
   end
 
