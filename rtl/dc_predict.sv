@@ -104,14 +104,13 @@ module dc_predict (
   logic       running;
   logic [7:0] position;
   logic [7:0] rotations;
-  logic [9:0] row_held;
+  logic       row_odd;
   logic       top_row;
   logic       active;
   logic [7:0] chroma_total;
 
   assign chroma_total = {chroma_words, 1'b0};
   assign rotations = ((8'(luma_words) > chroma_total) ? 8'(luma_words) : chroma_total) + 8'd2;
-  assign top_row = row_held == 10'd0;
   assign busy = running;
 
   // words of the two chains: A is luma, B is Cb and then Cr
@@ -150,7 +149,8 @@ module dc_predict (
 
   always_ff @(posedge clk) begin
     if (row_start) begin
-      row_held <= row;
+      row_odd <= row[0];
+      top_row <= row == 10'd0;
     end
   end
 
@@ -412,7 +412,7 @@ module dc_predict (
   logic [9:0]  addr_b;
   logic [9:0]  predicted_row;
 
-  assign predicted_row = PREDICTED + (row_held[0] ? ROW_WORDS : 10'd0);
+  assign predicted_row = PREDICTED + (row_odd ? ROW_WORDS : 10'd0);
 
   always_ff @(posedge clk) begin
     if (predicted_valid) begin
@@ -474,8 +474,8 @@ module dc_predict (
   logic       read_chroma_ok;
   logic [1:0] read_component;
 
-  assign residual_row = RESIDUAL + (row_held[0] ? ROW_WORDS : 10'd0);
-  assign above_row = PREDICTED + (row_held[0] ? 10'd0 : ROW_WORDS);
+  assign residual_row = RESIDUAL + (row_odd ? ROW_WORDS : 10'd0);
+  assign above_row = PREDICTED + (row_odd ? 10'd0 : ROW_WORDS);
   assign read_luma_ok = position < 8'(luma_words);
   assign read_chroma_ok = position < chroma_total;
   assign read_component = position < 8'(chroma_words) ? 2'd1 : 2'd2;
