@@ -335,6 +335,8 @@ module dc_predict (
   logic [8:0]  stage_column;
   logic        stage_first;
   logic [15:0] stage_north;
+  logic [15:0] edge_source;
+  logic [15:0] west_held;
   logic [15:0] stage_residual;
   logic [17:0] stage_partial;
 
@@ -362,7 +364,9 @@ module dc_predict (
 
   logic [15:0] west;
 
-  assign west = stage_first ? edge_left[stage_component] : left[stage_chain];
+  // the luma edge value comes from the queue in the cycle of its first choice
+  assign edge_source = opening ? queue_next : edge_left[choose_component];
+  assign west = west_held;
 
   logic        predicted_valid;
   logic        predicted_chain;
@@ -392,8 +396,8 @@ module dc_predict (
     predicted_plain <= (stage_first && picture_edge) || top_row;
     plain <= (stage_first && picture_edge) ? (top_row ? 16'sd0 : stage_north) : west;
     prediction <= third(18'(signed'(west)) + stage_partial);
-    if (stage_valid && stage_first && !picture_edge) begin
-      edge_above[stage_component] <= edge_left[stage_component];
+    if (choose_valid && choose_first && !picture_edge) begin
+      edge_above[choose_component] <= edge_source;
     end
   end
 
@@ -415,8 +419,19 @@ module dc_predict (
   assign predicted_row = PREDICTED + (row_odd ? ROW_WORDS : 10'd0);
 
   always_ff @(posedge clk) begin
-    if (predicted_valid) begin
+    // a chain predicts in the cycles it chooses, so the left value of the chosen column is
+    // whole by the end of the cycle and is registered for the loop, which has no choice of its own
+    if (choose_valid && choose_first) begin
+      left[choose_chain] <= edge_source;
+    end else if (predicted_valid) begin
       left[predicted_chain] <= value;
+    end
+    if (choose_valid && choose_first) begin
+      west_held <= edge_source;
+    end else if (predicted_valid) begin
+      west_held <= value;
+    end else begin
+      west_held <= left[choose_chain];
     end
     if (predicted_valid && !predicted_lane[1]) begin
       word_low[predicted_chain] <= {value, word_low[predicted_chain][31:16]};
