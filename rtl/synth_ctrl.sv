@@ -1024,11 +1024,15 @@ module synth_ctrl (
   end
 
   // DC rows and the edge columns for the east neighbour
-  assign dc_luma_words = 7'(columns(slices, depth, 1'b1) >> 2);
-  assign dc_chroma_words = 7'((columns(wide ? chroma_slices : slices, depth, 1'b0) + 10'd3) >> 2);
-  assign east_used = stripe != 2'd3 && 12'(480 * (32'(stripe) + 1)) < {1'b0, width};
-  assign east_luma = 9'(columns(5'(east_first - window_first), depth, 1'b1)) - 9'd1;
-  assign east_chroma = 9'(columns(5'(east_first - (wide ? 7'd1 : 7'd0) - chroma_first), depth, 1'b0)) - 9'd1;
+  // they follow the picture's set-up by a cycle, long before its first DC row, and the
+  // register keeps the geometry out of the DC unit's rotation logic
+  always_ff @(posedge clk) begin
+    dc_luma_words <= 7'(columns(slices, depth, 1'b1) >> 2);
+    dc_chroma_words <= 7'((columns(wide ? chroma_slices : slices, depth, 1'b0) + 10'd3) >> 2);
+    east_used <= stripe != 2'd3 && 12'(480 * (32'(stripe) + 1)) < {1'b0, width};
+    east_luma <= 9'(columns(5'(east_first - window_first), depth, 1'b1)) - 9'd1;
+    east_chroma <= 9'(columns(5'(east_first - (wide ? 7'd1 : 7'd0) - chroma_first), depth, 1'b0)) - 9'd1;
+  end
 
   assign active = abort || state != IDLE || dc_running || stage_valid != 6'd0;
 
