@@ -192,13 +192,13 @@ Stage  9/7                                            LeGall 5/3
 2      ``E(n) = sat(E - (a >> 2))``, ``t = 8b + b +   ``E(n) = sat(E - (a >> 2))``
        c``
 3      ``u = t - E(n)``                               ``f = E(n-1) + E(n) + 1``
-4      delay                                          delay
-5      ``odd = sat(O(n-2) + (u >> 4))``, even out     ``odd = sat(O(n-1) + (f >> 1))``, even
+4      ``odd = sat(O(n-2) + (u >> 4))``, even out     ``odd = sat(O(n-1) + (f >> 1))``, even
        ``E(n-2)``                                     out ``E(n-1)``
+5      delay                                          delay
 =====  =============================================  ====================================
 
 Stage 3 has one adder for both wavelets, which takes ``E(n)`` inverted with a carry in for
-9/7. Stage 4 only keeps the output five stages after the input.
+9/7. Stage 5 only keeps the outputs five stages after the input.
 
 The edges follow the stream syntax. In the first step ``O(n-1)`` is ``O(n)``. In the
 steps without a band row ``E(n)`` is ``E(n-1)``, which gives ``E(h) = E(h+1) = E(h-1)``.
@@ -232,10 +232,12 @@ predicted row goes to the other one of two row buffers, so the level 1 passes ca
 row before it meanwhile.
 
 The neighbours other than the left one are chosen, and the row-above pair summed with the
-rounding one and the bias, a cycle before stage 1, so that the loop holds only the sum
-with the left value and the multiply. At the picture edge and in the top row, where the
-prediction is a neighbour as it is, that neighbour is chosen beside the loop and takes the
-place of the product in the residual's add.
+rounding one and the bias, a cycle before stage 1. A chain predicts a value in the cycle
+that it chooses the next column, so the left value of that column, or the edge value of a
+first column, is registered in that cycle, and the loop holds only the sum with the left
+value and the multiply. At the picture edge and in the top row, where the prediction is a
+neighbour as it is, that neighbour is chosen beside the loop and takes the place of the
+product in the residual's add.
 
 Each chain's residual and row-above words are loaded as they arrive. A word of chain A
 comes in while lanes 2 and 3 of the word before still wait, and a residual word of chain B
@@ -461,7 +463,7 @@ smallest              96 x 16 9/7 depth 3                        0       none, 6
 tall_1080             576 x 1080 9/7 depth 3                     1       10%, 10%                   pass    256.8
 ====================  =========================================  ======  =========================  ======  ===========
 
-The results and line cycles are those of ``tools/back_unit.sh`` on commit 4c857d8. The line
+The results and line cycles are those of ``tools/back_unit.sh`` on commit 05e6928. The line
 cycles are the mean between the first word of line 4 and that of the last line. On the
 commit that first listed them, the same thirteen cases also passed in Verilator with
 assertions on, built once in 15 seconds and each run in 0.2 to 2.0 seconds (``tall_1080``
@@ -475,9 +477,9 @@ carry only the low eight bits.
 
 The partition's bench (``signoff run signoff/vdec_stripe.toml --only bench``) runs the
 top-level testbench twelve times around the partition's RTL with the real store, each run
-checked bit-exact against the reference model. On commit 4c857d8 all twelve runs pass, the
+checked bit-exact against the reference model. On commit 05e6928 all twelve runs pass, the
 workload (9/7 depth 3, 1920 x 128, full ingress rate) at 1,336 cycles a line against the
-limit of 1,525, as on the commit before the area changes of the `Synthesis`_ table.
+limit of 1,525.
 
 The bench was seen to fail with one ``dc_out`` value off by one (``edge value 5: got febb,
 expected febc``) and with the 9/7 clamp of step 2 taking zero instead of ``E(n-2)`` (word
@@ -524,31 +526,32 @@ Synthesis
 ``make synth THREADS=3`` synthesizes the whole partition with every register kept as
 written and the module hierarchy kept, and ``build/vdec_stripe/reports/unit_cells.txt``
 gives the cells of each instance. The figures below are those of that run on commit
-4c857d8, against the same run on a0fcaa6, the commit before the area changes listed after
+05e6928, against the same run on a0fcaa6, the commit before the area changes listed after
 the table. Cells include buffers. The registers are counted in the netlist.
 
 ==========================================  ========  =======  =========  ==========
 Unit                                        a0fcaa6   Cells    Registers  Area (um2)
 ==========================================  ========  =======  =========  ==========
-``dc_predict``                              6,356     5,338    1,135      92,984
-``lift_vertical`` with its ``lift_step``    4,705     3,393    1,032      71,849
-``synth_ctrl``                              5,059     4,996    811        78,493
-``pixel_pack``                              3,234     1,994    522        37,865
-``lift_horizontal`` with its ``lift_step``  3,065     2,803    768        56,102
-``hist_port``, five (``u_port0..4``)         2,593     1,969    700        45,288
-``line_reader``                             1,141     898      212        16,405
-top, reset, clock gates, SRAM ties          2,552     2,236    260        30,329
-total                                       28,705    23,627   5,440      429,315
+``dc_predict``                              6,356     5,271    1,143      92,795
+``lift_vertical`` with its ``lift_step``    4,705     3,362    1,011      70,794
+``synth_ctrl``                              5,059     5,044    814        78,834
+``pixel_pack``                              3,234     2,002    522        37,858
+``lift_horizontal`` with its ``lift_step``  3,065     2,788    747        55,044
+``hist_port``, five (``u_port0..4``)         2,593     1,956    700        45,253
+``line_reader``                             1,141     889      212        16,370
+top, reset, clock gates, SRAM ties          2,552     2,191    260        29,825
+total                                       28,705    23,503   5,409      426,773
 ==========================================  ========  =======  =========  ==========
 
 The partition's size is held to 54,000 cells with buffers and ties set aside, and the
 back end's share of that is 24,000. Without buffers and ties the units above come to
-21,926 cells, against 26,433 on a0fcaa6. The whole partition has 60,486 cells, 3,848 of
-them buffers and two ties, so 56,636 count, against 61,278 on a0fcaa6. The store's
+21,814 cells, against 26,433 on a0fcaa6. The whole partition has 60,302 cells, 3,746 of
+them buffers and two ties, so 56,554 count, against 61,278 on a0fcaa6. The store's
 figures did not change beyond the run-to-run spread of about 1% that any change of the
-netlist brings.
+netlist brings, and the back end's own figures move by up to 100 cells in the same way.
 
-These changes made the difference, with no change of function or of the schedule:
+These changes made the difference, with no change of function or of the schedule (cells
+without buffers, rounded):
 
 - every lane register of ``lift_vertical`` loads its word from the capture flop as it
   arrives, above the lanes still in flight, instead of through a holding register
@@ -559,9 +562,10 @@ These changes made the difference, with no change of function or of the schedule
   edge queue is two banks, and its divide by three takes an 18-bit bias and the constant
   ``(2^18 - 1) / 3`` (1,000 cells),
 - each ``hist_port`` loads its address and write data in every cycle without holding them,
-  and gets its unused write data inputs tied to the used ones (550 cells),
-- ``synth_ctrl`` forms each ring address once a phase from the phase's slot and group
-  (350 cells, mostly in the top, where synthesis places the port address logic),
+  and gets its unused write data inputs tied to the used ones (600 cells),
+- ``synth_ctrl`` forms each ring address once a phase from the phase's slot and group,
+  writes each residual lane in place and derives the step totals (350 cells, mostly in the
+  top, where synthesis places the port address logic),
 - ``line_reader`` keeps its block words as 10-bit samples (400 cells with the packer's
   clip, which then sees the narrower range),
 - ``lift_step`` adds the far tap in stage 2 and folds the 9/7 subtraction and the LeGall
@@ -574,20 +578,22 @@ The largest items left are the edge queue of ``dc_predict`` (256 registers, whos
 queue of ``synth_ctrl`` with the group's beats, and the 140 registers of each
 ``hist_port``, which the SRAM timing needs.
 
-By the estimate of the same run the clock is met with 0.208 ns to spare on the latest
-back-end path, from ``synth_ctrl``'s depth to its request walker, and with 0.229 ns on the
-DC prediction's loop (0.090 ns on a0fcaa6). The loop runs from the registered operands
-through the sum with the left value and the multiply into the prediction register. Its
-operands other than the left value are chosen and summed a cycle ahead, and the
-predictions that take a neighbour as it is are chosen beside it.
+By the estimate of the same run the latest back-end path is the DC prediction's loop, met
+with 0.231 ns to spare (0.090 ns on a0fcaa6), and the partition's latest is in the store
+(0.211 ns). The loop runs from the registered left value through the sum and the multiply
+into the prediction register. The DC unit's row geometry (``dc_luma_words`` to
+``east_chroma``) is registered in ``synth_ctrl``, because it took the configuration through
+the DC rotation logic into the edge queue count, which met the clock by 0.03 ns in the run
+of ``tools/back_gate.sh`` on 7566320.
 
 ``tools/back_gate.sh`` synthesizes ``vdec_stripe`` with the store as a black box against
 ``constraints/vdec_stripe_func.sdc`` at the slow corner and 9.708 ns, on four threads, and
 runs three unit cases on the netlist in the simulator with the kit's cell and SRAM models.
-On commit 4c857d8 it gives 23,216 cells, 5,440 of them registers, and estimates that the
-clock is met with 0.16 ns to spare on the DC loop. The run takes under a minute, and all
-three netlist cases pass (``dd_3_inner`` on 1920 x 16, a LeGall depth 1 stripe with 30%
-gaps and 40% stalls, and an abort followed by a change of wavelet and depth).
+On commit 05e6928 it gives 23,076 cells, 5,409 of them registers, and estimates that the
+clock is met with 0.34 ns to spare, the latest path ending in the DC loop's left value
+register. The run takes about a minute, and all three netlist cases pass (``dd_3_inner``
+on 1920 x 16, a LeGall depth 1 stripe with 30% gaps and 40% stalls, and an abort followed
+by a change of wavelet and depth).
 
 Abort
 -----
