@@ -203,10 +203,8 @@ module dc_predict (
     end
   end
 
-  // words of the rotation, each loaded as it arrives. A word of chain A comes in while lanes 2 and 3
-  // of the word before still wait, and a residual word of chain B while lane 3 waits, so those
-  // lanes are kept aside as the word is replaced. Chain B's row-above word arrives at phase 0,
-  // after the last lane of the word before.
+  // row words load as they arrive, and the last lane of the word before, which still waits
+  // then, is kept aside. Chain B's row-above word comes after its last lane.
   logic [63:0] luma_residual;
   logic [63:0] luma_above;
   logic [63:0] chroma_residual;

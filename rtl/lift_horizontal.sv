@@ -64,10 +64,8 @@ module lift_horizontal (
     odd_pair_odd <= column_odd;
   end
 
-  // lifting state of the two lines. An odd step always follows an even one in the next cycle,
-  // so the line about to step is the odd line in an odd step's cycle and the even line in any
-  // other. Its state stands in front, and each step swaps the two, which saves the line choice
-  // on every read. The new even value is taken straight from the step.
+  // the line about to step holds its state in front, and each step swaps the two lines. An odd
+  // step always follows an even one, so the odd line is in front only in an odd step's cycle.
   logic [8:0]  step;
   logic        go;
   logic [15:0] odd1_front;

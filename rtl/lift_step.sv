@@ -116,8 +116,7 @@ module lift_step (
   assign new_valid = valid2;
   assign even_new = even_new2;
 
-  // stage 3: 9/7 takes the new even value off, LeGall adds it to E(n-1) and rounds; both
-  // share one adder, the subtraction as the inverted value and the carry in
+  // stage 3: 9/7 takes the new even value off and LeGall adds it to E(n-1), in one adder
   logic               nine3;
   logic               emit3;
   logic signed [20:0] total3;

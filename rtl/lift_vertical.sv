@@ -39,10 +39,9 @@ module lift_vertical (
     end
   end
 
-  // the lane registers shift down one lane a cycle and lane 0 feeds the step. Each word is loaded
-  // above the lanes of the group before, which are still in flight, so that lane 0 of a group
-  // arrives in the cycle after go[5] whichever cycle its word came in. The top lane takes its source
-  // in every cycle, because a value shifted down from it is never used before the next load.
+  // each word loads above the lanes still in flight, so lane 0 of a group comes after go[5]
+  // whatever cycle its word came in. The top lane loads in every cycle, because what shifts
+  // down from it is replaced before it reaches lane 0.
   logic        half_held;
   logic        fresh_held;
   logic [31:0] ll_upper;

@@ -45,8 +45,8 @@ module pixel_pack (
   assign held[2] = offset_clip(quad_cr);
   assign held[3] = offset_clip(quad_y1);
 
-  // three quads make four words, so a quad's words always land on the same places of a four-word
-  // group: the write pointer's low bits give the phase, and each queue place has one source
+  // three quads make four words, so each queue place always takes the same word of a group
+  // and has one source, and the write pointer's low bits give the phase
   logic [1:0]  phase;
   logic        picture_pending;
   logic [9:0]  left [2];
@@ -101,7 +101,7 @@ module pixel_pack (
     end
   end
 
-  // word queue, two writes and one read a cycle; only the first word of a group has flag bits
+  // word queue, two writes and one read a cycle, flag bits on the first word of a group only
   logic [29:0] queue [DEPTH];
   logic [1:0]  flags [DEPTH / 4];
 

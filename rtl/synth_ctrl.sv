@@ -667,7 +667,7 @@ module synth_ctrl (
     end
   end
 
-  // one address per ring and phase: the phase picks the ring slot and the group, then one sum
+  // one address per ring, from the slot and group of the phase
   logic [1:0] even_slot_now;
   logic       odd_second;
   logic [7:0] even_group;
