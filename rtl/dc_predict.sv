@@ -39,13 +39,12 @@ module dc_predict (
     end
   endfunction
 
-  // a bias of 3 * 65536 makes the sum positive, so one multiply and shift give the floor
-  function automatic logic signed [15:0] third(input logic signed [17:0] sum);
-    logic [18:0] biased;
-    logic [36:0] product;
-    biased = 19'(sum) + 19'd196608;
-    product = 37'(biased) * 37'd174763;
-    return product[34:19];
+  // the sum comes in with a bias of 3 * 32768 + 1 already added, which keeps it within 1 to
+  // 2^18 - 2, so that the multiply by (2^18 - 1) / 3 and the shift give the floor exactly
+  function automatic logic signed [15:0] third(input logic [17:0] biased);
+    logic [35:0] product;
+    product = 36'(biased) * 36'd87381;
+    return {~product[33], product[32:18]};
   endfunction
 
   function automatic logic [9:0] component_base(input logic [1:0] component);
@@ -57,7 +56,8 @@ module dc_predict (
   endfunction
 
   // edge values from the west, up to 16, with four places kept for the values in flight
-  logic [15:0] queue [16];
+  logic [15:0] queue_even [8];
+  logic [15:0] queue_odd [8];
   logic [3:0]  head;
   logic [3:0]  tail;
   logic [4:0]  count;
@@ -69,9 +69,13 @@ module dc_predict (
   assign push = dc_in_valid && abort_hold == 2'b00;
   assign dc_in_ready = count <= 5'd12;
 
+  // even and odd places in two banks, so that the two values at the head come one from each
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue[tail] <= dc_in_data;
+    if (push && !tail[0]) begin
+      queue_even[tail[3:1]] <= dc_in_data;
+    end
+    if (push && tail[0]) begin
+      queue_odd[tail[3:1]] <= dc_in_data;
     end
   end
 
@@ -100,14 +104,13 @@ module dc_predict (
   logic       running;
   logic [7:0] position;
   logic [7:0] rotations;
-  logic [9:0] row_held;
+  logic       row_odd;
   logic       top_row;
   logic       active;
   logic [7:0] chroma_total;
 
   assign chroma_total = {chroma_words, 1'b0};
   assign rotations = ((8'(luma_words) > chroma_total) ? 8'(luma_words) : chroma_total) + 8'd2;
-  assign top_row = row_held == 10'd0;
   assign busy = running;
 
   // words of the two chains: A is luma, B is Cb and then Cr
@@ -146,7 +149,8 @@ module dc_predict (
 
   always_ff @(posedge clk) begin
     if (row_start) begin
-      row_held <= row;
+      row_odd <= row[0];
+      top_row <= row == 10'd0;
     end
   end
 
@@ -154,15 +158,22 @@ module dc_predict (
   logic [15:0] edge_above [3];
   logic [15:0] queue_next;
 
-  assign queue_next = queue[head + 4'd1];
+  logic [15:0] queue_head;
+  logic [15:0] even_out;
+  logic [15:0] odd_out;
+
+  assign even_out = queue_even[head[3:1] + {2'd0, head[0]}];
+  assign odd_out = queue_odd[head[3:1]];
+  assign queue_head = head[0] ? odd_out : even_out;
+  assign queue_next = head[0] ? even_out : odd_out;
 
   always_ff @(posedge clk) begin
     if (start_rotation && need_pair) begin
-      edge_left[1] <= queue[head];
+      edge_left[1] <= queue_head;
       edge_left[0] <= queue_next;
     end
     if (start_rotation && need_red) begin
-      edge_left[2] <= queue[head];
+      edge_left[2] <= queue_head;
     end
   end
 
@@ -192,35 +203,38 @@ module dc_predict (
     end
   end
 
-  // words read ahead, and the words of the rotation
-  logic [63:0] luma_residual_next;
-  logic [63:0] luma_above_next;
-  logic [63:0] chroma_residual_next;
-  logic [63:0] chroma_above_next;
+  // row words load as they arrive, and the last lane of the word before, which still waits
+  // then, is kept aside. Chain B's row-above word comes after its last lane.
   logic [63:0] luma_residual;
   logic [63:0] luma_above;
   logic [63:0] chroma_residual;
   logic [63:0] chroma_above;
+  logic [15:0] luma_residual_last;
+  logic [15:0] luma_above_last;
+  logic [15:0] chroma_residual_last;
   logic        chroma_above_late;
 
   always_ff @(posedge clk) begin
     if (active && phase == 3'd4) begin
-      luma_residual_next <= hist_q;
+      luma_residual <= hist_q;
     end
     if (active && phase == 3'd5) begin
-      luma_above_next <= hist_q;
+      luma_above <= hist_q;
     end
     if (active && phase == 3'd6) begin
-      chroma_residual_next <= hist_q;
+      chroma_residual <= hist_q;
     end
     if (phase == 3'd0 && chroma_above_late) begin
-      chroma_above_next <= hist_q;
+      chroma_above <= hist_q;
     end
-    if (start_rotation) begin
-      luma_residual <= luma_residual_next;
-      luma_above <= luma_above_next;
-      chroma_residual <= chroma_residual_next;
-      chroma_above <= chroma_above_late ? hist_q : chroma_above_next;
+    if (phase == 3'd4) begin
+      luma_residual_last <= luma_residual[63:48];
+    end
+    if (phase == 3'd5) begin
+      luma_above_last <= luma_above[63:48];
+    end
+    if (phase == 3'd6) begin
+      chroma_residual_last <= chroma_residual[63:48];
     end
   end
 
@@ -289,17 +303,18 @@ module dc_predict (
       choose_lane = 2'd3;
     end
     choose_component = choose_chain ? in_blue_component : 2'd0;
+    if (choose_chain) begin
+      choose_above = chroma_above;
+      choose_residual = {chroma_residual_last, chroma_residual[47:0]};
+    end else begin
+      choose_above = {luma_above_last, luma_above[47:0]};
+      choose_residual = {luma_residual_last, luma_residual[47:0]};
+    end
     if (opening) begin
-      choose_above = luma_above_next;
-      choose_residual = luma_residual_next;
       choose_column = {compute_word[6:0], 2'd0};
     end else if (choose_chain) begin
-      choose_above = chroma_above;
-      choose_residual = chroma_residual;
       choose_column = {chroma_word_held, choose_lane};
     end else begin
-      choose_above = luma_above;
-      choose_residual = luma_residual;
       choose_column = {luma_word_held, choose_lane};
     end
     choose_first = choose_column == 9'd0;
@@ -318,6 +333,8 @@ module dc_predict (
   logic [8:0]  stage_column;
   logic        stage_first;
   logic [15:0] stage_north;
+  logic [15:0] edge_source;
+  logic [15:0] west_held;
   logic [15:0] stage_residual;
   logic [17:0] stage_partial;
 
@@ -337,7 +354,7 @@ module dc_predict (
     stage_first <= choose_first;
     stage_north <= north;
     stage_residual <= choose_residual[16*choose_lane +: 16];
-    stage_partial <= 18'(signed'(corner)) + 18'(signed'(north)) + 18'sd1;
+    stage_partial <= 18'(signed'(corner)) + 18'(signed'(north)) + 18'd98306;
     if (choose_valid) begin
       above_left[choose_chain] <= north;
     end
@@ -345,7 +362,9 @@ module dc_predict (
 
   logic [15:0] west;
 
-  assign west = stage_first ? edge_left[stage_component] : left[stage_chain];
+  // the luma edge value comes from the queue in the cycle of its first choice
+  assign edge_source = opening ? queue_next : edge_left[choose_component];
+  assign west = west_held;
 
   logic        predicted_valid;
   logic        predicted_chain;
@@ -354,6 +373,8 @@ module dc_predict (
   logic [8:0]  predicted_column;
   logic [15:0] prediction;
   logic [15:0] predicted_residual;
+  logic        predicted_plain;
+  logic [15:0] plain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,24 +390,22 @@ module dc_predict (
     predicted_component <= stage_component;
     predicted_column <= stage_column;
     predicted_residual <= stage_residual;
-    if (stage_first && picture_edge) begin
-      prediction <= top_row ? 16'sd0 : stage_north;
-    end else if (top_row) begin
-      prediction <= west;
-    end else begin
-      prediction <= third(18'(signed'(west)) + stage_partial);
-    end
-    if (stage_valid && stage_first && !picture_edge) begin
-      edge_above[stage_component] <= edge_left[stage_component];
+    // the picture edge and the top row take a neighbour as it is, chosen beside the loop
+    predicted_plain <= (stage_first && picture_edge) || top_row;
+    plain <= (stage_first && picture_edge) ? (top_row ? 16'sd0 : stage_north) : west;
+    prediction <= third(18'(signed'(west)) + stage_partial);
+    if (choose_valid && choose_first && !picture_edge) begin
+      edge_above[choose_component] <= edge_source;
     end
   end
 
   logic [15:0] value;
 
-  assign value = saturate(18'(signed'(predicted_residual)) + 18'(signed'(prediction)));
+  assign value = saturate(18'(signed'(predicted_residual)) + 18'(signed'(predicted_plain ? plain : prediction)));
 
-  // finished words wait for their write slot
-  logic [47:0] word_low [2];
+  // finished words wait for their write slot. Lane 2 of the next word comes in the cycle of the
+  // write at the earliest, so only lanes 0 and 1 wait beside the word.
+  logic [31:0] word_low [2];
   logic        write_a;
   logic        write_b;
   logic [63:0] data_a;
@@ -395,19 +414,38 @@ module dc_predict (
   logic [9:0]  addr_b;
   logic [9:0]  predicted_row;
 
-  assign predicted_row = PREDICTED + (row_held[0] ? ROW_WORDS : 10'd0);
+  assign predicted_row = PREDICTED + (row_odd ? ROW_WORDS : 10'd0);
 
   always_ff @(posedge clk) begin
-    if (predicted_valid) begin
+    // a chain predicts in the cycles it chooses, so the left value of the chosen column is
+    // whole by the end of the cycle and is registered for the loop, which has no choice of its own
+    if (choose_valid && choose_first) begin
+      left[choose_chain] <= edge_source;
+    end else if (predicted_valid) begin
       left[predicted_chain] <= value;
-      word_low[predicted_chain] <= {value, word_low[predicted_chain][47:16]};
+    end
+    if (choose_valid && choose_first) begin
+      west_held <= edge_source;
+    end else if (predicted_valid) begin
+      west_held <= value;
+    end else begin
+      west_held <= left[choose_chain];
+    end
+    if (predicted_valid && !predicted_lane[1]) begin
+      word_low[predicted_chain] <= {value, word_low[predicted_chain][31:16]};
+    end
+    if (predicted_valid && predicted_lane == 2'd2 && !predicted_chain) begin
+      data_a[47:0] <= {value, word_low[0]};
+    end
+    if (predicted_valid && predicted_lane == 2'd2 && predicted_chain) begin
+      data_b[47:0] <= {value, word_low[1]};
     end
     if (predicted_valid && predicted_lane == 2'd3 && !predicted_chain) begin
-      data_a <= {value, word_low[0]};
+      data_a[63:48] <= value;
       addr_a <= predicted_row + component_base(2'd0) + 10'(predicted_column[8:2]);
     end
     if (predicted_valid && predicted_lane == 2'd3 && predicted_chain) begin
-      data_b <= {value, word_low[1]};
+      data_b[63:48] <= value;
       addr_b <= predicted_row + component_base(predicted_component) + 10'(predicted_column[8:2]);
     end
   end
@@ -449,8 +487,8 @@ module dc_predict (
   logic       read_chroma_ok;
   logic [1:0] read_component;
 
-  assign residual_row = RESIDUAL + (row_held[0] ? ROW_WORDS : 10'd0);
-  assign above_row = PREDICTED + (row_held[0] ? 10'd0 : ROW_WORDS);
+  assign residual_row = RESIDUAL + (row_odd ? ROW_WORDS : 10'd0);
+  assign above_row = PREDICTED + (row_odd ? 10'd0 : ROW_WORDS);
   assign read_luma_ok = position < 8'(luma_words);
   assign read_chroma_ok = position < chroma_total;
   assign read_component = position < 8'(chroma_words) ? 2'd1 : 2'd2;

@@ -32,7 +32,6 @@ module lift_horizontal (
   logic [15:0] even_first;
   logic [15:0] odd_first;
   logic        odd_pair;
-  logic [15:0] odd_pair_even;
   logic [15:0] odd_pair_odd;
   logic        even_go;
   logic        odd_go;
@@ -55,54 +54,78 @@ module lift_horizontal (
     end
   end
 
+  // the odd line steps in the cycle that the next pair's first column comes in at the earliest,
+  // so it still finds its own first column in odd_first
   always_ff @(posedge clk) begin
     if (column_valid && !pending) begin
       even_first <= column_even;
       odd_first <= column_odd;
     end
-    odd_pair_even <= odd_first;
     odd_pair_odd <= column_odd;
   end
 
-  // lifting state of each line; the new even value is taken straight from the step
-  logic [8:0]  index [2];
-  logic [15:0] odd1 [2];
-  logic [15:0] odd2 [2];
-  logic [15:0] even1_held [2];
-  logic [15:0] even2 [2];
-  logic [15:0] even3 [2];
+  // the line about to step holds its state in front, and each step swaps the two lines. An odd
+  // step always follows an even one, so the odd line is in front only in an odd step's cycle.
+  logic [8:0]  step;
+  logic        go;
+  logic [15:0] odd1_front;
+  logic [15:0] odd2_front;
+  logic [15:0] even1_front;
+  logic [15:0] even2_front;
+  logic [15:0] even3_front;
+  logic [15:0] odd1_back;
+  logic [15:0] odd2_back;
+  logic [15:0] even1_back;
+  logic [15:0] even2_back;
+  logic [15:0] even3_back;
   logic        new_valid;
   logic [15:0] even_new;
   logic [2:1]  new_line;
   logic [5:1]  out_line;
   logic        line;
+  logic        new_front;
+  logic        new_back;
   logic [15:0] even1;
 
+  assign go = even_go || odd_go;
   assign line = odd_go;
-  assign even1 = (new_valid && new_line[2] == line) ? even_new : even1_held[line];
+  assign new_front = new_valid && new_line[2] == line;
+  assign new_back = new_valid && new_line[2] != line;
+  assign even1 = new_front ? even_new : even1_front;
 
+  // the two lines step in turn, so they share the step count, which counts on the odd step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      index[0] <= '0;
-      index[1] <= '0;
+      step <= '0;
     end else if (abort || pass_start) begin
-      index[0] <= '0;
-      index[1] <= '0;
-    end else if (even_go || odd_go) begin
-      index[line] <= index[line] + 9'd1;
+      step <= '0;
+    end else if (odd_go) begin
+      step <= step + 9'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (new_valid) begin
-      even1_held[new_line[2]] <= even_new;
+    if (go) begin
+      odd1_front <= odd1_back;
+      odd2_front <= odd2_back;
+      even2_front <= even2_back;
+      even3_front <= even3_back;
+      odd1_back <= line ? odd_pair_odd : column_even;
+      odd2_back <= odd1_front;
+      even2_back <= even1;
+      even3_back <= even2_front;
     end
-    if (even_go || odd_go) begin
-      odd1[line] <= line ? odd_pair_odd : column_even;
-      odd2[line] <= odd1[line];
-      even2[line] <= even1;
-      even3[line] <= even2[line];
+
+    // a new even value of the line in front is used as it comes, one of the other line is kept
+    if (go) begin
+      even1_front <= new_back ? even_new : even1_back;
+    end else if (new_front) begin
+      even1_front <= even_new;
     end
+    if (go || new_back) begin
+      even1_back <= even_new;
+    end
+
     new_line <= {new_line[1], line};
     out_line <= {out_line[4:1], line};
   end
@@ -110,27 +133,24 @@ module lift_horizontal (
   logic        out_valid;
   logic [15:0] even_out;
   logic [15:0] odd_out;
-  logic [8:0]  step;
-
-  assign step = index[line];
 
   lift_step u_step (
     .clk       (clk),
     .rst_n     (rst_n),
     .abort     (abort),
-    .valid     (even_go || odd_go),
+    .valid     (go),
     .nine      (nine),
     .first     (step == 9'd0),
     .flush     (step >= pairs),
     .clamp     (nine && step == 9'd2),
     .emit      (nine ? step >= 9'd2 : step >= 9'd1),
-    .even_in   (line ? odd_pair_even : even_first),
+    .even_in   (line ? odd_first : even_first),
     .odd_in    (line ? odd_pair_odd : column_even),
-    .odd1      (odd1[line]),
-    .odd2      (odd2[line]),
+    .odd1      (odd1_front),
+    .odd2      (odd2_front),
     .even1     (even1),
-    .even2     (even2[line]),
-    .even3     (even3[line]),
+    .even2     (even2_front),
+    .even3     (even3_front),
     .new_valid (new_valid),
     .even_new  (even_new),
     .out_valid (out_valid),
@@ -145,45 +165,33 @@ module lift_horizontal (
     return rounded[16:1];
   endfunction
 
-  logic        pair_valid;
+  // a line word is held four cycles, and the engine writes it in the last of them
   logic        pair_line;
   logic [31:0] pair;
   logic [1:0]  half;
   logic [31:0] low_pair [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_valid <= 1'b0;
-    end else if (abort) begin
-      pair_valid <= 1'b0;
-    end else begin
-      pair_valid <= out_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pair <= {halve(odd_out), halve(even_out)};
-    pair_line <= out_line[5];
-  end
+  assign pair_line = out_line[5];
+  assign pair = {halve(odd_out), halve(even_out)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half <= '0;
     end else if (abort || pass_start) begin
       half <= '0;
-    end else if (pair_valid) begin
+    end else if (out_valid) begin
       half[pair_line] <= !half[pair_line];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pair_valid && !half[pair_line]) begin
+    if (out_valid && !half[pair_line]) begin
       low_pair[pair_line] <= pair;
     end
-    if (pair_valid && half[pair_line] && !pair_line) begin
+    if (out_valid && half[pair_line] && !pair_line) begin
       even_line_word <= {pair, low_pair[0]};
     end
-    if (pair_valid && half[pair_line] && pair_line) begin
+    if (out_valid && half[pair_line] && pair_line) begin
       odd_line_word <= {pair, low_pair[1]};
     end
   end

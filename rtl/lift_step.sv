@@ -92,14 +92,12 @@ module lift_step (
     even_keep1 <= nine ? even2 : even1;
   end
 
-  // stage 2: the new even value, and nine times the even sum
+  // stage 2: the new even value, and nine times the even sum with the far tap
   logic               nine2;
   logic               emit2;
   logic signed [15:0] even_new2;
   logic signed [20:0] nine_sum2;
-  logic signed [16:0] far2;
   logic signed [15:0] odd_keep2;
-  logic signed [15:0] even1_2;
   logic signed [15:0] even_keep2;
 
   logic signed [15:0] even_lifted;
@@ -110,58 +108,50 @@ module lift_step (
     nine2 <= nine1;
     emit2 <= emit1;
     even_new2 <= even_lifted;
-    nine_sum2 <= 21'(even_sum1 <<< 3) + 21'(even_sum1);
-    far2 <= far1;
+    nine_sum2 <= 21'(even_sum1 <<< 3) + 21'(even_sum1) + 21'(far1);
     odd_keep2 <= odd_keep1;
-    even1_2 <= even1_1;
     even_keep2 <= even_keep1;
   end
 
   assign new_valid = valid2;
   assign even_new = even_new2;
 
-  // stage 3: 9/7 adds the far tap, LeGall sums the two even values
+  // stage 3: 9/7 takes the new even value off and LeGall adds it to E(n-1), in one adder
   logic               nine3;
   logic               emit3;
-  logic signed [21:0] total3;
-  logic signed [15:0] even_new3;
+  logic signed [20:0] total3;
   logic signed [15:0] odd_keep3;
   logic signed [15:0] even_keep3;
+  logic signed [20:0] base2;
+  logic signed [20:0] new_term2;
+
+  assign base2 = nine2 ? nine_sum2 : 21'(even_keep2);
+  assign new_term2 = nine2 ? ~21'(even_new2) : 21'(even_new2);
 
   always_ff @(posedge clk) begin
     nine3 <= nine2;
     emit3 <= emit2;
-    if (nine2) begin
-      total3 <= 22'(nine_sum2) + 22'(far2);
-    end else begin
-      total3 <= 22'(even1_2) + 22'(even_new2) + 22'sd1;
-    end
-    even_new3 <= even_new2;
+    total3 <= base2 + new_term2 + 21'sd1;
     odd_keep3 <= odd_keep2;
     even_keep3 <= even_keep2;
   end
 
-  // stage 4: 9/7 takes the new even value off
-  logic               nine4;
-  logic signed [21:0] total4;
-  logic signed [15:0] odd_keep4;
+  // stage 4: the odd value
+  logic signed [17:0] step3;
+  logic signed [15:0] odd4;
   logic signed [15:0] even_keep4;
 
+  assign step3 = nine3 ? 18'(total3 >>> 4) : 18'(total3 >>> 1);
+
   always_ff @(posedge clk) begin
-    nine4 <= nine3;
     emit4 <= emit3;
-    total4 <= nine3 ? total3 - 22'(even_new3) : total3;
-    odd_keep4 <= odd_keep3;
+    odd4 <= saturate(23'(odd_keep3) + 23'(step3));
     even_keep4 <= even_keep3;
   end
 
-  // stage 5: the odd value
-  logic signed [17:0] step4;
-
-  assign step4 = nine4 ? 18'(total4 >>> 4) : 18'(total4 >>> 1);
-
+  // stage 5: a delay that keeps the outputs five stages after the input
   always_ff @(posedge clk) begin
-    odd_out <= saturate(23'(odd_keep4) + 23'(step4));
+    odd_out <= odd4;
     even_out <= even_keep4;
   end
 

@@ -169,6 +169,22 @@ module synth_ctrl (
     return (value >= 3'd3) ? 2'(value - 3'd3) : value[1:0];
   endfunction
 
+  // a residual word from the lanes taken so far and the last value, zero above it
+  function automatic logic [63:0] residual_lanes(input logic [1:0] last, input logic [15:0] value,
+                                                 input logic [47:0] low);
+    logic [63:0] word;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (2'(lane) == last) begin
+        word[16*lane +: 16] = value;
+      end else if (2'(lane) < last) begin
+        word[16*lane +: 16] = low[16*lane +: 16];
+      end else begin
+        word[16*lane +: 16] = '0;
+      end
+    end
+    return word;
+  endfunction
+
   // rotation phase, free running
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,6 +244,13 @@ module synth_ctrl (
   end
 
   assign wide = depth == 2'd3 && nine;
+
+  // steps of each level: its band rows and the lag
+  always_comb begin
+    for (int level_index = 1; level_index <= 3; level_index++) begin
+      totals[level_index] = (depth >= 2'(level_index)) ? heights[level_index] + 10'(lag) : 10'd0;
+    end
+  end
   assign picture_edge = stripe == 2'd0;
 
   // band columns and LL words of a component and level
@@ -644,6 +667,41 @@ module synth_ctrl (
     end
   end
 
+  // one address per ring, from the slot and group of the phase
+  logic [1:0] even_slot_now;
+  logic       odd_second;
+  logic [7:0] even_group;
+  logic [7:0] odd_group;
+  logic [9:0] even_address;
+  logic [9:0] odd_address;
+  logic [9:0] out_address;
+
+  always_comb begin
+    case (phase[1:0])
+      2'd0: begin
+        even_slot_now = nine ? ring_slot(slot_now, 2'd1) : 2'd0;
+        odd_second = nine && !step[0];
+      end
+      2'd1: begin
+        even_slot_now = ring_slot(slot_now, 2'd2);
+        odd_second = step[0];
+      end
+      2'd2: begin
+        even_slot_now = ring_slot(slot_now, 2'd3);
+        odd_second = nine && step[0];
+      end
+      default: begin
+        even_slot_now = slot_now;
+        odd_second = 1'b0;
+      end
+    endcase
+    even_group = (phase[1:0] == 2'd3) ? stage_group[2] : stage_group[0];
+    odd_group = (phase[1:0] == 2'd2) ? stage_group[1] : stage_group[0];
+    even_address = even_base + ring_row(k) * 10'(even_slot_now) + 10'(even_group);
+    odd_address = odd_base + (odd_second ? ring_row(k) : 10'd0) + 10'(odd_group);
+    out_address = out_base + (phase[1:0] == 2'd2 ? out_line : 10'd0) + 10'(out_index);
+  end
+
   always_comb begin
     request = '0;
     write = '0;
@@ -656,10 +714,9 @@ module synth_ctrl (
         2'd0: begin
           if (stage_valid[0] && !stage_flush[0] && step >= 10'd1) begin
             request[even_macro] = 1'b1;
-            address[even_macro] = even_base + ring_row(k) * 10'(nine ? ring_slot(slot_now, 2'd1) : 2'd0)
-                                   + 10'(stage_group[0]);
+            address[even_macro] = even_address;
             request[odd_macro] = 1'b1;
-            address[odd_macro] = odd_base + ((nine && !step[0]) ? ring_row(k) : 10'd0) + 10'(stage_group[0]);
+            address[odd_macro] = odd_address;
           end
           if (stage_valid[0] && !stage_flush[0] && band_step && !stage_group[0][0]) begin
             request[ll_macro] = 1'b1;
@@ -669,32 +726,32 @@ module synth_ctrl (
         2'd1: begin
           if (stage_valid[0] && !stage_flush[0] && nine && step >= 10'd2) begin
             request[even_macro] = 1'b1;
-            address[even_macro] = even_base + ring_row(k) * 10'(ring_slot(slot_now, 2'd2)) + 10'(stage_group[0]);
+            address[even_macro] = even_address;
             request[odd_macro] = 1'b1;
-            address[odd_macro] = odd_base + (step[0] ? ring_row(k) : 10'd0) + 10'(stage_group[0]);
+            address[odd_macro] = odd_address;
           end
           if (out_ok) begin
             request[out_macro] = 1'b1;
             write[out_macro] = 1'b1;
-            address[out_macro] = out_base + 10'(out_index);
+            address[out_macro] = out_address;
             select[out_macro] = DATA_EVEN_LINE;
           end
         end
         2'd2: begin
           if (stage_valid[0] && !stage_flush[0] && nine && step >= 10'd3) begin
             request[even_macro] = 1'b1;
-            address[even_macro] = even_base + ring_row(k) * 10'(ring_slot(slot_now, 2'd3)) + 10'(stage_group[0]);
+            address[even_macro] = even_address;
           end
           if (stage_valid[1] && !stage_flush[1] && band_step) begin
             request[odd_macro] = 1'b1;
             write[odd_macro] = 1'b1;
-            address[odd_macro] = odd_base + ((nine && step[0]) ? ring_row(k) : 10'd0) + 10'(stage_group[1]);
+            address[odd_macro] = odd_address;
             select[odd_macro] = DATA_ODD;
           end
           if (out_ok) begin
             request[out_macro] = 1'b1;
             write[out_macro] = 1'b1;
-            address[out_macro] = out_base + out_line + 10'(out_index);
+            address[out_macro] = out_address;
             select[out_macro] = DATA_ODD_LINE;
           end
         end
@@ -702,7 +759,7 @@ module synth_ctrl (
           if (stage_valid[2] && !stage_flush[2]) begin
             request[even_macro] = 1'b1;
             write[even_macro] = 1'b1;
-            address[even_macro] = even_base + ring_row(k) * 10'(slot_now) + 10'(stage_group[2]);
+            address[even_macro] = even_address;
             select[even_macro] = DATA_EVEN;
           end
         end
@@ -804,8 +861,6 @@ module synth_ctrl (
           for (int level_index = 1; level_index <= 3; level_index++) begin
             heights[level_index] <= (depth >= 2'(level_index))
                                     ? 10'(height >> (depth - 2'(level_index) + 2'd1)) : 10'd0;
-            totals[level_index] <= (depth >= 2'(level_index))
-                                   ? 10'(height >> (depth - 2'(level_index) + 2'd1)) + (nine ? 10'd2 : 10'd1) : 10'd0;
             even_slot[level_index] <= '0;
           end
           job_walk <= '0;
@@ -843,11 +898,17 @@ module synth_ctrl (
 
         LOAD: begin
           if (load_pop) begin
-            load_low <= {beats[0][15:0], load_low[47:16]};
+            case (load_lane)
+              2'd0: load_low[15:0] <= beats[0][15:0];
+              2'd1: load_low[31:16] <= beats[0][15:0];
+              2'd2: load_low[47:32] <= beats[0][15:0];
+              default: begin
+              end
+            endcase
             load_lane <= load_lane + 2'd1;
             if (load_word_end) begin
               load_pending <= 1'b1;
-              residual_word <= {beats[0][15:0], load_low} >> (6'd48 - {load_lane, 4'd0});
+              residual_word <= residual_lanes(load_lane, beats[0][15:0], load_low);
               load_addr <= (load_row[0] ? DC_ROW : 10'd0) + dc_component(load_component)
                            + 10'(load_column[8:2]);
               load_lane <= '0;
@@ -963,11 +1024,15 @@ module synth_ctrl (
   end
 
   // DC rows and the edge columns for the east neighbour
-  assign dc_luma_words = 7'(columns(slices, depth, 1'b1) >> 2);
-  assign dc_chroma_words = 7'((columns(wide ? chroma_slices : slices, depth, 1'b0) + 10'd3) >> 2);
-  assign east_used = stripe != 2'd3 && 12'(480 * (32'(stripe) + 1)) < {1'b0, width};
-  assign east_luma = 9'(columns(5'(east_first - window_first), depth, 1'b1)) - 9'd1;
-  assign east_chroma = 9'(columns(5'(east_first - (wide ? 7'd1 : 7'd0) - chroma_first), depth, 1'b0)) - 9'd1;
+  // they follow the picture's set-up by a cycle, long before its first DC row, and the
+  // register keeps the geometry out of the DC unit's rotation logic
+  always_ff @(posedge clk) begin
+    dc_luma_words <= 7'(columns(slices, depth, 1'b1) >> 2);
+    dc_chroma_words <= 7'((columns(wide ? chroma_slices : slices, depth, 1'b0) + 10'd3) >> 2);
+    east_used <= stripe != 2'd3 && 12'(480 * (32'(stripe) + 1)) < {1'b0, width};
+    east_luma <= 9'(columns(5'(east_first - window_first), depth, 1'b1)) - 9'd1;
+    east_chroma <= 9'(columns(5'(east_first - (wide ? 7'd1 : 7'd0) - chroma_first), depth, 1'b0)) - 9'd1;
+  end
 
   assign active = abort || state != IDLE || dc_running || stage_valid != 6'd0;
 
