@@ -17,10 +17,12 @@ proc mean_arrival {pins corner} {
   expr {$total / [llength $pins]}
 }
 
-# delay cells on the scan_clk input of each clock mux until the mean arrival
-# of every tree is within the window of the latest one
+# delay cells on the scan_clk input of each clock mux, as many as the gap of
+# the tree's mean arrival to the latest tree's takes at the cell's own delay:
+# the timer reads a new cell on unrouted wires at a small part of its delay,
+# so the trees are not measured again while the cells go in
 proc balance_shift_trees {sinks_of report estimate} {
-  global shift_branches shift_window shift_steps shift_delay_cell
+  global shift_branches shift_window shift_steps shift_delay_cell shift_delay_step
   set block [ord::get_db_block]
   set latest 0.0
   foreach {pin_name clock} $shift_branches {
@@ -30,52 +32,102 @@ proc balance_shift_trees {sinks_of report estimate} {
   foreach {pin_name clock} $shift_branches {
     set sinks [dict get $sinks_of $pin_name]
     set before [mean_arrival $sinks slow]
+    set count 0
+    if {$latest - $before > $shift_window} {
+      set count [expr {min($shift_steps, int(round(($latest - $before) / $shift_delay_step)))}]
+    }
     set name [string map {/ _} [join [lrange [split $pin_name /] 0 end-2] /]]
-    for {set step 0} {$step < $shift_steps} {incr step} {
-      if {$latest - [mean_arrival $sinks slow] <= $shift_window} {
-        break
+
+    # the tree builder's copies of the mux take their scan_clk with it
+    set mux [string map {/ _} [file dirname $pin_name]]
+    set pins [list $pin_name]
+    foreach inst [$block getInsts] {
+      if {[string match "clone_*_$mux" [$inst getName]]} {
+        lappend pins "[$inst getName]/[file tail $pin_name]"
       }
-      set net [[$block findITerm $pin_name] getNet]
-      set kept [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      set delay [insert_buffer -buffer_cell $shift_delay_cell -load_pins [get_pins $pin_name] \
-        -buffer_name ${name}_shift_delay -net_name ${name}_shift_delay]
-      $net setDoNotTouch $kept
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      set nets [lsort -unique [lmap pin $pins {[$block findITerm $pin] getNet}]]
+      set kept [[lindex $nets 0] isDoNotTouch]
+      foreach net $nets {
+        $net setDoNotTouch 0
+      }
+      set delay [insert_buffer -buffer_cell $shift_delay_cell -load_pins [get_pins $pins] \
+        -load_pins_on_diff_nets -buffer_name ${name}_shift_delay -net_name ${name}_shift_delay]
+      foreach net $nets {
+        $net setDoNotTouch $kept
+      }
       [[$block findITerm $pin_name] getNet] setDoNotTouch $kept
-      if {$estimate} {
-        estimate_parasitics -placement
-      }
 
       # in func this branch carries no clock, and repairs would take the cell out
       [$block findInst [get_full_name $delay]] setDoNotTouch 1
     }
-    puts $report [format "%s %s %.3f -> %.3f, %d delay cells" $pin_name $clock $before \
-      [mean_arrival $sinks slow] $step]
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    puts $report [format "%s %s %.3f, %d delay cells of %.3f ns" $pin_name $clock $before $count \
+      $shift_delay_step]
   }
 }
 
-# latest register arrival of a clock, with the tree inside hardened blocks
-# that their timing views give
-proc latest_arrival {clock corner} {
-  sta::redirect_string_begin
-  report_clock_latency -include_internal_latency -clock $clock -scene $corner -digits 3
-  set text [sta::redirect_string_end]
-  if {![regexp {rise -> rise\n.*?\n\s*[-0-9.]+\s+([-0-9.]+)\s+latency} $text -> latest]} {
-    puts "error: no latency of $clock"
+# the partitions' registers as the top sees them: the arrival at each block's
+# clock pin plus the spread that the block's own timing session measured
+# from that pin, which the view's clock tree paths give only as extremes
+proc block_window {clock corner} {
+  global leaf_blocks
+  set block [ord::get_db_block]
+  set spread ""
+  foreach lib $::env(MACRO_LIBS_[string toupper $corner]) {
+    set name [file rootname $lib]_clock.txt
+    if {[file exists $name]} {
+      set handle [open $name]
+      set spread [gets $handle]
+      close $handle
+    }
+  }
+  if {![regexp {^(\S+) registers \d+ min ([-0-9.]+) mean ([-0-9.]+) max ([-0-9.]+)} $spread -> \
+      port least mean most]} {
+    puts "error: no register arrivals of the blocks at $corner"
     exit 1
   }
-  return $latest
+  set early ""
+  set late ""
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $leaf_blocks} {
+      continue
+    }
+    set at [rise_latency "[$inst getName]/$port" $corner]
+    set early [expr {$early eq "" ? $at + $least : min($early, $at + $least)}]
+    set late [expr {$late eq "" ? $at + $most : max($late, $at + $most)}]
+    set total [expr {$total + $at + $mean}]
+    incr count
+  }
+  if {$count == 0} {
+    puts "error: no block of $leaf_blocks on $clock"
+    exit 1
+  }
+  list $early [expr {$total / $count}] $late
 }
 
 # the top's own registers and srams hang on branches that the tree builder
-# left short of the partitions' registers, so the sinks on each net that comes
-# more than the window before the latest arrival get buffers in front of them;
-# hardened blocks keep the tree that their pins already see
+# left short of the partitions' registers, so each net whose earliest sink
+# comes more than the skew before the partitions' latest register gets
+# buffers in front of its sinks; a buffer that would take a sink more than
+# the skew past their earliest register comes out again
 proc balance_leaves {clock report} {
-  global leaf_window leaf_steps leaf_delay_cell leaf_blocks
+  global leaf_skew leaf_steps leaf_delay_cell leaf_blocks
   set block [ord::get_db_block]
-  set latest [latest_arrival $clock slow]
-  puts $report [format "%s latest arrival %.3f" $clock $latest]
+  lassign [block_window $clock slow] early mean late
+  set lower [expr {$late - $leaf_skew}]
+  set upper [expr {$early + $leaf_skew}]
+  if {$upper < $lower} {
+    set lower $mean
+    set upper $mean
+  }
+  puts $report [format "%s blocks' registers %.3f to %.3f, mean %.3f; top's sinks aimed at %.3f to %.3f" \
+    $clock $early $late $mean $lower $upper]
   set groups [dict create]
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
@@ -88,22 +140,33 @@ proc balance_leaves {clock report} {
   set added 0
   foreach net_name [lsort [dict keys $groups]] {
     set sinks [dict get $groups $net_name]
-    set earliest [tcl::mathfunc::min {*}[lmap pin $sinks {rise_latency $pin slow}]]
-    set before $earliest
+    set arrivals [lmap pin $sinks {rise_latency $pin slow}]
+    set before [tcl::mathfunc::min {*}$arrivals]
+    set earliest $before
     set name [string map {/ _ [ _ ] _} $net_name]
-    for {set step 0} {$step < $leaf_steps} {incr step} {
-      if {$latest - $earliest <= $leaf_window} {
+    set steps 0
+    while {$steps < $leaf_steps && $earliest < $lower} {
+      set buffer [insert_buffer -buffer_cell $leaf_delay_cell -load_pins [get_pins $sinks] \
+        -buffer_name ${name}_leaf_delay -net_name ${name}_leaf_delay]
+      set arrivals [lmap pin $sinks {rise_latency $pin slow}]
+      if {[tcl::mathfunc::max {*}$arrivals] > $upper} {
+        # remove_buffers without a name strips every buffer, the tree too
+        set buffer_name [get_full_name $buffer]
+        if {$buffer_name eq "" || [$block findInst $buffer_name] eq "NULL"} {
+          puts "error: no leaf buffer to take out on $net_name"
+          exit 1
+        }
+        remove_buffers $buffer_name
         break
       }
-      insert_buffer -buffer_cell $leaf_delay_cell -load_pins [get_pins $sinks] \
-        -buffer_name ${name}_leaf_delay -net_name ${name}_leaf_delay
-      set earliest [tcl::mathfunc::min {*}[lmap pin $sinks {rise_latency $pin slow}]]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      incr steps
     }
-    if {$step > 0} {
+    if {$steps > 0} {
       incr leaves
-      incr added $step
+      incr added $steps
       puts $report [format "%s, %d registers: %.3f -> %.3f, %d buffers" $net_name [llength $sinks] \
-        $before $earliest $step]
+        $before $earliest $steps]
     }
   }
   puts $report [format "%s: %d nets delayed by %d buffers" $clock $leaves $added]

@@ -9,6 +9,25 @@ set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the fences keep each unit together through placement, but the legalizer
+# keeps every cell that is not in a fence's group outside it, which put the
+# clock buffers of fenced registers up to 670 um away from them; placed
+# members stay where they are
+if {[info exists released_fences]} {
+  foreach name $released_fences {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      puts "error: no fence $name to release"
+      exit 1
+    }
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    puts "cts: fence $name released"
+  }
+}
+
 proc cell_area {block} {
   set area 0
   foreach inst [$block getInsts] {
@@ -72,6 +91,7 @@ if {[file exists $::env(HOOKS_DIR)/cts.tcl]} {
   source $::env(HOOKS_DIR)/cts.tcl
 }
 clock_tree_synthesis {*}$cts_options
+
 detailed_placement
 
 # port budgets now count from the built tree
@@ -139,8 +159,11 @@ proc from_port {net port} {
   return 0
 }
 
-if {[info exists rebuilt_sources]} {
-  set chain_buffers {}
+# nets from the rebuilt sources and ports, through buffers, inverters and the reset
+# bypass gates, with the buffers met on the way
+proc rebuilt_nets {block} {
+  global rebuilt_sources rebuilt_ports reset_bypass_port
+  set buffers {}
   set nets {}
   foreach inst [$block getInsts] {
     foreach pattern $rebuilt_sources {
@@ -152,6 +175,17 @@ if {[info exists rebuilt_sources]} {
         }
       }
     }
+  }
+  if {![info exists rebuilt_ports]} {
+    set rebuilt_ports {}
+  }
+  foreach port $rebuilt_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      puts "error: no port $port to rebuild"
+      exit 1
+    }
+    lappend nets [$bterm getNet]
   }
   set seen {}
   while {[llength $nets] > 0} {
@@ -176,8 +210,10 @@ if {[info exists rebuilt_sources]} {
       if {$output eq "NULL" || $output eq ""} {
         continue
       }
-      if {[string match sg13g2_buf_* $master] && ![$inst isDoNotTouch]} {
-        lappend chain_buffers [$inst getName]
+      if {[string match sg13g2_buf_* $master]} {
+        if {![$inst isDoNotTouch]} {
+          lappend buffers $inst
+        }
         lappend nets $output
       } elseif {[string match sg13g2_inv_* $master]} {
         lappend nets $output
@@ -194,6 +230,11 @@ if {[info exists rebuilt_sources]} {
       }
     }
   }
+  return [list $buffers $seen]
+}
+
+if {[info exists rebuilt_sources]} {
+  set chain_buffers [lmap inst [lindex [rebuilt_nets $block] 0] {$inst getName}]
   puts "cts: [llength $chain_buffers] buffers removed from the reset and scan enable nets"
   if {[llength $chain_buffers] > 0} {
     remove_buffers {*}$chain_buffers
@@ -203,6 +244,20 @@ if {[info exists rebuilt_sources]} {
 
 # setup
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# the rebuilt nets keep the buffering that they have now: later setup, hold
+# and limit repairs strung them back into chains of small buffers and delay
+# cells, which cost the top's core reset 2.4 ns of recovery over 4 mm
+if {[info exists rebuilt_sources] && [info exists rebuilt_kept]} {
+  lassign [rebuilt_nets $block] buffers nets
+  foreach inst $buffers {
+    $inst setDoNotTouch 1
+  }
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  puts "cts: [llength $nets] reset and scan enable nets and [llength $buffers] buffers kept from later repairs"
+}
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 

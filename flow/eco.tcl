@@ -48,9 +48,32 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 
+  # a clock port whose root buffer the repairs took out gets one of its own,
+  # since every port needs a buffer between it and logic
+  if {$round == 1} {
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        set net [[$block findBTerm [get_full_name $source]] getNet]
+        set bare 0
+        foreach iterm [$net getITerms] {
+          if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+          }
+        }
+        if {$bare} {
+          set port [get_full_name $source]
+          set buffer [insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer \
+            -buffer_name ${port}_port -net_name ${port}_port]
+          [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+          puts $report_file "clock port $port buffered"
+        }
+      }
+    }
+  }
+
   # the top's own registers are brought up to the partitions' on extracted
   # wires, before hold is repaired against the new arrivals
-  if {$round == 1 && [info exists leaf_window]} {
+  if {$round == 1 && [info exists leaf_skew]} {
     extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_OPTIONS)
     balance_leaves core_clk $report_file
   }
@@ -78,6 +101,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
       # balanced again here
       balance_shift_trees $sinks_of $report_file 0
       repair_timing -hold -hold_margin $eco_hold_margin
+
+      # the hold cells at the tester's inputs can take a port past its setup
+      # budget in shift, which the functional repairs never time
+      if {[info exists eco_shift_setup_margin]} {
+        repair_timing -setup -setup_margin $eco_shift_setup_margin
+      }
       delete_clock [all_clocks]
       unset_case_analysis [get_ports scan_mode]
       source $::env(FLOW_DIR)/read_constraints.tcl

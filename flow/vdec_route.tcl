@@ -18,6 +18,11 @@ set scan_domain_roots {
   core_clk u_clock_reset/u_core_mux/u_cell/X
 }
 
+# the video fence ends with placement, so that the tree, repair and hold
+# buffers of its registers can stand beside them; the front fence stays and
+# keeps them in the free rows above the south strip, which route
+set released_fences {video}
+
 # port buffers
 set port_buffer sg13g2_buf_2
 
@@ -39,6 +44,8 @@ set shift_branches {u_clock_reset/u_core_mux/u_cell/A1 core_clk u_clock_reset/u_
 set shift_clock_port scan_clk
 set shift_delay_cell sg13g2_dlygate4sd1_1
 set shift_window 0.15
+# the delay cell's own delay at the slow corner, in a chain of its kind
+set shift_delay_step 0.236
 set shift_steps 40
 # margins for the routing that follows, since later repairs time setup in
 # func only; hold in shift is repaired again after routing
@@ -49,6 +56,9 @@ set shift_hold_margin 0.05
 set rebuilt_sources {u_clock_reset/u_core_reset/held* u_clock_reset/u_rx_reset/held* u_clock_reset/u_vid_reset/held*
   scan_en_port*}
 set reset_bypass_port scan_mode
+set rebuilt_ports {core_rst_n rx_rst_n vid_rst_n}
+# the rebuilt nets are kept from later repairs once rebuilt
+set rebuilt_kept 1
 set slew_margin 20
 set cap_margin 30
 set setup_margin 0.1
@@ -80,17 +90,20 @@ set routed_setup_margin 1.0
 set eco_margin 25
 # sign-off's fast corner reads the top's hold up to 0.07 ns worse in func
 set eco_hold_margin 0.1
+# shift setup after the shift hold cells, at the ports' tester budgets
+set eco_shift_setup_margin 0.05
 # a second round catches the nets that the hold cells of the first lengthened
 set eco_rounds 2
 
 # after routing, nets of the top's own registers and srams that arrive more
-# than the window before the partitions' latest registers get buffers in front
-# of them; sign-off read the top's earliest sinks 0.3 ns later than the flow
-# does, and the partitions' latest 0.26 ns later
-set leaf_window 0.35
+# than the skew before the partitions' latest registers get buffers in front
+# of them, short of the skew past their earliest; 0.5 ns leaves 0.2 ns of
+# the block's 0.7 ns for sign-off's extraction. buf_8 keeps the clock slew
+# of a full leaf under the typical corner's limit, where buf_2 broke it
+set leaf_skew 0.5
 set leaf_blocks {vdec_stripe}
-set leaf_steps 8
-set leaf_delay_cell sg13g2_buf_2
+set leaf_steps 16
+set leaf_delay_cell sg13g2_buf_8
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
