@@ -520,3 +520,69 @@ supersedes the listed-miss parts of R1, R-M1-1, R-M2-1 and R-M2-2.
      - The store model is driven by default with the back end's job order and burst
        rates.
      - store model
+
+Findings of the closure runs
+----------------------------
+
+The closure runs on the RTL of the whole envelope found these faults in the flow and in
+a change of the store. Each is recorded with its run in *First layouts of the whole
+envelope*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CL-1
+     - The legalizer keeps every cell that is not in a fence's group outside the fence. The
+       video FIFO's leaf clock buffers stood up to 670 um from their registers (204.35 ps
+       of clock slew at 126 pins, typical corner), and the repair buffers of
+       ``vid_rst_n`` made a chain of 80 through the north strip (-2.909 ns of recovery).
+     - serious
+     - The video fence is released at the start of the tree stage. Releasing the front
+       fence as well crowded the south strip (-1.480 ns after detailed routing), so it
+       stays.
+     - top sign-off ``clocks`` and ``slack`` (T19)
+   * - CL-2
+     - Repairs after the tree strung the reset and ``scan_en`` nets back into chains of
+       small buffers and delay cells (-2.389 ns of core reset recovery on T15).
+     - serious
+     - The reset ports, the synchronizer outputs and ``scan_en`` are rebuilt at the tree
+       stage and kept from all later repairs.
+     - top sign-off ``slack`` (recovery)
+   * - CL-3
+     - The leaf balancing aimed the top's sinks at the partitions' latest register from
+       the view's late tree path and overshot to 5.14 ns, 1.683 ns of skew (T15).
+     - serious
+     - The partition's timing view session writes its registers' earliest, mean and latest
+       arrival, and the top's sinks are aimed within 0.5 ns of both extremes.
+     - ``make flat-clocks``
+   * - CL-4
+     - The shift-tree balancing measured each new delay cell on unrouted wires at about a
+       twentieth of its delay and put 77 cells on the core mux (about 18 ns in ``shift``,
+       T17).
+     - serious
+     - The gap is turned into a count of cells at their own delay of 0.236 ns.
+     - top sign-off ``clocks`` (port skew in ``shift``)
+   * - CL-5
+     - The tree builder copied the ``vid_clk`` mux, and the copies took ``scan_clk`` past
+       the delay cells, so 49 output registers came 2.22 ns early in ``shift`` (T19). The
+       same copies left the ``vid_clk`` port without a buffer once repair removed the root
+       buffer.
+     - serious
+     - The copies take the delay cells too, and every clock port's first buffer is kept.
+       Building without copies moved the whole tree by 0.7 ns (T20), so copies stay.
+     - top sign-off ``clocks`` and ``electrical`` (port buffers)
+   * - CL-6
+     - A store that registered the SRAM read data behind the parsers' shared bus and
+       loaded its single-source registers through 26 clock gates (4,172 cells fewer)
+       failed global routing of the partition: 1,712 nets crossed the south band's edge
+       against 1,170 tracks.
+     - serious
+     - The change was taken out. The partition meets its size without it (50,146 cells
+       counted against 54,000).
+     - partition global route; sign-off ``size``

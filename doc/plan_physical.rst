@@ -466,7 +466,12 @@ partition, where ``ofifo_ctrl`` and the capture flops sit. The FIFOs stand 1,474
 apart, as the partitions do, and the video fence between ``u_ofifo1`` and ``u_ofifo2`` is
 999.6 um wide in F8.
 
-The strips hold two fences. Their members must stay inside, and no other cell may enter.
+The strips hold two fences during placement. Their members must stay inside, and no other
+cell may enter. The video fence is released at the start of the tree stage, because the
+legalizer kept every later cell outside it: the tree's leaf buffers for the video FIFO's
+registers stood up to 670 um from them (204 ps of clock slew at the typical corner, T16),
+and the repair buffers of ``vid_rst_n`` wandered through the north strip. The front fence
+stays, and its tree and repair buffers go into the free rows above it.
 
 =====  =========================================================  ==============================
 Fence  Members                                                    Box
@@ -524,11 +529,34 @@ Clock plan
 
 Placement runs with ideal clocks. The clock tree stage builds the trees against the
 budgets of the implementation plan: ``core_clk`` 5.1 ns from port to any sink, 2.7 ns
-inside a partition, 0.5 ns of skew inside a partition and 0.7 ns over the block. The top
-reads the partition's insertion from its timing views and delays its own sinks to meet
-the partitions' flops. In ``shift`` the stage delays the ``scan_clk`` input of each clock
-mux until the three trees arrive together. The run records *Partition routing* and *Top
-routing* give the results.
+inside a partition, 0.5 ns of skew inside a partition and 0.7 ns over the block. The run
+records *Partition routing*, *Top routing* and *First layouts of the whole envelope* give
+the results.
+
+The top's tree builder reads the partition's insertion from its timing views and
+balances its own sinks against it. After routing, the ECO stage measures the partitions'
+registers as the top sees them: the arrival at each partition's clock pin plus the
+earliest, mean and latest register arrival behind that pin, which the partition's timing
+view session writes beside each view (``abstract/vdec_stripe_CORNER_clock.txt``). A leaf
+net of the top whose earliest sink comes more than 0.5 ns before the partitions' latest
+register gets ``sg13g2_buf_8`` buffers in front of its sinks, and a buffer that would take
+a sink more than 0.5 ns past their earliest register is taken out again. The 0.2 ns left
+of the 0.7 ns block skew covers the difference between the flow's extraction and the
+sign-off's.
+
+In ``shift`` the stage delays the ``scan_clk`` input of each clock mux until the three
+trees arrive together. The gap to the latest tree is turned into a count of
+``sg13g2_dlygate4sd1_1`` cells at 0.236 ns each, the cell's delay in a chain at the slow
+corner. The cells are not measured while they go in, because the timer reads a new cell
+on unrouted wires at a small part of its delay (T17 in *First layouts of the whole
+envelope* put 77 cells on one mux that way). Copies of a clock mux that the tree builder
+makes take their ``scan_clk`` through the same cells. The ECO stage measures the trees
+again on extracted wires and adds cells where the tree stage's estimate was short.
+
+Every clock port keeps a buffer between it and logic, the tree's root buffer where it has
+one, which later repairs must not take out. The reset ports and the outputs of the reset
+synchronizers, and ``scan_en``, are buffered once at the tree stage and kept from all
+later repairs, which had strung them into chains of up to 80 small buffers.
 
 The ``core_clk`` pin of each level is at the south centre, beside ``core_rst_n``. Inside the
 partition the tree has roots below the port for the free clock, the gate in front of the
