@@ -13,10 +13,12 @@ RECORD_HEADER_WORDS = 5
 SLICE_BYTES = vc2.MAX_SLICE_BYTES
 SLICES_X = 60
 PARTITIONS = 4
+# a read is on its port three cycles after the grant and in use in the fourth
 READ_LATENCY = 4
 ADMIT_RESERVE = 54
 ROW_DESCRIPTORS = 8
-LANE_DELAY = 6
+QUEUE_WORDS = 2
+LANE_DELAY = 3
 SETTLE = 15
 
 CORE_MHZ = 103.0
@@ -625,11 +627,11 @@ class Model:
             self.arbiter.request((3, parser.index), self.map.physical(op[1]), ("parser", parser.index), kind == "write")
         elif kind == "segment" and parser.run is not None:
             run = parser.run
-            parser.fetching = run["requested"] < run["last_word"] + 1 and run["requested"] - run["word"] < 3
+            parser.fetching = run["requested"] < run["last_word"] + 1 and run["requested"] - run["word"] < QUEUE_WORDS
             if parser.fetching:
                 address = self.ring_address(run["record"] + RECORD_HEADER_WORDS + run["requested"])
                 self.arbiter.request((3, parser.index), self.map.physical(address), ("parser", parser.index))
-            elif run["ahead_word"] is not None and len(parser.ahead) < 2:
+            elif run["ahead_word"] is not None and not parser.ahead:
                 address = self.ring_address(run["record"] + RECORD_HEADER_WORDS + run["ahead_word"] + len(parser.ahead))
                 self.arbiter.request((3, parser.index), self.map.physical(address), ("parser", parser.index))
 
@@ -663,7 +665,7 @@ class Model:
                                   requested=word, arrived={}, last_word=int((start + codes * bits) // 64) + 1,
                                   done=0, word_base=word_base, ahead_word=None)
                 if not first:
-                    # the first words of this band were read ahead while the band before ran
+                    # the first word of this band was read ahead while the band before ran
                     for index, time in enumerate(parser.ahead):
                         parser.run["arrived"][word + index] = time
                     parser.run["requested"] = word + len(parser.ahead)
@@ -679,9 +681,10 @@ class Model:
             elif mine:
                 parser.ahead.append(now + READ_LATENCY)
             word = int(run["position"] // 64)
-            need = (word, word + 1)
-            if all(run["arrived"].get(index, math.inf) <= now for index in need) or \
-                    (run["arrived"].get(word, math.inf) <= now and word + 1 > run["last_word"]):
+            # a code that ends in the first queue word does not wait for the second
+            inside = run["position"] + run["bits"] <= 64 * (word + 1)
+            if run["arrived"].get(word, math.inf) <= now and \
+                    (inside or run["arrived"].get(word + 1, math.inf) <= now):
                 run["position"] += run["bits"]
                 run["word"] = int(run["position"] // 64)
                 run["done"] += 1
