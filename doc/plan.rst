@@ -25,23 +25,52 @@ on cell counts or on an SRAM view and are replaced by measured ones once a run g
 Levels and names
 ================
 
-=========  ===============  ==============================  ==================  ==================  =====
-Level      Module           Instances                       Planned cells       Synthesized cells   SRAMs
-=========  ===============  ==============================  ==================  ==================  =====
-top        ``vdec``         one                             12,000 own cells    20,010 own cells    4
-partition  ``vdec_stripe``  ``u_stripe0`` to ``u_stripe3``  18,000 each         about 67,700 each   10
-=========  ===============  ==============================  ==================  ==================  =====
+=========  ===============  ==============================  ================  ===============================  =====
+Level      Module           Instances                       Planned cells     Synthesized cells                SRAMs
+=========  ===============  ==============================  ================  ===============================  =====
+top        ``vdec``         one                             12,000 own cells  20,010 own cells                 4
+partition  ``vdec_stripe``  ``u_stripe0`` to ``u_stripe3``  36,000 each       53,318 each, 50,135 counted      11
+=========  ===============  ==============================  ================  ===============================  =====
 
-The requirements estimate the block at about 84,000 cells and 20 SRAM macros. The design
-holds 44 macros (see `memories <plan-memories_>`_), and its synthesized figures come to
-about 291,000 cells. The top's figure is its trial synthesis with the partitions as black
-boxes (*Sevillana-VDEC top level*). The partition's is the sum of two syntheses made
-apart: the coefficient store with three parsers, 36,547 cells, taken on the store of three
-SRAMs (*Sevillana-VDEC coefficient store*, section "Size and timing"), and the back end
-with the store as a black box, 31,126 cells (*Sevillana-VDEC partition synthesis*, section
-"Synthesis"). No synthesis of the whole partition with ten SRAMs and three parsers has
-been made. The reasons for the excess are given with the `partition's units
-<plan-partition-units_>`_.
+The requirements estimate the block at about 84,000 cells, 12,000 at the top and 18,000 a
+partition, and 20 SRAM macros. The partition's planned size is corrected to 36,000 cells.
+The store parses every code twice and needs three parsers to keep one sample a cycle, it
+serves six SRAM ports, and the back end lifts every wavelet and depth of the envelope.
+Nothing is padded, and no function can be cut. The partition's sign-off configuration
+takes 36,000 as its planned size, and its size check counts the synthesized netlist
+without buffers and ties against 1.5 times that figure, 54,000 cells.
+
+The partition's figures are those of ``make synth THREADS=3`` on commit c1a75f8, which
+synthesizes the whole partition with its 11 SRAMs and three parsers. The netlist has
+53,318 standard cells, 3,181 of them buffers and two ties, so 50,135 count against the
+54,000 allowed. The top's figure is its trial synthesis with the partitions as black boxes
+(*Sevillana-VDEC top level*). The block comes to about 233,000 cells and 48 macros.
+
+The units of the partition in the same run, with cells from
+``build/vdec_stripe/reports/unit_cells.txt`` and buffers and ties counted in the netlist:
+
+==========================================  ======  ========================  =========
+Unit                                        Cells   Without buffers and ties  Registers
+==========================================  ======  ========================  =========
+``coef_store``, own logic and clock gate    14,732  14,040                    2,205
+``coef_parser``, three                      9,313   8,957                     1,548
+``slice_input``                             3,369   3,138                     739
+``dequant``, two lanes                      2,483   2,421                     158
+front end                                   29,897  28,556                    4,650
+``dc_predict``                              5,234   4,876                     1,143
+``synth_ctrl``                              4,894   4,668                     816
+``lift_vertical`` with its ``lift_step``    3,348   3,140                     1,011
+``lift_horizontal`` with its ``lift_step``  2,739   2,584                     747
+``pixel_pack``                              2,009   1,825                     522
+``hist_port``, five                         1,942   1,822                     700
+``line_reader``                             892     835                       212
+top, reset, clock gates, SRAM wrappers      2,363   1,829                     260
+back end                                    23,421  21,579                    5,411
+partition                                   53,318  50,135                    10,061
+==========================================  ======  ========================  =========
+
+The reasons for the excess over the requirements' estimate are given with the
+`partition's units <plan-partition-units_>`_.
 
 Each level has its own sign-off configuration (``signoff/vdec.toml`` and
 ``signoff/vdec_stripe.toml``), which includes the specification's limits
