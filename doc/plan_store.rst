@@ -69,8 +69,11 @@ Port schedule
 
 Every SRAM takes at most one access a cycle. ``coef_store`` decides per SRAM in a fixed
 order of ports, registers the winner's enable, write, address and data into the macro's
-inputs, and takes each read word straight into a flop at the macro's output, so a read
-returns four cycles after it is granted (grant, macro input register, macro, output flop).
+inputs, and takes each read word straight into a flop at the macro's output. A read's word
+is therefore on the reader's port three cycles after the grant (macro input register, macro,
+output flop) and can be used in the fourth. The parsers rely on this fixed latency: each
+keeps three read tags for its reads in flight, and an assertion flags a grant that would
+need a fourth.
 
 ========  ==================================================  ============================
 Priority  Port                                                SRAMs it reaches
@@ -201,7 +204,7 @@ two at the finest. The decode is one job per part, walking the records of the sl
 For each slice it reads the header and the cursor words that the level uses, decodes
 ``w`` codes of the row from each orientation's cursor, writes the four-code words into the
 buffer and writes the cursors back. While one orientation is decoded, the parser reads
-the first two words of the next one. A buffer turns ready 15 cycles after its job ends, by
+the first word of the next one as soon as its own queue is full (see `Parsing`_). A buffer turns ready 15 cycles after its job ends, by
 when the job's last words have left the dequantizer and been written.
 
 A request for row ``r`` of level ``L`` is answered when the buffer of level ``L`` that
@@ -211,6 +214,34 @@ groups and reads the next group into one of them as soon as that one has been se
 while the other is being sent. The luma part of a buffer empties when Y has been sent and
 the chroma part when Cb and Cr have both been sent, or either when a later row of its
 level is requested.
+
+Parsing
+~~~~~~~
+
+A parser keeps a queue of two payload words and reads the next word whenever the queue
+and its reads in flight hold fewer than two. Its pointer stays in the first word, and a
+code that ends in the second word moves the queue on by one word in the same cycle. The
+code is searched in a 32-bit window from the pointer, which holds every code below 16
+pairs whole, so a code takes one cycle. A code whose end and sign lie in the first word
+decodes before the second word has arrived. The window then reads the missing word as
+zeros, and a last bit of the first word that would end a code waits for the second word,
+because its sign would lie there. A code of 16 pairs or more saturates, and its bits pass
+32 a cycle until its end is found. In a decode the parser reads the first word of the
+next orientation of the slice, one word, once its queue is full, and starts that
+orientation on it.
+
+A decoded code moves through the value stage and the two dequantizer stages, and the word
+of four codes then asks for its SRAM:
+
+=====  ===================================================================================
+Cycle  Step, for a code decoded in cycle ``d``
+=====  ===================================================================================
+d      end of the code found, pointer moved on
+d + 1  value stage: magnitude, sign, ``qi`` and word tag to the part's lane
+d + 2  dequantizer stage 1: factor of ``qi`` and the saturation that the input alone decides
+d + 3  dequantizer stage 2: value, and with the fourth code the word is complete
+d + 4  the word asks for its SRAM at priority 1 and is granted unless the other lane is
+=====  ===================================================================================
 
 Release
 ~~~~~~~
@@ -281,10 +312,14 @@ Dequantization
 --------------
 
 Each lane applies ``qi = max(qindex - matrix[slot], 0)`` as *Sevillana-VDEC stream syntax
-and decoding* specifies, in four stages. A nonzero value saturates at once when its
-magnitude is 2^15 or more, when its code is longer than 64 bits or when ``qi`` is 60 or
-more, because the factor is at least 4 and the factor of index 60 is 2^17. The result
-saturates to -32768 and 32767.
+and decoding* specifies, in two stages. The first looks up the factor of ``qi`` and marks a
+nonzero value that saturates whatever the product: a magnitude of 2^15 or more, a code of
+16 pairs or more, or ``qi`` of 60 or more, because the factor is at least 4 and the factor
+of index 60 is 2^17. The second forms only the part of the product below 2^18, with a flag
+for a partial product that reaches 2^17, since such a product saturates at every index. It
+adds the offset, which is taken from the factor (half the factor rounded up, one less for
+the factors 4 and 5 of indexes 0 and 1, and none for a zero code), divides by four,
+saturates to -32768 and 32767 and applies the sign.
 
 Schedule model
 --------------
@@ -311,8 +346,12 @@ of one to three minutes each. Its inputs are these.
   ``--pace line`` instead asks for the rows in the order that the output lines first need
   them and spreads the window's samples a line evenly over the beats, a back end that runs
   at exactly one sample a cycle with no slack of its own.
-* The parsers follow the states of ``coef_parser``, one code a cycle, with a decoded word
-  written six cycles after its fourth code.
+* The parsers follow the states of ``coef_parser``, one code a cycle, with a queue of two
+  words and the first word of the next orientation read ahead (`Parsing`_). A code that
+  lies in the first queue word decodes without the second. A read is used four cycles
+  after its grant (``READ_LATENCY``), and a decoded word asks for its SRAM in the fourth
+  cycle after its fourth code, as the table in `Parsing`_ gives (``LANE_DELAY`` = 3, after
+  which the word waits one cycle in the lane).
 
 A run fails when a macro takes two accesses in one cycle, the ring or a region overflows
 or two regions overlap, a band row overflows its region, a lane word waits past the next,
@@ -324,43 +363,44 @@ Paced, it fails when that time lags the stream's 1,589.5 cycles a line by more t
 Results
 ~~~~~~~
 
-With six macros and three parsers all 24 runs pass. "Ring peak" is the most ring words in
-use. Every macro's ring words are all in use at some time in every run, since the ring
-wraps through them. "Busy" is the share of cycles in which each SRAM is accessed, and no
-SRAM was accessed twice in a cycle in any run. "Line" is the mean cycles a line as defined
-above.
+With six macros and three parsers all 24 runs pass, in the runs of
+``python3 model/store_schedule.py --wavelet W --depth D`` for each pair on commit 641e5d8,
+which together make the default set. "Ring peak" is the most ring words in use. Every
+macro's ring words are all in use at some time in every run, since the ring wraps through
+them. "Busy" is the share of cycles in which each SRAM is accessed, and no SRAM was
+accessed twice in a cycle in any run. "Line" is the mean cycles a line as defined above.
 
 =====================  =====  ======  =====  =========  =====  ======================  ==========
 Wavelet                Depth  Stripe  Rate   Ring peak  Line   Busy u_coef0 to 5 %     Parsers %
 =====================  =====  ======  =====  =========  =====  ======================  ==========
-LeGall 5/3             1      0       full   1,440      989    10 10 10 9 28 44        91 88 69
-LeGall 5/3             1      0       paced  1,440      1,590  6 6 6 6 18 27           57 54 44
-LeGall 5/3             1      1       full   1,530      990    10 10 10 10 30 47       98 93 71
-LeGall 5/3             1      1       paced  1,530      1,589  6 6 6 6 19 29           76 60 25
-LeGall 5/3             2      0       full   2,430      989    11 11 11 11 33 40       89 89 74
-LeGall 5/3             2      0       paced  2,160      1,589  7 7 7 7 21 25           57 53 48
-LeGall 5/3             2      1       full   2,700      989    12 12 12 11 35 43       96 91 81
-LeGall 5/3             2      1       paced  2,295      1,590  7 7 7 7 22 27           79 54 33
-LeGall 5/3             3      0       full   2,430      989    11 11 11 11 33 40       92 90 70
-LeGall 5/3             3      0       paced  2,160      1,590  7 7 7 7 21 25           57 55 46
-LeGall 5/3             3      1       full   3,060      990    12 12 12 11 35 43       96 93 78
+LeGall 5/3             1      0       full   1,440      989    10 10 9 9 28 44         90 85 69
+LeGall 5/3             1      0       paced  1,440      1,590  6 6 6 6 18 27           57 53 42
+LeGall 5/3             1      1       full   1,530      989    10 10 10 10 30 46       98 91 69
+LeGall 5/3             1      1       paced  1,530      1,589  6 6 6 6 19 29           75 60 25
+LeGall 5/3             2      0       full   2,340      989    11 11 11 10 33 40       90 86 73
+LeGall 5/3             2      0       paced  2,160      1,589  7 7 7 7 20 25           54 55 47
+LeGall 5/3             2      1       full   2,475      988    12 11 12 11 35 42       95 88 80
+LeGall 5/3             2      1       paced  2,295      1,589  7 7 7 7 22 27           77 53 33
+LeGall 5/3             3      0       full   2,340      989    11 11 11 10 33 40       92 89 68
+LeGall 5/3             3      0       paced  2,160      1,590  7 7 7 7 20 25           57 54 45
+LeGall 5/3             3      1       full   3,060      990    11 11 11 11 35 42       97 92 76
 LeGall 5/3             3      1       paced  2,295      1,590  7 7 7 7 22 27           79 53 33
-Deslauriers-Dubuc 9/7  1      0       full   1,440      989    10 10 10 9 28 44        91 88 69
-Deslauriers-Dubuc 9/7  1      0       paced  1,440      1,590  6 6 6 6 18 27           57 54 44
-Deslauriers-Dubuc 9/7  1      1       full   1,530      990    10 10 10 10 30 47       98 93 71
-Deslauriers-Dubuc 9/7  1      1       paced  1,530      1,589  6 6 6 6 19 29           76 60 25
-Deslauriers-Dubuc 9/7  2      0       full   2,880      989    11 11 11 11 33 40       91 88 74
-Deslauriers-Dubuc 9/7  2      0       paced  2,880      1,589  7 7 7 7 21 25           56 54 47
-Deslauriers-Dubuc 9/7  2      1       full   3,060      989    12 12 12 11 35 43       95 92 80
-Deslauriers-Dubuc 9/7  2      1       paced  2,790      1,589  7 7 7 7 22 27           78 54 34
-Deslauriers-Dubuc 9/7  3      0       full   3,825      989    11 11 11 11 33 40       93 89 72
-Deslauriers-Dubuc 9/7  3      0       paced  3,825      1,590  7 7 7 7 21 25           58 55 47
-Deslauriers-Dubuc 9/7  3      1       full   4,275      991    12 12 12 12 35 42       97 94 81
-Deslauriers-Dubuc 9/7  3      1       paced  4,050      1,589  8 7 7 7 22 27           82 53 36
+Deslauriers-Dubuc 9/7  1      0       full   1,440      989    10 10 9 9 28 44         90 85 69
+Deslauriers-Dubuc 9/7  1      0       paced  1,440      1,590  6 6 6 6 18 27           57 53 42
+Deslauriers-Dubuc 9/7  1      1       full   1,530      989    10 10 10 10 30 46       98 91 69
+Deslauriers-Dubuc 9/7  1      1       paced  1,530      1,589  6 6 6 6 19 29           75 60 25
+Deslauriers-Dubuc 9/7  2      0       full   2,880      989    11 11 11 10 33 40       90 85 74
+Deslauriers-Dubuc 9/7  2      0       paced  2,880      1,590  7 7 7 6 20 25           55 55 45
+Deslauriers-Dubuc 9/7  2      1       full   3,060      989    11 11 11 11 35 42       94 90 80
+Deslauriers-Dubuc 9/7  2      1       paced  2,745      1,589  7 7 7 7 22 27           77 54 33
+Deslauriers-Dubuc 9/7  3      0       full   3,825      989    11 11 11 11 33 40       92 88 72
+Deslauriers-Dubuc 9/7  3      0       paced  3,825      1,590  7 7 7 7 20 25           57 55 46
+Deslauriers-Dubuc 9/7  3      1       full   4,275      990    12 12 12 12 35 42       97 94 79
+Deslauriers-Dubuc 9/7  3      1       paced  4,050      1,589  8 7 7 7 22 27           81 53 35
 =====================  =====  ======  =====  =========  =====  ======================  ==========
 
 At the full ingress rate every pair runs at the pace of the stream, a slice row every
-7,910 cycles or 989 a line, below the window's samples. The back end itself runs faster
+7,910 cycles or 988 to 990 cycles a line, below the window's samples. The back end itself runs faster
 than one sample a cycle, so the store is never the limit, and the parsers are the busiest
 units. Paced, every pair follows the stream.
 
@@ -395,39 +435,74 @@ to the burst starts and the row changes of the store. Run with ``--grant-all``, 
 grants every request, the model fails on two accesses to one SRAM in a cycle.
 
 The model does not cover picture boundaries (each run is one picture), an abort, or codes
-whose lengths differ between bands. The unit bench covers the first two in the RTL.
+whose lengths differ between bands. The unit bench covers the first two in the RTL. Its
+codes are all about five bits long, so the 32-bit steps of a code of 16 pairs or more never
+occur in it.
+
+The model's parser also differs from ``coef_parser`` in a few cycles of each slice, which
+are open:
+
+* In a decode it leaves the wait for the record's header and cursor words one cycle after
+  the RTL does and reads the first payload word in the cycle after the band's set-up cycle,
+  where the RTL reads it in that cycle, so each slice of a decode takes two cycles more
+  than in the RTL.
+* In the index pass it takes no set-up cycle between two bands, where the RTL takes one,
+  so each slice of the pass takes one cycle a band less than in the RTL, eight at depth 3.
+* A decode that passes over a slice beyond the window reads only its header in the model,
+  while the RTL also reads the cursor words before it sees bit 48.
 
 Throughput
 ----------
 
 A partition's slice row of 17 slices at depth 3 needs 15,232 codes: 8,704 decoded and
 6,528 in the index pass. Each band row segment and each record read adds a few cycles, so
-with three parsers the parsers are busy for about 21,600 cycles a slice row in the inner
-9/7 depth-3 run (97%, 94% and 81% of 7,928), which also parses the chroma of the two outer
+with three parsers the parsers are busy for about 21,400 cycles a slice row in the inner
+9/7 depth-3 run (97%, 94% and 79% of 7,920), which also parses the chroma of the two outer
 slices. At one sample a cycle a slice row may take 8 x 1,088 = 8,704 cycles, which three
 parsers cover with 18% to spare. The decodes of one part run one after another, so two
 parsers carry the luma and chroma decodes and the third mostly the index pass. Two
-parsers cannot keep up: a line takes 1,481 cycles against 1,088.
+parsers cannot keep up: a line takes 1,473 cycles against 1,088.
 
 Size and timing
 ---------------
 
 ``tools/front_synth.sh`` synthesizes ``coef_store`` alone, with six SRAMs, against
 ``constraints/coef_store.sdc`` at the slow corner, for one to four parsers. The table
-gives the cells of each unit, all instances together.
+gives the cells of each unit, all instances together, from the script's runs with
+``COUNTS=3`` and ``COUNTS="1 2 4"`` on commit 641e5d8, whose RTL is that of c1a75f8.
 
-=======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
+=======  ==========  ===========  =======  =======  ======  =========  ==========  =======================
 Parsers  coef_store  slice_input  Parsers  Dequant  Total   Registers  Area (um2)  Estimate at 9.708 ns
-=======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
-1        11,145      3,245        5,686    3,606    23,688  4,102      378,192     met, 0.05 ns spare
-2        13,380      3,327        10,010   3,741    30,465  4,913      472,062     met, 0.01 ns spare
-3        14,942      3,292        15,033   3,653    36,928  5,706      563,750     met, 0.10 ns spare
-4        13,078      3,169        23,292   4,065    43,612  6,517      658,835     met, 0.11 ns spare
-=======  ==========  ===========  =======  =======  ======  =========  ==========  ===================
+=======  ==========  ===========  =======  =======  ======  =========  ==========  =======================
+1        11,227      3,261        3,783    2,417    20,694  3,574      328,385     met, 0.06 ns spare
+2        13,509      3,285        6,102    2,509    25,410  4,121      393,786     met, 0.005 ns spare
+3        15,175      3,258        9,103    2,481    30,024  4,650      456,887     met, 0.02 ns spare
+4        13,140      3,302        16,264   2,651    35,365  5,197      525,940     missed by 2.09 ns
+=======  ==========  ===========  =======  =======  ======  =========  ==========  =======================
 
-Each parser adds 6,500 to 6,800 cells. Three parsers are the fewest that keep up with one
-sample a cycle (`Throughput`_), so three is the value nearest 18,000 cells a partition
-that meets the throughput, and ``coef_store`` and the partition take it by default.
+Each parser adds 4,600 to 5,400 cells, of which 3,000 to 4,100 are its own and the rest lies
+in the store's ports and grant logic, which the synthesis shares across the boundaries in
+a different way at each count. At four parsers the synthesis builds one parser module for
+all four places and misses the clock on a path from ``abort`` into the fourth parser
+through that module's border. Three parsers are the fewest that keep up with one sample a
+cycle (`Throughput`_), so ``coef_store`` and the partition take three by default.
+
+The parser and dequantizer changes of commits 8850851 to e96a1d6 took the three parsers
+from 5,045-5,075 to 3,077-3,094 cells each and the two lanes from 1,828-1,858 to
+1,241-1,251 cells each, 18,860 to 11,751 cells together, by ``make synth THREADS=3`` on
+a0fcaa6 and on e96a1d6. The main changes were these:
+
+* the parser reads one word of the next band ahead instead of two, and its queue holds two
+  words instead of three, because a code that lies in the first word no longer waits for
+  the second,
+* the pointer stays in the first queue word, and the code search covers a 32-bit window,
+  where codes of 16 pairs or more, which saturate, pass 32 bits a cycle,
+* the code leaves the parser from its value stage, one cycle after its decode instead of
+  two, and each of its three read tags holds what the read is for and where its word lies
+  against the part end instead of the word number, since every read returns after the
+  same three cycles,
+* the dequantizer forms only the product below 2^18 with a flag for partial products that
+  reach 2^17, takes its offset from the factor, and takes two cycles instead of four.
 
 Four cuts took 4,289 cells (10%) from the first six-SRAM version at three parsers without
 a change of function:
@@ -440,17 +515,18 @@ a change of function:
 * reads are tagged with the reader's number, two bits, and each parser has one settle
   counter, where each buffer had one.
 
-Of the store's own 14,942 cells, 2,205 are registers, mostly datapath: the read data flops
+Of the store's own 15,175 cells, 2,205 are registers, mostly datapath: the read data flops
 at the six SRAM outputs (384), the band reader's two groups (384), the write data
 registers (192), the lanes' gathered and waiting words (224), the three configuration
 sets (285) and the row descriptors (250).
 
 The parser's pointer loop runs from the offset register through the window shifter, the
 even-bit search and the length adder back to the offset. Synthesis trades the spare time
-for area, so its estimate meets the clock with almost no slack, and the plain timing
-report, which takes wires from the area, shows -0.64 to -0.81 ns on paths from the offset
-register and -0.95 ns from one parser's address through the grant to the next parser's
-read tags, at three parsers.
+for area, so its estimate meets the clock with almost no slack. In the plain timing
+report, which takes wires from the area, the loop meets the clock with 0.075 ns to spare
+at three parsers, and the ten worst endpoints all lie in the second dequantizer stage, at
+-1.14 to -1.35 ns, on paths from the registered magnitude through the product, the
+offset and the clamp into the value register.
 
 Verification
 ------------
