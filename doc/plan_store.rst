@@ -43,9 +43,10 @@ every SRAM but the last two and the low words of those two.
 
 Each macro is 784.48 x 336.46 um, 0.264 mm2. The six take 1.584 mm2 a partition, 0.792 mm2
 more than the three coefficient SRAMs of the requirements, and 3.17 mm2 more in the block.
-Three or four macros cannot hold the envelope that the same requirements ask for, and five
-cannot keep Deslauriers-Dubuc 9/7 at depth 3 at one sample a cycle, as the store model
-below measures. The reasons are these.
+Three or four macros cannot hold the envelope that the same requirements ask for. Five
+miss one sample a cycle at Deslauriers-Dubuc 9/7 depth 3 with two finest buffers, and
+keep it by 0.8% only with one, less than the store model's own differences from the RTL
+(see `Results`_). The reasons are these.
 
 * 9/7 at depth 3 reaches three slice rows ahead: output line ``8r + 3`` needs the coarsest
   bands of slice row ``r + 3`` while the finest bands of row ``r`` are still to be decoded.
@@ -56,12 +57,12 @@ below measures. The reasons are these.
   words.
 * The dealer must be able to send the next slice row while those four are held, or the
   back end waits for each new row. A ring of five macros (3,956 words) holds 0.6 of a row
-  more and the inner 9/7 depth-3 stripe takes 1,215 cycles a line against its 1,088 window
-  samples. Six (4,980 words) hold 1.8 rows more and it takes 991, the pace of the stream.
+  more and the inner 9/7 depth-3 stripe takes 1,204 cycles a line against its 1,088 window
+  samples. Six (4,980 words) hold 1.8 rows more and it takes 990, the pace of the stream.
 * The back end asks for the finest band row of a part every two lines. Decoding that row
   takes about 1,100 cycles, and with a single buffer it can only start once the row before
   has been sent. The finest level therefore has two buffers, 816 words in all, which keep
-  the inner 9/7 depth-3 stripe at the stream's pace (991 cycles a line, against 1,059 with
+  the inner 9/7 depth-3 stripe at the stream's pace (990 cycles a line, against 1,043 with
   one buffer).
 
 Port schedule
@@ -405,38 +406,49 @@ than one sample a cycle, so the store is never the limit, and the parsers are th
 units. Paced, every pair follows the stream.
 
 The same model with other stores, parser counts and back-end orders shows where the
-limits lie. Each row is the inner stripe at 9/7 depth 3 at the full ingress rate.
+limits lie. Each row is the inner stripe at 9/7 depth 3 at the full ingress rate, run as
+``python3 model/store_schedule.py --wavelet 0 --depth 3 --stripe 1 --rate full`` with the
+option given, on commit 641e5d8.
 
-===================================================  =====  =======  =====  ======
-Store and back end                                   Ring   Regions  Line   Result
-===================================================  =====  =======  =====  ======
-six macros, three parsers (the design)               4,980  1,164    991    pass
-ring cut to 4,350 words                              4,350  1,164    991    pass
-ring cut to 4,200 words                              4,200  1,164    1,162  fail
-five macros                                          3,956  1,164    1,215  fail
-five macros, one finest buffer                       4,364  756      1,092  fail
-six macros, one finest buffer                        5,388  756      1,059  pass
-seven macros                                         6,004  1,164    991    pass
-two parsers                                          4,980  1,164    1,481  fail
-one parser                                           4,980  1,164    2,660  fail
-four parsers                                         4,980  1,164    989    pass
-back end loading LL rows two ahead at depth 3        4,980  1,164    -      deadlock
-back end at exactly one sample a cycle, line order   4,980  1,164    1,103  fail
-===================================================  =====  =======  =====  ======
+===================================================  =========================  =====  =======  =====  ========
+Store and back end                                   Option                     Ring   Regions  Line   Result
+===================================================  =========================  =====  =======  =====  ========
+six macros, three parsers (the design)                                          4,980  1,164    990    pass
+ring cut to 4,350 words                              ``--ring-limit 4350``      4,350  1,164    990    pass
+ring cut to 4,200 words                              ``--ring-limit 4200``      4,200  1,164    1,141  fail
+five macros                                          ``--macros 5``             3,956  1,164    1,204  fail
+five macros, one finest buffer                       ``--macros 5 --single``    4,364  756      1,079  pass
+six macros, one finest buffer                        ``--single``               5,388  756      1,043  pass
+seven macros                                         ``--macros 7``             6,004  1,164    991    pass
+two parsers                                          ``--parsers 2``            4,980  1,164    1,473  fail
+one parser                                           ``--parsers 1``            4,980  1,164    2,643  fail
+four parsers                                         ``--parsers 4``            4,980  1,164    989    pass
+back end loading LL rows two ahead at depth 3        ``--loads-ahead 2``        4,980  1,164    -      deadlock
+back end at exactly one sample a cycle, line order   ``--pace line``            4,980  1,164    1,103  fail
+===================================================  =========================  =====  =======  =====  ========
 
 A ring of 4,200 words or less leaves too little room beyond the four slice rows in use,
 so the dealer sends each new row late and the back end waits on the stream. The six-macro
 ring of 4,980 words is 630 words above the smallest ring that was seen to pass (4,350).
-Five macros with a single finest buffer hold a ring of 4,364 words and miss the line time
-by 0.4%. The first version of the back end's order, which loaded LL rows two ahead at every
-depth, spans six slice rows at 9/7 depth 3 and stops for good with the store full. A back
-end with no slack of its own, fed in the order of the lines, loses 1.4% of the line time
-to the burst starts and the row changes of the store. Run with ``--grant-all``, which
-grants every request, the model fails on two accesses to one SRAM in a cycle.
+Five macros with a single finest buffer hold a ring of 4,364 words and now keep the line
+time by 0.8% (1,079 cycles), where the model with two words read ahead and six cycles to
+the lane missed it by 0.4% (1,092). That margin is smaller than the differences between
+the model's parser and the RTL listed below, and five macros have not been run in the
+bench with one finest buffer, so the store keeps six. The first version of the back end's
+order, which loaded LL rows two ahead at every depth, spans six slice rows at 9/7 depth 3
+and stops for good with the store full. A back end with no slack of its own, fed in the
+order of the lines, loses 1.4% of the line time to the burst starts and the row changes
+of the store. Run with ``--grant-all``, which grants every request, the model fails on
+two accesses to one SRAM in a cycle (up to five in the same case on 641e5d8).
+
+With the parsers as they were before (the model of commit c1a75f8), the design's row gave
+991 cycles a line with the parsers 97%, 94% and 81% busy, against 990 and 97%, 94% and 79%
+now. The changes shortened the parsers' reads and the lanes' latency, but the parsers
+spend most of their cycles on one code a cycle, which did not change.
 
 The model does not cover picture boundaries (each run is one picture), an abort, or codes
-whose lengths differ between bands. The unit bench covers the first two in the RTL. Its
-codes are all about five bits long, so the 32-bit steps of a code of 16 pairs or more never
+whose lengths differ between bands. The unit bench covers the first two in the RTL. The
+model's codes are all about five bits long, so the 32-bit steps of a code of 16 pairs or more never
 occur in it.
 
 The model's parser also differs from ``coef_parser`` in a few cycles of each slice, which
