@@ -247,10 +247,10 @@ Units
 Unit                   Instance                       Function
 =====================  =============================  ===========================================================================
 ``slice_input``        in ``u_store``                 writes compressed slices into the ring as they arrive, with a header per slice
-``coef_store``         ``u_store``                    memory map over ``u_coef0`` to ``u_coef4``, port schedule, index and decode
+``coef_store``         ``u_store``                    memory map over ``u_coef0`` to ``u_coef5``, port schedule, index and decode
                                                       jobs, configuration sets, band rows to the back end
 ``coef_parser``        three, in ``u_store``          one signed interleaved exp-Golomb code a cycle, index pass and band row decode
-``dequant``            three, in ``u_store``          one lane per parser, slice quantization index and matrix entry of the subband
+``dequant``            two, in ``u_store``            one lane per part (luma, chroma), slice quantization index and matrix entry
 ``synth_ctrl``         ``u_synth_ctrl``               job order, band requests, pass engine control, residual loader
 ``hist_port``          ``u_port0`` to ``u_port4``     input registers, requester choice and capture flop of ``u_hist0`` to ``u_hist4``
 ``lift_vertical``      ``u_lift_v``                   vertical lifting of one column a cycle
@@ -265,30 +265,34 @@ The front end and the back end are specified in *Sevillana-VDEC coefficient stor
 
 Three parsers are used (``PARSERS`` = 3). The store parses each code twice, once to index
 its bands and once to decode its band row, so a slice row of 17 slices at depth 3 takes
-15,232 codes (8,704 decoded, 6,528 indexed). The store's cycle model gives these figures
-for an inner stripe at Deslauriers-Dubuc 9/7 depth 3 and the full ingress rate
-(*Sevillana-VDEC coefficient store*, section "Schedule model"):
+15,232 codes (8,704 decoded, 6,528 indexed). The store's cycle model on commit 641e5d8
+gives these figures for an inner stripe at Deslauriers-Dubuc 9/7 depth 3 and the full
+ingress rate (*Sevillana-VDEC coefficient store*, section "Schedule model"), and
+``tools/front_synth.sh`` on the same commit gives the store's cells with six SRAMs:
 
-=======  =====================  ======================  =========================
+=======  =====================  ======================  ==========================
 Parsers  Cycles a 1,088-sample  Back end waiting on     Synthesized store, cells
-         line                   the store               (three-SRAM map)
-=======  =====================  ======================  =========================
-1        2,628                  144%                    19,495
-2        1,375                  26.6%                   28,025
-3        1,104                  1.4%                    36,547
-4        1,102                  1.3%                    45,591, misses the clock
-=======  =====================  ======================  =========================
+         line                   the store
+=======  =====================  ======================  ==========================
+1        2,643                  175%                    20,694
+2        1,473                  65.8%                   25,410
+3        990                    20.9%                   30,024
+4        989                    2.5%                    35,365, misses the clock
+=======  =====================  ======================  ==========================
 
-The three parsers are 93%, 89% and 58% busy in that run. Two parsers cannot keep one
-sample a cycle, and a fourth gains two cycles a line while its arbitration misses the
-clock by 1.19 ns.
+The three parsers are 97%, 94% and 79% busy in that run. The back end in its job order
+runs faster than one sample a cycle, so it waits on the store for a fifth of the picture
+while the line keeps the stream's pace. Two parsers cannot keep one sample a cycle, and a
+fourth gains one cycle a line while the estimate of its synthesis misses the clock by
+2.09 ns.
 
-The partition is about 3.8 times the estimate of 18,000 cells. The store's second pass
-over every code needs three parsers, each about 8,500 cells with its lane, beside the
-store's own logic. The back end of the whole envelope is 31,126 cells, about 12,700 more
-than the back end of the first layouts, which decoded LeGall 5/3 at depth 1 only. Its
-largest units are ``dc_predict`` (6,425 cells), ``lift_vertical`` (5,270) and
-``synth_ctrl`` (4,904).
+The partition counts 50,135 cells in the size check, 1.39 times its planned 36,000 and
+2.8 times the requirements' 18,000. The store's second pass over every code needs three
+parsers, each about 3,100 cells, beside two dequantizer lanes of about 1,240 cells and the
+store's own logic of 14,732 cells, which arbitrates six SRAM ports. The back end lifts every
+wavelet and depth, where the back end of the first layouts decoded LeGall 5/3 at depth 1
+only, and comes to 23,421 cells. Its largest units are ``dc_predict`` (5,234 cells),
+``synth_ctrl`` (4,894) and ``lift_vertical`` (3,348).
 
 Configuration sets
 ==================
