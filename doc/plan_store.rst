@@ -44,9 +44,9 @@ every SRAM but the last two and the low words of those two.
 Each macro is 784.48 x 336.46 um, 0.264 mm2. The six take 1.584 mm2 a partition, 0.792 mm2
 more than the three coefficient SRAMs of the requirements, and 3.17 mm2 more in the block.
 Three or four macros cannot hold the envelope that the same requirements ask for. Five
-miss one sample a cycle at Deslauriers-Dubuc 9/7 depth 3 with two finest buffers, and
-keep it by 0.8% only with one, less than the store model's own differences from the RTL
-(see `Results`_). The reasons are these.
+with two finest buffers cannot keep Deslauriers-Dubuc 9/7 at depth 3 at one sample a
+cycle, and five with one finest buffer keep it by 0.8% in the store model (see
+`Results`_). The reasons are these.
 
 * 9/7 at depth 3 reaches three slice rows ahead: output line ``8r + 3`` needs the coarsest
   bands of slice row ``r + 3`` while the finest bands of row ``r`` are still to be decoded.
@@ -205,8 +205,9 @@ two at the finest. The decode is one job per part, walking the records of the sl
 For each slice it reads the header and the cursor words that the level uses, decodes
 ``w`` codes of the row from each orientation's cursor, writes the four-code words into the
 buffer and writes the cursors back. While one orientation is decoded, the parser reads
-the first word of the next one as soon as its own queue is full (see `Parsing`_). A buffer turns ready 15 cycles after its job ends, by
-when the job's last words have left the dequantizer and been written.
+the first word of the next one as soon as its own queue is full (see `Parsing`_). A buffer
+turns ready 15 cycles after its job ends, by when the job's last words have left the
+dequantizer and been written.
 
 A request for row ``r`` of level ``L`` is answered when the buffer of level ``L`` that
 holds row ``r`` is ready. The words are read in groups of one word (level 0) or three
@@ -350,9 +351,9 @@ of one to three minutes each. Its inputs are these.
 * The parsers follow the states of ``coef_parser``, one code a cycle, with a queue of two
   words and the first word of the next orientation read ahead (`Parsing`_). A code that
   lies in the first queue word decodes without the second. A read is used four cycles
-  after its grant (``READ_LATENCY``), and a decoded word asks for its SRAM in the fourth
-  cycle after its fourth code, as the table in `Parsing`_ gives (``LANE_DELAY`` = 3, after
-  which the word waits one cycle in the lane).
+  after its grant (``READ_LATENCY``), and a decoded word asks for its SRAM four cycles
+  after its fourth code, as in the table of `Parsing`_ (``LANE_DELAY`` = 3 counts the
+  cycles up to the dequantizer's output).
 
 A run fails when a macro takes two accesses in one cycle, the ring or a region overflows
 or two regions overlap, a band row overflows its region, a lane word waits past the next,
@@ -401,9 +402,9 @@ Deslauriers-Dubuc 9/7  3      1       paced  4,050      1,589  8 7 7 7 22 27    
 =====================  =====  ======  =====  =========  =====  ======================  ==========
 
 At the full ingress rate every pair runs at the pace of the stream, a slice row every
-7,910 cycles or 988 to 990 cycles a line, below the window's samples. The back end itself runs faster
-than one sample a cycle, so the store is never the limit, and the parsers are the busiest
-units. Paced, every pair follows the stream.
+7,910 cycles or 988 to 990 cycles a line, below the window's samples. The back end itself
+runs faster than one sample a cycle, so the store is never the limit, and the parsers are
+the busiest units. Paced, every pair follows the stream.
 
 The same model with other stores, parser counts and back-end orders shows where the
 limits lie. Each row is the inner stripe at 9/7 depth 3 at the full ingress rate, run as
@@ -427,19 +428,18 @@ back end loading LL rows two ahead at depth 3        ``--loads-ahead 2``        
 back end at exactly one sample a cycle, line order   ``--pace line``            4,980  1,164    1,103  fail
 ===================================================  =========================  =====  =======  =====  ========
 
-A ring of 4,200 words or less leaves too little room beyond the four slice rows in use,
-so the dealer sends each new row late and the back end waits on the stream. The six-macro
+A ring of 4,200 words or less leaves too little room beyond the four slice rows in use, so
+the dealer sends each new row late and the back end waits on the stream. The six-macro
 ring of 4,980 words is 630 words above the smallest ring that was seen to pass (4,350).
 Five macros with a single finest buffer hold a ring of 4,364 words and now keep the line
-time by 0.8% (1,079 cycles), where the model with two words read ahead and six cycles to
-the lane missed it by 0.4% (1,092). That margin is smaller than the differences between
-the model's parser and the RTL listed below, and five macros have not been run in the
-bench with one finest buffer, so the store keeps six. The first version of the back end's
+time by 0.8% (1,079 cycles), where the model of c1a75f8, with two words read ahead and six
+cycles to the lane, missed it by 0.4% (1,092). Only this case has been run for that store,
+and the bench has not run it, so the store keeps six. The first version of the back end's
 order, which loaded LL rows two ahead at every depth, spans six slice rows at 9/7 depth 3
 and stops for good with the store full. A back end with no slack of its own, fed in the
-order of the lines, loses 1.4% of the line time to the burst starts and the row changes
-of the store. Run with ``--grant-all``, which grants every request, the model fails on
-two accesses to one SRAM in a cycle (up to five in the same case on 641e5d8).
+order of the lines, loses 1.4% of the line time to the burst starts and the row changes of
+the store. Run with ``--grant-all``, which grants every request, the model fails on two
+accesses to one SRAM in a cycle (up to five in the same case on 641e5d8).
 
 With the parsers as they were before (the model of commit c1a75f8), the design's row gave
 991 cycles a line with the parsers 97%, 94% and 81% busy, against 990 and 97%, 94% and 79%
@@ -448,20 +448,25 @@ spend most of their cycles on one code a cycle, which did not change.
 
 The model does not cover picture boundaries (each run is one picture), an abort, or codes
 whose lengths differ between bands. The unit bench covers the first two in the RTL. The
-model's codes are all about five bits long, so the 32-bit steps of a code of 16 pairs or more never
-occur in it.
+model's codes are all about five bits long, so the 32-bit steps of a code of 16 pairs or
+more never occur in it.
 
 The model's parser also differs from ``coef_parser`` in a few cycles of each slice, which
 are open:
 
-* In a decode it leaves the wait for the record's header and cursor words one cycle after
-  the RTL does and reads the first payload word in the cycle after the band's set-up cycle,
-  where the RTL reads it in that cycle, so each slice of a decode takes two cycles more
-  than in the RTL.
+* It leaves the wait for a record's header and cursor words one cycle after the RTL does,
+  and it reads the first payload word in the cycle after the band's set-up cycle, where the
+  RTL reads it in that cycle. Each slice that a job parses takes two cycles more than in
+  the RTL.
 * In the index pass it takes no set-up cycle between two bands, where the RTL takes one,
-  so each slice of the pass takes one cycle a band less than in the RTL, eight at depth 3.
-* A decode that passes over a slice beyond the window reads only its header in the model,
-  while the RTL also reads the cursor words before it sees bit 48.
+  so each slice of the pass takes one cycle a band less, eight at depth 3.
+* A decode that passes over a slice beyond the window reads only its header, while the
+  RTL also reads the cursor words before it sees bit 48.
+
+Counted over a slice row of the inner 9/7 depth-3 stripe (276 slices parsed by decodes and
+36 by the index pass), the model's parsers take about 620 cycles more and 290 less than
+the RTL's, a net 330 cycles or about 1.5% of their 21,400 busy cycles, so the model errs on
+the slow side.
 
 Throughput
 ----------
@@ -508,7 +513,7 @@ a0fcaa6 and on e96a1d6. The main changes were these:
   words instead of three, because a code that lies in the first word no longer waits for
   the second,
 * the pointer stays in the first queue word, and the code search covers a 32-bit window,
-  where codes of 16 pairs or more, which saturate, pass 32 bits a cycle,
+  where codes of 16 pairs or more, which saturate, pass 32 bits a cycle instead of 64,
 * the code leaves the parser from its value stage, one cycle after its decode instead of
   two, and each of its three read tags holds what the read is for and where its word lies
   against the part end instead of the word number, since every read returns after the
