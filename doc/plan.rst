@@ -286,8 +286,8 @@ while the line keeps the stream's pace. Two parsers cannot keep one sample a cyc
 fourth gains one cycle a line while the estimate of its synthesis misses the clock by
 2.09 ns.
 
-The partition counts 50,135 cells in the size check, 1.39 times its planned 36,000 and
-2.8 times the requirements' 18,000. The store's second pass over every code needs three
+Without buffers and ties, as the size check counts, the partition has 50,135 cells, 1.39
+times its planned 36,000 and 2.8 times the requirements' 18,000. The store's second pass over every code needs three
 parsers, each about 3,100 cells, beside two dequantizer lanes of about 1,240 cells and the
 store's own logic of 14,732 cells, which arbitrates six SRAM ports. The back end lifts every
 wavelet and depth, where the back end of the first layouts decoded LeGall 5/3 at depth 1
