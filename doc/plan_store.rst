@@ -348,8 +348,9 @@ of one to three minutes each. Its inputs are these.
   ``--pace line`` instead asks for the rows in the order that the output lines first need
   them and spreads the window's samples a line evenly over the beats, a back end that runs
   at exactly one sample a cycle with no slack of its own.
-* The parsers follow the states of ``coef_parser``, one code a cycle, with a queue of two
-  words and the first word of the next orientation read ahead (`Parsing`_). A code that
+* The parsers follow the states of ``coef_parser`` but for the few cycles listed under
+  `Results`_, one code a cycle, with a queue of two words and the first word of the next
+  orientation read ahead (`Parsing`_). A code that
   lies in the first queue word decodes without the second. A read is used four cycles
   after its grant (``READ_LATENCY``), and a decoded word asks for its SRAM four cycles
   after its fourth code, as in the table of `Parsing`_ (``LANE_DELAY`` = 3 counts the
