@@ -553,8 +553,9 @@ envelope* put 77 cells on one mux that way). Copies of a clock mux that the tree
 makes take their ``scan_clk`` through the same cells. The ECO stage measures the trees
 again on extracted wires and adds cells where the tree stage's estimate was short.
 
-Every clock port keeps a buffer between it and logic, the tree's root buffer where it has
-one, which later repairs must not take out. The reset ports and the outputs of the reset
+Every clock port keeps a buffer between it and logic. Where the repairs after the tree took
+the root buffer out (``vid_clk`` on T19 and T21), the ECO stage puts one at the port and
+keeps it. The reset ports and the outputs of the reset
 synchronizers, and ``scan_en``, are buffered once at the tree stage and kept from all
 later repairs, which had strung them into chains of up to 80 small buffers.
 
