@@ -339,7 +339,7 @@ between the first and the last partition's arrival.
 
 The requirements plan three 1024x64 coefficient SRAMs and one history SRAM a partition,
 four in all, and 20 in the block with the output FIFOs. The whole envelope at one sample a
-cycle needs ten a partition and 44 in the block, a departure from the requirements for
+cycle needs eleven a partition and 48 in the block, a departure from the requirements for
 capacity and for ports. The figures below come from the cycle models of the store and of
 the back end over whole 1080-line pictures of all six pairs, inner and edge stripes
 (*Sevillana-VDEC coefficient store*, section "Memory map", and *Sevillana-VDEC partition
@@ -499,16 +499,16 @@ Memories
 ========================  ====================================  =====  ================================================================================================
 Instance                  Macro                                 Count  Content
 ========================  ====================================  =====  ================================================================================================
-``u_stripeN/u_coef0..2``  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  12     ring of compressed slices
-``u_stripeN/u_coef3``     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  4      end of the ring, band rows two and three levels above the finest, finest band rows of even rows
-``u_stripeN/u_coef4``     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  4      end of the ring, band rows one level above the finest, finest band rows of odd rows
+``u_stripeN/u_coef0..3``  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  16     ring of compressed slices
+``u_stripeN/u_coef4``     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  4      end of the ring, band rows of level 0 and ``depth - 2``, finest band rows of even rows
+``u_stripeN/u_coef5``     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  4      end of the ring, band rows of level ``depth - 1``, finest band rows of odd rows
 ``u_stripeN/u_hist0..4``  ``RM_IHPSG13_1P_1024x64_c2_bm_bist``  20     lifting state, LL and DC rows, parked lines of the finest level
 ``u_ofifo0..3``           ``RM_IHPSG13_2P_1024x32_c2_bm_bist``  4      output FIFO of one stripe, written on port A from ``pix_`` and read on port B by the composer
 ========================  ====================================  =====  ================================================================================================
 
-The block holds 44 macros, ten in each partition and four at the top. The word maps are
+The block holds 48 macros, eleven in each partition and four at the top. The word maps are
 given in *Sevillana-VDEC coefficient store*, section "Memory map", and *Sevillana-VDEC
-partition synthesis*, section "History map", and the reason for ten a partition under
+partition synthesis*, section "History map", and the reason for eleven a partition under
 `memory map and supported configurations`_.
 
 Every SRAM is used through ``sram_sp_1024x64`` or ``sram_dp_1024x32``. BIST inputs are
@@ -819,8 +819,8 @@ without TopMetal2, which belongs to the chip.
 The static drop limit of 3% (36 mV) is split 1.5% (18 mV) to the top and 1.5% to the
 partition, because the drops add. The routed partition R7, with four SRAMs, drew 58.3 mW
 at sign-off, and the seven-SRAM stand-in was estimated at 68.5 mW (*Sevillana-VDEC
-physical plan*, section "Power grid"). The partition with ten SRAMs has no power estimate
-yet. The LEF limits a cut layer's current per um2 of cut area (0.4 mA/um2 on Via1 to Via4),
+physical plan*, section "Power grid"). The partition of the whole envelope, with eleven SRAMs,
+drew 89.6 mW at the sign-off of R8 (*First layouts of the whole envelope*). The LEF limits a cut layer's current per um2 of cut area (0.4 mA/um2 on Via1 to Via4),
 so the limit binds first at the via stacks from the rails to the TopMetal1 straps, which
 the physical plan sizes. A project script holds every segment of
 ``ir/NET.current.csv`` to the LEF's DC current density.
