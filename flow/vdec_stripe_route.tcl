@@ -49,6 +49,9 @@ set routed_setup_margin 0.2
 
 # limits after routing, with a margin for sign-off's extraction
 set eco_margin 10
+# a second round catches the pins that the first round's buffers left over,
+# ten on the first layout of the trimmed RTL, at u_coef0 and the shared read bus
+set eco_rounds 2
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
