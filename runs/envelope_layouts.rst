@@ -95,3 +95,83 @@ Three causes are read from the reports:
 The next top run needs the balancing target taken from the views' early and late tree
 paths together, a stronger leaf delay cell, and the reset net kept out of the ECO stage's
 repairs. None of this was tried in this run.
+
+Top closure, T16 to T22
+-----------------------
+
+T16 to T22 were built in the project's build folder on R9, which is R8's flow run again
+on c9f6da1 after the build machine was replaced (the same slack to the picosecond,
++0.223 and +0.063 ns), each from the stitched placement with ``make top-gds``, and judged
+with ``signoff run signoff/vdec.toml --only corners,parasitics,slack,clocks,electrical``.
+The partition's RTL changed after them, so none of them is a layout of the final RTL.
+
+==========  =====================================================  ================================================
+Run         Change to the flow                                     Result
+==========  =====================================================  ================================================
+T16         reset and ``scan_en`` nets kept after the tree stage;  leaf balancing 117 nets, 120 buffers; setup,
+            leaf balancing aimed from the partitions' measured      hold and slew met; recovery -2.909 ns
+            register spread, ``sg13g2_buf_8`` leaf buffers          (``vid_rst_n``), shift setup -0.015 ns, clock
+                                                                    slew 204.35 ps at 126 pins
+T17         all fences released; reset ports rebuilt; shift         flow -8.761 ns: 77 delay cells on the core mux,
+            setup repaired in the ECO stage                         about 18 ns late in ``shift``; clock slew met
+T18         shift delay cells counted from the gap                  flow -1.480 ns after detailed routing in the
+                                                                    slice dealer, 2,152 shift hold buffers
+T19         only the video fence released                           setup +0.111, hold +0.141 ns, every slack, slew
+                                                                    and clock slew item met; ``vid_clk`` port
+                                                                    without a buffer, shift port skew 2.22 ns
+T20         no copies of clock muxes                                the partitions' pins 0.7 ns later, flow
+                                                                    -1.531 ns, 1,362 leaf buffers
+T21         copies back, and they take the shift delay cells        recovery -0.271 ns, setup -0.625 ns (dealer),
+                                                                    ``vid_clk`` port without a buffer
+T22         the tree's root buffers kept                            recovery -0.458 ns, setup -1.877 ns, the
+                                                                    partitions' registers at 4.155 to 4.560 ns
+==========  =====================================================  ================================================
+
+Two faults in the fences explained most of T15's and T16's misses. The legalizer keeps
+every cell that is not in a fence's group outside the fence, so the leaf buffers of the
+video FIFO's registers stood 670 um away (``clkbuf_leaf_111`` at (4650, 3634) um for
+registers near (4215, 3870) um), and the repair buffers of ``vid_rst_n``, whose port and
+synchronizer are 22 um apart, wandered through 80 buffers in the north strip. Releasing
+the video fence after placement cured both. Releasing the front fence too (T17, T18)
+crowded the south strip, where the dealer's paths then lost 1.5 ns in detailed routing.
+
+The shift-tree balancing measured each new delay cell on unrouted wires at about a
+twentieth of its delay. It now counts the cells from the gap at 0.236 ns each. The tree
+builder copies the ``vid_clk`` mux, and the copies must take the same cells, or their
+registers arrive 2.2 ns early in ``shift``.
+
+The top's result moves by up to 0.7 ns of clock arrival at the partitions between runs
+that differ only in which buffers the repairs after the tree keep (T19 against T21 and
+T22). T19 met every timing item on R9, and T21 and T22, whose flow is the one that the
+final layouts use, missed recovery and setup by 0.3 to 1.9 ns. This sensitivity is not
+solved. The ECO stage now buffers a clock port whose root buffer was taken out.
+
+Partition trials on the trimmed RTL
+-----------------------------------
+
+Three trials placed and routed the partition in scratch clones while the area work went
+on.
+
+=======  ==============================================  ==========================================
+Trial    RTL                                             Result
+=======  ==============================================  ==========================================
+int4     gated store, trimmed parsers and back end       global route failed (GRT-0232): 1,712 nets
+                                                         across the south band's edge against 1,170
+                                                         tracks
+int5     trimmed parsers and back end                    flow setup +0.222 ns, hold +0.080 ns; ten
+                                                         pins over slew or load after the ECO stage;
+                                                         sign-off ``rtl`` and ``size`` met (50,135
+                                                         cells counted against 54,000)
+int6     int5 with two ECO rounds                        seven pins left over
+=======  ==============================================  ==========================================
+
+The gated store was taken out. On int5 the sign-off's ``rtl`` check paired every
+register with the RTL for the first time, because synthesis now names the bits of
+unpacked arrays as the RTL reader does: 443 of 33,237 compare points, all in the DC
+prediction's multiply, rest on 20,000 random cycles, and the rest are proved. The pins
+left over after two ECO rounds sit at fixed SRAM capture flops (``u_store/rdata``) and at
+tied inputs of ``u_coef0``. A trial that put a buffer beside each such pin in the last
+round did not help, because the legalizer found no free site within 90 to 280 um of
+them (the buffer for ``u_store/rdata[12]`` at (384, 310) um, its flop at (576, 397) um),
+so the rows around the capture flops and ``u_coef0``'s pins are full. It was dropped, and
+the cure is in placement, which was not tried.
