@@ -300,35 +300,96 @@ Sign-off draws 30 mutants over all modules and 20 in control logic, once for the
 and once for the partition, where only ``u_stripe0`` is mutated. The bar is 26 of 30 and 14
 of 20.
 
-On the RTL of the whole envelope (commit c9f6da1) the partition's draw catches 27 of 30
-and 16 of 20 (``signoff run signoff/vdec_stripe.toml --only design,bench,mutants``, 951 s),
-with one further mutant proved to change no output and one set aside by sign-off's rule
-and drawn again. No survivor below has yet been given a better test or a reading that
-shows it cannot reach an output, and each stays open:
+The partition's draw on the RTL of commit c1a75f8, with the parsers, dequantizers and back
+end reduced in area, catches 27 of 30 and 16 of 20 (``signoff run signoff/vdec_stripe.toml
+--only design,bench,mutants -j 4``, 963 s for the mutants, 78 s for the twelve runs). Two
+more mutants were proved to change no output (a stuck bit of the LL source word of
+``lift_vertical`` and a state bit in the header states of parser 1), and the read enable
+of ``u_coef4`` held high during writes was set aside by sign-off's rule. Each of these
+three was drawn again. The seven survivors were answered by reading the RTL, and no run
+or case was changed for them. The same command repeated on the same commit drew the same
+mutants with the same verdicts (918 s).
 
-==========  ========  ===================  =========================================================
-Mutant      Draw      Where                What it changes
-==========  ========  ===================  =========================================================
-15          all       ``clock_gate.sv:8``  the parser clock gate's test enable stuck at 1, which
-                                           keeps the gate open
-20          all       ``coef_parser.sv``   bit 1 of the value after ``if (jump)`` stuck at 0, in
-                      line 635             parser 1's ``tag_kind``
-24          all       ``synth_ctrl.sv``    ``level_busy`` reads ``out_level`` of the neighbouring
-                      line 354             slot
-91          control   ``synth_ctrl.sv``    the abort condition inverted in the logic of
-                      line 749             ``parked_first``
-95          control   ``coef_parser.sv``   parser 1's ``run_active`` inverted
-                      line 354
-101         control   ``coef_store.sv``    ``fill_select`` inverted at ``issue_end``
-                      line 973
-105         control   ``dc_predict.sv``    ``chroma_above_late`` loaded with 1 instead of 0
-                      line 231
-==========  ========  ===================  =========================================================
+======  ========  ========================  ==========================================  ==============
+Mutant  Draw      Where                     What it changes                             Answer
+======  ========  ========================  ==========================================  ==============
+6       all       ``coef_parser.sv:619``    bit 1 of the third read tag of parser 1     no output
+                                            is cleared at every edge that writes no
+                                            new tag into that slot
+15      all       ``clock_gate.sv:8``       the parser clock gate's test enable stuck   no output,
+                                            at 1, which keeps the gate open             power only
+24      all       ``synth_ctrl.sv:377``     ``level_busy`` compares the level of slot   timing only
+                                            1 with the row of slot 0
+91      control   ``synth_ctrl.sv:806``     ``parked_first`` is written only in a       open
+                                            cycle with ``abort`` high
+99      control   ``coef_store.sv:973``     ``fill_select`` of the band reader changes  timing only
+                                            in every cycle without ``issue_end``
+104     control   ``dc_predict.sv:245``     an abort sets ``chroma_above_late``         no output
+                                            instead of clearing it
+108     control   ``coef_store.sv:1279``    ``parser_part`` is never reset              no output
+======  ========  ========================  ==========================================  ==============
 
-The first draw on this RTL could not start: its baseline runs failed on the RTL as Yosys
-writes it, because ``parked_blocks[6*park_select +: 6]`` in ``synth_ctrl`` came out with
-a negative base that Verilator simulates wrongly. The write now uses a constant select
-(c9f6da1), proved equal to the old module by Yosys's equivalence passes.
+The counts quoted below come from a copy of the bench with a monitor bound into the RTL,
+run over all twelve runs without a mutant. The copy is not part of the repository.
+
+* Mutant 6. A read tag enters the third slot only when three reads of the parser are in
+  flight. The store returns every read exactly three cycles after its grant
+  (``READ_LATENCY`` in ``coef_store.sv``) and an abort drops the reads in flight with the
+  tags, so the oldest of the three returns at the next edge and the tags move down. The
+  mutant changes only what the third slot keeps after that edge, when it no longer holds
+  a read, and the next tag there is written by its own grant. The monitor counted 20,010
+  parser edges of ``u_stripe0`` with three reads in flight, and each had a return in the
+  same cycle.
+* Mutant 15. The gate of the parsers and dequantizer lanes is enabled in every cycle in
+  which a job is dispatched or aborted, a parser holds or ends a job or sends a code, or a
+  lane holds a value or a word (``parser_enable`` in ``coef_store.sv``). In the other
+  cycles an edge changes only the job registers of an idle parser, which the dispatch edge
+  loads again, and staging registers of the parsers and dequantizers that are read only
+  with their valid flags, which are low. The mutant costs power and nothing else.
+* Mutant 24. The store takes one band request at a time and holds ``band_req_ready`` low
+  until the last beat of its burst is taken. ``out_count`` in ``synth_ctrl`` is therefore
+  at most 1, and only the term of slot 0 in ``level_busy`` can be active. With the mutant
+  that term reads the stale level of slot 1, so a request may be raised while a burst of
+  its level is still arriving, or one cycle late. The store takes it after that burst
+  either way, so the bursts keep their order and contents and a request moves by at most
+  one cycle. The monitor found no request taken while a burst was outstanding. With the
+  mutant every run gives the same words, the workload's line time stays at 1,336 cycles,
+  and only ``reset_vid`` ends later, by 1 us of its 1,380 us. The rule that a request
+  waits for the burst of its level is thus kept by the store alone at this RTL.
+* Mutant 91. ``parked_first`` has no reset and tells the line reader which parked line
+  pair starts a picture. With the mutant it keeps its start value, all ones in the mutant
+  runs, so every line pair of stripe 0 carries the picture flag. The top reads that flag
+  only in the composer, at the first stripe 0 word of a picture, which has the flag
+  either way, and in the output FIFO, which after a discard drops words until a flagged
+  one. In the runs every discard comes with the partition's abort, which clears the
+  partition within the FIFO's guard time of 16 cycles, so the next word it sends starts a
+  picture. The monitor counted three discards, all in ``reset_rx``, and no word dropped
+  for want of the flag after the guard time. The mutant can still change an output when
+  a park falls in a cycle with ``abort`` high and writes a zero, which drops the flag of a
+  later picture. The twelve runs have three abort cycles in ``u_stripe0``, all in
+  ``reset_rx``, against 447 parks, and none in the same cycle. The bench cannot place an
+  abort in a chosen cycle of the partition, so this survivor stays open.
+* Mutant 99. With the mutant the band reader's ``fill_select`` changes in every cycle. A
+  group is still read only into a buffer whose claim bit is clear, and its first read
+  sets the bit that it checked, so the claim bits never admit a third group before the
+  oldest is emitted. The returns and the beats keep their own selects, and the reader only
+  loses part of its lead. With the mutant every run gives the same words and ends later
+  (the workload at 2,181 us instead of 2,092 us), and the workload takes 1,393 cycles a
+  line instead of 1,336, with the longest ingress stall at 1,779 cycles instead of 1,408.
+  The specification bounds only the line time, at 1,525 cycles, so no bench
+  check can catch this change.
+* Mutant 104. After an abort the mutant leaves ``chroma_above_late`` set, and the next
+  phase 0 loads ``chroma_above`` from the history read port. Every row starts with a
+  rotation at position 0 that predicts nothing and sets the flag again, and the load that
+  follows replaces the value before the first chroma value of the row is predicted.
+* Mutant 108. ``parser_part`` is read only with a code from the parser, at the end of the
+  parser's job and while that job settles. Each of these follows a job taken since the
+  reset, and the edge that hands the job to the parser loads ``parser_part``.
+
+The partition's bench passes with no mutant on in the same run. The top's bench on the
+same commit, with the partition's stitched netlist as its model (``signoff run
+signoff/vdec.toml -D stripe_model=build/stripe_model.v --only design,bench -j 4``), passes
+all twelve runs in 72 s.
 
 The top's draw on the RTL of commit a0fcaa6 caught 25 of 30 and 15 of 20 (``signoff run
 signoff/vdec.toml -D stripe_model=build/stripe_model.v --only design,bench,mutants -j 4``,
