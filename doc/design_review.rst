@@ -586,3 +586,61 @@ envelope*.
      - The change was taken out. The partition meets its size without it (50,146 cells
        counted against 54,000).
      - partition global route; sign-off ``size``
+
+Logic that mutants show to be redundant
+---------------------------------------
+
+The mutant draws on the frozen RTL (*Sevillana-VDEC verification*, section "Mutants")
+left survivors whose mutated logic cannot reach an output, or changes only when an output
+appears. Each was read in the RTL. They are listed as design findings. None was changed,
+and the draw was not changed to remove them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 42 20
+
+   * - Mutant
+     - Logic
+     - Reason it reaches no output
+     - Kind
+   * - stripe 6
+     - ``coef_parser.sv``, the third read tag's kind bit
+     - The slot holds a read only when three are in flight, and the store returns every
+       read three cycles after its grant, so the oldest has returned on the next edge.
+     - redundant state
+   * - stripe 15, top 21
+     - ``clock_gate.sv``, the parser gate's test enable; ``clock_mux.sv``, the core clock's
+       phase
+     - An open gate only clocks idle registers that are reloaded before use. A
+       half-period shift of ``core_clk`` meets the port clocks only through synchronizers.
+     - power or phase only
+   * - stripe 104, 108
+     - ``dc_predict.sv``, ``chroma_above_late`` on an abort; ``coef_store.sv``,
+       ``parser_part`` without reset
+     - The row's first rotation reloads the value before any chroma value is predicted,
+       and the job hand-over loads ``parser_part`` before it is read.
+     - redundant reset or load
+   * - top 18, 27, 28
+     - the partition's ``reset_sync`` bypass OR; ``coef_store.sv`` ``group_valid`` and
+       ``dequant.sv`` ``s3_valid`` reset values
+     - The bypass differs only in two ``scan_clk`` cycles while the partition is still in
+       reset, and both valid flags are held low by the reset before anything can load
+       them.
+     - redundant reset
+   * - top 96, 97, 98
+     - ``coef_parser.sv`` ``run_active``; ``coef_store.sv`` ``cfg_qmatrix`` load;
+       ``synth_ctrl.sv`` ``west_extra``
+     - ``run_active`` equals the ``RUN`` state, the matrix can change only once the dealer
+       is empty, and ``west_extra`` is reloaded with the value it holds.
+     - redundant logic
+   * - stripe 24, 99; top 99
+     - ``synth_ctrl.sv`` ``level_busy``; the band reader's ``fill_select``; parser 2's
+       read-ahead
+     - Every run gives the same words and ends later (99: 1,393 cycles a line against
+       1,336, within the limit of 1,525). The specification bounds only the line time.
+     - timing only
+   * - stripe 91
+     - ``synth_ctrl.sv`` ``parked_first``
+     - Open: it changes an output only if an abort falls in a park cycle, which the bench
+       cannot place.
+     - no test yet
