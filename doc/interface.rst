@@ -227,6 +227,19 @@ FIFOs full and empty
    composer writes 77.25 million words a second and ``vid_clk`` reads at most 74.25 million,
    the video FIFO never runs empty inside a line.
 
+Coefficient store SRAMs
+   Every one of the six store SRAMs of a partition takes one access a cycle. Requests
+   that meet on one SRAM are granted in a fixed order: a decoded word of the luma lane,
+   then of the chroma lane, the slice input, the band reader, and the parsers in number
+   order. The losers wait, and a granted read returns its word exactly three cycles later.
+   ``u_coef0`` to ``u_coef3`` take one write a cycle between them, and the parsers one read
+   a cycle between them (*Sevillana-VDEC coefficient store*, section "Port schedule").
+
+History SRAMs
+   The pass engine's schedule gives each of the five history SRAMs at most one access a
+   cycle for every wavelet and depth in the cycle model, so no request waits there
+   (*Sevillana-VDEC partition synthesis*, section "History map").
+
 Corrupted slice
    A ``slice_y_length`` larger than the slice's bits after its header is limited to them: the
    luma part then takes the whole slice and every chroma coefficient of the slice reads as
