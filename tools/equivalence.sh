@@ -33,7 +33,8 @@ PY
 cp -r "$(realpath "$STAGES")" "$work/in/stages"
 
 # reference
-ref_options=(--top "$DESIGN" --threads "$THREADS")
+# bits of unpacked arrays are named as the synthesis names them
+ref_options=(--top "$DESIGN" --threads "$THREADS" --names slang)
 libraries=""
 for lib in $LIBS; do
   ref_options+=(--lib "$(realpath "$lib")")
