@@ -22,6 +22,12 @@ set sram_clock_early 0.05
 set sram_clock_steps 4
 
 # repair after the tree
+# the reset tree from the synchronizer and the scan enable are built once at
+# the tree stage and kept: later repairs strung the reset into a chain of 60
+# buffers, -1.527 ns of recovery on the trimmed RTL
+set rebuilt_sources {u_reset_sync/held* scan_en_port*}
+set reset_bypass_port scan_mode
+set rebuilt_kept 1
 # extraction reads the sram data wires up to 1.7 times the estimate, so
 # slew and load are repaired with margins and again after routing
 set slew_margin 20
