@@ -552,8 +552,9 @@ envelope*.
        small buffers and delay cells (-2.389 ns of core reset recovery on T15).
      - serious
      - The reset ports, the synchronizer outputs and ``scan_en`` are rebuilt at the tree
-       stage and kept from all later repairs.
-     - top sign-off ``slack`` (recovery)
+       stage and kept from all later repairs, at the top and, after the same chain cost
+       the trimmed partition 1.527 ns of recovery, in the partition.
+     - sign-off ``slack`` (recovery) at both levels
    * - CL-3
      - The leaf balancing aimed the top's sinks at the partitions' latest register from
        the view's late tree path and overshot to 5.14 ns, 1.683 ns of skew (T15).

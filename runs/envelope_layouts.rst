@@ -175,3 +175,12 @@ round did not help, because the legalizer found no free site within 90 to 280 um
 them (the buffer for ``u_store/rdata[12]`` at (384, 310) um, its flop at (576, 397) um),
 so the rows around the capture flops and ``u_coef0``'s pins are full. It was dropped, and
 the cure is in placement, which was not tried.
+
+The first ``make -j2 signoff`` from a clean clone of 2145b3d was stopped in the top's
+flow, because its partition came out of the flow with -1.527 ns of recovery from
+``u_reset_sync/held`` to 226 reset pins of the store: the repairs after the tree had
+strung the reset tree into a chain of some 60 buffers (``load_slew`` and ``rebuffer``
+cells across the partition). int5 and int6 had met it by 0.222 ns and missed it by
+0.233 ns with the same RTL, so it depends on which buffers each run's repairs keep. The
+partition now builds its reset tree and ``scan_en`` once at the tree stage and keeps them
+from later repairs, as the top does.
