@@ -22,12 +22,6 @@ set sram_clock_early 0.05
 set sram_clock_steps 4
 
 # repair after the tree
-# the reset tree from the synchronizer and the scan enable are built once at
-# the tree stage and kept: later repairs strung the reset into a chain of 60
-# buffers, -1.527 ns of recovery on the trimmed RTL
-set rebuilt_sources {u_reset_sync/held* scan_en_port*}
-set reset_bypass_port scan_mode
-set rebuilt_kept 1
 # extraction reads the sram data wires up to 1.7 times the estimate, so
 # slew and load are repaired with margins and again after routing
 set slew_margin 20
@@ -55,9 +49,6 @@ set routed_setup_margin 0.2
 
 # limits after routing, with a margin for sign-off's extraction
 set eco_margin 10
-# a second round catches the pins that the first round's buffers left over,
-# ten on the first layout of the trimmed RTL, at u_coef0 and the shared read bus
-set eco_rounds 2
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
