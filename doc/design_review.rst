@@ -551,9 +551,11 @@ envelope*.
      - Repairs after the tree strung the reset and ``scan_en`` nets back into chains of
        small buffers and delay cells (-2.389 ns of core reset recovery on T15).
      - serious
-     - The reset ports, the synchronizer outputs and ``scan_en`` are rebuilt at the tree
-       stage and kept from all later repairs, at the top and, after the same chain cost
-       the trimmed partition 1.527 ns of recovery, in the partition.
+     - At the top the reset ports, the synchronizer outputs and ``scan_en`` are rebuilt at
+       the tree stage and kept from all later repairs. The same chain cost a run of the
+       trimmed partition 1.527 ns of recovery, but the same rebuild there made global
+       routing fail at the south band's edge, so the partition's reset tree is left to the
+       repairs, which met recovery on int5.
      - sign-off ``slack`` (recovery) at both levels
    * - CL-3
      - The leaf balancing aimed the top's sinks at the partitions' latest register from
