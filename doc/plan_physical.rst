@@ -295,7 +295,10 @@ Bands
 
 The two bands are fences across the centre. Their members must stay inside. The parsers'
 band lies above the south cap and the output band below the north cap, and each is as
-large as its members' synthesized area needs at 65%, grown by 1.28. The store's own logic,
+large as its members' synthesized area needs at 55%, grown by 1.28. At 65% the trimmed
+RTL crowded the lower edge of the south band, next to ``u_coef0``, so that the ECO stage
+could not reroute the nets that its repairs changed (52 violations on the release run,
+*First layouts of the whole envelope*). The store's own logic,
 ``synth_ctrl``, the pass engine, the DC prediction and the line reader are not fenced and
 fill the centre between the bands, on both sides of the middle SRAM, and the rows beside
 the caps. The floorplan stops if a band would reach the halo of the middle SRAM.
