@@ -562,7 +562,7 @@ keeps it. At the top, the reset ports and the outputs of the reset
 synchronizers, and ``scan_en``, are buffered once at the tree stage and kept from all
 later repairs, which had strung them into chains of up to 80 small buffers. The partition
 leaves its reset tree to the repairs, because the same rebuild there crowded the south
-band's upper edge past what global routing could carry.
+band's lower edge past what global routing could carry.
 
 The ``core_clk`` pin of each level is at the south centre, beside ``core_rst_n``. Inside the
 partition the tree has roots below the port for the free clock, the gate in front of the

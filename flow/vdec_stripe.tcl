@@ -33,7 +33,7 @@ set side_pin_margin 3.0
 # the bands are fences across the centre, packed tighter than the whole;
 # every lane_rows rows one row is left out of the fence, so that tree and
 # repair buffers land beside their sinks and not in a line at the fence edge.
-# at 0.65 the trimmed RTL crowded the south band's upper edge, where the ECO
+# at 0.65 the trimmed RTL crowded the south band's lower edge, where the ECO
 # stage's reroute left 52 violations; 0.55 rerouted clean
 set band_utilization 0.55
 set south_units {u_store/u_input/* u_store/g_parser*}

@@ -185,7 +185,7 @@ cells across the partition). int5 and int6 had met it by 0.222 ns and missed it 
 second clean run (d7a5326) built the partition's reset tree and ``scan_en`` once at the
 tree stage and kept them from later repairs, as the top does. It removed 1,291 chain
 buffers and kept 1,410, but its global route then failed at the south band's edge
-(GRT-0232: 793 nets across the band's upper edge against 703 tracks, up to 163% near
+(GRT-0232: 793 nets across the band's lower edge against 703 tracks, up to 163% near
 (1180.8, 360.0) um), where the gated store had failed before. That change and the second
 ECO round were taken out again, and the final run uses the partition flow of int5, at
 the same five threads.
