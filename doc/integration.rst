@@ -4,20 +4,17 @@ Sevillana-VDEC integration notes
 Sevillana-VDEC is delivered as one hard macro, ``vdec``, with one 1.2 V supply, four clock
 inputs and all of its signal pins on the north and south edges. It contains four placed
 instances of the hardened partition ``vdec_stripe`` (``u_stripe0`` to ``u_stripe3``, west to
-east) and the four two-port SRAMs of the output FIFOs, and each partition contains four
-single-port SRAMs. The ports and their behaviour are specified in *Sevillana-VDEC
-interface* and the design in *Sevillana-VDEC implementation plan*.
+east) and the four two-port SRAMs of the output FIFOs, and each partition contains eleven
+single-port SRAMs, 48 in the block. The ports and their behaviour are specified in
+*Sevillana-VDEC interface* and the design in *Sevillana-VDEC implementation plan*.
 
-Every figure below names the layout it comes from. T13 is the routed top and R7 the routed
-partition of the earlier RTL, which decoded LeGall 5/3 at depth 1 only (T14 differs from
-T13 only in the top's clock leaves, ``runs/top_routing.rst``). The block is not signed off,
+Every figure below names the layout it comes from. R10 and T23 are the partition and the
+top of the release run (``make signoff`` from a clean clone of 68cf1a5), with the RTL
+frozen at c1a75f8: the partition is 1,663.2 x 3,326.4 um and the top 7,998.72 x 3,999.24
+um. T13 is the routed top and R7 the routed partition of the earlier RTL, which decoded
+LeGall 5/3 at depth 1 only, and figures marked with them (pins, supply, scan chains and
+view sizes) have not yet been taken again from R10 and T23. The block is not signed off,
 and the open items are listed in the README.
-
-The RTL now decodes every wavelet and depth with eleven SRAMs a partition. Its first
-layouts, R8 (1,701.0 x 3,402.0 um) and T15 (8,149.92 x 4,074.84 um), are routed but T15
-misses timing (``runs/envelope_layouts.rst``), so they are not a hand-off yet. Every
-outline, SRAM count and figure here that depends on them will change, and ``make views``
-and the project's checks rebuild the views and tables from the final layouts.
 
 Outline and pins
 ----------------
@@ -92,32 +89,33 @@ Clock         Source            Frequency            Relation
 
 The block builds its own trees from its clock pins, so the chip's tree ends at those pins.
 The table gives the insertion from each pin to the latest sink and the skew over all sinks,
-both midway between early and late arrival, from the flat timing of T13 with its
-partitions (``make flat-clocks``, sign-off parasitics of T13 and R7). The ingress and
-video budgets count from the clock pins, so the chip must deliver ``rx_clk`` and
-``vid_clk`` there with the timing that the stream receiver and the SDI formatter see.
+both midway between early and late arrival, from the flat timing of T23 with its
+partitions (``make flat-clocks`` in the release run, on its sign-off parasitics). The
+ingress and video budgets count from the clock pins, so the chip must deliver ``rx_clk``
+and ``vid_clk`` there with the timing that the stream receiver and the SDI formatter see.
 
 ======================================  =========  =========  =========  =============
-Item (T13)                              Slow       Typical    Fast       Limit at slow
+Item (T23)                              Slow       Typical    Fast       Limit at slow
 ======================================  =========  =========  =========  =============
-``core_clk`` pin to partition pins      0.945 to   0.606 to   0.416 to   2.4 ns
-                                        1.063 ns   0.709 ns   0.503 ns
-partition pin to its sinks              2.076 ns   1.339 ns   0.909 ns   2.7 ns
-skew inside a partition                 0.333 ns   0.231 ns   0.167 ns   0.5 ns
-``core_clk`` insertion                  3.139 ns   2.048 ns   1.413 ns   5.1 ns
-``core_clk`` earliest sink              2.108 ns   1.414 ns   1.006 ns
-``core_clk`` skew over the block        1.031 ns   0.633 ns   0.406 ns   0.7 ns
-``rx_clk`` insertion, skew              1.116,     0.697,     0.462,     2.7, 0.5 ns
-                                        0.086 ns   0.061 ns   0.046 ns
-``vid_clk`` insertion, skew             1.327,     0.855,     0.579,     2.7, 0.5 ns
-                                        0.205 ns   0.180 ns   0.155 ns
-``scan_clk`` insertion, skew            4.869,     3.102,     2.096,
-                                        1.031 ns   0.633 ns   0.467 ns
-``shift`` tree means apart              0.282 ns   0.263 ns   0.272 ns   0.5 ns
+``core_clk`` pin to partition pins      3.269 to   2.097 ns   1.442 ns   2.4 ns
+                                        3.357 ns   (stripe 0) (stripe 0)
+partition pin to its sinks              2.157 ns   1.379 ns   0.941 ns   2.7 ns
+skew inside a partition                 0.348 ns   0.212 ns   0.147 ns   0.5 ns
+``core_clk`` insertion                  5.527 ns   3.533 ns   2.411 ns   5.1 ns
+``core_clk`` skew over the block        0.611 ns   0.386 ns   0.276 ns   0.7 ns
+``rx_clk`` insertion, skew              1.580,     1.032,     0.718,     2.7, 0.5 ns
+                                        0.123 ns   0.097 ns   0.080 ns
+``vid_clk`` insertion, skew             0.996,     0.632,     0.429,     2.7, 0.5 ns
+                                        0.014 ns   0.010 ns   0.014 ns
+``scan_clk`` insertion, skew            5.828,     3.706,     2.511,
+                                        0.611 ns   0.476 ns   0.379 ns
+``shift`` tree means apart              0.287 ns   0.273 ns   0.244 ns   0.5 ns
 ======================================  =========  =========  =========  =============
 
-The ``core_clk`` skew over the block misses its limit at the slow corner, because the
-top's own sinks arrive ahead of the partitions' flops. Insertion is counted from the port
+The ``core_clk`` insertion misses its limit at the slow corner. The skew over the block is
+met because the ECO stage brings the top's own sinks up to the partitions' registers, but
+the top's tree reaches the partitions' pins 0.9 ns past their budget, so every sink comes
+late. Insertion is counted from the port
 with the ``sg13g2_buf_4`` that the constraints put in front of it. The Liberty views,
 which are written without that driver, give the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on each clock pin (T13, slow, at zero input slew: ``core_clk``
@@ -211,65 +209,66 @@ the top's clock muxes count as domain crossing, because they balance the three t
 ``shift``. The share is of each level's standard-cell area, fill excluded, against a limit
 of 10%.
 
-Hold buffers and delay cells, partition (R7):
+Hold buffers and delay cells, partition (R10, the release run of 68cf1a5):
 
 ==========  ==================  =================  =====  ==================
 Class       Hold buffers (um2)  Delay cells (um2)  Cells  Share of cell area
 ==========  ==================  =================  =====  ==================
-SRAM pin    1127                5436               494    0.70%
-port        1301                1807               299    0.33%
-scan shift  414                 367                80     0.08%
-other       15                  96                 8      0.01%
-all         2856                7706               881    1.13%
+SRAM pin    3146                17647              1526   1.78%
+port        566                 2569               238    0.27%
+scan shift  704                 0                  96     0.06%
+other       152                 1105               90     0.11%
+all         4569                21321              1950   2.22%
 ==========  ==================  =================  =====  ==================
 
-Hold buffers and delay cells, top (T13):
+Hold buffers and delay cells, top (T23, the same run):
 
 ===============  ==================  =================  =====  ==================
 Class            Hold buffers (um2)  Delay cells (um2)  Cells  Share of cell area
 ===============  ==================  =================  =====  ==================
-SRAM pin         292                 6775               464    1.42%
-port             191                 2702               195    0.58%
-domain crossing  58                  931                68     0.20%
-scan shift       802                 2081               243    0.58%
-other            425                 8637               592    1.82%
-all              1767                21125              1562   4.59%
+SRAM pin         849                 6702               534    1.40%
+port             29                  4930               311    0.92%
+domain crossing  111                 2558               176    0.49%
+scan shift       3260                1038               515    0.80%
+other            214                 6327               425    1.21%
+all              4463                21555              1961   4.82%
 ===============  ==================  =================  =====  ==================
 
 "Other" holds the cells in front of functional pins inside one clock domain, and a few in
 front of logic gates whose endpoints the trace does not follow. Worst hold slack in ns of
-each class, partition (R7):
+each class, partition (R10):
 
 ======  =====  ===============  ========  ==========  ======  ======
 Corner  Mode   domain crossing  SRAM pin  scan shift  port    other
 ======  =====  ===============  ========  ==========  ======  ======
-slow    func   none             +0.520    +0.267      +0.301  +0.358
-slow    shift  none             +0.520    +0.267      +0.301  +0.358
-typ     func   none             +0.316    +0.139      +0.158  +0.208
-typ     shift  none             +0.316    +0.139      +0.158  +0.208
-fast    func   none             +0.136    +0.059      +0.066  +0.111
-fast    shift  none             +0.136    +0.059      +0.066  +0.111
+slow    func   none             +0.402    +0.255      +0.301  +0.300
+slow    shift  none             +0.402    +0.255      +0.301  +0.300
+typ     func   none             +0.250    +0.123      +0.147  +0.163
+typ     shift  none             +0.250    +0.123      +0.147  +0.163
+fast    func   none             +0.138    +0.050      +0.065  +0.071
+fast    shift  none             +0.138    +0.050      +0.065  +0.071
 ======  =====  ===============  ========  ==========  ======  ======
 
 The partition has one clock in each mode, so it has no crossing, and both modes time the
-same paths against the same hold uncertainty. Top (T13), with the video outputs also on
+same paths against the same hold uncertainty. Top (T23), with the video outputs also on
 their own:
 
 ======  =====  ===============  ========  ==========  ======  ======  ==========
 Corner  Mode   domain crossing  SRAM pin  scan shift  port    other   port vid_*
 ======  =====  ===============  ========  ==========  ======  ======  ==========
-slow    func   none             +0.459    +0.282      +0.386  +0.396  +3.029
-slow    shift  +0.328           +0.459    +0.282      +0.938  +0.396  +2.521
-typ     func   none             +0.267    +0.145      +0.523  +0.237  +1.408
-typ     shift  +0.247           +0.267    +0.145      +0.459  +0.237  +1.348
-fast    func   none             +0.162    +0.055      +0.534  +0.107  +0.534
-fast    shift  +0.117           +0.162    +0.055      +0.226  +0.107  +0.740
+slow    func   none             +0.396    +0.319      +0.471  +0.387  +2.994
+slow    shift  +0.533           +0.396    +0.319      +1.584  +0.387  +3.032
+typ     func   none             +0.248    +0.198      +0.511  +0.224  +1.481
+typ     shift  +0.280           +0.248    +0.198      +0.768  +0.224  +1.880
+fast    func   none             +0.149    +0.087      +0.549  +0.131  +0.648
+fast    shift  +0.110           +0.149    +0.087      +0.471  +0.131  +1.066
 ======  =====  ===============  ========  ==========  ======  ======  ==========
 
 In ``func`` every crossing has its hold check removed, so the top's crossings are the
 ``shift`` paths between registers of different functional clocks. Every class holds at
-every corner at both levels. These tables were made at commit 56094cf with the shift
-constraints of commit 0f05f08.
+every corner at both levels. The tables come from ``make hold-table`` on the layouts and
+parasitics of the release run. R10's partition has the routing faults listed in the
+README, so its figures stand until its reroute.
 
 Views
 -----

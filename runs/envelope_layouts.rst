@@ -189,3 +189,46 @@ buffers and kept 1,410, but its global route then failed at the south band's edg
 (1180.8, 360.0) um), where the gated store had failed before. That change and the second
 ECO round were taken out again, and the final run uses the partition flow of int5, at
 the same five threads.
+
+Release run, R10 and T23
+------------------------
+
+``make -j2 signoff THREADS=5`` ran from a clean clone of 68cf1a5 with an empty build
+folder, from synthesis to the sign-off of both levels and the project's checks. The
+partition's flow took about 25 minutes, the top's about 35, the partition's sign-off 55
+and the top's over 80 (``runs/excerpts/R10_vdec_stripe_signoff.txt`` and
+``runs/excerpts/T23_vdec_signoff.txt``).
+
+==========================================  ==========================================
+Item                                        Release run
+==========================================  ==========================================
+partition outline                           1,663.2 x 3,326.4 um, 49.0% of its free core
+partition synthesis                         53,318 cells, 50,135 without buffers and ties
+partition sign-off                          FAIL: 22 checks pass; slack (recovery
+                                            -1.368 ns), routing (66), drc (20), lvs (15
+                                            shorts) and antenna (8 nets) fail
+top outline                                 7,998.72 x 3,999.24 um, 37.8 um channels
+top flow                                    setup +0.989 ns, hold +0.098 ns; leaf
+                                            balancing 274 nets, 1,604 buffers
+flat ``core_clk``                           insertion 5.527 ns, skew 0.611 ns; partition
+                                            pins 3.27 to 3.36 ns from the port
+hold cells                                  partition 2.22%, top 4.82%
+==========================================  ==========================================
+
+The partition's failures share one place, the south band's lower edge beside ``u_coef0``.
+The detailed route left it clean, but the ECO stage's reroute of the nets that its slew
+and load repair changed ended with 52 violations there, and the reset tree that the
+repairs strung through the band missed recovery. The top's slack fails only through the
+partition's timing view, which carries that recovery miss as the minimum period of each
+partition's clock pin, and on the tester's inputs in ``shift`` (-0.274 ns, 32 ends), where
+hold cells take the ports past their budget. The top's tree reaches the partitions' pins
+later than the 2.4 ns budget (3.27 to 3.36 ns), because the leaf balancing now follows
+the partitions' registers and the partitions' pins come late, so the insertion is 5.527 ns
+against 5.1 while the skew meets its limit.
+
+R11 is the partition's flow with the bands packed at 55% (a934906, built in a scratch
+clone at five threads, whole sign-off ``runs/excerpts/R11_vdec_stripe_signoff.txt``). Its
+ECO stage reroutes clean, 25 checks pass among them routing, antenna, drc and lvs,
+recovery misses by 0.295 ns on six
+pins, and three slew and one load pin at ``u_coef0`` and ``u_store/rdata[0]`` are over
+their limits. No top was built on it.
