@@ -36,5 +36,5 @@ T14,723fc56,vdec,routed,29698,507635,8.3,0.665,0.000,0.081,0,0,"T13's routed dat
 R8,16835c9,vdec_stripe,routed,80316,1376197,52.3,0.223,0.000,0.063,0,0,"RTL of the whole envelope (six coefficient and five history SRAMs, three parsers), eleven-SRAM floorplan 1,701.0 x 3,402.0 um; slack is the flow's after fill; whole sign-off: drc, lvs, ir 0.05%, current density met, size 61,267 cells against 54,000, scan_out shift budget missed by 1.167 ns before it was widened, mutants not started (Yosys part-select, fixed in c9f6da1); built in a scratch clone; runs/envelope_layouts.rst"
 T15,16835c9,vdec,routed,33574,448649,11.2,-2.051,-14.745,0.065,0,0,"top on R8, 8,149.92 x 4,074.84 um, leaf balancing added 3,678 buffers; sign-off (partial): core reset recovery -2.389 ns, setup -0.127 ns func and -0.329 ns shift, hold -0.044 ns fast, clock slew 204.5 ps at typical, flat core_clk insertion 5.140 ns and skew 1.683 ns; built in a scratch clone; runs/envelope_layouts.rst"
 R10,68cf1a5,vdec_stripe,routed,67847,1166302,49.0,-1.368,-170.7,0.060,0,20,"release run, make -j2 signoff THREADS=5 from a clean clone; RTL frozen at c1a75f8 (trimmed parsers and back end), 1,663.2 x 3,326.4 um; sign-off FAIL: 22 checks pass (size 50,135 cells, rtl, mutants 27/30 and 16/20, coverage, gatesim, electrical, clocks, power 80.97 mW, ir 0.06%), reset recovery -1.368 ns and the ECO stage's reroute faults at the south band's lower edge (66 router violations, 15 LVS shorts, 8 antenna nets); runs/envelope_layouts.rst"
-T23,68cf1a5,vdec,routed,,,,-0.968,,0.060,0,,"release run on R10, 7,998.72 x 3,999.24 um; flow setup +0.989 ns, hold +0.098 ns; sign-off: slack fails only by R10's recovery inside its view (min period -0.968 ns) and on the tester's inputs in shift (-0.274 ns); flat core_clk insertion 5.527 ns, skew 0.611 ns; hold cells 4.82%; runs/envelope_layouts.rst"
+T23,68cf1a5,vdec,routed,,,,-0.968,,,0,,"release run on R10, 7,998.72 x 3,999.24 um; flow setup +0.989 ns, hold +0.098 ns; sign-off: slack fails only by R10's recovery inside its view (min period -0.968 ns) and on the tester's inputs in shift (-0.274 ns); flat core_clk insertion 5.527 ns, skew 0.611 ns; hold cells 4.82%; runs/envelope_layouts.rst"
 R11,a934906,vdec_stripe,routed,,,,-0.295,-1.665,0.044,0,0,"R10's flow with the bands packed at 55%, scratch clone, five threads; whole sign-off FAIL on slack (recovery -0.295 ns, 6 ends) and electrical (3 slew and 1 load pins at u_coef0 and u_store/rdata[0]) only, drc, lvs, routing and antenna pass; no top built on it; runs/envelope_layouts.rst"

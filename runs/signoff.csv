@@ -14,17 +14,17 @@ vdec,setup_slack_ns,0.665209
 vdec,synth_cells,19975
 vdec,timed_endpoints,24248
 vdec,wire_length_um,3.51089e+06
-vdec_stripe,bench_line_cycles,1400
-vdec_stripe,cell_area_um2,937842
-vdec_stripe,core_area_um2,3.03299e+06
-vdec_stripe,die_area_um2,3.11201e+06
+vdec_stripe,bench_line_cycles,1336
+vdec_stripe,cell_area_um2,1.1663e+06
+vdec_stripe,core_area_um2,5.42814e+06
+vdec_stripe,die_area_um2,5.53247e+06
 vdec_stripe,excepted_endpoints,20
 vdec_stripe,exceptions,7
-vdec_stripe,hold_slack_ns,0.080417
+vdec_stripe,hold_slack_ns,0.059753
 vdec_stripe,max_delays_ns,9.7
 vdec_stripe,period_ns,9.708
-vdec_stripe,power_mw,58.3163
-vdec_stripe,setup_slack_ns,0.443936
-vdec_stripe,synth_cells,47068
-vdec_stripe,timed_endpoints,44070
-vdec_stripe,wire_length_um,4.44611e+06
+vdec_stripe,power_mw,80.9665
+vdec_stripe,setup_slack_ns,-1.36757
+vdec_stripe,synth_cells,53318
+vdec_stripe,timed_endpoints,56537
+vdec_stripe,wire_length_um,5.29966e+06
