@@ -22,7 +22,7 @@ proc mean_arrival {pins corner} {
 # the timer reads a new cell on unrouted wires at a small part of its delay,
 # so the trees are not measured again while the cells go in
 proc balance_shift_trees {sinks_of report estimate} {
-  global shift_branches shift_window shift_steps shift_delay_cell shift_delay_step
+  global shift_branches shift_window shift_steps shift_delay_cell shift_delay_step shift_offsets
   set block [ord::get_db_block]
   set latest 0.0
   foreach {pin_name clock} $shift_branches {
@@ -33,8 +33,12 @@ proc balance_shift_trees {sinks_of report estimate} {
     set sinks [dict get $sinks_of $pin_name]
     set before [mean_arrival $sinks slow]
     set count 0
-    if {$latest - $before > $shift_window} {
-      set count [expr {min($shift_steps, int(round(($latest - $before) / $shift_delay_step)))}]
+    set aim $latest
+    if {[info exists shift_offsets] && [dict exists $shift_offsets $clock]} {
+      set aim [expr {$latest + [dict get $shift_offsets $clock]}]
+    }
+    if {$aim - $before > $shift_window} {
+      set count [expr {min($shift_steps, int(round(($aim - $before) / $shift_delay_step)))}]
     }
     set name [string map {/ _} [join [lrange [split $pin_name /] 0 end-2] /]]
 

@@ -90,6 +90,24 @@ set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
 if {[file exists $::env(HOOKS_DIR)/cts.tcl]} {
   source $::env(HOOKS_DIR)/cts.tcl
 }
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the partitions' clock pins stay off the tree builder's sinks: balanced
+# with their timing views' insertion, the top's tree reached them through
+# 20 levels at 3.3 ns and its own registers at 5.5 ns. they get a branch of
+# their own from the root once the tree stands
+set block_loads {}
+if {[info exists block_clock_pins]} {
+  foreach pin [get_pins $block_clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    lappend block_loads [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+  puts "cts: [llength $block_loads] block clock pins taken off the tree"
+}
+
 clock_tree_synthesis {*}$cts_options
 
 detailed_placement
@@ -99,6 +117,113 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read_constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# each block clock pin is fed from the root by a line of buffers at most
+# block_branch_step apart, then delayed at its pin until its registers, at
+# the mean that the block's own timing session measured from the pin, meet
+# the mean of the top's registers
+if {[llength $block_loads] > 0} {
+  source $::env(FLOW_DIR)/clock_arrival.tcl
+  set branch_file [open $reports/7_cts_block_branches.txt w]
+  set heads {}
+  set branch_cells {}
+  foreach load $block_loads {
+    lassign $load iterm net
+    $iterm connect $net
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      puts "error: the clock net [$net getName] of [$iterm getName] has no driver after the tree"
+      exit 1
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set length [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]
+    set count [expr {max(1, int(ceil($length / $block_branch_step)))}]
+    set pin_name [iterm_name $iterm]
+    set load_pin $pin_name
+    set prefix [string map {/ _} [file dirname $pin_name]]
+    # from the pin back towards the driver, along the pin's row and then the driver's column
+    for {set k 0} {$k < $count} {incr k} {
+      set walked [expr {$length * $k / double($count) * $dbu}]
+      set run [expr {abs($px - $dx)}]
+      if {$walked <= $run} {
+        set x [expr {$px + ($dx > $px ? $walked : -$walked)}]
+        set y $py
+      } else {
+        set x $dx
+        set y [expr {$py + ($dy > $py ? $walked - $run : $run - $walked)}]
+      }
+      set buffer [insert_buffer -buffer_cell $block_branch_buffer -load_pins [get_pins $load_pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name ${prefix}_branch -net_name ${prefix}_branch]
+      lappend branch_cells [get_full_name $buffer]
+      set load_pin [get_full_name $buffer]/A
+    }
+    lappend heads $load_pin
+    puts $branch_file [format "%s: %.0f um from the root, %d buffers" $pin_name $length $count]
+  }
+  set root [insert_buffer -buffer_cell $block_branch_buffer -load_pins [get_pins $heads] \
+    -buffer_name block_branch_root -net_name block_branch_root]
+  lappend branch_cells [get_full_name $root]
+  detailed_placement
+  estimate_parasitics -placement
+
+  # the top's registers against the blocks' own from their pins
+  set top_pins {}
+  foreach pin [all_registers -clock [get_clocks $block_clock] -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend top_pins $pin
+    }
+  }
+  set top_mean [mean_arrival $top_pins slow]
+  lassign [block_window $block_clock slow] early block_mean late
+  set inside 0.0
+  set pins_count 0
+  foreach load $block_loads {
+    set inside [expr {$inside + $block_mean - [rise_latency [iterm_name [lindex $load 0]] slow]}]
+    incr pins_count
+  }
+  set inside [expr {$inside / $pins_count}]
+  set target [expr {$top_mean - $inside}]
+  puts $branch_file [format "top registers' mean %.3f, blocks' registers %.3f past their pins; pins aimed at %.3f" \
+    $top_mean $inside $target]
+  foreach load $block_loads {
+    set pin_name [iterm_name [lindex $load 0]]
+    set prefix [string map {/ _} [file dirname $pin_name]]
+    set before [rise_latency $pin_name slow]
+    set steps 0
+    while {$steps < $block_branch_steps && [rise_latency $pin_name slow] < $target - $block_branch_window} {
+      set buffer [insert_buffer -buffer_cell $block_branch_delay_cell -load_pins [get_pins $pin_name] \
+        -buffer_name ${prefix}_branch_delay -net_name ${prefix}_branch_delay]
+      lappend branch_cells [get_full_name $buffer]
+      estimate_parasitics -placement
+      incr steps
+    }
+    puts $branch_file [format "%s %.3f -> %.3f, %d delay cells" $pin_name $before [rise_latency $pin_name slow] $steps]
+  }
+  close $branch_file
+  detailed_placement
+  estimate_parasitics -placement
+
+  # later repairs leave the branches as built
+  foreach name $branch_cells {
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
 
 # the tree puts the srams' clock pins on short branches, so each one that
 # comes early gets buffers in front until it is within reach of the mean

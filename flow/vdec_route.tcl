@@ -37,6 +37,17 @@ set sram_clock_buffer sg13g2_buf_2
 set sram_clock_early 0.05
 set sram_clock_steps 4
 
+# the partitions' clock pins get a branch of their own from the root of
+# core_clk, buffered at most every block_branch_step um, and delay cells at
+# each pin until the partitions' registers meet the top's on the mean
+set block_clock_pins {u_stripe*/core_clk}
+set block_clock core_clk
+set block_branch_buffer sg13g2_buf_16
+set block_branch_step 600.0
+set block_branch_delay_cell sg13g2_dlygate4sd1_1
+set block_branch_window 0.12
+set block_branch_steps 20
+
 # in shift, scan_clk reaches each tree through delay cells on its mux
 # input until all three trees arrive together
 set shift_branches {u_clock_reset/u_core_mux/u_cell/A1 core_clk u_clock_reset/u_rx_mux/u_cell/A1 rx_clk
@@ -47,6 +58,11 @@ set shift_window 0.15
 # the delay cell's own delay at the slow corner, in a chain of its kind
 set shift_delay_step 0.236
 set shift_steps 40
+# the tester's functional inputs are timed from the mean register arrival,
+# and their hold cells for func take most of what the falling edge leaves in
+# shift: the rx tree is aimed this much after the latest tree in shift, where
+# T23 had it 0.27 ns before the mean and missed setup by 0.274 ns
+set shift_offsets {rx_clk 0.35}
 # margins for the routing that follows, since later repairs time setup in
 # func only; hold in shift is repaired again after routing
 set shift_setup_margin 1.0
