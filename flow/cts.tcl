@@ -342,7 +342,7 @@ proc rebuilt_nets {block} {
         lappend nets $output
       } elseif {[string match sg13g2_inv_* $master]} {
         lappend nets $output
-      } elseif {[string match sg13g2_or2_* $master]} {
+      } elseif {[string match sg13g2_or2_* $master] || [string match sg13g2_nor2_* $master]} {
         set others {}
         foreach pin [$inst getITerms] {
           if {[$pin isInputSignal] && [$pin getNet] ne $net} {

@@ -26,6 +26,30 @@ proc limit_violators {} {
   return [lsort -unique $pins]
 }
 
+# the point at the given distance in front of a block pin, out from the
+# block's edge that the pin lies on
+proc pin_front {iterm clearance} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set px [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+  set py [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  set distances [list \
+    [expr {abs($px - [$box xMin] / double($dbu))}] [list [expr {[$box xMin] / double($dbu) - $clearance}] $py] \
+    [expr {abs([$box xMax] / double($dbu) - $px)}] [list [expr {[$box xMax] / double($dbu) + $clearance}] $py] \
+    [expr {abs($py - [$box yMin] / double($dbu))}] [list $px [expr {[$box yMin] / double($dbu) - $clearance}]] \
+    [expr {abs([$box yMax] / double($dbu) - $py)}] [list $px [expr {[$box yMax] / double($dbu) + $clearance}]]]
+  set best ""
+  set least 1e30
+  foreach {distance point} $distances {
+    if {$distance < $least} {
+      set least $distance
+      set best $point
+    }
+  }
+  return $best
+}
+
 # pins near their slew or load limit on extracted wires are repaired with
 # a margin, since sign-off's extraction reads some nets a few percent higher
 set report_file [open $reports/9_eco.txt w]
@@ -46,6 +70,43 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   global_route -start_incremental
+
+  # a net that an earlier stage kept from repairs is released where it
+  # breaks a limit on the routed wires, with its driver
+  set over [expr {$round == 1 ? $before : $left}]
+  foreach pin_name $over {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+          [$other getInst] setDoNotTouch 0
+        }
+      }
+      puts $report_file "released from keeping: [$net getName]"
+    }
+  }
+
+  # an input of a hardened block that is still over its limit after a round
+  # sits on a net that the router took far round a crowded pin edge: a
+  # buffer just outside the block's halo in front of the pin leaves the
+  # block a short wire, and the detour to a standard cell's looser limit
+  if {$round > 1 && [info exists eco_pin_buffer]} {
+    foreach pin_name $left {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL" || ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [pin_front $iterm $eco_pin_clearance] x y
+      set buffer [insert_buffer -load_pins [list $pin_name] -buffer_cell $eco_pin_buffer \
+        -location [list $x $y] -buffer_name pin_buffer -net_name pin_net]
+      puts $report_file [format "pin buffer %s at %.2f %.2f for %s" [get_full_name $buffer] $x $y $pin_name]
+    }
+  }
   repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 
   # a clock port whose root buffer the repairs took out gets one of its own,

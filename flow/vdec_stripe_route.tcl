@@ -22,6 +22,13 @@ set sram_clock_early 0.05
 set sram_clock_steps 4
 
 # repair after the tree
+# the reset tree from the synchronizer is built once at the tree stage and
+# kept: later repairs strung it into a chain of 60 buffers, 9 ns long, that
+# missed recovery by 0.295 ns at sign-off (R11). the synchronizer's output
+# reaches the registers through the scan_mode bypass, a NOR gate and inverter
+set rebuilt_sources {u_reset_sync/held*}
+set reset_bypass_port scan_mode
+set rebuilt_kept 1
 # extraction reads the sram data wires up to 1.7 times the estimate, so
 # slew and load are repaired with margins and again after routing
 set slew_margin 20
@@ -49,6 +56,12 @@ set routed_setup_margin 0.2
 
 # limits after routing, with a margin for sign-off's extraction
 set eco_margin 10
+
+# a second round takes the pins that the first round's buffers left over;
+# a block input still over its limit then gets a buffer in front of its pin
+set eco_rounds 2
+set eco_pin_buffer sg13g2_buf_8
+set eco_pin_clearance 10.0
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
