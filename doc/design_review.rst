@@ -553,9 +553,9 @@ envelope*.
      - serious
      - At the top the reset ports, the synchronizer outputs and ``scan_en`` are rebuilt at
        the tree stage and kept from all later repairs. The same chain cost a run of the
-       trimmed partition 1.527 ns of recovery, but the same rebuild there made global
-       routing fail at the south band's edge, so the partition's reset tree is left to the
-       repairs, which met recovery on int5.
+       trimmed partition 1.527 ns of recovery; the same rebuild there made global routing
+       fail at the south band's edge while the bands were packed at 65%, and routes at 55%
+       (CL-7).
      - sign-off ``slack`` (recovery) at both levels
    * - CL-3
      - The leaf balancing aimed the top's sinks at the partitions' latest register from
@@ -589,6 +589,41 @@ envelope*.
      - The change was taken out. The partition meets its size without it (50,146 cells
        counted against 54,000).
      - partition global route; sign-off ``size``
+   * - CL-7
+     - On the partition, repairs strung the reset from ``u_reset_sync`` into a chain of
+       about 60 buffers, 9 ns long, that missed recovery by 0.295 ns at sign-off (R11). The
+       rebuild of CL-2 stopped at the NOR gate that synthesis makes of the ``scan_mode``
+       bypass, so on trial A the chain after it stayed (-0.114 ns), and keeping
+       ``scan_en`` left two of its nets over the load limit (431 fF).
+     - serious
+     - The rebuild follows a NOR gate whose other input comes from the bypass port, the
+       partition keeps its reset tree but not ``scan_en``, and the ECO stage releases a
+       kept net that breaks a limit on the routed wires.
+     - partition sign-off ``slack`` (recovery) and ``electrical`` (trial A2)
+   * - CL-8
+     - The router took nets at ``u_coef0``'s crowded pin edge up to 2.3 mm round, and three
+       of its data pins missed the SRAM's slew limit (up to 1.093 ns against 0.595 ns, R11);
+       one ECO round could not see the detours that its own reroute made.
+     - serious
+     - Two ECO rounds; in the second, a buffer just outside the halo in front of any block
+       input still over its limit.
+     - partition sign-off ``electrical`` (trials B and A2)
+   * - CL-9
+     - Balanced with the partitions' view insertion, the top's tree reached their clock
+       pins through 20 levels at 3.27 to 3.36 ns against the plan's 2.4 ns, and its own
+       registers at up to 5.527 ns against 5.1 ns (T23).
+     - serious
+     - The partitions' pins leave the tree builder's sinks and get a buffered branch from
+       the root, delayed at each pin until the partitions' registers meet the top's mean.
+       On the trial T the top's registers came at a mean of 3.13 ns.
+     - ``make flat-clocks``; top sign-off ``clocks``
+   * - CL-10
+     - In ``shift`` the tester's functional inputs, timed from the mean register arrival,
+       crossed the ``func`` hold cells at ``s_axis_tdata`` into an ``rx_clk`` tree that came
+       0.27 ns before that mean, and missed setup by 0.274 ns (T23).
+     - moderate
+     - The shift balancing aims the ``rx_clk`` tree 0.35 ns after the latest tree.
+     - top sign-off ``slack`` in ``shift`` (trial T)
 
 Logic that mutants show to be redundant
 ---------------------------------------

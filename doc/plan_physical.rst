@@ -298,7 +298,12 @@ band lies above the south cap and the output band below the north cap, and each 
 large as its members' synthesized area needs at 55%, grown by 1.28. At 65% the trimmed
 RTL crowded the lower edge of the south band, next to ``u_coef0``, so that the ECO stage
 could not reroute the nets that its repairs changed (52 violations on the release run,
-*First layouts of the whole envelope*). The store's own logic,
+*First layouts of the whole envelope*). Even at 55% the router took a few nets at
+``u_coef0``'s pin edge up to 2 mm round the crowded gcells, and three of its data pins
+missed their slew limit on R11. The ECO stage therefore repairs slew and load on the
+routed wires in two rounds, and in the second puts an ``sg13g2_buf_8`` 10 um in front of
+any SRAM input still over its limit, just outside the halo, so that the SRAM sees a short
+wire and the detour lands on a standard cell's looser limit. The store's own logic,
 ``synth_ctrl``, the pass engine, the DC prediction and the line reader are not fenced and
 fill the centre between the bands, on both sides of the middle SRAM, and the rows beside
 the caps. The floorplan stops if a band would reach the halo of the middle SRAM.
@@ -536,8 +541,16 @@ inside a partition, 0.5 ns of skew inside a partition and 0.7 ns over the block.
 records *Partition routing*, *Top routing* and *First layouts of the whole envelope* give
 the results.
 
-The top's tree builder reads the partition's insertion from its timing views and
-balances its own sinks against it. After routing, the ECO stage measures the partitions'
+At the top, the partitions' ``core_clk`` pins are taken off the tree builder's sinks.
+Balanced with the insertion in their timing views, the builder reached them through 20
+levels at 3.3 ns and the top's own registers at 5.5 ns (T23 in *First layouts of the
+whole envelope*), against the plan's 2.4 ns to a partition pin and 5.1 ns in all. Once
+the tree stands, each pin gets a branch of its own: a line of ``sg13g2_buf_16`` buffers at
+most 600 um apart from the root, along the pin's row and then the root's column, behind
+one root buffer for all four, and then ``sg13g2_dlygate4sd1_1`` cells at the pin until the
+partition's registers, at the mean that its timing view session measured behind the pin,
+come within 0.12 ns of the mean of the top's own registers. The branch cells and nets are
+kept from later repairs. After routing, the ECO stage measures the partitions'
 registers as the top sees them: the arrival at each partition's clock pin plus the
 earliest, mean and latest register arrival behind that pin, which the partition's timing
 view session writes beside each view (``abstract/vdec_stripe_CORNER_clock.txt``). A leaf
@@ -548,7 +561,10 @@ of the 0.7 ns block skew covers the difference between the flow's extraction and
 sign-off's.
 
 In ``shift`` the stage delays the ``scan_clk`` input of each clock mux until the three
-trees arrive together. The gap to the latest tree is turned into a count of
+trees arrive together, the ``rx_clk`` tree 0.35 ns after the latest: the tester's
+functional inputs are timed from the mean register arrival, and the hold cells that
+``func`` needs at ``s_axis_tdata`` took most of the half period in ``shift`` (T23 missed
+setup there by 0.274 ns). The gap to each tree's aim is turned into a count of
 ``sg13g2_dlygate4sd1_1`` cells at 0.236 ns each, the cell's delay in a chain at the slow
 corner. The cells are not measured while they go in, because the timer reads a new cell
 on unrouted wires at a small part of its delay (T17 in *First layouts of the whole
@@ -561,8 +577,12 @@ the root buffer out (``vid_clk`` on T19 and T21), the ECO stage puts one at the 
 keeps it. At the top, the reset ports and the outputs of the reset
 synchronizers, and ``scan_en``, are buffered once at the tree stage and kept from all
 later repairs, which had strung them into chains of up to 80 small buffers. The partition
-leaves its reset tree to the repairs, because the same rebuild there crowded the south
-band's lower edge past what global routing could carry.
+does the same for the reset tree behind ``u_reset_sync``, whose output reaches the
+registers through the ``scan_mode`` bypass, which synthesis builds as a NOR gate and an
+inverter; its ``scan_en`` is left to the repairs. With the bands packed at 65% this rebuild
+crowded the south band's lower edge past what global routing could carry; at 55% it routes.
+Where a kept net breaks a slew or load limit on the routed wires, the ECO stage releases it
+and its driver to the repair.
 
 The ``core_clk`` pin of each level is at the south centre, beside ``core_rst_n``. Inside the
 partition the tree has roots below the port for the free clock, the gate in front of the

@@ -232,3 +232,31 @@ ECO stage reroutes clean, 25 checks pass among them routing, antenna, drc and lv
 recovery misses by 0.295 ns on six
 pins, and three slew and one load pin at ``u_coef0`` and ``u_store/rdata[0]`` are over
 their limits. No top was built on it.
+
+Trials on R11 and T23
+---------------------
+
+Four trials in scratch clones took R11's or T23's databases through the changed stages
+and judged them with ``signoff run --only`` (slack and electrical, with clocks at the
+top); none of them is kept.
+
+=====  =================================================  ==================================================
+Trial  Change, stages rerun                               Result
+=====  =================================================  ==================================================
+B      R11 from its routed database: two ECO rounds,      flow 0 pins over limits; sign-off one slew pin
+       buffer in front of a block input still over its    (``u_coef0`` A_DIN[16], 0.6004 ns against 0.5952),
+       limit                                              recovery -0.615 ns on 11 ends
+A      R11 from its stitched database: as B, and the      flow setup +0.266 ns; sign-off recovery -0.114 ns
+       reset tree and ``scan_en`` rebuilt and kept         (the chain after the bypass NOR stayed), nine slew
+                                                          and two load pins on kept ``scan_en`` nets
+A2     as A, the rebuild through the bypass NOR, only     flow setup +0.290 ns, hold +0.093 ns, 0 pins over;
+       the reset kept, a kept net released where it       sign-off slack (recovery met), electrical and
+       breaks a limit after routing (97b62ab)             antenna pass; global route 69 tracks over, none short
+T      T23 from its stitched database with R10's views:   top's registers at a mean of 3.13 ns, partition
+       the partitions' clock branch, ``rx_clk`` 0.35 ns    pins 1.35 to 1.54 ns; sign-off electrical and clocks
+       late in ``shift`` (a827678)                        pass, every slack item but R10's minimum period,
+                                                          setup +0.421 ns, hold +0.103 ns
+=====  =================================================  ==================================================
+
+A2 ran its tree stage and later at six threads on R11's placement at five, so a clean run
+at one thread count need not repeat it exactly.

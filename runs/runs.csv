@@ -38,3 +38,5 @@ T15,16835c9,vdec,routed,33574,448649,11.2,-2.051,-14.745,0.065,0,0,"top on R8, 8
 R10,68cf1a5,vdec_stripe,routed,67847,1166302,49.0,-1.368,-170.7,0.060,0,20,"release run, make -j2 signoff THREADS=5 from a clean clone; RTL frozen at c1a75f8 (trimmed parsers and back end), 1,663.2 x 3,326.4 um; sign-off FAIL: 22 checks pass (size 50,135 cells, rtl, mutants 27/30 and 16/20, coverage, gatesim, electrical, clocks, power 80.97 mW, ir 0.06%), reset recovery -1.368 ns and the ECO stage's reroute faults at the south band's lower edge (66 router violations, 15 LVS shorts, 8 antenna nets); runs/envelope_layouts.rst"
 T23,68cf1a5,vdec,routed,,,,-0.968,,,0,,"release run on R10, 7,998.72 x 3,999.24 um; flow setup +0.989 ns, hold +0.098 ns; sign-off: slack fails only by R10's recovery inside its view (min period -0.968 ns) and on the tester's inputs in shift (-0.274 ns); flat core_clk insertion 5.527 ns, skew 0.611 ns; hold cells 4.82%; runs/envelope_layouts.rst"
 R11,a934906,vdec_stripe,routed,,,,-0.295,-1.665,0.044,0,0,"R10's flow with the bands packed at 55%, scratch clone, five threads; whole sign-off FAIL on slack (recovery -0.295 ns, 6 ends) and electrical (3 slew and 1 load pins at u_coef0 and u_store/rdata[0]) only, drc, lvs, routing and antenna pass; no top built on it; runs/envelope_layouts.rst"
+A2,97b62ab,vdec_stripe,routed,,,,0.290,0,0.093,0,0,"trial on R11's stitched database (tree stage and later at six threads): reset tree rebuilt through the bypass NOR and kept, two ECO rounds; flow figures; signoff --only slack, electrical, antenna pass (recovery met); runs/envelope_layouts.rst"
+T,a827678,vdec,routed,,,,0.421,0,0.103,0,,"trial on T23's stitched database with R10's views: partitions' clock branch, rx_clk 0.35 ns late in shift; signoff --only: electrical and clocks pass, every slack item but R10's minimum period (setup +0.421 ns, hold +0.103 ns are sign-off figures); runs/envelope_layouts.rst"
