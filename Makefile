@@ -186,6 +186,7 @@ $(BUILD)/$(1)/$(4).odb: $(BUILD)/$(1)/stamps/$(2).sha
 	@echo "$(1): $(6)"
 	@env $(call stage_env,$(1)) ROUTE_SETTINGS=$(FLOW_DIR)/$(1)_route.tcl HOOKS_DIR=$(HOOKS_DIR) \
 	  RCX_RULES=$(RCX_RULES) SHIFT_SDC=$($(1)_SHIFT_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  FINISH_NAME=$($(1)_FINISH) \
 	  $(PNR) $(FLOW_DIR)/$(5) > $(BUILD)/$(1)/logs/$(4).log 2>&1 || (tail -30 $(BUILD)/$(1)/logs/$(4).log; false)
 endef
 
@@ -195,11 +196,47 @@ $(eval $(call route_stage,$(1),cts,6_stitch,7_cts,cts.tcl,clock tree))
 $(eval $(call route_stage,$(1),grt,7_cts,8_grt,grt.tcl,global route))
 $(eval $(call route_stage,$(1),route,8_grt,9_route,route.tcl,detailed route))
 $(eval $(call route_stage,$(1),eco,9_route,9_eco,eco.tcl,drivers over limits resized))
-$(eval $(call route_stage,$(1),finish,9_eco,final,finish.tcl,fill and final netlist))
+$(eval $(call route_stage,$(1),finish,9_eco,$($(1)_FINISH),finish.tcl,fill and final netlist))
 endef
+
+# the top closes on sign-off's own parasitics: its finish stage writes
+# 10_fill, sign-off extracts that layout alone, and a last ECO repairs
+# setup and hold on those files before the final layout is written
+vdec_stripe_FINISH := final
+vdec_FINISH := 10_fill
 
 $(eval $(call route_stages,vdec_stripe))
 $(eval $(call route_stages,vdec))
+
+# sign-off's extraction of the top's filled layout, judged from a folder of
+# its own, and the ECO on it
+TOP_FILL := $(TOP)/fill
+$(TOP_FILL)/parasitics.sha: $(TOP)/10_fill.odb
+	@mkdir -p $(TOP_FILL)
+	@cp $(TOP)/10_fill.def $(TOP_FILL)/final.def
+	@cp $(TOP)/10_fill.v $(TOP_FILL)/final.v
+	@cp $(TOP)/1_synth.v $(TOP_FILL)/synth.v
+	@echo "vdec: sign-off's parasitics of the filled layout"
+	@signoff run signoff/vdec.toml -j $(SIGNOFF_JOBS) --only parasitics -D top=$(TOP_FILL) \
+	  --out $(TOP_FILL)/so > $(TOP)/logs/10_parasitics.log 2>&1 || true
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  test -s $(TOP_FILL)/so/parasitics/$$corner.spef || { tail -20 $(TOP)/logs/10_parasitics.log; exit 1; }; \
+	done
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $@ $(TOP_FILL)/so/parasitics/slow_1p08V_125C.spef \
+	  $(TOP_FILL)/so/parasitics/fast_1p32V_m40C.spef
+
+$(TOP)/stamps/signoff_eco.sha: $(TOP)/10_fill.odb $(TOP_FILL)/parasitics.sha FORCE
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $@ $< $(TOP_FILL)/parasitics.sha $(vdec_SDC) $(FLOW_DIR)/vdec.tcl \
+	  $(FLOW_DIR)/vdec_route.tcl $(FLOW_DIR)/eco_signoff.tcl $(FLOW_DIR)/corners.tcl \
+	  $(FLOW_DIR)/read_constraints.tcl $(LAYOUT_SCRIPTS)
+
+$(TOP)/final.odb: $(TOP)/stamps/signoff_eco.sha
+	@echo "vdec: ECO on sign-off's parasitics"
+	@env $(call stage_env,vdec) ROUTE_SETTINGS=$(FLOW_DIR)/vdec_route.tcl SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  SIGNOFF_SPEF_SLOW=$(TOP_FILL)/so/parasitics/slow_1p08V_125C.spef \
+	  SIGNOFF_SPEF_FAST=$(TOP_FILL)/so/parasitics/fast_1p32V_m40C.spef \
+	  $(PNR) $(FLOW_DIR)/eco_signoff.tcl > $(TOP)/logs/10_signoff_eco.log 2>&1 \
+	  || (tail -30 $(TOP)/logs/10_signoff_eco.log; false)
 
 stitch: $(STRIPE)/6_stitch.odb
 cts: $(STRIPE)/7_cts.odb

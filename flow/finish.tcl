@@ -10,10 +10,12 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# written before extraction, which drops the router's patches
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog -remove_cells $fill_cells $results/final.v
+# written before extraction, which drops the router's patches; a level
+# that closes on sign-off's parasitics names this stage's layout otherwise
+set name [expr {[info exists ::env(FINISH_NAME)] && $::env(FINISH_NAME) ne "" ? $::env(FINISH_NAME) : "final"}]
+write_db $results/$name.odb
+write_def $results/$name.def
+write_verilog -remove_cells $fill_cells $results/$name.v
 
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read_constraints.tcl

@@ -111,6 +111,13 @@ set eco_shift_setup_margin 0.05
 # a second round catches the nets that the hold cells of the first lengthened
 set eco_rounds 2
 
+# the last ECO times the filled layout on sign-off's own parasitics, where
+# the release run of 51de99d read the top 0.94 ns slower than the flow's
+# extraction on the long enable nets of u_config_regs (setup -0.492 ns
+# against +0.448 ns) and the ingress inputs' hold 0.15 ns tighter
+set signoff_eco_setup_margin 0.1
+set signoff_eco_hold_margin 0.05
+
 # after routing, nets of the top's own registers and srams that arrive more
 # than the skew before the partitions' latest registers get buffers in front
 # of them, short of the skew past their earliest; 0.5 ns leaves 0.2 ns of

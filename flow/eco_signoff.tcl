@@ -1,0 +1,94 @@
+# the last ECO of a level that closes on sign-off's own parasitics: the
+# filled layout is timed on the SPEF files that sign-off extracted from it,
+# setup and hold are repaired there, and only the cells that change move
+source $::env(SETTINGS)
+source $::env(ROUTE_SETTINGS)
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(RESULTS_DIR)/10_fill.odb
+set reports $::env(REPORTS_DIR)
+set results $::env(RESULTS_DIR)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/read_constraints.tcl
+set_propagated_clock [all_clocks]
+foreach {corner file} [list slow $::env(SIGNOFF_SPEF_SLOW) fast $::env(SIGNOFF_SPEF_FAST)] {
+  if {![file exists $file] || [file size $file] == 0} {
+    puts "error: no sign-off parasitics $file"
+    exit 1
+  }
+  read_spef -corner $corner $file
+}
+
+set report_file [open $reports/10_signoff_eco.txt w]
+proc slack_line {label} {
+  global report_file
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  set text [sta::redirect_string_end]
+  puts $report_file "$label:"
+  puts $report_file [string trim $text]
+}
+slack_line "on sign-off's parasitics before"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $signoff_eco_setup_margin
+repair_timing -hold -hold_margin $signoff_eco_hold_margin
+slack_line "after the repairs, changed nets estimated"
+
+# only new and resized cells may move, and every net at a changed cell is routed again
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set nets {}
+foreach inst $changed {
+  puts $report_file "[$inst getName] [[$inst getMaster] getName]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report_file "cells changed: [llength $changed], nets routed again: [llength $nets]"
+global_connect
+global_route -end_incremental
+if {[llength $nets] > 0} {
+  set_routing_layers -signal $signal_layers
+  detailed_route -output_drc $reports/10_signoff_eco_drc.rpt \
+    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -droute_end_iter $route_iterations -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+close $report_file
+
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog -remove_cells $fill_cells $results/final.v
