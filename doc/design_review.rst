@@ -624,6 +624,27 @@ envelope*.
      - moderate
      - The shift balancing aims the ``rx_clk`` tree 0.35 ns after the latest tree.
      - top sign-off ``slack`` in ``shift`` (trial T)
+   * - CL-11
+     - The top's flow read its worst setup at +0.448 ns and sign-off at -0.492 ns (T24, the
+       run of 51de99d): the enable nets of ``u_config_regs`` run along the 5 mm south strip
+       on weak inverters, and sign-off's slow corner takes 1.12 times the extracted
+       capacitance. Hold at the ingress inputs read 0.15 ns tighter at sign-off (-0.047
+       ns).
+     - serious
+     - The top's finish stage writes ``10_fill``; sign-off extracts that layout alone
+       (``--only parasitics``), and a last ECO repairs setup and hold on its SPEF files
+       and reroutes the changed nets. On T24's layout it changed 55 cells.
+     - top sign-off ``slack`` (trial T2, then the release run)
+   * - CL-12
+     - After routing, the shift balancing measures the latest tree with ``rx_clk``'s own
+       0.35 ns offset in it, so where ``rx_clk`` is already the latest tree it gains one
+       more delay cell (0.236 ns) each time (T24's ECO stage).
+     - minor
+     - Not changed: the extra cell only moves ``rx_clk`` further after the other trees in
+       ``shift``, which the setup of the tester's inputs wants and the hold repair in
+       ``shift`` covers. A later flow should subtract each tree's offset before taking the
+       latest.
+     - top sign-off ``slack`` and ``clocks`` in ``shift``
 
 Logic that mutants show to be redundant
 ---------------------------------------

@@ -584,6 +584,14 @@ crowded the south band's lower edge past what global routing could carry; at 55%
 Where a kept net breaks a slew or load limit on the routed wires, the ECO stage releases it
 and its driver to the repair.
 
+The top closes on sign-off's own parasitics. Its finish stage writes the filled layout as
+``10_fill``, the sign-off command extracts that layout alone (``signoff run --only
+parasitics`` with the layout's folder as ``top``), and a last ECO stage
+(``flow/eco_signoff.tcl``) reads the slow and fast SPEF files, repairs setup with 0.1 ns
+and hold with 0.05 ns in hand, lets only the changed cells move, reroutes their nets and
+fills again. The flow's own extraction read the top's long south-strip nets about 1 ns
+faster than sign-off does (T24 in *First layouts of the whole envelope*).
+
 The ``core_clk`` pin of each level is at the south centre, beside ``core_rst_n``. Inside the
 partition the tree has roots below the port for the free clock, the gate in front of the
 vertical lifting (``u_gate_v``), the gate in front of the horizontal lifting (``u_gate_h``)

@@ -260,3 +260,23 @@ T      T23 from its stitched database with R10's views:   top's registers at a m
 
 A2 ran its tree stage and later at six threads on R11's placement at five, so a clean run
 at one thread count need not repeat it exactly.
+
+Run of 51de99d
+--------------
+
+``make -j2 signoff THREADS=6`` ran from a clean clone of 51de99d. The partition R12 gave
+SIGNOFF PASS with 27 checks (``runs/excerpts/R12_vdec_stripe_signoff.txt``): setup
++0.258 ns, hold +0.096 ns, reset recovery met, routing, drc, lvs and antenna clean, 0.048%
+of static drop and 80.92 mW. Its final DEF is byte for byte that of the trial A2's flow
+at six threads. The top T24, on the new clock branch, met every clock check but missed
+setup by 0.492 ns on 26 ends, from ``u_header_parser/picture_start`` through the enable
+logic of ``u_config_regs``, and hold by 0.047 ns at nine ingress inputs, where the flow's
+own extraction had read +0.448 ns and +0.054 ns. The nets on that path run along the
+5 mm south strip on ``sg13g2_inv_1`` and ``sg13g2_inv_2`` cells with 300 to 364 fF of load,
+and sign-off's slow corner scales the extracted capacitance by 1.12.
+
+Trial T2 took T24 through a last ECO on sign-off's own parasitics of the filled layout
+(9e55f80): before it the flow's timer read -0.594 ns setup and -0.063 ns hold on those
+files, after it +0.100 ns and +0.052 ns; 55 cells changed, 35 of them new buffers (34 for hold),
+and 99 nets were rerouted clean. ``signoff run --only`` then passed slack (45 of
+45), electrical and antenna on it. That stage is in the flow from 9e55f80 on.

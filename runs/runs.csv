@@ -40,3 +40,6 @@ T23,68cf1a5,vdec,routed,,,,-0.968,,,0,,"release run on R10, 7,998.72 x 3,999.24 
 R11,a934906,vdec_stripe,routed,,,,-0.295,-1.665,0.044,0,0,"R10's flow with the bands packed at 55%, scratch clone, five threads; whole sign-off FAIL on slack (recovery -0.295 ns, 6 ends) and electrical (3 slew and 1 load pins at u_coef0 and u_store/rdata[0]) only, drc, lvs, routing and antenna pass; no top built on it; runs/envelope_layouts.rst"
 A2,97b62ab,vdec_stripe,routed,,,,0.290,0,0.093,0,0,"trial on R11's stitched database (tree stage and later at six threads): reset tree rebuilt through the bypass NOR and kept, two ECO rounds; flow figures; signoff --only slack, electrical, antenna pass (recovery met); runs/envelope_layouts.rst"
 T,a827678,vdec,routed,,,,0.421,0,0.103,0,,"trial on T23's stitched database with R10's views: partitions' clock branch, rx_clk 0.35 ns late in shift; signoff --only: electrical and clocks pass, every slack item but R10's minimum period (setup +0.421 ns, hold +0.103 ns are sign-off figures); runs/envelope_layouts.rst"
+R12,51de99d,vdec_stripe,routed,,1154500,,0.258,0,0.096,0,0,"run of 51de99d, make -j2 signoff THREADS=6 from a clean clone; SIGNOFF PASS, 27 checks (power 80.92 mW, ir 0.048%); final DEF equal to trial A2's; runs/excerpts/R12_vdec_stripe_signoff.txt"
+T24,51de99d,vdec,routed,,,,-0.492,,-0.047,0,,"run of 51de99d on R12: clocks met on the partitions' branch; setup -0.492 ns on u_config_regs' enable nets and hold -0.047 ns at the ingress inputs, which the flow's extraction read at +0.448 and +0.054 ns; runs/envelope_layouts.rst"
+T2,9e55f80,vdec,routed,,,,0.100,,0.052,0,,"trial: T24 through the ECO on sign-off's parasitics of its filled layout; the flow's timer on those files; signoff --only slack (45 of 45), electrical and antenna pass; runs/envelope_layouts.rst"
