@@ -22,20 +22,20 @@ Outline and pins
 ===============  ========================  ========================  ==============================
 Level            Outline                   Core inset (x, y)         Signal pins
 ===============  ========================  ========================  ==============================
-``vdec``         6,335.52 x 3,167.64 um    10.08 um, 11.34 um        Metal2, north and south edges
-``vdec_stripe``  1,247.4 x 2,494.8 um      10.08 um, 11.34 um        Metal2 north and south, Metal3
+``vdec``         7,998.72 x 3,999.24 um    10.08 um, 11.34 um        Metal2, north and south edges
+``vdec_stripe``  1,663.2 x 3,326.4 um      10.08 um, 11.34 um        Metal2 north and south, Metal3
                                                                      west and east
 ===============  ========================  ========================  ==============================
 
 Every signal pin is a 0.2 x 0.72 um shape on the outline. The pins of ``vdec`` lie in two
-groups near the middle of the long edges (T13):
+groups near the middle of the long edges (T24):
 
 =====  =============================================================  ==================
 Edge   Ports                                                          x range (um)
 =====  =============================================================  ==================
-south  ``s_axis_*``, ``scan_*``, ``core_clk``, ``core_rst_n``,        2,868.5 to 3,467.5
+south  ``s_axis_*``, ``scan_*``, ``core_clk``, ``core_rst_n``,        3,699.8 to 4,298.9
        ``rx_clk``, ``rx_rst_n``
-north  ``vid_*``, ``vid_clk``, ``vid_rst_n``                          3,095.0 to 3,393.6
+north  ``vid_*``, ``vid_clk``, ``vid_rst_n``                          3,910.1 to 4,245.1
 =====  =============================================================  ==================
 
 The abstract closes Metal1 to Metal5 over the whole outline. On TopMetal1 it holds the
@@ -174,17 +174,17 @@ top's three segments and each partition's segment, so a chain passes seven. None
 adds a shift cycle.
 
 =======  =========================  ==========================  ===========
-Chain    Flops at the top (T13)     Flops in each partition     Length
-                                    (R7)
+Chain    Flops at the top (T24)     Flops in each partition     Length
+                                    (R12)
 =======  =========================  ==========================  ===========
-0        541                        978                         4,453
-1        536                        977                         4,444
-2        534                        978                         4,446
-3        540                        977                         4,448
-4        537                        977                         4,445
-5        535                        978                         4,447
-6        532                        977                         4,440
-7        534                        977                         4,442
+0        540                        1,258                       5,572
+1        532                        1,258                       5,564
+2        531                        1,257                       5,559
+3        533                        1,258                       5,565
+4        532                        1,258                       5,564
+5        540                        1,257                       5,568
+6        536                        1,258                       5,568
+7        545                        1,257                       5,573
 =======  =========================  ==========================  ===========
 
 The counts are those of each level's stitch report, and the scan shift simulation of the
@@ -354,3 +354,6 @@ Limits of what was checked
   by about 20 ps (*Flat timing and clock trees* run record).
 * Static drop was analysed by sign-off with ideal sources on the TopMetal1 pins, with no
   chip grid above them.
+* The top's last ECO was timed on sign-off's extraction of the layout before it, so the
+  nets that it rerouted (99 in the release run) were extracted anew only by the sign-off
+  run that judged the result.
