@@ -43,5 +43,5 @@ T,a827678,vdec,routed,,,,0.421,0,0.103,0,,"trial on T23's stitched database with
 R12,51de99d,vdec_stripe,routed,,1154500,,0.258,0,0.096,0,0,"run of 51de99d, make -j2 signoff THREADS=6 from a clean clone; SIGNOFF PASS, 27 checks (power 80.92 mW, ir 0.048%); final DEF equal to trial A2's; runs/excerpts/R12_vdec_stripe_signoff.txt"
 T24,51de99d,vdec,routed,,,,-0.492,,-0.047,0,,"run of 51de99d on R12: clocks met on the partitions' branch; setup -0.492 ns on u_config_regs' enable nets and hold -0.047 ns at the ingress inputs, which the flow's extraction read at +0.448 and +0.054 ns; runs/envelope_layouts.rst"
 T2,9e55f80,vdec,routed,,,,0.100,,0.052,0,,"trial: T24 through the ECO on sign-off's parasitics of its filled layout; the flow's timer on those files; signoff --only slack (45 of 45), electrical and antenna pass; runs/envelope_layouts.rst"
-R12,9e55f80,vdec_stripe,routed,65079,1154519,48.5,0.258,0,0.096,0,0,"release run, make -j2 signoff THREADS=6 from a clean clone of 9e55f80; final DEF equal to the run of 51de99d; SIGNOFF PASS, 27 checks; hold and delay cells 1.95%; runs/excerpts/R12_vdec_stripe_signoff.txt"
-T25,9e55f80,vdec,routed,,558327,6.8,0.225,0,0.078,0,0,"release run on R12, with the ECO on sign-off's parasitics (equal to trial T2); SIGNOFF PASS, 29 checks (power 364.2 mW, ir 0.456%); project checks pass but flat-timing (-0.028 ns, one shift end); core_clk insertion 3.635 ns, skew 0.576 ns; hold and delay cells 8.85%; runs/excerpts/T25_vdec_signoff.txt"
+R12,9e55f80,vdec_stripe,routed,66718,1154519,48.5,0.258,0,0.096,0,0,"release run, make -j2 signoff THREADS=6 from a clean clone of 9e55f80; final DEF equal to the run of 51de99d; SIGNOFF PASS, 27 checks; hold and delay cells 1.95%; runs/excerpts/R12_vdec_stripe_signoff.txt"
+T25,9e55f80,vdec,routed,32088,558327,6.8,0.225,0,0.078,0,0,"release run on R12, with the ECO on sign-off's parasitics (equal to trial T2); SIGNOFF PASS, 29 checks (power 364.2 mW, ir 0.456%); project checks pass but flat-timing (-0.028 ns, one shift end); core_clk insertion 3.635 ns, skew 0.576 ns; hold and delay cells 8.85%; runs/excerpts/T25_vdec_signoff.txt"
