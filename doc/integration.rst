@@ -8,13 +8,12 @@ east) and the four two-port SRAMs of the output FIFOs, and each partition contai
 single-port SRAMs, 48 in the block. The ports and their behaviour are specified in
 *Sevillana-VDEC interface* and the design in *Sevillana-VDEC implementation plan*.
 
-Every figure below names the layout it comes from. R10 and T23 are the partition and the
-top of the release run (``make signoff`` from a clean clone of 68cf1a5), with the RTL
-frozen at c1a75f8: the partition is 1,663.2 x 3,326.4 um and the top 7,998.72 x 3,999.24
-um. T13 is the routed top and R7 the routed partition of the earlier RTL, which decoded
-LeGall 5/3 at depth 1 only, and figures marked with them (pins, supply, scan chains and
-view sizes) have not yet been taken again from R10 and T23. The block is not signed off,
-and the open items are listed in the README.
+Every figure below names the layout it comes from. R12 and T25 are the partition and the
+top of release 1.0, made by ``make signoff`` from a clean clone of 9e55f80 with the RTL
+frozen at c1a75f8; the sign-off command gave SIGNOFF PASS on both. T24, the top of the run
+of 51de99d, is T25 before its last ECO: its pins, scan chains and supply grid are T25's.
+The views in ``build/views/`` are written from R12 and T25 (section "Views"). The items
+still open are listed in the README and in *Sevillana-VDEC release 1.0*.
 
 Outline and pins
 ----------------
@@ -39,8 +38,8 @@ north  ``vid_*``, ``vid_clk``, ``vid_rst_n``                          3,910.1 to
 =====  =============================================================  ==================
 
 The abstract closes Metal1 to Metal5 over the whole outline. On TopMetal1 it holds the
-supply straps as pins and, at the top, 800 obstruction shapes of the signal wires that the
-top routes on TopMetal1 (T13). TopVia2 and TopMetal2 are free, and the chip routes over the
+supply straps as pins and, at the top, 356 obstruction shapes of the signal wires that the
+top routes on TopMetal1 (T25). TopVia2 and TopMetal2 are free, and the chip routes over the
 block on TopMetal2 only. The block needs no halo of its own beyond the spacing rules to
 its outline.
 
@@ -59,19 +58,21 @@ Net      Value  Connection
 =======  =====  ============================================================
 
 The straps run north to south over the whole block, with ``VDD`` and ``VSS`` alternating
-and each net's straps 75.6 um apart. They are 2.2 um wide, and 10 um wide where they cross the partitions,
-whose own 2.2 um straps lie exactly beneath them. The chip's TopMetal2 grid crosses the
-block and joins every strap with TopVia2. The abstract gives each whole strap as a supply
-pin (T13: 211 ``VDD`` and 226 ``VSS`` shapes), so TopVia2 can land anywhere along it.
+and each net's straps 37.8 um apart. They are 4 um wide, and 5 um wide where they cross
+the partitions, whose own 4 um straps lie exactly beneath them. The chip's TopMetal2 grid
+crosses the block and joins every strap with TopVia2. The abstract gives each whole strap
+as a supply pin (T25: 556 ``VDD`` and 564 ``VSS`` shapes), so TopVia2 can land anywhere
+along it.
 
 The requirements allow 3% of static drop in the block, shared as 1.5% to the top and 1.5%
-to the partition because the drops of the two levels add. Sign-off measured 0.33% (4.0 mV)
-at the top (T13) and 0.54% (6.5 mV) in a partition (R7), 0.87% together. Those figures
+to the partition because the drops of the two levels add. Sign-off measured 0.456%
+(5.47 mV) at the top (T25) and 0.048% (0.57 mV) in a partition (R12), 0.50% together. Those figures
 hold the supply ideal at the block's TopMetal1 pins, and at the top the analysis fed the
 straps over the partitions only at their ends in the south and north strips. The drop of
 the chip's TopMetal2 grid, bumps and package above the block therefore adds to them and
-is the chip's own to budget. Sign-off's power analysis gives 260.8 mW for the whole block
-(T13, partitions included), about 217 mA.
+is the chip's own to budget. Sign-off's power analysis gives 364.2 mW for the whole block
+on the bench's workload at the typical corner (T25, partitions included), about 304 mA,
+and 80.92 mW for one partition (R12).
 
 Clocks
 ------
@@ -89,44 +90,44 @@ Clock         Source            Frequency            Relation
 
 The block builds its own trees from its clock pins, so the chip's tree ends at those pins.
 The table gives the insertion from each pin to the latest sink and the skew over all sinks,
-both midway between early and late arrival, from the flat timing of T23 with its
+both midway between early and late arrival, from the flat timing of T25 with its
 partitions (``make flat-clocks`` in the release run, on its sign-off parasitics). The
 ingress and video budgets count from the clock pins, so the chip must deliver ``rx_clk``
 and ``vid_clk`` there with the timing that the stream receiver and the SDI formatter see.
 
 ======================================  =========  =========  =========  =============
-Item (T23)                              Slow       Typical    Fast       Limit at slow
+Item (T25)                              Slow       Typical    Fast       Limit at slow
 ======================================  =========  =========  =========  =============
-``core_clk`` pin to partition pins      3.269 to   2.097 ns   1.442 ns   2.4 ns
-                                        3.357 ns   (stripe 0) (stripe 0)
-partition pin to its sinks              2.157 ns   1.379 ns   0.941 ns   2.7 ns
-skew inside a partition                 0.348 ns   0.212 ns   0.147 ns   0.5 ns
-``core_clk`` insertion                  5.527 ns   3.533 ns   2.411 ns   5.1 ns
-``core_clk`` skew over the block        0.611 ns   0.386 ns   0.276 ns   0.7 ns
-``rx_clk`` insertion, skew              1.580,     1.032,     0.718,     2.7, 0.5 ns
-                                        0.123 ns   0.097 ns   0.080 ns
-``vid_clk`` insertion, skew             0.996,     0.632,     0.429,     2.7, 0.5 ns
-                                        0.014 ns   0.010 ns   0.014 ns
-``scan_clk`` insertion, skew            5.828,     3.706,     2.511,
-                                        0.611 ns   0.476 ns   0.379 ns
-``shift`` tree means apart              0.287 ns   0.273 ns   0.244 ns   0.5 ns
+``core_clk`` pin to partition pins      1.325 to   0.841 to   0.567 to   2.4 ns
+                                        1.495 ns   0.964 ns   0.664 ns
+partition pin to its sinks              2.140 to   1.375 to   0.937 to   2.7 ns
+                                        2.208 ns   1.415 ns   0.958 ns
+skew inside a partition                 0.210 ns   0.125 ns   0.093 ns   0.5 ns
+``core_clk`` insertion                  3.635 ns   2.339 ns   1.601 ns   5.1 ns
+``core_clk`` skew over the block        0.576 ns   0.451 ns   0.388 ns   0.7 ns
+``rx_clk`` insertion, skew              1.746,     1.081,     0.712,     2.7, 0.5 ns
+                                        0.076 ns   0.051 ns   0.048 ns
+``vid_clk`` insertion, skew             0.944,     0.612,     0.424,     2.7, 0.5 ns
+                                        0.044 ns   0.044 ns   0.044 ns
+``scan_clk`` insertion, skew            4.554,     2.890,     1.949,
+                                        0.580 ns   0.483 ns   0.414 ns
+``shift`` tree means apart              0.385 ns   0.336 ns   0.287 ns   0.5 ns
 ======================================  =========  =========  =========  =============
 
-The ``core_clk`` insertion misses its limit at the slow corner. The skew over the block is
-met because the ECO stage brings the top's own sinks up to the partitions' registers, but
-the top's tree reaches the partitions' pins 0.9 ns past their budget, so every sink comes
-late. Insertion is counted from the port
-with the ``sg13g2_buf_4`` that the constraints put in front of it. The Liberty views,
-which are written without that driver, give the same trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin (T13, slow, at zero input slew: ``core_clk``
-1.87 to 2.81 ns, ``rx_clk`` 0.95 to 1.05 ns, ``vid_clk`` 0.95 to 1.08 ns, with the 5%
-derates).
+Every item meets its limit. The partitions' pins are fed by a branch of their own from the
+root of ``core_clk``, delayed until their registers meet the top's own on the mean
+(*Sevillana-VDEC physical plan*, "Clock plan"). Insertion is counted from the port with
+the ``sg13g2_buf_4`` that the constraints put in front of it. The Liberty views, which are
+written without that driver, give the same trees as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on each clock pin (T25, slow, at zero input slew, rise and
+fall: ``core_clk`` 2.46 to 3.31 ns, ``rx_clk`` 1.45 to 1.54 ns, ``vid_clk`` 0.78 to
+0.88 ns, with the 5% derates).
 
 Port budgets
 ------------
 
 The budgets below are those of ``constraints/vdec_func.sdc`` and
-``constraints/vdec_shift.sdc`` as of commit 0f05f08. Every input is driven by an
+``constraints/vdec_shift.sdc`` as of commit 0f05f08, unchanged in 9e55f80. Every input is driven by an
 ``sg13g2_buf_4`` and every output loaded with 25 fF, so a weaker driver or a heavier load
 at the chip level must be buffered. The partitions' own budgets are in *Sevillana-VDEC
 timing constraints*, section "Partition port budgets".
@@ -200,8 +201,9 @@ Hold table
 
 The hold table times each level on the layout and the extracted parasitics of its
 sign-off run, one timer session for each corner and mode with only that corner loaded
-(``make views``, which runs ``checks/hold_table.py``). The layouts that the sign-off runs
-exported differ from the DEFs of R7 and T13 only in the order of their group members. Each hold buffer and
+(``make views``, which runs ``checks/hold_table.py``), here the layouts that the release
+run's sign-off exported from R12 and T25, which were not compared line by line with the
+flow's own DEFs. Each hold buffer and
 delay cell is followed through the buffers and hold cells it drives to the pins it serves,
 and counted once, in the first of the classes SRAM pin, port, domain crossing and scan
 shift that one of those pins belongs to. The delay cells on the ``scan_clk`` branches of
@@ -209,66 +211,68 @@ the top's clock muxes count as domain crossing, because they balance the three t
 ``shift``. The share is of each level's standard-cell area, fill excluded, against a limit
 of 10%.
 
-Hold buffers and delay cells, partition (R10, the release run of 68cf1a5):
+Hold buffers and delay cells, partition (R12, the release run of 9e55f80):
 
 ==========  ==================  =================  =====  ==================
 Class       Hold buffers (um2)  Delay cells (um2)  Cells  Share of cell area
 ==========  ==================  =================  =====  ==================
-SRAM pin    3146                17647              1526   1.78%
-port        566                 2569               238    0.27%
-scan shift  704                 0                  96     0.06%
-other       152                 1105               90     0.11%
-all         4569                21321              1950   2.22%
+SRAM pin    2792                16155              1382   1.64%
+port        196                 2540               185    0.24%
+scan shift  109                 0                  15     0.01%
+other       165                 553                57     0.06%
+all         3262                19249              1639   1.95%
 ==========  ==================  =================  =====  ==================
 
-Hold buffers and delay cells, top (T23, the same run):
+Hold buffers and delay cells, top (T25, the same run):
 
 ===============  ==================  =================  =====  ==================
 Class            Hold buffers (um2)  Delay cells (um2)  Cells  Share of cell area
 ===============  ==================  =================  =====  ==================
-SRAM pin         849                 6702               534    1.40%
-port             29                  4930               311    0.92%
-domain crossing  111                 2558               176    0.49%
-scan shift       3260                1038               515    0.80%
-other            214                 6327               425    1.21%
-all              4463                21555              1961   4.82%
+SRAM pin         466                 6782               488    1.30%
+port             118                 4382               286    0.81%
+domain crossing  494                 2348               212    0.51%
+scan shift       2734                5643               728    1.50%
+other            1675                24781              1751   4.74%
+all              5487                43936              3465   8.85%
 ===============  ==================  =================  =====  ==================
 
-"Other" holds the cells in front of functional pins inside one clock domain, and a few in
-front of logic gates whose endpoints the trace does not follow. Worst hold slack in ns of
-each class, partition (R10):
+"Other" holds the cells in front of functional pins inside one clock domain, among them at
+the top the leaf balancing's delay cells that bring the top's own registers up to the
+partitions', and a few in front of logic gates whose endpoints the trace does not follow.
+Worst hold slack in ns of each class, partition (R12):
 
 ======  =====  ===============  ========  ==========  ======  ======
 Corner  Mode   domain crossing  SRAM pin  scan shift  port    other
 ======  =====  ===============  ========  ==========  ======  ======
-slow    func   none             +0.402    +0.255      +0.301  +0.300
-slow    shift  none             +0.402    +0.255      +0.301  +0.300
-typ     func   none             +0.250    +0.123      +0.147  +0.163
-typ     shift  none             +0.250    +0.123      +0.147  +0.163
-fast    func   none             +0.138    +0.050      +0.065  +0.071
-fast    shift  none             +0.138    +0.050      +0.065  +0.071
+slow    func   none             +0.394    +0.334      +0.389  +0.399
+slow    shift  none             +0.394    +0.334      +0.389  +0.399
+typ     func   none             +0.239    +0.180      +0.186  +0.200
+typ     shift  none             +0.239    +0.180      +0.186  +0.200
+fast    func   none             +0.115    +0.078      +0.090  +0.088
+fast    shift  none             +0.115    +0.078      +0.090  +0.088
 ======  =====  ===============  ========  ==========  ======  ======
 
 The partition has one clock in each mode, so it has no crossing, and both modes time the
-same paths against the same hold uncertainty. Top (T23), with the video outputs also on
+same paths against the same hold uncertainty. Top (T25), with the video outputs also on
 their own:
 
 ======  =====  ===============  ========  ==========  ======  ======  ==========
 Corner  Mode   domain crossing  SRAM pin  scan shift  port    other   port vid_*
 ======  =====  ===============  ========  ==========  ======  ======  ==========
-slow    func   none             +0.396    +0.319      +0.471  +0.387  +2.994
-slow    shift  +0.533           +0.396    +0.319      +1.584  +0.387  +3.032
-typ     func   none             +0.248    +0.198      +0.511  +0.224  +1.481
-typ     shift  +0.280           +0.248    +0.198      +0.768  +0.224  +1.880
-fast    func   none             +0.149    +0.087      +0.549  +0.131  +0.648
-fast    shift  +0.110           +0.149    +0.087      +0.471  +0.131  +1.066
+slow    func   none             +0.254    +0.250      +0.061  +0.432  +2.950
+slow    shift  +0.428           +0.254    +0.250      +0.771  +0.432  +2.460
+typ     func   none             +0.198    +0.180      +0.317  +0.247  +1.448
+typ     shift  +0.249           +0.198    +0.180      +0.394  +0.247  +1.449
+fast    func   none             +0.114    +0.083      +0.463  +0.139  +0.626
+fast    shift  +0.156           +0.114    +0.083      +0.368  +0.139  +0.922
 ======  =====  ===============  ========  ==========  ======  ======  ==========
 
 In ``func`` every crossing has its hold check removed, so the top's crossings are the
 ``shift`` paths between registers of different functional clocks. Every class holds at
-every corner at both levels. The tables come from ``make hold-table`` on the layouts and
-parasitics of the release run. R10's partition has the routing faults listed in the
-README, so its figures stand until its reroute.
+every corner at both levels, and the hold and delay cells stay under the 10% limit at both
+levels (1.95% and 8.85%). The tables come from ``make hold-table`` in the release run and
+again from ``make views`` on the same layouts and parasitics, which wrote them into
+``build/views/LEVEL/hold_table.rst``.
 
 Views
 -----
@@ -278,22 +282,23 @@ routed databases ``build/LEVEL/final.odb`` and ``final.def`` as they stand, and 
 rebuilds a layout. It then prints each view with its size and fails on one that is
 missing, empty or of another design, or whose database has changed since it was written. Each level's
 ``manifest.txt`` gives the commit and the sha256 of the database, its DEF and the sign-off
-layout of the hold table. A whole run with the scripts of commit 56094cf on R7 and T13 took
-1 min 43 s with ``make -j2 THREADS=2``.
+layout of the hold table. The views below were written by ``make -j3 views`` in the clone
+of the release run, from R12 and T25 as that run left them; both manifests name commit
+9e55f80.
 
 =====================  =============================  ===========  ===========
 View                   File                           ``vdec``     ``vdec_stripe``
-                                                      (T13)        (R7)
+                                                      (T25)        (R12)
 =====================  =============================  ===========  ===========
-layout                 ``LEVEL.gds``                  131.6 MB     81.4 MB
-abstract               ``LEVEL.lef``                  137.9 kB     226.1 kB
-netlist                ``LEVEL.v``                    4.5 MB       9.9 MB
-netlist with supplies  ``LEVEL.pg.v``                 5.3 MB       11.6 MB
-timing, per corner     ``LEVEL_CORNER.lib``           273 to       968 to
-                                                      287 kB       988 kB
-parasitics, per        ``LEVEL_CORNER.spef``          50.6 MB      101.6 MB
+layout                 ``LEVEL.gds``                  161.4 MB     96.7 MB
+abstract               ``LEVEL.lef``                  131.7 kB     146.2 kB
+netlist                ``LEVEL.v``                    5.0 MB       11.2 MB
+netlist with supplies  ``LEVEL.pg.v``                 5.9 MB       13.2 MB
+timing, per corner     ``LEVEL_CORNER.lib``           294.8 to     929.9 to
+                                                      305.6 kB     937.4 kB
+parasitics, per        ``LEVEL_CORNER.spef``          54.3 MB      114.6 MB
 corner
-constraints            ``LEVEL_func.sdc``,            4.1, 2.3     2.0, 2.2 kB
+constraints            ``LEVEL_func.sdc``,            4.1, 2.3     2.0, 2.4 kB
                        ``LEVEL_shift.sdc``            kB
 flat-only exception    ``vdec_func_flat.sdc``         240 B
 hold table             ``hold_table.rst``,            1.5 kB       1.3 kB
@@ -304,10 +309,12 @@ hold table             ``hold_table.rst``,            1.5 kB       1.3 kB
 -40 C).
 
 * The top's GDS merges the four partitions' GDS and the FIFO SRAMs' layout from the kit
-  into T13, and the partition's merges its SRAMs into R7. Record for record, apart from
-  their dates, both equal the GDS that sign-off's DRC and LVS read.
-* The partition's abstract has the same shapes as the one the top was built with. The
-  top's abstract is new.
+  into T25, and the partition's merges its SRAMs into R12. The stream compare tool found
+  both equal to the GDS that sign-off's DRC and LVS read.
+* The partition's abstract has the same shapes as the one the top was built with (the
+  numbers are written with three decimals instead of two). The top's abstract holds its
+  supply straps on TopMetal1 as pins and 356 obstruction shapes there for the signal wires
+  that the top routes on TopMetal1.
 * Each timing view is written in a session that has only its own corner loaded, from the
   ``func`` constraints without their ``set_driving_cell`` lines, on the built tree with
   the extracted wires. The partition's three views equal the ones the top was built and
