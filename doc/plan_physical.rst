@@ -60,9 +60,8 @@ G1     R7's placement and sign-off powers under the partition      193008c
 .. image:: images/vdec_placed.png
    :width: 480
 
-The two pictures are the placed partition of F7, with ten SRAMs, and the placed top (F8),
-drawn by ``make images`` from those runs. They have not been redrawn for eleven SRAMs, and
-the top has not been run on the eleven-SRAM partition.
+The two pictures are the placed partition R12, with eleven SRAMs, and the placed top T25
+of release 1.0, drawn by ``make images`` from the release run of 9e55f80.
 
 Flow
 ====
