@@ -236,9 +236,8 @@ other            1675                24781              1751   4.74%
 all              5487                43936              3465   8.85%
 ===============  ==================  =================  =====  ==================
 
-"Other" holds the cells in front of functional pins inside one clock domain, among them at
-the top the leaf balancing's delay cells that bring the top's own registers up to the
-partitions', and a few in front of logic gates whose endpoints the trace does not follow.
+"Other" holds the cells in front of functional pins inside one clock domain, and a few in
+front of logic gates whose endpoints the trace does not follow.
 Worst hold slack in ns of each class, partition (R12):
 
 ======  =====  ===============  ========  ==========  ======  ======

@@ -51,7 +51,7 @@ unless named.
 | flat timing | met | **`shift` setup -0.028 ns on one end** (`s_axis_tdata[1]`, slow); `func` setup +0.026 ns and hold +0.061 ns, every boundary met | `make flat-timing` |
 | `core_clk` tree | 5.1 ns; 2.4 ns to a partition pin, 2.7 ns inside; skew 0.7 ns over the block, 0.5 ns in a partition | insertion 3.635 ns, pins 1.325 to 1.495 ns, inside 2.140 to 2.208 ns; skew 0.576 ns and 0.210 ns; typical 2.339 ns | `make flat-clocks` |
 | `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | `rx_clk` 1.746 ns, 0.076 ns; `vid_clk` 0.944 ns, 0.044 ns | `make flat-clocks` |
-| hold buffers and delay cells | at most 10% a level | partition 1.95%, top 8.85% of cell area (4.74% of it the leaf balancing's delay cells); every class of the hold table met at every corner | `make hold-area hold-table` |
+| hold buffers and delay cells | at most 10% a level | partition 1.95%, top 8.85% of cell area; every class of the hold table met at every corner | `make hold-area hold-table` |
 | static IR drop | 1.5% a level | partition 0.048%, top 0.456% | sign-off ir |
 | grid currents within the LEF's DC limits | met, vias read per um2 of cut | worst via stack 32.8% of its limit in the partition, 37.2% at the top | `make current-density` |
 | drc, lvs, routing, antenna | clean | clean at both levels | sign-off drc, lvs, routing, antenna |
