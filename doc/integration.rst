@@ -66,11 +66,11 @@ along it.
 
 The requirements allow 3% of static drop in the block, shared as 1.5% to the top and 1.5%
 to the partition because the drops of the two levels add. Sign-off measured 0.456%
-(5.47 mV) at the top (T25) and 0.048% (0.57 mV) in a partition (R12), 0.50% together. Those figures
-hold the supply ideal at the block's TopMetal1 pins, and at the top the analysis fed the
-straps over the partitions only at their ends in the south and north strips. The drop of
-the chip's TopMetal2 grid, bumps and package above the block therefore adds to them and
-is the chip's own to budget. Sign-off's power analysis gives 364.2 mW for the whole block
+(5.47 mV) at the top (T25) and 0.048% (0.57 mV) in a partition (R12), 0.50% together.
+Those figures hold the supply ideal at the block's TopMetal1 straps, which sign-off takes
+as its sources when none are named. The drop of the chip's TopMetal2 grid, bumps and
+package above the block adds to them. Where the chip counts it against the same 3% of the
+rail, 2.5% (30 mV at 1.2 V) is left for it between the supply and the block's straps. Sign-off's power analysis gives 364.2 mW for the whole block
 on the bench's workload at the typical corner (T25, partitions included), about 304 mA,
 and 80.92 mW for one partition (R12).
 
