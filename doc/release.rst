@@ -81,8 +81,12 @@ Every item that fails or is not met is a row of ``signoff/pending``:
 What was not run
 ================
 
-* ``signoff run --release`` was not run on either level, because the project's flat timing
-  check does not pass.
+* ``signoff run --release`` was not required, because the project's flat timing check does
+  not pass (see below for the partition's).
+* The sign-off command's lock check printed N/A in the release run, because the clone stood
+  outside the project's tree, where the specification's locked limits are kept. Run in the
+  project's tree, ``signoff lock`` passed on the limits files of 9e55f80 (no locked file
+  missing or changed).
 * The DRC decks ran without their extra rules (``[decks] extra_rules = false``, as a
   release of over 10,000 cells runs them) and on layouts without metal fill.
 * No chip-level route over the top's abstract was tried, and the static drop was analysed
