@@ -105,7 +105,7 @@ shift simulation on the stitched netlist, the four-state reset runs, the planted
 the project's checks, the top's synthesis, and the floorplan and scan target check with
 its deliberate bad case. The top's mutants, routing and everything on routed layouts run
 in `make signoff`. `.ci/run` installs what it needs and calls `make ci`. From a clean clone
-of c1eb197 with an empty HOME it passed all 16 steps in 23 minutes, beside the release run.
+of 7b60710 with an empty HOME it passed all 16 steps in 21 minutes.
 
 ## Tools
 
