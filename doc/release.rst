@@ -82,7 +82,12 @@ What was not run
 ================
 
 * ``signoff run --release`` was not required, because the project's flat timing check does
-  not pass (see below for the partition's).
+  not pass, and was not run on the top. On the partition it ran once after the release run,
+  in the same clone on R12 (``runs/excerpts/R12_vdec_stripe_release.txt``): 27 checks
+  passed and ``record`` failed, because that clone's record file held the figures of the
+  earlier run of 68cf1a5 (setup slack -1.368 ns against R12's +0.258 ns, wire length
+  5.300 against 5.128 m). The record file in the repository now holds R12's figures; the
+  release bars were not run against it.
 * The sign-off command's lock check printed N/A in the release run, because the clone stood
   outside the project's tree, where the specification's locked limits are kept. Run in the
   project's tree, ``signoff lock`` passed on the limits files of 9e55f80 (no locked file

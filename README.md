@@ -88,8 +88,10 @@ Weaknesses that no check fails on, listed in *Design review*: the shift balancin
 routing counts `rx_clk`'s own offset in the latest tree (CL-12); the top's hold and delay
 cells take 8.85% of its cell area against a limit of 10%; the top's flow read its long
 south-strip nets about 1 ns faster than sign-off does, so a top changed later must go
-through the ECO on sign-off's parasitics again (CL-11). `signoff run --release` was not run,
-since the project's flat timing check does not pass.
+through the ECO on sign-off's parasitics again (CL-11). `signoff run --release` was not
+required, since the project's flat timing check does not pass; run once on the partition,
+it passed 27 checks and failed only `record`, whose file in that clone still held the
+figures of the earlier run of 68cf1a5 (*Sevillana-VDEC release 1.0*).
 
 The tables in *Design review* (`doc/design_review.rst`) list every case found in review and
 after it, with the test or run that covers it.
