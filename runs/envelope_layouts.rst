@@ -280,3 +280,33 @@ Trial T2 took T24 through a last ECO on sign-off's own parasitics of the filled 
 files, after it +0.100 ns and +0.052 ns; 55 cells changed, 35 of them new buffers (34 for hold),
 and 99 nets were rerouted clean. ``signoff run --only`` then passed slack (45 of
 45), electrical and antenna on it. That stage is in the flow from 9e55f80 on.
+
+Release run of 9e55f80
+----------------------
+
+``make -j2 signoff THREADS=6`` ran from a clean clone of 9e55f80 with an empty build folder
+in 2 hours 13 minutes. R12's final DEF equals that of the run of 51de99d byte for byte,
+the top's filled layout equals T24's, and its final layout (T25) equals trial T2's. Both
+levels gave SIGNOFF PASS (``runs/excerpts/R12_vdec_stripe_signoff.txt``,
+``runs/excerpts/T25_vdec_signoff.txt``), and nine of the ten project checks passed
+(``runs/excerpts/T25_project_checks.txt``).
+
+==========================================  =====================  =====================
+Item                                        R10 and T23 (68cf1a5)  R12 and T25 (9e55f80)
+==========================================  =====================  =====================
+partition sign-off                          FAIL, 22 checks pass   PASS, 27 checks
+partition reset recovery                    -1.368 ns              met
+partition routing, drc, lvs, antenna        66, 20, 15, 8 faults   clean
+top sign-off                                FAIL (slack, lvs)      PASS, 29 checks
+top worst setup, hold                       -0.968 ns, met         +0.225 ns, +0.078 ns
+``core_clk`` insertion, flat                5.527 ns               3.635 ns
+partition pins from the port, flat          3.27 to 3.36 ns        1.33 to 1.50 ns
+flat setup, worst                           -1.431 ns (``func``)   -0.028 ns (``shift``)
+hold and delay cells, partition and top     2.22%, 4.82%           1.95%, 8.85%
+static drop, partition and top              0.06%, 0.46%           0.048%, 0.456%
+==========================================  =====================  =====================
+
+The only project check that fails is flat timing, on one end in ``shift`` at the slow
+corner (``s_axis_tdata[1]``), where the top's last ECO added two delay cells for ``func``
+hold. The top's hold and delay cells rose to 8.85% of its cell area, most of them from the
+hold repair against the new, earlier partition clock pins.
