@@ -308,5 +308,5 @@ static drop, partition and top              0.06%, 0.46%           0.048%, 0.456
 
 The only project check that fails is flat timing, on one end in ``shift`` at the slow
 corner (``s_axis_tdata[1]``), where the top's last ECO added two delay cells for ``func``
-hold. The top's hold and delay cells rose to 8.85% of its cell area, most of them from the
-hold repair against the new, earlier partition clock pins.
+hold. The top's hold and delay cells rose to 8.85% of its cell area; 43,430 of its 43,936
+um2 of delay cells were added by hold repair, and the cause of the rise was not traced.
