@@ -55,7 +55,9 @@ module dc_predict (
     endcase
   endfunction
 
-  // edge values from the west, up to 16, with four places kept for the values in flight
+  // edge values from the west, up to 16; ready falls once 12 are queued, because four more
+  // can still be pushed: ready leaves a register in the partition, the west registers it
+  // again and registers its valid, and each value waits a cycle in the input register
   logic [15:0] queue_even [8];
   logic [15:0] queue_odd [8];
   logic [3:0]  head;
@@ -67,7 +69,7 @@ module dc_predict (
 
   // a value that the west sent as the abort reached it arrives two cycles later and is dropped
   assign push = dc_in_valid && abort_hold == 2'b00;
-  assign dc_in_ready = count <= 5'd12;
+  assign dc_in_ready = count <= 5'd11;
 
   // even and odd places in two banks, so that the two values at the head come one from each
   always_ff @(posedge clk) begin
