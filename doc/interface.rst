@@ -175,8 +175,11 @@ order Cb, Y, Cr. The ports of neighbouring partitions are joined with no logic b
 them, because the partitions stand side by side and each registers its own ports.
 ``u_stripe0`` has ``dc_in_valid`` tied low and uses the picture edge. A partition whose
 east neighbour has no pixels in the picture (480 times the neighbour's index not below
-the width) sends nothing on ``dc_out_*``. The receiver holds up to 16 values and lowers
-``dc_in_ready`` while fewer than four places are free.
+the width) sends nothing on ``dc_out_*``. A value transfers on ``dc_in_valid`` alone, and
+the receiver has room for the values still on their way when ``dc_in_ready`` falls, as for
+``slc_``: it holds up to 16 values, and ``dc_in_ready`` is low in the cycle after one in
+which 12 or more are queued, which leaves room for the values sent in the first two cycles
+in which ``dc_in_ready`` is low.
 
 ``slc_abort`` clears every stored slice, the synthesis state and every configuration set
 the partition holds. A beat at the port in the same cycle as ``slc_abort`` is dropped.

@@ -283,10 +283,12 @@ Stripe         Luma                    Chroma
 
 The chain timing sends the values of each LL row in the order Cb, Y, Cr, and the
 receiver takes Cb and Y at the start of the row and Cr when chain B reaches it. The
-receive queue holds 16 values and ``dc_in_ready`` falls while fewer than four places are
-free. Its even and odd places are two banks, so that the two values taken at the start of
-a row come one from each. An abort empties the queue and drops the values that arrive in
-the two cycles after it.
+receive queue holds 16 values, and ``dc_in_ready`` falls in the cycle after 12 are queued:
+four more can still arrive, because ``dc_in_ready`` and the west's ``dc_out_ready`` and
+``dc_out_valid`` are registers and each value waits a cycle in the input register. Its
+even and odd places are two banks, so that the two values taken at the start of a row
+come one from each. An abort empties the queue and drops the values that arrive in the
+two cycles after it.
 
 Output
 ------
@@ -487,9 +489,17 @@ expected febc``) and with the 9/7 clamp of step 2 taking zero instead of ``E(n-2
 case alone does not show the clamp is needed; the reason was not traced. It also failed
 with lane 3 of a luma DC word taken from the new word instead of the one kept aside
 (``edge value 1: got fee4, expected fed5``), and with the reader's saturation one code
-inside its limits (``legall_1_inner`` and ``dd_3_inner`` both fail). The unit runs do not
+inside its limits (``legall_1_inner`` and ``dd_3_inner`` both fail). These unit runs do not
 cover the real store, which the top-level bench above does, or scan. Three of the
 cases also run on the synthesized netlist (see `Synthesis`_).
+
+``tools/stripe_unit.sh`` runs ``tb/unit/stripe_dc_tb.sv`` with the whole partition, the
+real store included, on stripes 1 to 3 of a 1920 x 24 LeGall depth-1 picture, whose slices
+``tb/unit/stripe_dc_vectors.py`` encodes and whose words and edge values it takes from the
+reference model. The west sends its 36 edge values from reset, 200 cycles ahead of the
+slices, in every cycle two after one with ``dc_in_ready`` high, the latest that registered
+ports allow, so that the queue fills to 16. The bench compares every ``pix_`` word and
+``dc_out_`` value, and ``queue_bound`` must hold.
 
 Latency bound
 -------------
