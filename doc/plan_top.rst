@@ -205,8 +205,10 @@ flag at the head of an idle FIFO are dropped.
 
 ``vid_error`` events (a dropped or truncated picture, and an abort) are counted in the core
 domain and cross as a toggle through ``sync_bit``, at most one flip every eight cycles. The
-``vid_clk`` side compares the toggle two cycles after its synchronizer, so a toggle cleared
-by a core reset arrives after the FIFO has closed and makes no pulse.
+``vid_clk`` side compares the toggle three cycles after its synchronizer and only once the
+FIFO has been open for two cycles. A toggle cleared by a core reset then arrives after the
+FIFO has closed, with a cycle to spare for a link sampled an edge late, and the toggle taken
+up after a ``vid_clk`` reset arrives before the FIFO counts as open, so neither makes a pulse.
 
 Resets as built
 ===============
@@ -280,7 +282,12 @@ Testbench              Checks
                        an aborted picture marked in the queue before it starts, an abort of
                        the picture being sent and three error events. Every output word,
                        burst and flag is checked.
+``video_out_tb``       21 rounds of an odd number of error events, a ``vid_clk`` reset, and a
+                       core reset 0.2 to 2.0 ns before a ``vid_clk`` edge with the FIFO's link
+                       1.0 to 2.9 ns late at its read side. No ``vid_error`` pulse at either
+                       reset, and one for each error event.
 =====================  =========================================================================
 
-A core reset in mid-traffic is covered at unit level for the ingress only. For the
-parser, the dealer and the output side it relies on the top-level testbench.
+A core reset in mid-traffic is covered at unit level for the ingress only, and its effect on
+``vid_error`` by ``video_out_tb``. For the parser, the dealer and the output side it relies
+on the top-level testbench.

@@ -38,6 +38,8 @@ module video_out (
   logic        error_seen;
   logic        error_seen_delayed;
   logic        error_seen_previous;
+  logic        error_seen_last;
+  logic        fifo_open_before;
 
   // six words can be on their way from the composer when ready falls
   async_fifo #(
@@ -137,17 +139,24 @@ module video_out (
     .q     (error_seen)
   );
 
-  // The comparison runs two cycles behind the synchronizer, so a toggle
-  // cleared by a core reset arrives after the FIFO has closed and is ignored.
+  // The comparison runs three cycles behind the synchronizer, so a toggle
+  // cleared by a core reset reaches it a cycle after the FIFO's read side has
+  // closed, even when the link is sampled an edge late. It also waits a cycle
+  // after the FIFO opens, so the toggle taken up after a vid_clk reset still
+  // reaches it a cycle before the FIFO counts as open.
   always_ff @(posedge vid_clock or negedge vid_reset_n) begin
     if (!vid_reset_n) begin
       error_seen_delayed <= 1'b0;
       error_seen_previous <= 1'b0;
+      error_seen_last <= 1'b0;
+      fifo_open_before <= 1'b0;
       vid_error <= 1'b0;
     end else begin
       error_seen_delayed <= error_seen;
       error_seen_previous <= error_seen_delayed;
-      vid_error <= fifo_open && (error_seen_delayed != error_seen_previous);
+      error_seen_last <= error_seen_previous;
+      fifo_open_before <= fifo_open;
+      vid_error <= fifo_open && fifo_open_before && (error_seen_previous != error_seen_last);
     end
   end
 

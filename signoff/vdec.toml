@@ -82,7 +82,7 @@ reason = "the fifo link states step through a Gray cycle and cross through sync_
 [[crossing]]
 scheme = "synchroniser"
 from = ["*error_toggle*"]
-reason = "each vid_error event flips a toggle that sync_bit carries to vid_clk, and flips are spaced so that every one is seen"
+reason = "each vid_error event flips a toggle that sync_bit carries to vid_clk, and flips are spaced so that every one is seen; its clear at a core reset reaches the compare after the video fifo's read side has closed, and its value taken up after a vid_clk reset before the compare counts that side as open, each with a cycle to spare, so neither makes a pulse"
 
 [[crossing]]
 scheme = "qualified"
