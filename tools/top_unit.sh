@@ -32,6 +32,14 @@ poppy sim "$root/rtl/async_fifo.sv" "$root/rtl/sync_bit.sv" "$root/rtl/reset_syn
 grep -q "UNIT PASS ingress_tb" "$log"
 result $? "$log"
 
+# video_out: no vid_error at a core reset with the link path 1 to 3 ns late
+log=$out/video_out_tb.log
+poppy sim "$root/rtl/async_fifo.sv" "$root/rtl/sync_bit.sv" "$root/rtl/reset_sync.sv" \
+  "$root/rtl/video_out.sv" "$root/tb/unit/video_out_tb.sv" \
+  --top video_out_tb --seed "$seed" -G SEED="$seed" > "$log" 2>&1
+grep -q "UNIT PASS video_out_tb" "$log"
+result $? "$log"
+
 # parser, configuration and dealer against the reference model on the stream cases
 for name in $cases; do
   stream=$root/tests/cases/$name.stream.hex
