@@ -139,11 +139,9 @@ module video_out (
     .q     (error_seen)
   );
 
-  // The comparison runs three cycles behind the synchronizer, so a toggle
-  // cleared by a core reset reaches it a cycle after the FIFO's read side has
-  // closed, even when the link is sampled an edge late. It also waits a cycle
-  // after the FIFO opens, so the toggle taken up after a vid_clk reset still
-  // reaches it a cycle before the FIFO counts as open.
+  // compared three cycles after the synchronizer and only with the fifo open for two: a
+  // toggle cleared by a core reset then arrives after the read side has closed, with an
+  // edge to spare for a late link, and one taken up after a vid_clk reset before it opens
   always_ff @(posedge vid_clock or negedge vid_reset_n) begin
     if (!vid_reset_n) begin
       error_seen_delayed <= 1'b0;
