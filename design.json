@@ -91,10 +91,10 @@
       "+test=reset_core",
       "+test=reset_rx",
       "+test=reset_vid",
+      "+test=reset_short",
       "+test=vid_slow",
       "+test=corrupt",
-      "+test=truncated",
-      "+test=shapes"
+      "+test=truncated"
     ]
   },
   "spec": "doc/plan.rst",

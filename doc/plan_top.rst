@@ -44,12 +44,15 @@ never clears a register that feeds logic of another domain. Each side of a cross
 is reset by its own domain only and learns of the other side's reset through
 ``sync_bit``.
 
-The only register that a foreign raw reset reaches is the port copy of
-``s_axis_tready``. It is cleared asynchronously by ``core_rst_n`` as well as by the
-synchronized ``rx_clk`` reset and drives nothing but the port, so the port closes at the
-assertion although the write side learns of the core reset two to three ``rx_clk`` cycles
-later. A word that the write side takes in those cycles is flushed with the FIFO, and the
-sender still holds it.
+A foreign raw reset reaches two registers of the ingress, through ``u_core_rx_reset``,
+which asserts with ``core_rst_n`` and releases on ``rx_clk``. It clears the port copy of
+``s_axis_tready``, which drives nothing but the port, so the port closes at the assertion.
+It also sets a flag that holds both copies of ready low until the FIFO's write side has
+closed. The write side learns of the core reset through its link synchronizer and closes
+at the third ``rx_clk`` edge after the assertion, which after a short pulse, or with
+``rx_clk`` stopped, comes after ``u_core_rx_reset`` has released. A word that the internal
+ready takes at the first ``rx_clk`` edge after the assertion is flushed with the FIFO, and
+the sender still holds it.
 
 Clock gates (``clock_gate``, test enable on ``scan_en``) sit in front of the configuration
 registers, which load only on a field write or a picture start, and in front of the
@@ -268,9 +271,11 @@ Testbench              Checks
                        full and full, random phases and a word offered in the first cycle after
                        release. Words must arrive once, in order, and each session must start
                        with its first word.
-``ingress_tb``         24 resets of either domain. No handshake while either raw reset is low,
-                       no word lost except those taken before the release, a word taken within
-                       256 cycles of every release.
+``ingress_tb``         48 resets, 12 of each kind: ``rx_rst_n``, ``core_rst_n``, a
+                       ``core_rst_n`` pulse of 1 to 12 ns between two ``rx_clk`` edges, and
+                       ``core_rst_n`` with ``rx_clk`` stopped. No handshake while either raw
+                       reset is low, no word lost except those taken before the release, a
+                       word taken within 256 cycles of every release.
 ``front_top_tb``       The parser, configuration registers and dealer on every stream case,
                        and on two cases with ``s_axis_tlast`` left only on the final word.
                        Every ``slc_`` beat and ``cfg_`` set of each partition and every error

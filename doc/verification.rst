@@ -67,13 +67,17 @@ config_change    config_change    full rate, bit-exact, wavelet, depth, width or
 reset_core       resets           three ``core_rst_n`` events in 9/7 depth 3 pictures, see below
 reset_rx         resets           three ``rx_rst_n`` events
 reset_vid        resets           three ``vid_rst_n`` events
+reset_short      shapes           the case twice, each offered from the first ``rx_clk`` edge
+                                  after a ``core_rst_n`` event with the block idle: 1 to 12 ns
+                                  between two ``rx_clk`` edges, then 20 to 620 ns with
+                                  ``rx_clk`` stopped. Every word accepted once, pictures 96 and
+                                  288 pixels wide and up to 136 lines bit-exact, one error
+                                  pulse for each asymmetric picture, a unit ended by its
+                                  offset alone
 vid_slow         corrupt          ``vid_clk`` at 74.176 MHz, bit-exact
 corrupt          corrupt          oversized ``slice_y_length``, bit-exact, no error pulse
 truncated        truncated        the cut 9/7 depth 3 picture output in full with one error
                                   pulse, the next picture bit-exact
-shapes           shapes           pictures 96 and 288 pixels wide and up to 136 lines, bit-exact,
-                                  one error pulse for each asymmetric picture, a unit ended by
-                                  its offset alone
 ===============  ===============  ================================================================
 
 Every pair of wavelet and depth is decoded in at least one run at 1920 pixels wide, from a
@@ -136,16 +140,16 @@ partition never shows both lines.
 Reset runs
 ----------
 
-Each reset run applies up to three events of one reset. The first is made with
-``vid_clk`` stopped from the start, so that the video FIFO, the output FIFOs and the
-partitions back up behind picture 0. The second is made after 32 words of trickle (the
-ingress FIFO empty) and the third at the full rate (the ingress FIFO partly full). Each
-``core_rst_n`` and ``rx_rst_n`` event is asserted at a random word inside a picture data
-unit and a random phase, lasts 150 to 600 ns and ends at a random phase. The driver then
-offers the first word of the next sequence header, either held through the reset (first
-and third events) or raised in the first cycle after release (second event). Each
-``vid_rst_n`` event is asserted with ``vid_clk`` stopped, between two pictures, or a
-quarter to half way through a picture.
+The runs reset_core, reset_rx and reset_vid each apply up to three events of one reset.
+The first is made with ``vid_clk`` stopped from the start, so that the video FIFO, the
+output FIFOs and the partitions back up behind picture 0. The second is made after 32
+words of trickle (the ingress FIFO empty) and the third at the full rate (the ingress FIFO
+partly full). Each ``core_rst_n`` and ``rx_rst_n`` event is asserted at a random word
+inside a picture data unit and a random phase, lasts 150 to 600 ns and ends at a random
+phase. The driver then offers the first word of the next sequence header, either held
+through the reset (first and third events) or raised in the first cycle after release
+(second event). Each ``vid_rst_n`` event is asserted with ``vid_clk`` stopped, between two
+pictures, or a quarter to half way through a picture.
 
 The checks follow the section *Resets* of the interface:
 

@@ -22,6 +22,8 @@ module ingress (
   logic        in_accept;
   logic        ready;
   logic        fifo_ready;
+  logic        write_open;
+  logic        core_pending;
   logic        port_clear_n;
 
   // input registers
@@ -36,22 +38,31 @@ module ingress (
       ready <= 1'b0;
     end else begin
       in_accept <= s_axis_tvalid && ready;
-      ready <= fifo_ready;
+      ready <= fifo_ready && !core_pending;
     end
   end
 
-  // The port copy of ready is also cleared by the core reset, asserted at once
-  // and released on rx_clk, because the write side learns of that reset only
-  // through the FIFO's own synchronizer. It drives the port alone. A word taken
-  // internally in those cycles is flushed with the FIFO, and the sender keeps it,
-  // since it saw no ready.
+  // the write side learns of a core reset only through the fifo's link synchronizer, so
+  // after a short pulse, or with rx_clk stopped, it can still be open when u_core_rx_reset
+  // releases: ready stays low until the write side has closed
+  always_ff @(posedge rx_clock or negedge core_rx_reset_n) begin
+    if (!core_rx_reset_n) begin
+      core_pending <= 1'b1;
+    end else if (!write_open) begin
+      core_pending <= 1'b0;
+    end
+  end
+
+  // the port copy of ready is also cleared by the core reset at once and drives the port
+  // alone; a word that the internal ready takes at the first rx_clk edge of the reset is
+  // flushed with the fifo, and the sender keeps it, since it saw no ready
   assign port_clear_n = rx_reset_n && core_rx_reset_n;
 
   always_ff @(posedge rx_clock or negedge port_clear_n) begin
     if (!port_clear_n) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= fifo_ready;
+      s_axis_tready <= fifo_ready && !core_pending;
     end
   end
 
@@ -66,7 +77,7 @@ module ingress (
     .wr_valid (in_accept),
     .wr_data  ({in_last, in_data}),
     .wr_ready (fifo_ready),
-    .wr_open  (),
+    .wr_open  (write_open),
     .rd_clk   (core_clock),
     .rd_rst_n (core_reset_n),
     .rd_ready (word_ready),

@@ -61,7 +61,7 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "vid_rst_n"]
 modes = ["func"]
-reason = "each raw reset is released through a reset_sync in its own domain and clears both sides of its fifo asynchronously"
+reason = "each raw reset is released through a reset_sync in its own domain, and core_rst_n also through one on rx_clk for the ingress ready registers; a reset clears only its own side of each fifo, and the other side closes when the link's sync_bit shows it"
 
 [[crossing]]
 scheme = "other"

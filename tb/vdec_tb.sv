@@ -90,6 +90,7 @@ module vdec_tb;
   real rx_phase = 0.0;
   real vid_phase = 0.0;
   bit setup_done = 1'b0;
+  bit rx_running = 1'b1;
   bit vid_running = 1'b1;
   bit checking = 1'b0;
   int error_total = 0;
@@ -133,7 +134,11 @@ module vdec_tb;
   initial begin
     wait (setup_done);
     #(rx_phase);
-    forever #(rx_period / 2.0) rx_clk = ~rx_clk;
+    forever begin
+      #(rx_period / 2.0);
+      if (rx_running || rx_clk)
+        rx_clk = ~rx_clk;
+    end
   end
 
   // vid_clk is stopped low to back the whole pipeline up
@@ -261,6 +266,23 @@ module vdec_tb;
       fail($sformatf("%0d stream words loaded, meta says %0d", stream_words, meta_stream_words));
     if (video_words != meta_video_words)
       fail($sformatf("%0d video words loaded, meta says %0d", video_words, meta_video_words));
+  endtask
+
+  // the case sent several times over, each copy starting with its sequence header
+  task automatic repeat_case(int copies);
+    if (stream_words * copies > STREAM_DEPTH || video_words * copies > VIDEO_DEPTH) begin
+      fail($sformatf("%0d copies of the case do not fit the bench's memories", copies));
+      return;
+    end
+    for (int c = 1; c < copies; c++) begin
+      for (int i = 0; i < stream_words; i++)
+        stream_mem[c * stream_words + i] = stream_mem[i];
+      for (int i = 0; i < video_words; i++)
+        video_mem[c * video_words + i] = video_mem[i];
+    end
+    stream_words *= copies;
+    video_words *= copies;
+    meta_errors *= copies;
   endtask
 
   // data units start at word 0 and after every tlast
@@ -831,6 +853,51 @@ module vdec_tb;
     end
   endtask
 
+  // core resets that end before the ingress FIFO's write side can see them: a pulse between two
+  // rx_clk edges, then a reset with rx_clk stopped, each with the block idle and the next copy
+  // of the case offered from the first rx_clk edge after the release
+  task automatic run_short_resets();
+    int copy_words;
+    int copy_pictures;
+    int copy_errors;
+    int width;
+
+    copy_words = stream_words / 2;
+    copy_pictures = picture_count / 2;
+    copy_errors = errors_min / 2;
+    #(2us);
+
+    @(posedge rx_clk);
+    width = random_range(1000, 12000);
+    #(random_range(200, int'(rx_period * 1000.0) - 200 - width) * 1.0ps);
+    $display("reset 0 at %0.1f us: core_rst_n low for %0.3f ns between two rx_clk edges, block idle",
+             $realtime / 1000.0, width / 1000.0);
+    core_rst_n = 1'b0;
+    #(width * 1.0ps);
+    core_rst_n = 1'b1;
+    gate_index = copy_words;
+
+    while (!(word_index >= copy_words && !s_axis_tvalid && error_pulses >= copy_errors
+             && count_done() >= copy_pictures) && $realtime - last_progress < 200us)
+      #(1us);
+    if (count_done() < copy_pictures || error_pulses != copy_errors)
+      fail($sformatf("after the pulse %0d of %0d pictures complete and %0d vid_error pulses, expected %0d",
+                     count_done(), copy_pictures, error_pulses, copy_errors));
+    #(5us);
+
+    rx_running = 1'b0;
+    #(random_range(50, 200) * 1.0ns);
+    width = random_range(20, 620);
+    $display("reset 1 at %0.1f us: core_rst_n low for %0d ns with rx_clk stopped, block idle",
+             $realtime / 1000.0, width);
+    core_rst_n = 1'b0;
+    #(width * 1.0ns + random_range(0, 999) * 1.0ps);
+    core_rst_n = 1'b1;
+    #(random_range(20, 300) * 1.0ns);
+    gate_index = STREAM_DEPTH;
+    rx_running = 1'b1;
+  endtask
+
   // end of run
   function automatic bit all_due_done();
     for (int p = 0; p < picture_count; p++)
@@ -922,6 +989,7 @@ module vdec_tb;
     case (test_name)
       "reset_core", "reset_rx", "reset_vid": case_name = "resets";
       "vid_slow": case_name = "corrupt";
+      "reset_short": case_name = "shapes";
       default: case_name = test_name;
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -936,6 +1004,8 @@ module vdec_tb;
              test_name, case_name, seed, core_period, rx_period, vid_period);
 
     load_case();
+    if (test_name == "reset_short")
+      repeat_case(2);
     scan_stream();
     scan_video();
     $display("%0d stream words in %0d data units with %0d pictures, %0d video words in %0d pictures, %0d errors expected",
@@ -945,6 +1015,8 @@ module vdec_tb;
     if (test_name == "paced")
       pace_mode = PACE_RATE;
     run_limit = 500us + stream_words * rx_period * 2.0ns + video_words * vid_period * 2.0ns;
+    if (test_name == "reset_short")
+      gate_index = 0;
     setup_done = 1'b1;
 
     // power-on reset
@@ -992,6 +1064,7 @@ module vdec_tb;
         run_video_resets();
         disturbed = 1'b1;
       end
+      "reset_short": run_short_resets();
       default: ;
     endcase
 

@@ -2,9 +2,10 @@
 module ingress_tb;
 
   parameter int SEED = 1;
-  parameter int EVENTS = 24;
+  parameter int EVENTS = 48;
 
   logic rx_clk = 1'b0;
+  bit   rx_running = 1'b1;
   logic core_clk = 1'b0;
   logic rx_raw_n = 1'b0;
   logic core_raw_n = 1'b0;
@@ -31,11 +32,14 @@ module ingress_tb;
   int seed;
   realtime last_release = 0;
   realtime accepted_at[int];
-  int covered[2][3];
+  int covered[4][3];
 
   initial begin
     #($urandom_range(0, 16000) * 1ps);
-    forever #8.0 rx_clk = !rx_clk;
+    forever begin
+      #8.0;
+      if (rx_running || rx_clk) rx_clk = !rx_clk;
+    end
   end
   always #4.854 core_clk = !core_clk;
 
@@ -92,9 +96,11 @@ module ingress_tb;
     end
   end
 
+  // sides: 0 rx reset, 1 core reset, 2 core pulse between two rx_clk edges, 3 core reset with rx_clk stopped
   initial begin
     int side;
     int fill;
+    int width;
     seed = SEED;
     void'($urandom(seed));
     s_axis_tvalid = 1'b0;
@@ -114,17 +120,38 @@ module ingress_tb;
         default: begin offer_rate = 100; take_rate = 0; end
       endcase
       repeat ($urandom_range(40, 90)) @(posedge rx_clk);
-      side = (event_index / 3) % 2;
+      side = (event_index / 3) % 4;
       covered[side][fill]++;
-      #($urandom_range(0, 16000) * 1ps);
-      if (side == 0) rx_raw_n = 1'b0;
-      else core_raw_n = 1'b0;
-      #($urandom_range(150, 600) * 1ns + $urandom_range(0, 999) * 1ps);
+      case (side)
+        0, 1: begin
+          #($urandom_range(0, 16000) * 1ps);
+          if (side == 0) rx_raw_n = 1'b0;
+          else core_raw_n = 1'b0;
+          #($urandom_range(150, 600) * 1ns + $urandom_range(0, 999) * 1ps);
+        end
+        2: begin
+          @(posedge rx_clk);
+          width = $urandom_range(1000, 12000);
+          #($urandom_range(200, 15800 - width) * 1ps);
+          core_raw_n = 1'b0;
+          #(width * 1ps);
+        end
+        default: begin
+          rx_running = 1'b0;
+          #($urandom_range(20, 100) * 1ns);
+          core_raw_n = 1'b0;
+          #($urandom_range(20, 620) * 1ns + $urandom_range(0, 999) * 1ps);
+        end
+      endcase
       offer_rate = 100;
       take_rate = 100;
       last_release = $realtime;
       if (side == 0) rx_raw_n = 1'b1;
       else core_raw_n = 1'b1;
+      if (side == 3) begin
+        #($urandom_range(0, 300) * 1ns + $urandom_range(0, 999) * 1ps);
+        rx_running = 1'b1;
+      end
       // the sender keeps its word offered across the release
       repeat (256) @(posedge core_clk);
       if (accepted_at.exists(s_axis_tdata - 1) && accepted_at[s_axis_tdata - 1] <= last_release) begin
@@ -138,7 +165,7 @@ module ingress_tb;
       $error("last word %0d not delivered, last seen %0d", s_axis_tdata - 1, last_delivered);
       errors++;
     end
-    for (int s = 0; s < 2; s++) begin
+    for (int s = 0; s < 4; s++) begin
       for (int f = 0; f < 3; f++) begin
         if (covered[s][f] == 0) begin
           $error("no reset of side %0d at fill %0d", s, f);
