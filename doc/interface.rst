@@ -54,7 +54,11 @@ A word whose first four bytes are not the parse info prefix where a data unit mu
 discarded, and the parser searches for the prefix at each following word boundary.
 
 The ingress accepts one word per ``rx_clk`` cycle while ``s_axis_tready`` is high. It lowers
-``s_axis_tready`` only when its FIFO is full or while a reset is in progress.
+``s_axis_tready`` only when its FIFO is full or while a reset is in progress. Slices
+spread over the four partitions are taken in 26 + n/4 core cycles or fewer up to 100 bytes
+and at about 90% of the port's rate from 160 bytes. A picture no wider than one stripe is
+taken at its partition's rate, up to about 225 core cycles a slice of 100 to 320 bytes. A
+stream at the 1080p60 2:1 rate waits at most 64 words at the sender.
 
 Video output
 ------------
@@ -72,7 +76,8 @@ Bits        Sample
 
 A line of a picture of width W is sent as one burst of W/2 words with ``vid_valid`` high in
 every cycle. ``vid_line`` is high on the first word of each line and ``vid_frame`` on the
-first word of the first line of each picture. Between lines, ``vid_valid`` is low for at
+first word of the first line of each picture. ``vid_line`` and ``vid_frame`` are low
+while ``vid_valid`` is low. Between lines, ``vid_valid`` is low for at
 least one cycle. Lines are sent as they are decoded, so the gaps between lines and pictures
 vary, and the formatter downstream buffers a line to rebuild a regular raster.
 
@@ -177,9 +182,8 @@ them, because the partitions stand side by side and each registers its own ports
 east neighbour has no pixels in the picture (480 times the neighbour's index not below
 the width) sends nothing on ``dc_out_*``. A value transfers on ``dc_in_valid`` alone, and
 the receiver has room for the values still on their way when ``dc_in_ready`` falls, as for
-``slc_``: it holds up to 16 values, and ``dc_in_ready`` is low in the cycle after one in
-which 12 or more are queued, which leaves room for the values sent in the first two cycles
-in which ``dc_in_ready`` is low.
+``slc_``. It holds up to 16 values and lowers ``dc_in_ready`` in the cycle after 12 are
+queued, so that values sent in the first two cycles with ``dc_in_ready`` low still fit.
 
 ``slc_abort`` clears every stored slice, the synthesis state and every configuration set
 the partition holds. A beat at the port in the same cycle as ``slc_abort`` is dropped.
@@ -271,7 +275,8 @@ synchronously. It reopens when both sides are out of reset and each has seen the
    emptied and ``s_axis_tready`` is low from the assertion until the core has been running
    for the time the synchronizers take; a word offered in the first cycle after release
    waits and is accepted exactly once. The video side closes its FIFO and drops
-   ``vid_valid``, which can cut the line being sent. Decoding restarts at the next sequence
+   ``vid_valid`` within six ``vid_clk`` cycles of the assertion, which can cut the line
+   being sent. Decoding restarts at the next sequence
    header.
 
 ``rx_rst_n`` alone
@@ -280,7 +285,11 @@ synchronously. It reopens when both sides are out of reset and each has seen the
    has seen its release. The header parser abandons the data unit in progress. If a picture
    was being dealt, the dealer sends ``slc_abort`` to every partition, the composer finishes
    the line it is sending and discards the rest of that picture, and ``vid_error`` pulses
-   once. Pictures that were wholly dealt before the reset are output in full. Decoding
+   once. A picture is being dealt from its start, when the size queue has room and the
+   dealer is empty, until its last beat. A picture still waiting to start is abandoned
+   with its unit and counts no error. Pictures that were wholly dealt before the reset
+   are output in full, and a picture whose last word was followed by 64 accepted words
+   has been wholly dealt. Decoding
    restarts at the next sequence header.
 
 ``vid_rst_n`` alone

@@ -579,9 +579,10 @@ synchronized reset    other side of each FIFO  ``sync_bit``, handshake described
 ``vid_error`` events  ``vid_clk``              toggle through ``sync_bit``
 ====================  =======================  ==================================================
 
-A raw reset clears no flop that feeds logic of another domain. The one exception is the
-port copy of ``s_axis_tready``, which ``core_rst_n`` also clears so that the port closes
-at once, and which drives nothing but the port. Each side of a crossing FIFO takes the
+A raw reset clears no flop that feeds logic of another domain. The exceptions are two
+ingress flops that ``core_rst_n`` reaches through a ``reset_sync`` on ``rx_clk``: the port
+copy of ``s_axis_tready``, cleared so that the port closes at once, and a flag that holds
+ready low until the ingress FIFO's write side has closed. Each side of a crossing FIFO takes the
 other side's reset through a ``sync_bit``, closes its own handshake (full to a writer,
 empty to a reader), clears its pointers synchronously and reopens only after both sides
 are out of reset and each has seen the other. No pointer, full flag or empty flag changes
