@@ -24,9 +24,14 @@ proc mean_arrival {pins corner} {
 proc balance_shift_trees {sinks_of report estimate} {
   global shift_branches shift_window shift_steps shift_delay_cell shift_delay_step shift_offsets
   set block [ord::get_db_block]
+  # a tree aimed late by its own offset is measured without it
   set latest 0.0
   foreach {pin_name clock} $shift_branches {
-    set latest [expr {max($latest, [mean_arrival [dict get $sinks_of $pin_name] slow])}]
+    set offset 0.0
+    if {[info exists shift_offsets] && [dict exists $shift_offsets $clock]} {
+      set offset [dict get $shift_offsets $clock]
+    }
+    set latest [expr {max($latest, [mean_arrival [dict get $sinks_of $pin_name] slow] - $offset)}]
   }
   puts $report [format "latest tree mean %.3f" $latest]
   foreach {pin_name clock} $shift_branches {
