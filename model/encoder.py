@@ -65,6 +65,15 @@ def code_lengths(values):
     return 2 * (exponent.astype(np.int64) - 1) + 1 + (magnitude != 0)
 
 
+def part_bits(values, trim_zeros):
+    """Bits of a slice part; trim_zeros leaves its trailing zero codes to the padding."""
+    lengths = code_lengths(values)
+    if trim_zeros:
+        nonzero = np.flatnonzero(np.asarray(values))
+        lengths = lengths[:nonzero[-1] + 1] if nonzero.size else lengths[:0]
+    return int(lengths.sum())
+
+
 def forward_quant(values, index):
     values = np.asarray(values, dtype=np.int64)
     magnitude = (4 * np.abs(values)) // vc2.quant_factor(index)
@@ -126,6 +135,8 @@ class PictureSettings:
     sequence_fields: dict = field(default_factory=dict)
     major_version: int = MAJOR_VERSION
     wavelet_ho: int = None
+    # slices below about 66 bytes fit only when their trailing zeros are not counted
+    trim_zeros: bool = False
 
 
 def slice_bits(values_luma, values_chroma, qindex, length_bits, nbytes, corrupt):
@@ -231,9 +242,13 @@ class SliceCoder:
             return pattern
         return forward_quant(self.bands[component][band][y1:y2, x1:x2], qi)
 
+    def _coded_bits(self, luma, chroma):
+        trim = self.settings.trim_zeros
+        return part_bits(luma, trim) + part_bits(chroma, trim)
+
     def _fits(self, sx, sy, qindex, budget):
         luma, chroma = self._values(sx, sy, qindex, commit=False)
-        return int(code_lengths(luma).sum() + code_lengths(chroma).sum()) <= budget
+        return self._coded_bits(luma, chroma) <= budget
 
     def encode(self):
         picture = self.picture
@@ -264,7 +279,7 @@ class SliceCoder:
                     qindex = low
 
                 luma, chroma = self._values(sx, sy, qindex, commit=True, forced=forced)
-                if int(code_lengths(luma).sum() + code_lengths(chroma).sum()) > budget:
+                if self._coded_bits(luma, chroma) > budget:
                     raise ValueError("slice (%d, %d) does not fit at qindex 127" % (sx, sy))
                 if long_codes:
                     luma[-1] = 1 << LONG_CODE_BITS
