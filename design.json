@@ -94,7 +94,8 @@
       "+test=reset_short",
       "+test=vid_slow",
       "+test=corrupt",
-      "+test=truncated"
+      "+test=truncated",
+      "+test=large_ratio"
     ]
   },
   "spec": "doc/plan.rst",

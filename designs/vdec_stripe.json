@@ -68,7 +68,8 @@
       "+test=reset_short",
       "+test=vid_slow",
       "+test=corrupt",
-      "+test=truncated"
+      "+test=truncated",
+      "+test=large_ratio"
     ],
     "instance": "dut.u_stripe0"
   },

@@ -100,7 +100,8 @@ inserted behind the held bits whenever 64 bits or fewer are held. That decision 
 registers only, so the refill shifter runs in parallel with the decoding of the take,
 and the buffer still holds 32 bits ahead of every payload beat. Headers are read one bit a cycle. An exp-Golomb
 field ends on its first set follow bit and saturates at 2\ :sup:`24` - 1, which is
-outside every supported value. Each decoded field is written to ``config_regs`` over a
+outside every supported value because the envelope also refuses it as a slice byte
+numerator or denominator. Each decoded field is written to ``config_regs`` over a
 field bus (number and value).
 
 A data unit starts at a word whose 32 bits are the parse info prefix. Other words are

@@ -167,7 +167,8 @@ Field                               Use in the block
                                     ``dwt_depth_ho``, which must be 0
 ``slices_x``, ``slices_y``          must be width/32 and height/8
 ``slice_bytes_numerator``,          denominator at least 1, numerator from the
-``slice_bytes_denominator``         denominator to 320 times the denominator
+``slice_bytes_denominator``         denominator to 320 times the denominator and below
+                                    ``2^24 - 1``
 ``custom_quant_matrix``             flag
 matrix entries                      if the flag is set: the LL entry, then HL, LH and HH
                                     for levels 1 to ``dwt_depth``; an entry above 127 is

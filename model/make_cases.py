@@ -115,6 +115,14 @@ def case_saturation():
     return sequence_of(pictures), {}
 
 
+def case_large_ratio():
+    denominator = (1 << 25) + 3
+    large = PictureSettings(96, 16, LEGALL, 1, slice_bytes_numerator=40 * denominator + 77,
+                            slice_bytes_denominator=denominator, trim_zeros=True)
+    normal = PictureSettings(96, 16, LEGALL, 1)
+    return sequence_of([(large, 100, True, None), (normal, 101, True, None)]), {}
+
+
 def padding_without_tlast(writer):
     """A padding unit that only next_parse_offset ends, 71 bytes long, whose payload holds
     three complete parse info headers of high-quality pictures on word boundaries."""
@@ -196,6 +204,7 @@ CASE_LIST = [
     ("shapes", case_shapes, "96 and 288 x 16, 96 x 136, LeGall depth 1"),
     ("saturation", case_saturation, "1920 x 16, LeGall depth 1, two pictures"),
     ("units", case_units, "1920 x 16, LeGall depth 1, other data units"),
+    ("large_ratio", case_large_ratio, "96 x 16, LeGall depth 1, ratio terms above 2^24"),
 ]
 
 README_NOTES = """
@@ -204,8 +213,9 @@ synthetic: gradients, bars, a patch of hashed noise in every stripe, and in some
 pictures chroma stripes across x = 480, 960 and 1440. Every stream but ``units``
 starts with a sequence header, and every stream ends with an end of sequence unit.
 Pictures of both wavelets at depths 1 to 3 are decoded. The dropped pictures are those
-outside the specification, which ``shapes`` and ``units`` hold: asymmetric transforms and
-a high-quality picture.
+outside the specification, which ``shapes``, ``units`` and ``large_ratio`` hold:
+asymmetric transforms, a high-quality picture and a slice byte ratio whose terms the
+header fields cannot hold.
 
 A picture of a given wavelet and depth is at least as tall as the vertical reach of the
 pair (2, 4 and 8 lines for LeGall 5/3 at depths 1 to 3, and 4, 10 and 22 for 9/7),
@@ -283,6 +293,13 @@ parameters. The stream starts with three words that are not a parse info prefix,
 a padding unit, an auxiliary data unit whose payload repeats the prefix, two more stray
 words, a high-quality picture unit (0xE8), a picture whose horizontal wavelet differs
 from its vertical one, and two good pictures. The stray words carry no ``s_axis_tlast``.
+
+``large_ratio`` holds two 96 x 16 LeGall 5/3 depth 1 pictures under one sequence header.
+The first has a ``slice_bytes_denominator`` of 2^25 + 3 and a ``slice_bytes_numerator``
+of 40 times that plus 77, so that every slice is 40 bytes, which its values fit because
+the trailing zeros of each part are left to the slice padding. Both terms saturate in
+the parser, and the picture is dropped with one error. The second has slices of 320
+bytes and is decoded.
 
 """
 

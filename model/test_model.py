@@ -223,6 +223,12 @@ class Envelope(unittest.TestCase):
         self.assertFalse(vc2.supported(self.config(slice_bytes_numerator=321)))
         self.assertFalse(vc2.supported(self.config(slice_bytes_numerator=641, slice_bytes_denominator=2)))
         self.assertTrue(vc2.supported(self.config(slice_bytes_numerator=639, slice_bytes_denominator=2)))
+        self.assertTrue(vc2.supported(self.config(slice_bytes_numerator=(1 << 24) - 2,
+                                                  slice_bytes_denominator=(1 << 24) - 2)))
+        self.assertFalse(vc2.supported(self.config(slice_bytes_numerator=(1 << 24) - 1,
+                                                   slice_bytes_denominator=65536)))
+        self.assertFalse(vc2.supported(self.config(slice_bytes_numerator=40 * (2**25 + 3) + 77,
+                                                   slice_bytes_denominator=2**25 + 3)))
         self.assertFalse(vc2.supported(self.config(slices_y=67)))
         self.assertFalse(vc2.supported(self.config(depth_ho=1)))
         self.assertFalse(vc2.supported(self.config(wavelet_ho=0)))

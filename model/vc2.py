@@ -22,6 +22,8 @@ STRIPE_PIXELS = 480
 SLICE_WIDTH = 32
 SLICE_HEIGHT = 8
 MAX_SLICE_BYTES = 320
+# the block reads exp-Golomb values up to this one, and larger ones as this one
+SATURATED_VALUE = (1 << 24) - 1
 COEF_MIN = -32768
 COEF_MAX = 32767
 
@@ -155,6 +157,8 @@ def supported(config):
     if denominator < 1 or numerator < denominator:
         return False
     if numerator > MAX_SLICE_BYTES * denominator:
+        return False
+    if numerator >= SATURATED_VALUE or denominator >= SATURATED_VALUE:
         return False
     return len(picture.quant_matrix) == 3 * picture.depth + 1
 

@@ -246,7 +246,9 @@ module config_regs (
       format_ok <= base_known && (chroma_format == 2'd1) && frames && (luma_bits == 5'd10) && (chroma_bits == 5'd10);
       transform_ok <= !wavelet[1] && !depth[2] && (depth[1:0] != 2'd0) && (wavelet_ho == wavelet) && depth_ho_zero;
       slices_ok <= ({slices_x, 5'd0} == width) && ({1'b0, slices_y, 3'd0} == height);
-      bytes_low_ok <= (denominator != 24'd0) && (numerator >= denominator);
+      // a term that reads 2^24 - 1 may have saturated in the parser
+      bytes_low_ok <= (denominator != 24'd0) && (numerator >= denominator)
+                      && (numerator != 24'hffffff) && (denominator != 24'hffffff);
       bytes_limit <= {1'b0, denominator, 8'd0} + {3'd0, denominator, 6'd0};
     end
     if (decide_2) begin
