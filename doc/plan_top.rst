@@ -158,7 +158,8 @@ supported when all of these hold:
 * ``wavelet_index`` 0 or 1 at ``dwt_depth`` 1, 2 or 3, ``wavelet_index_ho`` equal to
   ``wavelet_index`` and ``dwt_depth_ho`` zero,
 * ``slices_x`` = width / 32 and ``slices_y`` = height / 8,
-* denominator at least 1, numerator at least the denominator and at most 320 times it.
+* denominator at least 1, numerator at least the denominator and at most 320 times it,
+  and neither at the saturated value 2\ :sup:`24` - 1.
 
 The transform check accepts both wavelets at every depth from 1 to 3, the six pairs that
 the reference model keeps in ``SUPPORTED_TRANSFORMS``.
