@@ -61,6 +61,7 @@ ci:
 	@$(call ci_step,abstract-stripe,$(MAKE) abstract ABSTRACT_SOURCE=$(CI_STRIPE_SOURCE))
 	@$(call ci_step,bench-top,signoff run signoff/vdec.toml -D stripe_model=$(CI_STRIPE_NETLIST) -j $(CI_JOBS) \
 	  --only lock$(comma)design$(comma)bench)
+	@$(call ci_step,units,$(MAKE) units)
 	@$(call ci_step,coverage,$(COVERAGE))
 	@$(call ci_step,coverage-bad,$(COVERAGE_BAD))
 	@$(call ci_step,scan-shift-stripe,$(MAKE) scan-shift-stripe SIM_STRIPE_NETLIST=$(CI_STRIPE_NETLIST))
@@ -72,6 +73,12 @@ ci:
 	@$(call ci_step,targets,$(CHECK_TARGETS))
 	@$(call ci_step,targets-bad,$(CHECK_TARGETS_BAD))
 	@! grep -q '^FAIL' $(CI_DIR)/results
+
+# unit benches of the top level and of one partition
+.PHONY: units
+units:
+	sh tools/top_unit.sh
+	sh tools/stripe_unit.sh
 
 check-targets:
 	$(CHECK_TARGETS)
