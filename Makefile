@@ -145,7 +145,7 @@ $(eval $(call design_rules,vdec))
 
 # the top reads the partition as a macro
 $(TOP)/stamps/synth.sha: $(ABSTRACT)/vdec_stripe_slow.lib
-$(TOP)/stamps/floorplan.sha: $(ABSTRACT)/vdec_stripe.lef
+$(TOP)/stamps/floorplan.sha: $(ABSTRACT)/vdec_stripe.lef $(ABSTRACT)/vdec_stripe_fast.lib $(ABSTRACT)/vdec_stripe_typ.lib
 
 # partition abstract and its timing views, one corner a session; the
 # routed database gives the top its clock insertion, and an earlier one
