@@ -52,7 +52,8 @@ Byte    Size   Field                       Use in the block
 ======  =====  ==========================  ===============================================
 
 A data unit ends at ``s_axis_tlast`` or after ``next_parse_offset`` bytes, whichever
-comes first. The end of sequence unit is 13 bytes long, and a ``next_parse_offset``
+comes first. ``next_parse_offset`` is rounded up to a whole word, like the end at
+``s_axis_tlast``. The end of sequence unit is 13 bytes long, and a ``next_parse_offset``
 below 13 on any other unit is also taken as 13.
 
 ===============================  ====================  =========================================
@@ -366,8 +367,8 @@ left LL column given, 9/7 at depth 3 mismatches in chroma.
 Damaged streams
 ---------------
 
-A data unit that ends before its last slice byte is decoded as if the missing bytes were
-all ones, so each missing coefficient is zero, and the picture counts one error. Bytes
+A data unit that ends after its picture header but before its last slice byte is decoded
+as if the missing bytes were all ones, so each missing coefficient is zero, and the picture counts one error. Bytes
 in the last word of such a unit are part of the stream.
 
 =================================  ===========  ============  ======
@@ -375,6 +376,7 @@ Case                               Decoded      Output        Errors
 =================================  ===========  ============  ======
 supported, complete                yes          full picture  0
 supported, truncated               yes          full picture  1
+unit ends inside picture header    no           nothing       1
 ``slice_y_length`` too large       yes          full picture  0
 unsupported configuration          no           nothing       1
 no sequence header yet             no           nothing       1

@@ -181,7 +181,8 @@ class RoundTrip(unittest.TestCase):
         writer.sequence_header(settings)
         writer.picture(encoder.test_picture(96, 16, 3), settings, 7)
         writer.end_of_sequence()
-        units = [data for code, data, _ in vc2.split_data_units(writer.words()) if code == vc2.LD_PICTURE]
+        units = [(data, length) for code, data, length in vc2.split_data_units(writer.words())
+                 if code == vc2.LD_PICTURE]
         result = vc2.decode_stream(writer.words())
         self.assertEqual(result.errors, 0)
         record = result.pictures[0].records[1]
@@ -190,7 +191,8 @@ class RoundTrip(unittest.TestCase):
         # the last code of each part of slice (1, 0) is read back in full
         picture = result.pictures[0].config.picture
         sequence = result.pictures[0].config.sequence
-        coefficients, _, _ = vc2.read_slices(units[0], 8 * (len(units[0]) - 6 * 160), sequence, picture)
+        data, length = units[0]
+        coefficients, _, _ = vc2.read_slices(data, 8 * (length - 6 * 160), sequence, picture)
         self.assertEqual(coefficients[0][(1, 3)][3, 31], vc2.COEF_MAX)
         self.assertEqual(coefficients[2][(1, 3)][3, 15], vc2.COEF_MIN)
         self.assertLess(abs(int(coefficients[0][(1, 3)][3, 15])), vc2.COEF_MAX)
@@ -337,6 +339,37 @@ class Stream(unittest.TestCase):
         writer.picture(encoder.test_picture(96, 16, 2), settings, 0)
         result = vc2.decode_stream(writer.words())
         self.assertEqual((len(result.words), result.errors), (0, 1))
+
+    def test_offset_ends_at_a_whole_word(self):
+        settings = PictureSettings(96, 16, vc2.LEGALL_5_3, 1, slice_bytes_numerator=68)
+        planes = encoder.test_picture(96, 16, 2)
+        results = []
+        for offset in (57, 60):
+            writer = StreamWriter()
+            writer.sequence_header(settings)
+            writer.picture(planes, settings, 0)
+            writer.next_offset(offset)
+            units = [data for code, data, _ in vc2.split_data_units(writer.words()) if code == vc2.LD_PICTURE]
+            self.assertEqual(len(units[0]), 60)
+            results.append(vc2.decode_stream(writer.words()))
+        self.assertEqual([result.errors for result in results], [1, 1])
+        self.assertEqual(results[0].words, results[1].words)
+
+    def test_header_cut_short_is_dropped(self):
+        settings = PictureSettings(96, 64, vc2.LEGALL_5_3, 1, base_format=0, sequence_fields={"frame_rate": 3})
+        planes = encoder.test_picture(96, 64, 2)
+        writer = StreamWriter()
+        writer.sequence_header(settings)
+        writer.picture(planes, settings, 0)
+        writer.cut(20)
+        writer.picture(planes, settings, 1)
+        # the unit ends just before picture_coding_mode, whose code would read as 0
+        writer.sequence_header(settings)
+        writer.cut(32)
+        writer.picture(planes, settings, 2)
+        result = vc2.decode_stream(writer.words())
+        self.assertEqual([p.supported for p in result.pictures], [False, True, False])
+        self.assertEqual(result.errors, 2)
 
 
 class CommittedCases(unittest.TestCase):

@@ -122,6 +122,7 @@ class Picture:
     slice_bytes_denominator: int = 1
     custom_quant_matrix: bool = False
     quant_matrix: list = field(default_factory=list)
+    complete: bool = True
 
 
 @dataclass
@@ -164,16 +165,18 @@ def supported(config):
 
 
 class BitReader:
-    """MSB-first reader; bits past the end of the data read as ones."""
+    """MSB-first reader; bits past the end of the data read as ones and set overrun."""
 
     def __init__(self, data, position=0):
         self.data = data
         self.position = position
+        self.overrun = False
 
     def bit(self):
         index = self.position >> 3
         self.position += 1
         if index >= len(self.data):
+            self.overrun = True
             return 1
         return (self.data[index] >> (7 - ((self.position - 1) & 7))) & 1
 
@@ -197,6 +200,7 @@ class BitReader:
 
 
 def read_sequence_header(reader):
+    """The sequence of a header, or None for a header that its data unit cuts short."""
     sequence = Sequence()
     sequence.major_version = reader.uint()
     reader.uint()
@@ -242,6 +246,8 @@ def read_sequence_header(reader):
                 if reader.boolean():
                     reader.uint()
     sequence.picture_coding_mode = reader.uint()
+    if reader.overrun:
+        return None
 
     sequence.width = width
     sequence.height = height
@@ -252,6 +258,7 @@ def read_sequence_header(reader):
 
 
 def read_transform_parameters(reader, sequence, picture):
+    """Reads up to the slice data; picture.complete is False when the data unit ends first."""
     picture.wavelet = reader.uint()
     picture.depth = reader.uint()
     picture.wavelet_ho = picture.wavelet
@@ -274,6 +281,7 @@ def read_transform_parameters(reader, sequence, picture):
         if picture.depth_ho == 0 and picture.wavelet_ho == picture.wavelet:
             matrix = default_quant_matrix(picture.wavelet, picture.depth)
         picture.quant_matrix = matrix or []
+    picture.complete = not reader.overrun
     reader.byte_align()
 
 
@@ -589,8 +597,10 @@ class DecodeResult:
 def split_data_units(stream):
     """Group (tdata, tlast) words into data units as the parser does.
 
-    Returns (parse_code, data bytes, complete) for each unit. A unit ends at
-    tlast or after next_parse_offset bytes, whichever comes first.
+    Returns (parse_code, data bytes, length) for each unit, where length is the
+    byte count that next_parse_offset gives. A unit ends at tlast or after that
+    many bytes rounded up to a whole word, whichever comes first, and its data
+    keeps every byte of its last word.
     """
     units = []
     index = 0
@@ -616,8 +626,7 @@ def split_data_units(stream):
                 break
         if len(data) < PARSE_INFO_BYTES:
             continue
-        complete_length = limit if limit is not None else len(data)
-        units.append((data[4], bytes(data[:complete_length]), complete_length))
+        units.append((data[4], bytes(data), limit if limit is not None else len(data)))
     return units
 
 
@@ -644,7 +653,7 @@ def decode_stream(stream, accept=None):
         picture.number = reader.bits(32)
         read_transform_parameters(reader, sequence, picture)
         config = Config(sequence, picture)
-        if not accept(config):
+        if not picture.complete or not accept(config):
             result.errors += 1
             result.pictures.append(DecodedPicture(picture.number, config, False, False))
             continue

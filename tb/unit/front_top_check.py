@@ -26,7 +26,7 @@ def expected_lines(stream):
         reader = vc2.BitReader(data, 8 * vc2.PARSE_INFO_BYTES)
         picture.number = reader.bits(32)
         vc2.read_transform_parameters(reader, sequence, picture)
-        if not vc2.supported(vc2.Config(sequence, picture)):
+        if not picture.complete or not vc2.supported(vc2.Config(sequence, picture)):
             errors += 1
             continue
         # entries beyond the depth are not used by the partition and are not compared
