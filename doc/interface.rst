@@ -254,9 +254,9 @@ Corrupted slice
    decodable.
 
 Truncated picture
-   If ``s_axis_tlast`` ends a picture's data unit before its last slice byte, the missing
-   bytes read as ones, so every coefficient they would carry is zero. The picture is output
-   in full and ``vid_error`` pulses once for it.
+   If ``s_axis_tlast`` or ``next_parse_offset`` ends a picture's data unit before its last
+   slice byte, the missing bytes read as ones, so every coefficient they would carry is
+   zero. The picture is output in full and ``vid_error`` pulses once for it.
 
 Unsupported picture
    The data unit is read and discarded, nothing is output for it, and ``vid_error`` pulses

@@ -122,8 +122,8 @@ any other code                      skipped
 
 The unit ends at the word with ``s_axis_tlast`` or after ``next_parse_offset`` bytes
 (13 for an end of sequence or an offset below 13), whichever comes first. The parser
-counts the words that enter the buffer from the prefix word on, so words already taken in
-past the end of a unit stay for the next one. Bits left after the syntax is complete are
+counts the words that enter the buffer from the prefix word on and takes in no word past
+the end of a unit. Bits left after the syntax is complete are
 dropped up to the end of the unit, rounded up to a whole word. When the unit ends first inside the slices, the buffer is filled
 with ones, every remaining slice is still dealt and an error event follows the last slice.
 A unit that ends inside a picture header drops the picture with an error event.

@@ -77,7 +77,10 @@ reset_short      shapes           the case twice, each offered from the first ``
 vid_slow         corrupt          ``vid_clk`` at 74.176 MHz, bit-exact
 corrupt          corrupt          oversized ``slice_y_length``, bit-exact, no error pulse
 truncated        truncated        the cut 9/7 depth 3 picture output in full with one error
-                                  pulse, the next picture bit-exact
+                                  pulse, the next picture bit-exact, then 96 x 16 units cut
+                                  inside header fields by ``s_axis_tlast`` or short of their
+                                  syntax by ``next_parse_offset``, one pulse for each cut
+                                  picture and the units after them bit-exact
 ===============  ===============  ================================================================
 
 Every pair of wavelet and depth is decoded in at least one run at 1920 pixels wide, from a
@@ -248,7 +251,7 @@ reset_rx         pass    1,109.4 us   3 of 6 pictures whole, 3 error pulses as e
 reset_vid        pass    1,388.1 us   4 of 6 pictures whole
 vid_slow         pass    406.6 us     2 of 2 pictures at 74.176 MHz
 corrupt          pass    406.6 us     2 of 2 pictures, no error pulse
-truncated        pass    1,026.6 us   the cut picture whole with one pulse, the next bit-exact
+truncated        pass    1,207.6 us   8 of 8 pictures, one pulse for each of the four cut pictures
 shapes           pass    436.6 us     3 of 3 pictures, two error pulses for the asymmetric ones
 ===============  ======  ===========  ==============================================================
 

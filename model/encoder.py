@@ -418,6 +418,16 @@ class StreamWriter:
     def raw_unit(self, parse_code, payload):
         self._unit(parse_code, payload)
 
+    def cut(self, length):
+        """Sends only the first length bytes of the last unit, with tlast on the word of its last byte."""
+        data, _, marked = self.units[-1]
+        self.units[-1] = (data, length, marked)
+
+    def next_offset(self, offset):
+        """Gives the last unit another next_parse_offset and leaves the words sent as they are."""
+        data, truncate_at, marked = self.units[-1]
+        self.units[-1] = (data[:5] + offset.to_bytes(4, "big") + data[9:], truncate_at, marked)
+
     def garbage(self, words):
         self.units.append((b"".join(word.to_bytes(4, "big") for word in words), None, False))
 

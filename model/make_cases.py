@@ -101,9 +101,49 @@ def case_corrupt():
     return sequence_of([(settings, 50, True, None), (long_codes, 51, True, None)]), {}
 
 
+CUT_PLANES = test_picture(96, 16, 62, True)
+
+
+def cut_picture_header(writer):
+    """A picture unit cut by s_axis_tlast after five words, inside slice_bytes_numerator."""
+    legall = PictureSettings(96, 16, LEGALL, 1)
+    writer.sequence_header(legall)
+    writer.picture(CUT_PLANES, legall, 100)
+    writer.cut(20)
+    writer.picture(CUT_PLANES, PictureSettings(96, 16, DD97, 2, slice_bytes_numerator=68), 101)
+    writer.picture(CUT_PLANES, PictureSettings(96, 16, LEGALL, 3), 102)
+
+
+def cut_sequence_header(writer):
+    """A sequence header cut by s_axis_tlast after four words, inside frame_width."""
+    legall = PictureSettings(96, 16, LEGALL, 1)
+    writer.sequence_header(legall)
+    writer.cut(16)
+    writer.sequence_header(legall)
+    writer.picture(CUT_PLANES, PictureSettings(96, 16, DD97, 1), 103)
+
+
+def short_offset(writer, number, offset):
+    """A whole picture unit, s_axis_tlast on its last word, whose next_parse_offset is shorter."""
+    tight = PictureSettings(96, 16, LEGALL, 1, slice_bytes_numerator=68)
+    writer.sequence_header(tight)
+    writer.picture(CUT_PLANES, tight, number)
+    writer.next_offset(offset)
+    writer.picture(CUT_PLANES, PictureSettings(96, 16, LEGALL, 2), number + 1)
+
+
 def case_truncated():
     settings = PictureSettings(1920, 24, DD97, 3)
-    return sequence_of([(settings, 60, True, 0.5), (settings, 61, False, None)]), {}
+    writer = StreamWriter()
+    writer.sequence_header(settings)
+    writer.picture(test_picture(1920, 24, 60, True), settings, 0, 0.5)
+    writer.picture(test_picture(1920, 24, 61, False), settings, 1)
+    cut_picture_header(writer)
+    cut_sequence_header(writer)
+    short_offset(writer, 104, 60)
+    short_offset(writer, 106, 16)
+    writer.end_of_sequence()
+    return writer.words(), {}
 
 
 def case_saturation():
@@ -200,7 +240,7 @@ CASE_LIST = [
     ("config_change", case_config_change, "1920 x 16 to 480 x 24, five pairs"),
     ("resets", case_resets, "960 to 1920 x 16, 9/7 depth 3, six pictures"),
     ("corrupt", case_corrupt, "1920 x 16 and 96 x 32, bad slices, long codes"),
-    ("truncated", case_truncated, "1920 x 24, 9/7 depth 3, cut then whole"),
+    ("truncated", case_truncated, "1920 x 24 and 96 x 16, units cut short"),
     ("shapes", case_shapes, "96 and 288 x 16, 96 x 136, LeGall depth 1"),
     ("saturation", case_saturation, "1920 x 16, LeGall depth 1, two pictures"),
     ("units", case_units, "1920 x 16, LeGall depth 1, other data units"),
@@ -269,7 +309,16 @@ saturates. Both pictures are LeGall 5/3 depth 1.
 
 ``truncated`` holds two 9/7 depth 3 pictures under one sequence header. The first
 picture's data unit ends with ``s_axis_tlast`` after about half of its slice bytes, and
-the second is complete.
+the second is complete. Four 96 x 16 sequences follow. In the first, a LeGall 5/3 depth 1
+picture unit is sent as its first five words, so that ``s_axis_tlast`` cuts it inside
+``slice_bytes_numerator``, and a 9/7 depth 2 picture of 68 bytes a slice and a LeGall 5/3
+depth 3 picture follow. In the second, a sequence header sent as its first four words,
+cut inside ``frame_width``, comes before the whole header and a 9/7 depth 1 picture. In
+the last two, a LeGall 5/3 depth 1 picture of 68 bytes a slice is sent whole with
+``s_axis_tlast`` on its last word, but its ``next_parse_offset`` is 60, inside slice
+(0, 0), or 16, inside ``picture_number``, and a LeGall 5/3 depth 2 picture follows. The
+two pictures cut inside their headers are dropped, and the one cut inside slice (0, 0)
+is output with the bytes after its offset read as ones.
 
 ``shapes`` holds five pictures, and each size change comes with its own sequence header.
 The first is 96 x 136 with slices of 160 bytes, so that the LL band has more than 64

@@ -154,9 +154,10 @@ module header_parser (
   logic [5:0]  take;
   logic [23:0] unit_words;
   logic [23:0] words_in;
-  logic [23:0] words_over;
-  logic        unit_reached;
-  logic [6:0]  unit_rest;
+  logic [23:0] offset_words;
+  logic [23:0] words_plus;
+  logic        offset_four;
+  logic        offset_end;
   logic        pad_request;
   logic [6:0]  need;
   logic        room;
@@ -274,9 +275,11 @@ module header_parser (
       bits <= wide;
       count <= count - 7'(take) + ((insert_word || insert_ones) ? 7'd32 : 7'd0);
       if (insert_word) begin
-        unit_ended <= prefetch_last[0];
+        unit_ended <= prefetch_last[0] || offset_end;
       end else if (state == SEARCH && count == 7'd0) begin
         unit_ended <= 1'b0;
+      end else if (offset_end) begin
+        unit_ended <= 1'b1;
       end
       if (state == SEARCH) begin
         padded <= 1'b0;
@@ -380,11 +383,6 @@ module header_parser (
   end
 
   assign pad_request = unit_ended && (count < need);
-  // The unit also ends after next_parse_offset bytes. Words are counted as they
-  // enter the buffer, and the words already past the unit end stay for the next.
-  assign words_over = words_in - unit_words;
-  assign unit_reached = (words_in >= unit_words);
-  assign unit_rest = count - {words_over[1:0], 5'd0};
 
   always_comb begin
     state_next = state;
@@ -484,10 +482,7 @@ module header_parser (
         end
       end
       UNIT_DONE: begin
-        if (unit_reached) begin
-          if (unit_rest == 7'd0) state_next = SEARCH;
-          else take = (unit_rest >= 7'd32) ? 6'd32 : 6'(unit_rest);
-        end else if (count != 7'd0) begin
+        if (count != 7'd0) begin
           take = (count >= 7'd32) ? 6'd32 : 6'(count);
         end else if (unit_ended) begin
           state_next = SEARCH;
@@ -551,7 +546,7 @@ module header_parser (
         step <= step_next;
       end
 
-      if (field_done) begin
+      if (field_done || abandon) begin
         golomb <= 25'd1;
         golomb_data <= 1'b0;
       end else if (state == FIELDS && count != 7'd0 && read_uint) begin
@@ -572,6 +567,23 @@ module header_parser (
   end
 
   // unit length in words, counted from the prefix word
+  // the word that next_parse_offset ends in closes the unit like s_axis_tlast, so no word
+  // past the offset enters the buffer; the buffer holds at most four words when the offset
+  // is read, so only a unit of four can end then, and both compares run ahead of
+  // insert_word, which selects one late
+  always_comb begin
+    if (parse_code == CODE_END || bits[95:64] < 32'd13) offset_words = 24'd4;
+    else if (bits[95:64] > 32'h03ff_fffc) offset_words = 24'hffffff;
+    else offset_words = bits[89:66] + 24'(bits[65:64] != 2'd0);
+  end
+
+  assign words_plus = words_in + 24'(words_in != 24'hffffff);
+  assign offset_four = (state == NEXT_OFFSET) && (count >= 7'd32)
+                       && (parse_code == CODE_END || bits[95:64] <= 32'd16);
+  assign offset_end = (state != SEARCH)
+                      && ((insert_word ? (words_plus >= unit_words) : (words_in >= unit_words))
+                          || offset_four && ((insert_word ? words_plus : words_in) >= 24'd4));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_in <= 24'd0;
@@ -580,12 +592,8 @@ module header_parser (
       words_in <= 24'(count[6:5]) + 24'(insert_word);
       unit_words <= 24'hffffff;
     end else begin
-      if (insert_word && words_in != 24'hffffff) words_in <= words_in + 24'd1;
-      if (state == NEXT_OFFSET && count >= 7'd32) begin
-        if (parse_code == CODE_END || bits[95:64] < 32'd13) unit_words <= 24'd4;
-        else if (bits[95:90] != 6'd0) unit_words <= 24'hffffff;
-        else unit_words <= bits[89:66] + 24'(bits[65:64] != 2'd0);
-      end
+      if (insert_word) words_in <= words_plus;
+      if (state == NEXT_OFFSET && count >= 7'd32) unit_words <= offset_words;
     end
   end
 
