@@ -94,8 +94,7 @@
       "+test=reset_short",
       "+test=vid_slow",
       "+test=corrupt",
-      "+test=truncated",
-      "+test=large_ratio"
+      "+test=truncated"
     ]
   },
   "spec": "doc/plan.rst",

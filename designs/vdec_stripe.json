@@ -68,8 +68,7 @@
       "+test=reset_short",
       "+test=vid_slow",
       "+test=corrupt",
-      "+test=truncated",
-      "+test=large_ratio"
+      "+test=truncated"
     ],
     "instance": "dut.u_stripe0"
   },

@@ -79,7 +79,8 @@ corrupt          corrupt          oversized ``slice_y_length``, bit-exact, no er
 truncated        truncated        the cut 9/7 depth 3 picture output in full with one error
                                   pulse, the next picture bit-exact, then 96 x 16 units cut
                                   inside header fields by ``s_axis_tlast`` or short of their
-                                  syntax by ``next_parse_offset``, one pulse for each cut
+                                  syntax by ``next_parse_offset``, and a slice byte ratio
+                                  whose terms saturate, one pulse for each cut or dropped
                                   picture and the units after them bit-exact
 ===============  ===============  ================================================================
 

@@ -142,6 +142,7 @@ def case_truncated():
     cut_sequence_header(writer)
     short_offset(writer, 104, 60)
     short_offset(writer, 106, 16)
+    large_ratio(writer, 108)
     writer.end_of_sequence()
     return writer.words(), {}
 
@@ -155,12 +156,14 @@ def case_saturation():
     return sequence_of(pictures), {}
 
 
-def case_large_ratio():
+def large_ratio(writer, number):
+    """A picture whose slice byte ratio terms both lie above 2^24, then a normal one."""
     denominator = (1 << 25) + 3
     large = PictureSettings(96, 16, LEGALL, 1, slice_bytes_numerator=40 * denominator + 77,
                             slice_bytes_denominator=denominator, trim_zeros=True)
-    normal = PictureSettings(96, 16, LEGALL, 1)
-    return sequence_of([(large, 100, True, None), (normal, 101, True, None)]), {}
+    writer.sequence_header(large)
+    writer.picture(test_picture(96, 16, 100, True), large, number)
+    writer.picture(test_picture(96, 16, 101, True), PictureSettings(96, 16, LEGALL, 1), number + 1)
 
 
 def padding_without_tlast(writer):
@@ -244,7 +247,6 @@ CASE_LIST = [
     ("shapes", case_shapes, "96 and 288 x 16, 96 x 136, LeGall depth 1"),
     ("saturation", case_saturation, "1920 x 16, LeGall depth 1, two pictures"),
     ("units", case_units, "1920 x 16, LeGall depth 1, other data units"),
-    ("large_ratio", case_large_ratio, "96 x 16, LeGall depth 1, ratio terms above 2^24"),
 ]
 
 README_NOTES = """
@@ -253,7 +255,7 @@ synthetic: gradients, bars, a patch of hashed noise in every stripe, and in some
 pictures chroma stripes across x = 480, 960 and 1440. Every stream but ``units``
 starts with a sequence header, and every stream ends with an end of sequence unit.
 Pictures of both wavelets at depths 1 to 3 are decoded. The dropped pictures are those
-outside the specification, which ``shapes``, ``units`` and ``large_ratio`` hold:
+outside the specification, which ``shapes``, ``units`` and ``truncated`` hold:
 asymmetric transforms, a high-quality picture and a slice byte ratio whose terms the
 header fields cannot hold.
 
@@ -318,7 +320,12 @@ the last two, a LeGall 5/3 depth 1 picture of 68 bytes a slice is sent whole wit
 ``s_axis_tlast`` on its last word, but its ``next_parse_offset`` is 60, inside slice
 (0, 0), or 16, inside ``picture_number``, and a LeGall 5/3 depth 2 picture follows. The
 two pictures cut inside their headers are dropped, and the one cut inside slice (0, 0)
-is output with the bytes after its offset read as ones.
+is output with the bytes after its offset read as ones. The last 96 x 16 sequence holds
+two LeGall 5/3 depth 1 pictures. The first has a ``slice_bytes_denominator`` of 2^25 + 3
+and a ``slice_bytes_numerator`` of 40 times that plus 77, so that every slice is 40
+bytes, which its values fit because the trailing zeros of each part are left to the
+slice padding. Both terms saturate in the parser, and the picture is dropped with one
+error. The second has slices of 320 bytes and is decoded.
 
 ``shapes`` holds five pictures, and each size change comes with its own sequence header.
 The first is 96 x 136 with slices of 160 bytes, so that the LL band has more than 64
@@ -342,13 +349,6 @@ parameters. The stream starts with three words that are not a parse info prefix,
 a padding unit, an auxiliary data unit whose payload repeats the prefix, two more stray
 words, a high-quality picture unit (0xE8), a picture whose horizontal wavelet differs
 from its vertical one, and two good pictures. The stray words carry no ``s_axis_tlast``.
-
-``large_ratio`` holds two 96 x 16 LeGall 5/3 depth 1 pictures under one sequence header.
-The first has a ``slice_bytes_denominator`` of 2^25 + 3 and a ``slice_bytes_numerator``
-of 40 times that plus 77, so that every slice is 40 bytes, which its values fit because
-the trailing zeros of each part are left to the slice padding. Both terms saturate in
-the parser, and the picture is dropped with one error. The second has slices of 320
-bytes and is decoded.
 
 """
 
