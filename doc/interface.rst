@@ -46,7 +46,7 @@ Stream transport
 
 The stream is a sequence of VC-2 data units, each beginning with its 13-byte parse info
 header. A data unit starts on a word boundary and its last word is marked with
-``s_axis_tlast``. Bytes after the end of the data unit in that last word are padding and
+``s_axis_tlast``. Bytes of that last word after the data unit's syntax are padding and
 are ignored. The byte count of a data unit is given by ``next_parse_offset`` in its parse
 info; the end of sequence unit, whose offset is zero, is 13 bytes long.
 

@@ -137,8 +137,9 @@ length field one bit a cycle, then sends the payload of 8\ *n* - 7 - ``length_bi
 as 32-bit beats. The first payload bit is bit 31 of the first beat and unused bits of the
 last beat are ones. ``slc_ylen`` is the length field limited to the payload length. A slice
 of *n* bytes takes 26 + *n* / 4 cycles or fewer, 106 for 320 bytes. The 486,000 slices a
-second of 1080p60 therefore keep the parser at most 50% busy, and slices of 160 bytes or
-more are parsed as fast as the port can deliver them.
+second of 1080p60 therefore keep the parser at most 50% busy. Slices of 160 bytes or more
+are taken at about 90% of the port's rate, because the 16-word ingress FIFO fills while
+the parser reads each slice's header.
 
 Configuration registers
 =======================

@@ -54,7 +54,8 @@ Byte    Size   Field                       Use in the block
 A data unit ends at ``s_axis_tlast`` or after ``next_parse_offset`` bytes, whichever
 comes first. ``next_parse_offset`` is rounded up to a whole word, like the end at
 ``s_axis_tlast``. The end of sequence unit is 13 bytes long, and a ``next_parse_offset``
-below 13 on any other unit is also taken as 13.
+below 13 on any other unit is also taken as 13. A unit that ends inside its parse info is
+skipped with no error.
 
 ===============================  ====================  =========================================
 ``parse_code``                   Data unit             Treatment
@@ -64,19 +65,20 @@ below 13 on any other unit is also taken as 13.
                                                        with one error
 any other with bits 7 and 3 set  other pictures and    dropped with one error per data unit
 (0xE8, 0xCC, 0xEC among them)    fragments
-any other                        end of sequence,      skipped
-                                 auxiliary, padding
+0x10                             end of sequence       ends the sequence
+any other                        auxiliary, padding    skipped
 ===============================  ====================  =========================================
 
-A picture that arrives before any sequence header since the last reset is dropped with
-one error.
+A picture that arrives before any sequence header since the last reset or the last end
+of sequence is dropped with one error.
 
 Sequence header
 ---------------
 
 The sequence header (11.1) starts at byte 13 of its data unit. Its fields are read in the
 order below. Every field is an unsigned exp-Golomb value unless it is marked as a flag
-(one bit). A field under a flag is present only when the flag is 1.
+(one bit). A field under a flag is present only when the flag is 1. A sequence header
+that ends before ``picture_coding_mode`` leaves no valid sequence.
 
 =====================================  ====================================================
 Field                                  Use in the block

@@ -340,6 +340,15 @@ class Stream(unittest.TestCase):
         result = vc2.decode_stream(writer.words())
         self.assertEqual((len(result.words), result.errors), (0, 1))
 
+    def test_picture_after_end_of_sequence_is_dropped(self):
+        settings = PictureSettings(96, 16, vc2.LEGALL_5_3, 1)
+        writer = StreamWriter()
+        writer.sequence_header(settings)
+        writer.end_of_sequence()
+        writer.picture(encoder.test_picture(96, 16, 2), settings, 0)
+        result = vc2.decode_stream(writer.words())
+        self.assertEqual((len(result.words), result.errors), (0, 1))
+
     def test_offset_ends_at_a_whole_word(self):
         settings = PictureSettings(96, 16, vc2.LEGALL_5_3, 1, slice_bytes_numerator=68)
         planes = encoder.test_picture(96, 16, 2)

@@ -640,6 +640,9 @@ def decode_stream(stream, accept=None):
         if parse_code == SEQUENCE_HEADER:
             sequence = read_sequence_header(BitReader(data, 8 * PARSE_INFO_BYTES))
             continue
+        if parse_code == END_OF_SEQUENCE:
+            sequence = None
+            continue
         if parse_code & 0x88 != 0x88:
             continue
 
