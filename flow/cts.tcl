@@ -82,6 +82,51 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# each clock gate moves to the middle of the registers behind it. the gate of
+# the configuration registers, whose loaded set spans 4.7 mm of the south
+# strip, otherwise stands where its enable logic pulls it, and the builder
+# delays every other branch to the far end of the gate's subtree (4.4 ns
+# against 3.1 with the gate in the middle)
+proc gated_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[gated_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+set gate_report [open $reports/7_cts_clock_gates.txt w]
+foreach inst [$block getInsts] {
+  if {![info exists centred_clock_gates] || ![string match $centred_clock_gates [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex [$sink getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [$sink getLocation] 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$inst getLocation] x0 y0
+  $inst setLocation $x $y
+  puts $gate_report [format "%s, %d registers: (%.1f, %.1f) -> (%.1f, %.1f) um" [$inst getName] \
+    [llength $sinks] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+close $gate_report
 detailed_placement
 
 # tree
@@ -117,6 +162,66 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read_constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the builder hangs each clock gate where a register would hang, so the
+# gate's own subtree comes on top of the tree's latency (1.8 ns at the gate
+# of the configuration registers); the gate takes its clock instead from the
+# net upstream that arrives earlier by that subtree's depth
+if {[info exists centred_clock_gates]} {
+  source $::env(FLOW_DIR)/clock_arrival.tcl
+  set gate_report [open $reports/7_cts_clock_gates.txt a]
+  set gated_pins {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match $centred_clock_gates [[$inst getMaster] getName]]} {
+      set pins {}
+      foreach sink [gated_sinks [[$inst findITerm GCLK] getNet]] {
+        if {[$sink findITerm CLK] ne "NULL"} {
+          lappend pins [get_pins [list [$sink getName]/CLK]]
+        }
+      }
+      lappend gates $inst $pins
+      lappend gated_pins {*}$pins
+    }
+  }
+  set others {}
+  set gated_names [lmap pin $gated_pins {get_full_name $pin}]
+  foreach pin [all_registers -clock $block_clock -edge_triggered -clock_pins] {
+    if {[get_full_name $pin] ni $gated_names} {
+      lappend others $pin
+    }
+  }
+  set others_mean [mean_arrival $others slow]
+  foreach {inst pins} $gates {
+    set clock_pin [$inst findITerm CLK]
+    set gate_arrival [rise_latency [$inst getName]/CLK slow]
+    set depth [expr {[mean_arrival $pins slow] - $gate_arrival}]
+    set aim [expr {$others_mean - $depth}]
+    set net [$clock_pin getNet]
+    set chosen $net
+    set chosen_arrival $gate_arrival
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      set net [$input getNet]
+      set arrival [rise_latency [[$driver getInst] getName]/A slow]
+      if {$arrival < $aim - 0.1} {
+        break
+      }
+      set chosen $net
+      set chosen_arrival $arrival
+    }
+    $clock_pin disconnect
+    $clock_pin connect $chosen
+    puts $gate_report [format "%s: gate %.3f, subtree %.3f, other registers %.3f; clock from %s at %.3f" \
+      [$inst getName] $gate_arrival $depth $others_mean [$chosen getName] $chosen_arrival]
+  }
+  close $gate_report
+  estimate_parasitics -placement
+}
 
 # each block clock pin is fed from the root by a line of buffers at most
 # block_branch_step apart, then delayed at its pin until its registers, at

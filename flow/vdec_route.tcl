@@ -37,6 +37,9 @@ set sram_clock_buffer sg13g2_buf_2
 set sram_clock_early 0.05
 set sram_clock_steps 4
 
+# clock gates stand in the middle of their registers when the tree is built
+set centred_clock_gates {sg13g2_*lgcp_1}
+
 # the partitions' clock pins get a branch of their own from the root of
 # core_clk, buffered at most every block_branch_step um, and delay cells at
 # each pin until the partitions' registers meet the top's on the mean
