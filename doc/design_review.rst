@@ -640,11 +640,84 @@ envelope*.
        0.35 ns offset in it, so where ``rx_clk`` is already the latest tree it gains one
        more delay cell (0.236 ns) each time (T24's ECO stage).
      - minor
-     - Not changed: the extra cell only moves ``rx_clk`` further after the other trees in
-       ``shift``, which the setup of the tester's inputs wants and the hold repair in
-       ``shift`` covers. A later flow should subtract each tree's offset before taking the
-       latest.
+     - The balancing takes each tree's own offset out before it takes the latest.
      - top sign-off ``slack`` and ``clocks`` in ``shift``
+   * - CL-13
+     - The top's tree builder hung the clock gate of the configuration registers where a
+       register would hang. Its 567 registers span 4.7 mm of the south strip, and the
+       builder delayed every other branch to the far end of the gate's subtree: the
+       top's registers had a mean of 4.41 ns at the tree stage, and the flat
+       ``core_clk`` insertion reached 5.376 ns, with the partitions' pins at 2.94 to
+       3.02 ns (trial of 245dd0b).
+     - serious
+     - Each clock gate is placed in the middle of its registers before the tree, the
+       builder ignores the time behind gates, and each gate then takes its clock from the
+       net upstream that arrives earlier by its subtree's depth (mean 2.88 ns at the tree
+       stage).
+     - ``make flat-clocks``, top sign-off ``clocks``
+
+Faults found after release 1.0
+------------------------------
+
+These faults were found in the RTL of release 1.0. Each has a test that fails on that
+RTL and passes after the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RF-1
+     - A unit cut by ``s_axis_tlast`` inside an exp-Golomb field left the parser's code
+       half read, and the first field of the next unit continued it. The next picture
+       read as unsupported and was dropped with a second error.
+     - serious
+     - The parser clears the code when it abandons a unit, as when a field completes.
+     - bench run ``truncated`` (units cut inside a picture and a sequence header), unit
+       bench ``front_top_tb``
+   * - RF-2
+     - ``slice_bytes_numerator`` and ``slice_bytes_denominator`` above 2\ :sup:`24` - 2
+       both saturated, the ratio read as 1, and the picture was decoded from one-byte
+       slices with no error.
+     - serious
+     - The envelope refuses a numerator or denominator at the saturated value, so the
+       picture is dropped with one error.
+     - bench run ``truncated`` (ratio of 40 bytes with a denominator of 2^25 + 3)
+   * - RF-3
+     - ``next_parse_offset`` was compared only once the syntax was complete, so a unit
+       whose offset ended inside its slices or its header was read past the offset, and
+       a stream that lost ``s_axis_tlast`` also lost the next unit.
+     - serious
+     - The word in which the offset ends closes the unit in every state, as
+       ``s_axis_tlast`` does.
+     - bench run ``truncated`` (offsets 60 and 16), unit bench ``front_top_tb``
+   * - RF-4
+     - After a ``core_rst_n`` pulse of 1 to 12 ns, or one with ``rx_clk`` stopped, the
+       port copy of ``s_axis_tready`` rose while the ingress FIFO's write side was still
+       open, and the handshaken word was then not written.
+     - serious
+     - A flag set by the core reset holds both copies of ready low until the write side
+       has closed.
+     - bench run ``reset_short``, unit bench ``ingress_tb``
+   * - RF-5
+     - A west partition that sends a ``dc_`` value two cycles after ``dc_in_ready`` can
+       send five values after the queue count passes 12, and the 17th overflowed.
+     - serious
+     - ``dc_in_ready`` falls once 12 values are queued, which leaves room for the four
+       still on their way.
+     - unit bench ``stripe_dc_tb`` (``make units``)
+   * - RF-6
+     - At a core reset the ``vid_error`` toggle's clear reached the compare in the same
+       cycle as the video FIFO's read side closed, so a link sampled an edge late made a
+       pulse.
+     - minor
+     - The compare runs a stage later and only once the FIFO has been open for two
+       cycles.
+     - unit bench ``video_out_tb``
 
 Logic that mutants show to be redundant
 ---------------------------------------
