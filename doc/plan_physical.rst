@@ -549,7 +549,18 @@ most 600 um apart from the root, along the pin's row and then the root's column,
 one root buffer for all four, and then ``sg13g2_dlygate4sd1_1`` cells at the pin until the
 partition's registers, at the mean that its timing view session measured behind the pin,
 come within 0.12 ns of the mean of the top's own registers. The branch cells and nets are
-kept from later repairs. After routing, the ECO stage measures the partitions'
+kept from later repairs.
+
+The top's two clock gates (``u_config_regs`` and ``u_composer``) are placed in the middle of
+their registers before the tree is built, because the loaded set of the configuration
+registers spans 4.7 mm of the south strip. The builder ignores the time behind the gates
+and hangs each gate where a register would hang, and each gate then takes its clock from
+the net upstream that arrives earlier by the depth of its own subtree (1.6 ns for the
+configuration registers, which take the root net). Balanced through the gate instead, the
+builder had delayed every other branch to the gate's far registers, and the top's
+registers came to a mean of 4.41 ns at the tree stage against 2.88 ns now.
+
+After routing, the ECO stage measures the partitions'
 registers as the top sees them: the arrival at each partition's clock pin plus the
 earliest, mean and latest register arrival behind that pin, which the partition's timing
 view session writes beside each view (``abstract/vdec_stripe_CORNER_clock.txt``). A leaf

@@ -17,6 +17,38 @@ proc mean_arrival {pins corner} {
   expr {$total / [llength $pins]}
 }
 
+# a tree's mean over every register it clocks: a partition's clock pin stands
+# for the registers behind it, at the mean that its timing session measured
+proc tree_mean {pins corner} {
+  global leaf_blocks
+  set block [ord::get_db_block]
+  set inside ""
+  foreach lib $::env(MACRO_LIBS_[string toupper $corner]) {
+    set name [file rootname $lib]_clock.txt
+    if {[file exists $name]} {
+      set handle [open $name]
+      regexp {registers (\d+) min [-0-9.]+ mean ([-0-9.]+)} [gets $handle] -> count inside
+      close $handle
+    }
+  }
+  set total 0.0
+  set weight 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set at [rise_latency $name $corner]
+    set iterm [$block findITerm $name]
+    if {$inside ne "" && [info exists leaf_blocks] && $iterm ne "NULL"
+        && [[[$iterm getInst] getMaster] getName] in $leaf_blocks} {
+      set total [expr {$total + $count * ($at + $inside)}]
+      incr weight $count
+    } else {
+      set total [expr {$total + $at}]
+      incr weight
+    }
+  }
+  expr {$total / $weight}
+}
+
 # delay cells on the scan_clk input of each clock mux, as many as the gap of
 # the tree's mean arrival to the latest tree's takes at the cell's own delay:
 # the timer reads a new cell on unrouted wires at a small part of its delay,
@@ -31,12 +63,12 @@ proc balance_shift_trees {sinks_of report estimate} {
     if {[info exists shift_offsets] && [dict exists $shift_offsets $clock]} {
       set offset [dict get $shift_offsets $clock]
     }
-    set latest [expr {max($latest, [mean_arrival [dict get $sinks_of $pin_name] slow] - $offset)}]
+    set latest [expr {max($latest, [tree_mean [dict get $sinks_of $pin_name] slow] - $offset)}]
   }
   puts $report [format "latest tree mean %.3f" $latest]
   foreach {pin_name clock} $shift_branches {
     set sinks [dict get $sinks_of $pin_name]
-    set before [mean_arrival $sinks slow]
+    set before [tree_mean $sinks slow]
     set count 0
     set aim $latest
     if {[info exists shift_offsets] && [dict exists $shift_offsets $clock]} {

@@ -298,8 +298,16 @@ if {[llength $block_loads] > 0} {
   }
   set inside [expr {$inside / $pins_count}]
   set target [expr {$top_mean - $inside}]
-  puts $branch_file [format "top registers' mean %.3f, blocks' registers %.3f past their pins; pins aimed at %.3f" \
-    $top_mean $inside $target]
+
+  # a pin that its branch brings later than the aim sets the aim for all, so
+  # that the partitions keep one arrival
+  set latest_pin 0.0
+  foreach load $block_loads {
+    set latest_pin [expr {max($latest_pin, [rise_latency [iterm_name [lindex $load 0]] slow])}]
+  }
+  set target [expr {max($target, $latest_pin)}]
+  puts $branch_file [format "top registers' mean %.3f, blocks' registers %.3f past their pins, latest pin %.3f; pins aimed at %.3f" \
+    $top_mean $inside $latest_pin $target]
   foreach load $block_loads {
     set pin_name [iterm_name [lindex $load 0]]
     set prefix [string map {/ _} [file dirname $pin_name]]
