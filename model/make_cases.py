@@ -74,7 +74,7 @@ def case_config_change():
         (PictureSettings(960, 16, LEGALL, 3, quant_matrix=[2, 1, 1, 3, 4, 4, 1, 6, 6, 2],
                          base_format=encoder.BASE_FORMAT_CUSTOM), 31, True, None),
         (PictureSettings(480, 24, DD97, 3), 32, False, None),
-        (PictureSettings(1440, 16, DD97, 2, slice_bytes_numerator=1100, slice_bytes_denominator=4,
+        (PictureSettings(1440, 16, DD97, 2, slice_bytes_numerator=1130, slice_bytes_denominator=4,
                          quant_matrix=[3, 0, 1, 6, 2, 2, 5],
                          sequence_fields={"frame_rate": 3, "aspect": 0, "clean_area": False,
                                           "signal_range": 3, "colour": (1, None, 2)}), 33, True, None),
@@ -286,7 +286,7 @@ from 44 to 49 in some band.
 size or matrix changes at each one. The pictures are 1920 x 16 in LeGall 5/3 depth 1 with
 the default matrix, 960 x 16 in LeGall 5/3 depth 3 with the custom matrix 2, 1, 1, 3, 4,
 4, 1, 6, 6, 2 and a sequence header built on base video format 0, 480 x 24 in 9/7 depth 3,
-1440 x 16 in 9/7 depth 2 with the custom matrix 3, 0, 1, 6, 2, 2, 5 and slices of 1100/4
+1440 x 16 in 9/7 depth 2 with the custom matrix 3, 0, 1, 6, 2, 2, 5 and slices of 1130/4
 bytes, and 480 x 24 in 9/7 depth 1 with the default matrix. The optional fields of the
 sequence headers take both forms: the frame rate and the pixel aspect ratio as a preset
 and as a custom value, the clean area given and left out, the signal range as presets 3
