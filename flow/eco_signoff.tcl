@@ -1,6 +1,7 @@
 # the last ECO of a level that closes on sign-off's own parasitics: the
 # filled layout is timed on the SPEF files that sign-off extracted from it,
-# setup and hold are repaired there, and only the cells that change move
+# slew and load limits, setup and hold are repaired there, and only the
+# cells that change move
 source $::env(SETTINGS)
 source $::env(ROUTE_SETTINGS)
 source $::env(FLOW_DIR)/corners.tcl
@@ -30,7 +31,23 @@ proc slack_line {label} {
   puts $report_file "$label:"
   puts $report_file [string trim $text]
 }
+# pins over their slew or load limit, as sign-off's electrical check reads them
+proc limit_line {label} {
+  global report_file
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  set pins [lsort -unique $pins]
+  puts $report_file "$label, pins over limits: [llength $pins] $pins"
+}
 slack_line "on sign-off's parasitics before"
+limit_line "on sign-off's parasitics before"
 
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -38,9 +55,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+# limits first, and again after hold repair, whose delay cells drive nets
+# that the limits were never checked on (T26 failed sign-off's electrical
+# check on one such pin, 2.923 ns of slew against 2.507)
+repair_design -slew_margin $signoff_eco_limit_margin -cap_margin $signoff_eco_limit_margin
 repair_timing -setup -setup_margin $signoff_eco_setup_margin
 repair_timing -hold -hold_margin $signoff_eco_hold_margin
+repair_design -slew_margin $signoff_eco_limit_margin -cap_margin $signoff_eco_limit_margin
 slack_line "after the repairs, changed nets estimated"
+limit_line "after the repairs, changed nets estimated"
 
 # only new and resized cells may move, and every net at a changed cell is routed again
 set changed {}

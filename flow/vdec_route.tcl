@@ -120,6 +120,8 @@ set eco_rounds 2
 # against +0.448 ns) and the ingress inputs' hold 0.15 ns tighter
 set signoff_eco_setup_margin 0.1
 set signoff_eco_hold_margin 0.05
+# the nets that the ECO changes are estimated, not extracted
+set signoff_eco_limit_margin 15
 
 # after routing, nets of the top's own registers and srams that arrive more
 # than the skew before the partitions' latest registers get buffers in front
