@@ -199,44 +199,53 @@ $(eval $(call route_stage,$(1),eco,9_route,9_eco,eco.tcl,drivers over limits res
 $(eval $(call route_stage,$(1),finish,9_eco,$($(1)_FINISH),finish.tcl,fill and final netlist))
 endef
 
-# the top closes on sign-off's own parasitics: its finish stage writes
+# both levels close on sign-off's own parasitics: the finish stage writes
 # 10_fill, sign-off extracts that layout alone, and a last ECO repairs
-# setup and hold on those files before the final layout is written
-vdec_stripe_FINISH := final
+# limits, setup and hold on those files before the final layout is written
+vdec_stripe_FINISH := 10_fill
 vdec_FINISH := 10_fill
 
 $(eval $(call route_stages,vdec_stripe))
 $(eval $(call route_stages,vdec))
 
-# sign-off's extraction of the top's filled layout, judged from a folder of
-# its own, and the ECO on it
-TOP_FILL := $(TOP)/fill
-$(TOP_FILL)/parasitics.sha: $(TOP)/10_fill.odb
-	@mkdir -p $(TOP_FILL)
-	@cp $(TOP)/10_fill.def $(TOP_FILL)/final.def
-	@cp $(TOP)/10_fill.v $(TOP_FILL)/final.v
-	@cp $(TOP)/1_synth.v $(TOP_FILL)/synth.v
-	@echo "vdec: sign-off's parasitics of the filled layout"
-	@signoff run signoff/vdec.toml -j $(SIGNOFF_JOBS) --only parasitics -D top=$(TOP_FILL) \
-	  --out $(TOP_FILL)/so > $(TOP)/logs/10_parasitics.log 2>&1 || true
-	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  test -s $(TOP_FILL)/so/parasitics/$$corner.spef || { tail -20 $(TOP)/logs/10_parasitics.log; exit 1; }; \
-	done
-	@$(PYTHON) $(FLOW_DIR)/stamp.py $@ $(TOP_FILL)/so/parasitics/slow_1p08V_125C.spef \
-	  $(TOP_FILL)/so/parasitics/fast_1p32V_m40C.spef
+# sign-off's extraction of a level's filled layout, judged from a folder of
+# its own (the sign-off configuration's variable for the level's build
+# folder points there), and the ECO on it
+vdec_stripe_FOLDER_VAR := stripe
+vdec_FOLDER_VAR := top
 
-$(TOP)/stamps/signoff_eco.sha: $(TOP)/10_fill.odb $(TOP_FILL)/parasitics.sha FORCE
-	@$(PYTHON) $(FLOW_DIR)/stamp.py $@ $< $(TOP_FILL)/parasitics.sha $(vdec_SDC) $(FLOW_DIR)/vdec.tcl \
-	  $(FLOW_DIR)/vdec_route.tcl $(FLOW_DIR)/eco_signoff.tcl $(FLOW_DIR)/corners.tcl \
+define signoff_eco
+$(1)_FILL := $(BUILD)/$(1)/fill
+$(BUILD)/$(1)/fill/parasitics.sha: $(BUILD)/$(1)/10_fill.odb
+	@mkdir -p $(BUILD)/$(1)/fill
+	@cp $(BUILD)/$(1)/10_fill.def $(BUILD)/$(1)/fill/final.def
+	@cp $(BUILD)/$(1)/10_fill.v $(BUILD)/$(1)/fill/final.v
+	@cp $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/fill/synth.v
+	@echo "$(1): sign-off's parasitics of the filled layout"
+	@signoff run signoff/$(1).toml -j $$(SIGNOFF_JOBS) --only parasitics -D $($(1)_FOLDER_VAR)=$(BUILD)/$(1)/fill \
+	  --out $(BUILD)/$(1)/fill/so > $(BUILD)/$(1)/logs/10_parasitics.log 2>&1 || true
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  test -s $(BUILD)/$(1)/fill/so/parasitics/$$$$corner.spef || { tail -20 $(BUILD)/$(1)/logs/10_parasitics.log; exit 1; }; \
+	done
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $(BUILD)/$(1)/fill/so/parasitics/slow_1p08V_125C.spef \
+	  $(BUILD)/$(1)/fill/so/parasitics/fast_1p32V_m40C.spef
+
+$(BUILD)/$(1)/stamps/signoff_eco.sha: $(BUILD)/$(1)/10_fill.odb $(BUILD)/$(1)/fill/parasitics.sha FORCE
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(BUILD)/$(1)/fill/parasitics.sha $($(1)_SDC) $(FLOW_DIR)/$(1).tcl \
+	  $(FLOW_DIR)/$(1)_route.tcl $(FLOW_DIR)/eco_signoff.tcl $(FLOW_DIR)/corners.tcl \
 	  $(FLOW_DIR)/read_constraints.tcl $(LAYOUT_SCRIPTS)
 
-$(TOP)/final.odb: $(TOP)/stamps/signoff_eco.sha
-	@echo "vdec: ECO on sign-off's parasitics"
-	@env $(call stage_env,vdec) ROUTE_SETTINGS=$(FLOW_DIR)/vdec_route.tcl SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  SIGNOFF_SPEF_SLOW=$(TOP_FILL)/so/parasitics/slow_1p08V_125C.spef \
-	  SIGNOFF_SPEF_FAST=$(TOP_FILL)/so/parasitics/fast_1p32V_m40C.spef \
-	  $(PNR) $(FLOW_DIR)/eco_signoff.tcl > $(TOP)/logs/10_signoff_eco.log 2>&1 \
-	  || (tail -30 $(TOP)/logs/10_signoff_eco.log; false)
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/signoff_eco.sha
+	@echo "$(1): ECO on sign-off's parasitics"
+	@env $(call stage_env,$(1)) ROUTE_SETTINGS=$(FLOW_DIR)/$(1)_route.tcl SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  SIGNOFF_SPEF_SLOW=$(BUILD)/$(1)/fill/so/parasitics/slow_1p08V_125C.spef \
+	  SIGNOFF_SPEF_FAST=$(BUILD)/$(1)/fill/so/parasitics/fast_1p32V_m40C.spef \
+	  $(PNR) $(FLOW_DIR)/eco_signoff.tcl > $(BUILD)/$(1)/logs/10_signoff_eco.log 2>&1 \
+	  || (tail -30 $(BUILD)/$(1)/logs/10_signoff_eco.log; false)
+endef
+
+$(eval $(call signoff_eco,vdec_stripe))
+$(eval $(call signoff_eco,vdec))
 
 stitch: $(STRIPE)/6_stitch.odb
 cts: $(STRIPE)/7_cts.odb

@@ -63,5 +63,14 @@ set eco_rounds 2
 set eco_pin_buffer sg13g2_buf_8
 set eco_pin_clearance 10.0
 
+# the last ECO times the filled layout on sign-off's own parasitics, where
+# R13 read u_store/g_parser[2].u_parser/end_slot[2] into u_store/sram_wdata[305]
+# at -0.098 ns in flat timing and +0.033 ns at sign-off, against +0.420 ns
+# of worst slack on the flow's extraction; flat timing reads the partition's
+# paths on sign-off's files up to 0.13 ns slower than sign-off does
+set signoff_eco_setup_margin 0.2
+set signoff_eco_hold_margin 0.05
+set signoff_eco_limit_margin 10
+
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

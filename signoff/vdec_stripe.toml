@@ -1,10 +1,14 @@
 include = "signoff/vdec_stripe.limits.toml"
 design = "designs/vdec_stripe.json"
 
+# the partition's build folder (a filled layout is extracted from a folder of its own)
+[vars]
+stripe = "build/vdec_stripe"
+
 [files]
-synth = "build/vdec_stripe/synth.v"
-def = "build/vdec_stripe/final.def"
-gds = "build/vdec_stripe/final.gds"
+synth = "$stripe/synth.v"
+def = "$stripe/final.def"
+gds = "$stripe/final.gds"
 
 [timing]
 max_delay_ns = 9.7
