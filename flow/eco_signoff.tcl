@@ -61,6 +61,31 @@ global_route -start_incremental
 repair_design -slew_margin $signoff_eco_limit_margin -cap_margin $signoff_eco_limit_margin
 repair_timing -setup -setup_margin $signoff_eco_setup_margin
 repair_timing -hold -hold_margin $signoff_eco_hold_margin
+
+# hold repair leaves an end whose driver's net is kept from repairs, such as
+# a reset source that the scan stitch also takes to the next flop's scan
+# input; delay cells go in front of that end's own pin
+if {[info exists signoff_eco_hold_cell]} {
+  for {set step 1} {$step <= $signoff_eco_hold_steps} {incr step} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $signoff_eco_hold_margin \
+                        -group_path_count 100 -endpoint_path_count 1] {
+      lappend ends [get_full_name [get_property $path_end endpoint]]
+    }
+    if {![llength $ends]} {
+      break
+    }
+    foreach pin_name [lsort -unique $ends] {
+      set net [[$block findITerm $pin_name] getNet]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      insert_buffer -load_pins [list $pin_name] -buffer_cell $signoff_eco_hold_cell \
+        -buffer_name hold_end -net_name hold_end_net
+      $net setDoNotTouch $kept
+      puts $report_file "hold cell $step in front of $pin_name"
+    }
+  }
+}
 repair_design -slew_margin $signoff_eco_limit_margin -cap_margin $signoff_eco_limit_margin
 slack_line "after the repairs, changed nets estimated"
 limit_line "after the repairs, changed nets estimated"

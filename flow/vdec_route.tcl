@@ -122,6 +122,11 @@ set signoff_eco_setup_margin 0.1
 set signoff_eco_hold_margin 0.05
 # the nets that the ECO changes are estimated, not extracted
 set signoff_eco_limit_margin 15
+# ends that hold repair cannot reach (u_config_regs/width[3]/SCD from the
+# core reset's source missed fast hold by 0.406 ns on the first top built on
+# the partition's own ECO) take up to four delay cells at their pin
+set signoff_eco_hold_cell sg13g2_dlygate4sd3_1
+set signoff_eco_hold_steps 4
 
 # after routing, nets of the top's own registers and srams that arrive more
 # than the skew before the partitions' latest registers get buffers in front
