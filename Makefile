@@ -231,14 +231,14 @@ $(BUILD)/$(1)/fill/parasitics.sha: $(BUILD)/$(1)/10_fill.odb
 	  $(BUILD)/$(1)/fill/so/parasitics/fast_1p32V_m40C.spef
 
 $(BUILD)/$(1)/stamps/signoff_eco.sha: $(BUILD)/$(1)/10_fill.odb $(BUILD)/$(1)/fill/parasitics.sha FORCE
-	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(BUILD)/$(1)/fill/parasitics.sha $($(1)_SDC) $(FLOW_DIR)/$(1).tcl \
-	  $(FLOW_DIR)/$(1)_route.tcl $(FLOW_DIR)/eco_signoff.tcl $(FLOW_DIR)/corners.tcl \
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$< $(BUILD)/$(1)/fill/parasitics.sha $($(1)_SDC) $($(1)_SHIFT_SDC) $(FLOW_DIR)/$(1).tcl \
+	  $(FLOW_DIR)/$(1)_route.tcl $(FLOW_DIR)/eco_signoff.tcl $(FLOW_DIR)/clock_arrival.tcl $(FLOW_DIR)/corners.tcl \
 	  $(FLOW_DIR)/read_constraints.tcl $(LAYOUT_SCRIPTS)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/stamps/signoff_eco.sha
 	@echo "$(1): ECO on sign-off's parasitics"
 	@env $(call stage_env,$(1)) ROUTE_SETTINGS=$(FLOW_DIR)/$(1)_route.tcl SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  SIGNOFF_SPEF_SLOW=$(BUILD)/$(1)/fill/so/parasitics/slow_1p08V_125C.spef \
+	  SHIFT_SDC=$($(1)_SHIFT_SDC) SIGNOFF_SPEF_SLOW=$(BUILD)/$(1)/fill/so/parasitics/slow_1p08V_125C.spef \
 	  SIGNOFF_SPEF_FAST=$(BUILD)/$(1)/fill/so/parasitics/fast_1p32V_m40C.spef \
 	  $(PNR) $(FLOW_DIR)/eco_signoff.tcl > $(BUILD)/$(1)/logs/10_signoff_eco.log 2>&1 \
 	  || (tail -30 $(BUILD)/$(1)/logs/10_signoff_eco.log; false)

@@ -55,6 +55,15 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# the top's own registers are balanced against the partitions' again on
+# these files, with the window that flat timing leaves
+if {[info exists signoff_eco_leaf_skew]} {
+  source $::env(FLOW_DIR)/clock_arrival.tcl
+  set leaf_skew $signoff_eco_leaf_skew
+  balance_leaves core_clk $report_file
+}
+
 # limits first, and again after hold repair, whose delay cells drive nets
 # that the limits were never checked on (T26 failed sign-off's electrical
 # check on one such pin, 2.923 ns of slew against 2.507)
@@ -85,6 +94,25 @@ if {[info exists signoff_eco_hold_cell]} {
       puts $report_file "hold cell $step in front of $pin_name"
     }
   }
+}
+
+# the hold cells at the tester's inputs can take a port past its setup
+# budget in shift, which the functional repairs never time
+if {[info exists signoff_eco_shift_setup_margin]} {
+  delete_clock [all_clocks]
+  unset_case_analysis [get_ports scan_mode]
+  set sdc_file $::env(SDC_FILE)
+  set ::env(SDC_FILE) $::env(SHIFT_SDC)
+  source $::env(FLOW_DIR)/read_constraints.tcl
+  set ::env(SDC_FILE) $sdc_file
+  set_propagated_clock [all_clocks]
+  repair_timing -setup -setup_margin $signoff_eco_shift_setup_margin
+  slack_line "after the shift setup repair, changed nets estimated, in shift"
+  delete_clock [all_clocks]
+  unset_case_analysis [get_ports scan_mode]
+  source $::env(FLOW_DIR)/read_constraints.tcl
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $signoff_eco_hold_margin
 }
 repair_design -slew_margin $signoff_eco_limit_margin -cap_margin $signoff_eco_limit_margin
 slack_line "after the repairs, changed nets estimated"

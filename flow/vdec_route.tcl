@@ -127,6 +127,16 @@ set signoff_eco_limit_margin 15
 # the partition's own ECO) take up to four delay cells at their pin
 set signoff_eco_hold_cell sg13g2_dlygate4sd3_1
 set signoff_eco_hold_steps 4
+# on sign-off's files the partitions' registers come 0.287 ns later in flat
+# timing than the window that their views give (4.597 against 4.310 ns on
+# the first top built on the partition's own ECO, whose flat core_clk skew
+# was 0.716 ns), so the top's registers are kept within 0.35 ns of it
+set signoff_eco_leaf_skew 0.35
+# in shift, flat timing takes the tester's reference from the mean of every
+# register, the partitions' included, about 0.5 ns later than this session,
+# which counts the partitions by their views (s_axis_tdata[12] read +0.430 ns
+# here and -0.076 ns in flat timing after the func hold cells)
+set signoff_eco_shift_setup_margin 0.6
 
 # after routing, nets of the top's own registers and srams that arrive more
 # than the skew before the partitions' latest registers get buffers in front
