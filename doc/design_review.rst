@@ -655,6 +655,43 @@ envelope*.
        net upstream that arrives earlier by its subtree's depth (mean 2.88 ns at the tree
        stage).
      - ``make flat-clocks``, top sign-off ``clocks``
+   * - CL-14
+     - The top's ECO on sign-off's parasitics repaired setup and hold only. One pin in
+       ``u_slice_dealer`` read 2.923 ns of slew against 2.507 ns on those files, where the
+       flow's own extraction had kept it inside the 25% margin of the ECO after routing
+       (T26).
+     - moderate
+     - That ECO repairs slew and load limits before and after its timing repairs, with a
+       15% margin for the nets it changes.
+     - top sign-off ``electrical``
+   * - CL-15
+     - The partition's flow read its worst setup at +0.420 ns, sign-off at +0.033 ns and
+       flat timing at -0.098 ns, on a path of weak gates in ``u_store``'s parser 2 (R13).
+       The partition had no ECO on sign-off's own parasitics.
+     - serious
+     - The partition closes as the top does: sign-off extracts its filled layout, and the
+       last ECO repairs limits, setup with a 0.2 ns margin, and hold on those files.
+     - partition sign-off ``slack``; ``make flat-timing``
+   * - CL-16
+     - The scan stitch took the core reset's source in ``u_clock_reset``, whose net is
+       kept from repairs once its tree is rebuilt, to the scan input of
+       ``u_config_regs/width[3]``. Hold repair could not buffer the kept net, and that end
+       missed fast hold by 0.406 ns on the first top built on the partition's own ECO.
+     - serious
+     - Where hold repair leaves an end on a kept net, the last ECO puts delay cells in
+       front of the end's own pin (two there).
+     - top sign-off ``slack``
+   * - CL-17
+     - On the same top, the partitions' registers came 0.287 ns later in flat timing than
+       the window that their views give, so the flat ``core_clk`` skew was 0.716 ns against
+       0.7 ns. Once the top's registers were balanced on sign-off's files, the func hold
+       cells at ``s_axis_tdata[12]`` took shift setup to -0.076 ns in flat timing, whose
+       tester reference lies about 0.5 ns later than the top session's.
+     - moderate
+     - The last ECO balances the top's registers within 0.35 ns of the partitions' window
+       on sign-off's files, and repairs shift setup with a 0.6 ns margin after its hold
+       cells (flat skew 0.629 ns, shift setup +0.062 ns).
+     - ``make flat-clocks``, ``make flat-timing``
 
 Faults found after release 1.0
 ------------------------------
