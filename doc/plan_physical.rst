@@ -60,8 +60,8 @@ G1     R7's placement and sign-off powers under the partition      193008c
 .. image:: images/vdec_placed.png
    :width: 480
 
-The two pictures are the placed partition R12, with eleven SRAMs, and the placed top T25
-of release 1.0, drawn by ``make images`` from the release run of 9e55f80.
+The two pictures are the placed partition R14, with eleven SRAMs, and the placed top T30
+of release 1.1, drawn by ``make images`` from the run of 62c422d.
 
 Flow
 ====

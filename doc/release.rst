@@ -1,58 +1,72 @@
 ==========================
-Sevillana-VDEC release 1.0
+Sevillana-VDEC release 1.1
 ==========================
 
-Release 1.0 is commit 9e55f80, tagged ``v1.0``. Its figures come from one run of ``make -j2
-signoff THREADS=6`` from a clean clone of that commit with an empty build folder, from
-19:50 to 22:04 UTC on 2026-12-21: synthesis, the layout of the partition ``vdec_stripe``
-(R12) and of the top ``vdec`` (T25), the sign-off command on each level and the project's
-own checks. The commits after 9e55f80 change only documents, run records and the pending
-file; the RTL (frozen at c1a75f8), constraints, flow and sign-off configuration are those
-of 9e55f80.
+Release 1.1 carries the RTL of release 1.0 (commit 9e55f80) with the six faults mended that
+were found after it (*Design review*, "Faults found after release 1.0"), into new layouts of
+both levels. Its figures come from one run of ``make -j2 signoff THREADS=8`` on commit
+62c422d with an empty build folder, from 18:03 to 19:13 UTC on 2026-12-22: the layout of
+the partition ``vdec_stripe`` (R14) and of the top ``vdec`` (T30), the sign-off command on
+each level and the project's own checks. The commits after 62c422d change only documents,
+run records and the pending file. The RTL was last changed in 216fdad.
 
 Verdicts
 ========
 
 ==================  ================================================================
-Level or check      Verdict in the release run
+Level or check      Verdict in the run of 62c422d
 ==================  ================================================================
-``vdec_stripe``     SIGNOFF PASS, 27 checks passed, 7 not applicable (lock, frozen,
-                    rebuilt, levels, goals, faults, record)
-``vdec``            SIGNOFF PASS, 29 checks passed, 5 not applicable (lock, frozen,
-                    rebuilt, faults, record); the partitions read as macros whose own
-                    run passed
+``vdec_stripe``     SIGNOFF PASS, 28 checks passed, 6 not applicable (frozen, rebuilt,
+                    levels, goals, faults, record)
+``vdec``            SIGNOFF PASS, 30 checks passed, 4 not applicable (frozen, rebuilt,
+                    faults, record); the partitions read as macros whose own run passed
 project's checks    scan-shift-stripe, scan-shift-top, reset-x-stripe, reset-x-top,
-                    flat-clocks, hold-area, hold-table, utilization and
-                    current-density pass; **flat-timing fails** (-0.028 ns, one end)
+                    flat-timing, flat-clocks, hold-table, utilization and
+                    current-density pass; **hold-area fails** at the top (10.86% of its
+                    cell area against 10%)
 ==================  ================================================================
 
-Main figures, slow corner unless named: partition setup +0.258 ns and hold +0.096 ns, top
-setup +0.225 ns and hold +0.078 ns; ``core_clk`` insertion 3.635 ns with 0.576 ns of skew
-over the block; static drop 0.048% in a partition and 0.456% at the top; 80.92 mW a
-partition and 364.2 mW for the block on the bench's workload at the typical corner; hold
-and delay cells 1.95% and 8.85% of each level's cell area. Excerpts of the reports are in
-``runs/excerpts/R12_vdec_stripe_signoff.txt``, ``T25_vdec_signoff.txt`` and
-``T25_project_checks.txt``.
+Main figures, slow corner unless named: partition setup +0.362 ns and hold +0.070 ns, top
+setup +0.305 ns and hold +0.070 ns; flat timing ``func`` setup +0.181 ns and ``shift``
+setup +0.062 ns; ``core_clk`` insertion 4.593 ns with 0.629 ns of skew over the block;
+static drop 0.072% in a partition and 0.456% at the top; 80.99 mW a partition and
+363.3 mW for the block on the bench's workload at the typical corner; hold and delay cells
+2.20% and 10.86% of each level's cell area. Excerpts of the reports are in
+``runs/excerpts/R14_vdec_stripe_signoff.txt``, ``T30_vdec_signoff.txt`` and
+``T30_project_checks.txt``.
 
-The partition's final DEF of this run equals byte for byte that of the run of 51de99d, whose
-top (T24) had missed setup by 0.492 ns at sign-off. T25 is T24 after the ECO on sign-off's
-own parasitics that 9e55f80 added (*Design review*, CL-11).
+Changes from release 1.0
+========================
+
+* The header parser clears an abandoned unit's exp-Golomb code, ends every unit at its
+  ``next_parse_offset`` as at ``s_axis_tlast``, and drops a picture whose slice byte ratio
+  saturates.
+* The ingress holds ``s_axis_tready`` low after a core reset until the FIFO's write side has
+  closed.
+* The partition lowers ``dc_in_ready`` once 12 values are queued.
+* ``video_out`` compares the error toggle a stage later and only once its FIFO has been
+  open two cycles.
+* Both levels close on sign-off's own parasitics. The partition gained that last ECO, and
+  the top's repairs limits, balances the top's registers against the partitions' again,
+  and repairs shift setup at the tester's inputs (*Design review*, CL-14 to CL-17).
+* The stream syntax, interface and top-level documents state the points that release 1.0
+  left open.
+
+R14 and T30 were laid out anew from synthesis. No ECO or metal change was made on the
+layouts of release 1.0.
 
 Views
 =====
 
-``make views``, run in the clone of the release run on R12 and T25, wrote and checked every
-view below into ``build/views/vdec/`` and ``build/views/vdec_stripe/``; both manifests name
-commit 9e55f80. Sizes and what each view holds are in *Sevillana-VDEC integration notes*,
-section "Views".
+``make views``, run on R14 and T30 after the run, wrote and checked every view below into
+``build/views/vdec/`` and ``build/views/vdec_stripe/``. Sizes and what each view holds are in
+*Sevillana-VDEC integration notes*, section "Views".
 
 * Layout: ``vdec.gds``, with the four partitions and the FIFO SRAMs merged, and
-  ``vdec_stripe.gds``, with its SRAMs; the stream compare tool found each equal to the GDS
-  that sign-off's DRC and LVS read.
+  ``vdec_stripe.gds``, with its SRAMs.
 * Abstracts: ``vdec.lef`` and ``vdec_stripe.lef``, with the supply pins on TopMetal1.
 * Timing: ``LEVEL_slow.lib``, ``LEVEL_typ.lib`` and ``LEVEL_fast.lib`` of each level, each
-  written in a session with only its corner loaded; the partition's equal the views that
-  the top was built and signed off with.
+  written in a session with only its corner loaded.
 * Netlists: ``LEVEL.v`` and, with supply connections, ``LEVEL.pg.v``.
 * Parasitics: ``LEVEL_slow.spef``, ``LEVEL_typ.spef`` and ``LEVEL_fast.spef``.
 * Constraints: ``vdec_func.sdc``, ``vdec_shift.sdc``, ``vdec_func_flat.sdc``,
@@ -64,41 +78,31 @@ Pending items
 
 Every item that fails or is not met is a row of ``signoff/pending``:
 
-* ``flat-timing``: -0.028 ns of setup on one end in ``shift`` at the slow corner,
-  ``s_axis_tdata[1]`` into ``u_ingress/in_data[1]``. The top's last ECO added two delay
-  cells there for ``func`` hold at the ingress inputs, and flat timing takes the tester's
-  reference from the mean arrival of every register, the partitions' included, which is
-  later than in the top's sign-off, where the path meets its budget. Every other item of
-  flat timing, at every corner and in both modes, is met.
+* ``hold-area``: the top's hold buffers and delay cells take 61,564 um2 of its 566,730 um2
+  of cells, 10.86% against the limit of 10%. Most of them serve ``u_config_regs``, whose
+  clock gate's subtree reaches its 567 registers late across the south strip. The top's
+  tree came out about 1 ns deeper than on the earlier layout of the same RTL, and the
+  cause was not traced. A trial with the hold margin of the ECO after routing lowered from
+  0.1 to 0.05 ns still took 10.48%.
 * ``cells``: the block is about 233,000 synthesized cells with 48 SRAMs, against the
   planned 84,000 and 20, because of three parsers, a store of six SRAM ports and a back
   end for every wavelet and depth (*Sevillana-VDEC implementation plan*, section "Levels
   and names"). The size check of each level passes.
 * ``early/vdec:exceptions:paths``: in the early sign-off of the unstitched top, the
   ``func`` exceptions of the scan chains match nothing; they match once the chains are
-  stitched, and the release run's exceptions check passes.
+  stitched, and the run's exceptions check passes.
 
 What was not run
 ================
 
-* ``signoff run --release`` was not required, because the project's flat timing check does
-  not pass, and was not run on the top. On the partition it ran once after the release run,
-  in the same clone on R12 (``runs/excerpts/R12_vdec_stripe_release.txt``): 27 checks
-  passed and ``record`` failed, because that clone's record file held the figures of the
-  earlier run of 68cf1a5 (setup slack -1.368 ns against R12's +0.258 ns, wire length
-  5.300 against 5.128 m). The record file in the repository now holds R12's figures; the
-  release bars were not run against it.
-* The sign-off command's lock check printed N/A in the release run, because the clone stood
-  outside the project's tree, where the specification's locked limits are kept. Run in the
-  project's tree, ``signoff lock`` passed on the limits files of 9e55f80 (no locked file
-  missing or changed).
+* ``signoff run --release`` was not run, because ``signoff/pending`` is not empty.
 * The DRC decks ran without their extra rules (``[decks] extra_rules = false``, as a
-  release of over 10,000 cells runs them) and on layouts without metal fill.
+  design of over 10,000 cells runs them) and on layouts without metal fill.
 * No chip-level route over the top's abstract was tried, and the static drop was analysed
   with ideal sources on the block's TopMetal1 pins, with no chip grid above them.
-* The nets that the top's last ECO rerouted (99) were extracted anew only by the sign-off
-  run that judged the result; the flow timed them on the extraction before the ECO.
-* Mutant 91 of the draw on the frozen RTL has no test that kills it (*Design review*,
-  "Logic that mutants show to be redundant").
+* The nets that the last ECO of each level rerouted were extracted anew only by the
+  sign-off run that judged the result; the ECO estimated them.
+* Mutant 91 of the partition's draw has no test that kills it (*Sevillana-VDEC
+  verification*, "Mutants").
 
 The README's figures are those of this run, and no figure of the README differs from it.

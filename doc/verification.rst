@@ -235,25 +235,26 @@ Results
 -------
 
 The runs were made with seed 1 on the RTL of the whole envelope (three parsers, six
-coefficient and five history SRAMs a partition), by the sign-off bench check in Verilator
-(``signoff run --only design,bench``, 79 s of runs). Every run passes, and every picture
-that a run expects is compared word for word.
+coefficient and five history SRAMs a partition), by the bench check of the partition's
+sign-off run of 62c422d, in Verilator (55 s of runs). Every run
+passes, and every picture that a run expects is compared word for word.
 
 ===============  ======  ===========  ==============================================================
 Run              Result  End          Outcome
 ===============  ======  ===========  ==============================================================
-workload         pass    2,092.6 us   9/7 depth 3, 1920 x 128, ``FIGURE line_cycles 1336``
+workload         pass    2,091.6 us   9/7 depth 3, 1920 x 128, ``FIGURE line_cycles 1336``
 paced            pass    775.6 us     9/7 depth 3 paced at 1080p60, every line one burst
-wavelets         pass    1,265.6 us   6 of 6 pictures, every pair but 9/7 depth 3 at 1920 wide
-chroma           pass    990.6 us     2 of 2 pictures, 9/7 depth 3 with chroma detail at the seams
-config_change    pass    1,104.6 us   5 of 5 pictures, a new pair, size and matrix each time
-reset_core       pass    1,120.9 us   2 of 6 pictures whole, the rest cut by the three events
-reset_rx         pass    1,109.4 us   3 of 6 pictures whole, 3 error pulses as expected
-reset_vid        pass    1,388.1 us   4 of 6 pictures whole
-vid_slow         pass    406.6 us     2 of 2 pictures at 74.176 MHz
-corrupt          pass    406.6 us     2 of 2 pictures, no error pulse
-truncated        pass    1,207.6 us   8 of 8 pictures, one pulse for each of the four cut pictures
-shapes           pass    436.6 us     3 of 3 pictures, two error pulses for the asymmetric ones
+wavelets         pass    1,272.6 us   6 of 6 pictures, every pair but 9/7 depth 3 at 1920 wide
+chroma           pass    988.6 us     2 of 2 pictures, 9/7 depth 3 with chroma detail at the seams
+config_change    pass    1,098.6 us   5 of 5 pictures, a new pair, size and matrix each time
+reset_core       pass    1,113.9 us   2 of 6 pictures whole, the rest cut by the three events
+reset_rx         pass    1,108.6 us   3 of 6 pictures whole, 3 error pulses as expected
+reset_vid        pass    1,380.1 us   4 of 6 pictures whole
+reset_short      pass    869.9 us     6 of 6 pictures, 4 error pulses, every word accepted once
+vid_slow         pass    404.6 us     2 of 2 pictures at 74.176 MHz
+corrupt          pass    404.6 us     2 of 2 pictures, no error pulse
+truncated        pass    1,244.6 us   9 of 9 pictures, 5 error pulses (four cut pictures and the
+                                      saturated ratio)
 ===============  ======  ===========  ==============================================================
 
 The workload run in the simulator with the stripe monitor bound in
@@ -310,7 +311,9 @@ of 20.
 
 The partition's draw on the RTL of commit c1a75f8, with the parsers, dequantizers and back
 end reduced in area, catches 27 of 30 and 16 of 20 (``signoff run signoff/vdec_stripe.toml
---only design,bench,mutants -j 4``, 963 s for the mutants, 78 s for the twelve runs). Two
+--only design,bench,mutants -j 4``, 963 s for the mutants, 78 s for the twelve runs). The
+sign-off run of 62c422d, on the mended RTL and cases, draws the same survivors and catches
+the same counts. Two
 more mutants were proved to change no output (a stuck bit of the LL source word of
 ``lift_vertical`` and a state bit in the header states of parser 1), and the read enable
 of ``u_coef4`` held high during writes was set aside by sign-off's rule. Each of these
@@ -399,57 +402,43 @@ same commit, with the partition's stitched netlist as its model (``signoff run
 signoff/vdec.toml -D stripe_model=build/stripe_model.v --only design,bench -j 4``), passes
 all twelve runs in 72 s.
 
-The top's draw on the RTL of commit a0fcaa6 caught 25 of 30 and 15 of 20 (``signoff run
-signoff/vdec.toml -D stripe_model=build/stripe_model.v --only design,bench,mutants -j 4``,
-2,264 s). The mutated design is simulated from RTL throughout, so this draw also lands in
-the four partitions, while the plain bench runs take the stitched partition netlist of the
-same RTL as the partitions' model. Three mutants were proved to change no output and one
-was set aside by sign-off's rule (a parser clock gate's test enable held low), and each was
-drawn again. The ``chroma`` and ``shapes`` cases were then changed (d1949f9 and 8afd508),
-and the same command on 8afd508 draws the same mutants and catches 26 of 30 and 16 of 20
-(1,698 s). Both bars are met. Sign-off still fails the check on that run, because the row of
-the top's shortfall in ``signoff/pending`` no longer covers a failure and must be removed.
+The top's draw in the sign-off run of 62c422d caught 26 of 30 and 15 of 20. The mutated
+design is simulated from RTL throughout, so this draw also lands in the four partitions.
+Two mutants were proved to change no output, one was set aside by sign-off's rule (a
+parser clock gate's test enable held low), and each was drawn again. The 1440 x 16 picture
+of ``config_change`` takes slices of 282 and 283 bytes, so that a slice size with bit 3 set
+is decoded. With ``slice_bytes[3]`` of the header parser held at zero after its load, that
+run fails on picture 3, line 0.
 
 ======  ========  ======================  ========================================  ===============================
 Mutant  Draw      Where                   What it changes                           Answer
 ======  ========  ======================  ========================================  ===============================
-4       all       ``dequant.sv:82``       the offset of quantizer index 44 in lane  caught by ``chroma``
-                                          0 of ``u_stripe3`` is 4,224, not 4,096
 18      all       ``reset_sync.sv:22``    ``scan_mode`` no longer holds the reset   no output, see below
                                           of ``u_stripe1`` inactive
-21      all       ``clock_mux.sv:8``      ``core_clk`` inverted at the root of the  no output, see below
+21      all       ``ingress.sv:52``       ``core_pending`` clears at the first      no output, see below
+                                          ``rx_clk`` edge after the core reset
+22      all       ``clock_mux.sv:8``      ``core_clk`` inverted at the root of the  no output, see below
                                           core clock tree
 27      all       ``coef_store.sv:932``   ``group_valid`` of ``u_stripe3`` is       no output, see below
                                           never reset
-28      all       ``dequant.sv:152``      ``s3_valid`` of lane 0 of ``u_stripe1``   no output, see below
-                                          is never reset
-96      control   ``coef_parser.sv:289``  ``state == RUN`` taken as true in         no output, see below
-                                          ``ahead_request`` of parser 2 of
+90      control   ``coef_parser.sv:497``  the low word of a decode's cursor is      no output, see below
+                                          also loaded into slots 5 to 9 in parser
+                                          0 of ``u_stripe0``
+96      control   ``coef_parser.sv:596``  a band end no longer drops a live read    no output, see below
+                                          tag in slot 2 in parser 0 of
                                           ``u_stripe0``
-97      control   ``coef_store.sv:167``   ``held_qmatrix`` of ``u_stripe0`` loaded  no output, see below
+99      control   ``coef_store.sv:167``   ``held_qmatrix`` of ``u_stripe0`` loaded  no output, see below
                                           in every cycle
-98      control   ``synth_ctrl.sv:798``   ``west_extra`` of ``u_stripe3`` loaded    no output, see below
+101     control   ``synth_ctrl.sv:855``   ``west_extra`` of ``u_stripe3`` loaded    no output, see below
                                           in every state
-99      control   ``coef_parser.sv:284``  ``more_bands`` of parser 2 of             timing only, see below
+102     control   ``coef_parser.sv:283``  ``more_bands`` of parser 2 of             timing only, see below
                                           ``u_stripe3`` held low, so the parser
                                           never fetches the next band ahead
-108     control   ``header_parser.sv``    ``dwt_depth_ho`` never marks a picture    caught by ``shapes``
-                  line 613                asymmetric
 ======  ========  ======================  ========================================  ===============================
 
-Mutant 4 needs a nonzero coefficient at quantizer index 44 in stripe 3, which no case had.
-The first picture of ``chroma`` now codes the slices (47, 1) to (57, 1) of every other
-column at qindex 44 to 49 with small values of mixed sign in every band, so that some band
-of each of these slices is dequantized at index 44. The reference model with the offset
-of index 44 raised by 128 gives 2,591 different words in that case, all at x of 1,490 or
-more. Mutant 108 makes the header parser read the custom matrix of the dropped asymmetric
-picture of ``shapes``. The bytes after that picture's custom matrix flag are now zeros,
-in which no exp-Golomb code ends, so a parser that reads them runs on into the following
-units. With the mutant the run sees a third ``vid_error`` pulse and loses the last picture.
-
-The other survivors were read in the RTL, and none of them can change an output of
-``vdec`` in functional operation. Sign-off's proof did not finish on them, except on
-mutant 21, where it compares only the input pin of the clock mux cell, which it cuts out.
+The survivors were read in the RTL, and none of them can change an output of ``vdec`` in
+functional operation. Sign-off's proof did not finish on them, except on mutant 22, where
+it compares only the input pin of the clock mux cell, which it cuts out.
 
 * Mutant 18 is in the ``reset_sync`` by which each partition retimes the top's synchronized
   core reset. In scan mode the top's synchronizer already holds that input high, so the
@@ -457,22 +446,36 @@ mutant 21, where it compares only the input pin of the clock mux cell, which it 
   The OR differs only in those two cycles, and only when the core reset was asserted before
   scan mode, while the partition still holds its reset state. ``scan_mode`` is low in
   functional operation.
-* Mutant 21 is a phase change of half a ``core_clk`` period. The core domain meets
+* Mutant 21 clears ``core_pending`` at the first ``rx_clk`` edge after ``u_core_rx_reset``
+  releases, rather than once the FIFO's write side has closed. The write side sees the
+  read side's link drop two ``rx_clk`` edges after the core reset is asserted and closes at
+  the third, and ``u_core_rx_reset`` releases two edges after the reset is released, so
+  the write side has closed by that first edge. At that edge both copies of ready still
+  load low from the old flag, and from the next edge on ``fifo_ready`` is low. Only the
+  flag itself differs, for one cycle. The ``reset_short`` run passes with the mutant on.
+* Mutant 22 is a phase change of half a ``core_clk`` period. The core domain meets
   ``rx_clk`` and ``vid_clk`` only through the synchronized FIFOs, the reset synchronizers
   and the error toggle, and the bench already draws the phase of ``core_clk`` from the seed.
-  Every run gives the same words with the mutant, and the workload ends 1 us earlier.
 * Mutant 27 can leave ``group_valid`` high through a reset and the first cycle after it,
   because ``stream_active`` is reset and clears it at the next edge. Its only reader is the
   band handshake, and ``synth_ctrl`` holds ``band_ready`` low in ``IDLE``, its reset state,
   which it leaves only when the store offers a picture.
-* Mutant 28 leaves ``s3_valid`` without a reset, but it is loaded from ``s2_valid`` at
-  every edge. After a reset is released, the top's and the partition's synchronizers keep
-  the reset asserted for four ``core_clk`` edges, and ``s2_valid`` stays low through them,
-  so ``s3_valid`` is low before ``out_valid`` can load it.
-* Mutant 96 is redundant. ``run_active`` is set on the step into ``RUN``, cleared on every
-  step out of it, and cleared with ``state`` by reset and abort, so it is high exactly in
-  ``RUN`` and already gates ``ahead_request``.
-* Mutant 97 lets ``held_qmatrix`` follow ``cfg_qmatrix`` instead of holding it from the
+* Mutant 90 was read as the multiplexer of cursor slots 5 to 9, whose select is the
+  condition of line 497 (the description fits the multiplexer of slots 0 to 4 as well,
+  but with that one held every run fails from the first word of ``paced``). A low word is
+  returned only in decodes of levels 0 to 2. At level 2 the high word's return rewrites
+  slots 5 to 9 before ``SEGMENT``, which waits for the last return. Levels 0 and 1 read
+  slots 0 to 3 only and never write the high word back. A later decode reloads the high
+  word before it reads it, and the slots above 3 times the depth that the index pass
+  writes back are read by no decode. A copy of the bench with the mutant on and a monitor
+  in the instance counted 7,778 low-word loads over the twelve runs and no read of a wrong
+  slot by a jump, a read ahead or a decode's write-back.
+* Mutant 96 is redundant. The store returns a read exactly three cycles after its grant,
+  so the read tags in slot 2 belong to the grant of three cycles before, which returns in
+  the same cycle. Slot 2 never holds a live tag without ``mem_rvalid``, and an invalid
+  slot is overwritten before it is read. The monitor found 68,567 cycles with three tags
+  and none of them without a return.
+* Mutant 99 lets ``held_qmatrix`` follow ``cfg_qmatrix`` instead of holding it from the
   first beat of a picture to ``pic_start``. ``cfg_qmatrix`` changes only when the header
   parser starts the next picture, which waits until the slice dealer is empty. From the
   first beat on, the partition lowers ``slc_ready`` until ``pic_start``, so it takes at
@@ -480,15 +483,13 @@ mutant 21, where it compares only the input pin of the clock mux cell, which it 
   partition's share of any picture is at least six beats (three slices by two, one beat
   each at the least). The first beat has therefore left the queue before the next
   picture can start.
-* Mutant 98 reloads ``west_extra`` in every state with ``chroma_first != window_first``,
+* Mutant 101 reloads ``west_extra`` in every state with ``chroma_first != window_first``,
   which depends only on the stripe number and on ``depth`` and ``nine``. These change only
   in ``IDLE``, and ``SETUP``, which follows, loads ``west_extra`` without the mutant too.
-* Mutant 99 stops parser 2 of stripe 3 from fetching the first words of the next band ahead,
-  and the parser then fetches them at the jump. The output stays the same in every run.
-  In the workload the longest ingress stall drops from 1,475 to 1,431 cycles, the run ends
-  3 us later and ``line_cycles`` stays at 1,336, within the limit of 1,525. No bench check
-  can catch a change of this size, because the specification sets no other bound on
-  timing.
+* Mutant 102 stops parser 2 of stripe 3 from fetching the first words of the next band
+  ahead, and the parser then fetches them at the jump. The output stays the same in every
+  run, and only the timing changes. No bench check can catch a change of this size,
+  because the specification sets no other bound on timing.
 
 The rest of this section is of the RTL frozen at 5a58c68, which decoded LeGall 5/3 at depth
 1 only; its draws were made by the sign-off runs on R7 and T13.

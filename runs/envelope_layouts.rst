@@ -310,3 +310,135 @@ The only project check that fails is flat timing, on one end in ``shift`` at the
 corner (``s_axis_tdata[1]``), where the top's last ECO added two delay cells for ``func``
 hold. The top's hold and delay cells rose to 8.85% of its cell area; 43,430 of its 43,936
 um2 of delay cells were added by hold repair, and the cause of the rise was not traced.
+
+Run of the mended RTL, R13 and T26
+----------------------------------
+
+The RTL of 72b6d98 mends six faults found after release 1.0 (*Design review*, "Faults found
+after release 1.0"). Only ``dc_predict`` changes in the partition. Both levels were laid
+out again in the working tree with ``THREADS=8``, each stage redone only where its inputs
+changed: the partition (R13) once from synthesis, and the top (T26) after the three
+trials below. R13's final DEF and netlist came out byte for byte the same each time its
+stages reran for a change of the flow's scripts that does not reach the partition.
+
+The first top built on the mended RTL (trial of 245dd0b) failed flat clocks: the tree
+builder hung the configuration registers' clock gate where a register would hang and
+delayed every other branch to the far end of that gate's subtree. The same tree stage on
+release 1.0's netlist, rebuilt here, kept the gate near the middle of the south strip.
+Trials of the tree stage alone on the stitched top:
+
+======================================================  ======================  ==========
+Tree stage                                              ``core_clk`` latency    mean, top
+======================================================  ======================  ==========
+release 1.0's netlist (9e55f80), rebuilt                2.534 to 3.373 ns       3.078 ns
+trial of 245dd0b                                        4.408 to 4.873 ns       4.724 ns
+mended RTL, flow of 72b6d98                             4.151 to 4.543 ns       4.410 ns
+``-max_skew 0.6``                                       4.006 to 4.593 ns       4.535 ns
+``-no_timing``                                          4.639 to 4.994 ns       4.941 ns
+``-clone_clock_gates``, ``-may_skew 0``                 unchanged               4.724 ns
+``-distance_between_buffers`` 500 um, 800 um            4.240 to 5.253 ns       4.59, 5.16
+gate in the middle of its registers                     4.062 to 4.398 ns       4.308 ns
+the same, time behind gates ignored                     2.497 to 5.078 ns       3.320 ns
+the same, gates take their clock upstream (5c1f9ad)     1.94 to 3.49 ns (top)   2.878 ns
+======================================================  ======================  ==========
+
+With the retap, flat clocks then missed by little in two places: the partitions' pins
+stood 0.45 ns apart, because the aim lay below what the outer branches could reach, and
+the shift trees were 0.649 ns apart, because the ECO's balancing counted each partition
+as one register at its pin. 9539056 aims the pins at the latest of them and weighs each
+partition's pin by its registers at their mean.
+
+======================================  =====================  ====================
+Flat check, slow corner                 first retap (5c1f9ad)  T26 (9539056)
+======================================  =====================  ====================
+``core_clk`` insertion                  3.791 ns               3.858 ns
+``core_clk`` skew over the block        0.740 ns (fail)        0.648 ns
+partition pins from the port            1.070 to 1.516 ns      1.449 to 1.506 ns
+shift trees apart                       0.649 ns (fail)        0.418 ns
+flat setup, ``shift``                   not read               +0.462 ns
+flat setup, ``func``                    -0.098 ns              -0.098 ns
+======================================  =====================  ====================
+
+Flat ``func`` setup missed by 0.098 ns on one path inside each partition,
+``u_store/g_parser[2].u_parser/end_slot[2]`` into ``u_store/sram_wdata[305]``. R13's own
+sign-off met it by +0.033 ns (release 1.0's R12 had +0.258 ns of worst setup). The whole
+sign-off of T26 failed two checks: ``electrical``, on one pin
+(``u_slice_dealer/remap12550/A1``, 2.923 ns of slew against 2.507 ns, in both modes at the
+slow corner), and ``mutants``, with 25 of 30 caught (83.3% against 85%). Setup was +0.341
+ns and hold +0.084 ns.
+
+Both levels on sign-off's parasitics, R14 and T27 to T30
+--------------------------------------------------------
+
+These runs were made on a new machine from an empty build folder, with ``THREADS=8``.
+R13's layout, rebuilt there from 88c378a, gave the same partition figures and SIGNOFF PASS
+with 28 checks, so the flow repeats across machines at a fixed thread count.
+
+The two misses of T26 were answered first. The ECO on sign-off's parasitics repaired only
+setup and hold, and the slew pin had been over its limit on sign-off's files before that
+ECO ran. The ECO now repairs slew and load before and after its timing repairs (88c378a).
+Of T26's five surviving mutants, one holds ``slice_bytes[3]`` of the header parser at zero
+after its load. No case had a slice size with bit 3 set, so the 1440 x 16 picture of
+``config_change`` now takes slices of 1130/4 bytes (282 and 283 in turn), and the mutant
+fails that run (08aa4da). T27, the top on R13 with both changes, passed ``slack`` and
+``electrical`` (setup +0.341 ns, hold +0.084 ns). Its whole sign-off was stopped for the
+partition's change below.
+
+The flat miss inside the partition came from the partition's own closure. Its flow read the
+worst setup at +0.420 ns on its own extraction, sign-off at +0.033 ns, and flat timing, on
+sign-off's files, at -0.098 ns. The partition now closes as the top does (8168a9c): its
+finish stage writes ``10_fill``, sign-off extracts that layout, and the last ECO repairs
+limits, setup with a 0.2 ns margin, and hold on those files. That ECO read the path at
+-0.098 ns, as flat timing did, and changed 206 cells (R14).
+
+Each top built on R14 needed one more change to its last ECO:
+
+=====  ========  ================================================  ============================
+Top    Commit    Change to the last ECO                            Result
+=====  ========  ================================================  ============================
+T28    4582639   delay cells at a hold end on a kept net           SIGNOFF PASS, 30 checks;
+                                                                   flat skew 0.716 ns (fail)
+T29    trial     the top's registers balanced within 0.35 ns of    flat skew 0.629 ns; flat
+                 the partitions' window on sign-off's files        shift setup -0.076 ns (fail)
+T30    62c422d   shift setup repaired with a 0.6 ns margin after   every project check passes
+                 the hold cells
+=====  ========  ================================================  ============================
+
+On T28 the scan stitch had taken the core reset's source in ``u_clock_reset``, whose net
+is kept from repairs once its tree is rebuilt, to the scan input of
+``u_config_regs/width[3]``. Hold repair could not buffer that net, and the end missed fast
+hold by 0.406 ns. Two delay cells in front of the scan input mended it. The partitions'
+registers came 0.287 ns later in flat timing than the window of their views (4.597 against
+4.310 ns), so the top's registers, balanced to that window after routing, left 0.716 ns of
+flat skew. T29 balanced them again in the last ECO, on sign-off's files, within 0.35 ns of
+the window. Its func hold cells at ``s_axis_tdata[12]`` then took flat shift setup to
+-0.076 ns. The ECO reads that input at +0.430 ns in shift, because it counts the
+partitions by their views, while flat timing takes the tester's reference from the mean
+of every register, about 0.5 ns later. T30 repairs shift setup in the last ECO with a
+0.6 ns margin.
+
+======================================  ====================  ====================
+Flat check, slow corner                 T28                   T30
+======================================  ====================  ====================
+``core_clk`` insertion                  4.597 ns              4.593 ns
+``core_clk`` skew over the block        0.716 ns (fail)       0.629 ns
+shift trees apart                       0.499 ns              0.499 ns
+flat setup, ``func``                    +0.210 ns             +0.181 ns
+flat setup, ``shift``                   +0.011 ns             +0.062 ns
+flat hold, ``func``                     +0.054 ns             +0.056 ns
+======================================  ====================  ====================
+
+The top's tree came out about 1 ns deeper than T26's on the same RTL: the tree stage
+measured the top's registers at a mean of 3.951 ns against 2.878 ns, and the partitions'
+pins were aimed later to meet them (2.07 to 2.24 ns in flat timing against 1.45 to 1.51).
+The insertion stays under its 5.1 ns limit, and the cause of the deeper tree was not traced.
+The shift trees stand 0.499 ns apart against a limit of 0.5 ns.
+
+The whole run of 62c422d (``make -j2 signoff THREADS=8``, 70 minutes, empty build folder)
+rebuilt R14 with the same final DEF and gave SIGNOFF PASS on both levels, R14 with 28
+checks and T30 with 30. Every project check passed but ``hold-area`` at the top: hold
+buffers and delay cells take 61,564 um2 of 566,730 um2, 10.86% against 10% (the partition
+2.20%). Most of the hold cells serve ``u_config_regs``, whose gated subtree reaches its
+registers late. A trial (T31) with the hold margin of the ECO after routing at 0.05 ns in
+place of 0.1 ns took 10.48% and was not kept. ``hold-area`` is a row of
+``signoff/pending``.

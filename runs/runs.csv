@@ -45,3 +45,12 @@ T24,51de99d,vdec,routed,,,,-0.492,,-0.047,0,,"run of 51de99d on R12: clocks met 
 T2,9e55f80,vdec,routed,,,,0.100,,0.052,0,,"trial: T24 through the ECO on sign-off's parasitics of its filled layout; the flow's timer on those files; signoff --only slack (45 of 45), electrical and antenna pass; runs/envelope_layouts.rst"
 R12,9e55f80,vdec_stripe,routed,66718,1154519,48.5,0.258,0,0.096,0,0,"release run, make -j2 signoff THREADS=6 from a clean clone of 9e55f80; final DEF equal to the run of 51de99d; SIGNOFF PASS, 27 checks; hold and delay cells 1.95%; runs/excerpts/R12_vdec_stripe_signoff.txt"
 T25,9e55f80,vdec,routed,32088,558327,6.8,0.225,0,0.078,0,0,"release run on R12, with the ECO on sign-off's parasitics (equal to trial T2); SIGNOFF PASS, 29 checks (power 364.2 mW, ir 0.456%); project checks pass but flat-timing (-0.028 ns, one shift end); core_clk insertion 3.635 ns, skew 0.576 ns; hold and delay cells 8.85%; runs/excerpts/T25_vdec_signoff.txt"
+R13,9539056 + working tree,vdec_stripe,routed,,,,0.033,0,0.065,0,0,"RTL and bench of 72b6d98, THREADS=8; SIGNOFF PASS, 28 checks (power 80.97 mW, ir 0.072%); flat timing -0.098 ns inside each partition; rebuilt on a new machine at 88c378a with the same figures; runs/envelope_layouts.rst"
+T26,9539056 + working tree,vdec,routed,,,,0.341,0,0.084,0,,"on R13; SIGNOFF FAIL: electrical (one slew pin, 2.923 ns against 2.507 ns) and mutants (25 of 30); power 368.86 mW; runs/envelope_layouts.rst"
+T27,88c378a,vdec,routed,,,,0.341,0,0.084,0,,"on R13 with the slew repair in the last ECO; signoff --only slack and electrical pass; whole sign-off stopped for R14; runs/envelope_layouts.rst"
+R14,8168a9c,vdec_stripe,routed,,,,0.362,0,0.070,0,0,"the partition's own ECO on sign-off's parasitics (206 cells); SIGNOFF PASS, 28 checks; final DEF unchanged through 62c422d; runs/envelope_layouts.rst"
+T28,4582639,vdec,routed,,,,0.398,0,0.067,0,,"on R14; SIGNOFF PASS, 30 checks; flat clocks fail (core_clk skew 0.716 ns); runs/envelope_layouts.rst"
+T29,trial,vdec,routed,,,,0.304,0,0.070,0,,"T28 with the top's registers balanced again in the last ECO; signoff --only slack and electrical pass; flat shift setup -0.076 ns; runs/envelope_layouts.rst"
+T30,62c422d,vdec,routed,33283,566730,6.9,0.305,0,0.070,0,0,"run of 62c422d on R14, make -j2 signoff THREADS=8 with an empty build folder; SIGNOFF PASS, 30 checks (power 363.3 mW, ir 0.456%); project checks pass but hold-area (10.86%); flat skew 0.629 ns; runs/excerpts/T30_vdec_signoff.txt"
+R14,62c422d,vdec_stripe,routed,67990,1166120,49.0,0.362,0,0.070,0,0,"the same run; final DEF equal to R14's of 8168a9c; SIGNOFF PASS, 28 checks (power 80.99 mW, ir 0.072%); hold and delay cells 2.20%; runs/excerpts/R14_vdec_stripe_signoff.txt"
+T31,trial,vdec,routed,,564226,,,,,,,"T30 with the hold margin of the ECO after routing at 0.05 ns in place of 0.1; hold and delay cells 10.48%, still over 10%; not kept"

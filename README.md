@@ -10,16 +10,16 @@ level `vdec` parses the stream and deals its slices to four identical hardened p
 parsers when the synthesis needs them, and lifts every level line by line on five more.
 The top joins the four stripes through four two-port SRAM FIFOs. The block holds 48 SRAMs.
 
-**Both levels are signed off, and release 1.0 is commit 9e55f80 (tag `v1.0`).** `make -j2
-signoff THREADS=6`, run once from a clean clone of that commit with an empty build folder,
-gave SIGNOFF PASS on the partition `vdec_stripe` (R12, 27 checks) and on the top `vdec`
-(T25, 29 checks, with the partitions read as signed-off macros). Two items stay open: one
-of the project's own checks, flat timing, misses by 0.028 ns on one end in `shift` at the
-slow corner, and the block is larger than planned (about 233,000 cells and 48 SRAMs
-against 84,000 and 20). Both are rows of `signoff/pending`; the release note is
-*Sevillana-VDEC release 1.0* (`doc/release.rst`).
+**Both levels are signed off on the mended RTL, and release 1.1 is described in
+*Sevillana-VDEC release 1.1* (`doc/release.rst`).** `make -j2 signoff THREADS=8`, run once
+on commit 62c422d with an empty build folder, gave SIGNOFF PASS on the partition
+`vdec_stripe` (R14, 28 checks) and on the top `vdec` (T30, 30 checks, with the partitions
+read as signed-off macros). Every project check passes but one: the top's hold buffers and
+delay cells take 10.86% of its cell area against the limit of 10%. The block is also
+larger than planned (about 233,000 cells and 48 SRAMs against 84,000 and 20). Both are rows
+of `signoff/pending`. The commits after 62c422d change only documents and run records.
 
-![The routed top vdec: standard cells in grey, the 48 SRAMs in blue and the signal pins in yellow, with the four partitions in a row and the output FIFOs above them (layout T25 of the release run, wires and straps hidden)](doc/images/vdec_layout.png)
+![The routed top vdec: standard cells in grey, the 48 SRAMs in blue and the signal pins in yellow, with the four partitions in a row and the output FIFOs above them (layout T30 of the run of 62c422d, wires and straps hidden)](doc/images/vdec_layout.png)
 
 The specification is in `doc/` (reStructuredText): *Sevillana-VDEC implementation plan*
 (`doc/plan.rst`, with the floorplan, clocking and the derived budgets), the coefficient
@@ -29,10 +29,10 @@ are in `runs/`, and the tools that run each step are named in `tools/README.rst`
 
 ## Targets and results
 
-Every figure comes from the release run of 9e55f80 unless another run is named: the
-partition R12 and the top T25, judged by the sign-off command and the project's checks
-(`build/so/` of that run, excerpts in `runs/excerpts/`: `R12_vdec_stripe_signoff.txt`,
-`T25_vdec_signoff.txt`, `T25_project_checks.txt`). Timing is at the slow corner with 5% OCV
+Every figure comes from the run of 62c422d unless another run is named: the partition R14
+and the top T30, judged by the sign-off command and the project's checks (`build/so/` of
+that run, excerpts in `runs/excerpts/`: `R14_vdec_stripe_signoff.txt`,
+`T30_vdec_signoff.txt`, `T30_project_checks.txt`). Timing is at the slow corner with 5% OCV
 unless named.
 
 | Target | Required | Measured | Run, record |
@@ -41,23 +41,23 @@ unless named.
 | one sample a core cycle a partition | 1.0 | the store's model 988 to 990 cycles per 1,088-sample line (641e5d8); 2.14 samples a cycle in each stripe while its output is taken (c9f6da1) | `model/store_schedule.py`, `doc/verification.rst` |
 | line time on the workload (`bench_line_cycles`) | at most 1,525 core cycles | 1,336 (9/7 depth 3, 1920 x 128, full ingress rate) | sign-off bench, goals |
 | bench | self-checking, bit-exact | every run passes at both levels, and on both netlists from four starts | sign-off bench, gatesim |
-| coverage | 90% of lines and branches | partition 99.2% / 98.7%, top 98.7% / 97.2% | sign-off coverage |
-| mutants | 85% of all, 70% in control logic | partition 27 of 30 and 16 of 20; top 27 of 30 and 15 of 20 | sign-off mutants, `doc/verification.rst` |
+| coverage | 90% of lines and branches | partition 99.2% / 98.7%, top 98.9% / 97.6% | sign-off coverage |
+| mutants | 85% of all, 70% in control logic | partition 27 of 30 and 16 of 20; top 26 of 30 and 15 of 20 | sign-off mutants, `doc/verification.rst` |
 | memories | 20 SRAMs | **48**: 11 a partition (6 store, 5 history) and 4 FIFOs, for capacity and ports | *Sevillana-VDEC implementation plan*, "Memories" |
-| cells | about 84,000; the size check 54,000 a partition | partition 50,135 synthesized without buffers and ties (size passes), 66,718 routed; top 18,219 (size passes), 32,088 routed; block about 233,000 synthesized | sign-off size, `make hold-area` |
-| partition outline | 1:2 at 52% | 1,663.2 x 3,326.4 um (44 strap pitches) at 48.5% of its free core | `make utilization` |
+| cells | about 84,000; the size check 54,000 a partition | partition 50,031 synthesized without buffers and ties (size passes), 67,990 routed; top 18,350 (size passes), 33,283 routed; block about 233,000 synthesized | sign-off size, `make hold-area` |
+| partition outline | 1:2 at 52% | 1,663.2 x 3,326.4 um (44 strap pitches) at 49.0% of its free core | `make utilization` |
 | top outline, channels | 2:1, under 40 um | 7,998.72 x 3,999.24 um, 37.8 um channels | `make utilization` |
-| setup and hold, every mode and corner | met | partition setup +0.258 ns, hold +0.096 ns, reset recovery met; top setup +0.225 ns, hold +0.078 ns | sign-off slack |
-| flat timing | met | **`shift` setup -0.028 ns on one end** (`s_axis_tdata[1]`, slow); `func` setup +0.026 ns and hold +0.061 ns, every boundary met | `make flat-timing` |
-| `core_clk` tree | 5.1 ns; 2.4 ns to a partition pin, 2.7 ns inside; skew 0.7 ns over the block, 0.5 ns in a partition | insertion 3.635 ns, pins 1.325 to 1.495 ns, inside 2.140 to 2.208 ns; skew 0.576 ns and 0.210 ns; typical 2.339 ns | `make flat-clocks` |
-| `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | `rx_clk` 1.746 ns, 0.076 ns; `vid_clk` 0.944 ns, 0.044 ns | `make flat-clocks` |
-| hold buffers and delay cells | at most 10% a level | partition 1.95%, top 8.85% of cell area; every class of the hold table met at every corner | `make hold-area hold-table` |
-| static IR drop | 1.5% a level | partition 0.048%, top 0.456% | sign-off ir |
-| grid currents within the LEF's DC limits | met, vias read per um2 of cut | worst via stack 32.8% of its limit in the partition, 37.2% at the top | `make current-density` |
+| setup and hold, every mode and corner | met | partition setup +0.362 ns, hold +0.070 ns, reset recovery met; top setup +0.305 ns, hold +0.070 ns | sign-off slack |
+| flat timing | met | `func` setup +0.181 ns, hold +0.056 ns; `shift` setup +0.062 ns; every boundary met | `make flat-timing` |
+| `core_clk` tree | 5.1 ns; 2.4 ns to a partition pin, 2.7 ns inside; skew 0.7 ns over the block, 0.5 ns in a partition | insertion 4.593 ns, pins 2.073 to 2.241 ns, inside up to 2.354 ns; skew 0.629 ns and 0.295 ns | `make flat-clocks` |
+| `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | `rx_clk` 1.755 ns, 0.090 ns; `vid_clk` 1.126 ns, 0.014 ns | `make flat-clocks` |
+| hold buffers and delay cells | at most 10% a level | partition 2.20%, **top 10.86%** of cell area; every class of the hold table met at every corner | `make hold-area hold-table` |
+| static IR drop | 1.5% a level | partition 0.072%, top 0.456% | sign-off ir |
+| grid currents within the LEF's DC limits | met, vias read per um2 of cut | worst via stack 61.0% of its limit in the partition, 36.4% at the top | `make current-density` |
 | drc, lvs, routing, antenna | clean | clean at both levels | sign-off drc, lvs, routing, antenna |
-| power | reported | partition 80.92 mW, block 364.2 mW (the bench's workload at the 9.708 ns period, typical corner) | sign-off power |
-| scan | eight chains, every one shifts | every chain of both levels shifts on the routed netlists, 5,559 to 5,573 flops a chain at the top | `make scan-shift-stripe scan-shift-top` |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | every view of both levels from R12 and T25 | `make views`, `doc/integration.rst` |
+| power | reported | partition 80.99 mW, block 363.3 mW (the bench's workload at the 9.708 ns period, typical corner) | sign-off power |
+| scan | eight chains, every one shifts | every chain of both levels shifts on the routed netlists | `make scan-shift-stripe scan-shift-top` |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | every view of both levels from R14 and T30 | `make views`, `doc/integration.rst` |
 
 ## Closed and open
 
@@ -65,33 +65,31 @@ Closed: the specification and its documents, the reference model, its cycle mode
 store and the synthesis schedule and the test encoder with the generated cases; the RTL of
 both levels for every wavelet and depth at one sample a cycle, with a reviewed memory plan
 (*Design review*, "Review of the memory plan for the whole envelope") and a partition
-within the size check after its area work; the self-checking bench, coverage and the
-mutants of both levels, with every survivor answered by a test or a reading (*Design
-review*, "Logic that mutants show to be redundant", mutant 91 still without a test); the
-constraints of both levels in both modes; the flow of both levels from RTL to GDS, with
-the top's last ECO on sign-off's own parasitics (`make signoff`); sign-off of both levels
-(SIGNOFF PASS in the release run); the hand-off views, the hold table and the integration
-notes (`make views`, *Sevillana-VDEC integration notes*); the project's own checks but
-one; and CI.
+within the size check after its area work; the six faults found after release 1.0, each
+mended with a test that fails on that RTL (*Design review*, "Faults found after release
+1.0"); the self-checking bench, coverage and the mutants of both levels, with every
+survivor answered by a test or a reading (*Sevillana-VDEC verification*, "Mutants", mutant
+91 of the partition still without a test); the constraints of both levels in both modes;
+the flow of both levels from RTL to GDS, each with a last ECO on sign-off's own parasitics
+(`make signoff`); sign-off of both levels (SIGNOFF PASS in the run of 62c422d); flat timing
+and the flat clock trees; the hand-off views, the hold table and the integration notes
+(`make views`, *Sevillana-VDEC integration notes*); and CI.
 
 Open, each with its figure in `signoff/pending`:
 
-- Flat timing misses by 0.028 ns on one end in `shift` at the slow corner,
-  `s_axis_tdata[1]` into `u_ingress/in_data[1]`. The top's last ECO added two delay cells
-  there for `func` hold, and flat timing takes the tester's reference from the mean of
-  every register, the partitions' included, which comes later than in the top's sign-off,
-  where the path meets its budget. Every other flat item is met.
+- The top's hold buffers and delay cells take 10.86% of its cell area (61,564 um2 of
+  566,730 um2) against the limit of 10%. Most of them serve `u_config_regs`, whose clock
+  gate's subtree reaches its 567 registers late across the south strip, and the top's
+  tree came out about 1 ns deeper than in the run before (CL-17, the cause not traced).
 - The block holds about 233,000 cells and 48 SRAMs against the planned 84,000 and 20, for
   the reasons in *Sevillana-VDEC implementation plan*, "Levels and names".
 
-Weaknesses that no check fails on, listed in *Design review*: the shift balancing after
-routing counts `rx_clk`'s own offset in the latest tree (CL-12); the top's hold and delay
-cells take 8.85% of its cell area against a limit of 10%; the top's flow read its long
-south-strip nets about 1 ns faster than sign-off does, so a top changed later must go
-through the ECO on sign-off's parasitics again (CL-11). `signoff run --release` was not
-required, since the project's flat timing check does not pass; run once on the partition,
-it passed 27 checks and failed only `record`, whose file in that clone still held the
-figures of the earlier run of 68cf1a5 (*Sevillana-VDEC release 1.0*).
+Weaknesses that no check fails on, listed in *Design review*: the shift trees stand
+0.499 ns apart against 0.5 ns; the flow's own extraction reads both levels' paths and
+the partitions' clock branches faster than sign-off does, so a level changed later must
+go through the ECO on sign-off's parasitics again (CL-11, CL-15, CL-17); the top's last
+ECO holds the top's registers within a window set from one run's measured offset
+(0.287 ns). `signoff run --release` was not run, because `signoff/pending` is not empty.
 
 The tables in *Design review* (`doc/design_review.rst`) list every case found in review and
 after it, with the test or run that covers it.
@@ -106,8 +104,8 @@ stitched netlist against the RTL, the early sign-off of both levels, the partiti
 shift simulation on the stitched netlist, the four-state reset runs, the planted faults of
 the project's checks, the top's synthesis, and the floorplan and scan target check with
 its deliberate bad case. The top's mutants, routing and everything on routed layouts run
-in `make signoff`. `.ci/run` installs what it needs and calls `make ci`. From a clean clone
-of 7b60710 with an empty HOME it passed all 16 steps in 21 minutes.
+in `make signoff`. `.ci/run` installs what it needs and calls `make ci`, which also runs the
+unit benches of both levels (`make units`). CI passed on 9539056 in 16 minutes.
 
 ## Tools
 
@@ -121,15 +119,15 @@ them, gives their versions and says which tool runs each step.
 
 `make gds` builds the partition from its RTL to GDS, `make abstract` writes its LEF and
 one timing view a corner from the routed database, and `make top-gds` builds the top to
-GDS with the routed partitions merged in; the top's last stage has the sign-off command
-extract the filled layout (`signoff run --only parasitics`) and repairs on those files.
-`make signoff` does all of that from a clean checkout, runs the sign-off command on the
-partition and then on the top, and runs the project's checks (`PROJECT_CHECKS`), writing
-each verdict to `build/so/`. The layouts repeat exactly at a fixed thread count, and the
-figures above come from `THREADS=6`; the release run took 2 hours 13 minutes. `make views`
-writes the hand-off views of both levels from the routed databases into `build/views/`,
-with the hold table, and fails on any view that is missing or empty (*Sevillana-VDEC
-integration notes*).
+GDS with the routed partitions merged in. The last stage of each level has the sign-off
+command extract the filled layout (`signoff run --only parasitics`) and repairs on those
+files. `make signoff` does all of that from a clean checkout, runs the sign-off command on
+the partition and then on the top, and runs the project's checks (`PROJECT_CHECKS`),
+writing each verdict to `build/so/`. The layouts repeat exactly at a fixed thread count,
+and the figures above come from `THREADS=8`; the run of 62c422d took 70 minutes. `make
+views` writes the hand-off views of both levels from the routed databases into
+`build/views/`, with the hold table, and fails on any view that is missing or empty
+(*Sevillana-VDEC integration notes*).
 
-The RTL is frozen at c1a75f8, with the partition's outline at 1,663.2 x 3,326.4 um and the
-top's at 7,998.72 x 3,999.24 um (*Sevillana-VDEC physical plan*).
+The RTL was last changed in 216fdad, with the partition's outline at 1,663.2 x 3,326.4 um
+and the top's at 7,998.72 x 3,999.24 um (*Sevillana-VDEC physical plan*).
