@@ -8,12 +8,13 @@ east) and the four two-port SRAMs of the output FIFOs, and each partition contai
 single-port SRAMs, 48 in the block. The ports and their behaviour are specified in
 *Sevillana-VDEC interface* and the design in *Sevillana-VDEC implementation plan*.
 
-Every figure below names the layout it comes from. R12 and T25 are the partition and the
-top of release 1.0, made by ``make signoff`` from a clean clone of 9e55f80 with the RTL
-frozen at c1a75f8; the sign-off command gave SIGNOFF PASS on both. T24, the top of the run
-of 51de99d, is T25 before its last ECO: its pins, scan chains and supply grid are T25's.
-The views in ``build/views/`` are written from R12 and T25 (section "Views"). The items
-still open are listed in the README and in *Sevillana-VDEC release 1.0*.
+Every figure below names the layout it comes from. R14 and T30 are the partition and the
+top of release 1.1, made by ``make -j2 signoff THREADS=8`` on commit 62c422d with the RTL
+and flow of that commit. The sign-off command gave SIGNOFF PASS on both. Of the project's
+own checks only ``make hold-area`` fails, at the top (section "Hold table"). The views in
+``build/views/`` are written from R14 and T30 (section "Views"). R12 and T25, the layouts
+of release 1.0 (9e55f80), are named only where a figure was not measured again. The items
+still open are listed in the README and in *Sevillana-VDEC release 1.1*.
 
 Outline and pins
 ----------------
@@ -27,19 +28,19 @@ Level            Outline                   Core inset (x, y)         Signal pins
 ===============  ========================  ========================  ==============================
 
 Every signal pin is a 0.2 x 0.72 um shape on the outline. The pins of ``vdec`` lie in two
-groups near the middle of the long edges (T24):
+groups near the middle of the long edges (T30):
 
 =====  =============================================================  ==================
 Edge   Ports                                                          x range (um)
 =====  =============================================================  ==================
-south  ``s_axis_*``, ``scan_*``, ``core_clk``, ``core_rst_n``,        3,699.8 to 4,298.9
+south  ``s_axis_*``, ``scan_*``, ``core_clk``, ``core_rst_n``,        3,699.8 to 4,034.9
        ``rx_clk``, ``rx_rst_n``
-north  ``vid_*``, ``vid_clk``, ``vid_rst_n``                          3,910.1 to 4,245.1
+north  ``vid_*``, ``vid_clk``, ``vid_rst_n``                          3,865.9 to 4,043.5
 =====  =============================================================  ==================
 
 The abstract closes Metal1 to Metal5 over the whole outline. On TopMetal1 it holds the
-supply straps as pins and, at the top, 356 obstruction shapes of the signal wires that the
-top routes on TopMetal1 (T25). TopVia2 and TopMetal2 are free, and the chip routes over the
+supply straps as pins and, at the top, 351 obstruction shapes of the signal wires that the
+top routes on TopMetal1 (T30). TopVia2 and TopMetal2 are free, and the chip routes over the
 block on TopMetal2 only. The block needs no halo of its own beyond the spacing rules to
 its outline.
 
@@ -61,18 +62,19 @@ The straps run north to south over the whole block, with ``VDD`` and ``VSS`` alt
 and each net's straps 37.8 um apart. They are 4 um wide, and 5 um wide where they cross
 the partitions, whose own 4 um straps lie exactly beneath them. The chip's TopMetal2 grid
 crosses the block and joins every strap with TopVia2. The abstract gives each whole strap
-as a supply pin (T25: 556 ``VDD`` and 564 ``VSS`` shapes), so TopVia2 can land anywhere
+as a supply pin (T30: 556 ``VDD`` and 564 ``VSS`` shapes), so TopVia2 can land anywhere
 along it.
 
 The requirements allow 3% of static drop in the block, shared as 1.5% to the top and 1.5%
 to the partition because the drops of the two levels add. Sign-off measured 0.456%
-(5.47 mV) at the top (T25) and 0.048% (0.57 mV) in a partition (R12), 0.50% together.
+(5.47 mV) at the top (T30) and 0.072% (0.86 mV) in a partition (R14), 0.53% together.
 Those figures hold the supply ideal at the block's TopMetal1 straps, which sign-off takes
 as its sources when none are named. The drop of the chip's TopMetal2 grid, bumps and
 package above the block adds to them. Where the chip counts it against the same 3% of the
-rail, 2.5% (30 mV at 1.2 V) is left for it between the supply and the block's straps. Sign-off's power analysis gives 364.2 mW for the whole block
-on the bench's workload at the typical corner (T25, partitions included), about 304 mA,
-and 80.92 mW for one partition (R12).
+rail, 2.47% (29.7 mV at 1.2 V) is left for it between the supply and the block's straps.
+Sign-off's power analysis gives 363.3 mW for the whole block on the bench's workload at
+the typical corner (T30, partitions included), about 303 mA, and 80.99 mW for one
+partition (R14).
 
 Clocks
 ------
@@ -90,47 +92,49 @@ Clock         Source            Frequency            Relation
 
 The block builds its own trees from its clock pins, so the chip's tree ends at those pins.
 The table gives the insertion from each pin to the latest sink and the skew over all sinks,
-both midway between early and late arrival, from the flat timing of T25 with its
-partitions (``make flat-clocks`` in the release run, on its sign-off parasitics). The
+both midway between early and late arrival, from the flat timing of T30 with its
+partitions (``make flat-clocks`` in the run of 62c422d, on sign-off's parasitics). The
 ingress and video budgets count from the clock pins, so the chip must deliver ``rx_clk``
 and ``vid_clk`` there with the timing that the stream receiver and the SDI formatter see.
 
 ======================================  =========  =========  =========  =============
-Item (T25)                              Slow       Typical    Fast       Limit at slow
+Item (T30)                              Slow       Typical    Fast       Limit at slow
 ======================================  =========  =========  =========  =============
-``core_clk`` pin to partition pins      1.325 to   0.841 to   0.567 to   2.4 ns
-                                        1.495 ns   0.964 ns   0.664 ns
-partition pin to its sinks              2.140 to   1.375 to   0.937 to   2.7 ns
-                                        2.208 ns   1.415 ns   0.958 ns
-skew inside a partition                 0.210 ns   0.125 ns   0.093 ns   0.5 ns
-``core_clk`` insertion                  3.635 ns   2.339 ns   1.601 ns   5.1 ns
-``core_clk`` skew over the block        0.576 ns   0.451 ns   0.388 ns   0.7 ns
-``rx_clk`` insertion, skew              1.746,     1.081,     0.712,     2.7, 0.5 ns
-                                        0.076 ns   0.051 ns   0.048 ns
-``vid_clk`` insertion, skew             0.944,     0.612,     0.424,     2.7, 0.5 ns
-                                        0.044 ns   0.044 ns   0.044 ns
-``scan_clk`` insertion, skew            4.554,     2.890,     1.949,
-                                        0.580 ns   0.483 ns   0.414 ns
-``shift`` tree means apart              0.385 ns   0.336 ns   0.287 ns   0.5 ns
+``core_clk`` pin to partition pins      2.073 to   1.315 to   0.885 to   2.4 ns
+                                        2.241 ns   1.414 ns   0.948 ns
+partition pin to its sinks              2.352 to   1.508 to   1.028 ns   2.7 ns
+                                        2.354 ns   1.509 ns
+skew inside a partition                 0.295 ns   0.187 ns   0.128 ns   0.5 ns
+``core_clk`` insertion                  4.593 ns   2.922 ns   2.087 ns   5.1 ns
+``core_clk`` skew over the block        0.629 ns   0.493 ns   0.519 ns   0.7 ns
+``rx_clk`` insertion, skew              1.755,     1.091,     0.714,     2.7, 0.5 ns
+                                        0.090 ns   0.059 ns   0.043 ns
+``vid_clk`` insertion, skew             1.126,     0.705,     0.468,     2.7, 0.5 ns
+                                        0.014 ns   0.009 ns   0.010 ns
+``scan_clk`` insertion, skew            4.759,     2.991,     2.119,
+                                        0.662 ns   0.493 ns   0.519 ns
+``shift`` tree means apart              0.499 ns   0.178 ns   0.073 ns   0.5 ns
 ======================================  =========  =========  =========  =============
 
-Every item meets its limit. The partitions' pins are fed by a branch of their own from the
-root of ``core_clk``, delayed until their registers meet the top's own on the mean
-(*Sevillana-VDEC physical plan*, "Clock plan"). Insertion is counted from the port with
+Every item meets its limit, the ``shift`` trees by 1 ps at the slow corner. The
+partitions' pins are fed by a branch of their own from the root of ``core_clk``, delayed
+until their registers meet the top's own on the mean (*Sevillana-VDEC physical plan*,
+"Clock plan"). Insertion is counted from the port with
 the ``sg13g2_buf_4`` that the constraints put in front of it. The Liberty views, which are
 written without that driver, give the same trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin (T25, slow, at zero input slew, rise and
-fall: ``core_clk`` 2.46 to 3.31 ns, ``rx_clk`` 1.45 to 1.54 ns, ``vid_clk`` 0.78 to
-0.88 ns, with the 5% derates).
+``max_clock_tree_path`` arcs on each clock pin, with the 5% derates. The slow view of T30
+gives, at zero input slew over rise and fall, ``core_clk`` 3.30 to 3.56 ns on the min arc
+and 4.22 to 4.29 ns on the max arc, ``rx_clk`` 1.41 to 1.43 and 1.51 to 1.52 ns, and
+``vid_clk`` 0.96 to 0.98 and 1.00 to 1.02 ns.
 
 Port budgets
 ------------
 
 The budgets below are those of ``constraints/vdec_func.sdc`` and
-``constraints/vdec_shift.sdc`` as of commit 0f05f08, unchanged in 9e55f80. Every input is driven by an
-``sg13g2_buf_4`` and every output loaded with 25 fF, so a weaker driver or a heavier load
-at the chip level must be buffered. The partitions' own budgets are in *Sevillana-VDEC
-timing constraints*, section "Partition port budgets".
+``constraints/vdec_shift.sdc`` as of commit 0f05f08, unchanged in 62c422d. Every input is
+driven by an ``sg13g2_buf_4`` and every output loaded with 25 fF, so a weaker driver or a
+heavier load at the chip level must be buffered. The partitions' own budgets are in
+*Sevillana-VDEC timing constraints*, section "Partition port budgets".
 
 ============================================  ======  ============  ========  ========  ============================
 Ports                                         Mode    Clock         Min (ns)  Max (ns)  Reference
@@ -175,17 +179,17 @@ top's three segments and each partition's segment, so a chain passes seven. None
 adds a shift cycle.
 
 =======  =========================  ==========================  ===========
-Chain    Flops at the top (T24)     Flops in each partition     Length
-                                    (R12)
+Chain    Flops at the top (T30)     Flops in each partition     Length
+                                    (R14)
 =======  =========================  ==========================  ===========
-0        540                        1,258                       5,572
-1        532                        1,258                       5,564
-2        531                        1,257                       5,559
+0        541                        1,258                       5,573
+1        536                        1,258                       5,568
+2        542                        1,257                       5,570
 3        533                        1,258                       5,565
 4        532                        1,258                       5,564
-5        540                        1,257                       5,568
-6        536                        1,258                       5,568
-7        545                        1,257                       5,573
+5        533                        1,257                       5,561
+6        532                        1,258                       5,564
+7        543                        1,257                       5,571
 =======  =========================  ==========================  ===========
 
 The counts are those of each level's stitch report, and the scan shift simulation of the
@@ -201,9 +205,9 @@ Hold table
 
 The hold table times each level on the layout and the extracted parasitics of its
 sign-off run, one timer session for each corner and mode with only that corner loaded
-(``make views``, which runs ``checks/hold_table.py``), here the layouts that the release
-run's sign-off exported from R12 and T25, which were not compared line by line with the
-flow's own DEFs. Each hold buffer and
+(``make views``, which runs ``checks/hold_table.py``), here the layouts that sign-off
+exported from R14 and T30 in the run of 62c422d, which were not compared line by line with
+the flow's own DEFs. Each hold buffer and
 delay cell is followed through the buffers and hold cells it drives to the pins it serves,
 and counted once, in the first of the classes SRAM pin, port, domain crossing and scan
 shift that one of those pins belongs to. The delay cells on the ``scan_clk`` branches of
@@ -211,66 +215,67 @@ the top's clock muxes count as domain crossing, because they balance the three t
 ``shift``. The share is of each level's standard-cell area, fill excluded, against a limit
 of 10%.
 
-Hold buffers and delay cells, partition (R12, the release run of 9e55f80):
+Hold buffers and delay cells, partition (R14, the run of 62c422d):
 
 ==========  ==================  =================  =====  ==================
 Class       Hold buffers (um2)  Delay cells (um2)  Cells  Share of cell area
 ==========  ==================  =================  =====  ==================
-SRAM pin    2792                16155              1382   1.64%
-port        196                 2540               185    0.24%
-scan shift  109                 0                  15     0.01%
-other       165                 553                57     0.06%
-all         3262                19249              1639   1.95%
+SRAM pin    3284                17166              1515   1.75%
+port        1876                1176               339    0.26%
+scan shift  1103                15                 153    0.10%
+other       283                 766                87     0.09%
+all         6546                19122              2094   2.20%
 ==========  ==================  =================  =====  ==================
 
-Hold buffers and delay cells, top (T25, the same run):
+Hold buffers and delay cells, top (T30, the same run):
 
 ===============  ==================  =================  =====  ==================
 Class            Hold buffers (um2)  Delay cells (um2)  Cells  Share of cell area
 ===============  ==================  =================  =====  ==================
-SRAM pin         466                 6782               488    1.30%
-port             118                 4382               286    0.81%
-domain crossing  494                 2348               212    0.51%
-scan shift       2734                5643               728    1.50%
-other            1675                24781              1751   4.74%
-all              5487                43936              3465   8.85%
+SRAM pin         1896                7305               730    1.62%
+port             343                 4139               306    0.79%
+domain crossing  285                 1927               150    0.39%
+scan shift       3159                11166              1121   2.53%
+other            12071               19274              2863   5.53%
+all              17754               43811              5170   10.86%
 ===============  ==================  =================  =====  ==================
 
 "Other" holds the cells in front of functional pins inside one clock domain, and a few in
 front of logic gates whose endpoints the trace does not follow.
-Worst hold slack in ns of each class, partition (R12):
+Worst hold slack in ns of each class, partition (R14):
 
 ======  =====  ===============  ========  ==========  ======  ======
 Corner  Mode   domain crossing  SRAM pin  scan shift  port    other
 ======  =====  ===============  ========  ==========  ======  ======
-slow    func   none             +0.394    +0.334      +0.389  +0.399
-slow    shift  none             +0.394    +0.334      +0.389  +0.399
-typ     func   none             +0.239    +0.180      +0.186  +0.200
-typ     shift  none             +0.239    +0.180      +0.186  +0.200
-fast    func   none             +0.115    +0.078      +0.090  +0.088
-fast    shift  none             +0.115    +0.078      +0.090  +0.088
+slow    func   none             +0.358    +0.329      +0.203  +0.357
+slow    shift  none             +0.358    +0.329      +0.203  +0.357
+typ     func   none             +0.162    +0.163      +0.092  +0.199
+typ     shift  none             +0.162    +0.163      +0.092  +0.199
+fast    func   none             +0.071    +0.068      +0.040  +0.114
+fast    shift  none             +0.071    +0.068      +0.040  +0.114
 ======  =====  ===============  ========  ==========  ======  ======
 
 The partition has one clock in each mode, so it has no crossing, and both modes time the
-same paths against the same hold uncertainty. Top (T25), with the video outputs also on
+same paths against the same hold uncertainty. Top (T30), with the video outputs also on
 their own:
 
 ======  =====  ===============  ========  ==========  ======  ======  ==========
 Corner  Mode   domain crossing  SRAM pin  scan shift  port    other   port vid_*
 ======  =====  ===============  ========  ==========  ======  ======  ==========
-slow    func   none             +0.254    +0.250      +0.061  +0.432  +2.950
-slow    shift  +0.428           +0.254    +0.250      +0.771  +0.432  +2.460
-typ     func   none             +0.198    +0.180      +0.317  +0.247  +1.448
-typ     shift  +0.249           +0.198    +0.180      +0.394  +0.247  +1.449
-fast    func   none             +0.114    +0.083      +0.463  +0.139  +0.626
-fast    shift  +0.156           +0.114    +0.083      +0.368  +0.139  +0.922
+slow    func   none             +0.397    +0.290      +0.056  +0.427  +3.082
+slow    shift  +0.390           +0.397    +0.290      +1.997  +0.427  +2.494
+typ     func   none             +0.244    +0.218      +0.302  +0.244  +1.515
+typ     shift  +0.228           +0.244    +0.218      +1.049  +0.244  +1.540
+fast    func   none             +0.148    +0.120      +0.450  +0.140  +0.652
+fast    shift  +0.128           +0.148    +0.120      +0.575  +0.140  +1.025
 ======  =====  ===============  ========  ==========  ======  ======  ==========
 
 In ``func`` every crossing has its hold check removed, so the top's crossings are the
 ``shift`` paths between registers of different functional clocks. Every class holds at
-every corner at both levels, and the hold and delay cells stay under the 10% limit at both
-levels (1.95% and 8.85%). The tables come from ``make hold-table`` in the release run and
-again from ``make views`` on the same layouts and parasitics, which wrote them into
+every corner at both levels. The hold and delay cells stay under the 10% limit in the
+partition (2.20%), but take 10.86% of the top's cell area, so ``make hold-area`` fails on
+T30. The tables come from ``make hold-table`` in the run of 62c422d and again from ``make
+views`` on the same layouts and parasitics, which wrote them into
 ``build/views/LEVEL/hold_table.rst``.
 
 Views
@@ -281,38 +286,40 @@ routed databases ``build/LEVEL/final.odb`` and ``final.def`` as they stand, and 
 rebuilds a layout. It then prints each view with its size and fails on one that is
 missing, empty or of another design, or whose database has changed since it was written. Each level's
 ``manifest.txt`` gives the commit and the sha256 of the database, its DEF and the sign-off
-layout of the hold table. The views below were written by ``make -j3 views`` in the clone
-of the release run, from R12 and T25 as that run left them; both manifests name commit
-9e55f80.
+layout of the hold table. The views below were written by ``make views`` from R14 and T30
+as the run of 62c422d left them. Both manifests name commit a4a8e8e-dirty, the working
+tree after that run, whose later commits and changes touch only documents, run records and
+the pending list.
 
 =====================  =============================  ===========  ===========
 View                   File                           ``vdec``     ``vdec_stripe``
-                                                      (T25)        (R12)
+                                                      (T30)        (R14)
 =====================  =============================  ===========  ===========
-layout                 ``LEVEL.gds``                  161.4 MB     96.7 MB
-abstract               ``LEVEL.lef``                  131.7 kB     146.2 kB
-netlist                ``LEVEL.v``                    5.0 MB       11.2 MB
-netlist with supplies  ``LEVEL.pg.v``                 5.9 MB       13.2 MB
-timing, per corner     ``LEVEL_CORNER.lib``           294.8 to     929.9 to
-                                                      305.6 kB     937.4 kB
-parasitics, per        ``LEVEL_CORNER.spef``          54.3 MB      114.6 MB
+layout                 ``LEVEL.gds``                  166.9 MB     100.1 MB
+abstract               ``LEVEL.lef``                  138.7 kB     152.5 kB
+netlist                ``LEVEL.v``                    5.1 MB       11.3 MB
+netlist with supplies  ``LEVEL.pg.v``                 6.1 MB       13.3 MB
+timing, per corner     ``LEVEL_CORNER.lib``           294.9 to     936.6 to
+                                                      304.9 kB     945.0 kB
+parasitics, per        ``LEVEL_CORNER.spef``          58.6 MB      122.0 MB
 corner
 constraints            ``LEVEL_func.sdc``,            4.1, 2.3     2.0, 2.4 kB
                        ``LEVEL_shift.sdc``            kB
 flat-only exception    ``vdec_func_flat.sdc``         240 B
-hold table             ``hold_table.rst``,            1.5 kB       1.3 kB
-                       ``hold_table.txt``
+hold table             ``hold_table.rst``,            1.5, 3.6     1.3, 2.6 kB
+                       ``hold_table.txt``             kB
 =====================  =============================  ===========  ===========
 
 ``CORNER`` is ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast`` (1.32 V,
 -40 C).
 
 * The top's GDS merges the four partitions' GDS and the FIFO SRAMs' layout from the kit
-  into T25, and the partition's merges its SRAMs into R12. The stream compare tool found
-  both equal to the GDS that sign-off's DRC and LVS read.
+  into T30, and the partition's merges its SRAMs into R14. The stream compare tool found
+  the GDS views of T25 and R12 equal to the GDS that sign-off's DRC and LVS read in the
+  release run of 9e55f80. Those of T30 and R14 were not compared.
 * The partition's abstract has the same shapes as the one the top was built with (the
   numbers are written with three decimals instead of two). The top's abstract holds its
-  supply straps on TopMetal1 as pins and 356 obstruction shapes there for the signal wires
+  supply straps on TopMetal1 as pins and 351 obstruction shapes there for the signal wires
   that the top routes on TopMetal1.
 * Each timing view is written in a session that has only its own corner loaded, from the
   ``func`` constraints without their ``set_driving_cell`` lines, on the built tree with
@@ -349,8 +356,8 @@ Limits of what was checked
   The chip's fill over the block and its density checks are not covered.
 * The timing views are of the ``func`` mode only. The view writer leaves out the
   exceptions given with ``-through`` or ``-to``, so a view may be tighter than the block.
-* The top's abstract was read back by the router, but no chip-level route over it was
-  tried.
+* The abstract of T25 was read back by the router and that of T30 was not. No chip-level
+  route over either was tried.
 * The SPEF views come from the flow's own extraction, and sign-off's timing and the hold
   table from sign-off's, whose slow and fast files scale the capacitance by 1.12 and 0.88.
   Between sessions of the flow's extraction a few coupling values differ in their last
@@ -360,6 +367,6 @@ Limits of what was checked
   by about 20 ps (*Flat timing and clock trees* run record).
 * Static drop was analysed by sign-off with ideal sources on the TopMetal1 pins, with no
   chip grid above them.
-* The top's last ECO was timed on sign-off's extraction of the layout before it, so the
-  nets that it rerouted (99 in the release run) were extracted anew only by the sign-off
-  run that judged the result.
+* The last ECO of each level was timed on sign-off's extraction of the layout before it,
+  so the nets that it routed again (384 in R14 and 380 in T30) were extracted anew only by
+  the sign-off run that judged the result.

@@ -400,8 +400,8 @@ T28    4582639   delay cells at a hold end on a kept net           SIGNOFF PASS,
                                                                    flat skew 0.716 ns (fail)
 T29    trial     the top's registers balanced within 0.35 ns of    flat skew 0.629 ns; flat
                  the partitions' window on sign-off's files        shift setup -0.076 ns (fail)
-T30    62c422d   shift setup repaired with a 0.6 ns margin after   every project check passes
-                 the hold cells
+T30    62c422d   shift setup repaired with a 0.6 ns margin after   SIGNOFF PASS, 30 checks;
+                 the hold cells                                    hold-area 10.86% (fail)
 =====  ========  ================================================  ============================
 
 On T28 the scan stitch had taken the core reset's source in ``u_clock_reset``, whose net
