@@ -163,10 +163,84 @@ source $::env(FLOW_DIR)/read_constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# a line of buffers at most block_branch_step apart from a driver to a load
+# pin, placed from the pin back towards the driver along the pin's row and
+# then the driver's column; it returns the line's cells, its head pin, the
+# length and the count
+proc branch_line {iterm driver prefix} {
+  global block_branch_step block_branch_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$driver getInst] getLocation] dx dy
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set length [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]
+  set count [expr {max(1, int(ceil($length / $block_branch_step)))}]
+  set load_pin [iterm_name $iterm]
+  set cells {}
+  for {set k 0} {$k < $count} {incr k} {
+    set walked [expr {$length * $k / double($count) * $dbu}]
+    set run [expr {abs($px - $dx)}]
+    if {$walked <= $run} {
+      set x [expr {$px + ($dx > $px ? $walked : -$walked)}]
+      set y $py
+    } else {
+      set x $dx
+      set y [expr {$py + ($dy > $py ? $walked - $run : $run - $walked)}]
+    }
+    set buffer [insert_buffer -buffer_cell $block_branch_buffer -load_pins [get_pins $load_pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${prefix}_branch -net_name ${prefix}_branch]
+    lappend cells [get_full_name $buffer]
+    set load_pin [get_full_name $buffer]/A
+  }
+  list $cells $load_pin $length $count
+}
+
+# every net of a clock's tree from its root down through the tree's buffers,
+# the nets behind clock gates left out
+proc tree_nets {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[$net getFirstOutput] eq "NULL" || $net in $found} {
+      continue
+    }
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # the builder hangs each clock gate where a register would hang, so the
 # gate's own subtree comes on top of the tree's latency (1.8 ns at the gate
-# of the configuration registers); the gate takes its clock instead from the
-# net upstream that arrives earlier by that subtree's depth
+# of the configuration registers). the gate takes its clock instead from a
+# net of the tree that arrives earlier by that subtree's depth and whose
+# driver stands within a branch step of the gate, through a line of buffers
+# from that driver, and delay cells at the gate bring its registers to the
+# mean of the others. a net chosen by its arrival alone had its driver 3.4 mm
+# away across the die, and the gate's wire back to it slowed that half of
+# the tree and left the gate's registers 0.9 ns late
+set gate_cells {}
 if {[info exists centred_clock_gates]} {
   source $::env(FLOW_DIR)/clock_arrival.tcl
   set gate_report [open $reports/7_cts_clock_gates.txt a]
@@ -196,31 +270,72 @@ if {[info exists centred_clock_gates]} {
     set clock_pin [$inst findITerm CLK]
     set gate_arrival [rise_latency [$inst getName]/CLK slow]
     set depth [expr {[mean_arrival $pins slow] - $gate_arrival}]
-    set aim [expr {$others_mean - $depth}]
-    set net [$clock_pin getNet]
-    set chosen $net
-    set chosen_arrival $gate_arrival
-    while {1} {
+    set aim [expr {$others_mean - $depth - $gate_line_allowance}]
+    lassign [$inst getLocation] gx gy
+
+    # the latest net within reach that arrives by the aim, else the nearest
+    # that does
+    set near ""
+    set near_arrival 0.0
+    set nearest ""
+    set nearest_length 0.0
+    foreach net [tree_nets [$clock_pin getNet]] {
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        break
+      set arrival [rise_latency [iterm_name $driver] slow]
+      if {$arrival > $aim} {
+        continue
       }
-      set input [[$driver getInst] findITerm A]
-      set net [$input getNet]
-      set arrival [rise_latency [[$driver getInst] getName]/A slow]
-      if {$arrival < $aim - 0.1} {
-        break
+      lassign [[$driver getInst] getLocation] dx dy
+      set length [expr {(abs($gx - $dx) + abs($gy - $dy)) / double($dbu)}]
+      if {$length <= $block_branch_step && ($near eq "" || $arrival > $near_arrival)} {
+        set near $net
+        set near_arrival $arrival
       }
-      set chosen $net
-      set chosen_arrival $arrival
+      if {$nearest eq "" || $length < $nearest_length} {
+        set nearest $net
+        set nearest_length $length
+      }
     }
+    set chosen [expr {$near ne "" ? $near : $nearest}]
+    if {$chosen eq ""} {
+      puts "error: no net of the tree arrives by [format %.3f $aim] ns for [$inst getName]"
+      exit 1
+    }
+    set driver [$chosen getFirstOutput]
+    set chosen_arrival [rise_latency [iterm_name $driver] slow]
     $clock_pin disconnect
     $clock_pin connect $chosen
-    puts $gate_report [format "%s: gate %.3f, subtree %.3f, other registers %.3f; clock from %s at %.3f" \
-      [$inst getName] $gate_arrival $depth $others_mean [$chosen getName] $chosen_arrival]
+    set prefix [string map {/ _} [$inst getName]]
+    lassign [branch_line $clock_pin $driver $prefix] cells head length count
+    lappend gate_cells {*}$cells
+    estimate_parasitics -placement
+
+    set steps 0
+    while {$steps < $block_branch_steps && [mean_arrival $pins slow] < $others_mean - $block_branch_window} {
+      set buffer [insert_buffer -buffer_cell $block_branch_delay_cell -load_pins [get_pins [iterm_name $clock_pin]] \
+        -buffer_name ${prefix}_gate_delay -net_name ${prefix}_gate_delay]
+      lappend gate_cells [get_full_name $buffer]
+      estimate_parasitics -placement
+      incr steps
+    }
+    puts $gate_report [format "%s: gate %.3f, subtree %.3f, other registers %.3f; clock from %s at %.3f, %.0f um away, %d buffers, %d delay cells; registers %.3f" \
+      [$inst getName] $gate_arrival $depth $others_mean [$chosen getName] $chosen_arrival $length $count $steps \
+      [mean_arrival $pins slow]]
   }
   close $gate_report
+  detailed_placement
   estimate_parasitics -placement
+
+  # later repairs leave the lines and delay cells as built
+  foreach name $gate_cells {
+    set cell [$block findInst $name]
+    $cell setDoNotTouch 1
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
 }
 
 # each block clock pin is fed from the root by a line of buffers at most
@@ -245,32 +360,10 @@ if {[llength $block_loads] > 0} {
       puts "error: the clock net [$net getName] of [$iterm getName] has no driver after the tree"
       exit 1
     }
-    lassign [[$driver getInst] getLocation] dx dy
-    set box [$iterm getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set length [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]
-    set count [expr {max(1, int(ceil($length / $block_branch_step)))}]
+    set prefix [string map {/ _} [file dirname [iterm_name $iterm]]]
+    lassign [branch_line $iterm $driver $prefix] cells load_pin length count
+    lappend branch_cells {*}$cells
     set pin_name [iterm_name $iterm]
-    set load_pin $pin_name
-    set prefix [string map {/ _} [file dirname $pin_name]]
-    # from the pin back towards the driver, along the pin's row and then the driver's column
-    for {set k 0} {$k < $count} {incr k} {
-      set walked [expr {$length * $k / double($count) * $dbu}]
-      set run [expr {abs($px - $dx)}]
-      if {$walked <= $run} {
-        set x [expr {$px + ($dx > $px ? $walked : -$walked)}]
-        set y $py
-      } else {
-        set x $dx
-        set y [expr {$py + ($dy > $py ? $walked - $run : $run - $walked)}]
-      }
-      set buffer [insert_buffer -buffer_cell $block_branch_buffer -load_pins [get_pins $load_pin] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name ${prefix}_branch -net_name ${prefix}_branch]
-      lappend branch_cells [get_full_name $buffer]
-      set load_pin [get_full_name $buffer]/A
-    }
     lappend heads $load_pin
     puts $branch_file [format "%s: %.0f um from the root, %d buffers" $pin_name $length $count]
   }

@@ -39,6 +39,9 @@ set sram_clock_steps 4
 
 # clock gates stand in the middle of their registers when the tree is built
 set centred_clock_gates {sg13g2_*lgcp_1}
+# a gate retapped after the tree takes its clock from a net that arrives
+# this much before its aim, for the line of buffers from that net's driver
+set gate_line_allowance 0.25
 
 # the partitions' clock pins get a branch of their own from the root of
 # core_clk, buffered at most every block_branch_step um, and delay cells at
