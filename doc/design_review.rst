@@ -1,10 +1,10 @@
 Design review
 =============
 
-*Sevillana-VDEC implementation plan* was reviewed before design work began. The reviewers
-had no part in the plan and were given only the requirements and the plan. They worked
+*Sevillana-VDEC implementation plan* was reviewed before design work began, apart from
+the work that made it and from the requirements and the plan alone. The review worked
 concrete cases through it step by step, recomputed its budgets across boundaries and
-corners, and reported only faults that they could show with a failing case. The plan was
+corners, and reported only faults that it could show with a failing case. The plan was
 then fixed. Each fault is listed below with its severity, the fix or the reason for none,
 and the test or run that covers it. Runs marked "next phase" belong to flow stages that do
 not exist yet.
@@ -138,7 +138,7 @@ Plan review
        met at sign-off, with the hold table's crossing class at +0.117 ns at the fast
        corner (``runs/flat.rst``, ``runs/area.rst``)
 
-The reviewers found the following sound: the ingress bandwidth, the composer's rate, the
+The review found the following sound: the ingress bandwidth, the composer's rate, the
 output FIFO depth, ingress and ``s_axis_tready`` setup, both outlines, the pin counts and
 channel contents, the clock insertion split, the IR drop and current density on the
 planning estimate, and the hold-buffer area. They did not check corrupted or truncated
@@ -261,8 +261,8 @@ review below; S1 and S2 change no architecture and have not been reviewed.
 Review of the changes after review
 ----------------------------------
 
-M1 and M2 were reviewed by a reviewer who had no part in them and who worked concrete
-cases through the plan and recomputed the budgets that they touch.
+M1 and M2 were reviewed apart from the work that made them, by working concrete cases
+through the plan and recomputing the budgets that they touch.
 
 .. list-table::
    :header-rows: 1
@@ -350,10 +350,9 @@ Review of the memory plan for the whole envelope
 The first layouts decoded LeGall 5/3 at depth 1 only, so the store and the back end were
 planned again for every wavelet and depth at one sample a cycle (*Sevillana-VDEC
 coefficient store* and *Sevillana-VDEC partition synthesis*). Before the RTL, three
-reviewers who had no part in the change were given the requirements and the changed plan
-alone. One worked ordinary operation at full load (OP), one limits, errors and mode changes
-(LM), and one the budgets, area and floorplan (BU). Cases that more than one reviewer found
-are merged, and IN marks a fault that reading the two plans together found. This
+reviews apart from the change read the requirements and the changed plan alone. One worked
+ordinary operation at full load (OP), one limits, errors and mode changes (LM), and one the
+budgets, area and floorplan (BU). Cases that more than one review found are merged, and IN marks a fault that reading the two plans together found. This
 supersedes the listed-miss parts of R1, R-M1-1, R-M2-1 and R-M2-2.
 
 .. list-table::
@@ -692,6 +691,22 @@ envelope*.
        on sign-off's files, and repairs shift setup with a 0.6 ns margin after its hold
        cells (flat skew 0.629 ns, shift setup +0.062 ns).
      - ``make flat-clocks``, ``make flat-timing``
+   * - CL-18
+     - Each clock gate took its clock from the net on its own path up the tree that arrived
+       earlier by its subtree's depth, wherever that net's driver stood. The tree reaches
+       the south strip by way of the north strip, and on the first top built on the
+       partition's own ECO the configuration registers' gate took a net driven 3.4 mm
+       away. Its wire back loaded that half of the tree, the gate's clock had 1.7 ns of
+       slew, and its 567 registers came 0.9 ns late at the slow corner and 1.1 ns at the
+       fast one. The balancing after routing moved the top's other registers after them,
+       the partitions' pins followed, and hold buffers and delay cells took 10.86% of the
+       top's cell area against 10% (T30).
+     - serious
+     - The gate takes its clock from a net of the tree whose driver stands within 600 um
+       of it, through a buffer at the gate, and delay cells in front of the gate bring its
+       registers within 0.12 ns of the other registers' mean; these cells are kept from
+       later repairs.
+     - ``make hold-area``, ``make flat-clocks``
 
 Faults found after release 1.0
 ------------------------------

@@ -60,8 +60,9 @@ G1     R7's placement and sign-off powers under the partition      193008c
 .. image:: images/vdec_placed.png
    :width: 480
 
-The two pictures are the placed partition R14, with eleven SRAMs, and the placed top T30
-of release 1.1, drawn by ``make images`` from the run of 62c422d.
+The two pictures are the placed partition R14, with eleven SRAMs, and the placed top T32
+of release 1.1, drawn by ``make images`` from the layouts of 9db1458 (T32's placement is
+that of T30).
 
 Flow
 ====
@@ -554,11 +555,17 @@ kept from later repairs.
 The top's two clock gates (``u_config_regs`` and ``u_composer``) are placed in the middle of
 their registers before the tree is built, because the loaded set of the configuration
 registers spans 4.7 mm of the south strip. The builder ignores the time behind the gates
-and hangs each gate where a register would hang, and each gate then takes its clock from
-the net upstream that arrives earlier by the depth of its own subtree (1.6 ns for the
-configuration registers, which take the root net). Balanced through the gate instead, the
-builder had delayed every other branch to the gate's far registers, and the top's
-registers came to a mean of 4.41 ns at the tree stage against 2.88 ns now.
+and hangs each gate where a register would hang. Each gate then takes its clock from a
+net of the tree that arrives earlier by the depth of its own subtree (1.6 ns for the
+configuration registers) and whose driver stands within 600 um of the gate, through an
+``sg13g2_buf_16`` at the gate. ``sg13g2_dlygate4sd1_1`` cells in front of the gate then
+bring its registers within 0.12 ns of the mean of the other registers, and these cells
+are kept from later repairs like the partitions' branches. A tap chosen by its arrival
+alone can lie anywhere on the tree: the tree's path to the south strip runs up to the
+north strip and back, and a gate wired to a net driven 3.4 mm away loads that half of
+the tree and comes late. Balanced through the gate instead, the builder had delayed
+every other branch to the gate's far registers (a mean of 4.41 ns for the top's registers
+at the tree stage).
 
 After routing, the ECO stage measures the partitions'
 registers as the top sees them: the arrival at each partition's clock pin plus the
