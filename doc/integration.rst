@@ -8,11 +8,11 @@ east) and the four two-port SRAMs of the output FIFOs, and each partition contai
 single-port SRAMs, 48 in the block. The ports and their behaviour are specified in
 *Sevillana-VDEC interface* and the design in *Sevillana-VDEC implementation plan*.
 
-Every figure below names the layout it comes from. R14 and T30 are the partition and the
-top of release 1.1, made by ``make -j2 signoff THREADS=8`` on commit 62c422d with the RTL
-and flow of that commit. The sign-off command gave SIGNOFF PASS on both. Of the project's
-own checks only ``make hold-area`` fails, at the top (section "Hold table"). The views in
-``build/views/`` are written from R14 and T30 (section "Views"). R12 and T25, the layouts
+Every figure below names the layout it comes from. R14 and T32 are the partition and the
+top of release 1.1, made by ``make -j2 signoff THREADS=8`` on commit 9db1458 with the RTL
+and flow of that commit. The sign-off command gave SIGNOFF PASS on both, and every one of
+the project's own checks passed. The views in ``build/views/`` are written from R14 and
+T32 (section "Views"). R12 and T25, the layouts
 of release 1.0 (9e55f80), are named only where a figure was not measured again. The items
 still open are listed in the README and in *Sevillana-VDEC release 1.1*.
 
@@ -28,7 +28,7 @@ Level            Outline                   Core inset (x, y)         Signal pins
 ===============  ========================  ========================  ==============================
 
 Every signal pin is a 0.2 x 0.72 um shape on the outline. The pins of ``vdec`` lie in two
-groups near the middle of the long edges (T30):
+groups near the middle of the long edges (T32):
 
 =====  =============================================================  ==================
 Edge   Ports                                                          x range (um)
@@ -39,8 +39,8 @@ north  ``vid_*``, ``vid_clk``, ``vid_rst_n``                          3,865.9 to
 =====  =============================================================  ==================
 
 The abstract closes Metal1 to Metal5 over the whole outline. On TopMetal1 it holds the
-supply straps as pins and, at the top, 351 obstruction shapes of the signal wires that the
-top routes on TopMetal1 (T30). TopVia2 and TopMetal2 are free, and the chip routes over the
+supply straps as pins and, at the top, 354 obstruction shapes of the signal wires that the
+top routes on TopMetal1 (T32). TopVia2 and TopMetal2 are free, and the chip routes over the
 block on TopMetal2 only. The block needs no halo of its own beyond the spacing rules to
 its outline.
 
@@ -62,18 +62,18 @@ The straps run north to south over the whole block, with ``VDD`` and ``VSS`` alt
 and each net's straps 37.8 um apart. They are 4 um wide, and 5 um wide where they cross
 the partitions, whose own 4 um straps lie exactly beneath them. The chip's TopMetal2 grid
 crosses the block and joins every strap with TopVia2. The abstract gives each whole strap
-as a supply pin (T30: 556 ``VDD`` and 564 ``VSS`` shapes), so TopVia2 can land anywhere
+as a supply pin (T32: 556 ``VDD`` and 564 ``VSS`` shapes), so TopVia2 can land anywhere
 along it.
 
 The requirements allow 3% of static drop in the block, shared as 1.5% to the top and 1.5%
 to the partition because the drops of the two levels add. Sign-off measured 0.456%
-(5.47 mV) at the top (T30) and 0.072% (0.86 mV) in a partition (R14), 0.53% together.
+(5.47 mV) at the top (T32) and 0.072% (0.86 mV) in a partition (R14), 0.53% together.
 Those figures hold the supply ideal at the block's TopMetal1 straps, which sign-off takes
 as its sources when none are named. The drop of the chip's TopMetal2 grid, bumps and
 package above the block adds to them. Where the chip counts it against the same 3% of the
 rail, 2.47% (29.7 mV at 1.2 V) is left for it between the supply and the block's straps.
-Sign-off's power analysis gives 363.3 mW for the whole block on the bench's workload at
-the typical corner (T30, partitions included), about 303 mA, and 80.99 mW for one
+Sign-off's power analysis gives 363.8 mW for the whole block on the bench's workload at
+the typical corner (T32, partitions included), about 303 mA, and 80.99 mW for one
 partition (R14).
 
 Clocks
@@ -92,46 +92,47 @@ Clock         Source            Frequency            Relation
 
 The block builds its own trees from its clock pins, so the chip's tree ends at those pins.
 The table gives the insertion from each pin to the latest sink and the skew over all sinks,
-both midway between early and late arrival, from the flat timing of T30 with its
-partitions (``make flat-clocks`` in the run of 62c422d, on sign-off's parasitics). The
+both midway between early and late arrival, from the flat timing of T32 with its
+partitions (``make flat-clocks`` in the run of 9db1458, on sign-off's parasitics). The
 ingress and video budgets count from the clock pins, so the chip must deliver ``rx_clk``
 and ``vid_clk`` there with the timing that the stream receiver and the SDI formatter see.
 
 ======================================  =========  =========  =========  =============
-Item (T30)                              Slow       Typical    Fast       Limit at slow
+Item (T32)                              Slow       Typical    Fast       Limit at slow
 ======================================  =========  =========  =========  =============
-``core_clk`` pin to partition pins      2.073 to   1.315 to   0.885 to   2.4 ns
-                                        2.241 ns   1.414 ns   0.948 ns
-partition pin to its sinks              2.352 to   1.508 to   1.028 ns   2.7 ns
-                                        2.354 ns   1.509 ns
+``core_clk`` pin to partition pins      1.721 to   1.088 to   0.716 to   2.4 ns
+                                        2.013 ns   1.273 ns   0.855 ns
+partition pin to its sinks              2.276 to   1.463 to   1.004 to   2.7 ns
+                                        2.354 ns   1.509 ns   1.028 ns
 skew inside a partition                 0.295 ns   0.187 ns   0.128 ns   0.5 ns
-``core_clk`` insertion                  4.593 ns   2.922 ns   2.087 ns   5.1 ns
-``core_clk`` skew over the block        0.629 ns   0.493 ns   0.519 ns   0.7 ns
-``rx_clk`` insertion, skew              1.755,     1.091,     0.714,     2.7, 0.5 ns
-                                        0.090 ns   0.059 ns   0.043 ns
-``vid_clk`` insertion, skew             1.126,     0.705,     0.468,     2.7, 0.5 ns
-                                        0.014 ns   0.009 ns   0.010 ns
-``scan_clk`` insertion, skew            4.759,     2.991,     2.119,
-                                        0.662 ns   0.493 ns   0.519 ns
-``shift`` tree means apart              0.499 ns   0.178 ns   0.073 ns   0.5 ns
+``core_clk`` insertion                  4.366 ns   2.782 ns   1.883 ns   5.1 ns
+``core_clk`` skew over the block        0.665 ns   0.473 ns   0.357 ns   0.7 ns
+``rx_clk`` insertion, skew              1.686,     1.041,     0.680,     2.7, 0.5 ns
+                                        0.089 ns   0.058 ns   0.044 ns
+``vid_clk`` insertion, skew             1.111,     0.698,     0.463,     2.7, 0.5 ns
+                                        0.015 ns   0.013 ns   0.011 ns
+``scan_clk`` insertion, skew            4.504,     2.857,     1.923,
+                                        0.818 ns   0.608 ns   0.470 ns
+``shift`` tree means apart              0.448 ns   0.347 ns   0.285 ns   0.5 ns
 ======================================  =========  =========  =========  =============
 
-Every item meets its limit, the ``shift`` trees by 1 ps at the slow corner. The
-partitions' pins are fed by a branch of their own from the root of ``core_clk``, delayed
+Every item meets its limit, the ``core_clk`` skew over the block by 35 ps at the slow
+corner, where the one delay cell at ``u_stripe0``'s pin takes it 0.25 ns past the other
+three. The partitions' pins are fed by a branch of their own from the root of ``core_clk``, delayed
 until their registers meet the top's own on the mean (*Sevillana-VDEC physical plan*,
 "Clock plan"). Insertion is counted from the port with
 the ``sg13g2_buf_4`` that the constraints put in front of it. The Liberty views, which are
 written without that driver, give the same trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on each clock pin, with the 5% derates. The slow view of T30
-gives, at zero input slew over rise and fall, ``core_clk`` 3.30 to 3.56 ns on the min arc
-and 4.22 to 4.29 ns on the max arc, ``rx_clk`` 1.41 to 1.43 and 1.51 to 1.52 ns, and
-``vid_clk`` 0.96 to 0.98 and 1.00 to 1.02 ns.
+``max_clock_tree_path`` arcs on each clock pin, with the 5% derates. The slow view of T32
+gives, at zero input slew over rise and fall, ``core_clk`` 3.19 to 3.32 ns on the min arc
+and 4.01 to 4.02 ns on the max arc, ``rx_clk`` 1.40 to 1.42 and 1.49 to 1.50 ns, and
+``vid_clk`` 0.94 to 0.97 and 0.99 to 1.00 ns.
 
 Port budgets
 ------------
 
 The budgets below are those of ``constraints/vdec_func.sdc`` and
-``constraints/vdec_shift.sdc`` as of commit 0f05f08, unchanged in 62c422d. Every input is
+``constraints/vdec_shift.sdc`` as of commit 0f05f08, unchanged in 9db1458. Every input is
 driven by an ``sg13g2_buf_4`` and every output loaded with 25 fF, so a weaker driver or a
 heavier load at the chip level must be buffered. The partitions' own budgets are in
 *Sevillana-VDEC timing constraints*, section "Partition port budgets".
@@ -179,7 +180,7 @@ top's three segments and each partition's segment, so a chain passes seven. None
 adds a shift cycle.
 
 =======  =========================  ==========================  ===========
-Chain    Flops at the top (T30)     Flops in each partition     Length
+Chain    Flops at the top (T32)     Flops in each partition     Length
                                     (R14)
 =======  =========================  ==========================  ===========
 0        541                        1,258                       5,573
@@ -206,7 +207,7 @@ Hold table
 The hold table times each level on the layout and the extracted parasitics of its
 sign-off run, one timer session for each corner and mode with only that corner loaded
 (``make views``, which runs ``checks/hold_table.py``), here the layouts that sign-off
-exported from R14 and T30 in the run of 62c422d, which were not compared line by line with
+exported from R14 and T32 in the run of 9db1458, which were not compared line by line with
 the flow's own DEFs. Each hold buffer and
 delay cell is followed through the buffers and hold cells it drives to the pins it serves,
 and counted once, in the first of the classes SRAM pin, port, domain crossing and scan
@@ -215,7 +216,7 @@ the top's clock muxes count as domain crossing, because they balance the three t
 ``shift``. The share is of each level's standard-cell area, fill excluded, against a limit
 of 10%.
 
-Hold buffers and delay cells, partition (R14, the run of 62c422d):
+Hold buffers and delay cells, partition (R14, the run of 9db1458):
 
 ==========  ==================  =================  =====  ==================
 Class       Hold buffers (um2)  Delay cells (um2)  Cells  Share of cell area
@@ -227,17 +228,17 @@ other       283                 766                87     0.09%
 all         6546                19122              2094   2.20%
 ==========  ==================  =================  =====  ==================
 
-Hold buffers and delay cells, top (T30, the same run):
+Hold buffers and delay cells, top (T32, the same run):
 
 ===============  ==================  =================  =====  ==================
 Class            Hold buffers (um2)  Delay cells (um2)  Cells  Share of cell area
 ===============  ==================  =================  =====  ==================
-SRAM pin         1896                7305               730    1.62%
-port             343                 4139               306    0.79%
-domain crossing  285                 1927               150    0.39%
-scan shift       3159                11166              1121   2.53%
-other            12071               19274              2863   5.53%
-all              17754               43811              5170   10.86%
+SRAM pin         573                 6848               503    1.37%
+port             356                 4211               311    0.84%
+domain crossing  301                 2627               201    0.54%
+scan shift       2622                2664               528    0.97%
+other            4621                9406               1218   2.59%
+all              8473                25755              2761   6.31%
 ===============  ==================  =================  =====  ==================
 
 "Other" holds the cells in front of functional pins inside one clock domain, and a few in
@@ -256,26 +257,26 @@ fast    shift  none             +0.071    +0.068      +0.040  +0.114
 ======  =====  ===============  ========  ==========  ======  ======
 
 The partition has one clock in each mode, so it has no crossing, and both modes time the
-same paths against the same hold uncertainty. Top (T30), with the video outputs also on
+same paths against the same hold uncertainty. Top (T32), with the video outputs also on
 their own:
 
 ======  =====  ===============  ========  ==========  ======  ======  ==========
 Corner  Mode   domain crossing  SRAM pin  scan shift  port    other   port vid_*
 ======  =====  ===============  ========  ==========  ======  ======  ==========
-slow    func   none             +0.397    +0.290      +0.056  +0.427  +3.082
-slow    shift  +0.390           +0.397    +0.290      +1.997  +0.427  +2.494
-typ     func   none             +0.244    +0.218      +0.302  +0.244  +1.515
-typ     shift  +0.228           +0.244    +0.218      +1.049  +0.244  +1.540
-fast    func   none             +0.148    +0.120      +0.450  +0.140  +0.652
-fast    shift  +0.128           +0.148    +0.120      +0.575  +0.140  +1.025
+slow    func   none             +0.381    +0.329      +0.309  +0.280  +3.018
+slow    shift  +0.300           +0.381    +0.329      +0.914  +0.280  +2.229
+typ     func   none             +0.227    +0.192      +0.471  +0.173  +1.492
+typ     shift  +0.131           +0.227    +0.192      +0.447  +0.173  +1.317
+fast    func   none             +0.115    +0.093      +0.567  +0.118  +0.650
+fast    shift  +0.053           +0.115    +0.093      +0.209  +0.118  +0.829
 ======  =====  ===============  ========  ==========  ======  ======  ==========
 
 In ``func`` every crossing has its hold check removed, so the top's crossings are the
 ``shift`` paths between registers of different functional clocks. Every class holds at
-every corner at both levels. The hold and delay cells stay under the 10% limit in the
-partition (2.20%), but take 10.86% of the top's cell area, so ``make hold-area`` fails on
-T30. The tables come from ``make hold-table`` in the run of 62c422d and again from ``make
-views`` on the same layouts and parasitics, which wrote them into
+every corner at both levels. The hold and delay cells stay under the 10% limit at both
+levels, 2.20% of the partition's cell area and 6.31% of the top's. The tables come from
+``make hold-table`` in the run of 9db1458 and again from ``make views`` on the same
+layouts and parasitics, which wrote them into
 ``build/views/LEVEL/hold_table.rst``.
 
 Views
@@ -286,27 +287,27 @@ routed databases ``build/LEVEL/final.odb`` and ``final.def`` as they stand, and 
 rebuilds a layout. It then prints each view with its size and fails on one that is
 missing, empty or of another design, or whose database has changed since it was written. Each level's
 ``manifest.txt`` gives the commit and the sha256 of the database, its DEF and the sign-off
-layout of the hold table. The views below were written by ``make views`` from R14 and T30
-as the run of 62c422d left them. Both manifests name commit a4a8e8e-dirty, the working
-tree after that run, whose later commits and changes touch only documents, run records and
-the pending list.
+layout of the hold table. The views below were written by ``make views`` from R14 and T32
+as the run of 9db1458 left them, in the clean clone of that run. Both manifests name
+commit 9db1458-dirty: the run had written its figures into the clone's
+``runs/signoff.csv``.
 
 =====================  =============================  ===========  ===========
 View                   File                           ``vdec``     ``vdec_stripe``
-                                                      (T30)        (R14)
+                                                      (T32)        (R14)
 =====================  =============================  ===========  ===========
-layout                 ``LEVEL.gds``                  166.9 MB     100.1 MB
-abstract               ``LEVEL.lef``                  138.7 kB     152.5 kB
-netlist                ``LEVEL.v``                    5.1 MB       11.3 MB
-netlist with supplies  ``LEVEL.pg.v``                 6.1 MB       13.3 MB
-timing, per corner     ``LEVEL_CORNER.lib``           294.9 to     936.6 to
-                                                      304.9 kB     945.0 kB
-parasitics, per        ``LEVEL_CORNER.spef``          58.6 MB      122.0 MB
+layout                 ``LEVEL.gds``                  164.5 MB     100.1 MB
+abstract               ``LEVEL.lef``                  139.3 kB     152.5 kB
+netlist                ``LEVEL.v``                    4.9 MB       11.3 MB
+netlist with supplies  ``LEVEL.pg.v``                 5.8 MB       13.3 MB
+timing, per corner     ``LEVEL_CORNER.lib``           294.1 to     936.6 to
+                                                      306.4 kB     945.0 kB
+parasitics, per        ``LEVEL_CORNER.spef``          54.5 MB      122.0 MB
 corner
 constraints            ``LEVEL_func.sdc``,            4.1, 2.3     2.0, 2.4 kB
                        ``LEVEL_shift.sdc``            kB
 flat-only exception    ``vdec_func_flat.sdc``         240 B
-hold table             ``hold_table.rst``,            1.5, 3.6     1.3, 2.6 kB
+hold table             ``hold_table.rst``,            1.5, 3.5     1.3, 2.6 kB
                        ``hold_table.txt``             kB
 =====================  =============================  ===========  ===========
 
@@ -314,12 +315,12 @@ hold table             ``hold_table.rst``,            1.5, 3.6     1.3, 2.6 kB
 -40 C).
 
 * The top's GDS merges the four partitions' GDS and the FIFO SRAMs' layout from the kit
-  into T30, and the partition's merges its SRAMs into R14. The stream compare tool found
+  into T32, and the partition's merges its SRAMs into R14. The stream compare tool found
   the GDS views of T25 and R12 equal to the GDS that sign-off's DRC and LVS read in the
-  release run of 9e55f80. Those of T30 and R14 were not compared.
+  release run of 9e55f80. Those of T32 and R14 were not compared.
 * The partition's abstract has the same shapes as the one the top was built with (the
   numbers are written with three decimals instead of two). The top's abstract holds its
-  supply straps on TopMetal1 as pins and 351 obstruction shapes there for the signal wires
+  supply straps on TopMetal1 as pins and 354 obstruction shapes there for the signal wires
   that the top routes on TopMetal1.
 * Each timing view is written in a session that has only its own corner loaded, from the
   ``func`` constraints without their ``set_driving_cell`` lines, on the built tree with
@@ -356,7 +357,7 @@ Limits of what was checked
   The chip's fill over the block and its density checks are not covered.
 * The timing views are of the ``func`` mode only. The view writer leaves out the
   exceptions given with ``-through`` or ``-to``, so a view may be tighter than the block.
-* The abstract of T25 was read back by the router and that of T30 was not. No chip-level
+* The abstract of T25 was read back by the router and that of T32 was not. No chip-level
   route over either was tried.
 * The SPEF views come from the flow's own extraction, and sign-off's timing and the hold
   table from sign-off's, whose slow and fast files scale the capacitance by 1.12 and 0.88.
@@ -368,5 +369,5 @@ Limits of what was checked
 * Static drop was analysed by sign-off with ideal sources on the TopMetal1 pins, with no
   chip grid above them.
 * The last ECO of each level was timed on sign-off's extraction of the layout before it,
-  so the nets that it routed again (384 in R14 and 380 in T30) were extracted anew only by
+  so the nets that it routed again (384 in R14 and 118 in T32) were extracted anew only by
   the sign-off run that judged the result.

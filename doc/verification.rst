@@ -312,8 +312,8 @@ of 20.
 The partition's draw on the RTL of commit c1a75f8, with the parsers, dequantizers and back
 end reduced in area, catches 27 of 30 and 16 of 20 (``signoff run signoff/vdec_stripe.toml
 --only design,bench,mutants -j 4``, 963 s for the mutants, 78 s for the twelve runs). The
-sign-off run of 62c422d, on the mended RTL and cases, draws the same survivors and catches
-the same counts. Two
+sign-off runs of 62c422d and 9db1458, on the mended RTL and cases, draw the same survivors
+and catch the same counts. Two
 more mutants were proved to change no output (a stuck bit of the LL source word of
 ``lift_vertical`` and a state bit in the header states of parser 1), and the read enable
 of ``u_coef4`` held high during writes was set aside by sign-off's rule. Each of these
@@ -402,7 +402,8 @@ same commit, with the partition's stitched netlist as its model (``signoff run
 signoff/vdec.toml -D stripe_model=build/stripe_model.v --only design,bench -j 4``), passes
 all twelve runs in 72 s.
 
-The top's draw in the sign-off run of 62c422d caught 26 of 30 and 15 of 20. The mutated
+The top's draw in the sign-off runs of 62c422d and 9db1458 caught 26 of 30 and 15 of 20,
+with the same survivors in both. The mutated
 design is simulated from RTL throughout, so this draw also lands in the four partitions.
 Two mutants were proved to change no output, one was set aside by sign-off's rule (a
 parser clock gate's test enable held low), and each was drawn again. The 1440 x 16 picture

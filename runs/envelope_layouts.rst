@@ -431,8 +431,9 @@ flat hold, ``func``                     +0.054 ns             +0.056 ns
 The top's tree came out about 1 ns deeper than T26's on the same RTL: the tree stage
 measured the top's registers at a mean of 3.951 ns against 2.878 ns, and the partitions'
 pins were aimed later to meet them (2.07 to 2.24 ns in flat timing against 1.45 to 1.51).
-The insertion stays under its 5.1 ns limit, and the cause of the deeper tree was not traced.
-The shift trees stand 0.499 ns apart against a limit of 0.5 ns.
+The insertion stays under its 5.1 ns limit. The cause of the deeper tree was not traced in
+this run; the next section traces it. The shift trees stand 0.499 ns apart against a limit
+of 0.5 ns.
 
 The whole run of 62c422d (``make -j2 signoff THREADS=8``, 70 minutes, empty build folder)
 rebuilt R14 with the same final DEF and gave SIGNOFF PASS on both levels, R14 with 28
@@ -442,3 +443,82 @@ buffers and delay cells take 61,564 um2 of 566,730 um2, 10.86% against 10% (the 
 registers late. A trial (T31) with the hold margin of the ECO after routing at 0.05 ns in
 place of 0.1 ns took 10.48% and was not kept. ``hold-area`` is a row of
 ``signoff/pending``.
+
+The hold cells of the top traced to a clock gate's tap, T32
+------------------------------------------------------------
+
+The tree stage of the top was run again on R13 from 88c378a on this machine (T27 rebuilt
+to the tree stage). It measured the top's registers at a mean of 2.878 ns as T26 had, so
+the deeper tree of T30 came with R14's views through the top's new synthesis and
+placement, not from the machine. Timed at the end of the tree stage (placement
+parasitics, the slow and fast corners), the two tops differ in one place:
+
+=========================================  ===================  ===================  ===================
+Tree stage                                 T27 (R13)            T30 (R14, 62c422d)   T32 (R14, 9db1458)
+=========================================  ===================  ===================  ===================
+other registers' mean before the retap     2.931 ns             3.590 ns             3.590 ns
+net that the configuration gate takes      the root's,          ``clknet_2_0_0``,    ``clknet_7_0_0``,
+                                           at 1.380 ns          at 2.160 ns, driven  at 1.505 ns, driven
+                                                                3.4 mm away          345 um away
+``u_config_regs``, mean at slow and fast   2.041, 0.928 ns      4.415, 2.676 ns      3.413, 1.506 ns
+``u_header_parser``, mean at slow, fast    2.663, 1.172 ns      3.480, 1.541 ns      3.525, 1.565 ns
+hold repair of the tree stage              26,406 um2 (5.36%)   35,123 um2 (6.98%)   12,557 um2 (2.62%)
+=========================================  ===================  ===================  ===================
+
+Each clock gate took its clock from the net on its own path up the tree that arrived
+earlier by its subtree's depth. The tree reaches the south strip by way of the north
+strip: on T30 the path to the configuration gate runs from a root buffer at (3,502, 136)
+up to ``clkbuf_2_0_0`` at (3,505, 3,500) and back down. The net chosen was that buffer's,
+so the gate at (3,658, 64) was wired 3.4 mm back to it: 0.72 pF on an ``sg13g2_buf_8``,
+1.7 ns of slew at the gate's clock pin, and the half of the tree behind that root buffer
+came later too. The 567 gated registers came 0.94 ns after the south strip's other
+registers at the slow corner and 1.13 ns at the fast one. The balancing after routing
+then took the top's other registers up to them (a mean of about 4.05 ns at sign-off),
+the partitions' pins were aimed later to match (2.07 to 2.24 ns in flat timing), and at
+the fast corner the gated registers still came 0.37 ns after the south strip's. Of
+T30's 5,124 hold cells, 2,134 stood in front of pins of ``u_config_regs``, most of them
+at data and scan inputs.
+
+9db1458 lets a gate take its clock only from a net of the tree whose driver stands within
+600 um of it (else the nearest), the latest that arrives 0.25 ns before its aim, through
+an ``sg13g2_buf_16`` at the gate, and then puts ``sg13g2_dlygate4sd1_1`` cells in front of
+the gate until its registers come within 0.12 ns of the others' mean. On T32 the
+configuration gate took a net 345 um away with three delay cells, and the composer's gate
+a net 238 um away with one. Of T32's 2,723 hold cells, 99 stand in front of
+``u_config_regs``.
+
+The tree that the builder made is still about 0.66 ns deeper at the tree stage than T27's
+(the other registers at 3.590 against 2.931 ns). Its trunk to the north strip is one
+3.4 mm wire over the partitions in both; on T30's placement the clock mux stands 170 um
+further west and drives the two first-level buffers itself, the north strip's far leaves
+come 0.36 ns later, and the south strip's branches are stretched to match them (15
+levels to ``u_slice_dealer`` against 9). That part was left as it is: the flat
+``core_clk`` insertion of T32 is 4.366 ns against 4.593 ns in T30 and 3.858 ns in T26,
+with a limit of 5.1 ns.
+
+The whole run of 9db1458 (``make -j2 signoff THREADS=8`` in a clean clone with an empty
+build folder, 69 minutes) rebuilt R14 with the same final DEF as 62c422d and laid out T32.
+Both levels gave SIGNOFF PASS, R14 with 27 checks and T32 with 29: the lock check had no
+copy of the specification's locked limits beside the clone, and ``signoff run --only
+lock`` in the working tree passed at both levels. Every project check passed
+(``runs/excerpts/T32_project_checks.txt``). The top's hold buffers and delay cells take
+34,228.7 um2 of 542,630.8 um2, 6.31% (T30: 10.86%), and the partition's 2.20%.
+
+======================================  ====================  ====================
+Top, slow corner unless named           T30                   T32
+======================================  ====================  ====================
+sign-off setup, hold                    +0.305, +0.070 ns     +0.482, +0.087 ns
+hold buffers and delay cells            10.86%                6.31%
+routed cells                            33,283                31,192
+``core_clk`` insertion, flat            4.593 ns              4.366 ns
+partition pins from the port, flat      2.073 to 2.241 ns     1.721 to 2.013 ns
+``core_clk`` skew over the block        0.629 ns              0.665 ns
+shift trees apart                       0.499 ns              0.448 ns
+flat setup, ``func`` and ``shift``      +0.181, +0.062 ns     +0.210, +0.146 ns
+flat hold, worst mode and corner        +0.056 ns             +0.053 ns
+power, typical corner                   363.3 mW              363.8 mW
+======================================  ====================  ====================
+
+The flat skew rose because the partitions' pins stand further apart: ``u_stripe0``'s pin
+reached 1.570 ns at the tree stage against an aim of 1.707 ns, one delay cell took it to
+1.860 ns, and the other three pins lie within 0.12 ns of the aim.

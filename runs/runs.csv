@@ -54,3 +54,6 @@ T29,trial,vdec,routed,,,,0.304,0,0.070,0,,"T28 with the top's registers balanced
 T30,62c422d,vdec,routed,33283,566730,6.9,0.305,0,0.070,0,0,"run of 62c422d on R14, make -j2 signoff THREADS=8 with an empty build folder; SIGNOFF PASS, 30 checks (power 363.3 mW, ir 0.456%); project checks pass but hold-area (10.86%); flat skew 0.629 ns; runs/excerpts/T30_vdec_signoff.txt"
 R14,62c422d,vdec_stripe,routed,67990,1166120,49.0,0.362,0,0.070,0,0,"the same run; final DEF equal to R14's of 8168a9c; SIGNOFF PASS, 28 checks (power 80.99 mW, ir 0.072%); hold and delay cells 2.20%; runs/excerpts/R14_vdec_stripe_signoff.txt"
 T31,trial,vdec,routed,,564226,,,,,,,"T30 with the hold margin of the ECO after routing at 0.05 ns in place of 0.1; hold and delay cells 10.48%, still over 10%; not kept"
+T27,88c378a,vdec,cts,,492410,,,,,,,"the tree stage of the top on R13 rebuilt on this machine: the top's registers at a mean of 2.878 ns as in T26, so T30's deeper tree came with R14's views and not from the machine; hold repair of the tree stage 26,406 um2; runs/envelope_layouts.rst"
+T32,9db1458,vdec,routed,31192,542631,6.6,0.482,0,0.087,0,0,"run of 9db1458 on R14 in a clean clone, make -j2 signoff THREADS=8 with an empty build folder; SIGNOFF PASS, 29 checks, lock not applicable in the clone and passing in the working tree (power 363.8 mW, ir 0.456%); every project check passes; hold and delay cells 6.31%; flat skew 0.665 ns; runs/excerpts/T32_vdec_signoff.txt"
+R14,9db1458,vdec_stripe,routed,67990,1166120,49.0,0.362,0,0.070,0,0,"the same run; final DEF equal to R14's of 62c422d; SIGNOFF PASS, 27 checks, lock as at the top (power 80.99 mW, ir 0.072%); hold and delay cells 2.20%; runs/excerpts/R14_9db1458_vdec_stripe_signoff.txt"

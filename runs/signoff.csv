@@ -1,19 +1,19 @@
 name,figure,value
 vdec,bench_line_cycles,1336
-vdec,cell_area_um2,566730
+vdec,cell_area_um2,542631
 vdec,core_area_um2,3.17272e+07
 vdec,die_area_um2,3.19888e+07
 vdec,excepted_endpoints,8958
 vdec,exceptions,20
-vdec,hold_slack_ns,0.069513
+vdec,hold_slack_ns,0.087129
 vdec,max_delays_ns,9.7
 vdec,multicycles,3
 vdec,period_ns,9.708
-vdec,power_mw,363.319
-vdec,setup_slack_ns,0.305319
+vdec,power_mw,363.842
+vdec,setup_slack_ns,0.481928
 vdec,synth_cells,19954
 vdec,timed_endpoints,24274
-vdec,wire_length_um,3.84296e+06
+vdec,wire_length_um,3.76232e+06
 vdec_stripe,bench_line_cycles,1336
 vdec_stripe,cell_area_um2,1.16612e+06
 vdec_stripe,core_area_um2,5.42814e+06

@@ -12,14 +12,15 @@ The top joins the four stripes through four two-port SRAM FIFOs. The block holds
 
 **Both levels are signed off on the mended RTL, and release 1.1 is described in
 *Sevillana-VDEC release 1.1* (`doc/release.rst`).** `make -j2 signoff THREADS=8`, run once
-on commit 62c422d with an empty build folder, gave SIGNOFF PASS on the partition
-`vdec_stripe` (R14, 28 checks) and on the top `vdec` (T30, 30 checks, with the partitions
-read as signed-off macros). Every project check passes but one: the top's hold buffers and
-delay cells take 10.86% of its cell area against the limit of 10%. The block is also
-larger than planned (about 233,000 cells and 48 SRAMs against 84,000 and 20). Both are rows
-of `signoff/pending`. The commits after 62c422d change only documents and run records.
+on commit 9db1458 in a clean clone with an empty build folder, gave SIGNOFF PASS on the
+partition `vdec_stripe` (R14, 27 checks) and on the top `vdec` (T32, 29 checks, with the
+partitions read as signed-off macros), and every project check passed. The sign-off's lock
+check had nothing to compare in that clone; `signoff run --only lock` in the working tree
+passed at both levels. The block is larger than planned (about 233,000 cells and 48 SRAMs
+against 84,000 and 20), a row of `signoff/pending`. The commits after 9db1458 change only
+documents, run records and the pending file.
 
-![The routed top vdec: standard cells in grey, the 48 SRAMs in blue and the signal pins in yellow, with the four partitions in a row and the output FIFOs above them (layout T30 of the run of 62c422d, wires and straps hidden)](doc/images/vdec_layout.png)
+![The routed top vdec: standard cells in grey, the 48 SRAMs in blue and the signal pins in yellow, with the four partitions in a row and the output FIFOs above them (layout T32 of the run of 9db1458, wires and straps hidden)](doc/images/vdec_layout.png)
 
 The specification is in `doc/` (reStructuredText): *Sevillana-VDEC implementation plan*
 (`doc/plan.rst`, with the floorplan, clocking and the derived budgets), the coefficient
@@ -29,10 +30,10 @@ are in `runs/`, and the tools that run each step are named in `tools/README.rst`
 
 ## Targets and results
 
-Every figure comes from the run of 62c422d unless another run is named: the partition R14
-and the top T30, judged by the sign-off command and the project's checks (`build/so/` of
-that run, excerpts in `runs/excerpts/`: `R14_vdec_stripe_signoff.txt`,
-`T30_vdec_signoff.txt`, `T30_project_checks.txt`). Timing is at the slow corner with 5% OCV
+Every figure comes from the run of 9db1458 unless another run is named: the partition R14
+and the top T32, judged by the sign-off command and the project's checks (`build/so/` of
+that run, excerpts in `runs/excerpts/`: `R14_9db1458_vdec_stripe_signoff.txt`,
+`T32_vdec_signoff.txt`, `T32_project_checks.txt`). Timing is at the slow corner with 5% OCV
 unless named.
 
 | Target | Required | Measured | Run, record |
@@ -44,20 +45,20 @@ unless named.
 | coverage | 90% of lines and branches | partition 99.2% / 98.7%, top 98.9% / 97.6% | sign-off coverage |
 | mutants | 85% of all, 70% in control logic | partition 27 of 30 and 16 of 20; top 26 of 30 and 15 of 20 | sign-off mutants, `doc/verification.rst` |
 | memories | 20 SRAMs | **48**: 11 a partition (6 store, 5 history) and 4 FIFOs, for capacity and ports | *Sevillana-VDEC implementation plan*, "Memories" |
-| cells | about 84,000; the size check 54,000 a partition | partition 50,031 synthesized without buffers and ties (size passes), 67,990 routed; top 18,350 (size passes), 33,283 routed; block about 233,000 synthesized | sign-off size, `make hold-area` |
+| cells | about 84,000; the size check 54,000 a partition | partition 50,031 synthesized without buffers and ties (size passes), 67,990 routed; top 18,350 (size passes), 31,192 routed; block about 233,000 synthesized | sign-off size, `make hold-area` |
 | partition outline | 1:2 at 52% | 1,663.2 x 3,326.4 um (44 strap pitches) at 49.0% of its free core | `make utilization` |
 | top outline, channels | 2:1, under 40 um | 7,998.72 x 3,999.24 um, 37.8 um channels | `make utilization` |
-| setup and hold, every mode and corner | met | partition setup +0.362 ns, hold +0.070 ns, reset recovery met; top setup +0.305 ns, hold +0.070 ns | sign-off slack |
-| flat timing | met | `func` setup +0.181 ns, hold +0.056 ns; `shift` setup +0.062 ns; every boundary met | `make flat-timing` |
-| `core_clk` tree | 5.1 ns; 2.4 ns to a partition pin, 2.7 ns inside; skew 0.7 ns over the block, 0.5 ns in a partition | insertion 4.593 ns, pins 2.073 to 2.241 ns, inside up to 2.354 ns; skew 0.629 ns and 0.295 ns | `make flat-clocks` |
-| `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | `rx_clk` 1.755 ns, 0.090 ns; `vid_clk` 1.126 ns, 0.014 ns | `make flat-clocks` |
-| hold buffers and delay cells | at most 10% a level | partition 2.20%, **top 10.86%** of cell area; every class of the hold table met at every corner | `make hold-area hold-table` |
+| setup and hold, every mode and corner | met | partition setup +0.362 ns, hold +0.070 ns, reset recovery met; top setup +0.482 ns, hold +0.087 ns | sign-off slack |
+| flat timing | met | `func` setup +0.210 ns, hold +0.068 ns; `shift` setup +0.146 ns; every boundary met | `make flat-timing` |
+| `core_clk` tree | 5.1 ns; 2.4 ns to a partition pin, 2.7 ns inside; skew 0.7 ns over the block, 0.5 ns in a partition | insertion 4.366 ns, pins 1.721 to 2.013 ns, inside up to 2.354 ns; skew 0.665 ns and 0.295 ns | `make flat-clocks` |
+| `rx_clk`, `vid_clk` | 2.7 ns, 0.5 ns skew | `rx_clk` 1.686 ns, 0.089 ns; `vid_clk` 1.111 ns, 0.015 ns | `make flat-clocks` |
+| hold buffers and delay cells | at most 10% a level | partition 2.20%, top 6.31% of cell area; every class of the hold table met at every corner | `make hold-area hold-table` |
 | static IR drop | 1.5% a level | partition 0.072%, top 0.456% | sign-off ir |
-| grid currents within the LEF's DC limits | met, vias read per um2 of cut | worst via stack 61.0% of its limit in the partition, 36.4% at the top | `make current-density` |
+| grid currents within the LEF's DC limits | met, vias read per um2 of cut | worst via stack 61.0% of its limit in the partition, 33.2% at the top | `make current-density` |
 | drc, lvs, routing, antenna | clean | clean at both levels | sign-off drc, lvs, routing, antenna |
-| power | reported | partition 80.99 mW, block 363.3 mW (the bench's workload at the 9.708 ns period, typical corner) | sign-off power |
+| power | reported | partition 80.99 mW, block 363.8 mW (the bench's workload at the 9.708 ns period, typical corner) | sign-off power |
 | scan | eight chains, every one shifts | every chain of both levels shifts on the routed netlists | `make scan-shift-stripe scan-shift-top` |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | every view of both levels from R14 and T30 | `make views`, `doc/integration.rst` |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC | every view of both levels from R14 and T32 | `make views`, `doc/integration.rst` |
 
 ## Closed and open
 
@@ -71,25 +72,26 @@ mended with a test that fails on that RTL (*Design review*, "Faults found after 
 survivor answered by a test or a reading (*Sevillana-VDEC verification*, "Mutants", mutant
 91 of the partition still without a test); the constraints of both levels in both modes;
 the flow of both levels from RTL to GDS, each with a last ECO on sign-off's own parasitics
-(`make signoff`); sign-off of both levels (SIGNOFF PASS in the run of 62c422d); flat timing
-and the flat clock trees; the hand-off views, the hold table and the integration notes
+(`make signoff`); sign-off of both levels (SIGNOFF PASS in the run of 9db1458); every
+project check, the top's hold buffers and delay cells among them (6.31% of its cell area
+since the clock gates' tap was mended, *Design review*, CL-18); flat timing and the flat
+clock trees; the hand-off views, the hold table and the integration notes
 (`make views`, *Sevillana-VDEC integration notes*); and CI.
 
-Open, each with its figure in `signoff/pending`:
+Open, with its figure in `signoff/pending`:
 
-- The top's hold buffers and delay cells take 10.86% of its cell area (61,564 um2 of
-  566,730 um2) against the limit of 10%. Most of them serve `u_config_regs`, whose clock
-  gate's subtree reaches its 567 registers late across the south strip, and the top's
-  tree came out about 1 ns deeper than in the run before (CL-17, the cause not traced).
 - The block holds about 233,000 cells and 48 SRAMs against the planned 84,000 and 20, for
   the reasons in *Sevillana-VDEC implementation plan*, "Levels and names".
 
-Weaknesses that no check fails on, listed in *Design review*: the shift trees stand
-0.499 ns apart against 0.5 ns; the flow's own extraction reads both levels' paths and
-the partitions' clock branches faster than sign-off does, so a level changed later must
-go through the ECO on sign-off's parasitics again (CL-11, CL-15, CL-17); the top's last
-ECO holds the top's registers within a window set from one run's measured offset
-(0.287 ns). `signoff run --release` was not run, because `signoff/pending` is not empty.
+Weaknesses that no check fails on: the flat `core_clk` skew is 0.665 ns against 0.7 ns,
+because the one delay cell at `u_stripe0`'s pin (0.29 ns) takes it 0.25 ns past the other
+three; the top's tree is still deeper than release 1.0's (flat insertion 4.366 ns against
+3.635 ns), from the tree builder's own trunk on the new placement (*First layouts of the
+whole envelope*, T32); the flow's own extraction reads both levels' paths and the
+partitions' clock branches faster than sign-off does, so a level changed later must go
+through the ECO on sign-off's parasitics again (CL-11, CL-15, CL-17); the top's last ECO
+holds the top's registers within a window set from one run's measured offset (0.287 ns).
+`signoff run --release` was not run, because `signoff/pending` is not empty.
 
 The tables in *Design review* (`doc/design_review.rst`) list every case found in review and
 after it, with the test or run that covers it.
@@ -125,7 +127,7 @@ command extract the filled layout (`signoff run --only parasitics`) and repairs 
 files. `make signoff` does all of that from a clean checkout, runs the sign-off command on
 the partition and then on the top, and runs the project's checks (`PROJECT_CHECKS`),
 writing each verdict to `build/so/`. The layouts repeat exactly at a fixed thread count,
-and the figures above come from `THREADS=8`; the run of 62c422d took 70 minutes. `make
+and the figures above come from `THREADS=8`; the run of 9db1458 took 69 minutes. `make
 views` writes the hand-off views of both levels from the routed databases into
 `build/views/`, with the hold table, and fails on any view that is missing or empty
 (*Sevillana-VDEC integration notes*).
