@@ -107,8 +107,8 @@ shift simulation on the stitched netlist, the four-state reset runs, the planted
 the project's checks, the top's synthesis, and the floorplan and scan target check with
 its deliberate bad case. The top's mutants, routing and everything on routed layouts run
 in `make signoff`. `.ci/run` installs what it needs and calls `make ci`, which also runs the
-unit benches of both levels (`make units`). From a clean clone of 1c63e57 with an empty
-HOME it passed all 17 steps in 14 minutes.
+unit benches of both levels (`make units`). From a clean clone of 88a3cfa with an empty
+HOME it passed all 17 steps in 9 minutes.
 
 ## Tools
 
